@@ -1,0 +1,253 @@
+Bletilla-GTS interface
+======================
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, low active, asynchronous assertion
+   * - ``pclk``
+     - in
+     - 1
+     - north
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - north
+     - APB reset, low active, asynchronous assertion
+   * - ``prs0_valid``, ``prs0_ready``, ``prs0_data``
+     - in, out, in
+     - 1, 1, 96
+     - west
+     - parser command channel 0
+   * - ``prs1_valid``, ``prs1_ready``, ``prs1_data``
+     - in, out, in
+     - 1, 1, 96
+     - west
+     - parser command channel 1
+   * - ``me_fill_valid``, ``me_fill_ready``, ``me_fill_data``
+     - in, out, in
+     - 1, 1, 64
+     - east
+     - fill notices
+   * - ``me_trig_valid``, ``me_trig_ready``, ``me_trig_data``
+     - in, out, in
+     - 1, 1, 64
+     - east
+     - trigger notices
+   * - ``me_mkt_state``
+     - in
+     - 3
+     - east
+     - market state
+   * - ``exp_valid``, ``exp_data``
+     - out
+     - 1, 96
+     - east
+     - expiry messages
+   * - ``exp_credit``
+     - in
+     - 1
+     - east
+     - one returned credit per cycle in which it is high
+   * - ``tc_time``
+     - in
+     - 64
+     - south
+     - exchange time count, every cycle
+   * - ``apb_*``
+     - 
+     - 
+     - north
+     - APB slave, 12-bit address, 32-bit data
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - south
+     - scan shift; ``scan_out`` is driven once chains are stitched
+
+A transfer happens on a channel in each cycle whose clock edge sees ``valid``
+and ``ready`` high. Ready is low during reset, during the state clear after
+``rst_n`` and until the configuration has been loaded.
+
+Parser command (``prs0_data``, ``prs1_data``)
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 95:93
+     - opcode
+     - 1 arm, 2 modify, 3 cancel; others are rejected
+   * - 92:82
+     - handle
+     - order handle
+   * - 81:79
+     - gen
+     - generation
+   * - 78
+     - session
+     - 1 session expiry, 0 time expiry (arm, modify)
+   * - 77:48
+     - reserved
+     - must be zero, else the command is rejected
+   * - 47:0
+     - tick
+     - expiry tick (arm, modify); ignored by cancel
+
+Fill and trigger notices (``me_fill_data``, ``me_trig_data``)
+-------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 63:62
+     - kind
+     - fill: 0 partial, 1 full; trigger: 0 mark, 1 disarm; 2 and 3 are
+       rejected
+   * - 61:59
+     - gen
+     - generation
+   * - 58:48
+     - handle
+     - order handle
+   * - 47:0
+     - match time
+     - tick of the match
+
+A rejected command or notice is accepted at the port, has no effect and is
+counted in ``REJECTED``.
+
+Expiry message (``exp_data``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:64
+     - sequence number, from 0 after ``rst_n``, one more for each message
+   * - 63:53
+     - handle
+   * - 52:50
+     - gen
+   * - 49
+     - 1 for a session-close expiry
+   * - 48
+     - 1 if a trigger marked the order
+   * - 47:0
+     - expiry tick, or the close tick for a session-close expiry
+
+``exp_valid`` is high for one cycle per message. A message is sent only with a
+credit in hand. The block holds ``EXP_CREDITS`` = 8 credits after ``rst_n`` and
+gains one in each cycle in which ``exp_credit`` is high.
+
+Market state (``me_mkt_state``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - State
+   * - 0
+     - closed
+   * - 1
+     - pre-open
+   * - 2
+     - open
+   * - 3
+     - auction
+   * - 4
+     - halt
+   * - 5 to 7
+     - taken as open
+
+A move from any other state to closed is a session close.
+
+Registers
+---------
+
+APB accesses take no wait states. An access to an address not listed sets
+``apb_pslverr`` and reads zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - rw
+     - 0
+     - [0] RUN: the walker and the shaper work
+   * - 0x004
+     - SLOT_SHIFT
+     - rw
+     - 10
+     - [4:0] log2 of the level 0 slot width in ticks
+   * - 0x008
+     - TOKEN_RATE
+     - rw
+     - 0x0080
+     - [15:0] tokens added each cycle, in 1/256 units
+   * - 0x00C
+     - TOKEN_DEPTH
+     - rw
+     - 16
+     - [7:0] bucket size in tokens
+   * - 0x010
+     - STATUS
+     - ro
+     - 
+     - [0] ready, [1] session drain active, [2] time count went back
+   * - 0x014
+     - EXPIRED
+     - ro
+     - 0
+     - expiry messages sent
+   * - 0x018
+     - REJECTED
+     - ro
+     - 0
+     - commands and notices rejected
+   * - 0x01C
+     - LATE_FILLS
+     - ro
+     - 0
+     - fills whose match time is later than the order's tick
+   * - 0x020
+     - LOCK_PEAK
+     - ro
+     - 0
+     - [5:0] highest number of event entries held at once
+
+Status registers show the core's values with a delay of a few ``pclk`` cycles.
+``SLOT_SHIFT`` may be changed only while no order is armed.
