@@ -58,7 +58,7 @@ package gts_pkg;
     logic [GEN_W-1:0]    gen;
     logic                session;   // arm, modify: session expiry
     logic                full;      // fill: full fill; trigger: disarm
-    logic [TICK_W-1:0]   time;      // arm, modify: expiry tick; fill, trigger: match time
+    logic [TICK_W-1:0]   tick;      // arm, modify: expiry tick; fill, trigger: match time
     logic [STAMP_W-1:0]  stamp;     // cycle of acceptance at the port
   } event_t;
 

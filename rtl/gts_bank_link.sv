@@ -1,0 +1,745 @@
+// List engine of one bank: placements, pops and drains on the link macro and the head table.
+module gts_bank_link
+  import gts_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // PLACEMENTS FROM THE STATE PIPELINE
+  input  logic                    place_write,
+  input  logic                    place_valid,
+  input  logic [WORD_W-1:0]       place_word,
+  input  logic [TICK_W-1:0]       place_slot,
+  input  logic                    place_session,
+  input  logic                    place_epoch,
+  input  logic                    place_linked,
+  input  logic                    place_credit,
+  input  logic                    place_refused,
+  output logic                    link_credit,
+
+  // POPS TO THE STATE PIPELINE
+  output logic                    pop_valid,
+  output logic [WORD_W-1:0]       pop_word,
+  output logic                    pop_reserved,
+  output logic                    pop_session,
+  output logic [QIDX_W-1:0]       pop_qidx,
+  output logic                    pop_epoch,
+  output logic                    close_capture,
+  input  logic                    pop_take,
+  input  logic                    pop_replace,
+  input  logic                    push_busy,
+
+  // HEAD TABLE
+  output logic                    head_req_valid,
+  output logic                    head_req_write,
+  output logic [LIST_W-1:0]       head_req_list,
+  output logic [WORD_W:0]         head_req_data,
+  input  logic                    head_gnt,
+  input  logic [WORD_W:0]         head_rdata,
+
+  // DRAINS AND WALKER
+  input  logic                    drain_start,
+  input  logic [LIST_W-1:0]       drain_list,
+  input  logic                    drain_kind,
+  output logic                    drain_done,
+  input  logic                    sess_drain_active,
+  input  logic                    sess_drain_epoch,
+  input  logic                    walker_hold,
+  output logic                    insert_busy,
+  input  logic [TICK_W-1:0]       walker_slot,
+
+  // QUEUE RESERVATIONS
+  output logic [1:0]              rsv_req,
+  input  logic [1:0]              rsv_gnt,
+  input  logic [1:0][QIDX_W-1:0]  rsv_idx,
+
+  // LINK MACRO
+  output logic                    link_ce,
+  output logic                    link_we,
+  output logic [WORD_W-1:0]       link_addr,
+  output logic [31:0]             link_wdata,
+  input  logic [31:0]             link_rdata
+);
+
+  localparam int OPS     = 6;   // four list credits and two pops that may be placed again
+  localparam int POP_MAX = 2;
+
+  typedef struct packed {
+    logic               dead;     // superseded by a pop of the same word
+    logic [WORD_W-1:0]  word;
+    logic [TICK_W-1:0]  slot;
+    logic               session;
+    logic               epoch;
+    logic               linked;
+    logic               credit;
+  } place_t;
+
+  typedef struct packed {
+    logic [WORD_W-1:0]  word;
+    logic               reserved;
+    logic               session;
+    logic [QIDX_W-1:0]  qidx;
+    logic               epoch;
+  } pop_entry_t;
+
+  typedef enum logic [4:0] {
+    L_IDLE,
+    L_SELECT,
+    L_CHECK,
+    L_UNLINK_HEAD_READ,
+    L_UNLINK_HEAD_DATA,
+    L_UNLINK_DECIDE,
+    L_UNLINK_HEAD_WRITE,
+    L_UNLINK_NEXT_READ,
+    L_UNLINK_NEXT_WRITE,
+    L_INSERT_HEAD_READ,
+    L_INSERT_HEAD_DATA,
+    L_INSERT_WRITE,
+    L_INSERT_OLD_READ,
+    L_INSERT_OLD_WRITE,
+    L_FINISH,
+    L_POP_HEAD_READ,
+    L_POP_HEAD_DATA,
+    L_POP_LINK_READ,
+    L_POP_LINK_DATA,
+    L_POP_RESERVE,
+    L_POP_HEAD_WRITE
+  } link_phase_t;
+
+  link_phase_t phase;
+  link_word_t  link_read;
+
+  assign link_read = link_rdata[26:0];
+
+  // OPERATION QUEUE
+  // Entry 0 is the head. Placements and pops that are placed again share it,
+  // so they run in the order the state pipeline produced them.
+  place_t [OPS-1:0] op_queue;
+  logic [2:0]       op_count;
+  logic [2:0]       op_keep;
+  logic             op_dequeue;
+  place_t           op_head;
+  place_t           op_new;
+  logic [OPS-1:0]   op_superseded;
+
+  assign op_head = op_queue[0];
+  assign op_keep = op_count - {2'd0, op_dequeue};
+
+  always_comb begin
+    op_new.dead    = 1'b0;
+    op_new.word    = place_word;
+    op_new.slot    = place_slot;
+    op_new.session = place_session;
+    op_new.epoch   = place_epoch;
+    op_new.linked  = place_linked;
+    op_new.credit  = place_credit;
+  end
+
+  // A pop's state operation places the node from the latest state word, so
+  // every placement of that word queued before it is dropped.
+  always_comb begin
+    for (int i = 0; i < OPS; i++) begin
+      op_superseded[i] = pop_take && (op_queue[i].word == pop_word) && op_queue[i].credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_count <= '0;
+    end else begin
+      op_count <= op_keep + {2'd0, place_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OPS; i++) begin
+      if (place_write && op_keep == 3'(i)) begin
+        op_queue[i] <= op_new;
+      end else if (op_dequeue && i < OPS - 1) begin
+        op_queue[i]      <= op_queue[(i + 1) % OPS];
+        op_queue[i].dead <= op_queue[(i + 1) % OPS].dead || op_superseded[(i + 1) % OPS];
+      end else begin
+        op_queue[i].dead <= op_queue[i].dead || op_superseded[i];
+      end
+    end
+  end
+
+  // POP FIFO
+  pop_entry_t [POP_MAX-1:0] pop_fifo;
+  logic [1:0]               pop_count;
+  logic [1:0]               pop_keep;
+  logic                     pop_push;
+  pop_entry_t               pop_in;
+
+  assign pop_keep     = pop_count - {1'b0, pop_take};
+  assign pop_valid    = (pop_count != 2'd0);
+  assign pop_word     = pop_fifo[0].word;
+  assign pop_reserved = pop_fifo[0].reserved;
+  assign pop_session  = pop_fifo[0].session;
+  assign pop_qidx     = pop_fifo[0].qidx;
+  assign pop_epoch    = pop_fifo[0].epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_count <= '0;
+    end else begin
+      pop_count <= pop_keep + {1'b0, pop_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_push && pop_keep == 2'd0) begin
+      pop_fifo[0] <= pop_in;
+    end else if (pop_take) begin
+      pop_fifo[0] <= pop_fifo[1];
+    end
+    if (pop_push && pop_keep == 2'd1) begin
+      pop_fifo[1] <= pop_in;
+    end
+  end
+
+  // OUTSTANDING POPS
+  // Counts pops from their head write until the state pipeline drops or
+  // expires the node, or its placement again has finished. It bounds the
+  // operation queue and tells when a drain is complete.
+  logic [1:0] pops_open;
+  logic       op_finish;
+  logic       op_skip;
+  logic       op_credit;
+  logic       op_release;
+
+  assign op_release = (op_finish && !op_credit) || (op_skip && !op_head.credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pops_open <= '0;
+    end else begin
+      pops_open <= pops_open + {1'b0, pop_push} - {1'b0, pop_take && !pop_replace} - {1'b0, op_release};
+    end
+  end
+
+  // LIST CREDIT RETURN
+  logic [2:0] credit_owed;
+  logic [2:0] credit_sum;
+
+  assign credit_sum = credit_owed + {2'd0, place_refused} + {2'd0, op_finish && op_credit}
+                      + {2'd0, op_skip && op_head.credit};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_owed <= '0;
+      link_credit <= 1'b0;
+    end else begin
+      link_credit <= (credit_sum != 3'd0);
+      credit_owed <= credit_sum - {2'd0, credit_sum != 3'd0};
+    end
+  end
+
+  // WALKER POSITION
+  // The limits are registered, so a placement starts only after the hold has
+  // been low for two cycles and the limits follow the walker's slot.
+  logic                walker_hold_q;
+  logic [TICK_W-8:0]   level1_limit;   // (W >> 8) + 64
+  logic [TICK_W-14:0]  level2_limit;   // (W >> 14) + 64
+  logic [5:0]          level2_last;    // (W >> 14) + 63 mod 64
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_hold_q <= 1'b1;
+    end else begin
+      walker_hold_q <= walker_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    level1_limit <= {1'b0, walker_slot[TICK_W-1:8]} + (TICK_W-7)'(64);
+    level2_limit <= {1'b0, walker_slot[TICK_W-1:14]} + (TICK_W-13)'(64);
+    level2_last  <= walker_slot[19:14] - 6'd1;
+  end
+
+  // TARGET COMPARE
+  logic [TICK_W-1:0] due_diff;
+  logic              cmp_due;
+  logic              cmp_period;
+  logic              cmp_level1;
+  logic              cmp_level2;
+
+  assign due_diff = walker_slot - op_head.slot;
+
+  always_ff @(posedge clk) begin
+    cmp_due    <= !due_diff[TICK_W-1];
+    cmp_period <= (op_head.slot[TICK_W-1:8] == walker_slot[TICK_W-1:8]);
+    cmp_level1 <= ({1'b0, op_head.slot[TICK_W-1:8]} < level1_limit);
+    cmp_level2 <= ({1'b0, op_head.slot[TICK_W-1:14]} < level2_limit);
+  end
+
+  // CURRENT OPERATION
+  logic [WORD_W-1:0] op_word;
+  logic [19:0]       op_slot;      // slot bits that name a list
+  logic              op_session;
+  logic              op_epoch;
+  logic              op_linked;
+  logic [LIST_W-1:0] op_target;
+  logic [LIST_W-1:0] target;
+  link_word_t        node_link;    // link word of the node being placed
+  logic              head_valid;   // registered head table data
+  logic [WORD_W-1:0] head_word;
+  logic              is_head;
+  logic              same_list;
+  logic              head_idle;
+
+  always_comb begin
+    if (op_session) begin
+      target = {LVL_SESSION, 7'd0, op_epoch};
+    end else if (cmp_due) begin
+      target = {LVL_0, walker_slot[7:0]};
+    end else if (cmp_period) begin
+      target = {LVL_0, op_slot[7:0]};
+    end else if (cmp_level1) begin
+      target = {LVL_1, 2'd0, op_slot[13:8]};
+    end else if (cmp_level2) begin
+      target = {LVL_2, 2'd0, op_slot[19:14]};
+    end else begin
+      target = {LVL_2, 2'd0, level2_last};
+    end
+  end
+
+  assign is_head   = head_valid && (head_word == op_word);
+  assign same_list = (node_link.list == op_target);
+  assign head_idle = !head_req_valid || head_gnt;
+
+  // DRAINS
+  logic              drain_active;
+  logic              drain_empty;
+  logic              drain_cascade;
+  logic [LIST_W-1:0] drain_list_q;
+  logic              sess_empty;
+  logic              sess_epoch_q;
+
+  // POP IN PROGRESS
+  logic [LIST_W-1:0] pop_list;
+  logic              pop_reserve;
+  logic              pop_from_session;
+  logic              pop_list_epoch;
+  logic              rsv_have;
+  logic [QIDX_W-1:0] rsv_index;
+
+  // START OF WORK
+  logic entry_pending;
+  logic start_place;
+  logic start_drain;
+  logic start_session;
+
+  always_comb begin
+    entry_pending = 1'b0;
+    for (int i = 0; i < POP_MAX; i++) begin
+      if (pop_count > 2'(i) && pop_fifo[i].word == op_head.word) begin
+        entry_pending = 1'b1;
+      end
+    end
+  end
+
+  assign op_skip       = (phase == L_IDLE) && (op_count != 3'd0) && (op_head.dead || entry_pending);
+  assign start_place   = (phase == L_IDLE) && (op_count != 3'd0) && !op_head.dead && !entry_pending
+                         && !walker_hold && !walker_hold_q;
+  assign start_drain   = (phase == L_IDLE) && (op_count == 3'd0) && drain_active && !drain_empty
+                         && (pops_open < 2'(POP_MAX));
+  assign start_session = (phase == L_IDLE) && (op_count == 3'd0) && !drain_active
+                         && sess_drain_active && !sess_empty && (pops_open == 2'd0) && !push_busy;
+  assign op_dequeue    = op_skip || start_place;
+  assign close_capture = start_session;
+  assign pop_in.word     = head_word;
+  assign pop_in.reserved = pop_reserve;
+  assign pop_in.session  = pop_from_session;
+  assign pop_in.qidx     = rsv_index;
+  assign pop_in.epoch    = pop_list_epoch;
+  assign pop_push        = (phase == L_POP_HEAD_WRITE) && head_gnt;
+
+  // SEQUENCER
+  logic head_load;
+  logic head_load_write;
+  logic [LIST_W-1:0] head_load_list;
+  logic [WORD_W:0]   head_load_data;
+  logic head_load_last;
+  logic pop_ready;
+
+  assign pop_ready = !pop_reserve || rsv_have || (|(rsv_gnt & rsv_req));
+
+  always_comb begin
+    head_load       = 1'b0;
+    head_load_write = 1'b0;
+    head_load_list  = op_target;
+    head_load_data  = {1'b1, op_word};
+    head_load_last  = 1'b0;
+    op_finish       = 1'b0;
+    case (phase)
+      L_IDLE: begin
+        if (start_drain) begin
+          head_load      = 1'b1;
+          head_load_list = drain_list_q;
+        end else if (start_session) begin
+          head_load      = 1'b1;
+          head_load_list = {LVL_SESSION, 7'd0, sess_drain_epoch};
+        end
+      end
+      L_SELECT: begin
+        if (!op_linked) begin
+          head_load      = 1'b1;
+          head_load_list = target;
+        end
+      end
+      L_CHECK: begin
+        if (same_list) begin
+          op_finish = 1'b1;
+        end else begin
+          head_load      = 1'b1;
+          head_load_list = node_link.list;
+        end
+      end
+      L_UNLINK_DECIDE: begin
+        if (is_head) begin
+          head_load       = 1'b1;
+          head_load_write = 1'b1;
+          head_load_list  = node_link.list;
+          head_load_data  = {node_link.next_valid, node_link.next};
+        end else if (!node_link.next_valid) begin
+          head_load = 1'b1;
+        end
+      end
+      L_UNLINK_HEAD_WRITE: begin
+        head_load = head_gnt;
+      end
+      L_UNLINK_NEXT_WRITE: begin
+        head_load = 1'b1;
+      end
+      L_INSERT_HEAD_DATA: begin
+        head_load       = 1'b1;
+        head_load_write = 1'b1;
+        head_load_last  = 1'b1;
+      end
+      L_INSERT_WRITE: begin
+        op_finish = !head_valid && head_idle;
+      end
+      L_INSERT_OLD_WRITE: begin
+        op_finish = head_idle;
+      end
+      L_FINISH: begin
+        op_finish = head_idle;
+      end
+      L_POP_LINK_DATA: begin
+        if (pop_ready) begin
+          head_load       = 1'b1;
+          head_load_write = 1'b1;
+          head_load_list  = pop_list;
+          head_load_data  = {link_read.next_valid, link_read.next};
+        end
+      end
+      L_POP_RESERVE: begin
+        if (pop_ready) begin
+          head_load       = 1'b1;
+          head_load_write = 1'b1;
+          head_load_list  = pop_list;
+          head_load_data  = {link_read.next_valid, link_read.next};
+        end
+      end
+      default: begin
+        head_load = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= L_IDLE;
+    end else begin
+      case (phase)
+        L_IDLE: begin
+          if (start_place) begin
+            phase <= L_SELECT;
+          end else if (start_drain || start_session) begin
+            phase <= L_POP_HEAD_READ;
+          end
+        end
+        L_SELECT: begin
+          phase <= op_linked ? L_CHECK : L_INSERT_HEAD_READ;
+        end
+        L_CHECK: begin
+          phase <= same_list ? L_IDLE : L_UNLINK_HEAD_READ;
+        end
+        L_UNLINK_HEAD_READ: begin
+          if (head_gnt) begin
+            phase <= L_UNLINK_HEAD_DATA;
+          end
+        end
+        L_UNLINK_HEAD_DATA: begin
+          phase <= L_UNLINK_DECIDE;
+        end
+        L_UNLINK_DECIDE: begin
+          if (is_head) begin
+            phase <= L_UNLINK_HEAD_WRITE;
+          end else if (node_link.next_valid) begin
+            phase <= L_UNLINK_NEXT_READ;
+          end else begin
+            phase <= L_INSERT_HEAD_READ;
+          end
+        end
+        L_UNLINK_HEAD_WRITE: begin
+          if (head_gnt) begin
+            phase <= L_INSERT_HEAD_READ;
+          end
+        end
+        L_UNLINK_NEXT_READ: begin
+          phase <= L_UNLINK_NEXT_WRITE;
+        end
+        L_UNLINK_NEXT_WRITE: begin
+          phase <= L_INSERT_HEAD_READ;
+        end
+        L_INSERT_HEAD_READ: begin
+          if (head_gnt) begin
+            phase <= L_INSERT_HEAD_DATA;
+          end
+        end
+        L_INSERT_HEAD_DATA: begin
+          phase <= L_INSERT_WRITE;
+        end
+        L_INSERT_WRITE: begin
+          if (head_valid) begin
+            phase <= L_INSERT_OLD_READ;
+          end else begin
+            phase <= head_idle ? L_IDLE : L_FINISH;
+          end
+        end
+        L_INSERT_OLD_READ: begin
+          phase <= L_INSERT_OLD_WRITE;
+        end
+        L_INSERT_OLD_WRITE: begin
+          phase <= head_idle ? L_IDLE : L_FINISH;
+        end
+        L_FINISH: begin
+          if (head_idle) begin
+            phase <= L_IDLE;
+          end
+        end
+        L_POP_HEAD_READ: begin
+          if (head_gnt) begin
+            phase <= L_POP_HEAD_DATA;
+          end
+        end
+        L_POP_HEAD_DATA: begin
+          phase <= head_rdata[WORD_W] ? L_POP_LINK_READ : L_IDLE;
+        end
+        L_POP_LINK_READ: begin
+          phase <= L_POP_LINK_DATA;
+        end
+        L_POP_LINK_DATA: begin
+          phase <= pop_ready ? L_POP_HEAD_WRITE : L_POP_RESERVE;
+        end
+        L_POP_RESERVE: begin
+          if (pop_ready) begin
+            phase <= L_POP_HEAD_WRITE;
+          end
+        end
+        L_POP_HEAD_WRITE: begin
+          if (head_gnt) begin
+            phase <= L_IDLE;
+          end
+        end
+        default: begin
+          phase <= L_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // OPERATION REGISTERS
+  always_ff @(posedge clk) begin
+    if (start_place) begin
+      op_word    <= op_head.word;
+      op_slot    <= op_head.slot[19:0];
+      op_session <= op_head.session;
+      op_epoch   <= op_head.epoch;
+      op_linked  <= op_head.linked;
+      op_credit  <= op_head.credit;
+    end
+    if (phase == L_SELECT) begin
+      op_target <= target;
+      node_link <= link_read;
+    end
+    if (phase == L_UNLINK_HEAD_DATA || phase == L_INSERT_HEAD_DATA || phase == L_POP_HEAD_DATA) begin
+      head_valid <= head_rdata[WORD_W];
+      head_word  <= head_rdata[WORD_W-1:0];
+    end
+  end
+
+  // HEAD TABLE REQUEST
+  logic head_req_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_req_valid <= 1'b0;
+    end else if (head_load) begin
+      head_req_valid <= 1'b1;
+    end else if (head_gnt) begin
+      head_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_req_write <= head_load_write;
+      head_req_list  <= head_load_list;
+      head_req_data  <= head_load_data;
+      head_req_last  <= head_load_last;
+    end
+  end
+
+  // INSERT BUSY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_busy <= 1'b0;
+    end else if (start_place) begin
+      insert_busy <= 1'b1;
+    end else if ((head_req_valid && head_gnt && head_req_last) || (phase == L_CHECK && same_list)) begin
+      insert_busy <= 1'b0;
+    end
+  end
+
+  // POP CONTROL
+  always_ff @(posedge clk) begin
+    if (start_drain) begin
+      pop_list         <= drain_list_q;
+      pop_reserve      <= !drain_cascade;
+      pop_from_session <= 1'b0;
+      pop_list_epoch   <= 1'b0;
+    end else if (start_session) begin
+      pop_list         <= {LVL_SESSION, 7'd0, sess_drain_epoch};
+      pop_reserve      <= 1'b1;
+      pop_from_session <= 1'b1;
+      pop_list_epoch   <= sess_drain_epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsv_req  <= '0;
+      rsv_have <= 1'b0;
+    end else begin
+      if (phase == L_POP_HEAD_DATA && head_rdata[WORD_W] && pop_reserve) begin
+        rsv_req[pop_from_session] <= 1'b1;
+      end else begin
+        rsv_req <= rsv_req & ~rsv_gnt;
+      end
+      if (|(rsv_gnt & rsv_req)) begin
+        rsv_have <= 1'b1;
+      end else if (pop_push) begin
+        rsv_have <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsv_gnt[0] && rsv_req[0]) begin
+      rsv_index <= rsv_idx[0];
+    end else if (rsv_gnt[1] && rsv_req[1]) begin
+      rsv_index <= rsv_idx[1];
+    end
+  end
+
+  // DRAIN CONTROL
+  logic sess_insert;
+
+  assign sess_insert = head_req_valid && head_gnt && head_req_write && head_req_data[WORD_W]
+                       && (head_req_list[LIST_W-1:LIST_W-2] == LVL_SESSION);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_active <= 1'b0;
+      drain_empty  <= 1'b0;
+      drain_done   <= 1'b0;
+      sess_empty   <= 1'b0;
+      sess_epoch_q <= 1'b0;
+    end else begin
+      drain_done <= 1'b0;
+      if (drain_start) begin
+        drain_active <= 1'b1;
+        drain_empty  <= 1'b0;
+      end else if (phase == L_POP_HEAD_DATA && !head_rdata[WORD_W] && !pop_from_session) begin
+        drain_empty <= 1'b1;
+      end else if (drain_active && drain_empty && pops_open == 2'd0) begin
+        drain_active <= 1'b0;
+        drain_done   <= 1'b1;
+      end
+      sess_epoch_q <= sess_drain_epoch;
+      if (!sess_drain_active || sess_drain_epoch != sess_epoch_q || sess_insert) begin
+        sess_empty <= 1'b0;
+      end else if (phase == L_POP_HEAD_DATA && !head_rdata[WORD_W] && pop_from_session) begin
+        sess_empty <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      drain_list_q  <= drain_list;
+      drain_cascade <= drain_kind;
+    end
+  end
+
+  // LINK MACRO PORT
+  always_comb begin
+    link_ce    = 1'b0;
+    link_we    = 1'b0;
+    link_addr  = op_word;
+    link_wdata = '0;
+    case (phase)
+      L_IDLE: begin
+        link_ce   = start_place && op_head.linked;
+        link_addr = op_head.word;
+      end
+      L_CHECK: begin
+        link_ce   = !same_list;
+        link_addr = node_link.prev;
+      end
+      L_UNLINK_DECIDE: begin
+        link_ce    = !is_head;
+        link_we    = 1'b1;
+        link_addr  = node_link.prev;
+        link_wdata = {link_rdata[31:17], node_link.next_valid, node_link.next, link_rdata[7:0]};
+      end
+      L_UNLINK_NEXT_READ: begin
+        link_ce   = 1'b1;
+        link_addr = node_link.next;
+      end
+      L_UNLINK_NEXT_WRITE: begin
+        link_ce    = 1'b1;
+        link_we    = 1'b1;
+        link_addr  = node_link.next;
+        link_wdata = {link_rdata[31:8], node_link.prev};
+      end
+      L_INSERT_WRITE: begin
+        link_ce    = 1'b1;
+        link_we    = 1'b1;
+        link_addr  = op_word;
+        link_wdata = {5'd0, op_target, head_valid, head_word, 8'd0};
+      end
+      L_INSERT_OLD_READ: begin
+        link_ce   = 1'b1;
+        link_addr = head_word;
+      end
+      L_INSERT_OLD_WRITE: begin
+        link_ce    = 1'b1;
+        link_we    = 1'b1;
+        link_addr  = head_word;
+        link_wdata = {link_rdata[31:8], op_word};
+      end
+      L_POP_LINK_READ: begin
+        link_ce   = 1'b1;
+        link_addr = head_word;
+      end
+      default: begin
+        link_ce = 1'b0;
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,495 @@
+// State pipeline of one bank: events, commit confirms and pops on the state macro.
+module gts_bank_state
+  import gts_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // EVENTS AND CONFIRMS
+  input  logic [1:0]              ev_valid,
+  input  event_t [1:0]            ev,
+  input  logic [1:0][ENTRY_W-1:0] ev_entry,
+  input  logic                    cf_valid,
+  input  logic [WORD_W-1:0]       cf_word,
+  input  logic [ENTRY_W-1:0]      cf_entry,
+  output logic                    rel_valid,
+  output logic [ENTRY_W-1:0]      rel_entry,
+  output logic                    ev_credit,
+  output logic                    late_fill,
+  output logic                    reject,
+  output logic                    clear_done,
+
+  // EXPIRY QUEUES
+  output logic [1:0]              kill_valid,
+  output logic [QIDX_W-1:0]       kill_idx,
+  output logic [1:0]              push_valid,
+  output push_t                   push_data,
+  input  logic [1:0]              push_ready,
+
+  // TIME
+  input  logic                    cur_epoch,
+  input  logic [TICK_W-1:0]       close_tick,
+  input  logic [TICK_W-1:0]       now_tick,
+  input  logic [4:0]              slot_shift,
+
+  // STATE MACRO
+  output logic                    state_ce,
+  output logic                    state_we,
+  output logic [WORD_W-1:0]       state_addr,
+  output state_word_t             state_wdata,
+  input  state_word_t             state_rdata,
+
+  // PLACEMENTS TO THE LINK ENGINE
+  output logic                    place_write,    // entry data, written past the queue tail
+  output logic                    place_valid,    // the entry counts
+  output logic [WORD_W-1:0]       place_word,
+  output logic [TICK_W-1:0]       place_slot,
+  output logic                    place_session,
+  output logic                    place_epoch,
+  output logic                    place_linked,
+  output logic                    place_credit,   // holds a list credit
+  output logic                    place_refused,  // arm or modify rejected
+
+  // POPS FROM THE LINK ENGINE
+  input  logic                    pop_valid,
+  input  logic [WORD_W-1:0]       pop_word,
+  input  logic                    pop_reserved,   // a queue entry is reserved
+  input  logic                    pop_session,    // popped from a draining session list
+  input  logic [QIDX_W-1:0]       pop_qidx,
+  input  logic                    pop_epoch,
+  input  logic                    close_capture,  // a session pop starts
+  output logic                    pop_take,
+  output logic                    pop_replace,
+  output logic                    push_busy
+);
+
+  typedef struct packed {
+    logic [2:0]         op;
+    logic [WORD_W-1:0]  word;
+    logic [GEN_W-1:0]   gen;
+    logic               session;
+    logic               full;
+    logic [TICK_W-1:0]  tick;
+    logic [ENTRY_W-1:0] entry;
+  } bank_event_t;
+
+  typedef struct packed {
+    logic [WORD_W-1:0]  word;
+    logic [ENTRY_W-1:0] entry;
+  } confirm_t;
+
+  typedef enum logic [2:0] {
+    S_CLEAR,
+    S_IDLE,
+    S_EVENT,
+    S_POP_READ,
+    S_POP_DECIDE
+  } phase_t;
+
+  function automatic bank_event_t to_bank_event(event_t e, logic [ENTRY_W-1:0] entry);
+    bank_event_t b;
+    b.op      = e.op;
+    b.word    = e.handle[HANDLE_W-1:3];
+    b.gen     = e.gen;
+    b.session = e.session;
+    b.full    = e.full;
+    b.tick    = e[STAMP_W +: TICK_W];   // expiry tick or match time, above the stamp
+    b.entry   = entry;
+    return b;
+  endfunction
+
+  phase_t phase;
+
+  // EVENT FIFO
+  // Two entries are enough because the lock table grants at most two events
+  // to a bank until their credits come back. Entry 0 is always the head.
+  bank_event_t [1:0] ev_fifo;
+  logic [1:0]        ev_count;
+  logic [1:0]        ev_keep;
+  logic [1:0]        ev_arrive;
+  logic              ev_take;
+  bank_event_t       ev_in_first;
+  bank_event_t       ev_in_second;
+
+  assign ev_in_first  = ev_valid[0] ? to_bank_event(ev[0], ev_entry[0]) : to_bank_event(ev[1], ev_entry[1]);
+  assign ev_in_second = to_bank_event(ev[1], ev_entry[1]);
+  assign ev_arrive    = {1'b0, ev_valid[0]} + {1'b0, ev_valid[1]};
+  assign ev_take      = (phase == S_EVENT);
+  assign ev_keep      = ev_count - {1'b0, ev_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_count <= '0;
+    end else begin
+      ev_count <= ev_keep + ev_arrive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ev_keep == 2'd0 && ev_arrive != 2'd0) begin
+      ev_fifo[0] <= ev_in_first;
+    end else if (ev_take) begin
+      ev_fifo[0] <= ev_fifo[1];
+    end
+    if (ev_keep == 2'd0 && ev_arrive == 2'd2) begin
+      ev_fifo[1] <= ev_in_second;
+    end else if (ev_keep == 2'd1 && ev_arrive != 2'd0) begin
+      ev_fifo[1] <= ev_in_first;
+    end
+  end
+
+  // CONFIRM FIFO
+  confirm_t [7:0] cf_fifo;
+  logic [2:0]     cf_wr_ptr;
+  logic [2:0]     cf_rd_ptr;
+  logic [3:0]     cf_count;
+  logic           cf_take;
+  confirm_t       cf_head;
+
+  assign cf_head = cf_fifo[cf_rd_ptr];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cf_wr_ptr <= '0;
+      cf_rd_ptr <= '0;
+      cf_count  <= '0;
+    end else begin
+      if (cf_valid) begin
+        cf_wr_ptr <= cf_wr_ptr + 3'd1;
+      end
+      if (cf_take) begin
+        cf_rd_ptr <= cf_rd_ptr + 3'd1;
+      end
+      cf_count <= cf_count + {3'd0, cf_valid} - {3'd0, cf_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cf_valid) begin
+      cf_fifo[cf_wr_ptr].word  <= cf_word;
+      cf_fifo[cf_wr_ptr].entry <= cf_entry;
+    end
+  end
+
+  // PUSH REGISTER
+  // A session pop starts only while the register is empty and no other pop
+  // is open, so the close tick is taken into it when the pop is made.
+  logic  push_full;
+  logic  push_qid;
+  push_t push_reg;
+  logic  push_done;
+  logic  push_load;
+  logic  push_match;    // event word owns the entry in the push register
+  logic  kill_to_push;
+
+  assign push_done = push_full && push_ready[push_qid];
+
+  assign push_valid[0] = push_full && !push_qid;
+  assign push_valid[1] = push_full && push_qid;
+
+  // A kill in the cycle the queue takes the entry must still land, so the
+  // live bit leaves the bank already cleared.
+  always_comb begin
+    push_data      = push_reg;
+    push_data.live = push_reg.live && !kill_to_push;
+  end
+
+  // SCHEDULE
+  logic ev_waiting;
+  logic ev_arriving;
+  logic start_event;
+  logic start_confirm;
+  logic start_pop;
+  logic [WORD_W-1:0] clear_addr;
+
+  assign ev_waiting    = (ev_count != 2'd0);
+  assign ev_arriving   = |ev_valid;
+  assign start_event   = (phase == S_IDLE) && ev_waiting;
+  assign start_confirm = (phase == S_IDLE) && !ev_waiting && !ev_arriving && (cf_count != 4'd0);
+  assign start_pop     = (phase == S_IDLE) && !ev_waiting && !ev_arriving && (cf_count == 4'd0)
+                         && pop_valid && !(pop_reserved && push_full);
+  assign cf_take       = start_confirm;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase      <= S_CLEAR;
+      clear_addr <= '0;
+      clear_done <= 1'b0;
+    end else begin
+      case (phase)
+        S_CLEAR: begin
+          clear_addr <= clear_addr + 8'd1;
+          if (clear_addr == 8'hff) begin
+            phase      <= S_IDLE;
+            clear_done <= 1'b1;
+          end
+        end
+        S_IDLE: begin
+          if (start_event) begin
+            phase <= S_EVENT;
+          end else if (start_pop) begin
+            phase <= S_POP_READ;
+          end
+        end
+        S_EVENT: begin
+          phase <= S_IDLE;
+        end
+        S_POP_READ: begin
+          phase <= S_POP_DECIDE;
+        end
+        default: begin
+          phase <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // EVENT DECISION
+  bank_event_t event_head;
+  state_word_t event_word;
+  logic        gen_match;
+  logic        was_armed;
+  logic        was_expiring;
+  logic        was_live;
+  logic        is_place_op;
+  logic        event_accept;
+  logic        event_kill;
+  logic        kill_op;
+  logic [TICK_W-1:0] late_diff;
+
+  assign event_head   = ev_fifo[0];
+  assign gen_match    = (state_rdata.gen == event_head.gen);
+  assign was_armed    = (state_rdata.state == ST_ARMED);
+  assign was_expiring = (state_rdata.state == ST_EXPIRING);
+  assign was_live     = was_armed || was_expiring;
+  assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
+  assign late_diff    = event_head.tick - state_rdata.tick;
+
+  always_comb begin
+    event_accept = 1'b0;
+    kill_op      = 1'b0;
+    event_word   = state_rdata;
+    case (event_head.op)
+      OP_ARM: begin
+        event_accept = !was_live;
+        if (!was_live) begin
+          event_word.epoch   = cur_epoch;
+          event_word.gen     = event_head.gen;
+          event_word.linked  = 1'b1;
+          event_word.trig    = 1'b0;
+          event_word.session = event_head.session;
+          event_word.state   = ST_ARMED;
+          event_word.tick    = event_head.tick;
+        end
+      end
+      OP_MODIFY: begin
+        event_accept = gen_match && was_live;
+        kill_op      = 1'b1;
+        if (gen_match && was_live) begin
+          event_word.epoch   = cur_epoch;
+          event_word.linked  = 1'b1;
+          event_word.session = event_head.session;
+          event_word.state   = ST_ARMED;
+          event_word.tick    = event_head.tick;
+        end
+      end
+      OP_CANCEL: begin
+        event_accept = gen_match && was_live;
+        kill_op      = 1'b1;
+        if (gen_match && was_live) begin
+          event_word.state = ST_CANCELLED;
+        end
+      end
+      OP_FILL: begin
+        event_accept = gen_match && was_live;
+        kill_op      = event_head.full;
+        if (gen_match && was_live && event_head.full) begin
+          event_word.state = ST_FILLED;
+        end
+      end
+      OP_TRIGGER: begin
+        event_accept = gen_match && was_live;
+        kill_op      = event_head.full;
+        if (gen_match && was_live && event_head.full) begin
+          event_word.state = ST_TRIGGERED;
+        end else if (gen_match && was_armed) begin
+          event_word.trig = 1'b1;
+        end
+      end
+      default: begin
+        event_accept = 1'b0;
+      end
+    endcase
+  end
+
+  assign event_kill   = (phase == S_EVENT) && event_accept && was_expiring && kill_op;
+  assign kill_to_push = event_kill && push_match && push_full;
+  assign kill_valid[0] = event_kill && !kill_to_push && !state_rdata.qid;
+  assign kill_valid[1] = event_kill && !kill_to_push && state_rdata.qid;
+  assign kill_idx      = state_rdata.qidx;
+
+  // POP DECISION
+  // The popped word is registered first because the tick compare does not
+  // fit behind the macro output.
+  state_word_t       pop_state;
+  state_word_t       pop_new;
+  logic [TICK_W-1:0] due_diff;
+  logic              pop_armed;
+  logic              pop_due;
+  logic              pop_expire;
+  logic              pop_keep;
+
+  always_ff @(posedge clk) begin
+    if (phase == S_POP_READ) begin
+      pop_state <= state_rdata;
+    end
+  end
+
+  assign due_diff   = now_tick - pop_state.tick;
+  assign pop_due    = !due_diff[TICK_W-1];
+  assign pop_armed  = (pop_state.state == ST_ARMED);
+  assign pop_expire = pop_reserved && pop_armed
+                      && (pop_session ? (pop_state.session && (pop_state.epoch == pop_epoch))
+                                      : (!pop_state.session && pop_due));
+  assign pop_keep   = pop_armed && !pop_expire;
+  assign pop_take   = (phase == S_POP_DECIDE);
+  assign pop_replace = pop_keep;
+
+  always_comb begin
+    pop_new        = pop_state;
+    pop_new.linked = 1'b0;
+    if (pop_expire) begin
+      pop_new.state = ST_EXPIRING;
+      pop_new.qid   = pop_session;
+      pop_new.qidx  = pop_qidx;
+    end
+  end
+
+  // STATE MACRO PORT
+  always_comb begin
+    state_ce    = 1'b0;
+    state_we    = 1'b0;
+    state_addr  = event_head.word;
+    state_wdata = event_word;
+    case (phase)
+      S_CLEAR: begin
+        state_ce    = 1'b1;
+        state_we    = 1'b1;
+        state_addr  = clear_addr;
+        state_wdata = '0;
+      end
+      S_IDLE: begin
+        if (start_event) begin
+          state_ce = 1'b1;
+        end else if (start_confirm) begin
+          state_ce    = 1'b1;
+          state_we    = 1'b1;
+          state_addr  = cf_head.word;
+          state_wdata = '0;
+        end else if (start_pop) begin
+          state_ce   = 1'b1;
+          state_addr = pop_word;
+        end
+      end
+      S_EVENT: begin
+        state_ce = 1'b1;
+        state_we = 1'b1;
+      end
+      S_POP_DECIDE: begin
+        state_ce    = !pop_keep;
+        state_we    = 1'b1;
+        state_addr  = pop_word;
+        state_wdata = pop_new;
+      end
+      default: begin
+        state_ce = 1'b0;
+      end
+    endcase
+  end
+
+  // RELEASE, CREDIT AND COUNTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_valid <= 1'b0;
+      ev_credit <= 1'b0;
+      reject    <= 1'b0;
+      late_fill <= 1'b0;
+    end else begin
+      rel_valid <= (phase == S_EVENT) || start_confirm;
+      ev_credit <= (phase == S_EVENT);
+      reject    <= (phase == S_EVENT) && !event_accept;
+      late_fill <= (phase == S_EVENT) && (event_head.op == OP_FILL) && event_accept
+                   && !late_diff[TICK_W-1] && (late_diff != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == S_EVENT) begin
+      rel_entry <= event_head.entry;
+    end else if (start_confirm) begin
+      rel_entry <= cf_head.entry;
+    end
+  end
+
+  // PLACEMENT REQUEST
+  // The entry data are written into the queue every event or pop decision,
+  // and only the count depends on the macro output.
+  logic [TICK_W-1:0] shift_tick;
+
+  assign shift_tick    = (phase == S_EVENT) ? event_head.tick : pop_state.tick;
+  assign place_write   = (phase == S_EVENT) || (phase == S_POP_DECIDE);
+  assign place_valid   = ((phase == S_EVENT) && event_accept && is_place_op)
+                         || ((phase == S_POP_DECIDE) && pop_keep);
+  assign place_slot    = shift_tick >> slot_shift;
+  assign place_word    = (phase == S_EVENT) ? event_head.word : pop_word;
+  assign place_session = (phase == S_EVENT) ? event_head.session : pop_state.session;
+  assign place_epoch   = (phase == S_EVENT) ? cur_epoch : pop_state.epoch;
+  assign place_linked  = (phase == S_EVENT) && state_rdata.linked;
+  assign place_credit  = (phase == S_EVENT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_refused <= 1'b0;
+    end else begin
+      place_refused <= (phase == S_EVENT) && !event_accept && is_place_op;
+    end
+  end
+
+  // PUSH REGISTER UPDATE
+  assign push_load = (phase == S_POP_DECIDE) && pop_reserved;
+  assign push_busy = push_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_full <= 1'b0;
+    end else if (push_load) begin
+      push_full <= 1'b1;
+    end else if (push_done) begin
+      push_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_event) begin
+      push_match <= (push_reg.handle[HANDLE_W-1:3] == event_head.word);
+    end
+    if (push_load) begin
+      push_qid        <= pop_session;
+      push_reg.idx    <= pop_qidx;
+      push_reg.live   <= pop_expire;
+      push_reg.handle <= {pop_word, 3'(BANK)};
+      push_reg.gen    <= pop_state.gen;
+      push_reg.trig   <= pop_state.trig;
+    end else if (kill_to_push) begin
+      push_reg.live <= 1'b0;
+    end
+    if (push_load && !pop_session) begin
+      push_reg.tick <= pop_state.tick;
+    end else if (close_capture) begin
+      push_reg.tick <= close_tick;
+    end
+  end
+
+endmodule

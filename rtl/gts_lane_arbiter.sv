@@ -1,0 +1,105 @@
+// Two event lanes loaded from the oldest channel heads.
+module gts_lane_arbiter
+  import gts_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // CHANNEL HEADS
+  input  logic   [3:0] ch_valid,
+  input  event_t [3:0] ch_head,
+  output logic   [3:0] ch_take,
+
+  // LANES
+  output logic   [1:0] lane_valid,
+  output event_t [1:0] lane_event,
+  input  logic   [1:0] lane_grant
+);
+
+  // Stamps are compared by the sign of their 16-bit difference.
+  function automatic logic older(input logic [STAMP_W-1:0] a, input logic [STAMP_W-1:0] b);
+    logic [STAMP_W-1:0] difference;
+    difference = a - b;
+    return difference[STAMP_W-1];
+  endfunction
+
+  // AGE ORDER
+  // ahead[i][j] is set when head i goes before head j: older, or as old
+  // with the lower channel index.
+  logic [3:0][3:0] ahead;
+  logic [3:0]      first;
+  logic [3:0]      second;
+
+  always_comb begin
+    ahead = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        ahead[i][j] = !older(ch_head[j].stamp, ch_head[i].stamp);
+        ahead[j][i] = !ahead[i][j];
+      end
+    end
+  end
+
+  // RANK
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [2:0] count;
+      count = '0;
+      for (int d = 0; d < 4; d++) begin
+        count = count + 3'(ch_valid[d] & ahead[d][c]);
+      end
+      first[c]  = ch_valid[c] & (count == 3'd0);
+      second[c] = ch_valid[c] & (count == 3'd1);
+    end
+  end
+
+  // HEAD SELECT
+  event_t first_event;
+  event_t second_event;
+  logic   any_head;
+  logic   two_heads;
+
+  always_comb begin
+    first_event  = '0;
+    second_event = '0;
+    for (int c = 0; c < 4; c++) begin
+      first_event  = first_event | (first[c] ? ch_head[c] : '0);
+      second_event = second_event | (second[c] ? ch_head[c] : '0);
+    end
+  end
+
+  assign any_head  = |first;
+  assign two_heads = |second;
+
+  // LANE LOAD
+  // The oldest head goes to the lower free lane, the next one to lane 1
+  // when both lanes are free.
+  logic [1:0] free;
+  logic [1:0] load;
+
+  assign free    = ~lane_valid | lane_grant;
+  assign load[0] = free[0] & any_head;
+  assign load[1] = free[1] & (free[0] ? two_heads : any_head);
+  assign ch_take = ((free[0] | free[1]) ? first : 4'b0) | ((free[0] & free[1]) ? second : 4'b0);
+
+  // Plain enables rather than clock gates, because the unit has no test
+  // enable to keep a gate open during shift.
+  always_ff @(posedge clk) begin
+    if (load[0]) begin
+      lane_event[0] <= first_event;
+    end
+    if (load[1]) begin
+      lane_event[1] <= free[0] ? second_event : first_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid[0] <= load[0] | (lane_valid[0] & !free[0]);
+      lane_valid[1] <= load[1] | (lane_valid[1] & !free[1]);
+    end
+  end
+
+endmodule

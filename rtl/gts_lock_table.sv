@@ -1,0 +1,596 @@
+// Order lock table that serializes events and commits on each handle.
+module gts_lock_table
+  import gts_pkg::*;
+#(
+  parameter int LOCK_DEPTH   = 32,
+  parameter int COMMIT_DEPTH = 6
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            test_en,
+
+  // EVENT LANES
+  input  logic   [1:0]                    lane_valid,
+  input  event_t [1:0]                    lane_event,
+  output logic   [1:0]                    lane_grant,
+
+  // CHANNEL HEADS
+  input  logic   [3:0]                    ch_valid,
+  input  event_t [3:0]                    ch_head,
+
+  // COMMIT LANE
+  input  logic                            cm_valid,
+  input  commit_t                         cm,
+  output logic                            cm_grant,
+
+  // GRANTS TO THE CROSSBAR
+  output logic   [1:0]                    gr_valid,
+  output event_t [1:0]                    gr_event,
+  output logic   [1:0][ENTRY_W-1:0]       gr_entry,
+
+  // CONFIRMS
+  output logic                            cf_valid,
+  output logic   [ENTRY_W-1:0]            cf_entry,
+  output logic   [HANDLE_W-1:0]           cf_handle,
+  output logic                            msg_valid,
+  output expiry_t                         msg,
+
+  // RELEASES AND CREDITS
+  input  logic   [BANKS-1:0]              rel_valid,
+  input  logic   [BANKS-1:0][ENTRY_W-1:0] rel_entry,
+  input  logic   [BANKS-1:0]              ev_credit_ret,
+  input  logic   [BANKS-1:0]              link_credit_ret,
+
+  // STATUS
+  output logic   [5:0]                    peak
+);
+
+  localparam int EVENTS  = LOCK_DEPTH;
+  localparam int COMMITS = COMMIT_DEPTH;
+
+  // Stamps are compared by the sign of their 16-bit difference.
+  function automatic logic older(input logic [STAMP_W-1:0] a, input logic [STAMP_W-1:0] b);
+    logic [STAMP_W-1:0] difference;
+    difference = a - b;
+    return difference[STAMP_W-1];
+  endfunction
+
+  // ENTRIES
+  logic [EVENTS-1:0]                 ev_valid;
+  logic [EVENTS-1:0][HANDLE_W-1:0]   ev_handle;
+  logic [COMMITS-1:0]                cm_entry_valid;
+  expiry_t [COMMITS-1:0]             cm_entry;
+
+  // Allocation candidates, found one cycle ahead.
+  logic [EVENTS-1:0]                 ev_first;
+  logic [EVENTS-1:0]                 ev_second;
+  logic                              ev_first_ok;
+  logic                              ev_second_ok;
+  logic [COMMITS-1:0]                cm_first;
+  logic                              cm_first_ok;
+
+  // Bank credits as thermometer codes, bit i set while more than i credits are left.
+  logic [BANKS-1:0][1:0]             ev_credit;
+  logic [BANKS-1:0][3:0]             list_credit;
+
+  // REQUESTS
+  // Index 0 and 1 are the event lanes, index 2 is the commit lane.
+  logic [2:0]                        req_valid;
+  logic [2:0][HANDLE_W-1:0]          req_handle;
+  logic [2:0][STAMP_W-1:0]           req_stamp;
+
+  assign req_valid[0]  = lane_valid[0];
+  assign req_valid[1]  = lane_valid[1];
+  assign req_valid[2]  = cm_valid;
+  assign req_handle[0] = lane_event[0].handle;
+  assign req_handle[1] = lane_event[1].handle;
+  assign req_handle[2] = cm.handle;
+  assign req_stamp[0]  = lane_event[0].stamp;
+  assign req_stamp[1]  = lane_event[1].stamp;
+  assign req_stamp[2]  = cm.stamp;
+
+  // LOOKUP
+  logic [2:0][EVENTS-1:0]            ev_hit;
+  logic [2:0][COMMITS-1:0]           cm_hit;
+  logic [2:0]                        hit;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int e = 0; e < EVENTS; e++) begin
+        ev_hit[r][e] = ev_valid[e] & (ev_handle[e] == req_handle[r]);
+      end
+      for (int e = 0; e < COMMITS; e++) begin
+        cm_hit[r][e] = cm_entry_valid[e] & (cm_entry[e].handle == req_handle[r]);
+      end
+      hit[r] = (|ev_hit[r]) | (|cm_hit[r]);
+    end
+  end
+
+  // ARRIVAL ORDER
+  logic                              same_lanes;
+  logic                              same_lane0_commit;
+  logic                              same_lane1_commit;
+  logic                              lane1_before_lane0;
+  logic                              commit_before_lane0;
+  logic                              commit_before_lane1;
+  logic [2:0][3:0]                   head_before;
+  logic [2:0]                        blocked;
+
+  assign same_lanes          = req_handle[0] == req_handle[1];
+  assign same_lane0_commit   = req_handle[0] == req_handle[2];
+  assign same_lane1_commit   = req_handle[1] == req_handle[2];
+  assign lane1_before_lane0  = older(req_stamp[1], req_stamp[0]);
+  assign commit_before_lane0 = older(req_stamp[2], req_stamp[0]);
+  assign commit_before_lane1 = older(req_stamp[2], req_stamp[1]);
+
+  // A channel head wins a tie with the commit lane, as a lane would.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      head_before[0][c] = ch_valid[c] & (ch_head[c].handle == req_handle[0]) & older(ch_head[c].stamp, req_stamp[0]);
+      head_before[1][c] = ch_valid[c] & (ch_head[c].handle == req_handle[1]) & older(ch_head[c].stamp, req_stamp[1]);
+      head_before[2][c] = ch_valid[c] & (ch_head[c].handle == req_handle[2]) & !older(req_stamp[2], ch_head[c].stamp);
+    end
+  end
+
+  assign blocked[0] = (lane_valid[1] & same_lanes & lane1_before_lane0)
+                    | (cm_valid & same_lane0_commit & commit_before_lane0)
+                    | (|head_before[0]);
+  assign blocked[1] = (lane_valid[0] & same_lanes & !lane1_before_lane0)
+                    | (cm_valid & same_lane1_commit & commit_before_lane1)
+                    | (|head_before[1]);
+  assign blocked[2] = (lane_valid[0] & same_lane0_commit & !commit_before_lane0)
+                    | (lane_valid[1] & same_lane1_commit & !commit_before_lane1)
+                    | (|head_before[2]);
+
+  // RESOURCES
+  logic [2:0]                        bank0;
+  logic [2:0]                        bank1;
+  logic                              same_bank;
+  logic [1:0]                        list_need;
+  logic                              fits0;
+  logic                              fits1_alone;
+  logic                              fits1_pair;
+
+  assign bank0        = req_handle[0][2:0];
+  assign bank1        = req_handle[1][2:0];
+  assign same_bank    = bank0 == bank1;
+  assign list_need[0] = (lane_event[0].op == OP_ARM) | (lane_event[0].op == OP_MODIFY);
+  assign list_need[1] = (lane_event[1].op == OP_ARM) | (lane_event[1].op == OP_MODIFY);
+
+  // Lane 1 takes the second candidate and a second credit only when lane 0 is granted too.
+  assign fits0       = ev_first_ok
+                     & ev_credit[bank0][0]
+                     & (!list_need[0] | list_credit[bank0][0]);
+  assign fits1_alone = ev_first_ok
+                     & ev_credit[bank1][0]
+                     & (!list_need[1] | list_credit[bank1][0]);
+  assign fits1_pair  = ev_second_ok
+                     & ev_credit[bank1][same_bank]
+                     & (!list_need[1] | list_credit[bank1][{1'b0, same_bank & list_need[0]}]);
+
+  // GRANTS
+  logic [2:0]                        clear;
+  logic                              grant0;
+  logic                              grant1;
+  logic                              commit_alloc;
+
+  assign clear  = req_valid & ~hit & ~blocked;
+  assign grant0 = clear[0] & fits0;
+  assign grant1 = clear[1] & (grant0 ? fits1_pair : fits1_alone);
+
+  assign cm_grant     = clear[2] & (!cm.live | cm_first_ok);
+  assign commit_alloc = clear[2] & cm.live & cm_first_ok;
+
+  assign lane_grant = {grant1, grant0};
+  assign gr_valid   = {grant1, grant0};
+  assign gr_event   = lane_event;
+
+  // ENTRY INDICES
+  logic [ENTRY_W-1:0]                first_index;
+  logic [ENTRY_W-1:0]                second_index;
+
+  always_comb begin
+    first_index  = '0;
+    second_index = '0;
+    for (int e = 0; e < EVENTS; e++) begin
+      first_index  = first_index | (ev_first[e] ? ENTRY_W'(e) : '0);
+      second_index = second_index | (ev_second[e] ? ENTRY_W'(e) : '0);
+    end
+  end
+
+  assign gr_entry[0] = first_index;
+  assign gr_entry[1] = grant0 ? second_index : first_index;
+
+  // RELEASES
+  logic [EVENTS-1:0]                 ev_release;
+  logic [COMMITS-1:0]                cm_release;
+  logic [BANKS-1:0]                  release_is_event;
+
+  always_comb begin
+    ev_release = '0;
+    cm_release = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      release_is_event[b] = rel_valid[b] & (rel_entry[b] < ENTRY_W'(EVENTS));
+      for (int e = 0; e < EVENTS; e++) begin
+        ev_release[e] = ev_release[e] | (rel_valid[b] & (rel_entry[b] == ENTRY_W'(e)));
+      end
+      for (int e = 0; e < COMMITS; e++) begin
+        cm_release[e] = cm_release[e] | (rel_valid[b] & (rel_entry[b] == ENTRY_W'(EVENTS + e)));
+      end
+    end
+  end
+
+  // EVENT ENTRY UPDATE
+  logic [EVENTS-1:0]                 alloc0;
+  logic [EVENTS-1:0]                 alloc1;
+
+  assign alloc0 = grant0 ? ev_first : '0;
+  assign alloc1 = grant1 ? (grant0 ? ev_second : ev_first) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_valid <= '0;
+    end else begin
+      ev_valid <= (ev_valid & ~ev_release) | alloc0 | alloc1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < EVENTS; e++) begin
+      if (alloc0[e] | alloc1[e]) begin
+        ev_handle[e] <= alloc0[e] ? req_handle[0] : req_handle[1];
+      end
+    end
+  end
+
+  // FREE EVENT ENTRIES
+  // The search runs on entries that will be free next cycle and are not
+  // candidates now, so it does not wait for this cycle's grants.
+  logic [EVENTS-1:0]                 spare;
+  logic [EVENTS-1:0]                 spare_below;
+  logic [EVENTS-1:0]                 spare_above;
+  logic [EVENTS-1:0]                 spare_low;
+  logic [EVENTS-1:0]                 spare_high;
+  logic                              spare_any;
+  logic                              spare_two;
+
+  assign spare = (~ev_valid | ev_release) & ~ev_first & ~ev_second;
+
+  // Log-depth prefix and suffix OR
+  always_comb begin
+    spare_below = spare;
+    spare_above = spare;
+    for (int span = 1; span < EVENTS; span = span * 2) begin
+      for (int e = EVENTS - 1; e >= span; e--) begin
+        spare_below[e] = spare_below[e] | spare_below[e - span];
+      end
+      for (int e = 0; e < EVENTS - span; e++) begin
+        spare_above[e] = spare_above[e] | spare_above[e + span];
+      end
+    end
+  end
+
+  always_comb begin
+    spare_two = 1'b0;
+    for (int e = 0; e < EVENTS; e++) begin
+      if (e == 0) begin
+        spare_low[e] = spare[e];
+      end else begin
+        spare_low[e] = spare[e] & !spare_below[e - 1];
+        spare_two    = spare_two | (spare[e] & spare_below[e - 1]);
+      end
+      if (e == EVENTS - 1) begin
+        spare_high[e] = spare[e];
+      end else begin
+        spare_high[e] = spare[e] & !spare_above[e + 1];
+      end
+    end
+  end
+
+  assign spare_any = spare_below[EVENTS-1];
+
+  // NEXT CANDIDATES
+  // Candidates for none, one and two grants are prepared before the grants
+  // settle, and the grant count picks one pair at the end.
+  logic [EVENTS-1:0]                 keep_first;
+  logic [EVENTS-1:0]                 keep_second;
+  logic                              keep_first_ok;
+  logic                              keep_second_ok;
+  logic [EVENTS-1:0]                 shift_first;
+  logic [EVENTS-1:0]                 shift_second;
+  logic                              shift_first_ok;
+  logic                              shift_second_ok;
+
+  always_comb begin
+    if (ev_second_ok) begin
+      keep_first     = ev_first;
+      keep_first_ok  = 1'b1;
+      keep_second    = ev_second;
+      keep_second_ok = 1'b1;
+    end else if (ev_first_ok) begin
+      keep_first     = ev_first;
+      keep_first_ok  = 1'b1;
+      keep_second    = spare_low;
+      keep_second_ok = spare_any;
+    end else begin
+      keep_first     = spare_low;
+      keep_first_ok  = spare_any;
+      keep_second    = spare_high;
+      keep_second_ok = spare_two;
+    end
+  end
+
+  always_comb begin
+    if (ev_second_ok) begin
+      shift_first     = ev_second;
+      shift_first_ok  = 1'b1;
+      shift_second    = spare_low;
+      shift_second_ok = spare_any;
+    end else begin
+      shift_first     = spare_low;
+      shift_first_ok  = spare_any;
+      shift_second    = spare_high;
+      shift_second_ok = spare_two;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_first     <= EVENTS'(1);
+      ev_second    <= EVENTS'(2);
+      ev_first_ok  <= 1'b1;
+      ev_second_ok <= 1'b1;
+    end else if (grant0 & grant1) begin
+      ev_first     <= spare_low;
+      ev_second    <= spare_high;
+      ev_first_ok  <= spare_any;
+      ev_second_ok <= spare_two;
+    end else if (grant0 | grant1) begin
+      ev_first     <= shift_first;
+      ev_second    <= shift_second;
+      ev_first_ok  <= shift_first_ok;
+      ev_second_ok <= shift_second_ok;
+    end else begin
+      ev_first     <= keep_first;
+      ev_second    <= keep_second;
+      ev_first_ok  <= keep_first_ok;
+      ev_second_ok <= keep_second_ok;
+    end
+  end
+
+  // BANK CREDIT UPDATE
+  // The outcome of each grant combination is prepared first, and the grants
+  // only pick one of them.
+  logic [BANKS-1:0]                  take0_event;
+  logic [BANKS-1:0]                  take1_event;
+  logic [BANKS-1:0]                  take0_list;
+  logic [BANKS-1:0]                  take1_list;
+  logic [BANKS-1:0][1:0]             ev_credit_back;
+  logic [BANKS-1:0][3:0]             list_credit_back;
+  logic [BANKS-1:0][1:0]             ev_credit_less1;
+  logic [BANKS-1:0][3:0]             list_credit_less1;
+  logic [BANKS-1:0][3:0]             list_credit_less2;
+  logic [BANKS-1:0][1:0]             ev_credit_next;
+  logic [BANKS-1:0][3:0]             list_credit_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [1:0] ev_lane0;
+      logic [1:0] ev_lane1;
+      logic [1:0] ev_both;
+      logic [3:0] list_lane0;
+      logic [3:0] list_lane1;
+      logic [3:0] list_both;
+
+      take0_event[b] = bank0 == 3'(b);
+      take1_event[b] = bank1 == 3'(b);
+      take0_list[b]  = take0_event[b] & list_need[0];
+      take1_list[b]  = take1_event[b] & list_need[1];
+
+      ev_credit_back[b]    = ev_credit_ret[b] ? {ev_credit[b][0], 1'b1} : ev_credit[b];
+      list_credit_back[b]  = link_credit_ret[b] ? {list_credit[b][2:0], 1'b1} : list_credit[b];
+      ev_credit_less1[b]   = {1'b0, ev_credit_back[b][1]};
+      list_credit_less1[b] = {1'b0, list_credit_back[b][3:1]};
+      list_credit_less2[b] = {2'b00, list_credit_back[b][3:2]};
+
+      ev_lane0 = take0_event[b] ? ev_credit_less1[b] : ev_credit_back[b];
+      ev_lane1 = take1_event[b] ? ev_credit_less1[b] : ev_credit_back[b];
+      if (take0_event[b] & take1_event[b]) begin
+        ev_both = 2'b00;
+      end else begin
+        ev_both = (take0_event[b] | take1_event[b]) ? ev_credit_less1[b] : ev_credit_back[b];
+      end
+
+      list_lane0 = take0_list[b] ? list_credit_less1[b] : list_credit_back[b];
+      list_lane1 = take1_list[b] ? list_credit_less1[b] : list_credit_back[b];
+      if (take0_list[b] & take1_list[b]) begin
+        list_both = list_credit_less2[b];
+      end else begin
+        list_both = (take0_list[b] | take1_list[b]) ? list_credit_less1[b] : list_credit_back[b];
+      end
+
+      unique case ({grant1, grant0})
+        2'b01: begin
+          ev_credit_next[b]   = ev_lane0;
+          list_credit_next[b] = list_lane0;
+        end
+        2'b10: begin
+          ev_credit_next[b]   = ev_lane1;
+          list_credit_next[b] = list_lane1;
+        end
+        2'b11: begin
+          ev_credit_next[b]   = ev_both;
+          list_credit_next[b] = list_both;
+        end
+        default: begin
+          ev_credit_next[b]   = ev_credit_back[b];
+          list_credit_next[b] = list_credit_back[b];
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_credit   <= '1;
+      list_credit <= '1;
+    end else begin
+      ev_credit   <= ev_credit_next;
+      list_credit <= list_credit_next;
+    end
+  end
+
+  // COMMIT ENTRIES
+  logic [COMMITS-1:0]                cm_spare;
+  logic [COMMITS-1:0]                cm_spare_low;
+  logic                              cm_spare_any;
+  logic [COMMITS-1:0]                cm_entry_clock;
+  expiry_t                           cm_word;
+
+  assign cm_word = '{session: cm.qid, handle: cm.handle, gen: cm.gen, tick: cm.tick, trig: cm.trig};
+
+  // The candidate entry is free, so it is loaded whenever a commit waits.
+  // This keeps the grant off the clock gate enable.
+  for (genvar e = 0; e < COMMITS; e++) begin : g_commit_entry
+    expiry_t word;
+
+    gts_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (cm_valid & cm_first[e]),
+      .test_en (test_en),
+      .gclk    (cm_entry_clock[e])
+    );
+
+    always_ff @(posedge cm_entry_clock[e]) begin
+      word <= cm_word;
+    end
+
+    assign cm_entry[e] = word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_entry_valid <= '0;
+    end else begin
+      cm_entry_valid <= (cm_entry_valid & ~cm_release) | (commit_alloc ? cm_first : '0);
+    end
+  end
+
+  assign cm_spare = (~cm_entry_valid | cm_release) & ~cm_first;
+
+  always_comb begin
+    for (int e = 0; e < COMMITS; e++) begin
+      cm_spare_low[e] = cm_spare[e];
+      for (int f = 0; f < e; f++) begin
+        cm_spare_low[e] = cm_spare_low[e] & !cm_spare[f];
+      end
+    end
+  end
+
+  assign cm_spare_any = |cm_spare;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_first    <= COMMITS'(1);
+      cm_first_ok <= 1'b1;
+    end else if (commit_alloc | !cm_first_ok) begin
+      cm_first    <= cm_spare_low;
+      cm_first_ok <= cm_spare_any;
+    end
+  end
+
+  // CONFIRM
+  // The message is read back from the commit entry one cycle after the grant
+  // rather than carried along with the request.
+  logic                              confirm_pending;
+  logic [COMMITS-1:0]                confirm_slot;
+  expiry_t                           confirm_word;
+  logic [ENTRY_W-1:0]                confirm_index;
+  logic                              confirm_clock;
+  logic                              confirm_valid;
+  expiry_t                           confirm_msg;
+  logic [ENTRY_W-1:0]                confirm_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      confirm_pending <= 1'b0;
+    end else begin
+      confirm_pending <= commit_alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_alloc) begin
+      confirm_slot <= cm_first;
+    end
+  end
+
+  always_comb begin
+    confirm_word  = '0;
+    confirm_index = '0;
+    for (int e = 0; e < COMMITS; e++) begin
+      confirm_word  = confirm_word | (confirm_slot[e] ? cm_entry[e] : '0);
+      confirm_index = confirm_index | (confirm_slot[e] ? ENTRY_W'(EVENTS + e) : '0);
+    end
+  end
+
+  gts_clock_gate u_confirm_gate (
+    .clk     (clk),
+    .enable  (confirm_pending),
+    .test_en (test_en),
+    .gclk    (confirm_clock)
+  );
+
+  always_ff @(posedge confirm_clock) begin
+    confirm_msg   <= confirm_word;
+    confirm_entry <= confirm_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      confirm_valid <= 1'b0;
+    end else begin
+      confirm_valid <= confirm_pending;
+    end
+  end
+
+  assign cf_valid  = confirm_valid;
+  assign cf_entry  = confirm_entry;
+  assign cf_handle = confirm_msg.handle;
+  assign msg_valid = confirm_valid;
+  assign msg       = confirm_msg;
+
+  // OCCUPANCY
+  // Counted one cycle late to keep the adders off the grant path.
+  logic [1:0]                        granted;
+  logic [3:0]                        released;
+  logic [5:0]                        occupancy;
+  logic [5:0]                        peak_count;
+  logic [3:0]                        release_count;
+
+  always_comb begin
+    release_count = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      release_count = release_count + 4'(release_is_event[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted    <= '0;
+      released   <= '0;
+      occupancy  <= '0;
+      peak_count <= '0;
+    end else begin
+      granted   <= 2'(grant0) + 2'(grant1);
+      released  <= release_count;
+      occupancy <= occupancy + 6'(granted) - 6'(released);
+      if (occupancy > peak_count) begin
+        peak_count <= occupancy;
+      end
+    end
+  end
+
+  assign peak = peak_count;
+
+endmodule

@@ -1,0 +1,190 @@
+// Walker over the level 0 slots, with cascades from levels 1 and 2 at period starts.
+module gts_wheel_walker
+  import gts_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              run,
+  input  logic [TICK_W-1:0] now_slot,
+  input  logic [BANKS-1:0]  list_bits,     // nonempty bits of the selected list, one cycle old
+  input  logic              next_found,
+  input  logic [7:0]        next_index,
+  input  logic [BANKS-1:0]  drain_done,
+  input  logic [BANKS-1:0]  insert_busy,
+  output logic [TICK_W-1:0] walker_slot,
+  output logic [1:0]        list_level,
+  output logic              walker_hold,
+  output logic [BANKS-1:0]  drain_start,
+  output logic [LIST_W-1:0] drain_list,
+  output logic              drain_kind
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SELECT,
+    START,
+    DRAIN,
+    MOVE
+  } walker_state_t;
+
+  walker_state_t    state;
+  logic [BANKS-1:0] pending;
+
+  // TIME COMPARE
+  // The upper and lower parts of now_slot are sampled together, so every
+  // decision below sees one consistent value, one cycle old.
+  logic       now_upper_ahead;
+  logic       now_upper_same;
+  logic [7:0] now_lower;
+  logic       due;
+
+  always_ff @(posedge clk) begin
+    now_upper_ahead <= now_slot[TICK_W-1:8] > walker_slot[TICK_W-1:8];
+    now_upper_same  <= now_slot[TICK_W-1:8] == walker_slot[TICK_W-1:8];
+    now_lower       <= now_slot[7:0];
+  end
+
+  assign due = now_upper_ahead | (now_upper_same & (now_lower > walker_slot[7:0]));
+
+  // HOLD SETTLING
+  // Banks see the hold one cycle before insert_busy is trusted, and the
+  // bitmaps get one more cycle for the last head write of a placement.
+  logic hold_before;
+  logic quiet;
+  logic stable;
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_before <= 1'b0;
+      quiet       <= 1'b0;
+      stable      <= 1'b0;
+    end else begin
+      hold_before <= walker_hold;
+      quiet       <= walker_hold & (quiet | (hold_before & ~(|insert_busy)));
+      stable      <= walker_hold & quiet;
+    end
+  end
+
+  assign settled = walker_hold & stable;
+
+  // NEXT SLOT
+  logic                  level0_waiting;
+  logic                  list_nonempty;
+  logic                  candidate_ok;
+  logic                  crossing;
+  logic [TICK_W-9:0]     upper_next;
+
+  assign level0_waiting = (list_level == LVL_0) & ~(run & due);
+  assign list_nonempty  = |list_bits;
+  assign upper_next     = walker_slot[TICK_W-1:8] + 1'b1;
+
+  always_comb begin
+    if (next_found) begin
+      candidate_ok = now_upper_ahead | (now_upper_same & (next_index <= now_lower));
+    end else begin
+      candidate_ok = now_upper_ahead;
+    end
+  end
+
+  assign crossing = candidate_ok & ~next_found;
+
+  // WALKER STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      walker_slot <= '0;
+      list_level  <= LVL_0;
+      walker_hold <= 1'b0;
+      pending     <= '0;
+      drain_start <= '0;
+      drain_list  <= '0;
+      drain_kind  <= DRAIN_EXPIRE;
+    end else begin
+      drain_start <= '0;
+
+      case (state)
+        IDLE: begin
+          walker_slot <= now_slot;
+          if (run) begin
+            state <= SELECT;
+          end
+        end
+
+        SELECT: begin
+          drain_kind <= list_level != LVL_0;
+          case (list_level)
+            LVL_0:   drain_list <= {LVL_0, walker_slot[7:0]};
+            LVL_1:   drain_list <= {LVL_1, 2'b00, walker_slot[13:8]};
+            default: drain_list <= {LVL_2, 2'b00, walker_slot[19:14]};
+          endcase
+          state <= START;
+        end
+
+        // A list is drained at once when it shows bits, and declared empty
+        // only under a settled hold.
+        START: begin
+          if (level0_waiting) begin
+            walker_hold <= 1'b0;
+          end else if (list_nonempty & (settled | ~walker_hold)) begin
+            walker_hold <= 1'b0;
+            drain_start <= list_bits;
+            pending     <= list_bits;
+            state       <= DRAIN;
+          end else if (settled) begin
+            case (list_level)
+              LVL_0: begin
+                state <= MOVE;
+              end
+              LVL_1: begin
+                list_level <= LVL_0;
+                state      <= SELECT;
+              end
+              default: begin
+                list_level <= LVL_1;
+                state      <= SELECT;
+              end
+            endcase
+          end else begin
+            walker_hold <= 1'b1;
+          end
+        end
+
+        DRAIN: begin
+          pending <= pending & ~drain_done;
+          if (~|(pending & ~drain_done)) begin
+            walker_hold <= 1'b1;
+            state       <= START;
+          end
+        end
+
+        // The search result is two cycles old. That is safe because a settled
+        // hold keeps the bitmaps still for two cycles and the slot has not
+        // moved since the last SELECT. The hold stays up through the move and
+        // any cascade checks, so empty periods pass without settling again.
+        MOVE: begin
+          if (candidate_ok & next_found) begin
+            walker_slot[7:0] <= next_index;
+          end else if (crossing) begin
+            walker_slot <= {upper_next, 8'h00};
+          end else if (due) begin
+            walker_slot[7:0] <= now_lower;
+          end
+          if (crossing & (&walker_slot[13:8])) begin
+            list_level <= LVL_2;
+          end else if (crossing) begin
+            list_level <= LVL_1;
+          end else begin
+            list_level <= LVL_0;
+          end
+          state <= SELECT;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
