@@ -296,6 +296,15 @@ Level 0 has 256 slots of ``2^SLOT_SHIFT`` ticks, level 1 64 slots of 256 level
 0 slots, and level 2 64 slots of 64 level 1 slots. ``SLOT_SHIFT`` is an APB
 register (default 10).
 
+Head tables. The even banks (handle bit 0 clear) and the odd banks each have
+one level 0 table and one table for levels 1 and 2, so two events on
+consecutive handles never meet on a head-table port. A word holds eight 8-bit
+heads, either two level 0 slots of the four banks of its parity or one level 1
+and one level 2 slot of them, and each head is written alone with the bit
+mask. Whether a list is empty is kept in flops, one bit for each slot and bank
+(2,048 bits at level 0 and 512 at each of levels 1 and 2). The session lists
+keep their heads and nonempty bits in flops.
+
 The walker's slot ``W`` is the level 0 slot that it is processing or waiting
 for. A slot is processed once ``now_slot > W``:
 
@@ -347,6 +356,186 @@ Expiry path
   ``EXP_CREDITS`` (8) after ``rst_n`` and counts returned credits from the
   next cycle on. The receiver must be reset by the same ``rst_n``.
 
+Throughput
+----------
+
+Rates are given on spread handles, where consecutive requests fall in
+different banks and no two requests meet on one handle. Each operation costs
+the shared ports as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Capacity
+     - Cost
+   * - Input channels
+     - one transfer a cycle each
+     - arm, modify and cancel arrive on ``prs0`` and ``prs1``, fills and
+       triggers on one channel each
+   * - Event lanes
+     - two events a cycle
+     - one lane for each event
+   * - Commit lane
+     - one commit a cycle
+     - one lookup for each expiry
+   * - State port of a bank
+     - one cycle of work a cycle
+     - event 2, confirm 1, pop 3
+   * - Link port of a bank
+     - one access a cycle
+     - insert 3, pop 1, unlink 5, list check of a modify that stays 1
+   * - Head-table macro
+     - one read and one write a cycle, shared by the four banks of one parity
+     - insert and pop one read and one write each, unlink one read and a
+       write if the node is the head
+   * - Queue reservations
+     - one a cycle for each queue
+     - one for each pop of a drain
+
+Each command alone runs at the rate below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commands
+     - Events a cycle
+     - Limit
+   * - arm
+     - 2
+     - The event lanes. At two arms a cycle each link port is three quarters
+       busy and each state port half busy. Arms into level 0 also keep the
+       level 0 head table of each parity fully busy (one insert a cycle).
+   * - cancel, modify that leaves the order on its list
+     - 2
+     - The event lanes.
+   * - modify that moves the order (to an earlier or a later slot, another
+       level or the other kind)
+     - 1
+     - The link ports. A move takes 8 link accesses (unlink 5, insert 3), so
+       each bank takes one every 8 cycles. Its two head-table reads also fill
+       the read port of a parity when both lists are on one macro.
+   * - fill alone, trigger alone
+     - 1
+     - Its own channel.
+   * - fills and triggers together, any mix of parser and engine events
+     - 2
+     - The event lanes.
+
+Expiries on spread handles leave at one every two cycles, which is the default
+``TOKEN_RATE`` (0x0080, half a token a cycle). The walker can pop two orders a
+cycle (one for each parity), each queue reserves one entry a cycle
+and the commit lane takes one commit a cycle, so none of these limits the
+rate. Expiries that all fall in one bank leave at one every four cycles,
+because each costs the bank's state port a pop (3 cycles) and a confirm (1
+cycle).
+
+Commit entries. A commit holds its entry from its grant in cycle k until its
+release is registered in k+6 or later: confirm in k+2, crossbar register in
+k+3, state write in k+4, release sent in k+5. That is at least seven cycles, so
+one commit every two cycles needs four entries at the shortest hold.
+``COMMIT_DEPTH`` is 6, which carries half a commit a cycle with a mean hold of
+12 cycles and so leaves 5 cycles for events and a pop ahead of the confirm at
+its bank. With prompt credits and a high ``TOKEN_RATE`` the six entries cap the
+expiry rate at six every seven cycles.
+
+Sustained load. Over its life an order on the wheel costs its bank five cycles
+of the state port (arm 2, pop 3) and four link accesses (arm 3, pop 1), and
+one read and one write of the level 0 head table for the insert and again for
+the pop. Cancelled, filled and disarmed orders stay on their lists until the
+walker pops them, so they pay for the pop too. Two events and half an expiry a
+cycle can therefore be sustained only with at most one arm a cycle, where each
+level 0 head table does one read a cycle, and with at least half an event a
+cycle that leaves its order armed (a partial fill, a trigger mark or a modify
+that keeps its list). The workload run offers this mix on spread handles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Commands a cycle
+   * - ``prs0`` and ``prs1`` together
+     - 0.6 arms into level 0, 0.1 cancels, 0.3 modifies that keep the list
+   * - ``me_fill``
+     - 0.5 partial fills
+   * - ``me_trig``
+     - 0.5 trigger marks
+   * - expiries
+     - 0.5 (every arm that is not cancelled)
+
+At this mix each state port is about 79% busy (events 4.0, pops 1.8 and
+confirms 0.5 cycles of work a cycle over eight banks), each link port about
+34% and each level 0 head table 60% of its reads.
+
+Lock-table occupancy. An event holds its entry from its grant in c3 until its
+release is registered in c8, six cycles, plus its wait at the bank. It waits
+for at most one other event (the event credits) and for a pop or confirm that
+had already started. At the workload mix we expect a mean wait of one to two
+cycles, so two events a cycle hold 14 to 16 event entries on average. Half a
+commit a cycle holds another 3.5 commit entries in their own pool, and the 2.5
+grants a cycle hold about 18 to 20 entries in all. The credits also bound the
+event entries outright. A bank holds at most two events with credits and at
+most one more whose credit has come back while its release is still on its
+way, because its state writes are at least two cycles apart and the release
+follows the write by two cycles. At most 24 event entries are ever held, so
+``LOCK_PEAK`` never exceeds 24. ``LOCK_DEPTH`` 24 therefore never refuses an
+event for want of an entry, 32 leaves 8 entries of margin and 48 costs only
+area.
+
+Lateness
+--------
+
+In normal sweeping an order is popped once the time has passed the end of its
+level 0 slot, which is up to one slot width (``2^SLOT_SHIFT`` ticks) after its
+tick, and then within the drain time of its slot. A slot with n due orders,
+n_b of them in bank b, drains in the larger of n cycles (one time-queue
+reservation a cycle) and 3 n_b cycles (the pops' state operations), plus about
+ten cycles to start. This holds while the time queue has room and the walker
+is not behind. The expiry then waits in the time queue for a token and a
+credit.
+
+A cascade moves every order of one list into the lists below it before the
+walker processes the first slot of the new period, so every order due in that
+slot is late by the length of the cascade. Each order is popped and inserted
+again by its own bank's link engine, which costs 4 link accesses. The eight
+banks work in parallel, each with at most 256 orders, so the link ports need
+1,024 cycles for 2,048 orders. The four banks of one parity share the head
+tables, so each head-table macro sees up to 1,024 pops or inserts.
+
+- Level 1 into level 0. The pops use the level 1 and 2 table and the inserts
+  the level 0 table, one each a cycle for each parity, so 2,048 orders take
+  1,024 cycles.
+- Level 2 into level 1. Pops and inserts share the level 1 and 2 table of their
+  parity, so each order takes two of its reads and two of its writes, and
+  2,048 orders take 2,048 cycles. Orders of the new level 1 period go straight
+  to level 0, so no order moves twice at one boundary.
+
+The cascade run checks the bound below, measured from the first cycle in which
+``tc_time`` lies past the end of slot 0 of the new period to ``exp_valid`` of
+the first expiry from that slot. The run moves the time count past that slot
+in one step, so that the cascade starts late, keeps the token bucket full,
+returns every credit at once and sends no other traffic. In the level 2 case
+every order but one lies in a later level 1 period, and that one is due in
+slot 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cascade of 2,048 orders
+     - Port limit
+     - Bound
+   * - level 1 into level 0
+     - 1,024 cycles
+     - 1,072 cycles
+   * - level 2 into level 1
+     - 2,048 cycles
+     - 2,096 cycles
+
+The 48 cycles above the port limit cover the walker's start and hold, the
+pipelines of the first and the last move, the first pop of the drain, and the
+commit and transmit of its expiry. These add up to about 30 cycles. Arms and
+modifies during a cascade add their own list work to these ports.
+
 Resets
 ------
 
@@ -364,6 +553,60 @@ APB side sends them to the core, so the core's configuration always equals the
 APB registers once the transfer completes. The book, the queues and the
 counters are left as they are.
 
+Minimum lengths. The reset synchronizer needs two edges of its own clock, and
+the synchronized reset stays low for two more cycles after the release, so
+every flop with a synchronous reset sees at least two edges in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Held low for at least
+     - Clock that must run meanwhile
+   * - ``rst_n``
+     - 2 ``clk`` cycles (2.5 ns)
+     - ``clk``
+   * - ``presetn``
+     - 2 ``pclk`` cycles (20 ns)
+     - ``pclk``
+
+The handshakes between the domains need no longer reset, because of the rule
+given under the configuration crossing. The 256-cycle clear starts after the
+synchronized release of ``rst_n``, so ready stays low for at least 256 cycles
+after it. The testbench offers a transfer in the first cycle in which ready is
+high.
+
+No port accepts a transfer while the logic behind it is in reset. The four
+channels hold ready low as stated above, ``exp_valid`` is low, and
+``apb_pready`` is low while the APB side is in reset, so an APB access is held
+until that reset ends.
+
+``rst_n`` alone resets every flop of the ``clk`` domain:
+
+- The lanes, lock table, crossbar, banks, wheel, queues, shaper and transmit
+  unit are empty. A command accepted before the reset that had not reached its
+  bank is lost, and so is an expiry that had not left.
+- The book is cleared in the 256 cycles after the release. The current epoch
+  is 0, no session drain runs, and the market state register reads closed, so
+  a closed market at the release is not a session close.
+- The credit count is ``EXP_CREDITS`` and the next sequence number is 0. The
+  counters and ``LOCK_PEAK`` are zero and reach the APB side with the next
+  status transfer.
+- The APB registers keep their values, and the reload carries them to the
+  core.
+
+``rst_n`` and ``presetn`` together clear the core as ``rst_n`` alone does and
+return the APB registers to their reset values. The reload therefore brings
+``CTRL.RUN`` = 0, and the walker and shaper stay idle until it is written. The
+two resets may be released in either order. Ready rises only after
+``presetn`` has also been released, because the reload needs the APB side.
+
+Expiry receiver. The receiver in the matching pipeline must be reset by the
+same ``rst_n`` as this block. It leaves reset with its ``EXP_CREDITS`` buffer
+entries free and returns a credit only for a message that it received
+after the reset. No credit can then arrive during the clear, and the block's
+count and the receiver's buffer agree from the release on.
+
 Configuration and status crossing
 ---------------------------------
 
@@ -371,6 +614,12 @@ Configuration crosses from ``pclk`` to ``clk`` as one word, held stable from the
 request until the acknowledge. A request follows every configuration write and
 every reload request from the core. Status (counters, peak occupancy, flags)
 crosses back the same way, continuously.
+
+Each side raises its request only while it sees the other side's acknowledge
+low, and a receiver takes a word only on a request that it has seen rise. A
+side in reset holds its request and acknowledge low. After a reset of either
+side the pair returns to idle by itself, and a word cut off by the reset is
+either taken whole or not at all, because it was held stable from its request.
 
 Clocks
 ------
@@ -390,3 +639,370 @@ Clocks
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, with
 ``scan_en`` and ``test_mode`` at 1.
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes, met at
+the SS and FF corners.
+
+Clock tree. The ``clk`` pin is on the west edge at the south end of the
+parser's pins, where the chip's spine drops at the southwest corner. The
+farthest registers, in the channels of the north row and at the east edge, lie
+about 310 um of Manhattan distance from it. The tree must meet these limits at
+every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - insertion delay, ``clk`` pin to any register
+     - at most 350 ps
+   * - skew between registers
+     - at most 80 ps
+
+The first tree is built by the stock tree builder from the pin, to the
+registers and clock gates. Its clock wire parasitics are those of M5, the
+lowest clock layer that passes over the macros, in place of the kit's generic
+clock values, which are more than twice as resistive as any of the clock
+layers M4 to M7. The macros' clock pins are joined to the nearest leaves after
+the tree is built. A hand-placed trunk is tried only if this tree misses
+350 ps, and then every gated branch is balanced by hand, because the tree
+builder does not balance gated branches behind a trunk that it did not build.
+The first clock-tree run records insertion delay and skew, measured by the
+project's own script. ``pclk`` reaches only the APB registers and the
+``pclk`` side of the crossing near the north edge, and has no limit beyond
+timing.
+
+SRAM models. The 22 macros have typical-only Liberty views, so their delays
+carry a 10% derate at every corner (late 1.10, early 0.90). Every figure that
+rests on them is an estimate: the one-cycle access of each macro in the
+pipeline, the paths into and out of the macros, the insertion delay at the
+macro clock pins and the timing of the Liberty views handed off.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.6:1 at 46% utilization, where utilization counts
+cells and macros against the core area. The utilization is low because the
+block is wire-bound. The cell area is the plan's estimate of 5,500 um2 until
+the first synthesis. At RTL freeze the synthesized area replaces it, and the
+outline is derived again by the same steps. The floorplan script reads both
+areas from the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - state
+     - 8
+     - 16.72 x 42.0
+     - 5,617.9
+   * - ``fakeram7_256x32``
+     - link
+     - 8
+     - 8.36 x 42.0
+     - 2,809.0
+   * - ``fakeregfile_128x64``
+     - level 0 heads
+     - 2
+     - 8.36 x 33.6
+     - 561.8
+   * - ``fakeregfile_64x64``
+     - level 1 and 2 heads
+     - 2
+     - 8.36 x 28.0
+     - 468.2
+   * - ``fakeregfile_32x46``
+     - expiry queues
+     - 2
+     - 6.08 x 16.8
+     - 204.3
+   * - total
+     -
+     - 22
+     -
+     - 9,661.1
+
+Outline at the estimate:
+
+- core area (5,500 + 9,661) / 0.46 = 32,959 um2
+- height sqrt(32,959 / 1.6) = 143.5 um, rounded to 532 rows of 0.27 um, which
+  is 143.64 um
+- width 1.6 x 143.64 = 229.82 um, on the 0.054 um site grid
+- utilization 15,161 / 33,012 = 45.9%
+- die 231.98 x 145.80 um, with 1.08 um on each side for the pins
+
+Macro rows. The macros sit in two rows, flush with the north and south core
+edges. The rows are 42 um tall, so the middle band is the core height less 84
+um (59.6 um at the estimate) and holds the lanes, lock table, crossbar and
+wheel logic.
+
+- North row, west to east: bank 0, bank 2, the head tables of the even banks,
+  bank 4, bank 6, the time-expiry queue.
+- South row: bank 1, bank 3, the head tables of the odd banks, bank 5, bank 7,
+  the session-close queue.
+- A bank is a pair with its state macro to the west and its link macro to the
+  east, and a channel between them. The head tables pair the same way, level 0
+  to the west. Pairs abut back to back, so all the free width of a row goes to
+  the channels.
+- A row holds 123.12 um of macros, a margin of 4 um at the west end and 6 um
+  at the east end. The five channels share the rest equally, (229.82 - 133.12)
+  / 5 = 19.34 um at the estimate, and must be at least 14 um wide.
+- Every macro has a placement halo of 2 um.
+
+The kit macros have every signal pin on M4 along their west edge in R0, with
+the clock pins near the top edge. Mirroring the west macro of a pair makes the
+two pin edges face each other across the channel. The north row is also
+flipped top to bottom, which brings its clock pins next to the middle band.
+The queues are mirrored like the west macros, so their pins face east toward
+the transmit logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West macro of a pair, queue
+     - East macro of a pair
+   * - north
+     - R180
+     - MX
+   * - south
+     - MY
+     - R0
+
+Logic placement. The lock table and lanes are at the centre of the middle
+band, between the two head-table pairs, with the wheel's bitmaps, find-first-set
+and walker beside them toward the head tables. Each bank's sequencer (crossbar
+register, state pipeline and link engine) is placed in its channel and at the
+channel's mouth in the middle band. Parser ingress is at the west end of the
+band, and fill, trigger, shaper and transmit logic at the east end. The APB
+registers and the ``pclk`` side of the crossing are in the north-west of the
+band, and the time unit in the south-west.
+
+Pins. Pins on the north and south edges use M5, which passes over the macros,
+because the macros block M1 to M4 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Range
+   * - west
+     - ``clk`` and ``rst_n`` at the south end, then ``prs0_*`` and ``prs1_*``
+     - M4
+     - the middle band
+   * - east
+     - ``me_*``, ``exp_*``
+     - M4
+     - the middle band
+   * - south
+     - ``tc_time``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - the west 45% of the edge
+   * - north
+     - ``apb_*``, ``pclk``, ``presetn``
+     - M5
+     - the west 45% of the edge
+
+Signals route on M1 to M7 and the clock on M4 to M7. SLVT cells are at most
+32% of the instances.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018, every row
+   * - M5
+     - straps over the core
+     - 0.12 every 5.4
+   * - M5
+     - straps over each macro, joined to its M4 supply stripes
+     - 0.12 every 2.7
+   * - M6
+     - straps
+     - 0.288 every 5.4
+   * - M7
+     - straps that are the block's supply pins
+     - 0.544 every 10.8
+
+The macros draw 52 mW: 24 mW for the eight 256x64 state macros at 3 mW each,
+and 28 mW for the fourteen smaller macros (eight link macros, four head tables
+and two queues) at 2 mW each. These are fixed figures from the requirements,
+not model results. The cells' power comes from the workload run's activity on
+the final netlist.
+
+The static drop must stay within 3% on each rail (VDD and VSS), with the block
+fed only at its M7 supply pins. At the typical corner's 0.7 V that is 21 mV.
+The figure of each run is recorded in ``runs/``.
+
+Scan and test
+-------------
+
+Every flop but the reset synchronizers' is swapped for a scan flop (``SDFH``)
+before placement and stitched by location after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - 7
+     - ``pclk``
+     - ``scan_in[7]``, ``scan_out[7]``
+
+- The seven ``clk`` chains are balanced in length. Every chain holds flops of
+  one clock only, so no lockup latch is needed.
+- The reset synchronizer flops stay out of the chains. With ``test_mode`` at 1
+  the synchronizers are bypassed and ``rst_n`` and ``presetn`` reach the flops
+  directly, so the tester controls reset.
+- Clock gates take ``scan_en`` on their test enable, so every gated flop
+  shifts.
+- The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that
+  shift paths behind the clock gates are timed and repaired. Only the sign-off
+  modes hold them by case analysis.
+- A shift simulation runs a pattern through every chain of the stitched
+  netlist.
+
+ECO provisions
+--------------
+
+After netlist freeze the macro placement and the clock tree stay as they are.
+Each ECO is a script that starts from the base revision's routed database, so
+either ECO can be taken alone. It adds or moves at most 300 instances, counted
+from its own report. New flops join existing clock leaves and the scan chain
+of their clock. The ECO is proved equivalent to its changed RTL, a patch in
+``eco/`` that make applies to a copy, and is signed off again under its own
+configuration with the same limits.
+
+Spare cells are placed in clusters before routing. A cluster holds 4 scan
+flops (``SDFHx1``), 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and
+4 ``AO22x1``. The kit has no two-input multiplexer, so a multiplexer is an
+``AO22x1`` with one of the cluster's inverters on its select. Spare inputs are
+tied off, and spare flops join a chain only when an ECO uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Clusters
+   * - beside the lock table
+     - 4
+   * - beside the shaper
+     - 2
+   * - beside the configuration crossing, one on each clock's side
+     - 2
+   * - in each bank channel
+     - 8
+   * - across the middle band at an even spacing
+     - 4
+
+The 20 clusters hold 600 cells. Cells that an ECO cannot take from a spare
+are placed new in the free space, which the low utilization leaves.
+
+ECO A. When a fill meets a commit for the same order inside the commit's
+contention window (lookup in k to k+2), the fill wins if its match time is at
+or before the commit entry's tick, by the sign of their 48-bit difference.
+The commit is then dropped before its confirm. No message is sent and no state
+is written, its entry is released, and the shaper gets its token and credit
+back. The change sits in the one-cycle lock grant and is the larger of the two
+ECOs, with a select of the hit commit entry's tick and a 48-bit compare. Its
+cells are counted on the ECO netlist before it is placed. Note that the commit
+removed its queue entry at its grant, so the winning fill must not clear the
+live bit at the order's ``{qid, qidx}``, which may already belong to a new
+reservation.
+
+ECO B. A new bit of ``CTRL``, when set, also holds session-close expiries in
+the shaper while the market state register reads auction. Held expiries stay
+in the session-close queue in their order and keep their sequence, and time
+expiries keep leaving. The change is a register bit on each side of the
+crossing and a few gates in the shaper's queue choice.
+
+Verification
+------------
+
+The testbench is self-checking against the reference model and selects a run
+with ``+test=NAME``. Every run checks every outcome that it causes against
+this specification and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - The sustained mix above for a long stretch. Prints
+       ``FIGURE events_per_cycle`` (at least 2.0),
+       ``FIGURE expiries_per_cycle`` (at least 0.5) and ``LOCK_PEAK`` (at
+       most 24), and gives the activity for power.
+   * - ``rates``
+     - Each command of the rate table alone on spread handles, and expiries
+       that all fall in one bank. Prints a figure for each and checks it
+       against the stated rate.
+   * - ``race``
+     - A fill against a commit of the same order at each cycle of its window,
+       and while the commit waits for a credit. A fill racing a walker pop on
+       the same list, and a fill into a bank loaded at one event every four
+       cycles. The fill settles within 8 cycles and no expiry leaves after it.
+   * - ``wrap``
+     - Expiry ticks across a 2^32 boundary, a halt longer than 2^32 ticks,
+       and a walker held back for longer than a level 0 revolution with arms
+       and modifies meanwhile. No expiry leaves before its tick, and every
+       message carries the full 48-bit tick.
+   * - ``cascade``
+     - The two cascades of 2,048 orders in the lateness table, each within its
+       bound.
+   * - ``session``
+     - Closes with 500 session orders and the session queue held or slow
+       while time expiries are due, which keep leaving. Orders armed after a
+       close survive it. Orders modified between time and session expiry
+       around a close expire by their new kind.
+   * - ``collide``
+     - Requests for one handle from several channels and the commit lane in
+       one cycle and in consecutive cycles, including a refused fill and a
+       later commit. The oldest wins, and every outcome follows the operation
+       table.
+   * - ``link``
+     - Arms and moving modifies beyond the link ports' rate, with fills,
+       cancels and triggers mixed in. List credits run out, fills still
+       settle within 8 cycles, and fills, cancels and triggers keep their
+       rate.
+   * - ``reset_core``
+     - ``rst_n`` alone at its minimum length in mid-traffic and in each cycle
+       of a transfer between the clocks, with the receiver reset with it,
+       after odd and even numbers of configuration writes. Credits, sequence
+       numbers and the core's configuration are as stated, and a transfer is
+       taken in the first cycle of ready.
+   * - ``reset_apb``
+     - ``presetn`` alone at its minimum length in mid-traffic and in each
+       cycle of a transfer. The core's configuration equals the APB registers
+       once the transfer completes, and the book is untouched.
+   * - ``reset_both``
+     - Both resets at their minimum lengths from a random start state,
+       released in either order.
+   * - ``config``
+     - Configuration writes and status reads in every cycle of the
+       handshakes while traffic runs.
+
+``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
+must meet the figures of ``workload``. ``make model`` runs the Murphi models
+``model/murphi/messages.m`` (the messages between lanes, lock table, banks,
+walker and shaper) and ``model/murphi/bank_pipeline.m`` (one bank's state
+pipeline and link engine cycle by cycle). Each model states what it leaves
+out, and a counterexample from either becomes a case of the testbench.

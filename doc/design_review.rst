@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. They had the requirements and the plan only. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults that
+they could show with a failing case. The plan was then fixed, and the
+specification was written from the fixed plan. The fixes changed the
+architecture, so the fixed plan was reviewed again in the same way, which
+found six more cases (S-1 to S-6). No requirement was eased.
+
+A serious finding breaks a requirement in some case. A minor one lowers a
+figure or needs an unusual case to show. Runs are named as in the
+specification's verification table (bench runs take ``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - The credit was taken after the commit. A commit released its lock with
+       no credit free, a fill of the same order then settled, and the expiry
+       still left when a credit came back.
+     - serious
+     - The shaper reserves a token and a credit before it presents a commit,
+       and returns both if the entry is dead. The message is built before the
+       commit's lock is released.
+     - ``race``
+   * - DR-02
+     - Queue entries kept only the low 32 tick bits. Across a 2^32 boundary,
+       or after a halt longer than 2^32 ticks, a commit's tick compared as
+       earlier than a later fill. Widening it afterwards needs about a
+       thousand flops, far beyond an ECO.
+     - serious
+     - The upper 16 tick bits of every queue entry are kept in flops, commit
+       entries hold the full 48-bit tick and the message carries it. Ticks
+       compare by the sign of their 48-bit difference.
+     - ``wrap``
+   * - DR-03
+     - A fill of the node behind a popped head waited for the pop's list
+       updates and settled at c12. A cancel's list work in the same bank
+       pushed another fill to c9.
+     - serious
+     - Each bank has a state pipeline and a separate link engine. Events
+       never wait for link accesses and go ahead of pops and confirms, while
+       accesses to one word keep their order.
+     - ``race``
+   * - DR-04
+     - With 500 session orders and the session queue held, the walker stopped
+       at the 33rd pop, and no time expiry left for the whole hold.
+     - serious
+     - Session lists are popped only while the session queue has room.
+       Otherwise the walker goes on sweeping the wheel.
+     - ``session``
+   * - DR-05
+     - With the walker 300 slots behind, an arm 220 slots ahead was placed by
+       the present time into the walker's own revolution and expired about
+       220 slots early.
+     - serious
+     - Orders are placed by their distance from the walker's slot. The walker
+       compares each popped order's tick with the time and places it again if
+       it is not due.
+     - ``wrap``
+   * - DR-06
+     - After ``rst_n`` alone the credit counter restarted full while the
+       receiver still held expiries, or at zero while the receiver had no
+       credits left to return.
+     - serious
+     - The count starts at ``EXP_CREDITS`` at the release and counts returned
+       credits from the next cycle. The receiver is reset by the same
+       ``rst_n``.
+     - ``reset_core``
+   * - DR-07
+     - A toggle crossing saw no edge after an even number of writes, so after
+       ``rst_n`` alone the core ran on reset values while APB read back the
+       written ones. Status was sampled while it changed.
+     - serious
+     - Request and acknowledge handshakes both ways, with the word held until
+       it is acknowledged. After ``rst_n`` the core asks for a full reload and
+       keeps ready low until it arrives. The specification states what
+       ``presetn`` alone leaves in the core.
+     - ``reset_core``, ``reset_apb``, ``config``
+   * - DR-08
+     - Lock entries were held from c3 to c11 plus the bank wait. At 2.5
+       grants a cycle the table needed about 45 entries, and commits competed
+       with events for them.
+     - serious
+     - The lock is released once the state word is written (c3 to c8).
+       Commits have entries of their own. The event credits bound the event
+       entries at 24.
+     - ``workload``, ``make bench-depth``
+   * - DR-09
+     - A fill two cycles after a commit's grant, with an earlier match time,
+       could only retry and lose, and no entry kept the tick that ECO A must
+       compare with.
+     - serious
+     - Commit entries hold the handle and the full tick. The contention
+       window is fixed from the commit's lookup to its confirm.
+     - ``race``
+   * - DR-10
+     - A removal took five link accesses and a modify eight, so removals ran
+       at 1.6 a cycle. One head table for levels 1 and 2 served every bank,
+       which halved arms into those levels.
+     - serious
+     - Cancels, fills and triggers change the state word only, and the walker
+       drops the node later. A pop takes one link access. Head tables are
+       split by bank parity. The rate of each command is stated, with one a
+       cycle for a modify that moves its order.
+     - ``rates``
+   * - DR-11
+     - With a hand-built trunk the tree builder does not balance the gated
+       branches behind it, and the skew of those branches alone can pass
+       80 ps.
+     - serious
+     - The first tree comes from the stock tree builder at the ``clk`` pin,
+       with clock wire parasitics for its layer and macro clock pins joined
+       after. A hand trunk only if insertion passes 350 ps, and then every
+       gated branch is balanced by hand.
+     - the first clock-tree run (insertion delay and skew)
+   * - DR-12
+     - Credits returned in the first cycles after ``rst_n`` were dropped
+       during the 256-cycle clear, and no expiry ever left.
+     - minor
+     - As DR-06. The receiver also returns credits only for messages received
+       after the reset.
+     - ``reset_core``
+   * - DR-13
+     - One level 1 head table took one write a cycle for all banks, so a
+       2,048-order cascade took at least 2,048 cycles.
+     - minor
+     - Head tables are split by parity. A level 1 cascade moves two orders a
+       cycle. A level 2 cascade still moves one, because its pops and inserts
+       share a macro, and the specification bounds both.
+     - ``cascade``
+   * - DR-14
+     - A pop took five link accesses, so due orders in one bank left at one
+       every five cycles.
+     - minor
+     - A pop takes one link access. The state port now bounds one bank at one
+       expiry every four cycles, as stated.
+     - ``rates``
+   * - DR-15
+     - With test enable held at 1 the timer passes no clock edge through the
+       kit's clock gate, so the flow repaired no shift hold behind it while
+       sign-off times those paths.
+     - minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
+       the sign-off modes hold them.
+     - shift mode of the first full sign-off run
+   * - S-1
+     - An order armed for the next session after a close went onto the list
+       that the close was draining, and expired at a close that came before
+       its arm.
+     - serious
+     - Each bank has two session lists (epochs). A close flips the current
+       epoch and drains the old one, and the state word keeps the epoch.
+     - ``session``
+   * - S-2
+     - An order modified from time to session expiry stayed on its wheel list
+       and could miss a close. One modified the other way waited on the
+       session list until the next close.
+     - serious
+     - Placement compares the node's list with its target and moves it
+       whenever they differ, in either direction.
+     - ``session``
+   * - S-3
+     - Under ECO A a fill could win against a commit whose expiry had already
+       left, so an expiry went out for an order that the fill then settled.
+     - serious
+     - A commit is confirmed two cycles after its grant. The message and the
+       state write happen only at the confirm, so a fill that wins inside the
+       window always comes before the message.
+     - ``race``
+   * - S-4
+     - Once modifies to later slots also moved nodes, list moves needed twice
+       the link bandwidth, the backlog had no bound, and a fill could end up
+       waiting behind list work.
+     - serious
+     - Every arm and modify takes a list credit of its bank at the grant, four
+       for each bank. The backlog is bounded, and fills, cancels and triggers
+       need no list credit.
+     - ``link``
+   * - S-5
+     - Two commit entries, each held at least seven cycles, carried two
+       commits in seven cycles, short of one expiry every two cycles.
+     - serious
+     - ``COMMIT_DEPTH`` is 6. Four entries carry half a commit a cycle at the
+       shortest hold, and two more cover waits ahead of the confirm at the
+       bank.
+     - ``workload``
+   * - S-6
+     - A fill refused on a held handle retried from its lane, while a commit
+       for the same order issued later found the handle free in the cycle of
+       the release and was granted first.
+     - serious
+     - Every lookup also compares with older requests waiting in the other
+       lanes and at every channel head, and the oldest wins.
+     - ``collide``

@@ -1,0 +1,213 @@
+Bletilla-GTS integration notes
+==============================
+
+Bletilla-GTS is one flat hard block, ``bletilla_gts``, in ASAP7. It sits
+between the order-entry parser, which abuts it on the west, and the matching
+engine across the channel to the east. These notes give what the chip needs
+to place it, clock it, reset it and close timing to it. The behaviour at the
+ports is in the interface specification, and the numbers behind these notes
+are in the specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Notes
+   * - ``clk``
+     - west edge, south end of the parser's pins
+     - 1.25 ns
+     - from the chip's spine at the southwest corner
+   * - ``pclk``
+     - north edge, west part
+     - 10 ns
+     - APB, asynchronous to ``clk``
+
+- The block's insertion delay on ``clk`` is at most 350 ps, the same as the
+  neighbouring partitions, and its skew at most 80 ps. The chip should
+  deliver ``clk`` to our pin with the same latency as to the neighbours' pins.
+- No timing path runs between ``clk`` and ``pclk``. Every crossing inside the
+  block is a handshake behind synchronizers.
+- In shift mode both clocks run at 10 ns.
+
+Resets
+------
+
+``rst_n`` (west) and ``presetn`` (north) are low active, asserted
+asynchronously and released through synchronizers inside the block. Their
+minimum lengths, and what each does alone and together, are in the
+specification's reset section. A reset may come from any source, and its
+release need not be aligned with either clock.
+
+The expiry receiver in the matching pipeline must be reset by the same
+``rst_n`` as this block. It must come out of reset with ``EXP_CREDITS`` free
+buffer entries and return a credit only for a message that it received after
+the reset. A receiver on a separate reset will lose or duplicate credits when
+either side is reset alone.
+
+Expiry channel
+--------------
+
+The block sends an expiry only with a credit in hand, and ``exp_credit``
+returns one credit in each cycle in which it is high. At one expiry every two
+cycles the eight credits cover a loop of 16 cycles from the reservation of a
+credit to its reuse. About six of those cycles are spent inside the block, so
+the receiver should raise ``exp_credit`` within about 10 cycles of the
+``exp_valid`` that used the credit. A slower receiver is safe but lowers the
+expiry rate to eight per loop.
+
+Port timing
+-----------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at our port registers. The minimum delays are 0 ns. The time left
+inside is the period less the budget and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Input delay
+     - Output delay
+     - Left inside
+   * - ``prs0_*``, ``prs1_*``
+     - west
+     - 450 ps
+     - 450 ps
+     - 770 ps
+   * - ``me_fill_valid``, ``me_fill_data``, ``me_trig_valid``,
+       ``me_trig_data``, ``me_mkt_state``, ``exp_credit``
+     - east
+     - 650 ps
+     -
+     - 570 ps
+   * - ``me_fill_ready``, ``me_trig_ready``, ``exp_valid``, ``exp_data``
+     - east
+     -
+     - 600 ps
+     - 620 ps
+   * - ``tc_time``
+     - south
+     - 550 ps
+     -
+     - 670 ps
+   * - ``apb_*``
+     - north
+     - 4 ns
+     - 4 ns
+     - 5.97 ns on ``pclk``
+
+Inputs are taken as driven by ``BUFx2_ASAP7_75t_R``. Outputs drive 4 fF
+toward the abutting parser and 10 fF across the channel to the east, on APB
+and on ``scan_out``. Every port goes to or comes from a register next to its
+edge, so the budgets hold whatever the logic inside.
+
+Pins and outline
+----------------
+
+The pin sides follow the data flow: parser on the west, matching engine and
+expiries on the east, time count and test on the south, APB on the north.
+West and east pins are on M4 within the middle band, and north and south pins
+on M5 in the west 45% of their edge. The supply pins are the M7 straps across
+the whole block.
+
+The flow writes the pin order from the placed pins at the floorplan stage, as
+``bletilla_gts.pins.csv`` in each revision's hand-off folder (below). It lists
+every pin with its edge, layer and position. Pins do not move after netlist
+freeze, so the file is the same for all three revisions. The outline is fixed
+at RTL freeze from the synthesized cell area, by the derivation in the
+specification's floorplan section, and the LEF gives it.
+
+Power
+-----
+
+The static drop of 3% on each rail is measured inside the block from its M7
+supply pins. The chip's own drop down to those pins adds to it and must be
+budgeted at the chip level. The macros draw 52 mW. The block's total power,
+from the workload run on the final netlist, is recorded in ``runs/``.
+
+Test
+----
+
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``pclk``. In shift mode
+``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses the reset
+synchronizers so that the tester drives ``rst_n`` and ``presetn`` straight to
+the flops. Chain lengths are recorded in ``runs/`` from the stitched netlist.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the base revision and of both ECOs, each
+from its own routed database. They land in ``build/handoff/base/``,
+``build/handoff/eco_a/`` and ``build/handoff/eco_b/``. The ECOs change no pin
+and no macro, so the LEF is the same in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``bletilla_gts.gds``
+     - the routed layout
+   * - LEF
+     - ``bletilla_gts.lef``
+     - outline, pins and routing obstructions on M1 to M7
+   * - Liberty
+     - ``bletilla_gts_ss.lib``, ``bletilla_gts_ff.lib``
+     - timing model of the ``func`` mode at the SS and FF corners
+   * - Netlist
+     - ``bletilla_gts.v``
+     - the routed netlist with scan chains and spare cells
+   * - SPEF
+     - ``bletilla_gts.spef``
+     - parasitics extracted from the routed layout
+   * - SDC
+     - ``bletilla_gts_func.sdc``, ``bletilla_gts_shift.sdc``
+     - the block's constraints for each mode
+   * - Pin order
+     - ``bletilla_gts.pins.csv``
+     - every pin with its edge, layer and position
+
+The SRAM macros have typical-only timing views, so every timing figure in the
+Liberty files is an estimate.
+
+Closing congestion and the lock loop
+------------------------------------
+
+The block is wire-bound. Its 22 macros sit behind one crossbar, the lock table
+fans out to every bank, and the channels between the macros carry the banks'
+traffic. We close it by placement that follows the data flow rather than by
+raising utilization.
+
+- The lock table and the lanes are at the centre of the middle band, so that
+  the distances to the eight banks are about equal. The wheel's bitmaps and
+  walker sit beside them toward the two head-table pairs.
+- Each bank's sequencer is placed in the channel beside its own macros and at
+  the channel's mouth. The macro pins face into that channel, so the wide
+  macro buses never leave it, and only the narrow crossbar traffic crosses the
+  middle band.
+- The one-cycle lock loop (three lookups, the grant and the allocation of a
+  free entry) is kept in one place and flat. Its flops are placed together,
+  the lane registers stand next to the table, and no pipeline stage or
+  hierarchy boundary cuts it. Requests reach it through the repeater and lane
+  registers, and grants leave through the crossbar registers at the banks, so
+  long wires sit in register-to-register paths of their own.
+- Long routes use M5 to M7, which pass over the macros. The macros block only
+  M1 to M4, and the pins on M4 stay inside the channels.
+- If the lock loop still misses timing after placement, net weights guided by
+  slack sensitivity are raised on its nets in timing-driven placement, as
+  described in "Sensitivity Guided Net Weighting for Placement Driven
+  Synthesis" (VLSI Physical Design: From Graph Partitioning to Timing
+  Closure, chapter 8, Timing Closure).
+
+The figures that show the result (routing overflow, the slack of the lock
+loop, WNS and TNS at each corner) follow from the runs and are kept in
+``runs/``, with a record of each run that decided something.
