@@ -192,8 +192,9 @@ A move from any other state to closed is a session close.
 Registers
 ---------
 
-APB accesses take no wait states. An access to an address not listed sets
-``apb_pslverr`` and reads zero.
+APB accesses take no wait states while ``presetn`` is released. An access to
+an address not listed sets ``apb_pslverr`` and reads zero. Bits that a
+register does not list read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,52 @@ APB accesses take no wait states. An access to an address not listed sets
 
 Status registers show the core's values with a delay of a few ``pclk`` cycles.
 ``SLOT_SHIFT`` may be changed only while no order is armed.
+
+Requests that meet
+------------------
+
+Every outcome below is decided by the lock table's arrival order (the cycle
+in which each request was accepted at its port) and by the state word that
+the winner finds. Requests on different orders never affect each other's
+outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two commands or notices for one order in one cycle (two lanes, or two
+       channels)
+     - They take effect in arrival order. Among equal arrivals the lower
+       channel goes first: ``prs0``, ``prs1``, fill, trigger.
+   * - A fill, cancel or disarm against the walker's pop of the same order
+     - The pop never overtakes an event. If the event's state write comes
+       first the pop drops the order. If the pop has written the order
+       expiring, the event kills the queued expiry and no expiry leaves.
+   * - A fill, cancel or disarm against an expiry commit of the same order
+     - Whichever is older at the lock wins. If the commit wins, the expiry
+       leaves and the later event finds the order free and is rejected. If
+       the event wins, the commit is dropped and its token and credit are
+       returned.
+   * - A modify of an expiring order
+     - The queued expiry is killed and the order is armed again with the new
+       tick.
+   * - An arm of an armed or expiring order
+     - Rejected and counted.
+   * - A command with a stale generation
+     - Rejected and counted, no change.
+   * - A fill whose match time is later than the order's tick
+     - Takes effect as any fill, and is counted in ``LATE_FILLS``.
+   * - An APB write while the core runs
+     - The core takes the whole configuration word at once, a few cycles
+       after the write. Orders already placed keep their lists.
+   * - Credits at ``rst_n``
+     - The block holds 8 credits after ``rst_n`` and counts ``exp_credit``
+       from the next cycle. The receiver must be reset by the same ``rst_n``.
+   * - Halt at session close
+     - The close drain goes on filling the session-close queue, but nothing
+       leaves while the market state reads halt. Time expiries keep
+       queueing behind the same stop.
+   * - Session close while orders are armed for the next session
+     - Orders armed after the close belong to the next session and are never
+       expired by this close.

@@ -157,7 +157,10 @@ Parser events have no repeater register, so each stage is one cycle earlier.
 A bank runs one state operation at a time. An event takes two cycles of the
 state port (read, then write), a commit confirm one (write) and a pop three
 (read, decide, write). Events go ahead of confirms and pops: a pop or confirm
-starts only when no event is queued in the bank or in the crossbar register.
+starts only when no event is queued in the bank or in the crossbar register,
+and a pop that has read its word gives way to an event that arrives before
+its write (it is read again later), because a pop started in the cycle of a
+grant would otherwise push the second of two same-cycle events to c9.
 The lock table grants an event to a bank only while the bank holds fewer than
 two events (event credits), so a granted event waits behind at most one other
 event. A fill is therefore written by the end of c8 at the latest, and has
@@ -188,7 +191,12 @@ Lock table and ordering
   confirm the lock table sends the expiry message to the transmit unit and the
   confirm to the bank, which writes the state word free. The bank releases the
   entry after the write. A granted commit whose entry is dead is not entered:
-  the shaper returns its token and credit and drops the queue head.
+  the shaper returns its token and credit and drops the queue head. The live
+  bit is read at the grant, in the cycle in which the head leaves its queue.
+  Between grant and release the granted commit, not the queue, holds the
+  order's claim to expire.
+- Two grants of one cycle spend credits and free entries in lane order, so they
+  never take the same credit or entry.
 - The table records its highest occupancy of event entries since reset
   (``LOCK_PEAK``).
 
@@ -211,7 +219,8 @@ no change).
      - rejected
      - armed with the new tick, kind, gen and epoch; place the node
    * - modify
-     - new tick and kind; place the node
+     - new tick and kind (a session kind takes the current epoch); place the
+       node
      - kill the queued expiry, armed with the new tick; place the node
      - rejected
    * - cancel
@@ -237,16 +246,22 @@ no change).
 
 A fill whose match time is later than the order's tick is counted
 (``LATE_FILLS``) whatever its other outcome. A kill clears the live bit of the
-queue entry at ``{qid, qidx}`` before the lock is released.
+queue entry at ``{qid, qidx}`` before the lock is released. A bank's queue
+write and its kills reach the queue in order: a kill of an entry whose write
+still waits in the bank's push register clears the live bit there, and a kill
+and a write of one index in the same cycle leave the entry dead. A rejected arm
+or modify returns its list credit with its event credit.
 
 Placing a node (arm and modify). The list operation carries the word, its
 tick, kind and epoch, and whether the node was linked. The link engine works
 out the target list from the walker's position when it starts the operation.
 A node that was not linked is inserted. A linked node whose link word names
 another list is unlinked and inserted into the target; one already on the
-target list stays. A node that has been popped and waits for its pop's state
-operation is left alone, because that operation places it from the latest
-state word.
+target list stays. A node that has been popped is left alone until its pop's
+state operation and any insertion that it queued have finished, because that
+operation places it from the latest state word. The link engine's queue holds
+the four credited placements and one insertion of a popped node, so a pop that
+may place its node starts only while no other pop's insertion is queued.
 
 Target list of a time order with slot number ``s = tick >> SLOT_SHIFT``,
 against the walker's slot ``W``:
@@ -348,6 +363,9 @@ Expiry path
   the head is removed from its queue.
 - Token bucket: the bucket holds tokens in 1/256 units, gains ``TOKEN_RATE``
   each cycle up to ``TOKEN_DEPTH`` tokens, and a commit takes one token. The
+  bucket refills only while its tokens and a token reserved by a waiting
+  commit stay below ``TOKEN_DEPTH``, so a token returned by a dead commit
+  never overfills it. The
   shaper issues nothing while ``CTRL.RUN`` is clear or the market state reads
   halt.
 - The time queue goes first when both heads are ready.
