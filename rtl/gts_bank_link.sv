@@ -118,12 +118,13 @@ module gts_bank_link
   logic [2:0]       op_count;
   logic [2:0]       op_keep;
   logic             op_dequeue;
+  logic             op_shift;       // dequeue, applied one cycle later
   place_t           op_head;
   place_t           op_new;
   logic [OPS-1:0]   op_superseded;
 
   assign op_head = op_queue[0];
-  assign op_keep = op_count - {2'd0, op_dequeue};
+  assign op_keep = op_count - {2'd0, op_shift};
 
   always_comb begin
     op_new.dead    = 1'b0;
@@ -143,11 +144,16 @@ module gts_bank_link
     end
   end
 
+  // The shift is registered to keep the hold and skip decisions off the
+  // enables of the whole queue. The head is stale for that one cycle, and
+  // nothing is started from it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_count <= '0;
+      op_shift <= 1'b0;
     end else begin
       op_count <= op_keep + {2'd0, place_valid};
+      op_shift <= op_dequeue;
     end
   end
 
@@ -155,7 +161,7 @@ module gts_bank_link
     for (int i = 0; i < OPS; i++) begin
       if (place_write && op_keep == 3'(i)) begin
         op_queue[i] <= op_new;
-      end else if (op_dequeue && i < OPS - 1) begin
+      end else if (op_shift && i < OPS - 1) begin
         op_queue[i]      <= op_queue[(i + 1) % OPS];
         op_queue[i].dead <= op_queue[(i + 1) % OPS].dead || op_superseded[(i + 1) % OPS];
       end else begin
@@ -339,12 +345,12 @@ module gts_bank_link
     end
   end
 
-  assign op_skip       = (phase == L_IDLE) && (op_count != 3'd0) && (op_head.dead || entry_pending);
-  assign start_place   = (phase == L_IDLE) && (op_count != 3'd0) && !op_head.dead && !entry_pending
+  assign op_skip       = (phase == L_IDLE) && !op_shift && (op_count != 3'd0) && (op_head.dead || entry_pending);
+  assign start_place   = (phase == L_IDLE) && !op_shift && (op_count != 3'd0) && !op_head.dead && !entry_pending
                          && !walker_hold && !walker_hold_q;
-  assign start_drain   = (phase == L_IDLE) && (op_count == 3'd0) && drain_active && !drain_empty
+  assign start_drain   = (phase == L_IDLE) && !op_shift && (op_count == 3'd0) && drain_active && !drain_empty
                          && (pops_open < 2'(POP_MAX));
-  assign start_session = (phase == L_IDLE) && (op_count == 3'd0) && !drain_active
+  assign start_session = (phase == L_IDLE) && !op_shift && (op_count == 3'd0) && !drain_active
                          && sess_drain_active && !sess_empty && (pops_open == 2'd0) && !push_busy;
   assign op_dequeue    = op_skip || start_place;
   assign close_capture = start_session;
@@ -553,7 +559,7 @@ module gts_bank_link
 
   // OPERATION REGISTERS
   always_ff @(posedge clk) begin
-    if (start_place) begin
+    if (phase == L_IDLE) begin
       op_word    <= op_head.word;
       op_slot    <= op_head.slot[19:0];
       op_session <= op_head.session;

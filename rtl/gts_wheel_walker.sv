@@ -69,11 +69,11 @@ module gts_wheel_walker
   assign settled = walker_hold & stable;
 
   // NEXT SLOT
-  logic                  level0_waiting;
-  logic                  list_nonempty;
-  logic                  candidate_ok;
-  logic                  crossing;
-  logic [TICK_W-9:0]     upper_next;
+  logic              level0_waiting;
+  logic              list_nonempty;
+  logic              candidate_ok;
+  logic              crossing;
+  logic [TICK_W-9:0] upper_next;
 
   assign level0_waiting = (list_level == LVL_0) & ~(run & due);
   assign list_nonempty  = |list_bits;
@@ -104,6 +104,8 @@ module gts_wheel_walker
       drain_start <= '0;
 
       case (state)
+        // Until the first run the slot follows now_slot, so that orders armed
+        // before the start are placed against a current slot.
         IDLE: begin
           walker_slot <= now_slot;
           if (run) begin
