@@ -110,6 +110,7 @@ module gts_bank
   logic                    pop_take;
   logic                    pop_replace;
   logic                    push_busy;
+  logic                    replace_queued;
 
   gts_bank_state #(.BANK(BANK)) u_state_pipe (
     .clk           (clk),
@@ -158,7 +159,8 @@ module gts_bank
     .close_capture (close_capture),
     .pop_take      (pop_take),
     .pop_replace   (pop_replace),
-    .push_busy     (push_busy)
+    .push_busy     (push_busy),
+    .replace_queued(replace_queued)
   );
 
   gts_bank_link u_link_engine (
@@ -184,6 +186,7 @@ module gts_bank
     .pop_take          (pop_take),
     .pop_replace       (pop_replace),
     .push_busy         (push_busy),
+    .replace_queued    (replace_queued),
     .head_req_valid    (head_req_valid),
     .head_req_write    (head_req_write),
     .head_req_list     (head_req_list),

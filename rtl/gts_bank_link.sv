@@ -28,6 +28,7 @@ module gts_bank_link
   input  logic                    pop_take,
   input  logic                    pop_replace,
   input  logic                    push_busy,
+  output logic                    replace_queued,
 
   // HEAD TABLE
   output logic                    head_req_valid,
@@ -61,7 +62,7 @@ module gts_bank_link
   input  logic [31:0]             link_rdata
 );
 
-  localparam int OPS     = 6;   // four list credits and two pops that may be placed again
+  localparam int OPS     = 5;   // four list credits and one insertion of a popped node
   localparam int POP_MAX = 2;
 
   typedef struct packed {
@@ -84,7 +85,6 @@ module gts_bank_link
 
   typedef enum logic [4:0] {
     L_IDLE,
-    L_SELECT,
     L_CHECK,
     L_UNLINK_HEAD_READ,
     L_UNLINK_HEAD_DATA,
@@ -125,6 +125,15 @@ module gts_bank_link
 
   assign op_head = op_queue[0];
   assign op_keep = op_count - {2'd0, op_shift};
+
+  always_comb begin
+    replace_queued = 1'b0;
+    for (int i = 0; i < OPS; i++) begin
+      if (op_count > 3'(i) && !op_queue[i].credit) begin
+        replace_queued = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     op_new.dead    = 1'b0;
@@ -242,18 +251,19 @@ module gts_bank_link
   end
 
   // WALKER POSITION
-  // The limits are registered, so a placement starts only after the hold has
-  // been low for two cycles and the limits follow the walker's slot.
-  logic                walker_hold_q;
+  // The limits and the compare flags are registered, so a placement starts
+  // only after the hold has been low for three cycles. The walker's slot is
+  // then the one that the flags were computed from.
+  logic [1:0]          walker_hold_q;
   logic [TICK_W-8:0]   level1_limit;   // (W >> 8) + 64
   logic [TICK_W-14:0]  level2_limit;   // (W >> 14) + 64
   logic [5:0]          level2_last;    // (W >> 14) + 63 mod 64
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walker_hold_q <= 1'b1;
+      walker_hold_q <= 2'b11;
     end else begin
-      walker_hold_q <= walker_hold;
+      walker_hold_q <= {walker_hold_q[0], walker_hold};
     end
   end
 
@@ -269,8 +279,17 @@ module gts_bank_link
   logic              cmp_period;
   logic              cmp_level1;
   logic              cmp_level2;
+  logic              head_settled;   // the flags belong to the present head
 
   assign due_diff = walker_slot - op_head.slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_settled <= 1'b0;
+    end else begin
+      head_settled <= !op_shift && !(place_write && op_keep == 3'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     cmp_due    <= !due_diff[TICK_W-1];
@@ -281,10 +300,6 @@ module gts_bank_link
 
   // CURRENT OPERATION
   logic [WORD_W-1:0] op_word;
-  logic [19:0]       op_slot;      // slot bits that name a list
-  logic              op_session;
-  logic              op_epoch;
-  logic              op_linked;
   logic [LIST_W-1:0] op_target;
   logic [LIST_W-1:0] target;
   link_word_t        node_link;    // link word of the node being placed
@@ -295,23 +310,23 @@ module gts_bank_link
   logic              head_idle;
 
   always_comb begin
-    if (op_session) begin
-      target = {LVL_SESSION, 7'd0, op_epoch};
+    if (op_head.session) begin
+      target = {LVL_SESSION, 7'd0, op_head.epoch};
     end else if (cmp_due) begin
       target = {LVL_0, walker_slot[7:0]};
     end else if (cmp_period) begin
-      target = {LVL_0, op_slot[7:0]};
+      target = {LVL_0, op_head.slot[7:0]};
     end else if (cmp_level1) begin
-      target = {LVL_1, 2'd0, op_slot[13:8]};
+      target = {LVL_1, 2'd0, op_head.slot[13:8]};
     end else if (cmp_level2) begin
-      target = {LVL_2, 2'd0, op_slot[19:14]};
+      target = {LVL_2, 2'd0, op_head.slot[19:14]};
     end else begin
       target = {LVL_2, 2'd0, level2_last};
     end
   end
 
   assign is_head   = head_valid && (head_word == op_word);
-  assign same_list = (node_link.list == op_target);
+  assign same_list = (link_read.list == op_target);
   assign head_idle = !head_req_valid || head_gnt;
 
   // DRAINS
@@ -331,13 +346,23 @@ module gts_bank_link
   logic [QIDX_W-1:0] rsv_index;
 
   // START OF WORK
+  // The next operation may start in the last cycle of the one before, when
+  // that cycle leaves the ports it needs free. The list check of a linked
+  // node is not such a cycle, so that the macro output only steers its own
+  // operation.
   logic entry_pending;
+  logic op_ending;
+  logic link_free;
+  logic idle_like;
   logic start_place;
   logic start_drain;
   logic start_session;
+  logic start_pop;
 
+  // The node that is popped in this cycle counts as pending too, because a
+  // placement may start in the cycle of the pop's head write.
   always_comb begin
-    entry_pending = 1'b0;
+    entry_pending = pop_push && (head_word == op_head.word);
     for (int i = 0; i < POP_MAX; i++) begin
       if (pop_count > 2'(i) && pop_fifo[i].word == op_head.word) begin
         entry_pending = 1'b1;
@@ -345,13 +370,43 @@ module gts_bank_link
     end
   end
 
+  always_comb begin
+    op_ending = 1'b0;
+    link_free = 1'b1;
+    case (phase)
+      L_IDLE: begin
+        op_ending = 1'b0;
+      end
+      L_INSERT_WRITE: begin
+        op_ending = !head_valid && head_idle;
+        link_free = 1'b0;
+      end
+      L_INSERT_OLD_WRITE: begin
+        op_ending = head_idle;
+        link_free = 1'b0;
+      end
+      L_FINISH: begin
+        op_ending = head_idle;
+      end
+      L_POP_HEAD_WRITE: begin
+        op_ending = head_gnt;
+      end
+      default: begin
+        op_ending = 1'b0;
+      end
+    endcase
+  end
+
+  assign idle_like     = (phase == L_IDLE) || op_ending;
   assign op_skip       = (phase == L_IDLE) && !op_shift && (op_count != 3'd0) && (op_head.dead || entry_pending);
-  assign start_place   = (phase == L_IDLE) && !op_shift && (op_count != 3'd0) && !op_head.dead && !entry_pending
-                         && !walker_hold && !walker_hold_q;
-  assign start_drain   = (phase == L_IDLE) && !op_shift && (op_count == 3'd0) && drain_active && !drain_empty
-                         && (pops_open < 2'(POP_MAX));
-  assign start_session = (phase == L_IDLE) && !op_shift && (op_count == 3'd0) && !drain_active
-                         && sess_drain_active && !sess_empty && (pops_open == 2'd0) && !push_busy;
+  assign start_place   = idle_like && !op_shift && head_settled && (op_count != 3'd0)
+                         && !op_head.dead && !entry_pending && (link_free || !op_head.linked)
+                         && !walker_hold && (walker_hold_q == 2'b00);
+  assign start_drain   = idle_like && !op_shift && (op_count == 3'd0) && drain_active && !drain_empty
+                         && (pops_open + {1'b0, pop_push} < 2'(POP_MAX));
+  assign start_session = idle_like && !op_shift && (op_count == 3'd0) && !drain_active
+                         && sess_drain_active && !sess_empty && (pops_open == 2'd0) && !pop_push && !push_busy;
+  assign start_pop     = start_drain || start_session;
   assign op_dequeue    = op_skip || start_place;
   assign close_capture = start_session;
   assign pop_in.word     = head_word;
@@ -379,27 +434,12 @@ module gts_bank_link
     head_load_last  = 1'b0;
     op_finish       = 1'b0;
     case (phase)
-      L_IDLE: begin
-        if (start_drain) begin
-          head_load      = 1'b1;
-          head_load_list = drain_list_q;
-        end else if (start_session) begin
-          head_load      = 1'b1;
-          head_load_list = {LVL_SESSION, 7'd0, sess_drain_epoch};
-        end
-      end
-      L_SELECT: begin
-        if (!op_linked) begin
-          head_load      = 1'b1;
-          head_load_list = target;
-        end
-      end
       L_CHECK: begin
         if (same_list) begin
           op_finish = 1'b1;
         end else begin
           head_load      = 1'b1;
-          head_load_list = node_link.list;
+          head_load_list = link_read.list;
         end
       end
       L_UNLINK_DECIDE: begin
@@ -452,6 +492,19 @@ module gts_bank_link
         head_load = 1'b0;
       end
     endcase
+    if (start_place && !op_head.linked) begin
+      head_load       = 1'b1;
+      head_load_write = 1'b0;
+      head_load_list  = target;
+    end else if (start_drain) begin
+      head_load       = 1'b1;
+      head_load_write = 1'b0;
+      head_load_list  = drain_list_q;
+    end else if (start_session) begin
+      head_load       = 1'b1;
+      head_load_write = 1'b0;
+      head_load_list  = {LVL_SESSION, 7'd0, sess_drain_epoch};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -460,14 +513,7 @@ module gts_bank_link
     end else begin
       case (phase)
         L_IDLE: begin
-          if (start_place) begin
-            phase <= L_SELECT;
-          end else if (start_drain || start_session) begin
-            phase <= L_POP_HEAD_READ;
-          end
-        end
-        L_SELECT: begin
-          phase <= op_linked ? L_CHECK : L_INSERT_HEAD_READ;
+          phase <= L_IDLE;
         end
         L_CHECK: begin
           phase <= same_list ? L_IDLE : L_UNLINK_HEAD_READ;
@@ -554,21 +600,22 @@ module gts_bank_link
           phase <= L_IDLE;
         end
       endcase
+      if (start_place) begin
+        phase <= op_head.linked ? L_CHECK : L_INSERT_HEAD_READ;
+      end else if (start_pop) begin
+        phase <= L_POP_HEAD_READ;
+      end
     end
   end
 
   // OPERATION REGISTERS
   always_ff @(posedge clk) begin
-    if (phase == L_IDLE) begin
-      op_word    <= op_head.word;
-      op_slot    <= op_head.slot[19:0];
-      op_session <= op_head.session;
-      op_epoch   <= op_head.epoch;
-      op_linked  <= op_head.linked;
-      op_credit  <= op_head.credit;
-    end
-    if (phase == L_SELECT) begin
+    if (start_place) begin
+      op_word   <= op_head.word;
+      op_credit <= op_head.credit;
       op_target <= target;
+    end
+    if (phase == L_CHECK) begin
       node_link <= link_read;
     end
     if (phase == L_UNLINK_HEAD_DATA || phase == L_INSERT_HEAD_DATA || phase == L_POP_HEAD_DATA) begin
@@ -698,12 +745,8 @@ module gts_bank_link
     link_addr  = op_word;
     link_wdata = '0;
     case (phase)
-      L_IDLE: begin
-        link_ce   = start_place && op_head.linked;
-        link_addr = op_head.word;
-      end
-      L_CHECK: begin
-        link_ce   = !same_list;
+      L_UNLINK_HEAD_READ: begin
+        link_ce   = 1'b1;
         link_addr = node_link.prev;
       end
       L_UNLINK_DECIDE: begin
@@ -746,6 +789,11 @@ module gts_bank_link
         link_ce = 1'b0;
       end
     endcase
+    if (start_place && op_head.linked) begin
+      link_ce   = 1'b1;
+      link_we   = 1'b0;
+      link_addr = op_head.word;
+    end
   end
 
 endmodule

@@ -50,7 +50,7 @@ module gts_bank_state
   output logic                    place_epoch,
   output logic                    place_linked,
   output logic                    place_credit,   // holds a list credit
-  output logic                    place_refused,  // arm or modify rejected
+  output logic                    place_refused,  // arm or modify rejected, in the write cycle
 
   // POPS FROM THE LINK ENGINE
   input  logic                    pop_valid,
@@ -62,7 +62,8 @@ module gts_bank_state
   input  logic                    close_capture,  // a session pop starts
   output logic                    pop_take,
   output logic                    pop_replace,
-  output logic                    push_busy
+  output logic                    push_busy,
+  input  logic                    replace_queued  // an insertion from a pop waits in the link queue
 );
 
   typedef struct packed {
@@ -95,7 +96,7 @@ module gts_bank_state
     b.gen     = e.gen;
     b.session = e.session;
     b.full    = e.full;
-    b.tick    = e[STAMP_W +: TICK_W];   // expiry tick or match time, above the stamp
+    b.tick    = e.tick;
     b.entry   = entry;
     return b;
   endfunction
@@ -197,6 +198,10 @@ module gts_bank_state
   end
 
   // SCHEDULE
+  // A pop that has read its word gives way to an event arriving before its
+  // write and is read again later. Without that, a pop started in the cycle
+  // of a grant would push the second of two events to c9. A pop also waits
+  // while another pop's insertion is queued, which bounds the link queue.
   logic ev_waiting;
   logic ev_arriving;
   logic start_event;
@@ -209,7 +214,7 @@ module gts_bank_state
   assign start_event   = (phase == S_IDLE) && ev_waiting;
   assign start_confirm = (phase == S_IDLE) && !ev_waiting && !ev_arriving && (cf_count != 4'd0);
   assign start_pop     = (phase == S_IDLE) && !ev_waiting && !ev_arriving && (cf_count == 4'd0)
-                         && pop_valid && !(pop_reserved && push_full);
+                         && pop_valid && !(pop_reserved && push_full) && !replace_queued;
   assign cf_take       = start_confirm;
 
   always_ff @(posedge clk) begin
@@ -237,7 +242,7 @@ module gts_bank_state
           phase <= S_IDLE;
         end
         S_POP_READ: begin
-          phase <= S_POP_DECIDE;
+          phase <= ev_arriving ? S_IDLE : S_POP_DECIDE;
         end
         default: begin
           phase <= S_IDLE;
@@ -257,7 +262,6 @@ module gts_bank_state
   logic        event_accept;
   logic        event_kill;
   logic        kill_op;
-  logic [TICK_W-1:0] late_diff;
 
   assign event_head   = ev_fifo[0];
   assign gen_match    = (state_rdata.gen == event_head.gen);
@@ -265,7 +269,6 @@ module gts_bank_state
   assign was_expiring = (state_rdata.state == ST_EXPIRING);
   assign was_live     = was_armed || was_expiring;
   assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
-  assign late_diff    = event_head.tick - state_rdata.tick;
 
   always_comb begin
     event_accept = 1'b0;
@@ -409,19 +412,67 @@ module gts_bank_state
     endcase
   end
 
+  // LATE FILL
+  // The 48-bit difference is split into halves behind the macro output, with
+  // the upper half taken both with and without the borrow of the lower half.
+  // The halves are joined in the next cycle.
+  localparam int HALF = TICK_W / 2;
+
+  logic [HALF-1:0] upper_diff;
+  logic [HALF-1:0] upper_diff_borrow;
+  logic            late_check;
+  logic            late_borrow;
+  logic            late_lower_equal;
+  logic            late_sign;
+  logic            late_sign_borrow;
+  logic            late_zero;
+  logic            late_zero_borrow;
+  logic            late_upper_sign;
+  logic            late_upper_zero;
+
+  assign upper_diff        = event_head.tick[TICK_W-1:HALF] - state_rdata.tick[TICK_W-1:HALF];
+  assign upper_diff_borrow = event_head.tick[TICK_W-1:HALF] + ~state_rdata.tick[TICK_W-1:HALF];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_check <= 1'b0;
+    end else begin
+      late_check <= (phase == S_EVENT) && (event_head.op == OP_FILL) && event_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == S_EVENT) begin
+      late_borrow      <= (event_head.tick[HALF-1:0] < state_rdata.tick[HALF-1:0]);
+      late_lower_equal <= (event_head.tick[HALF-1:0] == state_rdata.tick[HALF-1:0]);
+      late_sign        <= upper_diff[HALF-1];
+      late_zero        <= (upper_diff == '0);
+      late_sign_borrow <= upper_diff_borrow[HALF-1];
+      late_zero_borrow <= (upper_diff_borrow == '0);
+    end
+  end
+
+  assign late_upper_sign = late_borrow ? late_sign_borrow : late_sign;
+  assign late_upper_zero = late_borrow ? late_zero_borrow : late_zero;
+
   // RELEASE, CREDIT AND COUNTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= 1'b0;
       ev_credit <= 1'b0;
       reject    <= 1'b0;
-      late_fill <= 1'b0;
     end else begin
       rel_valid <= (phase == S_EVENT) || start_confirm;
       ev_credit <= (phase == S_EVENT);
       reject    <= (phase == S_EVENT) && !event_accept;
-      late_fill <= (phase == S_EVENT) && (event_head.op == OP_FILL) && event_accept
-                   && !late_diff[TICK_W-1] && (late_diff != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_fill <= 1'b0;
+    end else begin
+      late_fill <= late_check && !late_upper_sign && !(late_upper_zero && late_lower_equal);
     end
   end
 
@@ -449,13 +500,7 @@ module gts_bank_state
   assign place_linked  = (phase == S_EVENT) && state_rdata.linked;
   assign place_credit  = (phase == S_EVENT);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      place_refused <= 1'b0;
-    end else begin
-      place_refused <= (phase == S_EVENT) && !event_accept && is_place_op;
-    end
-  end
+  assign place_refused = (phase == S_EVENT) && !event_accept && is_place_op;
 
   // PUSH REGISTER UPDATE
   assign push_load = (phase == S_POP_DECIDE) && pop_reserved;
