@@ -1,0 +1,2017 @@
+`ifdef GTS_DEPTH_SWEEP
+  `define GTS_DUT_PARAMETERS #(.LOCK_DEPTH(LOCK_DEPTH))
+`else
+  `define GTS_DUT_PARAMETERS
+`endif
+
+module bletilla_gts_tb;
+  import gts_pkg::*;
+  import gts_ref_model::*;
+  import gts_bench_pkg::*;
+
+  parameter int LOCK_DEPTH = 32;   // bound for LOCK_PEAK, passed on only in the depth sweep
+
+  localparam real DRIVE_NS       = 0.10;   // inputs change this long after the clk edge
+  localparam real SAMPLE_NS      = 0.10;   // outputs are read this long after the inputs
+  localparam real APB_DRIVE_NS   = 0.50;
+  localparam real APB_SAMPLE_NS  = 0.50;
+  localparam real PCLK_HALF_NS   = 5.001;  // slow drift against clk
+  localparam real PCLK_PHASE_NS  = 3.37;
+  localparam real WATCHDOG_NS    = 200_000.0;
+  localparam int  CLEAR_CYCLES   = 256;
+
+  // CLOCKS
+  real  period_ns = 1.25;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      period_ns = value;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(PCLK_PHASE_NS);
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  // DUT PORTS
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic        prs0_valid = 1'b0;
+  logic        prs0_ready;
+  logic [95:0] prs0_data = '0;
+  logic        prs1_valid = 1'b0;
+  logic        prs1_ready;
+  logic [95:0] prs1_data = '0;
+  logic        me_fill_valid = 1'b0;
+  logic        me_fill_ready;
+  logic [63:0] me_fill_data = '0;
+  logic        me_trig_valid = 1'b0;
+  logic        me_trig_ready;
+  logic [63:0] me_trig_data = '0;
+  logic [2:0]  me_mkt_state = MKT_OPEN;
+  logic        exp_valid;
+  logic [95:0] exp_data;
+  logic        exp_credit = 1'b0;
+  logic [63:0] tc_time = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  bletilla_gts `GTS_DUT_PARAMETERS dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .prs0_valid    (prs0_valid),
+    .prs0_ready    (prs0_ready),
+    .prs0_data     (prs0_data),
+    .prs1_valid    (prs1_valid),
+    .prs1_ready    (prs1_ready),
+    .prs1_data     (prs1_data),
+    .me_fill_valid (me_fill_valid),
+    .me_fill_ready (me_fill_ready),
+    .me_fill_data  (me_fill_data),
+    .me_trig_valid (me_trig_valid),
+    .me_trig_ready (me_trig_ready),
+    .me_trig_data  (me_trig_data),
+    .me_mkt_state  (me_mkt_state),
+    .exp_valid     (exp_valid),
+    .exp_data      (exp_data),
+    .exp_credit    (exp_credit),
+    .tc_time       (tc_time),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH STATE
+  gts_model    model;
+  bench_random rng;
+  string       test_name = "workload";
+  longint      cycle = 0;
+  longint      bench_errors = 0;
+
+  // time count
+  bit [47:0]   now_tick = '0;
+  bit [15:0]   time_high = '0;
+  bit [47:0]   time_step = '0;
+  int          time_every = 0;
+  int          time_phase = 0;
+
+  // market
+  bit [2:0]    market = MKT_OPEN;
+  bit [2:0]    market_driven = MKT_OPEN;
+
+  // channels
+  bit          offer_valid[4];
+  bit [95:0]   offer_data[4];
+  bit [95:0]   queued[4][$];
+  longint      accepted_count[4];
+  longint      last_accept[4];
+  longint      offered_cycles[4];
+  bit          auto_on[4];
+
+  // generator
+  int          gen_arm_pct = 70;
+  int          gen_modify_pct = 18;
+  int          gen_full_pct = 25;
+  int          gen_disarm_pct = 20;
+  int          gen_session_pct = 0;
+  int          gen_offer_pct = 100;
+  int          gen_min_delay = 128;
+  int          gen_max_delay = 2048;
+  int          gen_quiet = 80;
+  longint      busy_until[ORDERS];
+  bit [2:0]    gen_used[ORDERS];
+
+  // expiry receiver
+  int          credit_mode = CREDIT_PROMPT;
+  int          credit_every = 4;
+  int          credit_release = 0;
+  int          owed_credits = 0;
+  int          block_credits = EXP_CREDITS;
+  bit [31:0]   rx_seq = '0;
+  longint      msg_count = 0;
+  longint      last_msg_cycle = 0;
+  longint      last_time_msg_cycle = 0;
+  bit          record_messages = 1'b0;
+  longint      msg_cycles[$];
+  int          msg_handles[$];
+  bit [47:0]   msg_ticks[$];
+
+  // resets
+  bit          judge = 1'b0;
+  bit          core_in_reset = 1'b1;
+  longint      quiet_until = 0;
+  longint      ready_cycle = 0;
+  longint      first_ready[4];
+  bit          pulse_done = 1'b1;
+  longint      reset_seen_cycle = 0;
+  bit          apb_aborted = 1'b0;
+  realtime     edge_time = 0;
+  realtime     reset_fall_time = 0;
+  bit          trace = 1'b0;
+
+  bit          load_on = 1'b0;       // background load of the race run, read by a forked loop
+  event        apb_access_phase;
+
+  function void error(string message);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // CYCLE PROCESS
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
+  always begin
+    @(posedge clk);
+    edge_time = $realtime;
+    #(DRIVE_NS);
+    cycle = cycle + 1;
+    step_time();
+    tc_time = {time_high, now_tick};
+    if (model != null)
+      model.record_cycle(cycle, now_tick);
+    drive_market();
+    drive_channels();
+    drive_credit();
+    #(SAMPLE_NS);
+    sample_resets();
+    sample_channels();
+    sample_expiry();
+  end
+
+  function void step_time();
+    if (time_every <= 0)
+      return;
+    time_phase++;
+    if (time_phase >= time_every) begin
+      time_phase = 0;
+      now_tick = now_tick + time_step;
+    end
+  endfunction
+
+  function void drive_market();
+    if (market == MKT_CLOSED && market_driven != MKT_CLOSED && model != null)
+      model.close(cycle);
+    market_driven = market;
+    me_mkt_state = market;
+  endfunction
+
+  function void drive_channels();
+    for (int ch = 0; ch < 4; ch++) begin
+      if (!offer_valid[ch]) begin
+        if (queued[ch].size() > 0) begin
+          offer_data[ch] = queued[ch].pop_front();
+          offer_valid[ch] = 1'b1;
+        end else if (auto_on[ch]) begin
+          make_offer(ch);
+        end
+      end
+    end
+    prs0_valid = offer_valid[CH_PRS0];
+    prs1_valid = offer_valid[CH_PRS1];
+    me_fill_valid = offer_valid[CH_FILL];
+    me_trig_valid = offer_valid[CH_TRIG];
+    if (offer_valid[CH_PRS0])
+      prs0_data = offer_data[CH_PRS0];
+    if (offer_valid[CH_PRS1])
+      prs1_data = offer_data[CH_PRS1];
+    if (offer_valid[CH_FILL])
+      me_fill_data = offer_data[CH_FILL][63:0];
+    if (offer_valid[CH_TRIG])
+      me_trig_data = offer_data[CH_TRIG][63:0];
+  endfunction
+
+  function void drive_credit();
+    exp_credit = 1'b0;
+    if (core_in_reset || owed_credits == 0)
+      return;
+    case (credit_mode)
+      CREDIT_PROMPT: exp_credit = 1'b1;
+      CREDIT_HOLD:   exp_credit = credit_release > 0;
+      default:       exp_credit = cycle % credit_every == 0;
+    endcase
+    if (exp_credit) begin
+      owed_credits--;
+      if (credit_mode == CREDIT_HOLD)
+        credit_release--;
+    end
+  endfunction
+
+  function void sample_resets();
+    if (!rst_n) begin
+      if (!core_in_reset || !judge) begin
+        core_in_reset = 1'b1;
+        reset_seen_cycle = cycle;
+        if (model != null)
+          model.reset_core();
+        block_credits = EXP_CREDITS;
+        owed_credits = 0;
+        credit_release = 0;
+        rx_seq = '0;
+      end
+      judge = 1'b1;
+      quiet_until = cycle + CLEAR_CYCLES;
+    end else if (core_in_reset && judge) begin
+      core_in_reset = 1'b0;
+      quiet_until = cycle + CLEAR_CYCLES;
+      ready_cycle = 0;
+      for (int ch = 0; ch < 4; ch++)
+        first_ready[ch] = 0;
+      if (model != null)
+        model.core_ready(cycle);
+    end
+    for (int ch = 0; ch < 4; ch++)
+      if (judge && !core_in_reset && first_ready[ch] == 0 && ready_of(ch))
+        first_ready[ch] = cycle;
+    if (judge && !core_in_reset && ready_cycle == 0
+        && prs0_ready && prs1_ready && me_fill_ready && me_trig_ready)
+      ready_cycle = cycle;
+  endfunction
+
+  // Flops take rst_n at the first clk edge after it falls, so the check starts there.
+  function bit in_reset_window();
+    if (!judge)
+      return 0;
+    if (core_in_reset)
+      return reset_fall_time < edge_time;
+    return cycle <= quiet_until;
+  endfunction
+
+  function bit ready_of(int ch);
+    case (ch)
+      CH_PRS0: return prs0_ready === 1'b1;
+      CH_PRS1: return prs1_ready === 1'b1;
+      CH_FILL: return me_fill_ready === 1'b1;
+      default: return me_trig_ready === 1'b1;
+    endcase
+  endfunction
+
+  function int handle_of(int ch, bit [95:0] data);
+    return ch <= CH_PRS1 ? int'(data[92:82]) : int'(data[58:48]);
+  endfunction
+
+  function void sample_channels();
+    for (int ch = 0; ch < 4; ch++) begin
+      bit ready;
+      ready = ready_of(ch);
+      if (!judge)
+        continue;
+      if (ready && in_reset_window()) begin
+        error($sformatf("channel %0d is ready %0d cycles after rst_n, during reset or the state clear",
+                        ch, cycle - reset_seen_cycle));
+        continue;
+      end
+      if (core_in_reset)
+        continue;
+      if (offer_valid[ch])
+        offered_cycles[ch]++;
+      if (offer_valid[ch] && ready) begin
+        int h;
+        h = handle_of(ch, offer_data[ch]);
+        if (trace)
+          $display("TRACE %0d accept ch %0d %s gen %0d handle %0d value 0x%0h", cycle, ch,
+                   ch <= CH_PRS1 ? $sformatf("op %0d", offer_data[ch][95:93]) : $sformatf("kind %0d", offer_data[ch][63:62]),
+                   ch <= CH_PRS1 ? offer_data[ch][81:79] : offer_data[ch][61:59], h, offer_data[ch][47:0]);
+        model.accept(ch, offer_data[ch], cycle);
+        accepted_count[ch]++;
+        last_accept[ch] = cycle;
+        busy_until[h] = cycle + gen_quiet;
+        offer_valid[ch] = 1'b0;
+      end
+    end
+  endfunction
+
+  function void sample_expiry();
+    if (judge && exp_valid === 1'b1) begin
+      if (in_reset_window())
+        error("expiry message during reset or the state clear");
+      else if (!core_in_reset)
+        receive(exp_data);
+    end
+    if (exp_credit && !core_in_reset) begin
+      block_credits++;
+      model.credit_returned(cycle);
+    end
+  endfunction
+
+  function void receive(bit [95:0] data);
+    if (block_credits <= 0)
+      error($sformatf("expiry seq %0d sent without a credit", data[95:64]));
+    else
+      block_credits--;
+    if (data[95:64] != rx_seq)
+      error($sformatf("expiry sequence number %0d, expected %0d", data[95:64], rx_seq));
+    rx_seq = data[95:64] + 32'd1;
+    void'(model.expiry(cycle, data));
+    if (trace)
+      $display("TRACE %0d expiry seq %0d handle %0d gen %0d %s trig %0d tick 0x%0h at tick 0x%0h late %0d", cycle,
+               data[95:64], data[63:53], data[52:50], data[49] ? "session" : "time", data[48], data[47:0], now_tick,
+               model.last_lateness);
+    owed_credits++;
+    msg_count++;
+    last_msg_cycle = cycle;
+    if (!data[49])
+      last_time_msg_cycle = cycle;
+    if (record_messages) begin
+      msg_cycles.push_back(cycle);
+      msg_handles.push_back(int'(data[63:53]));
+      msg_ticks.push_back(now_tick);
+    end
+  endfunction
+
+  // TRAFFIC GENERATOR
+  function bit pick(int want, output int h);
+    for (int i = 0; i < 24; i++) begin
+      int c;
+      bit live;
+      c = rng.below(ORDERS);
+      if (busy_until[c] >= cycle)
+        continue;
+      live = model.is_live(c);
+      if (want == 0 && !live) begin
+        h = c;
+        return 1;
+      end
+      if (want == 1 && live && !model.current[c].session) begin
+        h = c;
+        return 1;
+      end
+      if (want == 2 && live) begin
+        h = c;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function void make_offer(int ch);
+    int h;
+    bit [95:0] data;
+    if (!rng.chance(gen_offer_pct))
+      return;
+    if (ch <= CH_PRS1) begin
+      int roll;
+      roll = rng.below(100);
+      if (roll < gen_arm_pct) begin
+        bit session;
+        if (!pick(0, h))
+          return;
+        session = rng.chance(gen_session_pct);
+        gen_used[h] = gen_used[h] + 3'd1;
+        data = parser_word(OP_ARM, h, gen_used[h], session, now_tick + 48'(rng.between(gen_min_delay, gen_max_delay)));
+      end else if (roll < gen_arm_pct + gen_modify_pct) begin
+        if (!pick(1, h))
+          return;
+        data = parser_word(OP_MODIFY, h, model.current[h].gen, 1'b0,
+                           now_tick + 48'(rng.between(gen_min_delay, gen_max_delay)));
+      end else begin
+        if (!pick(2, h))
+          return;
+        data = parser_word(OP_CANCEL, h, model.current[h].gen, 1'b0, '0);
+      end
+    end else begin
+      if (!pick(2, h))
+        return;
+      if (ch == CH_FILL)
+        data = notice_word({1'b0, rng.chance(gen_full_pct)}, model.current[h].gen, h, '0);
+      else
+        data = notice_word({1'b0, rng.chance(gen_disarm_pct)}, model.current[h].gen, h, '0);
+    end
+    busy_until[h] = 64'h7fff_ffff_ffff_ffff;
+    offer_data[ch] = data;
+    offer_valid[ch] = 1'b1;
+  endfunction
+
+  // STEP HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function longint total_accepted();
+    return accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3];
+  endfunction
+
+  function void auto_all(bit on);
+    for (int ch = 0; ch < 4; ch++)
+      auto_on[ch] = on;
+  endfunction
+
+  function void set_time(bit [47:0] tick);
+    now_tick = tick;
+  endfunction
+
+  function void run_time(bit [47:0] step, int every);
+    time_step = step;
+    time_every = every;
+    time_phase = 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      bit busy;
+      busy = 0;
+      for (int ch = 0; ch < 4; ch++)
+        busy |= offer_valid[ch] || queued[ch].size() > 0;
+      if (!busy)
+        return;
+      wait_cycles(1);
+      waited++;
+    end
+    for (int ch = 0; ch < 4; ch++)
+      if (offer_valid[ch])
+        error($sformatf("channel %0d has offered 0x%0h since before cycle %0d without ready (%0d more queued)", ch,
+                        offer_data[ch], cycle - limit, queued[ch].size()));
+  endtask
+
+  task automatic wait_messages(longint count, int limit);
+    int waited;
+    waited = 0;
+    while (msg_count < count && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (msg_count < count)
+      error($sformatf("%0d expiry messages expected, %0d seen", count, msg_count));
+  endtask
+
+  task automatic wait_quiet(int gap, int limit);
+    int waited;
+    waited = 0;
+    while (cycle - last_msg_cycle < gap && waited < limit) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+  endtask
+
+  // Every order whose slot has ended, or whose session was closed, has left.
+  task automatic wait_owed(bit sessions, int limit);
+    int waited;
+    waited = 0;
+    while (model.owed(now_tick, sessions) > 0 && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (model.owed(now_tick, sessions) > 0)
+      error($sformatf("%0d due orders have not expired after %0d cycles", model.owed(now_tick, sessions), limit));
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int waited;
+    waited = 0;
+    while ((core_in_reset || ready_cycle == 0) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (ready_cycle == 0)
+      error("ports did not become ready after reset");
+  endtask
+
+  // COMMANDS
+  function bit [2:0] next_gen(int h);
+    gen_used[h] = gen_used[h] + 3'd1;
+    return gen_used[h];
+  endfunction
+
+  function void push(int ch, bit [95:0] data);
+    queued[ch].push_back(data);
+    busy_until[handle_of(ch, data)] = 64'h7fff_ffff_ffff_ffff;
+  endfunction
+
+  function void arm(int ch, int h, bit session, bit [47:0] tick);
+    push(ch, parser_word(OP_ARM, h, next_gen(h), session, tick));
+  endfunction
+
+  function void modify(int ch, int h, bit session, bit [47:0] tick);
+    push(ch, parser_word(OP_MODIFY, h, gen_used[h], session, tick));
+  endfunction
+
+  function void cancel(int ch, int h);
+    push(ch, parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
+  endfunction
+
+  function void fill(int h, bit full, bit [47:0] match = '0);
+    push(CH_FILL, notice_word({1'b0, full}, gen_used[h], h, match));
+  endfunction
+
+  function void trigger(int h, bit disarm);
+    push(CH_TRIG, notice_word({1'b0, disarm}, gen_used[h], h, '0));
+  endfunction
+
+  // A handle of the bank that holds no live order and no command in flight.
+  int handle_cursor = 0;
+  function int take_handle(int bank);
+    for (int i = 0; i < ORDERS / BANKS; i++) begin
+      int h;
+      handle_cursor = (handle_cursor + 1) % (ORDERS / BANKS);
+      h = handle_cursor * BANKS + bank;
+      if (!model.is_live(h) && model.pending[h].size() == 0 && busy_until[h] < cycle) begin
+        busy_until[h] = cycle + 400;
+        return h;
+      end
+    end
+    error($sformatf("no free handle in bank %0d", bank));
+    return bank;
+  endfunction
+
+  // APB
+  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit failed);
+    int waited;
+    apb_aborted = 1'b0;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_penable = 1'b1;
+    -> apb_access_phase;
+    #(APB_SAMPLE_NS);
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < 16) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS + APB_SAMPLE_NS);
+      waited++;
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+        break;
+      end
+    end
+    if (!apb_aborted && waited == 16)
+      error($sformatf("APB access to 0x%03h got no pready", address));
+    rdata = apb_prdata;
+    failed = apb_pslverr;
+    if (!apb_aborted)
+      @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    bit failed;
+    apb_access(1'b1, address, data, ignored, failed);
+    if (failed && !apb_aborted)
+      error($sformatf("APB write to 0x%03h set pslverr", address));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data);
+    bit failed;
+    apb_access(1'b0, address, '0, data, failed);
+    if (failed && !apb_aborted)
+      error($sformatf("APB read of 0x%03h set pslverr", address));
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] expected, string name);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data != expected)
+      error($sformatf("%s reads 0x%0h, expected 0x%0h", name, data, expected));
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic configure(bit run, int shift, int rate, int depth);
+    apb_write(REG_SLOT_SHIFT, 32'(shift));
+    apb_write(REG_TOKEN_RATE, 32'(rate));
+    apb_write(REG_TOKEN_DEPTH, 32'(depth));
+    apb_write(REG_CTRL, 32'(run));
+    pclk_cycles(8);
+    model.slot_shift = shift;
+    wait_cycles(1);
+  endtask
+
+  // RESETS
+  task automatic pulse_core_reset(real delay_ns, int cycles_low);
+    pulse_done = 1'b0;
+    fork
+      begin
+        #(delay_ns);
+        rst_n = 1'b0;
+        #(period_ns * cycles_low);
+        rst_n = 1'b1;
+        pulse_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic pulse_apb_reset(real delay_ns, int cycles_low);
+    fork
+      begin
+        #(delay_ns);
+        presetn = 1'b0;
+        #(2.0 * PCLK_HALF_NS * cycles_low + 0.01);
+        presetn = 1'b1;
+      end
+    join_none
+  endtask
+
+  always @(posedge pclk) begin
+    if (judge && !presetn && apb_psel && apb_penable && apb_pready === 1'b1)
+      error("APB port accepted a transfer during presetn");
+  end
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(24);
+    #(0.3);
+    rst_n = 1'b1;
+    @(posedge pclk);
+    #(1.7);
+    presetn = 1'b1;
+    wait_cycles(2);
+    wait_ready();
+  endtask
+
+  // END OF RUN
+  task automatic drain_book(bit [47:0] target, bit [47:0] step, bit sessions);
+    credit_mode = CREDIT_PROMPT;
+    market = MKT_OPEN;
+    run_time('0, 0);
+    while (!tick_reached(now_tick, target)) begin
+      now_tick = now_tick + step;
+      wait_cycles(1);
+    end
+    run_time('0, 0);
+    wait_owed(sessions, 40000);
+    wait_quiet(64, 2000);
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    pclk_cycles(12);
+    model.settle_all();
+    apb_read(REG_EXPIRED, value);
+    if (value != 32'(model.expired))
+      error($sformatf("EXPIRED reads %0d, %0d messages were sent", value, model.expired));
+    apb_read(REG_REJECTED, value);
+    if (value < 32'(model.rejected - model.rejected_below) || value > 32'(model.rejected + model.rejected_above))
+      error($sformatf("REJECTED reads %0d, the model counts %0d (-%0d/+%0d for races)", value, model.rejected,
+                      model.rejected_below, model.rejected_above));
+    apb_read(REG_LATE_FILLS, value);
+    if (value != 32'(model.late_fills))
+      error($sformatf("LATE_FILLS reads %0d, the model counts %0d", value, model.late_fills));
+    apb_read(REG_LOCK_PEAK, value);
+    if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
+      error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
+    lock_peak = int'(value);
+  endtask
+
+  int lock_peak = 0;
+
+  task automatic finish_run(bit [47:0] target, bit [47:0] step, bit sessions);
+    auto_all(1'b0);
+    wait_idle();
+    drain_book(target, step, sessions);
+    model.final_check(now_tick, sessions);
+    check_counters();
+  endtask
+
+  function void verdict();
+    longint total;
+    total = bench_errors + model.errors;
+    $display("RUN %s: %0d cycles, %0d events, %0d expiries, %0d errors", test_name, cycle, total_accepted(),
+             msg_count, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total);
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR: watchdog expired at cycle %0d in %s", cycle, test_name);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // MEASUREMENTS
+  function real ratio(longint count, longint cycles);
+    return cycles > 0 ? real'(count) / real'(cycles) : 0.0;
+  endfunction
+
+  // Pushes a batch on the given channels and returns accepted commands per cycle.
+  task automatic timed_batch(bit [95:0] batch[$], int channels[$], output real rate);
+    longint start;
+    longint finish;
+    longint accepted_before;
+    wait_cycles(1);
+    start = cycle + 1;
+    accepted_before = total_accepted();
+    foreach (batch[i])
+      push(channels[i % channels.size()], batch[i]);
+    wait_idle();
+    finish = 0;
+    foreach (channels[i])
+      if (last_accept[channels[i]] > finish)
+        finish = last_accept[channels[i]];
+    rate = ratio(total_accepted() - accepted_before, finish - start + 1);
+  endtask
+
+  // Cycles between the first and the last of the next count messages.
+  task automatic timed_expiries(int count, int limit, output real rate, output longint first_at);
+    longint start_count;
+    start_count = msg_count;
+    msg_cycles.delete();
+    msg_handles.delete();
+    msg_ticks.delete();
+    record_messages = 1'b1;
+    wait_messages(start_count + count, limit);
+    record_messages = 1'b0;
+    if (msg_cycles.size() >= 2) begin
+      rate = ratio(msg_cycles.size() - 1, msg_cycles[$] - msg_cycles[0]);
+      first_at = msg_cycles[0];
+    end else begin
+      rate = 0.0;
+      first_at = 0;
+    end
+  endtask
+
+  // CREDIT HELPERS
+  // Expire enough sink orders that the block holds no credit.
+  task automatic use_up_credits();
+    int count;
+    count = block_credits;
+    if (count <= 0)
+      return;
+    for (int i = 0; i < count; i++)
+      arm(i % 2, take_handle(7 - i % 8), 1'b0, now_tick);
+    wait_idle();
+    wait_cycles(8);
+    now_tick = now_tick + (48'd2 << model.slot_shift);
+    for (int waited = 0; waited < 600 && block_credits > 0; waited++)
+      wait_cycles(1);
+    if (block_credits > 0)
+      error($sformatf("%0d sink orders due since tick 0x%0h did not expire within 600 cycles", count,
+                      now_tick));
+  endtask
+
+  // Arm an order that becomes due at once, then let the walker queue it.
+  task automatic queue_bait(int h);
+    arm(CH_PRS0, h, 1'b0, now_tick);
+    wait_idle();
+    wait_cycles(8);
+    now_tick = now_tick + (48'd2 << model.slot_shift);
+    wait_cycles(48);
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    longint events_before;
+    longint messages_before;
+    longint window_start;
+    real    events_rate;
+    real    steady_expiry_rate;
+    real    expiry_rate;
+    int     window;
+    longint offers[4];
+    longint takes[4];
+
+    configure(1'b1, 6, 16'hFFFF, 255);
+    model.strict = 0;
+    model.bound = 64;
+    gen_quiet = 80;
+    gen_min_delay = 256;
+    gen_max_delay = 2048;
+    gen_arm_pct = 74;
+    gen_modify_pct = 16;
+    gen_full_pct = 20;
+    gen_disarm_pct = 15;
+    credit_mode = CREDIT_PROMPT;
+    set_time(48'd4096);
+    run_time(48'd1, 1);
+    auto_all(1'b1);
+    wait_cycles(1500);
+
+    window = 6000;
+    events_before = total_accepted();
+    messages_before = msg_count;
+    for (int ch = 0; ch < 4; ch++) begin
+      offers[ch] = offered_cycles[ch];
+      takes[ch] = accepted_count[ch];
+    end
+    wait_cycles(window);
+    for (int ch = 0; ch < 4; ch++)
+      $display("workload: channel %0d offered in %0.1f%% of cycles, %0.3f accepted a cycle", ch,
+               100.0 * ratio(offered_cycles[ch] - offers[ch], window), ratio(accepted_count[ch] - takes[ch], window));
+    events_rate = ratio(total_accepted() - events_before, window);
+    steady_expiry_rate = ratio(msg_count - messages_before, window);
+    $display("workload: %0d events and %0d expiries (%0.3f a cycle) in %0d cycles, %0d orders armed",
+             total_accepted() - events_before, msg_count - messages_before, steady_expiry_rate, window,
+             model.live_count());
+
+    // The book falls due faster than it can leave, so the expiry path sets the rate.
+    auto_all(1'b0);
+    wait_idle();
+    run_time(48'd8, 1);
+    for (int waited = 0; waited < 2000 && model.owed(now_tick, 1'b0) < 96; waited += 8)
+      wait_cycles(8);
+    window_start = cycle;
+    messages_before = msg_count;
+    for (int waited = 0; waited < 20000 && model.owed(now_tick, 1'b0) >= 24; waited += 8)
+      wait_cycles(8);
+    expiry_rate = ratio(msg_count - messages_before, cycle - window_start);
+    $display("workload: %0d expiries in %0d cycles with orders due", msg_count - messages_before, cycle - window_start);
+
+    finish_run(now_tick + 48'd4096, 48'd8, 1'b1);
+    $display("FIGURE events_per_cycle %0.3f", events_rate);
+    $display("FIGURE expiries_per_cycle %0.3f", expiry_rate);
+    $display("FIGURE lock_peak %0d", lock_peak);
+    $display("LOCK_PEAK %0d of %0d event entries", lock_peak, LOCK_DEPTH);
+  endtask
+
+  // TEST: RATES
+  task automatic test_rates();
+    bit [95:0] batch[$];
+    int        parsers[$];
+    int        fills[$];
+    int        triggers[$];
+    real       rate;
+    longint    first_at;
+    bit [47:0] origin;
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    parsers = '{CH_PRS0, CH_PRS1};
+    fills = '{CH_FILL};
+    triggers = '{CH_TRIG};
+    set_time(48'd1 << 20);
+    wait_cycles(200);
+    origin = now_tick;
+
+    batch.delete();
+    for (int h = 0; h < 512; h++)
+      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, origin + (48'd1 << 18) + 48'(h * 16)));
+    timed_batch(batch, parsers, rate);
+    $display("FIGURE rate_arm %0.3f", rate);
+
+    batch.delete();
+    for (int h = 0; h < 512; h++)
+      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, origin + (48'd1 << 19) + 48'(h * 16)));
+    timed_batch(batch, parsers, rate);
+    $display("FIGURE rate_modify %0.3f", rate);
+
+    batch.delete();
+    for (int h = 0; h < 512; h++)
+      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, origin + 48'd4096 + 48'(h * 64)));
+    timed_batch(batch, parsers, rate);
+    $display("FIGURE rate_modify_earlier %0.3f", rate);
+
+    batch.delete();
+    for (int h = 0; h < 512; h++)
+      batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
+    timed_batch(batch, fills, rate);
+    $display("FIGURE rate_fill_partial %0.3f", rate);
+
+    batch.delete();
+    for (int h = 0; h < 512; h++)
+      batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
+    timed_batch(batch, triggers, rate);
+    $display("FIGURE rate_trig_mark %0.3f", rate);
+
+    batch.delete();
+    for (int h = 0; h < 256; h++)
+      batch.push_back(parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
+    timed_batch(batch, parsers, rate);
+    $display("FIGURE rate_cancel %0.3f", rate);
+
+    batch.delete();
+    for (int h = 256; h < 384; h++)
+      batch.push_back(notice_word(2'd1, gen_used[h], h, '0));
+    timed_batch(batch, fills, rate);
+    $display("FIGURE rate_fill_full %0.3f", rate);
+
+    batch.delete();
+    for (int h = 384; h < 512; h++)
+      batch.push_back(notice_word(2'd1, gen_used[h], h, '0));
+    timed_batch(batch, triggers, rate);
+    $display("FIGURE rate_trig_disarm %0.3f", rate);
+    wait_cycles(64);
+
+    // every due order in one bank
+    for (int k = 0; k < 256; k++)
+      arm(k % 2, k * BANKS + 5, 1'b0, now_tick + 48'd16);
+    wait_idle();
+    wait_cycles(64);
+    now_tick = now_tick + 48'd4096;
+    timed_expiries(256, 8000, rate, first_at);
+    $display("FIGURE rate_expire_bank %0.3f", rate);
+
+    // the same number spread over the banks
+    for (int h = 512; h < 768; h++)
+      arm(h % 2, h, 1'b0, now_tick + 48'd16);
+    wait_idle();
+    wait_cycles(64);
+    now_tick = now_tick + 48'd4096;
+    timed_expiries(256, 8000, rate, first_at);
+    $display("FIGURE rate_expire_spread %0.3f", rate);
+
+    finish_run(now_tick + 48'd4096, 48'd64, 1'b1);
+  endtask
+
+  // TEST: RACE
+  task automatic test_race();
+    longint calibration;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd1000);
+    wait_cycles(100);
+
+    // fill against the walker's pop of the same list, first without a fill to find the pop
+    calibration = 0;
+    for (int offset = -24; offset <= 2; offset++) begin
+      int        bank;
+      int        handles[3];
+      bit [47:0] slot;
+      longint    crossing;
+      bank = (offset + 32) % BANKS;
+      slot = (now_tick >> 4) + 48'd2;
+      for (int k = 0; k < 3; k++) begin
+        handles[k] = take_handle(bank);
+        arm(CH_PRS0, handles[k], 1'b0, (slot << 4) + 48'(k * 3));
+      end
+      wait_idle();
+      wait_cycles(16);
+      if (calibration == 0) begin
+        msg_cycles.delete();
+        msg_handles.delete();
+        record_messages = 1'b1;
+        crossing = cycle + 1;
+        now_tick = (slot + 48'd1) << 4;
+        wait_cycles(80);
+        record_messages = 1'b0;
+        foreach (msg_handles[i])
+          if (msg_handles[i] == handles[1])
+            calibration = msg_cycles[i] - crossing;
+        if (calibration == 0)
+          error("no expiry for the calibration order");
+        $display("race: the middle order leaves %0d cycles after its slot ends", calibration);
+        offset--;
+        continue;
+      end
+      if (calibration + offset < 0) begin
+        fill(handles[1], 1'b1);
+        wait_cycles(-(calibration + offset));
+        now_tick = (slot + 48'd1) << 4;
+      end else begin
+        now_tick = (slot + 48'd1) << 4;
+        wait_cycles(calibration + offset);
+        fill(handles[1], 1'b1);
+      end
+      wait_cycles(80);
+    end
+
+    // fill around the commit of its order, the commit waiting for a credit
+    credit_mode = CREDIT_HOLD;
+    use_up_credits();
+    for (int offset = -8; offset <= 8; offset++) begin
+      int h;
+      h = take_handle((offset + 16) % BANKS);
+      queue_bait(h);
+      if (offset >= 0) begin
+        credit_release = 1;
+        wait_cycles(offset);
+        fill(h, 1'b1);
+      end else begin
+        fill(h, 1'b1);
+        wait_cycles(-offset);
+        credit_release = 1;
+      end
+      wait_cycles(48);
+      use_up_credits();
+    end
+
+    // fill into a bank that takes one event every four cycles
+    begin
+      int background[$];
+      for (int k = 0; k < 24; k++) begin
+        background.push_back(take_handle(6));
+        arm(k % 2, background[k], 1'b0, now_tick + 48'd60000);
+      end
+      wait_idle();
+      load_on = 1'b1;
+      fork
+        begin
+          int next;
+          next = 0;
+          while (load_on) begin
+            trigger(background[next], 1'b0);
+            next = (next + 1) % background.size();
+            wait_cycles(4);
+          end
+        end
+      join_none
+      for (int round = 0; round < 8; round++) begin
+        int h;
+        h = take_handle(6);
+        queue_bait(h);
+        wait_cycles(round % 4);
+        fill(h, 1'b1);
+        wait_cycles(6);
+        credit_release = 1;
+        wait_cycles(48);
+        use_up_credits();
+      end
+      load_on = 1'b0;
+      wait_cycles(8);
+      foreach (background[k])
+        cancel(k % 2, background[k]);
+    end
+
+    credit_mode = CREDIT_PROMPT;
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
+  // TEST: WRAP
+  task automatic test_wrap();
+    int        handles[$];
+    int        late[$];
+    bit [47:0] boundary;
+    bit [47:0] halt_start;
+    int        halt_orders;
+
+    configure(1'b1, 20, 16'hFFFF, 255);
+    time_high = 16'hA5A5;
+    boundary = 48'd1 << 32;
+    set_time(boundary - (48'd8 << 20));
+    wait_cycles(400);
+
+    // ticks on both sides of 2^32
+    for (int k = 0; k < 64; k++)
+      arm(k % 2, k, 1'b0, boundary - (48'd4 << 20) + 48'(k) * (48'd1 << 17));
+    arm(CH_PRS0, 64, 1'b0, boundary - 48'd1);
+    arm(CH_PRS1, 65, 1'b0, boundary);
+    arm(CH_PRS0, 66, 1'b0, boundary + 48'd1);
+    wait_idle();
+    wait_cycles(32);
+    run_time(48'd1 << 15, 1);
+    while (!tick_reached(now_tick, boundary + (48'd6 << 20)))
+      wait_cycles(1);
+    run_time('0, 0);
+    wait_owed(1'b0, 4000);
+
+    // a halt longer than 2^32 ticks, with arms and modifies during it
+    if (!$value$plusargs("halt_orders=%d", halt_orders))
+      halt_orders = 48;
+    for (int k = 0; k < halt_orders; k++) begin
+      handles.push_back(100 + k);
+      arm(k % 2, 100 + k, 1'b0, now_tick + (48'd1 << 20) + 48'(k * 1024));
+    end
+    wait_idle();
+    wait_cycles(16);
+    market = MKT_HALT;
+    wait_cycles(8);
+    halt_start = now_tick;
+    now_tick = now_tick + (48'd3 << 20);
+    wait_cycles(300);
+    for (int k = 0; k < 4; k++)
+      cancel(CH_PRS0, handles[k]);
+    for (int k = 4; k < 8; k++)
+      modify(CH_PRS1, handles[k], 1'b0, halt_start + (48'd5 << 20) + 48'(k));
+    wait_idle();
+    now_tick = now_tick + (48'd1 << 32) + (48'd1 << 30);
+    wait_cycles(100);
+    for (int k = 0; k < 40; k++) begin
+      late.push_back(200 + k);
+      arm(k % 2, 200 + k, 1'b0, now_tick + (48'd1 << 21) + 48'(k) * (48'd1 << 23));
+    end
+    wait_idle(2000);
+    for (int k = 0; k < 10; k++)
+      modify(CH_PRS0, late[k], 1'b0, now_tick + (48'd1 << 21) + 48'(k) * (48'd1 << 22));
+    for (int k = 10; k < 20; k++)
+      modify(CH_PRS1, late[k], 1'b0, now_tick + (48'd1 << 28) + 48'(k) * (48'd1 << 20));
+    wait_idle(2000);
+    now_tick = now_tick + (48'd1 << 28) + (48'd1 << 22);
+    wait_cycles(200);
+    market = MKT_OPEN;
+    wait_cycles(600);
+    run_time(48'd1 << 19, 1);
+    finish_run(now_tick + (48'd3 << 28), 48'd1 << 19, 1'b1);
+  endtask
+
+  // TEST: CASCADE
+  task automatic test_cascade();
+    bit [47:0] period;
+    longint    crossing;
+    real       rate;
+    longint    first_at;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    period = 48'd4096;
+    set_time(48'd100);
+    wait_cycles(64);
+    for (int h = 0; h < ORDERS; h++) begin
+      bit [47:0] tick;
+      if (h < 256)
+        tick = period + 48'(h % 16);
+      else
+        tick = period + 48'd16 + 48'((h * 37) % 4080);
+      arm(h % 2, h, 1'b0, tick);
+    end
+    wait_idle();
+    wait_cycles(64);
+
+    crossing = cycle + 1;
+    now_tick = period + 48'd17;
+    model.max_lateness = 0;
+    timed_expiries(256, 20000, rate, first_at);
+    $display("FIGURE cascade_first_expiry_cycles %0d", first_at - crossing);
+    $display("FIGURE cascade_slot0_cycles %0d", cycle - crossing);
+    run_time(48'd1, 1);
+    finish_run(2 * period + 48'd32, 48'd1, 1'b1);
+    $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
+  endtask
+
+  // TEST: SESSION
+  task automatic test_session();
+    int        sessions[$];
+    int        times[$];
+    int        next_session[$];
+    longint    close_at;
+    bit [31:0] status;
+    longint    time_lateness;
+    longint    owed_since;
+
+    configure(1'b1, 4, 16'h0100, 8);
+    credit_mode = CREDIT_SLOW;
+    credit_every = 3;
+    set_time(48'd1000);
+    wait_cycles(32);
+
+    for (int h = 0; h < 500; h++) begin
+      sessions.push_back(h);
+      arm(h % 2, h, 1'b1, now_tick + 48'd50000);
+    end
+    for (int h = 500; h < 700; h++) begin
+      times.push_back(h);
+      arm(h % 2, h, 1'b0, now_tick + 48'd700 + 48'(rng.below(2400)));
+    end
+    wait_idle();
+
+    // moves between time and session expiry before the close
+    for (int k = 0; k < 20; k++)
+      modify(CH_PRS0, sessions[k], 1'b0, now_tick + 48'd800 + 48'(rng.below(1600)));
+    for (int k = 0; k < 20; k++)
+      modify(CH_PRS1, times[k], 1'b1, now_tick + 48'd900);
+    for (int k = 20; k < 30; k++)
+      cancel(CH_PRS0, sessions[k]);
+    for (int k = 20; k < 30; k++)
+      cancel(CH_PRS1, times[k]);
+    for (int k = 30; k < 40; k++)
+      cancel(CH_PRS0, sessions[k]);
+    for (int k = 60; k < 70; k++)
+      trigger(sessions[k], 1'b0);
+    wait_idle();
+    wait_cycles(20);
+    for (int k = 20; k < 30; k++)
+      arm(CH_PRS0, sessions[k], 1'b0, now_tick + 48'd1000 + 48'(rng.below(1200)));
+    for (int k = 20; k < 30; k++)
+      arm(CH_PRS1, times[k], 1'b1, now_tick + 48'd1000);
+    wait_idle();
+    wait_cycles(40);
+
+    run_time(48'd1, 1);
+    market = MKT_CLOSED;
+    wait_cycles(1);
+    close_at = cycle;
+    model.max_time_lateness = 0;
+    wait_cycles(60);
+    market = MKT_OPEN;
+
+    // the next session's orders, armed during the drain
+    for (int h = 1000; h < 1100; h++) begin
+      next_session.push_back(h);
+      arm(h % 2, h, 1'b1, now_tick + 48'd50000);
+    end
+    wait_idle();
+    owed_since = cycle;
+    apb_read(REG_STATUS, status);
+    if (!status[1])
+      error("STATUS shows no session drain after the close");
+    wait_cycles(100);
+    for (int k = 40; k < 50; k++)
+      modify(CH_PRS0, sessions[k], 1'b0, now_tick + 48'd300 + 48'(k));
+    wait_cycles(150);
+    for (int k = 50; k < 60; k++)
+      cancel(CH_PRS1, sessions[k]);
+    wait_idle();
+
+    // time orders keep leaving while the session queue waits for credits
+    for (int waited = 0; waited < 20000; waited += 64) begin
+      apb_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      if (model.owed(now_tick, 1'b0) == 0)
+        owed_since = cycle;
+      else if (cycle - (last_time_msg_cycle > owed_since ? last_time_msg_cycle : owed_since) > 400)
+        error($sformatf("no time expiry for %0d cycles during the session drain, %0d time orders due",
+                        cycle - last_time_msg_cycle, model.owed(now_tick, 1'b0)));
+      wait_cycles(48);
+    end
+    if (status[1])
+      error("the session drain did not finish");
+    time_lateness = model.max_time_lateness;
+    wait_cycles(64);
+    model.drain_finished();
+    wait_owed(1'b1, 4000);
+    $display("session: drain of the first close took %0d cycles, %0d session expiries", cycle - close_at,
+             model.session_expired);
+    $display("FIGURE session_drain_cycles %0d", cycle - close_at);
+    $display("FIGURE session_time_lateness_max %0d", time_lateness);
+
+    // the second close takes the orders armed during the first drain
+    market = MKT_CLOSED;
+    wait_cycles(80);
+    market = MKT_OPEN;
+    for (int waited = 0; waited < 8000; waited += 64) begin
+      apb_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      wait_cycles(48);
+    end
+    wait_cycles(64);
+    model.drain_finished();
+    wait_owed(1'b1, 4000);
+    credit_mode = CREDIT_PROMPT;
+    finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
+  endtask
+
+  // TEST: COLLIDE
+  task automatic test_collide();
+    int        held[$];
+    bit [31:0] value;
+    bit [47:0] far;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd2000);
+    wait_cycles(32);
+    far = now_tick + 48'd100000;
+
+    // two lanes on one handle in one cycle, with outcomes that do not depend on the tie
+    for (int kind = 0; kind < 8; kind++) begin
+      for (int k = 0; k < 4; k++) begin
+        int h;
+        int first;
+        int second;
+        h = take_handle((kind + k) % BANKS);
+        if (kind != 0) begin
+          arm(CH_PRS0, h, 1'b0, far + 48'(kind * 64 + k));
+          wait_idle();
+          wait_cycles(12);
+        end
+        first = CH_PRS0;
+        second = CH_PRS1;
+        case (kind)
+          0: begin
+            bit [2:0] gen;
+            gen = next_gen(h);
+            push(CH_PRS0, parser_word(OP_ARM, h, gen, 1'b0, far));
+            push(CH_PRS1, parser_word(OP_ARM, h, gen, 1'b0, far));
+          end
+          1: begin
+            cancel(CH_PRS0, h);
+            fill(h, 1'b1);
+            second = CH_FILL;
+          end
+          2: begin
+            cancel(CH_PRS1, h);
+            trigger(h, 1'b1);
+            first = CH_PRS1;
+            second = CH_TRIG;
+          end
+          3: begin
+            modify(CH_PRS0, h, 1'b0, now_tick + 48'd200 + 48'(k));
+            trigger(h, 1'b0);
+            second = CH_TRIG;
+          end
+          4: begin
+            fill(h, 1'b0);
+            trigger(h, 1'b0);
+            first = CH_FILL;
+            second = CH_TRIG;
+          end
+          5: begin
+            fill(h, 1'b1);
+            trigger(h, 1'b1);
+            first = CH_FILL;
+            second = CH_TRIG;
+          end
+          6: begin
+            modify(CH_PRS1, h, 1'b0, now_tick + 48'd300 + 48'(k));
+            fill(h, 1'b0);
+            first = CH_PRS1;
+            second = CH_FILL;
+          end
+          default: begin
+            // a fill one cycle older than a cancel reaches the lock table with it
+            fill(h, 1'b1);
+            wait_cycles(1);
+            cancel(CH_PRS0, h);
+            first = CH_FILL;
+            second = CH_PRS0;
+          end
+        endcase
+        wait_idle();
+        if (kind < 7 && last_accept[first] != last_accept[second])
+          error($sformatf("collision %0d: the two commands were accepted in cycles %0d and %0d", kind,
+                          last_accept[first], last_accept[second]));
+        if (kind == 7 && last_accept[second] != last_accept[first] + 1)
+          error("collision 7: the cancel was not accepted one cycle after the fill");
+        wait_cycles(16);
+      end
+    end
+
+    // cancel, modify, fill and triggers of expiring orders, the shaper halted
+    market = MKT_HALT;
+    wait_cycles(4);
+    for (int k = 0; k < 14; k++) begin
+      held.push_back(take_handle(k % BANKS));
+      arm(k % 2, held[k], 1'b0, now_tick + 48'd1);
+    end
+    wait_idle();
+    wait_cycles(8);
+    now_tick = now_tick + 48'd64;
+    wait_cycles(120);
+    for (int k = 0; k < 3; k++)
+      cancel(CH_PRS0, held[k]);
+    for (int k = 3; k < 6; k++)
+      modify(CH_PRS1, held[k], 1'b0, now_tick + 48'd400 + 48'(k));
+    fill(held[6], 1'b1);
+    fill(held[7], 1'b0);
+    trigger(held[8], 1'b1);
+    trigger(held[9], 1'b0);
+    fill(held[10], 1'b1, now_tick);
+    wait_idle();
+    wait_cycles(32);
+    market = MKT_OPEN;
+    wait_cycles(200);
+
+    // a refused full fill is not overtaken by a later modify
+    // A gap of one would give the modify the full fill's stamp, a tie, so it is left out.
+    for (int gap = 2; gap < 8; gap++) begin
+      int h;
+      h = take_handle(gap % BANKS);
+      arm(CH_PRS0, h, 1'b0, far + 48'(gap));
+      wait_idle();
+      wait_cycles(12);
+      fill(h, 1'b0);
+      fill(h, 1'b1);
+      wait_cycles(gap);
+      modify(gap % 2, h, 1'b0, far + 48'd4096);
+      wait_idle();
+      wait_cycles(24);
+    end
+
+    // nor by a later expiry commit that waits for a credit
+    credit_mode = CREDIT_HOLD;
+    use_up_credits();
+    for (int gap = 3; gap < 7; gap++) begin
+      int h;
+      h = take_handle(gap % BANKS);
+      queue_bait(h);
+      if (gap % 2 == 0)
+        trigger(h, 1'b0);
+      else
+        fill(h, 1'b0);
+      wait_cycles(1);
+      if (gap % 2 == 0)
+        trigger(h, 1'b1);
+      else
+        fill(h, 1'b1);
+      wait_cycles(gap);
+      credit_release = 1;
+      wait_cycles(48);
+      use_up_credits();
+    end
+    credit_mode = CREDIT_PROMPT;
+    wait_cycles(16);
+
+    // rejected commands
+    begin
+      int h;
+      h = take_handle(3);
+      arm(CH_PRS0, h, 1'b0, now_tick + 48'd600);
+      wait_idle();
+      wait_cycles(12);
+      for (int op = 4; op < 8; op++)
+        push(op % 2, parser_word(3'(op), h, gen_used[h], 1'b0, now_tick));
+      push(CH_PRS0, parser_word(OP_NONE, h, gen_used[h], 1'b0, now_tick));
+      push(CH_PRS1, parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0, 30'h1));
+      push(CH_PRS0, parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0, 30'h2000_0000));
+      push(CH_PRS1, parser_word(OP_MODIFY, h, gen_used[h], 1'b0, now_tick, 30'h0001_0000));
+      push(CH_PRS0, parser_word(OP_ARM, h, gen_used[h] + 3'd1, 1'b0, now_tick + 48'd50));
+      push(CH_PRS1, parser_word(OP_CANCEL, h, gen_used[h] + 3'd1, 1'b0, '0));
+      push(CH_PRS0, parser_word(OP_MODIFY, h, gen_used[h] + 3'd2, 1'b0, now_tick + 48'd50));
+      push(CH_FILL, notice_word(2'd2, gen_used[h], h, '0));
+      push(CH_FILL, notice_word(2'd3, gen_used[h], h, '0));
+      push(CH_FILL, notice_word(2'd1, gen_used[h] + 3'd4, h, '0));
+      push(CH_TRIG, notice_word(2'd2, gen_used[h], h, '0));
+      push(CH_TRIG, notice_word(2'd3, gen_used[h], h, '0));
+      push(CH_TRIG, notice_word(2'd1, gen_used[h] + 3'd5, h, '0));
+      wait_idle();
+      h = take_handle(4);
+      push(CH_PRS1, parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
+      push(CH_FILL, notice_word(2'd0, gen_used[h], h, '0));
+      wait_idle();
+    end
+
+    // fills later than the order's tick
+    for (int k = 0; k < 4; k++) begin
+      int h;
+      h = take_handle(k);
+      arm(CH_PRS1, h, 1'b0, now_tick + 48'd5000 + 48'(k));
+      wait_idle();
+      wait_cycles(12);
+      fill(h, k == 3, now_tick + 48'd6000);
+      wait_idle();
+    end
+
+    wait_cycles(32);
+    apb_read(REG_REJECTED, value);
+    $display("collide: REJECTED reads %0d, the model counts %0d", value, model.rejected);
+    finish_run(now_tick + 48'd2048, 48'd8, 1'b1);
+  endtask
+
+  // TEST: LINK
+  task automatic test_link();
+    int        baits[$];
+    bit [47:0] far;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd5000);
+    wait_cycles(32);
+    far = 48'd1 << 22;
+
+    for (int h = 0; h < 1024; h++)
+      arm(h % 2, h, 1'b0, far + 48'(rng.below(1 << 20)));
+    wait_idle();
+    wait_cycles(32);
+
+    credit_mode = CREDIT_HOLD;
+    use_up_credits();
+    for (int k = 0; k < 10; k++) begin
+      baits.push_back(take_handle(k % BANKS));
+      arm(k % 2, baits[k], 1'b0, now_tick);
+    end
+    wait_idle();
+    wait_cycles(8);
+    now_tick = now_tick + 48'd32;
+    wait_cycles(64);
+
+    // two rounds of modifies to earlier slots at full rate on both parser channels
+    for (int h = 0; h < 1024; h++)
+      modify(h % 2, h, 1'b0, now_tick + 48'd600 + 48'(rng.below(2400)));
+    for (int h = 0; h < 1024; h++)
+      modify(h % 2, h, 1'b0, now_tick + 48'd300 + 48'(rng.below(1600)));
+
+    // fills of queued orders meanwhile, each followed by a credit
+    wait_cycles(40);
+    for (int k = 0; k < 5; k++) begin
+      fill(baits[k], 1'b1);
+      wait_cycles(5);
+      credit_release = credit_release + 1;
+      wait_cycles(100);
+    end
+    wait_idle();
+    credit_mode = CREDIT_PROMPT;
+    wait_cycles(64);
+
+    // Time runs slower than the expiry path, so lateness shows the lists and not the shaper.
+    model.max_lateness = 0;
+    far = now_tick + 48'd2400;
+    run_time(48'd1, 4);
+    for (int waited = 0; waited < 16000 && (!tick_reached(now_tick, far) || model.owed(now_tick, 1'b0) > 0); waited += 64)
+      wait_cycles(64);
+    $display("FIGURE link_lateness_max %0d", model.max_lateness);
+    finish_run(now_tick + 48'd64, 48'd1, 1'b1);
+  endtask
+
+  // TEST: RESET_CORE
+  task automatic test_reset_core();
+    bit [47:0] due;
+
+    configure(1'b1, 4, 16'h0020, 2);
+    model.strict = 0;
+    model.bound = 64;
+    gen_quiet = 80;
+    gen_offer_pct = 40;
+    gen_min_delay = 16;
+    gen_max_delay = 600;
+    credit_mode = CREDIT_PROMPT;
+    set_time(48'd3000);
+    run_time(48'd1, 1);
+    auto_all(1'b1);
+    wait_cycles(1200 + rng.below(200));
+
+    // rst_n alone in mid-traffic, at its minimum length, the receiver reset with it
+    auto_all(1'b0);
+    credit_mode = CREDIT_HOLD;
+    pulse_core_reset(0.37 + 0.05 * rng.below(10), 2);
+    wait (!rst_n);
+    for (int ch = 0; ch < 4; ch++) begin
+      offer_valid[ch] = 1'b0;
+      queued[ch].delete();
+    end
+
+    // offered through the reset, so each is taken in the first cycle that its port is ready
+    due = ((now_tick + 48'd1500) & ~48'd1023) + 48'd100;
+    arm(CH_PRS0, 11, 1'b0, due);
+    arm(CH_PRS1, 12, 1'b0, due + 48'd2);
+    fill(13, 1'b1);
+    trigger(14, 1'b0);
+    wait (pulse_done);
+    wait_ready();
+    wait_idle();
+    for (int ch = 0; ch < 4; ch++)
+      if (last_accept[ch] != first_ready[ch])
+        error($sformatf("channel %0d accepted in cycle %0d, its ready returned in cycle %0d", ch, last_accept[ch],
+                        first_ready[ch]));
+
+    // a burst in the same slot, held back by the reloaded token rate and by the eight credits
+    for (int k = 0; k < 20; k++)
+      arm(k % 2, 100 + k * 3, 1'b0, due + 48'd3 + 48'(k % 8));
+    wait_idle();
+    msg_cycles.delete();
+    msg_ticks.delete();
+    record_messages = 1'b1;
+    run_time(48'd1, 2);
+    while (!tick_reached(now_tick, due + 48'd400))
+      wait_cycles(1);
+    record_messages = 1'b0;
+    if (model.expired != EXP_CREDITS)
+      error($sformatf("%0d expiries left on the %0d credits after rst_n", model.expired, EXP_CREDITS));
+    if (msg_ticks.size() > 0 && tick_reached(msg_ticks[0], due + 48'd200))
+      error($sformatf("first expiry after rst_n at tick 0x%0h for tick 0x%0h: SLOT_SHIFT 4 was not reloaded",
+                      msg_ticks[0], due));
+    if (msg_cycles.size() >= 8 && msg_cycles[7] - msg_cycles[2] < 30)
+      error($sformatf("expiries 3 to 8 after rst_n took %0d cycles: TOKEN_RATE 0x20 was not reloaded",
+                      msg_cycles[7] - msg_cycles[2]));
+    credit_mode = CREDIT_PROMPT;
+    wait_owed(1'b0, 4000);
+    $display("reset_core: %0d expiries after rst_n", model.expired);
+    finish_run(now_tick + 48'd2048, 48'd4, 1'b1);
+  endtask
+
+  // TEST: RESET_APB
+  task automatic test_reset_apb();
+    int        book[$];
+    bit [31:0] value;
+
+    configure(1'b1, 10, 16'h0010, 2);
+    model.strict = 0;
+    model.bound = 64;
+    set_time(48'd10000);
+    wait_cycles(32);
+    for (int h = 0; h < 200; h++) begin
+      book.push_back(h);
+      arm(h % 2, h, 1'b0, now_tick + (48'd1 << 20) + 48'(h * 64));
+    end
+    wait_idle();
+
+    for (int round = 0; round < 8; round++) begin
+      int        due[$];
+      longint    start_count;
+      longint    first_at;
+      real       rate;
+      bit [31:0] data;
+      bit        failed;
+
+      // an odd or even number of writes ahead of the one that is cut
+      apb_write(REG_TOKEN_RATE, 32'h0010);
+      apb_write(REG_CTRL, 32'h1);
+      if (round % 2 == 1)
+        apb_write(REG_TOKEN_DEPTH, 32'd2);
+      pclk_cycles(8);
+
+      if (round == 0) begin
+        pulse_apb_reset(12.0, 2);
+        apb_write(REG_TOKEN_DEPTH, 32'd3);
+      end else begin
+        apb_write(REG_TOKEN_DEPTH, 32'd3);
+        pulse_apb_reset(1.1 + 10.0 * (round - 1), 2);
+      end
+      wait (!presetn);
+      wait (presetn);
+
+      // an access in the first cycle after presetn
+      apb_access(1'b0, REG_TOKEN_DEPTH, '0, data, failed);
+      if (data != RESET_TOKEN_DEPTH || failed)
+        error($sformatf("first access after presetn reads TOKEN_DEPTH 0x%0h (pslverr %0d)", data, failed));
+      apb_expect(REG_CTRL, 32'h0, "CTRL after presetn");
+      apb_expect(REG_TOKEN_RATE, RESET_TOKEN_RATE, "TOKEN_RATE after presetn");
+      apb_expect(REG_SLOT_SHIFT, RESET_SLOT_SHIFT, "SLOT_SHIFT after presetn");
+      apb_read(REG_EXPIRED, value);
+      if (value != 32'(model.expired))
+        error($sformatf("EXPIRED reads %0d after presetn, %0d were sent", value, model.expired));
+      pclk_cycles(12);
+
+      // RUN is clear in the core, so due orders stay
+      for (int k = 0; k < 16; k++) begin
+        due.push_back(take_handle(k % BANKS));
+        arm(k % 2, due[k], 1'b0, now_tick + 48'd8);
+      end
+      wait_idle();
+      start_count = msg_count;
+      now_tick = now_tick + 48'd4096;
+      wait_cycles(300);
+      if (msg_count != start_count)
+        error($sformatf("%0d expiries left after presetn cleared RUN", msg_count - start_count));
+
+      // RUN set alone: the reset token rate and depth let them go at once
+      fork
+        apb_write(REG_CTRL, 32'h1);
+      join_none
+      timed_expiries(16, 3000, rate, first_at);
+      if (msg_cycles.size() == 16 && msg_cycles[15] - msg_cycles[0] > 60)
+        error($sformatf("16 due orders took %0d cycles after RUN, the reset token rate gives about 32",
+                        msg_cycles[15] - msg_cycles[0]));
+      wait_cycles(64);
+    end
+
+    apb_write(REG_TOKEN_RATE, 32'hFFFF);
+    apb_write(REG_TOKEN_DEPTH, 32'd255);
+    pclk_cycles(8);
+    finish_run(now_tick + (48'd1 << 20) + 48'd16384, 48'd256, 1'b1);
+  endtask
+
+  // TEST: RESET_BOTH
+  task automatic test_reset_both();
+    bit [31:0] value;
+
+    model.strict = 0;
+    model.bound = 64;
+    gen_quiet = 80;
+    gen_offer_pct = 50;
+    gen_min_delay = 16;
+    gen_max_delay = 1200;
+
+    // both resets at their minimum length from a random state
+    for (int round = 0; round < 3; round++) begin
+      int shift;
+      shift = rng.between(3, 8);
+      configure(1'b1, shift, rng.between(16'h0040, 16'hFFFF), rng.between(4, 255));
+      credit_mode = rng.chance(50) ? CREDIT_PROMPT : CREDIT_SLOW;
+      credit_every = 2;
+      run_time(48'(rng.between(1, 4)), 1);
+      auto_all(1'b1);
+      wait_cycles(rng.between(300, 900));
+      auto_all(1'b0);
+      begin
+        real phase;
+        phase = 0.05 * rng.below(20);
+        pulse_core_reset(phase, 2);
+        pulse_apb_reset(phase, 2);
+      end
+      wait (pulse_done);
+      wait (presetn);
+      wait_cycles(2);
+      wait_ready();
+      wait_idle();
+      run_time('0, 0);
+      model.slot_shift = 10;
+      pclk_cycles(12);
+      apb_expect(REG_CTRL, 32'h0, "CTRL after both resets");
+      apb_expect(REG_SLOT_SHIFT, RESET_SLOT_SHIFT, "SLOT_SHIFT after both resets");
+      apb_expect(REG_TOKEN_RATE, RESET_TOKEN_RATE, "TOKEN_RATE after both resets");
+      apb_expect(REG_TOKEN_DEPTH, RESET_TOKEN_DEPTH, "TOKEN_DEPTH after both resets");
+      apb_expect(REG_EXPIRED, 32'h0, "EXPIRED after both resets");
+      apb_expect(REG_LATE_FILLS, 32'h0, "LATE_FILLS after both resets");
+      apb_read(REG_STATUS, value);
+      if (value[1:0] != 2'b01)
+        error($sformatf("STATUS reads 0x%0h after both resets", value));
+
+      // the book left by the commands accepted after ready expires with RUN set
+      credit_mode = CREDIT_PROMPT;
+      for (int k = 0; k < 16; k++)
+        arm(k % 2, take_handle(k % BANKS), 1'b0, now_tick + 48'd5);
+      wait_idle();
+      apb_write(REG_CTRL, 32'h1);
+      pclk_cycles(8);
+      drain_book(now_tick + 48'd8192, 48'd16, 1'b1);
+      if (model.live_count() != 0)
+        error($sformatf("%0d orders still armed after the drain", model.live_count()));
+      check_counters();
+    end
+
+    // rst_n in each cycle of a configuration transfer
+    for (int offset = 0; offset < 24; offset++) begin
+      int        shift;
+      int        h;
+      bit [47:0] origin;
+      longint    count_before;
+      shift = offset % 2 == 0 ? 3 : 6;
+      pulse_done = 1'b0;
+      fork
+        begin
+          @(apb_access_phase);
+          #(0.3 + period_ns * offset);
+          rst_n = 1'b0;
+          #(period_ns * 2);
+          rst_n = 1'b1;
+          pulse_done = 1'b1;
+        end
+      join_none
+      apb_write(REG_SLOT_SHIFT, 32'(shift));
+      wait (pulse_done);
+      wait_cycles(2);
+      wait_ready();
+      model.slot_shift = shift;
+      pclk_cycles(4);
+
+      origin = ((now_tick >> 6) + 48'd2) << 6;
+      h = take_handle(offset % BANKS);
+      arm(CH_PRS0, h, 1'b0, origin + 48'd5);
+      wait_idle();
+      count_before = msg_count;
+      set_time(origin);
+      run_time(48'd1, 1);
+      while (msg_count == count_before && !tick_reached(now_tick, origin + 48'd160))
+        wait_cycles(1);
+      run_time('0, 0);
+      if (msg_count == count_before)
+        error($sformatf("no expiry after rst_n at transfer offset %0d", offset));
+      else if (shift == 3 && tick_reached(now_tick, origin + 48'd56))
+        error($sformatf("expiry at tick 0x%0h after rst_n at transfer offset %0d: the core does not use SLOT_SHIFT 3",
+                        now_tick, offset));
+    end
+    apb_write(REG_SLOT_SHIFT, 32'd4);
+    pclk_cycles(8);
+    model.slot_shift = 4;
+    finish_run(now_tick + 48'd256, 48'd8, 1'b1);
+  endtask
+
+  // TEST: CONFIG
+  task automatic test_config();
+    bit [11:0] unlisted[$];
+    bit [31:0] value;
+    bit        failed;
+    longint    start_count;
+
+    apb_expect(REG_CTRL, 32'h0, "CTRL");
+    apb_expect(REG_SLOT_SHIFT, RESET_SLOT_SHIFT, "SLOT_SHIFT");
+    apb_expect(REG_TOKEN_RATE, RESET_TOKEN_RATE, "TOKEN_RATE");
+    apb_expect(REG_TOKEN_DEPTH, RESET_TOKEN_DEPTH, "TOKEN_DEPTH");
+    apb_expect(REG_STATUS, 32'h1, "STATUS");
+    apb_expect(REG_EXPIRED, 32'h0, "EXPIRED");
+    apb_expect(REG_REJECTED, 32'h0, "REJECTED");
+    apb_expect(REG_LATE_FILLS, 32'h0, "LATE_FILLS");
+    apb_expect(REG_LOCK_PEAK, 32'h0, "LOCK_PEAK");
+
+    // field widths
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFF);
+    apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
+    apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h1, "CTRL written with ones");
+    apb_expect(REG_SLOT_SHIFT, 32'h1F, "SLOT_SHIFT written with ones");
+    apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
+    apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_SLOT_SHIFT, 32'h0);
+    apb_write(REG_TOKEN_RATE, 32'h0);
+    apb_write(REG_TOKEN_DEPTH, 32'h0);
+    apb_expect(REG_CTRL, 32'h0, "CTRL written with zeros");
+    apb_expect(REG_SLOT_SHIFT, 32'h0, "SLOT_SHIFT written with zeros");
+    apb_expect(REG_TOKEN_RATE, 32'h0, "TOKEN_RATE written with zeros");
+    apb_expect(REG_TOKEN_DEPTH, 32'h0, "TOKEN_DEPTH written with zeros");
+
+    // read-only registers ignore writes
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_EXPIRED, 32'h1234);
+    apb_write(REG_REJECTED, 32'h1234);
+    apb_write(REG_LATE_FILLS, 32'h1234);
+    apb_write(REG_LOCK_PEAK, 32'h3F);
+    apb_expect(REG_EXPIRED, 32'h0, "EXPIRED after a write");
+    apb_expect(REG_REJECTED, 32'h0, "REJECTED after a write");
+    apb_expect(REG_LATE_FILLS, 32'h0, "LATE_FILLS after a write");
+    apb_expect(REG_LOCK_PEAK, 32'h0, "LOCK_PEAK after a write");
+
+    // unlisted addresses
+    unlisted = '{12'h024, 12'h028, 12'h02C, 12'h030, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400,
+                 12'h800, 12'hFFC};
+    foreach (unlisted[i]) begin
+      apb_access(1'b0, unlisted[i], '0, value, failed);
+      if (!failed || value != 0)
+        error($sformatf("read of unlisted 0x%03h gives 0x%0h with pslverr %0d", unlisted[i], value, failed));
+      apb_access(1'b1, unlisted[i], 32'hFFFF_FFFF, value, failed);
+      if (!failed)
+        error($sformatf("write to unlisted 0x%03h gives no pslverr", unlisted[i]));
+    end
+    apb_expect(REG_CTRL, 32'h0, "CTRL after unlisted writes");
+    apb_expect(REG_SLOT_SHIFT, 32'h0, "SLOT_SHIFT after unlisted writes");
+    apb_expect(REG_TOKEN_RATE, 32'h0, "TOKEN_RATE after unlisted writes");
+    apb_expect(REG_TOKEN_DEPTH, 32'h0, "TOKEN_DEPTH after unlisted writes");
+
+    // writes while the core runs
+    configure(1'b1, 5, 16'hFFFF, 255);
+    model.strict = 0;
+    model.bound = 64;
+    gen_quiet = 80;
+    gen_offer_pct = 60;
+    gen_min_delay = 32;
+    gen_max_delay = 900;
+    gen_arm_pct = 85;
+    gen_modify_pct = 10;
+    gen_full_pct = 10;
+    gen_disarm_pct = 10;
+    set_time(48'd20000);
+    run_time(48'd1, 1);
+    auto_all(1'b1);
+    wait_cycles(1200);
+
+    apb_write(REG_TOKEN_DEPTH, 32'd2);
+    apb_write(REG_TOKEN_RATE, 32'h0010);
+    pclk_cycles(8);
+    wait_cycles(40);
+    start_count = msg_count;
+    wait_cycles(480);
+    if (msg_count - start_count > 34)
+      error($sformatf("%0d expiries in 480 cycles at TOKEN_RATE 0x10", msg_count - start_count));
+    $display("config: %0d expiries in 480 cycles at 1/16 token a cycle", msg_count - start_count);
+
+    apb_write(REG_CTRL, 32'h0);
+    pclk_cycles(8);
+    wait_cycles(16);
+    start_count = msg_count;
+    wait_cycles(400);
+    if (msg_count != start_count)
+      error($sformatf("%0d expiries with RUN clear", msg_count - start_count));
+
+    // kills of orders that wait in the time queue while RUN is clear
+    auto_all(1'b0);
+    wait_idle();
+    wait_cycles(80);
+    begin
+      int killed;
+      killed = 0;
+      for (int h = 0; h < ORDERS && killed < 12; h++) begin
+        if (model.is_live(h) && !model.current[h].session && busy_until[h] < cycle
+            && tick_reached(now_tick, slot_end(model.current[h].tick, model.slot_shift))) begin
+          case (killed % 4)
+            0: cancel(CH_PRS0, h);
+            1: fill(h, 1'b1);
+            2: trigger(h, 1'b1);
+            default: modify(CH_PRS1, h, 1'b0, now_tick + 48'd2000);
+          endcase
+          killed++;
+        end
+      end
+      wait_idle();
+      $display("config: %0d queued orders killed with RUN clear", killed);
+    end
+    auto_all(1'b1);
+
+    apb_write(REG_TOKEN_RATE, 32'hFFFF);
+    apb_write(REG_TOKEN_DEPTH, 32'd255);
+    apb_write(REG_CTRL, 32'h1);
+    pclk_cycles(4);
+    wait_cycles(1200);
+
+    // late fills on orders that are not due
+    auto_all(1'b0);
+    wait_idle();
+    for (int k = 0; k < 3; k++) begin
+      int h;
+      h = take_handle(k + 2);
+      arm(CH_PRS0, h, 1'b0, now_tick + 48'd3000);
+      wait_idle();
+      wait_cycles(12);
+      fill(h, k == 2, now_tick + 48'd3500);
+      wait_idle();
+    end
+    finish_run(now_tick + 48'd4096, 48'd8, 1'b1);
+
+    // time count going back
+    apb_read(REG_STATUS, value);
+    if (value[2])
+      error("STATUS shows the time count went back before it did");
+    now_tick = now_tick - 48'd10;
+    wait_cycles(4);
+    pclk_cycles(8);
+    apb_read(REG_STATUS, value);
+    if (!value[2])
+      error("STATUS does not show that the time count went back");
+  endtask
+
+  // MAIN
+  initial begin
+    bit [63:0] seed;
+    for (int ch = 0; ch < 4; ch++) begin
+      offer_valid[ch] = 1'b0;
+      offer_data[ch] = '0;
+      accepted_count[ch] = 0;
+      last_accept[ch] = 0;
+      offered_cycles[ch] = 0;
+      auto_on[ch] = 1'b0;
+    end
+    for (int h = 0; h < ORDERS; h++) begin
+      busy_until[h] = 0;
+      gen_used[h] = '0;
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 64'h5EED;
+    foreach (test_name[i])
+      seed = seed * 64'd131 + 64'(test_name[i]);
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    model = new();
+    model.trace = trace;
+    rng = new(seed);
+    $display("RUN %s seed %0d", test_name, seed);
+
+    power_on();
+    case (test_name)
+      "workload":   test_workload();
+      "rates":      test_rates();
+      "race":       test_race();
+      "wrap":       test_wrap();
+      "cascade":    test_cascade();
+      "session":    test_session();
+      "collide":    test_collide();
+      "link":       test_link();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "reset_both": test_reset_both();
+      "config":     test_config();
+      default:      error($sformatf("unknown test %s", test_name));
+    endcase
+    verdict();
+    $finish;
+  end
+
+endmodule
