@@ -1,0 +1,95 @@
+DESIGN := bletilla_gts
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+THREADS ?= 8
+PLACE_DENSITY ?= 0.60
+PLACE_TIMING_DRIVEN ?= 1
+
+export FLOW_THREADS := $(THREADS)
+export PLACE_DENSITY PLACE_TIMING_DRIVEN
+# Yosys's abc can hang with a long TMPDIR.
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS := yosys
+OPENROAD := openroad -exit -no_init
+
+RTL := $(shell cat rtl/files.f)
+SDC := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/setup.tcl flow/open.tcl $(SDC)
+
+-include model/model.mk
+-include tb/depth.mk
+
+.PHONY: all synth floorplan global-place place flow-ci check-rtl-list \
+	check-constraints check-floorplan check-floorplan-fails clean-flow
+
+all: place
+
+# SYNTHESIS
+check-rtl-list:
+	@test "$$(ls rtl/*.sv | sort)" = "$$(sort rtl/files.f)" || \
+		{ echo "rtl/files.f does not list exactly rtl/*.sv"; exit 1; }
+
+$(BUILD)/synth.v: rtl/files.f $(RTL) flow/setup.tcl flow/synth.tcl | check-rtl-list
+	@mkdir -p $(LOGS)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@cat $(REPORTS)/synth_cells.txt
+
+synth: $(BUILD)/synth.v
+
+# FLOORPLAN
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
+		flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@cat $(REPORTS)/floorplan.txt
+
+floorplan: $(BUILD)/floorplan.odb
+
+# PLACEMENT
+$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+	$(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || { tail -20 $(LOGS)/global_place.log; exit 1; }
+
+global-place: $(BUILD)/global_place.odb
+
+$(BUILD)/place.odb: $(BUILD)/global_place.odb $(FLOW_COMMON) flow/place.tcl
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+
+$(REPORTS)/place_func.txt $(REPORTS)/place_shift.txt: $(REPORTS)/place_%.txt: $(BUILD)/place.odb flow/report.tcl
+	REPORT_MODE=$* $(OPENROAD) flow/report.tcl > $(LOGS)/report_$*.log 2>&1 || { tail -20 $(LOGS)/report_$*.log; exit 1; }
+	@head -4 $@
+
+$(REPORTS)/place.png: $(BUILD)/place.odb flow/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
+
+place: $(REPORTS)/place_func.txt $(REPORTS)/place_shift.txt $(REPORTS)/place.png
+
+# CHECKS
+# Each check runs in its own session, so that a warning in its log belongs to it alone.
+check-constraints: $(BUILD)/global_place.odb
+	@for mode in flow func shift; do \
+		CHECK_MODE=$$mode CHECK_DB=$(BUILD)/global_place.odb $(OPENROAD) flow/check_constraints.tcl \
+			> $(LOGS)/check_constraints_$$mode.log 2>&1; status=$$?; \
+		grep -E "CONSTRAINTS|not found|no valid objects" $(LOGS)/check_constraints_$$mode.log; \
+		test $$status -eq 0 || exit 1; \
+		! grep -qE "not found|no valid objects" $(LOGS)/check_constraints_$$mode.log || exit 1; \
+	done
+
+check-floorplan: $(BUILD)/global_place.odb
+	CHECK_DB=$(BUILD)/global_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep FLOORPLAN
+	@grep -q "FLOORPLAN PASS" $(LOGS)/check_floorplan.log
+
+# A copy of the database with prs0_valid moved to the east edge must fail the check.
+check-floorplan-fails: $(BUILD)/global_place.odb
+	CHECK_DB=$(BUILD)/global_place.odb BAD_DB=$(BUILD)/bad_pin.odb $(OPENROAD) flow/plant_wrong_pin.tcl \
+		> $(LOGS)/plant_wrong_pin.log 2>&1
+	CHECK_DB=$(BUILD)/bad_pin.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; \
+		grep FLOORPLAN $(LOGS)/check_floorplan_bad.log; \
+		grep -q "FLOORPLAN FAIL" $(LOGS)/check_floorplan_bad.log
+
+flow-ci: check-constraints check-floorplan check-floorplan-fails
+
+clean-flow:
+	rm -f $(BUILD)/*.odb $(BUILD)/synth.v

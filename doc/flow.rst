@@ -1,0 +1,229 @@
+Bletilla-GTS implementation flow
+================================
+
+``bletilla_gts`` is built flat in ASAP7 from one Yosys script and a few
+OpenROAD scripts, driven by the top ``Makefile``. Each OpenROAD stage starts
+from the database of the stage before it and writes its own database to
+``build/bletilla_gts/``. Reports go to ``build/bletilla_gts/reports/`` and logs
+to ``build/bletilla_gts/logs/``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result
+   * - ``make synth``
+     - ``flow/synth.tcl``
+     - ``synth.v``, ``reports/synth_cells.txt``
+   * - ``make floorplan``
+     - ``flow/floorplan.tcl`` with ``scan_swap.tcl``, ``macros.tcl``,
+       ``pins.tcl`` and ``pdn.tcl``
+     - ``floorplan.odb``, ``reports/floorplan.txt``
+   * - ``make global-place``
+     - ``flow/global_place.tcl`` with ``scan_stitch.tcl``
+     - ``global_place.odb``
+   * - ``make place``
+     - ``flow/place.tcl``, then ``flow/report.tcl`` once for each mode
+     - ``place.odb``, ``reports/place_func.txt``, ``reports/place_shift.txt``
+   * - ``make flow-ci``
+     - ``flow/check_constraints.tcl``, ``flow/check_floorplan.tcl``
+     - pass or fail, through global placement
+
+``flow/setup.tcl`` holds the kit paths, the threshold voltages and the cells
+that are not used, and is read by Yosys and OpenROAD alike. ``flow/open.tcl``
+reads the LEFs and the Liberty of each corner. The thread count is the make
+variable ``THREADS`` (8 by default), and ``PLACE_DENSITY`` sets the target
+density of global placement (0.60 by default). Cts, route, final and the views
+will follow as further stages in the same form.
+
+Synthesis
+---------
+
+The RTL is read with ``read_slang`` from the list in ``rtl/files.f``, which
+must name exactly the files in ``rtl/`` with ``gts_pkg.sv`` first. Make stops
+when the two differ. The 22 macros are black boxes from their Liberty.
+
+- The design is flattened and mapped at the SS corner. Flops come from the RVT
+  library and logic from RVT and LVT. SLVT is left to timing repair, because
+  no more than 32% of the instances may be SLVT.
+- DFFHQx4 and the cells of 0.33 drive and below are not used. DFFHQx4 has no
+  scan equivalent.
+- The clock gates are the RTL's own ``ICGx1_ASAP7_75t_R`` instances, which are
+  kept.
+- Every flop is named after its register with a ``_reg`` suffix, so that the
+  equivalence proof can match registers by name.
+- ABC is given a driver and a load, so that it buffers nets of high fanout.
+  The synchronous resets reach almost every flop, and an unbuffered net of
+  that size stalls the parasitic estimates of timing-driven placement.
+
+The cell report counts buffers and tie cells apart from the logic, because
+placement removes and adds them.
+
+Outline
+-------
+
+The core is sized from the synthesized cell area and the macro area at 46%
+utilization, as a 1.6:1 rectangle. The height is rounded to the 0.27 um row
+and the width to the 0.054 um site. The first synthesis of the full RTL gave
+the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard-cell area after synthesis
+     - 12,368 um2
+   * - Macro area (22 macros)
+     - 9,661 um2
+   * - Core area at 46%
+     - 47,890 um2
+   * - Core (width x height)
+     - 276.91 x 173.07 um
+   * - Die margin around the core
+     - 1.08 um
+   * - Macro channel
+     - 28.76 um
+
+The outline is fixed at RTL freeze. Until then it follows the synthesized area
+at every run.
+
+Macro rows and channels
+-----------------------
+
+The macros stand in two rows, flush with the north and south core edges. The
+band between the rows (89 um) holds the lanes, the lock table, the crossbar and
+the walker.
+
+- North row, west to east: bank 0, bank 2, the level 0 and level 1/2 head
+  tables of the even banks, bank 4, bank 6, the time-expiry queue.
+- South row in the same order: banks 1 and 3, the head tables of the odd
+  banks, banks 5 and 7, the session-close queue.
+- Every kit macro has its pins on its west edge. In each bank the state macro
+  is mirrored so that its pins face the link macro's pins across a channel,
+  and the bank's sequencer is placed in that channel. The level 0 head table
+  faces the level 1/2 table in the same way. The expiry queues are mirrored so
+  that their pins face the east margin.
+- The north row is the south row turned upside down, so the pins near the top
+  of a kit macro face the middle band in both rows.
+- Neighbouring groups abut on their pinless edges, which leaves all spare
+  width to the five channels of a row.
+
+A row holds 123.12 um of macros (four banks of 16.72 + 8.36 um, two head
+tables of 8.36 um and a 6.08 um queue), a 4 um west margin and a 6 um east
+margin. The five channels share the rest. Each channel must be at least 18 um
+wide: 14 um of rows between the 2 um keep-outs, because shorter rows beside a
+macro get no tap cells. The floorplan widens the core when the synthesized
+area is too small for that, and says so in its log.
+
+Every macro has a 2 um keep-out in which no row is made. The macros are
+fixed before tap cells are inserted.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - West
+     - ``clk`` and ``rst_n`` at the south end of the middle band, then
+       ``prs0_*`` and ``prs1_*``
+     - M4
+   * - East
+     - ``me_*``, ``exp_*``, within the middle band
+     - M4
+   * - South
+     - ``tc_time``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, on
+       the western 45%
+     - M5
+   * - North
+     - ``apb_*``, ``pclk``, ``presetn``, on the western 45%
+     - M5
+
+North and south pins lie over the macro rows, which block M1 to M4 only.
+
+Power grid
+----------
+
+- M1 and M2 rails follow the rows.
+- M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch.
+- M7 straps (0.544 um) at a 10.8 um pitch carry the ``VDD`` and ``VSS`` pins.
+- Each macro's M4 supply stripes are crossed by M5 straps at a 2.4 um pitch,
+  which join the M6 straps above.
+- The M6 to M7 vias are placed at a cut pitch of 0.078 um, because the
+  default arrays break the V6 spacing rule.
+
+Scan
+----
+
+Before placement every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the
+same drive and threshold. The reset
+synchronizers (``DFFASRHQN``) stay out of the chains. After global placement
+the flops are stitched by location into eight chains: chains 0 to 6 on
+``clk``, each a vertical strip of the core, and chain 7 on ``pclk``. A chain
+snakes through its strip in 5.4 um bands from ``scan_in[i]`` to
+``scan_out[i]``. ``SDFH`` has only a ``QN`` output, so the data inverts at
+every stage of a chain. The scan enable is joined at the same time. Every 24
+flops along a chain share a ``BUFx4`` placed at their centre, and those
+buffers hang on ``scan_en``, which repair then buffers further. The enable is
+left open during global placement because a net of 17,000 pins stalls its
+parasitic estimates. A chain never ends on the first stage of a
+synchronizer (``meta_reg``).
+
+Placement and timing
+--------------------
+
+Global placement is timing driven. OpenROAD reweights the nets of the
+critical paths by their slack between density iterations, which is the
+sensitivity-guided net weighting described in *VLSI Physical Design: From
+Graph Partitioning to Timing Closure*, Chapter 8 (Timing Closure), section
+"Sensitivity Guided Net Weighting for Placement Driven Synthesis". After
+global placement the ports are buffered, the design is repaired for slew,
+capacitance and fanout, setup is repaired with SLVT available, and the cells
+are legalized.
+
+The flow reads ``constraints/flow.sdc``, in which ``scan_en`` and
+``test_mode`` are free, so that shift paths behind the clock gates are timed
+and repaired. It loads the slow (SS) and fast (FF) libraries together. The
+timing report then reads ``constraints/func.sdc`` and
+``constraints/shift.sdc`` in turn, at the slow corner only, with placement
+parasitics, 5% OCV derates, 10% on the macros and 30 ps setup uncertainty.
+It lists WNS, TNS, the share of SLVT cells, the failing endpoints grouped by
+the units at their two ends, and the worst paths. The macros have a typical
+view only, so every figure that crosses a macro is an estimate.
+
+Checks
+------
+
+``make flow-ci PLACE_TIMING_DRIVEN=0`` runs the flow through global placement
+and fails on any of the following. CI places without the timing-driven mode,
+which repairs and rebuffers the whole design at its reweighting step and takes
+about half an hour at this size.
+
+- an unconstrained endpoint or another ``check_setup`` finding in the flow or
+  func constraints, or a loop or clock fault in the shift constraints (in
+  shift mode OpenSTA passes no clock edge through a gate whose SE is held at
+  1, so the registers behind the gates cannot be judged there);
+- a constraint that matches no object;
+- a macro outside the core, off its edge, overlapping another, turned the
+  wrong way, or with a channel under 14 um;
+- a row inside a macro keep-out;
+- a port on the wrong edge or layer;
+- a supply pin off ``VDD`` or ``VSS``, or a grid that ``check_power_grid``
+  rejects;
+- routing layers other than M1 to M7, or a supply wire above M7;
+- an outline away from 1.6:1, or a floorplan utilization more than 1% from
+  46%;
+- a flop that is not a scan flop, or, once stitched, a chain count other than
+  eight, a chain that mixes clocks, ends on a synchronizer or misses its
+  ``scan_out``, or a scan flop on no chain.
+
+``make check-floorplan-fails`` moves ``prs0_valid`` to the east edge in a copy
+of the database and expects the check to fail.
