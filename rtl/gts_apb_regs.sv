@@ -35,13 +35,29 @@ module gts_apb_regs (
   localparam logic [11:0] ADDR_LATE_FILLS  = 12'h01C;
   localparam logic [11:0] ADDR_LOCK_PEAK   = 12'h020;
 
-  assign pready = 1'b1;
+  // READY
+  // The synchronized reset drops pready at once, since it is asserted
+  // asynchronously. After the release pready waits one more cycle, in which
+  // an access held over the reset registers its response.
+  logic ready_q;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  assign pready = rst_n && ready_q;
 
   logic setup_phase;
+  logic held_phase;
   logic write_access;
 
   assign setup_phase  = psel && !penable;
-  assign write_access = psel && penable && pwrite;
+  assign held_phase   = psel && penable && !pready;
+  assign write_access = psel && penable && pwrite && pready;
 
   // READ DECODE
   logic [31:0] read_value;
@@ -64,13 +80,14 @@ module gts_apb_regs (
     endcase
   end
 
-  // The response is registered in the setup phase, so prdata and pslverr
-  // leave from flops and the access phase sees them without a wait state.
+  // The response is registered in the setup phase and while an access is
+  // held, so prdata and pslverr leave from flops and the access phase sees
+  // them without a wait state.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       prdata  <= '0;
       pslverr <= 1'b0;
-    end else if (setup_phase) begin
+    end else if (setup_phase || held_phase) begin
       prdata  <= (pwrite || address_error) ? '0 : read_value;
       pslverr <= address_error;
     end else begin

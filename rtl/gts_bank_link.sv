@@ -423,8 +423,25 @@ module gts_bank_link
   logic [WORD_W:0]   head_load_data;
   logic head_load_last;
   logic pop_ready;
+  logic pop_abandon;
+  logic [2:0] rsv_wait;
 
   assign pop_ready = !pop_reserve || rsv_have || (|(rsv_gnt & rsv_req));
+
+  // A pop that waits for its reservation is dropped before any write when a
+  // placement is queued, and the drain tries it again later. A full queue (a
+  // halt) would otherwise hold back arms and modifies, whose list credits
+  // only return once they are placed. The round-robin grant reaches every
+  // bank within eight requests, so ten without a grant mean the queue is full.
+  assign pop_abandon = (phase == L_POP_RESERVE) && (&rsv_wait) && !pop_ready && (op_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (phase != L_POP_RESERVE) begin
+      rsv_wait <= '0;
+    end else if (!(&rsv_wait)) begin
+      rsv_wait <= rsv_wait + 3'd1;
+    end
+  end
 
   always_comb begin
     head_load       = 1'b0;
@@ -587,7 +604,9 @@ module gts_bank_link
           phase <= pop_ready ? L_POP_HEAD_WRITE : L_POP_RESERVE;
         end
         L_POP_RESERVE: begin
-          if (pop_ready) begin
+          if (pop_abandon) begin
+            phase <= L_IDLE;
+          end else if (pop_ready) begin
             phase <= L_POP_HEAD_WRITE;
           end
         end
@@ -679,6 +698,8 @@ module gts_bank_link
     end else begin
       if (phase == L_POP_HEAD_DATA && head_rdata[WORD_W] && pop_reserve) begin
         rsv_req[pop_from_session] <= 1'b1;
+      end else if (pop_abandon) begin
+        rsv_req <= '0;
       end else begin
         rsv_req <= rsv_req & ~rsv_gnt;
       end

@@ -198,10 +198,13 @@ module gts_bank_state
   end
 
   // SCHEDULE
-  // A pop that has read its word gives way to an event arriving before its
-  // write and is read again later. Without that, a pop started in the cycle
-  // of a grant would push the second of two events to c9. A pop also waits
-  // while another pop's insertion is queued, which bounds the link queue.
+  // A pop that has read its word gives way when two events arrive before its
+  // write, and is read again later. Without that, a pop started in the cycle
+  // of a grant would push the second of the two to c9. A single event only
+  // loses one cycle and still writes by c8, so the pop goes on. Giving way to
+  // every event would starve pops in a bank that takes one every four cycles.
+  // A pop also waits while another pop's insertion is queued, which bounds
+  // the link queue.
   logic ev_waiting;
   logic ev_arriving;
   logic start_event;
@@ -242,7 +245,7 @@ module gts_bank_state
           phase <= S_IDLE;
         end
         S_POP_READ: begin
-          phase <= ev_arriving ? S_IDLE : S_POP_DECIDE;
+          phase <= (&ev_valid) ? S_IDLE : S_POP_DECIDE;
         end
         default: begin
           phase <= S_IDLE;
@@ -456,6 +459,9 @@ module gts_bank_state
   assign late_upper_zero = late_borrow ? late_zero_borrow : late_zero;
 
   // RELEASE, CREDIT AND COUNTS
+  // The event credit goes back when the read is issued. A new grant then lands
+  // behind at most one event that has not started, which keeps a fill's write
+  // within c8 and gives each credit a five-cycle loop instead of six.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= 1'b0;
@@ -463,7 +469,7 @@ module gts_bank_state
       reject    <= 1'b0;
     end else begin
       rel_valid <= (phase == S_EVENT) || start_confirm;
-      ev_credit <= (phase == S_EVENT);
+      ev_credit <= start_event;
       reject    <= (phase == S_EVENT) && !event_accept;
     end
   end

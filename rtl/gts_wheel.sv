@@ -323,6 +323,13 @@ module gts_wheel
     end
   end
 
+  // Registered, because it reduces every wheel bitmap of every bank.
+  logic wheel_empty;
+
+  always_ff @(posedge clk) begin
+    wheel_empty <= ~(|level0_any) & ~(|level1_bits) & ~(|level2_bits);
+  end
+
   // WALKER
   logic       next_found;
   logic [7:0] next_index;
@@ -341,6 +348,7 @@ module gts_wheel
     .run         (run),
     .now_slot    (now_slot),
     .list_bits   (list_bits),
+    .wheel_empty (wheel_empty),
     .next_found  (next_found),
     .next_index  (next_index),
     .drain_done  (drain_done),

@@ -7,6 +7,7 @@ module gts_wheel_walker
   input  logic              run,
   input  logic [TICK_W-1:0] now_slot,
   input  logic [BANKS-1:0]  list_bits,     // nonempty bits of the selected list, one cycle old
+  input  logic              wheel_empty,   // no level 0, 1 or 2 list holds a node, one cycle old
   input  logic              next_found,
   input  logic [7:0]        next_index,
   input  logic [BANKS-1:0]  drain_done,
@@ -68,6 +69,16 @@ module gts_wheel_walker
 
   assign settled = walker_hold & stable;
 
+  // FOLLOW BEFORE THE FIRST RUN
+  // W moves to now_slot only under a settled hold and with every wheel list
+  // empty, so no placed order can be left behind the walker. The hold then
+  // stays low for eight cycles, so that placements get their turn even while
+  // the slot number changes every cycle.
+  logic       behind;
+  logic [2:0] follow_gap;
+
+  assign behind = ~now_upper_same | (now_lower != walker_slot[7:0]);
+
   // NEXT SLOT
   logic              level0_waiting;
   logic              list_nonempty;
@@ -93,6 +104,7 @@ module gts_wheel_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
+      follow_gap  <= '0;
       walker_slot <= '0;
       list_level  <= LVL_0;
       walker_hold <= 1'b0;
@@ -107,9 +119,19 @@ module gts_wheel_walker
         // Until the first run the slot follows now_slot, so that orders armed
         // before the start are placed against a current slot.
         IDLE: begin
-          walker_slot <= now_slot;
+          if (follow_gap != '0) begin
+            follow_gap <= follow_gap - 3'd1;
+          end
           if (run) begin
             state <= SELECT;
+          end else if (settled) begin
+            if (wheel_empty) begin
+              walker_slot <= now_slot;
+            end
+            walker_hold <= 1'b0;
+            follow_gap  <= '1;
+          end else if (!walker_hold && follow_gap == '0 && wheel_empty && behind) begin
+            walker_hold <= 1'b1;
           end
         end
 

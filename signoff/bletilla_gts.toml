@@ -43,3 +43,58 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it, so the synthesized netlist has no chains"
+
+# PORTS BEYOND THE LOCKED BUDGETS
+# Drivers and loads of the design plan, and the same budgets in shift mode,
+# where the functional ports keep their func delays against a 10 ns clock.
+[[timing.port]]
+name = "prs*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+against = "mean"
+
+[[timing.port]]
+name = ["me_*", "exp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.60]
+against = "mean"
+
+[[timing.port]]
+name = "tc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+against = "mean"
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_pct = [0.0, 20.0]
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 20.0]
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "prs*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["me_*", "exp_*", "apb_*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["tc_*", "scan_in*", "scan_en", "test_mode", "clk", "pclk", "rst_n", "presetn"]
+driver = "BUFx2_ASAP7_75t_R"
