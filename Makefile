@@ -93,3 +93,20 @@ flow-ci: check-constraints check-floorplan check-floorplan-fails
 
 clean-flow:
 	rm -f $(BUILD)/*.odb $(BUILD)/synth.v
+
+# CONTINUOUS INTEGRATION
+# signoff exits 0 on PASS, PARTIAL and OPEN (every miss listed in signoff/pending), 1 on FAIL.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals --out build/signoff/ci_function -j $(THREADS)
+
+ci-flow:
+	$(MAKE) flow-ci PLACE_TIMING_DRIVEN=0
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/ci_early -j $(THREADS)
+
+ci: ci-function ci-early

@@ -52,38 +52,32 @@ name = "prs*"
 modes = ["shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
-against = "mean"
 
 [[timing.port]]
 name = ["me_*", "exp_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.60]
-against = "mean"
 
 [[timing.port]]
 name = "tc_*"
 modes = ["shift"]
 input_ns = [0.0, 0.55]
-against = "mean"
 
 [[timing.port]]
 name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 input_pct = [0.0, 20.0]
-against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0.0, 20.0]
 load_ff = 10
-against = "mean"
 
 [[timing.port]]
 name = "prs*"
