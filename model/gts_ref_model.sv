@@ -277,7 +277,7 @@ package gts_ref_model;
           if (!live || command.gen != word.gen) begin
             outcome.rejected = 1;
           end else begin
-            if (command.session && !word.session) begin
+            if (command.session) begin
               outcome.word.session_lo = command.session_lo;
               outcome.word.session_hi = command.session_hi;
             end

@@ -92,3 +92,45 @@ load_ff = 10
 [[timing.port]]
 name = ["tc_*", "scan_in*", "scan_en", "test_mode", "clk", "pclk", "rst_n", "presetn"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# RATES AND BOUNDS OF THE SPECIFICATION
+# The bench prints them as figures, and these goals judge them.
+[[goal]]
+figure = "bench_rate_arm"
+min = 1.9
+
+[[goal]]
+figure = "bench_rate_modify_keep"
+min = 1.9
+
+[[goal]]
+figure = "bench_rate_modify"
+min = 0.95
+
+[[goal]]
+figure = "bench_rate_modify_earlier"
+min = 0.95
+
+[[goal]]
+figure = "bench_rate_mix"
+min = 1.9
+
+[[goal]]
+figure = "bench_rate_cancel"
+min = 1.9
+
+[[goal]]
+figure = "bench_rate_expire_spread"
+min = 0.475
+
+[[goal]]
+figure = "bench_rate_expire_bank"
+min = 0.2375
+
+[[goal]]
+figure = "bench_cascade_level1_cycles"
+max = 1072
+
+[[goal]]
+figure = "bench_cascade_level2_cycles"
+max = 2096

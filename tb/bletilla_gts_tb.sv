@@ -136,6 +136,7 @@ module bletilla_gts_tb;
   // generator
   int          gen_arm_pct = 70;
   int          gen_modify_pct = 18;
+  int          gen_keep_pct = 0;      // share of modifies that keep their level 0 slot
   int          gen_full_pct = 25;
   int          gen_disarm_pct = 20;
   int          gen_session_pct = 0;
@@ -156,6 +157,7 @@ module bletilla_gts_tb;
   longint      msg_count = 0;
   longint      last_msg_cycle = 0;
   longint      last_time_msg_cycle = 0;
+  longint      expired_log[$];      // messages since rst_n, by cycle
   bit          record_messages = 1'b0;
   longint      msg_cycles[$];
   int          msg_handles[$];
@@ -169,7 +171,9 @@ module bletilla_gts_tb;
   longint      first_ready[4];
   bit          pulse_done = 1'b1;
   longint      reset_seen_cycle = 0;
-  bit          apb_aborted = 1'b0;
+  bit          apb_held = 1'b0;       // the last access waited through presetn
+  realtime     presetn_rise_time = 0;
+  realtime     ready_time = 0;
   realtime     edge_time = 0;
   realtime     reset_fall_time = 0;
   bit          trace = 1'b0;
@@ -187,6 +191,9 @@ module bletilla_gts_tb;
   always @(negedge rst_n)
     reset_fall_time = $realtime;
 
+  always @(posedge presetn)
+    presetn_rise_time = $realtime;
+
   always begin
     @(posedge clk);
     edge_time = $realtime;
@@ -196,6 +203,7 @@ module bletilla_gts_tb;
     tc_time = {time_high, now_tick};
     if (model != null)
       model.record_cycle(cycle, now_tick);
+    expired_log.push_back(model != null ? model.expired : 0);
     drive_market();
     drive_channels();
     drive_credit();
@@ -290,8 +298,10 @@ module bletilla_gts_tb;
       if (judge && !core_in_reset && first_ready[ch] == 0 && ready_of(ch))
         first_ready[ch] = cycle;
     if (judge && !core_in_reset && ready_cycle == 0
-        && prs0_ready && prs1_ready && me_fill_ready && me_trig_ready)
+        && prs0_ready && prs1_ready && me_fill_ready && me_trig_ready) begin
       ready_cycle = cycle;
+      ready_time = $realtime;
+    end
   endfunction
 
   // Flops take rst_n at the first clk edge after it falls, so the check starts there.
@@ -426,10 +436,16 @@ module bletilla_gts_tb;
         gen_used[h] = gen_used[h] + 3'd1;
         data = parser_word(OP_ARM, h, gen_used[h], session, now_tick + 48'(rng.between(gen_min_delay, gen_max_delay)));
       end else if (roll < gen_arm_pct + gen_modify_pct) begin
+        bit [47:0] tick;
         if (!pick(1, h))
           return;
-        data = parser_word(OP_MODIFY, h, model.current[h].gen, 1'b0,
-                           now_tick + 48'(rng.between(gen_min_delay, gen_max_delay)));
+        tick = now_tick + 48'(rng.between(gen_min_delay, gen_max_delay));
+        if (rng.chance(gen_keep_pct)) begin
+          bit [47:0] width;
+          width = 48'd1 << model.slot_shift;
+          tick = (model.current[h].tick & ~(width - 48'd1)) + 48'(rng.below(int'(width)));
+        end
+        data = parser_word(OP_MODIFY, h, model.current[h].gen, 1'b0, tick);
       end else begin
         if (!pick(2, h))
           return;
@@ -472,7 +488,7 @@ module bletilla_gts_tb;
     time_phase = 0;
   endfunction
 
-  task automatic wait_idle(int limit = 20000);
+  task automatic wait_idle(int limit = 4000);
     int waited;
     waited = 0;
     while (waited < limit) begin
@@ -584,7 +600,7 @@ module bletilla_gts_tb;
   // APB
   task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit failed);
     int waited;
-    apb_aborted = 1'b0;
+    apb_held = 1'b0;
     @(posedge pclk);
     #(APB_DRIVE_NS);
     apb_psel = 1'b1;
@@ -597,22 +613,21 @@ module bletilla_gts_tb;
     apb_penable = 1'b1;
     -> apb_access_phase;
     #(APB_SAMPLE_NS);
+    // An access that meets presetn is held until the APB side leaves reset.
     waited = 0;
     while (apb_pready !== 1'b1 && waited < 16) begin
       @(posedge pclk);
       #(APB_DRIVE_NS + APB_SAMPLE_NS);
-      waited++;
-      if (!presetn) begin
-        apb_aborted = 1'b1;
-        break;
-      end
+      if (!presetn)
+        apb_held = 1'b1;
+      else
+        waited++;
     end
-    if (!apb_aborted && waited == 16)
+    if (waited == 16)
       error($sformatf("APB access to 0x%03h got no pready", address));
     rdata = apb_prdata;
     failed = apb_pslverr;
-    if (!apb_aborted)
-      @(posedge pclk);
+    @(posedge pclk);
     #(APB_DRIVE_NS);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -622,14 +637,14 @@ module bletilla_gts_tb;
     bit [31:0] ignored;
     bit failed;
     apb_access(1'b1, address, data, ignored, failed);
-    if (failed && !apb_aborted)
+    if (failed)
       error($sformatf("APB write to 0x%03h set pslverr", address));
   endtask
 
   task automatic apb_read(bit [11:0] address, output bit [31:0] data);
     bit failed;
     apb_access(1'b0, address, '0, data, failed);
-    if (failed && !apb_aborted)
+    if (failed)
       error($sformatf("APB read of 0x%03h set pslverr", address));
   endtask
 
@@ -792,13 +807,8 @@ module bletilla_gts_tb;
     record_messages = 1'b1;
     wait_messages(start_count + count, limit);
     record_messages = 1'b0;
-    if (msg_cycles.size() >= 2) begin
-      rate = ratio(msg_cycles.size() - 1, msg_cycles[$] - msg_cycles[0]);
-      first_at = msg_cycles[0];
-    end else begin
-      rate = 0.0;
-      first_at = 0;
-    end
+    rate = msg_cycles.size() >= 2 ? ratio(msg_cycles.size() - 1, msg_cycles[$] - msg_cycles[0]) : 0.0;
+    first_at = msg_cycles.size() >= 1 ? msg_cycles[0] : 0;
   endtask
 
   // CREDIT HELPERS
@@ -847,10 +857,12 @@ module bletilla_gts_tb;
     gen_quiet = 80;
     gen_min_delay = 256;
     gen_max_delay = 2048;
-    gen_arm_pct = 74;
-    gen_modify_pct = 16;
-    gen_full_pct = 20;
-    gen_disarm_pct = 15;
+    // the sustained mix, with a few full fills and disarms so that every command is present
+    gen_arm_pct = 60;
+    gen_modify_pct = 30;
+    gen_keep_pct = 94;
+    gen_full_pct = 2;
+    gen_disarm_pct = 2;
     credit_mode = CREDIT_PROMPT;
     set_time(48'd4096);
     run_time(48'd1, 1);
@@ -890,94 +902,143 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd8, 1'b1);
     $display("FIGURE events_per_cycle %0.3f", events_rate);
     $display("FIGURE expiries_per_cycle %0.3f", expiry_rate);
+    if (lock_peak > 24)
+      error($sformatf("LOCK_PEAK reads %0d, more than the 24 event entries that the credits allow", lock_peak));
     $display("FIGURE lock_peak %0d", lock_peak);
     $display("LOCK_PEAK %0d of %0d event entries", lock_peak, LOCK_DEPTH);
   endtask
 
   // TEST: RATES
+  // Rates are figures that the sign-off goals judge against the stated ones, so a
+  // slow rate shows as an open goal while the run still checks every expiry.
+  function void check_rate(string name, real measured, real stated);
+    $display("FIGURE rate_%s %0.3f", name, measured);
+    if (measured < 0.95 * stated)
+      $display("NOTE rate_%s is %0.3f a cycle, the stated rate is %0.2f", name, measured, stated);
+  endfunction
+
   task automatic test_rates();
     bit [95:0] batch[$];
     int        parsers[$];
     int        fills[$];
     int        triggers[$];
+    int        all_channels[$];
+    int        engine[$];
     real       rate;
     longint    first_at;
     bit [47:0] origin;
+    bit [47:0] near[512];
 
     configure(1'b1, 10, 16'hFFFF, 255);
     parsers = '{CH_PRS0, CH_PRS1};
     fills = '{CH_FILL};
     triggers = '{CH_TRIG};
+    engine = '{CH_FILL, CH_TRIG};
+    all_channels = '{CH_PRS0, CH_PRS1, CH_FILL, CH_TRIG};
     set_time(48'd1 << 20);
     wait_cycles(200);
     origin = now_tick;
 
+    // arms into level 0, then modifies that keep, move later and move back
+    batch.delete();
+    for (int h = 0; h < 512; h++) begin
+      near[h] = origin + 48'd4096 + 48'(h * 64);
+      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, near[h]));
+    end
+    timed_batch(batch, parsers, rate);
+    check_rate("arm", rate, 2.0);
+
     batch.delete();
     for (int h = 0; h < 512; h++)
-      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, origin + (48'd1 << 18) + 48'(h * 16)));
+      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, near[h] + 48'd1));
     timed_batch(batch, parsers, rate);
-    $display("FIGURE rate_arm %0.3f", rate);
+    check_rate("modify_keep", rate, 2.0);
 
     batch.delete();
     for (int h = 0; h < 512; h++)
       batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, origin + (48'd1 << 19) + 48'(h * 16)));
     timed_batch(batch, parsers, rate);
-    $display("FIGURE rate_modify %0.3f", rate);
+    check_rate("modify", rate, 1.0);
 
     batch.delete();
     for (int h = 0; h < 512; h++)
-      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, origin + 48'd4096 + 48'(h * 64)));
+      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, near[h]));
     timed_batch(batch, parsers, rate);
-    $display("FIGURE rate_modify_earlier %0.3f", rate);
+    check_rate("modify_earlier", rate, 1.0);
 
+    // engine notices alone, together and mixed with parser events
     batch.delete();
     for (int h = 0; h < 512; h++)
       batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
     timed_batch(batch, fills, rate);
-    $display("FIGURE rate_fill_partial %0.3f", rate);
+    check_rate("fill_partial", rate, 1.0);
 
     batch.delete();
     for (int h = 0; h < 512; h++)
       batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
     timed_batch(batch, triggers, rate);
-    $display("FIGURE rate_trig_mark %0.3f", rate);
+    check_rate("trig_mark", rate, 1.0);
+
+    batch.delete();
+    for (int h = 0; h < 512; h++)
+      batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
+    timed_batch(batch, engine, rate);
+    check_rate("fill_trig", rate, 2.0);
+
+    batch.delete();
+    for (int h = 0; h < 512; h++) begin
+      if (h % 4 < 2)
+        batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, near[h] + 48'd2));
+      else
+        batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
+    end
+    timed_batch(batch, all_channels, rate);
+    check_rate("mix", rate, 2.0);
 
     batch.delete();
     for (int h = 0; h < 256; h++)
       batch.push_back(parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
     timed_batch(batch, parsers, rate);
-    $display("FIGURE rate_cancel %0.3f", rate);
+    check_rate("cancel", rate, 2.0);
 
     batch.delete();
     for (int h = 256; h < 384; h++)
       batch.push_back(notice_word(2'd1, gen_used[h], h, '0));
     timed_batch(batch, fills, rate);
-    $display("FIGURE rate_fill_full %0.3f", rate);
+    check_rate("fill_full", rate, 1.0);
 
     batch.delete();
     for (int h = 384; h < 512; h++)
       batch.push_back(notice_word(2'd1, gen_used[h], h, '0));
     timed_batch(batch, triggers, rate);
-    $display("FIGURE rate_trig_disarm %0.3f", rate);
+    check_rate("trig_disarm", rate, 1.0);
     wait_cycles(64);
+    now_tick = now_tick + 48'd65536;
+    wait_owed(1'b0, 4000);
 
-    // every due order in one bank
-    for (int k = 0; k < 256; k++)
-      arm(k % 2, k * BANKS + 5, 1'b0, now_tick + 48'd16);
-    wait_idle();
-    wait_cycles(64);
-    now_tick = now_tick + 48'd4096;
-    timed_expiries(256, 8000, rate, first_at);
-    $display("FIGURE rate_expire_bank %0.3f", rate);
-
-    // the same number spread over the banks
+    // expiries spread over the banks at the reset token rate
+    apb_write(REG_TOKEN_RATE, RESET_TOKEN_RATE);
+    apb_write(REG_TOKEN_DEPTH, RESET_TOKEN_DEPTH);
+    pclk_cycles(8);
     for (int h = 512; h < 768; h++)
       arm(h % 2, h, 1'b0, now_tick + 48'd16);
     wait_idle();
     wait_cycles(64);
     now_tick = now_tick + 48'd4096;
     timed_expiries(256, 8000, rate, first_at);
-    $display("FIGURE rate_expire_spread %0.3f", rate);
+    check_rate("expire_spread", rate, 0.5);
+
+    // every due order in one bank
+    apb_write(REG_TOKEN_RATE, 32'hFFFF);
+    apb_write(REG_TOKEN_DEPTH, 32'd255);
+    pclk_cycles(8);
+    for (int k = 0; k < 256; k++)
+      arm(k % 2, k * BANKS + 5, 1'b0, now_tick + 48'd16);
+    wait_idle();
+    wait_cycles(64);
+    now_tick = now_tick + 48'd4096;
+    timed_expiries(256, 8000, rate, first_at);
+    check_rate("expire_bank", rate, 0.25);
 
     finish_run(now_tick + 48'd4096, 48'd64, 1'b1);
   endtask
@@ -1163,35 +1224,57 @@ module bletilla_gts_tb;
   endtask
 
   // TEST: CASCADE
-  task automatic test_cascade();
-    bit [47:0] period;
+  // Every handle is armed while the walker sits in the first period of a level 2 slot. The time is
+  // then walked to the end of the period before the boundary and stepped past slot 0 in one cycle.
+  task automatic cascade_case(string name, int level, longint bound);
+    bit [47:0] start;
+    bit [47:0] boundary;
     longint    crossing;
+    longint    took;
     real       rate;
     longint    first_at;
 
-    configure(1'b1, 4, 16'hFFFF, 255);
-    period = 48'd4096;
-    set_time(48'd100);
-    wait_cycles(64);
+    start = ((now_tick + (48'd1 << 18) - 48'd1) >> 18) << 18;
+    boundary = start + (level == 1 ? 48'd4096 : 48'd1 << 18);
+    while (tick_reached(start, now_tick + 48'd256)) begin
+      now_tick = now_tick + 48'd256;
+      wait_cycles(1);
+    end
+    now_tick = start + 48'd8;
+    wait_cycles(200);
     for (int h = 0; h < ORDERS; h++) begin
       bit [47:0] tick;
-      if (h < 256)
-        tick = period + 48'(h % 16);
+      if (level == 1)
+        tick = h < 256 ? boundary + 48'(h % 16) : boundary + 48'd16 + 48'((h * 37) % 4080);
       else
-        tick = period + 48'd16 + 48'((h * 37) % 4080);
+        tick = h == 0 ? boundary + 48'd5 : boundary + 48'd4096 * 48'(1 + (h >> 3) % 4) + 48'(h % 16);
       arm(h % 2, h, 1'b0, tick);
     end
     wait_idle();
     wait_cycles(64);
+    while (tick_reached(boundary - 48'd64, now_tick)) begin
+      now_tick = now_tick + 48'd256;
+      wait_cycles(1);
+    end
+    now_tick = boundary - 48'd4;
+    wait_cycles(200);
 
     crossing = cycle + 1;
-    now_tick = period + 48'd17;
-    model.max_lateness = 0;
-    timed_expiries(256, 20000, rate, first_at);
-    $display("FIGURE cascade_first_expiry_cycles %0d", first_at - crossing);
-    $display("FIGURE cascade_slot0_cycles %0d", cycle - crossing);
-    run_time(48'd1, 1);
-    finish_run(2 * period + 48'd32, 48'd1, 1'b1);
+    now_tick = boundary + 48'd17;
+    timed_expiries(1, 20000, rate, first_at);
+    took = first_at - crossing;
+    $display("FIGURE cascade_%s_cycles %0d", name, took);
+    if (took > bound)
+      $display("NOTE cascade %s: the first expiry of slot 0 left %0d cycles after the crossing, the bound is %0d",
+               name, took, bound);
+    drain_book(boundary + (level == 1 ? 48'd4128 : 48'd20512), level == 1 ? 48'd1 : 48'd8, 1'b1);
+  endtask
+
+  task automatic test_cascade();
+    configure(1'b1, 4, 16'hFFFF, 255);
+    cascade_case("level1", 1, 1072);
+    cascade_case("level2", 2, 2096);
+    finish_run(now_tick + 48'd64, 48'd8, 1'b1);
     $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
   endtask
 
@@ -1321,11 +1404,12 @@ module bletilla_gts_tb;
     far = now_tick + 48'd100000;
 
     // two lanes on one handle in one cycle, with outcomes that do not depend on the tie
-    for (int kind = 0; kind < 8; kind++) begin
+    for (int kind = 0; kind < 11; kind++) begin
       for (int k = 0; k < 4; k++) begin
         int h;
         int first;
         int second;
+        bit all_four;
         h = take_handle((kind + k) % BANKS);
         if (kind != 0) begin
           arm(CH_PRS0, h, 1'b0, far + 48'(kind * 64 + k));
@@ -1334,6 +1418,7 @@ module bletilla_gts_tb;
         end
         first = CH_PRS0;
         second = CH_PRS1;
+        all_four = 1'b0;
         case (kind)
           0: begin
             bit [2:0] gen;
@@ -1375,7 +1460,7 @@ module bletilla_gts_tb;
             first = CH_PRS1;
             second = CH_FILL;
           end
-          default: begin
+          7: begin
             // a fill one cycle older than a cancel reaches the lock table with it
             fill(h, 1'b1);
             wait_cycles(1);
@@ -1383,13 +1468,37 @@ module bletilla_gts_tb;
             first = CH_FILL;
             second = CH_PRS0;
           end
+          8: begin
+            modify(CH_PRS0, h, 1'b0, far + 48'(kind * 64 + k + 1));
+            push(CH_PRS1, parser_word(OP_ARM, h, gen_used[h] + 3'd1, 1'b0, far));
+            fill(h, 1'b0);
+            trigger(h, 1'b0);
+            all_four = 1'b1;
+          end
+          9: begin
+            cancel(CH_PRS0, h);
+            cancel(CH_PRS1, h);
+            fill(h, 1'b1);
+            trigger(h, 1'b1);
+            all_four = 1'b1;
+          end
+          default: begin
+            trigger(h, 1'b1);
+            wait_cycles(1);
+            cancel(CH_PRS1, h);
+            first = CH_TRIG;
+            second = CH_PRS1;
+          end
         endcase
         wait_idle();
-        if (kind < 7 && last_accept[first] != last_accept[second])
+        if (all_four && (last_accept[CH_PRS0] != last_accept[CH_PRS1] || last_accept[CH_PRS0] != last_accept[CH_FILL]
+                         || last_accept[CH_PRS0] != last_accept[CH_TRIG]))
+          error($sformatf("collision %0d: the four commands were not accepted in one cycle", kind));
+        else if (!all_four && kind < 7 && last_accept[first] != last_accept[second])
           error($sformatf("collision %0d: the two commands were accepted in cycles %0d and %0d", kind,
                           last_accept[first], last_accept[second]));
-        if (kind == 7 && last_accept[second] != last_accept[first] + 1)
-          error("collision 7: the cancel was not accepted one cycle after the fill");
+        else if ((kind == 7 || kind == 10) && last_accept[second] != last_accept[first] + 1)
+          error($sformatf("collision %0d: the second command was not accepted one cycle after the first", kind));
         wait_cycles(16);
       end
     end
@@ -1509,6 +1618,8 @@ module bletilla_gts_tb;
   task automatic test_link();
     int        baits[$];
     bit [47:0] far;
+    longint    start;
+    real       notice_rate;
 
     configure(1'b1, 4, 16'hFFFF, 255);
     set_time(48'd5000);
@@ -1534,11 +1645,32 @@ module bletilla_gts_tb;
     // two rounds of modifies to earlier slots at full rate on both parser channels
     for (int h = 0; h < 1024; h++)
       modify(h % 2, h, 1'b0, now_tick + 48'd600 + 48'(rng.below(2400)));
-    for (int h = 0; h < 1024; h++)
-      modify(h % 2, h, 1'b0, now_tick + 48'd300 + 48'(rng.below(1600)));
+    for (int h = 0; h < 1024; h++) begin
+      if (h % 16 == 15)
+        cancel(h % 2, h);
+      else
+        modify(h % 2, h, 1'b0, now_tick + 48'd300 + 48'(rng.below(1600)));
+    end
+
+    // partial fills and marks meanwhile take the lane that the list credits leave free
+    wait_cycles(40);
+    start = cycle + 1;
+    for (int h = 0; h < 512; h++) begin
+      push(CH_FILL, notice_word(2'd0, gen_used[h], h, '0));
+      push(CH_TRIG, notice_word(2'd0, gen_used[512 + h], 512 + h, '0));
+    end
+    while (offer_valid[CH_FILL] || offer_valid[CH_TRIG] || queued[CH_FILL].size() > 0 || queued[CH_TRIG].size() > 0)
+      wait_cycles(1);
+    notice_rate = ratio(1024, (last_accept[CH_FILL] > last_accept[CH_TRIG] ? last_accept[CH_FILL] : last_accept[CH_TRIG])
+                              - start + 1);
+    $display("FIGURE link_notice_rate %0.3f", notice_rate);
+    if (offer_valid[CH_PRS0] == 0 && queued[CH_PRS0].size() == 0)
+      error("the modifies ended before the notices, so the notice rate was not measured under load");
+    if (notice_rate < 0.95)
+      error($sformatf("fills and marks ran at %0.3f a cycle during the modifies, the lanes leave at least 1.0",
+                      notice_rate));
 
     // fills of queued orders meanwhile, each followed by a credit
-    wait_cycles(40);
     for (int k = 0; k < 5; k++) begin
       fill(baits[k], 1'b1);
       wait_cycles(5);
@@ -1557,6 +1689,60 @@ module bletilla_gts_tb;
       wait_cycles(64);
     $display("FIGURE link_lateness_max %0d", model.max_lateness);
     finish_run(now_tick + 48'd64, 48'd1, 1'b1);
+  endtask
+
+  // rst_n cut into each cycle of a SLOT_SHIFT transfer, after odd and even numbers of writes.
+  // The expiry of one order shows the reloaded SLOT_SHIFT: 3 lets it go before tick origin+56,
+  // 6 holds it until origin+64.
+  task automatic transfer_reset_sweep();
+    for (int offset = 0; offset < 24; offset++) begin
+      int        shift;
+      int        h;
+      bit [47:0] origin;
+      longint    count_before;
+      shift = offset % 2 == 0 ? 3 : 6;
+      if (model.live_count() != 0)
+        error($sformatf("%0d orders armed before SLOT_SHIFT is changed", model.live_count()));
+      apb_write(REG_TOKEN_DEPTH, 32'd255);
+      if ((offset / 2) % 2 == 1)
+        apb_write(REG_TOKEN_DEPTH, 32'd255);
+      pulse_done = 1'b0;
+      fork
+        begin
+          @(apb_access_phase);
+          #(0.3 + period_ns * offset);
+          rst_n = 1'b0;
+          #(period_ns * 2);
+          rst_n = 1'b1;
+          pulse_done = 1'b1;
+        end
+      join_none
+      apb_write(REG_SLOT_SHIFT, 32'(shift));
+      wait (pulse_done);
+      wait_cycles(2);
+      wait_ready();
+      model.slot_shift = shift;
+      pclk_cycles(4);
+
+      origin = ((now_tick >> 6) + 48'd2) << 6;
+      h = take_handle(offset % BANKS);
+      arm(CH_PRS0, h, 1'b0, origin + 48'd5);
+      wait_idle();
+      count_before = msg_count;
+      set_time(origin);
+      run_time(48'd1, 1);
+      while (msg_count == count_before && !tick_reached(now_tick, origin + 48'd160))
+        wait_cycles(1);
+      run_time('0, 0);
+      if (msg_count == count_before)
+        error($sformatf("no expiry after rst_n at transfer offset %0d", offset));
+      else if (shift == 3 && tick_reached(now_tick, origin + 48'd56))
+        error($sformatf("expiry at tick 0x%0h after rst_n at transfer offset %0d: the core does not use SLOT_SHIFT 3",
+                        now_tick, offset));
+    end
+    apb_write(REG_SLOT_SHIFT, 32'd4);
+    pclk_cycles(8);
+    model.slot_shift = 4;
   endtask
 
   // TEST: RESET_CORE
@@ -1599,6 +1785,10 @@ module bletilla_gts_tb;
       if (last_accept[ch] != first_ready[ch])
         error($sformatf("channel %0d accepted in cycle %0d, its ready returned in cycle %0d", ch, last_accept[ch],
                         first_ready[ch]));
+    pclk_cycles(12);
+    apb_expect(REG_EXPIRED, 32'h0, "EXPIRED after rst_n");
+    apb_expect(REG_LATE_FILLS, 32'h0, "LATE_FILLS after rst_n");
+    apb_expect(REG_REJECTED, 32'(model.rejected), "REJECTED after rst_n and the two notices for free orders");
 
     // a burst in the same slot, held back by the reloaded token rate and by the eight credits
     for (int k = 0; k < 20; k++)
@@ -1622,7 +1812,11 @@ module bletilla_gts_tb;
     credit_mode = CREDIT_PROMPT;
     wait_owed(1'b0, 4000);
     $display("reset_core: %0d expiries after rst_n", model.expired);
-    finish_run(now_tick + 48'd2048, 48'd4, 1'b1);
+    drain_book(now_tick + 48'd2048, 48'd4, 1'b1);
+    check_counters();
+
+    transfer_reset_sweep();
+    finish_run(now_tick + 48'd256, 48'd8, 1'b1);
   endtask
 
   // TEST: RESET_APB
@@ -1640,6 +1834,13 @@ module bletilla_gts_tb;
       arm(h % 2, h, 1'b0, now_tick + (48'd1 << 20) + 48'(h * 64));
     end
     wait_idle();
+    gen_quiet = 80;
+    gen_offer_pct = 25;
+    gen_min_delay = 2000;
+    gen_max_delay = 6000;
+    gen_arm_pct = 70;
+    gen_modify_pct = 20;
+    auto_all(1'b1);
 
     for (int round = 0; round < 8; round++) begin
       int        due[$];
@@ -1648,6 +1849,7 @@ module bletilla_gts_tb;
       real       rate;
       bit [31:0] data;
       bit        failed;
+      bit        held;
 
       // an odd or even number of writes ahead of the one that is cut
       apb_write(REG_TOKEN_RATE, 32'h0010);
@@ -1656,30 +1858,38 @@ module bletilla_gts_tb;
         apb_write(REG_TOKEN_DEPTH, 32'd2);
       pclk_cycles(8);
 
+      // in round 0 presetn meets the write itself, which is then held and lands after the reset
+      held = 1'b0;
       if (round == 0) begin
         pulse_apb_reset(12.0, 2);
         apb_write(REG_TOKEN_DEPTH, 32'd3);
+        held = apb_held;
+        $display("reset_apb: the write %s", held ? "met presetn and was held until the reset ended"
+                                                   : "completed before presetn");
       end else begin
         apb_write(REG_TOKEN_DEPTH, 32'd3);
         pulse_apb_reset(1.1 + 10.0 * (round - 1), 2);
       end
-      wait (!presetn);
-      wait (presetn);
+      if (!held) begin
+        wait (!presetn);
+        wait (presetn);
+      end
 
       // an access in the first cycle after presetn
       apb_access(1'b0, REG_TOKEN_DEPTH, '0, data, failed);
-      if (data != RESET_TOKEN_DEPTH || failed)
-        error($sformatf("first access after presetn reads TOKEN_DEPTH 0x%0h (pslverr %0d)", data, failed));
+      if (data != (held ? 32'd3 : RESET_TOKEN_DEPTH) || failed)
+        error($sformatf("first access after presetn reads TOKEN_DEPTH 0x%0h (pslverr %0d)%s", data, failed,
+                        held ? ", after a write held through the reset" : ""));
       apb_expect(REG_CTRL, 32'h0, "CTRL after presetn");
       apb_expect(REG_TOKEN_RATE, RESET_TOKEN_RATE, "TOKEN_RATE after presetn");
       apb_expect(REG_SLOT_SHIFT, RESET_SLOT_SHIFT, "SLOT_SHIFT after presetn");
+      pclk_cycles(12);
       apb_read(REG_EXPIRED, value);
       if (value != 32'(model.expired))
         error($sformatf("EXPIRED reads %0d after presetn, %0d were sent", value, model.expired));
-      pclk_cycles(12);
 
       // RUN is clear in the core, so due orders stay
-      for (int k = 0; k < 16; k++) begin
+      for (int k = 0; k < 40; k++) begin
         due.push_back(take_handle(k % BANKS));
         arm(k % 2, due[k], 1'b0, now_tick + 48'd8);
       end
@@ -1690,14 +1900,14 @@ module bletilla_gts_tb;
       if (msg_count != start_count)
         error($sformatf("%0d expiries left after presetn cleared RUN", msg_count - start_count));
 
-      // RUN set alone: the reset token rate and depth let them go at once
+      // RUN set alone: 33 expiries need 480 cycles at the old TOKEN_RATE and 64 at the reset one
       fork
         apb_write(REG_CTRL, 32'h1);
       join_none
-      timed_expiries(16, 3000, rate, first_at);
-      if (msg_cycles.size() == 16 && msg_cycles[15] - msg_cycles[0] > 60)
-        error($sformatf("16 due orders took %0d cycles after RUN, the reset token rate gives about 32",
-                        msg_cycles[15] - msg_cycles[0]));
+      timed_expiries(40, 4000, rate, first_at);
+      if (msg_cycles.size() >= 33 && msg_cycles[32] - msg_cycles[0] > 300)
+        error($sformatf("33 expiries took %0d cycles after RUN: the core did not take the reset TOKEN_RATE",
+                        msg_cycles[32] - msg_cycles[0]));
       wait_cycles(64);
     end
 
@@ -1729,16 +1939,19 @@ module bletilla_gts_tb;
       auto_all(1'b1);
       wait_cycles(rng.between(300, 900));
       auto_all(1'b0);
+      // rst_n is released first in even rounds, presetn in odd ones
       begin
         real phase;
         phase = 0.05 * rng.below(20);
-        pulse_core_reset(phase, 2);
+        pulse_core_reset(phase, round % 2 == 0 ? 2 : 20);
         pulse_apb_reset(phase, 2);
       end
       wait (pulse_done);
       wait (presetn);
       wait_cycles(2);
       wait_ready();
+      if (ready_time < presetn_rise_time)
+        error("ports became ready before presetn was released");
       wait_idle();
       run_time('0, 0);
       model.slot_shift = 10;
@@ -1766,50 +1979,6 @@ module bletilla_gts_tb;
       check_counters();
     end
 
-    // rst_n in each cycle of a configuration transfer
-    for (int offset = 0; offset < 24; offset++) begin
-      int        shift;
-      int        h;
-      bit [47:0] origin;
-      longint    count_before;
-      shift = offset % 2 == 0 ? 3 : 6;
-      pulse_done = 1'b0;
-      fork
-        begin
-          @(apb_access_phase);
-          #(0.3 + period_ns * offset);
-          rst_n = 1'b0;
-          #(period_ns * 2);
-          rst_n = 1'b1;
-          pulse_done = 1'b1;
-        end
-      join_none
-      apb_write(REG_SLOT_SHIFT, 32'(shift));
-      wait (pulse_done);
-      wait_cycles(2);
-      wait_ready();
-      model.slot_shift = shift;
-      pclk_cycles(4);
-
-      origin = ((now_tick >> 6) + 48'd2) << 6;
-      h = take_handle(offset % BANKS);
-      arm(CH_PRS0, h, 1'b0, origin + 48'd5);
-      wait_idle();
-      count_before = msg_count;
-      set_time(origin);
-      run_time(48'd1, 1);
-      while (msg_count == count_before && !tick_reached(now_tick, origin + 48'd160))
-        wait_cycles(1);
-      run_time('0, 0);
-      if (msg_count == count_before)
-        error($sformatf("no expiry after rst_n at transfer offset %0d", offset));
-      else if (shift == 3 && tick_reached(now_tick, origin + 48'd56))
-        error($sformatf("expiry at tick 0x%0h after rst_n at transfer offset %0d: the core does not use SLOT_SHIFT 3",
-                        now_tick, offset));
-    end
-    apb_write(REG_SLOT_SHIFT, 32'd4);
-    pclk_cycles(8);
-    model.slot_shift = 4;
     finish_run(now_tick + 48'd256, 48'd8, 1'b1);
   endtask
 
@@ -1892,8 +2061,11 @@ module bletilla_gts_tb;
     auto_all(1'b1);
     wait_cycles(1200);
 
+    // back-to-back writes land in every cycle of the previous transfer, and the last one holds
     apb_write(REG_TOKEN_DEPTH, 32'd2);
-    apb_write(REG_TOKEN_RATE, 32'h0010);
+    for (int k = 0; k < 12; k++)
+      apb_write(REG_TOKEN_RATE, 32'h8000 >> k);
+    apb_expect(REG_TOKEN_RATE, 32'h0010, "TOKEN_RATE after back-to-back writes");
     pclk_cycles(8);
     wait_cycles(40);
     start_count = msg_count;
@@ -1901,6 +2073,23 @@ module bletilla_gts_tb;
     if (msg_count - start_count > 34)
       error($sformatf("%0d expiries in 480 cycles at TOKEN_RATE 0x10", msg_count - start_count));
     $display("config: %0d expiries in 480 cycles at 1/16 token a cycle", msg_count - start_count);
+
+    // back-to-back status reads trail the messages by a few pclk cycles
+    begin
+      bit [31:0] previous;
+      previous = '0;
+      for (int k = 0; k < 24; k++) begin
+        longint at;
+        apb_read(REG_EXPIRED, value);
+        at = cycle;
+        if (value < previous)
+          error($sformatf("EXPIRED went back from %0d to %0d", previous, value));
+        if (value > 32'(expired_log[at - 1]) || value < 32'(expired_log[at - 121]))
+          error($sformatf("EXPIRED reads %0d in cycle %0d, the count was %0d 120 cycles before and %0d then", value, at,
+                          expired_log[at - 121], expired_log[at - 1]));
+        previous = value;
+      end
+    end
 
     apb_write(REG_CTRL, 32'h0);
     pclk_cycles(8);

@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the SS corner in
+``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
+report (``flow/report.tcl``) on the database named. The SRAM timing views are
+typical only, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,367
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - global placement, timing driven
+     - -1,140
+     - -3,341
+     - not run
+     - not routed
+     - not routed
+     - 11,744
+     - ``r02_timing_driven_placement.rst``
+   * - r03
+     - detailed placement
+     - -830
+     - -1,534
+     - not run
+     - not routed
+     - not routed
+     - 11,744 (synthesis)
+     - ``r03_first_placement.rst``
