@@ -18,6 +18,7 @@
     "rtl/gts_ingress.sv",
     "rtl/gts_lane_arbiter.sv",
     "rtl/gts_lock_table.sv",
+    "rtl/gts_reset_pipe.sv",
     "rtl/gts_reset_sync.sv",
     "rtl/gts_shaper.sv",
     "rtl/gts_sram_2p.sv",

@@ -182,8 +182,11 @@ Lock table and ordering
   commit lane.
 - Credits. An event is granted into bank b only if the bank has an event
   credit. Arm and modify also need a list credit of that bank. Credits return
-  through the crossbar when the bank finishes the state operation (event
-  credit) and the list operation (list credit).
+  through the crossbar when the bank issues the event's state read (event
+  credit) and when it finishes the list operation (list credit). A credit is
+  therefore free for a new grant five cycles after the grant that took it,
+  and a granted event still waits behind at most one event that has not
+  started.
 - Releases. Each bank releases at most one entry a cycle, by index. Event
   entries are indices 0 to ``LOCK_DEPTH``-1 and commit entries follow.
 - Commits. A granted commit whose queue entry is live is confirmed two cycles

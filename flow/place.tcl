@@ -9,7 +9,13 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 
 # TIMING REPAIR
-repair_timing -setup -skip_last_gasp
+# Passes are limited so that a run far from closure ends in bounded time; the
+# report after it says how far it got.
+set repair_passes 10
+if {[info exists ::env(REPAIR_PASSES)]} {
+  set repair_passes $::env(REPAIR_PASSES)
+}
+repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes $repair_passes
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -2,7 +2,7 @@
 module bletilla_gts
   import gts_pkg::*;
 #(
-  parameter int LOCK_DEPTH   = 32,
+  parameter int LOCK_DEPTH   = 24,
   parameter int COMMIT_DEPTH = 6
 ) (
   // CLOCKS AND RESETS
@@ -74,6 +74,63 @@ module bletilla_gts
     .rst_out_n (apb_rst_n)
   );
 
+  // LOCAL RESETS
+  // Every unit takes the core reset through its own register placed beside
+  // it, so all units leave reset in the same cycle without one net that
+  // spans the die.
+  logic             control_rst_n;
+  logic             ingress_rst_n;
+  logic             lock_rst_n;
+  logic             wheel_rst_n;
+  logic [BANKS-1:0] bank_rst_n;
+  logic [1:0]       queue_rst_n;
+
+  gts_reset_pipe u_control_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (control_rst_n)
+  );
+
+  gts_reset_pipe u_ingress_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ingress_rst_n)
+  );
+
+  gts_reset_pipe u_lock_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (lock_rst_n)
+  );
+
+  gts_reset_pipe u_wheel_reset (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (wheel_rst_n)
+  );
+
+  for (genvar b = 0; b < BANKS; b++) begin : u_bank_reset
+    gts_reset_pipe u_bank_reset (
+      .clk       (clk),
+      .rst_in_n  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (bank_rst_n[b])
+    );
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : u_queue_reset
+    gts_reset_pipe u_queue_reset (
+      .clk       (clk),
+      .rst_in_n  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (queue_rst_n[q])
+    );
+  end
+
   // CONFIGURATION AND STATUS
   logic        cfg_run;
   logic [4:0]  cfg_slot_shift;
@@ -131,7 +188,7 @@ module bletilla_gts
     .pclk               (pclk),
     .prst_n             (apb_rst_n),
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (control_rst_n),
     .p_cfg_write        (apb_cfg_write),
     .p_run              (apb_run),
     .p_slot_shift       (apb_slot_shift),
@@ -165,7 +222,7 @@ module bletilla_gts
 
   gts_time u_time (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (control_rst_n),
     .tc_time    (tc_time),
     .slot_shift (cfg_slot_shift),
     .now_tick   (now_tick),
@@ -187,7 +244,7 @@ module bletilla_gts
 
   gts_ingress #(.KIND(0), .DATA_W(96), .REPEAT(0)) u_ingress_prs0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (ingress_rst_n),
     .core_ready (core_ready),
     .test_en    (scan_en),
     .stamp_now  (stamp_now),
@@ -202,7 +259,7 @@ module bletilla_gts
 
   gts_ingress #(.KIND(0), .DATA_W(96), .REPEAT(0)) u_ingress_prs1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (ingress_rst_n),
     .core_ready (core_ready),
     .test_en    (scan_en),
     .stamp_now  (stamp_now),
@@ -217,7 +274,7 @@ module bletilla_gts
 
   gts_ingress #(.KIND(1), .DATA_W(64), .REPEAT(1)) u_ingress_fill (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (ingress_rst_n),
     .core_ready (core_ready),
     .test_en    (scan_en),
     .stamp_now  (stamp_now),
@@ -232,7 +289,7 @@ module bletilla_gts
 
   gts_ingress #(.KIND(2), .DATA_W(64), .REPEAT(1)) u_ingress_trig (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (ingress_rst_n),
     .core_ready (core_ready),
     .test_en    (scan_en),
     .stamp_now  (stamp_now),
@@ -252,7 +309,7 @@ module bletilla_gts
 
   gts_lane_arbiter u_lanes (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (ingress_rst_n),
     .ch_valid   (ch_valid),
     .ch_head    (ch_head),
     .ch_take    (ch_take),
@@ -280,7 +337,7 @@ module bletilla_gts
 
   gts_lock_table #(.LOCK_DEPTH(LOCK_DEPTH), .COMMIT_DEPTH(COMMIT_DEPTH)) u_lock_table (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lock_rst_n),
     .test_en         (scan_en),
     .lane_valid      (lane_valid),
     .lane_event      (lane_event),
@@ -319,7 +376,7 @@ module bletilla_gts
 
   gts_crossbar u_crossbar (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (ingress_rst_n),
     .gr_valid        (gr_valid),
     .gr_event        (gr_event),
     .gr_entry        (gr_entry),
@@ -364,7 +421,7 @@ module bletilla_gts
 
   gts_wheel u_wheel (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (wheel_rst_n),
     .run               (cfg_run & core_ready),
     .now_tick          (now_tick),
     .now_slot          (now_slot),
@@ -404,7 +461,7 @@ module bletilla_gts
   for (genvar b = 0; b < BANKS; b++) begin : u_bank
     gts_bank #(.BANK(b)) u_bank (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .rst_n             (bank_rst_n[b]),
       .ev_valid          (bk_ev_valid[b]),
       .ev                (bk_ev[b]),
       .ev_entry          (bk_ev_entry[b]),
@@ -456,7 +513,7 @@ module bletilla_gts
   for (genvar q = 0; q < 2; q++) begin : u_expiry_queue
     gts_expiry_queue #(.QID(q)) u_expiry_queue (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (queue_rst_n[q]),
       .test_en    (scan_en),
       .rsv_req    (rsv_req[q]),
       .rsv_gnt    (rsv_gnt[q]),
@@ -479,7 +536,7 @@ module bletilla_gts
 
   gts_shaper u_shaper (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (control_rst_n),
     .run           (cfg_run & core_ready),
     .token_rate    (cfg_token_rate),
     .token_depth   (cfg_token_depth),
@@ -499,7 +556,7 @@ module bletilla_gts
 
   gts_expiry_tx u_expiry_tx (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (control_rst_n),
     .msg_valid     (msg_valid),
     .msg           (msg),
     .credit_avail  (credit_avail),
@@ -514,7 +571,7 @@ module bletilla_gts
   // COUNTERS
   gts_counters u_counters (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (control_rst_n),
     .ch_reject  (ch_reject),
     .bank_reject(bank_reject),
     .late_fill  (bank_late_fill),

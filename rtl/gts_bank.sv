@@ -90,6 +90,15 @@ module gts_bank
     .rdata (link_rdata)
   );
 
+  // LOCAL TIME
+  // The tick is taken again beside the bank, because the time unit output
+  // crosses the die. A pop's due check then uses a tick one cycle older.
+  logic [TICK_W-1:0] local_tick;
+
+  always_ff @(posedge clk) begin
+    local_tick <= now_tick;
+  end
+
   // PIPELINE TO ENGINE
   logic                    place_write;
   logic                    place_valid;
@@ -134,7 +143,7 @@ module gts_bank
     .push_ready    (push_ready),
     .cur_epoch     (cur_epoch),
     .close_tick    (close_tick),
-    .now_tick      (now_tick),
+    .now_tick      (local_tick),
     .slot_shift    (slot_shift),
     .state_ce      (state_ce),
     .state_we      (state_we),

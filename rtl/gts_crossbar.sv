@@ -38,11 +38,13 @@ module gts_crossbar
   // Every bank keeps its own copy of the registers so that they can be
   // placed at the bank.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [1:0] route;
     logic [1:0] select;
     logic       confirm;
 
-    assign select[0] = gr_valid[0] & (gr_event[0].handle[2:0] == 3'(b));
-    assign select[1] = gr_valid[1] & (gr_event[1].handle[2:0] == 3'(b));
+    assign route[0]  = gr_event[0].handle[2:0] == 3'(b);
+    assign route[1]  = gr_event[1].handle[2:0] == 3'(b);
+    assign select    = gr_valid & route;
     assign confirm   = cf_valid & (cf_handle[2:0] == 3'(b));
 
     always_ff @(posedge clk) begin
@@ -55,14 +57,20 @@ module gts_crossbar
       end
     end
 
-    // Plain enables, because the crossbar has no test enable for clock gates.
+    // The event registers load whenever the lane points at this bank, granted
+    // or not, so the grant reaches only the valid bits. A bank reads them
+    // only in the cycle of its valid bit.
     always_ff @(posedge clk) begin
       for (int l = 0; l < 2; l++) begin
-        if (select[l]) begin
+        if (route[l]) begin
           bk_ev[b][l]       <= gr_event[l];
           bk_ev_entry[b][l] <= gr_entry[l];
         end
       end
+    end
+
+    // Plain enables, because the crossbar has no test enable for clock gates.
+    always_ff @(posedge clk) begin
       if (confirm) begin
         bk_cf_word[b]  <= cf_handle[HANDLE_W-1:3];
         bk_cf_entry[b] <= cf_entry;

@@ -69,24 +69,45 @@ module gts_expiry_queue
 
   // PUSH
   logic [BANKS-1:0] push_above;
-  logic             push_write;
-  push_t            push_entry;
+  logic             push_take;
+  push_t            push_pick;
 
   assign push_ready = pick_next(push_valid, push_above);
-  assign push_write = push_valid != '0;
+  assign push_take  = push_valid != '0;
 
   always_comb begin
-    push_entry = '0;
+    push_pick = '0;
     for (int b = 0; b < BANKS; b++) begin
-      push_entry = push_entry | (push_data[b] & {$bits(push_t){push_ready[b]}});
+      push_pick = push_pick | (push_data[b] & {$bits(push_t){push_ready[b]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_above <= '1;
-    end else if (push_write) begin
+    end else if (push_take) begin
       push_above <= above_grant(push_ready);
+    end
+  end
+
+  // WRITE REGISTER
+  // The chosen push is written one cycle after the grant, so the eight-way
+  // choice and the entry write are in different cycles. The bank has already
+  // let go of the entry, and a kill of it in the write cycle still wins below.
+  logic  push_write;
+  push_t push_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_write <= 1'b0;
+    end else begin
+      push_write <= push_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_take) begin
+      push_entry <= push_pick;
     end
   end
 

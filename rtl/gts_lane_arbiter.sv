@@ -24,7 +24,7 @@ module gts_lane_arbiter
   endfunction
 
   // AGE ORDER
-  // ahead[i][j] is set when head i goes before head j: older, or as old
+  // ahead[i][j] is set when head i goes preceding head j: older, or as old
   // with the lower channel index.
   logic [3:0][3:0] ahead;
   logic [3:0]      first;
@@ -41,15 +41,26 @@ module gts_lane_arbiter
   end
 
   // RANK
+  // A head is first when no valid head goes before it and second when
+  // exactly one does.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [2:0] count;
-      count = '0;
+      logic [3:0] preceding;
+      logic       many;
+      preceding = '0;
+      many      = 1'b0;
       for (int d = 0; d < 4; d++) begin
-        count = count + 3'(ch_valid[d] & ahead[d][c]);
+        if (d != c) begin
+          preceding[d] = ch_valid[d] & ahead[d][c];
+        end
       end
-      first[c]  = ch_valid[c] & (count == 3'd0);
-      second[c] = ch_valid[c] & (count == 3'd1);
+      for (int i = 0; i < 4; i++) begin
+        for (int j = i + 1; j < 4; j++) begin
+          many = many | (preceding[i] & preceding[j]);
+        end
+      end
+      first[c]  = ch_valid[c] & !(|preceding);
+      second[c] = ch_valid[c] & (|preceding) & !many;
     end
   end
 

@@ -147,6 +147,7 @@ module gts_lock_table
   logic [2:0]                        bank1;
   logic                              same_bank;
   logic [1:0]                        list_need;
+  logic                              lane1_entry_ok;
   logic                              fits0;
   logic                              fits1_alone;
   logic                              fits1_pair;
@@ -157,11 +158,16 @@ module gts_lock_table
   assign list_need[0] = (lane_event[0].op == OP_ARM) | (lane_event[0].op == OP_MODIFY);
   assign list_need[1] = (lane_event[1].op == OP_ARM) | (lane_event[1].op == OP_MODIFY);
 
-  // Lane 1 takes the second candidate and a second credit only when lane 0 is granted too.
+  // Lane 0 always takes the first candidate and lane 1 the second, so the
+  // entry index does not wait for the grants. Lane 1 falls back to the first
+  // candidate only while lane 0 is empty. Lane 1 takes a second credit only
+  // when lane 0 is granted too.
+  assign lane1_entry_ok = ev_second_ok | (ev_first_ok & !lane_valid[0]);
+
   assign fits0       = ev_first_ok
                      & ev_credit[bank0][0]
                      & (!list_need[0] | list_credit[bank0][0]);
-  assign fits1_alone = ev_first_ok
+  assign fits1_alone = lane1_entry_ok
                      & ev_credit[bank1][0]
                      & (!list_need[1] | list_credit[bank1][0]);
   assign fits1_pair  = ev_second_ok
@@ -199,7 +205,7 @@ module gts_lock_table
   end
 
   assign gr_entry[0] = first_index;
-  assign gr_entry[1] = grant0 ? second_index : first_index;
+  assign gr_entry[1] = ev_second_ok ? second_index : first_index;
 
   // RELEASES
   logic [EVENTS-1:0]                 ev_release;
@@ -221,11 +227,15 @@ module gts_lock_table
   end
 
   // EVENT ENTRY UPDATE
+  logic [EVENTS-1:0]                 lane1_slot;
   logic [EVENTS-1:0]                 alloc0;
   logic [EVENTS-1:0]                 alloc1;
+  logic [HANDLE_W-1:0]               first_handle;
 
-  assign alloc0 = grant0 ? ev_first : '0;
-  assign alloc1 = grant1 ? (grant0 ? ev_second : ev_first) : '0;
+  assign lane1_slot   = ev_second_ok ? ev_second : ev_first;
+  assign alloc0       = grant0 ? ev_first : '0;
+  assign alloc1       = grant1 ? lane1_slot : '0;
+  assign first_handle = lane_valid[0] ? req_handle[0] : req_handle[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,10 +245,14 @@ module gts_lock_table
     end
   end
 
+  // Candidates are free entries, so their handles are written every cycle
+  // and the grant only sets the valid bit.
   always_ff @(posedge clk) begin
     for (int e = 0; e < EVENTS; e++) begin
-      if (alloc0[e] | alloc1[e]) begin
-        ev_handle[e] <= alloc0[e] ? req_handle[0] : req_handle[1];
+      if (ev_first[e]) begin
+        ev_handle[e] <= first_handle;
+      end else if (ev_second[e]) begin
+        ev_handle[e] <= req_handle[1];
       end
     end
   end
@@ -290,71 +304,37 @@ module gts_lock_table
   assign spare_any = spare_below[EVENTS-1];
 
   // NEXT CANDIDATES
-  // Candidates for none, one and two grants are prepared before the grants
-  // settle, and the grant count picks one pair at the end.
-  logic [EVENTS-1:0]                 keep_first;
-  logic [EVENTS-1:0]                 keep_second;
-  logic                              keep_first_ok;
-  logic                              keep_second_ok;
-  logic [EVENTS-1:0]                 shift_first;
-  logic [EVENTS-1:0]                 shift_second;
-  logic                              shift_first_ok;
-  logic                              shift_second_ok;
+  // Each lane's candidate is replaced only when it is taken or empty. The
+  // spare search already leaves out both candidates, so the grants only pick
+  // between the old candidate and a spare one.
+  logic                              take_first;
+  logic                              take_second;
+  logic                              renew_first;
+  logic                              renew_second;
 
-  always_comb begin
-    if (ev_second_ok) begin
-      keep_first     = ev_first;
-      keep_first_ok  = 1'b1;
-      keep_second    = ev_second;
-      keep_second_ok = 1'b1;
-    end else if (ev_first_ok) begin
-      keep_first     = ev_first;
-      keep_first_ok  = 1'b1;
-      keep_second    = spare_low;
-      keep_second_ok = spare_any;
-    end else begin
-      keep_first     = spare_low;
-      keep_first_ok  = spare_any;
-      keep_second    = spare_high;
-      keep_second_ok = spare_two;
-    end
-  end
-
-  always_comb begin
-    if (ev_second_ok) begin
-      shift_first     = ev_second;
-      shift_first_ok  = 1'b1;
-      shift_second    = spare_low;
-      shift_second_ok = spare_any;
-    end else begin
-      shift_first     = spare_low;
-      shift_first_ok  = spare_any;
-      shift_second    = spare_high;
-      shift_second_ok = spare_two;
-    end
-  end
+  assign take_first   = grant0 | (grant1 & !ev_second_ok);
+  assign take_second  = grant1 & ev_second_ok;
+  assign renew_first  = take_first | !ev_first_ok;
+  assign renew_second = take_second | !ev_second_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_first     <= EVENTS'(1);
-      ev_second    <= EVENTS'(2);
       ev_first_ok  <= 1'b1;
-      ev_second_ok <= 1'b1;
-    end else if (grant0 & grant1) begin
+    end else if (renew_first) begin
       ev_first     <= spare_low;
-      ev_second    <= spare_high;
       ev_first_ok  <= spare_any;
-      ev_second_ok <= spare_two;
-    end else if (grant0 | grant1) begin
-      ev_first     <= shift_first;
-      ev_second    <= shift_second;
-      ev_first_ok  <= shift_first_ok;
-      ev_second_ok <= shift_second_ok;
-    end else begin
-      ev_first     <= keep_first;
-      ev_second    <= keep_second;
-      ev_first_ok  <= keep_first_ok;
-      ev_second_ok <= keep_second_ok;
+    end
+  end
+
+  // A lone spare entry goes to the first candidate when both are renewed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_second    <= EVENTS'(2);
+      ev_second_ok <= 1'b1;
+    end else if (renew_second) begin
+      ev_second    <= spare_high;
+      ev_second_ok <= renew_first ? spare_two : spare_any;
     end
   end
 

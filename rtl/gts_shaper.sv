@@ -108,29 +108,65 @@ module gts_shaper
 
   // TOKEN BUCKET
   // Tokens are kept in 1/256 units. A commit takes one token at issue and
-  // gets it back when its entry turns out dead at the grant.
+  // gets it back when its entry turns out dead at the grant. The returned
+  // token is added one cycle after the grant to keep the lock lookup off the
+  // bucket.
+  logic token_back;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_back <= 1'b0;
+    end else begin
+      token_back <= credit_return;
+    end
+  end
+
+  // The bucket is compared with the cap less the refill, which comes from
+  // configuration registers, so the compare runs beside the adder. Each limit
+  // is a 19-bit signed number, and a negative limit always caps.
   logic [15:0] bucket_cap;
-  logic [17:0] bucket_sum;
+  logic [18:0] limit_same;
+  logic [18:0] limit_more;
+  logic [18:0] limit_less;
+  logic        over_same;
+  logic        over_more;
+  logic        over_less;
+  logic [15:0] bucket_fill;
+  logic [15:0] bucket_more;
+  logic [15:0] bucket_less;
+  logic [15:0] bucket_keep;
+  logic [15:0] bucket_take;
 
   assign bucket_cap = {token_depth, 8'h00};
+  assign limit_same = {3'b000, bucket_cap} - {3'b000, token_rate};
+  assign limit_more = limit_same - 19'd256;
+  assign limit_less = limit_same + 19'd256;
+
+  assign over_same = limit_same[18] | ({3'b000, bucket} > limit_same);
+  assign over_more = limit_more[18] | ({3'b000, bucket} > limit_more);
+  assign over_less = limit_less[18] | ({3'b000, bucket} > limit_less);
+
+  assign bucket_fill = bucket + token_rate;
+  assign bucket_more = bucket_fill + 16'd256;
+  assign bucket_less = bucket_fill - 16'd256;
 
   always_comb begin
-    bucket_sum = {2'b00, bucket} + {2'b00, token_rate};
-    if (credit_return) begin
-      bucket_sum = bucket_sum + 18'd256;
-    end
-    if (issue) begin
-      bucket_sum = bucket_sum - 18'd256;
+    if (token_back) begin
+      bucket_keep = over_more ? bucket_cap : bucket_more;
+      bucket_take = over_same ? bucket_cap : bucket_fill;
+    end else begin
+      bucket_keep = over_same ? bucket_cap : bucket_fill;
+      bucket_take = over_less ? bucket_cap : bucket_less;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bucket <= '0;
-    end else if (bucket_sum > {2'b00, bucket_cap}) begin
-      bucket <= bucket_cap;
+    end else if (issue) begin
+      bucket <= bucket_take;
     end else begin
-      bucket <= bucket_sum[15:0];
+      bucket <= bucket_keep;
     end
   end
 

@@ -191,6 +191,33 @@ module gts_wheel
     );
   end
 
+  // BITMAP WRITE REGISTER
+  // A granted write reaches the nonempty bits one cycle after its grant, which
+  // keeps the port arbitration off the bitmap enables. The bank's own read in
+  // the next cycle takes the bit from here instead.
+  logic [BANKS-1:0]      bit_write;
+  logic [BANKS-1:0]      bit_value;
+  logic [BANKS-1:0][1:0] bit_level;
+  logic [BANKS-1:0][7:0] bit_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bit_write <= '0;
+    end else begin
+      bit_write <= write_gnt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (write_gnt[b]) begin
+        bit_value[b] <= head_req_data[b][WORD_W];
+        bit_level[b] <= req_level[b];
+        bit_slot[b]  <= req_slot[b];
+      end
+    end
+  end
+
   // NONEMPTY BITMAPS AND SESSION HEADS
   // A bit is written through a row decode (upper slot bits, level and data)
   // and a column decode (slot[3:0]). Reset drives every clear row and every
@@ -215,24 +242,24 @@ module gts_wheel
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_set[b]   = rst_n & write_gnt[b] & head_req_data[b][WORD_W];
-      write_clear[b] = write_gnt[b] & ~head_req_data[b][WORD_W];
+      write_set[b]   = rst_n & bit_write[b] & bit_value[b];
+      write_clear[b] = bit_write[b] & ~bit_value[b];
       for (int i = 0; i < 16; i++) begin
-        column[b][i] = ~rst_n | (req_slot[b][3:0] == 4'(i));
+        column[b][i] = ~rst_n | (bit_slot[b][3:0] == 4'(i));
       end
       for (int g = 0; g < 16; g++) begin
-        level0_set[b][g]   = write_set[b] & (req_level[b] == LVL_0) & (req_slot[b][7:4] == 4'(g));
-        level0_clear[b][g] = ~rst_n | (write_clear[b] & (req_level[b] == LVL_0) & (req_slot[b][7:4] == 4'(g)));
+        level0_set[b][g]   = write_set[b] & (bit_level[b] == LVL_0) & (bit_slot[b][7:4] == 4'(g));
+        level0_clear[b][g] = ~rst_n | (write_clear[b] & (bit_level[b] == LVL_0) & (bit_slot[b][7:4] == 4'(g)));
       end
       for (int g = 0; g < 4; g++) begin
-        level1_set[b][g]   = write_set[b] & (req_level[b] == LVL_1) & (req_slot[b][5:4] == 2'(g));
-        level1_clear[b][g] = ~rst_n | (write_clear[b] & (req_level[b] == LVL_1) & (req_slot[b][5:4] == 2'(g)));
-        level2_set[b][g]   = write_set[b] & (req_level[b] == LVL_2) & (req_slot[b][5:4] == 2'(g));
-        level2_clear[b][g] = ~rst_n | (write_clear[b] & (req_level[b] == LVL_2) & (req_slot[b][5:4] == 2'(g)));
+        level1_set[b][g]   = write_set[b] & (bit_level[b] == LVL_1) & (bit_slot[b][5:4] == 2'(g));
+        level1_clear[b][g] = ~rst_n | (write_clear[b] & (bit_level[b] == LVL_1) & (bit_slot[b][5:4] == 2'(g)));
+        level2_set[b][g]   = write_set[b] & (bit_level[b] == LVL_2) & (bit_slot[b][5:4] == 2'(g));
+        level2_clear[b][g] = ~rst_n | (write_clear[b] & (bit_level[b] == LVL_2) & (bit_slot[b][5:4] == 2'(g)));
       end
       for (int e = 0; e < 2; e++) begin
-        session_set[b][e]   = write_set[b] & req_session[b] & (req_slot[b][0] == 1'(e));
-        session_clear[b][e] = ~rst_n | (write_clear[b] & req_session[b] & (req_slot[b][0] == 1'(e)));
+        session_set[b][e]   = write_set[b] & (bit_level[b] == LVL_SESSION) & (bit_slot[b][0] == 1'(e));
+        session_clear[b][e] = ~rst_n | (write_clear[b] & (bit_level[b] == LVL_SESSION) & (bit_slot[b][0] == 1'(e)));
       end
     end
   end
@@ -266,10 +293,23 @@ module gts_wheel
   // READ DATA
   // The nonempty bit is taken in the request cycle. Only the bank's own
   // write could change it before the data are used, and a bank has one
-  // request a cycle.
+  // request a cycle. A write of the same list still in the write register
+  // gives the bit.
   logic [BANKS-1:0][1:0] read_level;
   logic [BANKS-1:0]      read_upper;    // level 0 slot[0], level 2, or session epoch
   logic [BANKS-1:0]      read_bit;
+  logic [BANKS-1:0]      read_bypass;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      case (req_level[b])
+        LVL_0:   read_bypass[b] = bit_write[b] & (bit_level[b] == LVL_0) & (bit_slot[b] == req_slot[b]);
+        LVL_1:   read_bypass[b] = bit_write[b] & (bit_level[b] == LVL_1) & (bit_slot[b][5:0] == req_slot[b][5:0]);
+        LVL_2:   read_bypass[b] = bit_write[b] & (bit_level[b] == LVL_2) & (bit_slot[b][5:0] == req_slot[b][5:0]);
+        default: read_bypass[b] = bit_write[b] & (bit_level[b] == LVL_SESSION) & (bit_slot[b][0] == req_slot[b][0]);
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
@@ -280,12 +320,16 @@ module gts_wheel
         LVL_2:   read_upper[b] <= 1'b1;
         default: read_upper[b] <= req_slot[b][0];
       endcase
-      case (req_level[b])
-        LVL_0:   read_bit[b] <= level0_bits[b][req_slot[b]];
-        LVL_1:   read_bit[b] <= level1_bits[b][req_slot[b][5:0]];
-        LVL_2:   read_bit[b] <= level2_bits[b][req_slot[b][5:0]];
-        default: read_bit[b] <= session_bits[b][req_slot[b][0]];
-      endcase
+      if (read_bypass[b]) begin
+        read_bit[b] <= bit_value[b];
+      end else begin
+        case (req_level[b])
+          LVL_0:   read_bit[b] <= level0_bits[b][req_slot[b]];
+          LVL_1:   read_bit[b] <= level1_bits[b][req_slot[b][5:0]];
+          LVL_2:   read_bit[b] <= level2_bits[b][req_slot[b][5:0]];
+          default: read_bit[b] <= session_bits[b][req_slot[b][0]];
+        endcase
+      end
     end
   end
 

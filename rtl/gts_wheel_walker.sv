@@ -48,8 +48,10 @@ module gts_wheel_walker
   assign due = now_upper_ahead | (now_upper_same & (now_lower > walker_slot[7:0]));
 
   // HOLD SETTLING
-  // Banks see the hold one cycle before insert_busy is trusted, and the
-  // bitmaps get one more cycle for the last head write of a placement.
+  // Banks see the hold one cycle before insert_busy is trusted. The bitmaps
+  // take the last head write of a placement one cycle after its grant, and
+  // the list bits are one cycle old, so settled rises exactly when they show
+  // that write.
   logic hold_before;
   logic quiet;
   logic stable;
