@@ -158,9 +158,13 @@ A bank runs one state operation at a time. An event takes two cycles of the
 state port (read, then write), a commit confirm one (write) and a pop three
 (read, decide, write). Events go ahead of confirms and pops: a pop or confirm
 starts only when no event is queued in the bank or in the crossbar register,
-and a pop that has read its word gives way to an event that arrives before
-its write (it is read again later), because a pop started in the cycle of a
-grant would otherwise push the second of two same-cycle events to c9.
+and a pop that has read its word gives way when two events arrive together
+before its write (it is read again later), because it would otherwise push
+the second of them to c9. A single arriving event waits one cycle for the
+pop's write and is still written by c7, so pops cannot be starved by a steady
+stream of single events. A pop that waits for a queue reservation while a
+placement is queued is abandoned before any write and tried again later, so a
+full queue (a halt, or ``CTRL.RUN`` clear) never stops arms and modifies.
 The lock table grants an event to a bank only while the bank holds fewer than
 two events (event credits), so a granted event waits behind at most one other
 event. A fill is therefore written by the end of c8 at the latest, and has
@@ -358,7 +362,8 @@ Expiry path
 - Each bank reserves a queue entry before an expiring pop. A queue grants one
   reservation a cycle, in round-robin order, while fewer than 32 entries are
   reserved or held. The bank later writes the entry, live or dead. The queue
-  takes one write a cycle.
+  takes one write a cycle, from a write register loaded the cycle before, and
+  an entry counts as written only once that write lands.
 - A queue entry holds handle, gen and tick[31:0] in the macro, and tick[47:32],
   the trigger mark, a live bit and a written bit in flops.
 - The shaper drops dead written heads at once. For a live head it needs a token
@@ -562,8 +567,11 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-stage synchronizer, so
-it must be held for at least two cycles of its own clock. Every other flop has
-a synchronous reset or none.
+it must be held for at least two cycles of its own clock. The synchronized
+core reset feeds one reset register in each unit (each bank, each queue, the
+wheel, the lock table, the ingress side and the control side), which clears
+at once with it and releases one cycle after it, so every unit leaves reset
+in the same cycle. Every other flop has a synchronous reset or none.
 
 After ``rst_n`` is released every bank writes all 256 state words to free
 (256 cycles) and the core asks the APB side for a full configuration reload.

@@ -1,0 +1,71 @@
+# Bletilla-GTS
+
+Bletilla-GTS is the good-till-time and session-expiry sweeper of one
+order-entry partition of an exchange order-entry ASIC. It keeps up to 2,048
+armed contingent orders in eight state banks and eight link banks, sweeps
+them with a three-level timing wheel, serializes every event on an order
+through a one-cycle lock table, and sends expiries on a credit-based channel
+behind a token-bucket shaper. The block is one flat level, `bletilla_gts`, in
+ASAP7 at 800 MHz with 22 SRAM macros.
+
+![Placed layout](runs/bletilla_gts_place.png)
+
+The design is not signed off. The figures below come from commit FIGURES_COMMIT.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Events per cycle, workload | 2.0 | EVENTS | bench `test=workload` |
+| Expiries per cycle, workload | 0.5 | EXPIRIES | bench `test=workload` |
+| Cells | about 48,000 | CELLS logic cells | r01 |
+| Placed WNS at SS (func) | -62 ps or better at placement | WNS ps | PLACE_RUN |
+| Utilization at the floorplan | 46% | 46.0% | r02 |
+| Outline | near 1.6:1 | 276.9 x 173.1 um core | r02 |
+| Lock table peak occupancy | within `LOCK_DEPTH` | PEAK of 24 | bench `test=workload` |
+| Bench runs | all pass | 12 of 12 | CI |
+| Mutants | 26 of 30, 14 of 20 | MUTANTS | CI |
+| Insertion delay, skew, IR drop, SLVT share, routing, DRC, LVS | requirements 7 to 9 | not run yet | |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
+the review table (`doc/design_review.rst`), the protocol models (`make model`),
+the RTL of every unit at full size with all 22 macros, the self-checking
+testbench and reference model, constraints for `func` and `shift`, and the
+flow through detailed placement with scan flops stitched into eight chains.
+
+Open, each listed with its figure in `signoff/pending`:
+
+- throughput: the workload reaches EVENTS events and EXPIRIES expiries a cycle
+  against 2.0 and 0.5, and several per-command rates and the cascade bound
+  miss the specification;
+- size: the synthesized netlist is about 1.8 times the planned 48,000 cells;
+- placed timing misses the -62 ps target;
+- clock tree, routing, GDS and the full sign-off run have not been run.
+
+## Use
+
+The tools are those installed on the build machine: Yosys with `read_slang`,
+OpenROAD, Verilator, and the sign-off command `signoff`, which the project
+needs and does not contain.
+
+| Command | What it does |
+| --- | --- |
+| `bash .ci/run` | the test command: `make ci` |
+| `make ci` | `signoff` on lock, design, bench, mutants and goals; the flow through global placement with its checks; the early sign-off run |
+| `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
+| `make model` | the two Murphi models (needs the Debian package `rumur`) |
+| `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
+
+`build/` should be a link to a folder outside the checkout.
+
+## Documents
+
+- `doc/plan.rst`: the specification
+- `doc/interface.rst`: ports, formats, registers and the outcome of requests that meet
+- `doc/design_review.rst`: review findings and the test or run that covers each
+- `doc/protocol_models.rst`: what the protocol models check and found
+- `doc/flow.rst`: the flow and the derivation of the outline
+- `doc/integration.rst`: notes for chip integration
+- `runs/runs.rst`: the run table and records
