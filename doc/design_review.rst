@@ -201,3 +201,28 @@ specification's verification table (bench runs take ``+test=NAME``).
      - Every lookup also compares with older requests waiting in the other
        lanes and at every channel head, and the oldest wins.
      - ``collide``
+
+Where the design stands against the table
+-----------------------------------------
+
+Every run named above is in the testbench and passes its functional checks.
+Four fixes are in the design but their figures still miss the specification,
+and each miss is listed in ``signoff/pending`` with its figure:
+
+- DR-10 and DR-14: the list engine runs one operation at a time, so an insert
+  holds it for five to six cycles and a pop for five. Arms reach 1.82 a cycle,
+  moving modifies 0.80 and expiries from one bank 0.20.
+- DR-13: a level 1 cascade of 2,048 orders takes 2,411 cycles against the
+  bound of 1,072, for the same reason.
+- S-5: the workload sends 0.39 expiries a cycle against 0.5, while the
+  ``rates`` run reaches 0.50 with expiries spread over the banks and no other
+  traffic. Under the workload the pops wait behind events at the state port
+  and behind placements in the list engine. Whether commit entries also wait
+  was not measured.
+
+The protocol models (``doc/protocol_models.rst``) found five further cases
+in the first specification: a kill that overtook its own queue write, a
+stale placement after a pop, an overfull link queue, an overfull token
+bucket and a fill pushed to c9 by a pop. The specification now states a rule
+for each, and the RTL follows it. The testbench covers the first four in
+``race``, ``link``, ``wrap`` and ``config``, and the last in ``race``.
