@@ -61,8 +61,11 @@ $(REPORTS)/place_func.txt $(REPORTS)/place_shift.txt: $(REPORTS)/place_%.txt: $(
 	REPORT_MODE=$* $(OPENROAD) flow/report.tcl > $(LOGS)/report_$*.log 2>&1 || { tail -20 $(LOGS)/report_$*.log; exit 1; }
 	@head -4 $@
 
-$(REPORTS)/place.png: $(BUILD)/place.odb flow/image.tcl
-	IMAGE_DB=$< IMAGE_FILE=$@ $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
+# The picture is drawn from the placed cells, coloured by unit, because the
+# headless renderer leaves standard cells out.
+$(REPORTS)/place.png: $(BUILD)/place.odb flow/cell_map.tcl flow/cell_map.py
+	IMAGE_DB=$< MAP_FILE=$(REPORTS)/place_cells.txt $(OPENROAD) flow/cell_map.tcl > $(LOGS)/image.log 2>&1
+	python3 flow/cell_map.py $(REPORTS)/place_cells.txt $@
 
 place: $(REPORTS)/place_func.txt $(REPORTS)/place_shift.txt $(REPORTS)/place.png
 

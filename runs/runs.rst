@@ -4,7 +4,11 @@ Runs
 Each row is a run that decided something. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
-typical only, so every slack here is an estimate.
+typical only, so every slack here is an estimate. The layout picture
+``bletilla_gts_place.png`` is generated from the r04 database by
+``flow/cell_map.tcl`` and ``flow/cell_map.py`` (``make place``): banks blue,
+wheel orange, lock table red, expiry queues green, ingress purple, other
+logic grey, macros white.
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +49,12 @@ typical only, so every slack here is an estimate.
      - not routed
      - 11,744 (synthesis)
      - ``r03_first_placement.rst``
+   * - r04
+     - detailed placement, bounded timing repair
+     - -704
+     - -249
+     - not run
+     - not routed
+     - not routed
+     - 12,508 (synthesis)
+     - ``r04_placement_after_rtl_fixes.rst``
