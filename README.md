@@ -16,16 +16,18 @@ The design is not signed off. The figures below come from commit FIGURES_COMMIT.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | EVENTS | bench `test=workload` |
-| Expiries per cycle, workload | 0.5 | EXPIRIES | bench `test=workload` |
-| Cells | about 48,000 | CELLS logic cells | r01 |
-| Placed WNS at SS (func) | -62 ps or better at placement | WNS ps | PLACE_RUN |
-| Utilization at the floorplan | 46% | 46.0% | r02 |
-| Outline | near 1.6:1 | 276.9 x 173.1 um core | r02 |
-| Lock table peak occupancy | within `LOCK_DEPTH` | PEAK of 24 | bench `test=workload` |
-| Bench runs | all pass | 12 of 12 | CI |
+| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` |
+| Expiries per cycle, workload | 0.5 | 0.39 (open) | bench `test=workload` |
+| Cells | about 48,000 | 87,611 logic cells at `LOCK_DEPTH` 24 (open) | r04 |
+| Placed WNS at SS (func) | within 5% of the period (-62 ps) at placement, met after routing | -704 ps, TNS -249 ns (open) | r04 |
+| Placed WNS at SS (shift) | met | no violation (worst slack 5.3 ns) | r04 |
+| Utilization at the floorplan | 46% | 46.0% | r04 |
+| Outline | near 1.6:1 | 277.8 x 173.6 um core (1.6:1) | r04 |
+| Lock table peak occupancy | within `LOCK_DEPTH` | 12 of 24 | bench `test=workload` |
+| Bench runs | all pass | 12 of 12 | sign-off bench |
 | Mutants | 26 of 30, 14 of 20 | MUTANTS | CI |
-| Insertion delay, skew, IR drop, SLVT share, routing, DRC, LVS | requirements 7 to 9 | not run yet | |
+| SLVT share | at most 32% | 1.3% at placement | r04 |
+| Insertion delay, skew, hold, IR drop, routing, DRC, LVS | requirements 3, 7, 9 | not run yet | |
 
 ## What is closed and what is open
 
@@ -37,11 +39,14 @@ flow through detailed placement with scan flops stitched into eight chains.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- throughput: the workload reaches EVENTS events and EXPIRIES expiries a cycle
+- throughput: the workload reaches 1.36 events and 0.39 expiries a cycle
   against 2.0 and 0.5, and several per-command rates and the cascade bound
   miss the specification;
 - size: the synthesized netlist is about 1.8 times the planned 48,000 cells;
-- placed timing misses the -62 ps target;
+  the locked limits give 96,000 as the planned size, which misstates the
+  requirements and is listed too;
+- placed timing misses the -62 ps target: the worst path is the same-cycle
+  head-table grant between the banks and the wheel (r04);
 - clock tree, routing, GDS and the full sign-off run have not been run.
 
 ## Use
