@@ -1270,10 +1270,57 @@ module bletilla_gts_tb;
     drain_book(boundary + (level == 1 ? 48'd4128 : 48'd20512), level == 1 ? 48'd1 : 48'd8, 1'b1);
   endtask
 
+  // One bank takes a level 1 cascade while modifies and arms of its own
+  // orders arrive at full rate on both parser channels.
+  task automatic crowded_bank_case(int bank);
+    bit [47:0] boundary;
+    int        handles[$];
+
+    model.strict = 0;
+    model.bound = 64;
+    for (int i = 0; i < ORDERS / BANKS; i++)
+      handles.push_back(i * BANKS + bank);
+    boundary = ((now_tick + 48'd12288) >> 12) << 12;
+    for (int i = 0; i < 150; i++)
+      arm(i % 2, handles[i], 1'b0, boundary + 48'((i * 37) % 4096));
+    for (int i = 150; i < 230; i++)
+      arm(i % 2, handles[i], 1'b0, boundary + 48'd4096 + 48'((i * 53) % 4096));
+    wait_idle();
+    wait_cycles(64);
+    while (tick_reached(boundary - 48'd64, now_tick)) begin
+      now_tick = now_tick + 48'd256;
+      wait_cycles(1);
+    end
+    now_tick = boundary - 48'd4;
+    wait_cycles(200);
+
+    // re-placements into the slots that the cascade fills
+    for (int round = 0; round < 3; round++)
+      for (int i = 150; i < 230; i++)
+        modify((i + round) % 2, handles[i], 1'b0, boundary + 48'd64 + 48'(rng.below(3000)));
+    for (int i = 230; i < ORDERS / BANKS; i++)
+      arm(i % 2, handles[i], 1'b0, boundary + 48'd32 + 48'(rng.below(4000)));
+    wait_cycles(4);
+    now_tick = boundary + 48'd17;
+    wait_idle();
+    drain_book(boundary + 48'd4160, 48'd1, 1'b1);
+    if (model.live_count() != 0)
+      error($sformatf("%0d orders of bank %0d still armed after the crowded cascade", model.live_count(), bank));
+    model.strict = 1;
+    model.bound = 8;
+  endtask
+
   task automatic test_cascade();
     configure(1'b1, 4, 16'hFFFF, 255);
     cascade_case("level1", 1, 1072);
     cascade_case("level2", 2, 2096);
+    begin
+      longint lateness;
+      lateness = model.max_lateness;
+      crowded_bank_case(5);
+      crowded_bank_case(2);
+      model.max_lateness = lateness;
+    end
     finish_run(now_tick + 48'd64, 48'd8, 1'b1);
     $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
   endtask
@@ -1388,11 +1435,99 @@ module bletilla_gts_tb;
     wait_cycles(64);
     model.drain_finished();
     wait_owed(1'b1, 4000);
+
+    // A close over uneven banks, so that some draining lists run empty while
+    // others still drain. The receiver holds its credits first, so the
+    // session queue fills and stops the drain.
+    begin
+      int counts[BANKS] = '{1, 3, 0, 45, 6, 70, 1, 30};
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int i = 0; i < counts[bank]; i++)
+          arm(i % 2, 1200 + i * BANKS + bank, 1'b1, now_tick + 48'd50000);
+      for (int i = 0; i < 12; i++)
+        arm(i % 2, 1800 + i * BANKS + 2, 1'b0, now_tick + 48'd200 + 48'(rng.below(600)));
+      wait_idle();
+      wait_cycles(40);
+      credit_mode = CREDIT_HOLD;
+      credit_release = 0;
+      market = MKT_CLOSED;
+      wait_cycles(80);
+      market = MKT_OPEN;
+      wait_cycles(1200);
+      apb_read(REG_STATUS, status);
+      if (!status[1])
+        error("STATUS shows no session drain while the receiver holds its credits");
+      credit_mode = CREDIT_SLOW;
+      credit_every = 4;
+      owed_since = cycle;
+      for (int waited = 0; waited < 12000; waited += 64) begin
+        apb_read(REG_STATUS, status);
+        if (!status[1])
+          break;
+        if (model.owed(now_tick, 1'b0) == 0)
+          owed_since = cycle;
+        else if (cycle - (last_time_msg_cycle > owed_since ? last_time_msg_cycle : owed_since) > 400)
+          error($sformatf("no time expiry for %0d cycles during the drain over uneven banks, %0d time orders due",
+                          cycle - last_time_msg_cycle, model.owed(now_tick, 1'b0)));
+        wait_cycles(48);
+      end
+      if (status[1])
+        error("the session drain over uneven banks did not finish");
+      wait_cycles(64);
+      model.drain_finished();
+      wait_owed(1'b1, 8000);
+    end
     credit_mode = CREDIT_PROMPT;
     finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
   endtask
 
   // TEST: COLLIDE
+  // Events on one bank from all four channels while the same bank commits a
+  // burst of expiries, so that the lock table runs close to full.
+  task automatic crowded_lock_case(int bank);
+    int        due_handles[$];
+    int        held[$];
+    bit [47:0] due;
+    bit        strict_was;
+    int        bound_was;
+
+    strict_was = model.strict;
+    bound_was = model.bound;
+    model.strict = 0;
+    model.bound = 64;
+    run_time('0, 0);
+    credit_mode = CREDIT_PROMPT;
+    due = now_tick + 48'd400;
+    for (int i = 0; i < 64; i++) begin
+      due_handles.push_back(take_handle(bank));
+      arm(i % 2, due_handles[i], 1'b0, due + 48'(i % 4));
+    end
+    for (int i = 0; i < 80; i++) begin
+      held.push_back(take_handle(bank));
+      arm(i % 2, held[i], 1'b0, due + 48'd3000);
+    end
+    wait_idle();
+    wait_cycles(16);
+
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 80; i++)
+        modify((i + round) % 2, held[i], 1'b0, due + 48'd600 + 48'(4 * i + round));
+    for (int i = 0; i < 80; i++) begin
+      fill(held[i], 1'b0);
+      trigger(held[i], 1'b0);
+    end
+    for (int i = 0; i < 80; i += 3) begin
+      fill(held[i], 1'b1);
+      trigger(held[i + 1], 1'b1);
+    end
+    wait_cycles(24);
+    now_tick = due + (48'd2 << model.slot_shift);
+    wait_idle();
+    wait_owed(1'b0, 8000);
+    model.strict = strict_was;
+    model.bound = bound_was;
+  endtask
+
   task automatic test_collide();
     int        held[$];
     bit [31:0] value;
@@ -1607,6 +1742,8 @@ module bletilla_gts_tb;
       fill(h, k == 3, now_tick + 48'd6000);
       wait_idle();
     end
+
+    crowded_lock_case(6);
 
     wait_cycles(32);
     apb_read(REG_REJECTED, value);
@@ -1948,6 +2085,16 @@ module bletilla_gts_tb;
       end
       wait (pulse_done);
       wait (presetn);
+
+      // First accesses after both resets. The counts from before the resets
+      // must not show, even before the core has sent its first status word.
+      apb_read(REG_EXPIRED, value);
+      if (value != 0)
+        error($sformatf("EXPIRED reads %0d in the first access after both resets", value));
+      apb_read(REG_REJECTED, value);
+      if (value != 0)
+        error($sformatf("REJECTED reads %0d in the second access after both resets", value));
+
       wait_cycles(2);
       wait_ready();
       if (ready_time < presetn_rise_time)
@@ -1983,6 +2130,36 @@ module bletilla_gts_tb;
   endtask
 
   // TEST: CONFIG
+  // Reads the status registers back to back while traffic runs. Every value
+  // must be one the core had, so no counter steps back and EXPIRED stays
+  // within the messages seen, trailing them by at most 120 cycles.
+  task automatic status_poll(int reads);
+    bit [11:0] address[5] = '{REG_EXPIRED, REG_REJECTED, REG_LATE_FILLS, REG_LOCK_PEAK, REG_STATUS};
+    bit [31:0] previous[5] = '{default: '0};
+    bit [31:0] value;
+    longint    at;
+
+    for (int k = 0; k < reads; k++) begin
+      int index;
+      index = k % 5;
+      apb_read(address[index], value);
+      at = cycle;
+      if (index < 4 && value < previous[index])
+        error($sformatf("status register 0x%03h went back from %0d to %0d", address[index], previous[index], value));
+      case (index)
+        0: if (value > 32'(expired_log[at - 1]) || value < 32'(expired_log[at - 121]))
+             error($sformatf("EXPIRED reads %0d in cycle %0d, the count was %0d 120 cycles before and %0d then", value,
+                             at, expired_log[at - 121], expired_log[at - 1]));
+        3: if (value > 32'(LOCK_DEPTH))
+             error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
+        4: if (value[2:0] != 3'b001 && value[2:0] != 3'b011)
+             error($sformatf("STATUS reads 0x%0h while the core runs and the time count moves forward", value));
+        default: ;
+      endcase
+      previous[index] = value;
+    end
+  endtask
+
   task automatic test_config();
     bit [11:0] unlisted[$];
     bit [31:0] value;
@@ -2127,7 +2304,8 @@ module bletilla_gts_tb;
     apb_write(REG_TOKEN_DEPTH, 32'd255);
     apb_write(REG_CTRL, 32'h1);
     pclk_cycles(4);
-    wait_cycles(1200);
+    wait_cycles(200);
+    status_poll(48);
 
     // late fills on orders that are not due
     auto_all(1'b0);
@@ -2153,6 +2331,52 @@ module bletilla_gts_tb;
     apb_read(REG_STATUS, value);
     if (!value[2])
       error("STATUS does not show that the time count went back");
+
+    // the flag holds while the count runs forward again
+    now_tick = now_tick + 48'd1000;
+    run_time(48'd1, 1);
+    pclk_cycles(8);
+    apb_read(REG_STATUS, value);
+    if (!value[2])
+      error("STATUS cleared the time count went back without rst_n");
+
+    // The count steps back in every cycle up to two cycles after the release
+    // of rst_n. The synchronizer and the unit reset registers still hold the
+    // core in reset then, so none of these steps may set the flag.
+    run_time('0, 0);
+    @(posedge clk);
+    #(0.3);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    for (int k = 0; k < 6; k++) begin
+      now_tick = now_tick - 48'd1000;
+      if (k == 3) begin
+        #(0.3);
+        rst_n = 1'b1;
+      end
+      wait_cycles(1);
+    end
+    wait_ready();
+    pclk_cycles(12);
+    for (int k = 0; k < 16; k++) begin
+      if (k == 8) begin
+        now_tick = now_tick + 48'd100_000;
+        run_time(48'd1, 1);
+      end
+      apb_read(REG_STATUS, value);
+      if (value[2])
+        error($sformatf("STATUS reads 0x%0h after rst_n with the time count steady or moving forward", value));
+    end
+    now_tick = now_tick - 48'd10;
+    wait_cycles(4);
+    pclk_cycles(8);
+    for (int k = 0; k < 4; k++) begin
+      if (k == 2)
+        now_tick = now_tick + 48'd500;
+      apb_read(REG_STATUS, value);
+      if (!value[2])
+        error($sformatf("STATUS reads 0x%0h after the time count went back following rst_n", value));
+    end
   endtask
 
   // MAIN
