@@ -226,3 +226,39 @@ stale placement after a pop, an overfull link queue, an overfull token
 bucket and a fill pushed to c9 by a pop. The specification now states a rule
 for each, and the RTL follows it. The testbench covers the first four in
 ``race``, ``link``, ``wrap`` and ``config``, and the last in ``race``.
+
+Weaknesses found and not fixed
+------------------------------
+
+These were found by probes, unit benches and reasoning during the first
+integration. None is covered by a failing run yet, and each stays open.
+
+- Session drain end. If a session order's insertion into the draining epoch's
+  list is granted in the same cycle in which the wheel sees that epoch's
+  nonempty bits clear, the drain ends with the order still on the list, and
+  it waits for the next close of that epoch. Seen once in eight seeds of the
+  wheel's unit bench, not in the top-level bench.
+- ECO A window. The confirm leaves the lock table from flops in cycle k+2, so
+  a fill looked up in k+2 can no longer drop the commit without logic after
+  those flops. The window either ends at k+1 or the confirm is gated; the
+  choice belongs to ECO A.
+- ECO A size. A 48-bit compare of the fill's match time with the hit commit
+  entry's tick costs about 250 cells for each lane that can carry a fill,
+  which with two lanes passes the 300-instance limit of an ECO. A shared
+  compare (for example at the fill channel's head) must be planned before
+  the netlist is frozen.
+- ECO A and the queue index. When a fill wins under ECO A, the commit has
+  already removed its queue entry, so the fill's kill at ``{qid, qidx}``
+  could clear a newer reservation of that index.
+- Lock table with one free entry. Lane 1 uses the first free-entry candidate
+  only while lane 0 is empty, so with exactly one entry free a lane can be
+  refused that could have been granted. Only throughput is affected.
+- Transmit credits. The credit counter has no guard against a receiver that
+  returns more than the 8 credits it was given.
+- Mutants that still survive the first draw: the reset value of a head-table
+  read arbiter's pointer (the specification states no order among banks on
+  one port), the link queue's bound in ``replace_queued``, the lock table's
+  spare-entry search, and the session-empty test in the list engine (a bank
+  that pops an empty list loses only time). Tests were added for them in
+  ``cascade``, ``collide`` and ``session`` without catching the planted
+  changes.
