@@ -255,10 +255,12 @@ integration. None is covered by a failing run yet, and each stays open.
   refused that could have been granted. Only throughput is affected.
 - Transmit credits. The credit counter has no guard against a receiver that
   returns more than the 8 credits it was given.
-- Mutants that still survive the first draw: the reset value of a head-table
-  read arbiter's pointer (the specification states no order among banks on
-  one port), the link queue's bound in ``replace_queued``, the lock table's
-  spare-entry search, and the session-empty test in the list engine (a bank
-  that pops an empty list loses only time). Tests were added for them in
-  ``cascade``, ``collide`` and ``session`` without catching the planted
-  changes.
+- Mutants that survive the current draw (28 of 30 and 17 of 20 caught): the
+  reset value of a head-table read arbiter's pointer (the specification
+  states no order among banks on one port), the link queue's bound in
+  ``replace_queued``, the session-empty test in the list engine (a bank that
+  pops an empty list loses only time), and two faults in the status
+  crossing's capture condition. Tests were added for each in ``cascade``,
+  ``session``, ``config`` and ``reset_both``. They catch the stand-in faults
+  that we planted, but not these mutants, so each still needs a better
+  test.

@@ -10,7 +10,9 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 
 ![Placed layout](runs/bletilla_gts_place.png)
 
-The design is not signed off. The figures below come from commit FIGURES_COMMIT.
+The design is not signed off. The layout figures come from run r04 on the RTL
+and flow of commit 325f917, the bench and mutant figures from commit 1b855f8,
+whose RTL is the same.
 
 ## Targets and results
 
@@ -25,7 +27,7 @@ The design is not signed off. The figures below come from commit FIGURES_COMMIT.
 | Outline | near 1.6:1 | 277.8 x 173.6 um core (1.6:1) | r04 |
 | Lock table peak occupancy | within `LOCK_DEPTH` | 12 of 24 | bench `test=workload` |
 | Bench runs | all pass | 12 of 12 | sign-off bench |
-| Mutants | 26 of 30, 14 of 20 | MUTANTS | CI |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
 | SLVT share | at most 32% | 1.3% at placement | r04 |
 | Insertion delay, skew, hold, IR drop, routing, DRC, LVS | requirements 3, 7, 9 | not run yet | |
 
