@@ -59,7 +59,7 @@ needs and does not contain.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: `make ci` |
+| `bash .ci/run` | the test command: `make ci` (about 27 minutes on the build machine at commit 1b855f8) |
 | `make ci` | `signoff` on lock, design, bench, mutants and goals; the flow through global placement with its checks; the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
