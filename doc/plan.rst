@@ -303,8 +303,8 @@ List operations, on the link macro and the head table:
 
 Pop state operation. A popped node's state word is read and:
 
-- armed time order popped by an expire drain, tick at or before the present
-  tick: state expiring with the reserved queue index, unlinked, and the queue
+- armed time order popped by an expire drain, tick at or before the time of
+  the cycle in which its state word is read: state expiring with the reserved queue index, unlinked, and the queue
   entry written live;
 - armed session order of the draining epoch popped from a draining session
   list: expiring in the session queue, with the close tick;
@@ -326,6 +326,17 @@ and one level 2 slot of them, and each head is written alone with the bit
 mask. Whether a list is empty is kept in flops, one bit for each slot and bank
 (2,048 bits at level 0 and 512 at each of levels 1 and 2). The session lists
 keep their heads and nonempty bits in flops.
+
+Head-table access. A bank presents one request at a time from a register and
+holds it until it sees the grant. The wheel arbitrates each port of a parity
+among its four banks in the cycle that the request is presented, and registers
+the grant, so the bank sees it one cycle later. The read data (head and
+nonempty bit) follow one cycle after the grant, also registered. The wheel
+ignores a bank's request in the cycle after its grant, because the bank's
+register still holds it then. A head access therefore costs the bank three
+cycles from request to data. The grant is registered because the banks span
+the die, and the round trip from a bank's request register through the
+arbitration back to its sequencer did not fit in one cycle after placement.
 
 The walker's slot ``W`` is the level 0 slot that it is processing or waiting
 for. A slot is processed once ``now_slot > W``:

@@ -426,7 +426,9 @@ module gts_bank_link
   logic pop_abandon;
   logic [2:0] rsv_wait;
 
-  assign pop_ready = !pop_reserve || rsv_have || (|(rsv_gnt & rsv_req));
+  // The reservation grant is used only once registered in rsv_have, because it
+  // comes from a queue arbiter across the die.
+  assign pop_ready = !pop_reserve || rsv_have;
 
   // A pop that waits for its reservation is dropped before any write when a
   // placement is queued, and the drain tries it again later. A full queue (a

@@ -337,24 +337,36 @@ module gts_bank_state
   assign kill_idx      = state_rdata.qidx;
 
   // POP DECISION
-  // The popped word is registered first because the tick compare does not
-  // fit behind the macro output.
-  state_word_t       pop_state;
-  state_word_t       pop_new;
-  logic [TICK_W-1:0] due_diff;
-  logic              pop_armed;
-  logic              pop_due;
-  logic              pop_expire;
-  logic              pop_keep;
+  // The due compare is split like the late fill below: halves behind the macro
+  // output in the read cycle, joined in the decide cycle. It therefore uses the
+  // time of the read cycle, which can only delay an expiry by one cycle.
+  localparam int DUE_HALF = TICK_W / 2;
+
+  state_word_t         pop_state;
+  state_word_t         pop_new;
+  logic [DUE_HALF-1:0] due_upper;
+  logic [DUE_HALF-1:0] due_upper_borrow;
+  logic                due_borrow;
+  logic                due_sign;
+  logic                due_sign_borrow;
+  logic                pop_armed;
+  logic                pop_due;
+  logic                pop_expire;
+  logic                pop_keep;
+
+  assign due_upper        = now_tick[TICK_W-1:DUE_HALF] - state_rdata.tick[TICK_W-1:DUE_HALF];
+  assign due_upper_borrow = now_tick[TICK_W-1:DUE_HALF] + ~state_rdata.tick[TICK_W-1:DUE_HALF];
 
   always_ff @(posedge clk) begin
     if (phase == S_POP_READ) begin
-      pop_state <= state_rdata;
+      pop_state       <= state_rdata;
+      due_borrow      <= (now_tick[DUE_HALF-1:0] < state_rdata.tick[DUE_HALF-1:0]);
+      due_sign        <= due_upper[DUE_HALF-1];
+      due_sign_borrow <= due_upper_borrow[DUE_HALF-1];
     end
   end
 
-  assign due_diff   = now_tick - pop_state.tick;
-  assign pop_due    = !due_diff[TICK_W-1];
+  assign pop_due    = !(due_borrow ? due_sign_borrow : due_sign);
   assign pop_armed  = (pop_state.state == ST_ARMED);
   assign pop_expire = pop_reserved && pop_armed
                       && (pop_session ? (pop_state.session && (pop_state.epoch == pop_epoch))

@@ -44,13 +44,20 @@ module gts_wheel
   logic [BANKS-1:0]      req_session;
   logic [BANKS-1:0]      write_gnt;
 
+  // A bank's request register still holds its granted request in the cycle
+  // after the grant, so that cycle is masked.
+  logic [BANKS-1:0] granted;
+  logic [BANKS-1:0] req_open;
+
+  assign req_open = head_req_valid & ~head_gnt;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       req_level[b]   = head_req_list[b][9:8];
       req_slot[b]    = head_req_list[b][7:0];
-      req_level0[b]  = head_req_valid[b] & (req_level[b] == LVL_0);
-      req_level12[b] = head_req_valid[b] & (req_level[b] == LVL_1 | req_level[b] == LVL_2);
-      req_session[b] = head_req_valid[b] & (req_level[b] == LVL_SESSION);
+      req_level0[b]  = req_open[b] & (req_level[b] == LVL_0);
+      req_level12[b] = req_open[b] & (req_level[b] == LVL_1 | req_level[b] == LVL_2);
+      req_session[b] = req_open[b] & (req_level[b] == LVL_SESSION);
     end
   end
 
@@ -108,12 +115,23 @@ module gts_wheel
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      head_gnt[b] = req_session[b]
-                  | level0_read_gnt[b%2][b/2]
-                  | level0_write_gnt[b%2][b/2]
-                  | level12_read_gnt[b%2][b/2]
-                  | level12_write_gnt[b%2][b/2];
-      write_gnt[b] = head_gnt[b] & head_req_write[b];
+      granted[b] = req_session[b]
+                 | level0_read_gnt[b%2][b/2]
+                 | level0_write_gnt[b%2][b/2]
+                 | level12_read_gnt[b%2][b/2]
+                 | level12_write_gnt[b%2][b/2];
+      write_gnt[b] = granted[b] & head_req_write[b];
+    end
+  end
+
+  // GRANT REGISTER
+  // The grant reaches the bank one cycle after the access, because the banks
+  // span the die and the round trip does not fit in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_gnt <= '0;
+    end else begin
+      head_gnt <= granted;
     end
   end
 
@@ -192,13 +210,14 @@ module gts_wheel
   end
 
   // BITMAP WRITE REGISTER
-  // A granted write reaches the nonempty bits one cycle after its grant, which
-  // keeps the port arbitration off the bitmap enables. The bank's own read in
-  // the next cycle takes the bit from here instead.
+  // A granted write reaches the nonempty bits and session heads one cycle after
+  // its grant, which keeps the port arbitration off their enables. The bank's
+  // next read is granted one cycle later still.
   logic [BANKS-1:0]      bit_write;
   logic [BANKS-1:0]      bit_value;
   logic [BANKS-1:0][1:0] bit_level;
   logic [BANKS-1:0][7:0] bit_slot;
+  logic [BANKS-1:0][7:0] bit_head;    // session head data
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,6 +233,7 @@ module gts_wheel
         bit_value[b] <= head_req_data[b][WORD_W];
         bit_level[b] <= req_level[b];
         bit_slot[b]  <= req_slot[b];
+        bit_head[b]  <= head_req_data[b][7:0];
       end
     end
   end
@@ -284,32 +304,20 @@ module gts_wheel
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (write_gnt[b] & req_session[b]) begin
-        session_head[b][req_slot[b][0]] <= head_req_data[b][7:0];
+      if (bit_write[b] & (bit_level[b] == LVL_SESSION)) begin
+        session_head[b][bit_slot[b][0]] <= bit_head[b];
       end
     end
   end
 
   // READ DATA
-  // The nonempty bit is taken in the request cycle. Only the bank's own
-  // write could change it before the data are used, and a bank has one
-  // request a cycle. A write of the same list still in the write register
-  // gives the bit.
-  logic [BANKS-1:0][1:0] read_level;
-  logic [BANKS-1:0]      read_upper;    // level 0 slot[0], level 2, or session epoch
-  logic [BANKS-1:0]      read_bit;
-  logic [BANKS-1:0]      read_bypass;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      case (req_level[b])
-        LVL_0:   read_bypass[b] = bit_write[b] & (bit_level[b] == LVL_0) & (bit_slot[b] == req_slot[b]);
-        LVL_1:   read_bypass[b] = bit_write[b] & (bit_level[b] == LVL_1) & (bit_slot[b][5:0] == req_slot[b][5:0]);
-        LVL_2:   read_bypass[b] = bit_write[b] & (bit_level[b] == LVL_2) & (bit_slot[b][5:0] == req_slot[b][5:0]);
-        default: read_bypass[b] = bit_write[b] & (bit_level[b] == LVL_SESSION) & (bit_slot[b][0] == req_slot[b][0]);
-      endcase
-    end
-  end
+  // The nonempty bit is taken in the grant cycle. A bank's previous write is
+  // at least two cycles older, so it has reached the bitmap by then. Macro
+  // data and bit are registered once more before they leave for the bank.
+  logic [BANKS-1:0][1:0]    read_level;
+  logic [BANKS-1:0]         read_upper;    // level 0 slot[0], level 2, or session epoch
+  logic [BANKS-1:0]         read_bit;
+  logic [BANKS-1:0][WORD_W:0] read_word;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
@@ -320,29 +328,29 @@ module gts_wheel
         LVL_2:   read_upper[b] <= 1'b1;
         default: read_upper[b] <= req_slot[b][0];
       endcase
-      if (read_bypass[b]) begin
-        read_bit[b] <= bit_value[b];
-      end else begin
-        case (req_level[b])
-          LVL_0:   read_bit[b] <= level0_bits[b][req_slot[b]];
-          LVL_1:   read_bit[b] <= level1_bits[b][req_slot[b][5:0]];
-          LVL_2:   read_bit[b] <= level2_bits[b][req_slot[b][5:0]];
-          default: read_bit[b] <= session_bits[b][req_slot[b][0]];
-        endcase
-      end
+      case (req_level[b])
+        LVL_0:   read_bit[b] <= level0_bits[b][req_slot[b]];
+        LVL_1:   read_bit[b] <= level1_bits[b][req_slot[b][5:0]];
+        LVL_2:   read_bit[b] <= level2_bits[b][req_slot[b][5:0]];
+        default: read_bit[b] <= session_bits[b][req_slot[b][0]];
+      endcase
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      head_rdata[b][WORD_W] = read_bit[b];
+      read_word[b][WORD_W] = read_bit[b];
       case (read_level[b])
-        LVL_0:   head_rdata[b][WORD_W-1:0] = level0_rdata[b%2][{read_upper[b], 2'(b/2)}];
-        LVL_1:   head_rdata[b][WORD_W-1:0] = level12_rdata[b%2][{read_upper[b], 2'(b/2)}];
-        LVL_2:   head_rdata[b][WORD_W-1:0] = level12_rdata[b%2][{read_upper[b], 2'(b/2)}];
-        default: head_rdata[b][WORD_W-1:0] = session_head[b][read_upper[b]];
+        LVL_0:   read_word[b][WORD_W-1:0] = level0_rdata[b%2][{read_upper[b], 2'(b/2)}];
+        LVL_1:   read_word[b][WORD_W-1:0] = level12_rdata[b%2][{read_upper[b], 2'(b/2)}];
+        LVL_2:   read_word[b][WORD_W-1:0] = level12_rdata[b%2][{read_upper[b], 2'(b/2)}];
+        default: read_word[b][WORD_W-1:0] = session_head[b][read_upper[b]];
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_rdata <= read_word;
   end
 
   // WALKER LIST BITS
