@@ -63,6 +63,12 @@ puts $fp [format "channel_um %.2f" $channel]
 puts $fp [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $fp
 
+# SYNTHESIS BUFFERS
+# ABC buffers a net of high fanout as a chain of BUFx2 with ten loads each, which
+# put seven stages on the walker slot. The buffers are removed once the outline
+# is set, and repair_design builds trees from the placement instead.
+remove_buffers
+
 # SCAN FLOPS
 source [file join $root flow scan_swap.tcl]
 

@@ -10,12 +10,15 @@ repair_design
 
 # TIMING REPAIR
 # Passes are limited so that a run far from closure ends in bounded time; the
-# report after it says how far it got.
+# report after it says how far it got. The worst tenth of the failing endpoints
+# is repaired, because the failing paths fall into a few groups that share
+# their logic.
 set repair_passes 10
 if {[info exists ::env(REPAIR_PASSES)]} {
   set repair_passes $::env(REPAIR_PASSES)
 }
-repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes $repair_passes
+set repair_share 10
+repair_timing -setup -skip_last_gasp -repair_tns $repair_share -max_passes $repair_passes
 
 # DETAILED PLACEMENT
 detailed_placement

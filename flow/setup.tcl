@@ -21,7 +21,9 @@ proc kit_libs {corner vts} {
 }
 
 set vts {RVT LVT SLVT}
-set synth_vts {RVT LVT}
+# Logic and flops are mapped in LVT, which is faster than RVT at the same
+# footprint. SLVT is left to timing repair, to keep it within its share.
+set synth_vts {LVT}
 
 # MACROS
 set macros {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}

@@ -2,12 +2,17 @@ yosys -import
 source [file join [file dirname [info script]] setup.tcl]
 
 set map_libs [kit_libs SS $synth_vts]
-set seq_lib [file join $lib_dir asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+set seq_vt [lindex $synth_vts 0]
+set seq_lib [file join $lib_dir asap7sc7p5t_SEQ_${seq_vt}_SS_nldm_220123.lib]
+set vt_tag [dict get {RVT R LVT L SLVT SL} $seq_vt]
 
 # READ
 foreach lib [concat $map_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
+# The clock gate wrapper instantiates the RVT ICG.
+set gate_lib [file join $lib_dir asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+read_liberty -overwrite -setattr liberty_cell -lib $gate_lib
 
 set blackboxes {}
 foreach macro $macros {
@@ -45,14 +50,14 @@ foreach lib $map_libs {
 # reach every flop), which placement could not estimate in time otherwise.
 set constraints [file join $build_dir abc.constr]
 set constraint_file [open $constraints w]
-puts $constraint_file "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $constraint_file "set_driving_cell BUFx2_ASAP7_75t_$vt_tag"
 puts $constraint_file "set_load 3.9"
 close $constraint_file
 abc -D 1250 -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
-insbuf -buf BUFx2_ASAP7_75t_R A Y
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$vt_tag H -locell TIELOx1_ASAP7_75t_$vt_tag L
+insbuf -buf BUFx2_ASAP7_75t_$vt_tag A Y
 opt_clean -purge
 
 # CHECK AND WRITE
@@ -61,7 +66,7 @@ write_verilog -noattr -noexpr -nohex -nodec [file join $build_dir synth.v]
 
 # CELL COUNT
 set stat_args {}
-foreach lib [concat $map_libs $macro_libs] {
+foreach lib [lsort -unique [concat $map_libs $gate_lib $macro_libs]] {
   lappend stat_args -liberty $lib
 }
 tee -q -o [file join $report_dir synth_stat.txt] stat {*}$stat_args

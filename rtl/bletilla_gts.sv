@@ -306,6 +306,10 @@ module bletilla_gts
   logic   [1:0] lane_valid;
   event_t [1:0] lane_event;
   logic   [1:0] lane_grant;
+  event_t       next_first;
+  event_t       next_second;
+  logic   [1:0] next_load;
+  logic         next_pair;
 
   gts_lane_arbiter u_lanes (
     .clk        (clk),
@@ -315,7 +319,11 @@ module bletilla_gts
     .ch_take    (ch_take),
     .lane_valid (lane_valid),
     .lane_event (lane_event),
-    .lane_grant (lane_grant)
+    .lane_grant (lane_grant),
+    .next_first  (next_first),
+    .next_second (next_second),
+    .next_load   (next_load),
+    .next_pair   (next_pair)
   );
 
   // LOCK TABLE
@@ -342,6 +350,10 @@ module bletilla_gts
     .lane_valid      (lane_valid),
     .lane_event      (lane_event),
     .lane_grant      (lane_grant),
+    .next_first      (next_first),
+    .next_second     (next_second),
+    .next_load       (next_load),
+    .next_pair       (next_pair),
     .ch_valid        (ch_valid),
     .ch_head         (ch_head),
     .cm_valid        (cm_valid),

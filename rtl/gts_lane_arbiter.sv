@@ -13,7 +13,13 @@ module gts_lane_arbiter
   // LANES
   output logic   [1:0] lane_valid,
   output event_t [1:0] lane_event,
-  input  logic   [1:0] lane_grant
+  input  logic   [1:0] lane_grant,
+
+  // NEXT LANE CONTENTS
+  output event_t       next_first,    // head loaded by a lane that takes one
+  output event_t       next_second,   // head loaded by lane 1 when both take one
+  output logic   [1:0] next_load,
+  output logic         next_pair
 );
 
   // Stamps are compared by the sign of their 16-bit difference.
@@ -92,6 +98,11 @@ module gts_lane_arbiter
   assign load[0] = free[0] & any_head;
   assign load[1] = free[1] & (free[0] ? two_heads : any_head);
   assign ch_take = ((free[0] | free[1]) ? first : 4'b0) | ((free[0] & free[1]) ? second : 4'b0);
+
+  assign next_first  = first_event;
+  assign next_second = second_event;
+  assign next_load   = load;
+  assign next_pair   = free[0];
 
   // Plain enables rather than clock gates, because the unit has no test
   // enable to keep a gate open during shift.

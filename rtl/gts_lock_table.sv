@@ -13,6 +13,10 @@ module gts_lock_table
   input  logic   [1:0]                    lane_valid,
   input  event_t [1:0]                    lane_event,
   output logic   [1:0]                    lane_grant,
+  input  event_t                          next_first,
+  input  event_t                          next_second,
+  input  logic   [1:0]                    next_load,
+  input  logic                            next_pair,
 
   // CHANNEL HEADS
   input  logic   [3:0]                    ch_valid,
@@ -94,10 +98,18 @@ module gts_lock_table
   logic [2:0][COMMITS-1:0]           cm_hit;
   logic [2:0]                        hit;
 
+  // The lanes' hits on event entries come from registers (LANE HITS below);
+  // the commit lane compares here.
+  logic [1:0][EVENTS-1:0]            lane_hit;
+
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       for (int e = 0; e < EVENTS; e++) begin
-        ev_hit[r][e] = ev_valid[e] & (ev_handle[e] == req_handle[r]);
+        if (r < 2) begin
+          ev_hit[r][e] = lane_hit[r][e];
+        end else begin
+          ev_hit[r][e] = ev_valid[e] & (ev_handle[e] == req_handle[r]);
+        end
       end
       for (int e = 0; e < COMMITS; e++) begin
         cm_hit[r][e] = cm_entry_valid[e] & (cm_entry[e].handle == req_handle[r]);
@@ -242,6 +254,45 @@ module gts_lock_table
       ev_valid <= '0;
     end else begin
       ev_valid <= (ev_valid & ~ev_release) | alloc0 | alloc1;
+    end
+  end
+
+  // LANE HITS
+  // Each lane's hits on the event entries are found one cycle ahead, against
+  // the entries as this cycle's releases and grants leave them, for the event
+  // that the lane will hold: a new head when it loads one, else its own. This
+  // keeps the 24-way compare off the grant path. An entry granted now holds
+  // the handle of the lane that took it.
+  function automatic logic [EVENTS-1:0] entry_match(
+    input logic [EVENTS-1:0]   kept,
+    input logic [HANDLE_W-1:0] handle
+  );
+    logic [EVENTS-1:0] match;
+    for (int e = 0; e < EVENTS; e++) begin
+      match[e] = (kept[e] & (ev_handle[e] == handle))
+               | (alloc0[e] & (req_handle[0] == handle))
+               | (alloc1[e] & (req_handle[1] == handle));
+    end
+    return match;
+  endfunction
+
+  logic [EVENTS-1:0]                 entry_kept;
+  logic [EVENTS-1:0]                 hit_first;
+  logic [EVENTS-1:0]                 hit_second;
+  logic [1:0][EVENTS-1:0]            hit_held;
+
+  assign entry_kept  = ev_valid & ~ev_release;
+  assign hit_first   = entry_match(entry_kept, next_first.handle);
+  assign hit_second  = entry_match(entry_kept, next_second.handle);
+  assign hit_held[0] = (lane_hit[0] & ~ev_release) | alloc0 | (alloc1 & {EVENTS{same_lanes}});
+  assign hit_held[1] = (lane_hit[1] & ~ev_release) | alloc1 | (alloc0 & {EVENTS{same_lanes}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_hit <= '0;
+    end else begin
+      lane_hit[0] <= next_load[0] ? hit_first : hit_held[0];
+      lane_hit[1] <= next_load[1] ? (next_pair ? hit_second : hit_first) : hit_held[1];
     end
   end
 
