@@ -177,7 +177,11 @@ Lock table and ordering
 - Three lookups a cycle: lane 0, lane 1 and the commit lane. Each compares its
   handle with every valid entry. A miss is granted and allocates a free entry
   of its kind in the same cycle. A hit is refused, and the request retries in
-  the next cycle from the same lane register.
+  the next cycle from the same lane register. The lanes' compares with the
+  event entries are made one cycle ahead, while the lane arbiter picks the
+  next heads, against the entries as that cycle's grants and releases leave
+  them, and kept as one hit bit per lane and entry. The grant then needs only
+  the OR of those bits. The commit lane compares in its own cycle.
 - Arrival order. Every event carries the cycle of its acceptance as a 16-bit
   stamp, and a commit the cycle in which the shaper issued it. A request is also
   refused while an older request for the same handle waits in another lane or
