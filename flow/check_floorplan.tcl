@@ -15,7 +15,6 @@ proc um {value} {
 }
 
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
@@ -147,51 +146,9 @@ foreach inst $macros_found {
 }
 
 # PINS
-set die_left [$die xMin]
-set die_right [$die xMax]
-set die_bottom [$die yMin]
-set die_top [$die yMax]
-set sides {
-  {^(prs[01]_|clk$|rst_n$)}              west  M4
-  {^(me_|exp_)}                          east  M4
-  {^(tc_time|scan_|test_mode)}           south M5
-  {^(apb_|pclk$|presetn$)}               north M5
-}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set want ""
-  foreach {pattern side layer} $sides {
-    if {[regexp $pattern $name]} {
-      set want $side
-      set want_layer $layer
-      break
-    }
-  }
-  if {$want eq ""} {
-    fail "port $name has no assigned edge"
-    continue
-  }
-  set pins [$bterm getBPins]
-  if {[llength $pins] == 0} {
-    fail "port $name is not placed"
-    continue
-  }
-  foreach pin $pins {
-    foreach box [$pin getBoxes] {
-      set side ""
-      if {[$box xMin] == $die_left} {set side west}
-      if {[$box xMax] == $die_right} {set side east}
-      if {[$box yMin] == $die_bottom} {set side south}
-      if {[$box yMax] == $die_top} {set side north}
-      if {$side ne $want} {
-        fail "port $name is on the [expr {$side eq {} ? {inside} : $side}] edge, not $want"
-      }
-      if {[[$box getTechLayer] getName] ne $want_layer} {
-        fail "port $name is on [[$box getTechLayer] getName], not $want_layer"
-      }
-    }
-  }
+source [file join [file dirname [info script]] checks pin_sides.tcl]
+foreach message [pin_side_faults $block] {
+  fail $message
 }
 
 # ROUTING LAYERS
@@ -251,53 +208,7 @@ if {$plain_flops} {
   fail "$plain_flops flops are not scan flops"
 }
 
-proc clock_port {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    set net [$input getNet]
-  }
-  if {$net eq "NULL"} {
-    return ""
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
-
-# The next SI pin or scan output from a net, through any buffers that repair has added.
-proc next_stage {net} {
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return [list port [$bterm getName]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop $inst]
-      }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return {}
-}
+source [file join [file dirname [info script]] checks scan_chains.tcl]
 
 set stitched 0
 foreach inst $scan_flops {
@@ -307,38 +218,12 @@ foreach inst $scan_flops {
   }
 }
 if {$stitched} {
-  set seen [dict create]
-  for {set index 0} {$index < 8} {incr index} {
-    set want_clock [expr {$index < 7 ? "clk" : "pclk"}]
-    set bterm [$block findBTerm "scan_in\[$index\]"]
-    set stage [next_stage [$bterm getNet]]
-    set length 0
-    set last ""
-    while {[lindex $stage 0] eq "flop"} {
-      set flop [lindex $stage 1]
-      if {[dict exists $seen [$flop getName]]} {
-        fail "chain $index meets [$flop getName] a second time"
-        break
-      }
-      dict set seen [$flop getName] $index
-      set clock [clock_port [[$flop findITerm CLK] getNet]]
-      if {$clock ne $want_clock} {
-        fail "chain $index holds [$flop getName] on '$clock', not $want_clock"
-      }
-      incr length
-      set last $flop
-      set stage [next_stage [[$flop findITerm QN] getNet]]
-    }
-    if {$stage ne [list port "scan_out\[$index\]"]} {
-      fail "chain $index does not end at scan_out\[$index\]"
-    }
-    if {$last ne "" && [string match *.meta_reg* [$last getName]]} {
-      fail "chain $index ends on the synchronizer stage [$last getName]"
-    }
-    puts "FLOORPLAN: chain $index on $want_clock, $length flops"
+  lassign [trace_scan_chains $block $scan_flops] lengths faults
+  foreach message $faults {
+    fail $message
   }
-  if {[dict size $seen] != [llength $scan_flops]} {
-    fail "[expr {[llength $scan_flops] - [dict size $seen]}] scan flops are on no chain"
+  for {set index 0} {$index < 8} {incr index} {
+    puts "FLOORPLAN: chain $index on [expr {$index < 7 ? "clk" : "pclk"}], [lindex $lengths $index] flops"
   }
 } else {
   puts "FLOORPLAN: chains not stitched yet, [llength $scan_flops] scan flops"
