@@ -215,7 +215,9 @@ about half an hour at this size.
 - a macro outside the core, off its edge, overlapping another, turned the
   wrong way, or with a channel under 14 um;
 - a row inside a macro keep-out;
-- a port on the wrong edge or layer;
+- a port on the wrong edge or layer, a west or east port outside the middle
+  band, a north or south port outside the west 45% of its edge, or ``clk``
+  or ``rst_n`` above a parser pin;
 - a supply pin off ``VDD`` or ``VSS``, or a grid that ``check_power_grid``
   rejects;
 - routing layers other than M1 to M7, or a supply wire above M7;
@@ -227,3 +229,125 @@ about half an hour at this size.
 
 ``make check-floorplan-fails`` moves ``prs0_valid`` to the east edge in a copy
 of the database and expects the check to fail.
+
+Own checks
+----------
+
+The sign-off command does not measure five of the block's targets, so short
+scripts of our own cover them. ``make own-checks`` runs them on ``CHECK_DB``,
+which is ``build/bletilla_gts/final.odb`` unless it is given on the command
+line. Each check prints one line that starts with its name and ``PASS`` or
+``FAIL`` and carries its figure. A check that cannot run fails too: a missing
+tool, database or verdict line, a crash, or a simulation that exceeds
+``CHECK_TIMEOUT`` (3600 s). ``make -k own-checks`` shows every verdict even
+when one fails. The checks are not part of CI, because the final database
+exists only after a full build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Limit
+   * - ``check-xstate``
+     - Four-state simulation of the RTL in Icarus. Both resets are asserted
+       and released, the configuration is written, four orders are armed and
+       expire. ``prs0_ready``, ``prs1_ready``, ``me_fill_ready``,
+       ``me_trig_ready`` and ``exp_valid`` are sampled at every ``clk`` edge,
+       ``apb_pready`` and ``apb_pslverr`` at every ``pclk`` edge, from the
+       release of their reset on.
+     - no unknown or floating sample, and the run reaches ready and all four
+       expiries
+   * - ``check-utilization``
+     - Synthesized cell area, which the floorplan stores in the database,
+       plus macro area over the core area. The area of the cells now in the
+       database is printed beside it and not judged.
+     - 46% within 1%
+   * - ``check-slvt``
+     - SLVT instances over all instances but macros, fill and tap cells.
+     - at most 32%
+   * - ``check-pins``
+     - Every port on its edge and layer, west and east ports between the
+       macro rows, north and south ports in the west 45% of their edge, and
+       ``clk`` and ``rst_n`` below every parser pin.
+     - no fault
+   * - ``check-scan-shift``
+     - A 256-bit random pattern through each of the eight chains of the
+       netlist written from the database, with ``scan_en`` and ``test_mode``
+       at 1 and both clocks at 10 ns.
+     - every bit at ``scan_out`` after exactly the chain's length in cycles,
+       inverted when the length is odd
+
+``make own-checks-fails`` plants one fault for each check in a copy of its
+input and passes only when the check fails with that fault's message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Planted fault
+   * - ``check-xstate``
+     - the reset of the banks' ``clear_done`` flag removed from a copy of the
+       RTL, so that the four readies are unknown during the state clear
+   * - ``check-utilization``
+     - a tenth cut off the east side of the core (51.1% at the floorplan)
+   * - ``check-slvt``
+     - a third of the instances swapped to their SLVT twins
+   * - ``check-pins``
+     - ``prs0_valid`` moved to the east edge, and ``scan_out[0]`` moved to the
+       east end of the south edge
+   * - ``check-scan-shift``
+     - the middle flop of chain 3 takes its scan input from two flops back,
+       so that one flop drops out of the chain
+
+Four-state simulation. Icarus does not take the RTL's assignment patterns, so
+Yosys reads the RTL with ``read_slang``, runs ``proc`` alone and writes it as
+plain Verilog. The kit's model of ``ICGx1_ASAP7_75t_R`` and our macro models
+complete the design. The translated RTL makes the output of a multiplexer
+unknown when its select is unknown, which is more pessimistic than an ``if``
+in RTL simulation. Icarus needs the Debian package ``iverilog``.
+
+Both resets fall 10 ps after power-up, so that the asynchronous clears see an
+edge, and are held for their minimum length (2.5 ns and 20 ns). The core then
+leaves reset 6.9 ns after power-up. The simulation runs twice, with the first
+``pclk`` edge at 6.0 ns and at 9.5 ns, because until that edge the ``pclk``
+side of the configuration crossing holds unknown values.
+
+Scan shift simulation. ``flow/checks/scan_netlist.tcl`` traces the chains in
+the database with the procs that the floorplan check also uses, writes their
+lengths, and writes the netlist without fill and tap cells. The scan stitch
+names each enable buffer after the net that it drives, which Verilog does not
+allow, so these buffers get a ``_buffer`` suffix in this netlist. The kit
+ships models of its RVT cells only, and LVT and SLVT cells are simulated with
+the RVT model of the same name. The models are read from the kit under
+``$FLOW_HOME``. The simulation has no delays, so a race between clock
+branches can only make a flop take the next bit early, which fails the
+check. On the placed database the simulation takes about 2.5 minutes.
+
+We ran the checks on the placed database (``make place
+PLACE_TIMING_DRIVEN=0``, with ``CHECK_DB=build/bletilla_gts/place.odb``).
+Every planted fault was caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the placed database
+   * - ``check-xstate``
+     - fails. It passes with ``pclk`` from 6.0 ns, but with ``pclk`` from
+       9.5 ns the core takes an unknown configuration word and no expiry
+       leaves.
+   * - ``check-utilization``
+     - passes, 46.0% at the floorplan (49.8% with the placed cells)
+   * - ``check-slvt``
+     - passes, 1.3% of 100,514 instances
+   * - ``check-pins``
+     - passes, 596 ports
+   * - ``check-scan-shift``
+     - passes, chains of 2,302 (six chains), 2,296 and 209 flops
+
+The failing run comes from the configuration crossing. With ``rst_n`` at its
+minimum length the core leaves reset before ``pclk`` has had an edge, while
+the request flop on the ``pclk`` side still holds its power-up value. The core
+synchronizes that value, may take the word behind it as the configuration,
+and then counts the reload as done.
