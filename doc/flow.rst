@@ -324,9 +324,10 @@ the RVT model of the same name. The models are read from the kit under
 branches can only make a flop take the next bit early, which fails the
 check. On the placed database the simulation takes about 2.5 minutes.
 
-We ran the checks on the placed database (``make place
-PLACE_TIMING_DRIVEN=0``, with ``CHECK_DB=build/bletilla_gts/place.odb``).
-Every planted fault was caught.
+We ran the checks on the placed database of the RTL and flow of commit
+ce9942f (``make place PLACE_TIMING_DRIVEN=0``, then ``make own-checks
+own-checks-fails CHECK_DB=build/bletilla_gts/place.odb``). Every planted fault
+was caught. The final database does not exist yet, so no check has run on it.
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +339,13 @@ Every planted fault was caught.
        9.5 ns the core takes an unknown configuration word and no expiry
        leaves.
    * - ``check-utilization``
-     - passes, 46.0% at the floorplan (49.8% with the placed cells)
+     - passes, 46.0% at the floorplan (49.9% with the placed cells)
    * - ``check-slvt``
-     - passes, 1.3% of 100,514 instances
+     - passes, 0.9% of 100,965 instances
    * - ``check-pins``
      - passes, 596 ports
    * - ``check-scan-shift``
-     - passes, chains of 2,302 (six chains), 2,296 and 209 flops
+     - passes, chains of 2,326 (six chains), 2,320 and 209 flops
 
 The failing run comes from the configuration crossing. With ``rst_n`` at its
 minimum length the core leaves reset before ``pclk`` has had an edge, while
