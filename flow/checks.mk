@@ -58,6 +58,7 @@ define xstate_run
 	for rise in $(3); do \
 	  timeout $(CHECK_TIMEOUT) vvp -n $(2)/sim.vvp +pclk_rise_ns=$$rise > $(2)/run_$$rise.log 2>&1; status=$$?; \
 	  grep -E '^XSTATE' $(2)/run_$$rise.log | sed -E "s/^XSTATE (PASS|FAIL):/XSTATE: pclk from $$rise ns, \1:/"; \
+	  if [ $$status -eq 124 ]; then echo "XSTATE: pclk from $$rise ns, timed out after $(CHECK_TIMEOUT) s"; fi; \
 	  if [ $$status -ne 0 ] || ! grep -q '^XSTATE PASS' $(2)/run_$$rise.log; then failed=$$((failed + 1)); fi; \
 	done > $(2)/xstate.log; \
 	if [ $$failed -eq 0 ]; then echo "XSTATE PASS: no control output unknown after reset, pclk from $(3) ns" >> $(2)/xstate.log; \
@@ -142,6 +143,7 @@ define scan_shift_run
 	$(KIT_MODELS) > $(1)/iverilog.log 2>&1 || { echo "SCAN FAIL: Icarus did not compile, see $(1)/iverilog.log"; exit 1; }
 @timeout $(CHECK_TIMEOUT) vvp -n $(1)/shift.vvp $$(cat $(1)/chains.txt) > $(1)/shift.log 2>&1; status=$$?; \
 	cat $(1)/netlist.log $(1)/shift.log > $(1)/scan.log; \
+	if [ $$status -eq 124 ]; then echo "SCAN FAIL: timed out after $(CHECK_TIMEOUT) s" >> $(1)/scan.log; fi; \
 	$(call $(2),SCAN,$(1)/scan.log,$$status,$(3))
 endef
 
