@@ -20,6 +20,8 @@ RTL := $(shell cat rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/open.tcl $(SDC)
 
+.DEFAULT_GOAL := all
+
 -include model/model.mk
 -include tb/depth.mk
 -include flow/checks.mk

@@ -264,3 +264,25 @@ integration. None is covered by a failing run yet, and each stays open.
   ``session``, ``config`` and ``reset_both``. They catch the stand-in faults
   that we planted, but not these mutants, so each still needs a better
   test.
+
+Found by the own checks and the timing runs, and not fixed at RTL freeze:
+
+- Configuration at power-up. If ``rst_n`` ends before the first ``pclk``
+  edge, the ``pclk`` side's configuration request still holds its power-up
+  value. The core synchronizes it, loads the unknown held word and counts
+  the reload as done. The own four-state check fails in this case (first
+  ``pclk`` edge at 9.5 ns) and passes when ``pclk`` starts at 6.0 ns. Until it
+  is fixed, integration must start ``pclk`` during ``presetn`` and release
+  ``rst_n`` only after two ``pclk`` edges. Listed as ``xstate_after_reset``.
+- ``SLOT_SHIFT`` of 2. Arms are accepted but never placed, and nothing
+  expires, because the link engine waits for three cycles of a low walker
+  hold, which four-tick slots never give. Values of 3 and 4 work. The
+  specification states no minimum, and no bench run covers it.
+- Netlists written from the database. The scan-enable buffers are named like
+  their nets, which Icarus rejects. The scan-shift check renames them in its
+  own copy; a hand-off netlist must be written with distinct names.
+- Throughput after r05. The registered head-table grant costs a cycle on
+  every head access, so pops, arms and cascades are slower (figures in
+  ``signoff/pending``).
+- Placed timing in r07 meets the -62 ps target by 0.2 ps, with the lane hit
+  registers of the lock table as the worst endpoints.

@@ -5,7 +5,7 @@ Each row is a run that decided something. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. The layout picture
-``bletilla_gts_place.png`` is generated from the r04 database by
+``bletilla_gts_place.png`` is generated from the r07 database by
 ``flow/cell_map.tcl`` and ``flow/cell_map.py`` (``make place``): banks blue,
 wheel orange, lock table red, expiry queues green, ingress purple, other
 logic grey, macros white.
@@ -58,3 +58,30 @@ logic grey, macros white.
      - not routed
      - 12,508 (synthesis)
      - ``r04_placement_after_rtl_fixes.rst``
+   * - r05
+     - detailed placement, registered head-table grant
+     - -507
+     - -69
+     - not run
+     - not routed
+     - not routed
+     - 12,518 (synthesis)
+     - ``r05_registered_head_grant.rst``
+   * - r06
+     - detailed placement, LVT, placement buffering
+     - -631
+     - -61
+     - not run
+     - not routed
+     - not routed
+     - 12,581 (synthesis)
+     - ``r06_lvt_and_placement_buffering.rst``
+   * - r07
+     - detailed placement, timing repair on the real paths
+     - -62
+     - -1.5
+     - not run
+     - not routed
+     - not routed
+     - 12,661 (synthesis)
+     - ``r07_placement_target_met.rst``

@@ -10,46 +10,53 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 
 ![Placed layout](runs/bletilla_gts_place.png)
 
-The design is not signed off. The layout figures come from run r04 on the RTL
-and flow of commit 325f917, the bench and mutant figures from commit 1b855f8,
-whose RTL is the same.
+The design is not signed off. The layout figures come from run r07 on the RTL
+and flow of commit 7290e38, and the bench figures from the same RTL. The mutant
+figures come from commit 1b855f8, before the timing changes of r05 to r07.
+
+The RTL is frozen at commit 7290e38. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is listed in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` |
-| Expiries per cycle, workload | 0.5 | 0.39 (open) | bench `test=workload` |
-| Cells | about 48,000 | 87,611 logic cells at `LOCK_DEPTH` 24 (open) | r04 |
-| Placed WNS at SS (func) | within 5% of the period (-62 ps) at placement, met after routing | -704 ps, TNS -249 ns (open) | r04 |
-| Placed WNS at SS (shift) | met | no violation (worst slack 5.3 ns) | r04 |
-| Utilization at the floorplan | 46% | 46.0% | r04 |
-| Outline | near 1.6:1 | 277.8 x 173.6 um core (1.6:1) | r04 |
+| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` |
+| Cells | about 48,000 | 88,747 logic cells at `LOCK_DEPTH` 24 (open) | r07 |
+| Placed WNS at SS (func) | within 5% of the period (-62 ps) at placement, met after routing | -61.8 ps, TNS -1.5 ns | r07 |
+| Placed WNS at SS (shift) | met | no violation (worst slack 5.3 ns) | r07 |
+| Utilization at the floorplan | 46% | 46.0% | r07 |
+| Outline | near 1.6:1 | 278.64 x 174.15 um core, 280.80 x 176.31 um die (1.6:1) | r07 |
 | Lock table peak occupancy | within `LOCK_DEPTH` | 12 of 24 | bench `test=workload` |
 | Bench runs | all pass | 12 of 12 | sign-off bench |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
-| SLVT share | at most 32% | 1.3% at placement | r04 |
-| Insertion delay, skew, hold, IR drop, routing, DRC, LVS | requirements 3, 7, 9 | not run yet | |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, commit 1b855f8 |
+| SLVT share | at most 32% | 1.0% at placement | r07 |
+| Control outputs known after reset (own four-state check) | none unknown | fails when the first `pclk` edge comes after `rst_n` ends (open) | `make check-xstate` |
+| Insertion delay, skew, hold, IR drop, routing, DRC, LVS | requirements 3, 7, 9 | not run yet on this netlist | |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the review table (`doc/design_review.rst`), the protocol models (`make model`),
 the RTL of every unit at full size with all 22 macros, the self-checking
-testbench and reference model, constraints for `func` and `shift`, and the
-flow through detailed placement with scan flops stitched into eight chains.
+testbench and reference model, constraints for `func` and `shift`, the flow
+through detailed placement with scan flops stitched into eight chains, and
+placed timing within the target (r07).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- throughput: the workload reaches 1.36 events and 0.39 expiries a cycle
+- throughput: the workload reaches 1.36 events and 0.33 expiries a cycle
   against 2.0 and 0.5, and several per-command rates and the cascade bound
-  miss the specification;
+  miss the specification; the registered head-table grant of r05 made pops
+  and cascades slower;
 - size: the synthesized netlist is about 1.8 times the planned 48,000 cells;
   the locked limits give 96,000 as the planned size, which misstates the
   requirements and is listed too;
-- placed timing misses the -62 ps target: the worst path is the same-cycle
-  head-table grant between the banks and the wheel (r04);
-- clock tree, routing, GDS and the full sign-off run have not been run.
+- the own four-state check fails when `pclk` starts late (see
+  `doc/design_review.rst`);
+- clock tree, routing, GDS and the full sign-off run have not been run on
+  this netlist.
 
 ## Use
 
