@@ -25,6 +25,7 @@ FLOW_COMMON := flow/setup.tcl flow/open.tcl $(SDC)
 -include model/model.mk
 -include tb/depth.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 .PHONY: all synth floorplan global-place place flow-ci check-rtl-list \
 	check-constraints check-floorplan check-floorplan-fails clean-flow
