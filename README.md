@@ -11,8 +11,8 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 ![Placed layout](runs/bletilla_gts_place.png)
 
 The design is not signed off. The layout figures come from run r07 on the RTL
-and flow of commit 7290e38, and the bench figures from the same RTL. The mutant
-figures come from commit 1b855f8, before the timing changes of r05 to r07.
+and flow of commit 7290e38, and the bench and mutant figures from the same RTL
+(CI run of commit a3dcdb0).
 
 The RTL is frozen at commit 7290e38. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is listed in `runs/`.
@@ -30,7 +30,7 @@ report, a review finding or a failing test, and is listed in `runs/`.
 | Outline | near 1.6:1 | 278.64 x 174.15 um core, 280.80 x 176.31 um die (1.6:1) | r07 |
 | Lock table peak occupancy | within `LOCK_DEPTH` | 12 of 24 | bench `test=workload` |
 | Bench runs | all pass | 12 of 12 | sign-off bench |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, commit 1b855f8 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants, commit a3dcdb0 |
 | SLVT share | at most 32% | 1.0% at placement | r07 |
 | Control outputs known after reset (own four-state check) | none unknown | fails when the first `pclk` edge comes after `rst_n` ends (open) | `make check-xstate` |
 | Insertion delay, skew, hold, IR drop, routing, DRC, LVS | requirements 3, 7, 9 | not run yet on this netlist | |
