@@ -4,11 +4,6 @@ set_input_delay {*}[at_mean_arrival clk] -max [expr {0.2 * $clk_period}] $test_i
 set_input_delay {*}[at_mean_arrival clk] -min 0 $test_inputs
 set_input_delay {*}[at_mean_arrival pclk] -max [expr {0.2 * $pclk_period}] -add_delay $test_inputs
 set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay $test_inputs
-# The tester drives the scan controls in step with the clock of the chain that
-# they serve, so an arrival timed from one clock is no path to registers of the other.
-set_false_path -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
-# Scan controls timed from clk reach pclk registers only in step with pclk, see above.
-set_false_path -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
 
 # CHAINS
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
