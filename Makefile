@@ -113,3 +113,5 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/ci_early -j $(THREADS)
 
 ci: ci-function ci-early
+
+-include flow/backend.mk

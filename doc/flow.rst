@@ -37,8 +37,9 @@ Stages
 that are not used, and is read by Yosys and OpenROAD alike. ``flow/open.tcl``
 reads the LEFs and the Liberty of each corner. The thread count is the make
 variable ``THREADS`` (8 by default), and ``PLACE_DENSITY`` sets the target
-density of global placement (0.60 by default). Cts, route, final and the views
-will follow as further stages in the same form.
+density of global placement (0.60 by default). The stages after placement are
+in ``flow/backend.mk`` and are described under *Clock tree* and *Routing and
+GDS* below. The hand-off views will follow in the same form.
 
 Synthesis
 ---------
@@ -227,3 +228,83 @@ about half an hour at this size.
 
 ``make check-floorplan-fails`` moves ``prs0_valid`` to the east edge in a copy
 of the database and expects the check to fail.
+
+Clock tree
+----------
+
+``make cts`` runs ``flow/cts.tcl`` on the placed database and writes
+``cts.odb``.
+
+- The clock wire parasitics are those of M5, the lowest clock layer that
+  passes over the macros.
+- The 28 clock pins of the 22 macros are taken off ``clk`` before the tree is
+  built, so that the tree builder does not balance them as sinks of their own.
+- The stock tree builder works from the ``clk`` pin with SLVT buffers
+  (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12f`` below). It gives the 81
+  clock gates a branch of their own and balances the gated branches.
+- Each macro then gets a ``BUFx16f`` leaf (``clkbuf_macro_N``) at its clock
+  pins, driven from the parent of the nearest register leaf that reaches the
+  pin through buffers only. A macro is therefore never clocked behind a clock
+  gate, and its 25 fF pins load no register leaf.
+- The SDC is read again with the tree built, because the port budgets count
+  from the mean arrival at the registers. Hold is repaired with a 5 ps margin,
+  then setup for ten passes on the worst endpoint, then hold again.
+
+``make clock-tree-check`` measures the tree at SS and at FF, one corner a
+session (``flow/clock_tree_check.tcl``). The sinks are every edge-triggered
+register on ``clk`` and every macro clock pin. The latency of a sink is the
+late arrival of the rising ``clk`` edge at its pin, with the derates of the
+SDC, and the skew is the spread of those latencies. The check fails above
+350 ps of insertion delay or 80 ps of skew, and also when the corner's
+libraries are not the ones loaded, when no register or macro is found, or
+when a sink has no arrival. ``make clock-tree-check-fails`` takes the write
+clock pin of the time-expiry queue macro off its net in a copy of the
+database and expects the check to fail on that sink.
+
+Routing and GDS
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result
+   * - ``make global-route``
+     - ``flow/global_route.tcl``
+     - ``groute.odb``, congestion reports
+   * - ``make route``
+     - ``flow/detail_route.tcl``
+     - ``route.odb``, ``reports/route_drc.rpt``
+   * - ``make eco``
+     - ``flow/eco.tcl``
+     - ``eco.odb``
+   * - ``make finish``
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``final.def``
+   * - ``make gds``
+     - ``flow/gds.py``
+     - ``final.gds``
+
+- Global routing uses M1 to M7 for signals and M4 to M7 for the clock. M1 is
+  reduced by 80% because it holds the cell pins and rails, and the other
+  layers by the platform's 25%. The design is repaired for slew, capacitance
+  and fanout on global-route parasitics, then for hold and setup as after the
+  tree, each followed by incremental routing of the nets that moved.
+- Detailed routing is bounded to M1 to M7. The kit has no diode cell, so
+  antenna violations are mended with jumpers and routed again, at most three
+  times.
+- The ECO stage extracts the routed parasitics, repairs slew, setup and hold,
+  moves only new and resized cells, destroys the wires of every net on a
+  changed cell and routes those nets again, globally and in detail.
+- Filler cells are placed last. They add only M1 rails, which the grid
+  already has.
+- The GDS is written by KLayout from ``$PYTHON_EXE``. It reads the DEF with
+  the layer map of the kit's technology file and the kit's LEFs, then merges
+  the standard-cell GDS of the kit, all by path under ``$FLOW_HOME``. The kit
+  has no layout for the SRAM macros, so their cells stay empty, and any other
+  empty or orphan cell fails the step.
+
+``make signoff`` removes every database, builds again from synthesis to GDS,
+runs the sign-off command into ``build/signoff/full`` and then the project's
+own checks, the clock tree check among them.

@@ -8,9 +8,17 @@ if {[info exists ::env(REPORT_STAGE)]} {
   set stage $::env(REPORT_STAGE)
 }
 read_db [file join $build_dir $stage.odb]
+if {$stage ne "place"} {
+  set clock_tree_built 1
+}
 read_sdc [file join $root constraints $mode.sdc]
 source [file join $platform setRC.tcl]
-estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+if {$stage in {place cts}} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 
 set report [open [file join $report_dir ${stage}_$mode.txt] w]
 

@@ -4,7 +4,10 @@ Runs
 Each row is a run that decided something. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
-typical only, so every slack here is an estimate. The layout picture
+typical only, so every slack here is an estimate. From r12 on, the
+clock is propagated, with the M5 clock wire estimate up to the tree and
+global-route parasitics after it. Hold is the worst hold slack of the flow's
+own session, which loads SS and FF together. The layout picture
 ``bletilla_gts_place.png`` is generated from the r04 database by
 ``flow/cell_map.tcl`` and ``flow/cell_map.py`` (``make place``): banks blue,
 wheel orange, lock table red, expiry queues green, ingress purple, other
@@ -58,3 +61,39 @@ logic grey, macros white.
      - not routed
      - 12,508 (synthesis)
      - ``r04_placement_after_rtl_fixes.rst``
+   * - r10
+     - clock tree, LVT buffers
+     - not measured
+     - not measured
+     - repaired (1,430 buffers)
+     - not routed
+     - not routed
+     - 
+     - ``r10_first_clock_tree.rst``
+   * - r11
+     - clock tree, SLVT buffers
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - 
+     - ``r11_slvt_clock_tree.rst``
+   * - r12
+     - clock tree, macro leaves
+     - -723
+     - -282
+     - -1 ps (flow constraints, FF)
+     - not routed
+     - not routed
+     - 
+     - ``r12_macro_clock_leaves.rst``
+   * - r13
+     - global route
+     - -951
+     - -370
+     - +5 ps (flow constraints, FF)
+     - 0
+     - not routed
+     - 15,116
+     - ``r13_global_route.rst``

@@ -1,0 +1,83 @@
+PYTHON_EXE ?= python3
+
+.PHONY: cts global-route route eco finish gds clock-tree-check clock-tree-check-fails \
+	route-image clean-backend signoff
+
+# CLOCK TREE
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_COMMON) flow/cts.tcl
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@grep -E "^CTS:|worst slack|^tns" $(LOGS)/cts.log | tail -4
+
+cts: $(BUILD)/cts.odb
+
+# Insertion delay and skew over every register and macro clock pin, one corner a session.
+$(REPORTS)/clock_tree_%.txt: $(BUILD)/cts.odb flow/clock_tree_check.tcl
+	CHECK_CORNER=$* CHECK_DB=$< $(OPENROAD) flow/clock_tree_check.tcl > $(LOGS)/clock_tree_$*.log 2>&1; \
+		grep CLOCK_TREE $(LOGS)/clock_tree_$*.log > $@.part; cat $@.part; \
+		grep -q "CLOCK_TREE PASS $*" $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+clock-tree-check: $(REPORTS)/clock_tree_slow.txt $(REPORTS)/clock_tree_fast.txt
+
+# A copy of the tree with one macro clock pin left open must fail the check.
+clock-tree-check-fails: $(BUILD)/cts.odb flow/clock_tree_check.tcl flow/plant_open_clock.tcl
+	CHECK_DB=$< BAD_DB=$(BUILD)/bad_clock.odb $(OPENROAD) flow/plant_open_clock.tcl > $(LOGS)/plant_open_clock.log 2>&1
+	CHECK_CORNER=slow CHECK_DB=$(BUILD)/bad_clock.odb $(OPENROAD) flow/clock_tree_check.tcl \
+		> $(LOGS)/clock_tree_bad.log 2>&1; status=$$?; \
+		grep CLOCK_TREE $(LOGS)/clock_tree_bad.log; \
+		test $$status -ne 0 && grep -q "CLOCK_TREE FAIL slow" $(LOGS)/clock_tree_bad.log && \
+		grep -q "macro .* has no clk arrival" $(LOGS)/clock_tree_bad.log
+
+# ROUTING
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.tcl
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || { tail -20 $(LOGS)/global_route.log; exit 1; }
+	@grep -E "^Total|worst slack|^tns" $(LOGS)/global_route.log | tail -6
+
+global-route: $(BUILD)/groute.odb
+
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(FLOW_COMMON) flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || { tail -20 $(LOGS)/detail_route.log; exit 1; }
+	@grep -E "DRT-0199|Total wire length|Design area" $(LOGS)/detail_route.log | tail -4
+
+route: $(BUILD)/route.odb
+
+# ECO
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(FLOW_COMMON) flow/eco.tcl
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@grep -E "^ECO:|worst slack|DRT-0199" $(LOGS)/eco.log | tail -6
+
+eco: $(BUILD)/eco.odb
+
+# FINAL DATABASE AND GDS
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco.odb $(FLOW_COMMON) flow/finish.tcl
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+
+finish: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+gds: $(BUILD)/final.gds
+
+# The picture is drawn from the routed cells in the same way as the placed one.
+$(REPORTS)/final.png: $(BUILD)/final.odb flow/cell_map.tcl flow/cell_map.py
+	IMAGE_DB=$< MAP_FILE=$(REPORTS)/final_cells.txt $(OPENROAD) flow/cell_map.tcl > $(LOGS)/final_image.log 2>&1
+	$(PYTHON_EXE) flow/cell_map.py $(REPORTS)/final_cells.txt $@
+
+route-image: $(REPORTS)/final.png
+
+clean-backend:
+	rm -f $(BUILD)/cts.odb $(BUILD)/groute.odb $(BUILD)/route.odb $(BUILD)/eco.odb \
+		$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
+
+# SIGN-OFF
+# A clean build from synthesis to GDS, the sign-off run on it, then the
+# project's own checks.
+signoff:
+	$(MAKE) clean-flow clean-backend
+	$(MAKE) gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
+	$(MAKE) clock-tree-check clock-tree-check-fails
+	@grep -qs '^own-checks:' flow/checks.mk || { echo "flow/checks.mk has no own-checks target"; exit 1; }
+	$(MAKE) own-checks
