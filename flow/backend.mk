@@ -60,10 +60,9 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 
 gds: $(BUILD)/final.gds
 
-# The picture is drawn from the routed cells in the same way as the placed one.
-$(REPORTS)/final.png: $(BUILD)/final.odb flow/cell_map.tcl flow/cell_map.py
-	IMAGE_DB=$< MAP_FILE=$(REPORTS)/final_cells.txt $(OPENROAD) flow/cell_map.tcl > $(LOGS)/final_image.log 2>&1
-	$(PYTHON_EXE) flow/cell_map.py $(REPORTS)/final_cells.txt $@
+# The routed picture shows the metal layers of the GDS.
+$(REPORTS)/final.png: $(BUILD)/final.gds flow/route_image.py
+	$(PYTHON_EXE) flow/route_image.py $< $@ > $(LOGS)/final_image.log 2>&1 || { tail -20 $(LOGS)/final_image.log; exit 1; }
 
 route-image: $(REPORTS)/final.png
 

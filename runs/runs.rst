@@ -97,3 +97,12 @@ logic grey, macros white.
      - not routed
      - 15,116
      - ``r13_global_route.rst``
+   * - r14
+     - detailed route, stopped on memory
+     -
+     -
+     -
+     - 0 (M2 to M7)
+     - not routed
+     - 15,116
+     - ``r14_detailed_route_memory.rst``

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] open.tcl]
+set clock_tree_built 1
+load_stage groute
+
+# ROUTING LAYERS
+# With M1 open to signal wires the router grew past 15 GB within its first
+# iteration, so signals are routed again globally on M2 to M7 and M1 keeps
+# only the cell pins and rails.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -verbose
+
+# DETAILED ROUTE
+set route_args [list \
+  -output_drc [file join $report_dir route_drc.rpt] \
+  -droute_end_iter 64 \
+  -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# The kit has no diode cell, so violations are mended with jumpers and routed again.
+set antenna_rounds 0
+while {[check_antennas -report_file [file join $report_dir route_antennas.rpt]] && $antenna_rounds < 3} {
+  repair_antennas -jumper_only
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+
+# CHECKS
+if {![design_is_routed]} {
+  error "ROUTE: unrouted nets remain"
+}
+global_connect
+report_design_area
+
+write_db [file join $build_dir route.odb]

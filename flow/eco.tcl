@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] open.tcl]
+set clock_tree_built 1
+load_stage route
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+set spef [file join $build_dir route.spef]
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# PLACEMENT BEFORE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# One TIEHI cell drove 101 pins over the whole die (the set pins of the
+# synchronizers among them), with 4 ns of slew, so each tie load gets its own
+# cell first.
+global_route -start_incremental
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
+repair_design
+set repair_passes 10
+if {[info exists ::env(REPAIR_PASSES)]} {
+  set repair_passes $::env(REPAIR_PASSES)
+}
+repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes $repair_passes
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# LEGALIZATION
+# Untouched cells are locked so that only new and resized cells move, and
+# then released again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# NETS TO ROUTE AGAIN
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
+
+# DETAILED ROUTE
+# The layers come from set_routing_layers (M1 to M7) when the stage is loaded.
+set route_args [list \
+  -output_drc [file join $report_dir eco_drc.rpt] \
+  -droute_end_iter 64 \
+  -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas -report_file [file join $report_dir eco_antennas.rpt]] && $antenna_rounds < 3} {
+  repair_antennas -jumper_only
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+if {![design_is_routed]} {
+  error "ECO: unrouted nets remain"
+}
+global_connect
+
+write_db [file join $build_dir eco.odb]
