@@ -57,6 +57,28 @@ foreach {row_name row} [list north $north_row south $south_row] {
       set y $core_bottom
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+    # The macro pins are 24 nm squares on M4, on a 48 nm grid of their own.
+    # The macro is moved off the core edge until they sit on the M4 tracks, or
+    # the router cannot reach them without jogs.
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set box [$iterm getBBox]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      break
+    }
+    set offset [expr {round(0.012 * $dbu)}]
+    set pitch [expr {round(0.048 * $dbu)}]
+    set residual [expr {($pin_y - $offset) % $pitch}]
+    if {$residual != 0} {
+      if {$row_name eq "north"} {
+        set y [expr {$y - double($residual) / $dbu}]
+      } else {
+        set y [expr {$y + double($pitch - $residual) / $dbu}]
+      }
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    }
     set x [expr {$x + $width}]
   }
 }

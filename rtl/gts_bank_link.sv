@@ -435,7 +435,21 @@ module gts_bank_link
   // halt) would otherwise hold back arms and modifies, whose list credits
   // only return once they are placed. The round-robin grant reaches every
   // bank within eight requests, so ten without a grant mean the queue is full.
-  assign pop_abandon = (phase == L_POP_RESERVE) && (&rsv_wait) && !pop_ready && (op_count != 3'd0);
+  // The request is withdrawn one cycle before the pop is dropped. A grant that
+  // meets the withdrawal is then seen in rsv_have, and the pop goes on.
+  logic pop_withdraw;
+  logic withdrawn;
+
+  assign pop_withdraw = (phase == L_POP_RESERVE) && (&rsv_wait) && !pop_ready && (op_count != 3'd0);
+  assign pop_abandon  = (phase == L_POP_RESERVE) && withdrawn && !pop_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      withdrawn <= 1'b0;
+    end else begin
+      withdrawn <= pop_withdraw;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase != L_POP_RESERVE) begin
@@ -700,7 +714,7 @@ module gts_bank_link
     end else begin
       if (phase == L_POP_HEAD_DATA && head_rdata[WORD_W] && pop_reserve) begin
         rsv_req[pop_from_session] <= 1'b1;
-      end else if (pop_abandon) begin
+      end else if (pop_withdraw) begin
         rsv_req <= '0;
       end else begin
         rsv_req <= rsv_req & ~rsv_gnt;
