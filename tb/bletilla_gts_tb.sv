@@ -2057,6 +2057,7 @@ module bletilla_gts_tb;
   // TEST: RESET_BOTH
   task automatic test_reset_both();
     bit [31:0] value;
+    bit [11:0] counters[6] = '{REG_EXPIRED, REG_LOCK_PEAK, REG_REJECTED, REG_LATE_FILLS, REG_LOCK_PEAK, REG_EXPIRED};
 
     model.strict = 0;
     model.bound = 64;
@@ -2076,6 +2077,10 @@ module bletilla_gts_tb;
       auto_all(1'b1);
       wait_cycles(rng.between(300, 900));
       auto_all(1'b0);
+      apb_read(REG_LOCK_PEAK, value);
+      if (value == 0)
+        error("LOCK_PEAK reads zero before the resets, so the first reads after them prove nothing");
+
       // rst_n is released first in even rounds, presetn in odd ones
       begin
         real phase;
@@ -2086,14 +2091,15 @@ module bletilla_gts_tb;
       wait (pulse_done);
       wait (presetn);
 
-      // First accesses after both resets. The counts from before the resets
-      // must not show, even before the core has sent its first status word.
-      apb_read(REG_EXPIRED, value);
-      if (value != 0)
-        error($sformatf("EXPIRED reads %0d in the first access after both resets", value));
-      apb_read(REG_REJECTED, value);
-      if (value != 0)
-        error($sformatf("REJECTED reads %0d in the second access after both resets", value));
+      // First accesses after both resets, back to back. The counts from before
+      // the resets must not show, even before the core has sent its first
+      // status word. The first response is registered while the APB side
+      // still leaves reset, so the second and later ones carry the test.
+      foreach (counters[i]) begin
+        apb_read(counters[i], value);
+        if (value != 0)
+          error($sformatf("register 0x%03h reads %0d in access %0d after both resets", counters[i], value, i + 1));
+      end
 
       wait_cycles(2);
       wait_ready();
