@@ -171,6 +171,7 @@ module bletilla_gts_tb;
   longint      first_ready[4];
   bit          pulse_done = 1'b1;
   longint      reset_seen_cycle = 0;
+  longint      release_cycle = 0;
   bit          apb_held = 1'b0;       // the last access waited through presetn
   realtime     presetn_rise_time = 0;
   realtime     ready_time = 0;
@@ -287,7 +288,10 @@ module bletilla_gts_tb;
       quiet_until = cycle + CLEAR_CYCLES;
     end else if (core_in_reset && judge) begin
       core_in_reset = 1'b0;
-      quiet_until = cycle + CLEAR_CYCLES;
+      release_cycle = cycle;
+      // In test mode the clear starts at the release itself, with no
+      // synchronizer cycles ahead of it, so ready may rise CLEAR_CYCLES later.
+      quiet_until = cycle + CLEAR_CYCLES - (test_mode ? 1 : 0);
       ready_cycle = 0;
       for (int ch = 0; ch < 4; ch++)
         first_ready[ch] = 0;
@@ -1152,7 +1156,45 @@ module bletilla_gts_tb;
         cancel(k % 2, background[k]);
     end
 
+    // Fill around the commit of its order, the commit waiting for the last
+    // token. TOKEN_RATE 0 freezes a bucket of one token, so exactly one of the
+    // bait and the order queued behind it can leave: the bait if its commit
+    // wins, else the second order on the token that the dropped commit returns.
     credit_mode = CREDIT_PROMPT;
+    wait_cycles(32);
+    for (int offset = -8; offset <= 4; offset++) begin
+      int     bait;
+      int     second;
+      longint count_before;
+      market = MKT_HALT;
+      apb_write(REG_TOKEN_DEPTH, 32'd1);
+      apb_write(REG_TOKEN_RATE, 32'h0100);
+      pclk_cycles(4);
+      apb_write(REG_TOKEN_RATE, 32'h0000);
+      pclk_cycles(8);
+      bait = take_handle((offset + 16) % BANKS);
+      second = take_handle((offset + 17) % BANKS);
+      queue_bait(bait);
+      queue_bait(second);
+      count_before = msg_count;
+      if (offset < 0) begin
+        fill(bait, 1'b1);
+        wait_cycles(-offset);
+        market = MKT_OPEN;
+      end else begin
+        market = MKT_OPEN;
+        wait_cycles(offset);
+        fill(bait, 1'b1);
+      end
+      wait_cycles(64);
+      if (msg_count != count_before + 1)
+        error($sformatf("%0d expiries on one token with the fill at offset %0d", msg_count - count_before, offset));
+      apb_write(REG_TOKEN_RATE, 32'hFFFF);
+      apb_write(REG_TOKEN_DEPTH, 32'd255);
+      pclk_cycles(8);
+      wait_owed(1'b0, 400);
+    end
+
     finish_run(now_tick + 48'd256, 48'd16, 1'b1);
   endtask
 
@@ -1421,6 +1463,25 @@ module bletilla_gts_tb;
              model.session_expired);
     $display("FIGURE session_drain_cycles %0d", cycle - close_at);
     $display("FIGURE session_time_lateness_max %0d", time_lateness);
+
+    // Market states 5 to 7 read as open. Time orders fall due in each and must
+    // leave, and the second close below comes from state 7.
+    for (int state = 5; state < 8; state++) begin
+      longint count_before;
+      int     waited;
+      for (int k = 0; k < 8; k++)
+        arm(k % 2, take_handle(k), 1'b0, now_tick + 48'd40);
+      wait_idle();
+      market = 3'(state);
+      count_before = msg_count;
+      waited = 0;
+      while (msg_count < count_before + 8 && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (msg_count < count_before + 8)
+        error($sformatf("%0d of 8 due orders left while the market state read %0d", msg_count - count_before, state));
+    end
 
     // the second close takes the orders armed during the first drain
     market = MKT_CLOSED;
@@ -1825,7 +1886,13 @@ module bletilla_gts_tb;
     for (int waited = 0; waited < 16000 && (!tick_reached(now_tick, far) || model.owed(now_tick, 1'b0) > 0); waited += 64)
       wait_cycles(64);
     $display("FIGURE link_lateness_max %0d", model.max_lateness);
-    finish_run(now_tick + 48'd64, 48'd1, 1'b1);
+
+    // arms on the even banks alone, so that their inserts meet at the head tables of one parity
+    run_time('0, 0);
+    for (int k = 0; k < 256; k++)
+      arm(k % 2, take_handle(2 * (k % 4)), 1'b0, now_tick + 48'd100 + 48'(k % 64));
+    wait_idle();
+    finish_run(now_tick + 48'd256, 48'd1, 1'b1);
   endtask
 
   // rst_n cut into each cycle of a SLOT_SHIFT transfer, after odd and even numbers of writes.
@@ -2119,20 +2186,78 @@ module bletilla_gts_tb;
       if (value[1:0] != 2'b01)
         error($sformatf("STATUS reads 0x%0h after both resets", value));
 
-      // the book left by the commands accepted after ready expires with RUN set
+      // Arms while RUN is still clear and the time count moves a slot every
+      // cycle. Half are due at once and half lie more than a revolution
+      // ahead, and each expires, none before its tick, once RUN is set.
       credit_mode = CREDIT_PROMPT;
-      for (int k = 0; k < 16; k++)
-        arm(k % 2, take_handle(k % BANKS), 1'b0, now_tick + 48'd5);
+      run_time(48'd1 << 10, 1);
+      wait_cycles(rng.between(1, 12));
+      for (int k = 0; k < 16; k++) begin
+        arm(k % 2, take_handle(k % BANKS), 1'b0, k < 8 ? now_tick + 48'd5 : now_tick + (48'd300 << 10));
+        wait_cycles(3);
+      end
       wait_idle();
+      run_time('0, 0);
       apb_write(REG_CTRL, 32'h1);
       pclk_cycles(8);
-      drain_book(now_tick + 48'd8192, 48'd16, 1'b1);
+      drain_book(now_tick + (48'd320 << 10), 48'd1024, 1'b1);
       if (model.live_count() != 0)
         error($sformatf("%0d orders still armed after the drain", model.live_count()));
       check_counters();
     end
 
-    finish_run(now_tick + 48'd256, 48'd8, 1'b1);
+    test_mode_resets();
+    apb_write(REG_CTRL, 32'h1);
+    pclk_cycles(8);
+    for (int k = 0; k < 16; k++)
+      arm(k % 2, take_handle(k % BANKS), 1'b0, now_tick + 48'd5);
+    wait_idle();
+    finish_run(now_tick + 48'd2048, 48'd8, 1'b1);
+  endtask
+
+  // The same pulses of rst_n and presetn, first in normal and then in test
+  // mode. Test mode bypasses the two synchronizer stages and the unit reset
+  // registers, so the ports are ready three clk cycles sooner and pready
+  // rises two pclk cycles sooner.
+  task automatic test_mode_resets();
+    longint core_gap[2];
+    int     apb_gap[2];
+
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      @(posedge clk);
+      #(0.3);
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      #(0.3);
+      rst_n = 1'b1;
+      wait_ready();
+      core_gap[mode] = ready_cycle - release_cycle;
+
+      @(posedge pclk);
+      #(1.0);
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      #(1.0);
+      presetn = 1'b1;
+      apb_gap[mode] = 0;
+      while (apb_pready !== 1'b1 && apb_gap[mode] < 16) begin
+        @(posedge pclk);
+        #(APB_SAMPLE_NS);
+        apb_gap[mode]++;
+      end
+      pclk_cycles(12);
+    end
+    test_mode = 1'b0;
+
+    $display("reset_both: ready %0d and %0d clk cycles after rst_n, pready %0d and %0d pclk cycles after presetn",
+             core_gap[0], core_gap[1], apb_gap[0], apb_gap[1]);
+    if (core_gap[0] - core_gap[1] != 3)
+      error($sformatf("ports ready %0d clk cycles after rst_n in test mode and %0d in normal mode", core_gap[1],
+                      core_gap[0]));
+    if (apb_gap[0] - apb_gap[1] != 2)
+      error($sformatf("pready high %0d pclk cycles after presetn in test mode and %0d in normal mode", apb_gap[1],
+                      apb_gap[0]));
   endtask
 
   // TEST: CONFIG
