@@ -108,7 +108,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: ci ci-function ci-flow ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals --out build/signoff/ci_function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_function -j $(THREADS)
 
 ci-flow:
 	$(MAKE) flow-ci PLACE_TIMING_DRIVEN=0
