@@ -1589,6 +1589,52 @@ module bletilla_gts_tb;
     model.bound = bound_was;
   endtask
 
+  // Expiries from every bank while partial fills, marks and modifies of other
+  // orders keep banks 4 to 7 busy. Confirms wait behind those events, so the
+  // commits hold all their entries, and the banks release event entries in
+  // the same cycles. Full fills of some of the expiring orders race their
+  // commits.
+  task automatic crowded_commit_case();
+    int        due_handles[$];
+    int        held[$];
+    bit [47:0] due;
+    bit        strict_was;
+    int        bound_was;
+
+    strict_was = model.strict;
+    bound_was = model.bound;
+    model.strict = 0;
+    model.bound = 64;
+    run_time('0, 0);
+    credit_mode = CREDIT_PROMPT;
+    due = now_tick + 48'd400;
+    for (int i = 0; i < 192; i++) begin
+      due_handles.push_back(take_handle(i % BANKS));
+      arm(i % 2, due_handles[i], 1'b0, due + 48'(i % 8));
+    end
+    for (int i = 0; i < 128; i++) begin
+      held.push_back(take_handle(4 + i % 4));
+      arm(i % 2, held[i], 1'b0, due + 48'd5000);
+    end
+    wait_idle();
+    wait_cycles(16);
+
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 128; i++) begin
+        fill(held[i], 1'b0);
+        trigger(held[i], 1'b0);
+        modify((i + round) % 2, held[i], 1'b0, due + 48'd5000 + 48'(round));
+        if (i % 4 == round)
+          fill(due_handles[(round * 32 + i / 4) % 192], 1'b1);
+      end
+    end
+    now_tick = due + (48'd2 << model.slot_shift);
+    wait_idle();
+    wait_owed(1'b0, 8000);
+    model.strict = strict_was;
+    model.bound = bound_was;
+  endtask
+
   task automatic test_collide();
     int        held[$];
     bit [31:0] value;
@@ -1805,6 +1851,7 @@ module bletilla_gts_tb;
     end
 
     crowded_lock_case(6);
+    crowded_commit_case();
 
     wait_cycles(32);
     apb_read(REG_REJECTED, value);
