@@ -255,15 +255,14 @@ integration. None is covered by a failing run yet, and each stays open.
   refused that could have been granted. Only throughput is affected.
 - Transmit credits. The credit counter has no guard against a receiver that
   returns more than the 8 credits it was given.
-- Mutants that survive the current draw (28 of 30 and 17 of 20 caught): the
-  reset value of a head-table read arbiter's pointer (the specification
-  states no order among banks on one port), the link queue's bound in
-  ``replace_queued``, the session-empty test in the list engine (a bank that
-  pops an empty list loses only time), and two faults in the status
-  crossing's capture condition. Tests were added for each in ``cascade``,
-  ``session``, ``config`` and ``reset_both``. They catch the stand-in faults
-  that we planted, but not these mutants, so each still needs a better
-  test.
+- Mutants that survive the draw at commit f8da371 (27 of 30 and 19 of 20
+  caught): the reset value of a head-table read arbiter's pointer (the
+  specification states no order among banks on one port), the link queue's
+  bound in ``replace_queued``, the session-empty test in the list engine (a
+  bank that pops an empty list loses only time), and a commit entry released
+  by any release of one bank (``cm_release``). The capture condition of the
+  status crossing stuck at 1 is caught by ``reset_both``, which now reads
+  every status counter back to back right after both resets.
 
 Found by the own checks and the timing runs, and not fixed at RTL freeze:
 

@@ -11,8 +11,10 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 ![Placed layout](runs/bletilla_gts_place.png)
 
 The design is not signed off. The layout figures come from run r07 on the RTL
-and flow of commit 7290e38, and the bench and mutant figures from the same RTL
-(CI run of commit a3dcdb0).
+and flow of commit 7290e38, the bench figures from the same RTL (CI run of
+commit a3dcdb0), and the mutant figures from commit f8da371, whose RTL is the
+same. The coverage figures come from the bench of f8da371 on the RTL of commit
+a89dc29, before the freeze.
 
 The RTL is frozen at commit 7290e38. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is listed in `runs/`.
@@ -30,7 +32,8 @@ report, a review finding or a failing test, and is listed in `runs/`.
 | Outline | near 1.6:1 | 278.64 x 174.15 um core, 280.80 x 176.31 um die (1.6:1) | r07 |
 | Lock table peak occupancy | within `LOCK_DEPTH` | 12 of 24 | bench `test=workload` |
 | Bench runs | all pass | 12 of 12 | sign-off bench |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants, commit a3dcdb0 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Line and branch coverage | 90% each | 100% of lines and 99.8% of branches before the RTL freeze; not measured on the frozen RTL, where `test=reset_apb` fails in the coverage build (open) | sign-off coverage |
 | SLVT share | at most 32% | 1.0% at placement | r07 |
 | Control outputs known after reset (own four-state check) | none unknown | fails when the first `pclk` edge comes after `rst_n` ends (open) | `make check-xstate` |
 | Insertion delay, skew, hold, IR drop, routing, DRC, LVS | requirements 3, 7, 9 | not run yet on this netlist | |
@@ -67,7 +70,7 @@ needs and does not contain.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` (about 27 minutes on the build machine at commit 1b855f8) |
-| `make ci` | `signoff` on lock, design, bench, mutants and goals; the flow through global placement with its checks; the early sign-off run |
+| `make ci` | `signoff` on lock, design, bench, coverage, mutants and goals; the flow through global placement with its checks; the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
