@@ -73,11 +73,15 @@ foreach {row_name row} [list north $north_row south $south_row] {
     set residual [expr {($pin_y - $offset) % $pitch}]
     if {$residual != 0} {
       if {$row_name eq "north"} {
-        set y [expr {$y - double($residual) / $dbu}]
+        set shift [expr {-$residual}]
       } else {
-        set y [expr {$y + double($pitch - $residual) / $dbu}]
+        set shift [expr {$pitch - $residual}]
       }
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+      lassign [$inst getLocation] location_x location_y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $location_x [expr {$location_y + $shift}]
+      $inst setPlacementStatus $status
     }
     set x [expr {$x + $width}]
   }
