@@ -209,12 +209,13 @@ Every run named above is in the testbench and passes its functional checks.
 Four fixes are in the design but their figures still miss the specification,
 and each miss is listed in ``signoff/pending`` with its figure:
 
-- DR-10 and DR-14: the list engine runs one operation at a time, so an insert
-  holds it for five to six cycles and a pop for five. Arms reach 1.82 a cycle,
-  moving modifies 0.80 and expiries from one bank 0.20.
-- DR-13: a level 1 cascade of 2,048 orders takes 2,411 cycles against the
+- DR-10 and DR-14: the list engine runs one operation at a time, and since
+  the registered head-table grant of r05 each head access takes three cycles,
+  so an insert holds it for six to eight cycles and a pop for seven. Arms
+  reach 1.50 a cycle, moving modifies 0.65 and expiries from one bank 0.14.
+- DR-13: a level 1 cascade of 2,048 orders takes 3,278 cycles against the
   bound of 1,072, for the same reason.
-- S-5: the workload sends 0.39 expiries a cycle against 0.5, while the
+- S-5: the workload sends 0.33 expiries a cycle against 0.5, while the
   ``rates`` run reaches 0.50 with expiries spread over the banks and no other
   traffic. Under the workload the pops wait behind events at the state port
   and behind placements in the list engine. Whether commit entries also wait
@@ -285,3 +286,9 @@ Found by the own checks and the timing runs, and not fixed at RTL freeze:
   ``signoff/pending``).
 - Placed timing in r07 meets the -62 ps target by 0.2 ps, with the lane hit
   registers of the lock table as the worst endpoints.
+- Lost reservation (found by the bench run ``collide``, fixed in 3ea6942).
+  After r05 a pop used its reservation only once registered, so a grant in
+  the cycle that the pop was dropped was lost, and the time queue stopped
+  behind an entry that was never written. The request is now withdrawn one
+  cycle before the pop is dropped.
+

@@ -780,19 +780,24 @@ Outline at the estimate:
 - utilization 15,161 / 33,012 = 45.9%
 - die 231.98 x 145.80 um, with 1.08 um on each side for the pins
 
-Outline at RTL freeze (commit 7290e38, run r07). The synthesized cell area is
-12,661 um2 in the library's footprints, 88,747 logic cells and 9,089 buffers:
+Outline at RTL freeze (commit 3ea6942, run r08). The synthesized cell area is
+12,678 um2 in the library's footprints, 88,835 logic cells and 9,126 buffers:
 
-- core area (12,661 + 9,661) / 0.46 = 48,527 um2
-- height sqrt(48,527 / 1.6) = 174.15 um, 645 rows of 0.27 um
+- core area (12,678 + 9,661) / 0.46 = 48,563 um2
+- height sqrt(48,563 / 1.6) = 174.22 um, rounded to 645 rows of 0.27 um, which
+  is 174.15 um
 - width 1.6 x 174.15 = 278.64 um, on the 0.054 um site grid
-- utilization 22,322 / 48,525 = 46.0%
+- utilization 22,339 / 48,525 = 46.0%
 - die 280.80 x 176.31 um (49,508 um2), with 1.08 um on each side for the pins
 - channels (278.64 - 133.12) / 5 = 29.10 um
+- each macro is moved off the core edge by up to 47 nm, so that its M4 pins
+  sit on the M4 tracks
 
-The RTL is frozen from this commit on. A later RTL change needs a reason from
-a report, a review finding or a failing test, and the outline is derived
-again only when the synthesized area moves.
+The RTL was frozen at commit 7290e38 (run r07) and changed once after that, in
+3ea6942, because the bench run ``collide`` found a reservation lost when a pop
+was dropped. A later RTL change needs a reason from a report, a review finding
+or a failing test. The outline is derived again when the synthesized area
+moves, and it did not move with that change.
 
 Macro rows. The macros sit in two rows, flush with the north and south core
 edges. The rows are 42 um tall, so the middle band is the core height less 84
