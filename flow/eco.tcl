@@ -33,7 +33,7 @@ set repair_passes 10
 if {[info exists ::env(REPAIR_PASSES)]} {
   set repair_passes $::env(REPAIR_PASSES)
 }
-repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes $repair_passes
+repair_timing -setup -skip_last_gasp -repair_tns 10 -max_passes $repair_passes
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # LEGALIZATION

@@ -26,7 +26,8 @@ if {[info exists ::env(REPAIR_PASSES)]} {
   set repair_passes $::env(REPAIR_PASSES)
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes $repair_passes
+# As at placement, the worst tenth of the failing endpoints is repaired.
+repair_timing -setup -skip_last_gasp -repair_tns 10 -max_passes $repair_passes
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 global_route -start_incremental
