@@ -47,7 +47,12 @@ the link macros of banks 0 to 2:
    Failed to find a path between pin u_bank\[1\].u_bank.u_link.g_256x32.u_macro/rd_out[4] and source aps:
        Completing 10% with 0 violations.
 
-The cause was not found. What remains to try, in this order:
+The cause was not found. The notes of the sign-off command on tool traps give
+19 GB for a whole flat run of 59,000 cells on this kit, and this block has
+105,000 instances before fill, so the router may simply need more than the
+budget at this size. The synthesized netlist is 1.8 times the planned 48,000
+cells, and bringing it down would shrink this need as well. What remains to
+try, in this order:
 
 - route one window around a link macro alone, to see whether the memory
   follows the failing macro pins;

@@ -36,7 +36,10 @@ report, a review finding or a failing test, and is listed in `runs/`.
 | Line and branch coverage | 90% each | 100% of lines and 99.8% of branches before the RTL freeze; not measured on the frozen RTL, where `test=reset_apb` fails in the coverage build (open) | sign-off coverage |
 | SLVT share | at most 32% | 1.0% at placement | r07 |
 | Control outputs known after reset (own four-state check) | none unknown | fails when the first `pclk` edge comes after `rst_n` ends (open) | `make check-xstate` |
-| Insertion delay, skew, hold, IR drop, routing, DRC, LVS | requirements 3, 7, 9 | not run yet on this netlist | |
+| Clock insertion delay | at most 350 ps | 370.7 ps at SS, 251.5 ps at FF, on the r04 netlist (open) | r12 |
+| Clock skew | at most 80 ps | 47.0 ps at SS, 42.3 ps at FF, on the r04 netlist | r12 |
+| Global route overflow, M1 to M7 | none | 0, on the r04 netlist | r13 |
+| Detailed routing, hold, IR drop, DRC, LVS | requirements 3, 6, 9 | not reached on the r04 netlist: the router passed 15 GB of memory; not run on the frozen netlist (open) | r14, r15 |
 
 ## What is closed and what is open
 
@@ -58,8 +61,11 @@ Open, each listed with its figure in `signoff/pending`:
   requirements and is listed too;
 - the own four-state check fails when `pclk` starts late (see
   `doc/design_review.rst`);
-- clock tree, routing, GDS and the full sign-off run have not been run on
-  this netlist.
+- the clock tree, global route and the first whole sign-off run (r10 to r15)
+  were made on the r04 netlist, before the freeze. The tree missed 350 ps of
+  insertion delay at SS by 21 ps, and detailed routing stopped on memory, so
+  that sign-off run had no signal wires. None of it has been run on the
+  frozen netlist.
 
 ## Use
 
