@@ -16,6 +16,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER AND DROP
+# The macro power (52 mW) and the 3% drop limit are in the limits file. With no
+# sources given, the grid is fed at its M7 supply pins.
+[power]
+mode = "func"
+workload = "test=workload"
+
+[routing]
+top_supply_layer = "M7"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
