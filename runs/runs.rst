@@ -135,3 +135,12 @@ logic grey, macros white.
      - not routed
      - 15,116
      - ``r14_detailed_route_memory.rst``
+   * - r15
+     - sign-off run on the global-route database
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (sampled, no signal wires)
+     - 15,116
+     - ``r15_first_signoff_run.rst``
