@@ -155,3 +155,37 @@ reason = "the phase register is a 5-bit enum with 20 named states, cleared to L_
 module = "gts_wheel_walker"
 text = ["default: begin"]
 reason = "the walker state is a 3-bit enum with five named states, cleared to IDLE by reset and only ever loaded with named states, so the default arm of its case cannot be reached"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every APB register is 16 bits wide or less (TOKEN_RATE is the widest), so the upper write-data bits are ignored, as the interface gives"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.cfg_req_reg", "u_config_sync.cfg_ack_reg", "u_config_sync.reload_req_reg", "u_config_sync.status_req_reg", "u_config_sync.status_ack_reg"]
+reason = "request and acknowledge levels of the configuration and status handshakes, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1_reg", "u_apb_reset.stage2_reg"]
+reason = "APB reset, asserted asynchronously and released through the two-flop reset synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.cfg_hold[*]_reg"]
+reason = "configuration word held on the pclk side while its request is high, and captured on clk only when the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_hold[*]_reg"]
+reason = "status word held on the clk side while its request is high, and captured on pclk only when the synchronized request is first seen"
