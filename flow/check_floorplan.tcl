@@ -92,10 +92,13 @@ foreach item $expected {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     fail "$key lies outside the core"
   }
-  if {$row eq "north" && [$box yMax] != [$core yMax]} {
+  # A macro may stand up to one M4 pin pitch (48 nm) off its edge, which the
+  # floorplan uses to put the macro pins on the M4 tracks.
+  set flush_slack [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+  if {$row eq "north" && ([$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $flush_slack)} {
     fail "$key is not flush with the north core edge"
   }
-  if {$row eq "south" && [$box yMin] != [$core yMin]} {
+  if {$row eq "south" && ([$box yMin] < [$core yMin] || [$box yMin] - [$core yMin] >= $flush_slack)} {
     fail "$key is not flush with the south core edge"
   }
   if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {

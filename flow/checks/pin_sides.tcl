@@ -14,15 +14,17 @@ proc pin_side_faults {block} {
 
   # MIDDLE BAND
   # West and east pins stay between the macro rows, which are flush with the core edges.
+  # A row counts as flush within one M4 pin pitch (48 nm), see the floorplan.
+  set flush_slack [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
   set band_bottom [$core yMin]
   set band_top [$core yMax]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin]} {
+    if {[$box yMin] - [$core yMin] < $flush_slack} {
       set band_bottom [expr {max($band_bottom, [$box yMax])}]
     }
-    if {[$box yMax] == [$core yMax]} {
+    if {[$core yMax] - [$box yMax] < $flush_slack} {
       set band_top [expr {min($band_top, [$box yMin])}]
     }
   }
