@@ -10,7 +10,7 @@ global-route parasitics after it. Hold is the worst hold slack of the flow's
 own session, which loads SS and FF together. Runs r10 to r13 built the
 back-end stages on the netlist of r04, before the RTL fixes of r05 to r07.
 The layout picture
-``bletilla_gts_place.png`` is generated from the r07 database by
+``bletilla_gts_place.png`` is generated from the r08 database by
 ``flow/cell_map.tcl`` and ``flow/cell_map.py`` (``make place``): banks blue,
 wheel orange, lock table red, expiry queues green, ingress purple, other
 logic grey, macros white.
@@ -144,3 +144,12 @@ logic grey, macros white.
      - 0 (sampled, no signal wires)
      - 15,116
      - ``r15_first_signoff_run.rst``
+   * - r08
+     - detailed placement, frozen netlist, macros on the M4 tracks
+     - -11
+     - -0.02
+     - not run
+     - not routed
+     - not routed
+     - 12,678 (synthesis)
+     - ``r08_frozen_netlist_placement.rst``
