@@ -56,6 +56,10 @@ try, in this order:
 
 - route one window around a link macro alone, to see whether the memory
   follows the failing macro pins;
+- route the floorplan in which every macro's pins sit on the M4 tracks. In
+  this floorplan they did not, and each attempt printed over 1,000 warnings
+  such as ``[WARNING DRT-0419] No routing tracks pass through the center of
+  Term u_expiry_queue\[0\]...u_macro/wmask_in[9]``;
 - look at the M4 pins of ``fakeram7_256x32`` against the M5 straps of the
   macro grid, which pass over them every 2.4 um;
 - run the router on a machine with more memory to measure what it needs.
