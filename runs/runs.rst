@@ -153,3 +153,12 @@ logic grey, macros white.
      - not routed
      - 12,678 (synthesis)
      - ``r08_frozen_netlist_placement.rst``
+   * - r16
+     - clock tree, frozen netlist
+     - -39 (flow constraints)
+     -
+     - -0 ps (flow constraints, FF)
+     - not routed
+     - not routed
+     -
+     - ``r16_tree_on_frozen_netlist.rst``

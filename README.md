@@ -36,8 +36,8 @@ report, a review finding or a failing test, and is listed in `runs/`.
 | Line and branch coverage | 90% each | 100% of lines and 99.8% of branches before the RTL freeze; not measured on the frozen RTL, where `test=reset_apb` fails in the coverage build (open) | sign-off coverage |
 | SLVT share | at most 32% | 1.0% at placement | r07 |
 | Control outputs known after reset (own four-state check) | none unknown | fails when the first `pclk` edge comes after `rst_n` ends (open) | `make check-xstate` |
-| Clock insertion delay | at most 350 ps | 370.7 ps at SS, 251.5 ps at FF, on the r04 netlist (open) | r12 |
-| Clock skew | at most 80 ps | 47.0 ps at SS, 42.3 ps at FF, on the r04 netlist | r12 |
+| Clock insertion delay | at most 350 ps | 373.6 ps at SS, 254.5 ps at FF (open) | r16 |
+| Clock skew | at most 80 ps | 49.0 ps at SS, 51.7 ps at FF | r16 |
 | Global route overflow, M1 to M7 | none | 0, on the r04 netlist | r13 |
 | Detailed routing, hold, IR drop, DRC, LVS | requirements 3, 6, 9 | not reached on the r04 netlist: the router passed 15 GB of memory; not run on the frozen netlist (open) | r14, r15 |
 
