@@ -256,14 +256,16 @@ integration. None is covered by a failing run yet, and each stays open.
   refused that could have been granted. Only throughput is affected.
 - Transmit credits. The credit counter has no guard against a receiver that
   returns more than the 8 credits it was given.
-- Mutants that survive the draw at commit f8da371 (27 of 30 and 19 of 20
-  caught): the reset value of a head-table read arbiter's pointer (the
-  specification states no order among banks on one port), the link queue's
-  bound in ``replace_queued``, the session-empty test in the list engine (a
-  bank that pops an empty list loses only time), and a commit entry released
-  by any release of one bank (``cm_release``). The capture condition of the
-  status crossing stuck at 1 is caught by ``reset_both``, which now reads
-  every status counter back to back right after both resets.
+- Mutants that survive the draw at commit 8e05f9f (28 of 30 and 19 of 20
+  caught, one more in each draw proved equivalent): the reset value of a
+  head-table read arbiter's pointer (the specification states no order among
+  banks on one port), the link queue's bound in ``replace_queued``, and the
+  session-empty test in the list engine (a bank that pops an empty list
+  loses only time). Each still needs a better test. The commit-entry release
+  (``cm_release``) survived the draw at f8da371 and is caught at 8e05f9f by
+  ``reset_apb``, and the capture condition of the status crossing stuck at 1
+  is caught by ``reset_both``, which reads every status counter back to back
+  right after both resets.
 
 Found by the own checks and the timing runs, and not fixed at RTL freeze:
 

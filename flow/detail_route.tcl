@@ -11,9 +11,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -verbose
 
 # DETAILED ROUTE
+# The iterations can be bounded (ROUTE_ITERATIONS) so that a run far from a
+# clean result ends in bounded time; the DRC report says what is left.
+set route_iterations 64
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
 set route_args [list \
   -output_drc [file join $report_dir route_drc.rpt] \
-  -droute_end_iter 64 \
+  -droute_end_iter $route_iterations \
   -verbose 1]
 detailed_route {*}$route_args
 

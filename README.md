@@ -10,14 +10,16 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 
 ![Placed layout](runs/bletilla_gts_place.png)
 
-The design is not signed off. The layout figures come from run r07 on the RTL
-and flow of commit 7290e38, the bench figures from the same RTL (CI run of
-commit a3dcdb0), and the mutant figures from commit f8da371, whose RTL is the
-same. The coverage figures come from the bench of f8da371 on the RTL of commit
-a89dc29, before the freeze.
+The design is not signed off. The placement figures come from run r08 on the
+RTL and flow of commit 3ea6942 (flow scripts as of 01e0905), the clock tree
+and routing figures from r16 and r17 on the same netlist, and the bench,
+coverage and mutant figures from the CI run of commit 8e05f9f, whose RTL is
+the same. The picture is the placed design of r08.
 
-The RTL is frozen at commit 7290e38. A later RTL change needs a reason from a
-report, a review finding or a failing test, and is listed in `runs/`.
+The RTL was frozen at commit 7290e38 and changed once after that, in
+3ea6942, because the bench run `collide` found a lost queue reservation. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, and is listed in `runs/`.
 
 ## Targets and results
 
@@ -25,30 +27,31 @@ report, a review finding or a failing test, and is listed in `runs/`.
 | --- | --- | --- | --- |
 | Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` |
 | Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` |
-| Cells | about 48,000 | 88,747 logic cells at `LOCK_DEPTH` 24 (open) | r07 |
-| Placed WNS at SS (func) | within 5% of the period (-62 ps) at placement, met after routing | -61.8 ps, TNS -1.5 ns | r07 |
-| Placed WNS at SS (shift) | met | no violation (worst slack 5.3 ns) | r07 |
-| Utilization at the floorplan | 46% | 46.0% | r07 |
-| Outline | near 1.6:1 | 278.64 x 174.15 um core, 280.80 x 176.31 um die (1.6:1) | r07 |
+| Cells | about 48,000 | 88,835 logic cells at `LOCK_DEPTH` 24 (open) | r08 |
+| Placed WNS at SS (func) | within 5% of the period (-62 ps) | -10.9 ps, TNS -0.02 ns | r08 |
+| Global-route WNS at SS (flow session) | nearly met | -17.7 ps, TNS -0.65 ns, hold +2.3 ps | r17 |
+| Global route overflow, M1 to M7 | none | 0 | r17 |
+| Utilization at the floorplan | 46% | 46.0% | r08 |
+| Outline | near 1.6:1 | 278.64 x 174.15 um core, 280.80 x 176.31 um die (1.6:1) | r08 |
 | Lock table peak occupancy | within `LOCK_DEPTH` | 12 of 24 | bench `test=workload` |
-| Bench runs | all pass | 12 of 12 | sign-off bench |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| Line and branch coverage | 90% each | 100% of lines and 99.8% of branches before the RTL freeze; not measured on the frozen RTL, where `test=reset_apb` fails in the coverage build (open) | sign-off coverage |
-| SLVT share | at most 32% | 1.0% at placement | r07 |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off bench |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
+| Line and branch coverage | 90% each | 99.9% of lines, 99.7% of branches | sign-off coverage |
+| SLVT share | at most 32% | 1.0% at placement | r08 |
 | Control outputs known after reset (own four-state check) | none unknown | fails when the first `pclk` edge comes after `rst_n` ends (open) | `make check-xstate` |
 | Clock insertion delay | at most 350 ps | 373.6 ps at SS, 254.5 ps at FF (open) | r16 |
 | Clock skew | at most 80 ps | 49.0 ps at SS, 51.7 ps at FF | r16 |
-| Global route overflow, M1 to M7 | none | 0, on the r04 netlist | r13 |
-| Detailed routing, hold, IR drop, DRC, LVS | requirements 3, 6, 9 | not reached on the r04 netlist: the router passed 15 GB of memory; not run on the frozen netlist (open) | r14, r15 |
+ROUTED_ROWS
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the review table (`doc/design_review.rst`), the protocol models (`make model`),
 the RTL of every unit at full size with all 22 macros, the self-checking
-testbench and reference model, constraints for `func` and `shift`, the flow
-through detailed placement with scan flops stitched into eight chains, and
-placed timing within the target (r07).
+testbench and reference model with 90% coverage in CI, constraints for `func`
+and `shift`, the flow through detailed placement with scan flops stitched
+into eight chains, placed timing within the target (r07, r08), the clock tree
+and a global route without overflow.
 
 Open, each listed with its figure in `signoff/pending`:
 
@@ -59,13 +62,11 @@ Open, each listed with its figure in `signoff/pending`:
 - size: the synthesized netlist is about 1.8 times the planned 48,000 cells;
   the locked limits give 96,000 as the planned size, which misstates the
   requirements and is listed too;
+- the clock tree misses 350 ps of insertion delay at SS by 24 ps; the
+  hand-placed trunk has not been tried;
 - the own four-state check fails when `pclk` starts late (see
   `doc/design_review.rst`);
-- the clock tree, global route and the first whole sign-off run (r10 to r15)
-  were made on the r04 netlist, before the freeze. The tree missed 350 ps of
-  insertion delay at SS by 21 ps, and detailed routing stopped on memory, so
-  that sign-off run had no signal wires. None of it has been run on the
-  frozen netlist.
+OPEN_ROUTE
 
 ## Use
 
@@ -75,9 +76,13 @@ needs and does not contain.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: `make ci` (about 27 minutes on the build machine at commit 1b855f8) |
+| `bash .ci/run` | the test command: `make ci` (about 18 minutes on the build machine at commit 8e05f9f) |
 | `make ci` | `signoff` on lock, design, bench, coverage, mutants and goals; the flow through global placement with its checks; the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make finish`, `make gds` | back-end stages, each saving a database |
+| `make clock-tree-check`, `make own-checks` | the project's own checks on the tree and on the final database (`CHECK_DB=` for another) |
+| `make handoff` | netlist, abstract LEF, SPEF, Liberty models and SDC per mode, and the GDS |
+| `make signoff` | a clean build from synthesis to GDS, the sign-off run and the own checks |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 
