@@ -41,7 +41,7 @@ test, and is listed in `runs/`.
 | Control outputs known after reset (own four-state check) | none unknown | fails when the first `pclk` edge comes after `rst_n` ends (open) | `make check-xstate` |
 | Clock insertion delay | at most 350 ps | 373.6 ps at SS, 254.5 ps at FF (open) | r16 |
 | Clock skew | at most 80 ps | 49.0 ps at SS, 51.7 ps at FF | r16 |
-ROUTED_ROWS
+| Detailed routing, hold, IR drop, DRC, LVS | requirements 3, 6, 9 | not run to the end on the frozen netlist (open) | r14, r17 |
 
 ## What is closed and what is open
 
@@ -66,7 +66,9 @@ Open, each listed with its figure in `signoff/pending`:
   hand-placed trunk has not been tried;
 - the own four-state check fails when `pclk` starts late (see
   `doc/design_review.rst`);
-OPEN_ROUTE
+- detailed routing of the frozen netlist, and so the whole sign-off run on a
+  routed database, have not been completed; the first whole sign-off run
+  (r15) was made on a global-route database of the r04 netlist.
 
 ## Use
 
