@@ -23,10 +23,17 @@ set route_args [list \
   -verbose 1]
 detailed_route {*}$route_args
 
+# The first result is saved, because each antenna round below routes again.
+write_db [file join $build_dir route_first.odb]
+
 # ANTENNAS
 # The kit has no diode cell, so violations are mended with jumpers and routed again.
+set antenna_limit 3
+if {[info exists ::env(ANTENNA_ROUNDS)]} {
+  set antenna_limit $::env(ANTENNA_ROUNDS)
+}
 set antenna_rounds 0
-while {[check_antennas -report_file [file join $report_dir route_antennas.rpt]] && $antenna_rounds < 3} {
+while {[check_antennas -report_file [file join $report_dir route_antennas.rpt]] && $antenna_rounds < $antenna_limit} {
   repair_antennas -jumper_only
   detailed_route {*}$route_args
   incr antenna_rounds
