@@ -75,8 +75,10 @@ clean-backend:
 # project's own checks.
 signoff:
 	$(MAKE) clean-flow clean-backend
-	$(MAKE) gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
-	$(MAKE) clock-tree-check clock-tree-check-fails
+	$(MAKE) gds handoff
 	@grep -qs '^own-checks:' flow/checks.mk || { echo "flow/checks.mk has no own-checks target"; exit 1; }
-	$(MAKE) own-checks
+	@# The own checks run even when the sign-off run fails, and either failure fails the target.
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
+	$(MAKE) -k clock-tree-check clock-tree-check-fails own-checks own-checks-fails || status=1; \
+	exit $$status
