@@ -18,6 +18,28 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# UNUSED TIE CELLS
+# The synthesized scan outputs were tied low until stitching moved the ports to
+# the chains, which left a tie cell on a net of the port's name and nothing
+# else. Written out, that net and the port's own net merge into one with two
+# drivers, so such cells are removed.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      set unused 0
+    }
+  }
+  if {$unused} {
+    puts "FINISH: unused tie cell [$inst getName] removed"
+    odb::dbInst_destroy $inst
+  }
+}
+
 # NAMES
 # The scan-enable buffers share their names with the nets they drive, which
 # Verilog does not allow, so such buffers are renamed before the netlist is
