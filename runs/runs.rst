@@ -162,3 +162,12 @@ logic grey, macros white.
      - not routed
      -
      - ``r16_tree_on_frozen_netlist.rst``
+   * - r17
+     - detailed route, fill, GDS and whole sign-off run
+     - -62 (sign-off, func SS)
+     - -0.19 (sign-off, func SS)
+     - -6.4 ps at FF, 11 endpoints
+     - 0
+     - 5 (router), 2 LVS shorts
+     - 25,529 (design area at routing)
+     - ``r17_routed_frozen_netlist.rst``

@@ -12,9 +12,11 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 
 The design is not signed off. The placement figures come from run r08 on the
 RTL and flow of commit 3ea6942 (flow scripts as of 01e0905), the clock tree
-and routing figures from r16 and r17 on the same netlist, and the bench,
+and routing and sign-off figures from r16 and r17 on the same netlist (flow
+scripts as of e69af47, finish from route.odb without the ECO stage), and the bench,
 coverage and mutant figures from the CI run of commit 8e05f9f, whose RTL is
-the same. The picture is the placed design of r08.
+the same. The picture is the placed design of r08; the routed one is
+`runs/bletilla_gts_routed.png`.
 
 The RTL was frozen at commit 7290e38 and changed once after that, in
 3ea6942, because the bench run `collide` found a lost queue reservation. A
@@ -41,7 +43,13 @@ test, and is listed in `runs/`.
 | Control outputs known after reset (own four-state check) | none unknown | fails when the first `pclk` edge comes after `rst_n` ends (open) | `make check-xstate` |
 | Clock insertion delay | at most 350 ps | 373.6 ps at SS, 254.5 ps at FF (open) | r16 |
 | Clock skew | at most 80 ps | 49.0 ps at SS, 51.7 ps at FF | r16 |
-| Detailed routing, hold, IR drop, DRC, LVS | requirements 3, 6, 9 | not run to the end on the frozen netlist (open) | r14, r17 |
+| Detailed routing, M1 to M7 | no violation | 5 router violations after four iterations (open) | r17 |
+| Setup at SS, sign-off on extracted wires | met, func and shift | func -61.6 ps on 6 endpoints before the ECO stage (open); shift met | r17 |
+| Hold at FF, sign-off | met | -6.4 ps on 11 endpoints (open) | r17 |
+| Static IR drop, fed at the M7 pins | at most 3% per rail | VDD 1.90%, VSS 1.67% (152 mW on the workload, macro power estimated) | r17 |
+| DRC (sign-off deck, sampled windows) | no class beyond a stock block's | pass | r17 |
+| LVS (traced to the cell pins) | clean | 2 shorts, no open (open) | r17 |
+| Slew | within the library limits | reset-synchronizer set pins at 1.8 ns from one shared tie cell (open) | r17 |
 
 ## What is closed and what is open
 
@@ -66,9 +74,13 @@ Open, each listed with its figure in `signoff/pending`:
   hand-placed trunk has not been tried;
 - the own four-state check fails when `pclk` starts late (see
   `doc/design_review.rst`);
-- detailed routing of the frozen netlist, and so the whole sign-off run on a
-  routed database, have not been completed; the first whole sign-off run
-  (r15) was made on a global-route database of the r04 netlist.
+- the whole sign-off run on the routed frozen netlist (r17) ends in SIGNOFF
+  FAIL with every miss on the pending list: setup by 62 ps and hold by 6 ps,
+  2 shorts left by the bounded detailed route, slew at the reset
+  synchronizers' set pins, and two drivers on `scan_out[0]`, which
+  `flow/finish.tcl` now prevents; the scripted ECO stage that should mend
+  the timing and slew misses was not run, because its incremental route
+  needs the router's 42 GB again.
 
 ## Use
 
