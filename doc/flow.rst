@@ -416,6 +416,12 @@ Routing and GDS
   layers by the platform's 25%. The design is repaired for slew, capacitance
   and fanout on global-route parasitics, then for hold and setup as after the
   tree, each followed by incremental routing of the nets that moved.
+- Detailed routing of this netlist needs about 45 GB at its peak with 13
+  threads (r17), which leaves little of the machine's 48 GB for anything
+  else. ``ROUTE_ITERATIONS`` bounds the router's iterations and
+  ``ANTENNA_ROUNDS`` the antenna rounds; the first result is saved as
+  ``route_first.odb`` before the antenna rounds. Never edit a script while
+  its stage runs, because OpenROAD reads the script as it goes.
 - Detailed routing is bounded to M1 to M7. The kit has no diode cell, so
   antenna violations are mended with jumpers and routed again, at most three
   times.
