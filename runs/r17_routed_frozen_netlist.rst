@@ -85,13 +85,20 @@ Sign-off
    OPEN  slack        setup/func/SS: -0.061577 ns, ...walker_slot[0]_reg/QN to u_wheel.list_bits[2]_reg/D; 6 of 34783 endpoints miss
                       hold/func/FF: -0.006388 ns, u_config_sync.status_hold[49]_reg/QN to ...status_hold[15]_reg/SI; 11 of 34781 endpoints miss
    OPEN  electrical   slew/func/SS: 708 pins over; worst u_core_reset.stage2_reg/SETN 1.799 ns (at most 0.32)
+   OPEN  routing      fail shorts: 2 shorts: _066730_ to net2623 on M2, _043664_ to u_bank[6].u_bank.link_rdata[16] on M2
+                      fail rules/Metal_Spacing/M3: VSS and scan_enable_6_72 at 276.813 102.036 um
+   OPEN  record       runs/signoff.csv has no row for bletilla_gts
+   SIGNOFF FAIL bletilla_gts (not signed off): 14 passed; failed: structure, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions; open: routing, slack, electrical, goals, record
    Percentage drop  : 1.90 %   (VDD)
    Percentage drop  : 1.67 %   (VSS)
    Total power      : 1.52e-01 W
 
 Several checks failed only because the pending list still held rows of r15
 (parasitics, corners, power, ir, clocks, sdc, exceptions, constrained, and
-LVS opens), under which nothing fails now; those rows were removed. The
+LVS opens), under which nothing fails now; those rows were removed, and the
+routing and record rows were rewritten with the figures of this run. The
+command's verdict was therefore FAIL; with the list as it stands now, every
+miss of this run has its row. The run was not repeated to show that. The
 clock check of the command passes; our own insertion-delay check still
 fails at SS by 24 ps, because it counts the latency from the clock pin.
 
