@@ -58,8 +58,9 @@ the review table (`doc/design_review.rst`), the protocol models (`make model`),
 the RTL of every unit at full size with all 22 macros, the self-checking
 testbench and reference model with 90% coverage in CI, constraints for `func`
 and `shift`, the flow through detailed placement with scan flops stitched
-into eight chains, placed timing within the target (r07, r08), the clock tree
-and a global route without overflow.
+into eight chains, placed timing within the target (r07, r08), the clock tree,
+a global route without overflow, a routed database with its GDS, and a whole
+sign-off run on it (r17), whose misses are all listed.
 
 Open, each listed with its figure in `signoff/pending`:
 
