@@ -1,5 +1,16 @@
 PYTHON_EXE ?= python3
 
+# The detailed router runs with jemalloc (Debian's libjemalloc2). Under the C
+# library's allocator the memory that a batch of routing windows had freed
+# stayed with the process: a probe on the r20 global route held 30 GB at 30%
+# of the first iteration, where jemalloc gave back down to 10 GB between
+# batches (runs/r21). The peak within a batch stays.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = LD_PRELOAD=$(JEMALLOC)
+.PHONY: check-jemalloc
+check-jemalloc:
+	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC): apt-get install libjemalloc2"; exit 1; }
+
 .PHONY: cts global-route route eco eco-vt finish gds clock-tree-check clock-tree-check-fails \
 	route-image clean-backend signoff
 
@@ -35,15 +46,15 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.tcl
 
 global-route: $(BUILD)/groute.odb
 
-$(BUILD)/route.odb: $(BUILD)/groute.odb $(FLOW_COMMON) flow/detail_route.tcl
-	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || { tail -20 $(LOGS)/detail_route.log; exit 1; }
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(FLOW_COMMON) flow/detail_route.tcl | check-jemalloc
+	$(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || { tail -20 $(LOGS)/detail_route.log; exit 1; }
 	@grep -E "DRT-0199|Total wire length|Design area" $(LOGS)/detail_route.log | tail -4
 
 route: $(BUILD)/route.odb
 
 # ECO
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(FLOW_COMMON) flow/eco.tcl
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(FLOW_COMMON) flow/eco.tcl | check-jemalloc
+	$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 	@grep -E "^ECO:|worst slack|DRT-0199" $(LOGS)/eco.log | tail -6
 
 eco: $(BUILD)/eco.odb

@@ -2,13 +2,21 @@ source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
 load_stage groute
 
-# ROUTING LAYERS
-# With M1 open to signal wires the router grew past 15 GB within its first
-# iteration, so signals are routed again globally on M2 to M7 and M1 keeps
-# only the cell pins and rails.
+# ROUTING LAYERS AND GUIDES
+# Signals are routed on M2 to M7; M1 keeps only the cell pins and rails. The
+# guides are the global route of the previous stage, made on the same layers
+# and repaired on, and kept in its database.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -verbose
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+puts "ROUTE: $guided nets with guides"
+if {$guided == 0} {
+  error "ROUTE: the global-route database has no guides"
+}
 
 # DETAILED ROUTE
 # The iterations can be bounded (ROUTE_ITERATIONS) so that a run far from a

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
 load_stage route
+# The layers of the routed database: signals on M2 to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set repair_passes 10
 if {[info exists ::env(REPAIR_PASSES)]} {
   set repair_passes $::env(REPAIR_PASSES)
@@ -75,7 +77,7 @@ puts "ECO: [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
 # DETAILED ROUTE
-# The layers come from set_routing_layers (M1 to M7) when the stage is loaded.
+# Signals on M2 to M7, as in the detailed-route stage.
 set route_args [list \
   -output_drc [file join $report_dir eco_drc.rpt] \
   -droute_end_iter 64 \

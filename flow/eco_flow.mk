@@ -56,9 +56,9 @@ build/$(DESIGN)_%/eco_placed.odb: build/$(DESIGN)_%/eco.patch $(ECO_BASE_DB) $(F
 
 # The route stage runs only when asked for with ECO_ROUTE=1, so that no other
 # target starts a detailed route on its own.
-build/$(DESIGN)_%/eco_routed.odb: build/$(DESIGN)_%/eco_placed.odb $(FLOW_COMMON) flow/eco_route.tcl
+build/$(DESIGN)_%/eco_routed.odb: build/$(DESIGN)_%/eco_placed.odb $(FLOW_COMMON) flow/eco_route.tcl | check-jemalloc
 	@test "$(ECO_ROUTE)" = 1 || { echo "ECO: $@ needs detailed routing, run it with ECO_ROUTE=1"; exit 1; }
-	ECO_DIR=$(@D) FLOW_THREADS=$(THREADS) $(ECO_TIME) $(OPENROAD) flow/eco_route.tcl \
+	ECO_DIR=$(@D) FLOW_THREADS=$(THREADS) $(ROUTE_ENV) $(ECO_TIME) $(OPENROAD) flow/eco_route.tcl \
 		> $(@D)/logs/eco_route.log 2>&1 || { tail -20 $(@D)/logs/eco_route.log; exit 1; }
 
 build/$(DESIGN)_%/final.odb build/$(DESIGN)_%/final.def: build/$(DESIGN)_%/eco_routed.odb $(FLOW_COMMON) flow/eco_finish.tcl

@@ -9,7 +9,7 @@ set eco_count 0
 proc eco_open {path} {
   read_db $path
   design_settings
-  set_routing_layers -signal M1-M7 -clock M4-M7
+  set_routing_layers -signal M2-M7 -clock M4-M7
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]
 }

@@ -3,7 +3,7 @@ set clock_tree_built 1
 set eco_dir [file normalize $::env(ECO_DIR)]
 read_db [file join $eco_dir eco_placed.odb]
 design_settings
-set_routing_layers -signal M1-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
 # The router keeps the wires of untouched nets and routes the nets that the

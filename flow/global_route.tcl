@@ -3,8 +3,13 @@ set clock_tree_built 1
 load_stage cts
 
 # ROUTING RESOURCES
-# M1 carries the cell pins and the rails, so it is kept almost free for pin access.
-set_global_routing_layer_adjustment M1 0.80
+# Signals are routed on M2 to M7, the layers that the detailed router takes,
+# and M1 keeps the cell pins and rails. Up to r20 this stage routed on M1 to
+# M7 and the detailed-route stage routed globally again on M2 to M7, so the
+# repair below was made on wires that were not the ones built, and setup came
+# out 84 ps worse after routing (r20). The guides written here are now the
+# ones that the detailed router follows.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE
@@ -14,7 +19,10 @@ global_route -congestion_iterations 50 \
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
-repair_design
+# Sign-off found 420 pins at 0.370 ns of slew against 0.32 ns on extracted
+# parasitics where this estimate had them within the limit (r20), so the
+# repair keeps a margin.
+repair_design -slew_margin 20 -cap_margin 10
 
 global_route -start_incremental
 detailed_placement

@@ -6,7 +6,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # DESIGN REPAIR
-repair_design
+# With a margin on slew and capacitance, since extracted parasitics came out
+# above the estimates at sign-off (r20).
+repair_design -slew_margin 20 -cap_margin 10
 
 # TIMING REPAIR
 # Passes are limited so that a run far from closure ends in bounded time; the
