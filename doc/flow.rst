@@ -448,26 +448,31 @@ Routing and GDS
      - ``flow/gds.py``
      - ``final.gds``
 
-- Global routing uses M1 to M7 for signals and M4 to M7 for the clock. M1 is
-  reduced by 80% because it holds the cell pins and rails, and the other
-  layers by the platform's 25%. The design is repaired for slew, capacitance
-  and fanout on global-route parasitics, then for hold and setup as after the
-  tree, each followed by incremental routing of the nets that moved. Setup is
-  repaired to a margin of 20 ps, because r17 lost 44 ps between global route
-  and the routed database.
-- Detailed routing of this netlist needs about 45 GB at its peak with 13
-  threads (r17), which leaves little of the machine's 48 GB for anything
-  else. The memory grows with the first iteration's progress at any thread
-  count and with a sparser grid alike (r18). ``ROUTE_ITERATIONS`` bounds the router's iterations and
-  ``ANTENNA_ROUNDS`` the antenna rounds; the first result is saved as
-  ``route_first.odb`` before the antenna rounds. Never edit a script while
-  its stage runs, because OpenROAD reads the script as it goes.
-- Detailed routing is bounded to M1 to M7. The kit has no diode cell, so
-  antenna violations are mended with jumpers and routed again, at most three
-  times.
+- Global routing uses M2 to M7 for signals and M4 to M7 for the clock, the
+  layers of the detailed route. M1 keeps the cell pins and rails. The other
+  layers are reduced by the platform's 25%. The design is repaired for slew
+  and capacitance with margins of 20% and 10%, and for fanout, on
+  global-route parasitics, then for hold and setup as after the tree, each
+  followed by incremental routing of the nets that moved. Setup is repaired
+  to a margin of 20 ps, because r17 lost 44 ps between global route and the
+  routed database. Up to r20 this stage routed on M1 to M7 and the detailed
+  route routed globally again on M2 to M7, so the repair was made on other
+  wires than those built. Since r21 the detailed router follows the guides of
+  this stage, which its database keeps, and fails if it holds none.
+- Detailed routing runs under jemalloc (``libjemalloc2``), which gives the
+  memory of each finished batch of routing windows back. The peak within a
+  batch stays: 32 GB at 12 threads in the r21 probe, against 44 GB for the
+  whole r20 route under the C library's allocator. ``ROUTE_ITERATIONS``
+  bounds the router's iterations and ``ANTENNA_ROUNDS`` the antenna rounds.
+  The first result is saved as ``route_first.odb`` before the antenna rounds.
+  Never edit a script while its stage runs, because OpenROAD reads the script
+  as it goes.
+- The kit has no diode cell, so antenna violations are mended with jumpers
+  and routed again, at most three times.
 - The ECO stage extracts the routed parasitics, repairs slew, setup and hold,
   moves only new and resized cells, destroys the wires of every net on a
-  changed cell and routes those nets again, globally and in detail.
+  changed cell and routes those nets again on M2 to M7, globally and in
+  detail.
 - Filler cells are placed last. They add only M1 rails, which the grid
   already has.
 - The GDS is written by KLayout from ``$PYTHON_EXE``. It reads the DEF with

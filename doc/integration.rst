@@ -200,8 +200,8 @@ use, not by raising utilization.
   in 28% of the gcells, M3 and M4 in 21%, and M5 to M7 in 3% or less (the
   congestion map of r20 in ``runs/``). The unbounded detailed route reached
   0 violations in five iterations.
-- M1 keeps the cell pins and rails. Signals route again globally on M2 to M7
-  before the detailed route, so the long nets take M5 to M7 over the macros.
+- M1 keeps the cell pins and rails. Signals route on M2 to M7, globally and
+  in detail, so the long nets take M5 to M7 over the macros.
 - The macro pins face into the channels between each bank's two macros, so
   the wide macro buses stay there and only the crossbar traffic crosses the
   middle band.

@@ -960,7 +960,8 @@ because the macros block M1 to M4 only.
      - M5
      - the west 45% of the edge
 
-Signals route on M1 to M7 and the clock on M4 to M7. SLVT cells are at most
+Signals route on M2 to M7 and the clock on M4 to M7. M1 keeps the cell pins
+and rails. SLVT cells are at most
 32% of the instances.
 
 Power grid

@@ -92,8 +92,9 @@ figures are recorded in `runs/signoff.csv` (written by `signoff run
 ## Use
 
 The tools are those installed on the build machine: Yosys with `read_slang`,
-OpenROAD, Verilator, and the sign-off command `signoff`, which the project
-needs and does not contain.
+OpenROAD, Verilator, KLayout's Python module, and the sign-off command
+`signoff`, which the project needs and does not contain. The detailed router
+runs under jemalloc from Debian's `libjemalloc2`.
 
 | Command | What it does |
 | --- | --- |
