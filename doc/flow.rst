@@ -501,7 +501,8 @@ ECO revisions
 An ECO is a patch ``eco/REV.patch`` on the frozen RTL, bench and model, which
 make applies to a copy in ``build/REV/src/``. The frozen sources and
 scripts stay as they are, so make still rebuilds the base database, and every
-ECO starts from the base routed database (``route.odb``). Either ECO can
+ECO starts from the base routed database after the base's own ECO stage
+(``eco.odb``, before fillers). Either ECO can
 therefore be taken without the other. A revision builds in
 ``build/bletilla_gts_REV/``.
 
@@ -601,7 +602,7 @@ Instance count
 ~~~~~~~~~~~~~~
 
 ``make check-eco-size-REV`` compares the ECO database with the base
-``route.odb``, where the ECO started. The ECO database is ``final.odb``, or
+``eco.odb``, where the ECO started. The ECO database is ``final.odb``, or
 ``eco_placed.odb`` with ``ECO_SIZE_STAGE=eco_placed``.
 ``flow/checks/eco_instances.tcl`` lists the instances of each database, and
 ``flow/checks/eco_size.tcl`` sorts every difference into one class.
@@ -625,7 +626,7 @@ instance that finishing renamed with ``_buffer`` is matched with its base
 name. The check fails above 300 instances in all four classes together, and
 also on a database that is missing or unreadable or a line that it cannot
 parse. ``make check-eco-size-fails`` moves 200 ``NAND2`` cells by one site
-and adds 120 buffers in a copy of the base ``route.odb`` and expects the
+and adds 120 buffers in a copy of the base ``eco.odb`` and expects the
 check to fail on 320 instances.
 
 Trial run
