@@ -12,7 +12,7 @@ check-jemalloc:
 	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC): apt-get install libjemalloc2"; exit 1; }
 
 .PHONY: cts global-route route eco eco-vt finish gds clock-tree-check clock-tree-check-fails \
-	route-image clean-backend signoff
+	route-image clean-backend clean-eco signoff
 
 # CLOCK TREE
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_COMMON) flow/cts.tcl
@@ -100,17 +100,31 @@ clean-backend:
 
 # SIGN-OFF
 # A clean build from synthesis to GDS, the sign-off run on it with its figures
-# recorded in runs/signoff.csv, then the hand-off views and the project's own
-# checks. Every step runs even when an earlier one fails, and any failure
+# recorded in runs/signoff.csv, then each ECO revision routed on the base
+# database with its own sign-off run, instance count and scan shift, then the
+# hand-off views of every revision and the project's own checks. The detailed
+# routes run one after another, since each needs most of the machine's
+# memory. Every step runs even when an earlier one fails, and any failure
 # fails the target.
+SIGNOFF_REVS ?= $(ECO_REVS)
+
+clean-eco:
+	rm -rf $(foreach rev,$(ECO_REVS),build/$(DESIGN)_$(rev) build/$(rev)) build/eco_checks
+
 signoff:
-	$(MAKE) clean-flow clean-backend
+	$(MAKE) clean-flow clean-backend clean-eco
 	$(MAKE) gds
 	@grep -qs '^own-checks:' flow/checks.mk || { echo "flow/checks.mk has no own-checks target"; exit 1; }
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j $(THREADS) || status=1; \
+	for rev in $(SIGNOFF_REVS); do \
+		$(MAKE) ECO_ROUTE=1 build/$(DESIGN)_$$rev/final.gds || status=1; \
+		signoff run signoff/$(DESIGN)_$$rev.toml --record --out build/signoff/$$rev -j $(THREADS) || status=1; \
+		$(MAKE) check-eco-size-$$rev || status=1; \
+		$(MAKE) CHECK_DB=build/$(DESIGN)_$$rev/final.odb CHECK_DIR=build/$(DESIGN)_$$rev/checks check-scan-shift || status=1; \
+	done; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) -k clock-tree-check clock-tree-check-fails own-checks own-checks-fails || status=1; \
+	$(MAKE) -k clock-tree-check clock-tree-check-fails own-checks own-checks-fails check-eco-size-fails || status=1; \
 	exit $$status
 
 # Where each unit's nets pull it, read from a placed database.

@@ -1,5 +1,5 @@
 CHECK_DB ?= $(BUILD)/final.odb
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_OPENROAD := openroad -exit -no_init -threads 1
 CHECK_TIMEOUT ?= 3600
 IVERILOG := iverilog -g2012
