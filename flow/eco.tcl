@@ -35,7 +35,7 @@ set repair_passes 10
 if {[info exists ::env(REPAIR_PASSES)]} {
   set repair_passes $::env(REPAIR_PASSES)
 }
-repair_timing -setup -skip_last_gasp -repair_tns 10 -max_passes $repair_passes
+repair_timing -setup -skip_last_gasp -setup_margin 5 -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # LEGALIZATION
@@ -56,24 +56,26 @@ foreach inst $locked {
 }
 
 # NETS TO ROUTE AGAIN
-set changed_nets [dict create]
+# Every signal wire is removed and the design is routed again from its
+# guides. An incremental detailed route over the routed database held the
+# existing wires in every routing window and was killed for memory at 49 GB
+# (r20), where a route from guides alone peaks at 38 GB (r21).
+set changed_nets 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
+  incr changed_nets [llength [$inst getITerms]]
 }
-foreach net [dict values $changed_nets] {
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "ECO: [dict size $changed_nets] nets to route again"
+puts "ECO: $changed_nets pins on changed cells, wires of $cleared nets removed"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
 # DETAILED ROUTE
