@@ -1,7 +1,39 @@
 diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 --- a/model/gts_ref_model.sv
 +++ b/model/gts_ref_model.sv
-@@ -455,6 +455,14 @@
+@@ -124,6 +124,7 @@
+     longint    rejected_below;
+     longint    rejected_above;
+     longint    late_fills;
++    longint    late_below;
+     longint    expired;
+     longint    session_expired;
+ 
+@@ -185,6 +186,7 @@
+       rejected_below = 0;
+       rejected_above = 0;
+       late_fills = 0;
++      late_below = 0;
+       expired = 0;
+       session_expired = 0;
+     endfunction
+@@ -233,6 +235,15 @@
+         while (pending[h].size() > 0 && pending[h][0].deadline < at) begin
+           outcome_t outcome;
+           outcome = apply(base[h], pending[h][0]);
++          // A full fill that dropped a commit is granted ahead of a partial
++          // fill or mark that waited beside it, which then finds the order
++          // filled. Without the commit the order is unknown here.
++          if (pending[h].size() > 1 && yields(pending[h][0]) && !outcome.rejected
++              && pending[h][1].op == OP_FILL && pending[h][1].full && pending[h][1].gen == pending[h][0].gen
++              && pending[h][1].accepted - pending[h][0].accepted <= bound) begin
++            rejected_above++;
++            late_below += outcome.late;
++          end
+           if (trace && outcome.rejected)
+             $display("TRACE %0d model rejects %s of order %0d accepted in cycle %0d", at,
+                      op_name(pending[h][0].op, pending[h][0].full), h, pending[h][0].accepted);
+@@ -461,6 +472,29 @@
        return high;
      endfunction
  
@@ -13,14 +45,29 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 +             && !tick_later(command.value, tick) && command.accepted <= at - 4;
 +    endfunction
 +
++    // Partial fills and marks do not hold a full fill back at the confirm.
++    function bit yields(command_t command);
++      return (command.op == OP_FILL || command.op == OP_TRIGGER) && !command.full;
++    endfunction
++
++    function bit overtakes(int h, int first, bit [2:0] gen, bit [47:0] tick, longint at);
++      for (int q = first; q < pending[h].size(); q++) begin
++        if (drops_commit(pending[h][q], gen, tick, at))
++          return 1;
++        if (!yields(pending[h][q]))
++          return 0;
++      end
++      return 0;
++    endfunction
++
      function string describe(int h);
        string text;
        text = $sformatf("order %0d is %s gen %0d %s tick 0x%0h", h, state_name(base[h].state), base[h].gen,
-@@ -559,6 +567,8 @@
+@@ -565,6 +599,8 @@
              fits = 0;
            if (strict && avail >= 0 && pending[h][p].accepted + (pending[h][p].channel <= CH_PRS1 ? 2 : 3) <= avail)
              fits = 0;
-+          if (strict && drops_commit(pending[h][p], gen, tick, at))
++          if (strict && overtakes(h, p, gen, tick, at))
 +            fits = 0;
          end
          if (fits) begin
@@ -28,7 +75,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 --- a/rtl/bletilla_gts.sv
 +++ b/rtl/bletilla_gts.sv
-@@ -330,6 +330,7 @@
+@@ -335,6 +335,7 @@
    logic                            cm_valid;
    commit_t                         cm;
    logic                            cm_grant;
@@ -36,7 +83,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic   [1:0]                    gr_valid;
    event_t [1:0]                    gr_event;
    logic   [1:0][ENTRY_W-1:0]       gr_entry;
-@@ -359,6 +360,7 @@
+@@ -364,6 +365,7 @@
      .cm_valid        (cm_valid),
      .cm              (cm),
      .cm_grant        (cm_grant),
@@ -44,7 +91,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .gr_valid        (gr_valid),
      .gr_event        (gr_event),
      .gr_entry        (gr_entry),
-@@ -563,7 +565,8 @@
+@@ -568,7 +570,8 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -221,7 +268,19 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -843,6 +843,202 @@
+@@ -762,8 +762,9 @@
+       error($sformatf("REJECTED reads %0d, the model counts %0d (-%0d/+%0d for races)", value, model.rejected,
+                       model.rejected_below, model.rejected_above));
+     apb_read(REG_LATE_FILLS, value);
+-    if (value != 32'(model.late_fills))
+-      error($sformatf("LATE_FILLS reads %0d, the model counts %0d", value, model.late_fills));
++    if (value < 32'(model.late_fills - model.late_below) || value > 32'(model.late_fills))
++      error($sformatf("LATE_FILLS reads %0d, the model counts %0d (-%0d for races)", value, model.late_fills,
++                      model.late_below));
+     apb_read(REG_LOCK_PEAK, value);
+     if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
+       error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
+@@ -863,6 +864,422 @@
      wait_cycles(48);
    endtask
  
@@ -232,6 +291,24 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +  localparam int NO_CYCLE = -1000;
 +
 +  int eco_busy[$];   // other orders of the bank, marked in the cycles just before the fill
++
++  typedef struct {
++    int        at;
++    int        channel;
++    bit [95:0] data;
++  } eco_step_t;
++
++  eco_step_t eco_steps[$];              // further commands of the case
++  int        eco_credits[$];            // further credit releases
++  int        eco_reset_at = NO_CYCLE;   // rst_n pulse
++
++  function void eco_step(int at, int channel, bit [95:0] data);
++    eco_step_t step;
++    step.at = at;
++    step.channel = channel;
++    step.data = data;
++    eco_steps.push_back(step);
++  endfunction
 +
 +  task automatic eco_commit(int h, int fill_at, bit full, bit [2:0] gen_offset, bit [47:0] match, int mark_at,
 +                            output int left_at);
@@ -250,6 +327,14 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    end
 +    if (fill_at != NO_CYCLE && fill_at - eco_busy.size() < first)
 +      first = fill_at - eco_busy.size();
++    foreach (eco_steps[i]) begin
++      first = eco_steps[i].at < first ? eco_steps[i].at : first;
++      last = eco_steps[i].at > last ? eco_steps[i].at : last;
++    end
++    foreach (eco_credits[i])
++      last = eco_credits[i] > last ? eco_credits[i] : last;
++    if (eco_reset_at != NO_CYCLE)
++      last = eco_reset_at > last ? eco_reset_at : last;
 +    wait_cycles(1);
 +    msg_cycles.delete();
 +    msg_handles.delete();
@@ -265,7 +350,24 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +        trigger(h, 1'b0);
 +      if (fill_at != NO_CYCLE && at >= fill_at - eco_busy.size() && at < fill_at)
 +        trigger(eco_busy[at - fill_at + eco_busy.size()], 1'b0);
++      foreach (eco_steps[i])
++        if (eco_steps[i].at == at)
++          push(eco_steps[i].channel, eco_steps[i].data);
++      foreach (eco_credits[i])
++        if (eco_credits[i] == at)
++          credit_release++;
++      if (at == eco_reset_at)
++        pulse_core_reset(0.3, 2);
 +      wait_cycles(1);
++    end
++    if (eco_reset_at != NO_CYCLE) begin
++      wait (pulse_done);
++      for (int ch = 0; ch < 4; ch++) begin
++        offer_valid[ch] = 1'b0;
++        queued[ch].delete();
++      end
++      eco_reset_at = NO_CYCLE;
++      fill_at = NO_CYCLE;
 +    end
 +    wait_cycles(64);
 +    record_messages = 1'b0;
@@ -273,10 +375,22 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    foreach (msg_handles[i])
 +      if (msg_handles[i] == h)
 +        left_at = int'(msg_cycles[i] - origin);
++    foreach (eco_steps[i])
++      if (fill_at != NO_CYCLE && eco_steps[i].channel == CH_FILL && eco_steps[i].at > fill_at)
++        fill_at = eco_steps[i].at;
 +    if (fill_at != NO_CYCLE && last_accept[CH_FILL] != origin + fill_at)
-+      error($sformatf("fill of order %0d accepted in cycle %0d of its commit, not %0d", h,
++      error($sformatf("last fill of the case of order %0d accepted in cycle %0d of its commit, not %0d", h,
 +                      last_accept[CH_FILL] - origin, fill_at));
++    eco_steps.delete();
++    eco_credits.delete();
 +  endtask
++
++  function bit eco_left(int h);
++    foreach (msg_handles[i])
++      if (msg_handles[i] == h)
++        return 1'b1;
++    return 1'b0;
++  endfunction
 +
 +  function void eco_expect(string name, int left_at, int expected);
 +    if (left_at != expected)
@@ -419,12 +533,177 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +
 +    credit_mode = CREDIT_PROMPT;
 +    wait_owed(1'b0, 2000);
++    credit_mode = CREDIT_HOLD;
++    use_up_credits();
++    race_eco_a_lanes(calibration, held_calibration);
++
++    credit_mode = CREDIT_PROMPT;
++    wait_owed(1'b0, 2000);
++  endtask
++
++  // ECO A: TWO LANES AGAINST ONE CONFIRM
++  // The commit waits behind a mark of its order (mark in calibration-8,
++  // commit granted in held-3), so that two requests of the order can wait in
++  // the lanes beside it.
++  task automatic race_eco_a_lanes(int calibration, int held);
++    int        h;
++    int        other;
++    int        left;
++    int        mark_at;
++    bit [47:0] tick;
++
++    mark_at = calibration - 8;
++    if (held == NO_CYCLE || held - 7 <= calibration - 4)
++      return;
++
++    // RESET WITH A WON FILL WAITING
++    // rst_n is asserted in k+3 while the won fill waits for an event credit.
++    // The first event of lane 0 after the reset must then be granted by the
++    // base rules, so the time order armed by it still expires.
++    // The order is queued before the other orders of its bank are armed.
++    // Far arms just ahead of a due order of the same bank have kept it from
++    // being popped for more than 3,000 cycles.
++    h = take_handle(5);
++    queue_bait(h);
++    for (int k = 0; k < 3; k++) begin
++      eco_busy.push_back(take_handle(5));
++      arm(k % 2, eco_busy[k], 1'b0, now_tick + 48'd60000);
++    end
++    wait_idle();
++    wait_cycles(16);
++    eco_reset_at = calibration;
++    eco_commit(h, calibration - 4, 1'b1, 3'd0, model.current[h].tick, NO_CYCLE, left);
++    eco_busy.delete();
++    wait_ready();
++    credit_mode = CREDIT_PROMPT;
++    h = take_handle(5);
++    arm(CH_PRS0, h, 1'b0, now_tick + 48'd1);
++    wait_idle();
++    wait_cycles(8);
++    now_tick = now_tick + (48'd2 << model.slot_shift);
++    wait_owed(1'b0, 600);
++    credit_mode = CREDIT_HOLD;
++    use_up_credits();
++
++    // OLDER PARTIAL FILL OR MARK
++    // A partial fill or a mark of the order ahead of the full fill in the
++    // other lane does not hold the full fill back.
++    for (int kind = 0; kind < 2; kind++) begin
++      for (int d = 0; d <= 2; d++) begin
++        h = take_handle((kind * 3 + d + 1) % BANKS);
++        queue_bait(h);
++        tick = model.current[h].tick;
++        if (kind == 0)
++          eco_step(held - 7 + d, CH_FILL, notice_word(2'b00, gen_used[h], h, tick));
++        else
++          eco_step(held - 7 + d, CH_TRIG, notice_word(2'b00, gen_used[h], h, '0));
++        eco_commit(h, held - 6 + d, 1'b1, 3'd0, tick, mark_at, left);
++        eco_expect($sformatf("full fill behind an older %s, offset %0d", kind == 0 ? "partial fill" : "mark", d),
++                   left, NO_CYCLE);
++        use_up_credits();
++      end
++    end
++
++    // NEWER FILL IN LANE 0
++    // A cancel of another order waits in lane 0 behind a partial fill of that
++    // order, so the older full fill takes lane 1 and a newer fill of another
++    // generation reaches lane 0 when the cancel leaves. The older fill must
++    // win whichever lane the compare looks at.
++    for (int e = -1; e <= 2; e++) begin
++      h = take_handle((e + 9) % BANKS);
++      other = take_handle((e + 12) % BANKS);
++      arm(CH_PRS1, other, 1'b0, now_tick + 48'd60000);
++      queue_bait(h);
++      tick = model.current[h].tick;
++      eco_step(held - 13 + e, CH_FILL, notice_word(2'b00, gen_used[other], other, '0));
++      eco_step(held - 9 + e, CH_PRS1, parser_word(OP_CANCEL, other, gen_used[other], 1'b0, '0));
++      eco_step(held - 7, CH_FILL, notice_word(2'b01, gen_used[h], h, tick));
++      eco_commit(h, held - 6, 1'b1, 3'd1, tick + 48'd1, mark_at, left);
++      eco_expect($sformatf("older fill in lane 1, cancel offset %0d", e), left, NO_CYCLE);
++      use_up_credits();
++    end
++
++    // EQUAL ARRIVAL
++    // A cancel at prs0 and a full fill accepted in one cycle. The cancel is
++    // older by its channel, so the fill waits behind it and the expiry
++    // leaves, also when the fill reaches lane 0 after the cancel took lane 1.
++    for (int e = -1; e <= 2; e++) begin
++      for (int c = 0; c < 2; c++) begin
++        h = take_handle((e + c + 17) % BANKS);
++        other = take_handle((e + c + 20) % BANKS);
++        arm(CH_PRS1, other, 1'b0, now_tick + 48'd60000);
++        queue_bait(h);
++        tick = model.current[h].tick;
++        eco_step(held - 13 + e, CH_FILL, notice_word(2'b00, gen_used[other], other, '0));
++        eco_step(held - 9 + e, CH_PRS1, parser_word(OP_CANCEL, other, gen_used[other], 1'b0, '0));
++        eco_step(held - 7 + c, CH_PRS0, parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
++        eco_commit(h, held - 7 + c, 1'b1, 3'd0, tick, mark_at, left);
++        eco_expect($sformatf("fill and prs0 cancel in one cycle, offsets %0d and %0d", e, c), left, held);
++        use_up_credits();
++      end
++    end
++
++    // TWO DROPS IN A ROW
++    // Marks of two other orders take the event credits of the first fill's
++    // bank, so that fill still waits when the second commit is dropped for
++    // the fill in lane 1. Both fills must win.
++    begin
++      int first_order;
++      int second_order;
++      int pair_calibration;
++      int second_left;
++      first_order = take_handle(6);
++      second_order = take_handle(2);
++      queue_bait(first_order);
++      queue_bait(second_order);
++      eco_credits.push_back(1);
++      eco_commit(first_order, NO_CYCLE, 1'b1, 3'd0, '0, NO_CYCLE, left);
++      pair_calibration = NO_CYCLE;
++      foreach (msg_handles[i])
++        if (msg_handles[i] == second_order)
++          pair_calibration = int'(msg_cycles[i] - msg_cycles[0]) + left;
++      $display("race: a second ECO A commit leaves %0d cycles after the first credit", pair_calibration);
++      use_up_credits();
++      if (left == NO_CYCLE || pair_calibration == NO_CYCLE) begin
++        error("no usable calibration of two ECO A commits");
++      end else begin
++        first_order = take_handle(6);
++        second_order = take_handle(2);
++        for (int k = 0; k < 2; k++) begin
++          eco_busy.push_back(take_handle(6));
++          arm(k % 2, eco_busy[k], 1'b0, now_tick + 48'd60000);
++        end
++        queue_bait(first_order);
++        queue_bait(second_order);
++        eco_credits.push_back(1);
++        eco_step(pair_calibration - 4, CH_FILL, notice_word(2'b01, gen_used[second_order], second_order,
++                                                            model.current[second_order].tick));
++        eco_commit(first_order, left - 4, 1'b1, 3'd0, model.current[first_order].tick, NO_CYCLE, second_left);
++        eco_expect("first of two drops in a row", second_left, NO_CYCLE);
++        if (eco_left(second_order))
++          error("ECO A second of two drops in a row: the expiry left");
++        eco_busy.delete();
++
++        // A lost handoff leaves its lane hitting a commit entry for good,
++        // and a new arm of the order then never gets through.
++        credit_mode = CREDIT_PROMPT;
++        arm(CH_PRS0, first_order, 1'b0, now_tick);
++        arm(CH_PRS1, second_order, 1'b0, now_tick);
++        wait_idle();
++        wait_cycles(8);
++        now_tick = now_tick + (48'd2 << model.slot_shift);
++        wait_owed(1'b0, 600);
++        credit_mode = CREDIT_HOLD;
++        use_up_credits();
++      end
++    end
++
 +  endtask
 +
    // TEST: WORKLOAD
    task automatic test_workload();
      longint events_before;
-@@ -1195,6 +1391,7 @@
+@@ -1215,6 +1632,7 @@
        wait_owed(1'b0, 400);
      end
  
