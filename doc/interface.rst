@@ -297,7 +297,7 @@ outcome.
      - Whichever is older at the lock wins. If the commit wins, the expiry
        leaves and the later event finds the order free and is rejected. If
        the event wins, the commit is dropped and its token and credit are
-       returned.
+       returned. Under ECO A a younger full fill can also win (ECO A below).
    * - A modify of an expiring order
      - The queued expiry is killed and the order is armed again with the new
        tick.
@@ -416,6 +416,15 @@ for a session-close expiry) decide, and ticks compare by the sign of their
      - The fill wins. No message is sent and ``EXPIRED`` does not count one.
        The credit and the token stay with the block for the next expiry.
        The order is filled, and the fill is not counted in ``REJECTED``.
+   * - The same fill behind an older partial fill or mark of the order
+     - The fill still wins, and takes effect before the partial fill or
+       mark. That request then finds the order filled and is counted in
+       ``REJECTED``, and a partial fill is not counted in ``LATE_FILLS``.
+   * - The same fill and an arm, modify or cancel of the order accepted in
+       the same cycle
+     - The parser command is older by the channel order of the first table,
+       so it holds the fill and the commit wins. A trigger accepted in the
+       same cycle is younger than the fill and does not hold it.
    * - The same fill with a later match time, or a partial fill
      - The commit wins. The message is sent, and the fill then finds the
        order free and is counted in ``REJECTED``.
@@ -423,7 +432,12 @@ for a session-close expiry) decide, and ticks compare by the sign of their
      - The commit wins, as in the base revision.
 
 Seen at the ports, the commit of a message in ``exp_valid`` at cycle m was
-granted in m-3, so a full fill with the order's generation and a match time
-at or before the message's tick, accepted at ``me_fill`` in m-4 or earlier,
-must not be followed by that message. The rule does not hold for a fill that
-waited at its channel head because both lanes were taken.
+granted in m-3. A fill accepted at ``me_fill`` in cycle a is first looked up
+in a+3, so the window of the commit (lookups in m-3 to m-1) takes fills
+accepted in m-6 to m-4. A fill accepted earlier and older than the commit
+goes first as in the base revision. A full fill with the order's generation
+and a match time at or before the message's tick, accepted in m-4 or
+earlier, must therefore not be followed by that message, unless an older
+cancel, disarm, modify, arm or full fill of the order held it. The rule does
+not hold for a fill that waited at its channel head because both lanes were
+taken.

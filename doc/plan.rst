@@ -421,6 +421,12 @@ Expiry path
   expiries in the order they leave, and counts credits. The credit count is
   ``EXP_CREDITS`` (8) after ``rst_n`` and counts returned credits from the
   next cycle on. The receiver must be reset by the same ``rst_n``.
+- A credit at ``exp_credit`` is registered and reaches the credit count one
+  cycle after the port. A dead commit returns its credit in its grant cycle,
+  and the count takes it at the end of that cycle, so an issue can use it
+  from the next cycle. The token follows one cycle later. In a cycle with a
+  credit from the port, an internal return and an issue, the count gains two
+  and loses one. At most one internal return falls in a cycle.
 - The transmit unit also counts the messages that the receiver still holds.
   A credit that arrives while that count is zero is dropped, so the credit
   count never exceeds ``EXP_CREDITS``, and it sets ``STATUS[3]`` until the
@@ -1233,10 +1239,25 @@ Contention. In k+2 a lane contends when all of these hold:
 - its handle hits the commit entry that is being confirmed,
 - its generation equals that entry's generation,
 - no older request for the same handle waits in the other lane or at a
-  channel head, as the arrival rule already requires for a grant.
+  channel head, apart from partial fills and marks.
+
+Age is the arrival stamp. Among equal stamps the channels rank as in the lane
+arbiter and the interface specification: ``prs0``, ``prs1``, fill, trigger.
+The lock table has no channel number, so it takes the rank from the opcode.
+An arm, modify or cancel with the fill's stamp is older than the fill, and a
+trigger with its stamp is younger. This differs from the base grant, where
+the lane order breaks a tie between the lanes.
+
+A partial fill or a mark never holds a full fill back, because neither ends
+the order and requirement 12 asks the full fill to win against the expiry.
+The winning fill is then granted ahead of the older partial fill or mark,
+which finds the order filled and is rejected (counted in ``REJECTED``, and a
+partial fill is not counted in ``LATE_FILLS``). This is the one exception to
+arrival order under ECO A. A cancel, disarm, modify or arm still holds the
+fill, and so does an older full fill.
 
 The contending fill wins when its match time is at or before the entry's tick.
-At most one lane contends, because two requests for one handle are ordered by
+At most one lane contends, because two full fills of one handle are ordered by
 age. These fills lose, and the base outcome holds (the expiry leaves and the
 fill later finds the order free):
 
@@ -1246,7 +1267,8 @@ fill later finds the order free):
   leave anyway. Dropping the commit for it would need a new queue reservation
   and a placement, which no ECO of this size can add.
 - a fill of another generation, which the bank would reject,
-- a fill that waits behind an older request for the order.
+- a fill that waits behind an older request for the order, other than a
+  partial fill or a mark.
 
 Seen at the ports, a message in ``exp_valid`` at cycle m was granted in m-3. A
 full fill with the order's generation and a match time at or before the
@@ -1258,8 +1280,11 @@ mode.
 Shared compare. One 48-bit compare sits in the lock table. It subtracts the
 selected lane's match time from the confirm register's tick and takes the
 sign. The select takes lane 0 when lane 0 holds a full fill whose handle hits
-the confirmed entry, else lane 1. The generation and age tests are applied
-after the compare, which keeps the select short. Cells, with the select and
+the confirmed entry, unless lane 1 holds one too and is older, and else lane
+1. The age bit comes from the stamp compare that the lanes already have, so
+the select can only pick the fill that may contend. The generation and age
+tests are applied after the compare, and the drop needs the selected lane to
+contend. Cells, with the select and
 compare from a trial mapping of those two alone in the flow's LVT libraries
 and ABC delay target, the rest counted by gate:
 
@@ -1329,15 +1354,22 @@ cycles for 33 expiries (375 cycles), so it is not in the patch.
 
 Dropped commit. The drop is registered, and in k+3 the register returns the
 credit and the token through the shaper, on the same path as the return of a
-dead commit. The commit lane gets no grant in k+3, so the two kinds of return
-never fall in one cycle, because the transmit unit counts one return a cycle.
-The token reaches the bucket one cycle later, capped at ``TOKEN_DEPTH`` as any
-returned token. ``EXPIRED`` and the sequence number do not move, and the bank
+dead commit. The credit counts at the end of k+3 and can be taken by an issue
+from k+4. The commit lane gets no grant in k+3, so a dead commit's return
+never falls in the same cycle, because the transmit unit adds at most one
+internal return a cycle. The token reaches the bucket one cycle later, capped
+at ``TOKEN_DEPTH`` as any returned token. ``EXPIRED`` and the sequence number do not move, and the bank
 sees no confirm.
 
 Lock handoff. The dropped commit's entry stays valid and keeps the order's
-lock until the winning fill is granted. A flop records the lane that won. From
-k+3 that lane's fill is granted on its event entry and bank credit alone,
+lock until the winning fill is granted. Each lane has its own won flop, set by
+a drop for that lane and cleared at that lane's grant. A winning fill can
+wait for a bank credit while the next commit is dropped for the other lane,
+so one flop for both lanes would lose the first handoff and leave the first
+lane's fill hitting a commit entry that is never freed. Both won flops and the
+drop flop take the lock table's synchronous reset, from its own reset
+register, so a reset in k+3 or later leaves no lane that skips its tests.
+From k+3 a won lane's fill is granted on its event entry and bank credit alone,
 without the hit and age tests, and every other request for the order still
 hits the commit entry and is refused. At the fill's grant the lock table
 frees the commit entry itself, chosen by that lane's hit on the commit
@@ -1384,7 +1416,17 @@ Tests under the patch, added to the ``race`` run:
 - the credit and token returned (a second order leaves on them),
 - the queue index of the dropped commit reserved again by a later expiry,
   which must still leave,
-- a fill that loses, which must be rejected after the expiry.
+- a fill that loses, which must be rejected after the expiry,
+- a full fill behind an older partial fill or mark of the order in the other
+  lane, which must win,
+- an older full fill in lane 1 with a newer fill of another generation in
+  lane 0, which must win in every lane order,
+- a full fill and a ``prs0`` cancel accepted in one cycle, also with the
+  fill in lane 0 and the cancel in lane 1, where the expiry must leave,
+- two commits dropped in a row while the first fill waits for a bank credit,
+  after which both orders must be armed and expire again,
+- ``rst_n`` in k+3 while a won fill waits, after which the first event of
+  lane 0 must follow the base rules.
 
 Verification
 ------------

@@ -179,7 +179,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -585,11 +601,50 @@
+@@ -585,11 +601,74 @@
      end
    end
  
@@ -194,22 +194,46 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  // matched at or before the tick. One compare serves both lanes, and the
 +  // generation and age tests follow it to keep the select short.
 +  logic [1:0]                        fill_hits;
++  logic [1:0]                        yielding;
++  logic                              same_stamps;
++  logic [1:0]                        fill_held;
 +  logic [1:0]                        fill_contends;
 +  logic                              fill_lane;
 +  logic [TICK_W-1:0]                 match_margin;
 +  logic                              fill_wins;
 +
++  // Partial fills and marks never hold a full fill back. Among equal stamps
++  // the parser goes first, then fill, then trigger, as the lane arbiter
++  // ranks them, and the opcode tells the channel apart.
++  assign same_stamps = req_stamp[0] == req_stamp[1];
++
++  always_comb begin
++    for (int r = 0; r < 2; r++) begin
++      yielding[r] = lane_event[r].op[2] & !lane_event[r].full;
++    end
++  end
++
++  assign fill_held[0] = (lane_valid[1] & same_lanes & !yielding[1]
++                         & (lane1_before_lane0 | (same_stamps & !lane_event[1].op[2])))
++                      | (|head_before[0][2:0])
++                      | (head_before[0][3] & ch_head[3].full);
++  assign fill_held[1] = (lane_valid[0] & same_lanes & !yielding[0]
++                         & !lane1_before_lane0 & !(same_stamps & lane_event[0].op[2]))
++                      | (|head_before[1][2:0])
++                      | (head_before[1][3] & ch_head[3].full);
++
 +  always_comb begin
 +    for (int r = 0; r < 2; r++) begin
 +      fill_hits[r]     = lane_valid[r] & (lane_event[r].op == OP_FILL) & lane_event[r].full
 +                       & (|(cm_hit[r] & confirm_slot));
-+      fill_contends[r] = fill_hits[r] & (lane_event[r].gen == confirm_msg.gen) & !blocked[r];
++      fill_contends[r] = fill_hits[r] & (lane_event[r].gen == confirm_msg.gen) & !fill_held[r];
 +    end
 +  end
 +
-+  assign fill_lane    = !fill_hits[0];
++  // When both lanes hold a full fill of the order, the older one is compared.
++  assign fill_lane    = !fill_hits[0] | (fill_hits[1] & lane1_before_lane0);
 +  assign match_margin = confirm_msg.tick - lane_event[fill_lane].tick;
-+  assign fill_wins    = confirm_valid & (|fill_contends) & !match_margin[TICK_W-1];
++  assign fill_wins    = confirm_valid & fill_contends[fill_lane] & !match_margin[TICK_W-1];
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
