@@ -338,8 +338,13 @@ ECO A, independent review
 -------------------------
 
 A reviewer who had only the requirements and the specification with its ECO
-A revision worked the cases of the revision through it. Every finding below
-is open in this revision of the patch.
+A revision worked the cases of the revision through it. Each case of EA-R1 to
+EA-R5 was written into the ``race`` run of the patch before its fix. The
+cases of EA-R1, EA-R4 and EA-R5 failed on the patch as it stood (25 checks).
+The cases of EA-R2 and EA-R3 passed, because the patch already had a won flop
+per lane with a synchronous reset and only the specification was wrong. They
+fail on a copy of the patch with one won flop for both lanes, and on one with
+the won and drop flops left without reset.
 
 .. list-table::
    :header-rows: 1
@@ -353,48 +358,65 @@ is open in this revision of the patch.
    * - EA-R1
      - Lane 1 holds a full fill F1 of the right generation matched before the tick, lane 0 a newer full fill F2 of another generation. The shared compare selects lane 0, F2 fails its generation test, nothing is dropped, and F1 loses to the expiry.
      - major
-     - Open. Add lane 0's age bit to the select of the shared compare.
-     - not yet
+     - Fixed. The select takes lane 1 when both lanes hold a full fill of the order and lane 1 is older, and the drop needs the selected lane to contend.
+     - ``race``, older fill in lane 1
    * - EA-R2
      - Commit C1 is dropped for lane 0 while that fill's bank has no event credit, and C2 is dropped for lane 1 one or two cycles later. The single won-lane flop now names lane 1, lane 0's fill hits C1's entry for good, and the lane and one commit entry are lost.
      - major
-     - Open. Keep one won bit per lane, set by that lane's drop and cleared at its grant.
-     - not yet
+     - Fixed in the specification. Each lane has its own won flop, set by its drop and cleared at its grant, as the patch had.
+     - ``race``, two drops in a row
    * - EA-R3
      - ``rst_n`` is asserted in k+3 while a won fill waits. The won bit survives the reset, and after the clear the first event of that lane is granted without its hit and age tests.
      - minor
-     - Open. Give the drop and won flops a synchronous reset from the lock table's reset register.
-     - not yet
+     - Fixed in the specification. The won and drop flops take the lock table's synchronous reset, as the patch had.
+     - ``race``, reset with a won fill waiting
    * - EA-R4
      - A full fill and a ``prs0`` cancel of one order are accepted in the same cycle. The lock table orders lane 0 first and the interface orders ``prs0`` first, so the expected outcome is not defined.
      - minor
-     - Open. An equal stamp from a lower channel counts as older, as in the interface.
-     - not yet
+     - Fixed. In the contention test an equal stamp ranks parser, fill, trigger, taken from the opcode, so the cancel holds the fill and the expiry leaves. The base grant still breaks a tie between the lanes by lane order (listed below).
+     - ``race``, fill and ``prs0`` cancel in one cycle
    * - EA-R5
      - A partial fill P and then a full fill F of one order, both matched before the tick, wait in the two lanes. F fails the age test behind P and the expiry leaves, against requirement 12.
      - minor
-     - Open. Ignore an older partial fill or trigger mark in the age test, and record the exclusion.
-     - not yet
+     - Fixed. Partial fills and marks, in the other lane or at the trigger head, do not hold a full fill. The exclusion is stated in the specification and the interface: the older request then finds the order filled and is rejected.
+     - ``race``, full fill behind an older partial fill or mark
    * - EA-R6
      - The interface's rule for requests that meet still says that the older of a fill and a commit wins.
      - minor
-     - Open. Add the ECO A row with the window in port cycles, its exceptions and the tie order.
-     - not yet
+     - Fixed. The base row points to ECO A, whose table has rows for the older partial fill or mark and for the tie with a parser command, and the window in port cycles (fills accepted in m-6 to m-4).
+     - review of the text
    * - EA-R7
      - The revision counts about 285 cells on the netlist before placement, with 15 cells of margin for legalization, repair buffers and the fixes above.
      - minor
-     - Open. The count of ``check-eco-size-eco_a`` on the ECO database decides.
-     - not yet
+     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. The synthesized netlists differ by far more (810 base registers with changed fan-in and 8,988 cells in their new cones), so the ECO must add its logic by hand. The count of ``check-eco-size-eco_a`` on the ECO database decides.
+     - ``eco_diff.py`` on the two synthesized netlists
    * - EA-R8
      - The gated confirm path from the lock table to the crossbar confirm registers (110 to 130 um) and the transmit register has no timing budget at SS.
      - minor
-     - Open. State the slack from the ECO's timing run, and gate with the registered drop in k+3 if it fails.
-     - not yet
+     - Open. The worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries).
+     - OpenSTA at SS without wires
    * - EA-R9
      - The cycle in which a dead commit returns its credit, and the count when ``exp_credit`` and an internal return meet, are assumed, not stated.
      - minor
-     - Open. State both in the transmit unit's section.
-     - not yet
+     - Fixed. The transmit unit's section states both: a dead commit's credit counts at the end of its grant cycle, and a port credit and an internal return in one cycle add two.
+     - review of the text
+
+Found while fixing the findings above, and not fixed:
+
+- Far arms ahead of a due order. In the ``race`` run, three arms of one bank
+  with ticks 60,000 ahead, followed by an arm of a due order in the same bank,
+  left the due order unpopped for more than 3,000 cycles. This was seen on
+  the base RTL and on the patched RTL, and was not analysed further. The
+  existing ECO A case for the reused queue index arms its orders in that
+  order, so it may pass without the commit that it means to drop.
+- Base tie order between the lanes. When a parser command takes lane 1
+  because lane 0 is busy, and a fill or trigger with the same stamp reaches
+  lane 0 later, the base grant takes lane 0 first, against the interface's
+  channel order. The outcome differs only in which request is rejected.
+- Counter checks. The bench accepts ``REJECTED`` one higher and
+  ``LATE_FILLS`` one lower whenever a partial fill or mark is followed
+  within the settle bound by a full fill of the order, because the model
+  does not know whether a commit was dropped between them.
 
 
 ECO B

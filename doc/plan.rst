@@ -1303,17 +1303,23 @@ and ABC delay target, the rest counted by gate:
      - about 30
    * - credit return in the shaper, kill gate in each of eight banks
      - about 10
+   * - equal-stamp compare (16 bits), rank and exclusion terms, older-fill
+       select
+     - about 40
    * - total
-     - about 285
+     - about 325
 
 A compare in each lane would cost 312 cells for the compares alone, over the
-limit. The margin under 300 is small, so the ECO netlist is counted before it
-is placed, as stated above, and its repair buffers count too.
+limit. By this count the revision is about 25 cells over 300, most of it the
+equal-stamp compare, so the ECO netlist is counted before it is placed, as
+stated above, and its repair buffers count too. The stamp difference that
+the lanes already form could give the equality from its 16 bits, which would
+save about 15 cells but puts the test behind the subtractor.
 
 One synthesis of the patched RTL with the flow's own script gave these counts
-against the base netlist, which the same script reproduces exactly. The net
-difference is far below the estimate, because ABC maps the logic around the
-change differently, so it does not bound the ECO's size.
+against the base netlist of the same sources. The net difference is far below
+the estimate, because ABC maps the logic around the change differently, so it
+does not bound the ECO's size.
 
 .. list-table::
    :header-rows: 1
@@ -1323,34 +1329,65 @@ change differently, so it does not bound the ECO's size.
      - ECO A
      - Difference
    * - gates, without buffers and ties
-     - 72,208
-     - 72,265
-     - +57
+     - 72,222
+     - 72,164
+     - -58
    * - flops
-     - 16,546
-     - 16,549
+     - 16,553
+     - 16,556
      - +3
    * - buffers
-     - 9,126
-     - 9,100
-     - -26
+     - 9,108
+     - 9,174
+     - +66
    * - logic in all (cells, flops, clock gates)
-     - 88,835
-     - 88,895
-     - +60
+     - 88,856
+     - 88,801
+     - -55
+
+Compared instance by instance, the two netlists differ in far more than 300
+cells. By cell type, 1,233 cells of the patched netlist have no counterpart
+of their type in the base and 1,222 base cells are gone. The function-based
+comparison of the ECO flow (``eco_diff.py``) finds 810 base registers whose
+fan-in changed, 6 registers added and 3 removed, with 8,988 cells in the new
+cones. A resynthesized cone therefore cannot be copied onto the routed base.
+The ECO has to add the logic of the table above by hand at the lanes' grant,
+and ``check-eco-size-eco_a`` on its database gives the count that is judged.
 
 The function changes reach every register behind the lanes' grant, because a
 lane that won takes its grant from a new flop. No net of the base netlist
 keeps the name of the grant, the hit, the confirm or the credit return, so
 the ECO has to find the nets where it joins by their function.
 
-A quick OpenSTA run at SS on that netlist, without wires, gave a worst setup
-slack of -119.7 ps at ``stat_expired[31]``, against +264.4 ps on the base
-netlist. The path runs from the lanes through the compare and the gated
-message valid into the carry chain of the transmit unit's sequence counter.
-This is open. Registering the drop and sending the confirm in k+3 removes the
-path, but with that change the ``reset_apb`` run misses its bound of 300
-cycles for 33 expiries (375 cycles), so it is not in the patch.
+A quick OpenSTA run at SS on the patched netlist, without wires and with the
+functional constraints, gives a worst setup slack of -12.5 ps, against
++210.1 ps on the base netlist of the same sources. Every one of the worst
+paths starts at a handle bit of lane 1 and runs through the hit on the commit
+entries, the lane select, the 48-bit compare and the gated message valid into
+the carry chain of the transmit unit's sequence counter. The other gated
+endpoints meet without wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack at SS, no wires (ps)
+   * - sequence counter (``stat_expired[27]``)
+     - -12.5
+   * - crossbar confirm word (``bk_cf_word[40]``)
+     - +53.7
+   * - bank confirm valid (``u_bank[5].u_bank.cf_valid``)
+     - +83.4
+   * - transmit register (``exp_valid``)
+     - +87.7
+   * - won flops
+     - +204.3
+
+The crossbar confirm registers sit 110 to 130 um from the lock table, so the
+placed design will lose more of this margin. Registering the drop and sending
+the confirm in k+3 removes the path. In an earlier trial with that change the
+``reset_apb`` run missed its bound of 300 cycles for 33 expiries (375
+cycles), so it is not in the patch.
 
 Dropped commit. The drop is registered, and in k+3 the register returns the
 credit and the token through the shaper, on the same path as the return of a

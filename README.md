@@ -69,8 +69,10 @@ corner) were built from the r20 final database, and `doc/pin_order.csv` was
 written from it and checked against its LEF. The pin placer orders the pins
 within each edge's region, so the south-edge scan pins came out in another
 order than in r17: a new base database needs the pin order checked again.
-ECO A still has an open path of -119.7 ps at SS in a quick timing run of its
-synthesized netlist, and nine open findings of its independent review.
+ECO A has two open findings of its independent review (`doc/design_review.rst`):
+its synthesized netlist misses setup at SS by 12.5 ps in a quick timing run
+without wires, and its logic counts about 325 cells by gate against the limit
+of 300.
 
 ## What is open
 
