@@ -304,7 +304,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -863,6 +864,422 @@
+@@ -863,6 +864,424 @@
      wait_cycles(48);
    endtask
  
@@ -577,8 +577,10 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    bit [47:0] tick;
 +
 +    mark_at = calibration - 8;
-+    if (held == NO_CYCLE || held - 7 <= calibration - 4)
++    if (held == NO_CYCLE || held - 7 <= calibration - 4) begin
++      error("no usable calibration for the ECO A cases of two lanes");
 +      return;
++    end
 +
 +    // RESET WITH A WON FILL WAITING
 +    // rst_n is asserted in k+3 while the won fill waits for an event credit.
@@ -727,7 +729,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    task automatic test_workload();
      longint events_before;
-@@ -1215,6 +1632,7 @@
+@@ -1215,6 +1634,7 @@
        wait_owed(1'b0, 400);
      end
  
