@@ -1252,9 +1252,9 @@ A partial fill or a mark never holds a full fill back, because neither ends
 the order and requirement 12 asks the full fill to win against the expiry.
 The winning fill is then granted ahead of the older partial fill or mark,
 which finds the order filled and is rejected (counted in ``REJECTED``, and a
-partial fill is not counted in ``LATE_FILLS``). This is the one exception to
-arrival order under ECO A. A cancel, disarm, modify or arm still holds the
-fill, and so does an older full fill.
+partial fill is not counted in ``LATE_FILLS``). Apart from the dropped commit
+itself, this is the only request that a winning fill overtakes. A cancel,
+disarm, modify or arm still holds the fill, and so does an older full fill.
 
 The contending fill wins when its match time is at or before the entry's tick.
 At most one lane contends, because two full fills of one handle are ordered by
@@ -1361,8 +1361,8 @@ the ECO has to find the nets where it joins by their function.
 
 A quick OpenSTA run at SS on the patched netlist, without wires and with the
 functional constraints, gives a worst setup slack of -12.5 ps, against
-+210.1 ps on the base netlist of the same sources. Every one of the worst
-paths starts at a handle bit of lane 1 and runs through the hit on the commit
++210.1 ps on the base netlist of the same sources. The worst path starts at
+a handle bit of lane 1 and runs through the hit on the commit
 entries, the lane select, the 48-bit compare and the gated message valid into
 the carry chain of the transmit unit's sequence counter. The other gated
 endpoints meet without wires:
@@ -1395,8 +1395,8 @@ dead commit. The credit counts at the end of k+3 and can be taken by an issue
 from k+4. The commit lane gets no grant in k+3, so a dead commit's return
 never falls in the same cycle, because the transmit unit adds at most one
 internal return a cycle. The token reaches the bucket one cycle later, capped
-at ``TOKEN_DEPTH`` as any returned token. ``EXPIRED`` and the sequence number do not move, and the bank
-sees no confirm.
+at ``TOKEN_DEPTH`` as any returned token. ``EXPIRED`` and the sequence number
+do not move, and the bank sees no confirm.
 
 Lock handoff. The dropped commit's entry stays valid and keeps the order's
 lock until the winning fill is granted. Each lane has its own won flop, set by
