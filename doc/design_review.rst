@@ -473,3 +473,35 @@ patched RTL and, for comparison, on the base RTL.
        flop's clock pin is moved to one. Either way they are listed in the
        frozen exceptions.
      - the ECO B size count, when the ECO script exists
+
+Overlapped list engine, outside this revision
+---------------------------------------------
+
+The overlapped link engine is kept on the branch ``listeng`` and is not in
+this revision, because it synthesizes to 131,118 logic cells against the
+planned 90,000 and still misses the workload (1.772 events and 0.427
+expiries a cycle), the mix (1.875) and the level 1 cascade (1,206 cycles
+against 1,072). Its own review found 13 faults. The four serious ones are
+fixed there (a lane waits for its bank's credits before it takes a head,
+``SLOT_SHIFT`` is taken only with no order live, a drain ends with no pop
+open, and a placed-again pop writes its entry dead), as is the same-cycle
+read and write of one head-table word. Still open on the branch: the session
+acknowledge at the epoch boundary, the head-table round trip in the cascade
+bound, the drain's head-table writes per pop, ``insert_busy`` counting session
+lists, the list credit of a rejected arm, and the tick of a held close.
+
+Found while fixing it, and not fixed:
+
+- The event credit loop grew from four to five cycles, with new logic ahead
+  of the lane pick, and its timing has not been run.
+- A ``SLOT_SHIFT`` written while orders are live waits until the book is
+  empty, which steady traffic may never allow.
+- For a few ``pclk`` cycles after ``presetn``, ``SLOT_SHIFT`` reads 10
+  whatever the core uses.
+- After a ``SLOT_SHIFT`` change, dead nodes stay in the lists until the
+  walker reaches them.
+- The live-order count assumes that every confirm lands on an expiring word.
+- A head-table read can wait behind repeated writes to the same word, and no
+  bound on that wait is proved.
+- The head-table macro models now return unknown data on a read and write of
+  one word in the same cycle, which the netlist simulations also use.
