@@ -87,6 +87,15 @@ class Netlist:
         else:
             self.loads.setdefault(net, []).append((instance, pin))
 
+    def rename(self, old, new):
+        self.cells[new] = self.cells.pop(old)
+        self.pins[new] = self.pins.pop(old)
+        for net, source in self.driver.items():
+            if source[0] == old:
+                self.driver[net] = (new, source[1])
+        for net, loads in self.loads.items():
+            self.loads[net] = [(new if i == old else i, p) for i, p in loads]
+
     def endpoints(self):
         """Every input of a register, clock gate or macro, and every output port."""
         points = {}
@@ -153,55 +162,177 @@ class Shapes:
         return labels
 
 
-def write_pair(base, revised, path):
-    """Both netlists side by side on shared register, macro and port outputs,
-    with every net that a gate drives as an output of its own."""
-    leaves = {}
-    outputs = []
-    body = []
-    wires = []
+def output_nets(netlist, instance):
+    return [n for p, n in netlist.pins[instance].items() if p.split("[")[0] in OUTPUT_PINS]
 
-    def side(netlist, prefix):
+
+def input_nets(netlist, instance):
+    return [n for p, n in netlist.pins[instance].items() if p.split("[")[0] not in OUTPUT_PINS]
+
+
+def is_gate(netlist, instance):
+    return instance in netlist.cells and not is_sequential(netlist.cells[instance])
+
+
+def fanout_cells(netlist, nets):
+    """Gates in the transitive fanout of the nets, up to registers, macros and ports."""
+    cells = set()
+    stack = list(nets)
+    while stack:
+        for instance, _ in netlist.loads.get(stack.pop(), []):
+            if instance not in cells and is_gate(netlist, instance):
+                cells.add(instance)
+                stack.extend(output_nets(netlist, instance))
+    return cells
+
+
+def fanin_cells(netlist, nets):
+    """Gates in the transitive fanin of the nets, down to registers, macros and ports."""
+    cells = set()
+    stack = list(nets)
+    while stack:
+        source = netlist.driver.get(stack.pop())
+        if source is None or source[0] == "PORT" or source[0] in cells or not is_gate(netlist, source[0]):
+            continue
+        cells.add(source[0])
+        stack.extend(input_nets(netlist, source[0]))
+    return cells
+
+
+def gate_order(netlist, cells):
+    """The cells in topological order, inputs first."""
+    order = []
+    done = set()
+    for start in cells:
+        stack = [(start, False)]
+        while stack:
+            instance, expanded = stack.pop()
+            if instance in done:
+                continue
+            if expanded:
+                done.add(instance)
+                order.append(instance)
+                continue
+            stack.append((instance, True))
+            for net in input_nets(netlist, instance):
+                source = netlist.driver.get(net)
+                if source is not None and source[0] in cells and source[0] not in done:
+                    stack.append((source[0], False))
+    return order
+
+
+def buffered_loads(netlist, net):
+    """Loads of a net behind its synthesis buffers: instances and output ports."""
+    loads = set()
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in netlist.outputs:
+            loads.add(f"port:{net}")
+        for instance, _ in netlist.loads.get(net, []):
+            if function_of(netlist.cells[instance]) == "BUF":
+                stack.extend(output_nets(netlist, instance))
+            else:
+                loads.add(instance)
+    return loads
+
+
+class Pair:
+    """Netlists side by side in one module on shared register, macro and port
+    outputs. A side may copy part of a netlist, take the rest from another
+    side and tie some nets to constants or to another side's nets."""
+
+    def __init__(self):
+        self.leaves = {}
+        self.body = []
+        self.wires = []
+        self.outputs = []
+        self.literal = {}
+
+    def leaf(self, key):
+        return self.leaves.setdefault(key, f"leaf_{len(self.leaves)}")
+
+    def side(self, netlist, prefix, cells, fixed=None, outside=None, export=None):
+        fixed = fixed or {}
         local = {}
+        spare = []
 
-        def wire(net):
+        def wire(net, output):
+            if net in fixed:
+                if not output:
+                    return fixed[net]
+                spare.append(f"{prefix}_open_{len(spare)}")
+                self.wires.append(spare[-1])
+                return spare[-1]
             source = netlist.driver.get(net)
             if source is not None and (source[0] == "PORT" or is_sequential(netlist.cells[source[0]])):
-                key = ("PORT", net) if source[0] == "PORT" else source
-                return leaves.setdefault(key, f"leaf_{len(leaves)}")
+                return self.leaf(("PORT", net) if source[0] == "PORT" else source)
+            if outside is not None and source is not None and source[0] not in cells:
+                return outside[net]
             if net not in local:
                 local[net] = f"{prefix}_net_{len(local)}"
-                wires.append(local[net])
+                self.wires.append(local[net])
             return local[net]
 
-        for instance, cell in netlist.cells.items():
-            if is_sequential(cell):
-                continue
-            connections = ", ".join(f".{p}({wire(n)})" for p, n in netlist.pins[instance].items())
-            body.append(f"  {cell} {prefix}_cell_{len(body)} ({connections});")
+        for instance in cells:
+            connections = ", ".join(f".{p}({wire(n, p.split('[')[0] in OUTPUT_PINS)})"
+                                    for p, n in netlist.pins[instance].items())
+            self.body.append(f"  {netlist.cells[instance]} {prefix}_cell_{len(self.body)} ({connections});")
         names = {}
-        for net in list(local):
-            name = f"{prefix}_out_{len(names)}"
-            names[net] = name
-            outputs.append((name, local[net]))
-        return names, wire
+        for net, name in local.items():
+            if export is None or net in export:
+                names[net] = f"{prefix}_out_{len(self.outputs)}"
+                self.outputs.append((names[net], name))
+        return View(self, netlist, local, names, fixed, outside)
 
-    base_outputs, base_wire = side(base, "base")
-    revised_outputs, revised_wire = side(revised, "revised")
-    inputs = list(leaves.values())
-    with open(path, "w") as out:
-        out.write(f"module pair ({', '.join(inputs + [name for name, _ in outputs])});\n")
-        for name in inputs:
-            out.write(f"  input {name};\n")
-        for name, _ in outputs:
-            out.write(f"  output {name};\n")
-        for name in wires:
-            out.write(f"  wire {name};\n")
-        out.write("\n".join(body) + "\n")
-        for name, net in outputs:
-            out.write(f"  assign {name} = {net};\n")
-        out.write("endmodule\n")
-    return leaves, inputs, [name for name, _ in outputs], base_outputs, revised_outputs
+    def write(self, path):
+        inputs = list(self.leaves.values())
+        with open(path, "w") as out:
+            out.write(f"module pair ({', '.join(inputs + [name for name, _ in self.outputs])});\n")
+            for name in inputs:
+                out.write(f"  input {name};\n")
+            for name, _ in self.outputs:
+                out.write(f"  output {name};\n")
+            for name in self.wires:
+                out.write(f"  wire {name};\n")
+            out.write("\n".join(self.body) + "\n")
+            for name, net in self.outputs:
+                out.write(f"  assign {name} = {net};\n")
+            out.write("endmodule\n")
+
+
+class View:
+    """Function of every net of one side, once the pair is swept."""
+
+    def __init__(self, pair, netlist, local, names, fixed, outside):
+        self.pair = pair
+        self.netlist = netlist
+        self.local = local
+        self.names = names
+        self.fixed = fixed
+        self.outside = outside
+        self.fixed_function = {}
+
+    def __getitem__(self, net):
+        """Wire of a net in the pair, for a side that takes it from here."""
+        if net in self.local:
+            return self.local[net]
+        return self.outside[net]
+
+    def function(self, net):
+        if net in self.fixed_function:
+            return self.fixed_function[net]()
+        source = self.netlist.driver.get(net)
+        if source is None:
+            return None
+        if source[0] == "PORT" or is_sequential(self.netlist.cells[source[0]]):
+            key = ("PORT", net) if source[0] == "PORT" else source
+            return self.pair.literal[self.pair.leaves[key]] if key in self.pair.leaves else key
+        if net in self.local:
+            return self.pair.literal.get(self.names.get(net))
+        if self.outside is not None:
+            return self.outside.function(net)
+        return None
 
 
 def aiger_outputs(path):
@@ -213,9 +344,13 @@ def aiger_outputs(path):
     return [int(line) for line in lines[1 + latches:1 + latches + outputs]]
 
 
-def sweep(work, equiv_script, inputs, outputs):
-    """AIG literal of every input and output name after ABC has merged the
-    nodes that it proves equal."""
+def sweep(pair, work, equiv_script):
+    """AIG literal of every input and output of the pair after ABC has merged
+    the nodes that it proves equal."""
+    os.makedirs(work, exist_ok=True)
+    pair.write(os.path.join(work, "pair.v"))
+    inputs = list(pair.leaves.values())
+    outputs = [name for name, _ in pair.outputs]
     environment = dict(os.environ, EQUIV_DIR=work)
     status = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "pair.log"), "-c", equiv_script],
                             env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
@@ -223,6 +358,8 @@ def sweep(work, equiv_script, inputs, outputs):
         sys.exit(f"ECO_DIFF FAIL: the AIG was not written, see {work}/pair.log")
     aig = os.path.join(work, "pair.aig")
     swept = os.path.join(work, "swept.aig")
+    if os.path.exists(swept):
+        os.remove(swept)
     with open(os.path.join(work, "abc.log"), "w") as log:
         status = subprocess.run(["yosys-abc", "-c", f"read_aiger {aig}; strash; dc2; &get -n; &fraig -x; &put; fraig -C 10000; write_aiger {swept}"],
                                 stdout=log, stderr=subprocess.STDOUT)
@@ -239,9 +376,233 @@ def sweep(work, equiv_script, inputs, outputs):
     literals = aiger_outputs(swept)
     if len(literals) != len(outputs):
         sys.exit(f"ECO_DIFF FAIL: the AIG has {len(literals)} outputs for {len(outputs)} nets")
-    found = {name: 2 * (index + 1) for index, name in enumerate(inputs)}
-    found.update(zip(outputs, literals))
-    return found
+    pair.literal = {name: 2 * (index + 1) for index, name in enumerate(inputs)}
+    pair.literal.update(zip(outputs, literals))
+
+
+def matching_registers(base, revised, base_view, revised_view, added, removed):
+    """Added and removed registers of one master whose inputs have the same
+    functions. From the same reset they hold the same value every cycle."""
+    renamed = {}
+    for instance in added:
+        inputs = {p: n for p, n in revised.pins[instance].items() if p.split("[")[0] not in OUTPUT_PINS}
+        for old in removed:
+            old_inputs = {p: n for p, n in base.pins[old].items() if p.split("[")[0] not in OUTPUT_PINS}
+            # Scan insertion swaps a base flop for the scan flop of its drive.
+            master = re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", revised.cells[instance])
+            if old in renamed.values() or base.cells[old] not in (revised.cells[instance], master) \
+                    or not inputs.keys() <= old_inputs.keys():
+                continue
+            if all(revised_view.function(n) == base_view.function(old_inputs[p]) for p, n in inputs.items()):
+                renamed[instance] = old
+                break
+    return renamed
+
+
+def force_added(revised, added):
+    """Outputs of the added registers at their reset value, which is zero for
+    every register that an ECO adds here."""
+    forced = {}
+    for instance in added:
+        for pin, net in revised.pins[instance].items():
+            if pin == "QN":
+                forced[net] = 1
+            elif pin == "Q":
+                forced[net] = 0
+    return forced
+
+
+def endpoint_status(base, revised, base_points, revised_points, base_view, revised_view, base_labels, revised_labels):
+    """Whether each revised endpoint already has its new function in the base."""
+    same = {}
+    for point, net in revised_points.items():
+        if point not in base_points or base.cells.get(point[0]) != revised.cells.get(point[0]):
+            same[point] = False
+            continue
+        old_net = base_points[point]
+        same[point] = (base_labels.get(old_net) == revised_labels.get(net)
+                       or base_view.function(old_net) == revised_view.function(net))
+    return same
+
+
+def choose_points(revised, forced, forced_view, revised_view, base_roots, base_functions, excluded):
+    """Walk the fanout of the forced nets inputs first, and take the first net
+    on every path whose function with the forcing is that of a base net. That
+    base net is the patch point, and the revised net gives its new value."""
+    cells = fanout_cells(revised, forced)
+    carries = {}
+    chosen = {}
+    taken = set()
+    for instance in gate_order(revised, cells):
+        incoming = any(net in forced or carries.get(net, False) for net in input_nets(revised, instance))
+        for net in output_nets(revised, instance):
+            new = revised_view.function(net)
+            old = forced_view.function(net)
+            depends = incoming and new != old and new is not None
+            points = []
+            if depends and new not in base_functions and old not in (0, 1, None):
+                points = [b for b in base_roots.get(old, []) if b not in excluded and b not in taken]
+            if points:
+                chosen[net] = points
+                taken.update(points)
+            carries[net] = depends and not points
+    return chosen
+
+
+def copy_cost(revised, net, revised_view, base_functions, counted):
+    """Cells that a cone copy of the net would add."""
+    cost = 0
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        source = revised.driver.get(net)
+        if net in counted or source is None or not is_gate(revised, source[0]):
+            continue
+        counted.add(net)
+        function = revised_view.function(net)
+        if function in base_functions or function in (0, 1):
+            continue
+        cost += 1
+        if isinstance(function, int) and function ^ 1 in base_functions:
+            continue
+        stack.extend(input_nets(revised, source[0]))
+    return cost
+
+
+def gate_signals(revised, net, forced, forced_view, revised_view, base_functions, limit=24):
+    """Nets in the fanin of a point's new value that carry the change, the
+    cheapest to copy first."""
+    signals = []
+    seen = {net}
+    source = revised.driver[net]
+    stack = list(input_nets(revised, source[0]))
+    while stack and len(seen) < 400:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in forced and not is_gate(revised, revised.driver[net][0]):
+            signals.append((0, net))
+            continue
+        if net in forced:
+            signals.append((copy_cost(revised, net, revised_view, base_functions, set()), net))
+            continue
+        source = revised.driver.get(net)
+        if source is None or not is_gate(revised, source[0]):
+            continue
+        if revised_view.function(net) == forced_view.function(net):
+            continue
+        signals.append((copy_cost(revised, net, revised_view, base_functions, set()), net))
+        stack.extend(input_nets(revised, source[0]))
+    return sorted(signals)[:limit]
+
+
+# A form is (outer gate, inner gate, inner inverted, signal inverted, other
+# inverted). The inner gate joins the new signal with a base net, or is the
+# signal alone.
+FORMS = [(outer, "none", False, signal_inverted, False)
+         for outer in ("and", "or") for signal_inverted in (False, True)]
+FORMS += [(outer, "and", inner_inverted, signal_inverted, other_inverted)
+          for outer in ("and", "or") for inner_inverted in (False, True)
+          for signal_inverted in (False, True) for other_inverted in (False, True)]
+
+
+def form_expression(form, old, signal, other):
+    outer, inner, inner_inverted, signal_inverted, other_inverted = form
+    value = f"~{signal}" if signal_inverted else signal
+    if inner == "and":
+        value = f"({value} & {'~' if other_inverted else ''}{other})"
+    if inner_inverted:
+        value = f"~{value}"
+    return f"{old} {'&' if outer == 'and' else '|'} {value}"
+
+
+def form_cost(form):
+    return 1 + (form[1] == "and") + sum(form[2:])
+
+
+def near_nets(netlist, net, excluded, limit=48):
+    """Nets of the fanin of a base net, nearest first."""
+    found = []
+    seen = {net}
+    queue = [net]
+    while queue and len(found) < limit:
+        source = netlist.driver.get(queue.pop(0))
+        if source is None or not is_gate(netlist, source[0]):
+            continue
+        for input_net in input_nets(netlist, source[0]):
+            # Synthesis buffers are gone from the database, so a buffered net
+            # stands for the net before its buffers.
+            while netlist.driver.get(input_net, ("PORT",))[0] != "PORT" \
+                    and function_of(netlist.cells[netlist.driver[input_net][0]]) == "BUF":
+                input_net = input_nets(netlist, netlist.driver[input_net][0])[0]
+            if input_net in seen or input_net in excluded or netlist.driver.get(input_net) is None:
+                continue
+            seen.add(input_net)
+            found.append(input_net)
+            queue.append(input_net)
+    return found[:limit]
+
+
+def check_points(base, revised, chosen, gates, base_points, revised_points, same, work, equiv_script):
+    """Prove every endpoint of the base with the patch points re-driven against
+    the revised netlist. Returns the endpoints that still differ."""
+    points = {b: r for r, bs in chosen.items() for b in bs}
+    patched_cells = fanout_cells(base, points)
+    patched_nets = {n for i in patched_cells for n in output_nets(base, i)} | set(points)
+    compared = {p for p in revised_points
+                if p in base_points and same.get(p) is not None and base_points[p] in patched_nets}
+
+    pair = Pair()
+    base_keep = fanin_cells(base, [base_points[p] for p in compared]
+                            + [n for i in patched_cells for n in input_nets(base, i)])
+    revised_keep = fanin_cells(revised, [revised_points[p] for p in compared] + list(points.values()))
+    base_keep |= fanin_cells(base, list(points))
+    base_view = pair.side(base, "base", base_keep, export=set())
+    revised_view = pair.side(revised, "revised", revised_keep,
+                             export={revised_points[p] for p in compared} | set(points.values()))
+    fixed = {b: revised_view[r] for b, r in points.items()}
+    patched_view = pair.side(base, "patched", patched_cells, fixed=fixed, outside=base_view,
+                             export={base_points[p] for p in compared})
+    for b, r in points.items():
+        patched_view.fixed_function[b] = lambda r=r: revised_view.function(r)
+
+    # GATED POINTS
+    # Where the new value is the old one gated by a small new signal, and
+    # perhaps by one more base net of the old value's own fanin, a few gates
+    # on the old net are enough. Each form is tried on the cheapest signals.
+    forms = []
+    inner = {n for i in patched_cells for n in output_nets(base, i)}
+    for b, r in points.items():
+        if b in inner:
+            continue
+        others = [None] + near_nets(base, b, inner)
+        for cost, signal in gates.get(r, [])[:3]:
+            new_wire = revised_view[signal] if signal in revised_view.local else pair.leaf(revised.driver[signal])
+            for other in others:
+                other_wire = None
+                if other is not None:
+                    source = base.driver[other]
+                    other_wire = pair.leaf(source) if not is_gate(base, source[0]) else base_view[other]
+                for form in FORMS:
+                    if (form[1] == "and") != (other is not None):
+                        continue
+                    name = f"form_out_{len(pair.outputs)}"
+                    pair.outputs.append((name, name + "_value"))
+                    pair.wires.append(name + "_value")
+                    pair.body.append(f"  assign {name}_value = {form_expression(form, base_view[b], new_wire, other_wire)};")
+                    forms.append((b, r, cost + form_cost(form), signal, form, other, name))
+
+    sweep(pair, work, equiv_script)
+    wrong = set()
+    for point in compared:
+        if patched_view.function(base_points[point]) != revised_view.function(revised_points[point]):
+            wrong.add(point)
+    gated = {}
+    for b, r, cost, signal, form, other, name in forms:
+        if pair.literal[name] == revised_view.function(r) and (b not in gated or cost < gated[b][0]):
+            gated[b] = (cost, signal, form, other)
+    return compared, wrong, patched_nets, gated
 
 
 def main():
@@ -249,9 +610,10 @@ def main():
     parser.add_argument("base")
     parser.add_argument("revised")
     parser.add_argument("patch")
-    parser.add_argument("--work", required=True, help="folder for the equivalence run")
+    parser.add_argument("--work", required=True, help="folder for the equivalence runs")
     parser.add_argument("--equiv-script", required=True)
     parser.add_argument("--registers", default="", help="registers that the ECO states, space separated")
+    parser.add_argument("--rounds", type=int, default=4, help="rounds of the patch point search")
     args = parser.parse_args()
 
     base = Netlist(args.base)
@@ -261,47 +623,126 @@ def main():
     revised_labels = shapes.label(revised)
     base_points = base.endpoints()
     revised_points = revised.endpoints()
+    added = sorted(i for i, c in revised.cells.items() if is_sequential(c) and i not in base.cells)
+    removed = sorted(i for i, c in base.cells.items() if is_sequential(c) and i not in revised.cells)
 
     # NET FUNCTIONS
     # Yosys maps the whole design with ABC, so a small change moves the
     # mapping of most cones without changing their function. Both netlists
     # therefore go into one AIG on shared register, macro and port outputs,
-    # and ABC merges the nodes that it proves equal. Two nets with the same
-    # literal afterwards have the same function.
-    os.makedirs(args.work, exist_ok=True)
-    leaves, inputs, outputs, base_outputs, revised_outputs = write_pair(
-        base, revised, os.path.join(args.work, "pair.v"))
-    literal = sweep(args.work, args.equiv_script, inputs, outputs)
+    # and ABC merges the nodes that it proves equal. A third side is the
+    # revised netlist with the added registers at reset, which is where the
+    # patch points are found.
+    forced = force_added(revised, added)
+    base_cells = {i for i in base.cells if is_gate(base, i)}
+    revised_cells = {i for i in revised.cells if is_gate(revised, i)}
 
-    # A register or port output that no gate reads stays out of the AIG and
-    # stands for itself.
-    def function(netlist, names, net):
-        source = netlist.driver.get(net)
-        if source is None:
-            return None
-        if source[0] == "PORT" or is_sequential(netlist.cells[source[0]]):
-            key = ("PORT", net) if source[0] == "PORT" else source
-            return literal[leaves[key]] if key in leaves else key
-        return literal[names[net]]
+    def functions(forced, work, cofactors=()):
+        pair = Pair()
+        base_view = pair.side(base, "base", base_cells)
+        revised_view = pair.side(revised, "revised", revised_cells)
+        forced_view = pair.side(revised, "forced", fanout_cells(revised, forced),
+                                fixed={net: f"1'b{value}" for net, value in forced.items()}, outside=revised_view)
+        for net, value in forced.items():
+            forced_view.fixed_function[net] = lambda value=value: value
+        def revised_wire(net):
+            source = revised.driver.get(net)
+            if source is not None and (source[0] == "PORT" or is_sequential(revised.cells[source[0]])):
+                return pair.leaf(("PORT", net) if source[0] == "PORT" else source)
+            return revised_view[net]
+
+        names = {}
+        for net, signal, value in cofactors:
+            instance = revised.driver[net][0]
+            output = f"cofactor_{len(names)}"
+            pair.wires.append(output)
+            connections = []
+            for pin, pin_net in revised.pins[instance].items():
+                if pin_net == net:
+                    connections.append(f".{pin}({output})")
+                elif pin.split("[")[0] not in OUTPUT_PINS:
+                    connections.append(f".{pin}(1'b{value})" if pin_net == signal else f".{pin}({revised_wire(pin_net)})")
+            pair.body.append(f"  {revised.cells[instance]} cofactor_cell_{len(pair.body)} ({', '.join(connections)});")
+            names[(net, signal, value)] = f"{output}_out"
+            pair.outputs.append((f"{output}_out", output))
+        sweep(pair, os.path.join(args.work, work), args.equiv_script)
+        cofactor_functions = {key: pair.literal[name] for key, name in names.items()}
+        return pair, base_view, revised_view, forced_view, cofactor_functions
+
+    pair, base_view, revised_view, forced_view, _ = functions(forced, "functions")
+
+    # RENAMED REGISTERS
+    # Synthesis may keep a register under another name in the revised
+    # netlist, when the register that it was merged with has changed. An
+    # added and a removed register of one master whose inputs have the same
+    # functions are one register, and the revised one takes the base name.
+    for attempt in range(3):
+        renamed = matching_registers(base, revised, base_view, revised_view, added, removed)
+        if not renamed:
+            break
+        for instance, old in renamed.items():
+            print(f"ECO_DIFF: register {instance} is the base register {old}")
+            revised.rename(instance, old)
+        added = sorted(i for i, c in revised.cells.items() if is_sequential(c) and i not in base.cells)
+        removed = sorted(i for i, c in base.cells.items() if is_sequential(c) and i not in revised.cells)
+        revised_labels = shapes.label(revised)
+        revised_points = revised.endpoints()
+        forced = force_added(revised, added)
+        pair, base_view, revised_view, forced_view, _ = functions(forced, f"functions_{attempt + 1}")
+
+    # NEW SIGNALS OF THE LOGIC
+    # Where the added registers at reset do not give the base back, the
+    # change also enters through new logic. A revised net of no base function
+    # is taken as such a signal when one of its loads, with the signal tied
+    # to a constant, has the function of a base net. The signal is then
+    # forced to that constant as well.
+    base_functions = {base_view.function(net) for net in base.driver}
+    unexplained = [p for p, net in revised_points.items() if p in base_points and p[0] not in added
+                   and forced_view.function(net) != base_view.function(base_points[p])
+                   and base_labels.get(base_points[p]) != revised_labels.get(net)]
+    if unexplained:
+        def unmatched(net):
+            function = revised_view.function(net)
+            return (net in revised.driver and is_gate(revised, revised.driver[net][0])
+                    and function not in base_functions and function not in (0, 1)
+                    and revised_view.function(net) == forced_view.function(net))
+        cone = fanin_cells(revised, [revised_points[p] for p in unexplained])
+        cofactors = []
+        for instance in cone:
+            for net in output_nets(revised, instance):
+                if not unmatched(net):
+                    continue
+                for signal in set(input_nets(revised, instance)):
+                    if unmatched(signal):
+                        cofactors += [(net, signal, 0), (net, signal, 1)]
+        print(f"ECO_DIFF: {len(unexplained)} endpoints not explained by the added registers, "
+              f"{len(cofactors)} cofactors tried")
+        _, cofactor_base, _, _, cofactor_functions = functions(forced, "cofactors", cofactors)
+        roots = set()
+        for net, (instance, _) in base.driver.items():
+            if instance != "PORT" and is_gate(base, instance) and function_of(base.cells[instance]) != "BUF":
+                roots.add(cofactor_base.function(net))
+        votes = {}
+        for (net, signal, value), function in cofactor_functions.items():
+            if function in roots and function not in (0, 1):
+                votes[(signal, value)] = votes.get((signal, value), 0) + 1
+        signals = {}
+        for (signal, value), count in sorted(votes.items(), key=lambda item: -item[1]):
+            signals.setdefault(signal, value)
+        for signal, value in sorted(signals.items()):
+            print(f"ECO_DIFF: signal {signal} forced to {value}")
+        if signals:
+            forced.update(signals)
+            pair, base_view, revised_view, forced_view, _ = functions(forced, "functions_forced")
+    leaves = pair.leaves
 
     # CHANGED ENDPOINTS
     # An endpoint whose cone has the same shape, or whose net has the same
     # function, is unchanged. A merge that ABC could not prove makes the patch
     # larger, never wrong.
-    changed = []
-    for point, net in sorted(revised_points.items()):
-        if point not in base_points:
-            changed.append(point)
-            continue
-        old_net = base_points[point]
-        if base.cells.get(point[0]) != revised.cells.get(point[0]):
-            changed.append(point)
-        elif base_labels.get(old_net) == revised_labels.get(net):
-            continue
-        elif function(base, base_outputs, old_net) != function(revised, revised_outputs, net):
-            changed.append(point)
-    added = sorted(i for i, c in revised.cells.items() if is_sequential(c) and i not in base.cells)
-    removed = sorted(i for i, c in base.cells.items() if is_sequential(c) and i not in revised.cells)
+    same = endpoint_status(base, revised, base_points, revised_points, base_view, revised_view,
+                           base_labels, revised_labels)
+    changed = sorted(p for p, equal in same.items() if not equal)
     changed_registers = sorted({i for i, _ in changed if i != "PORT"} - set(added))
 
     if args.registers:
@@ -312,20 +753,74 @@ def main():
                   "beyond the comparison, which also finds", " ".join(sorted(found - stated)) or "-")
             sys.exit(1)
 
+    # PATCH POINTS
+    # A base net can take new logic where its function equals a revised net
+    # with the added registers at reset. Its loads then compute the new
+    # function downstream without copies. A point whose re-drive breaks an
+    # endpoint that was right is dropped, and the search runs again without it.
+    base_functions = {base_view.function(net) for net in base.driver}
+    base_roots = {}
+    for net, (instance, _) in base.driver.items():
+        if instance == "PORT" or not is_gate(base, instance):
+            continue
+        if function_of(base.cells[instance]) in ("BUF", "TIEHI", "TIELO"):
+            continue
+        base_roots.setdefault(base_view.function(net), []).append(net)
+    excluded = set()
+    chosen = {}
+    gated = {}
+    wrong = set(changed)
+    patched_nets = set()
+    for round_number in range(1, args.rounds + 1):
+        chosen = choose_points(revised, forced, forced_view, revised_view, base_roots, base_functions, excluded)
+        if not chosen:
+            break
+        gates = {r: gate_signals(revised, r, forced, forced_view, revised_view, base_functions) for r in chosen}
+        compared, wrong, patched_nets, gated = check_points(
+            base, revised, chosen, gates, base_points, revised_points, same,
+            os.path.join(args.work, f"round_{round_number}"), args.equiv_script)
+        broken = {p for p in wrong if same[p]}
+        fixed_count = sum(1 for p in compared if not same[p] and p not in wrong)
+        print(f"ECO_DIFF: round {round_number}, {sum(len(bs) for bs in chosen.values())} patch points "
+              f"for {len(chosen)} revised nets, {fixed_count} changed endpoints fixed, "
+              f"{len(wrong) - len(broken)} not fixed, {len(broken)} broken")
+        if not broken:
+            break
+        points = {b for bs in chosen.values() for b in bs}
+        for point in broken:
+            blamed = {n for i in fanin_cells(base, [base_points[point]]) for n in output_nets(base, i)} & points
+            excluded |= blamed
+    if not chosen:
+        wrong = set()
+        patched_nets = set()
+        gated = {}
+    point_of = {b: r for r, bs in chosen.items() for b in bs}
+
+    # Every endpoint that the points do not make right gets its cone copied.
+    copied = []
+    for point in sorted(revised_points):
+        same_master = base.cells.get(point[0]) == revised.cells.get(point[0])
+        if point in base_points and same_master and base_points[point] in patched_nets:
+            if point in wrong:
+                copied.append(point)
+        elif not same[point]:
+            copied.append(point)
+
     # REUSABLE NETS
     # A base net of the same shape, and then one of the same function, is
     # taken as it is in the database, once the database shows its synthesized
-    # driver on it.
+    # driver on it. Nets behind the patch points carry new functions, so
+    # none of them is taken.
     base_nets = {}
     for net, label in base_labels.items():
         source = base.driver.get(net)
-        if source is not None and source[0] != "PORT" and not is_sequential(base.cells[source[0]]):
-            base_nets.setdefault(("shape", label), []).append((net, source[0], source[1]))
-            base_nets.setdefault(("function", function(base, base_outputs, net)), []).append(
-                (net, source[0], source[1]))
+        if net in patched_nets or source is None or source[0] == "PORT" or is_sequential(base.cells[source[0]]):
+            continue
+        base_nets.setdefault(("shape", label), []).append((net, source[0], source[1]))
+        base_nets.setdefault(("function", base_view.function(net)), []).append((net, source[0], source[1]))
     leaf_sources = {}
     for key, name in leaves.items():
-        leaf_sources.setdefault(literal[name], key)
+        leaf_sources.setdefault(pair.literal[name], key)
 
     # CONES
     lines = []
@@ -350,25 +845,40 @@ def main():
         if cell.startswith("TIE"):
             lines.append(f"net {{{net}}} tie {pin}")
             return
-        same = function(revised, revised_outputs, net)
-        if same in (0, 1):
-            lines.append(f"net {{{net}}} tie {'H' if same else 'L'}")
+        function = revised_view.function(net)
+        if function in (0, 1):
+            lines.append(f"net {{{net}}} tie {'H' if function else 'L'}")
             return
-        if same in leaf_sources:
-            leaf = leaf_sources[same]
+        if function in leaf_sources:
+            leaf = leaf_sources[function]
             if leaf[0] == "PORT":
                 lines.append(f"net {{{net}}} port {{{leaf[1]}}}")
             else:
                 lines.append(f"net {{{net}}} register {{{leaf[0]}}} {leaf[1]}")
             return
         candidates = base_nets.get(("shape", revised_labels[net]), [])[:4]
-        candidates += base_nets.get(("function", same), [])[:4]
+        candidates += base_nets.get(("function", function), [])[:4]
         for old_net, old_driver, old_pin in candidates:
             lines.append(f"net {{{net}}} reuse {{{old_net}}} {{{old_driver}}} {old_pin}")
-        inputs = [(p, n) for p, n in revised.pins[instance].items() if p not in OUTPUT_PINS]
-        for _, input_net in inputs:
+
+        # The two syntheses often choose the opposite phase for one function,
+        # so a net that is the inverse of a base net takes an inverter on it.
+        inverse = base_nets.get(("function", function ^ 1), [])[:4] if isinstance(function, int) else []
+        leaf = leaf_sources.get(function ^ 1) if isinstance(function, int) else None
+        if not candidates and (inverse or leaf):
+            for old_net, old_driver, old_pin in inverse:
+                lines.append(f"net {{{net}~}} reuse {{{old_net}}} {{{old_driver}}} {old_pin}")
+            if leaf and leaf[0] == "PORT":
+                lines.append(f"net {{{net}~}} port {{{leaf[1]}}}")
+            elif leaf:
+                lines.append(f"net {{{net}~}} register {{{leaf[0]}}} {leaf[1]}")
+            lines.append(f"cell {{{net}~}} INVx1_ASAP7_75t_L Y {{{net}}} A {{{net}~}}")
+            cone_cells.add(f"{net}~")
+            return
+        for input_net in input_nets(revised, instance):
             emit_net(input_net)
-        connections = " ".join(f"{p} {{{n}}}" for p, n in inputs)
+        connections = " ".join(f"{p} {{{n}}}" for p, n in revised.pins[instance].items()
+                               if p.split("[")[0] not in OUTPUT_PINS)
         lines.append(f"cell {{{instance}}} {cell} {pin} {{{net}}} {connections}")
         cone_cells.add(instance)
 
@@ -377,6 +887,30 @@ def main():
         cell = revised.cells[instance]
         outputs = " ".join(f"{p} {{{n}}}" for p, n in revised.pins[instance].items() if p in OUTPUT_PINS)
         lines.append(f"register {{{instance}}} {cell} {outputs}")
+
+    # A gated point keeps its old driver and puts one gate between it and its
+    # loads. Any other point is driven by a copy of its new value.
+    for old_net, new_net in sorted(point_of.items()):
+        form = "copy"
+        other = ""
+        if old_net in gated:
+            _, new_net, form, other_net = gated[old_net]
+            form = "{" + " ".join(str(int(f)) if isinstance(f, bool) else f for f in form) + "}"
+            if other_net is not None:
+                other = f"{other_net}@base"
+                source = base.driver[other_net]
+                if is_gate(base, source[0]):
+                    lines.append(f"net {{{other}}} reuse {{{other_net}}} {{{source[0]}}} {source[1]}")
+                elif source[0] == "PORT":
+                    lines.append(f"net {{{other}}} port {{{other_net}}}")
+                else:
+                    lines.append(f"net {{{other}}} register {{{source[0]}}} {source[1]}")
+        emit_net(new_net)
+        driver, pin = base.driver[old_net]
+        loads = " ".join(f"{{{load}}}" for load in sorted(buffered_loads(base, old_net)))
+        lines.append(f"point {{{new_net}}} {{{old_net}}} {{{driver}}} {pin} {{{loads}}} {form} {{{other}}}")
+    point_cells = len(cone_cells)
+
     # A new clock pin joins the leaf nets of the base registers on the same
     # clock, or the output of a new clock gate.
     def clock_source(net):
@@ -388,7 +922,7 @@ def main():
             sys.exit(f"ECO_DIFF FAIL: no base register is clocked by {net}")
         return "peers {" + " ".join(f"{{{i}}}" for i in peers[:2000]) + "}"
 
-    for point in changed:
+    for point in copied:
         instance, pin = point
         net = revised_points[point]
         if pin not in CLOCK_PINS:
@@ -414,6 +948,14 @@ def main():
 
     print(f"ECO_DIFF: {len(changed)} endpoints changed on {len(changed_registers)} existing registers, "
           f"{len(added)} registers added, {len(removed)} removed, {len(cone_cells)} cells in the new cones")
+    print(f"ECO_DIFF: {len(point_of)} patch points take {point_cells} new cells, "
+          f"{len(copied)} endpoints take copied cones")
+    for old_net, new_net in sorted(point_of.items()):
+        form = "copy"
+        if old_net in gated:
+            _, signal, shape, other = gated[old_net]
+            form = form_expression(shape, old_net, signal, other)
+        print(f"ECO_DIFF: point {old_net} takes {new_net} ({form})")
     for instance in changed_registers + added:
         print(f"ECO_DIFF: register {instance}")
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set work $::env(EQUIV_DIR)
 
 # CELL FUNCTIONS
-foreach lib [kit_libs SS {RVT LVT}] {
+foreach lib [kit_libs SS $vts] {
   read_liberty -overwrite -ignore_miss_func $lib
 }
 

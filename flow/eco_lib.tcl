@@ -54,6 +54,7 @@ proc eco_read_patch {path} {
   set ::patch_clocks {}
   set ::patch_ports {}
   set ::patch_removed {}
+  set ::patch_points {}
   set file [open $path]
   while {[gets $file line] >= 0} {
     if {[regexp {^# (changed|added|removed) (.*)$} $line -> kind name]} {
@@ -70,6 +71,7 @@ proc eco_read_patch {path} {
       clock {lappend ::patch_clocks $rest}
       port {lappend ::patch_ports $rest}
       remove {lappend ::patch_removed [lindex $rest 0]}
+      point {lappend ::patch_points $rest}
       default {error "ECO: line not understood in $path: $line"}
     }
   }
@@ -131,6 +133,9 @@ proc resolve {name} {
     if {$net ne ""} break
   }
   if {$net eq ""} {
+    if {![dict exists $::net_cells $name]} {
+      error "ECO: net $name has no source in the database"
+    }
     lassign [dict get $::net_cells $name] cell master output
     set inst [new_inst $master "eco_$::eco\_cell_[incr ::eco_count]"]
     foreach {pin input} [lrange [dict get $::net_cells $name] 4 end] {
@@ -142,6 +147,38 @@ proc resolve {name} {
   return $net
 }
 
+proc form_gate {master args} {
+  set inst [new_inst $master "eco_$::eco\_cell_[incr ::eco_count]"]
+  foreach pin {A B} net $args {
+    if {$net ne ""} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+  return [output_net $inst Y]
+}
+
+proc buffered_loads {net} {
+  set loads {}
+  set work [list $net]
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach bterm [$net getBTerms] {
+      lappend loads "port:[$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend work [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $loads]
+}
+
 proc eco_apply_patch {} {
   set ::old_nets {}
 
@@ -151,6 +188,51 @@ proc eco_apply_patch {} {
     regsub {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master {SDFHx\1_ASAP7_75t_\2} master
     new_inst $master $name
     puts "ECO: register $name added as $master"
+  }
+
+  # PATCH POINTS
+  # Every load of a patch point moves to the net of its new value. The loads
+  # are first held to those of the synthesized net, because repair may have
+  # cloned its driver and left some loads on the clone.
+  foreach point $::patch_points {
+    lassign $point net_name old_name driver_name pin loads form other
+    set driver [$::block findInst $driver_name]
+    if {$driver eq "NULL"} {
+      error "ECO: driver $driver_name of patch point $old_name is not in the database"
+    }
+    set old [[$driver findITerm $pin] getNet]
+    if {$old eq "NULL"} {
+      error "ECO: patch point $old_name has no net on $driver_name/$pin"
+    }
+    set found [lsort [buffered_loads $old]]
+    if {$found ne [lsort $loads]} {
+      error "ECO: patch point $old_name has the loads {$found} in the database, not {$loads}"
+    }
+    set moved [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set net [resolve $net_name]
+    if {$form ne "copy"} {
+      lassign $form outer inner inner_inverted signal_inverted other_inverted
+      if {$signal_inverted} {
+        set net [form_gate INVx1_ASAP7_75t_L $net]
+      }
+      if {$inner eq "and"} {
+        set other_net [resolve $other]
+        if {$other_inverted} {
+          set other_net [form_gate INVx1_ASAP7_75t_L $other_net]
+        }
+        set net [form_gate AND2x2_ASAP7_75t_L $net $other_net]
+      }
+      if {$inner_inverted} {
+        set net [form_gate INVx1_ASAP7_75t_L $net]
+      }
+      set net [form_gate [expr {$outer eq "and" ? "AND2x2_ASAP7_75t_L" : "OR2x2_ASAP7_75t_L"}] $old $net]
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::old_nets [$old getName]
+    puts "ECO: point [$old getName] takes $net_name ($form), [llength $loads] loads"
   }
 
   foreach endpoint $::patch_endpoints {
@@ -204,7 +286,8 @@ proc eco_apply_patch {} {
     odb::dbInst_destroy $inst
     puts "ECO: register $name removed"
   }
-  puts "ECO: [llength $::eco_cells] cells added, [llength $::patch_endpoints] register and macro pins reconnected"
+  puts "ECO: [llength $::eco_cells] cells added, [llength $::patch_points] patch points,\
+    [llength $::patch_endpoints] register and macro pins reconnected"
 }
 
 # DEAD GATES
