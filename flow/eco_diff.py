@@ -380,6 +380,34 @@ def sweep(pair, work, equiv_script):
     pair.literal.update(zip(outputs, literals))
 
 
+def same_master(base_master, revised_master):
+    # Scan insertion swaps a base flop for the scan flop of its drive.
+    return base_master in (revised_master, re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", revised_master))
+
+
+def bit_index(instance):
+    match = re.search(r"(\d+)\\\]_reg$", instance)
+    return match.group(1) if match else None
+
+
+def guessed_registers(base, revised, added, removed):
+    """Added and removed registers of one master and one bit index."""
+    guesses = {}
+    for instance in added:
+        for old in removed:
+            if old not in guesses.values() and same_master(base.cells[old], revised.cells[instance]) \
+                    and bit_index(old) is not None and bit_index(old) == bit_index(instance):
+                guesses[instance] = old
+                break
+    return guesses
+
+
+def inputs_equal(base, revised, base_view, revised_view, instance, old):
+    inputs = {p: n for p, n in revised.pins[instance].items() if p.split("[")[0] not in OUTPUT_PINS}
+    return all(p in base.pins[old] and revised_view.function(n) == base_view.function(base.pins[old][p])
+               for p, n in inputs.items())
+
+
 def matching_registers(base, revised, base_view, revised_view, added, removed):
     """Added and removed registers of one master whose inputs have the same
     functions. From the same reset they hold the same value every cycle."""
@@ -388,9 +416,7 @@ def matching_registers(base, revised, base_view, revised_view, added, removed):
         inputs = {p: n for p, n in revised.pins[instance].items() if p.split("[")[0] not in OUTPUT_PINS}
         for old in removed:
             old_inputs = {p: n for p, n in base.pins[old].items() if p.split("[")[0] not in OUTPUT_PINS}
-            # Scan insertion swaps a base flop for the scan flop of its drive.
-            master = re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", revised.cells[instance])
-            if old in renamed.values() or base.cells[old] not in (revised.cells[instance], master) \
+            if old in renamed.values() or not same_master(base.cells[old], revised.cells[instance]) \
                     or not inputs.keys() <= old_inputs.keys():
                 continue
             if all(revised_view.function(n) == base_view.function(old_inputs[p]) for p, n in inputs.items()):
@@ -690,6 +716,29 @@ def main():
         forced = force_added(revised, added)
         pair, base_view, revised_view, forced_view, _ = functions(forced, f"functions_{attempt + 1}")
 
+    # A register that feeds itself cannot match on its inputs alone. An added
+    # and a removed register of one master and one bit index are taken as
+    # one register, and they stay so only where their inputs then prove equal.
+    guesses = guessed_registers(base, revised, added, removed)
+    if guesses:
+        for instance, old in guesses.items():
+            revised.rename(instance, old)
+        pair, base_view, revised_view, forced_view, _ = functions(force_added(revised, [
+            i for i, c in revised.cells.items() if is_sequential(c) and i not in base.cells]), "functions_guessed")
+        for instance, old in guesses.items():
+            if inputs_equal(base, revised, base_view, revised_view, old, old):
+                print(f"ECO_DIFF: register {instance} is the base register {old}, proved with that assumed")
+            else:
+                revised.rename(old, instance)
+                guesses[instance] = None
+        added = sorted(i for i, c in revised.cells.items() if is_sequential(c) and i not in base.cells)
+        removed = sorted(i for i, c in base.cells.items() if is_sequential(c) and i not in revised.cells)
+        revised_labels = shapes.label(revised)
+        revised_points = revised.endpoints()
+        forced = force_added(revised, added)
+        if None in guesses.values():
+            pair, base_view, revised_view, forced_view, _ = functions(forced, "functions_kept")
+
     # NEW SIGNALS OF THE LOGIC
     # Where the added registers at reset do not give the base back, the
     # change also enters through new logic. A revised net of no base function
@@ -732,8 +781,25 @@ def main():
         for signal, value in sorted(signals.items()):
             print(f"ECO_DIFF: signal {signal} forced to {value}")
         if signals:
+            registers_only = dict(forced)
             forced.update(signals)
             pair, base_view, revised_view, forced_view, _ = functions(forced, "functions_forced")
+
+            # A signal of logic that was only mapped anew spoils endpoints that
+            # the added registers alone gave back. Every signal in the fanin
+            # of such an endpoint is dropped.
+            spoiled = [p for p, net in revised_points.items() if p in base_points and p[0] not in added
+                       and p not in unexplained
+                       and forced_view.function(net) != base_view.function(base_points[p])
+                       and base_labels.get(base_points[p]) != revised_labels.get(net)]
+            cone_nets = {n for i in fanin_cells(revised, [revised_points[p] for p in spoiled])
+                         for n in output_nets(revised, i)}
+            dropped = [signal for signal in signals if signal in cone_nets]
+            print(f"ECO_DIFF: {len(spoiled)} endpoints spoiled by the signals, {len(dropped)} signals dropped")
+            if dropped:
+                forced = registers_only
+                forced.update({signal: value for signal, value in signals.items() if signal not in dropped})
+                pair, base_view, revised_view, forced_view, _ = functions(forced, "functions_kept_signals")
     leaves = pair.leaves
 
     # CHANGED ENDPOINTS

@@ -55,6 +55,7 @@ proc eco_read_patch {path} {
   set ::patch_ports {}
   set ::patch_removed {}
   set ::patch_points {}
+  set ::point_nets {}
   set file [open $path]
   while {[gets $file line] >= 0} {
     if {[regexp {^# (changed|added|removed) (.*)$} $line -> kind name]} {
@@ -232,6 +233,7 @@ proc eco_apply_patch {} {
       $iterm connect $net
     }
     lappend ::old_nets [$old getName]
+    lappend ::point_nets [$net getName]
     puts "ECO: point [$old getName] takes $net_name ($form), [llength $loads] loads"
   }
 
@@ -599,6 +601,13 @@ proc eco_repair {} {
   if {[llength $pins]} {
     report_checks -to $pins -path_delay max -format end
     report_checks -to $pins -path_delay min -format end
+  }
+  # Worst paths through the new values of the patch points.
+  foreach name $::point_nets {
+    set net [get_nets -quiet $name]
+    if {[llength $net]} {
+      report_checks -through $net -path_delay max -format end
+    }
   }
 }
 
