@@ -323,10 +323,14 @@ proc eco_remove_dead {} {
         lappend work [$input getName]
       }
     }
+    set gone($inst) 1
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     incr removed
   }
+
+  # A copied cell can die too, when a later rewire took its only load.
+  set ::eco_cells [lmap inst $::eco_cells {expr {[info exists gone($inst)] ? [continue] : $inst}}]
   puts "ECO: $removed dead cells removed"
 }
 
