@@ -517,7 +517,7 @@ therefore be taken without the other. A revision builds in
      - the netlist of the patched RTL, ``reports/synth_cells.txt``
    * - ``eco.patch``
      - ``flow/eco_diff.py`` with ``flow/eco_equiv.tcl``
-     - the changed registers and the cones that feed them
+     - the changed registers, the patch points and the new logic
    * - ``eco_placed.odb``
      - ``flow/eco_a.tcl`` or ``flow/eco_b.tcl``, with ``flow/eco_lib.tcl``
      - the patched base, legalized, repaired and globally routed
@@ -556,11 +556,62 @@ a first filter, and the function decides.
   makes the patch larger, never wrong.
 - Registers found only in the new netlist are added, and those found only in
   the base are removed.
+- Synthesis may keep a register under another name when the register that
+  it was merged with has changed. In ECO A the base's ``cf_valid_reg`` is
+  ``u_lock_table.confirm_valid_reg``, because ``cf_valid`` no longer equals
+  the confirm register. An added and a removed register of one master whose
+  inputs have the same functions hold the same value from reset on, so the
+  revised one takes the base name and the AIG is built again.
 - An ECO may state its registers in the make variable ``ECO_REGISTERS_REV``.
   The step then fails unless they are exactly the registers found.
 
 The changed, added and removed registers head ``eco.patch`` and are listed
 in ``logs/eco_diff.log`` and ``logs/eco_patch.log``.
+
+Patch points
+~~~~~~~~~~~~
+
+A copied cone reaches back to the registers, and once one net of a cone
+changes, every net after it has a new function that no base net shares. In
+ECO B the base ties ``session_hold`` low, synthesis folded the logic behind
+it, and 111 endpoints changed with 3,105 cells in their new cones. We
+therefore find the base nets where the function first differs (the patch
+points) and drive them with new logic, so that the base's own logic after
+them computes the new functions.
+
+- The revised netlist enters the AIG a third time, with the outputs of the
+  added registers at their reset value (zero for every register that either
+  ECO adds).
+- Where that does not give the base back at every endpoint, the change also
+  enters through new logic (ECO A drops a confirm in the same cycle as the
+  compare). Every revised net without a base function in the fanin of those
+  endpoints is then tied to 0 and to 1 at each of its loads, in one more
+  AIG. A net whose tied load has the function of a base net is forced to
+  that value as well.
+- The fanout of the forced nets is walked inputs first. On each path the
+  first revised net whose forced function is that of a base gate net gives
+  a patch point: that base net, to be driven with the revised net's real
+  value.
+- The base with every point driven so enters a new AIG beside the revised
+  netlist, and every endpoint after a point is proved equal or not. A point
+  whose new drive breaks an endpoint that was right is dropped, and the
+  search runs again without it, for at most four rounds.
+- The new value of a point is built as a few gates on its old net where one
+  of 20 forms is proved equal to it: the old value ANDed or ORed with a new
+  signal of the point's own fanin, alone or joined with one base net of the
+  old value's fanin, each in either phase. The cheapest signals are tried,
+  and the cheapest proved form is taken. Otherwise the revised cone of the
+  point is copied.
+- Every endpoint that no point makes right, such as the inputs of a new
+  register, keeps the cone copy of the previous section. It is the fallback
+  where no point is found, and with no point at all the patch is the cone
+  copy alone.
+- A cone net whose function is the inverse of a base net takes an inverter on
+  that net, because the two syntheses often choose opposite phases.
+- Nets after a point carry new functions, so no cone takes one of them.
+
+Every equality that decides a point or a form is proved by ABC. A point
+that is not proved to make its endpoints right leaves them to the copy.
 
 The patch on the database
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,6 +623,11 @@ The patch on the database
   new tie cell. A cone net of the same shape or function as a base net is
   taken from the database where that net still has its synthesized driver.
   Every other cell is copied and named ``eco_REV_cell_N``.
+- The loads of a patch point move to the net of its new value. The loads of
+  the point in the database, through buffers, must be those of the
+  synthesized net, or the stage stops, because repair may have cloned the
+  driver. A point gated by a form keeps its old driver as the input of the
+  new gate.
 - Cells of the old cone that have lost every load are removed, back to the
   registers and ports.
 - A new flop becomes the ``SDFH`` flop of its drive and threshold, as scan
@@ -628,6 +684,24 @@ also on a database that is missing or unreadable or a line that it cannot
 parse. ``make check-eco-size-fails`` moves 200 ``NAND2`` cells by one site
 and adds 120 buffers in a copy of the base ``eco.odb`` and expects the
 check to fail on 320 instances.
+
+Equivalence of the patched database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-eco-equiv-REV`` writes the netlist of the ECO database
+(``ECO_SIZE_STAGE`` picks it as for the count), reads it once through Yosys
+so that it takes the form of the synthesized netlist, and proves it against
+the synthesized netlist of the patched RTL with the AIG of the
+changed-register step (``flow/checks/eco_equiv.py``). Registers renamed by
+synthesis are matched as in that step. Every endpoint of the revised netlist
+must be in the database and proved equal. Only the scan pins and the spare
+cells may exist in the database alone. The check fails on a missing netlist,
+a line that it cannot read, an ``assign`` statement or a failed AIG step.
+
+``make check-eco-equiv-fails-REV`` moves one base load of an ECO gate to
+that gate's first input in the written netlist and expects the check to fail
+with endpoints that differ. This is our own check of the patch stage. The
+equivalence of the final netlist is judged by the sign-off run.
 
 Trial run
 ~~~~~~~~~
@@ -693,8 +767,8 @@ registers. The comparison took 149 s (3.5 GB) and the patch stage 206 s
 so the count failed at 1,258. Repair stopped three times on pins that the
 do-not-touch marking shields (RSZ-3006, ODB-0373, RSZ-3009), and the stage
 reported each stop and went on. A change of this kind needs the new logic
-spliced in where the function first differs, which the flow does not yet
-find.
+spliced in where the function first differs, which led to the patch points
+above.
 
 To try the stages after routing, we copied the ``eco_placed.odb`` of an
 earlier run of the first trial patch (23 new cells) to ``eco_routed.odb``
@@ -705,18 +779,134 @@ the instance count on ``final.odb`` matched the one on ``eco_placed.odb``
 most 2.6 GB, and the pin order check passed on its LEF. These views stand for
 no revision, because the changed nets were never routed.
 
+What was not run in the trial: the removal of a register, a new clock gate
+and a changed output port, none of which the trial patches exercise.
+
+ECO A and ECO B on a stand-in base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base routed database ``eco.odb`` of the current RTL did not exist yet, so
+we ran both ECOs on the global-route database of run r21
+(``groute.odb``, built from commit a6f75cf, whose RTL is that of this
+commit) with its netlist as the base, 3 threads and one OpenROAD session at a
+time::
+
+  make ECO_BASE_DB=.../r21/build/bletilla_gts/groute.odb \
+       ECO_BASE_SYNTH=.../r21/build/bletilla_gts/synth.v ECO_THREADS=3 \
+       build/bletilla_gts_eco_b/eco_placed.odb
+
+ECO B gives back the base with ``CTRL[1]`` at reset, so the added registers
+alone explain the change. The search found three points in one round, and
+ABC proved a gated form for each of them:
+
+.. code-block:: text
+
+   ECO_DIFF: round 1, 3 patch points for 3 revised nets, 103 changed endpoints fixed, 0 not fixed, 0 broken
+   ECO_DIFF: 111 endpoints changed on 103 existing registers, 3 registers added, 0 removed, 49 cells in the new cones
+   ECO_DIFF: 3 patch points take 14 new cells, 8 endpoints take copied cones
+   ECO: point _060824_ takes _061522_ (and and 1 1 0), 93 loads
+   ECO: point _060832_ takes _061522_ (or and 0 1 0), 87 loads
+
+The first point is the read-back of ``CTRL`` (one load). The other two are
+the shaper's issue and its inverse, 93 and 87 loads in the database, each
+gated by ``session_hold`` joined with one base net of the issue logic. The
+eight copied endpoints are the inputs of the three new registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ECO B
+     - ECO A
+   * - synthesis (logic cells, time, peak memory)
+     - 88,905, 88 s, 0.6 GB
+     - 89,076, 90 s, 0.6 GB
+   * - changed registers and patch points
+     - 111 endpoints changed, 3 points, 49 cells in the new logic (3,105
+       before), 144 s, 3.5 GB
+     - 830 endpoints changed, 61 points, 559 endpoints copied, 7,059 cells
+       in the new logic (9,010 before), 1,197 s, 3.7 GB
+   * - patch stage on ``groute.odb``
+     - 22 cells added, 4 spares taken, 0 dead cells, 55 nets routed again,
+       192 s, 3.1 GB
+     - 3,677 cells added, 135 spares taken, 2,762 dead cells removed, 5,884
+       nets routed again, 196 s, 3.3 GB
+   * - ``check-eco-size-REV`` on ``eco_placed.odb``
+     - passes with 28 (24 added, 4 spare ties removed), 6 s, 0.4 GB
+     - fails with 6,467 (3,545 added, 2,888 removed, the rest spares moved
+       by legalization), 8 s, 0.4 GB
+   * - ``check-eco-equiv-REV`` on ``eco_placed.odb``
+     - passes, 35,528 endpoints proved equal and the 8 ``scan_out`` ports
+       left out, 156 s, 3.6 GB
+     - fails, 240 endpoints differ and ``cf_valid_reg`` is not matched to
+       ``u_lock_table.confirm_valid_reg``, 182 s, 3.7 GB
+   * - ``check-eco-equiv-fails-REV``
+     - fails as planted: ``_108130_/B`` moved back to the old net, and
+       ``apb_prdata[1]_reg/D`` differs, 166 s, 3.6 GB
+     - fails as expected, but proves nothing on a database that already
+       fails, 163 s, 3.7 GB
+
+On placement parasitics the new register inputs of ECO B have at least
+386 ps of setup slack and 9.9 ps of hold slack. A separate timing session on
+its ``eco_placed.odb`` gave 34.0 ps of setup slack (at
+``u_shaper.bucket[7]_reg/D``) and at least 73.0 ps of hold slack on the
+worst paths through the new gates of the patch points. Repair found 23 setup and
+1,234 hold violations, all of the stand-in base, which is a global-route
+database before the base's own ECO stage. The first equivalence run failed
+on the eight ``scan_out`` ports only, which the chains drive and synthesis
+leaves open, so they are left out of the comparison and counted.
+
+ECO A does not fit. Its change enters through new logic (the compare of the
+match time with the tick drops the confirm in the same cycle) as well as
+through its new registers, and the search does not find that signal cleanly:
+
+.. code-block:: text
+
+   ECO_DIFF: register u_lock_table.confirm_valid_reg is the base register cf_valid_reg
+   ECO_DIFF: 327 endpoints not explained by the added registers, 6726 cofactors tried
+   ECO_DIFF: 731 endpoints spoiled by the signals, 30 signals dropped
+   ECO_DIFF: round 1, 113 patch points for 110 revised nets, 162 changed endpoints fixed, 540 not fixed, 4222 broken
+   ECO_DIFF: round 2, 61 patch points for 58 revised nets, 271 changed endpoints fixed, 337 not fixed, 0 broken
+
+- The cofactor test forced 96 signals, most of them nets of logic that the
+  second synthesis only mapped anew. Dropping the 30 that spoil endpoints
+  leaves points that cover 271 of the 830 endpoints.
+- ``lane_event[148]_reg`` and ``lane_event[65]_reg`` of the revised netlist
+  are the base's ``gr_event[148]_reg`` and ``gr_event[65]_reg``, held by a
+  feedback through themselves. The guess by bit index was not proved with
+  the match assumed, so both count as added and removed, and everything that
+  they feed is copied.
+- The 559 copied endpoints are mostly the transmit register
+  (``exp_data``, 96), the lane registers (``gr_event``, 82), the queue live
+  bits (57) and the lock table's entry registers.
+- Repair stopped three times on pins that the do-not-touch marking shields
+  (RSZ-3006, ODB-0373, RSZ-3009), and the reconnected inputs of the queue
+  live bits miss setup by up to 1.3 ns on placement parasitics.
+
+The equivalence check of the ECO A database fails on 240 endpoints (the
+confirm words and entries of the banks, ``bk_cf_word`` and ``bk_cf_entry``,
+among them), and the register that the comparison matched by function
+(``cf_valid_reg``) is not matched on the database. We have not found the
+cause. Either a rewire of the patch stage differs from the netlist proof, or
+the confirm register's input in the database is changed, and the 240
+endpoints then follow from it. The check did what it is for and stopped a
+wrong database, which is one more reason that ECO A is not taken as done.
+
+The next steps are a signal search that proves each forced signal on the
+endpoints it explains instead of by votes, and a register match by
+induction over all pairs at once.
+
 What was not run:
 
-- the ECO A patch, which was not on main yet, and the ECO B patch beyond
-  its synthesis (88,901 logic cells and 16,549 flops, 125 s, 0.6 GB),
-  because a detailed route held 44.8 GB of the machine's memory and the
-  comparison needs 3.5 GB;
-- detailed routing, finishing and the GDS of any ECO revision, so no ECO has
-  a final database or hand-off views, and the instance count has not been
+- detailed routing, finishing and the GDS of either ECO, so no ECO has a
+  final database or hand-off views, and the instance count has not been
   taken on a routed final database;
-- the removal of a register, a new clock gate and a changed output port,
-  none of which the trial patches exercise;
-- equivalence and the sign-off run on an ECO revision.
+- either ECO on ``eco.odb`` of the current base, which will differ from the
+  stand-in in its repair buffers and cloned gates (the stage stops where a
+  patch point's loads differ from the synthesized ones);
+- the sign-off run on an ECO revision;
+- the patch stage of ECO B again after the slack report through the patch
+  points was added, so its figures above come from the separate session.
 
 Hand-off views
 --------------

@@ -58,11 +58,16 @@ that holds session-close expiries during auction) are specified in
 `doc/plan.rst` and `doc/interface.rst`, and each is a patch in `eco/` with a
 design file and a sign-off configuration of its own. Both patched benches
 pass 16 of 16 items on this commit. The ECO flow (`flow/eco_flow.mk`)
-synthesizes a patched RTL, finds the changed registers by function, copies
-their cones onto the routed base, joins new flops to clock leaves and chains,
-and routes globally. It has run on trial patches only. Neither ECO has a
-routed database, sign-off run or hand-off views yet, because an incremental
-detailed route of this design does not fit in the machine's memory (r20).
+synthesizes a patched RTL, finds the changed registers by function, drives
+the base nets where the function first differs (patch points) with new
+logic, copies cones only where no point serves, joins new flops to clock
+leaves and chains, and routes globally. On the r21 global-route database as
+a stand-in base, ECO B takes 28 instances and its database netlist is proved
+equal to the patched synthesis. ECO A still copies most of its cones and
+exceeds the specification's 300 instances (`doc/flow.rst`, ECO revisions).
+Neither ECO has a routed database, sign-off run or hand-off views yet,
+because an incremental detailed route of this design does not fit in the
+machine's memory (r20).
 The base's hand-off views (GDS, netlist, abstract LEF, SPEF, SDC and
 Liberty models for both modes at SS and FF, each model in a session with one
 corner) were built from the r20 final database, and `doc/pin_order.csv` was
@@ -107,7 +112,7 @@ runs under jemalloc from Debian's `libjemalloc2`.
 | `make clock-tree-check`, `make own-checks` | the project's own checks on the tree and on the final database (`CHECK_DB=` for another) |
 | `make handoff` | for the base and every ECO revision with a final database: GDS, netlist, abstract LEF, SPEF, Liberty models per mode and corner (each in a session of its own), SDC, and the pin order checked by `make check-pin-order` |
 | `make route-image` | pictures of the routed GDS and the global-route congestion map |
-| `make build/bletilla_gts_eco_a/eco_placed.odb`, `make check-eco-size-eco_a` | an ECO revision on the routed base up to global route, and its instance count (also `eco_b`) |
+| `make build/bletilla_gts_eco_a/eco_placed.odb`, `make check-eco-size-eco_a`, `make check-eco-equiv-eco_a` | an ECO revision on the routed base up to global route, its instance count and the equivalence of its database netlist (also `eco_b`; `check-eco-equiv-fails-eco_a` plants a wrong rewire) |
 | `make signoff` | a clean build from synthesis to GDS and the sign-off run with `--record`; then for each ECO revision its detailed route, GDS, sign-off run, instance count and scan shift; then the hand-off views of every revision and the own checks |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
