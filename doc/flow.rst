@@ -824,27 +824,27 @@ eight copied endpoints are the inputs of the three new registers.
    * - changed registers and patch points
      - 111 endpoints changed, 3 points, 49 cells in the new logic (3,105
        before), 144 s, 3.5 GB
-     - 830 endpoints changed, 61 points, 559 endpoints copied, 7,059 cells
-       in the new logic (9,010 before), 1,197 s, 3.7 GB
+     - 830 endpoints changed, 61 points, 560 endpoints copied, 7,074 cells
+       in the new logic (9,010 before), 1,017 s, 3.7 GB
    * - patch stage on ``groute.odb``
      - 22 cells added, 4 spares taken, 0 dead cells, 55 nets routed again,
        192 s, 3.1 GB
-     - 3,677 cells added, 135 spares taken, 2,762 dead cells removed, 5,884
-       nets routed again, 196 s, 3.3 GB
+     - 3,681 cells added, 135 spares taken, 2,769 dead cells removed, 5,890
+       nets routed again, 225 s, 3.3 GB
    * - ``check-eco-size-REV`` on ``eco_placed.odb``
      - passes with 28 (24 added, 4 spare ties removed), 6 s, 0.4 GB
-     - fails with 6,467 (3,545 added, 2,888 removed, the rest spares moved
-       by legalization), 8 s, 0.4 GB
+     - fails with 6,474 (3,547 added, 2,893 removed, the rest spares moved
+       by legalization), 9 s, 0.4 GB
    * - ``check-eco-equiv-REV`` on ``eco_placed.odb``
      - passes, 35,528 endpoints proved equal and the 8 ``scan_out`` ports
        left out, 156 s, 3.6 GB
      - fails, 240 endpoints differ and ``cf_valid_reg`` is not matched to
-       ``u_lock_table.confirm_valid_reg``, 182 s, 3.7 GB
+       ``u_lock_table.confirm_valid_reg``, 194 s, 3.7 GB
    * - ``check-eco-equiv-fails-REV``
      - fails as planted: ``_108130_/B`` moved back to the old net, and
        ``apb_prdata[1]_reg/D`` differs, 166 s, 3.6 GB
-     - fails as expected, but proves nothing on a database that already
-       fails, 163 s, 3.7 GB
+     - fails as expected on the database of the run before the last one,
+       but proves nothing on a database that already fails, 163 s, 3.7 GB
 
 On placement parasitics the new register inputs of ECO B have at least
 386 ps of setup slack and 9.9 ps of hold slack. A separate timing session on
@@ -866,17 +866,17 @@ through its new registers, and the search does not find that signal cleanly:
    ECO_DIFF: 327 endpoints not explained by the added registers, 6726 cofactors tried
    ECO_DIFF: 731 endpoints spoiled by the signals, 30 signals dropped
    ECO_DIFF: round 1, 113 patch points for 110 revised nets, 162 changed endpoints fixed, 540 not fixed, 4222 broken
-   ECO_DIFF: round 2, 61 patch points for 58 revised nets, 271 changed endpoints fixed, 337 not fixed, 0 broken
+   ECO_DIFF: round 2, 61 patch points for 58 revised nets, 270 changed endpoints fixed, 338 not fixed, 0 broken
 
 - The cofactor test forced 96 signals, most of them nets of logic that the
   second synthesis only mapped anew. Dropping the 30 that spoil endpoints
-  leaves points that cover 271 of the 830 endpoints.
+  leaves points that cover 270 of the 830 endpoints.
 - ``lane_event[148]_reg`` and ``lane_event[65]_reg`` of the revised netlist
   are the base's ``gr_event[148]_reg`` and ``gr_event[65]_reg``, held by a
   feedback through themselves. The guess by bit index was not proved with
   the match assumed, so both count as added and removed, and everything that
   they feed is copied.
-- The 559 copied endpoints are mostly the transmit register
+- The 560 copied endpoints are mostly the transmit register
   (``exp_data``, 96), the lane registers (``gr_event``, 82), the queue live
   bits (57) and the lock table's entry registers.
 - Repair stopped three times on pins that the do-not-touch marking shields
@@ -889,7 +889,9 @@ among them), and the register that the comparison matched by function
 (``cf_valid_reg``) is not matched on the database. We have not found the
 cause. Either a rewire of the patch stage differs from the netlist proof, or
 the confirm register's input in the database is changed, and the 240
-endpoints then follow from it. The check did what it is for and stopped a
+endpoints then follow from it. Keeping cones off the nets after the two
+removed registers, which lose their driver in the database, did not change
+the result. The check did what it is for and stopped a
 wrong database, which is one more reason that ECO A is not taken as done.
 
 The next steps are a signal search that proves each forced signal on the

@@ -877,10 +877,13 @@ def main():
     # taken as it is in the database, once the database shows its synthesized
     # driver on it. Nets behind the patch points carry new functions, so
     # none of them is taken.
+    # A removed register leaves the nets after it without a driver.
+    orphaned = {n for i in fanout_cells(base, [n for r in removed for n in output_nets(base, r)])
+                for n in output_nets(base, i)}
     base_nets = {}
     for net, label in base_labels.items():
         source = base.driver.get(net)
-        if net in patched_nets or source is None or source[0] == "PORT" or is_sequential(base.cells[source[0]]):
+        if net in patched_nets or net in orphaned or source is None or source[0] == "PORT" or is_sequential(base.cells[source[0]]):
             continue
         base_nets.setdefault(("shape", label), []).append((net, source[0], source[1]))
         base_nets.setdefault(("function", base_view.function(net)), []).append((net, source[0], source[1]))
