@@ -856,6 +856,10 @@ database before the base's own ECO stage. The first equivalence run failed
 on the eight ``scan_out`` ports only, which the chains drive and synthesis
 leaves open, so they are left out of the comparison and counted.
 
+The ECO A figures are those of the ECO A patch before its contention rules
+were revised (the older of two full fills, partial fills and marks, equal
+stamps). The revised patch has not been run through this flow.
+
 ECO A does not fit. Its change enters through new logic (the compare of the
 match time with the tick drops the confirm in the same cycle) as well as
 through its new registers, and the search does not find that signal cleanly:
