@@ -5,9 +5,23 @@ read_db [file join $eco_dir eco_placed.odb]
 design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# WIRES
+# Every signal wire is removed and the whole design is routed from its
+# guides. A detailed route over the routed database holds the existing wires
+# in every routing window and did not fit in the machine's memory (r20),
+# where a route from guides peaks at 40 GB (r21).
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared nets removed"
+
 # DETAILED ROUTE
-# The router keeps the wires of untouched nets and routes the nets that the
-# ECO left with guides only.
 set route_args [list \
   -output_drc [file join $eco_dir eco_drc.rpt] \
   -droute_end_iter 64 \
