@@ -688,20 +688,13 @@ check to fail on 320 instances.
 Equivalence of the patched database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-eco-equiv-REV`` writes the netlist of the ECO database
-(``ECO_SIZE_STAGE`` picks it as for the count), reads it once through Yosys
-so that it takes the form of the synthesized netlist, and proves it against
-the synthesized netlist of the patched RTL with the AIG of the
-changed-register step (``flow/checks/eco_equiv.py``). Registers renamed by
-synthesis are matched as in that step. Every endpoint of the revised netlist
-must be in the database and proved equal. Only the scan pins and the spare
-cells may exist in the database alone. The check fails on a missing netlist,
-a line that it cannot read, an ``assign`` statement or a failed AIG step.
-
-``make check-eco-equiv-fails-REV`` moves one base load of an ECO gate to
-that gate's first input in the written netlist and expects the check to fail
-with endpoints that differ. This is our own check of the patch stage. The
-equivalence of the final netlist is judged by the sign-off run.
+Each patch point is proved in ABC inside the changed-register step before it
+is taken. The equivalence of an ECO database with its patched RTL is the
+sign-off command's ``equiv`` and ``rtl`` checks on the revision's final
+database. During the r21 trials below, the netlist of each ``eco_placed.odb``
+was also proved once against the patched synthesis with the AIG of the
+changed-register step. That script is not kept in the project, because the
+sign-off command makes this check.
 
 Trial run
 ~~~~~~~~~
@@ -835,12 +828,12 @@ eight copied endpoints are the inputs of the three new registers.
      - passes with 28 (24 added, 4 spare ties removed), 6 s, 0.4 GB
      - fails with 6,474 (3,547 added, 2,893 removed, the rest spares moved
        by legalization), 9 s, 0.4 GB
-   * - ``check-eco-equiv-REV`` on ``eco_placed.odb``
+   * - one-off equivalence run on ``eco_placed.odb`` (not kept)
      - passes, 35,528 endpoints proved equal and the 8 ``scan_out`` ports
        left out, 156 s, 3.6 GB
      - fails, 240 endpoints differ and ``cf_valid_reg`` is not matched to
        ``u_lock_table.confirm_valid_reg``, 194 s, 3.7 GB
-   * - ``check-eco-equiv-fails-REV``
+   * - the same run on a copy with a planted wrong rewire
      - fails as planted: ``_108130_/B`` moved back to the old net, and
        ``apb_prdata[1]_reg/D`` differs, 166 s, 3.6 GB
      - fails as expected on the database of the run before the last one,

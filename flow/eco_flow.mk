@@ -102,31 +102,3 @@ check-eco-size-fails:
 	tclsh flow/checks/eco_size.tcl $(ECO_CHECK_DIR)/plant_base.txt $(ECO_CHECK_DIR)/plant_oversize.txt $(ECO_LIMIT) \
 		>> $(ECO_CHECK_DIR)/oversize.log 2>&1; \
 		status=$$?; $(call planted,ECO_SIZE,$(ECO_CHECK_DIR)/oversize.log,$$status,320 instances .* above $(ECO_LIMIT))
-
-# NETLIST OF THE PATCHED DATABASE
-# The database netlist is proved against the synthesized netlist of the
-# patched RTL, endpoint by endpoint, with the AIG of the changed-register
-# step. ECO_SIZE_STAGE picks the database here too.
-check-eco-equiv-%:
-	@$(call need_db,build/$(DESIGN)_$*/$(ECO_SIZE_STAGE).odb,ECO_EQUIV)
-	@mkdir -p $(ECO_CHECK_DIR)/equiv_$*
-	@CHECK_DB=build/$(DESIGN)_$*/$(ECO_SIZE_STAGE).odb NETLIST=$(ECO_CHECK_DIR)/equiv_$*/written.v \
-		$(ECO_TIME) $(CHECK_OPENROAD) flow/checks/eco_netlist.tcl > $(ECO_CHECK_DIR)/equiv_$*.log 2>&1 && \
-	NETLIST=$(ECO_CHECK_DIR)/equiv_$*/written.v NETLIST_OUT=$(ECO_CHECK_DIR)/equiv_$*/database.v \
-		$(ECO_TIME) $(YOSYS) -q -c flow/checks/eco_netlist_read.tcl >> $(ECO_CHECK_DIR)/equiv_$*.log 2>&1 && \
-	$(ECO_TIME) python3 flow/checks/eco_equiv.py $(ECO_CHECK_DIR)/equiv_$*/database.v build/$(DESIGN)_$*/synth.v \
-		--work $(ECO_CHECK_DIR)/equiv_$*/aig --equiv-script flow/eco_equiv.tcl >> $(ECO_CHECK_DIR)/equiv_$*.log 2>&1; \
-		status=$$?; $(call verdict,ECO_EQUIV,$(ECO_CHECK_DIR)/equiv_$*.log,$$status)
-
-# The same check on a copy of the database netlist with one load of an ECO
-# gate moved to that gate's input must fail.
-check-eco-equiv-fails-%:
-	@$(call need_db,build/$(DESIGN)_$*/$(ECO_SIZE_STAGE).odb,ECO_EQUIV)
-	@mkdir -p $(ECO_CHECK_DIR)/plant_equiv_$*
-	@CHECK_DB=build/$(DESIGN)_$*/$(ECO_SIZE_STAGE).odb NETLIST=$(ECO_CHECK_DIR)/plant_equiv_$*/written.v PLANT=1 \
-		$(CHECK_OPENROAD) flow/checks/eco_netlist.tcl > $(ECO_CHECK_DIR)/plant_equiv_$*.log 2>&1 && \
-	NETLIST=$(ECO_CHECK_DIR)/plant_equiv_$*/written.v NETLIST_OUT=$(ECO_CHECK_DIR)/plant_equiv_$*/database.v \
-		$(YOSYS) -q -c flow/checks/eco_netlist_read.tcl >> $(ECO_CHECK_DIR)/plant_equiv_$*.log 2>&1 && \
-	python3 flow/checks/eco_equiv.py $(ECO_CHECK_DIR)/plant_equiv_$*/database.v build/$(DESIGN)_$*/synth.v \
-		--work $(ECO_CHECK_DIR)/plant_equiv_$*/aig --equiv-script flow/eco_equiv.tcl >> $(ECO_CHECK_DIR)/plant_equiv_$*.log 2>&1; \
-		status=$$?; $(call planted,ECO_EQUIV,$(ECO_CHECK_DIR)/plant_equiv_$*.log,$$status,[1-9][0-9]* differ)

@@ -112,7 +112,7 @@ runs under jemalloc from Debian's `libjemalloc2`.
 | `make clock-tree-check`, `make own-checks` | the project's own checks on the tree and on the final database (`CHECK_DB=` for another) |
 | `make handoff` | for the base and every ECO revision with a final database: GDS, netlist, abstract LEF, SPEF, Liberty models per mode and corner (each in a session of its own), SDC, and the pin order checked by `make check-pin-order` |
 | `make route-image` | pictures of the routed GDS and the global-route congestion map |
-| `make build/bletilla_gts_eco_a/eco_placed.odb`, `make check-eco-size-eco_a`, `make check-eco-equiv-eco_a` | an ECO revision on the routed base up to global route, its instance count and the equivalence of its database netlist (also `eco_b`; `check-eco-equiv-fails-eco_a` plants a wrong rewire) |
+| `make build/bletilla_gts_eco_a/eco_placed.odb`, `make check-eco-size-eco_a` | an ECO revision on the routed base up to global route, and its instance count (also `eco_b`) |
 | `make signoff` | a clean build from synthesis to GDS and the sign-off run with `--record`; then for each ECO revision its detailed route, GDS, sign-off run, instance count and scan shift; then the hand-off views of every revision and the own checks |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
