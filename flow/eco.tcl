@@ -35,8 +35,10 @@ set repair_passes 10
 if {[info exists ::env(REPAIR_PASSES)]} {
   set repair_passes $::env(REPAIR_PASSES)
 }
-repair_timing -setup -skip_last_gasp -setup_margin 5 -repair_tns 100 -max_passes $repair_passes
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+# Sign-off read setup 5.7 ps and hold 12.5 ps worse than this stage's own
+# extraction after its route from guides (r21), so the margins cover that.
+repair_timing -setup -skip_last_gasp -setup_margin 10 -repair_tns 100 -max_passes $repair_passes
+repair_timing -hold -hold_margin 15 -max_buffer_percent 2
 
 # LEGALIZATION
 # Untouched cells are locked so that only new and resized cells move, and

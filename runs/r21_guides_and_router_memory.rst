@@ -57,3 +57,81 @@ The peak within a batch stays. It does not follow the thread count (r18), so
 it is the routing windows that a batch holds at once, not the workers'
 threads. Neither the router's options nor its Tcl commands set the batch
 size in this version.
+
+The run
+-------
+
+``make signoff THREADS=12`` was started on a fresh clone of commit a6f75cf,
+whose RTL is that of main since the crossing, ``SLOT_SHIFT`` and credit fixes.
+While the detailed route ran, the clone was moved forward to 7294d58, which
+changes only the ECO stage's script, documents and the ECO revisions'
+configuration, so the ECO stage ran with the route from guides. No stage
+before it read a changed file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Result
+   * - synthesis to global placement
+     - 14:17
+     - 88,856 logic cells, 46.1% at the floorplan
+   * - placement
+     - 14:34
+     - repair ended at +42.7 ps on the flow's placement estimate
+   * - clock tree
+     - 14:38
+     - flow WNS +2.8 ps, hold +1.2 ps
+   * - global route on M2 to M7
+     - 14:52
+     - no overflow, flow WNS -9.0 ps, TNS -45.3 ps, hold +5.0 ps
+   * - detailed route, unbounded
+     - 15:59
+     - 0 violations, 63 min, peak 38.0 GB
+   * - ECO stage
+     - 17:09
+     - extracted setup -10.3 ps and hold -0.4 ps before repair; 122 slew
+       buffers, 24 cells resized (21 to another threshold voltage), 146 hold
+       buffers; 106,243 nets routed again from guides in 63 min, 0
+       violations, peak 39.8 GB
+   * - finish and GDS
+     - 17:11
+     - 53% utilization with the repair buffers
+   * - sign-off run
+     - see below
+     - 
+
+The detailed route's violations by iteration were 41,733, 6,918, 5,268 and
+0. With the same layers for global and detailed routing, the routed setup on
+the ECO stage's extraction came out at -10.3 ps, against -9.0 ps at global
+route. In r20 the same comparison gave -96.0 against -12.1 ps, so the 84 ps
+loss was the second global route and not the extraction.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 10:23:21, elapsed time = 01:03:10, memory = 9797.32 (MB), peak = 37977.53 (MB)
+   worst slack max -10.3
+   worst slack min -0.4
+   ECO: 1275 pins on changed cells, wires of 106243 nets removed
+   [INFO DRT-0267] cpu time = 10:22:44, elapsed time = 01:03:11, memory = 6959.24 (MB), peak = 39841.32 (MB)
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r20
+     - r21
+   * - setup, func, SS
+     - -96.0 ps on 25 endpoints
+     - -0.7 ps on 1 endpoint (``ch_head[169]_reg`` to ``gr_event[130]_reg``)
+   * - hold, FF, func and shift
+     - -2.2 ps on 2 endpoints
+     - -7.5 ps on 2 endpoints, the worst into ``wd_in[60]`` of bank 3's
+       state SRAM
+   * - slew, SS
+     - 0.370 ns on 420 pins
+     - every pin within 0.32 ns
