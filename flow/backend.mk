@@ -124,7 +124,8 @@ signoff:
 		$(MAKE) CHECK_DB=build/$(DESIGN)_$$rev/final.odb CHECK_DIR=build/$(DESIGN)_$$rev/checks check-scan-shift || status=1; \
 	done; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) -k clock-tree-check clock-tree-check-fails own-checks own-checks-fails check-eco-size-fails || status=1; \
+	$(MAKE) -k clock-tree-check clock-tree-check-fails own-checks own-checks-fails check-pin-order check-pin-order-fails \
+		check-eco-size-fails || status=1; \
 	exit $$status
 
 # Where each unit's nets pull it, read from a placed database.

@@ -135,3 +135,63 @@ Sign-off
    * - slew, SS
      - 0.370 ns on 420 pins
      - every pin within 0.32 ns
+
+The whole run ended in SIGNOFF FAIL with 24 checks passing. Its only failed
+check was ``electrical``, because every pin now meets the slew limit and the
+pending row of r20 had nothing left under it; that row is removed. Slack and
+goals are open on their pending rows. The run took 70 minutes.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 2519 s
+           fail pending/*: nothing fails under the pending row bletilla_gts:electrical: remove the row
+   OPEN  slack        42 of 45 items passed, 2523 s
+   OPEN  goals        7 of 16 items passed, 0 s
+   SIGNOFF FAIL bletilla_gts (not signed off): 24 passed; failed: electrical; open: slack, goals
+
+The setup miss is 0.7 ps on one endpoint. The hold misses are two paths into
+the write data of bank 3's state SRAM at FF, where sign-off reads the
+macro's typical view. Sign-off read setup 5.7 ps and hold 12.5 ps worse than
+the ECO stage's own extraction after its route, so the stage's margins are
+now 10 ps for setup and 15 ps for hold. That change has not been run.
+
+Own checks on the final database, all passing, each also seen to fail on its
+planted fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock tree, SS
+     - insertion 319.7 ps from the pin, skew 37.4 ps (pin arrival 45.1 ps)
+   * - clock tree, FF
+     - insertion 217.8 ps, skew 36.1 ps
+   * - four-state after reset
+     - pass with ``pclk`` from 6.0 ns and 9.5 ns
+   * - utilization
+     - 46.1% at the floorplan, 52.8% with every cell of the final database
+   * - SLVT share
+     - 5.1% of 107,194 instances
+   * - pins
+     - 596 ports on their edge, layer and stretch
+   * - scan shift
+     - 8 chains, lengths 2,319 (six), 2,315 and 178
+   * - pin order of the hand-off LEF
+     - 596 pins in the committed order
+
+The hand-off views of the base were built from this database. The
+congestion map and the routed pictures in ``runs/`` are from this run.
+
+ECO B on this base
+------------------
+
+``make build/bletilla_gts_eco_b/eco_placed.odb`` and
+``make check-eco-size-eco_b ECO_SIZE_STAGE=eco_placed`` were run on the r21
+``eco.odb`` and ``synth.v``. The patch-point search found three points, and
+the count passed with 28 instances (24 added, 4 spare ties removed). The
+revision was not routed, because a route from guides takes about an hour at
+40 GB and the session had no room left for it and its sign-off run.
+
+Not run: the ECO stage with its new margins, the ECO revisions' routes and
+sign-off runs, and ``signoff run --release``.

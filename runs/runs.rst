@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The sign-off figures of the latest whole run (r20) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
+Each row is a run that decided something. The sign-off figures of the latest whole run (r21) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. From r12 on, the
@@ -198,3 +198,12 @@ logic grey, macros white.
      - 0 (router, unbounded, five iterations)
      - 25,646 (design area at routing)
      - ``r20_one_command_signoff.rst``
+   * - r21
+     - ``make signoff`` from a clean clone, global route on M2 to M7 with its guides kept, router under jemalloc, ECO stage routed again from guides
+     - -9.0 global route, -10.3 routed before the ECO stage, -0.7 at sign-off
+     - -0.05 global route
+     - +5.0 ps at global route, -7.5 ps at sign-off
+     - 0
+     - 0 (router, unbounded, four iterations, and the ECO stage's route)
+     - 25,829 (design area after the ECO stage)
+     - ``r21_guides_and_router_memory.rst``
