@@ -49,7 +49,9 @@ first (`doc/design_review.rst`).
 | Bench runs | all pass | 12 of 12 (16 of 16 items) | r21 |
 | Line and branch coverage | 90% each | pass | r21 |
 | Mutants | as the limits | pass, with seven survivors listed | r21 |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | `make check-xstate`, 1b6cb28 |
+| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r21 |
+| Scan shift, eight chains (own check) | every chain shifts | pass | r21 |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r21 |
 
 ## ECO revisions
 
