@@ -195,3 +195,6 @@ revision was not routed, because a route from guides takes about an hour at
 
 Not run: the ECO stage with its new margins, the ECO revisions' routes and
 sign-off runs, and ``signoff run --release``.
+
+``make signoff`` took 4 h 24 min in all, with 40.8 GB resident at its peak
+(``/usr/bin/time -v``), and failed only on the sign-off run's verdict above.

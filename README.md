@@ -110,7 +110,7 @@ runs under jemalloc from Debian's `libjemalloc2`.
 | `make handoff` | for the base and every ECO revision with a final database: GDS, netlist, abstract LEF, SPEF, Liberty models per mode and corner (each in a session of its own), SDC, and the pin order checked by `make check-pin-order` |
 | `make route-image` | pictures of the routed GDS and the global-route congestion map |
 | `make build/bletilla_gts_eco_a/eco_placed.odb`, `make check-eco-size-eco_a` | an ECO revision on the routed base up to global route, and its instance count (also `eco_b`) |
-| `make signoff` | a clean build from synthesis to GDS and the sign-off run with `--record`; then for each ECO revision its detailed route, GDS, sign-off run, instance count and scan shift; then the hand-off views of every revision and the own checks (r21, base only: 2 h 56 min to GDS, 70 min of sign-off run, peak 39.8 GB in the ECO stage's route) |
+| `make signoff` | a clean build from synthesis to GDS and the sign-off run with `--record`; then for each ECO revision its detailed route, GDS, sign-off run, instance count and scan shift; then the hand-off views of every revision and the own checks (r21, base only: 4 h 24 min in all, 2 h 56 min of it to GDS and 70 min the sign-off run; 40.8 GB resident at its peak, in the ECO stage's route) |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 
