@@ -477,20 +477,21 @@ patched RTL and, for comparison, on the base RTL.
 Overlapped list engine, outside this revision
 ---------------------------------------------
 
-The overlapped link engine is kept on the branch ``listeng`` and is not in
-this revision, because it synthesizes to 131,118 logic cells against the
-planned 90,000 and still misses the workload (1.772 events and 0.427
-expiries a cycle), the mix (1.875) and the level 1 cascade (1,206 cycles
-against 1,072). Its own review found 13 faults. The four serious ones are
-settled there. Two needed RTL fixes (a lane waits for its bank's credits
-before it takes a head, and ``SLOT_SHIFT`` is taken only with no order live).
-In the other two the RTL already wrote a placed-again pop's entry dead and
-already ended a drain with no pop open, so only the specification changed,
-and their bench cases pass on the RTL before and after. The same-cycle read
-and write of one head-table word is fixed too. Still open on the branch: the session
-acknowledge at the epoch boundary, the head-table round trip in the cascade
-bound, the drain's head-table writes per pop, ``insert_busy`` counting session
-lists, the list credit of a rejected arm, and the tick of a held close.
+The overlapped link engine was built and measured on a separate branch,
+which is not part of this repository, and is not in this revision, because
+it synthesizes to 131,118 logic cells against the planned 90,000 and still
+misses the workload (1.772 events and 0.427 expiries a cycle), the mix
+(1.875) and the level 1 cascade (1,206 cycles against 1,072). Its own review
+found 13 faults. The four serious ones are settled there. Two needed RTL
+fixes (a lane waits for its bank's credits before it takes a head, and
+``SLOT_SHIFT`` is taken only with no order live). In the other two the RTL
+already wrote a placed-again pop's entry dead and already ended a drain with
+no pop open, so only the specification changed, and their bench cases pass
+on the RTL before and after. The same-cycle read and write of one head-table
+word is fixed too. Still open there: the session acknowledge at the epoch
+boundary, the head-table round trip in the cascade bound, the drain's head-
+table writes per pop, ``insert_busy`` counting session lists, the list
+credit of a rejected arm, and the tick of a held close.
 
 Found while fixing it, and not fixed:
 

@@ -79,10 +79,11 @@ Each miss is listed with its figure in `signoff/pending`:
 
 - throughput: the workload and several per-command rates and the cascade
   bounds miss, because each bank's list engine runs one operation at a time.
-  An overlapped list engine on the branch `listeng` reaches the arm, modify,
-  one-bank expiry and level 2 cascade goals, but is 131,118 logic cells
-  against the planned 90,000 and still misses the workload, the mix and the
-  level 1 cascade (`doc/design_review.rst`);
+  An overlapped list engine, built on a separate branch that this repository
+  does not hold, reached the arm, modify, one-bank expiry and level 2
+  cascade goals, but is 131,118 logic cells against the planned 90,000 and
+  still misses the workload, the mix and the level 1 cascade
+  (`doc/design_review.rst`);
 - setup by 0.7 ps on one endpoint and hold by 7.5 ps on two, after the ECO
   stage of r21. The ECO stage's margins are raised from that correlation for
   the next run;
