@@ -37,8 +37,10 @@ if {[info exists ::env(REPAIR_PASSES)]} {
 }
 # Sign-off read setup 5.7 ps and hold 12.5 ps worse than this stage's own
 # extraction after its route from guides (r21), so the margins cover that.
+# With the 15 ps hold margin, 5,543 endpoints need buffers and 2,283 were not
+# enough (r22), so the buffer limit is 5% of the instances.
 repair_timing -setup -skip_last_gasp -setup_margin 10 -repair_tns 100 -max_passes $repair_passes
-repair_timing -hold -hold_margin 15 -max_buffer_percent 2
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 
 # LEGALIZATION
 # Untouched cells are locked so that only new and resized cells move, and
