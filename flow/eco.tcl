@@ -35,12 +35,19 @@ set repair_passes 10
 if {[info exists ::env(REPAIR_PASSES)]} {
   set repair_passes $::env(REPAIR_PASSES)
 }
-# Sign-off read setup 5.7 ps and hold 12.5 ps worse than this stage's own
-# extraction after its route from guides (r21), so the margins cover that.
-# With the 15 ps hold margin, 5,543 endpoints need buffers and 2,283 were not
-# enough (r22), so the buffer limit is 5% of the instances.
+# Sign-off read setup 5.7 ps worse than this stage's own extraction after its
+# route from guides (r21), so the setup margin covers that.
 repair_timing -setup -skip_last_gasp -setup_margin 10 -repair_tns 100 -max_passes $repair_passes
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+
+# Sign-off read hold 12.5 ps worse only at the data pins of the macros (r21).
+# A 15 ps hold margin everywhere took 5,706 buffers, mostly on scan paths, and
+# still stopped at the buffer limit (r22), so the macros' clock pins get 15 ps
+# more hold uncertainty for this repair alone. The SDC is read again at finish.
+set macro_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name =~ *clk"]
+puts "ECO: [llength $macro_clocks] macro clock pins with 25 ps hold uncertainty"
+set_clock_uncertainty -hold 25 $macro_clocks
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+report_worst_slack -min -digits 1
 
 # LEGALIZATION
 # Untouched cells are locked so that only new and resized cells move, and
