@@ -470,9 +470,15 @@ Routing and GDS
 - The kit has no diode cell, so antenna violations are mended with jumpers
   and routed again, at most three times.
 - The ECO stage extracts the routed parasitics, repairs slew, setup and hold,
-  moves only new and resized cells, destroys the wires of every net on a
-  changed cell and routes those nets again on M2 to M7, globally and in
-  detail.
+  and moves only new and resized cells. It then routes the changed nets
+  globally, removes every signal wire and routes the whole design again from
+  the guides, because a detailed route over the routed database did not fit
+  in memory (r20). Setup is repaired to a 10 ps margin and hold to 5 ps,
+  with 15 ps more hold uncertainty at the 28 macro clock pins for this
+  repair alone. Sign-off read setup 5.7 ps and hold 12.5 ps worse than this
+  stage's extraction in r21, and the hold gap was seen only at the macros'
+  data pins. A 15 ps hold margin on every endpoint needed 5,706 buffers,
+  mostly on scan paths, and still stopped at the buffer limit (r22).
 - Filler cells are placed last. They add only M1 rails, which the grid
   already has.
 - The GDS is written by KLayout from ``$PYTHON_EXE``. It reads the DEF with
