@@ -2932,6 +2932,138 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
   endtask
 
+  // LISTED MISSES
+  // The two runs below fail on this RTL, so they are kept out of the sign-off
+  // runs. make -f tb/depth.mk bench-misses runs them.
+
+  // TEST: FAR_ARMS
+  // Three arms of one bank about 60,000 ticks ahead, then an arm of an order
+  // that is due at once, in the same bank. The time count then steps two
+  // slots and stands still. The due order must leave within its slot's drain
+  // time. The second part runs the count at one tick every four cycles and
+  // reports how long the same order takes.
+  task automatic far_arms_case(int bank, int far_count, output longint delay, output longint late_ticks);
+    int        due;
+    int        far[$];
+    longint    crossing;
+    bit [47:0] due_tick;
+
+    due = take_handle(bank);
+    for (int k = 0; k < far_count; k++) begin
+      far.push_back(take_handle(bank));
+      arm(k % 2, far[k], 1'b0, now_tick + 48'd60000);
+    end
+    due_tick = now_tick;
+    arm(CH_PRS0, due, 1'b0, due_tick);
+    wait_idle();
+    wait_cycles(8);
+    now_tick = now_tick + (48'd2 << model.slot_shift);
+    crossing = cycle;
+
+    msg_cycles.delete();
+    msg_handles.delete();
+    msg_ticks.delete();
+    record_messages = 1'b1;
+    delay = -1;
+    for (int waited = 0; waited < 4000 && delay < 0; waited++) begin
+      wait_cycles(1);
+      foreach (msg_handles[i])
+        if (msg_handles[i] == due) begin
+          delay = msg_cycles[i] - crossing;
+          late_ticks = longint'(msg_ticks[i] - slot_end(due_tick, model.slot_shift));
+        end
+    end
+    record_messages = 1'b0;
+    foreach (far[k])
+      cancel(k % 2, far[k]);
+    wait_idle();
+  endtask
+
+  task automatic test_far_arms();
+    longint delay;
+    longint late_ticks;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd1000);
+    wait_cycles(100);
+
+    // count standing still after the step
+    far_arms_case(5, 3, delay, late_ticks);
+    if (delay < 0)
+      error("far arms: the due order did not leave within 4,000 cycles with the time count standing still");
+    else if (delay > 100)
+      error($sformatf("far arms: the due order left %0d cycles after its slot ended", delay));
+    $display("far_arms: count stopped, due order left after %0d cycles (-1: not within 4,000)", delay);
+
+    // count running at a quarter tick a cycle
+    now_tick = now_tick + (48'd2 << model.slot_shift);
+    wait_owed(1'b0, 400);
+    run_time(48'd1, 4);
+    far_arms_case(5, 3, delay, late_ticks);
+    $display("far_arms: count running, due order left after %0d cycles, %0d ticks after its slot end", delay,
+             late_ticks);
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
+  // TEST: LATE_ARMS
+  // Session arms offered back to back to one bank outrun its list credits,
+  // so several of them still wait ahead of the lock table when the close
+  // comes. Every arm accepted more than the settle bound before the close
+  // belongs to the closing session and must expire with it.
+  task automatic late_arm_close_case(int bank, int count, int gap);
+    bit [31:0] status;
+    longint    last;
+
+    for (int i = 0; i < count; i++)
+      arm(i % 2, take_handle(bank), 1'b1, now_tick + 48'd50000);
+    wait_idle();
+    last = last_accept[CH_PRS0] > last_accept[CH_PRS1] ? last_accept[CH_PRS0] : last_accept[CH_PRS1];
+    while (cycle < last + gap - 1)
+      wait_cycles(1);
+    market = MKT_CLOSED;
+    wait_cycles(80);
+    market = MKT_OPEN;
+
+    for (int waited = 0; waited < 6000; waited += 64) begin
+      apb_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      wait_cycles(48);
+    end
+    if (status[1])
+      error($sformatf("the drain after %0d arms to bank %0d did not finish", count, bank));
+    wait_cycles(64);
+    model.drain_finished();
+    wait_owed(1'b1, 4000);
+  endtask
+
+  // In the first case the close comes while every session list is still
+  // empty and both placements wait in the bank. The second is 24 arms with
+  // the close 17 cycles after the last acceptance. +late_case=N runs case N
+  // alone, because orders lost in one case can hide the next.
+  task automatic test_late_arms();
+    int     counts[5] = '{2, 24, 24, 24, 6};
+    int     gaps[5]   = '{9, 17, 9, 40, 12};
+    int     only;
+    longint errors_before;
+
+    if (!$value$plusargs("late_case=%d", only))
+      only = -1;
+    configure(1'b1, 4, 16'h0100, 8);
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+
+    foreach (counts[i])
+      if (only < 0 || only == i) begin
+        errors_before = bench_errors + model.errors;
+        late_arm_close_case((i + 2) % BANKS, counts[i], gaps[i]);
+        $display("late_arms: case %0d, %0d arms to bank %0d, close %0d cycles after the last acceptance, %0d errors",
+                 i, counts[i], (i + 2) % BANKS, gaps[i], bench_errors + model.errors - errors_before);
+      end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     bit [63:0] seed;
@@ -2974,6 +3106,8 @@ module bletilla_gts_tb;
       "reset_apb":  test_reset_apb();
       "reset_both": test_reset_both();
       "config":     test_config();
+      "far_arms":   test_far_arms();
+      "late_arms":  test_late_arms();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     verdict();

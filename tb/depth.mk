@@ -27,3 +27,40 @@ bench-depth: $(DEPTH_DIR)/depth24/bench $(DEPTH_DIR)/depth48/bench
 	  echo "LOCK_DEPTH=$$depth"; \
 	  $(DEPTH_DIR)/depth$$depth/bench +test=workload +period_ns=1.25 | grep -E '^(LOCK_PEAK|FIGURE|BENCH)'; \
 	done
+
+# SIGN-OFF RUNS
+# The twelve bench runs of design.json, on a bench built as for the depth
+# sweep but at the RTL's own LOCK_DEPTH.
+RUNS_DIR    := build/bench/runs
+BENCH_FLAGS := $(filter-out +define+GTS_DEPTH_SWEEP,$(DEPTH_FLAGS))
+BENCH_RUNS  := $(patsubst +test=%,%,$(shell grep -o '+test=[a-z0-9_]*' design.json))
+
+# Each run writes TEST.log in the bench's folder and shows its verdict, its
+# own result lines and its first errors. The loop fails unless every run
+# ends in BENCH PASS.
+define run_bench
+	@status=0; for test in $(2); do \
+	  $(1)/bench +test=$$test +period_ns=1.25 > $(1)/$$test.log 2>&1; \
+	  verdict=$$(grep '^BENCH' $(1)/$$test.log | tail -n 1); \
+	  echo "$$test: $${verdict:-no verdict}"; \
+	  { grep "^$$test:" $(1)/$$test.log; grep '^ERROR' $(1)/$$test.log | head -n 4; } | sed 's/^/  /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
+endef
+
+$(RUNS_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv
+	verilator $(BENCH_FLAGS) --Mdir $(RUNS_DIR) -o bench \
+	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) > $(RUNS_DIR).log
+
+.PHONY: bench-runs bench-misses
+
+bench-runs: $(RUNS_DIR)/bench
+	$(call run_bench,$(RUNS_DIR),$(BENCH_RUNS))
+
+# LISTED MISSES
+# Bench runs that fail on this RTL and are not sign-off runs. The target
+# fails while any of them does.
+MISS_RUNS := far_arms late_arms
+
+bench-misses: $(RUNS_DIR)/bench
+	$(call run_bench,$(RUNS_DIR),$(MISS_RUNS))
