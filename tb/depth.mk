@@ -52,7 +52,7 @@ $(RUNS_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.
 	verilator $(BENCH_FLAGS) --Mdir $(RUNS_DIR) -o bench \
 	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) > $(RUNS_DIR).log
 
-.PHONY: bench-runs bench-misses
+.PHONY: bench-runs bench-misses bench-fix-session
 
 bench-runs: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(BENCH_RUNS))
@@ -64,3 +64,27 @@ MISS_RUNS := far_arms late_arms
 
 bench-misses: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(MISS_RUNS))
+
+# SESSION CLOSE FIX
+# The fix for the next base revision is a patch on the frozen sources, kept
+# out of eco/ because every patch there is an ECO revision. It is generated
+# from a/ and b/ copies of rtl/, tb/ and model/ with the diff command in
+# eco/eco.mk, and applied to a copy in build/fix_session/src.
+FIX_DIR   := build/fix_session
+FIX_SRC   := $(FIX_DIR)/src
+FIX_PATCH := fix/session_close.patch
+
+$(FIX_SRC)/applied: $(FIX_PATCH) $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH)
+	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)
+	cp -r rtl tb model $(FIX_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(FIX_SRC) < $(FIX_PATCH) > $(FIX_DIR)/patch.log 2>&1 || \
+	  { cat $(FIX_DIR)/patch.log; exit 1; }
+	touch $@
+
+$(FIX_DIR)/bench/bench: $(FIX_SRC)/applied $(DEPTH_DIR)/icg.sv
+	verilator $(BENCH_FLAGS) --Mdir $(FIX_DIR)/bench -o bench \
+	  $(addprefix $(FIX_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
+	  $(addprefix $(FIX_SRC)/,$(DEPTH_BENCH)) > $(FIX_DIR)/bench.log
+
+bench-fix-session: $(FIX_DIR)/bench/bench
+	$(call run_bench,$(FIX_DIR)/bench,late_arms $(BENCH_RUNS))
