@@ -238,7 +238,12 @@ integration. None is covered by a failing run yet, and each stays open.
   list is granted in the same cycle in which the wheel sees that epoch's
   nonempty bits clear, the drain ends with the order still on the list, and
   it waits for the next close of that epoch. Seen once in eight seeds of the
-  wheel's unit bench, not in the top-level bench.
+  wheel's unit bench, not in the top-level bench. The session close patch
+  for the next base revision (EB-3, ECO B section) keeps the drain active
+  while a bank queues or runs a placement onto the draining list, which
+  should cover this case too. In the top-level ``late_arms`` run this
+  revision loses two arms that wait in their bank at the close, and the
+  patch keeps them, but the unit bench case was not run again.
 - ECO A window. The confirm leaves the lock table from flops in cycle k+2, so
   a fill looked up in k+2 can no longer drop the commit without logic after
   those flops. A fill accepted in the commit's issue cycle is looked up first
@@ -403,12 +408,47 @@ the won and drop flops left without reset.
 
 Found while fixing the findings above, and not fixed:
 
-- Far arms ahead of a due order. In the ``race`` run, three arms of one bank
-  with ticks 60,000 ahead, followed by an arm of a due order in the same bank,
-  left the due order unpopped for more than 3,000 cycles. This was seen on
-  the base RTL and on the patched RTL, and was not analysed further. The
-  existing ECO A case for the reused queue index arms its orders in that
-  order, so it may pass without the commit that it means to drop.
+- Far arms ahead of a due order (bench run ``far_arms``, a listed miss of
+  this revision). Three arms of bank 5 with ticks 60,000 ahead are followed
+  by an arm of an order that is due at once in the same bank, and the time
+  count steps two slots and then stands still. The due order does not leave
+  within 4,000 cycles. With one tick every four cycles it leaves 51 cycles
+  after the step, 39 ticks after the end of its slot.
+
+  The bank's list engine places one order at a time, so the due order still
+  waits in its link queue behind the far arms when the time steps. The walker
+  raises its hold in ``START`` at slot 62, and ``settled`` rises as soon as
+  the placement in progress ends, because ``insert_busy`` covers only that
+  placement and not the two still queued (a far arm and the due order). The
+  walker finds slot 62 empty and moves to slot 64, the present slot, twelve
+  cycles after the step. The link engine then places the due order by the
+  rule for ``s <= W`` into slot 64, which is processed only once
+  ``now_slot`` passes 64.
+
+  The walker and placement rules of the specification (timing wheel and
+  walker, steps 2 and 3, and the target list rule) allow this schedule, but
+  it breaks the Lateness section of the specification, by which an order is
+  popped once the time has passed the end of its slot and then within the
+  drain time. No numbered requirement gives an expiry bound. With a running
+  count the order leaves once the time passes the end of the walker's slot
+  at its placement, so the extra delay is at most one slot (2^SLOT_SHIFT
+  ticks) beyond the wait in the link queue, which holds four credited
+  placements and one pop insertion. With the count standing still there is
+  no bound.
+
+  Not fixed. Counting queued placements in ``insert_busy`` would deadlock,
+  because banks start no placement while the hold is up. We expect a fix in
+  which each bank reports a queued placement whose slot is at or before the
+  walker's, and the walker drops its hold and looks at the slot again while
+  any bank reports one, but it was not tried. It needs a slot compare for
+  each of the five link queue entries of every bank and a change to the
+  walker, which is more than a small change. The ECO A case for the reused
+  queue index arms its orders in the same order, so it may pass without the
+  commit that it means to drop.
+
+  The run is not a sign-off run and no sign-off check judges it, so it
+  stays listed here and in the README rather than among the pending rows.
+  ``make -f tb/depth.mk bench-misses`` runs it and fails while it does.
 - Base tie order between the lanes. When a parser command takes lane 1
   because lane 0 is busy, and a fill or trigger with the same stamp reaches
   lane 0 later, the base grant takes lane 0 first, against the interface's
@@ -451,19 +491,46 @@ patched RTL and, for comparison, on the base RTL.
        second cycle of the hold, and the reference model allows exactly one.
      - ``session``, ``reset_core``, ``reset_apb``
    * - EB-3
-     - 24 session arms offered back to back to one bank, and a close 17
-       cycles after the last acceptance. One arm that found no list credit
-       was overtaken by every later arm of the bank and reached its list
-       engine about 160 cycles after its acceptance, after the close. It took
-       the new epoch and was not expired by that close. The same arm also
-       joins its list last, so the drain order is not the arm order. Seen on
-       the base RTL as well.
+     - 24 session arms offered back to back to bank 3, and a close 17 cycles
+       after the last acceptance. One arm accepted in the second cycle
+       waited in lane 1 while every later arm of the bank passed it through
+       lane 0, and was granted 128 cycles after its acceptance, after the
+       close. Three arms accepted 17 to 29 cycles before the close were
+       granted after it for want of list credits. The banks wrote all four
+       with the new epoch, so the close did not expire them. Two session
+       arms with the close 9 cycles after their acceptance were lost as
+       well, because the drain ended at once with every session list still
+       empty while their placements waited in the bank.
      - serious
-     - Open in the base revision. The interface does not say whether
-       acceptance or the state write decides the session of an arm near a
-       close, and the reference model assumes 64 cycles. The ECO B cases arm
-       one order every ten cycles.
-     - none yet
+     - Open in this revision, whose RTL is the routed one. A bank takes the
+       epoch at the state write, which an arm reaches only once it has a
+       list credit, and lane 0 takes every credit that the bank returns
+       while lane 1 holds the older arm. This breaks requirement 1 (the
+       session-close expiry) and the reference model's rule that an arm
+       belongs to the session in which it was accepted, which the interface
+       states.
+
+       The fix is a patch for the next base revision
+       (``fix/session_close.patch``), not a change to this revision's RTL
+       and not an ECO. A close keeps its stamp and opens a window that stays
+       open while an arm or modify older than the close waits in a parser
+       head, skid entry or lane, and for eight cycles after the last one.
+       Inside the window a bank writes such an arm with the draining epoch.
+       The drain ends only after the window, and only once no bank queues or
+       runs a placement onto the draining list. Lane 0 gives way when lane 1
+       holds an older event of the same bank that could be granted alone but
+       not beside it. The patch adds about 160 lines of RTL in seven files,
+       which have not been synthesized or timed. With it the workload runs
+       1.338 events and 0.336 expiries a cycle, against 1.355 and 0.327 on
+       this revision. The lock peak falls from 12 to 11, and the other
+       figures of the twelve runs are unchanged.
+
+       The ECO patches are written against this revision's RTL. When the fix
+       is taken into a base revision, both must be generated again on it,
+       because the ECO A grant hunk meets the lane 0 yield in the lock table.
+     - ``late_arms`` (2 arms closed after 9 cycles, 24 arms after 17, 9 and
+       40, 6 arms after 12), a listed miss that fails on this RTL, and with
+       the patch the same run and the twelve sign-off runs
    * - EB-4
      - The routed base of r17 holds no spare cells (none of its 110,729
        instances). The flow now places the 20 clusters, but every spare flop
@@ -473,6 +540,19 @@ patched RTL and, for comparison, on the base RTL.
        flop's clock pin is moved to one. Either way they are listed in the
        frozen exceptions.
      - the ECO B size count, when the ECO script exists
+
+Found while fixing EB-3, and not fixed in the patch:
+
+- A close that arrives while the drain of the previous one runs is held
+  until that drain ends, and arms and modifies accepted until then join the
+  closing session. The interface states this. It was found by reading the
+  RTL and was not run.
+- With the patch, lane 0's grant also depends on lane 1's clear and credit
+  terms, on the lock table's grant path, whose lane hit registers were the
+  worst endpoints at placement in r07. It has not been timed.
+- With the patch, the window keeps a drain active for at least nine cycles
+  after the close, even with no session order armed, so ``STATUS[1]`` reads
+  a short drain.
 
 Overlapped list engine, outside this revision
 ---------------------------------------------

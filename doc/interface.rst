@@ -321,9 +321,18 @@ outcome.
      - The close drain goes on filling the session-close queue, but nothing
        leaves while the market state reads halt. Time expiries keep
        queueing behind the same stop.
-   * - Session close while orders are armed for the next session
-     - Orders armed after the close belong to the next session and are never
-       expired by this close.
+   * - Session close while arms and modifies are on their way
+     - An arm or modify belongs to the session in which it was accepted at
+       its port, however long it then waits for its bank. One accepted in
+       the cycle in which ``me_mkt_state`` first reads closed, or earlier, is
+       expired by that close. One accepted later belongs to the next session
+       and is never expired by this close. This revision misses the rule for
+       arms and modifies that wait for list credits, and the session close
+       patch for the next base revision, which is not in the routed
+       revision, meets it.
+   * - Session close while the previous close still drains
+     - The new close takes effect when the drain ends. Arms and modifies
+       accepted until then are expired by the new close.
 
 ECO B
 -----

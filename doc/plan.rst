@@ -194,7 +194,13 @@ Lock table and ordering
   credit) and when it finishes the list operation (list credit). A credit is
   therefore free for a new grant five cycles after the grant that took it,
   and a granted event still waits behind at most one event that has not
-  started.
+  started. Lane 0 takes every credit that a bank returns while it holds an
+  event for that bank, so a stream of events through lane 0 can hold an
+  older event in lane 1 back for as long as the stream lasts (design review,
+  EB-3). The session close patch for the next base revision, which is not
+  in the routed revision, makes lane 0 give way when both lanes hold events
+  for one bank, lane 1 holds the older one, and the bank's credits let lane
+  1 be granted alone but not both.
 - Releases. Each bank releases at most one entry a cycle, by index. Event
   entries are indices 0 to ``LOCK_DEPTH``-1 and commit entries follow.
 - Commits. A granted commit whose queue entry is live is confirmed two cycles
@@ -394,7 +400,27 @@ new epoch, so they cannot be expired by the earlier close. While draining,
 every bank pops its session list of the draining epoch whenever it has no
 other list work and a session-queue entry can be reserved. The drain never
 stalls the wheel. It ends when every bank's draining list is empty. A close
-that arrives while a drain runs is held until the drain ends.
+that arrives while a drain runs is held until the drain ends, and arms and
+modifies accepted until then join the closing session.
+
+In this revision a bank takes the epoch at the state write. An arm or modify
+can wait ahead of the lock table for a list credit, so one accepted well
+before a close can still reach its bank after it and join the next session,
+against the rule that it belongs to the session in which it was accepted at
+its port (design review, EB-3). The session close patch for the next base
+revision fixes this. It is not in the routed revision, and with it a close
+also records the present stamp as the close stamp and opens a close window:
+
+- The window stays open while a parser head, a skid entry or a lane holds an
+  arm or modify whose stamp is older than the close stamp, and for eight
+  cycles after the last of them has left, which covers its grant and state
+  write (c3 to c8).
+- Inside the window a bank writes an arm or modify that reached it from
+  before the close with the draining epoch, and every later one with the
+  current epoch. Outside the window every arm and modify takes the current
+  epoch.
+- The drain ends once the window has closed, every bank's draining list is
+  empty and no bank queues or runs a placement onto the draining list.
 
 Expiry path
 -----------
@@ -1532,8 +1558,23 @@ this specification and the interface specification.
        handshakes while traffic runs.
 
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
-must meet the figures of ``workload``. ``make model`` runs the Murphi models
-``model/murphi/messages.m`` (the messages between lanes, lock table, banks,
-walker and shaper) and ``model/murphi/bank_pipeline.m`` (one bank's state
-pipeline and link engine cycle by cycle). Each model states what it leaves
-out, and a counterexample from either becomes a case of the testbench.
+must meet the figures of ``workload``.
+
+``make -f tb/depth.mk bench-misses`` runs the listed misses of this
+revision. They fail on its RTL and are therefore not among the runs above:
+
+- ``far_arms``: a due order armed behind three far arms of its bank must
+  leave within its slot's drain time.
+- ``late_arms``: session arms offered back to back to one bank, with the
+  close 9 to 40 cycles after the last acceptance, must all expire with that
+  close.
+
+``make -f tb/depth.mk bench-fix-session`` applies the session close patch
+to a copy of the sources and runs ``late_arms`` and the twelve runs above on
+it.
+
+``make model`` runs the Murphi models ``model/murphi/messages.m`` (the
+messages between lanes, lock table, banks, walker and shaper) and
+``model/murphi/bank_pipeline.m`` (one bank's state pipeline and link engine
+cycle by cycle). Each model states what it leaves out, and a counterexample
+from either becomes a case of the testbench.

@@ -91,6 +91,11 @@ Each miss is listed with its figure in `signoff/pending`:
 - the ECO revisions' routes, sign-off runs and hand-off views, and ECO A's
   size.
 
+The bench runs `far_arms` and `late_arms` fail on this RTL and are listed
+misses outside the sign-off runs, so they have no pending row
+(`doc/design_review.rst`). The fix for `late_arms` (EB-3) is the patch
+`fix/session_close.patch` for the next base revision, not in the routed RTL.
+
 `runs/signoff.csv` holds the figures of the r21 sign-off run (written by
 `signoff run --record`).
 
@@ -114,6 +119,9 @@ runs under jemalloc from Debian's `libjemalloc2`.
 | `make signoff` | a clean build from synthesis to GDS and the sign-off run with `--record`; then for each ECO revision its detailed route, GDS, sign-off run, instance count and scan shift; then the hand-off views of every revision and the own checks (r21, base only: 4 h 24 min in all, 2 h 56 min of it to GDS and 70 min the sign-off run; 40.8 GB resident at its peak, in the ECO stage's route) |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
+| `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
+| `make -f tb/depth.mk bench-misses` | the listed misses `far_arms` and `late_arms`, which fail on this RTL |
+| `make -f tb/depth.mk bench-fix-session` | `late_arms` and the twelve runs on a copy of the sources with `fix/session_close.patch` applied |
 
 `build/` should be a link to a folder outside the checkout.
 
