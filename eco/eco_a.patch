@@ -104,7 +104,23 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
 --- a/rtl/gts_bank_state.sv
 +++ b/rtl/gts_bank_state.sv
-@@ -309,8 +309,10 @@
+@@ -265,6 +265,7 @@
+   logic        event_accept;
+   logic        event_kill;
+   logic        kill_op;
++  (* keep *) logic fill_won;   // kept for the ECO flow, as fill_wins
+ 
+   assign event_head   = ev_fifo[0];
+   assign gen_match    = (state_rdata.gen == event_head.gen);
+@@ -272,6 +273,7 @@
+   assign was_expiring = (state_rdata.state == ST_EXPIRING);
+   assign was_live     = was_armed || was_expiring;
+   assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
++  assign fill_won     = event_head.session && (event_head.op == OP_FILL);
+ 
+   always_comb begin
+     event_accept = 1'b0;
+@@ -309,8 +311,10 @@
          end
        end
        OP_FILL: begin
@@ -112,7 +128,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
 +        // already left its queue entry, so the index may be reserved again.
          event_accept = gen_match && was_live;
 -        kill_op      = event_head.full;
-+        kill_op      = event_head.full && !event_head.session;
++        kill_op      = event_head.full && !fill_won;
          if (gen_match && was_live && event_head.full) begin
            event_word.state = ST_FILLED;
          end
@@ -179,7 +195,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -585,11 +601,74 @@
+@@ -585,11 +601,76 @@
      end
    end
  
@@ -200,7 +216,9 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  logic [1:0]                        fill_contends;
 +  logic                              fill_lane;
 +  logic [TICK_W-1:0]                 match_margin;
-+  logic                              fill_wins;
++  // Kept as one net, so that the ECO flow finds the drop in the netlist
++  // and gates the base confirm with it.
++  (* keep *) logic                   fill_wins;
 +
 +  // Partial fills and marks never hold a full fill back. Among equal stamps
 +  // the parser goes first, then fill, then trigger, as the lane arbiter
