@@ -24,4 +24,5 @@ eco_legalize
 
 # GLOBAL ROUTE
 eco_route_changed
+eco_rename_registers
 write_db [file join $eco_dir eco_placed.odb]

@@ -55,6 +55,7 @@ proc eco_read_patch {path} {
   set ::patch_ports {}
   set ::patch_removed {}
   set ::patch_points {}
+  set ::patch_renamed {}
   set ::point_nets {}
   set file [open $path]
   while {[gets $file line] >= 0} {
@@ -73,11 +74,13 @@ proc eco_read_patch {path} {
       port {lappend ::patch_ports $rest}
       remove {lappend ::patch_removed [lindex $rest 0]}
       point {lappend ::patch_points $rest}
+      rename {lappend ::patch_renamed $rest}
       default {error "ECO: line not understood in $path: $line"}
     }
   }
   close $file
   set ::resolved [dict create]
+  set ::point_values [dict create]
 }
 
 proc output_net {inst pin} {
@@ -121,6 +124,12 @@ proc resolve {name} {
         set inst [new_inst [expr {$first eq "H" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}] \
           "eco_$::eco\_tie_[incr ::eco_count]"]
         set net [output_net $inst $first]
+      }
+      point {
+        if {![dict exists $::point_values $first]} {
+          error "ECO: net $name takes point $first before the point is driven"
+        }
+        set net [dict get $::point_values $first]
       }
       reuse {
         set candidate [$::block findNet $first]
@@ -205,13 +214,21 @@ proc eco_apply_patch {} {
     if {$old eq "NULL"} {
       error "ECO: patch point $old_name has no net on $driver_name/$pin"
     }
-    set found [lsort [buffered_loads $old]]
+    set found [lsort [lsearch -all -inline -not -glob [buffered_loads $old] "eco_$::eco\_*"]]
     if {$found ne [lsort $loads]} {
       error "ECO: patch point $old_name has the loads {$found} in the database, not {$loads}"
     }
-    set moved [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    # New cells stay on the old net, because they were built on its old value.
+    set moved {}
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $::eco_cells [$iterm getInst]] < 0} {
+        lappend moved $iterm
+      }
+    }
     set net [resolve $net_name]
-    if {$form ne "copy"} {
+    if {$form eq "invert"} {
+      set net [form_gate INVx1_ASAP7_75t_L $net]
+    } elseif {$form ne "copy"} {
       lassign $form outer inner inner_inverted signal_inverted other_inverted
       if {$signal_inverted} {
         set net [form_gate INVx1_ASAP7_75t_L $net]
@@ -234,6 +251,7 @@ proc eco_apply_patch {} {
     }
     lappend ::old_nets [$old getName]
     lappend ::point_nets [$net getName]
+    dict set ::point_values $old_name $net
     puts "ECO: point [$old getName] takes $net_name ($form), [llength $loads] loads"
   }
 
@@ -290,6 +308,22 @@ proc eco_apply_patch {} {
   }
   puts "ECO: [llength $::eco_cells] cells added, [llength $::patch_points] patch points,\
     [llength $::patch_endpoints] register and macro pins reconnected"
+}
+
+# RENAMED REGISTERS
+# A register that the patched synthesis names anew takes that name, so that
+# the database and the patched netlist pair their registers by name. This
+# runs last, because every other step finds the register by its base name.
+proc eco_rename_registers {} {
+  foreach pair $::patch_renamed {
+    lassign $pair old new
+    set inst [$::block findInst $old]
+    if {$inst eq "NULL"} {
+      error "ECO: renamed register $old is not in the database"
+    }
+    $inst rename $new
+    puts "ECO: register $old renamed $new"
+  }
 }
 
 # DEAD GATES
