@@ -451,14 +451,19 @@ def endpoint_status(base, revised, base_points, revised_points, base_view, revis
     return same
 
 
-def choose_points(revised, forced, forced_view, revised_view, base_roots, base_functions, excluded):
+def choose_points(revised, forced, forced_view, revised_view, base_roots, register_roots, base_functions, excluded,
+                  through):
     """Walk the fanout of the forced nets inputs first, and take the first net
     on every path whose function with the forcing is that of a base net. That
-    base net is the patch point, and the revised net gives its new value."""
+    base net is the patch point, and the revised net gives its new value.
+    The walk goes on past the revised nets in through, whose points did not
+    make every endpoint after them right. Returns the points of each revised
+    net and the points that take the inverse of it."""
     cells = fanout_cells(revised, forced)
     carries = {}
     chosen = {}
-    taken = set()
+    inverted = set()
+    target = {}
     for instance in gate_order(revised, cells):
         incoming = any(net in forced or carries.get(net, False) for net in input_nets(revised, instance))
         for net in output_nets(revised, instance):
@@ -466,13 +471,43 @@ def choose_points(revised, forced, forced_view, revised_view, base_roots, base_f
             old = forced_view.function(net)
             depends = incoming and new != old and new is not None
             points = []
+            covered = False
             if depends and new not in base_functions and old not in (0, 1, None):
-                points = [b for b in base_roots.get(old, []) if b not in excluded and b not in taken]
+                # A register output in either phase is taken before any gate,
+                # because all of its loads then follow from one point.
+                register = None
+                if isinstance(old, int):
+                    for value, flip in ((old, 0), (old ^ 1, 1)):
+                        if register_roots.get(value) not in (None, *excluded):
+                            register = (register_roots[value], flip)
+                            break
+                if register is not None:
+                    point, flip = register
+                    if point in target:
+                        covered = target[point] == new ^ flip
+                    else:
+                        points = [point]
+                        target[point] = new ^ flip
+                        if flip:
+                            inverted.add(point)
+                else:
+                    # Base nets of the inverse function are taken as well, since
+                    # the two syntheses often choose opposite phases.
+                    candidates = [(b, 0) for b in base_roots.get(old, [])]
+                    if isinstance(old, int):
+                        candidates += [(b, 1) for b in base_roots.get(old ^ 1, [])]
+                    candidates = [(b, flip) for b, flip in candidates if b not in excluded]
+                    fresh = [(b, flip) for b, flip in candidates if b not in target]
+                    points = [b for b, _ in fresh]
+                    covered = bool(candidates) and not points and all(target[b] == new ^ flip for b, flip in candidates)
+                    for point, flip in fresh:
+                        target[point] = new ^ flip
+                        if flip:
+                            inverted.add(point)
             if points:
                 chosen[net] = points
-                taken.update(points)
-            carries[net] = depends and not points
-    return chosen
+            carries[net] = depends and (net in through or (not points and not covered))
+    return chosen, inverted
 
 
 def copy_cost(revised, net, revised_view, base_functions, counted):
@@ -570,7 +605,7 @@ def near_nets(netlist, net, excluded, limit=48):
     return found[:limit]
 
 
-def check_points(base, revised, chosen, gates, base_points, revised_points, same, work, equiv_script):
+def check_points(base, revised, chosen, inverted, gates, base_points, revised_points, same, work, equiv_script):
     """Prove every endpoint of the base with the patch points re-driven against
     the revised netlist. Returns the endpoints that still differ."""
     points = {b: r for r, bs in chosen.items() for b in bs}
@@ -582,16 +617,21 @@ def check_points(base, revised, chosen, gates, base_points, revised_points, same
     pair = Pair()
     base_keep = fanin_cells(base, [base_points[p] for p in compared]
                             + [n for i in patched_cells for n in input_nets(base, i)])
-    revised_keep = fanin_cells(revised, [revised_points[p] for p in compared] + list(points.values()))
+    signal_nets = [signal for r in points.values() for _, signal in gates.get(r, [])[:3]]
+    revised_keep = fanin_cells(revised, [revised_points[p] for p in compared] + list(points.values()) + signal_nets)
     base_keep |= fanin_cells(base, list(points))
     base_view = pair.side(base, "base", base_keep, export=set())
     revised_view = pair.side(revised, "revised", revised_keep,
                              export={revised_points[p] for p in compared} | set(points.values()))
-    fixed = {b: revised_view[r] for b, r in points.items()}
+    fixed = {b: ('~' if b in inverted else '') + revised_view[r] for b, r in points.items()}
     patched_view = pair.side(base, "patched", patched_cells, fixed=fixed, outside=base_view,
                              export={base_points[p] for p in compared})
     for b, r in points.items():
-        patched_view.fixed_function[b] = lambda r=r: revised_view.function(r)
+        patched_view.fixed_function[b] = lambda b=b, r=r: revised_view.function(r) ^ (b in inverted)
+
+    def base_wire(net):
+        source = base.driver[net]
+        return base_view[net] if is_gate(base, source[0]) else pair.leaf(source)
 
     # GATED POINTS
     # Where the new value is the old one gated by a small new signal, and
@@ -608,15 +648,14 @@ def check_points(base, revised, chosen, gates, base_points, revised_points, same
             for other in others:
                 other_wire = None
                 if other is not None:
-                    source = base.driver[other]
-                    other_wire = pair.leaf(source) if not is_gate(base, source[0]) else base_view[other]
+                    other_wire = base_wire(other)
                 for form in FORMS:
                     if (form[1] == "and") != (other is not None):
                         continue
                     name = f"form_out_{len(pair.outputs)}"
                     pair.outputs.append((name, name + "_value"))
                     pair.wires.append(name + "_value")
-                    pair.body.append(f"  assign {name}_value = {form_expression(form, base_view[b], new_wire, other_wire)};")
+                    pair.body.append(f"  assign {name}_value = {form_expression(form, base_wire(b), new_wire, other_wire)};")
                     forms.append((b, r, cost + form_cost(form), signal, form, other, name))
 
     sweep(pair, work, equiv_script)
@@ -626,9 +665,82 @@ def check_points(base, revised, chosen, gates, base_points, revised_points, same
             wrong.add(point)
     gated = {}
     for b, r, cost, signal, form, other, name in forms:
-        if pair.literal[name] == revised_view.function(r) and (b not in gated or cost < gated[b][0]):
+        if pair.literal[name] == revised_view.function(r) ^ (b in inverted) and (b not in gated or cost < gated[b][0]):
             gated[b] = (cost, signal, form, other)
     return compared, wrong, patched_nets, gated
+
+
+def absorbed_points(base, revised, stated, unexplained, base_points, revised_points, work, equiv_script):
+    """Points of stated signals whose loads synthesis folded into other gates.
+    For every base net near a signal's registers in the cone of the endpoints
+    that forcing did not explain, the old value gated by the signal is built
+    in one AIG. A revised net equal to one of them gives that base net as a
+    point, with the signal as its gate. Returns the points of each revised
+    net and the signal for each."""
+    base_cone = fanin_cells(base, [base_points[p] for p in unexplained])
+    revised_cone = fanin_cells(revised, [revised_points[p] for p in unexplained])
+    pair = Pair()
+    base_view = pair.side(base, "base", base_cone)
+    revised_view = pair.side(revised, "revised", revised_cone | fanin_cells(revised, list(stated)))
+
+    def wire(view, netlist, net):
+        source = netlist.driver[net]
+        return view[net] if is_gate(netlist, source[0]) else pair.leaf(source)
+
+    gated = {}
+    candidates = {}
+    for signal, value in stated.items():
+        support = {n for i in fanin_cells(revised, [signal]) for n in input_nets(revised, i)
+                   if revised.driver.get(n) is not None and not is_gate(revised, revised.driver[n][0])}
+        keys = [revised.driver[n] for n in support]
+        base_support = [base.pins[i][p] if i != "PORT" else p for i, p in keys if i == "PORT" or i in base.cells]
+        candidates[signal] = fanout_cells(revised, list(support)) & revised_cone
+        reached = {n for i in candidates[signal] for n in output_nets(revised, i)}
+        cone = fanin_cells(base, [base_points[p] for p in unexplained if revised_points[p] in reached])
+        near_cells = (fanout_cells(base, base_support) & cone) or cone
+        near = [n for i in near_cells for n in output_nets(base, i) if function_of(base.cells[i]) != "BUF"]
+        if len(near) > 20000:
+            print(f"ECO_DIFF: signal {signal} reaches {len(near)} base nets, too many to try")
+            continue
+        print(f"ECO_DIFF: signal {signal}, {len(near)} base nets tried")
+        inverse = "~" if value else ""
+        for net in near:
+            for outer in ("&", "|"):
+                sense = "~" if (outer == "&") != bool(value) else ""
+                name = f"gated_out_{len(pair.outputs)}"
+                pair.wires.append(name + "_value")
+                pair.outputs.append((name, name + "_value"))
+                pair.body.append(f"  assign {name}_value = {wire(base_view, base, net)} {outer} "
+                                 f"{sense}{wire(revised_view, revised, signal)};")
+                gated[name] = (net, signal, ("and" if outer == "&" else "or", "none", False, bool(sense), False))
+    if not gated:
+        return {}, {}
+    sweep(pair, work, equiv_script)
+    by_literal = {}
+    for name, entry in gated.items():
+        by_literal.setdefault(pair.literal[name], entry)
+    base_functions = {base_view.function(n) for i in base_cone for n in output_nets(base, i)}
+
+    # The nearest revised net to the registers on each path is taken.
+    chosen = {}
+    signals = {}
+    below = set()
+    for signal, cells in candidates.items():
+        for instance in gate_order(revised, cells):
+            if any(n in below for n in input_nets(revised, instance)):
+                below.update(output_nets(revised, instance))
+                continue
+            for net in output_nets(revised, instance):
+                function = revised_view.function(net)
+                if function in base_functions or function not in by_literal:
+                    continue
+                old, gate, form = by_literal[function]
+                if gate != signal:
+                    continue
+                chosen[net] = [old]
+                signals[net] = signal
+                below.add(net)
+    return chosen, signals
 
 
 def main():
@@ -639,7 +751,9 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the equivalence runs")
     parser.add_argument("--equiv-script", required=True)
     parser.add_argument("--registers", default="", help="registers that the ECO states, space separated")
-    parser.add_argument("--rounds", type=int, default=4, help="rounds of the patch point search")
+    parser.add_argument("--signals", default="",
+                        help="nets of the revised netlist that the ECO states with their base value, as NAME=VALUE")
+    parser.add_argument("--rounds", type=int, default=6, help="rounds of the patch point search")
     args = parser.parse_args()
 
     base = Netlist(args.base)
@@ -652,6 +766,27 @@ def main():
     added = sorted(i for i, c in revised.cells.items() if is_sequential(c) and i not in base.cells)
     removed = sorted(i for i, c in base.cells.items() if is_sequential(c) and i not in revised.cells)
 
+    # STATED SIGNALS
+    # An ECO may name nets of its new logic that the RTL keeps, each with
+    # the value that gives the base back (a drop that the base never does).
+    # They are forced with the added registers, and no signal is searched.
+    stated = {}
+    for item in args.signals.split():
+        pattern, _, value = item.rpartition("=")
+        if value not in ("0", "1") or not pattern:
+            sys.exit(f"ECO_DIFF FAIL: stated signal {item} is not NAME=0 or NAME=1")
+        expression = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+        nets = [n for n in revised.driver if expression.match(n.replace("\\", ""))
+                and is_gate(revised, revised.driver[n][0])]
+        if not nets:
+            sys.exit(f"ECO_DIFF FAIL: stated signal {pattern} is no gate net of the revised netlist")
+        for net in nets:
+            stated[net] = int(value)
+            print(f"ECO_DIFF: signal {net} stated at {value}")
+
+    def forcing(added):
+        return {**force_added(revised, added), **stated}
+
     # NET FUNCTIONS
     # Yosys maps the whole design with ABC, so a small change moves the
     # mapping of most cones without changing their function. Both netlists
@@ -659,7 +794,7 @@ def main():
     # and ABC merges the nodes that it proves equal. A third side is the
     # revised netlist with the added registers at reset, which is where the
     # patch points are found.
-    forced = force_added(revised, added)
+    forced = forcing(added)
     base_cells = {i for i in base.cells if is_gate(base, i)}
     revised_cells = {i for i in revised.cells if is_gate(revised, i)}
 
@@ -702,6 +837,7 @@ def main():
     # netlist, when the register that it was merged with has changed. An
     # added and a removed register of one master whose inputs have the same
     # functions are one register, and the revised one takes the base name.
+    renames = {}
     for attempt in range(3):
         renamed = matching_registers(base, revised, base_view, revised_view, added, removed)
         if not renamed:
@@ -709,25 +845,29 @@ def main():
         for instance, old in renamed.items():
             print(f"ECO_DIFF: register {instance} is the base register {old}")
             revised.rename(instance, old)
+            renames[old] = instance
         added = sorted(i for i, c in revised.cells.items() if is_sequential(c) and i not in base.cells)
         removed = sorted(i for i, c in base.cells.items() if is_sequential(c) and i not in revised.cells)
         revised_labels = shapes.label(revised)
         revised_points = revised.endpoints()
-        forced = force_added(revised, added)
+        forced = forcing(added)
         pair, base_view, revised_view, forced_view, _ = functions(forced, f"functions_{attempt + 1}")
 
     # A register that feeds itself cannot match on its inputs alone. An added
     # and a removed register of one master and one bit index are taken as
-    # one register, and they stay so only where their inputs then prove equal.
+    # one register, and they stay so only where their inputs then prove equal
+    # with the added registers at reset. Such a register may also have
+    # changed, through the added registers (a lane held by a won fill).
     guesses = guessed_registers(base, revised, added, removed)
     if guesses:
         for instance, old in guesses.items():
             revised.rename(instance, old)
-        pair, base_view, revised_view, forced_view, _ = functions(force_added(revised, [
+        pair, base_view, revised_view, forced_view, _ = functions(forcing([
             i for i, c in revised.cells.items() if is_sequential(c) and i not in base.cells]), "functions_guessed")
         for instance, old in guesses.items():
-            if inputs_equal(base, revised, base_view, revised_view, old, old):
+            if inputs_equal(base, revised, base_view, forced_view, old, old):
                 print(f"ECO_DIFF: register {instance} is the base register {old}, proved with that assumed")
+                renames[old] = instance
             else:
                 revised.rename(old, instance)
                 guesses[instance] = None
@@ -735,7 +875,7 @@ def main():
         removed = sorted(i for i, c in base.cells.items() if is_sequential(c) and i not in revised.cells)
         revised_labels = shapes.label(revised)
         revised_points = revised.endpoints()
-        forced = force_added(revised, added)
+        forced = forcing(added)
         if None in guesses.values():
             pair, base_view, revised_view, forced_view, _ = functions(forced, "functions_kept")
 
@@ -749,7 +889,11 @@ def main():
     unexplained = [p for p, net in revised_points.items() if p in base_points and p[0] not in added
                    and forced_view.function(net) != base_view.function(base_points[p])
                    and base_labels.get(base_points[p]) != revised_labels.get(net)]
-    if unexplained:
+    if stated:
+        print(f"ECO_DIFF: {len(unexplained)} endpoints not explained by the added registers and stated signals")
+        for point in sorted(unexplained)[:20]:
+            print(f"ECO_DIFF: not explained {point[0]}/{point[1]}")
+    elif unexplained:
         def unmatched(net):
             function = revised_view.function(net)
             return (net in revised.driver and is_gate(revised, revised.driver[net][0])
@@ -826,36 +970,69 @@ def main():
     # endpoint that was right is dropped, and the search runs again without it.
     base_functions = {base_view.function(net) for net in base.driver}
     base_roots = {}
+    register_roots = {}
     for net, (instance, _) in base.driver.items():
+        if instance != "PORT" and base.cells[instance].startswith(("DFF", "SDF")):
+            register_roots.setdefault(base_view.function(net), net)
         if instance == "PORT" or not is_gate(base, instance):
             continue
         if function_of(base.cells[instance]) in ("BUF", "TIEHI", "TIELO"):
             continue
         base_roots.setdefault(base_view.function(net), []).append(net)
+    absorbed, absorbed_signals = {}, {}
+    if stated and unexplained:
+        absorbed, absorbed_signals = absorbed_points(base, revised, stated, unexplained, base_points, revised_points,
+                                                     os.path.join(args.work, "absorbed"), args.equiv_script)
+        print(f"ECO_DIFF: {len(absorbed)} points of stated signals found by function")
     excluded = set()
+    through = set()
     chosen = {}
+    inverted = set()
     gated = {}
     wrong = set(changed)
     patched_nets = set()
     for round_number in range(1, args.rounds + 1):
-        chosen = choose_points(revised, forced, forced_view, revised_view, base_roots, base_functions, excluded)
+        chosen, inverted = choose_points(revised, forced, forced_view, revised_view, base_roots, register_roots,
+                                         base_functions, excluded, through)
+
+        taken = {b for bs in chosen.values() for b in bs}
+        for net, points in absorbed.items():
+            if net not in chosen and not (set(points) & (taken | excluded)):
+                chosen[net] = points
+
+        # A point after another one in the base takes its new value from it,
+        # unless the walk has gone past a point to reach it.
+        after = {n for i in fanout_cells(base, [b for bs in chosen.values() for b in bs]) for n in output_nets(base, i)}
+        beyond = {n for i in fanout_cells(revised, through) for n in output_nets(revised, i)}
+        chosen = {r: [b for b in bs if b not in after or r in beyond] for r, bs in chosen.items()}
+        chosen = {r: bs for r, bs in chosen.items() if bs}
         if not chosen:
             break
         gates = {r: gate_signals(revised, r, forced, forced_view, revised_view, base_functions) for r in chosen}
+        for net, signal in absorbed_signals.items():
+            if net in chosen:
+                gates[net] = [(0, signal)] + gates[net]
         compared, wrong, patched_nets, gated = check_points(
-            base, revised, chosen, gates, base_points, revised_points, same,
+            base, revised, chosen, inverted, gates, base_points, revised_points, same,
             os.path.join(args.work, f"round_{round_number}"), args.equiv_script)
         broken = {p for p in wrong if same[p]}
         fixed_count = sum(1 for p in compared if not same[p] and p not in wrong)
         print(f"ECO_DIFF: round {round_number}, {sum(len(bs) for bs in chosen.values())} patch points "
               f"for {len(chosen)} revised nets, {fixed_count} changed endpoints fixed, "
               f"{len(wrong) - len(broken)} not fixed, {len(broken)} broken")
-        if not broken:
+        # The walk goes on past the points before endpoints that they left
+        # wrong, where the base folded the point's net into its loads.
+        missed = [revised_points[p] for p in wrong - broken if p in revised_points]
+        missed_nets = {n for i in fanin_cells(revised, missed) for n in output_nets(revised, i)}
+        passed = (set(chosen) & missed_nets) - through
+        through |= passed
+        if not broken and not passed:
             break
         points = {b for bs in chosen.values() for b in bs}
         for point in broken:
-            blamed = {n for i in fanin_cells(base, [base_points[point]]) for n in output_nets(base, i)} & points
-            excluded |= blamed
+            cone = fanin_cells(base, [base_points[point]])
+            nets = {n for i in cone for n in output_nets(base, i) + input_nets(base, i)} | {base_points[point]}
+            excluded |= nets & points
     if not chosen:
         wrong = set()
         patched_nets = set()
@@ -925,6 +1102,13 @@ def main():
             else:
                 lines.append(f"net {{{net}}} register {{{leaf[0]}}} {leaf[1]}")
             return
+        # A point already carries a new function, so a cone takes the point's
+        # new net, unless that point's own value is being built.
+        point = point_values.get(function)
+        if point is not None and point not in building:
+            emit_point(point)
+            lines.append(f"net {{{net}}} point {{{point}}}")
+            return
         candidates = base_nets.get(("shape", revised_labels[net]), [])[:4]
         candidates += base_nets.get(("function", function), [])[:4]
         for old_net, old_driver, old_pin in candidates:
@@ -951,6 +1135,14 @@ def main():
         lines.append(f"cell {{{instance}}} {cell} {pin} {{{net}}} {connections}")
         cone_cells.add(instance)
 
+    point_values = {}
+    for old_net, new_net in sorted(point_of.items()):
+        function = revised_view.function(new_net)
+        if isinstance(function, int):
+            point_values.setdefault(function ^ (old_net in inverted), old_net)
+    building = set()
+    emitted_points = set()
+
     sys.setrecursionlimit(100000)
     for instance in added:
         cell = revised.cells[instance]
@@ -958,9 +1150,15 @@ def main():
         lines.append(f"register {{{instance}}} {cell} {outputs}")
 
     # A gated point keeps its old driver and puts one gate between it and its
-    # loads. Any other point is driven by a copy of its new value.
-    for old_net, new_net in sorted(point_of.items()):
-        form = "copy"
+    # loads. Any other point is driven by a copy of its new value, through an
+    # inverter where the point is a register output of the other phase.
+    # A point that another one's value needs comes first in the file.
+    def emit_point(old_net):
+        if old_net in emitted_points or old_net in building:
+            return
+        building.add(old_net)
+        new_net = point_of[old_net]
+        form = "invert" if old_net in inverted else "copy"
         other = ""
         if old_net in gated:
             _, new_net, form, other_net = gated[old_net]
@@ -978,6 +1176,11 @@ def main():
         driver, pin = base.driver[old_net]
         loads = " ".join(f"{{{load}}}" for load in sorted(buffered_loads(base, old_net)))
         lines.append(f"point {{{new_net}}} {{{old_net}}} {{{driver}}} {pin} {{{loads}}} {form} {{{other}}}")
+        building.discard(old_net)
+        emitted_points.add(old_net)
+
+    for old_net in sorted(point_of):
+        emit_point(old_net)
     point_cells = len(cone_cells)
 
     # A new clock pin joins the leaf nets of the base registers on the same
@@ -1004,6 +1207,8 @@ def main():
             lines.append(f"endpoint {{{instance}}} {pin} {{{net}}}")
     for instance in removed:
         lines.append(f"remove {{{instance}}}")
+    for old, instance in sorted(renames.items()):
+        lines.append(f"rename {{{old}}} {{{instance}}}")
 
     # The changed registers head the file, so the log shows them first.
     with open(args.patch, "w") as patch:
@@ -1020,13 +1225,15 @@ def main():
     print(f"ECO_DIFF: {len(point_of)} patch points take {point_cells} new cells, "
           f"{len(copied)} endpoints take copied cones")
     for old_net, new_net in sorted(point_of.items()):
-        form = "copy"
+        form = "inverted copy" if old_net in inverted else "copy"
         if old_net in gated:
             _, signal, shape, other = gated[old_net]
             form = form_expression(shape, old_net, signal, other)
         print(f"ECO_DIFF: point {old_net} takes {new_net} ({form})")
     for instance in changed_registers + added:
         print(f"ECO_DIFF: register {instance}")
+    for old, instance in sorted(renames.items()):
+        print(f"ECO_DIFF: register {old} takes the name {instance}")
 
 
 if __name__ == "__main__":
