@@ -15,10 +15,15 @@ gds = "build/bletilla_gts_eco_a/final.gds"
 start = "build/bletilla_gts/eco.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  "u_lock_table.won_lane*",   # new flops on existing clk leaves
-  "u_lock_table.dropped*",    # new flop on an existing clk leaf
+  "u_lock_table.won_lane*",            # new flops on existing clk leaves
+  "cm_dropped*",                       # new flop on an existing clk leaf
+  "cf_valid_reg",                      # renamed u_lock_table.confirm_valid_reg
+  "u_lock_table.confirm_valid_reg",
+  "gr_event*65*_reg",                  # renamed lane_event[65]_reg
+  "gr_event*148*_reg",                 # renamed lane_event[148]_reg
+  "lane_event*",
 ]
-reason = "ECO A adds three flops in the lock table (the winning lane of a fill that dropped a commit, and the drop that returns its credit and token), which join existing clk leaves and the scan chain of clk and so add sinks to the clock tree"
+reason = "ECO A adds three flops in the lock table (the winning lane of a fill that dropped a commit, and the drop that returns its credit and token), which join existing clk leaves and the scan chain of clk and so add sinks to the clock tree. Three base flops keep their place and connections but take the names that the patched synthesis gives them, because the confirm valid and the two lane session bits no longer drive the nets that named them in the base"
 
 # MODES
 [[mode]]
