@@ -177,7 +177,7 @@ proc buffered_loads {net} {
       lappend loads "port:[$bterm getName]"
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend work [[$inst findITerm Y] getNet]
@@ -214,14 +214,20 @@ proc eco_apply_patch {} {
     if {$old eq "NULL"} {
       error "ECO: patch point $old_name has no net on $driver_name/$pin"
     }
+    # A load that repair cloned computes what its original does, so it moves
+    # with the others. A missing load means a cloned driver, which stops here.
     set found [lsort [lsearch -all -inline -not -glob [buffered_loads $old] "eco_$::eco\_*"]]
-    if {$found ne [lsort $loads]} {
+    set extra [lsearch -all -inline -not -glob [lmap load $found {expr {$load in $loads ? [continue] : $load}}] clone*]
+    set missing [lmap load $loads {expr {$load in $found ? [continue] : $load}}]
+    if {[llength $extra] || [llength $missing]} {
       error "ECO: patch point $old_name has the loads {$found} in the database, not {$loads}"
     }
     # New cells stay on the old net, because they were built on its old value.
+    # A scan input stays too, so that the chain still shifts the register.
     set moved {}
     foreach iterm [$old getITerms] {
-      if {[$iterm isInputSignal] && [lsearch -exact $::eco_cells [$iterm getInst]] < 0} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"
+          && [lsearch -exact $::eco_cells [$iterm getInst]] < 0} {
         lappend moved $iterm
       }
     }
