@@ -1105,7 +1105,7 @@ def main():
         # A point already carries a new function, so a cone takes the point's
         # new net, unless that point's own value is being built.
         point = point_values.get(function)
-        if point is not None and point not in building:
+        if point is not None and point not in building and (point_of[point] != net or point in gated):
             emit_point(point)
             lines.append(f"net {{{net}}} point {{{point}}}")
             return

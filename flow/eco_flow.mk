@@ -38,10 +38,12 @@ build/$(DESIGN)_%/synth.v: build/%/src/applied flow/setup.tcl flow/synth.tcl
 # and the new cones that feed them. ECO_REGISTERS_REV, where an ECO states
 # its registers, must name exactly the registers that the comparison finds.
 # ECO_SIGNALS_REV names kept nets of the new logic with their base values.
+# The hash seed is fixed because the search walks sets, whose order would
+# otherwise change the points from one run to the next.
 ECO_SIGNALS_eco_a := u_lock_table.fill_wins=0 u_bank[*].u_bank.u_state_pipe.fill_won=0
 
 build/$(DESIGN)_%/eco.patch: build/$(DESIGN)_%/synth.v $(ECO_BASE_SYNTH) flow/eco_diff.py flow/eco_equiv.tcl
-	$(ECO_TIME) python3 flow/eco_diff.py $(ECO_BASE_SYNTH) $< $@.part --work $(@D)/equiv \
+	PYTHONHASHSEED=0 $(ECO_TIME) python3 flow/eco_diff.py $(ECO_BASE_SYNTH) $< $@.part --work $(@D)/equiv \
 		--equiv-script flow/eco_equiv.tcl --registers "$(ECO_REGISTERS_$*)" --signals "$(ECO_SIGNALS_$*)" \
 		> $(@D)/logs/eco_diff.log 2>&1 || { tail -5 $(@D)/logs/eco_diff.log; exit 1; }
 	@grep -E "^ECO_DIFF: [0-9]" $(@D)/logs/eco_diff.log
