@@ -562,6 +562,17 @@ a first filter, and the function decides.
   the confirm register. An added and a removed register of one master whose
   inputs have the same functions hold the same value from reset on, so the
   revised one takes the base name and the AIG is built again.
+- A register that feeds itself is matched by master and bit index, and the
+  match stands where its inputs are then proved equal with the added
+  registers at reset. In ECO A the base's ``gr_event[65]_reg`` and
+  ``gr_event[148]_reg`` (the session bits of the two lanes) are
+  ``lane_event[65]_reg`` and ``lane_event[148]_reg``. Their inputs change
+  through the lane grant, which a won fill forces, so they count as changed
+  registers too.
+- A register matched under another name takes the revised name in the
+  database at the end of the patch stage, because the sign-off equivalence
+  check pairs registers by name. Each rename counts as one instance removed
+  and one added.
 - An ECO may state its registers in the make variable ``ECO_REGISTERS_REV``.
   The step then fails unless they are exactly the registers found.
 
@@ -584,18 +595,37 @@ them computes the new functions.
   ECO adds).
 - Where that does not give the base back at every endpoint, the change also
   enters through new logic (ECO A drops a confirm in the same cycle as the
-  compare). Every revised net without a base function in the fanin of those
-  endpoints is then tied to 0 and to 1 at each of its loads, in one more
-  AIG. A net whose tied load has the function of a base net is forced to
-  that value as well.
+  compare). The ECO then names the nets of that logic in the make variable
+  ``ECO_SIGNALS_REV``, each with the value that gives the base back, and its
+  RTL keeps them with a ``keep`` attribute so that they survive synthesis.
+  ECO A names ``u_lock_table.fill_wins`` and the ``fill_won`` of each bank's
+  state pipe, both 0 in the base. A stated net that matches no gate net
+  stops the step. They are forced with the added registers.
+- Without stated nets, every revised net without a base function in the
+  fanin of those endpoints is tied to 0 and to 1 at each of its loads, in one
+  more AIG. A net whose tied load has the function of a base net is forced
+  to that value as well. On ECO A this forced many nets of logic that was
+  only mapped anew, which is why ECO A states its nets.
 - The fanout of the forced nets is walked inputs first. On each path the
-  first revised net whose forced function is that of a base gate net gives
-  a patch point: that base net, to be driven with the revised net's real
-  value.
+  first revised net whose forced function is that of a base net gives a
+  patch point: that base net, to be driven with the revised net's real
+  value. A register output in either phase is taken before a gate net,
+  because all of its loads then follow from one point. A register output of
+  the other phase takes the new value through an inverter.
+- Synthesis keeps a stated net but folds it into some of its loads, so they
+  do not read it (in ECO A every bank's ``fill_won`` has no load at all).
+  For the endpoints that forcing leaves wrong, every base net near the
+  stated net's registers in their cone is ANDed and ORed with the stated
+  net in one more AIG. A revised net equal to one of those gives that base
+  net as a point, gated by the stated net.
 - The base with every point driven so enters a new AIG beside the revised
   netlist, and every endpoint after a point is proved equal or not. A point
-  whose new drive breaks an endpoint that was right is dropped, and the
-  search runs again without it, for at most four rounds.
+  whose new drive breaks an endpoint that was right is dropped. Where an
+  endpoint after a point is still wrong, the base has folded the point's
+  net into some of its loads, and the walk goes on past that point. The
+  search runs again after either, for at most six rounds. A point after
+  another one in the base is left out, because it takes its new value from
+  the first.
 - The new value of a point is built as a few gates on its old net where one
   of 20 forms is proved equal to it: the old value ANDed or ORed with a new
   signal of the point's own fanin, alone or joined with one base net of the
@@ -627,7 +657,8 @@ The patch on the database
   the point in the database, through buffers, must be those of the
   synthesized net, or the stage stops, because repair may have cloned the
   driver. A point gated by a form keeps its old driver as the input of the
-  new gate.
+  new gate. New cells that read the point's old net stay on it, because
+  they were built on its old value.
 - Cells of the old cone that have lost every load are removed, back to the
   registers and ports.
 - A new flop becomes the ``SDFH`` flop of its drive and threshold, as scan
@@ -891,9 +922,8 @@ removed registers, which lose their driver in the database, did not change
 the result. The check did what it is for and stopped a
 wrong database, which is one more reason that ECO A is not taken as done.
 
-The next steps are a signal search that proves each forced signal on the
-endpoints it explains instead of by votes, and a register match by
-induction over all pairs at once.
+These figures led to the stated signals, the register-output points and
+the other changes of *Patch points*, which the next section measures.
 
 What was not run:
 
@@ -906,6 +936,104 @@ What was not run:
 - the sign-off run on an ECO revision;
 - the patch stage of ECO B again after the slack report through the patch
   points was added, so its figures above come from the separate session.
+
+ECO A with stated signals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the changed-register step of the revised ECO A patch against the
+netlist of run r22 (``ECO_THREADS=2``), first with the cofactor votes and
+then with the patch that keeps ``fill_wins`` and ``fill_won`` and states
+them. The second run ends:
+
+.. code-block:: text
+
+   ECO_DIFF: register lane_event\[148\]_reg is the base register gr_event\[148\]_reg, proved with that assumed
+   ECO_DIFF: 259 endpoints not explained by the added registers and stated signals
+   ECO_DIFF: 99 points of stated signals found by function
+   ECO_DIFF: round 1, 22 patch points for 19 revised nets, 519 changed endpoints fixed, 303 not fixed, 0 broken
+   ECO_DIFF: round 3, 53 patch points for 41 revised nets, 813 changed endpoints fixed, 9 not fixed, 0 broken
+   ECO_DIFF: round 6, 64 patch points for 51 revised nets, 819 changed endpoints fixed, 3 not fixed, 0 broken
+   ECO_DIFF: point _020003_ takes _058593_ (_020003_ | u_lock_table.fill_wins)
+   ECO_DIFF: point _083147_ takes _082525_ (_083147_ & ~u_bank\[0\].u_bank.u_state_pipe.fill_won)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cofactor votes
+     - stated signals
+   * - changed endpoints (registers)
+     - 830 (810)
+     - 828 (812)
+   * - added, removed and renamed registers
+     - 5, 2, 1
+     - 3, 0, 3
+   * - patch points
+     - 87
+     - 64
+   * - endpoints with a copied cone
+     - 736
+     - 9
+   * - cells that the patch adds (the others are found in the base)
+     - about 4,100
+     - 630
+   * - time, peak memory
+     - 1,348 s, 3.7 GB
+     - 745 s, 3.5 GB
+
+- The ``QN`` output of the confirm register (``cf_valid_reg``, 206 loads)
+  is one point, ORed with ``fill_wins``, so the confirm words and entries of
+  the banks and the transmit register follow from it.
+- Each bank's kill is one point, gated by its ``fill_won``, found by
+  function because synthesis folded ``fill_won`` into its loads.
+- The lane session bits are two points on their register outputs, and the
+  grant and its allocation logic take the other points.
+- The copy of ``fill_wins`` is 372 of the 630 cells. It holds the compare
+  of the 48-bit match time with the tick behind the lane select, the hit
+  of the confirmed entry by each lane and the age tests, and 166 of its
+  cells read the confirm message registers. The other 63 points, the three
+  flops and the inputs of the new flops take the remaining 258.
+- Two runs of the step chose 58 and 64 points, because the search walks
+  sets in hash order. The make rule now fixes the hash seed.
+
+The base ``eco.odb`` of r22 was not written in time (its ECO stage stopped
+once on RSZ-0060, the maximum buffer count, and was running again), so we
+ran the patch stage on the r22 ``route.odb`` as a stand-in, in a folder of
+its own and with the base netlist of r22. It first stopped on two faults of
+the stage, now fixed: a register-output point also drove the scan input of
+the next flop in the chain, and a point had a load that repair had cloned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step on the stand-in
+     - Result
+   * - patch
+     - 630 cells added, 64 points, 195 dead cells removed, 60 spares taken,
+       three registers renamed, 1,099 nets routed again, 195 s, 3.4 GB
+   * - setup at SS on placement parasitics, before repair
+     - WNS -1,373.4 ps on 394 endpoints, the worst ``stat_expired[31]_reg/D``
+   * - repair (``repair_timing -setup``, 5 passes)
+     - stopped by us after 10 minutes in its first pass
+   * - instance count against ``route.odb``, without repair
+     - fails with 831 (569 added, 254 removed, 8 spares moved)
+
+.. code-block:: text
+
+   stat_expired[31]_reg/D (SDFHx1_ASAP7_75t_L) 1576.64 2950.05 -1373.40 (VIOLATED)
+   ECO_SIZE FAIL: 831 instances added, removed, resized or moved, above 300
+
+The dead cells count as removed, and most of them are the base's own grant
+and confirm logic after the points. The copy of ``fill_wins`` is placed at
+the centre of what it connects to and still has its unsized cells, which
+is where the slack goes. The count of the database therefore cannot meet
+the limit of 300 with this patch, because the copy of ``fill_wins`` alone
+is more than the margin that the rest leaves. EA-R7 and EA-R8 of the design
+review stay open.
+
+Not run on this patch: the patch stage on the base ``eco.odb``, repair to
+its end, ``check-eco-size-eco_a`` on the ECO database, and ECO B on the
+changed step, whose points may now differ from the 3 of the run above.
 
 Hand-off views
 --------------
