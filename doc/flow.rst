@@ -1017,12 +1017,18 @@ the next flop in the chain, and a point had a load that repair had cloned.
      - stopped by us after 10 minutes in its first pass
    * - instance count against ``route.odb``, without repair
      - fails with 831 (569 added, 254 removed, 8 spares moved)
+   * - sign-off ``equiv`` and ``rtl`` on a copy with the finish stage's
+       instance names
+     - both pass, 6 of 6 items each (57 s and 354 s), with ``scan_en`` and
+       ``test_mode`` at 0 and the eight ``scan_out`` ports left out
 
 .. code-block:: text
 
    stat_expired[31]_reg/D (SDFHx1_ASAP7_75t_L) 1576.64 2950.05 -1373.40 (VIOLATED)
    ECO_SIZE FAIL: 831 instances added, removed, resized or moved, above 300
 
+The equivalence check now pairs ``u_lock_table.confirm_valid_reg`` and the
+two lane session bits by name, which the earlier ECO A database failed on.
 The dead cells count as removed, and most of them are the base's own grant
 and confirm logic after the points. The copy of ``fill_wins`` is placed at
 the centre of what it connects to and still has its unsized cells, which
