@@ -388,13 +388,13 @@ the won and drop flops left without reset.
    * - EA-R7
      - The revision counts about 285 cells on the netlist before placement, with 15 cells of margin for legalization, repair buffers and the fixes above.
      - minor
-     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells (about 4,100 with the cofactor votes). The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select, so the ECO cannot meet 300 in this form. On the r22 ``route.odb`` as a stand-in the patched database counts 831 (569 added, 254 removed, 8 moved), and the sign-off ``equiv`` and ``rtl`` checks prove it equal to the patched netlist and RTL. ``check-eco-size-eco_a`` has not run on the ECO database, because the base ``eco.odb`` of r22 did not exist in time.
-     - ``eco_diff.py`` on the r22 netlists; the patch stage on the r22 ``route.odb`` as a stand-in
+     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells (about 4,100 with the cofactor votes). The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select, so the ECO cannot meet 300 in this form. ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` on the r22 ``eco.odb``, before repair, fails with 831 (569 added, 254 removed, 8 spares moved), as on the r22 ``route.odb`` as a stand-in, where the sign-off ``equiv`` and ``rtl`` checks prove the database equal to the patched netlist and RTL.
+     - ``eco_diff.py`` on the r22 netlists; the patch stage without repair on the r22 ``eco.odb`` and ``route.odb``
    * - EA-R8
      - The gated confirm path from the lock table to the crossbar confirm registers (110 to 130 um) and the transmit register has no timing budget at SS.
      - minor
-     - Open. The worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries). On the r22 ``route.odb`` as a stand-in the patched database misses setup at SS by 1,373.4 ps on placement parasitics before repair (394 endpoints, the worst ``stat_expired[31]_reg/D`` behind the gated confirm). Repair did not finish its first pass in 10 minutes and was stopped, so no repaired slack exists.
-     - OpenSTA at SS without wires; the patch stage on the stand-in
+     - Open. The worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries). On the r22 ``eco.odb`` the patched database misses setup at SS by 1,364.1 ps on placement parasitics before repair (1,373.4 ps on ``route.odb``, 394 endpoints there), the worst at ``stat_expired[31]_reg/D`` behind the gated confirm. Repair did not finish its first pass in 10 minutes on ``route.odb`` and was stopped, so no repaired slack exists.
+     - OpenSTA at SS without wires; the patch stage on the r22 databases
    * - EA-R9
      - The cycle in which a dead commit returns its credit, and the count when ``exp_credit`` and an internal return meet, are assumed, not stated.
      - minor

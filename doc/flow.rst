@@ -996,9 +996,9 @@ them. The second run ends:
 - Two runs of the step chose 58 and 64 points, because the search walks
   sets in hash order. The make rule now fixes the hash seed.
 
-The base ``eco.odb`` of r22 was not written in time (its ECO stage stopped
-once on RSZ-0060, the maximum buffer count, and was running again), so we
-ran the patch stage on the r22 ``route.odb`` as a stand-in, in a folder of
+The base ``eco.odb`` of r22 was late (its ECO stage stopped once on
+RSZ-0060, the maximum buffer count, and ran again), so we first ran the
+patch stage on the r22 ``route.odb`` as a stand-in, in a folder of
 its own and with the base netlist of r22. It first stopped on two faults of
 the stage, now fixed: a register-output point also drove the scan input of
 the next flop in the chain, and a point had a load that repair had cloned.
@@ -1027,6 +1027,18 @@ the next flop in the chain, and a point had a load that repair had cloned.
    stat_expired[31]_reg/D (SDFHx1_ASAP7_75t_L) 1576.64 2950.05 -1373.40 (VIOLATED)
    ECO_SIZE FAIL: 831 instances added, removed, resized or moved, above 300
 
+The base ``eco.odb`` of r22 then appeared, and the same stage without
+repair ran on it through ``make build/bletilla_gts_eco_a/eco_placed.odb``
+with ``ECO_SCRIPT`` set to a copy of ``flow/eco_a.tcl`` without
+``eco_repair``, which is not kept. Every point's loads matched, and the
+figures are those of the stand-in: 630 cells added, 195 dead cells removed,
+60 spares taken, 212 s and 3.5 GB.
+
+.. code-block:: text
+
+   stat_expired[31]_reg/D (SDFHx1_ASAP7_75t_L) 1576.64 2940.74 -1364.09 (VIOLATED)
+   ECO_SIZE FAIL: 831 instances added, removed, resized or moved, above 300
+
 The equivalence check now pairs ``u_lock_table.confirm_valid_reg`` and the
 two lane session bits by name, which the earlier ECO A database failed on.
 The dead cells count as removed, and most of them are the base's own grant
@@ -1037,9 +1049,9 @@ the limit of 300 with this patch, because the copy of ``fill_wins`` alone
 is more than the margin that the rest leaves. EA-R7 and EA-R8 of the design
 review stay open.
 
-Not run on this patch: the patch stage on the base ``eco.odb``, repair to
-its end, ``check-eco-size-eco_a`` on the ECO database, and ECO B on the
-changed step, whose points may now differ from the 3 of the run above.
+Not run on this patch: repair to its end on either database, global
+routing after repair, and ECO B on the changed step, whose points may now
+differ from the 3 of the run above.
 
 Hand-off views
 --------------
