@@ -388,7 +388,7 @@ the won and drop flops left without reset.
    * - EA-R7
      - The revision counts about 285 cells on the netlist before placement, with 15 cells of margin for legalization, repair buffers and the fixes above.
      - minor
-     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells (about 4,100 with the cofactor votes). The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select, so the ECO cannot meet 300 in this form. ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` on the r22 ``eco.odb``, before repair, fails with 831 (569 added, 254 removed, 8 spares moved), as on the r22 ``route.odb`` as a stand-in, where the sign-off ``equiv`` and ``rtl`` checks prove the database equal to the patched netlist and RTL.
+     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells (about 4,100 with the cofactor votes). The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select, so the ECO cannot meet 300 in this form. ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` on the r22 ``eco.odb``, before repair, fails with 831 (569 added, 254 removed, 8 spares moved), as on the r22 ``route.odb``. On both, the sign-off ``equiv`` and ``rtl`` checks prove the database equal to the patched netlist and RTL.
      - ``eco_diff.py`` on the r22 netlists; the patch stage without repair on the r22 ``eco.odb`` and ``route.odb``
    * - EA-R8
      - The gated confirm path from the lock table to the crossbar confirm registers (110 to 130 um) and the transmit register has no timing budget at SS.

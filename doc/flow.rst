@@ -1039,7 +1039,9 @@ figures are those of the stand-in: 630 cells added, 195 dead cells removed,
    stat_expired[31]_reg/D (SDFHx1_ASAP7_75t_L) 1576.64 2940.74 -1364.09 (VIOLATED)
    ECO_SIZE FAIL: 831 instances added, removed, resized or moved, above 300
 
-The equivalence check now pairs ``u_lock_table.confirm_valid_reg`` and the
+On a copy of that database with the finish stage's instance names, the
+sign-off ``equiv`` and ``rtl`` checks pass too (6 of 6 items each, 49 s and
+294 s, with scan held off). The equivalence check now pairs ``u_lock_table.confirm_valid_reg`` and the
 two lane session bits by name, which the earlier ECO A database failed on.
 The dead cells count as removed, and most of them are the base's own grant
 and confirm logic after the points. The copy of ``fill_wins`` is placed at
