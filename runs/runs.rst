@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The sign-off figures of the latest whole run (r21) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
+Each row is a run that decided something. The sign-off figures of the latest whole run (r22) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. From r12 on, the
@@ -207,3 +207,12 @@ logic grey, macros white.
      - 0 (router, unbounded, four iterations, and the ECO stage's route)
      - 25,829 (design area after the ECO stage)
      - ``r21_guides_and_router_memory.rst``
+   * - r22
+     - ``make gds`` from a clean clone with the ECO stage's setup margin at 10 ps and 15 ps more hold uncertainty at the macro clock pins, then the sign-off run
+     - -9.0 global route, -10.3 routed before the ECO stage, met at sign-off
+     - -0.05 global route
+     - +5.0 ps at global route, -7.3 ps at sign-off
+     - 0
+     - 0 (router, four iterations, and the ECO stage's route)
+     - 25,942 (design area after the ECO stage)
+     - ``r22_eco_stage_margins.rst``

@@ -11,13 +11,15 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 ![Routed layout, M2 to M7](runs/bletilla_gts_routed.png)
 
 The design is not signed off, and there is no release yet. The layout and
-sign-off figures come from run r21, `make signoff THREADS=12` on a clean clone
-of commit a6f75cf, moved to 7294d58 before its ECO stage (the r21 record says
-why). Its RTL is that of this commit. Later commits change the ECO stage's
-margins (not run), the ECO revisions and the documents. The sign-off run
-ended in SIGNOFF FAIL only because its `electrical` check had nothing left
-under its pending row, which is now removed. Every other check passed except
-slack and goals, which are open on their pending rows.
+sign-off figures come from run r22, `make gds THREADS=14` on a clean clone of
+commit 6b69208, moved to c02cbbf before its last ECO stage, followed by the
+sign-off run with `--record` (the r22 record says why and how). Its RTL is
+that of this commit. Later commits change the ECO flow, the ECO revisions,
+the bench's listed misses and the documents, not the RTL or the base flow.
+The sign-off run ended in SIGNOFF FAIL: every check passed except slack,
+electrical and goals. Slack and goals are open on their pending rows, and the
+electrical miss (two pins over the slew limit on one net) has a pending row
+since that run.
 
 The RTL was frozen at 7290e38 and changed in 3ea6942 (a lost queue
 reservation found by the bench run `collide`) and in one later merge: the
@@ -32,26 +34,26 @@ first (`doc/design_review.rst`).
 | --- | --- | --- | --- |
 | Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` |
 | Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r21 |
-| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r21 |
-| Utilization at the floorplan | 46% at freeze | 46.1% | r21 |
-| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r21 |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r21 |
-| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, four iterations in 63 min | r21 |
-| Router memory | at most 24 GB, a sign-off run beside it | 38.0 GB at 12 threads under jemalloc (open) | r21 |
-| Setup at SS, sign-off, extracted | met, func and shift | func -0.7 ps on 1 of 34,656 endpoints (open) | r21 |
-| Hold at FF, sign-off | met | -7.5 ps on 2 endpoints into an SRAM's write data (open) | r21 |
-| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r21 |
-| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r21 |
-| Slew and capacitance | within the limits | pass | r21 |
-| Static IR drop, fed at the M7 pins | at most 3% | pass | r21 |
-| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r21 |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | r21 |
-| Line and branch coverage | 90% each | pass | r21 |
-| Mutants | as the limits | pass, with seven survivors listed | r21 |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r21 |
-| Scan shift, eight chains (own check) | every chain shifts | pass | r21 |
-| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r21 |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r22 |
+| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r22 |
+| Utilization at the floorplan | 46% at freeze | 46.1% | r22 |
+| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22 |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22 |
+| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, four iterations in 61 min at 14 threads | r22 |
+| Router memory | at most 24 GB, a sign-off run beside it | 38.4 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open) | r22 |
+| Setup at SS, sign-off, extracted | met, func and shift | met in both modes | r22 |
+| Hold at FF, sign-off | met | -7.3 ps on 2 endpoints into an SRAM's write data (open) | r22 |
+| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22 |
+| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22 |
+| Slew and capacitance | within the limits | 2 pins over the SS slew limit on one net, 0.337 ns against 0.32 (open) | r22 |
+| Static IR drop, fed at the M7 pins | at most 3% | IRPLACE | r22 |
+| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | RESTPLACE | r22 |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | r22 |
+| Line and branch coverage | 90% each | pass | r22 |
+| Mutants | as the limits | pass, with seven survivors listed | r22 |
+| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r22 |
+| Scan shift, eight chains (own check) | every chain shifts | pass | r22 |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r22 |
 
 ## ECO revisions
 
@@ -64,15 +66,19 @@ RTL, finds the base nets where the function first differs (patch points),
 re-drives them with a few gates proved in ABC, joins new flops to clock
 leaves and chains, and routes globally.
 
-- ECO B on the r21 base `eco.odb`: 28 instances (24 added, 4 spare ties
-  removed) up to global route, within the limit of 300.
-- ECO A does not fit: 6,474 instances on a stand-in base with the patch
-  before its review fixes, and its database was not equal to the patched
-  netlist on 240 endpoints. Its synthesized netlist misses setup at SS by
-  12.5 ps without wires, and its logic counts about 325 cells by gate.
+- ECO B on the r22 base `eco.odb`: 23 instances up to global route, within
+  the limit of 300 (two patch points; 28 with the patch-point search of r21).
+- ECO A does not fit: 831 instances on the r22 base `eco.odb` (569 added,
+  254 removed, 8 spares moved), most of them the copy of the drop condition
+  with its 48-bit compare of match time against the tick. Its placed
+  database passes the sign-off command's `equiv` and `rtl` checks on a
+  configuration copy that names it. Setup at SS is -1,364 ps on placement
+  parasitics before repair, and the repair was not run (EA-R7 and EA-R8 in
+  `doc/design_review.rst`).
 
 Neither ECO has a routed database, sign-off run or hand-off views yet. The
-base's hand-off views were built from the r21 final database.
+base's hand-off views were built from the r22 final database.
+
 ## What is open
 
 Each miss is listed with its figure in `signoff/pending`:
@@ -84,19 +90,20 @@ Each miss is listed with its figure in `signoff/pending`:
   cascade goals, but is 131,118 logic cells against the planned 90,000 and
   still misses the workload, the mix and the level 1 cascade
   (`doc/design_review.rst`);
-- setup by 0.7 ps on one endpoint and hold by 7.5 ps on two, after the ECO
-  stage of r21. The ECO stage's margins are raised from that correlation for
-  the next run;
-- the router's memory (38.0 GB against the aim of 24 GB);
+- hold by 7.3 ps on two endpoints into bank 3's state SRAM at FF, the same
+  path as in r21, which the ECO stage saw as met (cause not found yet);
+- slew on one net after the ECO stage's route (0.337 ns against 0.32 ns);
+- the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
+  of 24 GB);
 - the ECO revisions' routes, sign-off runs and hand-off views, and ECO A's
-  size.
+  size and timing.
 
 The bench runs `far_arms` and `late_arms` fail on this RTL and are listed
 misses outside the sign-off runs, so they have no pending row
 (`doc/design_review.rst`). The fix for `late_arms` (EB-3) is the patch
 `fix/session_close.patch` for the next base revision, not in the routed RTL.
 
-`runs/signoff.csv` holds the figures of the r21 sign-off run (written by
+`runs/signoff.csv` holds the figures of the r22 sign-off run (written by
 `signoff run --record`).
 
 ## Use
