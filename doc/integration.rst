@@ -184,7 +184,7 @@ driver once. The SDC files need no other file. The SRAM macros have
 typical-only timing views, so every timing figure in the Liberty files is an
 estimate.
 
-So far only the base views have been built, from the r21 final database,
+So far only the base views have been built, from the r22 final database,
 which is not signed off. No ECO revision has a final database yet.
 
 Closing congestion and the lock loop
@@ -196,7 +196,7 @@ carry the banks' traffic. Congestion was closed by the outline and the layer
 use, not by raising utilization.
 
 - The outline was fixed at RTL freeze at 46% utilization (core 278.64 x
-  174.15 um). At global route in r21 no gcell overflows, with M2 at full use
+  174.15 um). At global route in r21 and r22 (the same route) no gcell overflows, with M2 at full use
   in 28.6% of the gcells, M3 and M4 in 21%, and M5 to M7 in 2.7% or less
   (the congestion map of r21 in ``runs/``). The unbounded detailed route
   reached 0 violations in four iterations.
@@ -222,7 +222,7 @@ Clock entry
 ``clk`` enters on the west edge at the south end of the parser's pins. The
 stock tree from that pin, with SLVT buffers and the macros on leaves of their
 own, gives 319.7 ps of insertion delay and 37.4 ps of skew at SS, and 217.8
-and 36.1 ps at FF (r21, placement parasitics), counted from the pin. The SDC
+and 36.1 ps at FF (r21 and r22, placement parasitics), counted from the pin. The SDC
 models the spine's driver as a ``BUFx2`` cell, whose delay (45.1 ps at SS) is
 the chip's and is not counted. A hand-placed trunk to the centre of the
 sinks was longer (r19).

@@ -44,13 +44,15 @@ none were needed.
 The run
 -------
 
-``make gds THREADS=14`` was started on a fresh clone of commit 6b69208 at
-the r21 RTL and flow, with the ECO stage script of r21's last commit. After
-the two failed tries above, the clone was moved to c02cbbf, which changes
-only ``flow/eco.tcl``, and ``make gds`` was started again from the routed
-database. No stage before the ECO stage read a changed file. The sign-off
-run, the own checks, the hand-off views of the base and ECO B's patch stage
-ran on the result.
+``make gds THREADS=14`` was started on a fresh clone of commit 6b69208,
+whose ECO stage set the 15 ps hold margin on every endpoint. After its two
+failed tries the clone was moved to c02cbbf, which changes only
+``flow/eco.tcl`` and documents, and ``make gds`` went on from the routed
+database. No stage before the ECO stage read a changed file, so synthesis,
+placement, the tree, the global route and the detailed route are those of
+r21, figure for figure. The sign-off run (``signoff run --record``, 12
+cores), the own checks, the hand-off views of the base and ECO B's patch
+stage ran on the result.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +71,77 @@ ran on the result.
        guides in 58 min, 0 violations, peak 40.5 GB
    * - finish and GDS
      - 53% utilization with every cell
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r21
+     - r22
+   * - setup, func, SS
+     - -0.7 ps on 1 endpoint
+     - met, worst +7.5 ps
+   * - hold, FF, func and shift
+     - -7.5 ps on 2 endpoints
+     - -7.3 ps on 2 endpoints, the same path into ``wd_in[60]`` of bank 3's
+       state SRAM
+   * - slew, SS
+     - every pin within 0.32 ns
+     - 2 pins over on one net (``_123377_`` to ``head_req_list[65]_reg/D``,
+       0.337 ns)
+   * - IR drop, VDD and VSS
+     - 1.90% and 1.67%
+     - 1.90% and 1.67%
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 3138 s
+           fail slew/func/SS: 2 pins over; worst head_req_list[65]_reg/D 0.3366 ns (at most 0.32), _123377_/Y 0.3226 ns (at most 0.32)
+   OPEN  slack        43 of 45 items passed, 3142 s
+           fail hold/func/FF: -0.007348 ns (at least 0), u_bank[3].u_bank.u_state_pipe.pop_new[60]_reg/QN to u_bank[3].u_bank.u_state.g_256x64.u_macro/wd_in[60]; 2 of 34654 endpoints miss
+   OPEN  goals        7 of 16 items passed, 0 s
+   SIGNOFF FAIL bletilla_gts (not signed off): 25 passed; failed: electrical; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 83 minutes with 15.3 GB resident at its peak, beside the own
+checks. The slew miss now has a pending row, so the same database would read
+SIGNOFF OPEN. Setup is closed by the 10 ps margin.
+
+The hold miss is the r21 path again. The ECO stage reported every endpoint
+at +5 ps or more with the raised macro uncertainty before its route, which
+puts this path at +20 ps or more with the SDC's own 10 ps, where sign-off
+reads -7.3 ps. The path has no hold buffer in the final database: the flop's
+``QN`` drives an ``OAI22x1`` straight into the SRAM pin. A session on the
+final database with placement parasitics and both corners loaded reads this
+path at -14.9 ps, with clock arrivals at the fast corner about 60 ps later
+than sign-off's. We have not found why the ECO stage saw it as met. Two
+causes are open: the route from guides also routes the clock nets again, and
+a session with both corners loaded does not give the fast corner the clock
+that sign-off sees, one corner a session. The next run should read the
+repaired path in the ECO stage before its route and after it.
+
+The slew miss is one ``AO21x1`` driving one flop over a long wire. The ECO
+stage repairs slew before its route from guides, and does not repair again
+after it.
+
+Own checks on the final database, all passing, each also seen to fail on its
+planted fault: clock tree at SS (319.7 ps insertion, 37.4 ps skew) and FF
+(217.8 ps, 36.1 ps), four-state after reset, utilization (46.1% at the
+floorplan, 53.0% with every cell), SLVT share (5.1% of 108,740 instances),
+pins (596), scan shift (8 chains), pin order of the new hand-off LEF, and the
+ECO instance count's planted oversize. The hand-off views of the base were
+built from this database.
+
+ECO B on this base
+------------------
+
+``make build/bletilla_gts_eco_b/eco_placed.odb`` and the instance count at
+``eco_placed`` on this run's ``eco.odb`` gave 28 instances with the
+patch-point search of r21, and 23 with the search that ECO A's work changed
+(two points). The revision was not routed: its route needs about 40 GB for
+an hour, which could not run beside this sign-off run.
+
+Not run: the ECO revisions' routes and sign-off runs, ``signoff run
+--release``, and ``make signoff`` as one command.

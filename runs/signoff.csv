@@ -22,17 +22,17 @@ bletilla_gts,bench_rate_trig_disarm,1
 bletilla_gts,bench_rate_trig_mark,1
 bletilla_gts,bench_session_drain_cycles,3582
 bletilla_gts,bench_session_time_lateness_max,393
-bletilla_gts,cell_area_um2,15962.9
+bletilla_gts,cell_area_um2,16075.8
 bletilla_gts,core_area_um2,48525.2
 bletilla_gts,die_area_um2,49507.8
 bletilla_gts,die_aspect,1.59265
 bletilla_gts,excepted_endpoints,10174
 bletilla_gts,exceptions,12
-bletilla_gts,hold_slack_ns,-0.007516
+bletilla_gts,hold_slack_ns,-0.007348
 bletilla_gts,max_delays_ns,11.25
 bletilla_gts,period_ns,1.25
-bletilla_gts,power_mw,152.208
-bletilla_gts,setup_slack_ns,-0.000685
+bletilla_gts,power_mw,152.244
+bletilla_gts,setup_slack_ns,0.007522
 bletilla_gts,synth_cells,97966
 bletilla_gts,timed_endpoints,69888
-bletilla_gts,wire_length_um,967420
+bletilla_gts,wire_length_um,969403

@@ -16,8 +16,8 @@ commit 6b69208, moved to c02cbbf before its last ECO stage, followed by the
 sign-off run with `--record` (the r22 record says why and how). Its RTL is
 that of this commit. Later commits change the ECO flow, the ECO revisions,
 the bench's listed misses and the documents, not the RTL or the base flow.
-The sign-off run ended in SIGNOFF FAIL: every check passed except slack,
-electrical and goals. Slack and goals are open on their pending rows, and the
+The sign-off run ended in SIGNOFF FAIL with 25 checks passed: every check
+passed except slack, electrical and goals. Slack and goals are open on their pending rows, and the
 electrical miss (two pins over the slew limit on one net) has a pending row
 since that run.
 
@@ -41,13 +41,13 @@ first (`doc/design_review.rst`).
 | Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22 |
 | Detailed route, signals on M2 to M7 | no violation | 0, unbounded, four iterations in 61 min at 14 threads | r22 |
 | Router memory | at most 24 GB, a sign-off run beside it | 38.4 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open) | r22 |
-| Setup at SS, sign-off, extracted | met, func and shift | met in both modes | r22 |
+| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r22 |
 | Hold at FF, sign-off | met | -7.3 ps on 2 endpoints into an SRAM's write data (open) | r22 |
 | Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22 |
 | Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22 |
 | Slew and capacitance | within the limits | 2 pins over the SS slew limit on one net, 0.337 ns against 0.32 (open) | r22 |
-| Static IR drop, fed at the M7 pins | at most 3% | IRPLACE | r22 |
-| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | RESTPLACE | r22 |
+| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r22 |
+| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r22 |
 | Bench runs | all pass | 12 of 12 (16 of 16 items) | r22 |
 | Line and branch coverage | 90% each | pass | r22 |
 | Mutants | as the limits | pass, with seven survivors listed | r22 |
