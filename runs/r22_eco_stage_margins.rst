@@ -113,14 +113,16 @@ The hold miss is the r21 path again. The ECO stage reported every endpoint
 at +5 ps or more with the raised macro uncertainty before its route, which
 puts this path at +20 ps or more with the SDC's own 10 ps, where sign-off
 reads -7.3 ps. The path has no hold buffer in the final database: the flop's
-``QN`` drives an ``OAI22x1`` straight into the SRAM pin. A session on the
-final database with placement parasitics and both corners loaded reads this
-path at -14.9 ps, with clock arrivals at the fast corner about 60 ps later
-than sign-off's. We have not found why the ECO stage saw it as met. Two
-causes are open: the route from guides also routes the clock nets again, and
-a session with both corners loaded does not give the fast corner the clock
-that sign-off sees, one corner a session. The next run should read the
-repaired path in the ECO stage before its route and after it.
+``QN`` drives an ``OAI22x1`` straight into the SRAM pin. The flow's own
+extraction of the final database, read in a session with the fast corner
+alone and in one with both corners, gives -7.35 ps on this path, exactly
+sign-off's figure, with the same clock arrivals (190.6 ps at the flop, 215.4
+ps at the SRAM). So the extraction and the corner loading agree with
+sign-off, and the gap lies inside the ECO stage, between the view of its
+hold repair and the database that it writes. We have not found it. The route
+from guides also routes the clock nets again, and the stage's legalization
+runs after the repair. The next run should report this path in the ECO stage
+after the hold repair, after legalization and after the route.
 
 The slew miss is one ``AO21x1`` driving one flop over a long wire. The ECO
 stage repairs slew before its route from guides, and does not repair again

@@ -91,7 +91,8 @@ Each miss is listed with its figure in `signoff/pending`:
   still misses the workload, the mix and the level 1 cascade
   (`doc/design_review.rst`);
 - hold by 7.3 ps on two endpoints into bank 3's state SRAM at FF, the same
-  path as in r21, which the ECO stage saw as met (cause not found yet);
+  path as in r21, which the ECO stage saw as met, though the flow's own
+  extraction of the final database reads it like sign-off (cause not found);
 - slew on one net after the ECO stage's route (0.337 ns against 0.32 ns);
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
