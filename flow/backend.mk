@@ -11,7 +11,7 @@ ROUTE_ENV = LD_PRELOAD=$(JEMALLOC)
 check-jemalloc:
 	@test -f $(JEMALLOC) || { echo "missing $(JEMALLOC): apt-get install libjemalloc2"; exit 1; }
 
-.PHONY: cts global-route route eco eco-vt finish gds clock-tree-check clock-tree-check-fails \
+.PHONY: cts global-route route eco close eco-vt finish gds clock-tree-check clock-tree-check-fails \
 	route-image clean-backend clean-eco signoff
 
 # CLOCK TREE
@@ -59,6 +59,15 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(FLOW_COMMON) flow/eco.tcl | check-jemallo
 
 eco: $(BUILD)/eco.odb
 
+# CLOSING STAGE
+# The last hold and slew misses of the routed database, judged on its own
+# extraction and mended by threshold-voltage swaps, which move no wire.
+$(BUILD)/close.odb: $(BUILD)/eco.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl
+	$(OPENROAD) flow/close.tcl > $(LOGS)/close.log 2>&1 || { tail -20 $(LOGS)/close.log; exit 1; }
+	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(LOGS)/close.log | tail -8
+
+close: $(BUILD)/close.odb
+
 # Threshold-voltage swaps alone, which need no new wires, for a database that
 # the full ECO stage cannot route. make finish FINISH_STAGE=eco_vt takes it on.
 $(BUILD)/eco_vt.odb: $(BUILD)/route.odb $(FLOW_COMMON) flow/eco_vt.tcl
@@ -68,7 +77,7 @@ $(BUILD)/eco_vt.odb: $(BUILD)/route.odb $(FLOW_COMMON) flow/eco_vt.tcl
 eco-vt: $(BUILD)/eco_vt.odb
 
 # FINAL DATABASE AND GDS
-$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/eco.odb $(FLOW_COMMON) flow/finish.tcl
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/close.odb $(FLOW_COMMON) flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 
 finish: $(BUILD)/final.odb
@@ -96,7 +105,7 @@ route-image: $(REPORTS)/final.png $(REPORTS)/congestion.png
 
 clean-backend:
 	rm -f $(BUILD)/cts.odb $(BUILD)/groute.odb $(BUILD)/route.odb $(BUILD)/eco.odb \
-		$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
+		$(BUILD)/close.odb $(BUILD)/close.spef $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
 
 # SIGN-OFF
 # A clean build from synthesis to GDS, the sign-off run on it with its figures

@@ -2,8 +2,8 @@
 # A revision REV comes from eco/REV.patch and builds in build/bletilla_gts_REV.
 # Its sources are the patched copy in build/REV/src.
 ECO_REVS ?= $(patsubst eco/%.patch,%,$(wildcard eco/*.patch))
-# The base routed database after its own ECO stage, without fillers.
-ECO_BASE_DB ?= $(BUILD)/eco.odb
+# The base routed database after its ECO and closing stages, without fillers.
+ECO_BASE_DB ?= $(BUILD)/close.odb
 ECO_BASE_SYNTH ?= $(BUILD)/synth.v
 ECO_THREADS ?= 4
 ECO_LIMIT ?= 300

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
-set source_stage eco
+set source_stage close
 if {[info exists ::env(FINISH_STAGE)]} {
   set source_stage $::env(FINISH_STAGE)
 }

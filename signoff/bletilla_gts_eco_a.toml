@@ -12,7 +12,7 @@ gds = "build/bletilla_gts_eco_a/final.gds"
 # The ECO starts from the base route and keeps the macros, the pins, the
 # outline, the clock tree and every cell that it does not replace.
 [frozen]
-start = "build/bletilla_gts/eco.odb"
+start = "build/bletilla_gts/close.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "u_lock_table.won_lane*",            # new flops on existing clk leaves
