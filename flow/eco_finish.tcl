@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
 set eco_dir [file normalize $::env(ECO_DIR)]
-read_db [file join $eco_dir eco_routed.odb]
+read_db [file join $eco_dir eco_close.odb]
 design_settings
 set block [ord::get_db_block]
 

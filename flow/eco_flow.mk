@@ -15,7 +15,7 @@ ECO_TIME := /usr/bin/time -f "%C: %e s, %M kB peak"
 # Every stage result is kept, though make reaches most of them through
 # pattern rules alone.
 .PRECIOUS: build/$(DESIGN)_%/synth.v build/$(DESIGN)_%/eco.patch build/$(DESIGN)_%/eco_placed.odb \
-	build/$(DESIGN)_%/eco_routed.odb build/$(DESIGN)_%/final.odb build/$(DESIGN)_%/final.def
+	build/$(DESIGN)_%/eco_routed.odb build/$(DESIGN)_%/eco_close.odb build/$(DESIGN)_%/final.odb build/$(DESIGN)_%/final.def
 
 eco-revisions: $(foreach rev,$(ECO_REVS),build/$(DESIGN)_$(rev)/eco_placed.odb)
 
@@ -67,7 +67,13 @@ build/$(DESIGN)_%/eco_routed.odb: build/$(DESIGN)_%/eco_placed.odb $(FLOW_COMMON
 	ECO_DIR=$(@D) FLOW_THREADS=$(THREADS) $(ROUTE_ENV) $(ECO_TIME) $(OPENROAD) flow/eco_route.tcl \
 		> $(@D)/logs/eco_route.log 2>&1 || { tail -20 $(@D)/logs/eco_route.log; exit 1; }
 
-build/$(DESIGN)_%/final.odb build/$(DESIGN)_%/final.def: build/$(DESIGN)_%/eco_routed.odb $(FLOW_COMMON) flow/eco_finish.tcl
+# The closing stage of the base, on the revision's routed database.
+build/$(DESIGN)_%/eco_close.odb: build/$(DESIGN)_%/eco_routed.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl
+	CLOSE_STAGE=$(abspath $<) CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/close.tcl \
+		> $(@D)/logs/eco_close.log 2>&1 || { tail -20 $(@D)/logs/eco_close.log; exit 1; }
+	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(@D)/logs/eco_close.log | tail -8
+
+build/$(DESIGN)_%/final.odb build/$(DESIGN)_%/final.def: build/$(DESIGN)_%/eco_close.odb $(FLOW_COMMON) flow/eco_finish.tcl
 	ECO_DIR=$(@D) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_finish.tcl \
 		> $(@D)/logs/eco_finish.log 2>&1 || { tail -20 $(@D)/logs/eco_finish.log; exit 1; }
 
