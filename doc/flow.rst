@@ -441,6 +441,9 @@ Routing and GDS
    * - ``make eco``
      - ``flow/eco.tcl``
      - ``eco.odb``
+   * - ``make close``
+     - ``flow/close.tcl``, ``flow/eco_close.tcl``
+     - ``close.odb``, ``close.spef``
    * - ``make finish``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``
@@ -479,6 +482,25 @@ Routing and GDS
   stage's extraction in r21, and the hold gap was seen only at the macros'
   data pins. A 15 ps hold margin on every endpoint needed 5,706 buffers,
   mostly on scan paths, and still stopped at the buffer limit (r22).
+- The repair of the ECO stage times a net that it splits with a buffer on
+  the net's old extracted wire, since the resizer makes no estimate of its
+  own over read parasitics (``EST-0027``). In r22 the launching flop of the
+  worst hold path kept 16.9 fF of wire after a buffer took its far load, and
+  the stage saw 23.8 ps of hold slack where the routed net gave -7.35 ps.
+  The closing stage therefore extracts the routed database again and judges
+  it there. That extraction read the r22 final database exactly as sign-off
+  did. It runs in a session of its own, and the round reads its SPEF into a
+  fresh copy of the database, because the extractor rewrites the wires that
+  it reads. A database written in the same session lost 21 M2 shapes on the
+  way to the GDS, which sign-off's LVS found. Hold misses under 3 ps at FF are mended by moving cells on the path to
+  a slower threshold voltage, from the endpoint back to the launching flop,
+  while the setup slack through each cell stays at 10 ps or more at SS.
+  Slew misses are mended by moving the driver to a faster one, while hold
+  through it stays at 3 ps. The flavours of a cell share its layout, so no
+  wire moves. What the round cannot mend is printed with ``ECO_CLOSE:`` and
+  left to sign-off. The setup floor is judged with ``constraints/flow.sdc``,
+  in which ``test_mode`` is free, so its worst path (-63.2 ps from
+  ``test_mode``) is one that sign-off's modes hold constant.
 - Filler cells are placed last. They add only M1 rails, which the grid
   already has.
 - The GDS is written by KLayout from ``$PYTHON_EXE``. It reads the DEF with
@@ -507,8 +529,8 @@ ECO revisions
 An ECO is a patch ``eco/REV.patch`` on the frozen RTL, bench and model, which
 make applies to a copy in ``build/REV/src/``. The frozen sources and
 scripts stay as they are, so make still rebuilds the base database, and every
-ECO starts from the base routed database after the base's own ECO stage
-(``eco.odb``, before fillers). Either ECO can
+ECO starts from the base routed database after the base's own ECO and
+closing stages (``close.odb``, before fillers). Either ECO can
 therefore be taken without the other. A revision builds in
 ``build/bletilla_gts_REV/``.
 
@@ -530,6 +552,9 @@ therefore be taken without the other. A revision builds in
    * - ``eco_routed.odb``
      - ``flow/eco_route.tcl``
      - detailed routing and antenna repair
+   * - ``eco_close.odb``
+     - ``flow/close.tcl``, as for the base
+     - the closing round on the revision's own extraction
    * - ``final.odb``, ``final.def``, ``final.gds``
      - ``flow/eco_finish.tcl``, ``flow/gds.py``
      - fillers, instance names and the GDS

@@ -63,6 +63,7 @@ eco: $(BUILD)/eco.odb
 # The last hold and slew misses of the routed database, judged on its own
 # extraction and mended by threshold-voltage swaps, which move no wire.
 $(BUILD)/close.odb: $(BUILD)/eco.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl
+	CLOSE_PASS=extract $(OPENROAD) flow/close.tcl > $(LOGS)/close_extract.log 2>&1 || { tail -20 $(LOGS)/close_extract.log; exit 1; }
 	$(OPENROAD) flow/close.tcl > $(LOGS)/close.log 2>&1 || { tail -20 $(LOGS)/close.log; exit 1; }
 	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(LOGS)/close.log | tail -8
 

@@ -18,17 +18,27 @@ if {[file pathtype $source_stage] eq "absolute"} {
 }
 
 # EXTRACTED PARASITICS
-# The routed wires, extracted as in the ECO stage and read for each corner.
+# The routed wires, extracted as in the ECO stage, in a session of their own
+# (CLOSE_PASS=extract), since the extractor rewrites the wires that it
+# reads. A database written after it came out 36 MB smaller, its DEF had
+# 1.57 million lines against 3.67 million, and sign-off's LVS found 21 M2
+# shapes of it missing from the GDS. The round then reads the SPEF into an
+# untouched copy of the database.
+#
 # The repair before the ECO stage's route keeps the extracted parasitics of
 # every net that it changes, so that a net split by a buffer still carries
 # its old wire: in r22 the launching flop of the worst hold path saw 19 fF
 # and 66 ps there, and 42 ps on its routed net, which took 31 ps of hold
 # slack away. This stage therefore judges the routed database on its own
 # extraction, which read that path as sign-off did.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 set spef [file join [file dirname $close_out] [file rootname [file tail $close_out]].spef]
-write_spef $spef
+if {[info exists ::env(CLOSE_PASS)] && $::env(CLOSE_PASS) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+  write_spef $spef
+  puts "CLOSE: extracted into [file tail $spef]"
+  exit
+}
 foreach corner $corners {
   read_spef -corner $corner $spef
 }

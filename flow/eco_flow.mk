@@ -69,6 +69,8 @@ build/$(DESIGN)_%/eco_routed.odb: build/$(DESIGN)_%/eco_placed.odb $(FLOW_COMMON
 
 # The closing stage of the base, on the revision's routed database.
 build/$(DESIGN)_%/eco_close.odb: build/$(DESIGN)_%/eco_routed.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl
+	CLOSE_PASS=extract CLOSE_STAGE=$(abspath $<) CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) \
+		$(ECO_OPENROAD) flow/close.tcl > $(@D)/logs/eco_close_extract.log 2>&1 || { tail -20 $(@D)/logs/eco_close_extract.log; exit 1; }
 	CLOSE_STAGE=$(abspath $<) CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/close.tcl \
 		> $(@D)/logs/eco_close.log 2>&1 || { tail -20 $(@D)/logs/eco_close.log; exit 1; }
 	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(@D)/logs/eco_close.log | tail -8
