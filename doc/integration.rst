@@ -184,8 +184,9 @@ driver once. The SDC files need no other file. The SRAM macros have
 typical-only timing views, so every timing figure in the Liberty files is an
 estimate.
 
-So far only the base views have been built, from the r22 final database,
-which is not signed off. No ECO revision has a final database yet.
+So far only the base views have been built, from the r23 final database,
+whose sign-off run is open on the throughput goals alone. No ECO revision
+has a final database yet.
 
 Closing congestion and the lock loop
 ------------------------------------
@@ -215,6 +216,17 @@ use, not by raising utilization.
   grant and the pop compare are registered. Placed WNS of the frozen netlist
   was -10.9 ps (r08) and -61.4 ps with the spare cells in (r20), against the
   target of -62 ps.
+
+Closing timing on the routed database
+-------------------------------------
+
+Setup was closed by repairing at global route with a 20 ps margin on the
+router's own layers, and in the ECO stage to 10 ps on the extracted routed
+database. The last hold and slew misses were closed in the closing stage, on
+its own extraction of the routed wires, by threshold-voltage swaps that move
+no wire. In r23 it swapped six cells: hold at FF went from -7.35 to +3.9 ps
+and the two pins over the slew limit to none. Sign-off then read setup at
++7.5 ps at SS and hold at +3.9 ps at FF, in both modes.
 
 Clock entry
 -----------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The sign-off figures of the latest whole run (r22) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
+Each row is a run that decided something. The sign-off figures of the latest whole run (r23) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. From r12 on, the
@@ -216,3 +216,12 @@ logic grey, macros white.
      - 0 (router, four iterations, and the ECO stage's route)
      - 25,942 (design area after the ECO stage)
      - ``r22_eco_stage_margins.rst``
+   * - r23
+     - the closing stage (threshold-voltage swaps on the stage's own extraction) on the r22 ``eco.odb``, finish, GDS, then the sign-off run
+     - met at sign-off, +7.5 ps
+     - 0
+     - +3.9 ps at sign-off
+     - 0
+     - 0 (the wires of r22)
+     - 25,942 (design area after the ECO stage)
+     - ``r23_closing_stage.rst``

@@ -28,7 +28,7 @@ bletilla_gts,die_area_um2,49507.8
 bletilla_gts,die_aspect,1.59265
 bletilla_gts,excepted_endpoints,10174
 bletilla_gts,exceptions,12
-bletilla_gts,hold_slack_ns,-0.007348
+bletilla_gts,hold_slack_ns,0.003867
 bletilla_gts,max_delays_ns,11.25
 bletilla_gts,period_ns,1.25
 bletilla_gts,power_mw,152.244

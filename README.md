@@ -11,15 +11,13 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 ![Routed layout, M2 to M7](runs/bletilla_gts_routed.png)
 
 The design is not signed off, and there is no release yet. The layout and
-sign-off figures come from run r22, `make gds THREADS=14` on a clean clone of
-commit 6b69208, moved to c02cbbf before its last ECO stage, followed by the
-sign-off run with `--record` (the r22 record says why and how). Its RTL is
-that of this commit. Later commits change the ECO flow, the ECO revisions,
-the bench's listed misses and the documents, not the RTL or the base flow.
-The sign-off run ended in SIGNOFF FAIL with 25 checks passed: every check
-passed except slack, electrical and goals. Slack and goals are open on their pending rows, and the
-electrical miss (two pins over the slew limit on one net) has a pending row
-since that run.
+sign-off figures come from run r23 on commit ba79161. r23 took the r22
+databases up to the ECO stage, whose inputs no later commit changes, ran
+the new closing stage, finish and GDS on them with `make gds THREADS=8`, and
+then the sign-off run with `--record` (the r23 record says why and how). Its
+RTL is that of this commit. The sign-off run ended in SIGNOFF OPEN with 27
+checks passed: only the goals are open, on their pending rows. The routed
+pictures are of r22, whose wires r23 keeps.
 
 The RTL was frozen at 7290e38 and changed in 3ea6942 (a lost queue
 reservation found by the bench run `collide`) and in one later merge: the
@@ -34,26 +32,26 @@ first (`doc/design_review.rst`).
 | --- | --- | --- | --- |
 | Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` |
 | Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r22 |
-| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r22 |
-| Utilization at the floorplan | 46% at freeze | 46.1% | r22 |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23 |
+| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23 |
+| Utilization at the floorplan | 46% at freeze | 46.1% | r23 |
 | Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22 |
 | Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22 |
 | Detailed route, signals on M2 to M7 | no violation | 0, unbounded, four iterations in 61 min at 14 threads | r22 |
-| Router memory | at most 24 GB, a sign-off run beside it | 38.4 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open) | r22 |
-| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r22 |
-| Hold at FF, sign-off | met | -7.3 ps on 2 endpoints into an SRAM's write data (open) | r22 |
+| Router memory | at most 24 GB, a sign-off run beside it | 38.4 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r22, r23 |
+| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23 |
+| Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23 |
 | Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22 |
 | Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22 |
-| Slew and capacitance | within the limits | 2 pins over the SS slew limit on one net, 0.337 ns against 0.32 (open) | r22 |
-| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r22 |
-| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r22 |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | r22 |
-| Line and branch coverage | 90% each | pass | r22 |
-| Mutants | as the limits | pass, with seven survivors listed | r22 |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r22 |
-| Scan shift, eight chains (own check) | every chain shifts | pass | r22 |
-| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r22 |
+| Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23 |
+| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23 |
+| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23 |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23 |
+| Line and branch coverage | 90% each | 99.9% and 99.5% | r23 |
+| Mutants | as the limits | pass, with seven survivors listed | r23 |
+| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23 |
+| Scan shift, eight chains (own check) | every chain shifts | pass | r23 |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23 |
 
 ## ECO revisions
 
@@ -66,8 +64,8 @@ RTL, finds the base nets where the function first differs (patch points),
 re-drives them with a few gates proved in ABC, joins new flops to clock
 leaves and chains, and routes globally.
 
-- ECO B on the r22 base `eco.odb`: 23 instances up to global route, within
-  the limit of 300 (two patch points; 28 with the patch-point search of r21).
+- ECO B on the r23 base `close.odb`: 23 instances up to global route, within
+  the limit of 300 (two patch points, 17 cells added).
 - ECO A does not fit: 831 instances on the r22 base `eco.odb` (569 added,
   254 removed, 8 spares moved), most of them the copy of the drop condition
   with its 48-bit compare of match time against the tick. Its placed
@@ -77,7 +75,7 @@ leaves and chains, and routes globally.
   `doc/design_review.rst`).
 
 Neither ECO has a routed database, sign-off run or hand-off views yet. The
-base's hand-off views were built from the r22 final database.
+base's hand-off views were built from the r23 final database.
 
 ## What is open
 
@@ -90,10 +88,6 @@ Each miss is listed with its figure in `signoff/pending`:
   cascade goals, but is 131,118 logic cells against the planned 90,000 and
   still misses the workload, the mix and the level 1 cascade
   (`doc/design_review.rst`);
-- hold by 7.3 ps on two endpoints into bank 3's state SRAM at FF, the same
-  path as in r21, which the ECO stage saw as met, though the flow's own
-  extraction of the final database reads it like sign-off (cause not found);
-- slew on one net after the ECO stage's route (0.337 ns against 0.32 ns);
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
 - the ECO revisions' routes, sign-off runs and hand-off views, and ECO A's
@@ -119,7 +113,7 @@ runs under jemalloc from Debian's `libjemalloc2`.
 | `bash .ci/run` | the test command: `make ci` (about 23 minutes on the build machine) |
 | `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make finish`, `make gds` | back-end stages, each saving a database |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make close`, `make finish`, `make gds` | back-end stages, each saving a database |
 | `make clock-tree-check`, `make own-checks` | the project's own checks on the tree and on the final database (`CHECK_DB=` for another) |
 | `make handoff` | for the base and every ECO revision with a final database: GDS, netlist, abstract LEF, SPEF, Liberty models per mode and corner (each in a session of its own), SDC, and the pin order checked by `make check-pin-order` |
 | `make route-image` | pictures of the routed GDS and the global-route congestion map |
