@@ -88,3 +88,38 @@ $(FIX_DIR)/bench/bench: $(FIX_SRC)/applied $(DEPTH_DIR)/icg.sv
 
 bench-fix-session: $(FIX_DIR)/bench/bench
 	$(call run_bench,$(FIX_DIR)/bench,late_arms $(BENCH_RUNS))
+
+# LIST ENGINE FIX
+# The list engine for the next base revision is a patch of the same form as
+# the session close fix, applied to its own copy in build/fix_engine/src.
+# Synthesis runs the project's script from a copy beside the patched RTL.
+ENGINE_DIR   := build/fix_engine
+ENGINE_SRC   := $(ENGINE_DIR)/src
+ENGINE_PATCH := fix/list_engine.patch
+YOSYS        ?= yosys
+
+$(ENGINE_SRC)/applied: $(ENGINE_PATCH) $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH)
+	rm -rf $(ENGINE_SRC) && mkdir -p $(ENGINE_SRC)
+	cp -r rtl tb model $(ENGINE_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ENGINE_SRC) < $(ENGINE_PATCH) > $(ENGINE_DIR)/patch.log 2>&1 || \
+	  { cat $(ENGINE_DIR)/patch.log; exit 1; }
+	touch $@
+
+$(ENGINE_DIR)/bench/bench: $(ENGINE_SRC)/applied $(DEPTH_DIR)/icg.sv
+	verilator $(BENCH_FLAGS) --Mdir $(ENGINE_DIR)/bench -o bench \
+	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
+	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_BENCH)) > $(ENGINE_DIR)/bench.log
+
+$(ENGINE_DIR)/synth/synth_cells.txt: $(ENGINE_SRC)/applied flow/setup.tcl flow/synth.tcl
+	rm -rf $(ENGINE_SRC)/flow $(ENGINE_SRC)/build && mkdir -p $(ENGINE_SRC)/flow $(@D)
+	cp flow/setup.tcl flow/synth.tcl $(ENGINE_SRC)/flow/
+	TMPDIR=/tmp $(YOSYS) -c $(ENGINE_SRC)/flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cp $(ENGINE_SRC)/build/bletilla_gts/reports/* $(@D)/
+
+.PHONY: bench-fix-engine synth-fix-engine
+
+bench-fix-engine: $(ENGINE_DIR)/bench/bench
+	$(call run_bench,$(ENGINE_DIR)/bench,$(BENCH_RUNS))
+
+synth-fix-engine: $(ENGINE_DIR)/synth/synth_cells.txt
+	@cat $<
