@@ -123,3 +123,31 @@ bench-fix-engine: $(ENGINE_DIR)/bench/bench
 
 synth-fix-engine: $(ENGINE_DIR)/synth/synth_cells.txt
 	@cat $<
+
+# LIST ENGINE PROBE
+# Benches of the frozen and the patched sources with a probe bound into every
+# bank's list engine and into the lock table. Each run prints, summed over the
+# eight banks, the operations of each kind and the mean cycles that they hold
+# the engine in each phase (by the phase's code in its own engine), and the
+# reasons why queued work or a lane waits.
+PROBE_DIR   := build/probe_engine
+PROBE_FILES := tb/probe/gts_link_probe.sv tb/probe/gts_lock_probe.sv
+PROBE_RUNS  := workload rates cascade session
+
+$(PROBE_DIR)/frozen/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv $(PROBE_FILES)
+	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) $(PROBE_FILES) > $(@D).log
+
+$(PROBE_DIR)/patched/bench: $(ENGINE_SRC)/applied $(DEPTH_DIR)/icg.sv $(PROBE_FILES)
+	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
+	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_BENCH)) $(PROBE_FILES) > $(@D).log
+
+.PHONY: bench-probe-engine
+
+bench-probe-engine: $(PROBE_DIR)/frozen/bench $(PROBE_DIR)/patched/bench
+	@for side in frozen patched; do for test in $(PROBE_RUNS); do \
+	  $(PROBE_DIR)/$$side/bench +test=$$test +period_ns=1.25 > $(PROBE_DIR)/$$side/$$test.log 2>&1; \
+	  echo "$$side $$test: $$(grep '^BENCH' $(PROBE_DIR)/$$side/$$test.log | tail -n 1)"; \
+	  awk -f tb/probe/probe_sum.awk $(PROBE_DIR)/$$side/$$test.log; \
+	done; done
