@@ -588,3 +588,245 @@ Found while fixing it, and not fixed:
   bound on that wait is proved.
 - The head-table macro models now return unknown data on a read and write of
   one word in the same cycle, which the netlist simulations also use.
+
+Third list engine, outside this revision
+----------------------------------------
+
+The third list engine keeps the frozen engine's one operation at a time and
+removes most of its head-table reads with a small cache of heads in each bank.
+It is not in this revision. On the patched copy it meets moving modifies,
+modifies to an earlier slot and one-bank expiries, misses the workload, arms,
+the mix and both cascades, and synthesizes to 91,219 logic cells against the
+planned 90,000.
+
+We chose it on a measurement of the frozen engine.
+``make -f tb/depth.mk bench-probe-engine`` binds a probe into every
+bank's list engine and into the lock table, on the frozen sources and on the
+patched copy, and sums over the eight banks the cycles that each kind of
+operation holds its engine, phase by phase, from its start to the cycle in
+which the next operation may start. The frozen figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation (run)
+     - Cycles held
+     - Head read (start, grant, data)
+     - Link accesses
+     - Rest
+   * - insert (``workload``)
+     - 5.87
+     - 4.22
+     - 1.63
+     - old head's write 0.04
+   * - insert (``rates``)
+     - 5.75
+     - 4.01
+     - 1.74
+     - none
+   * - moved modify (``rates``)
+     - 11.26
+     - 2 x 3.0, after a link read and its check (2.0)
+     - 4.48
+     - unlink head write 0.52
+   * - expire pop (``workload``)
+     - 6.79
+     - 4.28
+     - 0.71
+     - link data 0.71, reservation 0.32, head write grant 0.76
+   * - cascade pop (``cascade``)
+     - 7.00
+     - 4.02
+     - 0.99
+     - link data 0.99, head write grant 0.99
+
+The head-table round trip (request register, registered grant, registered
+data) is most of every operation, while the link port works for less than two
+cycles of an insert and one of a pop. Contention for a head-table port adds
+at most 0.3 cycles to a read. The walker hold and the settling of a new
+queue head stop queued work for 3.2% and 2.0% of the engine's cycles in the
+workload, so the hold rule was left alone. The head-table reads are the wait
+to remove.
+
+Design
+~~~~~~
+
+The engine still runs one operation at a time, in the order of its queue, so
+every hazard rule of the specification holds as before. Three changes shorten
+an operation:
+
+- Head cache. Each bank keeps the last two heads that it read or wrote, with
+  their list and nonempty bit. The bank is the only writer of its own heads,
+  and its reads and writes leave in order through its one request register,
+  so the copy stays exact. A write updates its entry when it is sent. A read
+  that hits is not sent, and an insertion whose target hits sends its head
+  write at once. Reset clears the cache.
+- Data in the cycle they arrive. On a miss the head-table data are used in
+  their own cycle: an insertion writes its new node's link word, a pop reads
+  the head's link word, and an unlink decides whether its node is the head.
+- Posted last write. A pop or an insertion ends when its last head write is
+  sent, not when it is granted. A pop hands its node to the state pipeline in
+  that cycle. An operation that needs the request register starts only once
+  it is free, ``insert_busy`` stays high until the last write of a placement
+  is granted, and a drain reports done only with no head request held.
+
+A pop that hits requests its queue reservation at its start. The phases
+``L_FINISH``, ``L_POP_LINK_READ`` and ``L_POP_HEAD_WRITE`` are gone, which
+leaves 17. The patch (``fix/list_engine.patch``) changes
+``rtl/gts_bank_link.sv`` only, in the same form as the session close fix.
+``make -f tb/depth.mk bench-fix-engine`` runs the twelve sign-off bench runs
+on the patched copy, and ``synth-fix-engine`` synthesizes it with the
+project's synthesis script.
+
+Budget with the patch
+~~~~~~~~~~~~~~~~~~~~~
+
+The same probe on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation (run)
+     - Frozen
+     - Patched
+     - Where the cycles went
+   * - insert (``workload``)
+     - 5.87
+     - 4.29
+     - nearly every head misses, so the read still costs 3.03 cycles
+   * - insert (``rates``)
+     - 5.75
+     - 3.00
+     - three heads in four hit, and a hit costs its three link accesses
+   * - moved modify (``rates``)
+     - 11.26
+     - 6.77
+     - the old and the target list each hit in three cases of four
+   * - expire pop (``workload``)
+     - 6.79
+     - 3.77
+     - drains pop one list, so every pop after the first hits
+   * - cascade pop (``cascade``)
+     - 7.00
+     - 2.69
+     - start, data and link read, with the head write sent on the way
+   * - insert (``cascade``)
+     - 5.80
+     - 3.39
+     - the targets spread over many lists, and about two in five miss
+
+Results
+~~~~~~~
+
+Every one of the twelve bench runs of the sign-off configuration passes on the
+patched copy. The first form of the posted insertion let a new operation load
+the request register in the cycle in which an insertion into an empty list
+sent its head write, so that write was lost. All twelve runs failed with
+orders that never expired, and a start now also waits for that cycle to pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal figure
+     - Target
+     - Frozen
+     - Third engine
+   * - ``bench_events_per_cycle``
+     - at least 2.0
+     - 1.355
+     - 1.358
+   * - ``bench_expiries_per_cycle``
+     - at least 0.5
+     - 0.327
+     - 0.402
+   * - ``bench_rate_arm``
+     - at least 1.9
+     - 1.497
+     - 1.822
+   * - ``bench_rate_modify_keep``
+     - at least 1.9
+     - 1.962
+     - 1.992
+   * - ``bench_rate_modify``
+     - at least 0.95
+     - 0.649
+     - 0.983
+   * - ``bench_rate_modify_earlier``
+     - at least 0.95
+     - 0.720
+     - 1.130
+   * - ``bench_rate_mix``
+     - at least 1.9
+     - 1.882
+     - 1.882
+   * - ``bench_rate_cancel``
+     - at least 1.9
+     - 2.000
+     - 2.000
+   * - ``bench_rate_expire_spread``
+     - at least 0.475
+     - 0.500
+     - 0.500
+   * - ``bench_rate_expire_bank``
+     - at least 0.2375
+     - 0.143
+     - 0.250
+   * - ``bench_cascade_level1_cycles``
+     - at most 1,072
+     - 3,278
+     - 2,649
+   * - ``bench_cascade_level2_cycles``
+     - at most 2,096
+     - 3,374
+     - 2,731
+   * - logic cells (synthesis)
+     - plan 90,000
+     - 88,856
+     - 91,219
+
+The engine now meets moving modifies, modifies to an earlier slot and one-bank
+expiries, which it missed. It misses the rest for these reasons:
+
+- Workload events (1.36). The list engine does not bound them. Over the
+  run the two lanes wait for an event credit in 14% and 20% of cycles with
+  the frozen engine and in 15% and 22% with the patched one, and for a list
+  credit in only 1% and 7 to 8%. The event credit returns at the state read,
+  and the state port also serves pops and confirms.
+- Workload expiries (0.40). Pops leave the engine sooner and then wait for
+  the state port, where popped nodes waited 10,217 bank cycles against 8,631.
+- Arms (1.82). An arm holds its engine for 3.0 cycles in ``rates``, but the
+  lanes still wait for a list credit in 10% and 13% of cycles (23% and 26%
+  before). The loop from a grant to the return of its list credit, not the
+  engine alone, now bounds arms. Its length was not measured.
+- Mix (1.88). Its modifies keep their list, and a kept node costs the engine
+  its link read and check (2 cycles) with either design, so the engine does
+  not bound this run.
+- Cascades (2,649 and 2,731 cycles). Each order is still popped and then
+  inserted by its own bank's engine, one after the other, with the state
+  pipeline between them. The level 1 bound allows about 4.2 cycles an order in
+  each bank, which needs the pop of one order to overlap the insertion of
+  another, as in the second design. The level 2 bound allows 8.2. Here an
+  order takes about 10.3 and 10.7 cycles.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+- Timing. On a miss, the head-table data leave the wheel's read register and
+  drive the link macro's address and data pins and the unlink's head compare
+  in the same cycle. Before, they reached only flops and the pop's phase
+  decode. The path crosses the die one way and has not been timed.
+- Size. The patched copy synthesizes to 91,219 logic cells, 2,363 more than
+  the frozen RTL and 1,219 over the planned 90,000. Each bank adds about 295
+  cells, 40 of them flops, for the cache and its multiplexers.
+- Credit timing. A placement now returns its list credit when its last head
+  write is sent, before the write is granted. Every later operation sees that
+  write through the cache and the request order, and no failing case is known,
+  but the specification ties the credit to the end of the list operation and
+  must say which cycle that is.
+- Coverage. The configuration's exclusion of the phase register's default arm
+  gives 20 named phases as its reason. The patched engine has 17, still in a
+  5-bit register, so the arm stays unreachable, but the reason must change
+  with the revision.
+- Review and checks. The engine changes the architecture and has had no
+  independent review. Only the RTL bench runs and synthesis were run on it,
+  with no netlist simulation, equivalence, mutants or timing.

@@ -135,10 +135,12 @@ PROBE_FILES := tb/probe/gts_link_probe.sv tb/probe/gts_lock_probe.sv
 PROBE_RUNS  := workload rates cascade session
 
 $(PROBE_DIR)/frozen/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv $(PROBE_FILES)
+	mkdir -p $(@D)
 	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
 	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) $(PROBE_FILES) > $(@D).log
 
 $(PROBE_DIR)/patched/bench: $(ENGINE_SRC)/applied $(DEPTH_DIR)/icg.sv $(PROBE_FILES)
+	mkdir -p $(@D)
 	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
 	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
 	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_BENCH)) $(PROBE_FILES) > $(@D).log
