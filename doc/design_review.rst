@@ -785,7 +785,8 @@ orders that never expired, and a start now also waits for that cycle to pass.
      - 91,219
 
 The engine now meets moving modifies, modifies to an earlier slot and one-bank
-expiries, which it missed. It misses the rest for these reasons:
+expiries, which the frozen engine missed. Kept modifies, cancels and spread
+expiries were met before and still are. The other goals are still missed:
 
 - Workload events (1.36). The list engine does not bound them. Over the
   run the two lanes wait for an event credit in 14% and 20% of cycles with
