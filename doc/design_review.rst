@@ -828,6 +828,15 @@ Weaknesses found
   gives 20 named phases as its reason. The patched engine has 17, still in a
   5-bit register, so the arm stays unreachable, but the reason must change
   with the revision.
+- With the session close fix. That fix sees a placement onto the draining
+  session list through ``insert_busy`` and the current target. With posted
+  writes the next placement can change the target while the session list's
+  last head write still waits for its grant, so with both patches a session
+  drain could end a cycle or two before that list's nonempty bit rises. The
+  term should also look at the request register. The two patches apply
+  together, and on that copy (built by hand, with no make target) the twelve
+  runs and ``late_arms`` pass, which does not show that the case never
+  occurs.
 - Review and checks. The engine changes the architecture and has had no
   independent review. Only the RTL bench runs and synthesis were run on it,
   with no netlist simulation, equivalence, mutants or timing.
