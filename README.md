@@ -83,11 +83,17 @@ Each miss is listed with its figure in `signoff/pending`:
 
 - throughput: the workload and several per-command rates and the cascade
   bounds miss, because each bank's list engine runs one operation at a time.
-  An overlapped list engine, built on a separate branch that this repository
-  does not hold, reached the arm, modify, one-bank expiry and level 2
-  cascade goals, but is 131,118 logic cells against the planned 90,000 and
-  still misses the workload, the mix and the level 1 cascade
-  (`doc/design_review.rst`);
+  Two other designs were built and measured on the bench and are not in
+  the routed RTL (`doc/design_review.rst`). An overlapped list engine, on a
+  separate branch that this repository does not hold, was 131,118 logic
+  cells and still missed the workload, the mix and the level 1 cascade. A
+  serial engine with a two-entry head cache per bank, data used on arrival
+  and a posted last head write (`fix/list_engine.patch`, run by
+  `make -f tb/depth.mk bench-fix-engine`) is 91,219 logic cells and meets
+  moving modifies (0.98), earlier modifies (1.13) and one-bank expiries
+  (0.25), but still misses the workload (1.36 events, 0.40 expiries), arms
+  (1.82), the mix (1.88) and both cascades (2,649 and 2,731 cycles). It has
+  not been reviewed, timed or laid out;
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
 - the ECO revisions' routes, sign-off runs and hand-off views, and ECO A's
