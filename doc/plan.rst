@@ -1342,6 +1342,44 @@ stated above, and its repair buffers count too. The stamp difference that
 the lanes already form could give the equality from its 16 bits, which would
 save about 15 cells but puts the test behind the subtractor.
 
+Compare form. The compare gives the sign of the whole 48-bit difference. We
+worked through three cheaper forms, and none of them makes the ECO smaller:
+
+- Reuse of a compare of the base. No compare in the base netlist takes these
+  operands. The lock table compares handles and stamps only. The state
+  pipelines compare a fill's match time with the state word's tick for
+  ``LATE_FILLS``, but only once the fill reaches its bank after its grant,
+  which comes after the confirm. Their tick is not the commit entry's tick
+  for a session-close expiry either, which carries the close tick. No base
+  net holds the result in k+2, so there is nothing to reuse.
+- The low K bits compared by the sign of their K-bit difference. This is
+  exact only while the match time and the tick lie within 2^(K-1) of each
+  other, and nothing bounds their distance. The match time is whatever
+  48-bit value the matching engine sends. An arm may carry any tick within
+  2^47 of the time count, and one in the past is due at once. A halt keeps
+  due expiries for as long as it lasts, and the time count may go back
+  (``STATUS[2]``). For example, an order armed at tick T leaves at once, and
+  a full fill matched at T + 2^K has the low K bits of T, so a K-bit compare
+  would let it win against requirement 12. The form is not used at any K
+  below 48.
+- The compare registered in k+1. The window gives this cycle. A full fill of
+  the order that waits in a lane in k+1 hits the new commit entry, so it
+  still waits in k+2, and it is older than any fill behind it on the fill
+  channel. Without one, the only fill that can reach a lane for k+2 is the
+  fill channel's head. One compare of the tick that the confirm register is
+  loading, with a select between the older waiting fill and the head, gives
+  the sign one cycle early, and the grant stays in one cycle. It costs a
+  second 48-bit select (about 50 cells) and one flop.
+
+We built the third form and ran the patch stage on ``close.odb``. The worst
+setup slack at SS after the stage's repair steps went from -1,049.5 ps to
+-496.0 ps. The patched synthesis then mapped the grant differently, though,
+and the patch-point search copied the cones of 57 endpoints (the bank credit
+registers among them) instead of 9. The count rose from 945 to 1,379. The
+revision therefore keeps the compare in k+2, since the instance count is the
+limit that it misses by most. The third form stays the first choice for the
+timing of the confirm paths once the search gives the same points for it.
+
 One synthesis of the patched RTL with the flow's own script gave these counts
 against the base netlist of the same sources. The net difference is far below
 the estimate, because ABC maps the logic around the change differently, so it
@@ -1472,6 +1510,14 @@ as before, against the state word's tick.
 Tests under the patch, added to the ``race`` run:
 
 - a fill matched before, at and after the tick, with the fill in k+2,
+- a fill matched 2^16, 2^32 and 2^40 after the tick, and 2^47 - 1 after it,
+  which must lose, and one matched 2^16 - 1, 2^32 - 1, 2^40 - 1 and
+  2^47 - 1 before it, which must win, so that a compare of fewer than 48 bits
+  fails on one of each pair,
+- a fill that waits in a lane before the confirm and one that reaches its
+  lane in k+2, each matched one tick before and one tick after the tick, with
+  a partial fill of another order of the opposite outcome behind a waiting
+  fill on the fill channel,
 - a fill whose first lookup falls in each cycle of the window and one cycle
   outside it on both ends, the commit waiting behind a partial fill's lock so
   that fills can wait beside it,
