@@ -1061,6 +1061,80 @@ Not run on this patch: repair to its end on either database, global
 routing after repair, and ECO B on the changed step, whose points may now
 differ from the 3 of the run above.
 
+ECO A on the closed base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage now starts from ``close.odb``, the base after its closing
+round of threshold-voltage swaps. We ran ``make
+build/bletilla_gts_eco_a/eco_placed.odb`` with repair, and then
+``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed``, both with the
+r22 netlist as ``ECO_BASE_SYNTH`` and ``ECO_THREADS=2``. The patch has the
+64 points and 630 cells of the run on ``eco.odb``, and 195 dead cells go.
+The repair steps end after about 7 minutes without completing:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   ECO: repair_timing stopped: GRT-0703
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'msg\[24\]_reg/QN'.
+   ECO: repair_timing stopped: RSZ-3009
+   ECO_SIZE FAIL: 945 instances added, removed, resized or moved, above 300
+
+Setup repair stops in its first pass, apparently because a move touches a
+net that the incremental global route holds without a segment at one of
+its pins. Whatever it changed before the stop stays in the database and is
+counted. We then tried the compare of ECO A registered one cycle earlier
+(the specification's compare form), which changed the patched netlist
+around the grant. Its first run stopped on a point whose driver repair had
+cloned in the base, with part of the loads on the clone:
+
+.. code-block:: text
+
+   Error: eco_a.tcl, 11 ECO: patch point _053895_ has the loads {...} in the database, not {...}
+
+The patch stage now follows a missing load up to a clone of the point's
+driver, through buffers, and moves the clone's loads as well. A clone must
+have the driver's function and the same input nets on every pin, so it
+carries the old value. Any other missing load still stops the stage. The
+second run passed, and the dead clone went with the other dead cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - compare in k+2 (kept)
+     - compare in k+1
+   * - patch points, endpoints with a copied cone
+     - 64, 9
+     - 61, 57
+   * - cells added, dead cells removed, spares taken
+     - 630, 195, 60
+     - 879, 490, 58
+   * - worst setup at SS before repair (placement parasitics)
+     - -1,364.1 ps
+     - -742.4 ps
+   * - worst setup at the reconnected pins after the repair steps
+     - -1,049.5 ps (``u_lock_table.cm_entry_valid[3]_reg/D``)
+     - -496.0 ps (``stat_expired[31]_reg/D``)
+   * - ``check-eco-size-eco_a`` at ``eco_placed``
+     - 945 (676 added, 254 removed, 9 resized, 6 moved)
+     - 1,379 (833 added, 542 removed, 4 moved)
+   * - patch stage time, peak memory
+     - 564 s, 3.6 GB
+     - 282 s, 3.6 GB
+
+In the second run repair stopped on RSZ-3006 (a buffer before a load that
+is held do-not-touch) in ``repair_design`` and in its first setup pass, and
+on RSZ-3009 in hold repair. The figures after repair therefore come from
+unfinished repairs in both runs. The compare in k+1 halves the miss, but
+the search then copies the cones of the bank credit registers, which the
+run of the k+2 form reached through points, because ABC mapped the grant
+anew. The
+specification keeps the compare in k+2.
+
+Not run: repair to its end, the route and sign-off of either database, and
+a search that gives the k+1 form the points of the k+2 form.
+
 Hand-off views
 --------------
 

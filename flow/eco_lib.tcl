@@ -189,6 +189,46 @@ proc buffered_loads {net} {
   return [lsort -unique $loads]
 }
 
+# A clone that repair made of a gate has the gate's function and input nets.
+proc same_gate {first second} {
+  set pattern {x[0-9p]+f?_ASAP7_75t_[A-Z]+$}
+  if {[regsub $pattern [[$first getMaster] getName] {}] ne [regsub $pattern [[$second getMaster] getName] {}]} {
+    return 0
+  }
+  foreach iterm [$first getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set other [$second findITerm [[$iterm getMTerm] getName]]
+    if {$other eq "NULL" || [$other getNet] ne [$iterm getNet]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets of the clones of a point's driver that feed the given loads, found
+# upward through buffers.
+proc clone_nets {driver pin loads} {
+  set nets {}
+  foreach load $loads {
+    set inst [$::block findInst $load]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+      set source [driver_of $net]
+      while {$source ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+        set net [[[$source getInst] findITerm A] getNet]
+        set source [driver_of $net]
+      }
+      if {$source eq "" || ![string match clone* [[$source getInst] getName]]} continue
+      if {[[$source getMTerm] getName] eq $pin && [same_gate [$source getInst] $driver]} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 proc eco_apply_patch {} {
   set ::old_nets {}
 
@@ -215,20 +255,32 @@ proc eco_apply_patch {} {
       error "ECO: patch point $old_name has no net on $driver_name/$pin"
     }
     # A load that repair cloned computes what its original does, so it moves
-    # with the others. A missing load means a cloned driver, which stops here.
+    # with the others. A missing load may hang on a clone of the driver, whose
+    # loads then move too. Any other missing load stops here.
+    set sources [list $old]
     set found [lsort [lsearch -all -inline -not -glob [buffered_loads $old] "eco_$::eco\_*"]]
-    set extra [lsearch -all -inline -not -glob [lmap load $found {expr {$load in $loads ? [continue] : $load}}] clone*]
     set missing [lmap load $loads {expr {$load in $found ? [continue] : $load}}]
+    if {[llength $missing]} {
+      foreach net [clone_nets $driver $pin $missing] {
+        lappend sources $net
+        set found [lsort -unique [concat $found [lsearch -all -inline -not -glob [buffered_loads $net] "eco_$::eco\_*"]]]
+        puts "ECO: patch point $old_name also drives [$net getName] through a clone of $driver_name"
+      }
+      set missing [lmap load $loads {expr {$load in $found ? [continue] : $load}}]
+    }
+    set extra [lsearch -all -inline -not -glob [lmap load $found {expr {$load in $loads ? [continue] : $load}}] clone*]
     if {[llength $extra] || [llength $missing]} {
       error "ECO: patch point $old_name has the loads {$found} in the database, not {$loads}"
     }
     # New cells stay on the old net, because they were built on its old value.
     # A scan input stays too, so that the chain still shifts the register.
     set moved {}
-    foreach iterm [$old getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"
-          && [lsearch -exact $::eco_cells [$iterm getInst]] < 0} {
-        lappend moved $iterm
+    foreach source $sources {
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"
+            && [lsearch -exact $::eco_cells [$iterm getInst]] < 0} {
+          lappend moved $iterm
+        }
       }
     }
     set net [resolve $net_name]
@@ -255,7 +307,9 @@ proc eco_apply_patch {} {
       $iterm disconnect
       $iterm connect $net
     }
-    lappend ::old_nets [$old getName]
+    foreach source $sources {
+      lappend ::old_nets [$source getName]
+    }
     lappend ::point_nets [$net getName]
     dict set ::point_values $old_name $net
     puts "ECO: point [$old getName] takes $net_name ($form), [llength $loads] loads"
