@@ -322,7 +322,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -863,6 +864,424 @@
+@@ -863,6 +864,471 @@
      wait_cycles(48);
    endtask
  
@@ -331,6 +331,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +  // and a trigger mark of the order at cycles counted from there. Gives the
 +  // cycle of the order's message, or NO_CYCLE if none left.
 +  localparam int NO_CYCLE = -1000;
++  localparam int ECO_WIDE_SHIFTS[4] = '{16, 32, 40, 47};   // match time distances, as powers of two
 +
 +  int eco_busy[$];   // other orders of the bank, marked in the cycles just before the fill
 +
@@ -502,6 +503,29 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +      use_up_credits();
 +    end
 +
++    // WIDE MATCH TIMES, the fill looked up in k+2
++    // A fill 2^K later than the tick agrees with it in the low K bits, and one
++    // 2^K - 1 earlier differs from it by -1 there, so a compare of fewer than
++    // 48 bits fails on one of each pair. The last pair lies 2^47 - 1 from the
++    // tick, where the 48-bit sign is still defined.
++    foreach (ECO_WIDE_SHIFTS[s]) begin
++      for (int later = 0; later < 2; later++) begin
++        bit [47:0] distance;
++        h = take_handle((s * 2 + later + 5) % BANKS);
++        queue_bait(h);
++        tick = model.current[h].tick;
++        distance = ECO_WIDE_SHIFTS[s] == 47 ? (48'd1 << 47) - 48'd1 : 48'd1 << ECO_WIDE_SHIFTS[s];
++        if (later)
++          tick = tick + distance;
++        else
++          tick = tick - (ECO_WIDE_SHIFTS[s] == 47 ? distance : distance - 48'd1);
++        eco_commit(h, calibration - 4, 1'b1, 3'd0, tick, NO_CYCLE, left);
++        eco_expect($sformatf("match time %s the tick by 2^%0d%s", later ? "after" : "before", ECO_WIDE_SHIFTS[s],
++                             (ECO_WIDE_SHIFTS[s] == 47 || !later) ? " - 1" : ""), left, later ? calibration : NO_CYCLE);
++        use_up_credits();
++      end
++    end
++
 +    // WAITING COMMIT
 +    // A trigger mark holds the order while the commit is issued, so fills
 +    // younger than the commit can wait in a lane beside it. The mark's lookup
@@ -521,6 +545,29 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +        eco_expect($sformatf("fill beside a held commit, looked up in k%s%0d", d < 0 ? "-" : "+", d < 0 ? -d : d), left,
 +                   d == 3 ? held_calibration : NO_CYCLE);
 +        use_up_credits();
++      end
++
++      // A fill that waits in a lane before the confirm and one that reaches
++      // its lane in k+2 are each matched one tick before and one tick after
++      // the tick. Behind a waiting fill, a partial fill of another order with
++      // the opposite outcome follows on the fill channel, so that a compare
++      // of the other lane or of the channel head fails.
++      for (int d = -1; d <= 2; d++) begin
++        for (int later = 0; later < 2; later++) begin
++          int decoy;
++          h = take_handle((d + later + 14) % BANKS);
++          decoy = take_handle((d + later + 15) % BANKS);
++          arm(CH_PRS1, decoy, 1'b0, now_tick + 48'd60000);
++          queue_bait(h);
++          tick = later ? model.current[h].tick + 48'd1 : model.current[h].tick - 48'd1;
++          if (d <= 1)
++            eco_step(held_calibration - 4, CH_FILL, notice_word(2'b00, gen_used[decoy], decoy,
++                                                                 later ? 48'd0 : tick + (48'd1 << 20)));
++          eco_commit(h, held_calibration - 6 + d, 1'b1, 3'd0, tick, mark_at, left);
++          eco_expect($sformatf("fill beside a held commit, looked up in k%s%0d, matched %s the tick", d < 0 ? "-" : "+",
++                               d < 0 ? -d : d, later ? "after" : "before"), left, later ? held_calibration : NO_CYCLE);
++          use_up_credits();
++        end
 +      end
 +    end
 +
@@ -747,7 +794,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    task automatic test_workload();
      longint events_before;
-@@ -1215,6 +1634,7 @@
+@@ -1215,6 +1681,7 @@
        wait_owed(1'b0, 400);
      end
  
