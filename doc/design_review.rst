@@ -393,13 +393,13 @@ the won and drop flops left without reset.
    * - EA-R7
      - The revision counts about 285 cells on the netlist before placement, with 15 cells of margin for legalization, repair buffers and the fixes above.
      - minor
-     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells (about 4,100 with the cofactor votes). The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select, so the ECO cannot meet 300 in this form. ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` on the r22 ``eco.odb``, before repair, fails with 831 (569 added, 254 removed, 8 spares moved), as on the r22 ``route.odb``. On both, the sign-off ``equiv`` and ``rtl`` checks prove the database equal to the patched netlist and RTL.
-     - ``eco_diff.py`` on the r22 netlists; the patch stage without repair on the r22 ``eco.odb`` and ``route.odb``
+     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells. The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select. The compare cannot get cheaper and stay exact (specification, ECO A revision, compare form). No base compare takes its operands, and nothing bounds the distance between the match time and the tick, so a compare of fewer than 48 bits is wrong for some fill that the interface allows. On ``close.odb``, after the patch stage's repair steps, ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` fails with 945 (676 added, 254 removed, 9 resized, 6 moved), against 831 without repair on ``eco.odb``. The compare registered in k+1 gave 1,379 (833 added, 542 removed, 4 moved), because the search then copied the cones of 57 endpoints instead of 9, so it is not taken. On a copy of the database with the finish stage's instance names, the sign-off ``equiv`` and ``rtl`` checks prove it equal to the patched netlist and RTL (6 of 6 items each, with scan held off). The stage's own names fail ``equiv``, because the instance ``scan_enable_0_0`` shares its name with a net.
+     - the patch stage with repair and ``check-eco-size-eco_a`` on ``close.odb``, for the compare in k+2 and in k+1; sign-off ``equiv`` and ``rtl`` on a configuration copy that names a renamed copy of ``eco_placed.odb``; the ``race`` run's cases of wide match times, which fail on a copy of the patch with a compare of the low 40 bits (at 2^40 and at 2^47 - 1 on both sides of the tick), and of a fill that waits in a lane; the patched bench, twelve runs
    * - EA-R8
      - The gated confirm path from the lock table to the crossbar confirm registers (110 to 130 um) and the transmit register has no timing budget at SS.
      - minor
-     - Open. The worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries). On the r22 ``eco.odb`` the patched database misses setup at SS by 1,364.1 ps on placement parasitics before repair (1,373.4 ps on ``route.odb``, 394 endpoints there), the worst at ``stat_expired[31]_reg/D`` behind the gated confirm. Repair did not finish its first pass in 10 minutes on ``route.odb`` and was stopped, so no repaired slack exists.
-     - OpenSTA at SS without wires; the patch stage on the r22 databases
+     - Open. The worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries). On ``close.odb`` the patched database misses setup at SS by 1,364.1 ps on placement parasitics before repair, the worst at ``stat_expired[31]_reg/D`` behind the gated confirm. The repair steps end within 10 minutes without completing. ``repair_design`` mends one slew net, setup repair stops in its first pass on GRT-0703 (a net without a route segment at a pin, under the incremental global route) and hold repair stops on RSZ-3009. At the reconnected pins they leave -1,049.5 ps (``u_lock_table.cm_entry_valid[3]_reg/D``) and -1,017.9 ps at ``stat_expired[31]_reg/D``. With the compare registered in k+1 the same steps leave -496.0 ps, but that form is not taken (EA-R7). No completed repair exists.
+     - OpenSTA at SS without wires; the patch stage on ``close.odb`` for the compare in k+2 and in k+1
    * - EA-R9
      - The cycle in which a dead commit returns its credit, and the count when ``exp_credit`` and an internal return meet, are assumed, not stated.
      - minor
@@ -457,6 +457,19 @@ Found while fixing the findings above, and not fixed:
   ``LATE_FILLS`` one lower whenever a partial fill or mark is followed
   within the settle bound by a full fill of the order, because the model
   does not know whether a commit was dropped between them.
+- Count and mapping. The patch-point search follows the mapping of the
+  patched synthesis, so the ECO A count moves by hundreds with logic that a
+  change does not touch. The trial with the compare registered in k+1
+  changed only the compare, and the search copied the cones of 57
+  endpoints, the bank credit registers among them, instead of 9.
+- Repair in the patch stage. Under the incremental global route the repair
+  steps stop on GRT-0703, RSZ-3006 and RSZ-3009, so the stage gives no
+  repaired slack for ECO A.
+- Waiting-fill cases. The cases of a fill that waits in a lane, with a
+  partial fill of another order behind it, were written for the select of
+  the k+1 form, which takes the fill channel's head. On the kept k+2 form a
+  compare that always takes lane 0 passes them, and only the cases of an
+  older fill in lane 1 catch it.
 
 
 ECO B

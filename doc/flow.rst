@@ -1132,8 +1132,9 @@ run of the k+2 form reached through points, because ABC mapped the grant
 anew. The
 specification keeps the compare in k+2.
 
-Not run: repair to its end, the route and sign-off of either database, and
-a search that gives the k+1 form the points of the k+2 form.
+Not run: repair to its end, the route and sign-off of either database, the
+bench and the sign-off ``equiv`` and ``rtl`` checks on the k+1 form, and a
+search that gives the k+1 form the points of the k+2 form.
 
 Hand-off views
 --------------

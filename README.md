@@ -68,13 +68,14 @@ leaves and chains, and routes globally.
 
 - ECO B on the r22 base `eco.odb`: 23 instances up to global route, within
   the limit of 300 (two patch points; 28 with the patch-point search of r21).
-- ECO A does not fit: 831 instances on the r22 base `eco.odb` (569 added,
-  254 removed, 8 spares moved), most of them the copy of the drop condition
-  with its 48-bit compare of match time against the tick. Its placed
-  database passes the sign-off command's `equiv` and `rtl` checks on a
-  configuration copy that names it. Setup at SS is -1,364 ps on placement
-  parasitics before repair, and the repair was not run (EA-R7 and EA-R8 in
-  `doc/design_review.rst`).
+- ECO A does not fit: 945 instances on the base `close.odb` after the
+  patch stage's repair steps (676 added, 254 removed, 9 resized, 6 moved),
+  most of them the copy of the drop condition with its 48-bit compare of
+  match time against the tick, which cannot be narrowed and stay exact. Its
+  placed database passes the sign-off command's `equiv` and `rtl` checks on
+  a configuration copy that names it. Setup at SS is -1,364 ps on placement
+  parasitics before repair and -1,049 ps after repair steps that stopped on
+  router and resizer errors (EA-R7 and EA-R8 in `doc/design_review.rst`).
 
 Neither ECO has a routed database, sign-off run or hand-off views yet. The
 base's hand-off views were built from the r22 final database.
