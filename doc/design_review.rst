@@ -467,9 +467,10 @@ Found while fixing the findings above, and not fixed:
   repaired slack for ECO A.
 - Waiting-fill cases. The cases of a fill that waits in a lane, with a
   partial fill of another order behind it, were written for the select of
-  the k+1 form, which takes the fill channel's head. On the kept k+2 form a
-  compare that always takes lane 0 passes them, and only the cases of an
-  older fill in lane 1 catch it.
+  the k+1 form, and a copy of that form that always compares the fill
+  channel's head fails them. On the kept k+2 form a compare that always
+  takes lane 0 passes them, and only the cases of an older fill in lane 1
+  catch it.
 
 
 ECO B

@@ -1132,9 +1132,14 @@ run of the k+2 form reached through points, because ABC mapped the grant
 anew. The
 specification keeps the compare in k+2.
 
+The patched bench with the k+1 form, built on Verilator from a copy of the
+patch, passes all twelve runs. A copy of it that always compares the fill
+channel's head fails the ``race`` run (17 errors), on the fills that wait
+in a lane before the confirm and on the older fill in lane 1.
+
 Not run: repair to its end, the route and sign-off of either database, the
-bench and the sign-off ``equiv`` and ``rtl`` checks on the k+1 form, and a
-search that gives the k+1 form the points of the k+2 form.
+sign-off ``equiv`` and ``rtl`` checks on the k+1 form, and a search that
+gives the k+1 form the points of the k+2 form.
 
 Hand-off views
 --------------

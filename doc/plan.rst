@@ -1371,7 +1371,8 @@ worked through three cheaper forms, and none of them makes the ECO smaller:
   the sign one cycle early, and the grant stays in one cycle. It costs a
   second 48-bit select (about 50 cells) and one flop.
 
-We built the third form and ran the patch stage on ``close.odb``. The worst
+We built the third form, which passes the twelve runs of the patched bench,
+and ran the patch stage on ``close.odb``. The worst
 setup slack at SS after the stage's repair steps went from -1,049.5 ps to
 -496.0 ps. The patched synthesis then mapped the grant differently, though,
 and the patch-point search copied the cones of 57 endpoints (the bank credit
