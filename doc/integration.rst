@@ -184,9 +184,10 @@ driver once. The SDC files need no other file. The SRAM macros have
 typical-only timing views, so every timing figure in the Liberty files is an
 estimate.
 
-So far only the base views have been built, from the r23 final database,
-whose sign-off run is open on the throughput goals alone. No ECO revision
-has a final database yet.
+The base views are built from the r23 final database, whose sign-off run
+is open on the throughput goals alone, and the ECO B views from the r24
+final database. ECO A has no final database, because it does not fit the
+ECO limit of 300 instances.
 
 Closing congestion and the lock loop
 ------------------------------------

@@ -225,3 +225,12 @@ logic grey, macros white.
      - 0 (the wires of r22)
      - 25,942 (design area after the ECO stage)
      - ``r23_closing_stage.rst``
+   * - r24
+     - ECO B on the r23 ``close.odb``: patch stage, route from the guides, closing stage, finish, GDS, then its sign-off run
+     - met at sign-off
+     - 0
+     - +3.8 ps in the closing stage, met at sign-off
+     - 0
+     - 0 (six iterations)
+     - 23 instances changed against the base
+     - ``r24_eco_b_routed.rst``

@@ -64,8 +64,14 @@ RTL, finds the base nets where the function first differs (patch points),
 re-drives them with a few gates proved in ABC, joins new flops to clock
 leaves and chains, and routes globally.
 
-- ECO B on the r23 base `close.odb`: 23 instances up to global route, within
-  the limit of 300 (two patch points, 17 cells added).
+- ECO B (run r24) is routed on the r23 base `close.odb`: 23 instances (21
+  added, 2 spare tie cells removed), within the limit of 300. Its route from
+  the guides took 64 min at 39.2 GB with 0 violations, and its closing stage
+  needed no swap. Scan shift passes on eight chains, and its hand-off views
+  are built. Its sign-off run ended in SIGNOFF FAIL with 27 checks passed and
+  the goals open: the frozen check could not read the start database,
+  where a scan-enable buffer still has the name of a net, which the base
+  renames only at finish (r24 record).
 - ECO A does not fit: 945 instances on the base `close.odb` after the
   patch stage's repair steps (676 added, 254 removed, 9 resized, 6 moved),
   most of them the copy of the drop condition with its 48-bit compare of
@@ -75,12 +81,12 @@ leaves and chains, and routes globally.
   parasitics before repair and -1,049 ps after repair steps that stopped on
   router and resizer errors (EA-R7 and EA-R8 in `doc/design_review.rst`).
 
-Neither ECO has a routed database, sign-off run or hand-off views yet. The
-base's hand-off views were built from the r23 final database.
+The base's hand-off views were built from the r23 final database and ECO
+B's from the r24 final database. ECO A has none.
 
 ## What is open
 
-Each miss is listed with its figure in `signoff/pending`:
+Each sign-off miss is listed with its figure in `signoff/pending`:
 
 - throughput: the workload and several per-command rates and the cascade
   bounds miss, because each bank's list engine runs one operation at a time.
@@ -97,16 +103,19 @@ Each miss is listed with its figure in `signoff/pending`:
   not been reviewed, timed or laid out;
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
-- the ECO revisions' routes, sign-off runs and hand-off views, and ECO A's
-  size and timing.
+- ECO A's size and timing, so it has no route, sign-off run or hand-off
+  views, and there is no release 1.0;
+- `make signoff` as one command from a clean checkout, which on this
+  machine takes about 3 h to the closed base, 1.5 h of sign-off and about
+  2.5 h for each ECO revision.
 
 The bench runs `far_arms` and `late_arms` fail on this RTL and are listed
 misses outside the sign-off runs, so they have no pending row
 (`doc/design_review.rst`). The fix for `late_arms` (EB-3) is the patch
 `fix/session_close.patch` for the next base revision, not in the routed RTL.
 
-`runs/signoff.csv` holds the figures of the r22 sign-off run (written by
-`signoff run --record`).
+`runs/signoff.csv` holds the figures of the r23 sign-off run of the base and
+the r24 run of ECO B (written by `signoff run --record`).
 
 ## Use
 
