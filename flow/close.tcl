@@ -53,6 +53,23 @@ source [file join [file dirname [info script]] eco_close.tcl]
 # The global router is not opened in this session, so no router callback
 # follows the changes of master.
 set swaps [eco_close_round 3 10]
+
+# NAMES
+# The scan-enable buffers share their names with the nets they drive, which
+# Verilog does not allow. The closed database is the start of each ECO
+# revision, whose frozen check reads it as a netlist, so such buffers are
+# renamed here and not only at finish (in r24 yosys could not read the r23
+# close.odb, whose instance scan_enable_0_0 had a net's name).
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    incr renamed
+  }
+}
+puts "CLOSE: $renamed instances renamed apart from their nets"
 write_db $close_out
 
 # RESULT
