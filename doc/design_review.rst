@@ -393,13 +393,13 @@ the won and drop flops left without reset.
    * - EA-R7
      - The revision counts about 285 cells on the netlist before placement, with 15 cells of margin for legalization, repair buffers and the fixes above.
      - minor
-     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells. The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select. The compare cannot get cheaper and stay exact (specification, ECO A revision, compare form). No base compare takes its operands, and nothing bounds the distance between the match time and the tick, so a compare of fewer than 48 bits is wrong for some fill that the interface allows. On ``close.odb``, after the patch stage's repair steps, ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` fails with 945 (676 added, 254 removed, 9 resized, 6 moved), against 831 without repair on ``eco.odb``. The compare registered in k+1 gave 1,379 (833 added, 542 removed, 4 moved), because the search then copied the cones of 57 endpoints instead of 9, so it is not taken. On a copy of the database with the finish stage's instance names, the sign-off ``equiv`` and ``rtl`` checks prove it equal to the patched netlist and RTL (6 of 6 items each, with scan held off). The stage's own names fail ``equiv``, because the instance ``scan_enable_0_0`` shares its name with a net.
-     - the patch stage with repair and ``check-eco-size-eco_a`` on ``close.odb``, for the compare in k+2 and in k+1; sign-off ``equiv`` and ``rtl`` on a configuration copy that names a renamed copy of ``eco_placed.odb``; the ``race`` run's cases of wide match times, which fail on a copy of the patch with a compare of the low 40 bits (at 2^40 and at 2^47 - 1 on both sides of the tick), and of a fill that waits in a lane; the patched bench, twelve runs
+     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells. The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select. The compare cannot get cheaper and stay exact (specification, ECO A revision, compare form). No base compare takes its operands, and nothing bounds the distance between the match time and the tick, so a compare of fewer than 48 bits is wrong for some fill that the interface allows. On ``close.odb``, after the patch stage's repair steps, ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` fails with 945 (676 added, 254 removed, 9 resized, 6 moved), against 831 without repair on ``eco.odb``. The compare registered in k+1 gave 1,379 (833 added, 542 removed, 4 moved), because the search then copied the cones of 57 endpoints instead of 9, so it is not taken. On a copy of the database with the finish stage's instance names, the sign-off ``equiv`` and ``rtl`` checks prove it equal to the patched netlist and RTL (6 of 6 items each, with scan held off). The stage's own names fail ``equiv``, because the instance ``scan_enable_0_0`` shares its name with a net. A fourth form registers the compare in k+1 for each lane (``tick_ok``, from ``confirm_word`` and the match time that the lane will hold), with every outcome unchanged and an assertion in the lock table that checks both flops against the direct compare at every confirm (it fails on a copy that compares the lanes' present match times, in ``race`` and ``workload``). It is kept as ``eco/trials/eco_a_registered_compare.patch`` and not taken. Each lane's next match time depends on the changed grant and has no base net, so the cones of the two compares rebuild the head select of each lane (611 cells), and the patch-point search leaves 245 endpoints unexplained after five rounds, so 257 endpoints take copied cones. The stage added 2,868 cells and removed 2,064, and its incremental global route stopped with a segmentation fault in ``grt::GlobalRouter::updateDirtyRoutes`` on 4,678 nets. Written by a copy of the stage without that global route, the database counts 4,941 instances (2,736 added, 2,182 removed, 23 moved) and passes the sign-off ``equiv`` and ``rtl`` checks (6 of 6 items each, scan held off). A trial that turns each copied buffer into a wire saves 102 cells and loses 112 ps of setup, so it is not taken either.
+     - the patch stage with repair and ``check-eco-size-eco_a`` on ``close.odb``, for the compare in k+2 and in k+1; sign-off ``equiv`` and ``rtl`` on a configuration copy that names a renamed copy of ``eco_placed.odb``; the ``race`` run's cases of wide match times, which fail on a copy of the patch with a compare of the low 40 bits (at 2^40 and at 2^47 - 1 on both sides of the tick), and of a fill that waits in a lane; the patched bench, twelve runs; for the registered form, the patch stage on ``close.odb``, a copy of it without the global route, ``check-eco-size-eco_a`` and sign-off ``equiv`` and ``rtl`` on that copy's database, the ``tick_ok`` assertion and the patched bench, twelve runs
    * - EA-R8
      - The gated confirm path from the lock table to the crossbar confirm registers (110 to 130 um) and the transmit register has no timing budget at SS.
      - minor
-     - Open. The worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries). On ``close.odb`` the patched database misses setup at SS by 1,364.1 ps on placement parasitics before repair, the worst at ``stat_expired[31]_reg/D`` behind the gated confirm. The repair steps end within 10 minutes without completing. ``repair_design`` mends one slew net, setup repair stops in its first pass on GRT-0703 (a net without a route segment at a pin, under the incremental global route) and hold repair stops on RSZ-3009. At the reconnected pins they leave -1,049.5 ps (``u_lock_table.cm_entry_valid[3]_reg/D``) and -1,017.9 ps at ``stat_expired[31]_reg/D``. With the compare registered in k+1 the same steps leave -496.0 ps, but that form is not taken (EA-R7). No completed repair exists.
-     - OpenSTA at SS without wires; the patch stage on ``close.odb`` for the compare in k+2 and in k+1
+     - Open. The worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries). On ``close.odb`` the patched database misses setup at SS by 1,364.1 ps on placement parasitics before repair, the worst at ``stat_expired[31]_reg/D`` behind the gated confirm. The repair steps end within 10 minutes without completing. ``repair_design`` mends one slew net, setup repair stops in its first pass on GRT-0703 (a net without a route segment at a pin, under the incremental global route) and hold repair stops on RSZ-3009. At the reconnected pins they leave -1,049.5 ps (``u_lock_table.cm_entry_valid[3]_reg/D``) and -1,017.9 ps at ``stat_expired[31]_reg/D``. With the compare registered in k+1 the same steps leave -496.0 ps, but that form is not taken (EA-R7). With the compare registered in k+1 for each lane (``eco/trials/eco_a_registered_compare.patch``, EA-R7), the compare leaves the confirm paths, but the copied next-lane logic becomes the worst path: -2,509.1 ps at ``u_lock_table.tick_ok[1]_reg/D`` before repair, and after repair steps that stop on RSZ-3006, ODB-0370 and RSZ-3009, -2,325.2 ps there, -2,006.6 ps at ``gr_event[102]_reg/D`` and -799.1 ps at ``stat_expired[31]_reg/D``. No completed repair exists.
+     - OpenSTA at SS without wires; the patch stage on ``close.odb`` for the compare in k+2, in k+1, and registered in k+1 for each lane
    * - EA-R9
      - The cycle in which a dead commit returns its credit, and the count when ``exp_credit`` and an internal return meet, are assumed, not stated.
      - minor

@@ -501,6 +501,11 @@ Routing and GDS
   left to sign-off. The setup floor is judged with ``constraints/flow.sdc``,
   in which ``test_mode`` is free, so its worst path (-63.2 ps from
   ``test_mode``) is one that sign-off's modes hold constant.
+- The scan-enable buffers carry the names of the nets that they drive, which
+  Verilog does not allow. The closing stage renames them with ``_buffer``
+  before it writes ``close.odb``, because each ECO revision starts there and
+  its frozen check reads that database as a netlist (in r24 it could not).
+  The finish stage renames any that are left.
 - Filler cells are placed last. They add only M1 rails, which the grid
   already has.
 - The GDS is written by KLayout from ``$PYTHON_EXE``. It reads the DEF with
@@ -720,7 +725,7 @@ Instance count
 ~~~~~~~~~~~~~~
 
 ``make check-eco-size-REV`` compares the ECO database with the base
-``eco.odb``, where the ECO started. The ECO database is ``final.odb``, or
+``close.odb``, where the ECO started. The ECO database is ``final.odb``, or
 ``eco_placed.odb`` with ``ECO_SIZE_STAGE=eco_placed``.
 ``flow/checks/eco_instances.tcl`` lists the instances of each database, and
 ``flow/checks/eco_size.tcl`` sorts every difference into one class.
@@ -740,7 +745,7 @@ Instance count
      - in both, with the same master at another location or orientation
 
 Fillers are left out, because they are placed last over the whole core. An
-instance that finishing renamed with ``_buffer`` is matched with its base
+instance that the closing or finish stage renamed with ``_buffer`` is matched with its base
 name. The check fails above 300 instances in all four classes together, and
 also on a database that is missing or unreadable or a line that it cannot
 parse. ``make check-eco-size-fails`` moves 200 ``NAND2`` cells by one site
@@ -1165,6 +1170,71 @@ in a lane before the confirm and on the older fill in lane 1.
 Not run: repair to its end, the route and sign-off of either database, the
 sign-off ``equiv`` and ``rtl`` checks on the k+1 form, and a search that
 gives the k+1 form the points of the k+2 form.
+
+ECO A with the registered compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fourth form of ECO A registers the compare of each lane in k+1 (the
+specification's ECO A revision, *Registered compare, not taken*). Its patch
+is ``eco/trials/eco_a_registered_compare.patch``, which takes the place of
+``eco/eco_a.patch`` for a trial. We ran
+``make build/bletilla_gts_eco_a/eco_placed.odb`` on ``close.odb`` with the
+base netlist as ``ECO_BASE_SYNTH`` and ``ECO_THREADS=3``. The changed-register
+step took 644 s at 3.6 GB and gave 87 points and 257 endpoints with a
+copied cone. The patch stage stopped in the incremental global route:
+
+.. code-block:: text
+
+   ECO: 2868 cells added, 87 patch points, 252 register and macro pins reconnected
+   ECO: 2064 dead cells removed
+   ECO: repair_design stopped: RSZ-3006
+   ECO: repair_timing stopped: ODB-0370
+   ECO: repair_timing stopped: RSZ-3009
+   ECO: 4678 nets to route again
+   2# grt::GlobalRouter::updateDirtyRoutes(bool) in /usr/local/bin/openroad.bin
+   Command terminated by signal 11
+
+The added cells by source, counted from the patch file (2,863 in all, where
+the stage counts 2,868):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Cells
+   * - cones of the two ``tick_ok`` flops (compares and each lane's head select)
+     - 611
+   * - cones of the other 253 endpoints that the search left
+     - 1,824
+   * - new values of the 87 patch points
+     - 373
+   * - won-lane and drop flops' cones
+     - 8
+   * - gates of the point forms, inverters for a point's phase
+     - 22, 25
+
+Of these, 281 are inverters and 102 copied buffers. A trial copy of the
+stage that turns each copied buffer into a wire added 2,766 cells, left the
+worst setup slack 112 ps worse after the repair steps and stopped in global
+route in the same place, so the stage keeps its buffers.
+
+A copy of ``flow/eco_a.tcl`` without ``eco_route_changed`` (not kept)
+wrote the database in 234 s at 3.6 GB, with the same cells and repair stops.
+On it, ``check-eco-size-eco_a`` gives
+
+.. code-block:: text
+
+   ECO_SIZE: added     2736
+   ECO_SIZE: removed   2182
+   ECO_SIZE: resized      0
+   ECO_SIZE: moved       23
+   ECO_SIZE FAIL: 4941 instances added, removed, resized or moved, above 300
+
+and the sign-off ``equiv`` and ``rtl`` checks, on a configuration copy that
+names it, pass with 6 of 6 items each (52 s and 350 s, with scan held off).
+
+Not run: the incremental global route to its end, repair past the stops
+above, and anything after the patch stage.
 
 Hand-off views
 --------------

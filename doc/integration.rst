@@ -186,7 +186,7 @@ estimate.
 
 The base views are built from the r23 final database, whose sign-off run
 is open on the throughput goals alone, and the ECO B views from the r24
-final database. ECO A has no final database, because it does not fit the
+final database, whose r25 sign-off run is also open on those goals alone. ECO A has no final database, because it does not fit the
 ECO limit of 300 instances.
 
 Closing congestion and the lock loop

@@ -1381,6 +1381,21 @@ revision therefore keeps the compare in k+2, since the instance count is the
 limit that it misses by most. The third form stays the first choice for the
 timing of the confirm paths once the search gives the same points for it.
 
+Registered compare, not taken. A fourth form computes the compare of each
+lane in k+1 and registers it (``tick_ok[r]``), with the inverted sign of
+``confirm_word.tick`` minus the match time that lane r will hold in k+2. The
+confirm register loads ``confirm_word`` on the edge after
+``confirm_pending``, and each lane loads the arbiter's head select or holds,
+so in k+2 the flop equals the direct compare in every cycle, and the drop
+selects one of the two flops. An assertion in the lock table checks both
+flops against the direct compare at every confirm. The form is exact and
+takes the compare off the confirm paths, but the lane's next match time
+depends on the changed grant and has no base net, so the ECO rebuilds each
+lane's head select and the patch-point search copies the cones of 257
+endpoints. It counted 4,941 instances on ``close.odb`` with setup at SS
+missed by 2,325 ps after repair, so the revision keeps the compare in k+2.
+The patch is kept as ``eco/trials/eco_a_registered_compare.patch``.
+
 One synthesis of the patched RTL with the flow's own script gave these counts
 against the base netlist of the same sources. The net difference is far below
 the estimate, because ABC maps the logic around the change differently, so it

@@ -234,3 +234,12 @@ logic grey, macros white.
      - 0 (six iterations)
      - 23 instances changed against the base
      - ``r24_eco_b_routed.rst``
+   * - r25
+     - the closing stage again with its instance renaming (final DEF as r23's), the ECO B patch stage on the renamed ``close.odb`` (as r24's but for names), then ECO B's sign-off run on the r24 final database
+     - met at sign-off, +3.4 ps
+     - 0
+     - +3.8 ps at sign-off
+     - 0
+     - 0 (the wires of r24)
+     - 23 instances changed against the base
+     - ``r25_eco_b_signoff.rst``

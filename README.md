@@ -17,7 +17,9 @@ the new closing stage, finish and GDS on them with `make gds THREADS=8`, and
 then the sign-off run with `--record` (the r23 record says why and how). Its
 RTL is that of this commit. The sign-off run ended in SIGNOFF OPEN with 27
 checks passed: only the goals are open, on their pending rows. The routed
-pictures are of r22, whose wires r23 keeps.
+pictures are of r22, whose wires r23 keeps. In r25 the closing stage,
+which now renames instances that carry a net's name, ran again at c048c4e
+and gave a final DEF equal to r23's byte for byte.
 
 The RTL was frozen at 7290e38 and changed in 3ea6942 (a lost queue
 reservation found by the bench run `collide`) and in one later merge: the
@@ -64,14 +66,17 @@ RTL, finds the base nets where the function first differs (patch points),
 re-drives them with a few gates proved in ABC, joins new flops to clock
 leaves and chains, and routes globally.
 
-- ECO B (run r24) is routed on the r23 base `close.odb`: 23 instances (21
-  added, 2 spare tie cells removed), within the limit of 300. Its route from
-  the guides took 64 min at 39.2 GB with 0 violations, and its closing stage
-  needed no swap. Scan shift passes on eight chains, and its hand-off views
-  are built. Its sign-off run ended in SIGNOFF FAIL with 27 checks passed and
-  the goals open: the frozen check could not read the start database,
-  where a scan-enable buffer still has the name of a net, which the base
-  renames only at finish (r24 record).
+- ECO B is routed on the base `close.odb` (r24) and its sign-off run reads
+  SIGNOFF OPEN with 28 checks passed and only the goals open, the base's
+  throughput misses (r25). It changes 23 instances (21 added, 2 spare tie
+  cells removed), within the limit of 300. Its route from the guides took
+  64 min at 39.2 GB with 0 violations, and its closing stage needed no
+  swap. Setup at SS is met by 3.4 ps and hold at FF by 3.8 ps. Scan shift
+  passes on eight chains, and its hand-off views are built. In r24 the
+  frozen check could not read the start database, where a scan-enable
+  buffer had the name of a net. The closing stage now renames such
+  instances, and r25 judged the r24 final database against the renamed
+  start (the r25 record gives why the route was not repeated first).
 - ECO A does not fit: 945 instances on the base `close.odb` after the
   patch stage's repair steps (676 added, 254 removed, 9 resized, 6 moved),
   most of them the copy of the drop condition with its 48-bit compare of
@@ -80,9 +85,13 @@ leaves and chains, and routes globally.
   a configuration copy that names it. Setup at SS is -1,364 ps on placement
   parasitics before repair and -1,049 ps after repair steps that stopped on
   router and resizer errors (EA-R7 and EA-R8 in `doc/design_review.rst`).
+  A fourth form, with the compare registered one cycle ahead for each lane
+  (`eco/trials/eco_a_registered_compare.patch`), is exact but counted
+  4,941 instances and missed setup by 2,325 ps, so it is not taken.
 
 The base's hand-off views were built from the r23 final database and ECO
-B's from the r24 final database. ECO A has none.
+B's from the r24 final database, whose r25 sign-off run reads SIGNOFF OPEN.
+ECO A has none.
 
 ## What is open
 
@@ -115,7 +124,7 @@ misses outside the sign-off runs, so they have no pending row
 `fix/session_close.patch` for the next base revision, not in the routed RTL.
 
 `runs/signoff.csv` holds the figures of the r23 sign-off run of the base and
-the r24 run of ECO B (written by `signoff run --record`).
+the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
 
 ## Use
 
