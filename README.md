@@ -95,7 +95,8 @@ ECO A has none.
 
 ## What is open
 
-Each sign-off miss is listed with its figure in `signoff/pending`:
+These items are open. The sign-off misses among them have rows with their
+figures in `signoff/pending`:
 
 - throughput: the workload and several per-command rates and the cascade
   bounds miss, because each bank's list engine runs one operation at a time.
@@ -112,8 +113,9 @@ Each sign-off miss is listed with its figure in `signoff/pending`:
   not been reviewed, timed or laid out;
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
-- ECO A's size and timing, so it has no route, sign-off run or hand-off
-  views, and there is no release 1.0;
+- ECO A's size and timing, with four forms of its compare tried (EA-R7 and
+  EA-R8 in `doc/design_review.rst`), so it has no route, sign-off run or
+  hand-off views, and there is no release 1.0;
 - `make signoff` as one command from a clean checkout, which on this
   machine takes about 3 h to the closed base, 1.5 h of sign-off and about
   2.5 h for each ECO revision.
