@@ -61,6 +61,22 @@ What is open or not run
 
 - The goals are ECO B's pending rows, the base's throughput misses, since
   ECO B does not change the list engine.
-- The ECO B route was not repeated before the sign-off run. It was started
-  afterwards from the renamed ``eco_placed.odb``, to compare its final DEF
-  with r24's (see below).
+- The ECO B route was not repeated before the sign-off run.
+
+The route after the sign-off run
+--------------------------------
+
+The route stage, closing stage, finish and GDS were then run again from the
+renamed ``eco_placed.odb`` with ``make ECO_ROUTE=1 THREADS=14 ECO_THREADS=8``,
+the thread counts of r24. The router gave the same violation counts in every
+iteration (41,820, 6,765, 4,996, 126, 3 and 0), took 60 min at a peak of
+39.2 GB, and the closing stage made no swap (hold +3.79 ps). The final DEF
+equals r24's byte for byte, so the database that the sign-off run judged is
+the one that the committed flow builds. The extracted SPEF differs from
+r24's in its header date and in the 687 renamed instances. The sign-off run
+was not repeated on the rebuilt database.
+
+On the rebuilt final database the hand-off views of ECO B were built again,
+scan shift passes on eight chains (lengths 2,315 to 2,320 and 179),
+``check-eco-size-eco_b`` counts 23 instances, and the pin order of both
+hand-off LEFs passes (596 pins).

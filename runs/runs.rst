@@ -235,7 +235,7 @@ logic grey, macros white.
      - 23 instances changed against the base
      - ``r24_eco_b_routed.rst``
    * - r25
-     - the closing stage again with its instance renaming (final DEF as r23's), the ECO B patch stage on the renamed ``close.odb`` (as r24's but for names), then ECO B's sign-off run on the r24 final database
+     - the closing stage again with its instance renaming (final DEF as r23's), the ECO B patch stage on the renamed ``close.odb`` (as r24's but for names), then ECO B's sign-off run on the r24 final database, and the ECO B route, closing stage and finish again, whose final DEF equals r24's
      - met at sign-off, +3.4 ps
      - 0
      - +3.8 ps at sign-off

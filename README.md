@@ -76,7 +76,8 @@ leaves and chains, and routes globally.
   frozen check could not read the start database, where a scan-enable
   buffer had the name of a net. The closing stage now renames such
   instances, and r25 judged the r24 final database against the renamed
-  start (the r25 record gives why the route was not repeated first).
+  start. The ECO B route, closing stage and finish, run again on the
+  renamed start, gave a final DEF equal to r24's byte for byte (r25 record).
 - ECO A does not fit: 945 instances on the base `close.odb` after the
   patch stage's repair steps (676 added, 254 removed, 9 resized, 6 moved),
   most of them the copy of the drop condition with its 48-bit compare of
