@@ -89,6 +89,30 @@ $(FIX_DIR)/bench/bench: $(FIX_SRC)/applied $(DEPTH_DIR)/icg.sv
 bench-fix-session: $(FIX_DIR)/bench/bench
 	$(call run_bench,$(FIX_DIR)/bench,late_arms $(BENCH_RUNS))
 
+# FAR ARMS FIX
+# The walker fix for the next base revision, a patch of the same form as the
+# session close fix, applied to its own copy in build/fix_far_arms/src.
+FAR_DIR   := build/fix_far_arms
+FAR_SRC   := $(FAR_DIR)/src
+FAR_PATCH := fix/far_arms.patch
+
+$(FAR_SRC)/applied: $(FAR_PATCH) $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH)
+	rm -rf $(FAR_SRC) && mkdir -p $(FAR_SRC)
+	cp -r rtl tb model $(FAR_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(FAR_SRC) < $(FAR_PATCH) > $(FAR_DIR)/patch.log 2>&1 || \
+	  { cat $(FAR_DIR)/patch.log; exit 1; }
+	touch $@
+
+$(FAR_DIR)/bench/bench: $(FAR_SRC)/applied $(DEPTH_DIR)/icg.sv
+	verilator $(BENCH_FLAGS) --Mdir $(FAR_DIR)/bench -o bench \
+	  $(addprefix $(FAR_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
+	  $(addprefix $(FAR_SRC)/,$(DEPTH_BENCH)) > $(FAR_DIR)/bench.log
+
+.PHONY: bench-fix-far-arms
+
+bench-fix-far-arms: $(FAR_DIR)/bench/bench
+	$(call run_bench,$(FAR_DIR)/bench,far_arms $(BENCH_RUNS))
+
 # LIST ENGINE FIX
 # The list engine for the next base revision is a patch of the same form as
 # the session close fix, applied to its own copy in build/fix_engine/src.
