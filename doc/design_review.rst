@@ -436,15 +436,83 @@ Found while fixing the findings above, and not fixed:
   placements and one pop insertion. With the count standing still there is
   no bound.
 
-  Not fixed. Counting queued placements in ``insert_busy`` would deadlock,
-  because banks start no placement while the hold is up. We expect a fix in
-  which each bank reports a queued placement whose slot is at or before the
-  walker's, and the walker drops its hold and looks at the slot again while
-  any bank reports one, but it was not tried. It needs a slot compare for
-  each of the five link queue entries of every bank and a change to the
-  walker, which is more than a small change. The ECO A case for the reused
-  queue index arms its orders in the same order, so it may pass without the
-  commit that it means to drop.
+  Not fixed in this revision. Counting queued placements in ``insert_busy``
+  would deadlock, because banks start no placement while the hold is up.
+  The ECO A case for the reused queue index arms its orders in the same
+  order, so it may pass without the commit that it means to drop.
+
+  The fix for the next base revision is ``fix/far_arms.patch``, which is not
+  in the routed RTL. Each bank registers ``place_overdue`` while its link
+  queue holds a live time placement whose slot lies before ``now_slot``. In
+  ``START`` at level 0 the walker keeps ``walker_hold`` low while any bank
+  reports one, and raises it again and looks at the slot once none does. The
+  order is then placed before the walker moves on, into a slot that is
+  already due, and drained from it. This cannot deadlock, because a bank
+  starts no pop while a placement is queued, so with the hold low the
+  overdue placement starts after the placements queued ahead of it.
+
+  The compare is made against ``now_slot`` and not against the walker's
+  slot. With the walker's slot an order due one slot later is missed: the
+  walker finds slots 62 and 63 empty, moves to slot 64 and waits there, and
+  the order is placed into slot 64. The ``far_arms`` run now arms the due
+  order in the present slot and in the next one. A copy of the patch that
+  compares with ``<= walker_slot`` passes the first case in 42 cycles and
+  fails the second (not within 4,000 cycles).
+
+  ``make -f tb/depth.mk bench-fix-far-arms`` runs ``far_arms`` and the twelve
+  sign-off bench runs on the patched copy, and all 13 pass. With an empty
+  patch the same target fails on ``far_arms`` and passes the twelve. The
+  column for this revision below comes from the patched bench on the frozen
+  RTL, where both cases of the count standing still fail.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run
+       - This revision
+       - With the patch
+     * - ``far_arms``, count standing still, due tick in the present slot
+       - not within 4,000 cycles
+       - 42 cycles after the step
+     * - ``far_arms``, count standing still, due tick in the next slot
+       - not within 4,000 cycles
+       - 54 cycles
+     * - ``far_arms``, count running
+       - 51 cycles, 39 ticks after the slot end
+       - 51 cycles, 39 ticks after the slot end
+     * - ``workload``, events and expiries a cycle
+       - 1.355 and 0.327
+       - 1.344 and 0.332
+     * - ``workload``, lock peak
+       - 12
+       - 11
+     * - ``reset_both``, events accepted in 11,742 cycles
+       - 1,518
+       - 2,175
+
+  The other runs give the same figures, and only ``session`` ends in fewer
+  cycles (38,567 against 38,751). Without the patch the order of the running
+  part is placed into the walker's slot 20 cycles after the step, when the
+  time has already passed the end of that slot, so this part does not tell
+  the two revisions apart. In ``reset_both`` the slots can be shorter than
+  the lower bound of 16 cycles, so most queued placements are overdue, and
+  we expect that the walker now lets more of them through.
+
+  The patch adds 40 compares of 44 bits (five queue entries in each of eight
+  banks), 8 flops and one term of the walker's hold. We estimate about 110
+  cells for each compare, so about 4,500 cells, or 5% of the 88,856 logic
+  cells. It has not been synthesized or timed. ``now_slot`` reaches every
+  bank unregistered, as ``walker_slot`` reaches the bank's due compare.
+
+  Weaknesses that remain with the patch:
+
+  - An overdue order that reaches its link queue only after the walker has
+    moved to ``now_slot`` is placed into the walker's slot and leaves once
+    the time passes that slot, as before. With the count standing still it
+    does not leave. This was found by reading the RTL and was not run.
+  - While a bank reports, the walker stays at its slot, so a steady stream
+    of arms with ticks already past keeps later slots waiting for as long as
+    it lasts. This was not run.
 
   The run is not a sign-off run and no sign-off check judges it, so it
   stays listed here and in the README rather than among the pending rows.

@@ -125,6 +125,9 @@ The bench runs `far_arms` and `late_arms` fail on this RTL and are listed
 misses outside the sign-off runs, so they have no pending row
 (`doc/design_review.rst`). The fix for `late_arms` (EB-3) is the patch
 `fix/session_close.patch` for the next base revision, not in the routed RTL.
+The fix for `far_arms` is `fix/far_arms.patch`, in which the walker keeps
+its hold low while a bank still queues a placement whose slot has passed. It
+is also for the next base revision and not in the routed RTL.
 
 `runs/signoff.csv` holds the figures of the r23 sign-off run of the base and
 the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
@@ -152,6 +155,7 @@ runs under jemalloc from Debian's `libjemalloc2`.
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
 | `make -f tb/depth.mk bench-misses` | the listed misses `far_arms` and `late_arms`, which fail on this RTL |
 | `make -f tb/depth.mk bench-fix-session` | `late_arms` and the twelve runs on a copy of the sources with `fix/session_close.patch` applied |
+| `make -f tb/depth.mk bench-fix-far-arms` | `far_arms` and the twelve runs on a copy of the sources with `fix/far_arms.patch` applied |
 
 `build/` should be a link to a folder outside the checkout.
 
