@@ -499,10 +499,20 @@ Found while fixing the findings above, and not fixed:
   we expect that the walker now lets more of them through.
 
   The patch adds 40 compares of 44 bits (five queue entries in each of eight
-  banks), 8 flops and one term of the walker's hold. We estimate about 110
-  cells for each compare, so about 4,500 cells, or 5% of the 88,856 logic
-  cells. It has not been synthesized or timed. ``now_slot`` reaches every
-  bank unregistered, as ``walker_slot`` reaches the bank's due compare.
+  banks), 8 flops and one term of the walker's hold. One bank's report logic
+  synthesized alone, with the flow's ABC mapping in LVT at SS and the queue
+  entries as inputs, maps to 678 cells, one of them a flop and 10 of them
+  buffers. We therefore estimate about 5,400 cells for the eight banks, or
+  6% of the 88,856 logic cells, a little less where the inverters of
+  ``now_slot`` are shared. The patched copy has not been synthesized or
+  timed. ``now_slot`` reaches every bank unregistered, as ``walker_slot``
+  reaches the bank's due compare.
+
+  The patch applies on top of the list engine patch, and the two together
+  pass ``far_arms`` and the twelve runs, with 1.380 events and 0.408
+  expiries a cycle in ``workload``. Its port hunks in the bank and the link
+  engine meet those of the session close patch, so when both are taken one
+  of them must be generated again on the other.
 
   Weaknesses that remain with the patch:
 
