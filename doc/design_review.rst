@@ -462,8 +462,8 @@ Found while fixing the findings above, and not fixed:
   ``make -f tb/depth.mk bench-fix-far-arms`` runs ``far_arms`` and the twelve
   sign-off bench runs on the patched copy, and all 13 pass. With an empty
   patch the same target fails on ``far_arms`` and passes the twelve. The
-  column for this revision below comes from the patched bench on the frozen
-  RTL, where both cases of the count standing still fail.
+  ``far_arms`` rows for this revision below come from the patched bench on
+  the frozen RTL, where both cases of the count standing still fail.
 
   .. list-table::
      :header-rows: 1
