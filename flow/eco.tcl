@@ -23,11 +23,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# WIRES
+# Every signal wire is removed before repair, since the design is routed
+# again from its guides. Removed after repair, in the same loop,
+# dbWire_destroy stopped twice with a segmentation fault in r26, so the wires
+# go before any cell is added, moved or resized.
+global_route -start_incremental
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+
 # REPAIR
 # One TIEHI cell drove 101 pins over the whole die (the set pins of the
 # synchronizers among them), with 4 ns of slew, so each tie load gets its own
 # cell first.
-global_route -start_incremental
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_design -slew_margin 20 -cap_margin 10
@@ -67,24 +82,15 @@ foreach inst $locked {
 }
 
 # NETS TO ROUTE AGAIN
-# Every signal wire is removed and the design is routed again from its
-# guides. An incremental detailed route over the routed database held the
-# existing wires in every routing window and was killed for memory at 49 GB
-# (r20), where a route from guides alone peaks at 38 GB (r21).
+# The design is routed again from its guides. An incremental detailed route
+# over the routed database held the existing wires in every routing window
+# and was killed for memory at 49 GB (r20), where a route from guides alone
+# peaks at 38 GB (r21).
 set changed_nets 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   incr changed_nets [llength [$inst getITerms]]
-}
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
 }
 puts "ECO: $changed_nets pins on changed cells, wires of $cleared nets removed"
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
