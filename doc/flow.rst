@@ -472,11 +472,16 @@ Routing and GDS
   as it goes.
 - The kit has no diode cell, so antenna violations are mended with jumpers
   and routed again, at most three times.
-- The ECO stage extracts the routed parasitics, repairs slew, setup and hold,
-  and moves only new and resized cells. It then routes the changed nets
-  globally, removes every signal wire and routes the whole design again from
+- The ECO stage extracts the routed parasitics, removes every signal wire,
+  repairs slew, setup and hold, and moves only new and resized cells. It then
+  routes the changed nets globally and routes the whole design again from
   the guides, because a detailed route over the routed database did not fit
-  in memory (r20). Setup is repaired to a 10 ps margin and hold to 5 ps,
+  in memory (r20). The wires go once the incremental global route has
+  started and before any repair. Removed after repair, as up to r25, the
+  same loop stopped twice on the r26 routed database with a segmentation
+  fault in ``dbWire_destroy``, on a net whose wire could be removed from the
+  routed database before repair. The repair reads its parasitics from the
+  SPEF, and in r26 it gave the same figures in either order. Setup is repaired to a 10 ps margin and hold to 5 ps,
   with 15 ps more hold uncertainty at the 28 macro clock pins for this
   repair alone. Sign-off read setup 5.7 ps and hold 12.5 ps worse than this
   stage's extraction in r21, and the hold gap was seen only at the macros'
