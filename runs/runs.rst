@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The sign-off figures of the latest whole run (r23) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
+Each row is a run that decided something. The sign-off figures of the latest whole run (r26) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. From r12 on, the
@@ -243,3 +243,12 @@ logic grey, macros white.
      - 0 (the wires of r24)
      - 23 instances changed against the base
      - ``r25_eco_b_signoff.rst``
+   * - r26
+     - the base from a clean checkout with ``make signoff`` (base only), the ECO stage again after its wire removal moved ahead of repair, finish, GDS, sign-off run, hand-off views and own checks
+     - met at sign-off, +7.5 ps
+     - 0
+     - +3.9 ps at sign-off
+     - 0
+     - 0 (four iterations, and six in the ECO stage's route)
+     - 25,942 (design area after the ECO stage)
+     - ``r26_clean_checkout_base.rst``
