@@ -12,8 +12,8 @@ The run
 
 ``make signoff THREADS=14 SIGNOFF_REVS= HANDOFF_REVS=base`` was started with
 an empty ``HOME`` on a fresh clone of b528dbb. ``SIGNOFF_REVS=`` leaves out
-the two ECO revisions, whose routes cannot run beside the base's within a
-working session on this machine, and ``HANDOFF_REVS=base`` builds the base's
+the two ECO revisions, which would add about 6 h of routes and sign-off
+runs, and ``HANDOFF_REVS=base`` builds the base's
 hand-off views alone.
 
 .. list-table::

@@ -120,9 +120,9 @@ figures in `signoff/pending`:
   hand-off views, and there is no release 1.0;
 - `make signoff` as one command from a clean checkout for all three
   revisions. On this machine it takes about 3 h to the closed base, 1.5 h
-  of sign-off and about 2.5 h for each ECO revision, longer than a working
-  session, and the detailed routes (about 40 GB) cannot run beside a
-  sign-off run. r26 ran the base part from a clean checkout, with one
+  of sign-off and about 2.5 h for each ECO revision, about 10 to 11 h in
+  all, because the detailed routes (about 40 GB) cannot run beside a
+  sign-off run and so run one after another. r26 ran the base part from a clean checkout, with one
   restart of the ECO stage after its fix.
 
 The bench runs `far_arms` and `late_arms` fail on this RTL and are listed
