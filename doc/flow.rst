@@ -1176,6 +1176,42 @@ Not run: repair to its end, the route and sign-off of either database, the
 sign-off ``equiv`` and ``rtl`` checks on the k+1 form, and a search that
 gives the k+1 form the points of the k+2 form.
 
+Repair without the incremental global route. To test the reading above that
+setup repair stops because of the incremental global route, a probe ran the
+patch stage's steps on the same ``close.odb`` (that of r23 and r26) in the
+order of ``flow/eco_a.tcl``, with the k+2 patch, but without
+``global_route -start_incremental`` and without the route after repair
+(one thread, 28 minutes, 2.9 GB). GRT-0703 did not occur. Repair still
+stopped, on RSZ-3006 in setup repair (a buffer before loads that the
+do-not-touch marking holds) and on RSZ-3009 in hold repair, as in the k+1
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before repair
+     - after the repair steps
+   * - worst setup at SS (placement parasitics)
+     - -1,364.1 ps at ``stat_expired[31]_reg/D``
+     - -1,145.3 ps at ``u_lock_table.cm_entry_valid[3]_reg/D``
+   * - total negative setup slack
+     - -223.7 ns
+     - -113.2 ns
+   * - new cells of the stage
+     - 626
+     - 768
+
+The worst path before repair runs from ``gr_event[70]_reg`` through four
+base gates and about twenty gates of the patch to the statistics counter.
+After repair, the worst path holds 75 ``BUFx2`` cells in series from the
+setup repair's rebuffering, between a base gate and three gates of the
+patch, which add about 1.6 ns to a path that was not the worst before. So
+the incremental global route is not the only thing that stops the repair:
+the do-not-touch marking of every untouched cell and net leaves it few
+moves, and the moves that it makes can make a path worse. The probe's
+script is not kept, and its database was not routed or counted.
+
 ECO A with the registered compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -141,7 +141,12 @@ the r24 and r25 runs of ECO B on the same database (written by `signoff run --re
 The tools are those installed on the build machine: Yosys with `read_slang`,
 OpenROAD, Verilator, KLayout's Python module, and the sign-off command
 `signoff`, which the project needs and does not contain. The detailed router
-runs under jemalloc from Debian's `libjemalloc2`.
+runs under jemalloc from Debian's `libjemalloc2`. The flow finds the ASAP7
+platform under `$FLOW_HOME/platforms/asap7` and runs KLayout's Python module
+with `$PYTHON_EXE`; both come from the environment (`/opt/orfs/flow` and
+`/opt/eda/bin/python3` on the build machine, which `.ci/run` sets when they
+are unset). Without `FLOW_HOME`, synthesis stops at once on the missing
+variable.
 
 | Command | What it does |
 | --- | --- |
