@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The sign-off figures of the latest whole run (r26) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
+Each row is a run that decided something. The sign-off figures of the latest whole run (r27) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. From r12 on, the
@@ -252,3 +252,12 @@ logic grey, macros white.
      - 0 (four iterations, and six in the ECO stage's route)
      - 25,942 (design area after the ECO stage)
      - ``r26_clean_checkout_base.rst``
+   * - r27
+     - the base from a clean checkout with ``make signoff`` (base only) as one uninterrupted command: synthesis to GDS, sign-off run, hand-off views and own checks
+     - met at sign-off, +7.5 ps
+     - 0
+     - +3.9 ps at sign-off
+     - 0
+     - 0 (five iterations, and five in the ECO stage's route)
+     - 25,942 (design area after the ECO stage)
+     - ``r27_one_command_base.rst``

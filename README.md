@@ -11,16 +11,18 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 ![Routed layout, M2 to M7](runs/bletilla_gts_routed.png)
 
 The design is not signed off, and there is no release yet. The layout and
-sign-off figures of the base come from run r26, a build from an empty
-`build/` with `make signoff THREADS=14 SIGNOFF_REVS= HANDOFF_REVS=base` on a
-clean checkout of b528dbb. Its ECO stage stopped twice with a segmentation
-fault while it removed the wires, so 6053f51 moved that step ahead of the
-repair, and the build went on from the routed database at that commit. Every
-stage gave the figures of r21 to r23, and the final DEF equals r23's byte for
-byte (the r26 record). The sign-off run ended as in r23, in SIGNOFF OPEN
+sign-off figures of the base come from run r27: `make signoff THREADS=14
+SIGNOFF_REVS= HANDOFF_REVS=base` as one uninterrupted command from an empty
+`build/` on a clean checkout of 8a23f6b, with an empty `HOME` (5 h 9 min,
+41.5 GB resident at its peak, in the ECO stage's route). It left out the two
+ECO revisions, whose routes and sign-off runs would add about 6 h. Every
+stage gave the figures of r26, and the final DEF equals r23's byte for byte
+(the r27 record). The sign-off run ended as in r23 and r26, in SIGNOFF OPEN
 with 27 checks passed: only the goals are open, on their pending rows. The
-RTL is that of this commit. The routed pictures are of r22, whose wires r23
-and r26 keep.
+own checks passed with their planted failures seen, and the base hand-off
+views were built. The RTL and flow are those of this commit, which changed
+only documents after 8a23f6b. The routed pictures are of r22, whose wires
+r23, r26 and r27 keep.
 
 The RTL was frozen at 7290e38 and changed in 3ea6942 (a lost queue
 reservation found by the bench run `collide`) and in one later merge: the
@@ -35,26 +37,26 @@ first (`doc/design_review.rst`).
 | --- | --- | --- | --- |
 | Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` |
 | Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26 |
-| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26 |
-| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26 |
-| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22 |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22 |
-| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, four iterations in 61 min at 14 threads | r22 |
-| Router memory | at most 24 GB, a sign-off run beside it | 38.4 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r22, r23 |
-| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23, r26 |
-| Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23, r26 |
-| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22 |
-| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22 |
-| Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23, r26 |
-| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23, r26 |
-| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23, r26 |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26 |
-| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26 |
-| Mutants | as the limits | pass, with seven survivors listed | r23, r26 |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23, r26 |
-| Scan shift, eight chains (own check) | every chain shifts | pass | r23, r26 |
-| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23, r26 |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 |
+| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26, r27 |
+| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 |
+| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22, r27 |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22, r27 |
+| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, five optimization iterations in 64 min at 14 threads | r27 |
+| Router memory | at most 24 GB, a sign-off run beside it | 38.5 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r27; r23 for the kept wires |
+| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23, r26, r27 |
+| Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23, r26, r27 |
+| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22, r27 |
+| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22, r27 |
+| Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23, r26, r27 |
+| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23, r26, r27 |
+| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23, r26, r27 |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26, r27 |
+| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26, r27 |
+| Mutants | as the limits | pass, with seven survivors listed | r23, r26, r27 |
+| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23, r26, r27 |
+| Scan shift, eight chains (own check) | every chain shifts | pass | r23, r26, r27 |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23, r26, r27 |
 
 ## ECO revisions
 
@@ -122,8 +124,8 @@ figures in `signoff/pending`:
   revisions. On this machine it takes about 3 h to the closed base, 1.5 h
   of sign-off and about 2.5 h for each ECO revision, about 10 to 11 h in
   all, because the detailed routes (about 40 GB) cannot run beside a
-  sign-off run and so run one after another. r26 ran the base part from a clean checkout, with one
-  restart of the ECO stage after its fix.
+  sign-off run and so run one after another. r27 ran the base part from a
+  clean checkout as one uninterrupted command in 5 h 9 min.
 
 The bench runs `far_arms` and `late_arms` fail on this RTL and are listed
 misses outside the sign-off runs, so they have no pending row
@@ -133,7 +135,7 @@ The fix for `far_arms` is `fix/far_arms.patch`, in which the walker keeps
 its hold low while a bank still queues a placement whose slot has passed. It
 is also for the next base revision and not in the routed RTL.
 
-`runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 wrote again unchanged, and
+`runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 and r27 wrote again unchanged, and
 the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
 
 ## Use
@@ -158,7 +160,7 @@ variable.
 | `make handoff` | for the base and every ECO revision with a final database: GDS, netlist, abstract LEF, SPEF, Liberty models per mode and corner (each in a session of its own), SDC, and the pin order checked by `make check-pin-order` |
 | `make route-image` | pictures of the routed GDS and the global-route congestion map |
 | `make build/bletilla_gts_eco_a/eco_placed.odb`, `make check-eco-size-eco_a` | an ECO revision on the routed base up to global route, and its instance count (also `eco_b`) |
-| `make signoff` | a clean build from synthesis to GDS and the sign-off run with `--record`; then for each ECO revision its detailed route, GDS, sign-off run, instance count and scan shift; then the hand-off views of every revision and the own checks (r26, base only with `SIGNOFF_REVS= HANDOFF_REVS=base`: 3 h 7 min to GDS at `THREADS=14` without the two failed tries of the ECO stage, 85 min the sign-off run at `-j 14` (14.9 GB); 41.5 GB resident at its peak, in the ECO stage's route) |
+| `make signoff` | a clean build from synthesis to GDS and the sign-off run with `--record`; then for each ECO revision its detailed route, GDS, sign-off run, instance count and scan shift; then the hand-off views of every revision and the own checks (r27, base only with `SIGNOFF_REVS= HANDOFF_REVS=base`: 5 h 9 min in all at `THREADS=14`, of them 3 h 6 min to GDS, 94 min the sign-off run at `-j 14` with a CI run beside it for 28 min (r26: 85 min alone, 14.9 GB), and 32 min the hand-off views and own checks; 41.5 GB resident at its peak, in the ECO stage's route) |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
