@@ -41,8 +41,9 @@ variables that the flow reads.
      - no overflow, WNS -9.0 ps, TNS -45.3 ps, hold +5.0 ps, as in r26
      - 15 min
    * - detailed route, 14 threads
-     - 0 violations, the counts of r26 in every iteration (41,733 to 0),
-       peak 38.5 GB
+     - 0 violations: 41,733, 6,918, 5,268, 111 and 11 after the five
+       optimization iterations, then 8, 8 and 0 in the router's last
+       passes; peak 38.5 GB
      - 69 min, 64 of them in the router
    * - ECO stage
      - wires of 106,243 nets removed before repair, router counts 42,548 to
