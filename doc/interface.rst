@@ -418,10 +418,14 @@ for a session-close expiry) decide, and ticks compare by the sign of their
      - Outcome
    * - A fill older than the commit at the lock
      - The fill goes first, as in the base revision.
+   * - A fill with the commit's stamp that meets the commit in one lookup,
+       while the commit waits at the lock
+     - The fill goes first by lane order, as in the base revision, and the
+       commit is granted dead later.
    * - A full fill with the order's generation and a match time at or before
        the expiry tick, accepted at ``me_fill`` no later than the cycle before
-       the commit's grant, and not held behind an older request for the
-       order
+       the commit's grant, first looked up no later than two cycles after
+       that grant, and not held behind an older request for the order
      - The fill wins. No message is sent and ``EXPIRED`` does not count one.
        The credit and the token stay with the block for the next expiry.
        The order is filled, and the fill is not counted in ``REJECTED``.
@@ -450,3 +454,11 @@ earlier, must therefore not be followed by that message, unless an older
 cancel, disarm, modify, arm or full fill of the order held it. The rule does
 not hold for a fill that waited at its channel head because both lanes were
 taken.
+
+Under ECO A the transmit register still loads a commit that a fill drops,
+and the drop holds it off ``exp_valid`` one cycle later. ``exp_data`` can
+therefore change while ``exp_valid`` is low, and it holds the fields of the
+last confirmed commit, sent or dropped. The sequence number still runs on
+without a gap. ``EXPIRED`` and the credits owed count a message one cycle
+after it appears at ``exp_valid``, so in that cycle ``EXPIRED`` reads one
+less than the messages sent.

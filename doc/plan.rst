@@ -1102,11 +1102,10 @@ are placed new in the free space, which the low utilization leaves.
 ECO A. When a fill meets a commit for the same order inside the commit's
 contention window (lookup in k to k+2), the fill wins if its match time is at
 or before the commit entry's tick, by the sign of their 48-bit difference.
-The commit is then dropped before its confirm. No message is sent and no state
+The commit is then dropped at its confirm. No message is sent and no state
 is written, its entry is released, and the shaper gets its token and credit
 back. The change sits in the one-cycle lock grant and is the larger of the two
-ECOs, with a select of the hit commit entry's tick and a 48-bit compare. Its
-cells are counted on the ECO netlist before it is placed. Note that the commit
+ECOs, with a 48-bit compare for each lane (*ECO A revision* below). Note that the commit
 removed its queue entry at its grant, so the winning fill must not clear the
 live bit at the order's ``{qid, qidx}``, which may already belong to a new
 reservation.
@@ -1231,7 +1230,7 @@ ECO A revision
 When a full fill meets an expiry commit of the same order inside the commit's
 contention window, the fill wins if its match time is at or before the commit
 entry's tick, by the sign of their 48-bit difference. The commit is then
-dropped before its confirm. No message is sent, no sequence number is used and
+dropped at its confirm. No message is sent, no sequence number is used and
 no state is written, and the shaper gets its token and credit back. Every
 other meeting of requests keeps the base rules of this document, so outside
 this case the lock table still grants by arrival. Where this revision and the
@@ -1241,11 +1240,14 @@ the winning fill's grant.
 
 Window. A commit granted in cycle k is confirmed in k+2. Under ECO A the
 window covers the fill lookups of k to k+2, and the decision is made in k+2,
-where the confirm register gates its own output. We gate the confirm rather
-than end the window at k+1 for two reasons:
+the cycle in which the confirm register holds the commit. We drop the
+confirm rather than end the window at k+1 for two reasons:
 
 - A fill accepted in the cycle in which the shaper issues the commit has the
-  commit's stamp, so the commit goes first. That fill is still at the fill
+  commit's stamp, so a commit granted at once goes first. A commit that waits
+  at the lock and meets such a fill in one lookup is ordered by the base tie
+  rule, which grants the fill first by lane order, and the fill then takes
+  effect before the commit, which is granted dead later. That fill is still at the fill
   channel's head in k+1 and is looked up first in k+2. This is the common
   race, and a window that ends at k+1 would reach only fills that already
   waited in a lane beside a waiting commit.
@@ -1253,11 +1255,30 @@ than end the window at k+1 for two reasons:
   in the confirm register. One compare then needs only a select between the
   two lanes, and no select of the six commit entries.
 
-The cost is the gate after the confirm flops. ``cf_valid`` and ``msg_valid``
-are the confirm register ANDed with the inverse of the drop, so the compare's
-depth is added to the paths into the crossbar's confirm registers and the
-transmit register. These paths start and end at flops and do not pass through
-the lookup and grant, which keep their one-cycle timing.
+The decision comes late in k+2, after the entry hits, the contention tests
+and the compare, while the confirm paths cross the block to the eight banks
+and end in the 32-bit sequence count. The confirm therefore leaves the lock
+table as in the base revision, and the drop acts one cycle later from flops:
+
+- The drop flop (``cm_dropped``) returns the credit and the token to the
+  shaper. At each bank it also clears the confirm's valid bit before the
+  confirm FIFO, so the bank never takes the dropped confirm.
+- The transmit register loads the message as in the base revision, and a
+  flop of the drop in the transmit block holds it off ``exp_valid``.
+  ``exp_data`` then keeps the dropped message's fields while ``exp_valid`` is
+  low. Synthesis merges this flop with the drop flop, since both load the
+  drop.
+- The sequence number counts the messages at ``exp_valid``, and a new message
+  takes that count plus the message that the port holds, so the numbers run
+  on without a gap. ``EXPIRED`` therefore counts a message one cycle after it
+  appears at ``exp_valid``, and the credits owed are counted at the port in
+  the same way.
+
+The compare then ends at the won-lane and drop flops beside the lock table,
+and the lookup and grant keep their one-cycle timing. In the first form of
+this revision the drop gated ``cf_valid`` and ``msg_valid`` in k+2, and the
+patch stage measured setup missed by 983 ps at the top bit of the sequence
+count, whose carry starts at the confirm (run r28).
 
 Contention. In k+2 a lane contends when all of these hold:
 
@@ -1303,44 +1324,47 @@ that commit unless it was held by an older request for the order or by full
 lanes. The reference model under the patch applies this rule in its strict
 mode.
 
-Shared compare. One 48-bit compare sits in the lock table. It subtracts the
-selected lane's match time from the confirm register's tick and takes the
-sign. The select takes lane 0 when lane 0 holds a full fill whose handle hits
-the confirmed entry, unless lane 1 holds one too and is older, and else lane
-1. The age bit comes from the stamp compare that the lanes already have, so
-the select can only pick the fill that may contend. The generation and age
-tests are applied after the compare, and the drop needs the selected lane to
-contend. Cells, with the select and
-compare from a trial mapping of those two alone in the flow's LVT libraries
-and ABC delay target, the rest counted by gate:
+Compares. Each lane has a 48-bit compare in the lock table, which subtracts
+the lane's match time from the confirm register's tick and takes the sign.
+The lane select follows the two compares. It takes lane 0 when lane 0 holds a
+full fill whose handle hits the confirmed entry, unless lane 1 holds one too
+and is older, and else lane 1. The age bit comes from the stamp compare that
+the lanes already have, so the select can only pick the fill that may
+contend, and the drop needs the selected lane to contend and its compare to
+pass. The select waits for the entry hits, which come late in the cycle. In
+the first form one compare followed the select, so the hits and the compare
+were in series, and after sizing the drop arrived 1,165 ps after the clock
+edge at SS (run r28). Cells, with the compare from a trial mapping of it
+alone in the flow's LVT libraries and ABC delay target, the rest counted by
+gate:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Cells
-   * - select of a lane's match time, 48 bits
-     - 57
-   * - compare by the sign of the 48-bit difference
-     - 156
-   * - contention tests of both lanes
-     - about 30
+   * - two compares by the sign of the 48-bit difference
+     - 312
+   * - contention tests of both lanes, lane select
+     - about 35
    * - drop, won-lane and drop flops, grant and release changes, fill mark
      - about 30
-   * - credit return in the shaper, kill gate in each of eight banks
-     - about 10
+   * - credit return in the shaper, kill gate and confirm gate in each of
+       eight banks
+     - about 20
+   * - gate at ``exp_valid``, sequence count at the port
+     - about 70
    * - equal-stamp compare (16 bits), rank and exclusion terms, older-fill
        select
      - about 40
    * - total
-     - about 325
+     - about 510
 
-A compare in each lane would cost 312 cells for the compares alone, over the
-limit. By this count the revision is about 25 cells over 300, most of it the
-equal-stamp compare, so the ECO netlist is counted before it is placed, as
-stated above, and its repair buffers count too. The stamp difference that
-the lanes already form could give the equality from its 16 bits, which would
-save about 15 cells but puts the test behind the subtractor.
+The revision does not fit the limit of 300 instances by this count. With one
+compare and the drop in k+2 it was about 325, and the forms of the compare
+below did not bring it under the limit either. The second compare and the
+count at the port are what setup at SS needs, so the size is a listed miss
+(``eco_a_size`` in signoff/pending).
 
 Compare form. The compare gives the sign of the whole 48-bit difference. We
 worked through three cheaper forms, and none of them makes the ECO smaller:
@@ -1378,8 +1402,8 @@ setup slack at SS after the stage's repair steps went from -1,049.5 ps to
 and the patch-point search copied the cones of 57 endpoints (the bank credit
 registers among them) instead of 9. The count rose from 945 to 1,379. The
 revision therefore keeps the compare in k+2, since the instance count is the
-limit that it misses by most. The third form stays the first choice for the
-timing of the confirm paths once the search gives the same points for it.
+limit that it misses by most. With the drop registered (above) the compare
+no longer sits on the confirm paths, which removes the reason for this form.
 
 Registered compare, not taken. A fourth form computes the compare of each
 lane in k+1 and registers it (``tick_ok[r]``), with the inverted sign of
@@ -1439,13 +1463,14 @@ lane that won takes its grant from a new flop. No net of the base netlist
 keeps the name of the grant, the hit, the confirm or the credit return, so
 the ECO has to find the nets where it joins by their function.
 
-A quick OpenSTA run at SS on the patched netlist, without wires and with the
-functional constraints, gives a worst setup slack of -12.5 ps, against
+For the first form, in which the drop gated the confirm in k+2, a quick
+OpenSTA run at SS on the patched netlist, without wires and with the
+functional constraints, gave a worst setup slack of -12.5 ps, against
 +210.1 ps on the base netlist of the same sources. The worst path starts at
 a handle bit of lane 1 and runs through the hit on the commit
 entries, the lane select, the 48-bit compare and the gated message valid into
 the carry chain of the transmit unit's sequence counter. The other gated
-endpoints meet without wires:
+endpoints met without wires:
 
 .. list-table::
    :header-rows: 1
@@ -1464,10 +1489,11 @@ endpoints meet without wires:
      - +204.3
 
 The crossbar confirm registers sit 110 to 130 um from the lock table, so the
-placed design will lose more of this margin. Registering the drop and sending
-the confirm in k+3 removes the path. In an earlier trial with that change the
-``reset_apb`` run missed its bound of 300 cycles for 33 expiries (375
-cycles), so it is not in the patch.
+placed design lost far more of this margin. Sending the whole confirm in k+3
+also removes the path, but in a trial of it the ``reset_apb`` run missed its
+bound of 300 cycles for 33 expiries (375 cycles). The revision therefore
+sends the confirm in k+2 and registers only the drop, and the twelve runs
+pass on it (run r28).
 
 Dropped commit. The drop is registered, and in k+3 the register returns the
 credit and the token through the shaper, on the same path as the return of a
@@ -1492,8 +1518,8 @@ hits the commit entry and is refused. At the fill's grant the lock table
 frees the commit entry itself, chosen by that lane's hit on the commit
 entries, because no bank release will come for it. The fill is granted in k+3
 at the earliest. It contends with a commit, so the 8-cycle settle bound, which
-holds without contention, does not apply to it. The commit lane takes new
-commits from k+2 on, apart from the hold in k+3.
+holds without contention, does not apply to it. The commit lane takes a new
+commit in every cycle but k+3.
 
 Queue index. The commit removed its queue entry at its grant in k. The order's
 state word still reads expiring, and its ``{qid, qidx}`` may already belong to
@@ -1516,10 +1542,11 @@ as before, against the state word's tick.
      - confirm pending, commit entry read into the confirm register
    * - k+2
      - fill lookup refused on the commit's hit; compare; confirm and message
-       gated off; won lane recorded
+       leave the lock table; drop and won lane recorded
    * - k+3
-     - credit and token returned, commit lane held; fill granted at the
-       earliest, commit entry freed
+     - bank confirm valid and ``exp_valid`` cleared by the drop; credit and
+       token returned, commit lane held; fill granted at the earliest, commit
+       entry freed
    * - k+4 on
      - fill in the bank as any fill, written filled without a kill
 

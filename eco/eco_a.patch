@@ -83,7 +83,15 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic   [1:0]                    gr_valid;
    event_t [1:0]                    gr_event;
    logic   [1:0][ENTRY_W-1:0]       gr_entry;
-@@ -364,6 +365,7 @@
+@@ -342,6 +343,7 @@
+   logic   [ENTRY_W-1:0]            cf_entry;
+   logic   [HANDLE_W-1:0]           cf_handle;
+   logic                            msg_valid;
++  logic                            msg_drop;
+   expiry_t                         msg;
+   logic   [BANKS-1:0]              rel_valid;
+   logic   [BANKS-1:0][ENTRY_W-1:0] rel_entry;
+@@ -364,6 +366,7 @@
      .cm_valid        (cm_valid),
      .cm              (cm),
      .cm_grant        (cm_grant),
@@ -91,7 +99,23 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .gr_valid        (gr_valid),
      .gr_event        (gr_event),
      .gr_entry        (gr_entry),
-@@ -568,7 +570,8 @@
+@@ -371,6 +374,7 @@
+     .cf_entry        (cf_entry),
+     .cf_handle       (cf_handle),
+     .msg_valid       (msg_valid),
++    .msg_drop        (msg_drop),
+     .msg             (msg),
+     .rel_valid       (rel_valid),
+     .rel_entry       (rel_entry),
+@@ -483,6 +487,7 @@
+       .ev                (bk_ev[b]),
+       .ev_entry          (bk_ev_entry[b]),
+       .cf_valid          (bk_cf_valid[b]),
++      .cf_dropped        (cm_dropped),
+       .cf_word           (bk_cf_word[b]),
+       .cf_entry          (bk_cf_entry[b]),
+       .rel_valid         (bk_rel_valid[b]),
+@@ -568,13 +573,15 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -101,10 +125,76 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    );
  
    gts_expiry_tx u_expiry_tx (
+     .clk           (clk),
+     .rst_n         (control_rst_n),
+     .msg_valid     (msg_valid),
++    .msg_drop      (msg_drop),
+     .msg           (msg),
+     .credit_avail  (credit_avail),
+     .credit_take   (credit_take),
+diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
+--- a/rtl/gts_bank.sv
++++ b/rtl/gts_bank.sv
+@@ -12,6 +12,7 @@
+   input  event_t [1:0]            ev,
+   input  logic [1:0][ENTRY_W-1:0] ev_entry,
+   input  logic                    cf_valid,
++  input  logic                    cf_dropped,
+   input  logic [WORD_W-1:0]       cf_word,
+   input  logic [ENTRY_W-1:0]      cf_entry,
+   output logic                    rel_valid,
+@@ -128,6 +129,7 @@
+     .ev            (ev),
+     .ev_entry      (ev_entry),
+     .cf_valid      (cf_valid),
++    .cf_dropped    (cf_dropped),
+     .cf_word       (cf_word),
+     .cf_entry      (cf_entry),
+     .rel_valid     (rel_valid),
 diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
 --- a/rtl/gts_bank_state.sv
 +++ b/rtl/gts_bank_state.sv
-@@ -265,6 +265,7 @@
+@@ -12,6 +12,7 @@
+   input  event_t [1:0]            ev,
+   input  logic [1:0][ENTRY_W-1:0] ev_entry,
+   input  logic                    cf_valid,
++  input  logic                    cf_dropped,   // the confirm of the last cycle was dropped
+   input  logic [WORD_W-1:0]       cf_word,
+   input  logic [ENTRY_W-1:0]      cf_entry,
+   output logic                    rel_valid,
+@@ -151,24 +152,28 @@
+ 
+   assign cf_head = cf_fifo[cf_rd_ptr];
+ 
++  logic           cf_arrive;
++
++  assign cf_arrive = cf_valid && !cf_dropped;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       cf_wr_ptr <= '0;
+       cf_rd_ptr <= '0;
+       cf_count  <= '0;
+     end else begin
+-      if (cf_valid) begin
++      if (cf_arrive) begin
+         cf_wr_ptr <= cf_wr_ptr + 3'd1;
+       end
+       if (cf_take) begin
+         cf_rd_ptr <= cf_rd_ptr + 3'd1;
+       end
+-      cf_count <= cf_count + {3'd0, cf_valid} - {3'd0, cf_take};
++      cf_count <= cf_count + {3'd0, cf_arrive} - {3'd0, cf_take};
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (cf_valid) begin
++    if (cf_arrive) begin
+       cf_fifo[cf_wr_ptr].word  <= cf_word;
+       cf_fifo[cf_wr_ptr].entry <= cf_entry;
+     end
+@@ -265,6 +270,7 @@
    logic        event_accept;
    logic        event_kill;
    logic        kill_op;
@@ -112,7 +202,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    assign event_head   = ev_fifo[0];
    assign gen_match    = (state_rdata.gen == event_head.gen);
-@@ -272,6 +273,7 @@
+@@ -272,6 +278,7 @@
    assign was_expiring = (state_rdata.state == ST_EXPIRING);
    assign was_live     = was_armed || was_expiring;
    assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
@@ -120,7 +210,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    always_comb begin
      event_accept = 1'b0;
-@@ -309,8 +311,10 @@
+@@ -309,8 +316,10 @@
          end
        end
        OP_FILL: begin
@@ -132,6 +222,72 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
          if (gen_match && was_live && event_head.full) begin
            event_word.state = ST_FILLED;
          end
+diff -ruN a/rtl/gts_expiry_tx.sv b/rtl/gts_expiry_tx.sv
+--- a/rtl/gts_expiry_tx.sv
++++ b/rtl/gts_expiry_tx.sv
+@@ -5,6 +5,7 @@
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        msg_valid,
++  input  logic        msg_drop,
+   input  expiry_t     msg,
+   output logic        credit_avail,
+   input  logic        credit_take,
+@@ -19,26 +20,40 @@
+   localparam int CREDIT_W = $clog2(EXP_CREDITS + 1);
+ 
+   // OUTPUT REGISTER
++  // A confirm that a fill dropped is loaded as well and held off the port by
++  // a flop of the drop, so that the late drop reaches one flop only.
++  logic        exp_loaded;
++  logic        exp_drop;
++  logic [31:0] expired_next;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      exp_valid <= 1'b0;
++      exp_loaded <= 1'b0;
++      exp_drop   <= 1'b0;
+     end else begin
+-      exp_valid <= msg_valid;
++      exp_loaded <= msg_valid;
++      exp_drop   <= msg_drop;
+     end
+   end
+ 
++  assign exp_valid = exp_loaded && !exp_drop;
++
+   always_ff @(posedge clk) begin
+     if (msg_valid) begin
+-      exp_data <= {expired, msg.handle, msg.gen, msg.session, msg.trig, msg.tick};
++      exp_data <= {expired_next, msg.handle, msg.gen, msg.session, msg.trig, msg.tick};
+     end
+   end
+ 
+   // SEQUENCE NUMBER
++  // Counted at the port, one cycle after the load, so a new message takes
++  // the count with the one that the port holds.
++  assign expired_next = expired + 32'(exp_valid);
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       expired <= '0;
+-    end else if (msg_valid) begin
+-      expired <= expired + 1'b1;
++    end else begin
++      expired <= expired_next;
+     end
+   end
+ 
+@@ -65,7 +80,7 @@
+     if (!rst_n) begin
+       credit_owed <= '0;
+     end else begin
+-      credit_owed <= credit_owed + CREDIT_W'(msg_valid) - CREDIT_W'(credit_kept);
++      credit_owed <= credit_owed + CREDIT_W'(exp_valid) - CREDIT_W'(credit_kept);
+     end
+   end
+ 
 diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 --- a/rtl/gts_lock_table.sv
 +++ b/rtl/gts_lock_table.sv
@@ -143,7 +299,15 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // GRANTS TO THE CROSSBAR
    output logic   [1:0]                    gr_valid,
-@@ -192,16 +193,30 @@
+@@ -37,6 +38,7 @@
+   output logic   [ENTRY_W-1:0]            cf_entry,
+   output logic   [HANDLE_W-1:0]           cf_handle,
+   output logic                            msg_valid,
++  output logic                            msg_drop,     // the confirm in this cycle is dropped
+   output expiry_t                         msg,
+ 
+   // RELEASES AND CREDITS
+@@ -192,16 +194,30 @@
    logic                              grant1;
    logic                              commit_alloc;
  
@@ -178,7 +342,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -472,6 +487,7 @@
+@@ -472,6 +488,7 @@
    end
  
    // COMMIT ENTRIES
@@ -186,7 +350,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    logic [COMMITS-1:0]                cm_spare;
    logic [COMMITS-1:0]                cm_spare_low;
    logic                              cm_spare_any;
-@@ -503,7 +519,7 @@
+@@ -503,7 +520,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
@@ -195,7 +359,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -585,11 +601,76 @@
+@@ -585,11 +602,87 @@
      end
    end
  
@@ -207,15 +371,16 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  // FILL AGAINST THE CONFIRM
 +  // In the confirm cycle a full fill of the order with the entry's generation
 +  // that waits in a lane, behind no older request, drops the commit if it
-+  // matched at or before the tick. One compare serves both lanes, and the
-+  // generation and age tests follow it to keep the select short.
++  // matched at or before the tick. Each lane has its own compare, so that the
++  // lane select, which waits for the entry hits, comes after the compares.
 +  logic [1:0]                        fill_hits;
 +  logic [1:0]                        yielding;
 +  logic                              same_stamps;
 +  logic [1:0]                        fill_held;
 +  logic [1:0]                        fill_contends;
 +  logic                              fill_lane;
-+  logic [TICK_W-1:0]                 match_margin;
++  logic [1:0][TICK_W-1:0]            match_margin;
++  logic [1:0]                        tick_ok;
 +  // Kept as one net, so that the ECO flow finds the drop in the netlist
 +  // and gates the base confirm with it.
 +  (* keep *) logic                   fill_wins;
@@ -248,10 +413,16 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +    end
 +  end
 +
-+  // When both lanes hold a full fill of the order, the older one is compared.
-+  assign fill_lane    = !fill_hits[0] | (fill_hits[1] & lane1_before_lane0);
-+  assign match_margin = confirm_msg.tick - lane_event[fill_lane].tick;
-+  assign fill_wins    = confirm_valid & fill_contends[fill_lane] & !match_margin[TICK_W-1];
++  always_comb begin
++    for (int r = 0; r < 2; r++) begin
++      match_margin[r] = confirm_msg.tick - lane_event[r].tick;
++      tick_ok[r]      = !match_margin[r][TICK_W-1];
++    end
++  end
++
++  // When both lanes hold a full fill of the order, the older one decides.
++  assign fill_lane = !fill_hits[0] | (fill_hits[1] & lane1_before_lane0);
++  assign fill_wins = confirm_valid & (fill_lane ? fill_contends[1] & tick_ok[1] : fill_contends[0] & tick_ok[0]);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -268,11 +439,15 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  // winning fill's grant, found by that lane's hit.
 +  assign handed_release = (won_lane[0] & grant0 ? cm_hit[0] : '0) | (won_lane[1] & grant1 ? cm_hit[1] : '0);
 +
++  // The confirm leaves as in the base, and the drop reaches the banks and
++  // the port from flops one cycle later, because the compare comes late in
++  // the confirm cycle and the confirm paths cross the block.
 +  assign cm_dropped = dropped;
-+  assign cf_valid   = confirm_valid & !fill_wins;
++  assign cf_valid   = confirm_valid;
 +  assign cf_entry   = confirm_entry;
 +  assign cf_handle  = confirm_msg.handle;
-+  assign msg_valid  = confirm_valid & !fill_wins;
++  assign msg_valid  = confirm_valid;
++  assign msg_drop   = fill_wins;
 +  assign msg        = confirm_msg;
  
    // OCCUPANCY

@@ -4,12 +4,13 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 
 # BASE DATABASE
 eco_open $::env(ECO_BASE_DB)
-global_route -start_incremental
 
 # NEW LOGIC
+# Base cells that the patch leaves without loads stay in place, so that no
+# cell of the frozen placement is removed.
 eco_read_patch [file join $eco_dir eco.patch]
 eco_apply_patch
-eco_remove_dead
+eco_remove_dead 1
 
 # PLACEMENT, CLOCK AND SCAN
 eco_place_new
@@ -17,12 +18,12 @@ eco_use_spares
 eco_join_clocks
 eco_join_scan
 eco_legalize
+eco_near_taps
 
-# TIMING
-eco_repair
+# TIMING AND GLOBAL ROUTE
+eco_size_new
 eco_legalize
+eco_repair_routed
 
-# GLOBAL ROUTE
-eco_route_changed
 eco_rename_registers
 write_db [file join $eco_dir eco_placed.odb]

@@ -389,7 +389,7 @@ proc eco_rename_registers {} {
 # DEAD GATES
 # Logic that fed only the replaced pins has no load left and goes, back to
 # the registers and ports.
-proc eco_remove_dead {} {
+proc eco_remove_dead {{keep_base 0}} {
   set removed 0
   set work $::old_nets
   while {[llength $work]} {
@@ -411,6 +411,7 @@ proc eco_remove_dead {} {
     }
     set inst [$driver getInst]
     if {[is_register $inst]} continue
+    if {$keep_base && [lsearch -exact $::eco_cells $inst] < 0} continue
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
       if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
@@ -475,6 +476,75 @@ proc eco_place_new {} {
     $inst setLocation {*}$place
     $inst setPlacementStatus PLACED
   }
+}
+
+# TAPS ON LARGE NETS
+# Placement leaves nets of more than 32 pins out, so a new cell on a reset or
+# enable can sit far from the branch of the tree that the patch gave it (a
+# 751 ps wire on the ECO A drop flop). Such a cell takes the signal from the
+# branch of the same buffer tree and phase whose driver is nearest.
+proc tree_branches {net} {
+  set parity 0
+  set top $net
+  while {1} {
+    set driver [driver_of $top]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::eco_cells $inst] >= 0 || ![regexp {^(BUF|INV)} $master]} break
+    if {[string match INV* $master]} {
+      set parity [expr {!$parity}]
+    }
+    set top [[$inst findITerm A] getNet]
+  }
+  set branches {}
+  set work [list $top 0]
+  while {[llength $work]} {
+    lassign [lrange $work end-1 end] current phase
+    set work [lrange $work 0 end-2]
+    if {$phase == $parity} {
+      lappend branches $current
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || [lsearch -exact $::eco_cells $inst] >= 0 || ![regexp {^(BUF|INV)} $master]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend work $output [expr {[string match INV* $master] ? !$phase : $phase}]
+    }
+  }
+  return $branches
+}
+
+proc eco_near_taps {} {
+  set moved 0
+  foreach inst $::eco_cells {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[llength [$net getITerms]] <= 32} continue
+      set best $net
+      set best_distance ""
+      foreach branch [tree_branches $net] {
+        set driver [driver_of $branch]
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $branch
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  puts "ECO: $moved inputs of new cells moved to a nearer branch of their tree"
 }
 
 # SPARE CELLS
@@ -707,6 +777,125 @@ proc eco_repair {} {
       report_checks -through $net -path_delay max -format end
     }
   }
+}
+
+# SIZING OF THE NEW LOGIC
+# The new cells take the fastest threshold voltage, and setup repair then
+# sizes them alone. Every other instance is held, and repair may not buffer,
+# clone or swap pins, since a buffer before a held load stops it (RSZ-3006,
+# RSZ-3009 on ECO A).
+proc eco_size_new {} {
+  set swapped 0
+  foreach inst $::eco_cells {
+    set name [[$inst getMaster] getName]
+    if {[is_register $inst] || ![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} fast]} continue
+    set master [[ord::get_db] findMaster $fast]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "ECO: $swapped new cells on SLVT"
+
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::eco_cells $inst] < 0 && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  estimate_parasitics -placement
+  if {[catch {repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+      -skip_buffer_removal -skip_last_gasp -max_passes 10} message]} {
+    puts "ECO: repair_timing stopped: $message"
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+
+  # Worst paths through the new values of the patch points
+  foreach name $::point_nets {
+    set net [get_nets -quiet $name]
+    if {[llength $net]} {
+      report_checks -through $net -path_delay max -format end
+    }
+  }
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1
+}
+
+# Base cells changed in size go back to their own size at the threshold
+# voltage that repair chose.
+proc eco_keep_base_sizes {masters} {
+  set new [dict create]
+  foreach inst $::eco_cells {
+    dict set new $inst 1
+  }
+  set pattern {^(.*)_ASAP7_75t_([A-Z]+)$}
+  set restored 0
+  dict for {inst master} $masters {
+    if {[dict exists $new $inst]} continue
+    set now [[$inst getMaster] getName]
+    if {$now eq $master} continue
+    regexp $pattern $master -> old_stem old_vt
+    regexp $pattern $now -> new_stem new_vt
+    if {$old_stem eq $new_stem} continue
+    $inst swapMaster [[ord::get_db] findMaster ${old_stem}_ASAP7_75t_$new_vt]
+    incr restored
+  }
+  puts "ECO: $restored base cells back to their own size"
+}
+
+# REPAIR ON GLOBAL ROUTES
+# ECO A routes the whole design globally with the settings of the base's
+# global route and repairs on those wires as the base did, base cells
+# included, because its new logic reaches far into the lock grant and a
+# repair held to the new cells cannot buffer (RSZ-3006). The route stage
+# takes every net from its guides.
+proc eco_repair_routed {} {
+  # The base's wires no longer fit the changed nets, and the route stage
+  # removes them all anyway.
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment M2-M7 0.25
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file [file join $::eco_dir eco_congestion.rpt]
+
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before $inst [[$inst getMaster] getName]
+  }
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -skip_last_gasp -setup_margin 20 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+
+  # A base cell keeps its place, so it keeps its size and may change only its
+  # threshold voltage. Upsized base cells overlapped their neighbours, which
+  # the legalization of new cells cannot mend, so they go back to their size
+  # and a second pass repairs without sizing.
+  eco_keep_base_sizes $before
+  repair_timing -setup -skip_last_gasp -setup_margin 20 -repair_tns 100 -max_passes 5 -skip_buffer_removal \
+    -skip_size_down -sequence "swap,buffer,clone,split"
+  eco_keep_base_sizes $before
+  foreach inst [$::block getInsts] {
+    if {![dict exists $before $inst]} {
+      lappend ::eco_cells $inst
+    }
+  }
+
+  global_route -start_incremental
+  eco_legalize
+  global_route -end_incremental -congestion_report_file [file join $::eco_dir eco_congestion_repair.rpt]
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1
 }
 
 # INCREMENTAL GLOBAL ROUTE
