@@ -25,5 +25,6 @@ eco_size_new
 eco_legalize
 eco_repair_routed
 
+eco_drop_unloaded
 eco_rename_registers
 write_db [file join $eco_dir eco_placed.odb]

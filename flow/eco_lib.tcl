@@ -370,6 +370,23 @@ proc eco_apply_patch {} {
     [llength $::patch_endpoints] register and macro pins reconnected"
 }
 
+# UNLOADED OUTPUTS
+# A net with a driver and no load has no guide, and the detailed router stops
+# on its pin (DRT-0222 on the dead base cells that ECO A keeps), so such nets
+# go and the pins stay open.
+proc eco_drop_unloaded {} {
+  set dropped 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} continue
+    if {[is_register [[lindex $iterms 0] getInst]]} continue
+    odb::dbNet_destroy $net
+    incr dropped
+  }
+  puts "ECO: $dropped nets without a load removed"
+}
+
 # RENAMED REGISTERS
 # A register that the patched synthesis names anew takes that name, so that
 # the database and the patched netlist pair their registers by name. This
