@@ -393,12 +393,12 @@ the won and drop flops left without reset.
    * - EA-R7
      - The revision counts about 285 cells on the netlist before placement, with 15 cells of margin for legalization, repair buffers and the fixes above.
      - minor
-     - Open. With the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells. The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select. The compare cannot get cheaper and stay exact (specification, ECO A revision, compare form). No base compare takes its operands, and nothing bounds the distance between the match time and the tick, so a compare of fewer than 48 bits is wrong for some fill that the interface allows. On ``close.odb``, after the patch stage's repair steps, ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` fails with 945 (676 added, 254 removed, 9 resized, 6 moved), against 831 without repair on ``eco.odb``. The compare registered in k+1 gave 1,379 (833 added, 542 removed, 4 moved), because the search then copied the cones of 57 endpoints instead of 9, so it is not taken. On a copy of the database with the finish stage's instance names, the sign-off ``equiv`` and ``rtl`` checks prove it equal to the patched netlist and RTL (6 of 6 items each, with scan held off). The stage's own names fail ``equiv``, because the instance ``scan_enable_0_0`` shares its name with a net. A fourth form registers the compare in k+1 for each lane (``tick_ok``, from ``confirm_word`` and the match time that the lane will hold), with every outcome unchanged and an assertion in the lock table that checks both flops against the direct compare at every confirm (it fails on a copy that compares the lanes' present match times, in ``race`` and ``workload``). It is kept as ``eco/trials/eco_a_registered_compare.patch`` and not taken. Each lane's next match time depends on the changed grant and has no base net, so the cones of the two compares rebuild the head select of each lane (611 cells), and the patch-point search leaves 245 endpoints unexplained after five rounds, so 257 endpoints take copied cones. The stage added 2,868 cells and removed 2,064, and its incremental global route stopped with a segmentation fault in ``grt::GlobalRouter::updateDirtyRoutes`` on 4,678 nets. Written by a copy of the stage without that global route, the database counts 4,941 instances (2,736 added, 2,182 removed, 23 moved) and passes the sign-off ``equiv`` and ``rtl`` checks (6 of 6 items each, scan held off). A trial that turns each copied buffer into a wire saves 102 cells and loses 112 ps of setup, so it is not taken either.
+     - Open, listed as ``eco_a_size``. The registered drop with a compare for each lane counts 1,326 instances at ``eco_placed`` (EA-R12, r28). For the earlier forms: with the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells. The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select. The compare cannot get cheaper and stay exact (specification, ECO A revision, compare form). No base compare takes its operands, and nothing bounds the distance between the match time and the tick, so a compare of fewer than 48 bits is wrong for some fill that the interface allows. On ``close.odb``, after the patch stage's repair steps, ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` fails with 945 (676 added, 254 removed, 9 resized, 6 moved), against 831 without repair on ``eco.odb``. The compare registered in k+1 gave 1,379 (833 added, 542 removed, 4 moved), because the search then copied the cones of 57 endpoints instead of 9, so it is not taken. On a copy of the database with the finish stage's instance names, the sign-off ``equiv`` and ``rtl`` checks prove it equal to the patched netlist and RTL (6 of 6 items each, with scan held off). The stage's own names fail ``equiv``, because the instance ``scan_enable_0_0`` shares its name with a net. A fourth form registers the compare in k+1 for each lane (``tick_ok``, from ``confirm_word`` and the match time that the lane will hold), with every outcome unchanged and an assertion in the lock table that checks both flops against the direct compare at every confirm (it fails on a copy that compares the lanes' present match times, in ``race`` and ``workload``). It is kept as ``eco/trials/eco_a_registered_compare.patch`` and not taken. Each lane's next match time depends on the changed grant and has no base net, so the cones of the two compares rebuild the head select of each lane (611 cells), and the patch-point search leaves 245 endpoints unexplained after five rounds, so 257 endpoints take copied cones. The stage added 2,868 cells and removed 2,064, and its incremental global route stopped with a segmentation fault in ``grt::GlobalRouter::updateDirtyRoutes`` on 4,678 nets. Written by a copy of the stage without that global route, the database counts 4,941 instances (2,736 added, 2,182 removed, 23 moved) and passes the sign-off ``equiv`` and ``rtl`` checks (6 of 6 items each, scan held off). A trial that turns each copied buffer into a wire saves 102 cells and loses 112 ps of setup, so it is not taken either.
      - the patch stage with repair and ``check-eco-size-eco_a`` on ``close.odb``, for the compare in k+2 and in k+1; sign-off ``equiv`` and ``rtl`` on a configuration copy that names a renamed copy of ``eco_placed.odb``; the ``race`` run's cases of wide match times, which fail on a copy of the patch with a compare of the low 40 bits (at 2^40 and at 2^47 - 1 on both sides of the tick), and of a fill that waits in a lane; the patched bench, twelve runs; for the registered form, the patch stage on ``close.odb``, a copy of it without the global route, ``check-eco-size-eco_a`` and sign-off ``equiv`` and ``rtl`` on that copy's database, the ``tick_ok`` assertion and the patched bench, twelve runs
    * - EA-R8
      - The gated confirm path from the lock table to the crossbar confirm registers (110 to 130 um) and the transmit register has no timing budget at SS.
      - minor
-     - Open. The worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries). On ``close.odb`` the patched database misses setup at SS by 1,364.1 ps on placement parasitics before repair, the worst at ``stat_expired[31]_reg/D`` behind the gated confirm. The repair steps end within 10 minutes without completing. ``repair_design`` mends one slew net, setup repair stops in its first pass on GRT-0703 (a net without a route segment at a pin, under the incremental global route) and hold repair stops on RSZ-3009. At the reconnected pins they leave -1,049.5 ps (``u_lock_table.cm_entry_valid[3]_reg/D``) and -1,017.9 ps at ``stat_expired[31]_reg/D``. With the compare registered in k+1 the same steps leave -496.0 ps, but that form is not taken (EA-R7). With the compare registered in k+1 for each lane (``eco/trials/eco_a_registered_compare.patch``, EA-R7), the compare leaves the confirm paths, but the copied next-lane logic becomes the worst path: -2,509.1 ps at ``u_lock_table.tick_ok[1]_reg/D`` before repair, and after repair steps that stop on RSZ-3006, ODB-0370 and RSZ-3009, -2,325.2 ps there, -2,006.6 ps at ``gr_event[102]_reg/D`` and -799.1 ps at ``stat_expired[31]_reg/D``. No completed repair exists.
+     - Fixed by the registered drop, which ends the compare at flops beside the lock table (EA-R11, r28). For the earlier forms: the worst path fails by 12.5 ps at SS without wires, from a lane 1 handle bit through the compare and the gated message valid into the sequence counter. The crossbar confirm registers have +53.7 to +83.4 ps and the transmit register +87.7 ps before wires. The registered drop in k+3 removes the path, but an earlier trial of it missed the ``reset_apb`` bound (375 cycles against 300 for 33 expiries). On ``close.odb`` the patched database misses setup at SS by 1,364.1 ps on placement parasitics before repair, the worst at ``stat_expired[31]_reg/D`` behind the gated confirm. The repair steps end within 10 minutes without completing. ``repair_design`` mends one slew net, setup repair stops in its first pass on GRT-0703 (a net without a route segment at a pin, under the incremental global route) and hold repair stops on RSZ-3009. At the reconnected pins they leave -1,049.5 ps (``u_lock_table.cm_entry_valid[3]_reg/D``) and -1,017.9 ps at ``stat_expired[31]_reg/D``. With the compare registered in k+1 the same steps leave -496.0 ps, but that form is not taken (EA-R7). With the compare registered in k+1 for each lane (``eco/trials/eco_a_registered_compare.patch``, EA-R7), the compare leaves the confirm paths, but the copied next-lane logic becomes the worst path: -2,509.1 ps at ``u_lock_table.tick_ok[1]_reg/D`` before repair, and after repair steps that stop on RSZ-3006, ODB-0370 and RSZ-3009, -2,325.2 ps there, -2,006.6 ps at ``gr_event[102]_reg/D`` and -799.1 ps at ``stat_expired[31]_reg/D``. No completed repair exists.
      - OpenSTA at SS without wires; the patch stage on ``close.odb`` for the compare in k+2, in k+1, and registered in k+1 for each lane
    * - EA-R9
      - The cycle in which a dead commit returns its credit, and the count when ``exp_credit`` and an internal return meet, are assumed, not stated.
@@ -550,6 +550,68 @@ Found while fixing the findings above, and not fixed:
   takes lane 0 passes them, and only the cases of an older fill in lane 1
   catch it.
 
+ECO A with the registered drop, second review
+----------------------------------------------
+
+The registered drop, the compare for each lane and the sequence count at the
+port change the ECO A revision's architecture, so a second reviewer with
+only the requirements, the specification and its ECO A revision worked the
+revised text through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EA-R10
+     - A commit waits at the lock behind a partial fill's entry, and a full fill of the order accepted in the commit's issue cycle (so with the commit's stamp) reaches a lane and meets it in one lookup. The base tie rule grants the fill first by lane order, although the interface row says that the commit wins against a fill with a later match time, and the specification that a fill with the commit's stamp comes after it.
+     - major
+     - Fixed in the text. The interface has a row for a fill that meets a waiting commit of its stamp in one lookup (the fill goes first by lane order, as in the base, and the commit is granted dead later), and the specification limits "the commit goes first" to a commit granted at once. The RTL keeps the base tie rule.
+     - not covered: the ``race`` run has no case of a waiting commit that meets a fill of its stamp in one lookup
+   * - EA-R11
+     - The revision described the drop gating the confirm in k+2 in its cycle table and timing notes, and gave no timing for the registered drop.
+     - major
+     - Fixed. The cycle table, the timing notes and the forms of the compare now describe the registered drop, and the first form's figures are marked as such. The patch stage meets setup at SS on global routes (+5.6 ps), and the sign-off run of the routed database gives the final figures (r28).
+     - run r28
+   * - EA-R12
+     - The revision's counts disagree: about 510 by gate, about 325 for the first form, and 945 measured. Two cheaper paths are not used: the new message's number is the base count's next state, and the lane select could compare the lanes' handle and generation with the confirm register instead of waiting for the entry hits.
+     - minor
+     - Open, listed as ``eco_a_size``. The judged figure is ``check-eco-size-eco_a`` on the revision's database (1,326 at ``eco_placed``, r28). The patch-point search copies the count's cone instead of taking the base count's next state, because no cone may take a net after a patch point. A select by handle and generation equals the hit test only while the confirmed entry holds the confirm register's handle, which the equivalence check cannot assume, so it would be an RTL change with its own bench runs. Neither was tried.
+     - ``check-eco-size-eco_a`` (r28)
+   * - EA-R13
+     - Synthesis merges the transmit block's drop flop with the lock table's, so ``exp_valid`` passes a gate fed from a flop that is placed for the lock table, on a port budget of 620 ps from the clock edge.
+     - minor
+     - Open. On the routed database the flow's own session misses the ``exp_valid`` budget by 55.3 ps at SS, from the merged drop flop with 15 loads and a 210 ps output slew (r28). Sign-off, which takes the budget from a register's clock pin, does not flag it. The fix is a transmit drop flop that synthesis keeps apart from the lock table's, placed beside the transmit register. Not run.
+     - the closing stage's timing of the ECO A database, and its sign-off ``slack`` (r28)
+   * - EA-R14
+     - A partial fill that a winning full fill overtakes is rejected on the filled word, and the reviewer read the base row for late fills as counting it in ``LATE_FILLS`` whatever its outcome.
+     - minor
+     - No change. A bank counts a fill in ``LATE_FILLS`` only when it accepts the fill, so the rejected partial fill is not counted, as the ECO A row says. The base row is about a fill that takes effect.
+     - ``race``, full fill behind an older partial fill
+   * - EA-R15
+     - The interface row for the winning fill leaves out that the fill must be looked up in a lane by k+2, and the short ECO A paragraph of the specification still reads as if the entry were released at the confirm.
+     - minor
+     - Fixed in the text. The row states the lookup by two cycles after the commit's grant, and the short paragraph points to the revision.
+     - review of the text
+   * - EA-R16
+     - "The commit lane takes new commits from k+2 on, apart from the hold in k+3" reads as if no commit could be granted in k+1.
+     - minor
+     - Fixed in the text: a new commit can be granted in every cycle but k+3.
+     - review of the text
+   * - EA-R17
+     - Found by the own scan check on the routed ECO A database, not by the review. The patch point on the output of ``lane_event[65]_reg`` moves the buffers under it to the gated value, and the next flop of chain 3 takes its scan input from one of them, so in shift mode the chain passes through the point's gate and is cut for the check (1,046 flops on no chain).
+     - major
+     - Open. The patch stage keeps scan inputs on a point's old net only where they hang on that net itself. It must also take the scan inputs behind the point's buffers back to the old value. Not run.
+     - ``check-scan-shift`` on the ECO A final database (r28), which fails
+   * - EA-R18
+     - Found by the closing stage, not by the review. The won-lane flop of lane 1 joins its chain behind a flop with no delay on the scan path and misses hold by 19.0 ps at FF, and lock-grant paths through the patch miss setup by up to 43.9 ps at SS after the route.
+     - major
+     - Open. The patch stage repairs setup on global routes only and repairs no hold. Not run.
+     - the closing stage of r28
 
 ECO B
 -----

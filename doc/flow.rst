@@ -1277,6 +1277,116 @@ names it, pass with 6 of 6 items each (52 s and 350 s, with scan held off).
 Not run: the incremental global route to its end, repair past the stops
 above, and anything after the patch stage.
 
+ECO A with the registered drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sizing alone does not close the kept form above. With its new cells moved to
+SLVT and sized, with every base cell held (``eco_size_new`` below), the drop
+still arrived 1,165 ps after the clock edge at SS, because the lane select
+waits for the entry hits and the compare follows the select. It then entered
+the base at the confirm register's output, at the start of the sequence
+count's carry chain (112 ps of slack in the base) and of the paths to the
+banks' confirm registers (476 ps), so setup missed by 983.3 ps at
+``stat_expired[31]_reg/D``. The specification's ECO A revision therefore
+lets the confirm leave as in the base, clears it at the banks and at
+``exp_valid`` one cycle later from the drop flop, counts the sequence number
+at the port, and gives each lane its own compare ahead of the lane select.
+
+The search for patch points depends on how ABC maps the lock grant, which
+moves with small changes of the RTL. We ran the changed-register step on
+eight more forms of the patch, side by side (about 11 minutes and 3.6 GB
+each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form of the patch
+     - Endpoints with a copied cone
+     - Cells in the patch
+   * - drop in the confirm cycle, one compare (kept until now)
+     - 9
+     - 1,634
+   * - the same with a compare for each lane
+     - 436
+     - 6,146
+   * - the same, the confirm words loaded at every confirm
+     - 444
+     - 6,184
+   * - one compare, the confirm words loaded at every confirm
+     - 480
+     - 6,443
+   * - the last two with the grant and contention nets kept
+     - 188 and 185
+     - 4,156 and 3,222
+   * - registered drop, one compare
+     - 151
+     - 3,173
+   * - registered drop, a compare for each lane (taken)
+     - 76
+     - 1,777
+   * - the same with both compare results kept
+     - 143
+     - 3,828
+
+In the form taken, the copied cones are those of the count at the port (68
+endpoints: the count, the sequence field of ``exp_data`` and the credits
+owed) and the inputs of the three new flops and the two lane session bits.
+Its patched bench passes the twelve runs.
+
+The patch stage changed in four ways for ECO A:
+
+- New cells on a net of more than 32 pins take the branch of that net's
+  buffer tree with the same phase whose driver is nearest
+  (``eco_near_taps``). Placement leaves such nets out, and on the registered
+  drop without this step the drop flop's reset gate sat 751 ps of wire from
+  the reset branch that the patch gave it.
+- New cells move to SLVT and are sized with every base cell held, without
+  buffering, which a held load stops (``eco_size_new``).
+- The whole design is routed globally again with the base's settings and
+  repaired on those wires, base cells included (``eco_repair_routed``).
+  Repair may not remove buffers, and a base cell that it upsizes goes back to
+  its own size at the threshold voltage that repair chose, before a second
+  pass without sizing. In the first run upsized base cells overlapped 14
+  neighbours and one left its row, which the legalization of new cells
+  cannot mend, so the stage now ends with ``check_placement``.
+- Base cells that the patch leaves without loads stay in place, so that the
+  frozen placement holds, and the stage ends by removing every net with a
+  driver and no load (``eco_drop_unloaded``). The first route of this
+  database stopped within 5 minutes on 123 such pins, which no guide visits
+  (DRT-0222).
+
+ECO B keeps the incremental global route and the held repair of
+``eco_repair``, with which it was signed off.
+
+.. code-block:: text
+
+   ECO: 882 cells added, 76 patch points, 73 register and macro pins reconnected
+   ECO: 18 inputs of new cells moved to a nearer branch of their tree
+   ECO: 879 new cells on SLVT
+   ECO: 27 base cells back to their own size
+   worst slack max 5.6
+   tns max 0.0
+
+On the global routes the stage ends with setup met at SS (+5.6 ps) in 836 s
+at 8 threads and 4.5 GB. ``check-eco-size-eco_a`` at ``eco_placed`` counts
+1,326 instances (956 added, 72 removed, 298 resized, none moved). The
+removed are 69 spare tie cells and the three renamed registers, and most of
+the resized are threshold-voltage swaps of base cells by repair. The
+sign-off ``equiv`` check passes on the placed database, on a configuration
+copy that names it (6 of 6 items, 86 s, with scan held off).
+
+The route from the guides took 57 min at 39.4 GB and ended with 0
+violations, but the routed database is not closed (r28 record). At
+sign-off, setup at SS misses by up to 43.9 ps on 17 lock-grant endpoints.
+The flow's own session also reads -55.3 ps at ``exp_valid``, because
+synthesis merged the transmit block's drop flop into the lock table's, which
+sign-off, with its port budget taken from a register's clock pin, does not
+flag. Hold at FF misses by 19.0 ps at a new flop's scan input, which the
+stage does not repair. Scan chain 3 is cut, because a patch point on a
+register output moved the buffers under it, one of which feeds the next
+flop's scan input, and the stage keeps only the scan inputs on the point's
+own net.
+
 Hand-off views
 --------------
 

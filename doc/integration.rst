@@ -186,8 +186,10 @@ estimate.
 
 The base views are built from the r23 final database, whose sign-off run
 is open on the throughput goals alone, and the ECO B views from the r24
-final database, whose r25 sign-off run is also open on those goals alone. ECO A has no final database, because it does not fit the
-ECO limit of 300 instances.
+final database, whose r25 sign-off run is also open on those goals alone.
+The ECO A views are built from the r28 final database, which misses setup at
+SS, hold at FF and the scan shift of one chain and is over the ECO limit of
+300 instances, so they serve only to plan with and are not signed off.
 
 Closing congestion and the lock loop
 ------------------------------------

@@ -261,3 +261,12 @@ logic grey, macros white.
      - 0 (five iterations, and five in the ECO stage's route)
      - 25,942 (design area after the ECO stage)
      - ``r27_one_command_base.rst``
+   * - r28
+     - ECO A with the registered drop on the r23 ``close.odb``: changed-register step on eight forms side by side, patch stage with repair on global routes, route from the guides, closing stage, finish, GDS, then its sign-off run
+     - -43.9 ps at sign-off (17 endpoints)
+     - -0.2
+     - -19.0 ps at FF at sign-off
+     - 0
+     - 0 (five iterations)
+     - 1,339 instances changed against the base at ``final``
+     - ``r28_eco_a_registered_drop.rst``
