@@ -90,8 +90,8 @@ leaves and chains, and routes globally.
   patch stage taps large nets at their nearest branch, sizes the new cells on
   SLVT, keeps dead base cells in place and repairs on a full global route
   with base cells held to their size. It meets setup at SS on global routes
-  (+5.6 ps), and the placed database passes the sign-off `equiv` and `rtl`
-  checks. Its route from the guides took 57 min at 39.4 GB with 0
+  (+5.6 ps), and the placed database passes the sign-off `equiv` check.
+  Its route from the guides took 57 min at 39.4 GB with 0
   violations. The routed database is not closed: at sign-off setup at SS
   misses by up to 43.9 ps on 17 lock-grant endpoints, hold at FF misses by
   19.0 ps at a new flop's scan input, and the own scan check finds chain 3
