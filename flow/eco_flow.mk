@@ -68,12 +68,26 @@ build/$(DESIGN)_%/eco_routed.odb: build/$(DESIGN)_%/eco_placed.odb $(FLOW_COMMON
 		> $(@D)/logs/eco_route.log 2>&1 || { tail -20 $(@D)/logs/eco_route.log; exit 1; }
 
 # The closing stage of the base, on the revision's routed database.
-build/$(DESIGN)_%/eco_close.odb: build/$(DESIGN)_%/eco_routed.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl
+define eco_close_steps
 	CLOSE_PASS=extract CLOSE_STAGE=$(abspath $<) CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) \
 		$(ECO_OPENROAD) flow/close.tcl > $(@D)/logs/eco_close_extract.log 2>&1 || { tail -20 $(@D)/logs/eco_close_extract.log; exit 1; }
 	CLOSE_STAGE=$(abspath $<) CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/close.tcl \
 		> $(@D)/logs/eco_close.log 2>&1 || { tail -20 $(@D)/logs/eco_close.log; exit 1; }
 	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(@D)/logs/eco_close.log | tail -8
+endef
+
+build/$(DESIGN)_%/eco_close.odb: build/$(DESIGN)_%/eco_routed.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl
+	$(eco_close_steps)
+
+# ECO A's closed database takes a setup round of its own after the closing
+# round, on the same extraction, because its paths through new logic missed
+# setup after the route (r28).
+build/$(DESIGN)_eco_a/eco_close.odb: build/$(DESIGN)_eco_a/eco_routed.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl \
+		flow/eco_close_setup.tcl
+	$(eco_close_steps)
+	CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_close_setup.tcl \
+		> $(@D)/logs/eco_close_setup.log 2>&1 || { tail -20 $(@D)/logs/eco_close_setup.log; exit 1; }
+	@grep -E "^ECO_SETUP: (worst|[0-9])" $(@D)/logs/eco_close_setup.log
 
 build/$(DESIGN)_%/final.odb build/$(DESIGN)_%/final.def: build/$(DESIGN)_%/eco_close.odb $(FLOW_COMMON) flow/eco_finish.tcl
 	ECO_DIR=$(@D) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_finish.tcl \

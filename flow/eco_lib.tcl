@@ -229,8 +229,40 @@ proc clone_nets {driver pin loads} {
   return [lsort -unique $nets]
 }
 
+# Scan inputs in the buffer trees under the given loads, each with the net
+# that its tree hangs on now
+proc scan_inputs_behind {iterms} {
+  set found {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set work [list [[$inst findITerm Y] getNet]]
+    while {[llength $work]} {
+      set net [lindex $work end]
+      set work [lrange $work 0 end-1]
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          error "ECO: [$bterm getName] hangs behind [$inst getName], a load of a patch point"
+        }
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI"} {
+          lappend found [list $load [$iterm getNet]]
+        } elseif {[string match BUF* [[$load_inst getMaster] getName]]} {
+          lappend work [[$load_inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc eco_apply_patch {} {
   set ::old_nets {}
+  set ::eco_scan_inputs {}
 
   # New registers take the scan flop of their drive, as scan insertion did.
   foreach register $::patch_registers {
@@ -303,9 +335,19 @@ proc eco_apply_patch {} {
       }
       set net [form_gate [expr {$outer eq "and" ? "AND2x2_ASAP7_75t_L" : "OR2x2_ASAP7_75t_L"}] $old $net]
     }
+    # A scan input behind a moved buffer goes back to the old net, or the
+    # chain would shift the new logic (r28: chain 3 was cut so).
+    set scan_inputs [scan_inputs_behind $moved]
     foreach iterm $moved {
       $iterm disconnect
       $iterm connect $net
+    }
+    foreach pair $scan_inputs {
+      lassign $pair si old_net
+      $si disconnect
+      $si connect $old_net
+      lappend ::eco_scan_inputs $si
+      puts "ECO: scan input [[$si getInst] getName]/SI kept on [$old_net getName], the old value of $old_name"
     }
     foreach source $sources {
       lappend ::old_nets [$source getName]
@@ -863,6 +905,53 @@ proc eco_keep_base_sizes {masters} {
   puts "ECO: $restored base cells back to their own size"
 }
 
+# Clock pins of the registers that new logic feeds, and their margins in ps.
+# The uncertainties are those of constraints/clocks.sdc.
+set eco_new_setup_margin 60
+set eco_clock_uncertainty 30
+set eco_hold_uncertainty 10
+proc eco_new_cone_clock_pins {} {
+  set seen [dict create]
+  set registers [dict create]
+  set work {}
+  foreach inst $::eco_cells {
+    if {[is_register $inst]} {
+      dict set registers $inst 1
+    }
+    lappend work $inst
+  }
+  while {[llength $work]} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $seen $inst]} continue
+    dict set seen $inst 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set next [$load getInst]
+        if {[is_register $next]} {
+          if {[[$load getMTerm] getName] ne "SI"} {
+            dict set registers $next 1
+          }
+        } elseif {![dict exists $seen $next]} {
+          lappend work $next
+        }
+      }
+    }
+  }
+  # A clock gate's uncertainty would not reach the registers behind it
+  set pins {}
+  foreach inst [dict keys $registers] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
 # REPAIR ON GLOBAL ROUTES
 # ECO A routes the whole design globally with the settings of the base's
 # global route and repairs on those wires as the base did, base cells
@@ -887,6 +976,14 @@ proc eco_repair_routed {} {
   }
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 10
+
+  # Registers after new logic get more setup margin. In r28 such paths lost
+  # up to 85 ps from these global routes to the routed extraction, because
+  # the new cells' long nets carried 30 to 50% more wire capacitance there.
+  set new_clock_pins [eco_new_cone_clock_pins]
+  set_clock_uncertainty -setup [expr {$::eco_clock_uncertainty + $::eco_new_setup_margin}] $new_clock_pins
+  set_clock_uncertainty -hold $::eco_hold_uncertainty $new_clock_pins
+  puts "ECO: [llength $new_clock_pins] registers after new logic repaired with $::eco_new_setup_margin ps more setup margin"
   repair_timing -setup -skip_last_gasp -setup_margin 20 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 
   # A base cell keeps its place, so it keeps its size and may change only its
@@ -896,6 +993,11 @@ proc eco_repair_routed {} {
   eco_keep_base_sizes $before
   repair_timing -setup -skip_last_gasp -setup_margin 20 -repair_tns 100 -max_passes 5 -skip_buffer_removal \
     -skip_size_down -sequence "swap,buffer,clone,split"
+  eco_keep_base_sizes $before
+  unset_clock_uncertainty -setup -hold $new_clock_pins
+
+  # HOLD
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
   eco_keep_base_sizes $before
   foreach inst [$::block getInsts] {
     if {![dict exists $before $inst]} {
