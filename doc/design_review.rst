@@ -585,8 +585,8 @@ revised text through.
    * - EA-R13
      - Synthesis merges the transmit block's drop flop with the lock table's, so ``exp_valid`` passes a gate fed from a flop that is placed for the lock table, on a port budget of 620 ps from the clock edge.
      - minor
-     - Open. On the routed database the flow's own session misses the ``exp_valid`` budget by 55.3 ps at SS, from the merged drop flop with 15 loads and a 210 ps output slew (r28). Sign-off, which takes the budget from a register's clock pin, does not flag it. The fix is a transmit drop flop that synthesis keeps apart from the lock table's, placed beside the transmit register. Not run.
-     - the closing stage's timing of the ECO A database, and its sign-off ``slack`` (r28)
+     - Closed, no change. A probe on the r28 routed database read a miss of 55.3 ps at ``exp_valid``, but it had read the constraints before it set the clocks propagated, so the port budget came from the ideal clock. An OpenSTA session that reads the database as the flow does, with the built tree, reads +264.9 ps at SS on the same path, from the merged drop flop with 15 loads and a 210 ps output slew, and sign-off does not flag it (r29). The merged flop stays as synthesis made it.
+     - an OpenSTA session on the r28 closed ECO A database with its own extraction and the built tree (r29), and the r28 sign-off ``slack``
    * - EA-R14
      - A partial fill that a winning full fill overtakes is rejected on the filled word, and the reviewer read the base row for late fills as counting it in ``LATE_FILLS`` whatever its outcome.
      - minor
@@ -605,13 +605,13 @@ revised text through.
    * - EA-R17
      - Found by the own scan check on the routed ECO A database, not by the review. The patch point on the output of ``lane_event[65]_reg`` moves the buffers under it to the gated value, and the next flop of chain 3 takes its scan input from one of them, so in shift mode the chain passes through the point's gate and is cut for the check (1,046 flops on no chain).
      - major
-     - Open. The patch stage keeps scan inputs on a point's old net only where they hang on that net itself. It must also take the scan inputs behind the point's buffers back to the old value. Not run.
-     - ``check-scan-shift`` on the ECO A final database (r28), which fails
+     - Fixed. The patch stage takes the scan inputs behind a point's moved buffers back to the old net (two in ECO A), and the own scan check passes on the placed and on the final database, eight chains of 2,319, 2,319, 2,319, 2,319, 2,321, 2,320, 2,315 and 178 flops (r29).
+     - ``check-scan-shift`` on the ECO A final database (r28, which fails, and r29, which passes)
    * - EA-R18
      - Found by the closing stage, not by the review. The won-lane flop of lane 1 joins its chain behind a flop with no delay on the scan path and misses hold by 19.0 ps at FF, and lock-grant paths through the patch miss setup by up to 43.9 ps at SS after the route.
      - major
-     - Open. The patch stage repairs setup on global routes only and repairs no hold. Not run.
-     - the closing stage of r28
+     - Open, in part. A probe found that the new logic's long nets carried 30 to 50% more wire capacitance after the route than on the global routes. The patch stage now gives the registers after new logic 60 ps more setup margin on the global routes and repairs hold there, and the closed database takes a flavour-swap setup round. In r29 hold is met at every corner and the lock-grant endpoints meet setup, but one base endpoint misses setup at SS by 7.3 ps (``u_bank[5].u_bank.u_link_engine.cmp_due_reg/D``, from ``walker_slot[1]`` of bank 0, every cell on SLVT), which read -6.4 ps in r28 too, so the route from the guides costs that base path at least 14.8 ps against the base's own route, where the worst endpoint had +7.5 ps. Giving such base endpoints a margin in the patch stage, or routing unchanged nets on the base's own guides, was not run.
+     - the closing stage and sign-off ``slack`` of r28 and r29
 
 ECO B
 -----

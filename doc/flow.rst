@@ -1376,16 +1376,52 @@ sign-off ``equiv`` check passes on the placed database, on a configuration
 copy that names it (6 of 6 items, 86 s, with scan held off).
 
 The route from the guides took 57 min at 39.4 GB and ended with 0
-violations, but the routed database is not closed (r28 record). At
-sign-off, setup at SS misses by up to 43.9 ps on 17 lock-grant endpoints.
-The flow's own session also reads -55.3 ps at ``exp_valid``, because
-synthesis merged the transmit block's drop flop into the lock table's, which
-sign-off, with its port budget taken from a register's clock pin, does not
-flag. Hold at FF misses by 19.0 ps at a new flop's scan input, which the
-stage does not repair. Scan chain 3 is cut, because a patch point on a
-register output moved the buffers under it, one of which feeds the next
-flop's scan input, and the stage keeps only the scan inputs on the point's
-own net.
+violations, but the routed database was not closed (r28 record). At
+sign-off, setup at SS missed by up to 43.9 ps on 17 lock-grant endpoints
+and hold at FF by 19.0 ps at a new flop's scan input, which the stage did
+not repair. Scan chain 3 was cut, because a patch point on a register
+output moved the buffers under it, one of which feeds the next flop's scan
+input, and the stage kept only the scan inputs on the point's own net.
+
+Margins for the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe compared the patch stage's global-route estimate with the routed
+extraction of r28. The base part of the worst path read about the same in
+both, but the new cells' long nets carried 30 to 50% more wire capacitance
+once routed, on x1 drivers placed at the centre of their pins, so the path
+to ``cm_first[0]`` went from +41.0 ps on global routes to -43.9 ps. The
+patch stage therefore changed in three ways (r29):
+
+- A scan input behind a buffer that a patch point moves goes back to the
+  old net (two in ECO A).
+- During the two setup passes on global routes, the registers that new
+  logic feeds (1,460 in ECO A) get 60 ps more setup uncertainty than the
+  clock's 30 ps. Base paths keep the base's margin, so the repair does not
+  spread over the whole design.
+- Hold is repaired on the global routes at the base's margin of 5 ps.
+
+ECO A's closed database also takes a setup round of its own
+(``flow/eco_close_setup.tcl``) on the closing stage's extraction. It moves
+cells of failing SS paths to a faster flavour while hold through them stays
+at 3 ps, so no wire moves. On the r28 database it made 8 swaps and moved
+the worst path only from -43.94 to -38.28 ps, because most cells on those
+paths were already on SLVT or carried hold paths of their own. It is a last
+step, not the fix.
+
+Run again with these library changes, ECO B's patch stage wrote the same
+netlist and instance list as its r24 database, so ECO B was not rebuilt.
+
+In r29 the patch stage took 1,076 s at 8 threads and 4.6 GB, and added 61
+hold buffers and 158 setup buffers. The route from the guides took 68 min
+at 39.4 GB with 0 violations. At sign-off, hold is met at every corner and
+the lock-grant endpoints meet setup, but one base endpoint misses setup at
+SS by 7.3 ps (``u_bank[5].u_bank.u_link_engine.cmp_due_reg/D``). Every cell
+on that path is on SLVT, so the setup round could not mend it. The same
+endpoint read -6.4 ps after the r28 route, so the route from the guides
+costs it at least 14.8 ps against the base's own route (EA-R18). The own
+scan check passes, and ``check-eco-size-eco_a`` counts 1,597 instances at
+``final``, the added hold and setup buffers among them.
 
 Hand-off views
 --------------

@@ -112,14 +112,17 @@ twelve runs.
 After the route
 ---------------
 
-The routed database misses setup, hold and scan, for three causes that the
+The routed database misses setup, hold and scan, for causes that the
 patch stage did not see on its global routes:
 
-- ``exp_valid`` misses the flow's port budget by 55.3 ps at SS. Synthesis
-  merged the transmit block's drop flop with the lock table's (EA-R13), so
-  the port gate is fed from one flop with 15 loads across the block, whose
-  output slew is 210 ps. Sign-off takes the budget from a register's clock
-  pin and does not flag this path.
+- A probe read a miss of 55.3 ps at ``exp_valid``, where synthesis merged
+  the transmit block's drop flop with the lock table's (EA-R13), so that the
+  port gate is fed from one flop with 15 loads and a 210 ps output slew.
+  Correction (r29): that probe read the constraints before it set the
+  clocks propagated, so the port budget was taken from the ideal clock and
+  not from a register's clock pin. An OpenSTA session that reads the same
+  database as the flow does, with the built tree, reads +264.9 ps on that
+  path at SS, and sign-off does not flag it. The path meets its budget.
 - Chain 3 is cut at ``lane_event[65]_reg`` (``check-scan-shift``: 1,046 scan
   flops on no chain). The patch point on that register's output moved the
   buffers under it to the gated value, and the next flop's scan input hangs
@@ -133,6 +136,7 @@ patch stage did not see on its global routes:
 
 .. code-block:: text
 
+   (the probe's reading, with the port budget from the ideal clock)
    cm_dropped_reg/QN (SDFHx1_ASAP7_75t_SL)   fanout 15   slew 210.2   455.9
    eco_eco_a_cell_40/Y (INVx1_ASAP7_75t_SL)                           527.8
    eco_eco_a_cell_42/Y (OR2x2_ASAP7_75t_SL)                           588.6
@@ -143,9 +147,10 @@ patch stage did not see on its global routes:
    SCAN: 1046 scan flops are on no chain
 
 The next revision of the stage keeps every scan input behind a point's
-buffers on the old value, keeps a drop flop of its own beside the transmit
-register, and repairs hold on the new flops' scan inputs. None of this was
-run.
+buffers on the old value and repairs hold on the new flops' scan inputs
+(r29). A drop flop of its own beside the transmit register was planned for
+the ``exp_valid`` reading above, which was a probe's error, and was not
+built.
 
 Sign-off
 --------

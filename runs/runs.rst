@@ -270,3 +270,12 @@ logic grey, macros white.
      - 0 (five iterations)
      - 1,339 instances changed against the base at ``final``
      - ``r28_eco_a_registered_drop.rst``
+   * - r29
+     - ECO A on the r23 ``close.odb`` with the r28 patch: patch stage with 60 ps more setup margin for the registers after new logic, hold repair and scan inputs kept behind moved buffers, route from the guides, closing stage with a setup round, finish, GDS, sign-off run, hand-off views, own scan check
+     - -7.3 ps at sign-off (1 base endpoint)
+     - -0.007
+     - met at every corner at sign-off
+     - 0
+     - 0 (six iterations)
+     - 1,597 instances changed against the base at ``final``
+     - ``r29_eco_a_margins.rst``

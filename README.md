@@ -22,9 +22,9 @@ with 27 checks passed: only the goals are open, on their pending rows. The
 own checks passed with their planted failures seen, and the base hand-off
 views were built. The base RTL and the base flow are those of this commit,
 which after 8a23f6b changed only the ECO A patch, the ECO flow and documents.
-The ECO A figures come from run r28, on the ECO A patch and ECO flow of
-bca57fc, which this commit keeps. The routed pictures are of r22, whose
-wires r23, r26 and r27 keep.
+The ECO A figures come from run r29, on the ECO A patch of bca57fc and the
+ECO flow of 8e2b5e7, which this commit keeps. The base's routed pictures
+are of r22, whose wires r23, r26 and r27 keep, and ECO A's of r29.
 
 The RTL was frozen at 7290e38 and changed in 3ea6942 (a lost queue
 reservation found by the bench run `collide`) and in one later merge: the
@@ -83,33 +83,31 @@ leaves and chains, and routes globally.
   instances, and r25 judged the r24 final database against the renamed
   start. The ECO B route, closing stage and finish, run again on the
   renamed start, gave a final DEF equal to r24's byte for byte (r25 record).
-- ECO A (r28) lets the confirm leave as in the base and registers the drop,
+- ECO A lets the confirm leave as in the base and registers the drop,
   which clears the bank's confirm valid and `exp_valid` one cycle later. The
   sequence number is counted at the port, and each lane has its own compare
   ahead of the lane select. Its patched bench passes the twelve runs. The
   patch stage taps large nets at their nearest branch, sizes the new cells on
   SLVT, keeps dead base cells in place and repairs on a full global route
-  with base cells held to their size. It meets setup at SS on global routes
-  (+5.6 ps), and the placed database passes the sign-off `equiv` check.
-  Its route from the guides took 57 min at 39.4 GB with 0
-  violations. The routed database is not closed: at sign-off setup at SS
-  misses by up to 43.9 ps on 17 lock-grant endpoints, hold at FF misses by
-  19.0 ps at a new flop's scan input, and the own scan check finds chain 3
-  cut behind a patch point's buffers (EA-R17 and EA-R18). The flow's own
-  session also reads -55.3 ps at `exp_valid`, where the merged drop flop
-  drives the port gate from far away, which sign-off, with its port budget
-  taken from a register's clock pin, does not flag (EA-R13). Its sign-off
-  run reads SIGNOFF FAIL, on slack alone: 27 checks pass, equivalence, the
-  frozen base, DRC, LVS and the patched bench among them, and the goals are
-  open on their pending rows.
-  ECO A does not fit either: 1,339 instances on its final database (956
-  added, 72 removed, 311 resized, most of them threshold-voltage swaps of
-  base cells by repair), a listed miss with its forms in `doc/flow.rst` and
-  EA-R7 and EA-R12 in `doc/design_review.rst`.
+  with base cells held to their size. Since r29 it gives the registers after
+  new logic 60 ps more setup margin there, repairs hold, and keeps scan
+  inputs behind a patch point's buffers on the old value, and the closed
+  database takes a flavour-swap setup round. Its route from the guides took
+  68 min at 39.4 GB with 0 violations (r29). The sign-off run reads SIGNOFF
+  FAIL on slack alone: setup at SS misses by 7.3 ps at one base endpoint
+  (`u_bank[5].u_bank.u_link_engine.cmp_due_reg/D`, on a path whose cells
+  are all on SLVT), against 43.9 ps on 17 lock-grant endpoints in r28. Hold
+  is met at every corner, and the other checks pass, equivalence, the frozen
+  base, DRC, LVS and the patched bench among them, with the goals open on
+  their pending rows. The own scan check passes on its final database (r28:
+  chain 3 cut, EA-R17). ECO A does not fit either: 1,597 instances on its
+  final database (1,101 added, 72 removed, 424 resized, most of the resized
+  threshold-voltage swaps of base cells by repair), a listed miss with its
+  forms in `doc/flow.rst` and EA-R7 and EA-R12 in `doc/design_review.rst`.
 
 The base's hand-off views were built from the r23 final database and ECO
 B's from the r24 final database, whose r25 sign-off run reads SIGNOFF OPEN.
-ECO A's were built from the r28 final database, which is not signed off, so
+ECO A's were built from the r29 final database, which is not signed off, so
 they serve only for planning.
 
 ## What is open
@@ -132,9 +130,9 @@ figures in `signoff/pending`:
   not been reviewed, timed or laid out;
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
-- ECO A: setup, hold and one scan chain fail on its routed database, and
-  its size is over the limit of 300 in every form tried (EA-R7, EA-R12,
-  EA-R13, EA-R17 and EA-R18 in `doc/design_review.rst`), so there is no
+- ECO A: setup at SS misses by 7.3 ps at one base endpoint of its routed
+  database, and its size is over the limit of 300 in every form tried
+  (EA-R7, EA-R12 and EA-R18 in `doc/design_review.rst`), so there is no
   release 1.0;
 - `make signoff` as one command from a clean checkout for all three
   revisions. On this machine it takes about 3 h to the closed base, 1.5 h
@@ -151,7 +149,7 @@ The fix for `far_arms` is `fix/far_arms.patch`, in which the walker keeps
 its hold low while a bank still queues a placement whose slot has passed. It
 is also for the next base revision and not in the routed RTL.
 
-`runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 and r27 wrote again unchanged, the r28 run of ECO A, and
+`runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 and r27 wrote again unchanged, the r29 run of ECO A (after r28), and
 the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
 
 ## Use
