@@ -1416,8 +1416,10 @@ In r29 the patch stage took 1,076 s at 8 threads and 4.6 GB, and added 61
 hold buffers and 158 setup buffers. The route from the guides took 68 min
 at 39.4 GB with 0 violations. At sign-off, hold is met at every corner and
 the lock-grant endpoints meet setup, but one base endpoint misses setup at
-SS by 7.3 ps (``u_bank[5].u_bank.u_link_engine.cmp_due_reg/D``). Every cell
-on that path is on SLVT, so the setup round could not mend it. The same
+SS by 7.3 ps (``u_bank[5].u_bank.u_link_engine.cmp_due_reg/D``). Every gate
+on that path is on SLVT, so the setup round could not mend it. The round
+does not swap the capturing flop, whose SLVT flavour has about 5 ps less
+setup time at SS in the kit's Liberty, which would not be enough. The same
 endpoint read -6.4 ps after the r28 route, so the route from the guides
 costs it at least 14.8 ps against the base's own route (EA-R18). The own
 scan check passes, and ``check-eco-size-eco_a`` counts 1,597 instances at

@@ -168,7 +168,10 @@ base logic, every cell of it on SLVT but the capturing flop, and it crosses
 the block on the walker slot's buffer tree. It read -6.4 ps after the r28
 route as well, while the base's worst endpoint had +7.5 ps after the base's
 own route, so the route of the whole design from new guides costs this path
-at least 14.8 ps. The setup round cannot mend it by flavours.
+at least 14.8 ps. The setup round cannot mend it by flavours. It does not
+swap the capturing flop, whose SLVT flavour has about 5 ps less setup time
+at SS in the kit's Liberty (21 to 22 ps against 26 to 27 ps at low slews),
+which would leave about -2.3 ps.
 
 What failed or was not run
 --------------------------

@@ -95,7 +95,7 @@ leaves and chains, and routes globally.
   database takes a flavour-swap setup round. Its route from the guides took
   68 min at 39.4 GB with 0 violations (r29). The sign-off run reads SIGNOFF
   FAIL on slack alone: setup at SS misses by 7.3 ps at one base endpoint
-  (`u_bank[5].u_bank.u_link_engine.cmp_due_reg/D`, on a path whose cells
+  (`u_bank[5].u_bank.u_link_engine.cmp_due_reg/D`, on a path whose gates
   are all on SLVT), against 43.9 ps on 17 lock-grant endpoints in r28. Hold
   is met at every corner, and the other checks pass, equivalence, the frozen
   base, DRC, LVS and the patched bench among them, with the goals open on
