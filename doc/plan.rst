@@ -588,14 +588,93 @@ area.
 Lateness
 --------
 
-In normal sweeping an order is popped once the time has passed the end of its
-level 0 slot, which is up to one slot width (``2^SLOT_SHIFT`` ticks) after its
-tick, and then within the drain time of its slot. A slot with n due orders,
-n_b of them in bank b, drains in the larger of n cycles (one time-queue
-reservation a cycle) and 3 n_b cycles (the pops' state operations), plus about
-ten cycles to start. This holds while the time queue has room and the walker
-is not behind. The expiry then waits in the time queue for a token and a
-credit.
+An armed time order is due from the first cycle in which the time count, as
+seen at ``tc_time``, lies past the end of its level 0 slot. This is up to one
+slot width (``2^SLOT_SHIFT`` ticks) after its tick. The order's start is the
+later of that cycle and the acceptance of the arm or modify that placed it,
+so an order armed with a tick in the past starts at its acceptance. A
+session-close expiry starts at its close, the first cycle in which
+``me_mkt_state`` reads closed. Every expiry appears at ``exp_valid`` no later
+than
+
+    start + 41 + B + E + 16 S + W + 8 P + 14 C
+
+cycles, whether the time count runs or stands still, wherever the order's
+slot lies against the walker's, and for arms and modifies in any cycle
+around a close. The terms are counted from the start to the expiry, from
+the ports and the book that the commands have built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Counts
+   * - B
+     - cycles in which the channel is blocked: the market reads halt, RUN is
+       clear or was set less than 96 cycles before, every credit is out, or
+       the token bucket holds fewer than two tokens. A session-close expiry
+       also counts the cycles in which the market reads auction.
+   * - E
+     - other expiries sent
+   * - S
+     - slots that the walker drains: each time expiry from a slot above every
+       slot expired before it, and each slot of a dead node that is popped
+   * - W
+     - the work of the busiest bank: 2 cycles for each event accepted for it
+       from 128 cycles before the start on, 8 for each arm or modify among
+       them accepted up to the start, and 8 for each of its expiries and dead
+       nodes (24 for a session-close expiry)
+   * - P
+     - level 1 periods that the walker enters, from the highest slot expired
+       before the start to the slot of the time count at the expiry
+   * - C
+     - for each of those periods, and each level 2 period entered, the most
+       arms and modifies of one bank into it while it lay ahead of the walker
+
+A dead node is the node of an order that was cancelled, filled or disarmed
+while armed. It stays on its list until a drain pops it, so it costs a pop
+like an expiry but shows at no port.
+
+The 41 cycles are the path of an order with no other work ahead of it. An
+arm with a tick in the past is a list operation in its bank in c6 (parser
+commands are one cycle ahead of the table above). Its placement waits at most
+9 cycles for ``walker_hold`` (up to six cycles high and three low), and the
+insertion onto the due list takes 4, because the due list's head and
+nonempty bit are flops. The due pop may then wait for one placement that
+started after the insertion (8). From the start of the pop the expiry takes
+14 cycles: head and reservation 3, state operation 3, queue write and
+landing 2, shaper issue 1, commit grant, confirm and transmit 4, and one
+cycle of margin. An order that falls due on the wheel takes 18 cycles on the
+same path: ``now_slot`` and the walker's due compare are registered, and the
+drain starts two cycles later. The twelve sign-off runs measure at most 21
+cycles above the terms on revision 2.
+
+The terms cover the special cases as follows:
+
+- A halt, ``CTRL.RUN`` clear, missing credits and an empty token bucket stop
+  the shaper, and every cycle of them is in B. The bench follows RUN and
+  the bucket from its own register writes and takes a value that lets
+  expiries go sooner 96 cycles after its write, which covers the crossing.
+- A full time queue stops the pops that wait for a reservation. It fills
+  only while the channel is blocked or busy with other expiries, so its
+  wait is in B and E.
+- Other expiries ahead on the channel cost one cycle each in E (one commit a
+  cycle), and their pops in the busiest bank 8 cycles each in W.
+- The walker visits the due slots one at a time and waits for every bank at
+  each, so one slow bank delays the others (W, S).
+- Events take the state port ahead of pops (2 cycles each), and queued
+  placements go ahead of a walker's pop. A stream of placements after the
+  start does not count, because a due pop waits for at most one of them.
+- A cascade pops and places every node of its list before the walker goes
+  on (C), and each period costs the walker its own move and checks (P).
+- Under ECO B, session-close expiries wait while the hold is on, which B
+  counts for them alone. Time expiries are not held.
+- A session pop starts only once the one before it has finished, so a
+  bank's session drain costs about 20 cycles an order.
+
+The bench checks the bound on every expiry of every run, through the
+reference model, and fails the run on a violation. It also reports the
+largest excess over the terms (``LATENESS`` line at the end of a run).
 
 A cascade moves every order of one list into the lists below it before the
 walker processes the first slot of the new period, so every order due in that

@@ -192,6 +192,7 @@ package gts_ref_model;
     // rst_n clears the book, the queues, the counters and the credits.
     function void reset_core();
       clear_book();
+      lateness_reset();
     endfunction
 
     function void core_ready(longint at);
@@ -387,6 +388,7 @@ package gts_ref_model;
         if (previous >= at && previous + bound > command.deadline)
           command.deadline = previous + bound;
       end
+      count_work(command, at);
       pending[command.handle].push_back(command);
       if (!listed[command.handle]) begin
         listed[command.handle] = 1;
@@ -425,6 +427,7 @@ package gts_ref_model;
           base[h].session_lo = base[h].session_hi;
         refresh(h);
       end
+      session_nodes_drained();
     endfunction
 
     // EXPIRY MESSAGES
@@ -612,7 +615,305 @@ package gts_ref_model;
       end
       if (last_lateness > max_lateness)
         max_lateness = last_lateness;
+      lateness_check(at, h, session, tick, session ? close_cycle : processable(matched));
       return 1;
+    endfunction
+
+    // LATENESS BOUND
+    // Every expiry must leave within late_constant cycles of its start, plus
+    // the cycles in which the channel was blocked and a charge for the work
+    // that could stand ahead of it. The sums below are kept by cycle, so any
+    // interval of the run can be summed.
+    int        late_constant = 41;
+    int        late_event_cost = 2;      // state port cycles of an event in the order's bank
+    int        late_place_cost = 8;      // list engine cycles of a placement in the order's bank
+    int        late_pop_cost = 8;        // list engine and state port cycles of a pop in the order's bank
+    int        late_session_pop_cost = 24; // a session pop, which starts only once the one before has finished
+    int        late_slot_cost = 16;      // walker cycles for each other slot drained
+    int        late_period_cost = 8;     // walker cycles for each level 1 period entered
+    int        late_cascade_cost = 14;   // cycles for each node cascaded in the busiest bank
+    int        late_window = 128;        // work accepted this long before the start is still charged
+    bit        late_check = 1;
+    bit        late_trace = 0;
+
+    typedef struct {
+      bit        session;
+      bit [47:0] slot;                   // latest slot whose drain may pop the node
+      longint    added;
+      longint    removed;                // cycle by which a drain surely popped it, -1 before
+    } dead_node_t;
+
+    longint     blocked_sum[$];          // blocked cycles before each cycle
+    longint     session_blocked_sum[$];
+    longint     sent_sum[$];             // expiries sent before each cycle
+    longint     slot_change_sum[$];      // time expiries from a slot above every slot expired before
+    longint     bank_sent_sum[BANKS][$];
+    longint     bank_event_sum[BANKS][$];
+    longint     bank_place_sum[BANKS][$];
+    bit [47:0]  floor_at[$];             // lowest slot that the walker may stand at, by cycle
+    dead_node_t dead_nodes[BANKS][$];
+    int         placed_level1[longint];  // placements by level 1 period and bank
+    int         placed_level2[longint];  // placements by level 2 period and bank
+
+    longint     blocked_total;
+    longint     session_blocked_total;
+    longint     sent_total;
+    longint     slot_change_total;
+    longint     bank_sent_total[BANKS];
+    longint     bank_event_total[BANKS];
+    longint     bank_place_total[BANKS];
+    bit [47:0]  walker_floor;
+    bit         time_slot_seen;
+
+    longint     late_checked;
+    longint     late_excess_max = -1000000;
+    string      late_excess_case;
+
+    // With no order on the wheel the walker follows the time count, one
+    // level 1 period in about eight cycles, so from the given cycle on it
+    // stands at least at the slot before the count's.
+    bit [47:0]  catch_slot;
+    longint     catch_from = -1;
+
+    function void walker_catches_up(bit [47:0] now, longint at);
+      bit [47:0] slot;
+      slot = now >> slot_shift;
+      if (slot <= walker_floor)
+        return;
+      catch_slot = slot - 48'd1;
+      catch_from = at + 64 + 8 * ((slot >> 8) - (walker_floor >> 8) > 1000 ? 1000 : longint'((slot >> 8) - (walker_floor >> 8)));
+    endfunction
+
+    function void lateness_reset();
+      walker_floor = '0;
+      catch_from = -1;
+      time_slot_seen = 0;
+      for (int b = 0; b < BANKS; b++)
+        dead_nodes[b].delete();
+      placed_level1.delete();
+      placed_level2.delete();
+    endfunction
+
+    // Called once a cycle after record_cycle, with the channel's state in that cycle.
+    function void record_channel(bit blocked, bit session_blocked);
+      if (sent_sum.size() == 0)
+        for (longint c = 0; c < cycle; c++) begin
+          sent_sum.push_back(0);
+          slot_change_sum.push_back(0);
+          blocked_sum.push_back(0);
+          session_blocked_sum.push_back(0);
+          for (int b = 0; b < BANKS; b++) begin
+            bank_sent_sum[b].push_back(0);
+            bank_event_sum[b].push_back(0);
+            bank_place_sum[b].push_back(0);
+          end
+          floor_at.push_back('0);
+        end
+      sent_sum.push_back(sent_total);
+      slot_change_sum.push_back(slot_change_total);
+      blocked_sum.push_back(blocked_total);
+      session_blocked_sum.push_back(session_blocked_total);
+      for (int b = 0; b < BANKS; b++) begin
+        bank_sent_sum[b].push_back(bank_sent_total[b]);
+        bank_event_sum[b].push_back(bank_event_total[b]);
+        bank_place_sum[b].push_back(bank_place_total[b]);
+      end
+      if (catch_from >= 0 && cycle >= catch_from) begin
+        if (catch_slot > walker_floor)
+          walker_floor = catch_slot;
+        catch_from = -1;
+      end
+      floor_at.push_back(walker_floor);
+      if (blocked)
+        blocked_total++;
+      if (blocked || session_blocked)
+        session_blocked_total++;
+    endfunction
+
+    function longint summed(ref longint sums[$], input longint from, input longint upto);
+      longint low;
+      longint high;
+      if (sums.size() == 0)
+        return 0;
+      low = from < 0 ? 0 : (from >= sums.size() ? sums.size() - 1 : from);
+      high = upto >= sums.size() ? sums.size() - 1 : upto;
+      if (high <= low)
+        return 0;
+      return sums[high] - sums[low];
+    endfunction
+
+    // An event costs its bank's state port, and an arm or modify also its list engine.
+    // A cancel, full fill or disarm of an armed order leaves a node that a drain must pop.
+    function void count_work(command_t command, longint at);
+      int b;
+      b = command.handle % BANKS;
+      bank_event_total[b]++;
+      if (command.op inside {OP_ARM, OP_MODIFY}) begin
+        bank_place_total[b]++;
+        if (!command.session) begin
+          bit [47:0] slot;
+          slot = command.value >> slot_shift;
+          if ((slot >> 8) > (walker_floor >> 8))
+            placed_level1[longint'(slot >> 8) * BANKS + b]++;
+          if ((slot >> 14) > (walker_floor >> 14))
+            placed_level2[longint'(slot >> 14) * BANKS + b]++;
+        end
+      end
+      if (is_live(command.handle) && command.gen == current[command.handle].gen
+          && (command.op == OP_CANCEL || (command.op inside {OP_FILL, OP_TRIGGER} && command.full))) begin
+        dead_node_t node;
+        bit [47:0]  now_slot;
+        node.session = current[command.handle].session;
+        node.slot = current[command.handle].tick >> slot_shift;
+        node.added = at;
+        node.removed = -1;
+        now_slot = tick_of(at) >> slot_shift;
+        if (now_slot > node.slot)
+          node.slot = now_slot;
+        dead_nodes[b].push_back(node);
+      end
+    endfunction
+
+    function void prune_dead(bit session, longint at);
+      for (int b = 0; b < BANKS; b++) begin
+        dead_node_t keep[$];
+        foreach (dead_nodes[b][i]) begin
+          dead_node_t node;
+          node = dead_nodes[b][i];
+          if (node.removed < 0 && node.session == session && (session || node.slot < walker_floor))
+            node.removed = at;
+          if (node.removed < 0 || node.removed > at - 50000)
+            keep.push_back(node);
+        end
+        dead_nodes[b] = keep;
+      end
+    endfunction
+
+    function void session_nodes_drained();
+      prune_dead(1, cycle);
+    endfunction
+
+    // Placements into the periods after first_period, up to last_period, in
+    // the busiest bank of each period. A cascade moves at most these nodes.
+    function void busiest_by_period(int placed, longint key, bit [47:0] first_period, bit [47:0] last_period,
+                                    ref longint busiest[longint]);
+      if (key >= longint'(first_period + 1) * BANKS && key < longint'(last_period + 1) * BANKS)
+        if (!busiest.exists(key / BANKS) || placed > busiest[key / BANKS])
+          busiest[key / BANKS] = placed;
+    endfunction
+
+    function longint cascaded_nodes(int level, bit [47:0] first_period, bit [47:0] last_period);
+      longint busiest[longint];
+      longint total;
+      if (last_period <= first_period)
+        return 0;
+      if (level == 1)
+        foreach (placed_level1[key])
+          busiest_by_period(placed_level1[key], key, first_period, last_period, busiest);
+      else
+        foreach (placed_level2[key])
+          busiest_by_period(placed_level2[key], key, first_period, last_period, busiest);
+      total = 0;
+      foreach (busiest[period])
+        total += busiest[period];
+      return total;
+    endfunction
+
+    function void lateness_check(longint at, int h, bit session, bit [47:0] tick, longint start);
+      string     kind;
+      int        busiest;
+      longint    late;
+      longint    blocked;
+      longint    others;
+      longint    slots;
+      longint    work;
+      longint    bank_work;
+      longint    dead;
+      longint    periods;
+      longint    cascaded;
+      longint    allowed;
+      longint    excess;
+      longint    dead_slots[longint];
+      bit [47:0] first_slot;
+      bit [47:0] last_slot;
+      bit [47:0] slot;
+
+      if (session)
+        kind = "session";
+      else
+        kind = "time";
+      late = at - start;
+      blocked = session ? summed(session_blocked_sum, start, at) : summed(blocked_sum, start, at);
+      others = summed(sent_sum, start, at);
+      slots = summed(slot_change_sum, start, at);
+      last_slot = tick_of(at) >> slot_shift;
+
+      // the walker waits for the slowest bank
+      work = 0;
+      busiest = h % BANKS;
+      for (int k = 0; k < BANKS; k++) begin
+        longint nodes;
+        nodes = 0;
+        foreach (dead_nodes[k][i]) begin
+          dead_node_t node;
+          node = dead_nodes[k][i];
+          if (node.added < at && (node.removed < 0 || node.removed >= start) && node.session == session
+              && (session || node.slot <= last_slot)) begin
+            nodes++;
+            dead_slots[longint'(node.slot)] = 1;
+          end
+        end
+        bank_work = late_event_cost * summed(bank_event_sum[k], start - late_window, at)
+                    + late_place_cost * summed(bank_place_sum[k], start - late_window, start + 1)
+                    + (session ? late_session_pop_cost : late_pop_cost) * (summed(bank_sent_sum[k], start, at) + nodes);
+        if (bank_work > work) begin
+          work = bank_work;
+          busiest = k;
+          dead = nodes;
+        end
+      end
+      slots += dead_slots.size();
+
+      first_slot = start < floor_at.size() ? floor_at[start] : walker_floor;
+      periods = 0;
+      cascaded = 0;
+      if ((last_slot >> 8) > (first_slot >> 8)) begin
+        periods = longint'((last_slot >> 8) - (first_slot >> 8));
+        if (periods > 1_000_000)
+          periods = 1_000_000;
+        cascaded = cascaded_nodes(1, first_slot >> 8, last_slot >> 8) + cascaded_nodes(2, first_slot >> 14, last_slot >> 14);
+      end
+      allowed = blocked + others + late_slot_cost * slots + work + late_period_cost * periods
+                + late_cascade_cost * cascaded;
+      excess = late - allowed;
+      late_checked++;
+      if (excess > late_excess_max) begin
+        late_excess_max = excess;
+        late_excess_case = $sformatf("%s expiry of order %0d in cycle %0d, %0d cycles after its start: blocked %0d, %0d other expiries, %0d slots, bank %0d work %0d with %0d dead nodes, %0d periods, %0d nodes cascaded",
+                                     kind, h, at, late, blocked, others, slots, busiest, work,
+                                     dead, periods, cascaded);
+      end
+      if (late_trace)
+        $display("LATENESS %0d order %0d %s late %0d excess %0d blocked %0d others %0d slots %0d bank %0d work %0d dead %0d periods %0d cascaded %0d",
+                 at, h, kind, late, excess, blocked, others, slots, busiest, work, dead,
+                 periods, cascaded);
+      if (late_check && excess > late_constant)
+        fail($sformatf("%s expiry of order %0d (tick 0x%0h) left %0d cycles after its start in cycle %0d, %0d beyond its bound of %0d cycles and its terms",
+                       kind, h, tick, late, start, excess - late_constant, late_constant));
+
+      // the expiry's own counts
+      sent_total++;
+      bank_sent_total[h % BANKS]++;
+      if (!session) begin
+        slot = tick >> slot_shift;
+        if (time_slot_seen && slot > walker_floor)
+          slot_change_total++;
+        time_slot_seen = 1;
+        if (slot > walker_floor) begin
+          walker_floor = slot;
+          prune_dead(0, at);
+        end
+      end
     endfunction
 
     // QUERIES

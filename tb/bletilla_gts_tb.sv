@@ -220,11 +220,78 @@ module bletilla_gts_tb;
     drive_market();
     drive_channels();
     drive_credit();
+    if (model != null) begin
+      model.record_channel(channel_blocked(), market_driven == MKT_AUCTION);
+      if (now_tick - last_tick >= (48'd1 << model.slot_shift) && model.live_count() == 0)
+        model.walker_catches_up(now_tick, cycle);
+    end
+    last_tick = now_tick;
     #(SAMPLE_NS);
     sample_resets();
     sample_channels();
     sample_expiry();
   end
+
+  // CHANNEL STATE FOR THE LATENESS BOUND
+  // The bench follows RUN, TOKEN_RATE and TOKEN_DEPTH from its own writes. A
+  // value that lets expiries go sooner is taken CONFIG_LAG cycles after the
+  // write, and one that holds them back at once, so the cycles counted as
+  // blocked are never fewer than the block's.
+  localparam int CONFIG_LAG = 96;
+
+  bit [47:0]   last_tick = '0;
+  bit          ctrl_run = 1'b0;
+  longint      run_from = 0;
+  int          rate_now = RESET_TOKEN_RATE;
+  int          rate_next = RESET_TOKEN_RATE;
+  longint      rate_from = 0;
+  int          depth_now = RESET_TOKEN_DEPTH;
+  int          depth_next = RESET_TOKEN_DEPTH;
+  longint      depth_from = 0;
+  int          bucket = 0;
+
+  function void config_written(bit [11:0] address, bit [31:0] data);
+    case (address)
+      REG_CTRL: begin
+        if (data[0] && !ctrl_run)
+          run_from = cycle + CONFIG_LAG;
+        ctrl_run = data[0];
+      end
+      REG_TOKEN_RATE: begin
+        rate_next = int'(data[15:0]);
+        rate_from = cycle + CONFIG_LAG;
+        if (rate_next < rate_now)
+          rate_now = rate_next;
+      end
+      REG_TOKEN_DEPTH: begin
+        depth_next = int'(data[7:0]);
+        depth_from = cycle + CONFIG_LAG;
+        if (depth_next < depth_now)
+          depth_now = depth_next;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(negedge presetn) begin
+    ctrl_run = 1'b0;
+    config_written(REG_TOKEN_RATE, RESET_TOKEN_RATE);
+    config_written(REG_TOKEN_DEPTH, RESET_TOKEN_DEPTH);
+  end
+
+  // Fewer than two tokens in the bench's bucket counts as none, because the
+  // block's bucket may trail it by a reserved token.
+  function bit channel_blocked();
+    if (cycle >= rate_from)
+      rate_now = rate_next;
+    if (cycle >= depth_from)
+      depth_now = depth_next;
+    if (core_in_reset)
+      bucket = 0;
+    else
+      bucket = bucket + rate_now > depth_now * 256 ? depth_now * 256 : bucket + rate_now;
+    return !ctrl_run || cycle < run_from || market_driven == MKT_HALT || block_credits <= 0 || bucket < 512;
+  endfunction
 
   function void step_time();
     if (time_every <= 0)
@@ -402,6 +469,7 @@ module bletilla_gts_tb;
     if (data[95:64] != rx_seq)
       error($sformatf("expiry sequence number %0d, expected %0d", data[95:64], rx_seq));
     rx_seq = data[95:64] + 32'd1;
+    bucket = bucket > 256 ? bucket - 256 : 0;
     void'(model.expiry(cycle, data));
     if (trace)
       $display("TRACE %0d expiry seq %0d handle %0d gen %0d %s trig %0d tick 0x%0h at tick 0x%0h late %0d", cycle,
@@ -651,6 +719,8 @@ module bletilla_gts_tb;
       error($sformatf("APB access to 0x%03h got no pready", address));
     rdata = apb_prdata;
     failed = apb_pslverr;
+    if (write && !failed)
+      config_written(address, wdata);
     @(posedge pclk);
     #(APB_DRIVE_NS);
     apb_psel = 1'b0;
@@ -783,6 +853,10 @@ module bletilla_gts_tb;
   function void verdict();
     longint total;
     total = bench_errors + model.errors;
+    $display("LATENESS %0d expiries checked, largest excess over the terms %0d cycles (bound %0d)", model.late_checked,
+             model.late_excess_max, model.late_constant);
+    if (model.late_checked > 0)
+      $display("LATENESS worst: %s", model.late_excess_case);
     $display("RUN %s: %0d cycles, %0d events, %0d expiries, %0d errors", test_name, cycle, total_accepted(),
              msg_count, total);
     if (total == 0)
@@ -3067,6 +3141,7 @@ module bletilla_gts_tb;
   // MAIN
   initial begin
     bit [63:0] seed;
+    int        late_constant;
     for (int ch = 0; ch < 4; ch++) begin
       offer_valid[ch] = 1'b0;
       offer_data[ch] = '0;
@@ -3089,6 +3164,9 @@ module bletilla_gts_tb;
       ;
     model = new();
     model.trace = trace;
+    model.late_trace = $test$plusargs("late_trace");
+    if ($value$plusargs("late_constant=%d", late_constant))
+      model.late_constant = late_constant;
     rng = new(seed);
     $display("RUN %s seed %0d", test_name, seed);
 
