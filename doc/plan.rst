@@ -1731,11 +1731,28 @@ must meet the figures of ``workload``.
 ``make -f tb/depth.mk bench-misses`` runs the listed misses of this
 revision. They fail on its RTL and are therefore not among the runs above:
 
-- ``far_arms``: a due order armed behind three far arms of its bank must
-  leave within its slot's drain time.
+- ``far_arms``: a due order armed behind three far arms of its bank, with
+  its tick in the present slot and in the next one, must leave within its
+  slot's drain time.
 - ``late_arms``: session arms offered back to back to one bank, with the
   close 9 to 40 cycles after the last acceptance, must all expire with that
   close.
+- ``overdue``: with the time count standing still and the walker at
+  ``now_slot``, orders armed with ticks 1, 3, 40 and 300 slots back, and one
+  behind three far arms of its bank, must each leave within the lateness
+  bound. An order of the present slot must not leave until the count passes
+  it.
+- ``overdue_stream``: bursts of 12 arms with ticks already past, into one
+  bank, while the count runs in 1,024-tick slots and 96 orders of the other
+  banks fall due. Every order leaves within the lateness bound.
+- ``drain_race``: session orders of one bank are drained while a session arm
+  of the next bank, behind three far arms, is accepted from 2 cycles after
+  to 30 cycles before the close, with one to three resident orders. Every
+  order expires with the close that its acceptance gives it, and a second
+  close finds none left behind.
+- ``place_stream``: 16 orders fall due with the count standing still, half
+  of them in bank 2, while 200 arms into later slots of bank 2 are offered
+  back to back. Every order must leave within the lateness bound.
 
 ``make -f tb/depth.mk bench-fix-session`` applies the session close patch
 to a copy of the sources and runs ``late_arms`` and the twelve runs above on

@@ -3007,16 +3007,18 @@ module bletilla_gts_tb;
   endtask
 
   // LISTED MISSES
-  // The two runs below fail on this RTL, so they are kept out of the sign-off
+  // The runs below fail on this RTL, so they are kept out of the sign-off
   // runs. make -f tb/depth.mk bench-misses runs them.
 
   // TEST: FAR_ARMS
   // Three arms of one bank about 60,000 ticks ahead, then an arm of an order
   // that is due at once, in the same bank. The time count then steps two
   // slots and stands still. The due order must leave within its slot's drain
-  // time. The second part runs the count at one tick every four cycles and
+  // time. It is run with the due tick in the present slot and in the next
+  // one, which the walker can pass over while the order still waits to be
+  // placed. The second part runs the count at one tick every four cycles and
   // reports how long the same order takes.
-  task automatic far_arms_case(int bank, int far_count, output longint delay, output longint late_ticks);
+  task automatic far_arms_case(int bank, int far_count, int ahead, output longint delay, output longint late_ticks);
     int        due;
     int        far[$];
     longint    crossing;
@@ -3027,7 +3029,7 @@ module bletilla_gts_tb;
       far.push_back(take_handle(bank));
       arm(k % 2, far[k], 1'b0, now_tick + 48'd60000);
     end
-    due_tick = now_tick;
+    due_tick = now_tick + (48'(ahead) << model.slot_shift);
     arm(CH_PRS0, due, 1'b0, due_tick);
     wait_idle();
     wait_cycles(8);
@@ -3062,18 +3064,22 @@ module bletilla_gts_tb;
     wait_cycles(100);
 
     // count standing still after the step
-    far_arms_case(5, 3, delay, late_ticks);
-    if (delay < 0)
-      error("far arms: the due order did not leave within 4,000 cycles with the time count standing still");
-    else if (delay > 100)
-      error($sformatf("far arms: the due order left %0d cycles after its slot ended", delay));
-    $display("far_arms: count stopped, due order left after %0d cycles (-1: not within 4,000)", delay);
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      far_arms_case(5, 3, ahead, delay, late_ticks);
+      if (delay < 0)
+        error($sformatf("far arms: the due order %0d slots ahead did not leave within 4,000 cycles with the time count standing still",
+                        ahead));
+      else if (delay > 100)
+        error($sformatf("far arms: the due order %0d slots ahead left %0d cycles after its slot ended", ahead, delay));
+      $display("far_arms: count stopped, due order %0d slots ahead left after %0d cycles (-1: not within 4,000)", ahead,
+               delay);
+      now_tick = now_tick + (48'd2 << model.slot_shift);
+      wait_owed(1'b0, 400);
+    end
 
     // count running at a quarter tick a cycle
-    now_tick = now_tick + (48'd2 << model.slot_shift);
-    wait_owed(1'b0, 400);
     run_time(48'd1, 4);
-    far_arms_case(5, 3, delay, late_ticks);
+    far_arms_case(5, 3, 0, delay, late_ticks);
     $display("far_arms: count running, due order left after %0d cycles, %0d ticks after its slot end", delay,
              late_ticks);
     finish_run(now_tick + 48'd256, 48'd16, 1'b1);
@@ -3138,6 +3144,217 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // TEST: OVERDUE
+  // The time count stands still and the walker has reached now_slot. Orders
+  // armed then with a tick in an earlier slot are due at once and must leave
+  // within the lateness bound, from the slot before the walker's, from one
+  // several slots back and from the previous level 1 period. An order in the
+  // walker's own slot is not due and must wait for the count to pass it.
+  task automatic overdue_case(int bank, bit [47:0] back, int limit, output longint took);
+    int        h;
+    longint    accepted;
+    bit [47:0] width;
+
+    width = 48'd1 << model.slot_shift;
+    h = take_handle(bank);
+    arm(bank % 2, h, 1'b0, ((now_tick >> model.slot_shift) << model.slot_shift) - back * width + 48'd3);
+    msg_cycles.delete();
+    msg_handles.delete();
+    msg_ticks.delete();
+    record_messages = 1'b1;
+    wait_idle();
+    accepted = last_accept[bank % 2];
+    took = -1;
+    for (int waited = 0; waited < limit && took < 0; waited++) begin
+      wait_cycles(1);
+      foreach (msg_handles[i])
+        if (msg_handles[i] == h)
+          took = msg_cycles[i] - accepted;
+    end
+    record_messages = 1'b0;
+  endtask
+
+  task automatic test_overdue();
+    bit [47:0] backs[4] = '{48'd1, 48'd3, 48'd40, 48'd300};
+    longint    took;
+    int        h;
+    bit [47:0] width;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd20000);
+    wait_cycles(200);
+    width = 48'd1 << model.slot_shift;
+
+    // due at once, the count standing still
+    foreach (backs[i]) begin
+      overdue_case(i + 2, backs[i], 2000, took);
+      $display("overdue: order %0d slots back left %0d cycles after its acceptance (-1: not within 2,000)", backs[i],
+               took);
+      if (took < 0)
+        error($sformatf("overdue order %0d slots behind the walker did not leave within 2,000 cycles", backs[i]));
+    end
+
+    // the same behind three far arms of its bank, with the walker already at now_slot
+    for (int k = 0; k < 3; k++)
+      arm(k % 2, take_handle(6), 1'b0, now_tick + 48'd60000);
+    overdue_case(6, 48'd2, 2000, took);
+    $display("overdue: order behind three far arms left %0d cycles after its acceptance", took);
+    if (took < 0)
+      error("overdue order behind three far arms did not leave within 2,000 cycles");
+
+    // in the walker's own slot, not due until the count passes the slot
+    h = take_handle(1);
+    arm(CH_PRS1, h, 1'b0, now_tick);
+    wait_idle();
+    wait_cycles(400);
+    if (!model.is_live(h))
+      error("an order of the present slot left while the count stood still");
+    now_tick = now_tick + width;
+    wait_owed(1'b0, 400);
+    finish_run(now_tick + 48'd65536, 48'd16, 1'b1);
+  endtask
+
+  // TEST: OVERDUE_STREAM
+  // Bursts of arms with ticks already past, back to back into one bank,
+  // while the count runs at one tick a cycle in slots of 1,024 ticks. Orders
+  // of the other banks fall due in the slots meanwhile. Every order must
+  // leave within the lateness bound, which the model checks on each expiry,
+  // so an overdue order may not wait for the end of the walker's slot.
+  task automatic test_overdue_stream();
+    bit [47:0] width;
+    int        stream[$];
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    set_time(48'd1 << 20);
+    wait_cycles(200);
+    width = 48'd1 << model.slot_shift;
+    run_time(48'd1, 1);
+
+    // the rest of the book, due over the next three slots
+    for (int k = 0; k < 96; k++)
+      arm(k % 2, take_handle(k % 7 < 3 ? k % 7 : k % 7 + 1), 1'b0, now_tick + 48'd40 + 48'(rng.below(3 * 1024)));
+    wait_idle();
+
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < 12; k++) begin
+        stream.push_back(take_handle(3));
+        arm(k % 2, stream[$], 1'b0, now_tick - width * 48'(1 + k % 3) - 48'(k));
+      end
+      wait_idle();
+      wait_cycles(rng.below(300));
+    end
+    $display("overdue_stream: %0d overdue arms to bank 3, %0d orders due elsewhere", stream.size(), 96);
+    wait_owed(1'b0, 4000);
+    run_time('0, 0);
+    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
+  // TEST: PLACE_STREAM
+  // Orders of bank 2 fall due with the count standing still, while arms
+  // into later slots of the same bank are offered back to back on both
+  // parser channels. A walker drain starts only with the bank's link queue
+  // empty, so the stream holds the drain, and with it every later slot of
+  // every bank, for as long as the queue stays nonempty. The lateness bound
+  // does not charge placements accepted after an order's start.
+  task automatic test_place_stream();
+    int due[$];
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd4000);
+    wait_cycles(200);
+    for (int k = 0; k < 16; k++) begin
+      due.push_back(take_handle(k < 8 ? 2 : k % 8));
+      arm(k % 2, due[$], 1'b0, now_tick + 48'd20 + 48'(k));
+    end
+    wait_idle();
+    wait_cycles(32);
+    for (int k = 0; k < 200; k++)
+      arm(k % 2, take_handle(2), 1'b0, now_tick + 48'd3000 + 48'(k * 7));
+    wait_cycles(8);
+    now_tick = now_tick + 48'd64;
+    wait_idle();
+    wait_owed(1'b0, 4000);
+    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
+  // TEST: DRAIN_RACE
+  // Session orders of one bank are on their list when the market closes,
+  // and a session arm of the next bank is accepted a few cycles before or
+  // after the close, behind three far arms of that bank. Swept over the
+  // offset and the number of resident orders, the arm's insertion onto its
+  // empty draining list meets the pop that empties the other bank's list,
+  // after which every draining list shows empty. Each order must expire
+  // with the close that its acceptance gives it, and a second close catches
+  // one left behind on its list.
+  task automatic drain_race_case(int bank, int offset, int resident);
+    bit [31:0] status;
+    int        late_arm;
+    int        other;
+    longint    accepted;
+
+    other = (bank + 1) % BANKS;
+    for (int k = 0; k < resident; k++)
+      arm(k % 2, take_handle(bank), 1'b1, now_tick + 48'd50000);
+    wait_idle();
+    wait_cycles(40);
+    for (int k = 0; k < 3; k++)
+      arm(CH_PRS1, take_handle(other), 1'b0, now_tick + 48'd60000 + 48'(k));
+    late_arm = take_handle(other);
+    if (offset < 0) begin
+      wait_idle();
+      market = MKT_CLOSED;
+      wait_cycles(-offset);
+      arm(CH_PRS1, late_arm, 1'b1, now_tick + 48'd50000);
+      wait_idle();
+    end else begin
+      arm(CH_PRS1, late_arm, 1'b1, now_tick + 48'd50000);
+      wait_idle();
+      accepted = last_accept[CH_PRS1];
+      while (cycle < accepted + offset - 1)
+        wait_cycles(1);
+      market = MKT_CLOSED;
+    end
+    wait_cycles(40);
+    market = MKT_OPEN;
+
+    for (int close = 0; close < 2; close++) begin
+      for (int waited = 0; waited < 4000; waited += 64) begin
+        apb_read(REG_STATUS, status);
+        if (!status[1])
+          break;
+        wait_cycles(48);
+      end
+      if (status[1])
+        error($sformatf("drain race: the drain at offset %0d did not finish", offset));
+      wait_cycles(32);
+      model.drain_finished();
+      if (close == 0) begin
+        market = MKT_CLOSED;
+        wait_cycles(40);
+        market = MKT_OPEN;
+      end
+    end
+    wait_owed(1'b1, 600);
+  endtask
+
+  task automatic test_drain_race();
+    longint errors_before;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+    for (int resident = 1; resident <= 3; resident++)
+      for (int offset = -2; offset <= 30; offset++) begin
+        errors_before = bench_errors + model.errors;
+        drain_race_case((offset + resident) % BANKS, offset, resident);
+        if (bench_errors + model.errors != errors_before)
+          $display("drain_race: %0d resident, close %0d cycles after the arm, %0d errors", resident, offset,
+                   bench_errors + model.errors - errors_before);
+      end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     bit [63:0] seed;
@@ -3186,6 +3403,10 @@ module bletilla_gts_tb;
       "config":     test_config();
       "far_arms":   test_far_arms();
       "late_arms":  test_late_arms();
+      "overdue":    test_overdue();
+      "overdue_stream": test_overdue_stream();
+      "drain_race": test_drain_race();
+      "place_stream": test_place_stream();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     verdict();

@@ -59,8 +59,10 @@ bench-runs: $(RUNS_DIR)/bench
 
 # LISTED MISSES
 # Bench runs that fail on this RTL and are not sign-off runs. The target
-# fails while any of them does.
-MISS_RUNS := far_arms late_arms
+# fails while any of them does. overdue, overdue_stream and drain_race are
+# the overdue placement and drain end cases of the next base revision, and
+# place_stream fails on that revision too.
+MISS_RUNS := far_arms late_arms overdue overdue_stream drain_race place_stream
 
 bench-misses: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(MISS_RUNS))
