@@ -994,3 +994,102 @@ Weaknesses found
 - Review and checks. The engine changes the architecture and has had no
   independent review. Only the RTL bench runs and synthesis were run on it,
   with no netlist simulation, equivalence, mutants or timing.
+
+Revision 2 verification
+-----------------------
+
+The lateness bound of the specification (Lateness) is checked by the
+reference model on every expiry of every bench run. We wrote the cases
+below from the specification of revision 2 and ran each first on the routed
+RTL, where it fails, and then on a copy of the revision 2 RTL, where it
+passes unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V2-1
+     - The time count stands still and the walker has reached
+       ``now_slot``. An arm with a tick 1, 3, 40 or 300 slots back is placed
+       into the walker's slot, which is never processed, so the order never
+       leaves (routed RTL: none of the five orders within 2,000 cycles, one
+       of them behind three far arms of its bank).
+     - serious
+     - Revision 2 places an order whose slot lies before the walker's on its
+       bank's due list, which the bank pops itself. Each order now leaves 18
+       to 21 cycles after its acceptance.
+     - ``overdue``, ``far_arms``
+   * - V2-2
+     - With the count running at one tick a cycle in 1,024-tick slots,
+       bursts of 12 overdue arms into bank 3 wait for the end of the
+       walker's slot. On the routed RTL 50 expiries break the bound, the
+       worst 687 cycles beyond it, 2,466 cycles after its acceptance.
+     - serious
+     - The due list (V2-1). The 240 expiries of the run stay at least 20
+       cycles inside the bound.
+     - ``overdue_stream``
+   * - V2-3
+     - Session orders of one bank drain while a session arm of the next
+       bank waits behind three far arms of its bank, accepted before the
+       close. On the routed RTL, from a close 8 cycles after its acceptance
+       on, the drain ends before the arm's insertion, the order is left on
+       the draining list and a later close of that epoch sends it with the
+       wrong close tick. The run ends on the watchdog.
+     - serious
+     - The drain end of revision 2 waits while a bank queues or runs a
+       placement onto the draining list or holds its head write. All 99
+       cases pass. A probe bound into the wheel
+       (``make -f tb/depth.mk bench-probe-drain``) shows the race of the
+       session drain end weakness above at the top level: on the routed RTL
+       an insertion onto the draining list is granted in the cycle in which
+       every draining list shows empty in four cases (one resident order
+       and the close 22 cycles after the arm, two and 9, three and 8, three
+       and 14), and the drain ends in all four. On revision 2 the run meets
+       that cycle 62 times and the drain is held each time.
+     - ``drain_race``
+   * - V2-4
+     - Arms into later slots of bank 2 are offered back to back while
+       orders of bank 2 and of the other banks fall due with the count
+       standing still. A walker drain starts only with its bank's link queue
+       empty, so the stream holds the drain of bank 2 and, because the walker
+       waits for every bank, every later slot.
+     - serious
+     - Open. The due list has a priority rule against placements, and the
+       walker's drains do not. The bound charges no placement accepted
+       after an order's start, so the run fails on both RTLs.
+     - ``place_stream``, a listed miss
+   * - V2-5
+     - The routed RTL misses the bound in three of the twelve sign-off runs:
+       ``collide``, ``session`` and ``wrap``. Its list engine takes longer
+       than the 8 cycles an operation and 16 a slot that the bound charges.
+     - minor
+     - None for the routed RTL, whose engine is replaced. Revision 2 stays at
+       least 20 cycles inside the bound in every run, so the bench must land
+       with or after the revision 2 RTL.
+     - the twelve runs
+
+Found while writing the check and the cases, and not fixed:
+
+- The check follows ``CTRL.RUN``, ``TOKEN_RATE`` and ``TOKEN_DEPTH`` from
+  the bench's own APB writes, and takes a value that lets expiries go sooner
+  96 cycles after its write. A crossing slower than that would count too few
+  blocked cycles and fail a correct design.
+- The terms are generous where the ports show too little. Every event and
+  every dead node of the busiest bank is charged, a dead node stays charged
+  until an expiry from a later slot shows that the walker has passed it, and
+  a cascade is charged for every placement into a period that lay ahead of
+  the walker. Under heavy work the bound can therefore hide a delay of a few
+  hundred cycles. The far arms, overdue and stream cases are built with
+  little other work, so that their misses stand out.
+- The reference model lets an arm or modify accepted within its settle
+  bound before a close join either session, as the routed RTL needs. A
+  ``drain_race`` order lost at the first close is caught only by the second
+  close and the final check, not by the close that should have expired it.
+- ``place_stream`` fails on revision 2 by 22 cycles only. A longer stream
+  would show V2-4 more clearly, but the run keeps to the arms that one bank
+  takes in a few hundred cycles.

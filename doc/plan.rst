@@ -626,7 +626,10 @@ the ports and the book that the commands have built:
        nodes (24 for a session-close expiry)
    * - P
      - level 1 periods that the walker enters, from the highest slot expired
-       before the start to the slot of the time count at the expiry
+       before the start to the slot of the time count at the expiry. After
+       a step of the count with no order armed, the walker is taken to
+       stand at the slot before the count's 64 cycles and 8 more a period
+       later.
    * - C
      - for each of those periods, and each level 2 period entered, the most
        arms and modifies of one bank into it while it lay ahead of the walker
@@ -1753,6 +1756,11 @@ revision. They fail on its RTL and are therefore not among the runs above:
 - ``place_stream``: 16 orders fall due with the count standing still, half
   of them in bank 2, while 200 arms into later slots of bank 2 are offered
   back to back. Every order must leave within the lateness bound.
+
+``make -f tb/depth.mk bench-probe-drain`` runs ``drain_race`` with a probe
+bound into the wheel. It reports each cycle in which an insertion onto the
+draining session list is granted while every draining list shows empty, and
+whether the drain ended there.
 
 ``make -f tb/depth.mk bench-fix-session`` applies the session close patch
 to a copy of the sources and runs ``late_arms`` and the twelve runs above on

@@ -179,3 +179,21 @@ bench-probe-engine: $(PROBE_DIR)/frozen/bench $(PROBE_DIR)/patched/bench
 	  echo "$$side $$test: $$(grep '^BENCH' $(PROBE_DIR)/$$side/$$test.log | tail -n 1)"; \
 	  awk -f tb/probe/probe_sum.awk $(PROBE_DIR)/$$side/$$test.log; \
 	done; done
+
+# DRAIN END PROBE
+# The bench with a probe bound into the wheel. It reports every cycle in
+# which an insertion onto the draining session list is granted while all
+# draining lists show empty, whether the drain ended there, and insertions
+# onto a drained list after its drain ended.
+DRAIN_PROBE_DIR := build/probe_drain
+
+$(DRAIN_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv tb/probe/gts_drain_probe.sv
+	mkdir -p $(@D)
+	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) tb/probe/gts_drain_probe.sv > $(@D).log
+
+.PHONY: bench-probe-drain
+
+bench-probe-drain: $(DRAIN_PROBE_DIR)/bench
+	$(DRAIN_PROBE_DIR)/bench +test=drain_race +period_ns=1.25 > $(DRAIN_PROBE_DIR)/drain_race.log 2>&1 || true
+	@grep -E '^(PROBE|BENCH|drain_race:)' $(DRAIN_PROBE_DIR)/drain_race.log
