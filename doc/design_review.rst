@@ -1021,8 +1021,9 @@ passes unless the table says otherwise.
        of them behind three far arms of its bank).
      - serious
      - Revision 2 places an order whose slot lies before the walker's on its
-       bank's due list, which the bank pops itself. Each order now leaves 18
-       to 21 cycles after its acceptance.
+       bank's due list, which the bank pops itself. Each order now leaves 25
+       cycles after its acceptance, 34 behind the far arms, and the
+       ``far_arms`` order 35 cycles after the step of the count.
      - ``overdue``, ``far_arms``
    * - V2-2
      - With the count running at one tick a cycle in 1,024-tick slots,

@@ -666,14 +666,16 @@ The terms cover the special cases as follows:
 - The walker visits the due slots one at a time and waits for every bank at
   each, so one slow bank delays the others (W, S).
 - Events take the state port ahead of pops (2 cycles each), and queued
-  placements go ahead of a walker's pop. A stream of placements after the
-  start does not count, because a due pop waits for at most one of them.
+  placements go ahead of a walker's pop. Placements accepted after the start
+  are not charged, because a due pop waits for at most one of them. A
+  walker's pop still waits for every placement queued in its bank, so a
+  stream of them breaks the bound (design review, V2-4).
 - A cascade pops and places every node of its list before the walker goes
   on (C), and each period costs the walker its own move and checks (P).
 - Under ECO B, session-close expiries wait while the hold is on, which B
   counts for them alone. Time expiries are not held.
 - A session pop starts only once the one before it has finished, so a
-  bank's session drain costs about 20 cycles an order.
+  bank's session drain costs about 20 cycles an order, charged as 24.
 
 The bench checks the bound on every expiry of every run, through the
 reference model, and fails the run on a violation. It also reports the
