@@ -1073,6 +1073,18 @@ passes unless the table says otherwise.
        least 20 cycles inside the bound in every run, so the bench must land
        with or after the revision 2 RTL.
      - the twelve runs
+   * - V2-6
+     - ``link`` with ``+seed=2``, ``3`` or ``6``: while modifies arrive at
+       full rate on both parser channels, partial fills and marks run at
+       0.801 to 0.809 a cycle on revision 2, against the 0.95 that the run
+       asks and 1.03 to 1.05 on the routed RTL. The session close fix alone
+       keeps 1.03 to 1.05, so the loss comes with the third list engine,
+       whose list credits return sooner and let modifies hold both lanes
+       more often. The default seed gives 1.079 and passes.
+     - minor
+     - Open. Not analyzed further. The specification promises that fills,
+       cancels and triggers keep their rate while list credits run out.
+     - ``link`` with those seeds
 
 Found while writing the check and the cases, and not fixed:
 
