@@ -7,6 +7,11 @@ THREADS ?= 8
 PLACE_DENSITY ?= 0.60
 PLACE_TIMING_DRIVEN ?= 0
 
+# The installed kit and KLayout's Python, where the environment names none.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
 export FLOW_THREADS := $(THREADS)
 export PLACE_DENSITY PLACE_TIMING_DRIVEN
 # Yosys's abc can hang with a long TMPDIR.

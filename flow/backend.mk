@@ -1,5 +1,3 @@
-PYTHON_EXE ?= python3
-
 # The detailed router runs with jemalloc (Debian's libjemalloc2). Under the C
 # library's allocator the memory that a batch of routing windows had freed
 # stayed with the process: a probe on the r20 global route held 30 GB at 30%

@@ -163,10 +163,11 @@ OpenROAD, Verilator, KLayout's Python module, and the sign-off command
 `signoff`, which the project needs and does not contain. The detailed router
 runs under jemalloc from Debian's `libjemalloc2`. The flow finds the ASAP7
 platform under `$FLOW_HOME/platforms/asap7` and runs KLayout's Python module
-with `$PYTHON_EXE`; both come from the environment (`/opt/orfs/flow` and
-`/opt/eda/bin/python3` on the build machine, which `.ci/run` sets when they
-are unset). Without `FLOW_HOME`, synthesis stops at once on the missing
-variable.
+with `$PYTHON_EXE`. Where the environment does not set them, the Makefile
+gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
+(`/opt/orfs/flow`, `/opt/pdk` and `/opt/eda/bin/python3`) and exports them, so
+`make signoff` also runs from an empty environment
+(`env -i PATH=$PATH HOME= make signoff`).
 
 | Command | What it does |
 | --- | --- |
