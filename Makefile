@@ -27,6 +27,7 @@ FLOW_COMMON := flow/setup.tcl flow/open.tcl $(SDC)
 
 .DEFAULT_GOAL := all
 
+include flow/content.mk
 -include model/model.mk
 -include tb/depth.mk
 -include flow/checks.mk
@@ -44,45 +45,55 @@ check-rtl-list:
 	@test "$$(ls rtl/*.sv | sort)" = "$$(sort rtl/files.f)" || \
 		{ echo "rtl/files.f does not list exactly rtl/*.sv"; exit 1; }
 
-$(BUILD)/synth.v: rtl/files.f $(RTL) flow/setup.tcl flow/synth.tcl | check-rtl-list
-	@mkdir -p $(LOGS)
+$(BUILD)/synth.done: $(call content,rtl/files.f $(RTL) flow/setup.tcl flow/synth.tcl) $(YOSYS_KEY) | check-rtl-list
+	@rm -f $@ && mkdir -p $(LOGS)
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@cat $(REPORTS)/synth_cells.txt
+	@touch $@
 
-synth: $(BUILD)/synth.v
+synth: $(BUILD)/synth.done
 
 # FLOORPLAN
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
-		flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+$(BUILD)/floorplan.done: $(BUILD)/synth.done $(call content,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl \
+		flow/macros.tcl flow/pins.tcl flow/pdn.tcl) $(OPENROAD_KEY)
+	@rm -f $@
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
 	@cat $(REPORTS)/floorplan.txt
+	@touch $@
 
-floorplan: $(BUILD)/floorplan.odb
+floorplan: $(BUILD)/floorplan.done
 
 # PLACEMENT
-$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+$(BUILD)/global_place.done: $(BUILD)/floorplan.done $(call content,$(FLOW_COMMON) flow/global_place.tcl \
+		flow/scan_stitch.tcl flow/spares.tcl) $(call settings,PLACE_DENSITY PLACE_TIMING_DRIVEN) $(OPENROAD_KEY)
+	@rm -f $@
 	$(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || { tail -20 $(LOGS)/global_place.log; exit 1; }
+	@touch $@
 
-global-place: $(BUILD)/global_place.odb
+global-place: $(BUILD)/global_place.done
 
-$(BUILD)/place.odb: $(BUILD)/global_place.odb $(FLOW_COMMON) flow/place.tcl
+$(BUILD)/place.done: $(BUILD)/global_place.done $(call content,$(FLOW_COMMON) flow/place.tcl) \
+		$(call settings,REPAIR_PASSES) $(OPENROAD_KEY)
+	@rm -f $@
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	@touch $@
 
-$(REPORTS)/place_func.txt $(REPORTS)/place_shift.txt: $(REPORTS)/place_%.txt: $(BUILD)/place.odb flow/report.tcl
+$(REPORTS)/place_func.txt $(REPORTS)/place_shift.txt: $(REPORTS)/place_%.txt: $(BUILD)/place.done \
+		$(call content,$(FLOW_COMMON) flow/report.tcl) $(OPENROAD_KEY)
 	REPORT_MODE=$* $(OPENROAD) flow/report.tcl > $(LOGS)/report_$*.log 2>&1 || { tail -20 $(LOGS)/report_$*.log; exit 1; }
 	@head -4 $@
 
 # The picture is drawn from the placed cells, coloured by unit, because the
 # headless renderer leaves standard cells out.
-$(REPORTS)/place.png: $(BUILD)/place.odb flow/cell_map.tcl flow/cell_map.py
-	IMAGE_DB=$< MAP_FILE=$(REPORTS)/place_cells.txt $(OPENROAD) flow/cell_map.tcl > $(LOGS)/image.log 2>&1
+$(REPORTS)/place.png: $(BUILD)/place.done $(call content,flow/cell_map.tcl flow/cell_map.py)
+	IMAGE_DB=$(BUILD)/place.odb MAP_FILE=$(REPORTS)/place_cells.txt $(OPENROAD) flow/cell_map.tcl > $(LOGS)/image.log 2>&1
 	python3 flow/cell_map.py $(REPORTS)/place_cells.txt $@
 
 place: $(REPORTS)/place_func.txt $(REPORTS)/place_shift.txt $(REPORTS)/place.png
 
 # CHECKS
 # Each check runs in its own session, so that a warning in its log belongs to it alone.
-check-constraints: $(BUILD)/global_place.odb
+check-constraints: $(BUILD)/global_place.done
 	@for mode in flow func shift; do \
 		CHECK_MODE=$$mode CHECK_DB=$(BUILD)/global_place.odb $(OPENROAD) flow/check_constraints.tcl \
 			> $(LOGS)/check_constraints_$$mode.log 2>&1; status=$$?; \
@@ -91,12 +102,12 @@ check-constraints: $(BUILD)/global_place.odb
 		! grep -qE "not found|no valid objects" $(LOGS)/check_constraints_$$mode.log || exit 1; \
 	done
 
-check-floorplan: $(BUILD)/global_place.odb
+check-floorplan: $(BUILD)/global_place.done
 	CHECK_DB=$(BUILD)/global_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep FLOORPLAN
 	@grep -q "FLOORPLAN PASS" $(LOGS)/check_floorplan.log
 
 # A copy of the database with prs0_valid moved to the east edge must fail the check.
-check-floorplan-fails: $(BUILD)/global_place.odb
+check-floorplan-fails: $(BUILD)/global_place.done
 	CHECK_DB=$(BUILD)/global_place.odb BAD_DB=$(BUILD)/bad_pin.odb $(OPENROAD) flow/plant_wrong_pin.tcl \
 		> $(LOGS)/plant_wrong_pin.log 2>&1
 	CHECK_DB=$(BUILD)/bad_pin.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; \
@@ -106,7 +117,7 @@ check-floorplan-fails: $(BUILD)/global_place.odb
 flow-ci: check-constraints check-floorplan check-floorplan-fails
 
 clean-flow:
-	rm -f $(BUILD)/*.odb $(BUILD)/synth.v
+	rm -f $(BUILD)/*.done $(BUILD)/*.odb $(BUILD)/synth.v
 
 # CONTINUOUS INTEGRATION
 # signoff exits 0 on PASS, PARTIAL and OPEN (every miss listed in signoff/pending), 1 on FAIL.

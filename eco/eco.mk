@@ -11,7 +11,7 @@ ECO_SOURCES := $(shell git ls-files rtl tb model 2>/dev/null)
 
 # The stem is the patch's own name (eco_a, eco_b), so that eco/eco_b.patch
 # lands in build/eco_b/src.
-build/%/src/applied: eco/%.patch $(ECO_SOURCES)
+build/%/src/applied: $(call content,eco/%.patch $(ECO_SOURCES))
 	rm -rf build/$*/src && mkdir -p build/$*/src
 	cp -r rtl tb model build/$*/src/
 	patch -p1 --no-backup-if-mismatch -d build/$*/src < eco/$*.patch > build/$*/patch.log 2>&1 || \

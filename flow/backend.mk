@@ -13,15 +13,19 @@ check-jemalloc:
 	route-image clean-backend clean-eco signoff
 
 # CLOCK TREE
-$(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW_COMMON) flow/cts.tcl
+$(BUILD)/cts.done: $(BUILD)/place.done $(call content,$(FLOW_COMMON) flow/cts.tcl \
+		$(if $(filter 1,$(CLOCK_TRUNK)),flow/clock_trunk.tcl)) \
+		$(call settings,CLOCK_TRUNK CLOCK_TRUNK_STAGES REPAIR_PASSES) $(OPENROAD_KEY)
+	@rm -f $@
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
 	@grep -E "^CTS:|worst slack|^tns" $(LOGS)/cts.log | tail -4
+	@touch $@
 
-cts: $(BUILD)/cts.odb
+cts: $(BUILD)/cts.done
 
 # Insertion delay and skew over every register and macro clock pin, one corner a session.
-$(REPORTS)/clock_tree_%.txt: $(BUILD)/cts.odb flow/clock_tree_check.tcl
-	CHECK_CORNER=$* CHECK_DB=$< $(OPENROAD) flow/clock_tree_check.tcl > $(LOGS)/clock_tree_$*.log 2>&1; \
+$(REPORTS)/clock_tree_%.txt: $(BUILD)/cts.done $(call content,$(FLOW_COMMON) flow/clock_tree_check.tcl) $(OPENROAD_KEY)
+	CHECK_CORNER=$* CHECK_DB=$(BUILD)/cts.odb $(OPENROAD) flow/clock_tree_check.tcl > $(LOGS)/clock_tree_$*.log 2>&1; \
 		grep CLOCK_TREE $(LOGS)/clock_tree_$*.log > $@.part; cat $@.part; \
 		grep -q "CLOCK_TREE PASS $*" $@.part || { rm -f $@.part; exit 1; }
 	mv $@.part $@
@@ -29,8 +33,8 @@ $(REPORTS)/clock_tree_%.txt: $(BUILD)/cts.odb flow/clock_tree_check.tcl
 clock-tree-check: $(REPORTS)/clock_tree_slow.txt $(REPORTS)/clock_tree_fast.txt
 
 # A copy of the tree with one macro clock pin left open must fail the check.
-clock-tree-check-fails: $(BUILD)/cts.odb flow/clock_tree_check.tcl flow/plant_open_clock.tcl
-	CHECK_DB=$< BAD_DB=$(BUILD)/bad_clock.odb $(OPENROAD) flow/plant_open_clock.tcl > $(LOGS)/plant_open_clock.log 2>&1
+clock-tree-check-fails: $(BUILD)/cts.done
+	CHECK_DB=$(BUILD)/cts.odb BAD_DB=$(BUILD)/bad_clock.odb $(OPENROAD) flow/plant_open_clock.tcl > $(LOGS)/plant_open_clock.log 2>&1
 	CHECK_CORNER=slow CHECK_DB=$(BUILD)/bad_clock.odb $(OPENROAD) flow/clock_tree_check.tcl \
 		> $(LOGS)/clock_tree_bad.log 2>&1; status=$$?; \
 		grep CLOCK_TREE $(LOGS)/clock_tree_bad.log; \
@@ -38,51 +42,72 @@ clock-tree-check-fails: $(BUILD)/cts.odb flow/clock_tree_check.tcl flow/plant_op
 		grep -q "macro .* has no clk arrival" $(LOGS)/clock_tree_bad.log
 
 # ROUTING
-$(BUILD)/groute.odb: $(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.tcl
+$(BUILD)/groute.done: $(BUILD)/cts.done $(call content,$(FLOW_COMMON) flow/global_route.tcl) \
+		$(call settings,REPAIR_PASSES) $(OPENROAD_KEY)
+	@rm -f $@
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || { tail -20 $(LOGS)/global_route.log; exit 1; }
 	@grep -E "^Total|worst slack|^tns" $(LOGS)/global_route.log | tail -6
+	@touch $@
 
-global-route: $(BUILD)/groute.odb
+global-route: $(BUILD)/groute.done
 
-$(BUILD)/route.odb: $(BUILD)/groute.odb $(FLOW_COMMON) flow/detail_route.tcl | check-jemalloc
+$(BUILD)/route.done: $(BUILD)/groute.done $(call content,$(FLOW_COMMON) flow/detail_route.tcl) \
+		$(call settings,ROUTE_ITERATIONS ANTENNA_ROUNDS) $(OPENROAD_KEY) | check-jemalloc
+	@rm -f $@
 	$(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || { tail -20 $(LOGS)/detail_route.log; exit 1; }
 	@grep -E "DRT-0199|Total wire length|Design area" $(LOGS)/detail_route.log | tail -4
+	@touch $@
 
-route: $(BUILD)/route.odb
+route: $(BUILD)/route.done
 
 # ECO
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(FLOW_COMMON) flow/eco.tcl | check-jemalloc
+$(BUILD)/eco.done: $(BUILD)/route.done $(call content,$(FLOW_COMMON) flow/eco.tcl) \
+		$(call settings,REPAIR_PASSES) $(OPENROAD_KEY) | check-jemalloc
+	@rm -f $@
 	$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 	@grep -E "^ECO:|worst slack|DRT-0199" $(LOGS)/eco.log | tail -6
+	@touch $@
 
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco.done
 
 # CLOSING STAGE
 # The last hold and slew misses of the routed database, judged on its own
 # extraction and mended by threshold-voltage swaps, which move no wire.
-$(BUILD)/close.odb: $(BUILD)/eco.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl
+$(BUILD)/close.done: $(BUILD)/eco.done $(call content,$(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl) $(OPENROAD_KEY)
+	@rm -f $@
 	CLOSE_PASS=extract $(OPENROAD) flow/close.tcl > $(LOGS)/close_extract.log 2>&1 || { tail -20 $(LOGS)/close_extract.log; exit 1; }
 	$(OPENROAD) flow/close.tcl > $(LOGS)/close.log 2>&1 || { tail -20 $(LOGS)/close.log; exit 1; }
 	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(LOGS)/close.log | tail -8
+	@touch $@
 
-close: $(BUILD)/close.odb
+close: $(BUILD)/close.done
 
 # Threshold-voltage swaps alone, which need no new wires, for a database that
 # the full ECO stage cannot route. make finish FINISH_STAGE=eco_vt takes it on.
-$(BUILD)/eco_vt.odb: $(BUILD)/route.odb $(FLOW_COMMON) flow/eco_vt.tcl
+$(BUILD)/eco_vt.done: $(BUILD)/route.done $(call content,$(FLOW_COMMON) flow/eco_vt.tcl) $(OPENROAD_KEY)
+	@rm -f $@
 	$(OPENROAD) flow/eco_vt.tcl > $(LOGS)/eco_vt.log 2>&1 || { tail -20 $(LOGS)/eco_vt.log; exit 1; }
 	@grep -E "^ECO_VT:|worst slack" $(LOGS)/eco_vt.log | tail -4
+	@touch $@
 
-eco-vt: $(BUILD)/eco_vt.odb
+eco-vt: $(BUILD)/eco_vt.done
 
 # FINAL DATABASE AND GDS
-$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/close.odb $(FLOW_COMMON) flow/finish.tcl
+FINISH_STAGE ?= close
+
+$(BUILD)/final.done: $(BUILD)/$(FINISH_STAGE).done $(call content,$(FLOW_COMMON) flow/finish.tcl) \
+		$(call settings,FINISH_STAGE) $(OPENROAD_KEY)
+	@rm -f $@
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+	@touch $@
 
-finish: $(BUILD)/final.odb
+finish: $(BUILD)/final.done
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $< $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+# KLayout names the format by the file's extension, so the GDS is written
+# as final.part.gds and renamed when it is whole.
+$(BUILD)/final.gds: $(BUILD)/final.done $(call content,flow/gds.py) $(KLAYOUT_KEY)
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $(@:.gds=.part.gds) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
 	@tail -1 $(LOGS)/gds.log
 
 gds: $(BUILD)/final.gds
@@ -95,47 +120,89 @@ $(REPORTS)/final.png $(REPORTS)/final_detail.png &: $(BUILD)/final.gds flow/rout
 
 # The congestion map reads the global router's usage and capacity, which the
 # database keeps for every gcell. Obstructions, macros among them, count as used.
-$(REPORTS)/congestion.png: $(BUILD)/groute.odb flow/congestion_map.py
-	CHECK_DB=$< openroad -python -no_init -exit flow/congestion_map.py $@ > $(LOGS)/congestion_map.log 2>&1 || \
+$(REPORTS)/congestion.png: $(BUILD)/groute.done flow/congestion_map.py
+	CHECK_DB=$(BUILD)/groute.odb openroad -python -no_init -exit flow/congestion_map.py $@ > $(LOGS)/congestion_map.log 2>&1 || \
 		{ tail -20 $(LOGS)/congestion_map.log; exit 1; }
 	@grep CONGESTION $(LOGS)/congestion_map.log
 
 route-image: $(REPORTS)/final.png $(REPORTS)/congestion.png
 
 clean-backend:
+	rm -f $(addprefix $(BUILD)/,$(addsuffix .done,cts groute route eco eco_vt close final))
 	rm -f $(BUILD)/cts.odb $(BUILD)/groute.odb $(BUILD)/route.odb $(BUILD)/eco.odb \
 		$(BUILD)/close.odb $(BUILD)/close.spef $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
 
 # SIGN-OFF
-# A clean build from synthesis to GDS, the sign-off run on it with its figures
-# recorded in runs/signoff.csv, then each ECO revision routed on the base
-# database with its own sign-off run, instance count and scan shift, then the
-# hand-off views of every revision and the project's own checks. The detailed
-# routes run one after another, since each needs most of the machine's
-# memory. Every step runs even when an earlier one fails, and any failure
-# fails the target.
-SIGNOFF_REVS ?= $(ECO_REVS)
+# make signoff builds the base and each ECO revision to GDS, runs the
+# sign-off command on each with --record, counts each ECO's instances and
+# shifts its scan chains, builds the hand-off views of every revision and
+# runs the project's own checks. A stage finished by an earlier call is kept,
+# so an empty build folder is the way to a clean build.
+SIGNOFF_REVS ?= $(filter-out eco_a,$(ECO_REVS)) $(filter eco_a,$(ECO_REVS))
+SIGNOFF_JOBS ?= 3
 
 clean-eco:
 	rm -rf $(foreach rev,$(ECO_REVS),build/$(DESIGN)_$(rev) build/$(rev)) build/eco_checks
 
+# SIGN-OFF RUNS
+# A run empties its folder first, so the stamp beside the folder is the only
+# mark that it ended. A run that ends in SIGNOFF FAIL leaves no stamp.
+SIGNOFF_SOURCES := $(shell git ls-files signoff design.json rtl tb model constraints 2>/dev/null)
+SIGNOFF_KEY := $(call content,$(SIGNOFF_SOURCES)) $(call tools,signoff verilator yosys openroad) \
+	$(call settings,FLOW_HOME PDK_ROOT)
+
+build/signoff/full.done: $(BUILD)/synth.done $(BUILD)/final.done $(BUILD)/final.gds $(SIGNOFF_KEY)
+	@rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j $(THREADS)
+	@touch $@
+
+build/signoff/%.done: build/$(DESIGN)_%/synth.v build/$(DESIGN)_%/final.done build/$(DESIGN)_%/final.gds \
+		build/%/src/applied $(BUILD)/close.done $(call content,eco/%.design.json) $(SIGNOFF_KEY)
+	@rm -f $@
+	signoff run signoff/$(DESIGN)_$*.toml --record --out build/signoff/$* -j $(THREADS)
+	@touch $@
+
+# STEPS OF EACH REVISION
+.PHONY: signoff-steps signoff-base $(addprefix signoff-,$(ECO_REVS)) $(addprefix check-scan-shift-,$(ECO_REVS))
+
+signoff-base: build/signoff/full.done handoff-base clock-tree-check clock-tree-check-fails own-checks \
+	own-checks-fails check-pin-order-fails check-eco-size-fails
+
+$(addprefix signoff-,$(ECO_REVS)): signoff-%: build/$(DESIGN)_%/final.gds .WAIT build/signoff/%.done handoff-% \
+	check-eco-size-% check-scan-shift-%
+
+$(addprefix check-scan-shift-,$(ECO_REVS)): check-scan-shift-%: build/$(DESIGN)_%/final.done
+	$(MAKE) CHECK_DB=build/$(DESIGN)_$*/final.odb CHECK_DIR=build/$(DESIGN)_$*/checks check-scan-shift
+
+# ORDER
+# A detailed route needs about 40 GB of the machine's 47 and a sign-off run
+# about 15 to 19 GB, so the steps go in phases, which .WAIT separates:
+#   1. the base to global route, beside the synthesis and register comparison of every ECO
+#   2. the base's two routes, alone
+#   3. the base's closing stage, finish and GDS, beside the patch stage of every ECO
+#   4. each ECO but the last to its GDS, alone
+#   5. the last ECO's routes, alone
+#   6. two sign-off runs, beside the last ECO's closing stage, the hand-off views and the own checks
+#   7. the next two sign-off runs, and so on
+# ECO A goes last, so that its closing stage and setup round run beside the
+# sign-off runs. With -k, a failed step stops only the steps that need its
+# results, and the target fails at the end.
+last_route = build/$(DESIGN)_$(1)/$(if $(filter eco_a,$(1)),eco_rerouted,eco_routed).done
+in_pairs = $(wordlist 1,2,$(1))$(if $(word 3,$(1)), .WAIT $(call in_pairs,$(wordlist 3,$(words $(1)),$(1))))
+
+signoff-steps: \
+	$(BUILD)/groute.done $(foreach rev,$(SIGNOFF_REVS),build/$(DESIGN)_$(rev)/eco.patch) .WAIT \
+	$(BUILD)/eco.done .WAIT \
+	$(BUILD)/final.gds $(foreach rev,$(SIGNOFF_REVS),build/$(DESIGN)_$(rev)/eco_placed.done) .WAIT \
+	$(foreach rev,$(filter-out $(lastword $(SIGNOFF_REVS)),$(SIGNOFF_REVS)),build/$(DESIGN)_$(rev)/final.gds .WAIT) \
+	$(foreach rev,$(lastword $(SIGNOFF_REVS)),$(call last_route,$(rev)) .WAIT build/$(DESIGN)_$(rev)/final.gds) \
+	$(call in_pairs,$(addprefix signoff-,base $(SIGNOFF_REVS))) .WAIT \
+	check-pin-order
+
 signoff:
-	$(MAKE) clean-flow clean-backend clean-eco
-	$(MAKE) gds
 	@grep -qs '^own-checks:' flow/checks.mk || { echo "flow/checks.mk has no own-checks target"; exit 1; }
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j $(THREADS) || status=1; \
-	for rev in $(SIGNOFF_REVS); do \
-		$(MAKE) ECO_ROUTE=1 build/$(DESIGN)_$$rev/final.gds || status=1; \
-		signoff run signoff/$(DESIGN)_$$rev.toml --record --out build/signoff/$$rev -j $(THREADS) || status=1; \
-		$(MAKE) check-eco-size-$$rev || status=1; \
-		$(MAKE) CHECK_DB=build/$(DESIGN)_$$rev/final.odb CHECK_DIR=build/$(DESIGN)_$$rev/checks check-scan-shift || status=1; \
-	done; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) -k clock-tree-check clock-tree-check-fails own-checks own-checks-fails check-pin-order check-pin-order-fails \
-		check-eco-size-fails || status=1; \
-	exit $$status
+	$(MAKE) -k -j $(SIGNOFF_JOBS) ECO_ROUTE=1 HANDOFF_REVS="base $(SIGNOFF_REVS)" signoff-steps
 
 # Where each unit's nets pull it, read from a placed database.
-$(REPORTS)/unit_pull.txt: $(BUILD)/place.odb flow/unit_pull.tcl
-	CHECK_DB=$< $(OPENROAD) flow/unit_pull.tcl 2>&1 | grep -A1 "^UNIT" > $@
+$(REPORTS)/unit_pull.txt: $(BUILD)/place.done flow/unit_pull.tcl
+	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) flow/unit_pull.tcl 2>&1 | grep -A1 "^UNIT" > $@

@@ -14,16 +14,16 @@ ECO_TIME := /usr/bin/time -f "%C: %e s, %M kB peak"
 
 # Every stage result is kept, though make reaches most of them through
 # pattern rules alone.
-.PRECIOUS: build/$(DESIGN)_%/synth.v build/$(DESIGN)_%/eco.patch build/$(DESIGN)_%/eco_placed.odb \
-	build/$(DESIGN)_%/eco_routed.odb build/$(DESIGN)_%/eco_close.odb build/$(DESIGN)_%/final.odb build/$(DESIGN)_%/final.def \
-	build/$(DESIGN)_eco_a/eco_repaired.odb build/$(DESIGN)_eco_a/eco_rerouted.odb
+.PRECIOUS: build/$(DESIGN)_%/synth.v build/$(DESIGN)_%/eco.patch build/$(DESIGN)_%/eco_placed.done \
+	build/$(DESIGN)_%/eco_routed.done build/$(DESIGN)_%/eco_close.done build/$(DESIGN)_%/final.done \
+	build/$(DESIGN)_eco_a/eco_repaired.done build/$(DESIGN)_eco_a/eco_rerouted.done
 
-eco-revisions: $(foreach rev,$(ECO_REVS),build/$(DESIGN)_$(rev)/eco_placed.odb)
+eco-revisions: $(foreach rev,$(ECO_REVS),build/$(DESIGN)_$(rev)/eco_placed.done)
 
 # SYNTHESIS OF THE PATCHED RTL
 # The synthesis script finds its sources next to itself, so it runs unchanged
 # from a copy beside the patched RTL and its netlist is moved out after.
-build/$(DESIGN)_%/synth.v: build/%/src/applied flow/setup.tcl flow/synth.tcl
+build/$(DESIGN)_%/synth.v: build/%/src/applied $(call content,flow/setup.tcl flow/synth.tcl) $(YOSYS_KEY)
 	rm -rf build/$*/src/flow build/$*/src/build && mkdir -p build/$*/src/flow $(@D)/reports $(@D)/logs
 	cp flow/setup.tcl flow/synth.tcl build/$*/src/flow/
 	cd build/$*/src && test "$$(ls rtl/*.sv | sort)" = "$$(sort rtl/files.f)" || \
@@ -43,7 +43,9 @@ build/$(DESIGN)_%/synth.v: build/%/src/applied flow/setup.tcl flow/synth.tcl
 # otherwise change the points from one run to the next.
 ECO_SIGNALS_eco_a := u_lock_table.fill_wins=0 u_bank[*].u_bank.u_state_pipe.fill_won=0
 
-build/$(DESIGN)_%/eco.patch: build/$(DESIGN)_%/synth.v $(ECO_BASE_SYNTH) flow/eco_diff.py flow/eco_equiv.tcl
+build/$(DESIGN)_%/eco.patch: build/$(DESIGN)_%/synth.v $(call stamp_of,$(ECO_BASE_SYNTH)) \
+		$(call content,flow/eco_diff.py flow/eco_equiv.tcl flow/setup.tcl) $(call settings,ECO_REGISTERS_% ECO_SIGNALS_%) \
+		$(YOSYS_KEY)
 	PYTHONHASHSEED=0 $(ECO_TIME) python3 flow/eco_diff.py $(ECO_BASE_SYNTH) $< $@.part --work $(@D)/equiv \
 		--equiv-script flow/eco_equiv.tcl --registers "$(ECO_REGISTERS_$*)" --signals "$(ECO_SIGNALS_$*)" \
 		> $(@D)/logs/eco_diff.log 2>&1 || { tail -5 $(@D)/logs/eco_diff.log; exit 1; }
@@ -55,60 +57,81 @@ build/$(DESIGN)_%/eco.patch: build/$(DESIGN)_%/synth.v $(ECO_BASE_SYNTH) flow/ec
 # of this design needs about 45 GB, so it is a stage of its own.
 ECO_SCRIPT ?=
 
-build/$(DESIGN)_%/eco_placed.odb: build/$(DESIGN)_%/eco.patch $(ECO_BASE_DB) $(FLOW_COMMON) flow/eco_lib.tcl \
-		$(or $(ECO_SCRIPT),flow/%.tcl)
+build/$(DESIGN)_%/eco_placed.done: build/$(DESIGN)_%/eco.patch $(call stamp_of,$(ECO_BASE_DB)) \
+		$(call content,$(FLOW_COMMON) flow/eco_lib.tcl flow/checks/scan_chains.tcl $(or $(ECO_SCRIPT),flow/%.tcl)) \
+		$(call settings,ECO_SCRIPT) $(OPENROAD_KEY)
+	@rm -f $@
 	ECO_DIR=$(@D) ECO_BASE_DB=$(ECO_BASE_DB) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) $(or $(ECO_SCRIPT),flow/$*.tcl) \
 		> $(@D)/logs/eco_patch.log 2>&1 || { tail -20 $(@D)/logs/eco_patch.log; exit 1; }
 	@grep -E "^ECO:|worst slack|kB peak" $(@D)/logs/eco_patch.log | tail -12
+	@touch $@
 
 # The route stage runs only when asked for with ECO_ROUTE=1, so that no other
 # target starts a detailed route on its own.
-build/$(DESIGN)_%/eco_routed.odb: build/$(DESIGN)_%/eco_placed.odb $(FLOW_COMMON) flow/eco_route.tcl | check-jemalloc
+build/$(DESIGN)_%/eco_routed.done: build/$(DESIGN)_%/eco_placed.done \
+		$(call content,$(FLOW_COMMON) flow/eco_route.tcl) $(OPENROAD_KEY) | check-jemalloc
 	@test "$(ECO_ROUTE)" = 1 || { echo "ECO: $@ needs detailed routing, run it with ECO_ROUTE=1"; exit 1; }
+	@rm -f $@
 	ECO_DIR=$(@D) FLOW_THREADS=$(THREADS) $(ROUTE_ENV) $(ECO_TIME) $(OPENROAD) flow/eco_route.tcl \
 		> $(@D)/logs/eco_route.log 2>&1 || { tail -20 $(@D)/logs/eco_route.log; exit 1; }
+	@touch $@
 
 # The closing stage of the base, on the revision's routed database.
 define eco_close_steps
-	CLOSE_PASS=extract CLOSE_STAGE=$(abspath $<) CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) \
+	@rm -f $@
+	CLOSE_PASS=extract CLOSE_STAGE=$(abspath $(<:.done=.odb)) CLOSE_OUT=$(abspath $(@:.done=.odb)) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) \
 		$(ECO_OPENROAD) flow/close.tcl > $(@D)/logs/eco_close_extract.log 2>&1 || { tail -20 $(@D)/logs/eco_close_extract.log; exit 1; }
-	CLOSE_STAGE=$(abspath $<) CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/close.tcl \
+	CLOSE_STAGE=$(abspath $(<:.done=.odb)) CLOSE_OUT=$(abspath $(@:.done=.odb)) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/close.tcl \
 		> $(@D)/logs/eco_close.log 2>&1 || { tail -20 $(@D)/logs/eco_close.log; exit 1; }
 	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(@D)/logs/eco_close.log | tail -8
 endef
 
-build/$(DESIGN)_%/eco_close.odb: build/$(DESIGN)_%/eco_routed.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl
+build/$(DESIGN)_%/eco_close.done: build/$(DESIGN)_%/eco_routed.done \
+		$(call content,$(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl) $(OPENROAD_KEY)
 	$(eco_close_steps)
+	@touch $@
 
 # ECO A is repaired on the extraction of its first route and routed again
 # from its guides, as the base's ECO stage does, because its first route lost
 # up to 41 ps of setup against the global-route estimate on base paths (r29).
-build/$(DESIGN)_eco_a/eco_repaired.odb: build/$(DESIGN)_eco_a/eco_routed.odb $(FLOW_COMMON) flow/eco_repair.tcl
+build/$(DESIGN)_eco_a/eco_repaired.done: build/$(DESIGN)_eco_a/eco_routed.done \
+		$(call content,$(FLOW_COMMON) flow/eco_repair.tcl) $(call settings,ECO_REPAIR_SETUP_MARGIN) $(OPENROAD_KEY)
+	@rm -f $@
 	ECO_DIR=$(@D) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_repair.tcl \
 		> $(@D)/logs/eco_repair.log 2>&1 || { tail -20 $(@D)/logs/eco_repair.log; exit 1; }
 	@grep -E "^ECO_REPAIR|^worst slack|^tns|kB peak" $(@D)/logs/eco_repair.log
+	@touch $@
 
-build/$(DESIGN)_eco_a/eco_rerouted.odb: build/$(DESIGN)_eco_a/eco_repaired.odb $(FLOW_COMMON) flow/eco_route.tcl | check-jemalloc
+build/$(DESIGN)_eco_a/eco_rerouted.done: build/$(DESIGN)_eco_a/eco_repaired.done \
+		$(call content,$(FLOW_COMMON) flow/eco_route.tcl) $(OPENROAD_KEY) | check-jemalloc
 	@test "$(ECO_ROUTE)" = 1 || { echo "ECO: $@ needs detailed routing, run it with ECO_ROUTE=1"; exit 1; }
+	@rm -f $@
 	ECO_DIR=$(@D) ECO_ROUTE_IN=eco_repaired.odb ECO_ROUTE_OUT=eco_rerouted.odb FLOW_THREADS=$(THREADS) $(ROUTE_ENV) \
 		$(ECO_TIME) $(OPENROAD) flow/eco_route.tcl > $(@D)/logs/eco_reroute.log 2>&1 || { tail -20 $(@D)/logs/eco_reroute.log; exit 1; }
+	@touch $@
 
 # ECO A's closed database takes a setup round of its own after the closing
 # round, on the same extraction, because its paths through new logic missed
 # setup after the route (r28).
-build/$(DESIGN)_eco_a/eco_close.odb: build/$(DESIGN)_eco_a/eco_rerouted.odb $(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl \
-		flow/eco_close_setup.tcl
+build/$(DESIGN)_eco_a/eco_close.done: build/$(DESIGN)_eco_a/eco_rerouted.done \
+		$(call content,$(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl flow/eco_close_setup.tcl) $(OPENROAD_KEY)
 	$(eco_close_steps)
-	CLOSE_OUT=$(abspath $@) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_close_setup.tcl \
+	CLOSE_OUT=$(abspath $(@:.done=.odb)) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_close_setup.tcl \
 		> $(@D)/logs/eco_close_setup.log 2>&1 || { tail -20 $(@D)/logs/eco_close_setup.log; exit 1; }
 	@grep -E "^ECO_SETUP: (worst|[0-9])" $(@D)/logs/eco_close_setup.log
+	@touch $@
 
-build/$(DESIGN)_%/final.odb build/$(DESIGN)_%/final.def: build/$(DESIGN)_%/eco_close.odb $(FLOW_COMMON) flow/eco_finish.tcl
+build/$(DESIGN)_%/final.done: build/$(DESIGN)_%/eco_close.done $(call content,$(FLOW_COMMON) flow/eco_finish.tcl) \
+		$(OPENROAD_KEY)
+	@rm -f $@
 	ECO_DIR=$(@D) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_finish.tcl \
 		> $(@D)/logs/eco_finish.log 2>&1 || { tail -20 $(@D)/logs/eco_finish.log; exit 1; }
+	@touch $@
 
-build/$(DESIGN)_%/final.gds: build/$(DESIGN)_%/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $< $@ > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+build/$(DESIGN)_%/final.gds: build/$(DESIGN)_%/final.done $(call content,flow/gds.py) $(KLAYOUT_KEY)
+	$(PYTHON_EXE) flow/gds.py $(@D)/final.def $(@:.gds=.part.gds) > $(@D)/logs/gds.log 2>&1 || \
+		{ tail -20 $(@D)/logs/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
 
 # INSTANCE COUNT
 # Every instance added, removed, resized or moved against the base routed
