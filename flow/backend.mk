@@ -177,6 +177,7 @@ $(addprefix check-scan-shift-,$(ECO_REVS)): check-scan-shift-%: build/$(DESIGN)_
 # ORDER
 # A detailed route needs about 40 GB of the machine's 47 and a sign-off run
 # about 15 to 19 GB, so the steps go in phases, which .WAIT separates:
+#   0. the stamps of every source, the tools and the kit
 #   1. the base to global route, beside the synthesis and register comparison of every ECO
 #   2. the base's two routes, alone
 #   3. the base's closing stage, finish and GDS, beside the patch stage of every ECO
@@ -185,18 +186,23 @@ $(addprefix check-scan-shift-,$(ECO_REVS)): check-scan-shift-%: build/$(DESIGN)_
 #   6. two sign-off runs, beside the last ECO's closing stage, the hand-off views and the own checks
 #   7. the next two sign-off runs, and so on
 # ECO A goes last, so that its closing stage and setup round run beside the
-# sign-off runs. With -k, a failed step stops only the steps that need its
-# results, and the target fails at the end.
+# sign-off runs. The stamps are renewed first and the runs of a pair lead
+# their phase, because make gives a free job slot to the short steps listed
+# later while a step still waits for its stamps. With -k, a failed step stops
+# only the steps that need its results, and the target fails at the end.
 last_route = build/$(DESIGN)_$(1)/$(if $(filter eco_a,$(1)),eco_rerouted,eco_routed).done
-in_pairs = $(wordlist 1,2,$(1))$(if $(word 3,$(1)), .WAIT $(call in_pairs,$(wordlist 3,$(words $(1)),$(1))))
+run_stamp = build/signoff/$(if $(filter base,$(1)),full,$(1)).done
+pair = $(foreach rev,$(1),$(call run_stamp,$(rev))) $(addprefix signoff-,$(1))
+in_pairs = $(call pair,$(wordlist 1,2,$(1)))$(if $(word 3,$(1)), .WAIT $(call in_pairs,$(wordlist 3,$(words $(1)),$(1))))
 
 signoff-steps: \
+	$(call content,$(shell git ls-files)) $(SIGNOFF_KEY) .WAIT \
 	$(BUILD)/groute.done $(foreach rev,$(SIGNOFF_REVS),build/$(DESIGN)_$(rev)/eco.patch) .WAIT \
 	$(BUILD)/eco.done .WAIT \
 	$(BUILD)/final.gds $(foreach rev,$(SIGNOFF_REVS),build/$(DESIGN)_$(rev)/eco_placed.done) .WAIT \
 	$(foreach rev,$(filter-out $(lastword $(SIGNOFF_REVS)),$(SIGNOFF_REVS)),build/$(DESIGN)_$(rev)/final.gds .WAIT) \
 	$(foreach rev,$(lastword $(SIGNOFF_REVS)),$(call last_route,$(rev)) .WAIT build/$(DESIGN)_$(rev)/final.gds) \
-	$(call in_pairs,$(addprefix signoff-,base $(SIGNOFF_REVS))) .WAIT \
+	$(call in_pairs,base $(SIGNOFF_REVS)) .WAIT \
 	check-pin-order
 
 signoff:

@@ -29,8 +29,9 @@ $(CONTENT)/tool/%: FORCE
 	@$(call renew,$(TOOL_VERSION_$*))
 
 # STAGE KEYS
-# The thread count is left out. The router's result depends on it, but a
-# stage built at one count is as valid as at another, and is kept.
+# THREADS and ECO_THREADS are left out. A stage repeats its result exactly
+# only at the thread count that made it, but a result made at another count
+# is as valid, so a new count does not make a stage again.
 OPENROAD_KEY := $(call tools,openroad) $(call settings,FLOW_HOME)
 YOSYS_KEY := $(call tools,yosys) $(call settings,FLOW_HOME)
 KLAYOUT_KEY := $(call settings,PYTHON_EXE FLOW_HOME)
@@ -39,9 +40,9 @@ KLAYOUT_KEY := $(call settings,PYTHON_EXE FLOW_HOME)
 # A stage that writes its results under fixed names is finished only when its
 # stamp X.done exists. The recipe removes the stamp first and writes it last,
 # so a stage cut at any point is done again from its start.
-# $(call stamp_of,FILE) is the stamp of a stage result of this build, and the
-# file itself for anything else.
-stamp_of = $(if $(filter $(BUILD)/%.odb $(BUILD)/%.v,$(1)),$(basename $(1)).done,$(1))
+# $(call stamp_of,FILE) is the stamp of a database or of the netlist of this
+# build, and the file itself for anything else.
+stamp_of = $(if $(filter build/$(DESIGN)%.odb $(BUILD)/synth.v,$(1)),$(basename $(1)).done,$(1))
 
 .PHONY: FORCE
 FORCE:
