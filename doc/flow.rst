@@ -527,11 +527,8 @@ router leaves in the database for every gcell. The map shows each gcell's
 fullest layer from black through blue, green and yellow to red at full, and
 obstructions, the macros among them, count as used.
 
-``make signoff`` removes every database, builds again from synthesis to GDS,
-runs the sign-off command into ``build/signoff/full`` with ``--record``, which
-writes ``runs/signoff.csv``, then builds the hand-off views and runs the
-project's own checks, the clock tree check among them. Every step runs even
-when an earlier one fails, and any failure fails the target.
+``make signoff`` takes these stages, the ECO revisions and the sign-off runs
+in the order of *The whole run* below.
 
 ECO revisions
 -------------
@@ -547,7 +544,7 @@ therefore be taken without the other. A revision builds in
 .. list-table::
    :header-rows: 1
 
-   * - Target in ``build/bletilla_gts_REV/``
+   * - Result in ``build/bletilla_gts_REV/``
      - Script
      - Result
    * - ``synth.v``
@@ -577,6 +574,11 @@ therefore be taken without the other. A revision builds in
    * - ``final.odb``, ``final.def``, ``final.gds``
      - ``flow/eco_finish.tcl``, ``flow/gds.py``
      - fillers, instance names and the GDS
+
+The make target of a database is its done stamp (``eco_placed.done`` for
+``eco_placed.odb``, ``final.done`` for ``final.odb`` and ``final.def``), as
+*What make redoes* below describes. ``synth.v``, ``eco.patch`` and
+``final.gds`` are targets of their own.
 
 ``make eco-revisions`` builds ``eco_placed.odb`` for every patch in ``eco/``
 with ``ECO_THREADS`` threads (4 by default). Detailed routing takes most of
@@ -1479,9 +1481,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision and of every ECO
-revision whose ``final.odb`` exists, each into ``build/handoff/REV/``. Each
-OpenROAD session loads the final database once and renames the scan-enable
-buffers in the same way, so the netlist and the SPEF agree.
+revision whose ``final.odb`` is finished (its ``final.done`` exists), each
+into ``build/handoff/REV/``. Each OpenROAD session loads the final database
+once and renames the scan-enable buffers in the same way, so the netlist and
+the SPEF agree.
 
 .. list-table::
    :header-rows: 1
@@ -1560,3 +1563,273 @@ edge by edge and place by place (``flow/checks/check_pin_order.tcl``).
 ``prs1_data[0]`` in one copy of the base LEF, and of ``prs0_valid`` and
 ``exp_valid`` in another, and expects both to fail. Both checks passed on
 the base hand-off LEF of r17.
+
+The whole run
+-------------
+
+``make signoff`` builds the base and both ECO revisions to GDS, runs the
+sign-off command with ``--record`` on each (into ``build/signoff/full``,
+``build/signoff/eco_b`` and ``build/signoff/eco_a``), counts each ECO's
+instances and shifts its scan chains, builds the hand-off views of the three
+revisions, and runs the own checks and the clock tree check with their
+planted faults. ``SIGNOFF_REVS`` names the ECO revisions to take (both by
+default, ECO B first) and ``SIGNOFF_REVS=`` leaves them out.
+
+The command keeps every stage that an earlier call finished. A run that a
+session end cut short goes on from where it stopped when the same command is
+given again, from the same checkout or from a freshly laid checkout of the
+same commit on the same build folder. A clean build needs an empty build
+folder, for example ``build`` linked to a new empty folder. A step runs even
+when an earlier one failed, unless it needs that step's results, and any
+failure fails the target at the end.
+
+What make redoes
+~~~~~~~~~~~~~~~~
+
+A checkout laid anew gives every file a new date, so make does not judge the
+sources by their dates. ``flow/content.mk`` keeps a stamp in
+``build/content/`` for each input of a stage:
+
+- each source file, by its SHA-1 (``build/content/flow/pdn.tcl.sha1``);
+- each make setting that changes a stage's result, by its value
+  (``build/content/make/PLACE_DENSITY``);
+- each tool, by its version line (``openroad -version``, ``yosys -V``,
+  ``verilator --version``, ``signoff --version``), and the kit by its path
+  ``FLOW_HOME``.
+
+A stamp is rewritten only when what it holds changes, so its date moves with
+the content alone. Every stage rule depends on its stamps and on the stage
+before it.
+
+A stage that writes its results under fixed names has a done stamp beside
+them (``build/bletilla_gts/floorplan.done``,
+``build/bletilla_gts_eco_a/eco_routed.done``, ``build/signoff/full.done``,
+``build/handoff/base/views.done``), and later stages depend on that stamp.
+The recipe removes the stamp first and writes it once the tool has ended
+cleanly. A stage that is killed at any point, by SIGKILL too, leaves no stamp
+even when its database looks whole, so the next call does it again from its
+start, and the stages after it too. The GDS files and the hand-off copies are
+written under a temporary name and renamed, as the ECO netlists and patch
+files already were. A sign-off run that ends in SIGNOFF FAIL leaves no stamp,
+so it runs again on the next call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Settings in its key
+     - Tools and kit in its key
+   * - synthesis, base and ECO
+     -
+     - Yosys, ``FLOW_HOME``
+   * - global placement
+     - ``PLACE_DENSITY``, ``PLACE_TIMING_DRIVEN``
+     - OpenROAD, ``FLOW_HOME``
+   * - placement, global route, ECO stage
+     - ``REPAIR_PASSES``
+     - OpenROAD, ``FLOW_HOME``
+   * - clock tree
+     - ``CLOCK_TRUNK``, ``CLOCK_TRUNK_STAGES``, ``REPAIR_PASSES``
+     - OpenROAD, ``FLOW_HOME``
+   * - detailed route
+     - ``ROUTE_ITERATIONS``, ``ANTENNA_ROUNDS``
+     - OpenROAD, ``FLOW_HOME``
+   * - finish
+     - ``FINISH_STAGE``
+     - OpenROAD, ``FLOW_HOME``
+   * - changed registers of an ECO
+     - ``ECO_REGISTERS_REV``, ``ECO_SIGNALS_REV``
+     - Yosys, ``FLOW_HOME``
+   * - ECO patch stage
+     - ``ECO_SCRIPT``
+     - OpenROAD, ``FLOW_HOME``
+   * - ECO A repair
+     - ``ECO_REPAIR_SETUP_MARGIN``
+     - OpenROAD, ``FLOW_HOME``
+   * - every other OpenROAD stage
+     -
+     - OpenROAD, ``FLOW_HOME``
+   * - GDS
+     -
+     - ``PYTHON_EXE``, ``FLOW_HOME``
+   * - sign-off run
+     -
+     - the command, Verilator, Yosys, OpenROAD, ``FLOW_HOME``,
+       ``PDK_ROOT``
+
+A sign-off run's sources are every tracked file in ``signoff/``, ``rtl/``,
+``tb/``, ``model/`` and ``constraints/`` and the design file, and for an ECO
+also its design file, its patched sources and the base ``close.odb``.
+
+``THREADS`` and ``ECO_THREADS`` are in no key. A stage repeats its result
+byte for byte only at the thread counts that made it (r25), but a result made
+at other counts is as valid, and a route costs an hour and 40 GB. A run that
+must repeat a record exactly is given that record's thread counts on an
+empty build folder.
+
+Note the following limits of the scheme:
+
+- The own checks, the clock tree check's planted fault and the instance
+  counts are verdicts and run on every call, beside the sign-off runs.
+- The targets outside ``make signoff`` (the bench and model targets, the
+  placement reports, the pictures, ``pin-order``) still go by file dates.
+- A build folder from before these stamps has none, so its first call builds
+  everything again.
+- ``--record`` writes ``runs/signoff.csv`` in the checkout that ran the
+  sign-off run. A later call from another checkout keeps that run and does
+  not write the file again.
+- ``openroad -version`` prints only the release (26Q2), so a rebuilt
+  OpenROAD of the same release is not seen. The build folder must be emptied
+  after such an update.
+
+Order of the steps
+~~~~~~~~~~~~~~~~~~
+
+A detailed route needs about 40 GB of the machine's 47 GB, so each route runs
+alone. A sign-off run needs 15 to 19 GB, so two run side by side once the last
+route is done, and the last ECO's closing stage, the hand-off views and the
+own checks take turns in a third job slot beside them. A third sign-off run
+would bring the peak to about 49 GB by the figures below, taking 15 GB for
+ECO A's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Thread setting
+     - Time
+     - Peak memory
+   * - synthesis
+     - one thread
+     - 2 min (r27)
+     - 1.0 GB with floorplan and global placement (r31)
+   * - floorplan, global and detailed placement
+     - ``THREADS``
+     - 20 min at 14 (r27)
+     - not recorded
+   * - clock tree
+     - ``THREADS``
+     - 5 min at 14 (r27)
+     - not recorded
+   * - global route
+     - ``THREADS``
+     - 15 min at 14 (r27)
+     - not recorded
+   * - detailed route
+     - ``THREADS``
+     - 69 min at 14 (r27)
+     - 38.5 GB (r27)
+   * - ECO stage with its route
+     - ``THREADS``
+     - 66 min at 14 (r27)
+     - 40.5 GB (r27)
+   * - closing stage, finish and GDS
+     - ``THREADS``
+     - 9 min at 14 (r27)
+     - not recorded
+   * - base sign-off run
+     - ``-j THREADS``
+     - 85 min at 14 (r26)
+     - 14.9 GB (r26)
+   * - ECO synthesis
+     - one thread
+     - 116 s (r24), 109 s (r28)
+     - 0.6 GB (r24, r28)
+   * - changed registers, ECO B and ECO A
+     - one thread
+     - 171 s (r24), 701 s (r28)
+     - 3.5 GB (r24), 3.6 GB (r28)
+   * - patch stage, ECO B and ECO A
+     - ``ECO_THREADS``
+     - 208 s at 4 (r24), 1,076 s at 8 (r29)
+     - 3.5 GB (r24), 4.6 GB (r29)
+   * - ECO B route
+     - ``THREADS``
+     - 64 min at 14 (r24)
+     - 39.2 GB (r24)
+   * - ECO B closing stage, finish and GDS
+     - ``ECO_THREADS``
+     - 8 min (r24)
+     - 3.3 GB (r24)
+   * - ECO B sign-off run
+     - ``-j THREADS``
+     - 79 min at 12 (r24)
+     - 18.9 GB (r24)
+   * - ECO A first route
+     - ``THREADS``
+     - 57 min at 14 (r28)
+     - 39.4 GB (r28)
+   * - ECO A repair
+     - ``ECO_THREADS``
+     - 282 s at 8 (r30)
+     - 4.5 GB (r30)
+   * - ECO A second route
+     - ``THREADS``
+     - 59 min at 14 (r30)
+     - 39.5 GB (r30)
+   * - ECO A closing stage, setup round, finish and GDS
+     - ``ECO_THREADS``
+     - 12 min at 8 (r30)
+     - 3.4 GB (r30)
+   * - ECO A sign-off run
+     - ``-j THREADS``
+     - 74 min at 14, beside its hand-off views (r30)
+     - not recorded
+   * - hand-off views of one ECO
+     - ``THREADS``
+     - 9 min beside a sign-off run (r30)
+     - under 3 GB a session (r26)
+   * - base hand-off views and own checks
+     - ``THREADS`` and one thread
+     - 32 min at 14 (r27)
+     - under 3 GB a session (r26)
+
+``make signoff`` calls make again with ``-k -j 3`` (``SIGNOFF_JOBS``) on a
+list of phases that ``.WAIT`` separates. Before the first phase every stamp
+is renewed, which takes seconds. ECO A goes last, so that its closing stage
+and setup round overlap the sign-off runs. The expected length of each part,
+from the figures above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Steps
+     - Expected length
+   * - 1
+     - base to global route, beside the ECO synthesis and changed-register
+       steps
+     - 42 min
+   * - 2
+     - base detailed route and ECO stage
+     - 2 h 15 min
+   * - 3
+     - base closing stage, finish and GDS, beside both patch stages
+     - 25 min
+   * - 4
+     - ECO B route, closing stage, finish and GDS
+     - 1 h 12 min
+   * - 5
+     - ECO A first route, repair and second route
+     - 2 h 1 min
+   * - 6
+     - base and ECO B sign-off runs, and beside them ECO A's closing stage,
+       finish and GDS, the base and ECO B hand-off views, the own checks, and
+       ECO B's instance count and scan shift
+     - about 1 h 30 min
+   * - 7
+     - ECO A sign-off run, hand-off views, instance count and scan shift,
+       then the pin order of every hand-off LEF
+     - about 1 h 15 min
+
+That is about 9 h 20 min in all, against about 12 h when the steps ran one
+after another. The patch stages were timed at 8 threads, and ``ECO_THREADS``
+is 4 unless it is given. Two sign-off runs side by side at ``-j 14`` share 15
+cores and have not been timed together, so phase 6 may take longer. A
+session of 8 h therefore ends near the end of phase 6. The same command in
+the next session keeps phases 1 to 5 and runs phases 6 and 7 again, about
+2 h 45 min.
+
+The phases keep the memory in bounds only while nothing else runs on the
+machine. In r29 a route ran beside a CI run at low priority and took 68 min,
+against 57 min in r28.

@@ -178,9 +178,9 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make clock-tree-check`, `make own-checks` | the project's own checks on the tree and on the final database (`CHECK_DB=` for another) |
 | `make handoff` | for the base and every ECO revision with a final database: GDS, netlist, abstract LEF, SPEF, Liberty models per mode and corner (each in a session of its own), SDC, and the pin order checked by `make check-pin-order` |
 | `make route-image` | pictures of the routed GDS and the global-route congestion map |
-| `make build/bletilla_gts_eco_a/eco_placed.odb`, `make check-eco-size-eco_a` | an ECO revision on the routed base up to global route, and its instance count (also `eco_b`) |
+| `make build/bletilla_gts_eco_a/eco_placed.done`, `make check-eco-size-eco_a` | an ECO revision on the routed base up to global route, and its instance count (also `eco_b`) |
 | `make ECO_ROUTE=1 build/bletilla_gts_eco_a/final.gds` | an ECO revision's routes, closing stage, finish and GDS; for ECO A the first route, the repair on its extraction and the second route (r30: 68 and 59 min at `THREADS=14`, about 40 GB each) (also `eco_b`, with one route) |
-| `make signoff` | a clean build from synthesis to GDS and the sign-off run with `--record`; then for each ECO revision its detailed route, GDS, sign-off run, instance count and scan shift; then the hand-off views of every revision and the own checks (r27, base only with `SIGNOFF_REVS= HANDOFF_REVS=base`: 5 h 9 min in all at `THREADS=14`, of them 3 h 6 min to GDS, 94 min the sign-off run at `-j 14` with a CI run beside it for 28 min (r26: 85 min alone, 14.9 GB), and 32 min the hand-off views and own checks; 41.5 GB resident at its peak, in the ECO stage's route) |
+| `make signoff` | the build from synthesis to GDS and the sign-off run with `--record`, for the base and each ECO revision, with each ECO's instance count and scan shift, the hand-off views of every revision and the own checks; it keeps every stage that an earlier call finished, judged by the content of its inputs, so a clean build needs an empty `build/` (`doc/flow.rst`, *The whole run*) (r27, base only with `SIGNOFF_REVS= HANDOFF_REVS=base`: 5 h 9 min in all at `THREADS=14`, of them 3 h 6 min to GDS, 94 min the sign-off run at `-j 14` with a CI run beside it for 28 min (r26: 85 min alone, 14.9 GB), and 32 min the hand-off views and own checks; 41.5 GB resident at its peak, in the ECO stage's route) |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
