@@ -288,3 +288,12 @@ logic grey, macros white.
      - 0 (six iterations)
      - 1,740 instances changed against the base at ``final``
      - ``r30_eco_a_repair_on_extraction.rst``
+   * - r31
+     - global placement by hand from two fresh clones on one build folder: nothing redone in the second clone, a changed script redoes its stage and the later ones, a touched one nothing, a stage killed by SIGKILL redone from its start
+     - not timed
+     -
+     - not run
+     - not routed
+     - not routed
+     - 12,703 (synthesis)
+     - ``r31_resume_by_content.rst``
