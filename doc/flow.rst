@@ -472,7 +472,16 @@ Routing and GDS
   as it goes.
 - The kit has no diode cell, so antenna violations are mended with jumpers
   and routed again, at most three times.
-- The ECO stage extracts the routed parasitics, removes every signal wire,
+- The ECO stage first tries to close the routed database by flavour swaps
+  alone, which move no wire. In a copy (``swap.odb``) it runs the closing
+  round (hold to 3 ps at FF) and the setup round (setup to 5 ps at SS, hold
+  kept at 3 ps, no new slew violation) on the route's own extraction. When
+  setup and hold are met there with no slew violation, that copy is the
+  stage's result and the design is not routed again. On the r27 route the
+  swaps met hold (+3.0 ps, 24 swaps, no buffer) and left setup at -3.1 ps on
+  three paths into bank 7's link engine (r33), so that route would still
+  take the repair below.
+- Otherwise the ECO stage extracts the routed parasitics, removes every signal wire,
   repairs slew, setup and hold, and moves only new and resized cells. It then
   routes the changed nets globally and routes the whole design again from
   the guides, because a detailed route over the routed database did not fit
@@ -1719,7 +1728,11 @@ ECO A's run.
      - ``THREADS``
      - 69 min at 14 (r27)
      - 38.5 GB (r27)
-   * - ECO stage with its route
+   * - ECO stage, swaps alone
+     - ``THREADS``
+     - 8 min at 4 (r33)
+     - 3.2 GB (r33)
+   * - ECO stage with its route, where the swaps leave a miss
      - ``THREADS``
      - 66 min at 14 (r27)
      - 40.5 GB (r27)
@@ -1802,7 +1815,8 @@ from the figures above:
      - 42 min
    * - 2
      - base detailed route and ECO stage
-     - 2 h 15 min
+     - 1 h 20 min where the swaps close the route, 2 h 15 min where it is
+       routed again
    * - 3
      - base closing stage, finish and GDS, beside both patch stages
      - 25 min
@@ -1822,8 +1836,8 @@ from the figures above:
        then the pin order of every hand-off LEF
      - about 1 h 15 min
 
-That is about 9 h 20 min in all, against about 12 h when the steps ran one
-after another. The patch stages were timed at 8 threads, and ``ECO_THREADS``
+That is about 9 h 20 min in all, or about 8 h 25 min where the swaps close
+the base route, against about 12 h when the steps ran one after another. The patch stages were timed at 8 threads, and ``ECO_THREADS``
 is 4 unless it is given. Two sign-off runs side by side at ``-j 14`` share 15
 cores and have not been timed together, so phase 6 may take longer. A
 session of 8 h therefore ends near the end of phase 6. The same command in

@@ -61,11 +61,36 @@ $(BUILD)/route.done: $(BUILD)/groute.done $(call content,$(FLOW_COMMON) flow/det
 route: $(BUILD)/route.done
 
 # ECO
-$(BUILD)/eco.done: $(BUILD)/route.done $(call content,$(FLOW_COMMON) flow/eco.tcl) \
-		$(call settings,REPAIR_PASSES) $(OPENROAD_KEY) | check-jemalloc
+# The routed database is first closed by flavour swaps alone, which move no
+# wire: hold at the fast corner by the closing round, then setup at the slow
+# corner by the setup round, each on the route's own extraction (swap.odb).
+# On the r27 route this met hold with 24 swaps and took setup from -10.3 to
+# -3.1 ps with 16 (r33). Only where the swaps leave setup, hold or slew
+# unmet is the database repaired with new buffers and routed again from its
+# guides (flow/eco.tcl), which costs an hour and 40 GB. The log says which.
+SWAP_DB = $(abspath $(BUILD)/swap.odb)
+
+$(BUILD)/eco.done: $(BUILD)/route.done $(call content,$(FLOW_COMMON) flow/eco.tcl flow/close.tcl flow/eco_close.tcl \
+		flow/eco_close_setup.tcl) $(call settings,REPAIR_PASSES) $(OPENROAD_KEY) | check-jemalloc
 	@rm -f $@
-	$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
-	@grep -E "^ECO:|worst slack|DRT-0199" $(LOGS)/eco.log | tail -6
+	CLOSE_PASS=extract CLOSE_STAGE=route CLOSE_OUT=$(SWAP_DB) $(OPENROAD) flow/close.tcl > $(LOGS)/swap_extract.log 2>&1 || \
+		{ tail -20 $(LOGS)/swap_extract.log; exit 1; }
+	CLOSE_STAGE=route CLOSE_OUT=$(SWAP_DB) $(OPENROAD) flow/close.tcl > $(LOGS)/swap_close.log 2>&1 || \
+		{ tail -20 $(LOGS)/swap_close.log; exit 1; }
+	CLOSE_OUT=$(SWAP_DB) $(OPENROAD) flow/eco_close_setup.tcl > $(LOGS)/swap_setup.log 2>&1 || \
+		{ tail -20 $(LOGS)/swap_setup.log; exit 1; }
+	@setup=$$(sed -n 's/^ECO_SETUP: worst max slack at slow \(-*[0-9.]*\) ps.*/\1/p' $(LOGS)/swap_setup.log); \
+	hold=$$(sed -n 's/^ECO_SETUP: worst min slack at fast \(-*[0-9.]*\) ps.*/\1/p' $(LOGS)/swap_setup.log); \
+	slew=$$(sed -n 's/^ECO_SETUP: .* slew violations [0-9]* -> \([0-9]*\)$$/\1/p' $(LOGS)/swap_setup.log); \
+	test -n "$$setup" -a -n "$$hold" -a -n "$$slew" || { echo "ECO: no result lines in swap_setup.log"; exit 1; }; \
+	if awk -v s=$$setup -v h=$$hold -v n=$$slew 'BEGIN { exit !(s >= 0 && h >= 0 && n == 0) }'; then \
+		echo "ECO: closed by swaps alone, setup $$setup ps, hold $$hold ps, no slew violation; no second route"; \
+		cp $(SWAP_DB) $(BUILD)/eco.odb; \
+	else \
+		echo "ECO: swaps leave setup $$setup ps, hold $$hold ps, $$slew slew violations; repair and route again"; \
+		$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }; \
+		grep -E "^ECO:|worst slack|DRT-0199" $(LOGS)/eco.log | tail -6; \
+	fi
 	@touch $@
 
 eco: $(BUILD)/eco.done

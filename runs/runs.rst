@@ -297,3 +297,12 @@ logic grey, macros white.
      - not routed
      - 12,703 (synthesis)
      - ``r31_resume_by_content.rst``
+   * - r33
+     - closing the r27 route by flavour swaps alone (closing round, then two setup rounds), on its own extraction
+     - -10.3 routed, -3.1 after swaps (flow extraction)
+     - -0.036 routed
+     - -0.4 ps routed, +3.0 ps after 24 swaps (flow extraction)
+     - 0
+     - not checked
+     - as r27 (40 swaps, no cell added)
+     - ``r33_swap_close_on_route.rst``
