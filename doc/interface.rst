@@ -326,10 +326,8 @@ outcome.
        its port, however long it then waits for its bank. One accepted in
        the cycle in which ``me_mkt_state`` first reads closed, or earlier, is
        expired by that close. One accepted later belongs to the next session
-       and is never expired by this close. This revision misses the rule for
-       arms and modifies that wait for list credits, and the session close
-       patch for the next base revision, which is not in the routed
-       revision, meets it.
+       and is never expired by this close, also when it waits for list
+       credits.
    * - Session close while the previous close still drains
      - The new close takes effect when the drain ends. Arms and modifies
        accepted until then are expired by the new close.

@@ -194,13 +194,12 @@ Lock table and ordering
   credit) and when it finishes the list operation (list credit). A credit is
   therefore free for a new grant five cycles after the grant that took it,
   and a granted event still waits behind at most one event that has not
-  started. Lane 0 takes every credit that a bank returns while it holds an
-  event for that bank, so a stream of events through lane 0 can hold an
-  older event in lane 1 back for as long as the stream lasts (design review,
-  EB-3). The session close patch for the next base revision, which is not
-  in the routed revision, makes lane 0 give way when both lanes hold events
-  for one bank, lane 1 holds the older one, and the bank's credits let lane
-  1 be granted alone but not both.
+  started. Lane 0 gives way when both lanes hold events for one bank, lane
+  1 holds the older one, and the bank's credits let lane 1 be granted alone
+  but not both. Without this rule lane 0 would take every credit that the
+  bank returns, and a stream of events through lane 0 could hold the older
+  event in lane 1 back for as long as the stream lasts (design review,
+  EB-3).
 - Releases. Each bank releases at most one entry a cycle, by index. Event
   entries are indices 0 to ``LOCK_DEPTH``-1 and commit entries follow.
 - Commits. A granted commit whose queue entry is live is confirmed two cycles
@@ -403,24 +402,25 @@ stalls the wheel. It ends when every bank's draining list is empty. A close
 that arrives while a drain runs is held until the drain ends, and arms and
 modifies accepted until then join the closing session.
 
-In this revision a bank takes the epoch at the state write. An arm or modify
-can wait ahead of the lock table for a list credit, so one accepted well
-before a close can still reach its bank after it and join the next session,
-against the rule that it belongs to the session in which it was accepted at
-its port (design review, EB-3). The session close patch for the next base
-revision fixes this. It is not in the routed revision, and with it a close
-also records the present stamp as the close stamp and opens a close window:
+An arm or modify belongs to the session in which it was accepted at its
+port, but it can wait ahead of the lock table for a list credit and reach its
+bank only after the close (design review, EB-3). A close therefore also
+records the present stamp as the close stamp and opens a close window:
 
 - The window stays open while a parser head, a skid entry or a lane holds an
   arm or modify whose stamp is older than the close stamp, and for eight
   cycles after the last of them has left, which covers its grant and state
   write (c3 to c8).
-- Inside the window a bank writes an arm or modify that reached it from
-  before the close with the draining epoch, and every later one with the
-  current epoch. Outside the window every arm and modify takes the current
-  epoch.
+- Inside the window a bank writes an arm or modify that was accepted before
+  the close with the draining epoch, and every later one with the current
+  epoch. Outside the window every arm and modify takes the current epoch.
 - The drain ends once the window has closed, every bank's draining list is
-  empty and no bank queues or runs a placement onto the draining list.
+  empty and no bank queues or runs a placement onto the draining list. The
+  last term is registered, so it still covers the last head write of such a
+  placement in the cycle in which the list's nonempty bit rises.
+
+The window keeps a drain active for at least nine cycles after every close,
+also when no session order is armed.
 
 Expiry path
 -----------
@@ -1649,18 +1649,15 @@ this specification and the interface specification.
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
 
-``make -f tb/depth.mk bench-misses`` runs the listed misses of this
-revision. They fail on its RTL and are therefore not among the runs above:
+``make -f tb/depth.mk bench-misses`` runs two runs that are not among the
+runs above. ``far_arms`` is a listed miss of this revision and fails on its
+RTL. ``late_arms`` passes since the close window was taken in.
 
 - ``far_arms``: a due order armed behind three far arms of its bank must
   leave within its slot's drain time.
 - ``late_arms``: session arms offered back to back to one bank, with the
   close 9 to 40 cycles after the last acceptance, must all expire with that
   close.
-
-``make -f tb/depth.mk bench-fix-session`` applies the session close patch
-to a copy of the sources and runs ``late_arms`` and the twelve runs above on
-it.
 
 ``make model`` runs the Murphi models ``model/murphi/messages.m`` (the
 messages between lanes, lock table, banks, walker and shaper) and

@@ -246,6 +246,8 @@ module bletilla_gts
   event_t [3:0] ch_head;
   logic   [3:0] ch_take;
   logic   [3:0] ch_reject;
+  logic   [1:0] ingress_before;
+  logic [STAMP_W-1:0] close_stamp;
 
   gts_ingress #(.KIND(0), .DATA_W(96), .REPEAT(0)) u_ingress_prs0 (
     .clk        (clk),
@@ -259,7 +261,9 @@ module bletilla_gts
     .head_valid (ch_valid[0]),
     .head       (ch_head[0]),
     .head_take  (ch_take[0]),
-    .reject     (ch_reject[0])
+    .reject     (ch_reject[0]),
+    .close_stamp  (close_stamp),
+    .place_before (ingress_before[0])
   );
 
   gts_ingress #(.KIND(0), .DATA_W(96), .REPEAT(0)) u_ingress_prs1 (
@@ -274,7 +278,9 @@ module bletilla_gts
     .head_valid (ch_valid[1]),
     .head       (ch_head[1]),
     .head_take  (ch_take[1]),
-    .reject     (ch_reject[1])
+    .reject     (ch_reject[1]),
+    .close_stamp  (close_stamp),
+    .place_before (ingress_before[1])
   );
 
   gts_ingress #(.KIND(1), .DATA_W(64), .REPEAT(1)) u_ingress_fill (
@@ -289,7 +295,9 @@ module bletilla_gts
     .head_valid (ch_valid[2]),
     .head       (ch_head[2]),
     .head_take  (ch_take[2]),
-    .reject     (ch_reject[2])
+    .reject     (ch_reject[2]),
+    .close_stamp  (close_stamp),
+    .place_before ()
   );
 
   gts_ingress #(.KIND(2), .DATA_W(64), .REPEAT(1)) u_ingress_trig (
@@ -304,7 +312,9 @@ module bletilla_gts
     .head_valid (ch_valid[3]),
     .head       (ch_head[3]),
     .head_take  (ch_take[3]),
-    .reject     (ch_reject[3])
+    .reject     (ch_reject[3]),
+    .close_stamp  (close_stamp),
+    .place_before ()
   );
 
   // LANES
@@ -330,6 +340,22 @@ module bletilla_gts
     .next_load   (next_load),
     .next_pair   (next_pair)
   );
+
+  // PLACEMENTS AHEAD OF A CLOSE
+  // Registered to keep the stamp compares off the wheel's paths.
+  function automatic logic before_close(input event_t e);
+    logic [STAMP_W-1:0] difference;
+    difference = e.stamp - close_stamp;
+    return ((e.op == OP_ARM) | (e.op == OP_MODIFY)) & difference[STAMP_W-1];
+  endfunction
+
+  logic close_wait;
+
+  always_ff @(posedge clk) begin
+    close_wait <= (|ingress_before)
+                | (lane_valid[0] & before_close(lane_event[0]))
+                | (lane_valid[1] & before_close(lane_event[1]));
+  end
 
   // LOCK TABLE
   logic                            cm_valid;
@@ -431,6 +457,8 @@ module bletilla_gts
   logic                          sess_drain_epoch;
   logic                          cur_epoch;
   logic [TICK_W-1:0]             close_tick;
+  logic                          close_window;
+  logic [BANKS-1:0]              sess_placing;
   logic                          walker_hold;
   logic [BANKS-1:0]              insert_busy;
   logic [TICK_W-1:0]             walker_slot;
@@ -457,6 +485,11 @@ module bletilla_gts
     .sess_drain_epoch  (sess_drain_epoch),
     .cur_epoch         (cur_epoch),
     .close_tick        (close_tick),
+    .stamp_now         (stamp_now),
+    .close_wait        (close_wait),
+    .close_window      (close_window),
+    .close_stamp       (close_stamp),
+    .sess_placing      (sess_placing),
     .walker_hold       (walker_hold),
     .insert_busy       (insert_busy),
     .walker_slot       (walker_slot),
@@ -503,6 +536,9 @@ module bletilla_gts
       .sess_drain_epoch  (sess_drain_epoch),
       .cur_epoch         (cur_epoch),
       .close_tick        (close_tick),
+      .close_window      (close_window),
+      .close_stamp       (close_stamp),
+      .sess_placing      (sess_placing[b]),
       .walker_hold       (walker_hold),
       .insert_busy       (insert_busy[b]),
       .walker_slot       (walker_slot),

@@ -47,6 +47,7 @@ module gts_bank_link
   input  logic                    sess_drain_epoch,
   input  logic                    walker_hold,
   output logic                    insert_busy,
+  output logic                    sess_placing,   // a placement onto the draining session list is queued or running
   input  logic [TICK_W-1:0]       walker_slot,
 
   // QUEUE RESERVATIONS
@@ -689,6 +690,29 @@ module gts_bank_link
       insert_busy <= 1'b1;
     end else if ((head_req_valid && head_gnt && head_req_last) || (phase == L_CHECK && same_list)) begin
       insert_busy <= 1'b0;
+    end
+  end
+
+  // SESSION PLACEMENTS
+  // Registered, so it still shows the last head write in the cycle after
+  // its grant, and it falls as the nonempty bit rises.
+  logic sess_queued;
+
+  always_comb begin
+    sess_queued = insert_busy && (op_target[LIST_W-1:LIST_W-2] == LVL_SESSION);
+    for (int i = 0; i < OPS; i++) begin
+      if (op_count > 3'(i) && op_queue[i].session && !op_queue[i].dead
+          && op_queue[i].epoch == sess_drain_epoch) begin
+        sess_queued = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sess_placing <= 1'b0;
+    end else begin
+      sess_placing <= sess_queued;
     end
   end
 

@@ -31,6 +31,8 @@ module gts_bank_state
   // TIME
   input  logic                    cur_epoch,
   input  logic [TICK_W-1:0]       close_tick,
+  input  logic                    close_window,
+  input  logic [STAMP_W-1:0]      close_stamp,
   input  logic [TICK_W-1:0]       now_tick,
   input  logic [4:0]              slot_shift,
 
@@ -74,6 +76,7 @@ module gts_bank_state
     logic               full;
     logic [TICK_W-1:0]  tick;
     logic [ENTRY_W-1:0] entry;
+    logic               early;    // accepted before the close of an open close window
   } bank_event_t;
 
   typedef struct packed {
@@ -89,8 +92,12 @@ module gts_bank_state
     S_POP_DECIDE
   } phase_t;
 
+  // An event that arrives outside a close window was accepted before any
+  // close that can still open one while it waits, so it counts as early.
   function automatic bank_event_t to_bank_event(event_t e, logic [ENTRY_W-1:0] entry);
-    bank_event_t b;
+    bank_event_t        b;
+    logic [STAMP_W-1:0] difference;
+    difference = e.stamp - close_stamp;
     b.op      = e.op;
     b.word    = e.handle[HANDLE_W-1:3];
     b.gen     = e.gen;
@@ -98,6 +105,7 @@ module gts_bank_state
     b.full    = e.full;
     b.tick    = e.tick;
     b.entry   = entry;
+    b.early   = !close_window | difference[STAMP_W-1];
     return b;
   endfunction
 
@@ -273,6 +281,11 @@ module gts_bank_state
   assign was_live     = was_armed || was_expiring;
   assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
 
+  // Inside a close window an early arm or modify joins the draining epoch.
+  logic event_epoch;
+
+  assign event_epoch = cur_epoch ^ (close_window & event_head.early);
+
   always_comb begin
     event_accept = 1'b0;
     kill_op      = 1'b0;
@@ -281,7 +294,7 @@ module gts_bank_state
       OP_ARM: begin
         event_accept = !was_live;
         if (!was_live) begin
-          event_word.epoch   = cur_epoch;
+          event_word.epoch   = event_epoch;
           event_word.gen     = event_head.gen;
           event_word.linked  = 1'b1;
           event_word.trig    = 1'b0;
@@ -294,7 +307,7 @@ module gts_bank_state
         event_accept = gen_match && was_live;
         kill_op      = 1'b1;
         if (gen_match && was_live) begin
-          event_word.epoch   = cur_epoch;
+          event_word.epoch   = event_epoch;
           event_word.linked  = 1'b1;
           event_word.session = event_head.session;
           event_word.state   = ST_ARMED;
@@ -514,7 +527,7 @@ module gts_bank_state
   assign place_slot    = shift_tick >> slot_shift;
   assign place_word    = (phase == S_EVENT) ? event_head.word : pop_word;
   assign place_session = (phase == S_EVENT) ? event_head.session : pop_state.session;
-  assign place_epoch   = (phase == S_EVENT) ? cur_epoch : pop_state.epoch;
+  assign place_epoch   = (phase == S_EVENT) ? event_epoch : pop_state.epoch;
   assign place_linked  = (phase == S_EVENT) && state_rdata.linked;
   assign place_credit  = (phase == S_EVENT);
 

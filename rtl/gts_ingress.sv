@@ -21,7 +21,11 @@ module gts_ingress
   output logic               head_valid,
   output event_t             head,
   input  logic               head_take,
-  output logic               reject
+  output logic               reject,
+
+  // SESSION CLOSE
+  input  logic [STAMP_W-1:0] close_stamp,
+  output logic               place_before      // an arm or modify accepted before close_stamp waits here
 );
 
   logic accept;
@@ -149,6 +153,24 @@ module gts_ingress
 
   always_ff @(posedge skid_clock) begin
     skid <= decoded;
+  end
+
+  // WAITING PLACEMENTS
+  // Stamps are compared by the sign of their 16-bit difference.
+  function automatic logic older(input logic [STAMP_W-1:0] a, input logic [STAMP_W-1:0] b);
+    logic [STAMP_W-1:0] difference;
+    difference = a - b;
+    return difference[STAMP_W-1];
+  endfunction
+
+  function automatic logic before_close(input event_t e);
+    return ((e.op == OP_ARM) | (e.op == OP_MODIFY)) & older(e.stamp, close_stamp);
+  endfunction
+
+  if (KIND == 0) begin : g_place_before
+    assign place_before = (head_valid & before_close(head)) | (skid_valid & before_close(skid));
+  end else begin : g_no_place
+    assign place_before = 1'b0;
   end
 
   // FLOW CONTROL

@@ -187,13 +187,19 @@ module gts_lock_table
                      & (!list_need[1] | list_credit[bank1][{1'b0, same_bank & list_need[0]}]);
 
   // GRANTS
+  // Lane 0 gives way when lane 1 holds an older event of the same bank that
+  // could go alone but not beside it. Lane 0 would otherwise take every
+  // returned credit of that bank, and a steady stream through lane 0 could
+  // hold the older event back without end.
   logic [2:0]                        clear;
+  logic                              yield0;
   logic                              grant0;
   logic                              grant1;
   logic                              commit_alloc;
 
   assign clear  = req_valid & ~hit & ~blocked;
-  assign grant0 = clear[0] & fits0;
+  assign yield0 = clear[1] & same_bank & lane1_before_lane0 & fits1_alone & !fits1_pair;
+  assign grant0 = clear[0] & fits0 & !yield0;
   assign grant1 = clear[1] & (grant0 ? fits1_pair : fits1_alone);
 
   assign cm_grant     = clear[2] & (!cm.live | cm_first_ok);

@@ -28,6 +28,11 @@ module gts_wheel
   output logic                          sess_drain_epoch,
   output logic                          cur_epoch,
   output logic [TICK_W-1:0]             close_tick,
+  input  logic [STAMP_W-1:0]            stamp_now,
+  input  logic                          close_wait,     // an arm or modify older than the close is not granted yet
+  output logic                          close_window,
+  output logic [STAMP_W-1:0]            close_stamp,
+  input  logic [BANKS-1:0]              sess_placing,
 
   // WALKER
   output logic                          walker_hold,
@@ -429,6 +434,38 @@ module gts_wheel
   assign close_seen  = (mkt_before != MKT_CLOSED) & (mkt_state == MKT_CLOSED);
   assign close_apply = (close_seen | close_pending) & ~sess_drain_active;
 
+  // CLOSE WINDOW
+  // Arms and modifies accepted before the close can still wait for list
+  // credits ahead of the lock table. The window stays open until none is
+  // left there and the last one granted has written its state word, and
+  // banks place those orders on the draining list by their stamps. The
+  // drain cannot end inside the window or while a bank still holds a
+  // placement for the draining list.
+  localparam int FLUSH = 7;
+
+  logic [2:0] flush_count;
+  logic       drain_end;
+
+  assign drain_end = ~|draining_bits & ~close_window & ~|sess_placing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_window <= 1'b0;
+      flush_count  <= '0;
+    end else if (close_apply) begin
+      close_window <= 1'b1;
+      flush_count  <= 3'(FLUSH);
+    end else if (close_window) begin
+      if (close_wait) begin
+        flush_count <= 3'(FLUSH);
+      end else if (flush_count != '0) begin
+        flush_count <= flush_count - 3'd1;
+      end else begin
+        close_window <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mkt_before        <= MKT_CLOSED;
@@ -445,7 +482,7 @@ module gts_wheel
         cur_epoch         <= ~cur_epoch;
       end else begin
         close_pending <= close_pending | close_seen;
-        if (~|draining_bits) begin
+        if (drain_end) begin
           sess_drain_active <= 1'b0;
         end
       end
@@ -454,7 +491,8 @@ module gts_wheel
 
   always_ff @(posedge clk) begin
     if (close_apply) begin
-      close_tick <= now_tick;
+      close_tick  <= now_tick;
+      close_stamp <= stamp_now;
     end
   end
 

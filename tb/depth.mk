@@ -52,7 +52,7 @@ $(RUNS_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.
 	verilator $(BENCH_FLAGS) --Mdir $(RUNS_DIR) -o bench \
 	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) > $(RUNS_DIR).log
 
-.PHONY: bench-runs bench-misses bench-fix-session
+.PHONY: bench-runs bench-misses
 
 bench-runs: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(BENCH_RUNS))
@@ -65,33 +65,10 @@ MISS_RUNS := far_arms late_arms
 bench-misses: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(MISS_RUNS))
 
-# SESSION CLOSE FIX
-# The fix for the next base revision is a patch on the frozen sources, kept
-# out of eco/ because every patch there is an ECO revision. It is generated
-# from a/ and b/ copies of rtl/, tb/ and model/ with the diff command in
-# eco/eco.mk, and applied to a copy in build/fix_session/src.
-FIX_DIR   := build/fix_session
-FIX_SRC   := $(FIX_DIR)/src
-FIX_PATCH := fix/session_close.patch
-
-$(FIX_SRC)/applied: $(FIX_PATCH) $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH)
-	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)
-	cp -r rtl tb model $(FIX_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(FIX_SRC) < $(FIX_PATCH) > $(FIX_DIR)/patch.log 2>&1 || \
-	  { cat $(FIX_DIR)/patch.log; exit 1; }
-	touch $@
-
-$(FIX_DIR)/bench/bench: $(FIX_SRC)/applied $(DEPTH_DIR)/icg.sv
-	verilator $(BENCH_FLAGS) --Mdir $(FIX_DIR)/bench -o bench \
-	  $(addprefix $(FIX_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
-	  $(addprefix $(FIX_SRC)/,$(DEPTH_BENCH)) > $(FIX_DIR)/bench.log
-
-bench-fix-session: $(FIX_DIR)/bench/bench
-	$(call run_bench,$(FIX_DIR)/bench,late_arms $(BENCH_RUNS))
-
 # FAR ARMS FIX
-# The walker fix for the next base revision, a patch of the same form as the
-# session close fix, applied to its own copy in build/fix_far_arms/src.
+# The walker fix for the next base revision is a patch on the sources, kept
+# out of eco/ because every patch there is an ECO revision. It is applied to
+# a copy in build/fix_far_arms/src.
 FAR_DIR   := build/fix_far_arms
 FAR_SRC   := $(FAR_DIR)/src
 FAR_PATCH := fix/far_arms.patch
@@ -115,7 +92,7 @@ bench-fix-far-arms: $(FAR_DIR)/bench/bench
 
 # LIST ENGINE FIX
 # The list engine for the next base revision is a patch of the same form as
-# the session close fix, applied to its own copy in build/fix_engine/src.
+# the far arms fix, applied to its own copy in build/fix_engine/src.
 # Synthesis runs the project's script from a copy beside the patched RTL.
 ENGINE_DIR   := build/fix_engine
 ENGINE_SRC   := $(ENGINE_DIR)/src

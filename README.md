@@ -145,11 +145,10 @@ figures in `signoff/pending`:
   or each other and so run one after another. r27 ran the base part from a
   clean checkout as one uninterrupted command in 5 h 9 min.
 
-The bench runs `far_arms` and `late_arms` fail on this RTL and are listed
-misses outside the sign-off runs, so they have no pending row
-(`doc/design_review.rst`). The fix for `late_arms` (EB-3) is the patch
-`fix/session_close.patch` for the next base revision, not in the routed RTL.
-The fix for `far_arms` is `fix/far_arms.patch`, in which the walker keeps
+The bench run `far_arms` fails on this RTL and is a listed miss outside the
+sign-off runs, so it has no pending row (`doc/design_review.rst`). The
+session close fix for `late_arms` (EB-3) is in this RTL, which has not been
+laid out since. The fix for `far_arms` is `fix/far_arms.patch`, in which the walker keeps
 its hold low while a bank still queues a placement whose slot has passed. It
 is also for the next base revision and not in the routed RTL.
 
@@ -183,8 +182,7 @@ variable.
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
-| `make -f tb/depth.mk bench-misses` | the listed misses `far_arms` and `late_arms`, which fail on this RTL |
-| `make -f tb/depth.mk bench-fix-session` | `late_arms` and the twelve runs on a copy of the sources with `fix/session_close.patch` applied |
+| `make -f tb/depth.mk bench-misses` | `far_arms`, a listed miss that fails on this RTL, and `late_arms` |
 | `make -f tb/depth.mk bench-fix-far-arms` | `far_arms` and the twelve runs on a copy of the sources with `fix/far_arms.patch` applied |
 
 `build/` should be a link to a folder outside the checkout.
