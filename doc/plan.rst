@@ -266,7 +266,7 @@ queue entry at ``{qid, qidx}`` before the lock is released. A bank's queue
 write and its kills reach the queue in order: a kill of an entry whose write
 still waits in the bank's push register clears the live bit there, and a kill
 and a write of one index in the same cycle leave the entry dead. A rejected arm
-or modify returns its list credit with its event credit.
+or modify returns its list credit too (list credit, below).
 
 Placing a node (arm and modify). The list operation carries the word, its
 tick, kind and epoch, and whether the node was linked. The link engine works
@@ -309,6 +309,76 @@ List operations, on the link macro and the head table:
      - read, and write if the node is the head
      - read the node; read and write ``prev``'s ``next``; read and write
        ``next``'s ``prev``
+
+List engine. Each bank's link engine runs one list operation at a time, in
+the order of its queue, so the hazard rules above hold between operations.
+Most of an operation used to be the head-table round trip of three cycles
+(request register, registered grant, registered data), while the link port
+worked for less than two cycles of an insert and one of a pop. Three rules
+shorten it:
+
+- Head cache. The engine keeps the last two heads that it read or wrote,
+  each with its list id and nonempty bit. The bank is the only writer of
+  its own heads, and its reads and writes leave one at a time through its
+  request register, so the copy stays exact. A write updates its entry when
+  it is loaded into the request register, and a read when its data arrive.
+  A read that hits is not sent, and an insertion whose target hits loads its
+  head write at once. A miss replaces the entry that was not used last.
+  Reset clears the cache.
+- Data on arrival. On a miss the head-table data are used in the cycle in
+  which they arrive: an insertion writes its new node's link word, a pop
+  reads the head's link word, and an unlink decides whether its node is the
+  head and writes ``prev``'s ``next`` when it is not.
+- Posted last write. A pop or an insertion ends in the cycle in which its
+  last head write is loaded into the request register, and does not wait for
+  the grant. A pop hands its node to the state pipeline in that cycle. An
+  operation that needs the request register starts only once the register
+  is free, and never in the cycle in which a miss's head data arrive for an
+  insertion, which would load the register over that insertion's head write.
+
+A pop whose list hits requests its queue reservation in its first cycle, and
+one that misses when its head data arrive. ``insert_busy`` stays high until
+the last head write of a placement has been granted, and a drain reports
+done only when the pops are finished and no head request is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Contents
+   * - ``cache_valid``, ``cache_list``, ``cache_head``
+     - 2 x (1 + 10 + 9)
+     - two cached heads with their list ids and nonempty bits
+   * - ``cache_next``
+     - 1
+     - the entry that the next miss replaces
+   * - ``fill_entry``
+     - 1
+     - the entry that the read in flight fills
+   * - ``cached``
+     - 1
+     - the present operation's head came from the cache
+   * - ``phase``
+     - 5
+     - 17 phases, from ``L_IDLE`` to ``L_POP_RESERVE``
+
+List credit. A placement finishes in one of three cycles:
+
+- the cycle of its list check, when the node is already on its target list,
+- the cycle of the new node's link write, when the target list was empty,
+- the cycle of the old head's ``prev`` write, otherwise.
+
+Its last head write has been loaded into the request register in that cycle
+or earlier, and may be granted later. Call the finishing cycle f. The bank
+counts the credit in f and drives ``link_credit`` in f+1, the crossbar
+register carries it in f+2, and the lock table counts it at the end of f+2,
+so an arm or modify can be granted on it from f+3. A placement skipped
+because a pop superseded it counts its credit in the cycle in which it is
+skipped, and a refused arm or modify in the cycle of its state write. Credits
+counted in one cycle leave the bank one a cycle. A later operation on the
+list sees the posted head write through the cache and the order of the
+request register, so returning the credit before the grant is safe.
 
 Pop state operation. A popped node's state word is read and:
 
@@ -415,9 +485,12 @@ records the present stamp as the close stamp and opens a close window:
   the close with the draining epoch, and every later one with the current
   epoch. Outside the window every arm and modify takes the current epoch.
 - The drain ends once the window has closed, every bank's draining list is
-  empty and no bank queues or runs a placement onto the draining list. The
-  last term is registered, so it still covers the last head write of such a
-  placement in the cycle in which the list's nonempty bit rises.
+  empty and no bank queues or runs a placement onto the draining list. A
+  head write that inserts into the draining list and still waits in a
+  bank's request register counts as such a placement, because the
+  placement ends before that write is granted (list engine, above). The
+  term is registered, so it still covers the write in the cycle in which
+  the list's nonempty bit rises.
 
 The window keeps a drain active for at least nine cycles after every close,
 also when no session order is armed.

@@ -98,13 +98,10 @@ module gts_bank_link
     L_INSERT_WRITE,
     L_INSERT_OLD_READ,
     L_INSERT_OLD_WRITE,
-    L_FINISH,
     L_POP_HEAD_READ,
     L_POP_HEAD_DATA,
-    L_POP_LINK_READ,
     L_POP_LINK_DATA,
-    L_POP_RESERVE,
-    L_POP_HEAD_WRITE
+    L_POP_RESERVE
   } link_phase_t;
 
   link_phase_t phase;
@@ -309,6 +306,8 @@ module gts_bank_link
   logic              is_head;
   logic              same_list;
   logic              head_idle;
+  logic              cached;       // head registers were loaded from the head cache
+  logic [WORD_W:0]   head_in;      // head of the current list, from the table or the cache
 
   always_comb begin
     if (op_head.session) begin
@@ -326,7 +325,8 @@ module gts_bank_link
     end
   end
 
-  assign is_head   = head_valid && (head_word == op_word);
+  assign head_in   = cached ? {head_valid, head_word} : head_rdata;
+  assign is_head   = head_in[WORD_W] && (head_in[WORD_W-1:0] == op_word);
   assign same_list = (link_read.list == op_target);
   assign head_idle = !head_req_valid || head_gnt;
 
@@ -345,6 +345,7 @@ module gts_bank_link
   logic              pop_list_epoch;
   logic              rsv_have;
   logic [QIDX_W-1:0] rsv_index;
+  logic              pop_ready;
 
   // START OF WORK
   // The next operation may start in the last cycle of the one before, when
@@ -359,6 +360,7 @@ module gts_bank_link
   logic start_drain;
   logic start_session;
   logic start_pop;
+  logic head_ready;     // no request is held or sent by the ending operation
 
   // The node that is popped in this cycle counts as pending too, because a
   // placement may start in the cycle of the pop's head write.
@@ -378,19 +380,23 @@ module gts_bank_link
       L_IDLE: begin
         op_ending = 1'b0;
       end
+      L_INSERT_HEAD_DATA: begin
+        op_ending = !head_in[WORD_W];
+        link_free = 1'b0;
+      end
       L_INSERT_WRITE: begin
-        op_ending = !head_valid && head_idle;
+        op_ending = !head_valid;
         link_free = 1'b0;
       end
       L_INSERT_OLD_WRITE: begin
-        op_ending = head_idle;
+        op_ending = 1'b1;
         link_free = 1'b0;
       end
-      L_FINISH: begin
-        op_ending = head_idle;
+      L_POP_LINK_DATA: begin
+        op_ending = pop_ready && head_idle;
       end
-      L_POP_HEAD_WRITE: begin
-        op_ending = head_gnt;
+      L_POP_RESERVE: begin
+        op_ending = pop_ready && head_idle;
       end
       default: begin
         op_ending = 1'b0;
@@ -400,13 +406,15 @@ module gts_bank_link
 
   assign idle_like     = (phase == L_IDLE) || op_ending;
   assign op_skip       = (phase == L_IDLE) && !op_shift && (op_count != 3'd0) && (op_head.dead || entry_pending);
+  assign head_ready    = head_idle && !pop_push && (phase != L_INSERT_HEAD_DATA);
   assign start_place   = idle_like && !op_shift && head_settled && (op_count != 3'd0)
-                         && !op_head.dead && !entry_pending && (link_free || !op_head.linked)
+                         && !op_head.dead && !entry_pending && (op_head.linked ? link_free : head_ready)
                          && !walker_hold && (walker_hold_q == 2'b00);
   assign start_drain   = idle_like && !op_shift && (op_count == 3'd0) && drain_active && !drain_empty
-                         && (pops_open + {1'b0, pop_push} < 2'(POP_MAX));
+                         && head_ready && (pops_open + {1'b0, pop_push} < 2'(POP_MAX));
   assign start_session = idle_like && !op_shift && (op_count == 3'd0) && !drain_active
-                         && sess_drain_active && !sess_empty && (pops_open == 2'd0) && !pop_push && !push_busy;
+                         && sess_drain_active && !sess_empty && (pops_open == 2'd0) && !pop_push && !push_busy
+                         && head_ready;
   assign start_pop     = start_drain || start_session;
   assign op_dequeue    = op_skip || start_place;
   assign close_capture = start_session;
@@ -415,15 +423,37 @@ module gts_bank_link
   assign pop_in.session  = pop_from_session;
   assign pop_in.qidx     = rsv_index;
   assign pop_in.epoch    = pop_list_epoch;
-  assign pop_push        = (phase == L_POP_HEAD_WRITE) && head_gnt;
+  assign pop_push        = (phase == L_POP_LINK_DATA || phase == L_POP_RESERVE) && pop_ready && head_idle;
+
+  // HEAD CACHE
+  // The bank is the only writer of its own heads, and its reads and writes
+  // leave one at a time through its request register, so a copy of the last
+  // two heads that it read or wrote stays exact. A read that hits is not sent,
+  // which saves the head-table round trip.
+  logic [1:0]             cache_valid;
+  logic [1:0][LIST_W-1:0] cache_list;
+  logic [1:0][WORD_W:0]   cache_head;
+  logic                   cache_next;     // entry taken by the next new list
+  logic [1:0]             lookup_match;
+  logic                   lookup_hit;
+  logic [WORD_W:0]        lookup_head;
+  logic                   lookup_entry;
+  logic                   want_read;      // the sequencer needs a head this cycle
+  logic                   read_hit;
+  logic                   insert_read;    // the head is that of an insertion target
+  logic                   fill;
+  logic                   fill_entry;     // entry that a read in flight will fill
+  logic                   load_entry;
 
   // SEQUENCER
+  logic seq_load;
+  logic seq_write;
+  logic seq_last;
   logic head_load;
   logic head_load_write;
   logic [LIST_W-1:0] head_load_list;
   logic [WORD_W:0]   head_load_data;
   logic head_load_last;
-  logic pop_ready;
   logic pop_abandon;
   logic [2:0] rsv_wait;
 
@@ -461,83 +491,132 @@ module gts_bank_link
   end
 
   always_comb begin
-    head_load       = 1'b0;
-    head_load_write = 1'b0;
-    head_load_list  = op_target;
-    head_load_data  = {1'b1, op_word};
-    head_load_last  = 1'b0;
-    op_finish       = 1'b0;
+    seq_load       = 1'b0;
+    seq_write      = 1'b0;
+    head_load_list = op_target;
+    head_load_data = {1'b1, op_word};
+    seq_last       = 1'b0;
+    op_finish      = 1'b0;
+    insert_read    = 1'b0;
     case (phase)
       L_CHECK: begin
         if (same_list) begin
           op_finish = 1'b1;
         end else begin
-          head_load      = 1'b1;
+          seq_load       = head_idle;
           head_load_list = link_read.list;
         end
       end
-      L_UNLINK_DECIDE: begin
+      L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE: begin
         if (is_head) begin
-          head_load       = 1'b1;
-          head_load_write = 1'b1;
-          head_load_list  = node_link.list;
-          head_load_data  = {node_link.next_valid, node_link.next};
+          seq_load       = 1'b1;
+          seq_write      = 1'b1;
+          head_load_list = node_link.list;
+          head_load_data = {node_link.next_valid, node_link.next};
         end else if (!node_link.next_valid) begin
-          head_load = 1'b1;
+          seq_load    = 1'b1;
+          insert_read = 1'b1;
         end
       end
       L_UNLINK_HEAD_WRITE: begin
-        head_load = head_gnt;
+        seq_load    = head_gnt;
+        insert_read = 1'b1;
       end
       L_UNLINK_NEXT_WRITE: begin
-        head_load = 1'b1;
+        seq_load    = 1'b1;
+        insert_read = 1'b1;
       end
       L_INSERT_HEAD_DATA: begin
-        head_load       = 1'b1;
-        head_load_write = 1'b1;
-        head_load_last  = 1'b1;
+        seq_load  = 1'b1;
+        seq_write = 1'b1;
+        seq_last  = 1'b1;
+        op_finish = !head_in[WORD_W];
       end
       L_INSERT_WRITE: begin
-        op_finish = !head_valid && head_idle;
+        op_finish = !head_valid;
       end
       L_INSERT_OLD_WRITE: begin
-        op_finish = head_idle;
+        op_finish = 1'b1;
       end
-      L_FINISH: begin
-        op_finish = head_idle;
-      end
-      L_POP_LINK_DATA: begin
-        if (pop_ready) begin
-          head_load       = 1'b1;
-          head_load_write = 1'b1;
-          head_load_list  = pop_list;
-          head_load_data  = {link_read.next_valid, link_read.next};
-        end
-      end
-      L_POP_RESERVE: begin
-        if (pop_ready) begin
-          head_load       = 1'b1;
-          head_load_write = 1'b1;
-          head_load_list  = pop_list;
-          head_load_data  = {link_read.next_valid, link_read.next};
+      L_POP_LINK_DATA, L_POP_RESERVE: begin
+        if (pop_ready && head_idle) begin
+          seq_load       = 1'b1;
+          seq_write      = 1'b1;
+          head_load_list = pop_list;
+          head_load_data = {link_read.next_valid, link_read.next};
         end
       end
       default: begin
-        head_load = 1'b0;
+        seq_load = 1'b0;
       end
     endcase
     if (start_place && !op_head.linked) begin
-      head_load       = 1'b1;
-      head_load_write = 1'b0;
-      head_load_list  = target;
+      seq_load       = 1'b1;
+      seq_write      = 1'b0;
+      head_load_list = target;
+      head_load_data = {1'b1, op_head.word};
+      insert_read    = 1'b1;
     end else if (start_drain) begin
-      head_load       = 1'b1;
-      head_load_write = 1'b0;
-      head_load_list  = drain_list_q;
+      seq_load       = 1'b1;
+      seq_write      = 1'b0;
+      head_load_list = drain_list_q;
     end else if (start_session) begin
-      head_load       = 1'b1;
-      head_load_write = 1'b0;
-      head_load_list  = {LVL_SESSION, 7'd0, sess_drain_epoch};
+      seq_load       = 1'b1;
+      seq_write      = 1'b0;
+      head_load_list = {LVL_SESSION, 7'd0, sess_drain_epoch};
+    end
+  end
+
+  // A read that hits is not sent. An insertion then sends its head write in
+  // its place, since that write needs only the new node.
+  assign want_read       = seq_load && !seq_write;
+  assign read_hit        = want_read && lookup_hit;
+  assign head_load       = read_hit ? insert_read : seq_load;
+  assign head_load_write = read_hit || seq_write;
+  assign head_load_last  = read_hit || seq_last;
+
+  // CACHE LOOKUP
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      lookup_match[i] = cache_valid[i] && (cache_list[i] == head_load_list);
+    end
+  end
+
+  assign lookup_hit   = |lookup_match;
+  assign lookup_entry = lookup_match[1];
+  assign lookup_head  = cache_head[lookup_entry];
+
+  // CACHE UPDATE
+  // A request takes its list's entry, or the older one on a miss, when it is
+  // sent. A write stores its data at once and a read when the data arrive. A
+  // write sent in the cycle of a fill is newer and wins.
+  assign load_entry = lookup_hit ? lookup_entry : cache_next;
+  assign fill       = !cached && (phase == L_UNLINK_HEAD_DATA || phase == L_INSERT_HEAD_DATA || phase == L_POP_HEAD_DATA);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_valid <= '0;
+      cache_next  <= 1'b0;
+    end else if (head_load) begin
+      cache_valid[load_entry] <= 1'b1;
+      cache_next              <= !load_entry;
+    end else if (read_hit) begin
+      cache_next <= !lookup_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      cache_list[load_entry] <= head_load_list;
+    end
+    if (head_load && !head_load_write) begin
+      fill_entry <= load_entry;
+    end
+    if (fill) begin
+      cache_head[fill_entry] <= head_rdata;
+    end
+    if (head_load && head_load_write) begin
+      cache_head[load_entry] <= head_load_data;
     end
   end
 
@@ -550,35 +629,38 @@ module gts_bank_link
           phase <= L_IDLE;
         end
         L_CHECK: begin
-          phase <= same_list ? L_IDLE : L_UNLINK_HEAD_READ;
+          if (same_list) begin
+            phase <= L_IDLE;
+          end else if (head_idle) begin
+            phase <= L_UNLINK_HEAD_READ;
+          end
         end
         L_UNLINK_HEAD_READ: begin
-          if (head_gnt) begin
+          if (cached) begin
+            phase <= L_UNLINK_DECIDE;
+          end else if (head_gnt) begin
             phase <= L_UNLINK_HEAD_DATA;
           end
         end
-        L_UNLINK_HEAD_DATA: begin
-          phase <= L_UNLINK_DECIDE;
-        end
-        L_UNLINK_DECIDE: begin
+        L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE: begin
           if (is_head) begin
             phase <= L_UNLINK_HEAD_WRITE;
           end else if (node_link.next_valid) begin
             phase <= L_UNLINK_NEXT_READ;
           end else begin
-            phase <= L_INSERT_HEAD_READ;
+            phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
           end
         end
         L_UNLINK_HEAD_WRITE: begin
           if (head_gnt) begin
-            phase <= L_INSERT_HEAD_READ;
+            phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
           end
         end
         L_UNLINK_NEXT_READ: begin
           phase <= L_UNLINK_NEXT_WRITE;
         end
         L_UNLINK_NEXT_WRITE: begin
-          phase <= L_INSERT_HEAD_READ;
+          phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
         end
         L_INSERT_HEAD_READ: begin
           if (head_gnt) begin
@@ -586,25 +668,16 @@ module gts_bank_link
           end
         end
         L_INSERT_HEAD_DATA: begin
-          phase <= L_INSERT_WRITE;
+          phase <= head_in[WORD_W] ? L_INSERT_OLD_READ : L_IDLE;
         end
         L_INSERT_WRITE: begin
-          if (head_valid) begin
-            phase <= L_INSERT_OLD_READ;
-          end else begin
-            phase <= head_idle ? L_IDLE : L_FINISH;
-          end
+          phase <= head_valid ? L_INSERT_OLD_READ : L_IDLE;
         end
         L_INSERT_OLD_READ: begin
           phase <= L_INSERT_OLD_WRITE;
         end
         L_INSERT_OLD_WRITE: begin
-          phase <= head_idle ? L_IDLE : L_FINISH;
-        end
-        L_FINISH: begin
-          if (head_idle) begin
-            phase <= L_IDLE;
-          end
+          phase <= L_IDLE;
         end
         L_POP_HEAD_READ: begin
           if (head_gnt) begin
@@ -612,23 +685,17 @@ module gts_bank_link
           end
         end
         L_POP_HEAD_DATA: begin
-          phase <= head_rdata[WORD_W] ? L_POP_LINK_READ : L_IDLE;
-        end
-        L_POP_LINK_READ: begin
-          phase <= L_POP_LINK_DATA;
-        end
-        L_POP_LINK_DATA: begin
-          phase <= pop_ready ? L_POP_HEAD_WRITE : L_POP_RESERVE;
-        end
-        L_POP_RESERVE: begin
-          if (pop_abandon) begin
+          if (!head_in[WORD_W]) begin
             phase <= L_IDLE;
-          end else if (pop_ready) begin
-            phase <= L_POP_HEAD_WRITE;
+          end else begin
+            phase <= L_POP_LINK_DATA;
           end
         end
-        L_POP_HEAD_WRITE: begin
-          if (head_gnt) begin
+        L_POP_LINK_DATA: begin
+          phase <= (pop_ready && head_idle) ? L_IDLE : L_POP_RESERVE;
+        end
+        L_POP_RESERVE: begin
+          if (pop_abandon || (pop_ready && head_idle)) begin
             phase <= L_IDLE;
           end
         end
@@ -636,10 +703,12 @@ module gts_bank_link
           phase <= L_IDLE;
         end
       endcase
-      if (start_place) begin
-        phase <= op_head.linked ? L_CHECK : L_INSERT_HEAD_READ;
+      if (start_place && op_head.linked) begin
+        phase <= L_CHECK;
+      end else if (start_place) begin
+        phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
       end else if (start_pop) begin
-        phase <= L_POP_HEAD_READ;
+        phase <= read_hit ? L_POP_HEAD_DATA : L_POP_HEAD_READ;
       end
     end
   end
@@ -654,9 +723,18 @@ module gts_bank_link
     if (phase == L_CHECK) begin
       node_link <= link_read;
     end
-    if (phase == L_UNLINK_HEAD_DATA || phase == L_INSERT_HEAD_DATA || phase == L_POP_HEAD_DATA) begin
+    if (read_hit) begin
+      head_valid <= lookup_head[WORD_W];
+      head_word  <= lookup_head[WORD_W-1:0];
+    end else if (fill) begin
       head_valid <= head_rdata[WORD_W];
       head_word  <= head_rdata[WORD_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (want_read) begin
+      cached <= read_hit;
     end
   end
 
@@ -683,23 +761,50 @@ module gts_bank_link
   end
 
   // INSERT BUSY
+  // A placement ends without waiting for the grant of its last head write,
+  // and the next one may start before that grant, so the flag covers both a
+  // placement that has not sent its last write and a last write not granted.
+  logic place_open;       // placement that will still send its last head write
+  logic last_open;        // last head write of a placement not yet granted
+
+  always_comb begin
+    case (phase)
+      L_CHECK:             place_open = !same_list;
+      L_UNLINK_HEAD_READ,
+      L_UNLINK_HEAD_DATA,
+      L_UNLINK_DECIDE,
+      L_UNLINK_HEAD_WRITE,
+      L_UNLINK_NEXT_READ,
+      L_UNLINK_NEXT_WRITE,
+      L_INSERT_HEAD_READ:  place_open = 1'b1;
+      default:             place_open = 1'b0;
+    endcase
+  end
+
+  assign last_open = (head_req_valid && head_req_last && !head_gnt) || (head_load && head_load_last);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       insert_busy <= 1'b0;
-    end else if (start_place) begin
-      insert_busy <= 1'b1;
-    end else if ((head_req_valid && head_gnt && head_req_last) || (phase == L_CHECK && same_list)) begin
-      insert_busy <= 1'b0;
+    end else begin
+      insert_busy <= start_place || place_open || last_open;
     end
   end
 
   // SESSION PLACEMENTS
   // Registered, so it still shows the last head write in the cycle after
-  // its grant, and it falls as the nonempty bit rises.
+  // its grant, and it falls as the nonempty bit rises. The last write of an
+  // insertion is posted, and the next placement may already have loaded its
+  // own target, so a session write still held in the request register counts
+  // on its own.
   logic sess_queued;
+  logic sess_write_held;
+
+  assign sess_write_held = head_req_valid && head_req_write && head_req_data[WORD_W]
+                           && (head_req_list == {LVL_SESSION, 7'd0, sess_drain_epoch});
 
   always_comb begin
-    sess_queued = insert_busy && (op_target[LIST_W-1:LIST_W-2] == LVL_SESSION);
+    sess_queued = sess_write_held || (insert_busy && (op_target[LIST_W-1:LIST_W-2] == LVL_SESSION));
     for (int i = 0; i < OPS; i++) begin
       if (op_count > 3'(i) && op_queue[i].session && !op_queue[i].dead
           && op_queue[i].epoch == sess_drain_epoch) begin
@@ -736,7 +841,9 @@ module gts_bank_link
       rsv_req  <= '0;
       rsv_have <= 1'b0;
     end else begin
-      if (phase == L_POP_HEAD_DATA && head_rdata[WORD_W] && pop_reserve) begin
+      if (start_pop && read_hit && lookup_head[WORD_W] && (start_session || !drain_cascade)) begin
+        rsv_req[start_session] <= 1'b1;
+      end else if (phase == L_POP_HEAD_DATA && !cached && head_rdata[WORD_W] && pop_reserve) begin
         rsv_req[pop_from_session] <= 1'b1;
       end else if (pop_withdraw) begin
         rsv_req <= '0;
@@ -777,16 +884,16 @@ module gts_bank_link
       if (drain_start) begin
         drain_active <= 1'b1;
         drain_empty  <= 1'b0;
-      end else if (phase == L_POP_HEAD_DATA && !head_rdata[WORD_W] && !pop_from_session) begin
+      end else if (phase == L_POP_HEAD_DATA && !head_in[WORD_W] && !pop_from_session) begin
         drain_empty <= 1'b1;
-      end else if (drain_active && drain_empty && pops_open == 2'd0) begin
+      end else if (drain_active && drain_empty && pops_open == 2'd0 && !head_req_valid) begin
         drain_active <= 1'b0;
         drain_done   <= 1'b1;
       end
       sess_epoch_q <= sess_drain_epoch;
       if (!sess_drain_active || sess_drain_epoch != sess_epoch_q || sess_insert) begin
         sess_empty <= 1'b0;
-      end else if (phase == L_POP_HEAD_DATA && !head_rdata[WORD_W] && pop_from_session) begin
+      end else if (phase == L_POP_HEAD_DATA && !head_in[WORD_W] && pop_from_session) begin
         sess_empty <= 1'b1;
       end
     end
@@ -810,7 +917,7 @@ module gts_bank_link
         link_ce   = 1'b1;
         link_addr = node_link.prev;
       end
-      L_UNLINK_DECIDE: begin
+      L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE: begin
         link_ce    = !is_head;
         link_we    = 1'b1;
         link_addr  = node_link.prev;
@@ -825,6 +932,12 @@ module gts_bank_link
         link_we    = 1'b1;
         link_addr  = node_link.next;
         link_wdata = {link_rdata[31:8], node_link.prev};
+      end
+      L_INSERT_HEAD_DATA: begin
+        link_ce    = 1'b1;
+        link_we    = 1'b1;
+        link_addr  = op_word;
+        link_wdata = {5'd0, op_target, head_in, 8'd0};
       end
       L_INSERT_WRITE: begin
         link_ce    = 1'b1;
@@ -842,9 +955,9 @@ module gts_bank_link
         link_addr  = head_word;
         link_wdata = {link_rdata[31:8], op_word};
       end
-      L_POP_LINK_READ: begin
-        link_ce   = 1'b1;
-        link_addr = head_word;
+      L_POP_HEAD_DATA: begin
+        link_ce   = head_in[WORD_W];
+        link_addr = head_in[WORD_W-1:0];
       end
       default: begin
         link_ce = 1'b0;

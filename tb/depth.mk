@@ -90,67 +90,26 @@ $(FAR_DIR)/bench/bench: $(FAR_SRC)/applied $(DEPTH_DIR)/icg.sv
 bench-fix-far-arms: $(FAR_DIR)/bench/bench
 	$(call run_bench,$(FAR_DIR)/bench,far_arms $(BENCH_RUNS))
 
-# LIST ENGINE FIX
-# The list engine for the next base revision is a patch of the same form as
-# the far arms fix, applied to its own copy in build/fix_engine/src.
-# Synthesis runs the project's script from a copy beside the patched RTL.
-ENGINE_DIR   := build/fix_engine
-ENGINE_SRC   := $(ENGINE_DIR)/src
-ENGINE_PATCH := fix/list_engine.patch
-YOSYS        ?= yosys
-
-$(ENGINE_SRC)/applied: $(ENGINE_PATCH) $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH)
-	rm -rf $(ENGINE_SRC) && mkdir -p $(ENGINE_SRC)
-	cp -r rtl tb model $(ENGINE_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ENGINE_SRC) < $(ENGINE_PATCH) > $(ENGINE_DIR)/patch.log 2>&1 || \
-	  { cat $(ENGINE_DIR)/patch.log; exit 1; }
-	touch $@
-
-$(ENGINE_DIR)/bench/bench: $(ENGINE_SRC)/applied $(DEPTH_DIR)/icg.sv
-	verilator $(BENCH_FLAGS) --Mdir $(ENGINE_DIR)/bench -o bench \
-	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
-	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_BENCH)) > $(ENGINE_DIR)/bench.log
-
-$(ENGINE_DIR)/synth/synth_cells.txt: $(ENGINE_SRC)/applied flow/setup.tcl flow/synth.tcl
-	rm -rf $(ENGINE_SRC)/flow $(ENGINE_SRC)/build && mkdir -p $(ENGINE_SRC)/flow $(@D)
-	cp flow/setup.tcl flow/synth.tcl $(ENGINE_SRC)/flow/
-	TMPDIR=/tmp $(YOSYS) -c $(ENGINE_SRC)/flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	cp $(ENGINE_SRC)/build/bletilla_gts/reports/* $(@D)/
-
-.PHONY: bench-fix-engine synth-fix-engine
-
-bench-fix-engine: $(ENGINE_DIR)/bench/bench
-	$(call run_bench,$(ENGINE_DIR)/bench,$(BENCH_RUNS))
-
-synth-fix-engine: $(ENGINE_DIR)/synth/synth_cells.txt
-	@cat $<
-
 # LIST ENGINE PROBE
-# Benches of the frozen and the patched sources with a probe bound into every
-# bank's list engine and into the lock table. Each run prints, summed over the
-# eight banks, the operations of each kind and the mean cycles that they hold
-# the engine in each phase (by the phase's code in its own engine), and the
-# reasons why queued work or a lane waits.
+# A bench of the sources with a probe bound into every bank's list engine and
+# into the lock table. Each run prints, summed over the eight banks, the
+# operations of each kind and the mean cycles that they hold the engine in
+# each phase (by the phase's code), and the reasons why queued work or a lane
+# waits.
 PROBE_DIR   := build/probe_engine
 PROBE_FILES := tb/probe/gts_link_probe.sv tb/probe/gts_lock_probe.sv
 PROBE_RUNS  := workload rates cascade session
 
-$(PROBE_DIR)/frozen/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv $(PROBE_FILES)
+$(PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv $(PROBE_FILES)
 	mkdir -p $(@D)
 	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
 	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) $(PROBE_FILES) > $(@D).log
 
-$(PROBE_DIR)/patched/bench: $(ENGINE_SRC)/applied $(DEPTH_DIR)/icg.sv $(PROBE_FILES)
-	mkdir -p $(@D)
-	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
-	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
-	  $(addprefix $(ENGINE_SRC)/,$(DEPTH_BENCH)) $(PROBE_FILES) > $(@D).log
-
 .PHONY: bench-probe-engine
 
-bench-probe-engine: $(PROBE_DIR)/frozen/bench $(PROBE_DIR)/patched/bench
-	@for side in frozen patched; do for test in $(PROBE_RUNS); do \
-	  $(PROBE_DIR)/$$side/bench +test=$$test +period_ns=1.25 > $(PROBE_DIR)/$$side/$$test.log 2>&1; \
-	  echo "$$side $$test: $$(grep '^BENCH' $(PROBE_DIR)/$$side/$$test.log | tail -n 1)"; \
-	  awk -f tb/probe/probe_sum.awk $(PROBE_DIR)/$$side/$$test.log; \
-	done; done
+bench-probe-engine: $(PROBE_DIR)/bench
+	@for test in $(PROBE_RUNS); do \
+	  $(PROBE_DIR)/bench +test=$$test +period_ns=1.25 > $(PROBE_DIR)/$$test.log 2>&1; \
+	  echo "$$test: $$(grep '^BENCH' $(PROBE_DIR)/$$test.log | tail -n 1)"; \
+	  awk -f tb/probe/probe_sum.awk $(PROBE_DIR)/$$test.log; \
+	done

@@ -124,14 +124,13 @@ figures in `signoff/pending`:
   Two other designs were built and measured on the bench and are not in
   the routed RTL (`doc/design_review.rst`). An overlapped list engine, on a
   separate branch that this repository does not hold, was 131,118 logic
-  cells and still missed the workload, the mix and the level 1 cascade. A
-  serial engine with a two-entry head cache per bank, data used on arrival
-  and a posted last head write (`fix/list_engine.patch`, run by
-  `make -f tb/depth.mk bench-fix-engine`) is 91,219 logic cells and meets
-  moving modifies (0.98), earlier modifies (1.13) and one-bank expiries
-  (0.25), but still misses the workload (1.36 events, 0.40 expiries), arms
-  (1.82), the mix (1.88) and both cascades (2,649 and 2,731 cycles). It has
-  not been reviewed, timed or laid out;
+  cells and still missed the workload, the mix and the level 1 cascade. The
+  RTL now holds a serial engine with a two-entry head cache per bank, data
+  used on arrival and a posted last head write, together with the session
+  close fix. It meets moving modifies (0.98), earlier modifies (1.13) and
+  one-bank expiries (0.25), but still misses the workload (1.35 events,
+  0.38 expiries), arms (1.82), the mix (1.88) and both cascades (2,649 and
+  2,731 cycles). It has not been reviewed, timed or laid out;
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
 - ECO A: its size is over the limit of 300 in every form tried (1,740
