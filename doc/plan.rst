@@ -114,14 +114,15 @@ State word (64 bits, ``state_word_t``):
 
 Link word (32 bits, ``link_word_t``): ``prev`` [7:0], ``next`` [15:8],
 ``next_valid`` [16], ``list`` [26:17] and zero in [31:27]. A list id is
-``{level[1:0], slot[7:0]}``: level 0, 1 and 2 are the wheel levels and level 3
-is a session list whose slot bit 0 is the epoch. ``prev`` is meaningful only
+``{level[1:0], slot[7:0]}``: level 0, 1 and 2 are the wheel levels. Level 3
+holds the bank's session lists (slots 0 and 1, slot bit 0 is the epoch) and
+its due list (slot 2). ``prev`` is meaningful only
 when the node is not the head of its list. Whether a node is the head is read
 from the head table.
 
 Every bank keeps its own lists: 256 level 0 slots, 64 level 1 slots, 64 level
-2 slots and two session lists (epochs 0 and 1). Lists are entered and left at
-the head, so no tails are kept.
+2 slots, two session lists (epochs 0 and 1) and one due list. Lists are
+entered and left at the head, so no tails are kept.
 
 Pipeline and latencies
 ----------------------
@@ -282,7 +283,9 @@ may place its node starts only while no other pop's insertion is queued.
 Target list of a time order with slot number ``s = tick >> SLOT_SHIFT``,
 against the walker's slot ``W``:
 
-- ``s <= W``: level 0 slot ``W mod 256`` (due at the walker's slot).
+- ``s < W``: the bank's due list. The walker's slot never passes
+  ``now_slot``, so the order's slot has ended and expiring it is never early.
+- ``s == W``: level 0 slot ``W mod 256``.
 - ``s >> 8 == W >> 8``: level 0 slot ``s mod 256``.
 - ``(s >> 8) - (W >> 8) < 64``: level 1 slot ``(s >> 8) mod 64``.
 - ``(s >> 14) - (W >> 14) < 64``: level 2 slot ``(s >> 14) mod 64``.
@@ -382,9 +385,10 @@ request register, so returning the credit before the grant is safe.
 
 Pop state operation. A popped node's state word is read and:
 
-- armed time order popped by an expire drain, tick at or before the time of
-  the cycle in which its state word is read: state expiring with the reserved queue index, unlinked, and the queue
-  entry written live;
+- armed time order popped by an expire drain or from the due list, tick at
+  or before the time of the cycle in which its state word is read: state
+  expiring with the reserved queue index, unlinked, and the queue entry
+  written live;
 - armed session order of the draining epoch popped from a draining session
   list: expiring in the session queue, with the close tick;
 - any other armed order: placed again by the rule above;
@@ -429,7 +433,8 @@ heads, either two level 0 slots of the four banks of its parity or one level 1
 and one level 2 slot of them, and each head is written alone with the bit
 mask. Whether a list is empty is kept in flops, one bit for each slot and bank
 (2,048 bits at level 0 and 512 at each of levels 1 and 2). The session lists
-keep their heads and nonempty bits in flops.
+and the due lists keep their heads and nonempty bits in flops, and the wheel
+grants their accesses in the cycle of the request, without a macro port.
 
 Head-table access. A bank presents one request at a time from a register and
 holds it until it sees the grant. The wheel arbitrates each port of a parity
@@ -461,6 +466,70 @@ for. A slot is processed once ``now_slot > W``:
    slot ``(W >> 8) mod 64``. A cascade drain pops every node of that list in
    each bank and places it again by the rule above; it completes under the
    same hold as step 2.
+
+Due list. An order whose slot lies strictly before the walker's slot when
+its placement starts goes to its bank's due list rather than into slot ``W``.
+Slot ``W`` is processed only once ``now_slot`` passes it, and with the time
+count standing still that may never happen, although the order's own slot
+has ended (design review, far arms). Every bank pops its own due list,
+without the walker, whenever all of these hold:
+
+- the wheel runs (``CTRL.RUN`` set and the core ready, the condition under
+  which the walker drains level 0),
+- no walker drain is open in the bank,
+- the link engine may start a pop, with fewer than two pops open.
+
+A due pop reserves a time-queue entry and is decided as a pop of a level 0
+expire drain. Due pops go ahead of the session drain. The walker never looks
+at the due list, which is not counted in ``wheel_empty`` or the level 0
+find-first-set, so it never waits for an overdue order to be placed or
+popped. The walker's drains of a bank go first. A due pop that has already
+started when a drain starts in its bank delays that drain by its own pop. If
+it then waits for a reservation, it is dropped after ten cycles, like a pop
+that waits while a placement is queued.
+
+Placements and due pops. A bank otherwise starts no pop while a placement is
+queued. For a due pop this would let a stream of placements hold it back for
+as long as the bank's link queue stays nonempty, and a stream of arms to one
+bank at its placement rate keeps the queue nonempty for the whole stream.
+Once a placement has started, the next start therefore goes to a due pop
+whenever the due list is nonempty and the conditions above hold, even while
+placements are queued. While two pops are open this claim is not made,
+because the insertion of a popped node may be what must run before either
+pop can finish. A due pop that is wanted therefore waits for at most:
+
+- the operation in progress and one placement after it,
+- the grant of a head write still held in the request register,
+- while two pops are open, the state operation of one of them,
+- a walker drain of its bank.
+
+A due pop that starts while placements are queued meets them as a pop meets
+placements queued during its run. A queued placement of the popped node is
+superseded at the pop's state operation and returns its credit, and one that
+reaches the head of the queue while its node waits in the pop FIFO is
+skipped. While the time queue is full, a due pop that starts with placements
+queued is dropped after ten cycles and tried again after the next placement,
+so placements into a bank with a nonempty due list slow down during a halt.
+
+Hazards of the due list:
+
+- A modify of an order on the due list unlinks it as from any list and
+  places it by the rule above. One whose slot still lies before the walker's
+  stays on the due list.
+- A cancel, fill or trigger changes only the state word. The due pop then
+  finds the order not armed and writes its queue entry dead, as a walker pop
+  does, and a fill that races the due pop is ordered at the state port as
+  against a walker pop.
+- The head cache treats the due list as any other list id.
+- ``rst_n`` clears the due lists' nonempty bits with the session bits, and
+  each bank's copy of its own bit.
+- The due list holds time orders only. A session order never goes there, and
+  the session drain's end counts only placements onto the draining session
+  list.
+- When the time count goes back (``STATUS[2]``), an order on the due list may
+  not be due when it is popped. It is placed again by the rule above, onto the
+  due list while its slot still lies before the walker's, and every such pop
+  writes a dead queue entry until the time passes the tick.
 
 Session close. A move of ``me_mkt_state`` from any other state to closed
 records the present tick as the close tick, makes the current epoch the
@@ -1723,8 +1792,7 @@ this specification and the interface specification.
 must meet the figures of ``workload``.
 
 ``make -f tb/depth.mk bench-misses`` runs two runs that are not among the
-runs above. ``far_arms`` is a listed miss of this revision and fails on its
-RTL. ``late_arms`` passes since the close window was taken in.
+runs above. Both pass on this revision's RTL.
 
 - ``far_arms``: a due order armed behind three far arms of its bank must
   leave within its slot's drain time.

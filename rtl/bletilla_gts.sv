@@ -540,6 +540,7 @@ module bletilla_gts
       .close_stamp       (close_stamp),
       .sess_placing      (sess_placing[b]),
       .walker_hold       (walker_hold),
+      .wheel_run         (cfg_run & core_ready),
       .insert_busy       (insert_busy[b]),
       .walker_slot       (walker_slot),
       .now_tick          (now_tick),

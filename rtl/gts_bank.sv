@@ -40,6 +40,7 @@ module gts_bank
   input  logic [STAMP_W-1:0]      close_stamp,
   output logic                    sess_placing,
   input  logic                    walker_hold,
+  input  logic                    wheel_run,
   output logic                    insert_busy,
   input  logic [TICK_W-1:0]       walker_slot,
 
@@ -214,6 +215,7 @@ module gts_bank
     .sess_drain_active (sess_drain_active),
     .sess_drain_epoch  (sess_drain_epoch),
     .walker_hold       (walker_hold),
+    .wheel_run         (wheel_run),
     .insert_busy       (insert_busy),
     .sess_placing      (sess_placing),
     .walker_slot       (walker_slot),

@@ -46,6 +46,7 @@ module gts_bank_link
   input  logic                    sess_drain_active,
   input  logic                    sess_drain_epoch,
   input  logic                    walker_hold,
+  input  logic                    wheel_run,
   output logic                    insert_busy,
   output logic                    sess_placing,   // a placement onto the draining session list is queued or running
   input  logic [TICK_W-1:0]       walker_slot,
@@ -274,6 +275,7 @@ module gts_bank_link
   // TARGET COMPARE
   logic [TICK_W-1:0] due_diff;
   logic              cmp_due;
+  logic              cmp_overdue;    // the slot lies strictly before the walker's
   logic              cmp_period;
   logic              cmp_level1;
   logic              cmp_level2;
@@ -290,10 +292,11 @@ module gts_bank_link
   end
 
   always_ff @(posedge clk) begin
-    cmp_due    <= !due_diff[TICK_W-1];
-    cmp_period <= (op_head.slot[TICK_W-1:8] == walker_slot[TICK_W-1:8]);
-    cmp_level1 <= ({1'b0, op_head.slot[TICK_W-1:8]} < level1_limit);
-    cmp_level2 <= ({1'b0, op_head.slot[TICK_W-1:14]} < level2_limit);
+    cmp_due     <= !due_diff[TICK_W-1];
+    cmp_overdue <= !due_diff[TICK_W-1] && (due_diff != '0);
+    cmp_period  <= (op_head.slot[TICK_W-1:8] == walker_slot[TICK_W-1:8]);
+    cmp_level1  <= ({1'b0, op_head.slot[TICK_W-1:8]} < level1_limit);
+    cmp_level2  <= ({1'b0, op_head.slot[TICK_W-1:14]} < level2_limit);
   end
 
   // CURRENT OPERATION
@@ -312,6 +315,8 @@ module gts_bank_link
   always_comb begin
     if (op_head.session) begin
       target = {LVL_SESSION, 7'd0, op_head.epoch};
+    end else if (cmp_overdue) begin
+      target = DUE_LIST;
     end else if (cmp_due) begin
       target = {LVL_0, walker_slot[7:0]};
     end else if (cmp_period) begin
@@ -342,6 +347,7 @@ module gts_bank_link
   logic [LIST_W-1:0] pop_list;
   logic              pop_reserve;
   logic              pop_from_session;
+  logic              pop_from_due;
   logic              pop_list_epoch;
   logic              rsv_have;
   logic [QIDX_W-1:0] rsv_index;
@@ -359,8 +365,14 @@ module gts_bank_link
   logic start_place;
   logic start_drain;
   logic start_session;
+  logic start_due;
   logic start_pop;
   logic head_ready;     // no request is held or sent by the ending operation
+  logic pop_room;
+  logic due_nonempty;   // copy of the due list's nonempty bit, taken when its head write is sent
+  logic due_wanted;
+  logic due_claim;
+  logic place_last;     // the last operation started was a placement
 
   // The node that is popped in this cycle counts as pending too, because a
   // placement may start in the cycle of the pop's head write.
@@ -407,15 +419,27 @@ module gts_bank_link
   assign idle_like     = (phase == L_IDLE) || op_ending;
   assign op_skip       = (phase == L_IDLE) && !op_shift && (op_count != 3'd0) && (op_head.dead || entry_pending);
   assign head_ready    = head_idle && !pop_push && (phase != L_INSERT_HEAD_DATA);
+  assign pop_room      = (pops_open + {1'b0, pop_push} < 2'(POP_MAX));
+
+  // The due list is popped only while the wheel runs and no walker drain is
+  // open in the bank, and ahead of the session drain. After a placement it
+  // takes the next start even while placements are queued, so a stream of
+  // placements lets at most one of them through between two due pops. The
+  // claim waits while two pops are open, because their placements again may
+  // be what must run before either can finish.
+  assign due_wanted    = wheel_run && due_nonempty && !drain_active;
+  assign due_claim     = due_wanted && place_last && pop_room;
   assign start_place   = idle_like && !op_shift && head_settled && (op_count != 3'd0)
                          && !op_head.dead && !entry_pending && (op_head.linked ? link_free : head_ready)
-                         && !walker_hold && (walker_hold_q == 2'b00);
+                         && !walker_hold && (walker_hold_q == 2'b00) && !due_claim;
   assign start_drain   = idle_like && !op_shift && (op_count == 3'd0) && drain_active && !drain_empty
-                         && head_ready && (pops_open + {1'b0, pop_push} < 2'(POP_MAX));
-  assign start_session = idle_like && !op_shift && (op_count == 3'd0) && !drain_active
+                         && head_ready && pop_room;
+  assign start_due     = idle_like && !op_shift && ((op_count == 3'd0) || place_last) && due_wanted
+                         && head_ready && pop_room;
+  assign start_session = idle_like && !op_shift && (op_count == 3'd0) && !drain_active && !due_wanted
                          && sess_drain_active && !sess_empty && (pops_open == 2'd0) && !pop_push && !push_busy
                          && head_ready;
-  assign start_pop     = start_drain || start_session;
+  assign start_pop     = start_drain || start_session || start_due;
   assign op_dequeue    = op_skip || start_place;
   assign close_capture = start_session;
   assign pop_in.word     = head_word;
@@ -424,6 +448,16 @@ module gts_bank_link
   assign pop_in.qidx     = rsv_index;
   assign pop_in.epoch    = pop_list_epoch;
   assign pop_push        = (phase == L_POP_LINK_DATA || phase == L_POP_RESERVE) && pop_ready && head_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_last <= 1'b0;
+    end else if (start_place) begin
+      place_last <= 1'b1;
+    end else if (start_pop) begin
+      place_last <= 1'b0;
+    end
+  end
 
   // HEAD CACHE
   // The bank is the only writer of its own heads, and its reads and writes
@@ -467,11 +501,14 @@ module gts_bank_link
   // only return once they are placed. The round-robin grant reaches every
   // bank within eight requests, so ten without a grant mean the queue is full.
   // The request is withdrawn one cycle before the pop is dropped. A grant that
-  // meets the withdrawal is then seen in rsv_have, and the pop goes on.
+  // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
+  // pop is also dropped when a walker drain waits, so that the walker, whose
+  // cascades need no reservation, is never held by a due pop for longer.
   logic pop_withdraw;
   logic withdrawn;
 
-  assign pop_withdraw = (phase == L_POP_RESERVE) && (&rsv_wait) && !pop_ready && (op_count != 3'd0);
+  assign pop_withdraw = (phase == L_POP_RESERVE) && (&rsv_wait) && !pop_ready
+                        && ((op_count != 3'd0) || (pop_from_due && drain_active));
   assign pop_abandon  = (phase == L_POP_RESERVE) && withdrawn && !pop_ready;
 
   always_ff @(posedge clk) begin
@@ -564,6 +601,10 @@ module gts_bank_link
       seq_load       = 1'b1;
       seq_write      = 1'b0;
       head_load_list = {LVL_SESSION, 7'd0, sess_drain_epoch};
+    end else if (start_due) begin
+      seq_load       = 1'b1;
+      seq_write      = 1'b0;
+      head_load_list = DUE_LIST;
     end
   end
 
@@ -804,7 +845,7 @@ module gts_bank_link
                            && (head_req_list == {LVL_SESSION, 7'd0, sess_drain_epoch});
 
   always_comb begin
-    sess_queued = sess_write_held || (insert_busy && (op_target[LIST_W-1:LIST_W-2] == LVL_SESSION));
+    sess_queued = sess_write_held || (insert_busy && (op_target[LIST_W-1:LIST_W-2] == LVL_SESSION) && !op_target[1]);
     for (int i = 0; i < OPS; i++) begin
       if (op_count > 3'(i) && op_queue[i].session && !op_queue[i].dead
           && op_queue[i].epoch == sess_drain_epoch) begin
@@ -827,12 +868,31 @@ module gts_bank_link
       pop_list         <= drain_list_q;
       pop_reserve      <= !drain_cascade;
       pop_from_session <= 1'b0;
+      pop_from_due     <= 1'b0;
       pop_list_epoch   <= 1'b0;
     end else if (start_session) begin
       pop_list         <= {LVL_SESSION, 7'd0, sess_drain_epoch};
       pop_reserve      <= 1'b1;
       pop_from_session <= 1'b1;
+      pop_from_due     <= 1'b0;
       pop_list_epoch   <= sess_drain_epoch;
+    end else if (start_due) begin
+      pop_list         <= DUE_LIST;
+      pop_reserve      <= 1'b1;
+      pop_from_session <= 1'b0;
+      pop_from_due     <= 1'b1;
+      pop_list_epoch   <= 1'b0;
+    end
+  end
+
+  // DUE LIST
+  // The bank is the only writer of its due list, so the nonempty bit of its
+  // last head write for that list is exact.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_nonempty <= 1'b0;
+    end else if (head_load && head_load_write && (head_load_list == DUE_LIST)) begin
+      due_nonempty <= head_load_data[WORD_W];
     end
   end
 
@@ -841,7 +901,7 @@ module gts_bank_link
       rsv_req  <= '0;
       rsv_have <= 1'b0;
     end else begin
-      if (start_pop && read_hit && lookup_head[WORD_W] && (start_session || !drain_cascade)) begin
+      if (start_pop && read_hit && lookup_head[WORD_W] && (start_session || start_due || !drain_cascade)) begin
         rsv_req[start_session] <= 1'b1;
       end else if (phase == L_POP_HEAD_DATA && !cached && head_rdata[WORD_W] && pop_reserve) begin
         rsv_req[pop_from_session] <= 1'b1;
@@ -870,7 +930,7 @@ module gts_bank_link
   logic sess_insert;
 
   assign sess_insert = head_req_valid && head_gnt && head_req_write && head_req_data[WORD_W]
-                       && (head_req_list[LIST_W-1:LIST_W-2] == LVL_SESSION);
+                       && (head_req_list[LIST_W-1:LIST_W-2] == LVL_SESSION) && !head_req_list[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -884,7 +944,7 @@ module gts_bank_link
       if (drain_start) begin
         drain_active <= 1'b1;
         drain_empty  <= 1'b0;
-      end else if (phase == L_POP_HEAD_DATA && !head_in[WORD_W] && !pop_from_session) begin
+      end else if (phase == L_POP_HEAD_DATA && !head_in[WORD_W] && !pop_from_session && !pop_from_due) begin
         drain_empty <= 1'b1;
       end else if (drain_active && drain_empty && pops_open == 2'd0 && !head_req_valid) begin
         drain_active <= 1'b0;

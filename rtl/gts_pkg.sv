@@ -41,7 +41,10 @@ package gts_pkg;
   localparam logic [1:0] LVL_0       = 2'd0;
   localparam logic [1:0] LVL_1       = 2'd1;
   localparam logic [1:0] LVL_2       = 2'd2;
-  localparam logic [1:0] LVL_SESSION = 2'd3;  // slot bit 0 is the epoch
+  localparam logic [1:0] LVL_SESSION = 2'd3;  // slot bit 0 is the epoch, slot bit 1 marks the due list
+
+  // Each bank's list of orders whose slot lay behind the walker's at placement.
+  localparam logic [LIST_W-1:0] DUE_LIST = {LVL_SESSION, 8'h02};
 
   // QUEUE IDS
   localparam logic QID_TIME    = 1'b0;

@@ -253,6 +253,8 @@ module gts_wheel
   logic [BANKS-1:0][63:0]     level2_bits;
   logic [BANKS-1:0][1:0]      session_bits;
   logic [BANKS-1:0][1:0][7:0] session_head;
+  logic [BANKS-1:0]           due_bits;
+  logic [BANKS-1:0][7:0]      due_head;
   logic [BANKS-1:0]           write_set;
   logic [BANKS-1:0]           write_clear;
   logic [BANKS-1:0][15:0]     column;
@@ -264,6 +266,8 @@ module gts_wheel
   logic [BANKS-1:0][3:0]      level2_clear;
   logic [BANKS-1:0][1:0]      session_set;
   logic [BANKS-1:0][1:0]      session_clear;
+  logic [BANKS-1:0]           due_set;
+  logic [BANKS-1:0]           due_clear;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -283,9 +287,11 @@ module gts_wheel
         level2_clear[b][g] = ~rst_n | (write_clear[b] & (bit_level[b] == LVL_2) & (bit_slot[b][5:4] == 2'(g)));
       end
       for (int e = 0; e < 2; e++) begin
-        session_set[b][e]   = write_set[b] & (bit_level[b] == LVL_SESSION) & (bit_slot[b][0] == 1'(e));
-        session_clear[b][e] = ~rst_n | (write_clear[b] & (bit_level[b] == LVL_SESSION) & (bit_slot[b][0] == 1'(e)));
+        session_set[b][e]   = write_set[b] & (bit_level[b] == LVL_SESSION) & ~bit_slot[b][1] & (bit_slot[b][0] == 1'(e));
+        session_clear[b][e] = ~rst_n | (write_clear[b] & (bit_level[b] == LVL_SESSION) & ~bit_slot[b][1] & (bit_slot[b][0] == 1'(e)));
       end
+      due_set[b]   = write_set[b] & (bit_level[b] == LVL_SESSION) & bit_slot[b][1];
+      due_clear[b] = ~rst_n | (write_clear[b] & (bit_level[b] == LVL_SESSION) & bit_slot[b][1]);
     end
   end
 
@@ -304,12 +310,15 @@ module gts_wheel
       for (int e = 0; e < 2; e++) begin
         session_bits[b][e] <= session_set[b][e] | (session_bits[b][e] & ~session_clear[b][e]);
       end
+      due_bits[b] <= due_set[b] | (due_bits[b] & ~due_clear[b]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (bit_write[b] & (bit_level[b] == LVL_SESSION)) begin
+      if (bit_write[b] & (bit_level[b] == LVL_SESSION) & bit_slot[b][1]) begin
+        due_head[b] <= bit_head[b];
+      end else if (bit_write[b] & (bit_level[b] == LVL_SESSION)) begin
         session_head[b][bit_slot[b][0]] <= bit_head[b];
       end
     end
@@ -321,12 +330,14 @@ module gts_wheel
   // data and bit are registered once more before they leave for the bank.
   logic [BANKS-1:0][1:0]    read_level;
   logic [BANKS-1:0]         read_upper;    // level 0 slot[0], level 2, or session epoch
+  logic [BANKS-1:0]         read_due;
   logic [BANKS-1:0]         read_bit;
   logic [BANKS-1:0][WORD_W:0] read_word;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       read_level[b] <= req_level[b];
+      read_due[b]   <= req_slot[b][1];
       case (req_level[b])
         LVL_0:   read_upper[b] <= req_slot[b][0];
         LVL_1:   read_upper[b] <= 1'b0;
@@ -337,7 +348,7 @@ module gts_wheel
         LVL_0:   read_bit[b] <= level0_bits[b][req_slot[b]];
         LVL_1:   read_bit[b] <= level1_bits[b][req_slot[b][5:0]];
         LVL_2:   read_bit[b] <= level2_bits[b][req_slot[b][5:0]];
-        default: read_bit[b] <= session_bits[b][req_slot[b][0]];
+        default: read_bit[b] <= req_slot[b][1] ? due_bits[b] : session_bits[b][req_slot[b][0]];
       endcase
     end
   end
@@ -349,7 +360,7 @@ module gts_wheel
         LVL_0:   read_word[b][WORD_W-1:0] = level0_rdata[b%2][{read_upper[b], 2'(b/2)}];
         LVL_1:   read_word[b][WORD_W-1:0] = level12_rdata[b%2][{read_upper[b], 2'(b/2)}];
         LVL_2:   read_word[b][WORD_W-1:0] = level12_rdata[b%2][{read_upper[b], 2'(b/2)}];
-        default: read_word[b][WORD_W-1:0] = session_head[b][read_upper[b]];
+        default: read_word[b][WORD_W-1:0] = read_due[b] ? due_head[b] : session_head[b][read_upper[b]];
       endcase
     end
   end

@@ -65,31 +65,6 @@ MISS_RUNS := far_arms late_arms
 bench-misses: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(MISS_RUNS))
 
-# FAR ARMS FIX
-# The walker fix for the next base revision is a patch on the sources, kept
-# out of eco/ because every patch there is an ECO revision. It is applied to
-# a copy in build/fix_far_arms/src.
-FAR_DIR   := build/fix_far_arms
-FAR_SRC   := $(FAR_DIR)/src
-FAR_PATCH := fix/far_arms.patch
-
-$(FAR_SRC)/applied: $(FAR_PATCH) $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH)
-	rm -rf $(FAR_SRC) && mkdir -p $(FAR_SRC)
-	cp -r rtl tb model $(FAR_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(FAR_SRC) < $(FAR_PATCH) > $(FAR_DIR)/patch.log 2>&1 || \
-	  { cat $(FAR_DIR)/patch.log; exit 1; }
-	touch $@
-
-$(FAR_DIR)/bench/bench: $(FAR_SRC)/applied $(DEPTH_DIR)/icg.sv
-	verilator $(BENCH_FLAGS) --Mdir $(FAR_DIR)/bench -o bench \
-	  $(addprefix $(FAR_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
-	  $(addprefix $(FAR_SRC)/,$(DEPTH_BENCH)) > $(FAR_DIR)/bench.log
-
-.PHONY: bench-fix-far-arms
-
-bench-fix-far-arms: $(FAR_DIR)/bench/bench
-	$(call run_bench,$(FAR_DIR)/bench,far_arms $(BENCH_RUNS))
-
 # LIST ENGINE PROBE
 # A bench of the sources with a probe bound into every bank's list engine and
 # into the lock table. Each run prints, summed over the eight banks, the

@@ -144,12 +144,10 @@ figures in `signoff/pending`:
   or each other and so run one after another. r27 ran the base part from a
   clean checkout as one uninterrupted command in 5 h 9 min.
 
-The bench run `far_arms` fails on this RTL and is a listed miss outside the
-sign-off runs, so it has no pending row (`doc/design_review.rst`). The
-session close fix for `late_arms` (EB-3) is in this RTL, which has not been
-laid out since. The fix for `far_arms` is `fix/far_arms.patch`, in which the walker keeps
-its hold low while a bank still queues a placement whose slot has passed. It
-is also for the next base revision and not in the routed RTL.
+The bench runs `far_arms` and `late_arms` failed on the routed RTL and pass
+on this RTL, which holds the session close fix (EB-3) and a due list in each
+bank for orders whose slot lies behind the walker's when they are placed
+(`doc/design_review.rst`). This RTL has not been laid out.
 
 `runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 and r27 wrote again unchanged, the r30 run of ECO A (after r28 and r29), and
 the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
@@ -181,8 +179,7 @@ variable.
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
-| `make -f tb/depth.mk bench-misses` | `far_arms`, a listed miss that fails on this RTL, and `late_arms` |
-| `make -f tb/depth.mk bench-fix-far-arms` | `far_arms` and the twelve runs on a copy of the sources with `fix/far_arms.patch` applied |
+| `make -f tb/depth.mk bench-misses` | `far_arms` and `late_arms`, which failed on the routed RTL |
 
 `build/` should be a link to a folder outside the checkout.
 
