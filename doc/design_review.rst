@@ -238,12 +238,15 @@ integration. None is covered by a failing run yet, and each stays open.
   list is granted in the same cycle in which the wheel sees that epoch's
   nonempty bits clear, the drain ends with the order still on the list, and
   it waits for the next close of that epoch. Seen once in eight seeds of the
-  wheel's unit bench, not in the top-level bench. The session close patch
-  for the next base revision (EB-3, ECO B section) keeps the drain active
-  while a bank queues or runs a placement onto the draining list, which
-  should cover this case too. In the top-level ``late_arms`` run this
-  revision loses two arms that wait in their bank at the close, and the
-  patch keeps them, but the unit bench case was not run again.
+  wheel's unit bench, not in the top-level bench. Revision 2 ends a drain
+  only when no bank queues or runs a placement onto the draining list or
+  holds an insertion into it in its request register (specification,
+  session close, and R2-2 below). That term is registered and overlaps the
+  rise of the list's nonempty bit by one cycle, which covers the case by
+  construction. The unit bench was not kept and no top-level run is known
+  to reach that cycle, so the case itself is still not run. ``late_arms``,
+  which lost two arms that waited in their bank at the close on the routed
+  RTL, passes on revision 2.
 - ECO A window. The confirm leaves the lock table from flops in cycle k+2, so
   a fill looked up in k+2 can no longer drop the commit without logic after
   those flops. A fill accepted in the commit's issue cycle is looked up first
@@ -408,12 +411,12 @@ the won and drop flops left without reset.
 
 Found while fixing the findings above, and not fixed:
 
-- Far arms ahead of a due order (bench run ``far_arms``, a listed miss of
-  this revision). Three arms of bank 5 with ticks 60,000 ahead are followed
-  by an arm of an order that is due at once in the same bank, and the time
-  count steps two slots and then stands still. The due order does not leave
-  within 4,000 cycles. With one tick every four cycles it leaves 51 cycles
-  after the step, 39 ticks after the end of its slot.
+- Far arms ahead of a due order (bench run ``far_arms``, R2-1). Three arms
+  of bank 5 with ticks 60,000 ahead are followed by an arm of an order that
+  is due at once in the same bank, and the time count steps two slots and
+  then stands still. On the routed RTL the due order does not leave within
+  4,000 cycles. With one tick every four cycles it leaves 51 cycles after the
+  step, 39 ticks after the end of its slot.
 
   The bank's list engine places one order at a time, so the due order still
   waits in its link queue behind the far arms when the time steps. The walker
@@ -421,112 +424,65 @@ Found while fixing the findings above, and not fixed:
   the placement in progress ends, because ``insert_busy`` covers only that
   placement and not the two still queued (a far arm and the due order). The
   walker finds slot 62 empty and moves to slot 64, the present slot, twelve
-  cycles after the step. The link engine then places the due order by the
+  cycles after the step. The link engine then placed the due order by the
   rule for ``s <= W`` into slot 64, which is processed only once
-  ``now_slot`` passes 64.
+  ``now_slot`` passes 64. This breaks the Lateness section of the
+  specification, by which an order is popped once the time has passed the
+  end of its slot and then within the drain time, and with the count
+  standing still the order never leaves.
 
-  The walker and placement rules of the specification (timing wheel and
-  walker, steps 2 and 3, and the target list rule) allow this schedule, but
-  it breaks the Lateness section of the specification, by which an order is
-  popped once the time has passed the end of its slot and then within the
-  drain time. No numbered requirement gives an expiry bound. With a running
-  count the order leaves once the time passes the end of the walker's slot
-  at its placement, so the extra delay is at most one slot (2^SLOT_SHIFT
-  ticks) beyond the wait in the link queue, which holds four credited
-  placements and one pop insertion. With the count standing still there is
-  no bound.
+  Revision 2 fixes the placement rule rather than the walker. An order with
+  ``s < W`` goes to its bank's due list, which is kept in the wheel's flops
+  like a session list, and the bank pops that list itself on the time queue
+  while the wheel runs, ahead of its session drain (specification, timing
+  wheel and walker, due list). ``W`` never passes ``now_slot``, so such an
+  order's slot has ended and expiring it is never early. An order with
+  ``s == W`` still goes to slot ``W``, whose time has not ended. The walker
+  is unchanged and never waits for an overdue order. An order that reaches
+  its link queue only after the walker has moved to ``now_slot`` goes to the
+  due list as well, which the earlier walker fix could not cover.
 
-  Not fixed in this revision. Counting queued placements in ``insert_busy``
-  would deadlock, because banks start no placement while the hold is up.
-  The ECO A case for the reused queue index arms its orders in the same
-  order, so it may pass without the commit that it means to drop.
+  That earlier fix, ``fix/far_arms.patch``, is not taken. It kept the
+  walker's hold low in ``START`` while any bank's link queue held a time
+  placement whose slot lay before ``now_slot``, with 40 compares of 44 bits
+  estimated at about 5,400 cells from one bank's report logic synthesized
+  alone. Counting queued placements in ``insert_busy`` instead would
+  deadlock, because banks start no placement while the hold is up. With that
+  patch the due order left 42 cycles after the step with its tick in the
+  present slot and 54 cycles with its tick in the next slot. On revision 2
+  both cases leave after 35 cycles, the second measured on a scratch copy
+  with the patch's testbench hunk, which is not in the testbench yet.
 
-  The fix for the next base revision is ``fix/far_arms.patch``, which is not
-  in the routed RTL. Each bank registers ``place_overdue`` while its link
-  queue holds a live time placement whose slot lies before ``now_slot``. In
-  ``START`` at level 0 the walker keeps ``walker_hold`` low while any bank
-  reports one, and raises it again and looks at the slot once none does. The
-  order is then placed before the walker moves on, into a slot that is
-  already due, and drained from it. This cannot deadlock, because a bank
-  starts no pop while a placement is queued, so with the hold low the
-  overdue placement starts after the placements queued ahead of it.
-
-  The compare is made against ``now_slot`` and not against the walker's
-  slot. With the walker's slot an order due one slot later is missed: the
-  walker finds slots 62 and 63 empty, moves to slot 64 and waits there, and
-  the order is placed into slot 64. The ``far_arms`` run now arms the due
-  order in the present slot and in the next one. A copy of the patch that
-  compares with ``<= walker_slot`` passes the first case in 42 cycles and
-  fails the second (not within 4,000 cycles).
-
-  ``make -f tb/depth.mk bench-fix-far-arms`` runs ``far_arms`` and the twelve
-  sign-off bench runs on the patched copy, and all 13 pass. With an empty
-  patch the same target fails on ``far_arms`` and passes the twelve. The
-  ``far_arms`` rows for this revision below come from the patched bench on
-  the frozen RTL, where both cases of the count standing still fail.
+  Synthesized whole with the flow's script, the due list takes the count
+  from 93,343 to 95,138 logic cells (+1,795, of them 112 flops). That
+  difference also holds ABC's new mapping of logic that the change does not
+  touch, so it is not the size of the change alone.
 
   .. list-table::
      :header-rows: 1
 
      * - Run
-       - This revision
-       - With the patch
+       - Routed RTL
+       - Revision 2
      * - ``far_arms``, count standing still, due tick in the present slot
        - not within 4,000 cycles
-       - 42 cycles after the step
-     * - ``far_arms``, count standing still, due tick in the next slot
-       - not within 4,000 cycles
-       - 54 cycles
+       - 35 cycles after the step
      * - ``far_arms``, count running
        - 51 cycles, 39 ticks after the slot end
-       - 51 cycles, 39 ticks after the slot end
+       - 35 cycles, 35 ticks after the slot end
      * - ``workload``, events and expiries a cycle
        - 1.355 and 0.327
-       - 1.344 and 0.332
-     * - ``workload``, lock peak
-       - 12
-       - 11
-     * - ``reset_both``, events accepted in 11,742 cycles
-       - 1,518
-       - 2,175
+       - 1.357 and 0.387
 
-  The other runs give the same figures, and only ``session`` ends in fewer
-  cycles (38,567 against 38,751). Without the patch the order of the running
-  part is placed into the walker's slot 20 cycles after the step, when the
-  time has already passed the end of that slot, so this part does not tell
-  the two revisions apart. In ``reset_both`` the slots can be shorter than
-  the lower bound of 16 cycles, so most queued placements are overdue, and
-  we expect that the walker now lets more of them through.
+  The revision 2 figures also hold the session close fix and the third list
+  engine. The steps are compared in the revision 2 section below.
 
-  The patch adds 40 compares of 44 bits (five queue entries in each of eight
-  banks), 8 flops and one term of the walker's hold. One bank's report logic
-  synthesized alone, with the flow's ABC mapping in LVT at SS and the queue
-  entries as inputs, maps to 678 cells, one of them a flop and 10 of them
-  buffers. We therefore estimate about 5,400 cells for the eight banks, or
-  6% of the 88,856 logic cells, a little less where the inverters of
-  ``now_slot`` are shared. The patched copy has not been synthesized or
-  timed. ``now_slot`` reaches every bank unregistered, as ``walker_slot``
-  reaches the bank's due compare.
+  The ECO A case for the reused queue index arms its orders in the same
+  order as ``far_arms``, so on the routed RTL it may pass without the commit
+  that it means to drop. It has not been checked again on revision 2.
 
-  The patch applies on top of the list engine patch, and the two together
-  pass ``far_arms`` and the twelve runs, with 1.380 events and 0.408
-  expiries a cycle in ``workload``. Its port hunks in the bank and the link
-  engine meet those of the session close patch, so when both are taken one
-  of them must be generated again on the other.
-
-  Weaknesses that remain with the patch:
-
-  - An overdue order that reaches its link queue only after the walker has
-    moved to ``now_slot`` is placed into the walker's slot and leaves once
-    the time passes that slot, as before. With the count standing still it
-    does not leave. This was found by reading the RTL and was not run.
-  - While a bank reports, the walker stays at its slot, so a steady stream
-    of arms with ticks already past keeps later slots waiting for as long as
-    it lasts. This was not run.
-
-  The run is not a sign-off run and no sign-off check judges it, so it
-  stays listed here and in the README rather than among the pending rows.
-  ``make -f tb/depth.mk bench-misses`` runs it and fails while it does.
+  ``make -f tb/depth.mk bench-misses`` runs ``far_arms`` and ``late_arms``,
+  and both pass on revision 2.
 - Base tie order between the lanes. When a parser command takes lane 1
   because lane 0 is busy, and a fill or trigger with the same stamp reaches
   lane 0 later, the base grant takes lane 0 first, against the interface's
@@ -656,35 +612,31 @@ patched RTL and, for comparison, on the base RTL.
        well, because the drain ended at once with every session list still
        empty while their placements waited in the bank.
      - serious
-     - Open in this revision, whose RTL is the routed one. A bank takes the
-       epoch at the state write, which an arm reaches only once it has a
-       list credit, and lane 0 takes every credit that the bank returns
-       while lane 1 holds the older arm. This breaks requirement 1 (the
-       session-close expiry) and the reference model's rule that an arm
-       belongs to the session in which it was accepted, which the interface
-       states.
+     - Fixed in revision 2. On the routed RTL a bank takes the epoch at the
+       state write, which an arm reaches only once it has a list credit, and
+       lane 0 takes every credit that the bank returns while lane 1 holds the
+       older arm. This breaks requirement 1 (the session-close expiry) and the
+       reference model's rule that an arm belongs to the session in which it
+       was accepted, which the interface states.
 
-       The fix is a patch for the next base revision
-       (``fix/session_close.patch``), not a change to this revision's RTL
-       and not an ECO. A close keeps its stamp and opens a window that stays
-       open while an arm or modify older than the close waits in a parser
-       head, skid entry or lane, and for eight cycles after the last one.
-       Inside the window a bank writes such an arm with the draining epoch.
-       The drain ends only after the window, and only once no bank queues or
-       runs a placement onto the draining list. Lane 0 gives way when lane 1
-       holds an older event of the same bank that could be granted alone but
-       not beside it. The patch adds about 160 lines of RTL in seven files,
-       which have not been synthesized or timed. With it the workload runs
-       1.338 events and 0.336 expiries a cycle, against 1.355 and 0.327 on
-       this revision. The lock peak falls from 12 to 11, and the other
-       figures of the twelve runs are unchanged.
+       A close keeps its stamp and opens a window that stays open while an
+       arm or modify older than the close waits in a parser head, skid entry
+       or lane, and for eight cycles after the last one. Inside the window a
+       bank writes such an arm with the draining epoch. The drain ends only
+       after the window, and only once no bank queues or runs a placement
+       onto the draining list. Lane 0 gives way when lane 1 holds an older
+       event of the same bank that could be granted alone but not beside it.
+       On the routed RTL with only this fix the workload runs 1.338 events
+       and 0.336 expiries a cycle, against 1.355 and 0.327, the lock peak
+       falls from 12 to 11, and the other figures of the twelve runs are
+       unchanged. Synthesis gives 90,459 logic cells against 88,856.
 
-       The ECO patches are written against this revision's RTL. When the fix
-       is taken into a base revision, both must be generated again on it,
-       because the ECO A grant hunk meets the lane 0 yield in the lock table.
+       The ECO patches were written against the routed RTL. The ECO A patch
+       no longer applies to revision 2, because its grant hunk meets the
+       lane 0 yield in the lock table (R2-9).
      - ``late_arms`` (2 arms closed after 9 cycles, 24 arms after 17, 9 and
-       40, 6 arms after 12), a listed miss that fails on this RTL, and with
-       the patch the same run and the twelve sign-off runs
+       40, 6 arms after 12), which fails on the routed RTL and passes on
+       revision 2, and the twelve sign-off runs
    * - EB-4
      - The routed base of r17 holds no spare cells (none of its 110,729
        instances). The flow now places the 20 clusters, but every spare flop
@@ -695,18 +647,17 @@ patched RTL and, for comparison, on the base RTL.
        frozen exceptions.
      - the ECO B size count, when the ECO script exists
 
-Found while fixing EB-3, and not fixed in the patch:
+Found while fixing EB-3, and not fixed:
 
 - A close that arrives while the drain of the previous one runs is held
   until that drain ends, and arms and modifies accepted until then join the
   closing session. The interface states this. It was found by reading the
   RTL and was not run.
-- With the patch, lane 0's grant also depends on lane 1's clear and credit
-  terms, on the lock table's grant path, whose lane hit registers were the
-  worst endpoints at placement in r07. It has not been timed.
-- With the patch, the window keeps a drain active for at least nine cycles
-  after the close, even with no session order armed, so ``STATUS[1]`` reads
-  a short drain.
+- Lane 0's grant also depends on lane 1's clear and credit terms, on the
+  lock table's grant path, whose lane hit registers were the worst
+  endpoints at placement in r07. It has not been timed.
+- The window keeps a drain active for at least nine cycles after the close,
+  even with no session order armed, so ``STATUS[1]`` reads a short drain.
 
 Overlapped list engine, outside this revision
 ---------------------------------------------
@@ -743,22 +694,25 @@ Found while fixing it, and not fixed:
 - The head-table macro models now return unknown data on a read and write of
   one word in the same cycle, which the netlist simulations also use.
 
-Third list engine, outside this revision
-----------------------------------------
+Third list engine
+-----------------
 
 The third list engine keeps the frozen engine's one operation at a time and
 removes most of its head-table reads with a small cache of heads in each bank.
-It is not in this revision. On the patched copy it meets moving modifies,
-modifies to an earlier slot and one-bank expiries, misses the workload, arms,
-the mix and both cascades, and synthesizes to 91,219 logic cells against the
-planned 90,000.
+Revision 2 takes it into the base RTL, and the specification describes it
+under bank operations (list engine, list credit). It meets moving modifies,
+modifies to an earlier slot and one-bank expiries, and misses the workload,
+arms, the mix and both cascades. Alone on the routed RTL it synthesized to
+91,219 logic cells, and revision 2 with both other fixes synthesizes to
+95,138 against the planned 90,000.
 
 We chose it on a measurement of the frozen engine.
 ``make -f tb/depth.mk bench-probe-engine`` binds a probe into every
-bank's list engine and into the lock table, on the frozen sources and on the
-patched copy, and sums over the eight banks the cycles that each kind of
-operation holds its engine, phase by phase, from its start to the cycle in
-which the next operation may start. The frozen figures:
+bank's list engine and into the lock table, and sums over the eight banks
+the cycles that each kind of operation holds its engine, phase by phase,
+from its start to the cycle in
+which the next operation may start. The frozen figures, taken on the routed
+sources:
 
 .. list-table::
    :header-rows: 1
@@ -806,31 +760,12 @@ Design
 ~~~~~~
 
 The engine still runs one operation at a time, in the order of its queue, so
-every hazard rule of the specification holds as before. Three changes shorten
-an operation:
-
-- Head cache. Each bank keeps the last two heads that it read or wrote, with
-  their list and nonempty bit. The bank is the only writer of its own heads,
-  and its reads and writes leave in order through its one request register,
-  so the copy stays exact. A write updates its entry when it is sent. A read
-  that hits is not sent, and an insertion whose target hits sends its head
-  write at once. Reset clears the cache.
-- Data in the cycle they arrive. On a miss the head-table data are used in
-  their own cycle: an insertion writes its new node's link word, a pop reads
-  the head's link word, and an unlink decides whether its node is the head.
-- Posted last write. A pop or an insertion ends when its last head write is
-  sent, not when it is granted. A pop hands its node to the state pipeline in
-  that cycle. An operation that needs the request register starts only once
-  it is free, ``insert_busy`` stays high until the last write of a placement
-  is granted, and a drain reports done only with no head request held.
-
-A pop that hits requests its queue reservation at its start. The phases
+every hazard rule of the specification holds as before. It adds a head cache,
+uses the head-table data in the cycle in which they arrive and posts the last
+head write of an operation (specification, list engine). The phases
 ``L_FINISH``, ``L_POP_LINK_READ`` and ``L_POP_HEAD_WRITE`` are gone, which
-leaves 17. The patch (``fix/list_engine.patch``) changes
-``rtl/gts_bank_link.sv`` only, in the same form as the session close fix.
-``make -f tb/depth.mk bench-fix-engine`` runs the twelve sign-off bench runs
-on the patched copy, and ``synth-fix-engine`` synthesizes it with the
-project's synthesis script.
+leaves 17. The figures below were taken with the probe on a patched copy of
+the routed sources, before revision 2.
 
 Budget with the patch
 ~~~~~~~~~~~~~~~~~~~~~
@@ -885,60 +820,76 @@ orders that never expired, and a start now also waits for that cycle to pass.
      - Target
      - Frozen
      - Third engine
+     - Revision 2
    * - ``bench_events_per_cycle``
      - at least 2.0
      - 1.355
      - 1.358
+     - 1.357
    * - ``bench_expiries_per_cycle``
      - at least 0.5
      - 0.327
      - 0.402
+     - 0.387
    * - ``bench_rate_arm``
      - at least 1.9
      - 1.497
+     - 1.822
      - 1.822
    * - ``bench_rate_modify_keep``
      - at least 1.9
      - 1.962
      - 1.992
+     - 1.992
    * - ``bench_rate_modify``
      - at least 0.95
      - 0.649
+     - 0.983
      - 0.983
    * - ``bench_rate_modify_earlier``
      - at least 0.95
      - 0.720
      - 1.130
+     - 1.130
    * - ``bench_rate_mix``
      - at least 1.9
+     - 1.882
      - 1.882
      - 1.882
    * - ``bench_rate_cancel``
      - at least 1.9
      - 2.000
      - 2.000
+     - 2.000
    * - ``bench_rate_expire_spread``
      - at least 0.475
+     - 0.500
      - 0.500
      - 0.500
    * - ``bench_rate_expire_bank``
      - at least 0.2375
      - 0.143
      - 0.250
+     - 0.250
    * - ``bench_cascade_level1_cycles``
      - at most 1,072
      - 3,278
+     - 2,649
      - 2,649
    * - ``bench_cascade_level2_cycles``
      - at most 2,096
      - 3,374
      - 2,731
+     - 2,731
    * - logic cells (synthesis)
      - plan 90,000
      - 88,856
      - 91,219
+     - 95,138
 
-The engine now meets moving modifies, modifies to an earlier slot and one-bank
+The revision 2 column holds the session close fix and the due list as well,
+which move the workload figures a little and no other goal figure. The
+engine now meets moving modifies, modifies to an earlier slot and one-bank
 expiries, which the frozen engine missed. Kept modifies, cancels and spread
 expiries were met before and still are. The other goals are still missed:
 
@@ -969,28 +920,207 @@ Weaknesses found
 - Timing. On a miss, the head-table data leave the wheel's read register and
   drive the link macro's address and data pins and the unlink's head compare
   in the same cycle. Before, they reached only flops and the pop's phase
-  decode. The path crosses the die one way and has not been timed.
-- Size. The patched copy synthesizes to 91,219 logic cells, 2,363 more than
-  the frozen RTL and 1,219 over the planned 90,000. Each bank adds about 295
-  cells, 40 of them flops, for the cache and its multiplexers.
-- Credit timing. A placement now returns its list credit when its last head
-  write is sent, before the write is granted. Every later operation sees that
-  write through the cache and the request order, and no failing case is known,
-  but the specification ties the credit to the end of the list operation and
-  must say which cycle that is.
-- Coverage. The configuration's exclusion of the phase register's default arm
-  gives 20 named phases as its reason. The patched engine has 17, still in a
-  5-bit register, so the arm stays unreachable, but the reason must change
-  with the revision.
-- With the session close fix. That fix sees a placement onto the draining
-  session list through ``insert_busy`` and the current target. With posted
-  writes the next placement can change the target while the session list's
-  last head write still waits for its grant, so with both patches a session
-  drain could end a cycle or two before that list's nonempty bit rises. The
-  term should also look at the request register. The two patches apply
-  together, and on that copy (built by hand, with no make target) the twelve
-  runs and ``late_arms`` pass, which does not show that the case never
-  occurs.
+  decode. The path crosses the die one way and has not been timed at
+  placement. Its end points are given under R2-11 below.
+- Size. Alone on the routed RTL the engine synthesized to 91,219 logic
+  cells, 2,363 more than the frozen RTL. Each bank adds about 295 cells, 40 of
+  them flops, for the cache and its multiplexers. On top of the session close
+  fix it adds 2,884 (90,459 to 93,343).
+- Credit timing. Fixed in the specification (list credit). A placement counts
+  its credit in the cycle in which it finishes, which can come before the
+  grant of its last head write, and the lock table can grant on it three
+  cycles later.
+- Coverage. Fixed. The configuration's exclusion of the phase register's
+  default arm now gives the 17 named phases as its reason.
+- With the session close fix. Fixed (R2-2).
 - Review and checks. The engine changes the architecture and has had no
-  independent review. Only the RTL bench runs and synthesis were run on it,
-  with no netlist simulation, equivalence, mutants or timing.
+  independent review. Revision 2 was run on the RTL bench runs, synthesis and
+  the sign-off function checks, with no netlist simulation, equivalence or
+  timing.
+
+Revision 2
+----------
+
+Revision 2 of the base RTL takes in three fixes that were kept as patches
+beside the routed revision: the session close window (EB-3), the third list
+engine, and the due list for overdue placements, which replaces the walker
+fix of the far arms item. Each step was committed alone, with the twelve
+sign-off bench runs, ``late_arms`` and ``far_arms`` run on it and the whole
+design synthesized with the flow's script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed RTL
+     - Session close
+     - Third engine
+     - Due list
+   * - logic cells (synthesis)
+     - 88,856
+     - 90,459
+     - 93,343
+     - 95,138
+   * - ``workload`` events a cycle
+     - 1.355
+     - 1.338
+     - 1.352
+     - 1.357
+   * - ``workload`` expiries a cycle
+     - 0.327
+     - 0.336
+     - 0.381
+     - 0.387
+   * - ``workload`` lock peak
+     - 12
+     - 11
+     - 12
+     - 12
+   * - ``rates`` arms, moving and earlier modifies a cycle
+     - 1.497, 0.649, 0.720
+     - 1.497, 0.649, 0.720
+     - 1.822, 0.983, 1.130
+     - 1.822, 0.983, 1.130
+   * - ``rates`` expiries from one bank a cycle
+     - 0.143
+     - 0.143
+     - 0.250
+     - 0.250
+   * - ``cascade`` level 1 and level 2, cycles
+     - 3,278 and 3,374
+     - 3,278 and 3,374
+     - 2,649 and 2,731
+     - 2,649 and 2,731
+   * - ``late_arms``
+     - fails
+     - passes
+     - passes
+     - passes
+   * - ``far_arms``
+     - fails
+     - fails
+     - fails
+     - passes
+
+The routed RTL's bench figures are those recorded before this revision. The
+other rates (kept modifies 1.962 and then 1.992, mix 1.882, cancels 2.000,
+spread expiries 0.500) do not move with the due list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R2-1
+     - A due order placed behind three far arms of its bank, with the time
+       count stepping two slots and standing still, is placed into the
+       walker's slot after the walker has passed its own, and never leaves.
+     - serious
+     - Fixed. An order whose slot lies strictly before the walker's goes to
+       its bank's due list, which the bank pops itself on the time queue
+       while the wheel runs (far arms item above).
+     - ``far_arms``: 35 cycles after the step with the count standing
+       still and the due tick in the present slot (routed RTL: not within
+       4,000 cycles), and the same with the tick in the next slot on a
+       scratch copy with the far arms patch's testbench hunk
+   * - R2-2
+     - With the posted last head write, a session insertion can still wait
+       for its grant after the next placement has loaded its own target.
+       The drain-end term, which looked at the target, then falls early,
+       and a drain can end a cycle or two before the draining list's
+       nonempty bit rises.
+     - serious
+     - Fixed. A session insertion into the draining list that is held in a
+       bank's request register also keeps the drain open.
+     - ``late_arms`` and the twelve runs pass, but no run is known to reach
+       that cycle
+   * - R2-3
+     - A stream of arms to one bank at its placement rate keeps the bank's
+       link queue nonempty, and a bank starts no pop while a placement is
+       queued, so the due list would wait for the whole stream.
+     - minor
+     - Fixed. After a placement a waiting due pop takes the next start,
+       also with placements queued, unless two pops are open. The
+       specification lists the waits that remain.
+     - not covered yet: no run streams arms with past ticks into one bank
+   * - R2-4
+     - A due pop that waits for a time-queue reservation with nothing
+       queued behind it holds its engine, so a cascade drain of that bank,
+       which needs no reservation, could not start while the queue stays
+       full.
+     - minor
+     - Fixed. A due pop that waits for its reservation is also dropped
+       after ten cycles when a walker drain waits in its bank.
+     - not covered
+   * - R2-5
+     - While the time queue is full and nothing is queued in the bank, a due
+       pop waits for its reservation and holds the bank's session drain. On
+       the routed RTL the same order sat in slot ``W`` and held the session
+       drain only once the walker drained that slot.
+     - minor
+     - None. A full time queue also holds every expire drain of the walker.
+     - not covered
+   * - R2-6
+     - While the time queue is full (a halt), every second start of a bank
+       with a nonempty due list and queued placements is a due pop that is
+       dropped after ten cycles, so arms and modifies into that bank slow
+       down for the length of the halt.
+     - minor
+     - None. Arms and modifies still go on, and only banks with overdue
+       orders are slowed.
+     - not covered
+   * - R2-7
+     - When the time count goes back (``STATUS[2]``), an order on the due
+       list may not be due at its pop. It is placed on the due list again
+       and popped again until the time passes its tick, and every pop
+       writes a dead queue entry.
+     - minor
+     - None. The step back is flagged, and the wasted work is bounded by
+       the step.
+     - not covered
+   * - R2-8
+     - Revision 2 synthesizes to 95,138 logic cells, 5.7% over the planned
+       90,000 on which the outline was derived. The cell area grows from
+       12,032 to 12,812 um2 in the synthesis report.
+     - minor
+     - None in the RTL. The outline is fixed, so utilization rises, and the
+       placed figures must be checked on the first layout of revision 2.
+     - synthesis
+   * - R2-9
+     - The ECO A patch, written against the routed RTL, fails its lock table
+       grant hunk on revision 2, where the hunk meets lane 0's yield. The
+       ECO B patch still applies.
+     - serious
+     - Open. Both ECO patches must be generated again on revision 2 before
+       its database is built.
+     - ``patch --dry-run`` of both patches on revision 2
+   * - R2-10
+     - The protocol model of one bank's pipeline and link engine describes
+       the routed engine, without the head cache, posted writes, the due
+       list or the due pop's claim.
+     - minor
+     - Open. The model has not been run on revision 2.
+     - ``make model``, not run
+   * - R2-11
+     - On a head-table miss, the wheel's read register drives the link
+       macro's pins and the unlink's head compare in one cycle, across the
+       die. The path starts at ``head_rdata[9b+8:9b]_reg`` of bank b, the
+       wheel's read-data register (bit 8 is the nonempty bit). It ends at
+       the link macro pins ``addr_in[7:0]``, ``wd_in[16:8]``, ``ce_in`` and
+       ``we_in`` of ``u_bank[b].u_bank.u_link.g_256x32.u_macro``, and
+       through the head compare at the bank's request registers
+       (``head_req_valid``, ``head_req_write``, ``head_req_list``,
+       ``head_req_data``, ``head_req_last``), the head cache (``cache_head``,
+       ``cache_list``, ``cache_valid``, ``cache_next``, ``fill_entry``,
+       ``cached``), ``head_valid`` and ``head_word``, the phase register,
+       ``insert_busy`` and ``rsv_req``. Without wires at SS its worst slack
+       is +342 ps (at ``cache_head``), +403 ps at the request registers and
+       +817 ps at the macro pins.
+     - minor
+     - Open. The path has not been timed with wires. It must be checked at
+       placement at SS.
+     - OpenSTA at SS on the synthesized netlist, without wires

@@ -40,8 +40,8 @@ Units
      - state pipeline, link engine, one state macro, one link macro
    * - Wheel
      - ``gts_wheel``
-     - four head-table macros, nonempty bitmaps, session heads, walker,
-       find-first-set, cascade
+     - four head-table macros, nonempty bitmaps, session and due-list heads,
+       walker, find-first-set, cascade
    * - Expiry queue
      - ``gts_expiry_queue`` (2)
      - time queue and session-close queue, one 32x46 macro each with live,
