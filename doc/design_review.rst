@@ -456,7 +456,9 @@ Found while fixing the findings above, and not fixed:
   Synthesized whole with the flow's script, the due list takes the count
   from 93,343 to 95,138 logic cells (+1,795, of them 112 flops). That
   difference also holds ABC's new mapping of logic that the change does not
-  touch, so it is not the size of the change alone.
+  touch. Synthesized alone with the same script, the link engine grows from
+  2,958 to 3,141 cells (+183 in each of eight banks, 4 of them flops) and the
+  wheel from 24,270 to 24,664 (+394, 80 of them flops), about 1,860 in all.
 
   .. list-table::
      :header-rows: 1
@@ -1006,6 +1008,42 @@ The routed RTL's bench figures are those recorded before this revision. The
 other rates (kept modifies 1.962 and then 1.992, mix 1.882, cancels 2.000,
 spread expiries 0.500) do not move with the due list.
 
+The sign-off function checks on revision 2 (``--only
+lock,design,bench,coverage,mutants``) read SIGNOFF PARTIAL, with design,
+bench, coverage and mutants passed and no lock to compare with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bench``
+     - 16 of 16 items
+   * - ``coverage``
+     - lines 100% (1,621 of 1,621), branches 99.8% (660 of 661, the
+       ``due`` arm of the walker's ``MOVE``)
+   * - ``mutants``
+     - 26 of 30 caught over all modules, 19 of 20 in control logic
+
+Five mutants survive, and each still needs a better test:
+
+- the reset value of a head-table read arbiter's pointer, as before,
+- the link queue's bound in ``replace_queued``, as before,
+- the top bit of ``close_stamp`` stuck at 0 in the compare behind
+  ``close_wait``. No sign-off run holds an arm or modify older than a close
+  in a lane or parser head while the close stamp's top bit is set, and
+  ``late_arms``, which does, is not a sign-off run.
+- the reset of ``close_window`` lost. No sign-off run resets the core while
+  a close window is open and then arms an order of the session kind before
+  the window would have closed.
+- the capture condition of the status crossing stuck at 1, which
+  ``reset_both`` caught at an earlier commit.
+
+The coverage exclusion for the phase register matches every
+``default: begin`` of ``gts_bank_link`` (4 points), and only the phase
+register's is unreachable. The other three arms are reached, so the
+exclusion leaves out covered points as well.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 34 12
@@ -1117,9 +1155,10 @@ spread expiries 0.500) do not move with the due list.
        ``head_req_data``, ``head_req_last``), the head cache (``cache_head``,
        ``cache_list``, ``cache_valid``, ``cache_next``, ``fill_entry``,
        ``cached``), ``head_valid`` and ``head_word``, the phase register,
-       ``insert_busy`` and ``rsv_req``. Without wires at SS its worst slack
-       is +342 ps (at ``cache_head``), +403 ps at the request registers and
-       +817 ps at the macro pins.
+       ``due_nonempty``, ``insert_busy`` and ``rsv_req``. Without wires at
+       SS its worst slack on the revision 2 netlist is +250 ps (at
+       ``cache_head``), +270 ps at the request registers and +749 ps at the
+       macro pins (+342, +403 and +817 ps before the due list).
      - minor
      - Open. The path has not been timed with wires. It must be checked at
        placement at SS.
