@@ -40,8 +40,8 @@ Units
      - state pipeline, link engine, one state macro, one link macro
    * - Wheel
      - ``gts_wheel``
-     - four head-table macros, nonempty bitmaps, session heads, walker,
-       find-first-set, cascade
+     - four head-table macros, nonempty bitmaps, session and due-list heads,
+       walker, find-first-set, cascade
    * - Expiry queue
      - ``gts_expiry_queue`` (2)
      - time queue and session-close queue, one 32x46 macro each with live,
@@ -114,14 +114,15 @@ State word (64 bits, ``state_word_t``):
 
 Link word (32 bits, ``link_word_t``): ``prev`` [7:0], ``next`` [15:8],
 ``next_valid`` [16], ``list`` [26:17] and zero in [31:27]. A list id is
-``{level[1:0], slot[7:0]}``: level 0, 1 and 2 are the wheel levels and level 3
-is a session list whose slot bit 0 is the epoch. ``prev`` is meaningful only
+``{level[1:0], slot[7:0]}``: level 0, 1 and 2 are the wheel levels. Level 3
+holds the bank's session lists (slots 0 and 1, slot bit 0 is the epoch) and
+its due list (slot 2). ``prev`` is meaningful only
 when the node is not the head of its list. Whether a node is the head is read
 from the head table.
 
 Every bank keeps its own lists: 256 level 0 slots, 64 level 1 slots, 64 level
-2 slots and two session lists (epochs 0 and 1). Lists are entered and left at
-the head, so no tails are kept.
+2 slots, two session lists (epochs 0 and 1) and one due list. Lists are
+entered and left at the head, so no tails are kept.
 
 Pipeline and latencies
 ----------------------
@@ -194,13 +195,12 @@ Lock table and ordering
   credit) and when it finishes the list operation (list credit). A credit is
   therefore free for a new grant five cycles after the grant that took it,
   and a granted event still waits behind at most one event that has not
-  started. Lane 0 takes every credit that a bank returns while it holds an
-  event for that bank, so a stream of events through lane 0 can hold an
-  older event in lane 1 back for as long as the stream lasts (design review,
-  EB-3). The session close patch for the next base revision, which is not
-  in the routed revision, makes lane 0 give way when both lanes hold events
-  for one bank, lane 1 holds the older one, and the bank's credits let lane
-  1 be granted alone but not both.
+  started. Lane 0 gives way when both lanes hold events for one bank, lane
+  1 holds the older one, and the bank's credits let lane 1 be granted alone
+  but not both. Without this rule lane 0 would take every credit that the
+  bank returns, and a stream of events through lane 0 could hold the older
+  event in lane 1 back for as long as the stream lasts (design review,
+  EB-3).
 - Releases. Each bank releases at most one entry a cycle, by index. Event
   entries are indices 0 to ``LOCK_DEPTH``-1 and commit entries follow.
 - Commits. A granted commit whose queue entry is live is confirmed two cycles
@@ -267,7 +267,7 @@ queue entry at ``{qid, qidx}`` before the lock is released. A bank's queue
 write and its kills reach the queue in order: a kill of an entry whose write
 still waits in the bank's push register clears the live bit there, and a kill
 and a write of one index in the same cycle leave the entry dead. A rejected arm
-or modify returns its list credit with its event credit.
+or modify returns its list credit too (list credit, below).
 
 Placing a node (arm and modify). The list operation carries the word, its
 tick, kind and epoch, and whether the node was linked. The link engine works
@@ -283,7 +283,9 @@ may place its node starts only while no other pop's insertion is queued.
 Target list of a time order with slot number ``s = tick >> SLOT_SHIFT``,
 against the walker's slot ``W``:
 
-- ``s <= W``: level 0 slot ``W mod 256`` (due at the walker's slot).
+- ``s < W``: the bank's due list. The walker's slot never passes
+  ``now_slot``, so the order's slot has ended and expiring it is never early.
+- ``s == W``: level 0 slot ``W mod 256``.
 - ``s >> 8 == W >> 8``: level 0 slot ``s mod 256``.
 - ``(s >> 8) - (W >> 8) < 64``: level 1 slot ``(s >> 8) mod 64``.
 - ``(s >> 14) - (W >> 14) < 64``: level 2 slot ``(s >> 14) mod 64``.
@@ -311,11 +313,82 @@ List operations, on the link macro and the head table:
      - read the node; read and write ``prev``'s ``next``; read and write
        ``next``'s ``prev``
 
+List engine. Each bank's link engine runs one list operation at a time, in
+the order of its queue, so the hazard rules above hold between operations.
+Most of an operation used to be the head-table round trip of three cycles
+(request register, registered grant, registered data), while the link port
+worked for less than two cycles of an insert and one of a pop. Three rules
+shorten it:
+
+- Head cache. The engine keeps the last two heads that it read or wrote,
+  each with its list id and nonempty bit. The bank is the only writer of
+  its own heads, and its reads and writes leave one at a time through its
+  request register, so the copy stays exact. A write updates its entry when
+  it is loaded into the request register, and a read when its data arrive.
+  A read that hits is not sent, and an insertion whose target hits loads its
+  head write at once. A miss replaces the entry that was not used last.
+  Reset clears the cache.
+- Data on arrival. On a miss the head-table data are used in the cycle in
+  which they arrive: an insertion writes its new node's link word, a pop
+  reads the head's link word, and an unlink decides whether its node is the
+  head and writes ``prev``'s ``next`` when it is not.
+- Posted last write. A pop or an insertion ends in the cycle in which its
+  last head write is loaded into the request register, and does not wait for
+  the grant. A pop hands its node to the state pipeline in that cycle. An
+  operation that needs the request register starts only once the register
+  is free, and never in the cycle in which a miss's head data arrive for an
+  insertion, which would load the register over that insertion's head write.
+
+A pop whose list hits requests its queue reservation in its first cycle, and
+one that misses when its head data arrive. ``insert_busy`` stays high until
+the last head write of a placement has been granted, and a drain reports
+done only when the pops are finished and no head request is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Contents
+   * - ``cache_valid``, ``cache_list``, ``cache_head``
+     - 2 x (1 + 10 + 9)
+     - two cached heads with their list ids and nonempty bits
+   * - ``cache_next``
+     - 1
+     - the entry that the next miss replaces
+   * - ``fill_entry``
+     - 1
+     - the entry that the read in flight fills
+   * - ``cached``
+     - 1
+     - the present operation's head came from the cache
+   * - ``phase``
+     - 5
+     - 17 phases, from ``L_IDLE`` to ``L_POP_RESERVE``
+
+List credit. A placement finishes in one of three cycles:
+
+- the cycle of its list check, when the node is already on its target list,
+- the cycle of the new node's link write, when the target list was empty,
+- the cycle of the old head's ``prev`` write, otherwise.
+
+Its last head write has been loaded into the request register in that cycle
+or earlier, and may be granted later. Call the finishing cycle f. The bank
+counts the credit in f and drives ``link_credit`` in f+1, the crossbar
+register carries it in f+2, and the lock table counts it at the end of f+2,
+so an arm or modify can be granted on it from f+3. A placement skipped
+because a pop superseded it counts its credit in the cycle in which it is
+skipped, and a refused arm or modify in the cycle of its state write. Credits
+counted in one cycle leave the bank one a cycle. A later operation on the
+list sees the posted head write through the cache and the order of the
+request register, so returning the credit before the grant is safe.
+
 Pop state operation. A popped node's state word is read and:
 
-- armed time order popped by an expire drain, tick at or before the time of
-  the cycle in which its state word is read: state expiring with the reserved queue index, unlinked, and the queue
-  entry written live;
+- armed time order popped by an expire drain or from the due list, tick at
+  or before the time of the cycle in which its state word is read: state
+  expiring with the reserved queue index, unlinked, and the queue entry
+  written live;
 - armed session order of the draining epoch popped from a draining session
   list: expiring in the session queue, with the close tick;
 - any other armed order: placed again by the rule above;
@@ -360,7 +433,8 @@ heads, either two level 0 slots of the four banks of its parity or one level 1
 and one level 2 slot of them, and each head is written alone with the bit
 mask. Whether a list is empty is kept in flops, one bit for each slot and bank
 (2,048 bits at level 0 and 512 at each of levels 1 and 2). The session lists
-keep their heads and nonempty bits in flops.
+and the due lists keep their heads and nonempty bits in flops, and the wheel
+grants their accesses in the cycle of the request, without a macro port.
 
 Head-table access. A bank presents one request at a time from a register and
 holds it until it sees the grant. The wheel arbitrates each port of a parity
@@ -393,6 +467,70 @@ for. A slot is processed once ``now_slot > W``:
    each bank and places it again by the rule above; it completes under the
    same hold as step 2.
 
+Due list. An order whose slot lies strictly before the walker's slot when
+its placement starts goes to its bank's due list rather than into slot ``W``.
+Slot ``W`` is processed only once ``now_slot`` passes it, and with the time
+count standing still that may never happen, although the order's own slot
+has ended (design review, far arms). Every bank pops its own due list,
+without the walker, whenever all of these hold:
+
+- the wheel runs (``CTRL.RUN`` set and the core ready, the condition under
+  which the walker drains level 0),
+- no walker drain is open in the bank,
+- the link engine may start a pop, with fewer than two pops open.
+
+A due pop reserves a time-queue entry and is decided as a pop of a level 0
+expire drain. Due pops go ahead of the session drain. The walker never looks
+at the due list, which is not counted in ``wheel_empty`` or the level 0
+find-first-set, so it never waits for an overdue order to be placed or
+popped. The walker's drains of a bank go first. A due pop that has already
+started when a drain starts in its bank delays that drain by its own pop. If
+it then waits for a reservation, it is dropped after ten cycles, like a pop
+that waits while a placement is queued.
+
+Placements and due pops. A bank otherwise starts no pop while a placement is
+queued. For a due pop this would let a stream of placements hold it back for
+as long as the bank's link queue stays nonempty, and a stream of arms to one
+bank at its placement rate keeps the queue nonempty for the whole stream.
+Once a placement has started, the next start therefore goes to a due pop
+whenever the due list is nonempty and the conditions above hold, even while
+placements are queued. While two pops are open this claim is not made,
+because the insertion of a popped node may be what must run before either
+pop can finish. A due pop that is wanted therefore waits for at most:
+
+- the operation in progress and one placement after it,
+- the grant of a head write still held in the request register,
+- while two pops are open, the state operation of one of them,
+- a walker drain of its bank.
+
+A due pop that starts while placements are queued meets them as a pop meets
+placements queued during its run. A queued placement of the popped node is
+superseded at the pop's state operation and returns its credit, and one that
+reaches the head of the queue while its node waits in the pop FIFO is
+skipped. While the time queue is full, a due pop that starts with placements
+queued is dropped after ten cycles and tried again after the next placement,
+so placements into a bank with a nonempty due list slow down during a halt.
+
+Hazards of the due list:
+
+- A modify of an order on the due list unlinks it as from any list and
+  places it by the rule above. One whose slot still lies before the walker's
+  stays on the due list.
+- A cancel, fill or trigger changes only the state word. The due pop then
+  finds the order not armed and writes its queue entry dead, as a walker pop
+  does, and a fill that races the due pop is ordered at the state port as
+  against a walker pop.
+- The head cache treats the due list as any other list id.
+- ``rst_n`` clears the due lists' nonempty bits with the session bits, and
+  each bank's copy of its own bit.
+- The due list holds time orders only. A session order never goes there, and
+  the session drain's end counts only placements onto the draining session
+  list.
+- When the time count goes back (``STATUS[2]``), an order on the due list may
+  not be due when it is popped. It is placed again by the rule above, onto the
+  due list while its slot still lies before the walker's, and every such pop
+  writes a dead queue entry until the time passes the tick.
+
 Session close. A move of ``me_mkt_state`` from any other state to closed
 records the present tick as the close tick, makes the current epoch the
 draining epoch and flips the current epoch. Orders armed afterwards use the
@@ -403,24 +541,28 @@ stalls the wheel. It ends when every bank's draining list is empty. A close
 that arrives while a drain runs is held until the drain ends, and arms and
 modifies accepted until then join the closing session.
 
-In this revision a bank takes the epoch at the state write. An arm or modify
-can wait ahead of the lock table for a list credit, so one accepted well
-before a close can still reach its bank after it and join the next session,
-against the rule that it belongs to the session in which it was accepted at
-its port (design review, EB-3). The session close patch for the next base
-revision fixes this. It is not in the routed revision, and with it a close
-also records the present stamp as the close stamp and opens a close window:
+An arm or modify belongs to the session in which it was accepted at its
+port, but it can wait ahead of the lock table for a list credit and reach its
+bank only after the close (design review, EB-3). A close therefore also
+records the present stamp as the close stamp and opens a close window:
 
 - The window stays open while a parser head, a skid entry or a lane holds an
   arm or modify whose stamp is older than the close stamp, and for eight
   cycles after the last of them has left, which covers its grant and state
   write (c3 to c8).
-- Inside the window a bank writes an arm or modify that reached it from
-  before the close with the draining epoch, and every later one with the
-  current epoch. Outside the window every arm and modify takes the current
-  epoch.
+- Inside the window a bank writes an arm or modify that was accepted before
+  the close with the draining epoch, and every later one with the current
+  epoch. Outside the window every arm and modify takes the current epoch.
 - The drain ends once the window has closed, every bank's draining list is
-  empty and no bank queues or runs a placement onto the draining list.
+  empty and no bank queues or runs a placement onto the draining list. A
+  head write that inserts into the draining list and still waits in a
+  bank's request register counts as such a placement, because the
+  placement ends before that write is granted (list engine, above). The
+  term is registered, so it still covers the write in the cycle in which
+  the list's nonempty bit rises.
+
+The window keeps a drain active for at least nine cycles after every close,
+also when no session order is armed.
 
 Expiry path
 -----------
@@ -1649,18 +1791,14 @@ this specification and the interface specification.
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
 
-``make -f tb/depth.mk bench-misses`` runs the listed misses of this
-revision. They fail on its RTL and are therefore not among the runs above:
+``make -f tb/depth.mk bench-misses`` runs two runs that are not among the
+runs above. Both pass on this revision's RTL.
 
 - ``far_arms``: a due order armed behind three far arms of its bank must
   leave within its slot's drain time.
 - ``late_arms``: session arms offered back to back to one bank, with the
   close 9 to 40 cycles after the last acceptance, must all expire with that
   close.
-
-``make -f tb/depth.mk bench-fix-session`` applies the session close patch
-to a copy of the sources and runs ``late_arms`` and the twelve runs above on
-it.
 
 ``make model`` runs the Murphi models ``model/murphi/messages.m`` (the
 messages between lanes, lock table, banks, walker and shaper) and

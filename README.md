@@ -124,14 +124,13 @@ figures in `signoff/pending`:
   Two other designs were built and measured on the bench and are not in
   the routed RTL (`doc/design_review.rst`). An overlapped list engine, on a
   separate branch that this repository does not hold, was 131,118 logic
-  cells and still missed the workload, the mix and the level 1 cascade. A
-  serial engine with a two-entry head cache per bank, data used on arrival
-  and a posted last head write (`fix/list_engine.patch`, run by
-  `make -f tb/depth.mk bench-fix-engine`) is 91,219 logic cells and meets
-  moving modifies (0.98), earlier modifies (1.13) and one-bank expiries
-  (0.25), but still misses the workload (1.36 events, 0.40 expiries), arms
-  (1.82), the mix (1.88) and both cascades (2,649 and 2,731 cycles). It has
-  not been reviewed, timed or laid out;
+  cells and still missed the workload, the mix and the level 1 cascade. The
+  RTL now holds a serial engine with a two-entry head cache per bank, data
+  used on arrival and a posted last head write, together with the session
+  close fix. It meets moving modifies (0.98), earlier modifies (1.13) and
+  one-bank expiries (0.25), but still misses the workload (1.35 events,
+  0.38 expiries), arms (1.82), the mix (1.88) and both cascades (2,649 and
+  2,731 cycles). It has not been reviewed, timed or laid out;
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
 - ECO A: its size is over the limit of 300 in every form tried (1,740
@@ -145,13 +144,10 @@ figures in `signoff/pending`:
   or each other and so run one after another. r27 ran the base part from a
   clean checkout as one uninterrupted command in 5 h 9 min.
 
-The bench runs `far_arms` and `late_arms` fail on this RTL and are listed
-misses outside the sign-off runs, so they have no pending row
-(`doc/design_review.rst`). The fix for `late_arms` (EB-3) is the patch
-`fix/session_close.patch` for the next base revision, not in the routed RTL.
-The fix for `far_arms` is `fix/far_arms.patch`, in which the walker keeps
-its hold low while a bank still queues a placement whose slot has passed. It
-is also for the next base revision and not in the routed RTL.
+The bench runs `far_arms` and `late_arms` failed on the routed RTL and pass
+on this RTL, which holds the session close fix (EB-3) and a due list in each
+bank for orders whose slot lies behind the walker's when they are placed
+(`doc/design_review.rst`). This RTL has not been laid out.
 
 `runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 and r27 wrote again unchanged, the r30 run of ECO A (after r28 and r29), and
 the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
@@ -184,9 +180,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
-| `make -f tb/depth.mk bench-misses` | the listed misses `far_arms` and `late_arms`, which fail on this RTL |
-| `make -f tb/depth.mk bench-fix-session` | `late_arms` and the twelve runs on a copy of the sources with `fix/session_close.patch` applied |
-| `make -f tb/depth.mk bench-fix-far-arms` | `far_arms` and the twelve runs on a copy of the sources with `fix/far_arms.patch` applied |
+| `make -f tb/depth.mk bench-misses` | `far_arms` and `late_arms`, which failed on the routed RTL |
 
 `build/` should be a link to a folder outside the checkout.
 
