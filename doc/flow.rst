@@ -742,30 +742,86 @@ Instance count
 ``make check-eco-size-REV`` compares the ECO database with the base
 ``close.odb``, where the ECO started. The ECO database is ``final.odb``, or
 ``eco_placed.odb`` with ``ECO_SIZE_STAGE=eco_placed``.
-``flow/checks/eco_instances.tcl`` lists the instances of each database, and
-``flow/checks/eco_size.tcl`` sorts every difference into one class.
+``flow/checks/eco_instances.tcl`` lists the instances of each database with
+master, location and orientation, and for every ``spare_*`` instance also
+the net on each signal and clock pin. ``flow/checks/eco_size.tcl`` sorts
+every difference into one class.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Instance
+     - Judged
    * - added
      - only in the ECO database
+     - yes
+   * - moved
+     - in both, at another location or orientation, whatever its master
+     - yes
+   * - taken
+     - a ``spare_*`` instance in both, in place, with the same footprint (its
+       flavour may change) and another net on at least one pin; or a name
+       only in the ECO database at exactly the place, orientation and
+       footprint of a ``spare_*`` instance that is only in the base
+     - no
+   * - resized
+     - in both, in place, with another master
+     - no
    * - removed
      - only in the base database
-   * - resized
-     - in both, with another master
-   * - moved
-     - in both, with the same master at another location or orientation
+     - no
+
+The requirements limit what an ECO adds or moves, so only added and moved
+instances are judged, and the check fails above 300 of them together. A
+spare that an ECO takes keeps its cell and its place and only changes its
+wiring, so it is reported as taken. A spare flop that an ECO takes is
+renamed to its register, because the sign-off equivalence check pairs
+registers by name, which the second form of the taken class matches. A
+spare that moved counts as moved. The check also fails on a database that
+is missing or unreadable or a line that it cannot parse.
 
 Fillers are left out, because they are placed last over the whole core. An
-instance that the closing or finish stage renamed with ``_buffer`` is matched with its base
-name. The check fails above 300 instances in all four classes together, and
-also on a database that is missing or unreadable or a line that it cannot
-parse. ``make check-eco-size-fails`` moves 200 ``NAND2`` cells by one site
-and adds 120 buffers in a copy of the base ``eco.odb`` and expects the
-check to fail on 320 instances.
+instance that the closing or finish stage renamed with ``_buffer`` is
+matched with its base name. A register that the patch stage renames counts
+as removed and added.
+
+``make check-eco-size-fails`` takes a copy of the base ``close.odb``, moves
+199 ``NAND2`` cells and one rewired spare by one site, adds 120 buffers,
+gives 30 spares a net on their output, renames one spare flop and swaps 25
+inverters to SLVT, and expects the check to fail on exactly 320 instances.
+
+The r30 ECO A and r24 ECO B final databases in these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ECO A (r30)
+     - ECO B (r24)
+   * - added
+     - 1,251
+     - 21
+   * - moved
+     - 9
+     - 0
+   * - taken
+     - 57, all on SLVT
+     - 2
+   * - resized
+     - 351
+     - 0
+   * - removed
+     - 72
+     - 2
+   * - judged (added and moved)
+     - 1,260, fails
+     - 21, passes
+
+The nine moved instances of ECO A are spares that the patch stage took and
+then sized or legalized off their place, and three more spares that it took
+were upsized in place and count as resized. The former count gave 1,740
+and 23, with every class judged.
 
 Equivalence of the patched database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

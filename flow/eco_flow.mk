@@ -111,9 +111,10 @@ build/$(DESIGN)_%/final.gds: build/$(DESIGN)_%/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
 
 # INSTANCE COUNT
-# Every instance added, removed, resized or moved against the base routed
-# database, where the ECO started, counts toward the limit. ECO_SIZE_STAGE
-# picks the ECO database (final, or eco_placed before routing).
+# Instances added or moved against the base routed database, where the ECO
+# started, count toward the limit. Spares taken, resized and removed
+# instances are reported beside them. ECO_SIZE_STAGE picks the ECO database
+# (final, or eco_placed before routing).
 ECO_SIZE_STAGE ?= final
 ECO_CHECK_DIR := build/eco_checks
 

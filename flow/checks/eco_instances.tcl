@@ -20,18 +20,30 @@ if {$block eq "NULL"} {
 
 # INSTANCE LIST
 # Fillers are left out, because finishing places them across the whole core.
+# A spare cell also lists the net on each of its signal pins, so that the
+# count can tell a spare that an ECO rewired from one that it left alone.
 set list [open $::env(INSTANCE_LIST) w]
 set listed 0
 set fillers 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match FILLER* $master]} {
     incr fillers
     continue
   }
+  set pins {}
+  if {[string match spare_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+    incr spares
+  }
   lassign [$inst getLocation] x y
-  puts $list [list [$inst getName] $master $x $y [$inst getOrient]]
+  puts $list [list [$inst getName] $master $x $y [$inst getOrient] $pins]
   incr listed
 }
 close $list
-puts "ECO_SIZE: $listed instances listed from $::env(CHECK_DB), $fillers fillers left out"
+puts "ECO_SIZE: $listed instances listed from $::env(CHECK_DB), $spares of them spares, $fillers fillers left out"
