@@ -213,16 +213,162 @@ view only, so every figure that crosses a macro is an estimate.
 Spare cells
 -----------
 
-After global placement ``flow/spares.tcl`` places the 20 clusters of the
-plan: four around the lock table's cells, two beside the shaper's, one at the
-configuration crossing's ``clk`` side and one at its APB registers, one in each
-bank's channel, and four across the middle of the core. A cluster holds 4
-``SDFHx1``, 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and 4
-``AO22x1`` in the LVT flavour, each with a ``TIELOx1`` of its own on its
-inputs. The spare flops hang on ``clk``, so the tree reaches them, and join no
-scan chain until an ECO uses them. The combinational spares and their ties are
-``dont_touch``. Their supplies are joined before that, because
-``global_connect`` passes over ``dont_touch`` cells.
+After global placement ``flow/spares.tcl`` places a pool of spare cells
+sized from ECO A, the larger of the two ECOs. Every spare is an ``_R``
+(RVT) cell, the flavour that leaks least, named
+``spare_SITE_KIND_N``. An ECO that takes a spare swaps it to the flavour
+that it needs, which keeps the footprint. Eight spares share a ``TIELOx1``
+on their inputs, and the asynchronous set and reset of a spare
+``DFFASRHQNx1`` are tied high by a ``TIEHIx1``. The combinational spares
+and the ties are ``dont_touch``, and their supplies are joined before that,
+because ``global_connect`` passes over ``dont_touch`` cells. The spare flops
+hang on the ``clk`` or ``pclk`` port net, so the tree reaches them, and
+join no scan chain until an ECO takes them.
+
+What ECO A used
+~~~~~~~~~~~~~~~
+
+``flow/probes/eco_new_cells.tcl`` lists the cells of an ECO database that
+the base does not have, with master and place, and gives each one the unit
+of the first registers in its fanout. On the r30 ECO A final database it
+finds 1,320 cells: the 1,251 added and 69 spares that the patch stage took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Placed
+     - Masters used most
+     - Flavour
+   * - lock grant (lane contention, compares, drop and won-lane logic)
+     - 504
+     - around the grant registers, median 19 um and 90% within 37 um of
+       their centre
+     - ``INVx1`` 137, ``OA211x2`` 40, ``AO22x1`` 32, ``NAND2x1`` 25,
+       ``XNOR2x2`` 25, ``AND2x2`` 23, ``AO21x1`` 21, ``AND4x1`` 20
+     - SLVT
+   * - commit entries
+     - 74
+     - among the lock table's entries, median 10 um from their centre
+     - ``INVx1`` 10, ``AND2x2`` 7, ``OA21x2`` 6, ``OR4x1`` 6
+     - SLVT
+   * - confirm gates of the banks
+     - 21
+     - beside each bank's confirm register
+     - ``OR2x2`` 10, ``INVx1`` 7
+     - SLVT
+   * - sequence count at the port, ``exp_data``, credits owed
+     - 237
+     - along the east edge by the transmit register, median 20 um from
+       their centre
+     - ``AND2x2`` 72, ``INVx1`` 44, ``AO21x1`` 35, ``XOR2x2`` 18,
+       ``OR3x1`` 16, ``OAI21x1`` 15
+     - SLVT
+   * - other logic of the patch
+     - 43
+     - spread
+     - ``INVx1`` 21, ``AND2x2`` 12
+     - SLVT
+   * - drop and won-lane flops, renamed registers
+     - 6
+     - lock table
+     - ``SDFHx1`` 4, ``SDFHx4`` 2
+     - LVT, one SLVT
+   * - repair buffers and clones (slew, setup)
+     - 284
+     - over the whole core
+     - ``BUFx2`` 201, ``BUFx6f`` 21, ``BUFx4f`` 19, ``BUFx3`` 17, larger 22
+     - LVT 219, SLVT 44, RVT 21
+   * - hold buffers
+     - 151
+     - over the whole core
+     - ``BUFx2`` 151
+     - RVT
+
+Hold repair uses ``BUFx2`` only, because the kit's delay cells are barred
+with every other ``xp`` cell (``dont_use`` in ``flow/setup.tcl``).
+
+Sizing
+~~~~~~
+
+- A master gets spares where ECO A used it at least 8 times in one group of
+  the table (lock, port, buffers). Below that, a kind is not worth a place
+  in every cluster, and those cells stay new.
+- Its number is 1.25 times what ECO A used, rounded up. The margin covers a
+  mapping that moves with the next revision's RTL and spares that are in
+  the pool but out of reach of a cell.
+- Spare flops are twice what each ECO adds on each clock: ECO A adds three
+  flops on ``clk`` in the lock table, and ECO B one on ``clk`` at the
+  configuration crossing and two on ``pclk`` (``SDFHx1`` and
+  ``DFFASRHQNx1``), which EB-4 of the design review asks for.
+- ECO B's 18 logic cells are few and mostly at the crossing's ``pclk``
+  side, so each of its kinds gets two spares there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Kinds and numbers
+     - Cells
+   * - lock grant and commit entries
+     - ``INVx1`` 219, ``OA211x2`` 54, ``AND2x2`` 53, ``AO22x1`` 40,
+       ``NAND2x1`` 38, ``XNOR2x2`` 32, ``AND4x1`` 30, ``AO21x1`` 29,
+       ``OA21x2`` 28, ``OR2x2`` 24, ``OR3x1`` 23, ``NOR2x1`` 22, ``OR4x1`` 22,
+       ``AOI22x1`` 20, ``AND3x1`` 18, ``AO221x1`` 18, ``AOI21x1`` 15,
+       ``OA222x2`` 13, ``MAJx2`` 12
+     - 710
+   * - expiry port
+     - ``AND2x2`` 90, ``INVx1`` 55, ``AO21x1`` 44, ``XOR2x2`` 23, ``OR3x1`` 20,
+       ``OAI21x1`` 19, ``AND3x1`` 12
+     - 263
+   * - buffers
+     - ``BUFx2`` 455, ``BUFx6f`` 27, ``BUFx4f`` 24, ``BUFx3`` 22
+     - 528
+   * - ECO B logic at the crossing
+     - ``OR2x2`` 6, and 2 each of ``AND2x2``, ``OR4x1``, ``OA211x2``,
+       ``OA222x2``, ``AOI21x1``, ``AO21x1``, ``OAI21x1``
+     - 20
+   * - flops
+     - ``SDFHx1`` 6 on ``clk`` at the lock grant, 2 on ``clk`` at the
+       crossing, 2 on ``pclk``; ``DFFASRHQNx1`` 2 on ``pclk``
+     - 12
+   * - all
+     - 1,533 spares and 237 ties
+     - 1,770
+
+By this rule ECO A's mapping finds a kind in the pool for all but 125 of its
+1,320 cells: 68 logic cells of the lock group, 28 of the port group, 26
+buffers and clones larger than ``BUFx6f`` or of rare kinds, and the three
+registers that the patch stage renames, which count as added. Those 125 are
+the floor of ECO A's count with this pool, before any cell that finds no
+free spare within reach.
+
+Places
+~~~~~~
+
+The script finds every place by query on the globally placed database:
+
+- Lock grant and commit entries: the registers ``u_lock_table.*``,
+  ``gr_event*`` and ``lane_valid*``. Sites are laid at a 15 um pitch over
+  the middle 80% of those registers in x and in y, and every kind is shared
+  out evenly over them.
+- Expiry port: ``stat_expired*``, ``exp_data*``, ``exp_valid*`` and
+  ``u_expiry_tx.*``, in the same way.
+- Buffers: a 20 um grid over the core, without the points inside a macro
+  or within 2 um of one, so that a repair or hold buffer anywhere has a
+  site within 20 um.
+- Flops: the centre of the lane registers (``gr_event*``, ``lane_valid*``,
+  ``u_lock_table.ev_*``) for ECO A, the centre of the ``u_config_sync``
+  registers on ``clk`` for ECO B's core copy, and the centre of the
+  registers on ``pclk`` for ECO B's ``CTRL`` bit and held word, with ECO
+  B's logic spares.
+
+The cells of a site are laid in a block of about two columns to a row
+around it, and legalization puts them on rows. The pool is 145.2 um2, 0.30%
+of the core, placed after the floorplan. The first revision's 20 clusters
+were 600 spares and 600 ties, 106 um2 or 0.22%, on top of the 46.1% at the
+floorplan.
 
 ``make reports/unit_pull.txt`` (``flow/unit_pull.tcl``) reads a placed
 database and gives, for the lock table, the ingress units, the transmit unit

@@ -1074,30 +1074,25 @@ of their clock. The ECO is proved equivalent to its changed RTL, a patch in
 ``eco/`` that make applies to a copy, and is signed off again under its own
 configuration with the same limits.
 
-Spare cells are placed in clusters before routing. A cluster holds 4 scan
-flops (``SDFHx1``), 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and
-4 ``AO22x1``. The kit has no two-input multiplexer, so a multiplexer is an
-``AO22x1`` with one of the cluster's inverters on its select. Spare inputs are
-tied off, and spare flops join a chain only when an ECO uses them.
+Spare cells are placed after global placement, before the clock tree. The
+first revision's routed database holds 20 clusters of 30 cells (4
+``SDFHx1``, 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and 4
+``AO22x1``): four beside the lock table, two beside the shaper, two at the
+configuration crossing, one in each bank channel and four across the middle
+band. ECO A took 69 of them, because its mapping uses mostly other kinds
+and buffers.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Place
-     - Clusters
-   * - beside the lock table
-     - 4
-   * - beside the shaper
-     - 2
-   * - beside the configuration crossing, one on each clock's side
-     - 2
-   * - in each bank channel
-     - 8
-   * - across the middle band at an even spacing
-     - 4
-
-The 20 clusters hold 600 cells. Cells that an ECO cannot take from a spare
-are placed new in the free space, which the low utilization leaves.
+From the second revision on, the pool is sized from ECO A's mapping and
+holds 1,533 spares in RVT: the gates that ECO A used most, over the lock
+grant, the commit entries and the expiry port; buffers on a 20 um grid over
+the free core for repair and hold fixing; and spare flops on ``clk`` at the
+lock grant and the crossing and on ``pclk`` at the crossing for ECO B. The
+implementation flow notes (*Spare cells*) derive its kinds, numbers and
+places. An ECO takes a spare of a cell's footprint within reach before it
+adds an instance, and a taken spare is rewired in place. Spare inputs are
+tied off, and spare flops join a chain only when an ECO uses them. Cells
+that an ECO cannot take from a spare are placed new in the free space,
+which the low utilization leaves.
 
 ECO A. When a fill meets a commit for the same order inside the commit's
 contention window (lookup in k to k+2), the fill wins if its match time is at
