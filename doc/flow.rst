@@ -334,8 +334,8 @@ Sizing
        crossing, 2 on ``pclk``; ``DFFASRHQNx1`` 2 on ``pclk``
      - 12
    * - all
-     - 1,533 spares and 237 ties
-     - 1,770
+     - 1,533 spares and 278 ties
+     - 1,811
 
 By this rule ECO A's mapping finds a kind in the pool for all but 125 of its
 1,320 cells: 68 logic cells of the lock group, 28 of the port group, 26
@@ -347,28 +347,93 @@ free spare within reach.
 Places
 ~~~~~~
 
-The script finds every place by query on the globally placed database:
+The script finds every place by query on the globally placed database. A
+group's spares of each kind are shared out over its sites in proportion to a
+weight, which is one and one more for every register of a given set within
+20 um of the site.
 
-- Lock grant and commit entries: the registers ``u_lock_table.*``,
-  ``gr_event*`` and ``lane_valid*``. Sites are laid at a 15 um pitch over
-  the middle 80% of those registers in x and in y, and every kind is shared
-  out evenly over them.
-- Expiry port: ``stat_expired*``, ``exp_data*``, ``exp_valid*`` and
-  ``u_expiry_tx.*``, in the same way.
+- Lock grant and commit entries: sites at a 15 um pitch over the middle 80%
+  (in x and in y) of the registers ``u_lock_table.*``, ``gr_event*`` and
+  ``lane_valid*``, weighted by the lane registers ``gr_event*`` and
+  ``lane_valid*``. ECO A's spare flops are shared out over the same sites.
+- Expiry port: sites in the same way over ``stat_expired*``, ``exp_data*``,
+  ``exp_valid*`` and ``u_expiry_tx.*``, weighted by the sequence count
+  ``stat_expired*``.
 - Buffers: a 20 um grid over the core, without the points inside a macro
-  or within 2 um of one, so that a repair or hold buffer anywhere has a
-  site within 20 um.
-- Flops: the centre of the lane registers (``gr_event*``, ``lane_valid*``,
-  ``u_lock_table.ev_*``) for ECO A, the centre of the ``u_config_sync``
-  registers on ``clk`` for ECO B's core copy, and the centre of the
-  registers on ``pclk`` for ECO B's ``CTRL`` bit and held word, with ECO
-  B's logic spares.
+  or within 2 um of one. Half the buffers are spread evenly over it and
+  half by the lane registers.
+- ECO B: its ``clk`` flops at the centre of the ``u_config_sync`` registers
+  on ``clk``, and its ``pclk`` flops and logic spares at the centre of the
+  registers on ``pclk``.
+
+The weights come from where ECO A's cells sat. Its lock-grant logic lay
+around the lane registers, west of the lock table's entries (70 to 100 um
+from the south edge, 170 to 250 um from the west edge, densest at 210 to
+230 um), and not over the entries. Its port logic lay by the sequence count,
+and its repair and hold buffers gathered over the same area as its logic.
+An even share over the sites left the spares at the centre used up while
+those at the edges of the boxes stayed free (run r32).
 
 The cells of a site are laid in a block of about two columns to a row
-around it, and legalization puts them on rows. The pool is 145.2 um2, 0.30%
-of the core, placed after the floorplan. The first revision's 20 clusters
-were 600 spares and 600 ties, 106 um2 or 0.22%, on top of the 46.1% at the
-floorplan.
+around it, and legalization puts them on rows.
+
+Area and reach
+~~~~~~~~~~~~~~
+
+Measured on the placed database of r32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First revision (20 clusters)
+     - Pool sized from ECO A
+   * - spares and ties
+     - 600 and 600
+     - 1,533 and 278 at 136 sites
+   * - area
+     - 106.1 um2
+     - 147.0 um2
+   * - share of the core
+     - 0.22%
+     - 0.30%
+   * - utilization at the floorplan
+     - 46.1%
+     - 46.1%
+   * - utilization with every cell after placement
+     - 50.8%
+     - 50.9%
+   * - placed cells with a ``BUFx2`` spare within 20 um
+     -
+     - 98.3% (the farthest 37.9 um)
+
+The pool is placed after the floorplan, so the utilization at the floorplan
+does not change, and with the pool the outline would read 46.4%.
+
+To judge the places before an ECO runs on them, we took the places of ECO
+A's 1,320 new cells in r30 and let each one take the nearest free spare of
+its footprint on the placed pool, in the order of the list (an estimate,
+since the next revision's ECO will map and place its cells anew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pool
+     - Taken within 20 um
+     - Left new within 20 um
+     - Left new within 30 um
+   * - the 20 clusters of the first revision
+     - 72
+     - 1,248
+     - 1,217
+   * - this pool with even shares over its sites
+     - 685
+     - 635
+     - 480
+   * - this pool, weighted as above
+     - 997
+     - 323
+     - 217
 
 ``make reports/unit_pull.txt`` (``flow/unit_pull.tcl``) reads a placed
 database and gives, for the lock table, the ingress units, the transmit unit

@@ -68,12 +68,41 @@ proc unit_sites {places pitch} {
   return $sites
 }
 
-# A number of spares shared out over sites as evenly as whole cells allow.
-proc share_out {number sites} {
-  set count [llength $sites]
+# Weight of each site: one, and one more for every given register within
+# 20 um of it.
+proc site_weights {sites places} {
+  set radius [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set weights {}
+  foreach site $sites {
+    lassign $site x y
+    set weight 1
+    foreach place $places {
+      if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $radius} {
+        incr weight
+      }
+    }
+    lappend weights $weight
+  }
+  return $weights
+}
+
+# A number of spares shared out over sites in proportion to their weights,
+# the remainders to the largest fractions.
+proc share_out {number weights} {
+  set total [tcl::mathop::+ {*}$weights]
   set shares {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend shares [expr {($number * ($index + 1)) / $count - ($number * $index) / $count}]
+  set fractions {}
+  set index 0
+  foreach weight $weights {
+    set exact [expr {double($number) * $weight / $total}]
+    lappend shares [expr {int($exact)}]
+    lappend fractions [list $index [expr {$exact - int($exact)}]]
+    incr index
+  }
+  set rest [expr {$number - [tcl::mathop::+ {*}$shares]}]
+  foreach pair [lrange [lsort -real -decreasing -index 1 $fractions] 0 [expr {$rest - 1}]] {
+    set index [lindex $pair 0]
+    lset shares $index [expr {[lindex $shares $index] + 1}]
   }
   return $shares
 }
@@ -98,23 +127,30 @@ set crossing_kinds {
 }
 
 # PLACES
-# Lock grant and commit entries: the lock table's registers and the lane
-# registers that it grants. Expiry port: the sequence count, the transmit
-# register and its credits.
+# Lock grant and commit entries: sites over the lock table's registers and
+# the lane registers that it grants, weighted toward the lane registers,
+# around which ECO A's new logic sat. Expiry port: sites over the sequence
+# count, the transmit register and its credits, weighted toward the count.
 set pitch [expr {15 * $dbu}]
-set lock_places [unit_places {u_lock_table.* gr_event* lane_valid*}]
-set port_places [unit_places {stat_expired* exp_data* exp_valid* u_expiry_tx.*}]
+set lane_places [unit_places {gr_event* lane_valid*}]
+set lock_sites [unit_sites [unit_places {u_lock_table.* gr_event* lane_valid*}] $pitch]
+set lock_weights [site_weights $lock_sites $lane_places]
+set port_sites [unit_sites [unit_places {stat_expired* exp_data* exp_valid* u_expiry_tx.*}] $pitch]
+set port_weights [site_weights $port_sites [unit_places {stat_expired*}]]
+set pclk_site [list [centre [unit_places {u_config_sync.* u_apb_regs.* apb_*} pclk]]]
 set groups [list \
-  [unit_sites $lock_places $pitch] $lock_kinds {} \
-  [unit_sites $port_places $pitch] $port_kinds {} \
-  [list [centre [unit_places {gr_event* lane_valid* u_lock_table.ev_*}]]] {SDFHx1 6} clk \
-  [list [centre [unit_places {u_config_sync.*} clk]]] {SDFHx1 2} clk \
-  [list [centre [unit_places {u_config_sync.* u_apb_regs.* apb_*} pclk]]] {SDFHx1 2 DFFASRHQNx1 2} pclk \
-  [list [centre [unit_places {u_config_sync.* u_apb_regs.* apb_*} pclk]]] $crossing_kinds {} \
+  $lock_sites $lock_weights $lock_kinds {} \
+  $lock_sites $lock_weights {SDFHx1 6} clk \
+  $port_sites $port_weights $port_kinds {} \
+  [list [centre [unit_places {u_config_sync.*} clk]]] 1 {SDFHx1 2} clk \
+  $pclk_site 1 {SDFHx1 2 DFFASRHQNx1 2} pclk \
+  $pclk_site 1 $crossing_kinds {} \
 ]
 
 # Buffer sites lie on a 20 um grid over the core, apart from the macros and
 # their keep-outs, so that a repair or hold buffer anywhere has one in reach.
+# Half the buffers are spread evenly and half toward the lane registers,
+# where ECO A's repair and hold buffers gathered.
 set grid [expr {20 * $dbu}]
 set keepout [expr {2 * $dbu}]
 set buffer_sites {}
@@ -134,7 +170,10 @@ for {set y [expr {[$core yMin] + $grid / 2}]} {$y < [$core yMax]} {incr y $grid}
     }
   }
 }
-lappend groups $buffer_sites $buffer_kinds {}
+set buffer_weights [site_weights $buffer_sites $lane_places]
+set near [expr {[tcl::mathop::+ {*}$buffer_weights] - [llength $buffer_weights]}]
+set buffer_weights [lmap weight $buffer_weights {expr {$weight - 1 + max(1.0, double($near) / [llength $buffer_weights])}}]
+lappend groups $buffer_sites $buffer_weights $buffer_kinds {}
 
 # CELLS
 # Every input is tied low, apart from the asynchronous set and reset, which
@@ -150,11 +189,11 @@ set count 0
 set ties 0
 set area 0
 set untouched {}
-foreach {sites kinds clock} $groups {
+foreach {sites weights kinds clock} $groups {
   set site_kinds [lrepeat [llength $sites] {}]
   foreach {kind number} $kinds {
     set index 0
-    foreach share [share_out $number $sites] {
+    foreach share [share_out $number $weights] {
       lset site_kinds $index [concat [lindex $site_kinds $index] [lrepeat $share $kind]]
       incr index
     }
