@@ -926,15 +926,13 @@ The patch on the database
 - A new flop becomes the ``SDFH`` flop of its drive and threshold, as scan
   insertion does.
 - New cells are placed at the centre of the cells that they connect to
-  (nets of more than 32 pins are left out). A new logic cell then takes an
-  unused spare of the same master within 20 um where one exists (see *Spare
-  cells*). The spare loses its ``dont_touch`` and its tie cell. Spare flops
-  are not taken, because a new flop must join a leaf of its own clock. The
-  r17 base predates the spare clusters, so on it every ECO cell is a new
-  instance.
+  (nets of more than 32 pins are left out). Each new cell then takes a free
+  spare where one is within reach (*Spares first* below).
 - The clock pin of a new flop joins the leaf net of the nearest base register
   on the same clock (the same port or clock gate in the new netlist). No tree
-  is built. A flop behind a new clock gate takes the output of that gate.
+  is built. A flop behind a new clock gate takes the output of that gate. A
+  new flop that took a spare flop keeps the spare's leaf, which is a leaf of
+  the same clock.
 - A new flop goes into the chain of its clock, after the nearest flop on that
   clock, and takes that flop's scan enable. The chain grows by one stage, so
   its inversion parity changes.
@@ -946,6 +944,57 @@ The patch on the database
 - Global routing is started incrementally when the database is opened. The
   wires of every net on a new cell or on a replaced pin are removed, and
   those nets are routed globally at the end.
+
+Spares first
+~~~~~~~~~~~~
+
+Every new cell of an ECO stage takes a free spare before it is kept as a new
+instance (``flow/eco_spares.tcl``). The rule:
+
+- A spare is free while nothing hangs on its output.
+- A cell takes the nearest free spare of its footprint, that is of its
+  function and drive, within 20 um (Manhattan, ``ECO_SPARE_REACH``). The
+  spare is swapped to the cell's flavour, which keeps the footprint, so a
+  spare in the pool's RVT serves an SLVT gate, an LVT repair buffer or an
+  RVT hold buffer alike.
+- The spare takes every net of the cell and stays where it stands. The
+  cell is deleted, and a tie that has lost its last load goes too.
+- A new register takes a spare flop only where the flop's clock comes from
+  the port that the register's peers are clocked from, and it keeps the
+  spare's leaf. The spare takes the register's name, because the sign-off
+  equivalence check pairs registers by name. A register behind a new clock
+  gate is placed new.
+- A taken spare is never moved and keeps its size. Legalization locks it
+  with the base cells, the sizing of new cells holds it, and repair that
+  upsizes it is set back to its size at the new flavour, as base cells are.
+
+The stages take spares at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - New cells offered to the pool
+   * - patch (``flow/eco_a.tcl``, ``flow/eco_b.tcl``)
+     - the copied logic and the new flops after placement, and for ECO A the
+       cells again after ``eco_size_new``, whose sizing may have moved them
+       onto a kind of the pool
+   * - repair on global routes (``eco_repair_routed``, ECO A) and held
+       repair (``eco_repair``, ECO B)
+     - the buffers, clones and hold buffers that the resizer inserted, once
+       repair has ended and before legalization
+   * - repair on the routed extraction (``flow/eco_repair.tcl``, ECO A)
+     - the slew and hold buffers of that stage, before legalization
+   * - closing stage and setup round (``flow/close.tcl`` with
+       ``flow/eco_close.tcl``, ``flow/eco_close_setup.tcl``)
+     - none, because these stages only swap flavours and add no cell
+
+The resizer places its own buffers and cannot be told to use a spare, so a
+buffer that it inserts is replaced by a spare afterwards, within reach of
+where the resizer put it. Its timing is then that of the spare's place,
+which the stage's last report reads on the incremental global route. Cells
+of kinds that the pool does not hold, cells without a free spare in reach
+and the registers that the patch stage renames stay new instances.
 
 Instance count
 ~~~~~~~~~~~~~~

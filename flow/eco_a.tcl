@@ -22,6 +22,7 @@ eco_near_taps
 
 # TIMING AND GLOBAL ROUTE
 eco_size_new
+eco_use_spares
 eco_legalize
 eco_repair_routed
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] checks scan_chains.tcl]
+source [file join [file dirname [info script]] eco_spares.tcl]
 set clock_tree_built 1
 
 set eco_dir [file normalize $::env(ECO_DIR)]
@@ -607,64 +608,26 @@ proc eco_near_taps {} {
 }
 
 # SPARE CELLS
-# A new logic cell with an unused spare of its master within 20 um takes the
-# spare instead. The spare's tie cell goes once no input hangs on it, and the
-# spare loses its dont_touch so that repair may size it. Spare flops are not
-# taken, because a new flop must join the leaf of its own clock.
+# New cells take free spares first (flow/eco_spares.tcl). A new register
+# takes a spare flop only where the flop's clock comes from the port of the
+# register's peers, so that it stays on a leaf of its own clock. A register
+# behind a new clock gate is placed new.
 proc eco_use_spares {} {
-  set spares {}
-  foreach inst [$::block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![is_register $inst] && ![string match TIE* [[$inst getMaster] getName]]} {
-      lappend spares $inst
+  set clocks [dict create]
+  foreach clock $::patch_clocks {
+    lassign $clock name pin kind source
+    if {$kind eq "gate"} continue
+    foreach peer $source {
+      set peer_inst [$::block findInst $peer]
+      if {$peer_inst eq "NULL"} continue
+      set port [clock_port [[$peer_inst findITerm CLK] getNet]]
+      if {$port ne ""} {
+        dict set clocks $name $port
+        break
+      }
     }
   }
-  set used 0
-  set reach [expr {20 * $::dbu}]
-  set cells {}
-  foreach inst $::eco_cells {
-    lappend cells $inst
-    if {[is_register $inst]} continue
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance $reach
-    foreach spare $spares {
-      if {[$spare getMaster] ne [$inst getMaster]} continue
-      lassign [$spare getLocation] spare_x spare_y
-      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $spare
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} continue
-    $best setDoNotTouch 0
-    set tied {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set spare_iterm [$best findITerm [[$iterm getMTerm] getName]]
-      if {[$spare_iterm getNet] ne "NULL"} {
-        lappend tied [[$spare_iterm getNet] getName]
-        $spare_iterm disconnect
-      }
-      $spare_iterm connect $net
-    }
-    foreach name [lsort -unique $tied] {
-      set net [$::block findNet $name]
-      set tie [driver_of $net]
-      if {$tie ne "" && [llength [$net getITerms]] == 1} {
-        [$tie getInst] setDoNotTouch 0
-        odb::dbInst_destroy [$tie getInst]
-        odb::dbNet_destroy $net
-      }
-    }
-    set spares [lsearch -all -inline -not -exact $spares $best]
-    lset cells end $best
-    odb::dbInst_destroy $inst
-    incr used
-  }
-  set ::eco_cells $cells
-  puts "ECO: [llength $spares] spare logic cells free, $used taken"
+  set ::eco_cells [eco_take_spares $::eco_cells $clocks]
 }
 
 # CLOCK LEAVES
@@ -695,6 +658,12 @@ proc eco_join_clocks {} {
       }
       if {$net eq ""} {
         error "ECO: no clock leaf found for $name"
+      }
+      # A spare flop that the register took keeps its own leaf.
+      set own [$iterm getNet]
+      if {$own ne "NULL" && [clock_port $own] eq [clock_port $net]} {
+        puts "ECO: $name/$pin keeps the spare flop's clock leaf [$own getName]"
+        continue
       }
     }
     if {[$iterm getNet] ne "NULL"} {
@@ -746,11 +715,12 @@ proc eco_join_scan {} {
 }
 
 # LEGALIZATION
-# Every cell but the new ones is locked, so only new cells move.
+# Every cell but the new ones is locked, so only new cells move. A taken
+# spare stays where it is.
 proc eco_legalize {} {
   set status [dict create]
   foreach inst [$::block getInsts] {
-    if {[lsearch -exact $::eco_cells $inst] >= 0} continue
+    if {[lsearch -exact $::eco_cells $inst] >= 0 && [lsearch -exact $::eco_spares_taken $inst] < 0} continue
     dict set status $inst [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] in {PLACED FIRM}} {
       $inst setPlacementStatus LOCKED
@@ -812,11 +782,13 @@ proc eco_repair {} {
   foreach object $held {
     $object setDoNotTouch 0
   }
+  set repaired {}
   foreach inst [$::block getInsts] {
     if {![dict exists $before $inst]} {
-      lappend ::eco_cells $inst
+      lappend repaired $inst
     }
   }
+  lappend ::eco_cells {*}[eco_take_spares $repaired]
   # Slack at the pins that the patch reconnected, on placement estimates.
   set pins {}
   foreach endpoint [concat $::patch_endpoints $::patch_registers] {
@@ -856,9 +828,11 @@ proc eco_size_new {} {
   }
   puts "ECO: $swapped new cells on SLVT"
 
+  # Taken spares are held with the base, since they keep their size.
   set held {}
   foreach inst [$::block getInsts] {
-    if {[lsearch -exact $::eco_cells $inst] < 0 && ![$inst isDoNotTouch]} {
+    if {([lsearch -exact $::eco_cells $inst] < 0 || [lsearch -exact $::eco_spares_taken $inst] >= 0)
+        && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -883,12 +857,15 @@ proc eco_size_new {} {
   report_checks -path_delay max -fields {fanout cap slew} -digits 1
 }
 
-# Base cells changed in size go back to their own size at the threshold
-# voltage that repair chose.
+# Base cells and taken spares changed in size go back to their own size at
+# the threshold voltage that repair chose.
 proc eco_keep_base_sizes {masters} {
   set new [dict create]
   foreach inst $::eco_cells {
     dict set new $inst 1
+  }
+  foreach inst $::eco_spares_taken {
+    dict unset new $inst
   }
   set pattern {^(.*)_ASAP7_75t_([A-Z]+)$}
   set restored 0
@@ -999,11 +976,15 @@ proc eco_repair_routed {} {
   # HOLD
   repair_timing -hold -hold_margin 5 -max_buffer_percent 1
   eco_keep_base_sizes $before
+
+  # The buffers and clones of repair take spares where it left them.
+  set repaired {}
   foreach inst [$::block getInsts] {
     if {![dict exists $before $inst]} {
-      lappend ::eco_cells $inst
+      lappend repaired $inst
     }
   }
+  lappend ::eco_cells {*}[eco_take_spares $repaired]
 
   global_route -start_incremental
   eco_legalize

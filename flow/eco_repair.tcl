@@ -14,6 +14,8 @@
 # them. Guides of unchanged nets are kept, so their routes stay close to the
 # first route.
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] checks scan_chains.tcl]
+source [file join [file dirname [info script]] eco_spares.tcl]
 set clock_tree_built 1
 set eco_dir [file normalize $::env(ECO_DIR)]
 read_db [file join $eco_dir eco_routed.odb]
@@ -103,6 +105,16 @@ eco_repair_keep_sizes $before
 puts "ECO_REPAIR: after hold repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# SPARES
+# New buffers take free spares in reach, which stay where they are.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst]} {
+    lappend added $inst
+  }
+}
+eco_take_spares $added
 
 # LEGALIZATION
 # Every cell that was placed before this stage is locked, so that only the
