@@ -393,7 +393,7 @@ the won and drop flops left without reset.
    * - EA-R7
      - The revision counts about 285 cells on the netlist before placement, with 15 cells of margin for legalization, repair buffers and the fixes above.
      - minor
-     - Open, listed as ``eco_a_size``. The registered drop with a compare for each lane counts 1,326 instances at ``eco_placed`` (EA-R12, r28). For the earlier forms: with the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells. The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select. The compare cannot get cheaper and stay exact (specification, ECO A revision, compare form). No base compare takes its operands, and nothing bounds the distance between the match time and the tick, so a compare of fewer than 48 bits is wrong for some fill that the interface allows. On ``close.odb``, after the patch stage's repair steps, ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` fails with 945 (676 added, 254 removed, 9 resized, 6 moved), against 831 without repair on ``eco.odb``. The compare registered in k+1 gave 1,379 (833 added, 542 removed, 4 moved), because the search then copied the cones of 57 endpoints instead of 9, so it is not taken. On a copy of the database with the finish stage's instance names, the sign-off ``equiv`` and ``rtl`` checks prove it equal to the patched netlist and RTL (6 of 6 items each, with scan held off). The stage's own names fail ``equiv``, because the instance ``scan_enable_0_0`` shares its name with a net. A fourth form registers the compare in k+1 for each lane (``tick_ok``, from ``confirm_word`` and the match time that the lane will hold), with every outcome unchanged and an assertion in the lock table that checks both flops against the direct compare at every confirm (it fails on a copy that compares the lanes' present match times, in ``race`` and ``workload``). It is kept as ``eco/trials/eco_a_registered_compare.patch`` and not taken. Each lane's next match time depends on the changed grant and has no base net, so the cones of the two compares rebuild the head select of each lane (611 cells), and the patch-point search leaves 245 endpoints unexplained after five rounds, so 257 endpoints take copied cones. The stage added 2,868 cells and removed 2,064, and its incremental global route stopped with a segmentation fault in ``grt::GlobalRouter::updateDirtyRoutes`` on 4,678 nets. Written by a copy of the stage without that global route, the database counts 4,941 instances (2,736 added, 2,182 removed, 23 moved) and passes the sign-off ``equiv`` and ``rtl`` checks (6 of 6 items each, scan held off). A trial that turns each copied buffer into a wire saves 102 cells and loses 112 ps of setup, so it is not taken either.
+     - Open, listed as ``eco_a_size``. Counted as the limit is worded, on added and moved instances, the r30 final database has 1,260 (r32). The registered drop with a compare for each lane counts 1,326 instances at ``eco_placed`` with every class judged (EA-R12, r28). For the earlier forms: with the fixes above the count by gate is about 325, about 25 over the limit. On the r22 netlists 812 base registers have changed fan-in. With ``fill_wins`` and each bank's ``fill_won`` kept and stated, the changed-register step finds 64 patch points and copies only the inputs of the new flops, and the patch adds 630 cells. The copy of ``fill_wins`` is 372 of them, most of it the 48-bit compare of the match time with the tick behind the lane select. The compare cannot get cheaper and stay exact (specification, ECO A revision, compare form). No base compare takes its operands, and nothing bounds the distance between the match time and the tick, so a compare of fewer than 48 bits is wrong for some fill that the interface allows. On ``close.odb``, after the patch stage's repair steps, ``check-eco-size-eco_a`` with ``ECO_SIZE_STAGE=eco_placed`` fails with 945 (676 added, 254 removed, 9 resized, 6 moved), against 831 without repair on ``eco.odb``. The compare registered in k+1 gave 1,379 (833 added, 542 removed, 4 moved), because the search then copied the cones of 57 endpoints instead of 9, so it is not taken. On a copy of the database with the finish stage's instance names, the sign-off ``equiv`` and ``rtl`` checks prove it equal to the patched netlist and RTL (6 of 6 items each, with scan held off). The stage's own names fail ``equiv``, because the instance ``scan_enable_0_0`` shares its name with a net. A fourth form registers the compare in k+1 for each lane (``tick_ok``, from ``confirm_word`` and the match time that the lane will hold), with every outcome unchanged and an assertion in the lock table that checks both flops against the direct compare at every confirm (it fails on a copy that compares the lanes' present match times, in ``race`` and ``workload``). It is kept as ``eco/trials/eco_a_registered_compare.patch`` and not taken. Each lane's next match time depends on the changed grant and has no base net, so the cones of the two compares rebuild the head select of each lane (611 cells), and the patch-point search leaves 245 endpoints unexplained after five rounds, so 257 endpoints take copied cones. The stage added 2,868 cells and removed 2,064, and its incremental global route stopped with a segmentation fault in ``grt::GlobalRouter::updateDirtyRoutes`` on 4,678 nets. Written by a copy of the stage without that global route, the database counts 4,941 instances (2,736 added, 2,182 removed, 23 moved) and passes the sign-off ``equiv`` and ``rtl`` checks (6 of 6 items each, scan held off). A trial that turns each copied buffer into a wire saves 102 cells and loses 112 ps of setup, so it is not taken either.
      - the patch stage with repair and ``check-eco-size-eco_a`` on ``close.odb``, for the compare in k+2 and in k+1; sign-off ``equiv`` and ``rtl`` on a configuration copy that names a renamed copy of ``eco_placed.odb``; the ``race`` run's cases of wide match times, which fail on a copy of the patch with a compare of the low 40 bits (at 2^40 and at 2^47 - 1 on both sides of the tick), and of a fill that waits in a lane; the patched bench, twelve runs; for the registered form, the patch stage on ``close.odb``, a copy of it without the global route, ``check-eco-size-eco_a`` and sign-off ``equiv`` and ``rtl`` on that copy's database, the ``tick_ok`` assertion and the patched bench, twelve runs
    * - EA-R8
      - The gated confirm path from the lock table to the crossbar confirm registers (110 to 130 um) and the transmit register has no timing budget at SS.
@@ -692,7 +692,10 @@ patched RTL and, for comparison, on the base RTL.
      - minor
      - The ``pclk`` flops are placed new on a ``pclk`` leaf, or a spare
        flop's clock pin is moved to one. Either way they are listed in the
-       frozen exceptions.
+       frozen exceptions. From the second base revision on, the pool holds
+       two ``SDFHx1`` and two ``DFFASRHQNx1`` spares on ``pclk`` and two
+       ``SDFHx1`` on ``clk`` at the configuration crossing, and a new
+       register takes a spare flop of its own clock (r32).
      - the ECO B size count, when the ECO script exists
 
 Found while fixing EB-3, and not fixed in the patch:

@@ -996,6 +996,18 @@ which the stage's last report reads on the incremental global route. Cells
 of kinds that the pool does not hold, cells without a free spare in reach
 and the registers that the patch stage renames stay new instances.
 
+On the r23 ``close.odb``, whose clusters hold no buffer, 282 of the 283
+buffers and clones of ECO A's repair on global routes stayed new (r32). On
+the second revision's pool, the estimate of *Area and reach* leaves 110 of
+ECO A's 435 repair and hold buffers new within 20 um, 25 of them of sizes
+that the pool does not hold.
+
+The spare flop that a new register takes hangs on another leaf than the one
+that the nearest peer would give it. In r32 that alone took the patch
+stage's setup on global routes from -14.6 to -57.3 ps, through a hold buffer
+that repair then put on ``test_mode``. This is a listed weakness of the rule
+until an ECO on the second revision's pool has been routed.
+
 Instance count
 ~~~~~~~~~~~~~~
 

@@ -188,8 +188,9 @@ The base views are built from the r23 final database, whose sign-off run
 is open on the throughput goals alone, and the ECO B views from the r24
 final database, whose r25 sign-off run is also open on those goals alone.
 The ECO A views are built from the r30 final database, whose sign-off run
-is open on the throughput goals alone. ECO A changes 1,740 instances against
-the base, over the ECO limit of 300 (the ``eco_a_size`` pending row).
+is open on the throughput goals alone. ECO A adds or moves 1,260 instances
+against the base, over the ECO limit of 300 (the ``eco_a_size`` pending
+row).
 
 Closing congestion and the lock loop
 ------------------------------------

@@ -15,6 +15,7 @@ COLOURS = {
     "u_expiry_queue": (60, 180, 90),
     "u_ingress": (150, 110, 220),
     "u_lanes": (220, 50, 50),
+    "spare_": (250, 235, 60),
 }
 
 

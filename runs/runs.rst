@@ -12,8 +12,9 @@ back-end stages on the netlist of r04, before the RTL fixes of r05 to r07.
 The layout picture
 ``bletilla_gts_place.png`` is generated from the r08 database by
 ``flow/cell_map.tcl`` and ``flow/cell_map.py`` (``make place``): banks blue,
-wheel orange, lock table red, expiry queues green, ingress purple, other
-logic grey, macros white.
+wheel orange, lock table red, expiry queues green, ingress purple, spare
+cells yellow, other logic grey, macros white. ``bletilla_gts_spares.png`` is
+drawn in the same way from the r32 database.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +289,12 @@ logic grey, macros white.
      - 0 (six iterations)
      - 1,740 instances changed against the base at ``final``
      - ``r30_eco_a_repair_on_extraction.rst``
+   * - r32
+     - second revision's spare pool (1,533 spares sized from ECO A) on the base RTL through detailed placement; ECO A patch stage with spares first on the r23 ``close.odb``; ECO instance count on added and moved instances for r30 and r24
+     - +39.9 (placement)
+     - 0
+     - not run
+     - not routed (probe at placement: 0 after two extra iterations)
+     - not routed
+     - 15,256 (placed cells, pool 147.0)
+     - ``r32_spare_pool.rst``

@@ -20,11 +20,14 @@ stage gave the figures of r26, and the final DEF equals r23's byte for byte
 (the r27 record). The sign-off run ended as in r23 and r26, in SIGNOFF OPEN
 with 27 checks passed: only the goals are open, on their pending rows. The
 own checks passed with their planted failures seen, and the base hand-off
-views were built. The base RTL and the base flow are those of this commit,
-which after 8a23f6b changed only the ECO A patch, the ECO flow and documents.
-The ECO A figures come from run r30, on the ECO A patch of bca57fc, the ECO
-flow of 8e2b5e7 up to the first route (r29) and the repair, second route and
-setup round of 0b29bf6, which this commit keeps. The base's routed pictures
+views were built. The base RTL is that of this commit. After 8a23f6b the
+flow changed the ECO A patch, the ECO flow, the instance count and the spare
+pool, which is now sized from ECO A for the second base revision (r32), so a
+build from this commit places 1,533 spares where r23 placed 600 and its
+databases differ from r23's from global placement on. The ECO A figures come
+from run r30, on the ECO A patch of bca57fc, the ECO flow of 8e2b5e7 up to
+the first route (r29) and the repair, second route and setup round of
+0b29bf6. The ECO stages now take spares first (r32). The base's routed pictures
 are of r22, whose wires r23, r26 and r27 keep, and ECO A's of r30.
 
 The RTL was frozen at 7290e38 and changed in 3ea6942 (a lost queue
@@ -74,8 +77,8 @@ leaves and chains, and routes globally.
 
 - ECO B is routed on the base `close.odb` (r24) and its sign-off run reads
   SIGNOFF OPEN with 28 checks passed and only the goals open, the base's
-  throughput misses (r25). It changes 23 instances (21 added, 2 spare tie
-  cells removed), within the limit of 300. Its route from the guides took
+  throughput misses (r25). It adds 21 instances and takes 2 spares, whose
+  tie cells go, within the limit of 300 on added and moved instances (r32). Its route from the guides took
   64 min at 39.2 GB with 0 violations, and its closing stage needed no
   swap. Setup at SS is met by 3.4 ps and hold at FF by 3.8 ps. Scan shift
   passes on eight chains, and its hand-off views are built. In r24 the
@@ -104,10 +107,11 @@ leaves and chains, and routes globally.
   at SS on a lock-grant path through the new logic, hold +4.1 ps at FF, and
   equivalence, the frozen base, DRC, LVS and the patched bench pass. The own
   scan check passes on its final database. ECO A does not fit the ECO limit:
-  1,740 instances on its final database (1,251 added, 72 removed, 417
-  resized, most of the resized threshold-voltage swaps of base cells by
-  repair), a listed miss with its forms in `doc/flow.rst` and EA-R7 and
-  EA-R12 in `doc/design_review.rst`.
+  it adds or moves 1,260 instances on its final database (1,251 added, 9
+  taken spares moved off their place), with 57 spares taken, 351 cells
+  resized (most of them threshold-voltage swaps of base cells by repair) and
+  72 removed reported beside them (r32), a listed miss with its forms in
+  `doc/flow.rst` and EA-R7 and EA-R12 in `doc/design_review.rst`.
 
 The base's hand-off views were built from the r23 final database and ECO
 B's from the r24 final database, whose r25 sign-off run reads SIGNOFF OPEN.
@@ -134,8 +138,8 @@ figures in `signoff/pending`:
   not been reviewed, timed or laid out;
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
   of 24 GB);
-- ECO A: its size is over the limit of 300 in every form tried (1,740
-  instances in r30; EA-R7 and EA-R12 in `doc/design_review.rst`);
+- ECO A: its size is over the limit of 300 in every form tried (1,260
+  instances added or moved in r30, counted in r32; EA-R7 and EA-R12 in `doc/design_review.rst`);
 - `make signoff` as one command from a clean checkout for all three
   revisions, and so release 1.0. On this machine it takes about 3 h to the
   closed base, 1.5 h of sign-off, about 4 h for ECO A with its second
