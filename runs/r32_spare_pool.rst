@@ -85,6 +85,9 @@ The run
      - 1,533 spares and 278 ties at 136 sites, setup met (+39.9 ps), shift
        met, SLVT 1.7%
      - 19 min, 1.7 GB
+   * - ``make check-floorplan`` on the r32 ``global_place.odb``
+     - passes, eight chains as in r23, the spare flops on none
+     - not timed
    * - ECO A patch stage with spares first on the r23 ``close.odb`` (its 20
        clusters), 2 threads
      - 72 spares taken (70 after placement, one more after sizing, one for
@@ -103,7 +106,8 @@ The run
    * - congestion after placement (``flow/probes/place_congestion.tcl``),
        r23 and r32 placements
      - below
-     - 17 min and 14 min at 2 and 3 threads, 2.6 GB
+     - 17 min at 2 threads (r23, and 13 min again at 3 threads for its
+       totals), 14 min at 3 threads (r32), 2.6 GB
 
 .. code-block:: text
 
@@ -143,6 +147,9 @@ ending at +42.7 ps) and the two differ in legalization only.
    * - worst setup at SS after placement, ``func``
      - +42.7 ps in repair
      - +39.9 ps (report), +42.7 ps in repair
+   * - probe's global route: nets, wire, resources used, overflow
+     - 100,478, 1,131,118 um, 25.86%, none after two extra iterations
+     - 100,156, 1,132,851 um, 25.89%, none after two extra iterations
    * - gcells at full capacity on the probe's global route, M2 to M7
      - 27.93%, 21.34%, 20.67%, 2.69%, 2.50%, 2.23%
      - 28.01%, 21.35%, 20.68%, 2.69%, 2.53%, 2.22%
@@ -151,9 +158,9 @@ The probe routes each placement globally with the global-route stage's
 layers and adjustment but without a clock tree, so both figures are
 comparable with each other and not with the routed stages of r23, whose
 picture (``bletilla_gts_congestion.png``) was drawn after the tree and its
-repair. On the r32 placement the route needed two extra iterations and
-ended without overflow, at 1,132,851 um of wire and 25.89% of the resources
-used. The pool changes the share of full gcells by less than a tenth of a
+repair. Both routes needed two extra iterations and ended without overflow. The
+new pool adds 0.15% of wire and has fewer nets, because eight of its spares
+share a tie where each of the old ones had its own. The pool changes the share of full gcells by less than a tenth of a
 point on every layer. Over the lock grant and the commit entries (170 to
 280 um from the west edge, 70 to 120 um from the south edge), where most of
 the pool sits, M2 goes from 16.63% to 17.33% of its gcells at full
