@@ -134,9 +134,10 @@ build/$(DESIGN)_%/final.gds: build/$(DESIGN)_%/final.done $(call content,flow/gd
 	mv $(@:.gds=.part.gds) $@
 
 # INSTANCE COUNT
-# Every instance added, removed, resized or moved against the base routed
-# database, where the ECO started, counts toward the limit. ECO_SIZE_STAGE
-# picks the ECO database (final, or eco_placed before routing).
+# Instances added or moved against the base routed database, where the ECO
+# started, count toward the limit. Spares taken, resized and removed
+# instances are reported beside them. ECO_SIZE_STAGE picks the ECO database
+# (final, or eco_placed before routing).
 ECO_SIZE_STAGE ?= final
 ECO_CHECK_DIR := build/eco_checks
 
