@@ -58,7 +58,7 @@ build/$(DESIGN)_%/eco.patch: build/$(DESIGN)_%/synth.v $(call stamp_of,$(ECO_BAS
 ECO_SCRIPT ?=
 
 build/$(DESIGN)_%/eco_placed.done: build/$(DESIGN)_%/eco.patch $(call stamp_of,$(ECO_BASE_DB)) \
-		$(call content,$(FLOW_COMMON) flow/eco_lib.tcl flow/checks/scan_chains.tcl $(or $(ECO_SCRIPT),flow/%.tcl)) \
+		$(call content,$(FLOW_COMMON) flow/eco_lib.tcl flow/eco_spares.tcl flow/checks/scan_chains.tcl $(or $(ECO_SCRIPT),flow/%.tcl)) \
 		$(call settings,ECO_SCRIPT) $(OPENROAD_KEY)
 	@rm -f $@
 	ECO_DIR=$(@D) ECO_BASE_DB=$(ECO_BASE_DB) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) $(or $(ECO_SCRIPT),flow/$*.tcl) \
@@ -95,7 +95,7 @@ build/$(DESIGN)_%/eco_close.done: build/$(DESIGN)_%/eco_routed.done \
 # from its guides, as the base's ECO stage does, because its first route lost
 # up to 41 ps of setup against the global-route estimate on base paths (r29).
 build/$(DESIGN)_eco_a/eco_repaired.done: build/$(DESIGN)_eco_a/eco_routed.done \
-		$(call content,$(FLOW_COMMON) flow/eco_repair.tcl) $(call settings,ECO_REPAIR_SETUP_MARGIN) $(OPENROAD_KEY)
+		$(call content,$(FLOW_COMMON) flow/eco_repair.tcl flow/eco_spares.tcl flow/checks/scan_chains.tcl) $(call settings,ECO_REPAIR_SETUP_MARGIN) $(OPENROAD_KEY)
 	@rm -f $@
 	ECO_DIR=$(@D) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_repair.tcl \
 		> $(@D)/logs/eco_repair.log 2>&1 || { tail -20 $(@D)/logs/eco_repair.log; exit 1; }
