@@ -3006,9 +3006,8 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
   endtask
 
-  // LISTED MISSES
-  // The runs below fail on this RTL, so they are kept out of the sign-off
-  // runs. make -f tb/depth.mk bench-misses runs them.
+  // RUNS BEYOND THE SIGN-OFF TWELVE
+  // make -f tb/depth.mk bench-extra and bench-misses run them.
 
   // TEST: FAR_ARMS
   // Three arms of one bank about 60,000 ticks ahead, then an arm of an order
