@@ -655,17 +655,17 @@ package gts_ref_model;
     int         placed_level1[longint];  // placements by level 1 period and bank
     int         placed_level2[longint];  // placements by level 2 period and bank
 
-    longint     blocked_total;
-    longint     session_blocked_total;
-    longint     sent_total;
-    longint     slot_change_total;
-    longint     bank_sent_total[BANKS];
-    longint     bank_event_total[BANKS];
-    longint     bank_place_total[BANKS];
-    bit [47:0]  walker_floor;
-    bit         time_slot_seen;
+    longint     blocked_total = 0;
+    longint     session_blocked_total = 0;
+    longint     sent_total = 0;
+    longint     slot_change_total = 0;
+    longint     bank_sent_total[BANKS] = '{default: 0};
+    longint     bank_event_total[BANKS] = '{default: 0};
+    longint     bank_place_total[BANKS] = '{default: 0};
+    bit [47:0]  walker_floor = '0;
+    bit         time_slot_seen = 0;
 
-    longint     late_checked;
+    longint     late_checked = 0;
     longint     late_excess_max = -1000000;
     string      late_excess_case;
 
