@@ -1278,3 +1278,129 @@ Found while writing the check and the cases, and not fixed:
 - ``place_stream`` fails on revision 2 by 22 cycles only. A longer stream
   would show V2-4 more clearly, but the run keeps to the arms that one bank
   takes in a few hundred cycles.
+
+Review of the revision 2 specification
+--------------------------------------
+
+The changed sections of the specification (session close window and drain
+end, list engine and list credit, the due list, the lane 0 yield, and
+Lateness) were reviewed against the requirements by a reviewer who had no
+part in them, as the first review was. The cases were worked by hand, cycle
+by cycle and commonest first, with the RTL read only to settle what a
+sentence means. Nothing was simulated, so the cycle counts below are hand
+estimates. The review stopped at four serious faults and seven minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-1
+     - The count passes slot W and stands still. Bank 2 holds 8 due orders
+       in W, and from then on 200 arms into a later slot of bank 2 arrive
+       back to back. With four list credits the bank's link queue is never
+       empty when an operation ends, and a walker drain starts a pop only
+       with the queue empty, so bank 2's drain and every later slot of every
+       bank wait for the whole stream. The first expiry leaves at about
+       D+620 against a bound of about D+529, and at about D+1,600 when the
+       arms miss the head cache. Session and cascade pops wait the same way.
+     - serious
+     - Open. The same fault as V2-4. The fix is to give every pop that is
+       wanted (walker expire and cascade drains, session drain) the due
+       pop's claim on the next start after a placement, and to state the
+       remaining wait in Lateness.
+     - ``place_stream``, a listed miss (``bench-misses``)
+   * - RV-2
+     - Under ECO B a hold keeps the session-close queue full, and a session
+       pop that waits for its reservation holds its bank's engine. A time
+       order of that bank then falls due, the walker's drain waits behind
+       the pop, and time expiries of every bank stop for the rest of the
+       auction, against the rule that due time orders keep leaving during
+       the hold.
+     - serious
+     - Fixed in the ECO B patch (EB-5): a session pop that has waited ten
+       cycles for its reservation is dropped when a walker drain or a due
+       pop waits in its bank.
+     - ECO B ``session``, held-bank case
+   * - RV-3
+     - A cancelled handle X still has a dead node in slot W, which the
+       walker's drain pops just before a close. X is armed again as a
+       session order in the close cycle T and written with the draining
+       epoch. Its placement is skipped because its node waits in the pop
+       FIFO, and events to the same bank hold the pop's state operation past
+       the close window. The drain end term then sees nothing queued, the
+       drain ends at about T+12, and X is placed later onto the old epoch's
+       list, to expire only at the close after next.
+     - serious
+     - Open. The proposed fix marks the pop FIFO entry of a draining-list
+       placement that was skipped for it, and counts a marked entry in the
+       drain end term until its state operation and any insertion that it
+       queued have finished.
+     - none yet. ``drain_race`` does not re-arm a handle whose dead node is
+       popped at the close.
+   * - RV-4
+     - 256 orders of bank 0 with ticks beyond the level 2 reach wait in the
+       last level 2 slot and are placed again on every pass of it, about
+       every ``2^(SLOT_SHIFT+20)`` ticks. An order Z armed into the same
+       list is cascaded with them, about 2,700 cycles, against a bound of
+       about 101, because term C counts the arms made into a period and not
+       the nodes that its cascade moves.
+     - serious
+     - Open. C must count the nodes of the busiest bank on each cascaded
+       list, as the reference model's lists show them, and Lateness must say
+       that far orders cost a cascade of their bank on every pass of the
+       last level 2 slot.
+     - none yet. No run arms orders beyond the level 2 reach.
+   * - RV-5
+     - The Verification list of the specification says of ``bench-misses``
+       that its runs both pass and fail, and still names a patch target that
+       is gone.
+     - minor
+     - Open in the text. ``bench-misses`` now holds ``place_stream`` alone
+       and ``bench-extra`` the passing runs (``tb/depth.mk``).
+     - review of the text
+   * - RV-6
+     - The sentence that defines term P for a step of the count with no
+       order armed cannot be parsed, and term W does not say which of the
+       bank's expiries count or whether the order's own counts.
+     - minor
+     - Open in the text. The reference model's sums are the working
+       definition until then.
+     - review of the text
+   * - RV-7
+     - After the time count goes back (``STATUS[2]``), an order on the due
+       list is popped and placed again until the count passes its tick, and
+       each loop blocks that bank's session drain. The bound does not exclude
+       this case, and R2-7 counts it as wasted work only.
+     - minor
+     - Open. Lateness must exclude a count that goes back, or the due pop
+       must not place an order again while the count is behind it.
+     - none
+   * - RV-8
+     - Walker step 3 does not say that a move to the next period waits until
+       ``now_slot`` reaches it, on which the due list's rule that a slot
+       before W has ended depends.
+     - minor
+     - Open in the text. The RTL moves only when ``candidate_ok`` holds.
+     - review of the text
+   * - RV-9
+     - "The present stamp" of a close is ambiguous. Taken from the port
+       cycle, an arm accepted in the close cycle would join the next
+       session. The RTL takes the stamp one cycle later, which keeps it in
+       the closing session.
+     - minor
+     - Open in the text, which must name the cycle.
+     - ``drain_race``
+   * - RV-10
+     - The 9 cycles of hold wait inside the constant 41 are not a bound.
+       Another bank's placement in flight when the hold rises keeps it high
+       for about 11 to 16 cycles.
+     - minor
+     - Open. The measured excess over the terms is at most 21 cycles in the
+       sign-off runs, inside the constant, but the derivation must count the
+       longer hold.
+     - the bound check on every run
