@@ -1,42 +1,86 @@
 -- LEFT OUT
--- The expiry queue (a reservation always succeeds), walker_hold and the
--- slot arithmetic (a placement's target list is chosen freely when the link
--- engine starts it), session lists, gen checks and the timing of the link
--- and head-table macros (a list operation takes one cycle). Cancel and
--- disarm take the path of a full fill.
+-- The expiry queues (a reservation is granted in any cycle in which the
+-- environment has not marked the time queue full, and queue writes are not
+-- modelled), the slot arithmetic and walker_hold (the target of a time order
+-- is chosen when its placement reaches the head of the link queue), gen
+-- checks, kills, the other seven banks (the wheel grants each head-table
+-- request at its first chance) and the link macro's timing (a link word is
+-- read and written in the phase that uses it). Cancel and disarm take the
+-- path of a full fill. Word 0 is a time order and word 1 a session order.
+-- A pop waits two cycles for its reservation before it is withdrawn.
+--
+-- The two start states split the run. ENGINE_RUN has the due list, cascades
+-- of one wheel list and a time queue that may fill. CLOSE_RUN has up to two
+-- market closes and places time orders on the wheel list only. The close
+-- window lasts at least WINDOW_MIN cycles and ends at any time once no early
+-- arm or modify is left unwritten.
 
 const
   WORDS:         2;
-  LISTS:         2;
   EVENT_CREDITS: 2;
   LIST_CREDITS:  2;
+  POP_MAX:       2;
   FILL_BOUND:    4;      -- cycles from the crossbar register (c4) to the write (c8)
+  RSV_TIMEOUT:   2;
+  WINDOW_MIN:    3;      -- the specification's window lasts at least nine cycles
+  ENGINE_BUDGET: 3;      -- grants for each word
+  CLOSE_BUDGET:  2;
+  CLOSES:        2;
 
-  -- Rules proposed for the specification, false gives the text as written
-  GRANT_BLOCKS_START: true;
-  POP_CANCELS_PLACE:  true;
+  -- Rules of the specification. Setting one false gives the counterexample
+  -- recorded in the protocol models document. The last two are not in
+  -- revision 2 of the RTL.
+  POP_GIVES_WAY:         true;
+  POP_CANCELS_PLACE:     true;
+  CACHE_WRITE_AT_LOAD:   true;
+  NO_START_ON_HEAD_DATA: true;
+  DUE_CLAIM:             true;
+  DUE_DROP_FOR_DRAIN:    true;
+  CLOSE_WINDOW:          true;
+  DRAIN_END_PLACING:     true;
+  DRAIN_END_HELD_WRITE:  true;
+  EARLY_AT_CLOSE:        true;
+  DRAIN_END_POPS:        true;
 
-  LIST_SLOTS: LIST_CREDITS + 1;
+  OPS:       LIST_CREDITS + 1;
+  LISTS:     4;
+  SLOT_LIST: 0;          -- a wheel list, drained by cascades
+  DUE_LIST:  1;
+  SESSION0:  2;          -- session list of epoch 0, epoch 1 follows
+  TIME_WORD: 0;
+  SESSION_WORD: 1;
 
 type
   word_id: 0..WORDS-1;
   list_id: 0..LISTS-1;
   age_t:   0..FILL_BOUND+1;
+  epoch_t: 0..1;
 
-  op_t:    enum { ARM, MODIFY, FILL };
-  state_t: enum { FREE, ARMED, CLOSED, EXPIRING };
-  port_t:  enum { IDLE, EVENT, POP };
+  mode_t:    enum { ENGINE_RUN, CLOSE_RUN };
+  op_t:      enum { ARM, MODIFY, FILL };
+  state_t:   enum { FREE, ARMED, CLOSED, EXPIRING };
+  port_t:    enum { S_IDLE, S_EVENT, S_POP_READ, S_POP_DECIDE };
+  phase_t:   enum { L_IDLE, L_CHECK, L_UNLINK_HEAD_READ, L_UNLINK_HEAD_DATA,
+                    L_UNLINK_DECIDE, L_UNLINK_HEAD_WRITE, L_UNLINK_NEXT_READ,
+                    L_UNLINK_NEXT_WRITE, L_INSERT_HEAD_READ, L_INSERT_HEAD_DATA,
+                    L_INSERT_WRITE, L_INSERT_OLD_READ, L_INSERT_OLD_WRITE,
+                    L_POP_HEAD_READ, L_POP_HEAD_DATA,
+                    L_POP_LINK_DATA, L_POP_RESERVE };
 
   event_t: record
     valid: boolean;
     word:  word_id;
     op:    op_t;
     age:   age_t;        -- cycles since the grant
+    old:   boolean;      -- accepted before the last close
+    early: boolean;      -- bank's view, taken at the crossbar register
   end;
 
   word_t: record
     state:  state_t;
     linked: boolean;
+    due:    boolean;
+    epoch:  epoch_t;     -- session word only
   end;
 
   link_t: record
@@ -46,46 +90,127 @@ type
     list:       list_id;
   end;
 
-  listop_t: record
+  head_t: record
+    valid: boolean;      -- nonempty
+    word:  word_id;
+  end;
+
+  place_t: record
     word:   word_id;
     linked: boolean;
     credit: boolean;
-    stale:  boolean;
+    dead:   boolean;
+    target: list_id;     -- time word: chosen at the head of the queue
+    picked: boolean;
+  end;
+
+  pop_t: record
+    word:     word_id;
+    reserved: boolean;
+    session:  boolean;
+    epoch:    epoch_t;
+  end;
+
+  request_t: record
+    valid: boolean;
+    write: boolean;
+    list:  list_id;
+    data:  head_t;
+    last:  boolean;
+  end;
+
+  cache_t: record
+    valid: boolean;
+    list:  list_id;
+    head:  head_t;
   end;
 
   -- grant choices: none, or one word and operation for each lane
   choice_t: 0..WORDS*3;
 
 var
-  -- PIPELINE
-  crossbar:    array[0..1] of event_t;
-  fifo:        array[0..EVENT_CREDITS-1] of event_t;
-  confirm:     record valid: boolean; word: word_id; end;
-  port:        port_t;
-  port_stage:  0..2;
-  port_event:  event_t;
-  port_word:   word_id;
-  release_stage: array[word_id] of 0..2;   -- 1 after the write, 2 after the release is sent
-  release_op:  array[word_id] of listop_t;
-  list_credit: 0..LIST_CREDITS;
+  -- STATE PIPELINE
+  crossbar:      array[0..1] of event_t;
+  fifo:          array[0..EVENT_CREDITS-1] of event_t;
+  confirm:       record valid: boolean; word: word_id; end;
+  port:          port_t;
+  port_event:    event_t;
+  release_stage: array[word_id] of 0..2;
+  list_credit:   0..LIST_CREDITS;
+  credit_owed:   0..3;
+  link_credit:   boolean;
+  xbar_credit:   boolean;
 
-  -- LINK ENGINE
-  listops:     array[0..LIST_SLOTS-1] of listop_t;
-  listop_count: 0..LIST_SLOTS;
-  popped:      array[word_id] of boolean;
-  links:       array[word_id] of link_t;
-  head:        array[list_id] of word_id;
-  nonempty:    array[list_id] of boolean;
+  -- LINK QUEUE AND POPS
+  ops:        array[0..OPS-1] of place_t;
+  op_count:   0..OPS;
+  op_shift:   boolean;
+  pop_fifo:   array[0..POP_MAX-1] of pop_t;
+  pop_count:  0..POP_MAX;
+  pops_open:  0..POP_MAX;
 
-  -- WALKER
-  draining:    boolean;
-  drain_list:  list_id;
-  expire_drain: boolean;
+  -- LIST ENGINE
+  phase:      phase_t;
+  op_word:    word_id;
+  op_credit:  boolean;
+  op_target:  list_id;
+  node_link:  link_t;
+  head_reg:   head_t;    -- head of the present list
+  cached:     boolean;
+  cache:      array[0..1] of cache_t;
+  cache_next: 0..1;
+  fill_entry: 0..1;
+  insert_busy: boolean;
+  place_last: boolean;
+  due_nonempty: boolean;
+  sess_placing: boolean;
+
+  -- POP IN PROGRESS
+  pop_list:    list_id;
+  pop_reserve: boolean;
+  pop_session: boolean;
+  pop_due:     boolean;
+  pop_epoch:   epoch_t;
+  rsv_req:     boolean;
+  rsv_have:    boolean;
+  rsv_wait:    0..RSV_TIMEOUT;
+  withdrawn:   boolean;
+
+  -- DRAINS
+  drain_active:  boolean;
+  drain_empty:   boolean;
+  drain_cascade: boolean;
+  drain_list:    list_id;
+  sess_empty:    boolean;
+
+  -- HEAD TABLE AND WHEEL
+  request:    request_t;
+  head_gnt:   boolean;
+  rdata:      head_t;
+  table:      array[list_id] of head_t;
+  links:      array[word_id] of link_t;
+  sess_drain_active: boolean;
+  sess_drain_epoch:  epoch_t;
+  cur_epoch:     epoch_t;
+  close_pending: boolean;
+  close_window:  boolean;
+  close_wait:    boolean;
+  early_written: boolean;   -- an early arm or modify was written in the last cycle
+  window_age:    0..WINDOW_MIN;
+
+  -- ENVIRONMENT INPUTS
+  queue_full:    boolean;
+  drain_request: 0..2;      -- 2 asks for a cascade
+  early_waiting: boolean;   -- an arm or modify older than the close waits ahead of the lock table
 
   -- BOOK
-  words:       array[word_id] of word_t;
-  member:      array[word_id] of record on: boolean; list: list_id; end;
-  lock:        array[word_id] of boolean;
+  mode:       mode_t;
+  budget:     array[word_id] of 0..ENGINE_BUDGET;
+  closes:     0..CLOSES;
+  words:      array[word_id] of word_t;
+  lock:       array[word_id] of boolean;
+  due_passes: 0..2;
+  due_hold:   0..RSV_TIMEOUT+2;
 
 -- HELPERS
 
@@ -103,6 +228,17 @@ begin
   end;
 end;
 
+function placing(p: phase_t): boolean;
+begin
+  return p != L_IDLE & p != L_POP_HEAD_READ & p != L_POP_HEAD_DATA
+         & p != L_POP_LINK_DATA & p != L_POP_RESERVE;
+end;
+
+function session_list(e: epoch_t): list_id;
+begin
+  return SESSION0 + e;
+end;
+
 function events_held(): 0..6;
 var n: 0..6;
 begin
@@ -113,7 +249,7 @@ begin
   for i: 0..EVENT_CREDITS-1 do
     if fifo[i].valid then n := n + 1; end;
   end;
-  if port = EVENT then n := n + 1; end;
+  if port = S_EVENT then n := n + 1; end;
   return n;
 end;
 
@@ -127,72 +263,22 @@ begin
   return n;
 end;
 
-procedure push_listop(w: word_id; linked: boolean; credit: boolean);
+-- The head of a list as the bank's next request will find it: the table,
+-- or a write still held in the request register.
+function effective_head(l: list_id): head_t;
 begin
-  if listop_count = LIST_SLOTS then error "link engine queue overflow"; end;
-  listops[listop_count].word := w;
-  listops[listop_count].linked := linked;
-  listops[listop_count].credit := credit;
-  listops[listop_count].stale := false;
-  listop_count := listop_count + 1;
-end;
-
-procedure pop_listop();
-begin
-  for i: 0..LIST_SLOTS-2 do
-    listops[i] := listops[i+1];
+  if request.valid & request.write & request.list = l then
+    return request.data;
   end;
-  undefine listops[LIST_SLOTS-1];
-  listop_count := listop_count - 1;
-end;
-
-procedure insert(w: word_id; l: list_id);
-begin
-  if member[w].on then error "insert of a node that is on a list"; end;
-  undefine links[w];
-  links[w].list := l;
-  links[w].next_valid := nonempty[l];
-  if nonempty[l] then
-    links[w].next := head[l];
-    links[head[l]].prev := w;
-  end;
-  head[l] := w;
-  nonempty[l] := true;
-  member[w].on := true;
-  member[w].list := l;
-end;
-
-procedure unlink(w: word_id);
-var l: list_id;
-begin
-  if !member[w].on then error "unlink of a node that is on no list"; end;
-  l := links[w].list;
-  if nonempty[l] & head[l] = w then
-    if links[w].next_valid then
-      head[l] := links[w].next;
-    else
-      nonempty[l] := false;
-      undefine head[l];
-    end;
-  else
-    links[links[w].prev].next_valid := links[w].next_valid;
-    if links[w].next_valid then
-      links[links[w].prev].next := links[w].next;
-      links[links[w].next].prev := links[w].prev;
-    else
-      undefine links[links[w].prev].next;
-    end;
-  end;
-  undefine links[w];
-  undefine member[w].list;
-  member[w].on := false;
+  return table[l];
 end;
 
 function on_list(w: word_id; l: list_id): boolean;
-var n: word_id; found: boolean; steps: 0..WORDS;
+var h: head_t; n: word_id; found: boolean; steps: 0..WORDS;
 begin
-  if !nonempty[l] then return false; end;
-  n := head[l];
+  h := effective_head(l);
+  if !h.valid then return false; end;
+  n := h.word;
   found := false;
   steps := 0;
   while steps < WORDS do
@@ -206,10 +292,11 @@ begin
 end;
 
 function list_length(l: list_id): 0..WORDS+1;
-var n: word_id; count: 0..WORDS+1;
+var h: head_t; n: word_id; count: 0..WORDS+1;
 begin
-  if !nonempty[l] then return 0; end;
-  n := head[l];
+  h := effective_head(l);
+  if !h.valid then return 0; end;
+  n := h.word;
   count := 1;
   while links[n].next_valid & count <= WORDS do
     n := links[n].next;
@@ -218,10 +305,107 @@ begin
   return count;
 end;
 
+function on_any_list(w: word_id): boolean;
+begin
+  return exists l: list_id do on_list(w, l) end;
+end;
+
+function popped(w: word_id): boolean;
+begin
+  return exists i: 0..POP_MAX-1 do i < pop_count & pop_fifo[i].word = w end;
+end;
+
+function session_queued(): boolean;
+var found: boolean;
+begin
+  found := false;
+  for i: 0..OPS-1 do
+    if i < op_count then
+      if ops[i].word = SESSION_WORD & !ops[i].dead
+         & ops[i].target = session_list(sess_drain_epoch) then
+        found := true;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+-- A session pop carries its epoch, so its decision does not need the drain.
+function session_popped(w: word_id; e: epoch_t): boolean;
+begin
+  return exists i: 0..POP_MAX-1 do
+    i < pop_count & pop_fifo[i].word = w & pop_fifo[i].session & pop_fifo[i].epoch = e
+  end;
+end;
+
+function old_place_in_flight(): boolean;
+begin
+  return (exists i: 0..1 do crossbar[i].valid & crossbar[i].op != FILL & crossbar[i].old end)
+    | (exists i: 0..EVENT_CREDITS-1 do fifo[i].valid & fifo[i].op != FILL & fifo[i].old end)
+    | (port = S_EVENT & port_event.op != FILL & port_event.old);
+end;
+
+function replace_queued(): boolean;
+begin
+  return exists i: 0..OPS-1 do i < op_count & !ops[i].credit end;
+end;
+
+function credits_held(): 0..12;
+var n: 0..12;
+begin
+  n := credit_owed;
+  if link_credit then n := n + 1; end;
+  if xbar_credit then n := n + 1; end;
+  for i: 0..1 do
+    if crossbar[i].valid & crossbar[i].op != FILL then n := n + 1; end;
+  end;
+  for i: 0..EVENT_CREDITS-1 do
+    if fifo[i].valid & fifo[i].op != FILL then n := n + 1; end;
+  end;
+  if port = S_EVENT & port_event.op != FILL then n := n + 1; end;
+  for i: 0..OPS-1 do
+    if i < op_count then
+      if ops[i].credit then n := n + 1; end;
+    end;
+  end;
+  if placing(phase) then
+    if op_credit then n := n + 1; end;
+  end;
+  return n;
+end;
+
+procedure push_op(w: word_id; linked: boolean; credit: boolean);
+begin
+  if op_count = OPS then error "link queue overflow"; end;
+  ops[op_count].word := w;
+  ops[op_count].linked := linked;
+  ops[op_count].credit := credit;
+  ops[op_count].dead := false;
+  if w = SESSION_WORD then
+    ops[op_count].target := session_list(words[w].epoch);
+    ops[op_count].picked := true;
+  else
+    undefine ops[op_count].target;
+    ops[op_count].picked := false;
+  end;
+  op_count := op_count + 1;
+end;
+
+procedure drop_op();
+begin
+  for i: 0..OPS-2 do
+    ops[i] := ops[i+1];
+  end;
+  undefine ops[OPS-1];
+  op_count := op_count - 1;
+end;
+
 -- START
 
+ruleset m: mode_t do
 startstate
 begin
+  mode := m;
   for i: 0..1 do
     undefine crossbar[i];
     crossbar[i].valid := false;
@@ -232,40 +416,167 @@ begin
   end;
   undefine confirm;
   confirm.valid := false;
-  port := IDLE;
-  port_stage := 0;
+  port := S_IDLE;
   undefine port_event;
-  undefine port_word;
   list_credit := LIST_CREDITS;
-  undefine listops;
-  listop_count := 0;
-  undefine links;
-  undefine head;
-  for l: list_id do nonempty[l] := false; end;
-  draining := false;
+  credit_owed := 0;
+  link_credit := false;
+  xbar_credit := false;
+
+  undefine ops;
+  op_count := 0;
+  op_shift := false;
+  undefine pop_fifo;
+  pop_count := 0;
+  pops_open := 0;
+
+  phase := L_IDLE;
+  undefine op_word;
+  undefine op_credit;
+  undefine op_target;
+  undefine node_link;
+  undefine head_reg;
+  undefine cached;
+  for i: 0..1 do
+    undefine cache[i];
+    cache[i].valid := false;
+  end;
+  cache_next := 0;
+  undefine fill_entry;
+  insert_busy := false;
+  place_last := false;
+  due_nonempty := false;
+  sess_placing := false;
+
+  undefine pop_list;
+  undefine pop_reserve;
+  undefine pop_session;
+  undefine pop_due;
+  undefine pop_epoch;
+  rsv_req := false;
+  rsv_have := false;
+  rsv_wait := 0;
+  withdrawn := false;
+
+  drain_active := false;
+  drain_empty := false;
+  undefine drain_cascade;
   undefine drain_list;
-  undefine expire_drain;
+  sess_empty := false;
+
+  undefine request;
+  request.valid := false;
+  head_gnt := false;
+  undefine rdata;
+  for l: list_id do
+    undefine table[l];
+    table[l].valid := false;
+  end;
+  undefine links;
+  sess_drain_active := false;
+  sess_drain_epoch := 0;
+  cur_epoch := 0;
+  close_pending := false;
+  close_window := false;
+  close_wait := false;
+  early_written := false;
+  window_age := 0;
+
+  queue_full := false;
+  drain_request := 0;
+  early_waiting := false;
+
+  closes := CLOSES;
   for w: word_id do
+    budget[w] := m = ENGINE_RUN ? ENGINE_BUDGET : CLOSE_BUDGET;
     release_stage[w] := 0;
-    undefine release_op[w];
-    popped[w] := false;
     words[w].state := FREE;
     words[w].linked := false;
-    member[w].on := false;
-    undefine member[w].list;
+    words[w].due := false;
+    undefine words[w].epoch;
     lock[w] := false;
+  end;
+  due_passes := 0;
+  due_hold := 0;
+end;
+end;
+
+-- ENVIRONMENT
+
+rule "time queue fills or empties"
+  mode = ENGINE_RUN & (rsv_req | queue_full)
+==>
+begin
+  queue_full := !queue_full;
+end;
+
+ruleset w: word_id do
+  rule "time passes"
+    mode = ENGINE_RUN & w = TIME_WORD & words[w].state = ARMED & !words[w].due
+  ==>
+  begin
+    words[w].due := true;
+  end;
+end;
+
+-- A cascade of an empty list may also start while a due pop waits for its
+-- reservation, because the one time word cannot be on both lists.
+rule "walker starts a cascade"
+  mode = ENGINE_RUN & drain_request = 0 & !drain_active
+  & (table[SLOT_LIST].valid | (phase = L_POP_RESERVE & pop_due))
+==>
+begin
+  drain_request := 2;
+end;
+
+rule "market closes"
+  mode = CLOSE_RUN & !close_pending & closes > 0
+==>
+begin
+  close_pending := true;
+  closes := closes - 1;
+end;
+
+rule "early arms leave the lanes"
+  early_waiting
+==>
+begin
+  early_waiting := false;
+end;
+
+-- The window stays open for eight cycles after the last early arm or modify
+-- has left the lanes, which covers its grant and state write (c3 to c8) and
+-- at least four cycles more. The model closes it at any time from the cycle
+-- after that write.
+rule "close window ends"
+  close_window & !close_wait & !early_waiting & !old_place_in_flight() & !early_written
+  & window_age = WINDOW_MIN
+==>
+begin
+  close_window := false;
+  window_age := 0;
+end;
+
+ruleset l: list_id do
+  rule "target of the head placement"
+    op_count > 0 & !ops[0].picked & l < SESSION0 & (mode = ENGINE_RUN | l = SLOT_LIST)
+  ==>
+  begin
+    ops[0].target := l;
+    ops[0].picked := true;
   end;
 end;
 
 -- CYCLE
 
-ruleset g0: choice_t; g1: choice_t; cf: 0..WORDS; drain: 0..LISTS;
-        target: list_id; due: boolean; link_pops: boolean do
+ruleset g0: choice_t; g1: choice_t; cf: 0..WORDS do
 rule "cycle"
   -- grants obey the lock, credits and lane order
   (g1 = 0 | (g0 != 0 & choice_word(g0) != choice_word(g1)))
-  & (g0 = 0 | !lock[choice_word(g0)])
-  & (g1 = 0 | !lock[choice_word(g1)])
+  & (g0 = 0 | choice_word(g0) = TIME_WORD | choice_op(g0) != FILL)
+  & (g1 = 0 | choice_word(g1) = TIME_WORD | choice_op(g1) != FILL)
+  & (g0 = 0 | (!lock[choice_word(g0)] & budget[choice_word(g0)] > 0))
+  & (g1 = 0 | (!lock[choice_word(g1)] & budget[choice_word(g1)] > 0))
   & events_held() + (g0 != 0 ? 1 : 0) + (g1 != 0 ? 1 : 0) <= EVENT_CREDITS
   & list_credit >= (g0 != 0 & choice_op(g0) != FILL ? 1 : 0)
                    + (g1 != 0 & choice_op(g1) != FILL ? 1 : 0)
@@ -273,175 +584,514 @@ rule "cycle"
   & (cf = 0 | (!confirm.valid & !lock[cf-1] & words[cf-1].state = EXPIRING
                & (g0 = 0 | choice_word(g0) != cf-1)
                & (g1 = 0 | choice_word(g1) != cf-1)))
-  & (drain = 0 | (!draining & nonempty[drain-1]))
-  & (link_pops -> (draining & nonempty[drain_list]))
+  -- the head placement's target is known before it can start
+  & (op_count = 0 | ops[0].picked)
 ==>
 var
-  start: boolean;
-  granting: boolean;
-  op: listop_t;
   w: word_id;
-  n: 0..EVENT_CREDITS;
+  e: epoch_t;
+  granting: boolean;
+  ev_waiting: boolean;
+  ev_arriving: boolean;
   release_now: array[word_id] of boolean;
+
+  -- head table
+  head_idle: boolean;
+  grant_now: boolean;
+  head_in: head_t;
+  is_head: boolean;
+  same_list: boolean;
+  link_read: link_t;
+
+  -- starts
+  op_ending: boolean;
+  link_free: boolean;
+  idle_like: boolean;
+  entry_pending: boolean;
+  op_skip: boolean;
+  head_ready: boolean;
+  pop_room: boolean;
+  due_wanted: boolean;
+  due_claim: boolean;
+  start_place: boolean;
+  start_drain: boolean;
+  start_due: boolean;
+  start_session: boolean;
+  start_pop: boolean;
+  pop_ready: boolean;
+  pop_push: boolean;
+  pop_withdraw: boolean;
+  pop_abandon: boolean;
+  place_target: list_id;
+
+  -- sequencer
+  seq_load: boolean;
+  seq_write: boolean;
+  seq_last: boolean;
+  load_list: list_id;
+  load_data: head_t;
+  insert_read: boolean;
+  op_finish: boolean;
+  want_read: boolean;
+  hit: boolean;
+  hit_entry: 0..1;
+  head_load: boolean;
+  load_write: boolean;
+  load_last: boolean;
+  load_entry: 0..1;
+  fill: boolean;
+  next_phase: phase_t;
+  place_open: boolean;
+  last_open: boolean;
+  sess_queued: boolean;
+  write_held: boolean;
+  op_release: boolean;
+  credits_new: 0..4;
+
+  -- state pipeline
+  pop_take: boolean;
+  pop_keep: boolean;
+  refused: boolean;
+  pushes: 0..3;
+  push_word: array[0..2] of word_id;
+  push_linked: array[0..2] of boolean;
+  push_credit: array[0..2] of boolean;
+  front: pop_t;
+  drain_end: boolean;
+  close_apply: boolean;
+  port_was_event_old: boolean;
+  port_idle: boolean;
+  table_head: head_t;
+  hit_head: head_t;
+  n: 0..EVENT_CREDITS;
 begin
   granting := g0 != 0 | g1 != 0;
+  ev_waiting := fifo[0].valid;
+  ev_arriving := crossbar[0].valid | crossbar[1].valid;
+  pushes := 0;
+  refused := false;
+  pop_take := false;
+  pop_keep := false;
+  port_idle := port = S_IDLE;
+  port_was_event_old := port = S_EVENT & port_event.old;
+  close_apply := close_pending & !sess_drain_active;
+  drain_end := !table[session_list(sess_drain_epoch)].valid
+               & (!CLOSE_WINDOW | !close_window) & !sess_placing;
 
-  -- RELEASE SENT AND LIST OPERATION QUEUED (c7)
+  -- HEAD TABLE PORT
+  head_idle := !request.valid | head_gnt;
+  grant_now := request.valid & !head_gnt;
+  undefine head_in;
+  if phase = L_UNLINK_HEAD_DATA | phase = L_UNLINK_DECIDE
+     | phase = L_INSERT_HEAD_DATA | phase = L_POP_HEAD_DATA then
+    if cached then head_in := head_reg; else head_in := rdata; end;
+  end;
+
+  -- LIST ENGINE, END OF THE PRESENT OPERATION
+  op_ending := false;
+  link_free := true;
+  pop_ready := false;
+  if phase = L_POP_LINK_DATA | phase = L_POP_RESERVE then
+    pop_ready := !pop_reserve | rsv_have;
+  end;
+  switch phase
+  case L_INSERT_HEAD_DATA:
+    op_ending := !head_in.valid;
+    link_free := false;
+  case L_INSERT_WRITE:
+    op_ending := !head_reg.valid;
+    link_free := false;
+  case L_INSERT_OLD_WRITE:
+    op_ending := true;
+    link_free := false;
+  case L_POP_LINK_DATA, L_POP_RESERVE:
+    op_ending := pop_ready & head_idle;
+  else
+  end;
+  pop_push := (phase = L_POP_LINK_DATA | phase = L_POP_RESERVE) & pop_ready & head_idle;
+
+  entry_pending := false;
+  if op_count > 0 then
+    if pop_push & head_reg.word = ops[0].word then entry_pending := true; end;
+    if popped(ops[0].word) then entry_pending := true; end;
+  end;
+
+  idle_like := phase = L_IDLE | op_ending;
+  op_skip := phase = L_IDLE & !op_shift & op_count > 0 & (ops[0].dead | entry_pending);
+  head_ready := head_idle & !pop_push
+                & (!NO_START_ON_HEAD_DATA | phase != L_INSERT_HEAD_DATA);
+  pop_room := pops_open + (pop_push ? 1 : 0) < POP_MAX;
+
+  -- STARTS
+  due_wanted := due_nonempty & !drain_active;
+  due_claim := DUE_CLAIM & due_wanted & place_last & pop_room;
+  start_place := idle_like & !op_shift & op_count > 0 & !ops[0].dead & !entry_pending
+                 & (ops[0].linked ? link_free : head_ready) & !due_claim;
+  start_drain := idle_like & !op_shift & op_count = 0 & drain_active & !drain_empty
+                 & head_ready & pop_room;
+  start_due := idle_like & !op_shift & (op_count = 0 | (DUE_CLAIM & place_last)) & due_wanted
+               & head_ready & pop_room & !start_place;
+  start_session := idle_like & !op_shift & op_count = 0 & !drain_active & !due_wanted
+                   & sess_drain_active & !sess_empty & pops_open = 0 & !pop_push & head_ready;
+  start_pop := start_drain | start_session | start_due;
+  if start_place then place_target := ops[0].target; else undefine place_target; end;
+
+  -- RESERVATION TIME-OUT
+  pop_withdraw := phase = L_POP_RESERVE & rsv_wait = RSV_TIMEOUT & !pop_ready
+                  & (op_count > 0 | (DUE_DROP_FOR_DRAIN & pop_due & drain_active));
+  pop_abandon := phase = L_POP_RESERVE & withdrawn & !pop_ready;
+
+  -- SEQUENCER
+  seq_load := false;
+  seq_write := false;
+  seq_last := false;
+  insert_read := false;
+  op_finish := false;
+  undefine load_list;
+  undefine load_data;
+  if phase = L_UNLINK_HEAD_WRITE | phase = L_UNLINK_NEXT_WRITE | phase = L_UNLINK_HEAD_DATA
+     | phase = L_UNLINK_DECIDE | phase = L_INSERT_HEAD_DATA then
+    load_list := op_target;
+    load_data.valid := true;
+    load_data.word := op_word;
+  end;
+  is_head := false;
+  same_list := false;
+  undefine link_read;
+  switch phase
+  case L_CHECK:
+    link_read := node_link;
+    same_list := node_link.list = op_target;
+    if same_list then
+      op_finish := true;
+    else
+      seq_load := head_idle;
+      load_list := node_link.list;
+    end;
+  case L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE:
+    is_head := head_in.valid & head_in.word = op_word;
+    if is_head then
+      seq_load := true;
+      seq_write := true;
+      load_list := node_link.list;
+      load_data.valid := node_link.next_valid;
+      if node_link.next_valid then load_data.word := node_link.next; else undefine load_data.word; end;
+    elsif !node_link.next_valid then
+      seq_load := true;
+      insert_read := true;
+    end;
+  case L_UNLINK_HEAD_WRITE:
+    seq_load := head_gnt;
+    insert_read := true;
+  case L_UNLINK_NEXT_WRITE:
+    seq_load := true;
+    insert_read := true;
+  case L_INSERT_HEAD_DATA:
+    seq_load := true;
+    seq_write := true;
+    seq_last := true;
+    op_finish := !head_in.valid;
+  case L_INSERT_WRITE:
+    op_finish := !head_reg.valid;
+  case L_INSERT_OLD_WRITE:
+    op_finish := true;
+  case L_POP_LINK_DATA, L_POP_RESERVE:
+    if pop_ready & head_idle then
+      seq_load := true;
+      seq_write := true;
+      load_list := pop_list;
+      link_read := links[head_reg.word];
+      load_data.valid := link_read.next_valid;
+      if link_read.next_valid then load_data.word := link_read.next; else undefine load_data.word; end;
+    end;
+  else
+  end;
+  if start_place & !ops[0].linked then
+    seq_load := true;
+    seq_write := false;
+    load_list := place_target;
+    load_data.valid := true;
+    load_data.word := ops[0].word;
+    insert_read := true;
+  elsif start_drain then
+    seq_load := true;
+    seq_write := false;
+    load_list := drain_list;
+    undefine load_data;
+  elsif start_session then
+    seq_load := true;
+    seq_write := false;
+    load_list := session_list(sess_drain_epoch);
+    undefine load_data;
+  elsif start_due then
+    seq_load := true;
+    seq_write := false;
+    load_list := DUE_LIST;
+    undefine load_data;
+  end;
+
+  -- A read that hits is not sent, and an insertion sends its head write in
+  -- its place.
+  want_read := seq_load & !seq_write;
+  hit := false;
+  hit_entry := 0;
+  if want_read then
+    for i: 0..1 do
+      if cache[i].valid & cache[i].list = load_list then
+        hit := true;
+        hit_entry := i;
+      end;
+    end;
+  end;
+  if hit then
+    head_load := insert_read;
+  else
+    head_load := seq_load;
+  end;
+  load_write := hit | seq_write;
+  load_last := hit | seq_last;
+  if hit then load_entry := hit_entry; else load_entry := cache_next; end;
+  if head_load & load_write then
+    for i: 0..1 do
+      if cache[i].valid & cache[i].list = load_list then load_entry := i; end;
+    end;
+  end;
+  fill := (phase = L_UNLINK_HEAD_DATA | phase = L_INSERT_HEAD_DATA
+           | phase = L_POP_HEAD_DATA) & !cached;
+
+  -- The cached copy must be the head that the table will give.
+  if hit then
+    hit_head := cache[hit_entry].head;
+    table_head := effective_head(load_list);
+    if cache[hit_entry].head.valid != table_head.valid
+       | (table_head.valid & cache[hit_entry].head.word != table_head.word) then
+      error "head cache hit with a stale head";
+    end;
+  end;
+  if head_load & request.valid & !head_gnt then
+    error "request register loaded over a request not yet granted";
+  end;
+
+  -- PHASE
+  next_phase := phase;
+  switch phase
+  case L_CHECK:
+    if same_list then next_phase := L_IDLE;
+    elsif head_idle then next_phase := L_UNLINK_HEAD_READ;
+    end;
+  case L_UNLINK_HEAD_READ:
+    if cached then next_phase := L_UNLINK_DECIDE;
+    elsif head_gnt then next_phase := L_UNLINK_HEAD_DATA;
+    end;
+  case L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE:
+    if is_head then next_phase := L_UNLINK_HEAD_WRITE;
+    elsif node_link.next_valid then next_phase := L_UNLINK_NEXT_READ;
+    elsif hit then next_phase := L_INSERT_WRITE;
+    else next_phase := L_INSERT_HEAD_READ;
+    end;
+  case L_UNLINK_HEAD_WRITE:
+    if head_gnt then
+      if hit then next_phase := L_INSERT_WRITE; else next_phase := L_INSERT_HEAD_READ; end;
+    end;
+  case L_UNLINK_NEXT_READ:
+    next_phase := L_UNLINK_NEXT_WRITE;
+  case L_UNLINK_NEXT_WRITE:
+    if hit then next_phase := L_INSERT_WRITE; else next_phase := L_INSERT_HEAD_READ; end;
+  case L_INSERT_HEAD_READ:
+    if head_gnt then next_phase := L_INSERT_HEAD_DATA; end;
+  case L_INSERT_HEAD_DATA:
+    if head_in.valid then next_phase := L_INSERT_OLD_READ; else next_phase := L_IDLE; end;
+  case L_INSERT_WRITE:
+    if head_reg.valid then next_phase := L_INSERT_OLD_READ; else next_phase := L_IDLE; end;
+  case L_INSERT_OLD_READ:
+    next_phase := L_INSERT_OLD_WRITE;
+  case L_INSERT_OLD_WRITE:
+    next_phase := L_IDLE;
+  case L_POP_HEAD_READ:
+    if head_gnt then next_phase := L_POP_HEAD_DATA; end;
+  case L_POP_HEAD_DATA:
+    if head_in.valid then next_phase := L_POP_LINK_DATA; else next_phase := L_IDLE; end;
+  case L_POP_LINK_DATA:
+    if pop_ready & head_idle then next_phase := L_IDLE; else next_phase := L_POP_RESERVE; end;
+  case L_POP_RESERVE:
+    if pop_abandon | (pop_ready & head_idle) then next_phase := L_IDLE; end;
+  else
+  end;
+  if start_place & ops[0].linked then
+    next_phase := L_CHECK;
+  elsif start_place then
+    if hit then next_phase := L_INSERT_WRITE; else next_phase := L_INSERT_HEAD_READ; end;
+  elsif start_pop then
+    if hit then next_phase := L_POP_HEAD_DATA; else next_phase := L_POP_HEAD_READ; end;
+  end;
+
+  -- INSERT BUSY AND SESSION PLACEMENTS
+  place_open := (phase = L_CHECK & !same_list)
+                | phase = L_UNLINK_HEAD_READ | phase = L_UNLINK_HEAD_DATA
+                | phase = L_UNLINK_DECIDE | phase = L_UNLINK_HEAD_WRITE
+                | phase = L_UNLINK_NEXT_READ | phase = L_UNLINK_NEXT_WRITE
+                | phase = L_INSERT_HEAD_READ;
+  last_open := (request.valid & request.last & !head_gnt) | (head_load & load_last);
+  write_held := DRAIN_END_HELD_WRITE & request.valid & request.write & request.data.valid
+                & request.list = session_list(sess_drain_epoch);
+  sess_queued := write_held | session_queued();
+  if insert_busy & !isundefined(op_target) then
+    if op_target >= SESSION0 then sess_queued := true; end;
+  end;
+  if !DRAIN_END_PLACING then sess_queued := write_held; end;
+  if DRAIN_END_POPS & pop_count > 0 then sess_queued := true; end;
+
+  -- LIST CREDITS
+  -- A placement counts its credit when it finishes, before its last head
+  -- write is granted.
+  op_release := (op_finish & !op_credit) | (op_skip & !ops[0].credit);
+  credits_new := credit_owed;
+  if op_finish & op_credit then credits_new := credits_new + 1; end;
+  if op_skip & ops[0].credit then credits_new := credits_new + 1; end;
+
+  -- LINK WORDS
+  switch phase
+  case L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE:
+    if !is_head then
+      links[node_link.prev].next_valid := node_link.next_valid;
+      if node_link.next_valid then
+        links[node_link.prev].next := node_link.next;
+      else
+        undefine links[node_link.prev].next;
+      end;
+    end;
+  case L_UNLINK_HEAD_WRITE:
+    if head_gnt & node_link.next_valid then undefine links[node_link.next].prev; end;
+  case L_UNLINK_NEXT_WRITE:
+    links[node_link.next].prev := node_link.prev;
+  case L_INSERT_HEAD_DATA:
+    undefine links[op_word];
+    links[op_word].list := op_target;
+    links[op_word].next_valid := head_in.valid;
+    if head_in.valid then links[op_word].next := head_in.word; end;
+  case L_INSERT_WRITE:
+    undefine links[op_word];
+    links[op_word].list := op_target;
+    links[op_word].next_valid := head_reg.valid;
+    if head_reg.valid then links[op_word].next := head_reg.word; end;
+  case L_INSERT_OLD_WRITE:
+    links[head_reg.word].prev := op_word;
+  else
+  end;
+
+  -- STATE PIPELINE
+  -- An event takes the port for two cycles, a confirm one and a pop three.
+  -- A pop that has read its word gives way when two events arrive.
   for v: word_id do
     release_now[v] := false;
     if release_stage[v] = 1 then
-      if !isundefined(release_op[v].word) then
-        push_listop(release_op[v].word, release_op[v].linked, true);
-        undefine release_op[v];
-      end;
       release_stage[v] := 2;
       release_now[v] := true;
     end;
   end;
 
-  -- STATE PORT
-  -- The port takes a new operation only in a cycle that it starts idle.
-  start := port = IDLE;
-  if port != IDLE then
-    port_stage := port_stage + 1;
-  end;
-
-  if port = EVENT & port_stage = 1 then
-    -- write at the end of the second cycle
+  switch port
+  case S_EVENT:
     w := port_event.word;
     if port_event.age > FILL_BOUND then
       error "event written after its bound";
     end;
-    switch port_event.op
-    case ARM:
-      if words[w].state = ARMED | words[w].state = EXPIRING then
-        list_credit := list_credit + 1;
+    if w = SESSION_WORD then
+      if CLOSE_WINDOW then
+        e := (close_window & port_event.early) ? 1 - cur_epoch : cur_epoch;
       else
-        release_op[w].word := w;
-        release_op[w].linked := words[w].linked;
-        release_op[w].credit := true;
-        release_op[w].stale := false;
-        words[w].state := ARMED;
-        words[w].linked := true;
+        e := cur_epoch;
       end;
-    case MODIFY:
-      if words[w].state = ARMED | words[w].state = EXPIRING then
-        release_op[w].word := w;
-        release_op[w].linked := words[w].linked;
-        release_op[w].credit := true;
-        release_op[w].stale := false;
+    end;
+    switch port_event.op
+    case ARM, MODIFY:
+      if (port_event.op = ARM) = (words[w].state = ARMED | words[w].state = EXPIRING) then
+        refused := true;
+      else
+        if w = SESSION_WORD then
+          if e != (port_event.old ? 1 - cur_epoch : cur_epoch) then
+            error "arm or modify written with the epoch of another session";
+          end;
+          words[w].epoch := e;
+        end;
+        push_word[pushes] := w;
+        push_linked[pushes] := words[w].linked;
+        push_credit[pushes] := true;
+        pushes := pushes + 1;
         words[w].state := ARMED;
         words[w].linked := true;
-      else
-        list_credit := list_credit + 1;
+        words[w].due := false;
       end;
     case FILL:
       if words[w].state = ARMED | words[w].state = EXPIRING then
         words[w].state := CLOSED;
+        words[w].due := false;
       end;
     end;
     release_stage[w] := 1;
-    port := IDLE;
+    port := S_IDLE;
     undefine port_event;
-    port_stage := 0;
-  elsif port = POP & port_stage = 2 then
-    w := port_word;
+  case S_POP_READ:
+    if POP_GIVES_WAY & crossbar[0].valid & crossbar[1].valid then
+      port := S_IDLE;
+    else
+      port := S_POP_DECIDE;
+    end;
+  case S_POP_DECIDE:
+    front := pop_fifo[0];
+    w := front.word;
+    pop_take := true;
     if POP_CANCELS_PLACE then
-      for i: 0..LIST_SLOTS-1 do
-        if i < listop_count then
-          if listops[i].word = w then listops[i].stale := true; end;
+      for i: 0..OPS-1 do
+        if i < op_count then
+          if ops[i].word = w & ops[i].credit then ops[i].dead := true; end;
         end;
       end;
     end;
-    if words[w].state = ARMED & due & expire_drain then
+    if words[w].state = ARMED & front.reserved
+       & (front.session ? (w = SESSION_WORD & words[w].epoch = front.epoch)
+                        : (w = TIME_WORD & words[w].due)) then
       words[w].state := EXPIRING;
       words[w].linked := false;
+      words[w].due := false;
     elsif words[w].state = ARMED then
-      push_listop(w, false, false);
+      pop_keep := true;
+      push_word[pushes] := w;
+      push_linked[pushes] := false;
+      push_credit[pushes] := false;
+      pushes := pushes + 1;
     else
       words[w].linked := false;
     end;
-    popped[w] := false;
-    port := IDLE;
-    undefine port_word;
-    port_stage := 0;
+    port := S_IDLE;
+  else
   end;
 
-  -- LINK ENGINE
-  if link_pops then
-    w := head[drain_list];
-    if links[w].next_valid then
-      head[drain_list] := links[w].next;
-    else
-      nonempty[drain_list] := false;
-      undefine head[drain_list];
-    end;
-    undefine member[w].list;
-    member[w].on := false;
-    popped[w] := true;
-  elsif listop_count > 0 then
-    op := listops[0];
-    pop_listop();
-    w := op.word;
-    if op.stale | popped[w] then
-      -- left alone: the pop's state operation places the node
-    elsif !op.linked then
-      insert(w, target);
-    elsif links[w].list != target then
-      unlink(w);
-      insert(w, target);
-    end;
-    if op.credit then list_credit := list_credit + 1; end;
-  end;
-
-  -- WALKER
-  if drain != 0 then
-    draining := true;
-    drain_list := drain - 1;
-    expire_drain := drain = 1;
-  elsif draining & !nonempty[drain_list] & !link_pops
-        & (forall v: word_id do !popped[v] end) then
-    draining := false;
-    undefine drain_list;
-    undefine expire_drain;
-  end;
-
-  -- START OF THE NEXT STATE OPERATION
-  -- Events go first. A pop or confirm waits while an event is in the FIFO or
-  -- the crossbar register.
-  if start & fifo[0].valid then
-    port := EVENT;
+  -- Events go first. A pop or confirm starts only while no event waits in
+  -- the FIFO or the crossbar register.
+  if port_idle & ev_waiting then
+    port := S_EVENT;
     port_event := fifo[0];
     for i: 0..EVENT_CREDITS-2 do
       fifo[i] := fifo[i+1];
     end;
     undefine fifo[EVENT_CREDITS-1];
     fifo[EVENT_CREDITS-1].valid := false;
-    port_stage := 0;
-  elsif start & !crossbar[0].valid & !crossbar[1].valid
-        & !(GRANT_BLOCKS_START & granting) then
-    if confirm.valid then
-      -- one cycle, written as it starts
-      w := confirm.word;
-      if words[w].state != EXPIRING then error "confirm for a word that is not expiring"; end;
-      words[w].state := FREE;
-      words[w].linked := false;
-      release_stage[w] := 1;
-      undefine confirm;
-      confirm.valid := false;
-    else
-      for v: word_id do
-        if port = IDLE & popped[v] then
-          port := POP;
-          port_word := v;
-          port_stage := 0;
-        end;
-      end;
-    end;
+  elsif port_idle & !ev_arriving & confirm.valid then
+    w := confirm.word;
+    if words[w].state != EXPIRING then error "confirm for a word that is not expiring"; end;
+    words[w].state := FREE;
+    words[w].linked := false;
+    undefine words[w].epoch;
+    release_stage[w] := 1;
+    undefine confirm;
+    confirm.valid := false;
+  elsif port_idle & !ev_arriving & pop_count > 0 & !replace_queued() then
+    port := S_POP_READ;
   end;
+  if refused then credits_new := credits_new + 1; end;
 
-  -- Ages count cycles since the grant for the fill bound.
-  if port = EVENT then
+  if port = S_EVENT then
     if port_event.age <= FILL_BOUND then port_event.age := port_event.age + 1; end;
   end;
   for i: 0..EVENT_CREDITS-1 do
@@ -451,18 +1101,264 @@ begin
   end;
 
   -- CROSSBAR TO FIFO
+  -- The bank marks an event early when no close window is open, or when its
+  -- stamp is older than the close stamp.
   for i: 0..1 do
     if crossbar[i].valid then
       n := fifo_count();
       fifo[n] := crossbar[i];
       fifo[n].age := crossbar[i].age + 1;
+      fifo[n].early := !close_window | crossbar[i].old;
       undefine crossbar[i];
       crossbar[i].valid := false;
     end;
   end;
 
+  -- GHOST CHECKS
+  -- A due pop that is wanted waits for at most one placement, and a walker
+  -- drain waits behind a due pop's reservation for at most its time-out.
+  if !due_wanted | !pop_room | start_due then
+    due_passes := 0;
+  elsif start_place then
+    if due_passes = 1 then error "due pop passed over by a second placement"; end;
+    due_passes := due_passes + 1;
+  end;
+  if drain_active & phase = L_POP_RESERVE & pop_due then
+    if due_hold = RSV_TIMEOUT + 2 then error "walker drain held by a due pop"; end;
+    due_hold := due_hold + 1;
+  else
+    due_hold := 0;
+  end;
+
+  -- LINK QUEUE
+  if op_skip | start_place then
+    op_shift := true;
+  else
+    op_shift := false;
+  end;
+  if start_place then
+    op_word := ops[0].word;
+    op_credit := ops[0].credit;
+    op_target := place_target;
+    node_link := links[ops[0].word];
+    if ops[0].linked & isundefined(node_link.list) then
+      error "list check of a node that is on no list";
+    end;
+  end;
+  if op_skip | start_place then drop_op(); end;
+  for i: 0..2 do
+    if i < pushes then push_op(push_word[i], push_linked[i], push_credit[i]); end;
+  end;
+
+  -- POP FIFO AND OPEN POPS
+  if pop_take then
+    for i: 0..POP_MAX-2 do
+      pop_fifo[i] := pop_fifo[i+1];
+    end;
+    undefine pop_fifo[POP_MAX-1];
+    pop_count := pop_count - 1;
+  end;
+  if pop_push then
+    if link_read.next_valid then undefine links[link_read.next].prev; end;
+    undefine links[head_reg.word];
+    pop_fifo[pop_count].word := head_reg.word;
+    pop_fifo[pop_count].reserved := pop_reserve;
+    pop_fifo[pop_count].session := pop_session;
+    if pop_session then
+      pop_fifo[pop_count].epoch := pop_epoch;
+    else
+      undefine pop_fifo[pop_count].epoch;
+    end;
+    pop_count := pop_count + 1;
+  end;
+  pops_open := pops_open + (pop_push ? 1 : 0) - ((pop_take & !pop_keep) ? 1 : 0)
+               - (op_release ? 1 : 0);
+
+  -- RESERVATION
+  if start_pop then
+    pop_reserve := !start_drain | !drain_cascade;
+    pop_session := start_session;
+    pop_due := start_due;
+    if start_drain then pop_list := drain_list;
+    elsif start_session then pop_list := session_list(sess_drain_epoch);
+    else pop_list := DUE_LIST;
+    end;
+    if start_session then pop_epoch := sess_drain_epoch; else undefine pop_epoch; end;
+  end;
+  if rsv_req & !queue_full then
+    rsv_have := true;
+  elsif pop_push then
+    rsv_have := false;
+  end;
+  if start_pop & hit & hit_head.valid & (!start_drain | !drain_cascade) then
+    rsv_req := true;
+  elsif phase = L_POP_HEAD_DATA & !cached & rdata.valid & pop_reserve then
+    rsv_req := true;
+  elsif pop_withdraw then
+    rsv_req := false;
+  elsif !queue_full then
+    rsv_req := false;
+  end;
+  if phase != L_POP_RESERVE then
+    rsv_wait := 0;
+  elsif rsv_wait < RSV_TIMEOUT then
+    rsv_wait := rsv_wait + 1;
+  end;
+  withdrawn := pop_withdraw;
+  if !rsv_req then queue_full := false; end;
+
+  -- DRAINS
+  if drain_request != 0 then
+    drain_active := true;
+    drain_empty := false;
+    drain_cascade := drain_request = 2;
+    drain_list := SLOT_LIST;
+    drain_request := 0;
+  elsif phase = L_POP_HEAD_DATA & !head_in.valid & !pop_session & !pop_due then
+    drain_empty := true;
+  elsif drain_active & drain_empty & pops_open = 0 & !request.valid then
+    drain_active := false;
+    drain_empty := false;
+    undefine drain_cascade;
+    undefine drain_list;
+  end;
+  if !sess_drain_active
+     | (request.valid & head_gnt & request.write & request.data.valid
+        & request.list >= SESSION0) then
+    sess_empty := false;
+  elsif phase = L_POP_HEAD_DATA & !head_in.valid & pop_session then
+    sess_empty := true;
+  end;
+
+  -- HEAD CACHE
+  if head_load then
+    cache[load_entry].valid := true;
+    cache[load_entry].list := load_list;
+    cache_next := 1 - load_entry;
+    if !load_write then fill_entry := load_entry; end;
+  elsif hit then
+    cache_next := 1 - hit_entry;
+  end;
+  if fill then
+    cache[fill_entry].head := rdata;
+    undefine fill_entry;
+  end;
+  if head_load & load_write & CACHE_WRITE_AT_LOAD then
+    cache[load_entry].head := load_data;
+  end;
+  if head_gnt & request.write & !CACHE_WRITE_AT_LOAD then
+    for i: 0..1 do
+      if cache[i].valid & cache[i].list = request.list then
+        cache[i].head := request.data;
+      end;
+    end;
+  end;
+  if hit then
+    head_reg := hit_head;
+  elsif fill then
+    head_reg := rdata;
+  end;
+  if want_read then cached := hit; end;
+
+  -- DUE LIST COPY AND PLACE_LAST
+  if head_load & load_write & load_list = DUE_LIST then
+    due_nonempty := load_data.valid;
+  end;
+  if start_place then place_last := true;
+  elsif start_pop then place_last := false;
+  end;
+
+  -- HEAD TABLE
+  -- A granted write reaches the table in the cycle in which the bank sees
+  -- the grant, and a read samples the table in its grant cycle.
+  if grant_now & !request.write then
+    rdata := table[request.list];
+  end;
+  if head_gnt & request.valid then
+    if request.write then table[request.list] := request.data; end;
+    request.valid := false;
+  end;
+  if (phase = L_UNLINK_HEAD_DATA | phase = L_INSERT_HEAD_DATA | phase = L_POP_HEAD_DATA)
+     & !(grant_now & !request.write) then
+    undefine rdata;
+  end;
+  head_gnt := grant_now;
+  if head_load then
+    request.valid := true;
+    request.write := load_write;
+    request.list := load_list;
+    if load_write then request.data := load_data; else undefine request.data; end;
+    request.last := load_last;
+  elsif !request.valid then
+    undefine request;
+    request.valid := false;
+  end;
+  insert_busy := start_place | place_open | last_open;
+  sess_placing := sess_queued;
+  if (next_phase = L_IDLE | start_pop) & !start_place then
+    undefine op_word;
+    undefine op_credit;
+    undefine node_link;
+    if !insert_busy then undefine op_target; end;
+  end;
+  if next_phase = L_IDLE & !start_pop then
+    undefine head_reg;
+    undefine cached;
+  end;
+  if pop_push | pop_abandon | (phase = L_POP_HEAD_DATA & !head_in.valid) then
+    undefine pop_list;
+    undefine pop_reserve;
+    undefine pop_session;
+    undefine pop_due;
+    undefine pop_epoch;
+  end;
+  phase := next_phase;
+  if !placing(phase) & !insert_busy then undefine op_target; end;
+
+  -- LIST CREDIT RETURN
+  -- One credit a cycle leaves the bank, and the crossbar register carries it
+  -- to the lock table a cycle later.
+  if xbar_credit then list_credit := list_credit + 1; end;
+  xbar_credit := link_credit;
+  link_credit := credits_new > 0;
+  credit_owed := credits_new - (credits_new > 0 ? 1 : 0);
+
+  -- SESSION CLOSE
+  if close_apply then
+    sess_drain_active := true;
+    sess_drain_epoch := cur_epoch;
+    cur_epoch := 1 - cur_epoch;
+    close_pending := false;
+    early_waiting := true;
+    close_window := true;
+    window_age := 0;
+    for i: 0..1 do
+      if crossbar[i].valid then crossbar[i].old := true; end;
+    end;
+    for i: 0..EVENT_CREDITS-1 do
+      if fifo[i].valid then
+        fifo[i].old := true;
+        if EARLY_AT_CLOSE then fifo[i].early := true; end;
+      end;
+    end;
+    if port = S_EVENT then
+      port_event.old := true;
+      if EARLY_AT_CLOSE then port_event.early := true; end;
+    end;
+  end;
+  if !close_apply & sess_drain_active & drain_end then
+    if (words[SESSION_WORD].state = ARMED & words[SESSION_WORD].epoch = sess_drain_epoch
+        & !session_popped(SESSION_WORD, sess_drain_epoch))
+       | old_place_in_flight() then
+      error "session drain ended with an order of its epoch armed";
+    end;
+    sess_drain_active := false;
+  end;
+  close_wait := early_waiting;
+  if close_window & !close_apply & window_age < WINDOW_MIN then window_age := window_age + 1; end;
+  early_written := port_was_event_old;
+
   -- LOCK RELEASES
-  -- The entry is registered free at the end of c8 and can be granted in c9.
   for v: word_id do
     if release_stage[v] = 2 & !release_now[v] then
       lock[v] := false;
@@ -476,7 +1372,10 @@ begin
     crossbar[0].word := choice_word(g0);
     crossbar[0].op := choice_op(g0);
     crossbar[0].age := 0;
+    crossbar[0].old := (early_waiting | close_apply) & choice_op(g0) != FILL;
+    undefine crossbar[0].early;
     lock[choice_word(g0)] := true;
+    budget[choice_word(g0)] := budget[choice_word(g0)] - 1;
     if choice_op(g0) != FILL then list_credit := list_credit - 1; end;
   end;
   if g1 != 0 then
@@ -484,7 +1383,10 @@ begin
     crossbar[1].word := choice_word(g1);
     crossbar[1].op := choice_op(g1);
     crossbar[1].age := 0;
+    crossbar[1].old := (early_waiting | close_apply) & choice_op(g1) != FILL;
+    undefine crossbar[1].early;
     lock[choice_word(g1)] := true;
+    budget[choice_word(g1)] := budget[choice_word(g1)] - 1;
     if choice_op(g1) != FILL then list_credit := list_credit - 1; end;
   end;
   if cf != 0 then
@@ -497,38 +1399,35 @@ end;
 
 -- PROPERTIES
 
-invariant "head table agrees with the nodes"
-  forall l: list_id do
-    nonempty[l] -> (member[head[l]].on & member[head[l]].list = l)
-  end;
+invariant "list credits"
+  list_credit + credits_held() = LIST_CREDITS;
 
-invariant "every linked node is on exactly one list"
-  forall w: word_id do
+invariant "lists are consistent when the engine rests"
+  (phase = L_IDLE & !request.valid) ->
     forall l: list_id do
-      on_list(w, l) = (member[w].on & member[w].list = l)
-    end
-  end;
-
-invariant "lists are consistent both ways"
-  forall l: list_id do
-    list_length(l) <= WORDS
-    & (nonempty[l] -> forall w: word_id do
-         (on_list(w, l) & links[w].next_valid) ->
-           (links[links[w].next].prev = w & links[w].list = l)
-       end)
-  end;
+      list_length(l) <= WORDS
+      & forall w: word_id do
+          on_list(w, l) ->
+            (links[w].list = l
+             & (links[w].next_valid -> links[links[w].next].prev = w)
+             & forall m: list_id do m = l | !on_list(w, m) end)
+        end
+    end;
 
 invariant "armed words are on a list or on their way"
-  forall w: word_id do
-    words[w].state = ARMED ->
-      (member[w].on | popped[w] | (port = POP & port_word = w)
-       | !isundefined(release_op[w].word)
-       | exists i: 0..LIST_SLOTS-1 do
-           i < listop_count & listops[i].word = w & !listops[i].stale
-         end)
-  end;
+  (phase = L_IDLE & !request.valid) ->
+    forall w: word_id do
+      words[w].state = ARMED ->
+        (on_any_list(w) | popped(w)
+         | exists i: 0..OPS-1 do i < op_count & ops[i].word = w & !ops[i].dead end)
+    end;
 
 invariant "expiring words are off the lists"
-  forall w: word_id do
-    words[w].state = EXPIRING -> (!member[w].on & !popped[w])
-  end;
+  (phase = L_IDLE & !request.valid) ->
+    forall w: word_id do
+      words[w].state = EXPIRING -> (!on_any_list(w) & !popped(w))
+    end;
+
+invariant "due list copy"
+  !(request.valid & request.write & request.list = DUE_LIST)
+  -> due_nonempty = table[DUE_LIST].valid;
