@@ -6,7 +6,8 @@ with rumur. Both are sized at the smallest configuration in which requests
 for one order collide: two orders in one bank, two event lock entries and one
 commit entry. ``make model`` builds and runs them (``model/model.mk``),
 compiles the generated C with ``cc -O2 -mcx16 -pthread``, runs each verifier
-with four threads under a 300 s limit, and fails on any error or timeout.
+with ``MODEL_THREADS`` threads (four by default) under a 300 s limit, and
+fails on any error or timeout.
 Logs are in ``build/model/``.
 
 Message model
@@ -22,6 +23,13 @@ receiver's credit return. The actors move in any order. A message that its
 receiver does not expect stops the run with an error (a confirm for a word
 that is not expiring, a kill of an entry that does not name the order, an
 unlink of a node on no list, a write to an entry not reserved).
+
+Revision 2 changes no rule that this model sees. Its walker may pop any node
+on a list and decides the pop as an expire pop when the order is due, which
+is what a due pop of revision 2 does, and its link engine only checks that a
+placement meets its node on the list that the ``linked`` bit names. The
+list credit's return cycle, the head cache and the session close are in the
+pipeline model, where their timing matters.
 
 Checked:
 
@@ -47,26 +55,71 @@ for livelocks.
 Pipeline model
 --------------
 
-``model/murphi/bank_pipeline.m`` steps one bank cycle by cycle with two
-words and two lists. Each cycle the environment may grant up to two events
-(one per lane, within the lock, the two event credits and the list credits),
-send a commit confirm for an expiring word, and start an expire drain on
-list 0 or a cascade drain on list 1. The bank has the crossbar register, the
-event FIFO, the confirm FIFO, the state port (event two cycles, confirm one,
-pop three), the release path (sent in c7, registered in c8, lookups from
-c9) and the link engine with real head table and link words. Events go ahead
-of pops and confirms as the plan states.
+``model/murphi/bank_pipeline.m`` steps one bank of revision 2 cycle by cycle
+with two words, word 0 a time order and word 1 a session order. Each cycle
+the environment may grant up to two events (one per lane, within the lock,
+the two event credits and the list credits) and send a commit confirm for an
+expiring word. The bank has the crossbar register, the event FIFO, the
+confirm path, the state port (event two cycles, confirm one, pop three, with
+the pop giving way to two arriving events), the release path (sent in c7,
+registered in c8, lookups from c9), the link queue of three entries, the pop
+FIFO and the count of open pops.
+
+The list engine follows the phases of the third engine. It has the head
+request register, the registered grant and the registered read data of the
+wheel, the two-entry head cache with its replacement pointer and fill entry,
+data used on arrival, and the posted last head write. A placement counts its
+list credit in its finishing cycle f, and the credit reaches the lock table
+through ``link_credit`` (f+1) and the crossbar register (f+2), so it can be
+granted from f+3. The bank has four lists: one wheel list, its due list and
+the two session lists. The due list's nonempty copy, the due pop's claim
+after a placement, the reservation time-out and the drop of a due pop while a
+walker drain waits are as in the specification. The session side has the
+close stamp rule (an early bit taken at the crossbar register), the close
+window, the draining epoch and the registered drain-end term with its
+placement and held-write parts.
+
+The run has two start states, which add their state spaces instead of
+multiplying them:
+
+- ``ENGINE_RUN``: three grants for each word, cascades of the wheel list, a
+  time queue that the environment may mark full in any cycle, and the due
+  list. A time order's target (the wheel list or the due list) is chosen when
+  its placement reaches the head of the link queue.
+- ``CLOSE_RUN``: two grants for each word, up to two market closes and time
+  orders on the wheel list only. After a close the environment decides when
+  the older arms and modifies have left the lanes (early arms are granted
+  until then), and the window ends at any time from three cycles after the
+  close and one cycle after the last early write.
 
 Checked:
 
-- the head table's nonempty bits and heads agree with the nodes;
-- every linked node is on exactly one list, and ``next`` and ``prev`` agree;
-- an armed word is on a list, popped, or has a placement on its way, and an
-  expiring word is on no list;
-- every event is written by c8 (4 cycles after the crossbar register).
+- the head cache: a lookup that hits returns exactly the head that the table
+  will give, counting a write held in the request register,
+- the request register is never loaded over a request that has not been
+  granted,
+- at every cycle in which the engine rests with no request held, every list
+  reached from the table is consistent both ways, every node is on at most
+  one list and names it, an armed word is on a list or on its way, and an
+  expiring word is off the lists,
+- list credits are conserved through the queue, the running placement, the
+  owed count, ``link_credit`` and the crossbar register,
+- the due list's nonempty copy equals the wheel's bit whenever no due write
+  is held,
+- a due pop that is wanted with room for a pop sees at most one placement
+  start before it, and a walker drain waits behind a due pop's reservation
+  for at most its time-out,
+- every event is written by c8,
+- an arm or modify of the session order is written with the epoch of the
+  session in which it was accepted, and a session drain never ends while an
+  order of its epoch is armed and not popped, or an early arm or modify is
+  unwritten.
 
 Size and run time
 -----------------
+
+Both models were run by ``make model MODEL_THREADS=3`` from an empty
+``build/model/``. The whole target took 4 min 9 s, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -74,39 +127,64 @@ Size and run time
    * - Model
      - Size
      - States
-     - Run time (4 threads)
+     - Rules fired
+     - Run time (3 threads)
    * - messages
      - 2 orders, 2+1 entries, 2 event and 2 list credits, queue of 2,
        1 expiry credit, 1 token, 2 commands per order
      - 6,719,722
-     - 135 s
+     - 34,741,339
+     - 137 s
    * - bank_pipeline
-     - 2 words, 2 lists, 2 event and 2 list credits, 1 confirm
-     - 169,625
-     - 63 s
+     - 2 words, 4 lists, 2 event and 2 list credits, link queue of 3, 2 open
+       pops, 2-entry head cache, 3 or 2 grants per word, 2 closes
+     - 4,054,361
+     - 8,847,630
+     - 100 s
 
 An earlier version of the message model with three commands per order did
-not finish in five minutes (22 million states), so it was cut to two.
+not finish in five minutes (22 million states), so it was cut to two. The
+pipeline model with both groups of features in one start state, with the
+wheel's arbiter free to refuse a request once, with five lists and with a
+cycle-counted close window did not finish in five minutes (more than 45
+million states), which is why it is split and the window is counted only to
+its minimum.
 
 What the models leave out
 -------------------------
 
 - Partial fills and trigger marks (no state change), and disarm as a separate
   notice in the message model (it takes the bank path of a full fill).
-- Session orders, the close drain and the epoch bit.
+- Session orders, the close drain and the epoch bit in the message model.
+  They are in the pipeline model only, for one session order.
 - The slot arithmetic and ``walker_hold``. A placement's target list is
-  free, and any node on a list may be popped.
-- The 16-bit stamp wrap, gen checks in the pipeline model, the second queue
-  and the APB side.
-- The link and head-table macro timing. A list operation takes one cycle.
+  chosen freely, the message model pops any node on a list, and the
+  pipeline model's walker cascades its one wheel list and may also start a
+  cascade of that list while it is empty if a due pop waits for a
+  reservation.
+- The 16-bit stamp wrap, gen checks and kills in the pipeline model, the
+  second queue and the APB side.
+- The other seven banks. Every head-table request of the modelled bank is
+  granted at its first chance, so a posted write is held for exactly two
+  cycles.
+- The link macro's timing. A link word is read and written in the phase that
+  uses it.
+- The time queue's writes. A reservation is granted in every cycle in which
+  the environment has not marked the queue full, and a pop withdraws after
+  two cycles without one (ten in the RTL).
+- The exact length of the close window. The model may end it from three
+  cycles after the close, earlier than the specification's nine cycles, so
+  it allows more than the RTL.
+- The lane 0 yield, which is a matter of progress, not of safety.
 - ECO A (a fill that beats a commit inside its contention window).
 
 Findings
 --------
 
-Each finding below is a counterexample against the rules as written. The
-models carry each proposed rule as a constant, and setting it to false
-brings the trace back.
+Each finding below is a counterexample against the rules as written, or,
+for the last two, against revision 2 as it stands. The models carry each
+rule as a constant, and setting it to false brings the trace back. The
+states to the error are those of a run with one thread.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +199,9 @@ brings the trace back.
      - 28,246
    * - ``POP_CANCELS_PLACE``
      - both
-     - unlink of a node that is on no list
-     - 92,272 and 41,613
+     - unlink of a node that is on no list, list check of a node that is
+       on no list
+     - 92,272 and 431,643
    * - ``POP_PLACE_SLOT``
      - messages
      - link engine queue overflow
@@ -131,10 +210,46 @@ brings the trace back.
      - messages
      - invariant "tokens and expiry credits"
      - 19,224
-   * - ``GRANT_BLOCKS_START``
+   * - ``POP_GIVES_WAY``
      - bank_pipeline
      - event written after its bound
-     - 16,671
+     - 432,983
+   * - ``CACHE_WRITE_AT_LOAD``
+     - bank_pipeline
+     - head cache hit with a stale head
+     - 24,024
+   * - ``NO_START_ON_HEAD_DATA``
+     - bank_pipeline
+     - read of an undefined cached head
+     - 13,895
+   * - ``DUE_CLAIM``
+     - bank_pipeline
+     - due pop passed over by a second placement
+     - 168,975
+   * - ``DUE_DROP_FOR_DRAIN``
+     - bank_pipeline
+     - walker drain held by a due pop
+     - 574,135
+   * - ``CLOSE_WINDOW``
+     - bank_pipeline
+     - session drain ended with an order of its epoch armed
+     - 193
+   * - ``DRAIN_END_PLACING``
+     - bank_pipeline
+     - session drain ended with an order of its epoch armed
+     - 11,898
+   * - ``DRAIN_END_HELD_WRITE``
+     - bank_pipeline
+     - none, the run passes
+     - none (4,054,107 states, 3 threads)
+   * - ``EARLY_AT_CLOSE``
+     - bank_pipeline
+     - arm or modify written with the epoch of another session
+     - 25,201
+   * - ``DRAIN_END_POPS``
+     - bank_pipeline
+     - session drain ended with an order of its epoch armed
+     - 1,209,559
 
 Kill ahead of the live write. Order A is armed and due, and a fill for A is
 in a lane. The walker pops A, and the pop's state operation writes A
@@ -175,9 +290,87 @@ Fill bound. A drain pops a node in the cycle in which lane 0 and lane 1 both
 grant events into the bank (c3). Nothing is queued in the bank or the
 crossbar register yet, so the pop starts in c3 and holds the state port to
 c5. The first event is written in c7 and the second in c9, one cycle past
-the bound. Proposed rule: a pop or confirm does not start in a cycle in which
-the lock table grants an event into its bank. The alternative is to state the
-bound as c9.
+the bound. The specification took the rule that a pop that has read its
+word gives way when two events arrive before its write, and the pipeline
+model now carries that form. The testbench covers it in ``race``.
+
+Head cache updated at the grant. The time order is armed with an overdue
+tick. Its insertion misses on the empty due list, loads its head write and
+ends without waiting for the grant. The due list's nonempty copy rises with
+that load, so a due pop starts in the next cycle and its lookup hits the
+due list's entry. Had the entry been updated only at the grant, it would
+still hold the empty head that the insertion read, and the pop would leave
+the order on the list. The rule as written (a write updates its entry when
+it is loaded) holds.
+
+Start in the cycle of a miss's head data. A session arm accepted before a
+close misses on the empty draining list. In the cycle in which its head data
+arrive, the insertion ends and loads its head write, and the session drain
+wants to start a pop. If the pop were allowed to start, its lookup would hit
+the entry that the insertion's read fills only at the end of that cycle,
+and its request would take the register in place of the insertion's head
+write, so the node would be linked to a list whose head table never names
+it. The rule as written holds.
+
+Due pop behind a stream of placements. The time order is on its due list.
+An arm and a modify of the session order are written, and the modify's
+placement is queued before the arm's has finished. Without the claim the
+due pop, which starts only while the link queue is empty, waits for both,
+and a longer stream would hold it for as long as the stream lasts. With the
+claim it takes the start after the first placement.
+
+Cascade behind a due pop. The time order is on its due list and the time
+queue is full. A due pop starts with nothing queued in the link engine and
+waits for its reservation, and the walker starts a cascade in the same bank.
+A pop that waits is otherwise withdrawn only when a placement is queued, so
+the cascade, which needs no reservation, would wait as long as the queue
+stays full. With the drop the due pop is withdrawn after its time-out.
+
+Close window and drain-end placements. With the window off, a session arm
+granted in the close cycle is written with the new epoch and the drain ends
+in the next cycle. With the placement term off, a session arm written inside
+the window with the draining epoch is still queued or running in the link
+engine when the window ends, and the drain ends before the node reaches the
+draining list. ``late_arms`` covers both.
+
+Held session write. With the held-write term off, no state breaks the drain
+rule. The session lists are granted in the cycle of the request, and the
+nonempty bit rises in the cycle after the bank sees the grant. Until then
+``insert_busy`` is high and the target register still names the session
+list, unless the next placement has started. A linked placement cannot
+start in the cycle of a miss's head data (the link port writes the new node
+then), and an insertion waits for the register, so the target changes at
+the earliest in the cycle in which the bank sees the grant, and the
+registered term still covers the cycle after. The case in the design review
+(R2-2) therefore needs a session write that waits longer for its grant than
+the wheel allows. The term stays as a margin.
+
+Early bit taken at the bank. A close is held while the previous drain runs.
+An arm of the session order accepted after the first close reaches its bank
+inside that close's window, so its early bit is clear. It waits in the event
+FIFO behind a modify of the time order. The window ends, the drain ends in
+the next cycle, and the held close applies in the cycle after. The arm is
+then written inside the new window with its early bit still clear, so it
+takes the current epoch although it was accepted before the second close,
+and that close never expires it. Proposed rule: when a close applies, every
+event in a bank's event FIFO or starting its state operation counts as
+early. Revision 2 does not have this rule.
+
+Session pop across two closes. The session order is on the draining list of
+a close and the drain pops it. Before the pop's state operation, a modify of
+the order accepted after the close is written with the new epoch, and its
+placement is skipped because the node waits in the pop FIFO. The drain ends
+(the list is empty and nothing is queued), the held second close applies,
+and its window ends while the pop still waits for the state port behind
+events. The second drain ends with nothing on its list. The pop's state
+operation then finds the order armed in the other epoch and places it on the
+list of the second close, after that close's drain has ended. In the model
+the window lasts three cycles. With the specification's nine, the pop must
+wait that long behind events at the state port, which a steady stream of
+events to the bank can cause because a pop starts only while no event waits
+or arrives. Proposed rule: the drain-end term also counts every pop of the
+bank whose state operation has not finished. Revision 2 does not have this
+rule.
 
 Decisions
 ---------
@@ -196,6 +389,22 @@ below, and the plan should state it.
 - Within one lookup cycle, credits and free entries are spent in lane order,
   so two grants into one bank cannot take the same credit.
 - A pop's own placement is an insert, because the node is off its list.
+- A session pop carries its epoch and reservation in the pop FIFO, so its
+  state operation expires the order with that close also after the drain
+  has ended. The drain-end check therefore accepts an order of the draining
+  epoch that waits in the pop FIFO as a pop of that epoch.
+- A granted head write reaches the table and the nonempty bits in the cycle
+  in which the bank sees the grant, and a read samples the table in its
+  grant cycle. The specification gives the read's latency but not when a
+  write lands. With these times the bank's next read, granted a cycle after
+  the write's grant is seen, always finds the write.
+- The due pop's wait is checked only while the due list is nonempty, no
+  walker drain is open in the bank and a pop can start, because the
+  specification lets a walker drain and two open pops delay it further.
+- The early bit of an event that reaches its bank outside a close window is
+  set, because it was accepted before any close that can open a window while
+  it waits. This is the rule that the early-bit finding above breaks for an
+  event that reaches its bank inside a window.
 - Between the grant and the confirm the order is expiring with no queue
   entry, so the data rule counts a granted commit as the claim until the
   bank writes the word free.
