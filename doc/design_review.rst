@@ -1075,7 +1075,9 @@ exclusion leaves out covered points as well.
      - Fixed. A session insertion into the draining list that is held in a
        bank's request register also keeps the drain open.
      - ``late_arms`` and the twelve runs pass, but no run is known to reach
-       that cycle
+       that cycle. The pipeline model finds no case with the term removed,
+       because the session lists are granted in the cycle of the request
+       (protocol models, held session write).
    * - R2-3
      - A stream of arms to one bank at its placement rate keeps the bank's
        link queue nonempty, and a bank starts no pop while a placement is
@@ -1084,7 +1086,8 @@ exclusion leaves out covered points as well.
      - Fixed. After a placement a waiting due pop takes the next start,
        also with placements queued, unless two pops are open. The
        specification lists the waits that remain.
-     - not covered yet: no run streams arms with past ticks into one bank
+     - pipeline model (``DUE_CLAIM``). No testbench run streams arms with
+       past ticks into one bank.
    * - R2-4
      - A due pop that waits for a time-queue reservation with nothing
        queued behind it holds its engine, so a cascade drain of that bank,
@@ -1093,7 +1096,7 @@ exclusion leaves out covered points as well.
      - minor
      - Fixed. A due pop that waits for its reservation is also dropped
        after ten cycles when a walker drain waits in its bank.
-     - not covered
+     - pipeline model (``DUE_DROP_FOR_DRAIN``). No testbench run.
    * - R2-5
      - While the time queue is full and nothing is queued in the bank, a due
        pop waits for its reservation and holds the bank's session drain. On
@@ -1141,8 +1144,11 @@ exclusion leaves out covered points as well.
        the routed engine, without the head cache, posted writes, the due
        list or the due pop's claim.
      - minor
-     - Open. The model has not been run on revision 2.
-     - ``make model``, not run
+     - Fixed. The pipeline model follows the third engine, the list credit
+       cycle, the due list and the session close of revision 2, and passes
+       (4,054,361 states, 100 s with three threads). The message model is
+       unchanged and passes.
+     - ``make model``
    * - R2-11
      - On a head-table miss, the wheel's read register drives the link
        macro's pins and the unlink's head compare in one cycle, across the
@@ -1163,3 +1169,55 @@ exclusion leaves out covered points as well.
      - Open. The path has not been timed with wires. It must be checked at
        placement at SS.
      - OpenSTA at SS on the synthesized netlist, without wires
+   * - R2-12
+     - A market close is held while the previous drain runs. An arm of a
+       session order accepted after the first close reaches its bank inside
+       that close's window, so its early bit is clear, and waits in the
+       bank's event FIFO behind another event. The window ends, the drain
+       ends a cycle later and the held close applies a cycle after that.
+       The arm is written inside the new window with its early bit clear,
+       takes the current epoch and is not expired by the second close,
+       although it was accepted before it.
+     - serious
+     - Open. Proposed: when a close applies, every event in a bank's event
+       FIFO or starting its state operation counts as early. Not in the
+       RTL of revision 2.
+     - pipeline model (``EARLY_AT_CLOSE``). No testbench run yet.
+   * - R2-13
+     - A session order is popped by the drain of one close. Before the
+       pop's state operation, a modify of the order accepted after the
+       close is written with the new epoch, and its placement is skipped
+       because the node waits in the pop FIFO. The drain ends, the held
+       second close applies, its window of nine cycles passes while events
+       hold the bank's state port, and the second drain ends with its list
+       empty. The pop then places the order on the list of the second
+       close, which no longer drains, so the order waits for a later close.
+     - serious
+     - Open. Proposed: the drain-end term also counts every pop of a bank
+       whose state operation has not finished. Not in the RTL of
+       revision 2.
+     - pipeline model (``DRAIN_END_POPS``, with a window of three cycles).
+       No testbench run yet.
+   * - R2-14
+     - If a posted head write updated the head cache only at its grant, an
+       overdue arm into an empty due list would end with its write held,
+       the due list's nonempty copy would start a due pop in the next
+       cycle, and the pop's lookup would hit the cached empty head and
+       leave the order on the list.
+     - serious
+     - None needed. Revision 2 updates the entry when the write is loaded
+       into the request register.
+     - pipeline model (``CACHE_WRITE_AT_LOAD``). No testbench run is known
+       to start a due pop in the cycle after an insertion into an empty
+       due list.
+   * - R2-15
+     - If a pop could start in the cycle in which an insertion's head data
+       arrive, a session pop starting as a session arm's insertion finds
+       the draining list empty would hit the cache entry that the
+       insertion's read has not yet filled and load the request register
+       over the insertion's head write.
+     - serious
+     - None needed. Revision 2 starts no operation that needs the request
+       register in that cycle.
+     - pipeline model (``NO_START_ON_HEAD_DATA``). No testbench run is
+       known to reach that cycle.
