@@ -1398,8 +1398,9 @@ estimates. The review stopped at four serious faults and seven minor ones.
        placement that was skipped for it, and counts a marked entry in the
        drain end term until its state operation and any insertion that it
        queued have finished.
-     - none yet. ``drain_race`` does not re-arm a handle whose dead node is
-       popped at the close.
+     - none yet in the testbench. ``drain_race`` does not re-arm a handle
+       whose dead node is popped at the close. The pipeline model shows the
+       same gap for a modify across two closes (R2-13).
    * - RV-4
      - 256 orders of bank 0 with ticks beyond the level 2 reach wait in the
        last level 2 slot and are placed again on every pass of it, about
