@@ -182,7 +182,11 @@ Lock table and ordering
   event entries are made one cycle ahead, while the lane arbiter picks the
   next heads, against the entries as that cycle's grants and releases leave
   them, and kept as one hit bit per lane and entry. The grant then needs only
-  the OR of those bits. The commit lane compares in its own cycle.
+  the OR of those bits. The commit lane compares in its own cycle. What the
+  grant needs of the two lane events alone is registered with the lanes in
+  the same way: each lane's bank (one-hot) and whether it needs a list
+  credit, and whether the two lanes hold one handle or one bank and which
+  of them is older.
 - Arrival order. Every event carries the cycle of its acceptance as a 16-bit
   stamp, and a commit the cycle in which the shaper issued it. A request is also
   refused while an older request for the same handle waits in another lane or
@@ -588,7 +592,12 @@ Expiry path
   the trigger mark, a live bit and a written bit in flops.
 - The shaper drops dead written heads at once. For a live head it needs a token
   and a credit, reserves both, and presents the head as a commit. At its grant
-  the head is removed from its queue.
+  the head is removed from its queue. While the commit waits for its grant,
+  the queue reads the entry after the head in every cycle, because the grant
+  comes too late in the cycle to steer the macro's read address. The commit
+  already holds the head's fields and the wait ends only with the grant, so
+  the next entry is on the macro output one cycle after the pop, as after a
+  dead head's drop.
 - Token bucket: the bucket holds tokens in 1/256 units, gains ``TOKEN_RATE``
   each cycle up to ``TOKEN_DEPTH`` tokens, and a commit takes one token. The
   bucket refills only while its tokens and a token reserved by a waiting

@@ -562,6 +562,7 @@ module bletilla_gts
   // EXPIRY QUEUES
   logic    [1:0] q_head_valid;
   commit_t [1:0] q_head;
+  logic    [1:0] q_wait;
   logic    [1:0] q_pop;
 
   for (genvar q = 0; q < 2; q++) begin : u_expiry_queue
@@ -579,6 +580,7 @@ module bletilla_gts
       .kill_idx   (kill_idx),
       .head_valid (q_head_valid[q]),
       .head       (q_head[q]),
+      .head_wait  (q_wait[q]),
       .head_pop   (q_pop[q])
     );
   end
@@ -599,6 +601,7 @@ module bletilla_gts
     .stamp_now     (stamp_now),
     .q_head_valid  (q_head_valid),
     .q_head        (q_head),
+    .q_wait        (q_wait),
     .q_pop         (q_pop),
     .credit_avail  (credit_avail),
     .credit_take   (credit_take),
