@@ -336,8 +336,15 @@ module gts_bank_link
     end
   end
 
-  assign head_in   = cached ? {head_valid, head_word} : head_rdata;
-  assign is_head   = head_in[WORD_W] && (head_in[WORD_W-1:0] == op_word);
+  // The node is compared with the cached and the table head apart, so the
+  // late table data pass only the compare and one select.
+  logic cached_is_head;
+  logic table_is_head;
+
+  assign head_in        = cached ? {head_valid, head_word} : head_rdata;
+  assign cached_is_head = head_valid && (head_word == op_word);
+  assign table_is_head  = head_rdata[WORD_W] && (head_rdata[WORD_W-1:0] == op_word);
+  assign is_head        = cached ? cached_is_head : table_is_head;
   assign same_list = (link_read.list == op_target);
   assign head_idle = !head_req_valid || head_gnt;
 
@@ -492,8 +499,7 @@ module gts_bank_link
   logic seq_write;
   logic seq_last;
   logic start_load;     // an insertion or a pop starts and loads the request register
-  logic phase_loads;    // the present phase may load the request register
-  logic [LIST_W-1:0] phase_list;
+  logic unlink_data;    // the unlink has its head, from the table or the cache
   logic [WORD_W:0]   phase_data;
   logic head_load;
   logic head_load_write;
@@ -545,7 +551,6 @@ module gts_bank_link
   always_comb begin
     seq_load    = 1'b0;
     seq_write   = 1'b0;
-    phase_list  = op_target;
     phase_data  = {1'b1, op_word};
     seq_last    = 1'b0;
     op_finish   = 1'b0;
@@ -556,14 +561,12 @@ module gts_bank_link
           op_finish = 1'b1;
         end else begin
           seq_load   = head_idle;
-          phase_list = link_read.list;
         end
       end
       L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE: begin
         if (is_head) begin
           seq_load   = 1'b1;
           seq_write  = 1'b1;
-          phase_list = node_link.list;
           phase_data = {node_link.next_valid, node_link.next};
         end else if (!node_link.next_valid) begin
           seq_load    = 1'b1;
@@ -594,7 +597,6 @@ module gts_bank_link
         if (pop_ready && head_idle) begin
           seq_load   = 1'b1;
           seq_write  = 1'b1;
-          phase_list = pop_list;
           phase_data = {link_read.next_valid, link_read.next};
         end
       end
@@ -604,25 +606,15 @@ module gts_bank_link
     endcase
   end
 
-  always_comb begin
-    case (phase)
-      L_CHECK,
-      L_UNLINK_HEAD_DATA,
-      L_UNLINK_DECIDE,
-      L_UNLINK_HEAD_WRITE,
-      L_UNLINK_NEXT_WRITE,
-      L_INSERT_HEAD_DATA,
-      L_POP_LINK_DATA,
-      L_POP_RESERVE:       phase_loads = 1'b1;
-      default:             phase_loads = 1'b0;
-    endcase
-  end
+  assign unlink_data = (phase == L_UNLINK_HEAD_DATA) || (phase == L_UNLINK_DECIDE);
 
   // CACHE LOOKUP
   // Each list that a load can name is compared with both entries at once,
-  // from registers, while the start is decided. The start then only picks
-  // one of the results, which keeps the compare off the grant's paths.
-  localparam int SOURCES = 5;   // insertion start, drain, session, due list, phase
+  // from registers, while the start or the unlink's head test is decided.
+  // That decision then only picks one of the results, which keeps the
+  // compare off the paths of the grant and of the head-table data. Only the
+  // list check compares the link macro's output.
+  localparam int SOURCES = 8;   // insertion start, drain, session, due list, target, unlinked head, check, pop
 
   logic [SOURCES-1:0]             source;
   logic [SOURCES-1:0][LIST_W-1:0] source_list;
@@ -634,13 +626,20 @@ module gts_bank_link
   assign source_list[1] = drain_list_q;
   assign source_list[2] = {LVL_SESSION, 7'd0, sess_epoch};
   assign source_list[3] = DUE_LIST;
-  assign source_list[4] = phase_list;
+  assign source_list[4] = op_target;
+  assign source_list[5] = node_link.list;
+  assign source_list[6] = link_read.list;
+  assign source_list[7] = pop_list;
 
   assign source[0] = start_insert;
   assign source[1] = start_drain;
   assign source[2] = start_session;
   assign source[3] = start_due;
-  assign source[4] = phase_loads;
+  assign source[4] = (unlink_data && !is_head) || (phase == L_UNLINK_HEAD_WRITE)
+                     || (phase == L_UNLINK_NEXT_WRITE) || (phase == L_INSERT_HEAD_DATA);
+  assign source[5] = unlink_data && is_head;
+  assign source[6] = (phase == L_CHECK);
+  assign source[7] = phase_pop;
 
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
