@@ -179,10 +179,12 @@ Lock table and ordering
   handle with every valid entry. A miss is granted and allocates a free entry
   of its kind in the same cycle. A hit is refused, and the request retries in
   the next cycle from the same lane register. The lanes' compares with the
-  event entries are made one cycle ahead, while the lane arbiter picks the
-  next heads, against the entries as that cycle's grants and releases leave
-  them, and kept as one hit bit per lane and entry. The grant then needs only
-  the OR of those bits. The commit lane compares in its own cycle. What the
+  event and commit entries are made one cycle ahead, against the entries as
+  that cycle's grants and releases leave them, and kept as one hit bit per
+  lane and entry. Every channel head is compared while the lane arbiter
+  picks the next heads, and the picks only select the results. The grant
+  then needs only the OR of those bits. The commit lane compares in its own
+  cycle. What the
   grant needs of the two lane events alone is registered with the lanes in
   the same way: each lane's bank (one-hot) and whether it needs a list
   credit, and whether the two lanes hold one handle or one bank and which

@@ -323,6 +323,8 @@ module bletilla_gts
   logic   [1:0] lane_grant;
   event_t       next_first;
   event_t       next_second;
+  logic   [3:0] next_first_ch;
+  logic   [3:0] next_second_ch;
   logic   [1:0] next_load;
   logic         next_pair;
 
@@ -337,6 +339,8 @@ module bletilla_gts
     .lane_grant (lane_grant),
     .next_first  (next_first),
     .next_second (next_second),
+    .next_first_ch  (next_first_ch),
+    .next_second_ch (next_second_ch),
     .next_load   (next_load),
     .next_pair   (next_pair)
   );
@@ -383,6 +387,8 @@ module bletilla_gts
     .lane_grant      (lane_grant),
     .next_first      (next_first),
     .next_second     (next_second),
+    .next_first_ch   (next_first_ch),
+    .next_second_ch  (next_second_ch),
     .next_load       (next_load),
     .next_pair       (next_pair),
     .ch_valid        (ch_valid),

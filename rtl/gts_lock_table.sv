@@ -15,6 +15,8 @@ module gts_lock_table
   output logic   [1:0]                    lane_grant,
   input  event_t                          next_first,
   input  event_t                          next_second,
+  input  logic   [3:0]                    next_first_ch,
+  input  logic   [3:0]                    next_second_ch,
   input  logic   [1:0]                    next_load,
   input  logic                            next_pair,
 
@@ -98,9 +100,10 @@ module gts_lock_table
   logic [2:0][COMMITS-1:0]           cm_hit;
   logic [2:0]                        hit;
 
-  // The lanes' hits on event entries come from registers (LANE HITS below);
-  // the commit lane compares here.
+  // The lanes' hits on event and commit entries come from registers (LANE
+  // HITS below); the commit lane compares here.
   logic [1:0][EVENTS-1:0]            lane_hit;
+  logic [1:0][COMMITS-1:0]           lane_commit_hit;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
@@ -112,7 +115,11 @@ module gts_lock_table
         end
       end
       for (int e = 0; e < COMMITS; e++) begin
-        cm_hit[r][e] = cm_entry_valid[e] & (cm_entry[e].handle == req_handle[r]);
+        if (r < 2) begin
+          cm_hit[r][e] = lane_commit_hit[r][e];
+        end else begin
+          cm_hit[r][e] = cm_entry_valid[e] & (cm_entry[e].handle == req_handle[r]);
+        end
       end
       hit[r] = (|ev_hit[r]) | (|cm_hit[r]);
     end
@@ -350,9 +357,23 @@ module gts_lock_table
   logic [EVENTS-1:0]                 hit_second;
   logic [1:0][EVENTS-1:0]            hit_held;
 
-  assign entry_kept  = ev_valid & ~ev_release;
-  assign hit_first   = entry_match(entry_kept, next_first.handle);
-  assign hit_second  = entry_match(entry_kept, next_second.handle);
+  // Each channel head is compared, so that the compares run beside the lane
+  // arbiter's age order, which then only picks the first and second heads'
+  // results.
+  logic [3:0][EVENTS-1:0]            hit_channel;
+
+  assign entry_kept = ev_valid & ~ev_release;
+
+  always_comb begin
+    hit_first  = '0;
+    hit_second = '0;
+    for (int c = 0; c < 4; c++) begin
+      hit_channel[c] = entry_match(entry_kept, ch_head[c].handle);
+      hit_first      = hit_first | (hit_channel[c] & {EVENTS{next_first_ch[c]}});
+      hit_second     = hit_second | (hit_channel[c] & {EVENTS{next_second_ch[c]}});
+    end
+  end
+
   assign hit_held[0] = (lane_hit[0] & ~ev_release) | alloc0 | (alloc1 & {EVENTS{same_lanes}});
   assign hit_held[1] = (lane_hit[1] & ~ev_release) | alloc1 | (alloc0 & {EVENTS{same_lanes}});
 
@@ -362,6 +383,53 @@ module gts_lock_table
     end else begin
       lane_hit[0] <= next_load[0] ? hit_first : hit_held[0];
       lane_hit[1] <= next_load[1] ? (next_pair ? hit_second : hit_first) : hit_held[1];
+    end
+  end
+
+  // The hits on the commit entries are found the same way, against the
+  // entries as this cycle's releases and commit grant leave them. An entry
+  // that the commit lane takes now holds the commit's handle. A kept entry's
+  // handle does not change, because only the free candidate is loaded.
+  function automatic logic [COMMITS-1:0] commit_match(
+    input logic [COMMITS-1:0]  kept,
+    input logic [HANDLE_W-1:0] handle
+  );
+    logic [COMMITS-1:0] match;
+    for (int e = 0; e < COMMITS; e++) begin
+      match[e] = (kept[e] & (cm_entry[e].handle == handle))
+               | (commit_alloc & cm_first[e] & (cm.handle == handle));
+    end
+    return match;
+  endfunction
+
+  logic [COMMITS-1:0]                commit_kept;
+  logic [COMMITS-1:0]                commit_first;
+  logic [COMMITS-1:0]                commit_second;
+  logic [1:0][COMMITS-1:0]           commit_held;
+
+  logic [3:0][COMMITS-1:0]           commit_channel;
+
+  assign commit_kept = cm_entry_valid & ~cm_release;
+
+  always_comb begin
+    commit_first  = '0;
+    commit_second = '0;
+    for (int c = 0; c < 4; c++) begin
+      commit_channel[c] = commit_match(commit_kept, ch_head[c].handle);
+      commit_first      = commit_first | (commit_channel[c] & {COMMITS{next_first_ch[c]}});
+      commit_second     = commit_second | (commit_channel[c] & {COMMITS{next_second_ch[c]}});
+    end
+  end
+
+  assign commit_held[0] = (lane_commit_hit[0] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane0_commit}});
+  assign commit_held[1] = (lane_commit_hit[1] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane1_commit}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_commit_hit <= '0;
+    end else begin
+      lane_commit_hit[0] <= next_load[0] ? commit_first : commit_held[0];
+      lane_commit_hit[1] <= next_load[1] ? (next_pair ? commit_second : commit_first) : commit_held[1];
     end
   end
 
