@@ -147,7 +147,8 @@ figures in `signoff/pending`:
 The bench runs `far_arms` and `late_arms` failed on the routed RTL and pass
 on this RTL, which holds the session close fix (EB-3) and a due list in each
 bank for orders whose slot lies behind the walker's when they are placed
-(`doc/design_review.rst`). This RTL has not been laid out.
+(`doc/design_review.rst`). This RTL has been placed but not routed, and
+its placement misses setup at SS by 48.4 ps before the clock tree (design review, R2-12).
 
 `runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 and r27 wrote again unchanged, the r30 run of ECO A (after r28 and r29), and
 the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
