@@ -184,11 +184,10 @@ Lock table and ordering
   lane and entry. Every channel head is compared while the lane arbiter
   picks the next heads, and the picks only select the results. The grant
   then needs only the OR of those bits. The commit lane compares in its own
-  cycle. What the
-  grant needs of the two lane events alone is registered with the lanes in
-  the same way: each lane's bank (one-hot) and whether it needs a list
-  credit, and whether the two lanes hold one handle or one bank and which
-  of them is older.
+  cycle. What the grant needs of the two lane events alone is registered
+  with the lanes in the same way: each lane's bank (one-hot) and whether it
+  needs a list credit, and whether the two lanes hold one handle or one
+  bank and which of them is older.
 - Arrival order. Every event carries the cycle of its acceptance as a 16-bit
   stamp, and a commit the cycle in which the shaper issued it. A request is also
   refused while an older request for the same handle waits in another lane or
@@ -468,7 +467,8 @@ for. A slot is processed once ``now_slot > W``:
    new placement while it is high, except in its first cycle, which a bank
    sees only one cycle later. A placement started in that cycle raises
    ``insert_busy`` in the next one, the first in which the walker trusts
-   that flag. The walker waits for every bank's ``insert_busy`` to fall. If slot ``W`` is nonempty again it returns to 1.
+   that flag. The walker waits for every bank's ``insert_busy`` to fall.
+   If slot ``W`` is nonempty again it returns to 1.
 3. Otherwise it moves ``W`` to the next nonempty level 0 slot of the same
    level 1 period found by a two-stage find-first-set, but not past
    ``now_slot``. With no nonempty slot left in the period it moves to the
