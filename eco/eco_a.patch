@@ -75,7 +75,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 --- a/rtl/bletilla_gts.sv
 +++ b/rtl/bletilla_gts.sv
-@@ -335,6 +335,7 @@
+@@ -361,6 +361,7 @@
    logic                            cm_valid;
    commit_t                         cm;
    logic                            cm_grant;
@@ -83,7 +83,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic   [1:0]                    gr_valid;
    event_t [1:0]                    gr_event;
    logic   [1:0][ENTRY_W-1:0]       gr_entry;
-@@ -342,6 +343,7 @@
+@@ -368,6 +369,7 @@
    logic   [ENTRY_W-1:0]            cf_entry;
    logic   [HANDLE_W-1:0]           cf_handle;
    logic                            msg_valid;
@@ -91,7 +91,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    expiry_t                         msg;
    logic   [BANKS-1:0]              rel_valid;
    logic   [BANKS-1:0][ENTRY_W-1:0] rel_entry;
-@@ -364,6 +366,7 @@
+@@ -390,6 +392,7 @@
      .cm_valid        (cm_valid),
      .cm              (cm),
      .cm_grant        (cm_grant),
@@ -99,7 +99,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .gr_valid        (gr_valid),
      .gr_event        (gr_event),
      .gr_entry        (gr_entry),
-@@ -371,6 +374,7 @@
+@@ -397,6 +400,7 @@
      .cf_entry        (cf_entry),
      .cf_handle       (cf_handle),
      .msg_valid       (msg_valid),
@@ -107,7 +107,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .msg             (msg),
      .rel_valid       (rel_valid),
      .rel_entry       (rel_entry),
-@@ -483,6 +487,7 @@
+@@ -516,6 +520,7 @@
        .ev                (bk_ev[b]),
        .ev_entry          (bk_ev_entry[b]),
        .cf_valid          (bk_cf_valid[b]),
@@ -115,7 +115,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .cf_word           (bk_cf_word[b]),
        .cf_entry          (bk_cf_entry[b]),
        .rel_valid         (bk_rel_valid[b]),
-@@ -568,13 +573,15 @@
+@@ -604,13 +609,15 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -143,7 +143,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -128,6 +129,7 @@
+@@ -131,6 +132,7 @@
      .ev            (ev),
      .ev_entry      (ev_entry),
      .cf_valid      (cf_valid),
@@ -162,7 +162,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -151,24 +152,28 @@
+@@ -159,24 +160,28 @@
  
    assign cf_head = cf_fifo[cf_rd_ptr];
  
@@ -194,7 +194,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
        cf_fifo[cf_wr_ptr].word  <= cf_word;
        cf_fifo[cf_wr_ptr].entry <= cf_entry;
      end
-@@ -265,6 +270,7 @@
+@@ -273,6 +278,7 @@
    logic        event_accept;
    logic        event_kill;
    logic        kill_op;
@@ -202,15 +202,15 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    assign event_head   = ev_fifo[0];
    assign gen_match    = (state_rdata.gen == event_head.gen);
-@@ -272,6 +278,7 @@
+@@ -280,6 +286,7 @@
    assign was_expiring = (state_rdata.state == ST_EXPIRING);
    assign was_live     = was_armed || was_expiring;
    assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
 +  assign fill_won     = event_head.session && (event_head.op == OP_FILL);
  
-   always_comb begin
-     event_accept = 1'b0;
-@@ -309,8 +316,10 @@
+   // Inside a close window an early arm or modify joins the draining epoch.
+   logic event_epoch;
+@@ -322,8 +329,10 @@
          end
        end
        OP_FILL: begin
@@ -307,18 +307,20 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    output expiry_t                         msg,
  
    // RELEASES AND CREDITS
-@@ -192,16 +194,30 @@
+@@ -197,17 +199,32 @@
    logic                              grant1;
    logic                              commit_alloc;
  
 -  assign clear  = req_valid & ~hit & ~blocked;
 +  // A lane whose fill dropped a commit holds the order through the commit
-+  // entry, so it skips the hit and age tests.
++  // entry, so it skips the hit and age tests. It still takes part in the
++  // give-way, which concerns other orders of its bank.
 +  logic [1:0]                        won_lane;
 +  logic                              dropped;
 +
 +  assign clear  = req_valid & ((~hit & ~blocked) | {1'b0, won_lane});
-   assign grant0 = clear[0] & fits0;
+   assign yield0 = clear[1] & same_bank & lane1_before_lane0 & fits1_alone & !fits1_pair;
+   assign grant0 = clear[0] & fits0 & !yield0;
    assign grant1 = clear[1] & (grant0 ? fits1_pair : fits1_alone);
  
 -  assign cm_grant     = clear[2] & (!cm.live | cm_first_ok);
@@ -342,7 +344,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -472,6 +488,7 @@
+@@ -478,6 +495,7 @@
    end
  
    // COMMIT ENTRIES
@@ -350,7 +352,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    logic [COMMITS-1:0]                cm_spare;
    logic [COMMITS-1:0]                cm_spare_low;
    logic                              cm_spare_any;
-@@ -503,7 +520,7 @@
+@@ -509,7 +527,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
@@ -359,7 +361,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -585,11 +602,87 @@
+@@ -591,11 +609,87 @@
      end
    end
  
