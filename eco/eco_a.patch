@@ -115,7 +115,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .cf_word           (bk_cf_word[b]),
        .cf_entry          (bk_cf_entry[b]),
        .rel_valid         (bk_rel_valid[b]),
-@@ -604,13 +609,15 @@
+@@ -605,13 +610,15 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -143,7 +143,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -131,6 +132,7 @@
+@@ -132,6 +133,7 @@
      .ev            (ev),
      .ev_entry      (ev_entry),
      .cf_valid      (cf_valid),

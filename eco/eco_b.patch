@@ -95,7 +95,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .c_slot_shift       (cfg_slot_shift),
      .c_token_rate       (cfg_token_rate),
      .c_token_depth      (cfg_token_depth),
-@@ -591,6 +596,7 @@
+@@ -592,6 +597,7 @@
      .clk           (clk),
      .rst_n         (control_rst_n),
      .run           (cfg_run & core_ready),
