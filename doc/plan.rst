@@ -1216,6 +1216,12 @@ of their clock. The ECO is proved equivalent to its changed RTL, a patch in
 ``eco/`` that make applies to a copy, and is signed off again under its own
 configuration with the same limits.
 
+The ECO figures below (sizes, slacks and the runs r28 to r30) were measured on
+the routed database of the first base revision. Revision 2 of the base RTL has
+not been laid out, so both ECOs must be made and measured again on its
+database. Their patches are generated on revision 2, and only their bench runs
+have been run on it.
+
 Spare cells are placed in clusters before routing. A cluster holds 4 scan
 flops (``SDFHx1``), 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and
 4 ``AO22x1``. The kit has no two-input multiplexer, so a multiplexer is an
@@ -1277,10 +1283,18 @@ follows.
   leaves three cycles after its grant, so from the second cycle of the hold
   on at most one session-close expiry can still leave.
 - The session-close queue keeps its entries in the order of their
-  reservations. When it is full the banks stop popping their session lists,
-  and the walker goes on sweeping the wheel, as in the base revision. The
-  session drain therefore stays active for the whole hold, and a close that
-  arrives meanwhile waits for it.
+  reservations. Once it is full, a bank's session pop waits for its
+  reservation and holds the bank's link engine. The base drops such a pop
+  only for a queued placement, because a full session queue drains again as
+  soon as the time queue has nothing ready. A hold keeps it full for as long
+  as the auction lasts, and the walker would then stop at the first slot with
+  a due order in that bank. The revision therefore also drops a session pop
+  that has waited ten cycles when a walker drain or a due pop waits in its
+  bank. The pop is tried again once the bank has no other list work, so the
+  walker goes on sweeping the wheel and every bank pops its due list.
+- Expiries from a due list are time expiries and keep leaving during a hold.
+- While a draining list still holds orders the drain stays active for the
+  whole hold, and a move to closed then waits for it.
 - The hold ends in the first cycle in which either condition is false. A move
   from auction to halt keeps both queues stopped, and a move from auction to
   closed ends the hold and is a session close.
@@ -1334,9 +1348,12 @@ differ by a few cells:
      - 1,157
      - 1,165
 
-We expect the ECO script to add the three flops and about ten gates, far below
-the limit of 300 instances. The gates can come from the spare clusters beside
-the crossing and the shaper. Spare flops hang on ``clk``, so the core copy can
+We expect the ECO script to add the three flops and about ten gates, and about
+three gates in each bank's link engine for the dropped session pop, about 35
+cells in all and far below the limit of 300 instances. The counts above come
+from the first base revision, and the patched revision 2 has not been
+synthesized. The gates can come from the spare clusters beside the crossing
+and the shaper, and in each bank channel. Spare flops hang on ``clk``, so the core copy can
 be a spare flop, while the two ``pclk`` flops are placed new on a ``pclk``
 leaf, or are spare flops whose clock pin is moved to one.
 
@@ -1354,7 +1371,10 @@ The ECO B cases run inside the existing bench runs:
        The market moves from auction to halt and back. Held expiries of one
        bank, armed one every ten cycles, leave in the reverse order of their
        arms, because a list is entered and left at its head, and the sequence
-       numbers run on without a gap.
+       numbers run on without a gap. In one case the held list and due time
+       orders share a bank, so that its session pop waits for a full queue,
+       and arms with a tick already past go to that bank's due list during
+       the hold. Every due time order leaves during the hold.
    * - ``reset_core``
      - ``rst_n`` alone during a hold, with a command on each channel offered
        through the reset and taken in the first cycle of ready. The reload
@@ -1656,9 +1676,13 @@ drop flop take the lock table's synchronous reset, from its own reset
 register, so a reset in k+3 or later leaves no lane that skips its tests.
 From k+3 a won lane's fill is granted on its event entry and bank credit alone,
 without the hit and age tests, and every other request for the order still
-hits the commit entry and is refused. At the fill's grant the lock table
-frees the commit entry itself, chosen by that lane's hit on the commit
-entries, because no bank release will come for it. The fill is granted in k+3
+hits the commit entry and is refused. A won fill in lane 0 still gives way to
+an older event of its bank in lane 1, as any lane 0 event does (lock table and
+ordering). That event belongs to another order, because a request for the
+fill's order hits the commit entry, so the give-way can only delay the fill.
+At the fill's grant the lock table frees the commit entry itself, chosen by
+that lane's hit on the commit entries, because no bank release will come for
+it. The fill is granted in k+3
 at the earliest. It contends with a commit, so the 8-cycle settle bound, which
 holds without contention, does not apply to it. The commit lane takes a new
 commit in every cycle but k+3.

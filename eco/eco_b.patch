@@ -138,6 +138,25 @@ diff -ruN a/rtl/gts_apb_regs.sv b/rtl/gts_apb_regs.sv
          ADDR_SLOT_SHIFT:  slot_shift  <= pwdata[4:0];
          ADDR_TOKEN_RATE:  token_rate  <= pwdata[15:0];
          ADDR_TOKEN_DEPTH: token_depth <= pwdata[7:0];
+diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
+--- a/rtl/gts_bank_link.sv
++++ b/rtl/gts_bank_link.sv
+@@ -504,11 +504,14 @@
+   // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
+   // pop is also dropped when a walker drain waits, so that the walker, whose
+   // cascades need no reservation, is never held by a due pop for longer.
++  // A session pop is dropped when a walker drain or a due pop waits, because
++  // an auction hold keeps the session queue full for as long as it lasts.
+   logic pop_withdraw;
+   logic withdrawn;
+ 
+   assign pop_withdraw = (phase == L_POP_RESERVE) && (&rsv_wait) && !pop_ready
+-                        && ((op_count != 3'd0) || (pop_from_due && drain_active));
++                        && ((op_count != 3'd0) || (pop_from_due && drain_active)
++                            || (pop_from_session && (drain_active || due_wanted)));
+   assign pop_abandon  = (phase == L_POP_RESERVE) && withdrawn && !pop_ready;
+ 
+   always_ff @(posedge clk) begin
 diff -ruN a/rtl/gts_config_sync.sv b/rtl/gts_config_sync.sv
 --- a/rtl/gts_config_sync.sv
 +++ b/rtl/gts_config_sync.sv
@@ -233,7 +252,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1396,6 +1399,205 @@
+@@ -1396,6 +1399,246 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -369,10 +388,51 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    finish_drain("auction hold", 8000);
 +    check_drain_order("auction hold", armed, first);
 +
++    // time orders of the held bank, AUCTION_HOLD set
++    // The session queue is full before the time count moves, so a session
++    // pop of the bank waits for its reservation while time orders of the
++    // same bank fall due. Those on a wheel slot must leave, and so must the
++    // later ones of the other banks, which the walker reaches after them.
++    // Arms with a tick already past go to the bank's due list and must leave
++    // too.
++    apb_write(REG_CTRL, CTRL_RUN | CTRL_AUCTION_HOLD);
++    pclk_cycles(8);
++    arm_session_bank(7, 48, 1'b1, armed);
++    for (int i = 0; i < 4; i++)
++      arm(CH_PRS1, take_handle(7), 1'b0, now_tick + 48'd200 + 48'(i * 40));
++    arm_time_around(7, 16, now_tick + 48'd300);
++    wait_idle();
++    wait_cycles(40);
++    first = session_msg_handles.size();
++    market = MKT_CLOSED;
++    wait_cycles(60);
++    market = MKT_AUCTION;
++    hold_begin();
++    count_before = session_msg_handles.size();
++    wait_cycles(240);
++    if (session_msg_handles.size() - first > armed.size() - 32)
++      error($sformatf("held bank: %0d session expiries before the hold, the case needs a full queue",
++                      session_msg_handles.size() - first));
++    now_tick = now_tick + 48'd400;
++    wait_cycles(100);
++    for (int i = 0; i < 4; i++)
++      arm(CH_PRS1, take_handle(7), 1'b0, now_tick - 48'd100);
++    wait_cycles(700);
++    if (model.owed(now_tick, 1'b0) != 0)
++      error($sformatf("held bank: %0d time orders due and not sent during the hold", model.owed(now_tick, 1'b0)));
++    $display("session: %0d session expiries before the hold on the held bank", count_before - first);
++    model.hold_end();
++    market = MKT_OPEN;
++    finish_drain("held bank", 8000);
++    check_drain_order("held bank", armed, first);
++
 +    // AUCTION_HOLD clear when the auction starts, then set and cleared during it
++    // The core takes the cleared bit before the count below starts, so the
++    // credits in hand go first. Enough orders are armed that the queue is
++    // still full when the count starts.
 +    apb_write(REG_CTRL, CTRL_RUN);
 +    pclk_cycles(8);
-+    arm_session_bank(5, 48, 1'b1, armed);
++    arm_session_bank(5, 64, 1'b1, armed);
 +    first = session_msg_handles.size();
 +    market = MKT_CLOSED;
 +    wait_cycles(40);
@@ -439,7 +499,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1567,6 +1769,7 @@
+@@ -1567,6 +1810,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -447,7 +507,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2098,12 +2301,72 @@
+@@ -2098,12 +2342,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -520,7 +580,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2203,12 +2466,57 @@
+@@ -2203,12 +2507,57 @@
        auto_all(1'b1);
      end
  
@@ -578,7 +638,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2402,7 +2710,7 @@
+@@ -2402,7 +2751,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
