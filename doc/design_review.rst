@@ -569,6 +569,60 @@ revised text through.
      - Fixed. A probe found that the new logic's long nets carried 30 to 50% more wire capacitance after the route than on the global routes. The patch stage gives the registers after new logic 60 ps more setup margin on the global routes and repairs hold there (r29), which met hold and the lock-grant endpoints, but one base endpoint, ``u_bank[5].u_bank.u_link_engine.cmp_due_reg/D``, still missed setup by 7.3 ps. OpenSTA sessions read it at +17.1 ps on the base's route and +33.8 ps on the patch stage's global routes: two long broadcast stages with the same loads were routed slower. ECO A now takes a repair on its first route's extraction and a second route from the guides, with placed cells kept in place and size, and its setup round also tries the capturing flop (r30). Sign-off reads setup +7.6 ps at SS and hold +4.1 ps at FF.
      - the closing stage and sign-off ``slack`` of r28, r29 and r30
 
+ECO A on revision 2
+-------------------
+
+Revision 2 of the base RTL changes the grant and the placement rules under
+ECO A, so we worked the revision's cases through it again. The ECO A patch is
+made again on revision 2 (R2-9), and its ``race`` cases pass there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EA-R19
+     - Revision 2 makes lane 0 give way to an older event of its bank in lane
+       1. A commit of order X in bank 5 is dropped for a full fill in lane 0,
+       and in k+3 lane 1 holds an older cancel of another order of bank 5,
+       with one event credit left in the bank. The specification granted a
+       won fill on its entry and credit alone, and the patch's grant hunk
+       no longer applied.
+     - minor
+     - Fixed. The patch keeps the give-way for a won lane 0, so the cancel
+       goes first and the fill one grant later, while the commit entry keeps
+       the order's lock. No outcome changes. The specification states it.
+     - the twelve runs of the patched bench. No case puts an older event of
+       the bank beside a won fill, so that delay is not run
+   * - EA-R20
+     - The ``race`` cases of the reused queue index and of ``rst_n`` with a
+       won fill waiting order their arms around the far arms behaviour of
+       the first revision, so they could pass without the drop that they are
+       meant to make (far arms item above). Revision 2 places overdue orders
+       on the due list, which changes that order.
+     - minor
+     - Checked, no change. A probe bound into the lock table of a scratch
+       copy of the patched revision 2 reports a drop in every case that
+       expects the fill to win, these two and both of the two drops in a
+       row among them, and none in the cases that expect the expiry. It
+       reports no cycle in which a won fill in lane 0 gives way (EA-R19).
+       The probe is not kept.
+     - ``race`` with the probe, 0 errors
+   * - EA-R21
+     - The ECO A figures (1,740 instances, the slacks of r28 to r30) and the
+       names in the ``[frozen]`` exceptions of its sign-off configuration
+       (``gr_event*65*_reg``, ``gr_event*148*_reg``, ``lane_event*``) come
+       from the first base revision. Revision 2 synthesizes to 95,138 logic
+       cells against 88,856, so none of them holds for it.
+     - minor
+     - Open. ECO A must be made again on the routed database of revision 2,
+       and the exceptions must be taken from its patched synthesis.
+     - not run: revision 2 has no routed database
+
 ECO B
 -----
 
@@ -646,6 +700,55 @@ patched RTL and, for comparison, on the base RTL.
        flop's clock pin is moved to one. Either way they are listed in the
        frozen exceptions.
      - the ECO B size count, when the ECO script exists
+   * - EB-5
+     - Found on revision 2. A hold keeps the session-close queue full. Bank
+       7 still holds session orders of the draining epoch, so its session
+       pop waits for a reservation, and no placement is queued in the bank.
+       A time order of bank 7 then falls due, and the walker's expire drain
+       of bank 7 waits behind that pop for the rest of the hold. The walker
+       stops at that slot, so no due time order of any bank leaves, and an
+       arm with a tick already past goes to a wheel slot behind the stopped
+       walker instead of the due list (23 of 24 due orders not sent within
+       800 cycles). The base drops a waiting pop only for a queued
+       placement. Without a hold a full session queue empties once the time
+       queue has nothing ready, so the walker only waits.
+     - serious
+     - Fixed in the ECO B patch, in each bank's link engine. A session pop
+       that has waited ten cycles for its reservation is also dropped when a
+       walker drain or a due pop waits in its bank, and it is tried again
+       once the bank has no other list work. This adds about three gates in
+       each bank (estimate, the patched RTL has not been synthesized).
+     - ``session``, held-bank case, which fails on the patch without the fix
+   * - EB-6
+     - Found on revision 2. In the ``session`` case that clears
+       ``AUCTION_HOLD`` during an auction, the count of 120 cycles starts 64
+       cycles after the APB write, and the core takes the cleared bit about
+       40 cycles after it. The eight credits in hand are spent before the
+       count starts. Revision 2 drains the bank faster before the hold, so
+       only 21 of the 48 orders were still held, and the count saw the last
+       7 of them against at least 8.
+     - minor
+     - The case arms 64 orders, so that the queue is still full when the
+       count starts. The check itself is unchanged.
+     - ``session``, which fails with 48 orders on revision 2
+
+We also worked these cases through the RTL of revision 2 and found that the
+revision holds for them. No run covers the first two, and the held-bank case
+of EB-5 arms orders with a tick already past during a hold.
+
+- A close during an auction. A move from auction to closed ends the hold
+  before the close applies, and the close stamp and close window are taken
+  when the close applies, so they are the base's. A move from closed to
+  auction inside the window holds the drain's expiries, while the arms and
+  modifies of the window still join the draining list, and they leave in
+  queue order once the hold ends.
+- Posted head writes. A session pop hands its node on when its head write is
+  loaded, after its reservation, so the queue order is the order of the
+  pops. A pop that is dropped for its reservation has written nothing, and
+  is tried again on the same head.
+- Due-list expiries. They reserve time-queue entries and leave as time
+  expiries during a hold. While two pops are open a due pop waits, which a
+  hold does not change.
 
 Found while fixing EB-3, and not fixed:
 
