@@ -481,7 +481,7 @@ Found while fixing the findings above, and not fixed:
 
   The ECO A case for the reused queue index arms its orders in the same
   order as ``far_arms``, so on the routed RTL it may pass without the commit
-  that it means to drop. It has not been checked again on revision 2.
+  that it means to drop. On revision 2 it drops its commit (EA-R20).
 
   ``make -f tb/depth.mk bench-misses`` runs ``far_arms`` and ``late_arms``,
   and both pass on revision 2.
@@ -688,8 +688,8 @@ patched RTL and, for comparison, on the base RTL.
        unchanged. Synthesis gives 90,459 logic cells against 88,856.
 
        The ECO patches were written against the routed RTL. The ECO A patch
-       no longer applies to revision 2, because its grant hunk meets the
-       lane 0 yield in the lock table (R2-9).
+       did not apply to revision 2, because its grant hunk meets the lane 0
+       yield in the lock table (R2-9, EA-R19).
      - ``late_arms`` (2 arms closed after 9 cycles, 24 arms after 17, 9 and
        40, 6 arms after 12), which fails on the routed RTL and passes on
        revision 2, and the twelve sign-off runs
@@ -1236,9 +1236,11 @@ exclusion leaves out covered points as well.
        grant hunk on revision 2, where the hunk meets lane 0's yield. The
        ECO B patch still applies.
      - serious
-     - Open. Both ECO patches must be generated again on revision 2 before
-       its database is built.
-     - ``patch --dry-run`` of both patches on revision 2
+     - Fixed. Both patches are generated again on revision 2, and the ECO A
+       grant keeps lane 0's give-way beside the won lane (EA-R19). The ECO B
+       patch also changes the link engine (EB-5).
+     - the twelve bench runs of each ECO's sign-off configuration on its
+       patched copy of revision 2
    * - R2-10
      - The protocol model of one bank's pipeline and link engine describes
        the routed engine, without the head cache, posted writes, the due

@@ -168,7 +168,7 @@ max = 2096
 [[coverage.exclude]]
 module = "gts_bank_link"
 text = ["default: begin"]
-reason = "the phase register is a 5-bit enum with 20 named states, cleared to L_IDLE by reset and only ever loaded with named states, so the default arm of its case cannot be reached"
+reason = "the phase register is a 5-bit enum with 17 named states (L_IDLE to L_POP_RESERVE), cleared to L_IDLE by reset and only ever loaded with named states, so the default arm of its case cannot be reached"
 
 [[coverage.exclude]]
 module = "gts_wheel_walker"
