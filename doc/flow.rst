@@ -213,16 +213,227 @@ view only, so every figure that crosses a macro is an estimate.
 Spare cells
 -----------
 
-After global placement ``flow/spares.tcl`` places the 20 clusters of the
-plan: four around the lock table's cells, two beside the shaper's, one at the
-configuration crossing's ``clk`` side and one at its APB registers, one in each
-bank's channel, and four across the middle of the core. A cluster holds 4
-``SDFHx1``, 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and 4
-``AO22x1`` in the LVT flavour, each with a ``TIELOx1`` of its own on its
-inputs. The spare flops hang on ``clk``, so the tree reaches them, and join no
-scan chain until an ECO uses them. The combinational spares and their ties are
-``dont_touch``. Their supplies are joined before that, because
-``global_connect`` passes over ``dont_touch`` cells.
+After global placement ``flow/spares.tcl`` places a pool of spare cells
+sized from ECO A, the larger of the two ECOs. Every spare is an ``_R``
+(RVT) cell, the flavour that leaks least, named
+``spare_SITE_KIND_N``. An ECO that takes a spare swaps it to the flavour
+that it needs, which keeps the footprint. Eight spares share a ``TIELOx1``
+on their inputs, and the asynchronous set and reset of a spare
+``DFFASRHQNx1`` are tied high by a ``TIEHIx1``. The combinational spares
+and the ties are ``dont_touch``, and their supplies are joined before that,
+because ``global_connect`` passes over ``dont_touch`` cells. The spare flops
+hang on the ``clk`` or ``pclk`` port net, so the tree reaches them, and
+join no scan chain until an ECO takes them.
+
+What ECO A used
+~~~~~~~~~~~~~~~
+
+``flow/probes/eco_new_cells.tcl`` lists the cells of an ECO database that
+the base does not have, with master and place, and gives each one the unit
+of the first registers in its fanout. On the r30 ECO A final database it
+finds 1,320 cells: the 1,251 added and 69 spares that the patch stage took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Placed
+     - Masters used most
+     - Flavour
+   * - lock grant (lane contention, compares, drop and won-lane logic)
+     - 504
+     - around the grant registers, median 19 um and 90% within 37 um of
+       their centre
+     - ``INVx1`` 137, ``OA211x2`` 40, ``AO22x1`` 32, ``NAND2x1`` 25,
+       ``XNOR2x2`` 25, ``AND2x2`` 23, ``AO21x1`` 21, ``AND4x1`` 20
+     - SLVT
+   * - commit entries
+     - 74
+     - among the lock table's entries, median 10 um from their centre
+     - ``INVx1`` 10, ``AND2x2`` 7, ``OA21x2`` 6, ``OR4x1`` 6
+     - SLVT
+   * - confirm gates of the banks
+     - 21
+     - beside each bank's confirm register
+     - ``OR2x2`` 10, ``INVx1`` 7
+     - SLVT
+   * - sequence count at the port, ``exp_data``, credits owed
+     - 237
+     - along the east edge by the transmit register, median 20 um from
+       their centre
+     - ``AND2x2`` 72, ``INVx1`` 44, ``AO21x1`` 35, ``XOR2x2`` 18,
+       ``OR3x1`` 16, ``OAI21x1`` 15
+     - SLVT
+   * - other logic of the patch
+     - 43
+     - spread
+     - ``INVx1`` 21, ``AND2x2`` 12
+     - SLVT
+   * - drop and won-lane flops, renamed registers
+     - 6
+     - lock table
+     - ``SDFHx1`` 4, ``SDFHx4`` 2
+     - LVT, one SLVT
+   * - repair buffers and clones (slew, setup)
+     - 284
+     - over the whole core
+     - ``BUFx2`` 201, ``BUFx6f`` 21, ``BUFx4f`` 19, ``BUFx3`` 17, larger 22
+     - LVT 219, SLVT 44, RVT 21
+   * - hold buffers
+     - 151
+     - over the whole core
+     - ``BUFx2`` 151
+     - RVT
+
+Hold repair uses ``BUFx2`` only, because the kit's delay cells are barred
+with every other ``xp`` cell (``dont_use`` in ``flow/setup.tcl``).
+
+Sizing
+~~~~~~
+
+- A master gets spares where ECO A used it at least 8 times in one group of
+  the table (lock, port, buffers). Below that, a kind is not worth a place
+  in every cluster, and those cells stay new.
+- Its number is 1.25 times what ECO A used, rounded up. The margin covers a
+  mapping that moves with the next revision's RTL and spares that are in
+  the pool but out of reach of a cell.
+- Spare flops are twice what each ECO adds on each clock: ECO A adds three
+  flops on ``clk`` in the lock table, and ECO B one on ``clk`` at the
+  configuration crossing and two on ``pclk`` (``SDFHx1`` and
+  ``DFFASRHQNx1``), which EB-4 of the design review asks for.
+- ECO B's 18 logic cells are few and mostly at the crossing's ``pclk``
+  side, so each of its kinds gets two spares there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Kinds and numbers
+     - Cells
+   * - lock grant and commit entries
+     - ``INVx1`` 219, ``OA211x2`` 54, ``AND2x2`` 53, ``AO22x1`` 40,
+       ``NAND2x1`` 38, ``XNOR2x2`` 32, ``AND4x1`` 30, ``AO21x1`` 29,
+       ``OA21x2`` 28, ``OR2x2`` 24, ``OR3x1`` 23, ``NOR2x1`` 22, ``OR4x1`` 22,
+       ``AOI22x1`` 20, ``AND3x1`` 18, ``AO221x1`` 18, ``AOI21x1`` 15,
+       ``OA222x2`` 13, ``MAJx2`` 12
+     - 710
+   * - expiry port
+     - ``AND2x2`` 90, ``INVx1`` 55, ``AO21x1`` 44, ``XOR2x2`` 23, ``OR3x1`` 20,
+       ``OAI21x1`` 19, ``AND3x1`` 12
+     - 263
+   * - buffers
+     - ``BUFx2`` 455, ``BUFx6f`` 27, ``BUFx4f`` 24, ``BUFx3`` 22
+     - 528
+   * - ECO B logic at the crossing
+     - ``OR2x2`` 6, and 2 each of ``AND2x2``, ``OR4x1``, ``OA211x2``,
+       ``OA222x2``, ``AOI21x1``, ``AO21x1``, ``OAI21x1``
+     - 20
+   * - flops
+     - ``SDFHx1`` 6 on ``clk`` at the lock grant, 2 on ``clk`` at the
+       crossing, 2 on ``pclk``; ``DFFASRHQNx1`` 2 on ``pclk``
+     - 12
+   * - all
+     - 1,533 spares and 278 ties
+     - 1,811
+
+By this rule ECO A's mapping finds a kind in the pool for all but 125 of its
+1,320 cells: 68 logic cells of the lock group, 28 of the port group, 26
+buffers and clones larger than ``BUFx6f`` or of rare kinds, and the three
+registers that the patch stage renames, which count as added. Those 125 are
+the floor of ECO A's count with this pool, before any cell that finds no
+free spare within reach.
+
+Places
+~~~~~~
+
+The script finds every place by query on the globally placed database. A
+group's spares of each kind are shared out over its sites in proportion to a
+weight, which is one and one more for every register of a given set within
+20 um of the site.
+
+- Lock grant and commit entries: sites at a 15 um pitch over the middle 80%
+  (in x and in y) of the registers ``u_lock_table.*``, ``gr_event*`` and
+  ``lane_valid*``, weighted by the lane registers ``gr_event*`` and
+  ``lane_valid*``. ECO A's spare flops are shared out over the same sites.
+- Expiry port: sites in the same way over ``stat_expired*``, ``exp_data*``,
+  ``exp_valid*`` and ``u_expiry_tx.*``, weighted by the sequence count
+  ``stat_expired*``.
+- Buffers: a 20 um grid over the core, without the points inside a macro
+  or within 2 um of one. Half the buffers are spread evenly over it and
+  half by the lane registers.
+- ECO B: its ``clk`` flops at the centre of the ``u_config_sync`` registers
+  on ``clk``, and its ``pclk`` flops and logic spares at the centre of the
+  registers on ``pclk``.
+
+The weights come from where ECO A's cells sat. Its lock-grant logic lay
+around the lane registers, west of the lock table's entries (70 to 100 um
+from the south edge, 170 to 250 um from the west edge, densest at 210 to
+230 um), and not over the entries. Its port logic lay by the sequence count,
+and its repair and hold buffers gathered over the same area as its logic.
+An even share over the sites left the spares at the centre used up while
+those at the edges of the boxes stayed free (run r32).
+
+The cells of a site are laid in a block of about two columns to a row
+around it, and legalization puts them on rows.
+
+Area and reach
+~~~~~~~~~~~~~~
+
+Measured on the placed database of r32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First revision (20 clusters)
+     - Pool sized from ECO A
+   * - spares and ties
+     - 600 and 600
+     - 1,533 and 278 at 136 sites
+   * - area
+     - 106.1 um2
+     - 147.0 um2
+   * - share of the core
+     - 0.22%
+     - 0.30%
+   * - utilization at the floorplan
+     - 46.1%
+     - 46.1%
+   * - utilization with every cell after placement
+     - 50.8%
+     - 50.9%
+   * - placed cells with a ``BUFx2`` spare within 20 um
+     -
+     - 98.3% (the farthest 37.9 um)
+
+The pool is placed after the floorplan, so the utilization at the floorplan
+does not change, and with the pool the outline would read 46.4%.
+
+To judge the places before an ECO runs on them, we took the places of ECO
+A's 1,320 new cells in r30 and let each one take the nearest free spare of
+its footprint on the placed pool, in the order of the list (an estimate,
+since the next revision's ECO will map and place its cells anew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pool
+     - Taken within 20 um
+     - Left new within 20 um
+     - Left new within 30 um
+   * - the 20 clusters of the first revision
+     - 72
+     - 1,248
+     - 1,217
+   * - this pool with even shares over its sites
+     - 685
+     - 635
+     - 480
+   * - this pool, weighted as above
+     - 997
+     - 323
+     - 217
 
 ``make reports/unit_pull.txt`` (``flow/unit_pull.tcl``) reads a placed
 database and gives, for the lock table, the ingress units, the transmit unit
@@ -472,7 +683,16 @@ Routing and GDS
   as it goes.
 - The kit has no diode cell, so antenna violations are mended with jumpers
   and routed again, at most three times.
-- The ECO stage extracts the routed parasitics, removes every signal wire,
+- The ECO stage first tries to close the routed database by flavour swaps
+  alone, which move no wire. In a copy (``swap.odb``) it runs the closing
+  round (hold to 3 ps at FF) and the setup round (setup to 5 ps at SS, hold
+  kept at 3 ps, no new slew violation) on the route's own extraction. When
+  setup and hold are met there with no slew violation, that copy is the
+  stage's result and the design is not routed again. On the r27 route the
+  swaps met hold (+3.0 ps, 24 swaps, no buffer) and left setup at -3.1 ps on
+  three paths into bank 7's link engine (r33), so that route would still
+  take the repair below.
+- Otherwise the ECO stage extracts the routed parasitics, removes every signal wire,
   repairs slew, setup and hold, and moves only new and resized cells. It then
   routes the changed nets globally and routes the whole design again from
   the guides, because a detailed route over the routed database did not fit
@@ -527,11 +747,8 @@ router leaves in the database for every gcell. The map shows each gcell's
 fullest layer from black through blue, green and yellow to red at full, and
 obstructions, the macros among them, count as used.
 
-``make signoff`` removes every database, builds again from synthesis to GDS,
-runs the sign-off command into ``build/signoff/full`` with ``--record``, which
-writes ``runs/signoff.csv``, then builds the hand-off views and runs the
-project's own checks, the clock tree check among them. Every step runs even
-when an earlier one fails, and any failure fails the target.
+``make signoff`` takes these stages, the ECO revisions and the sign-off runs
+in the order of *The whole run* below.
 
 ECO revisions
 -------------
@@ -547,7 +764,7 @@ therefore be taken without the other. A revision builds in
 .. list-table::
    :header-rows: 1
 
-   * - Target in ``build/bletilla_gts_REV/``
+   * - Result in ``build/bletilla_gts_REV/``
      - Script
      - Result
    * - ``synth.v``
@@ -577,6 +794,11 @@ therefore be taken without the other. A revision builds in
    * - ``final.odb``, ``final.def``, ``final.gds``
      - ``flow/eco_finish.tcl``, ``flow/gds.py``
      - fillers, instance names and the GDS
+
+The make target of a database is its done stamp (``eco_placed.done`` for
+``eco_placed.odb``, ``final.done`` for ``final.odb`` and ``final.def``), as
+*What make redoes* below describes. ``synth.v``, ``eco.patch`` and
+``final.gds`` are targets of their own.
 
 ``make eco-revisions`` builds ``eco_placed.odb`` for every patch in ``eco/``
 with ``ECO_THREADS`` threads (4 by default). Detailed routing takes most of
@@ -715,15 +937,13 @@ The patch on the database
 - A new flop becomes the ``SDFH`` flop of its drive and threshold, as scan
   insertion does.
 - New cells are placed at the centre of the cells that they connect to
-  (nets of more than 32 pins are left out). A new logic cell then takes an
-  unused spare of the same master within 20 um where one exists (see *Spare
-  cells*). The spare loses its ``dont_touch`` and its tie cell. Spare flops
-  are not taken, because a new flop must join a leaf of its own clock. The
-  r17 base predates the spare clusters, so on it every ECO cell is a new
-  instance.
+  (nets of more than 32 pins are left out). Each new cell then takes a free
+  spare where one is within reach (*Spares first* below).
 - The clock pin of a new flop joins the leaf net of the nearest base register
   on the same clock (the same port or clock gate in the new netlist). No tree
-  is built. A flop behind a new clock gate takes the output of that gate.
+  is built. A flop behind a new clock gate takes the output of that gate. A
+  new flop that took a spare flop keeps the spare's leaf, which is a leaf of
+  the same clock.
 - A new flop goes into the chain of its clock, after the nearest flop on that
   clock, and takes that flop's scan enable. The chain grows by one stage, so
   its inversion parity changes.
@@ -736,36 +956,155 @@ The patch on the database
   wires of every net on a new cell or on a replaced pin are removed, and
   those nets are routed globally at the end.
 
+Spares first
+~~~~~~~~~~~~
+
+Every new cell of an ECO stage takes a free spare before it is kept as a new
+instance (``flow/eco_spares.tcl``). The rule:
+
+- A spare is free while nothing hangs on its output.
+- A cell takes the nearest free spare of its footprint, that is of its
+  function and drive, within 20 um (Manhattan, ``ECO_SPARE_REACH``). The
+  spare is swapped to the cell's flavour, which keeps the footprint, so a
+  spare in the pool's RVT serves an SLVT gate, an LVT repair buffer or an
+  RVT hold buffer alike.
+- The spare takes every net of the cell and stays where it stands. The
+  cell is deleted, and a tie that has lost its last load goes too.
+- A new register takes a spare flop only where the flop's clock comes from
+  the port that the register's peers are clocked from, and it keeps the
+  spare's leaf. The spare takes the register's name, because the sign-off
+  equivalence check pairs registers by name. A register behind a new clock
+  gate is placed new.
+- A taken spare is never moved and keeps its size. Legalization locks it
+  with the base cells, the sizing of new cells holds it, and repair that
+  upsizes it is set back to its size at the new flavour, as base cells are.
+
+The stages take spares at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - New cells offered to the pool
+   * - patch (``flow/eco_a.tcl``, ``flow/eco_b.tcl``)
+     - the copied logic and the new flops after placement, and for ECO A the
+       cells again after ``eco_size_new``, whose sizing may have moved them
+       onto a kind of the pool
+   * - repair on global routes (``eco_repair_routed``, ECO A) and held
+       repair (``eco_repair``, ECO B)
+     - the buffers, clones and hold buffers that the resizer inserted, once
+       repair has ended and before legalization
+   * - repair on the routed extraction (``flow/eco_repair.tcl``, ECO A)
+     - the slew and hold buffers of that stage, before legalization
+   * - closing stage and setup round (``flow/close.tcl`` with
+       ``flow/eco_close.tcl``, ``flow/eco_close_setup.tcl``)
+     - none, because these stages only swap flavours and add no cell
+
+The resizer places its own buffers and cannot be told to use a spare, so a
+buffer that it inserts is replaced by a spare afterwards, within reach of
+where the resizer put it. Its timing is then that of the spare's place,
+which the stage's last report reads on the incremental global route. Cells
+of kinds that the pool does not hold, cells without a free spare in reach
+and the registers that the patch stage renames stay new instances.
+
+On the r23 ``close.odb``, whose clusters hold no buffer, 282 of the 283
+buffers and clones of ECO A's repair on global routes stayed new (r32). On
+the second revision's pool, the estimate of *Area and reach* leaves 110 of
+ECO A's 435 repair and hold buffers new within 20 um, 25 of them of sizes
+that the pool does not hold.
+
+The spare flop that a new register takes hangs on another leaf than the one
+that the nearest peer would give it. In r32 that alone took the patch
+stage's setup on global routes from -14.6 to -57.3 ps, through a hold buffer
+that repair then put on ``test_mode``. This is a listed weakness of the rule
+until an ECO on the second revision's pool has been routed.
+
 Instance count
 ~~~~~~~~~~~~~~
 
 ``make check-eco-size-REV`` compares the ECO database with the base
 ``close.odb``, where the ECO started. The ECO database is ``final.odb``, or
 ``eco_placed.odb`` with ``ECO_SIZE_STAGE=eco_placed``.
-``flow/checks/eco_instances.tcl`` lists the instances of each database, and
-``flow/checks/eco_size.tcl`` sorts every difference into one class.
+``flow/checks/eco_instances.tcl`` lists the instances of each database with
+master, location and orientation, and for every ``spare_*`` instance also
+the net on each signal and clock pin. ``flow/checks/eco_size.tcl`` sorts
+every difference into one class.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Instance
+     - Judged
    * - added
      - only in the ECO database
+     - yes
+   * - moved
+     - in both, at another location or orientation, whatever its master
+     - yes
+   * - taken
+     - a ``spare_*`` instance in both, in place, with the same footprint (its
+       flavour may change) and another net on at least one pin; or a name
+       only in the ECO database at exactly the place, orientation and
+       footprint of a ``spare_*`` instance that is only in the base
+     - no
+   * - resized
+     - in both, in place, with another master
+     - no
    * - removed
      - only in the base database
-   * - resized
-     - in both, with another master
-   * - moved
-     - in both, with the same master at another location or orientation
+     - no
+
+The requirements limit what an ECO adds or moves, so only added and moved
+instances are judged, and the check fails above 300 of them together. A
+spare that an ECO takes keeps its cell and its place and only changes its
+wiring, so it is reported as taken. A spare flop that an ECO takes is
+renamed to its register, because the sign-off equivalence check pairs
+registers by name, which the second form of the taken class matches. A
+spare that moved counts as moved. The check also fails on a database that
+is missing or unreadable or a line that it cannot parse.
 
 Fillers are left out, because they are placed last over the whole core. An
-instance that the closing or finish stage renamed with ``_buffer`` is matched with its base
-name. The check fails above 300 instances in all four classes together, and
-also on a database that is missing or unreadable or a line that it cannot
-parse. ``make check-eco-size-fails`` moves 200 ``NAND2`` cells by one site
-and adds 120 buffers in a copy of the base ``eco.odb`` and expects the
-check to fail on 320 instances.
+instance that the closing or finish stage renamed with ``_buffer`` is
+matched with its base name. A register that the patch stage renames counts
+as removed and added.
+
+``make check-eco-size-fails`` takes a copy of the base ``close.odb``, moves
+199 ``NAND2`` cells and one rewired spare by one site, adds 120 buffers,
+gives 30 spares a net on their output, renames one spare flop and swaps 25
+inverters to SLVT, and expects the check to fail on exactly 320 instances.
+
+The r30 ECO A and r24 ECO B final databases in these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ECO A (r30)
+     - ECO B (r24)
+   * - added
+     - 1,251
+     - 21
+   * - moved
+     - 9
+     - 0
+   * - taken
+     - 57, all on SLVT
+     - 2
+   * - resized
+     - 351
+     - 0
+   * - removed
+     - 72
+     - 2
+   * - judged (added and moved)
+     - 1,260, fails
+     - 21, passes
+
+The nine moved instances of ECO A are spares that the patch stage took and
+then sized or legalized off their place, and three more spares that it took
+were upsized in place and count as resized. The former count gave 1,740
+and 23, with every class judged.
 
 Equivalence of the patched database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1479,9 +1818,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision and of every ECO
-revision whose ``final.odb`` exists, each into ``build/handoff/REV/``. Each
-OpenROAD session loads the final database once and renames the scan-enable
-buffers in the same way, so the netlist and the SPEF agree.
+revision whose ``final.odb`` is finished (its ``final.done`` exists), each
+into ``build/handoff/REV/``. Each OpenROAD session loads the final database
+once and renames the scan-enable buffers in the same way, so the netlist and
+the SPEF agree.
 
 .. list-table::
    :header-rows: 1
@@ -1560,3 +1900,278 @@ edge by edge and place by place (``flow/checks/check_pin_order.tcl``).
 ``prs1_data[0]`` in one copy of the base LEF, and of ``prs0_valid`` and
 ``exp_valid`` in another, and expects both to fail. Both checks passed on
 the base hand-off LEF of r17.
+
+The whole run
+-------------
+
+``make signoff`` builds the base and both ECO revisions to GDS, runs the
+sign-off command with ``--record`` on each (into ``build/signoff/full``,
+``build/signoff/eco_b`` and ``build/signoff/eco_a``), counts each ECO's
+instances and shifts its scan chains, builds the hand-off views of the three
+revisions, and runs the own checks and the clock tree check with their
+planted faults. ``SIGNOFF_REVS`` names the ECO revisions to take (both by
+default, ECO B first) and ``SIGNOFF_REVS=`` leaves them out.
+
+The command keeps every stage that an earlier call finished. A run that a
+session end cut short goes on from where it stopped when the same command is
+given again, from the same checkout or from a freshly laid checkout of the
+same commit on the same build folder. A clean build needs an empty build
+folder, for example ``build`` linked to a new empty folder. A step runs even
+when an earlier one failed, unless it needs that step's results, and any
+failure fails the target at the end.
+
+What make redoes
+~~~~~~~~~~~~~~~~
+
+A checkout laid anew gives every file a new date, so make does not judge the
+sources by their dates. ``flow/content.mk`` keeps a stamp in
+``build/content/`` for each input of a stage:
+
+- each source file, by its SHA-1 (``build/content/flow/pdn.tcl.sha1``);
+- each make setting that changes a stage's result, by its value
+  (``build/content/make/PLACE_DENSITY``);
+- each tool, by its version line (``openroad -version``, ``yosys -V``,
+  ``verilator --version``, ``signoff --version``), and the kit by its path
+  ``FLOW_HOME``.
+
+A stamp is rewritten only when what it holds changes, so its date moves with
+the content alone. Every stage rule depends on its stamps and on the stage
+before it.
+
+A stage that writes its results under fixed names has a done stamp beside
+them (``build/bletilla_gts/floorplan.done``,
+``build/bletilla_gts_eco_a/eco_routed.done``, ``build/signoff/full.done``,
+``build/handoff/base/views.done``), and later stages depend on that stamp.
+The recipe removes the stamp first and writes it once the tool has ended
+cleanly. A stage that is killed at any point, by SIGKILL too, leaves no stamp
+even when its database looks whole, so the next call does it again from its
+start, and the stages after it too. The GDS files and the hand-off copies are
+written under a temporary name and renamed, as the ECO netlists and patch
+files already were. A sign-off run that ends in SIGNOFF FAIL leaves no stamp,
+so it runs again on the next call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Settings in its key
+     - Tools and kit in its key
+   * - synthesis, base and ECO
+     -
+     - Yosys, ``FLOW_HOME``
+   * - global placement
+     - ``PLACE_DENSITY``, ``PLACE_TIMING_DRIVEN``
+     - OpenROAD, ``FLOW_HOME``
+   * - placement, global route, ECO stage
+     - ``REPAIR_PASSES``
+     - OpenROAD, ``FLOW_HOME``
+   * - clock tree
+     - ``CLOCK_TRUNK``, ``CLOCK_TRUNK_STAGES``, ``REPAIR_PASSES``
+     - OpenROAD, ``FLOW_HOME``
+   * - detailed route
+     - ``ROUTE_ITERATIONS``, ``ANTENNA_ROUNDS``
+     - OpenROAD, ``FLOW_HOME``
+   * - finish
+     - ``FINISH_STAGE``
+     - OpenROAD, ``FLOW_HOME``
+   * - changed registers of an ECO
+     - ``ECO_REGISTERS_REV``, ``ECO_SIGNALS_REV``
+     - Yosys, ``FLOW_HOME``
+   * - ECO patch stage
+     - ``ECO_SCRIPT``
+     - OpenROAD, ``FLOW_HOME``
+   * - ECO A repair
+     - ``ECO_REPAIR_SETUP_MARGIN``
+     - OpenROAD, ``FLOW_HOME``
+   * - every other OpenROAD stage
+     -
+     - OpenROAD, ``FLOW_HOME``
+   * - GDS
+     -
+     - ``PYTHON_EXE``, ``FLOW_HOME``
+   * - sign-off run
+     -
+     - the command, Verilator, Yosys, OpenROAD, ``FLOW_HOME``,
+       ``PDK_ROOT``
+
+A sign-off run's sources are every tracked file in ``signoff/``, ``rtl/``,
+``tb/``, ``model/`` and ``constraints/`` and the design file, and for an ECO
+also its design file, its patched sources and the base ``close.odb``.
+
+``THREADS`` and ``ECO_THREADS`` are in no key. A stage repeats its result
+byte for byte only at the thread counts that made it (r25), but a result made
+at other counts is as valid, and a route costs an hour and 40 GB. A run that
+must repeat a record exactly is given that record's thread counts on an
+empty build folder.
+
+Note the following limits of the scheme:
+
+- The own checks, the clock tree check's planted fault and the instance
+  counts are verdicts and run on every call, beside the sign-off runs.
+- The targets outside ``make signoff`` (the bench and model targets, the
+  placement reports, the pictures, ``pin-order``) still go by file dates.
+- A build folder from before these stamps has none, so its first call builds
+  everything again.
+- ``--record`` writes ``runs/signoff.csv`` in the checkout that ran the
+  sign-off run. A later call from another checkout keeps that run and does
+  not write the file again.
+- ``openroad -version`` prints only the release (26Q2), so a rebuilt
+  OpenROAD of the same release is not seen. The build folder must be emptied
+  after such an update.
+
+Order of the steps
+~~~~~~~~~~~~~~~~~~
+
+A detailed route needs about 40 GB of the machine's 47 GB, so each route runs
+alone. A sign-off run needs 15 to 19 GB, so two run side by side once the last
+route is done, and the last ECO's closing stage, the hand-off views and the
+own checks take turns in a third job slot beside them. A third sign-off run
+would bring the peak to about 49 GB by the figures below, taking 15 GB for
+ECO A's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Thread setting
+     - Time
+     - Peak memory
+   * - synthesis
+     - one thread
+     - 2 min (r27)
+     - 1.0 GB with floorplan and global placement (r31)
+   * - floorplan, global and detailed placement
+     - ``THREADS``
+     - 20 min at 14 (r27)
+     - not recorded
+   * - clock tree
+     - ``THREADS``
+     - 5 min at 14 (r27)
+     - not recorded
+   * - global route
+     - ``THREADS``
+     - 15 min at 14 (r27)
+     - not recorded
+   * - detailed route
+     - ``THREADS``
+     - 69 min at 14 (r27)
+     - 38.5 GB (r27)
+   * - ECO stage, swaps alone
+     - ``THREADS``
+     - 8 min at 4 (r33)
+     - 3.2 GB (r33)
+   * - ECO stage with its route, where the swaps leave a miss
+     - ``THREADS``
+     - 66 min at 14 (r27)
+     - 40.5 GB (r27)
+   * - closing stage, finish and GDS
+     - ``THREADS``
+     - 9 min at 14 (r27)
+     - not recorded
+   * - base sign-off run
+     - ``-j THREADS``
+     - 85 min at 14 (r26)
+     - 14.9 GB (r26)
+   * - ECO synthesis
+     - one thread
+     - 116 s (r24), 109 s (r28)
+     - 0.6 GB (r24, r28)
+   * - changed registers, ECO B and ECO A
+     - one thread
+     - 171 s (r24), 701 s (r28)
+     - 3.5 GB (r24), 3.6 GB (r28)
+   * - patch stage, ECO B and ECO A
+     - ``ECO_THREADS``
+     - 208 s at 4 (r24), 1,076 s at 8 (r29)
+     - 3.5 GB (r24), 4.6 GB (r29)
+   * - ECO B route
+     - ``THREADS``
+     - 64 min at 14 (r24)
+     - 39.2 GB (r24)
+   * - ECO B closing stage, finish and GDS
+     - ``ECO_THREADS``
+     - 8 min (r24)
+     - 3.3 GB (r24)
+   * - ECO B sign-off run
+     - ``-j THREADS``
+     - 79 min at 12 (r24)
+     - 18.9 GB (r24)
+   * - ECO A first route
+     - ``THREADS``
+     - 57 min at 14 (r28)
+     - 39.4 GB (r28)
+   * - ECO A repair
+     - ``ECO_THREADS``
+     - 282 s at 8 (r30)
+     - 4.5 GB (r30)
+   * - ECO A second route
+     - ``THREADS``
+     - 59 min at 14 (r30)
+     - 39.5 GB (r30)
+   * - ECO A closing stage, setup round, finish and GDS
+     - ``ECO_THREADS``
+     - 12 min at 8 (r30)
+     - 3.4 GB (r30)
+   * - ECO A sign-off run
+     - ``-j THREADS``
+     - 74 min at 14, beside its hand-off views (r30)
+     - not recorded
+   * - hand-off views of one ECO
+     - ``THREADS``
+     - 9 min beside a sign-off run (r30)
+     - under 3 GB a session (r26)
+   * - base hand-off views and own checks
+     - ``THREADS`` and one thread
+     - 32 min at 14 (r27)
+     - under 3 GB a session (r26)
+
+``make signoff`` calls make again with ``-k -j 3`` (``SIGNOFF_JOBS``) on a
+list of phases that ``.WAIT`` separates. Before the first phase every stamp
+is renewed, which takes seconds. ECO A goes last, so that its closing stage
+and setup round overlap the sign-off runs. The expected length of each part,
+from the figures above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Steps
+     - Expected length
+   * - 1
+     - base to global route, beside the ECO synthesis and changed-register
+       steps
+     - 42 min
+   * - 2
+     - base detailed route and ECO stage
+     - 1 h 20 min where the swaps close the route, 2 h 15 min where it is
+       routed again
+   * - 3
+     - base closing stage, finish and GDS, beside both patch stages
+     - 25 min
+   * - 4
+     - ECO B route, closing stage, finish and GDS
+     - 1 h 12 min
+   * - 5
+     - ECO A first route, repair and second route
+     - 2 h 1 min
+   * - 6
+     - base and ECO B sign-off runs, and beside them ECO A's closing stage,
+       finish and GDS, the base and ECO B hand-off views, the own checks, and
+       ECO B's instance count and scan shift
+     - about 1 h 30 min
+   * - 7
+     - ECO A sign-off run, hand-off views, instance count and scan shift,
+       then the pin order of every hand-off LEF
+     - about 1 h 15 min
+
+That is about 9 h 20 min in all, or about 8 h 25 min where the swaps close
+the base route, against about 12 h when the steps ran one after another. The patch stages were timed at 8 threads, and ``ECO_THREADS``
+is 4 unless it is given. Two sign-off runs side by side at ``-j 14`` share 15
+cores and have not been timed together, so phase 6 may take longer. A
+session of 8 h therefore ends near the end of phase 6. The same command in
+the next session keeps phases 1 to 5 and runs phases 6 and 7 again, about
+2 h 45 min.
+
+The phases keep the memory in bounds only while nothing else runs on the
+machine. In r29 a route ran beside a CI run at low priority and took 68 min,
+against 57 min in r28.

@@ -1216,36 +1216,31 @@ of their clock. The ECO is proved equivalent to its changed RTL, a patch in
 ``eco/`` that make applies to a copy, and is signed off again under its own
 configuration with the same limits.
 
-The ECO figures below (sizes, slacks and the runs r28 to r30) were measured on
-the routed database of the first base revision. Revision 2 of the base RTL has
+The ECO figures below (sizes, slacks and the ECO runs) were measured on the
+routed database of the first base revision. Revision 2 of the base RTL has
 not been laid out, so both ECOs must be made and measured again on its
 database. Their patches are generated on revision 2, and only their bench runs
 have been run on it.
 
-Spare cells are placed in clusters before routing. A cluster holds 4 scan
-flops (``SDFHx1``), 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and
-4 ``AO22x1``. The kit has no two-input multiplexer, so a multiplexer is an
-``AO22x1`` with one of the cluster's inverters on its select. Spare inputs are
-tied off, and spare flops join a chain only when an ECO uses them.
+Spare cells are placed after global placement, before the clock tree. The
+first revision's routed database holds 20 clusters of 30 cells (4
+``SDFHx1``, 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and 4
+``AO22x1``): four beside the lock table, two beside the shaper, two at the
+configuration crossing, one in each bank channel and four across the middle
+band. ECO A took 69 of them, because its mapping uses mostly other kinds
+and buffers.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Place
-     - Clusters
-   * - beside the lock table
-     - 4
-   * - beside the shaper
-     - 2
-   * - beside the configuration crossing, one on each clock's side
-     - 2
-   * - in each bank channel
-     - 8
-   * - across the middle band at an even spacing
-     - 4
-
-The 20 clusters hold 600 cells. Cells that an ECO cannot take from a spare
-are placed new in the free space, which the low utilization leaves.
+From the second revision on, the pool is sized from ECO A's mapping and
+holds 1,533 spares in RVT: the gates that ECO A used most, over the lock
+grant, the commit entries and the expiry port; buffers on a 20 um grid over
+the free core for repair and hold fixing; and spare flops on ``clk`` at the
+lock grant and the crossing and on ``pclk`` at the crossing for ECO B. The
+implementation flow notes (*Spare cells*) derive its kinds, numbers and
+places. An ECO takes a spare of a cell's footprint within reach before it
+adds an instance, and a taken spare is rewired in place. Spare inputs are
+tied off, and spare flops join a chain only when an ECO uses them. Cells
+that an ECO cannot take from a spare are placed new in the free space,
+which the low utilization leaves.
 
 ECO A. When a fill meets a commit for the same order inside the commit's
 contention window (lookup in k to k+2), the fill wins if its match time is at
@@ -1352,10 +1347,10 @@ We expect the ECO script to add the three flops and about ten gates, and about
 three gates in each bank's link engine for the dropped session pop, about 35
 cells in all and far below the limit of 300 instances. The counts above come
 from the first base revision, and the patched revision 2 has not been
-synthesized. The gates can come from the spare clusters beside the crossing
-and the shaper, and in each bank channel. Spare flops hang on ``clk``, so the core copy can
-be a spare flop, while the two ``pclk`` flops are placed new on a ``pclk``
-leaf, or are spare flops whose clock pin is moved to one.
+synthesized. The gates can come from spares beside the crossing, the shaper
+and the bank sequencers. Spare flops hang on ``clk``, so the core copy can be a
+spare flop, while the two ``pclk`` flops are placed new on a ``pclk`` leaf, or
+are spare flops whose clock pin is moved to one.
 
 The ECO B cases run inside the existing bench runs:
 
