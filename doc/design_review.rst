@@ -722,7 +722,12 @@ patched RTL and, for comparison, on the base RTL.
        that has waited ten cycles for its reservation is also dropped when a
        walker drain or a due pop waits in its bank, and it is tried again
        once the bank has no other list work. This adds about three gates in
-       each bank (estimate, the patched RTL has not been synthesized).
+       each bank (estimate, the patched RTL has not been synthesized). The
+       change also shortens the base part of ``session``, in which the
+       session queue waits for credits: the first drain takes 3,154 cycles
+       against 3,306 and the largest time lateness during it falls from 321
+       to 194 cycles. The base revision therefore waits on the same pop,
+       though only for a while, and could take the change as well.
      - ``session``, held-bank case, which fails on the patch without the fix
    * - EB-6
      - Found on revision 2. In the ``session`` case that clears
