@@ -722,7 +722,9 @@ patched RTL and, for comparison, on the base RTL.
        that has waited ten cycles for its reservation is also dropped when a
        walker drain or a due pop waits in its bank, and it is tried again
        once the bank has no other list work. This adds about three gates in
-       each bank (estimate, the patched RTL has not been synthesized). The
+       each bank. The link engine synthesized alone with the flow's mapping
+       gives 3,372 cells against 3,358, with ABC's new mapping of the
+       logic around the change in that figure. The
        change also shortens the base part of ``session``, in which the
        session queue waits for credits: the first drain takes 3,154 cycles
        against 3,306 and the largest time lateness during it falls from 321

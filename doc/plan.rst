@@ -1346,8 +1346,10 @@ differ by a few cells:
 We expect the ECO script to add the three flops and about ten gates, and about
 three gates in each bank's link engine for the dropped session pop, about 35
 cells in all and far below the limit of 300 instances. The counts above come
-from the first base revision, and the patched revision 2 has not been
-synthesized. The gates can come from spares beside the crossing, the shaper
+from the first base revision. On revision 2 only the link engine was
+synthesized alone with the flow's mapping, which gives 3,372 cells against
+3,358 and the same 621 flops. ABC maps the engine afresh around the change,
+so that difference is not its size. The gates can come from spares beside the crossing, the shaper
 and the bank sequencers. Spare flops hang on ``clk``, so the core copy can be a
 spare flop, while the two ``pclk`` flops are placed new on a ``pclk`` leaf, or
 are spare flops whose clock pin is moved to one.
