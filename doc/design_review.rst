@@ -615,10 +615,11 @@ made again on revision 2 (R2-9), and its ``race`` cases pass there.
        The probe is not kept.
      - ``race`` with the probe, 0 errors
    * - EA-R21
-     - The ECO A figures (1,740 instances, the slacks of r28 to r30) and the
-       names in the ``[frozen]`` exceptions of its sign-off configuration
-       (``gr_event*65*_reg``, ``gr_event*148*_reg``, ``lane_event*``) come
-       from the first base revision. Revision 2 synthesizes to 95,138 logic
+     - The ECO A figures (1,260 instances counted as the limit is worded,
+       the slacks of r28 to r30) and the names in the ``[frozen]``
+       exceptions of its sign-off configuration (``gr_event*65*_reg``,
+       ``gr_event*148*_reg``, ``lane_event*``) come from the first base
+       revision. Revision 2 synthesizes to 95,138 logic
        cells against 88,856, so none of them holds for it.
      - minor
      - Open. ECO A must be made again on the routed database of revision 2,
@@ -723,12 +724,11 @@ patched RTL and, for comparison, on the base RTL.
        walker drain or a due pop waits in its bank, and it is tried again
        once the bank has no other list work. This adds about three gates in
        each bank. The link engine synthesized alone with the flow's mapping
-       gives 3,372 cells against 3,358, with ABC's new mapping of the
-       logic around the change in that figure. The
-       change also shortens the base part of ``session``, in which the
-       session queue waits for credits: the first drain takes 3,154 cycles
-       against 3,306 and the largest time lateness during it falls from 321
-       to 194 cycles. The base revision therefore waits on the same pop,
+       gives 3,372 cells against 3,358, with ABC's new mapping of the logic
+       around the change in that figure. The change also shortens the base
+       part of ``session``, in which the session queue waits for credits:
+       the first drain takes 3,154 cycles against 3,306 and the largest time
+       lateness during it falls from 321 to 194 cycles. The base revision therefore waits on the same pop,
        though only for a while, and could take the change as well.
      - ``session``, held-bank case, which fails on the patch without the fix
    * - EB-6
