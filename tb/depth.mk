@@ -57,10 +57,17 @@ $(RUNS_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.
 bench-runs: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(BENCH_RUNS))
 
-# LISTED MISSES
-# Bench runs that fail on this RTL and are not sign-off runs. The target
-# fails while any of them does.
-MISS_RUNS := far_arms late_arms
+# EXTRA RUNS AND LISTED MISSES
+# Bench runs beyond the twelve of design.json. The extra runs pass on this
+# RTL, and bench-extra fails if one of them does. The listed misses fail on
+# it, and bench-misses fails while any of them does.
+EXTRA_RUNS := far_arms late_arms overdue overdue_stream drain_race
+MISS_RUNS  := place_stream
+
+.PHONY: bench-extra
+
+bench-extra: $(RUNS_DIR)/bench
+	$(call run_bench,$(RUNS_DIR),$(EXTRA_RUNS))
 
 bench-misses: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(MISS_RUNS))
@@ -88,3 +95,21 @@ bench-probe-engine: $(PROBE_DIR)/bench
 	  echo "$$test: $$(grep '^BENCH' $(PROBE_DIR)/$$test.log | tail -n 1)"; \
 	  awk -f tb/probe/probe_sum.awk $(PROBE_DIR)/$$test.log; \
 	done
+
+# DRAIN END PROBE
+# The bench with a probe bound into the wheel. It reports every cycle in
+# which an insertion onto the draining session list is granted while all
+# draining lists show empty, whether the drain ended there, and insertions
+# onto a drained list after its drain ended.
+DRAIN_PROBE_DIR := build/probe_drain
+
+$(DRAIN_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv tb/probe/gts_drain_probe.sv
+	mkdir -p $(@D)
+	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) tb/probe/gts_drain_probe.sv > $(@D).log
+
+.PHONY: bench-probe-drain
+
+bench-probe-drain: $(DRAIN_PROBE_DIR)/bench
+	$(DRAIN_PROBE_DIR)/bench +test=drain_race +period_ns=1.25 > $(DRAIN_PROBE_DIR)/drain_race.log 2>&1 || true
+	@grep -E '^(PROBE|BENCH|drain_race:)' $(DRAIN_PROBE_DIR)/drain_race.log
