@@ -17,7 +17,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        expired = 0;
        session_expired = 0;
      endfunction
-@@ -233,6 +235,15 @@
+@@ -234,6 +236,15 @@
          while (pending[h].size() > 0 && pending[h][0].deadline < at) begin
            outcome_t outcome;
            outcome = apply(base[h], pending[h][0]);
@@ -33,7 +33,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
            if (trace && outcome.rejected)
              $display("TRACE %0d model rejects %s of order %0d accepted in cycle %0d", at,
                       op_name(pending[h][0].op, pending[h][0].full), h, pending[h][0].accepted);
-@@ -461,6 +472,29 @@
+@@ -464,6 +475,29 @@
        return high;
      endfunction
  
@@ -63,7 +63,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function string describe(int h);
        string text;
        text = $sformatf("order %0d is %s gen %0d %s tick 0x%0h", h, state_name(base[h].state), base[h].gen,
-@@ -565,6 +599,8 @@
+@@ -568,6 +602,8 @@
              fits = 0;
            if (strict && avail >= 0 && pending[h][p].accepted + (pending[h][p].channel <= CH_PRS1 ? 2 : 3) <= avail)
              fits = 0;
@@ -487,7 +487,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -762,8 +762,9 @@
+@@ -832,8 +832,9 @@
        error($sformatf("REJECTED reads %0d, the model counts %0d (-%0d/+%0d for races)", value, model.rejected,
                        model.rejected_below, model.rejected_above));
      apb_read(REG_LATE_FILLS, value);
@@ -499,7 +499,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -863,6 +864,471 @@
+@@ -937,6 +938,471 @@
      wait_cycles(48);
    endtask
  
@@ -971,7 +971,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    task automatic test_workload();
      longint events_before;
-@@ -1215,6 +1681,7 @@
+@@ -1289,6 +1755,7 @@
        wait_owed(1'b0, 400);
      end
  

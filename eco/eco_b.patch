@@ -21,7 +21,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        clear_book();
      endfunction
  
-@@ -418,6 +424,17 @@
+@@ -420,6 +426,17 @@
        session_count++;
      endfunction
  
@@ -39,7 +39,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function void drain_finished();
        for (int h = 0; h < ORDERS; h++) begin
          if (base[h].session && base[h].session_lo < base[h].session_hi
-@@ -518,6 +535,12 @@
+@@ -521,6 +538,12 @@
          end
          close_cycle = closes[$].cycle;
          drained = closes[$].index;
@@ -243,7 +243,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    bit [47:0]   msg_ticks[$];
  
    // resets
-@@ -412,6 +413,8 @@
+@@ -480,6 +481,8 @@
      last_msg_cycle = cycle;
      if (!data[49])
        last_time_msg_cycle = cycle;
@@ -252,7 +252,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1396,6 +1399,246 @@
+@@ -1470,6 +1473,246 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -499,7 +499,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1567,6 +1810,7 @@
+@@ -1641,6 +1884,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -507,7 +507,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2098,12 +2342,72 @@
+@@ -2172,12 +2416,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -580,7 +580,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2203,12 +2507,57 @@
+@@ -2277,12 +2581,57 @@
        auto_all(1'b1);
      end
  
@@ -638,7 +638,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2402,7 +2751,7 @@
+@@ -2476,7 +2825,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
