@@ -743,6 +743,18 @@ patched RTL and, for comparison, on the base RTL.
      - The case arms 64 orders, so that the queue is still full when the
        count starts. The check itself is unchanged.
      - ``session``, which fails with 48 orders on revision 2
+   * - EB-7
+     - With the fix of EB-5, each walker drain of a bank whose session pop
+       waits for a full queue still waits about eleven cycles for that pop
+       to be dropped, and the lateness bound charges nothing for it. In the
+       held-bank case the worst time expiry, of bank 7, lies 36 cycles over
+       the bound's terms against the allowed 41, the largest excess of the
+       twelve runs. A hold over more due slots of such a bank could break
+       the bound.
+     - minor
+     - Open. Starting no session pop while the session queue is full would
+       remove the wait, but needs the queue's full flag in every bank.
+     - ``session`` (``LATENESS`` line)
 
 We also worked these cases through the RTL of revision 2 and found that the
 revision holds for them. No run covers the first two, and the held-bank case

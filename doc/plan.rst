@@ -1370,7 +1370,9 @@ follows.
   a due order in that bank. The revision therefore also drops a session pop
   that has waited ten cycles when a walker drain or a due pop waits in its
   bank. The pop is tried again once the bank has no other list work, so the
-  walker goes on sweeping the wheel and every bank pops its due list.
+  walker goes on sweeping the wheel and every bank pops its due list. Each
+  walker drain of such a bank still waits about eleven cycles for the pop to
+  be dropped, which the lateness bound does not charge.
 - Expiries from a due list are time expiries and keep leaving during a hold.
 - While a draining list still holds orders the drain stays active for the
   whole hold, and a move to closed then waits for it.
