@@ -1167,6 +1167,23 @@ was dropped. A later RTL change needs a reason from a report, a review finding
 or a failing test. The outline is derived again when the synthesized area
 moves, and it did not move with that change.
 
+Revision 2 reopened the RTL for three such reasons, while the outline,
+macro and pin placement, power grid and clock trunk stay as they are. The
+routed revision failed ``late_arms``, in which session orders accepted before
+a close were left for the next close, so the session close window went in.
+It failed ``far_arms``, in which an order placed behind the walker never
+left with the time count standing still, so overdue placements now go to a
+due list in each bank. Its list engine missed the moving-modify,
+earlier-modify and one-bank expiry rates, so the third list engine went in.
+The first placement of these changes missed setup at SS by 249 ps, and the
+list engine and lock grant were pipelined further (design review, R2-16).
+Revision 2 synthesizes to 98,523 logic cells, 9.5% over the planned 90,000,
+and fills the outline to 48.7% at the floorplan against the 46% from which
+the outline was derived (r34). The outline was kept, because its limits are
+locked and the placement still meets its timing aim. The RTL freezes again
+at the commit whose database is routed and signed off, which the README
+names.
+
 Macro rows. The macros sit in two rows, flush with the north and south core
 edges. The rows are 42 um tall, so the middle band is the core height less 84
 um (59.6 um at the estimate) and holds the lanes, lock table, crossbar and

@@ -316,3 +316,12 @@ drawn in the same way from the r32 database.
      - not checked
      - as r27 (40 swaps, no cell added)
      - ``r33_swap_close_on_route.rst``
+   * - r34
+     - revision 2 of the base RTL with the revision 2 spare pool: placement of 169376f, then of 7bb9826 after the list engine and lock grant were pipelined, through clock tree and global route
+     - -151.5 and -48.4 placed, -55.1 clock tree, -20.1 global route
+     - -0.020 global route
+     - +4.6 ps at global route
+     - 0
+     - not routed
+     - 13,231 (synthesis, 98,523 logic cells)
+     - ``r34_revision2_placement.rst``
