@@ -14,7 +14,10 @@ The layout picture
 ``flow/cell_map.tcl`` and ``flow/cell_map.py`` (``make place``): banks blue,
 wheel orange, lock table red, expiry queues green, ingress purple, spare
 cells yellow, other logic grey, macros white. ``bletilla_gts_spares.png`` is
-drawn in the same way from the r32 database.
+drawn in the same way from the r32 database, and ``bletilla_gts_rev2_place.png``
+from the r34 database of revision 2. ``bletilla_gts_rev2_congestion.png`` is
+the global-route congestion map of r34, drawn by ``flow/congestion_map.py``
+(``make route-image``).
 
 .. list-table::
    :header-rows: 1

@@ -10,59 +10,62 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 
 ![Routed layout, M2 to M7](runs/bletilla_gts_routed.png)
 
-The design is not signed off, and there is no release yet. The layout and
-sign-off figures of the base come from run r27: `make signoff THREADS=14
-SIGNOFF_REVS= HANDOFF_REVS=base` as one uninterrupted command from an empty
-`build/` on a clean checkout of 8a23f6b, with an empty `HOME` (5 h 9 min,
-41.5 GB resident at its peak, in the ECO stage's route). It left out the two
-ECO revisions, whose routes and sign-off runs would add about 6 h. Every
-stage gave the figures of r26, and the final DEF equals r23's byte for byte
-(the r27 record). The sign-off run ended as in r23 and r26, in SIGNOFF OPEN
-with 27 checks passed: only the goals are open, on their pending rows. The
-own checks passed with their planted failures seen, and the base hand-off
-views were built. The base RTL is that of this commit. After 8a23f6b the
-flow changed the ECO A patch, the ECO flow, the instance count and the spare
-pool, which is now sized from ECO A for the second base revision (r32), so a
-build from this commit places 1,533 spares where r23 placed 600 and its
-databases differ from r23's from global placement on. The ECO A figures come
-from run r30, on the ECO A patch of bca57fc, the ECO flow of 8e2b5e7 up to
-the first route (r29) and the repair, second route and setup round of
-0b29bf6. The ECO stages now take spares first (r32). The base's routed pictures
-are of r22, whose wires r23, r26 and r27 keep, and ECO A's of r30.
+The design is not signed off, and there is no release yet.
 
-The RTL was frozen at 7290e38 and changed in 3ea6942 (a lost queue
-reservation found by the bench run `collide`) and in one later merge: the
-configuration crossing's registers take their own domain's reset
-asynchronously, `SLOT_SHIFT` accepts 4 to 27, and the transmit unit drops and
-flags credits beyond `EXP_CREDITS`, each found by a bench case that failed
-first (`doc/design_review.rst`).
+This commit holds revision 2 of the base RTL. It takes in three changes,
+each found by a bench run that failed on the first revision: the session
+close window, so that arms and modifies accepted before a close join the
+closing session (`late_arms`, EB-3), a third list engine with a head cache
+in each bank, and a due list in each bank for orders whose slot already lies
+behind the walker when they are placed (`far_arms`, `overdue`). The walker
+is unchanged. The list engine and lock grant were then pipelined further for
+placement. Revision 2 synthesizes to 98,523 logic cells against the planned
+90,000, fills the fixed outline to 48.7% at the floorplan, and places at SS
+with WNS -48.4 ps before the clock tree (r34). It has not been routed or
+signed off, so its RTL is not frozen yet. The reasons and figures of each
+change are in `doc/design_review.rst` (sections *Revision 2*, *Revision 2
+verification* and *Review of the revision 2 specification*), which also
+lists the faults still open in it.
+
+The routed and sign-off figures in the table below are those of revision 1,
+the RTL of 76e5ed6, from run r27: `make signoff THREADS=14 SIGNOFF_REVS=
+HANDOFF_REVS=base` as one uninterrupted command from an empty `build/` on a
+clean checkout of 8a23f6b, with an empty `HOME` (5 h 9 min, 41.5 GB resident
+at its peak, in the ECO stage's route). Its sign-off run ended in SIGNOFF
+OPEN with 27 checks passed and only the goals open, and its own checks and
+base hand-off views passed and were built. The ECO A figures come from run
+r30 and the ECO B figures from r24 and r25, on the same revision 1 base. The
+routed pictures are of r22, whose wires r23, r26 and r27 keep, and ECO A's
+of r30. The revision 2 column gives the figures measured on the RTL and flow
+of this commit.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` |
-| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 |
-| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26, r27 |
-| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 |
-| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22, r27 |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22, r27 |
-| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, five optimization iterations in 64 min at 14 threads | r27 |
-| Router memory | at most 24 GB, a sign-off run beside it | 38.5 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r27; r23 for the kept wires |
-| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23, r26, r27 |
-| Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23, r26, r27 |
-| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22, r27 |
-| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22, r27 |
-| Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23, r26, r27 |
-| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23, r26, r27 |
-| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23, r26, r27 |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26, r27 |
-| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26, r27 |
-| Mutants | as the limits | pass, with seven survivors listed | r23, r26, r27 |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23, r26, r27 |
-| Scan shift, eight chains (own check) | every chain shifts | pass | r23, r26, r27 |
-| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23, r26, r27 |
+| Target | Specification | Revision 1, measured | Run | Revision 2 (this commit), measured |
+| --- | --- | --- | --- | --- |
+| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` | 1.354 (open), bench run |
+| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` | 0.410 (open), bench run |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 | 98,523 logic cells (open against the plan), r34 |
+| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26, r27 | the same outline, r34 |
+| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 | 48.7% (open, own check fails), r34 |
+| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | +39.9 ps with the revision 2 spare pool | r32 | WNS -48.4 ps, TNS -855.1 ps, r34 |
+| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22, r27 | WNS -55.1 ps, hold +3.4 ps, r34 |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22, r27 | no overflow, WNS -20.1 ps (one endpoint), hold +4.6 ps, r34 |
+| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, five optimization iterations in 64 min at 14 threads | r27 | not run |
+| Router memory | at most 24 GB, a sign-off run beside it | 38.5 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r27; r23 for the kept wires | not run |
+| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23, r26, r27 | not run |
+| Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23, r26, r27 | not run |
+| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22, r27 | 325.2 ps at SS, 222.5 ps at FF, after the tree (own check), r34 |
+| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22, r27 | 44.1 ps at SS, 39.4 ps at FF, after the tree, r34 |
+| Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23, r26, r27 | not run |
+| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23, r26, r27 | not run |
+| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23, r26, r27 | not run |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26, r27 | 12 of 12 (16 of 16 items), BENCH_R2 |
+| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26, r27 | COV_R2 |
+| Mutants | as the limits | pass, with seven survivors listed | r23, r26, r27 | MUT_R2 |
+| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23, r26, r27 | not run |
+| Scan shift, eight chains (own check) | every chain shifts | pass | r23, r26, r27 | not run |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23, r26, r27 | not run |
 
 ## ECO revisions
 
@@ -127,36 +130,41 @@ SIGNOFF OPEN. ECO A is still over the ECO limit of 300 instances.
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- throughput: the workload and several per-command rates and the cascade
-  bounds miss, because each bank's list engine runs one operation at a time.
-  Two other designs were built and measured on the bench and are not in
-  the routed RTL (`doc/design_review.rst`). An overlapped list engine, on a
-  separate branch that this repository does not hold, was 131,118 logic
-  cells and still missed the workload, the mix and the level 1 cascade. The
-  RTL now holds a serial engine with a two-entry head cache per bank, data
-  used on arrival and a posted last head write, together with the session
-  close fix. It meets moving modifies (0.98), earlier modifies (1.13) and
-  one-bank expiries (0.25), but still misses the workload (1.35 events,
-  0.38 expiries), arms (1.82), the mix (1.88) and both cascades (2,649 and
-  2,731 cycles). It has not been reviewed, timed or laid out;
+- revision 2 is placed (r34) but not routed, closed or signed off, and has
+  no hand-off views. The hand-off views and sign-off figures of this
+  repository are all of revision 1;
+- throughput: the workload (1.354 events and 0.410 expiries a cycle), arms
+  (1.822), the mix (1.882) and both cascades (2,649 and 2,731 cycles) miss
+  on revision 2. Moving modifies, earlier modifies and one-bank expiries now
+  meet their goals. Each bank's list engine still runs one operation at a
+  time, and the lanes wait for event credits that return at the state read;
+- revision 2's size: 98,523 logic cells against the planned 90,000, and
+  48.7% utilization at the floorplan, outside the utilization check's
+  46 +- 1%;
+- faults found in revision 2 and not yet fixed (`doc/design_review.rst`):
+  a stream of placements into one bank holds the walker's drains (V2-4,
+  RV-1, failing run `place_stream`), a drain that can end before a popped
+  node is placed again (RV-3, R2-13), an arm held in a bank's event FIFO
+  across a held close (R2-12), far orders that the lateness bound's cascade
+  term does not count (RV-4), and the `link` run's notice rate with three
+  other seeds (V2-6);
 - the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
-  of 24 GB);
+  of 24 GB). Since r33 the ECO stage first closes the route by flavour swaps
+  and routes again only where they leave a miss, which on the r27 route
+  they still did, by 3.1 ps;
 - ECO A: its size is over the limit of 300 in every form tried (1,260
-  instances added or moved in r30, counted in r32; EA-R7 and EA-R12 in `doc/design_review.rst`);
-- `make signoff` as one command from a clean checkout for all three
-  revisions, and so release 1.0. On this machine it takes about 3 h to the
-  closed base, 1.5 h of sign-off, about 4 h for ECO A with its second
-  route (r29 and r30) and about 3 h for ECO B (r24 and r25), about 12 h in
-  all, because the
-  five detailed routes (about 40 GB each) cannot run beside a sign-off run
-  or each other and so run one after another. r27 ran the base part from a
-  clean checkout as one uninterrupted command in 5 h 9 min.
+  instances added or moved in r30, counted in r32). With the revision 2
+  spare pool about 323 of its cells are estimated to stay new (r32);
+- `make signoff` as one command for all three revisions, and so release 1.0.
+  Since r31 it keeps every finished stage by the content of its inputs and
+  can go on in a later session, and its phases are expected to take about
+  8 h 25 min to 9 h 20 min here (`doc/flow.rst`, *The whole run*). It has not
+  been run on revision 2.
 
 The bench runs `far_arms` and `late_arms` failed on the routed RTL and pass
-on this RTL, which holds the session close fix (EB-3) and a due list in each
-bank for orders whose slot lies behind the walker's when they are placed
-(`doc/design_review.rst`). This RTL has been placed but not routed, and
-its placement misses setup at SS by 48.4 ps before the clock tree (design review, R2-16).
+on revision 2, as do `overdue`, `overdue_stream` and `drain_race`
+(`make -f tb/depth.mk bench-extra`). `place_stream` fails on revision 2 and
+is listed (`make -f tb/depth.mk bench-misses`).
 
 `runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 and r27 wrote again unchanged, the r30 run of ECO A (after r28 and r29), and
 the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
@@ -189,7 +197,8 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
-| `make -f tb/depth.mk bench-misses` | `far_arms` and `late_arms`, which failed on the routed RTL |
+| `make -f tb/depth.mk bench-extra` | the runs beyond the twelve that pass on revision 2 (`far_arms`, `late_arms`, `overdue`, `overdue_stream`, `drain_race`) |
+| `make -f tb/depth.mk bench-misses` | the listed misses (`place_stream`), which fails while any of them fails |
 
 `build/` should be a link to a folder outside the checkout.
 
