@@ -625,6 +625,24 @@ made again on revision 2 (R2-9), and its ``race`` cases pass there.
      - Open. ECO A must be made again on the routed database of revision 2,
        and the exceptions must be taken from its patched synthesis.
      - not run: revision 2 has no routed database
+   * - EA-R22
+     - Revision 2 registers the lanes' hits on the commit entries one cycle
+       ahead, and a held hit is cleared only by a bank release. In the
+       ``race`` case of a full fill behind an older partial fill (offset 0),
+       both fills of order 537 hit commit entry 1, the full fill in lane 1
+       wins, and its grant frees the entry. No bank release follows a
+       dropped commit, so the partial fill in lane 0 keeps its hit on the
+       free entry and is never granted. Every later case then has one lane
+       fewer, the full fills reach no lane before their confirms, and their
+       expiries leave (11 errors, the first at cycle 19,915 for order 554).
+     - serious
+     - Fixed. The winning fill's grant takes the freed entry out of the
+       lanes' held hits and out of that cycle's compares of the channel
+       heads, as a release does. The overtaken request stops hitting it in
+       the cycle after the grant, as before revision 2, so no cycle moves.
+       The specification states it.
+     - ``race`` of the patched bench, 0 errors, and the bench of the ECO A
+       sign-off
 
 ECO B
 -----

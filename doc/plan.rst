@@ -1788,8 +1788,15 @@ ordering). That event belongs to another order, because a request for the
 fill's order hits the commit entry, so the give-way can only delay the fill.
 At the fill's grant the lock table frees the commit entry itself, chosen by
 that lane's hit on the commit entries, because no bank release will come for
-it. The fill is granted in k+3
-at the earliest. It contends with a commit, so the 8-cycle settle bound, which
+it. The lanes' hits on the commit entries are registered one cycle ahead
+(lock table and ordering), so the same grant also takes the freed entry out
+of the hits that the lanes hold and out of that cycle's compares of the
+channel heads, as a bank release does. Without this the request that the
+fill overtook, an older partial fill or mark in the other lane, keeps a hit
+on the free entry and is never granted. That request stops hitting the entry
+in the cycle after the fill's grant, as it did when the lanes compared in
+their own cycle, so no cycle of the table below moves. The fill is granted
+in k+3 at the earliest. It contends with a commit, so the 8-cycle settle bound, which
 holds without contention, does not apply to it. The commit lane takes a new
 commit in every cycle but k+3.
 

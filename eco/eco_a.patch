@@ -307,7 +307,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    output expiry_t                         msg,
  
    // RELEASES AND CREDITS
-@@ -267,17 +269,32 @@
+@@ -267,17 +269,33 @@
    logic                              grant1;
    logic                              commit_alloc;
  
@@ -317,6 +317,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  // give-way, which concerns other orders of its bank.
 +  logic [1:0]                        won_lane;
 +  logic                              dropped;
++  logic [COMMITS-1:0]                handed_release;
 +
 +  assign clear  = req_valid & ((~hit & ~blocked) | {1'b0, won_lane});
    assign yield0 = clear[1] & same_bank & lane1_before_lane0 & fits1_alone & !fits1_pair;
@@ -344,15 +345,30 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -609,6 +626,7 @@
+@@ -409,7 +427,10 @@
+ 
+   logic [3:0][COMMITS-1:0]           commit_channel;
+ 
+-  assign commit_kept = cm_entry_valid & ~cm_release;
++  // A dropped commit's entry is freed by the winning fill's grant, never by a
++  // bank release, so that grant clears the held hits too. Without it the
++  // other lane keeps hitting the free entry and waits for good.
++  assign commit_kept = cm_entry_valid & ~cm_release & ~handed_release;
+ 
+   always_comb begin
+     commit_first  = '0;
+@@ -421,8 +442,8 @@
+     end
    end
  
-   // COMMIT ENTRIES
-+  logic [COMMITS-1:0]                handed_release;
-   logic [COMMITS-1:0]                cm_spare;
-   logic [COMMITS-1:0]                cm_spare_low;
-   logic                              cm_spare_any;
-@@ -640,7 +658,7 @@
+-  assign commit_held[0] = (lane_commit_hit[0] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane0_commit}});
+-  assign commit_held[1] = (lane_commit_hit[1] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane1_commit}});
++  assign commit_held[0] = (lane_commit_hit[0] & ~cm_release & ~handed_release) | (cm_first & {COMMITS{commit_alloc & same_lane0_commit}});
++  assign commit_held[1] = (lane_commit_hit[1] & ~cm_release & ~handed_release) | (cm_first & {COMMITS{commit_alloc & same_lane1_commit}});
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -640,7 +661,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
@@ -361,7 +377,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -722,11 +740,87 @@
+@@ -722,11 +743,87 @@
      end
    end
  
