@@ -73,11 +73,15 @@ ECO A (a fill wins against an expiry by match time) and ECO B (a `CTRL` bit
 that holds session-close expiries during auction) are specified in
 `doc/plan.rst` and `doc/interface.rst`, and each is a patch in `eco/` with a
 design file and a sign-off configuration of its own. Both patches are made
-on the revision 2 RTL, and both patched benches pass 16 of 16 items there.
+on the revision 2 RTL of this commit, and both patched benches pass 16 of 16
+items there (`signoff run --only lock,design,bench` on each configuration).
 On revision 2 ECO B also drops a bank's session pop that waits for a full
 session queue while the bank has walker or due-list work, because a hold
-would otherwise stop the walker (`doc/design_review.rst`, EB-5). The routed
-ECO figures below come from the first base revision. The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
+would otherwise stop the walker (`doc/design_review.rst`, EB-5), and ECO A
+masks a dropped commit out of the lanes' registered hits, which revision 2
+added (EA-R22). Neither ECO has been run as a script on a revision 2
+database. The routed ECO figures below come from the first base revision.
+The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
 RTL, finds the base nets where the function first differs (patch points),
 re-drives them with a few gates proved in ABC, joins new flops to clock
 leaves and chains, and routes globally.
