@@ -1065,8 +1065,8 @@ Weaknesses found
 - Timing. On a miss, the head-table data leave the wheel's read register and
   drive the link macro's address and data pins and the unlink's head compare
   in the same cycle. Before, they reached only flops and the pop's phase
-  decode. The path crosses the die one way. It was first timed at placement
-  on revision 2 (R2-11 and R2-12 below).
+  decode. The path crosses the die one way and has not been timed at
+  placement. Its end points are given under R2-11 below.
 - Size. Alone on the routed RTL the engine synthesized to 91,219 logic
   cells, 2,363 more than the frozen RTL. Each bank adds about 295 cells, 40 of
   them flops, for the cache and its multiplexers. On top of the session close
@@ -1311,12 +1311,9 @@ exclusion leaves out covered points as well.
        ``cache_head``), +270 ps at the request registers and +749 ps at the
        macro pins (+342, +403 and +817 ps before the due list).
      - minor
-     - Fixed for the head compare. The node is compared with the table head
-       and the cached head apart, and the result only selects one of two
-       cache lookups prepared from registers (R2-16). The macro pins did not
-       fail at placement.
-     - OpenSTA at SS on the synthesized netlist, without wires; ``make
-       place`` at SS, where the list engine's own group ends at -31.4 ps
+     - Open. The path has not been timed with wires. It must be checked at
+       placement at SS.
+     - OpenSTA at SS on the synthesized netlist, without wires
    * - R2-12
      - A market close is held while the previous drain runs. An arm of a
        session order accepted after the first close reaches its bank inside
@@ -1369,34 +1366,6 @@ exclusion leaves out covered points as well.
        register in that cycle.
      - pipeline model (``NO_START_ON_HEAD_DATA``). No testbench run is
        known to reach that cycle.
-   * - R2-16
-     - The first placement of revision 2 (37d5559) misses setup at SS by
-       249.2 ps (TNS -37,940 ps) against the aim of 5% of the period before
-       the clock tree (-62.5 ps), and 77f78d6 by 151.5 ps on the same flow.
-       In one cycle the list engine decided a start behind the head grant,
-       steered the chosen list into the head-cache compare and wrote the
-       cache (21 gates in one bank). The walker's slot, its hold, the run
-       condition and the session drain flag reached every bank's start
-       logic across the die, and the commit grant steered the expiry
-       queue's read address.
-     - serious
-     - Fixed to within the aim, in four steps. The cache is compared for
-       every list a load can name from registers and the start only
-       selects, and each bank registers the walker's slot and hold, the run
-       condition and the drain state. The lanes' pair terms and hits on the
-       commit entries are registered, every channel head is compared, and a
-       queue whose head waits for its grant reads the next entry. Placed WNS
-       after each step: -104.6, -115.6, -226.0 and -48.4 ps (TNS -855.6
-       ps). The worst path moved between the channel heads' age order, the
-       grant's wire to the far crossbar registers and a bank's start
-       decision, by up to 190 ps from one placement to the next on the same
-       logic. Synthesis merges the eight banks' copies of the walker state
-       into one register set, which now drives bank 7's overdue compare
-       (-44.7 ps). The first placement after a walker hold starts one cycle
-       later, and due and session pops follow the wheel one cycle late
-       (specification). The logic grows from 94,829 to 98,523 cells.
-     - ``make place`` at SS in the functional mode, the twelve bench runs,
-       ``far_arms`` and ``late_arms`` on each step
 
 Revision 2 verification
 -----------------------
