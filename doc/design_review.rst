@@ -636,13 +636,14 @@ made again on revision 2 (R2-9), and its ``race`` cases pass there.
        fewer, the full fills reach no lane before their confirms, and their
        expiries leave (11 errors, the first at cycle 19,915 for order 554).
      - serious
-     - Fixed. The winning fill's grant takes the freed entry out of the
-       lanes' held hits and out of that cycle's compares of the channel
-       heads, as a release does. The overtaken request stops hitting it in
-       the cycle after the grant, as before revision 2, so no cycle moves.
-       The specification states it.
-     - ``race`` of the patched bench, 0 errors, and the bench of the ECO A
-       sign-off
+     - Found on the placement timing changes of revision 2 (R2-16), which
+       were taken out again, so the ECO A patch of this revision does not
+       need the fix. With those changes, the winning fill's grant must also
+       take the freed entry out of the lanes' held hits and out of that
+       cycle's compares of the channel heads, as a release does, and then
+       ``race`` passes with 0 errors. The fix goes into the patch with the
+       timing changes.
+     - ``race`` of the patched bench on the retimed RTL
 
 ECO B
 -----
@@ -1366,6 +1367,27 @@ exclusion leaves out covered points as well.
        register in that cycle.
      - pipeline model (``NO_START_ON_HEAD_DATA``). No testbench run is
        known to reach that cycle.
+   * - R2-16
+     - The first placement of revision 2 (169376f) misses setup at SS by
+       151.5 ps (TNS -10,995 ps) against the aim of 5% of the period before
+       the clock tree (-62.5 ps), and 37d5559, before the due list, by
+       249.2 ps. In one cycle the list engine decides a start behind the
+       head grant, steers the chosen list into the head-cache compare and
+       writes the cache, and the walker's slot, hold and the run condition
+       reach every bank's start logic across the die.
+     - serious
+     - Open. Four pipelining steps (the cache compared for every list that
+       a start can name from registers, the walker state registered in each
+       bank, the lanes' pair terms and commit hits registered a cycle ahead,
+       and a commit queue that reads ahead while its head waits) placed at
+       -48.4 ps and reached the global route with no overflow and -20.1 ps
+       (7bb9826, r34). That RTL passed the twelve runs with the sign-off
+       seeds, but ``reset_both`` failed in the coverage build and with 8 of
+       60 other seeds (an expiry that matches no state of the book, for
+       example order 1889 at cycle 5,010 with ``+seed=1``), so it was taken
+       out again before its cause was found. The steps must come back with
+       that cause fixed and ``reset_both`` run over many seeds.
+     - ``make place`` at SS (r34); ``reset_both`` with ``+seed=1`` to 60
 
 Revision 2 verification
 -----------------------

@@ -35,7 +35,7 @@ reads the next entry. The first placement after a walker hold starts one
 cycle later, and due and session pops follow the wheel one cycle late. No
 bench figure moved by more than 0.02 a cycle.
 
-The second placement is of 7bb9826, the RTL of this record's commit.
+The second placement is of 7bb9826, the pipelined RTL.
 
 .. code-block:: text
 
@@ -148,5 +148,17 @@ first revision's had them, along the head-table channels between the macro
 rows, while the cells spread further into the corners and M2 is 6 points
 fuller on average.
 The placed picture is ``runs/bletilla_gts_rev2_place.png``.
+
+Taken out again
+---------------
+
+The pipelined RTL passed the twelve bench runs with their sign-off seeds,
+but the coverage build of the CI run failed ``reset_both`` (an expiry of
+order 480 at cycle 2,848 that matched no state of the book), and a plain
+build of the bench failed the same run with 8 of 60 other seeds. The cause
+was not found in the time left, so the four steps were taken out and the
+RTL of revision 2 is again that of the first placement above (169376f). Its
+placed figures are those of that placement, and it has had no clock tree or
+global route. The steps are listed in the design review (R2-16).
 
 Not run: the detailed route, the closing stages and sign-off on revision 2.

@@ -18,10 +18,14 @@ close window, so that arms and modifies accepted before a close join the
 closing session (`late_arms`, EB-3), a third list engine with a head cache
 in each bank, and a due list in each bank for orders whose slot already lies
 behind the walker when they are placed (`far_arms`, `overdue`). The walker
-is unchanged. The list engine and lock grant were then pipelined further for
-placement. Revision 2 synthesizes to 98,523 logic cells against the planned
-90,000, fills the fixed outline to 48.7% at the floorplan, and places at SS
-with WNS -48.4 ps before the clock tree (r34). It has not been routed or
+is unchanged. Revision 2 synthesizes to 94,829 logic cells against the
+planned 90,000, fills the fixed outline to 47.7% at the floorplan, and places
+at SS with WNS -151.5 ps before the clock tree (r34), against the aim of
+-62.5 ps. The list engine and lock grant were then pipelined further, which
+placed at -48.4 ps and reached the global route with no overflow and
+-20.1 ps (r34), but that RTL failed `reset_both` with other seeds and in the
+coverage build, so it was taken out again and is listed (design review,
+R2-16). Revision 2 has not been routed or
 signed off, so its RTL is not frozen yet. The reasons and figures of each
 change are in `doc/design_review.rst` (sections *Revision 2*, *Revision 2
 verification* and *Review of the revision 2 specification*), which also
@@ -43,26 +47,26 @@ of this commit.
 
 | Target | Specification | Revision 1, measured | Run | Revision 2 (this commit), measured |
 | --- | --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` | 1.354 (open), bench run |
-| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` | 0.410 (open), bench run |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 | 98,523 logic cells (open against the plan), r34 |
+| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` | 1.357 (open), bench run |
+| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` | 0.387 (open), bench run |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 | 94,829 logic cells (open against the plan), r34 |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26, r27 | the same outline, r34 |
-| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 | 48.7% (open, own check fails), r34 |
-| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | +39.9 ps with the revision 2 spare pool | r32 | WNS -48.4 ps, TNS -855.1 ps, r34 |
-| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22, r27 | WNS -55.1 ps, hold +3.4 ps, r34 |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22, r27 | no overflow, WNS -20.1 ps (one endpoint), hold +4.6 ps, r34 |
+| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 | 47.7% (open, own check fails), r34 |
+| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | +39.9 ps with the revision 2 spare pool | r32 | WNS -151.5 ps, TNS -10,995 ps (open), r34 |
+| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22, r27 | not run on this RTL (r34 ran it on the pipelined RTL that was taken out) |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22, r27 | not run on this RTL (r34 ran it on the pipelined RTL that was taken out) |
 | Detailed route, signals on M2 to M7 | no violation | 0, unbounded, five optimization iterations in 64 min at 14 threads | r27 | not run |
 | Router memory | at most 24 GB, a sign-off run beside it | 38.5 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r27; r23 for the kept wires | not run |
 | Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23, r26, r27 | not run |
 | Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23, r26, r27 | not run |
-| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22, r27 | 325.2 ps at SS, 222.5 ps at FF, after the tree (own check), r34 |
-| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22, r27 | 44.1 ps at SS, 39.4 ps at FF, after the tree, r34 |
+| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22, r27 | not run on this RTL (r34 ran it on the pipelined RTL that was taken out) |
+| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22, r27 | not run on this RTL (r34 ran it on the pipelined RTL that was taken out) |
 | Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23, r26, r27 | not run |
 | Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23, r26, r27 | not run |
 | Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23, r26, r27 | not run |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26, r27 | 12 of 12 (16 of 16 items), BENCH_R2 |
-| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26, r27 | COV_R2 |
-| Mutants | as the limits | pass, with seven survivors listed | r23, r26, r27 | MUT_R2 |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26, r27 | 12 of 12 (16 of 16 items), `signoff run --only lock,design,bench,coverage,mutants` at 9f70167 |
+| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26, r27 | 100% and 99.8% (the walker's `due` arm in its move state unreached), same run |
+| Mutants | as the limits | pass, with seven survivors listed | r23, r26, r27 | pass, 26 of 30 caught and 19 of 20 in control logic, five survivors listed (design review, Revision 2), same run |
 | Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23, r26, r27 | not run |
 | Scan shift, eight chains (own check) | every chain shifts | pass | r23, r26, r27 | not run |
 | Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23, r26, r27 | not run |
@@ -77,9 +81,8 @@ on the revision 2 RTL of this commit, and both patched benches pass 16 of 16
 items there (`signoff run --only lock,design,bench` on each configuration).
 On revision 2 ECO B also drops a bank's session pop that waits for a full
 session queue while the bank has walker or due-list work, because a hold
-would otherwise stop the walker (`doc/design_review.rst`, EB-5), and ECO A
-masks a dropped commit out of the lanes' registered hits, which revision 2
-added (EA-R22). Neither ECO has been run as a script on a revision 2
+would otherwise stop the walker (`doc/design_review.rst`, EB-5). Neither
+ECO has been run as a script on a revision 2
 database. The routed ECO figures below come from the first base revision.
 The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
 RTL, finds the base nets where the function first differs (patch points),
@@ -137,13 +140,16 @@ figures in `signoff/pending`:
 - revision 2 is placed (r34) but not routed, closed or signed off, and has
   no hand-off views. The hand-off views and sign-off figures of this
   repository are all of revision 1;
-- throughput: the workload (1.354 events and 0.410 expiries a cycle), arms
+- throughput: the workload (1.357 events and 0.387 expiries a cycle), arms
   (1.822), the mix (1.882) and both cascades (2,649 and 2,731 cycles) miss
   on revision 2. Moving modifies, earlier modifies and one-bank expiries now
   meet their goals. Each bank's list engine still runs one operation at a
   time, and the lanes wait for event credits that return at the state read;
-- revision 2's size: 98,523 logic cells against the planned 90,000, and
-  48.7% utilization at the floorplan, outside the utilization check's
+- revision 2's placed timing: -151.5 ps at SS before the clock tree
+  against the aim of -62.5 ps, in the list engine's start and head-cache
+  logic. The pipelined form that met the aim failed `reset_both` (R2-16);
+- revision 2's size: 94,829 logic cells against the planned 90,000, and
+  47.7% utilization at the floorplan, outside the utilization check's
   46 +- 1%;
 - faults found in revision 2 and not yet fixed (`doc/design_review.rst`):
   a stream of placements into one bank holds the walker's drains (V2-4,
