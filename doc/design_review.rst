@@ -1384,10 +1384,23 @@ exclusion leaves out covered points as well.
        (7bb9826, r34). That RTL passed the twelve runs with the sign-off
        seeds, but ``reset_both`` failed in the coverage build and with 8 of
        60 other seeds (an expiry that matches no state of the book, for
-       example order 1889 at cycle 5,010 with ``+seed=1``), so it was taken
-       out again before its cause was found. The steps must come back with
-       that cause fixed and ``reset_both`` run over many seeds.
+       example order 1889 at cycle 5,010 with ``+seed=1``). The RTL of
+       this revision fails the same run with 7 of those 60 seeds too
+       (R2-17), so the failure is not the steps' own, but with them the
+       coverage run of CI fails, so they were taken out again. They come
+       back once R2-17 is fixed.
      - ``make place`` at SS (r34); ``reset_both`` with ``+seed=1`` to 60
+   * - R2-17
+     - ``reset_both`` with ``+seed=N`` other than its sign-off seed: with
+       15, 31, 32, 36, 45, 58 and 60 out of 1 to 60 an expiry leaves that
+       matches no state of the book (``+seed=58``: order 1203, sequence 16,
+       cycle 5,291, after the reset of both domains). The sign-off seed
+       passes.
+     - serious
+     - Open. The cause, in the RTL or in the reference model's handling of
+       the resets, was not found. The routed revision was not run with
+       these seeds.
+     - ``reset_both`` with ``+seed=1`` to 60 on a plain build of the bench
 
 Revision 2 verification
 -----------------------

@@ -155,9 +155,12 @@ Taken out again
 The pipelined RTL passed the twelve bench runs with their sign-off seeds,
 but the coverage build of the CI run failed ``reset_both`` (an expiry of
 order 480 at cycle 2,848 that matched no state of the book), and a plain
-build of the bench failed the same run with 8 of 60 other seeds. The cause
-was not found in the time left, so the four steps were taken out and the
-RTL of revision 2 is again that of the first placement above (169376f). Its
+build of the bench failed the same run with 8 of 60 other seeds. The RTL
+without the steps fails that run with 7 of the same 60 seeds as well
+(design review, R2-17), so the failure is older than the steps, but only
+with them does the coverage run of CI fail. The cause was not found in the
+time left, so the four steps were taken out and the RTL of revision 2 is
+again that of the first placement above (169376f). Its
 placed figures are those of that placement, and it has had no clock tree or
 global route. The steps are listed in the design review (R2-16).
 

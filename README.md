@@ -23,9 +23,10 @@ planned 90,000, fills the fixed outline to 47.7% at the floorplan, and places
 at SS with WNS -151.5 ps before the clock tree (r34), against the aim of
 -62.5 ps. The list engine and lock grant were then pipelined further, which
 placed at -48.4 ps and reached the global route with no overflow and
--20.1 ps (r34), but that RTL failed `reset_both` with other seeds and in the
-coverage build, so it was taken out again and is listed (design review,
-R2-16). Revision 2 has not been routed or
+-20.1 ps (r34), but with it the coverage run of CI failed `reset_both`, so
+it was taken out again and is listed (design review, R2-16). `reset_both`
+also fails with 7 of 60 other seeds on this RTL (R2-17). Revision 2 has not
+been routed or
 signed off, so its RTL is not frozen yet. The reasons and figures of each
 change are in `doc/design_review.rst` (sections *Revision 2*, *Revision 2
 verification* and *Review of the revision 2 specification*), which also
@@ -147,7 +148,10 @@ figures in `signoff/pending`:
   time, and the lanes wait for event credits that return at the state read;
 - revision 2's placed timing: -151.5 ps at SS before the clock tree
   against the aim of -62.5 ps, in the list engine's start and head-cache
-  logic. The pipelined form that met the aim failed `reset_both` (R2-16);
+  logic. The pipelined form that met the aim failed `reset_both` in the
+  coverage run (R2-16);
+- `reset_both` fails with 7 of 60 seeds other than its sign-off seed, with
+  an expiry that matches no state of the book, cause not found (R2-17);
 - revision 2's size: 94,829 logic cells against the planned 90,000, and
   47.7% utilization at the floorplan, outside the utilization check's
   46 +- 1%;
