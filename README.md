@@ -26,8 +26,7 @@ placed at -48.4 ps and reached the global route with no overflow and
 -20.1 ps (r34), but with it the coverage run of CI failed `reset_both`, so
 it was taken out again and is listed (design review, R2-16). `reset_both`
 also fails with 7 of 60 other seeds on this RTL (R2-17). Revision 2 has not
-been routed or
-signed off, so its RTL is not frozen yet. The reasons and figures of each
+been routed or signed off, so its RTL is not frozen yet. The reasons and figures of each
 change are in `doc/design_review.rst` (sections *Revision 2*, *Revision 2
 verification* and *Review of the revision 2 specification*), which also
 lists the faults still open in it.
