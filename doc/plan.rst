@@ -1938,6 +1938,11 @@ pass on this revision's RTL:
   to 30 cycles before the close, with one to three resident orders. Every
   order expires with the close that its acceptance gives it, and a second
   close finds none left behind.
+- ``shift_change``: with ``CTRL.RUN`` set and no order armed,
+  ``SLOT_SHIFT`` is written to 5, 13, 7 and 10 in turn, the count running
+  at a rate that keeps a slot 32 cycles long, and 32 arms due within eight
+  slots follow each write. Every order leaves at the end of its slot within
+  the lateness bound (design review, R2-17).
 
 ``make -f tb/depth.mk bench-misses`` runs the listed miss of this revision,
 which fails on its RTL (design review, V2-4):

@@ -2302,7 +2302,8 @@ module bletilla_gts_tb;
       configure(1'b1, shift, rng.between(16'h0040, 16'hFFFF), rng.between(4, 255));
       credit_mode = rng.chance(50) ? CREDIT_PROMPT : CREDIT_SLOW;
       credit_every = 2;
-      run_time(48'(rng.between(1, 4)), 1);
+      // at most 2^(shift-4) ticks a cycle, so that a slot lasts 16 cycles
+      run_time(48'(rng.between(1, shift >= 6 ? 4 : 1 << (shift - 4))), 1);
       auto_all(1'b1);
       wait_cycles(rng.between(300, 900));
       auto_all(1'b0);
@@ -3213,6 +3214,42 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd65536, 48'd16, 1'b1);
   endtask
 
+  // TEST: SHIFT_CHANGE
+  // SLOT_SHIFT is written while RUN stays set and no order is armed, which
+  // the interface allows, first to a smaller value, then to a larger one and
+  // back. Arms follow each write as soon as the core has taken it, due
+  // within eight slots, with the count running at a rate that keeps a slot
+  // 32 cycles long. Every order must leave at its slot's end within the
+  // lateness bound, which the model checks on each expiry, so the walker
+  // must take up the new slot numbering at once: left at the old number it
+  // lies far behind the new one (a smaller value) or far ahead of it (a
+  // larger one).
+  task automatic test_shift_change();
+    int shifts[4] = '{5, 13, 7, 10};
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    set_time(48'd1 << 24);
+    run_time(48'd32, 1);
+    wait_cycles(400);
+
+    foreach (shifts[i]) begin
+      bit [47:0] width;
+      configure(1'b1, shifts[i], 16'hFFFF, 255);
+      width = 48'd1 << shifts[i];
+      run_time(width >> 5, 1);
+      for (int k = 0; k < 32; k++)
+        arm(k % 2, take_handle(k % BANKS), 1'b0, now_tick + 48'd8 + 48'(rng.below(32'(8 * width))));
+      wait_idle();
+      wait_cycles(10 * 32);
+      wait_owed(1'b0, 2000);
+      if (model.live_count() != 0)
+        error($sformatf("%0d orders still armed %0d cycles after the arms at SLOT_SHIFT %0d", model.live_count(),
+                        10 * 32 + 2000, shifts[i]));
+      $display("shift_change: SLOT_SHIFT %0d, 32 arms, %0d expiries so far", shifts[i], model.expired);
+    end
+    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
   // TEST: OVERDUE_STREAM
   // Bursts of arms with ticks already past, back to back into one bank,
   // while the count runs at one tick a cycle in slots of 1,024 ticks. Orders
@@ -3406,6 +3443,7 @@ module bletilla_gts_tb;
       "overdue_stream": test_overdue_stream();
       "drain_race": test_drain_race();
       "place_stream": test_place_stream();
+      "shift_change": test_shift_change();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     verdict();
