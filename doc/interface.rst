@@ -256,7 +256,9 @@ register does not list read zero and ignore writes.
 Status registers show the core's values with a delay of a few ``pclk`` cycles.
 ``STATUS[2]`` and ``STATUS[3]`` hold until ``rst_n``.
 
-``SLOT_SHIFT`` may be changed only while no order is armed. A write of a value
+``SLOT_SHIFT`` may be changed only while no order is armed, with ``CTRL.RUN``
+set or clear. Arms for the new width should follow only once the write has
+reached the core, a few ``pclk`` cycles later. A write of a value
 outside 4 to 27 sets ``apb_pslverr`` and leaves the register unchanged, and no
 configuration transfer follows it. A level 0 slot must also last at least 16
 ``clk`` cycles at the rate of the time count, as the specification's timing

@@ -467,6 +467,27 @@ for. A slot is processed once ``now_slot > W``:
    each bank and places it again by the rule above; it completes under the
    same hold as step 2.
 
+New slot width. ``SLOT_SHIFT`` may change while ``CTRL.RUN`` is set, as long
+as no order is armed. The change renumbers ``now_slot``, but ``W`` keeps its
+number of the old width, which lies far behind the new numbers after a
+smaller value and far ahead of them after a larger one. Left there, the
+walker would cross every empty period up to ``now_slot`` at about five cycles
+each, and every order placed meanwhile would leave late, or it would wait
+for ``now_slot`` to reach ``W`` while every placement went to the due list.
+The walker therefore notes the change in the cycle that the core takes it,
+raises ``walker_hold`` at its next decision of step 1 (after any open drain
+has ended) or in its follow before the first run, and once the hold has
+settled takes ``W`` from ``now_slot``. Before it processes slot ``W`` it
+then cascades level 2 slot ``(W >> 14) mod 64`` and level 1 slot
+``(W >> 8) mod 64``, so that a node placed against the old ``W`` in the
+cycles before the hold settled is placed again by the rule above. A node of
+another list is dead, since no order was armed, and leaves when the walker
+reaches its list. An order that reaches the core before the new value does
+is placed with the old width, and the rule that no order is armed at the
+change covers it: the host waits for the write to reach the core (a few
+``pclk`` cycles, see Configuration and resets in the interface) before it
+arms.
+
 Due list. An order whose slot lies strictly before the walker's slot when
 its placement starts goes to its bank's due list rather than into slot ``W``.
 Slot ``W`` is processed only once ``now_slot`` passes it, and with the time

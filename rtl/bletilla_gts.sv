@@ -470,6 +470,7 @@ module bletilla_gts
     .run               (cfg_run & core_ready),
     .now_tick          (now_tick),
     .now_slot          (now_slot),
+    .slot_shift        (cfg_slot_shift),
     .mkt_state         (mkt_state),
     .head_req_valid    (head_req_valid),
     .head_req_write    (head_req_write),

@@ -7,6 +7,7 @@ module gts_wheel
   input  logic                          run,
   input  logic [TICK_W-1:0]             now_tick,
   input  logic [TICK_W-1:0]             now_slot,
+  input  logic [4:0]                    slot_shift,
   input  logic [2:0]                    mkt_state,
 
   // HEAD TABLE
@@ -415,6 +416,7 @@ module gts_wheel
     .rst_n       (rst_n),
     .run         (run),
     .now_slot    (now_slot),
+    .slot_shift  (slot_shift),
     .list_bits   (list_bits),
     .wheel_empty (wheel_empty),
     .next_found  (next_found),

@@ -6,6 +6,7 @@ module gts_wheel_walker
   input  logic              rst_n,
   input  logic              run,
   input  logic [TICK_W-1:0] now_slot,
+  input  logic [4:0]        slot_shift,
   input  logic [BANKS-1:0]  list_bits,     // nonempty bits of the selected list, one cycle old
   input  logic              wheel_empty,   // no level 0, 1 or 2 list holds a node, one cycle old
   input  logic              next_found,
@@ -81,6 +82,26 @@ module gts_wheel_walker
 
   assign behind = ~now_upper_same | (now_lower != walker_slot[7:0]);
 
+  // NEW SLOT NUMBERING
+  // A SLOT_SHIFT change renumbers now_slot, while W keeps the number of the
+  // old width: far behind the new numbers after a smaller value, far ahead
+  // after a larger one. The walker therefore takes W from now_slot again
+  // under a settled hold, in the follow before the first run or at its next
+  // START, and then checks the level 2 and level 1 lists of the new W before
+  // level 0, so that a node placed against the old W is placed again. The
+  // change is noted in the cycle that it reaches the core, and now_slot
+  // carries the new numbering one cycle later, before any hold has settled.
+  logic [4:0] shift_seen;
+  logic       rebase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_seen <= 5'd10;
+    end else begin
+      shift_seen <= slot_shift;
+    end
+  end
+
   // NEXT SLOT
   logic              level0_waiting;
   logic              list_nonempty;
@@ -108,6 +129,7 @@ module gts_wheel_walker
       state       <= IDLE;
       follow_gap  <= '0;
       walker_slot <= '0;
+      rebase      <= 1'b0;
       list_level  <= LVL_0;
       walker_hold <= 1'b0;
       pending     <= '0;
@@ -127,12 +149,16 @@ module gts_wheel_walker
           if (run) begin
             state <= SELECT;
           end else if (settled) begin
-            if (wheel_empty) begin
+            if (wheel_empty || rebase) begin
               walker_slot <= now_slot;
+            end
+            if (rebase) begin
+              rebase     <= 1'b0;
+              list_level <= LVL_2;
             end
             walker_hold <= 1'b0;
             follow_gap  <= '1;
-          end else if (!walker_hold && follow_gap == '0 && wheel_empty && behind) begin
+          end else if (!walker_hold && follow_gap == '0 && ((wheel_empty && behind) || rebase)) begin
             walker_hold <= 1'b1;
           end
         end
@@ -150,7 +176,16 @@ module gts_wheel_walker
         // A list is drained at once when it shows bits, and declared empty
         // only under a settled hold.
         START: begin
-          if (level0_waiting) begin
+          if (rebase) begin
+            if (settled) begin
+              walker_slot <= now_slot;
+              list_level  <= LVL_2;
+              rebase      <= 1'b0;
+              state       <= SELECT;
+            end else begin
+              walker_hold <= 1'b1;
+            end
+          end else if (level0_waiting) begin
             walker_hold <= 1'b0;
           end else if (list_nonempty & (settled | ~walker_hold)) begin
             walker_hold <= 1'b0;
@@ -210,6 +245,11 @@ module gts_wheel_walker
           state <= IDLE;
         end
       endcase
+
+      // A change in this cycle outlasts a rebase that ends in it.
+      if (shift_seen != slot_shift) begin
+        rebase <= 1'b1;
+      end
     end
   end
 
