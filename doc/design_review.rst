@@ -1394,13 +1394,37 @@ exclusion leaves out covered points as well.
      - ``reset_both`` with ``+seed=N`` other than its sign-off seed: with
        15, 31, 32, 36, 45, 58 and 60 out of 1 to 60 an expiry leaves that
        matches no state of the book (``+seed=58``: order 1203, sequence 16,
-       cycle 5,291, after the reset of both domains). The sign-off seed
-       passes.
+       cycle 5,291, after the reset of both domains), late beyond the bound
+       (``+seed=31``) or before its slot has ended (``+seed=60``). The
+       sign-off seed passes.
      - serious
-     - Open. The cause, in the RTL or in the reference model's handling of
-       the resets, was not found. The routed revision was not run with
-       these seeds.
-     - ``reset_both`` with ``+seed=1`` to 60 on a plain build of the bench
+     - Three causes, each found from a trace of the failing seed. (1) The
+       second and third rounds write ``SLOT_SHIFT`` while ``CTRL.RUN`` is
+       still set from the round before, with no order armed, which the
+       interface allows. The walker kept ``W`` in the numbering of the old
+       width, 10, so after the change to 4 to 8 it lay up to 92 periods
+       behind ``now_slot`` and crossed them at five cycles each, while the
+       orders armed meanwhile were placed against the old ``W``: an expiry
+       left without the trigger mark that the book holds (seeds 15, 32, 36,
+       45, 58). After a larger value every placement would have gone to the
+       due list. Fixed: the walker takes ``W`` from ``now_slot`` under a
+       settled hold after a change and cascades the level 2 and level 1
+       lists of the new ``W`` first (specification, Timing wheel and walker,
+       New slot width). (2) A pop decided an order due from its tick, not
+       from the end of its slot: order 145 of seed 60, modified from tick
+       0x5f4fc (slot 0xbe9 at ``SLOT_SHIFT`` 7) to 0x5f510 (slot 0xbea), was
+       popped by the drain of slot 0xbe9 before the modify's placement
+       unlinked it, and left at tick 0x5f524, before its new slot ended.
+       Fixed: a pop expires an order only once its slot has ended
+       (specification, Pop state operation). (3) The bench ran the count at
+       up to four ticks a cycle with ``SLOT_SHIFT`` 4 or 5, slots of 4 to 8
+       cycles against the interface's minimum of 16, so the walker fell
+       behind (seed 31, 47 periods). Fixed in the bench: at most
+       ``2^(SLOT_SHIFT-4)`` ticks a cycle.
+     - ``shift_change`` (fails on the RTL before the fix: 32 orders not
+       expired after 2,000 cycles at ``SLOT_SHIFT`` 5, and an expiry before
+       its slot ended at 13); ``reset_both`` with ``+seed=1`` to 60 on a
+       plain build of the bench
 
 Revision 2 verification
 -----------------------

@@ -385,10 +385,14 @@ request register, so returning the credit before the grant is safe.
 
 Pop state operation. A popped node's state word is read and:
 
-- armed time order popped by an expire drain or from the due list, tick at
-  or before the time of the cycle in which its state word is read: state
+- armed time order popped by an expire drain or from the due list, whose
+  level 0 slot has ended by the cycle in which its state word is read (its
+  tick lies before the start of the slot that holds the time count): state
   expiring with the reserved queue index, unlinked, and the queue entry
-  written live;
+  written live. The slot, not the tick, decides, because a node that a
+  modify has moved to a later slot can meet a drain of its old list before
+  the modify's placement unlinks it, and its tick may already have passed
+  while its new slot has not ended (design review, R2-17);
 - armed session order of the draining epoch popped from a draining session
   list: expiring in the session queue, with the close tick;
 - any other armed order: placed again by the rule above;

@@ -353,7 +353,23 @@ module gts_bank_state
   // The due compare is split like the late fill below: halves behind the macro
   // output in the read cycle, joined in the decide cycle. It therefore uses the
   // time of the read cycle, which can only delay an expiry by one cycle.
+  // An order is due once its level 0 slot has ended, that is once its tick
+  // lies before the start of the slot that holds the time count. A node that
+  // a modify has moved to a later slot can meet a drain of its old list
+  // before the modify's placement unlinks it, and leaves only at the end of
+  // its new slot, not at its tick (Lateness). The slot start is the time
+  // count with the low SLOT_SHIFT bits cleared, by a mask that a register
+  // keeps, so the macro output meets no new gate.
   localparam int DUE_HALF = TICK_W / 2;
+
+  logic [TICK_W-1:0] slot_keep;
+  logic [TICK_W-1:0] now_start;
+
+  always_ff @(posedge clk) begin
+    slot_keep <= {TICK_W{1'b1}} << slot_shift;
+  end
+
+  assign now_start = now_tick & slot_keep;
 
   state_word_t         pop_state;
   state_word_t         pop_new;
@@ -367,13 +383,13 @@ module gts_bank_state
   logic                pop_expire;
   logic                pop_keep;
 
-  assign due_upper        = now_tick[TICK_W-1:DUE_HALF] - state_rdata.tick[TICK_W-1:DUE_HALF];
-  assign due_upper_borrow = now_tick[TICK_W-1:DUE_HALF] + ~state_rdata.tick[TICK_W-1:DUE_HALF];
+  assign due_upper        = now_start[TICK_W-1:DUE_HALF] - state_rdata.tick[TICK_W-1:DUE_HALF];
+  assign due_upper_borrow = now_start[TICK_W-1:DUE_HALF] + ~state_rdata.tick[TICK_W-1:DUE_HALF];
 
   always_ff @(posedge clk) begin
     if (phase == S_POP_READ) begin
       pop_state       <= state_rdata;
-      due_borrow      <= (now_tick[DUE_HALF-1:0] < state_rdata.tick[DUE_HALF-1:0]);
+      due_borrow      <= (now_start[DUE_HALF-1:0] <= state_rdata.tick[DUE_HALF-1:0]);
       due_sign        <= due_upper[DUE_HALF-1];
       due_sign_borrow <= due_upper_borrow[DUE_HALF-1];
     end
