@@ -1066,8 +1066,8 @@ Weaknesses found
 - Timing. On a miss, the head-table data leave the wheel's read register and
   drive the link macro's address and data pins and the unlink's head compare
   in the same cycle. Before, they reached only flops and the pop's phase
-  decode. The path crosses the die one way and has not been timed at
-  placement. Its end points are given under R2-11 below.
+  decode. The path crosses the die one way. It was first timed at placement
+  on revision 2 (R2-11 and R2-12 below).
 - Size. Alone on the routed RTL the engine synthesized to 91,219 logic
   cells, 2,363 more than the frozen RTL. Each bank adds about 295 cells, 40 of
   them flops, for the cache and its multiplexers. On top of the session close
@@ -1312,9 +1312,12 @@ exclusion leaves out covered points as well.
        ``cache_head``), +270 ps at the request registers and +749 ps at the
        macro pins (+342, +403 and +817 ps before the due list).
      - minor
-     - Open. The path has not been timed with wires. It must be checked at
-       placement at SS.
-     - OpenSTA at SS on the synthesized netlist, without wires
+     - Fixed for the head compare. The node is compared with the table head
+       and the cached head apart, and the result only selects one of two
+       cache lookups prepared from registers (R2-16). The macro pins did not
+       fail at placement.
+     - OpenSTA at SS on the synthesized netlist, without wires; ``make
+       place`` at SS, where the list engine's own group ends at -31.4 ps
    * - R2-12
      - A market close is held while the previous drain runs. An arm of a
        session order accepted after the first close reaches its bank inside
@@ -1368,28 +1371,37 @@ exclusion leaves out covered points as well.
      - pipeline model (``NO_START_ON_HEAD_DATA``). No testbench run is
        known to reach that cycle.
    * - R2-16
-     - The first placement of revision 2 (169376f) misses setup at SS by
-       151.5 ps (TNS -10,995 ps) against the aim of 5% of the period before
-       the clock tree (-62.5 ps), and 37d5559, before the due list, by
-       249.2 ps. In one cycle the list engine decides a start behind the
-       head grant, steers the chosen list into the head-cache compare and
-       writes the cache, and the walker's slot, hold and the run condition
-       reach every bank's start logic across the die.
+     - The first placement of revision 2 (37d5559) misses setup at SS by
+       249.2 ps (TNS -37,940 ps) against the aim of 5% of the period before
+       the clock tree (-62.5 ps), and 77f78d6 by 151.5 ps on the same flow.
+       In one cycle the list engine decided a start behind the head grant,
+       steered the chosen list into the head-cache compare and wrote the
+       cache (21 gates in one bank). The walker's slot, its hold, the run
+       condition and the session drain flag reached every bank's start
+       logic across the die, and the commit grant steered the expiry
+       queue's read address.
      - serious
-     - Open. Four pipelining steps (the cache compared for every list that
-       a start can name from registers, the walker state registered in each
-       bank, the lanes' pair terms and commit hits registered a cycle ahead,
-       and a commit queue that reads ahead while its head waits) placed at
-       -48.4 ps and reached the global route with no overflow and -20.1 ps
-       (7bb9826, r34). That RTL passed the twelve runs with the sign-off
-       seeds, but ``reset_both`` failed in the coverage build and with 8 of
-       60 other seeds (an expiry that matches no state of the book, for
-       example order 1889 at cycle 5,010 with ``+seed=1``). The RTL of
-       this revision fails the same run with 7 of those 60 seeds too
-       (R2-17), so the failure is not the steps' own, but with them the
-       coverage run of CI fails, so they were taken out again. They come
-       back once R2-17 is fixed.
-     - ``make place`` at SS (r34); ``reset_both`` with ``+seed=1`` to 60
+     - Fixed to within the aim, in four steps. The cache is compared for
+       every list a load can name from registers and the start only
+       selects, and each bank registers the walker's slot and hold, the run
+       condition and the drain state. The lanes' pair terms and hits on the
+       commit entries are registered, every channel head is compared, and a
+       queue whose head waits for its grant reads the next entry. Placed WNS
+       after each step: -104.6, -115.6, -226.0 and -48.4 ps (TNS -855.6
+       ps). The worst path moved between the channel heads' age order, the
+       grant's wire to the far crossbar registers and a bank's start
+       decision, by up to 190 ps from one placement to the next on the same
+       logic. Synthesis merges the eight banks' copies of the walker state
+       into one register set, which now drives bank 7's overdue compare
+       (-44.7 ps). The first placement after a walker hold starts one cycle
+       later, and due and session pops follow the wheel one cycle late
+       (specification). The logic grows from 94,829 to 98,523 cells. The
+       steps were taken out once, because with them the coverage run of CI
+       failed ``reset_both``. That failure was R2-17, which the RTL without
+       the steps had too, and the steps came back after its fix.
+     - ``make place`` at SS in the functional mode, the twelve bench runs,
+       ``far_arms`` and ``late_arms`` on each step; ``reset_both`` with
+       ``+seed=1`` to 60
    * - R2-17
      - ``reset_both`` with ``+seed=N`` other than its sign-off seed: with
        15, 31, 32, 36, 45, 58 and 60 out of 1 to 60 an expiry leaves that

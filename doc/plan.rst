@@ -179,10 +179,15 @@ Lock table and ordering
   handle with every valid entry. A miss is granted and allocates a free entry
   of its kind in the same cycle. A hit is refused, and the request retries in
   the next cycle from the same lane register. The lanes' compares with the
-  event entries are made one cycle ahead, while the lane arbiter picks the
-  next heads, against the entries as that cycle's grants and releases leave
-  them, and kept as one hit bit per lane and entry. The grant then needs only
-  the OR of those bits. The commit lane compares in its own cycle.
+  event and commit entries are made one cycle ahead, against the entries as
+  that cycle's grants and releases leave them, and kept as one hit bit per
+  lane and entry. Every channel head is compared while the lane arbiter
+  picks the next heads, and the picks only select the results. The grant
+  then needs only the OR of those bits. The commit lane compares in its own
+  cycle. What the grant needs of the two lane events alone is registered
+  with the lanes in the same way: each lane's bank (one-hot) and whether it
+  needs a list credit, and whether the two lanes hold one handle or one
+  bank and which of them is older.
 - Arrival order. Every event carries the cycle of its acceptance as a 16-bit
   stamp, and a commit the cycle in which the shaper issued it. A request is also
   refused while an older request for the same handle waits in another lane or
@@ -407,8 +412,12 @@ register (default 10) that accepts 4 to 27. A write outside that range gets an
 error response and leaves the register unchanged.
 
 - Lower bound. A link engine starts a placement only after ``walker_hold``
-  has been low for three cycles, and the walker raises the hold for about six
-  cycles at every slot that it passes. A slot must therefore last at least 16
+  has been low for the three cycles before the start, and the walker raises
+  the hold for about six cycles at every slot that it passes. The bank sees
+  the hold and the walker's slot only through its own registers, one cycle
+  late, and its target flags follow that copy by one and two cycles more,
+  so the first placement after a hold starts in the fourth cycle of the low
+  hold. A slot must therefore last at least 16
   ``clk`` cycles at the rate of the time count. With one tick a cycle we
   measured these results in the bench (24 arms made while the count runs):
 
@@ -459,8 +468,11 @@ for. A slot is processed once ``now_slot > W``:
    list is empty, reserving a time-queue entry before each pop, and reports
    done once every popped node's state operation has finished.
 2. Once every bank is done, the walker raises ``walker_hold``. Banks start no
-   new placement while it is high, and the walker waits for every bank's
-   ``insert_busy`` to fall. If slot ``W`` is nonempty again it returns to 1.
+   new placement while it is high, except in its first cycle, which a bank
+   sees only one cycle later. A placement started in that cycle raises
+   ``insert_busy`` in the next one, the first in which the walker trusts
+   that flag. The walker waits for every bank's ``insert_busy`` to fall.
+   If slot ``W`` is nonempty again it returns to 1.
 3. Otherwise it moves ``W`` to the next nonempty level 0 slot of the same
    level 1 period found by a two-stage find-first-set, but not past
    ``now_slot``. With no nonempty slot left in the period it moves to the
@@ -500,7 +512,8 @@ has ended (design review, far arms). Every bank pops its own due list,
 without the walker, whenever all of these hold:
 
 - the wheel runs (``CTRL.RUN`` set and the core ready, the condition under
-  which the walker drains level 0),
+  which the walker drains level 0), as the bank's own register shows it one
+  cycle later,
 - no walker drain is open in the bank,
 - the link engine may start a pop, with fewer than two pops open.
 
@@ -561,7 +574,12 @@ records the present tick as the close tick, makes the current epoch the
 draining epoch and flips the current epoch. Orders armed afterwards use the
 new epoch, so they cannot be expired by the earlier close. While draining,
 every bank pops its session list of the draining epoch whenever it has no
-other list work and a session-queue entry can be reserved. The drain never
+other list work and a session-queue entry can be reserved. A bank takes the
+drain flag and the draining epoch through its own registers, one cycle after
+the wheel, so its session pops start one cycle after a close. A pop can
+also start in the cycle after the drain has ended. It finds the draining
+list empty, because the list was empty when the drain ended and only the
+bank's own engine inserts into it, after the pop. The drain never
 stalls the wheel. It ends when every bank's draining list is empty. A close
 that arrives while a drain runs is held until the drain ends, and arms and
 modifies accepted until then join the closing session.
@@ -601,7 +619,12 @@ Expiry path
   the trigger mark, a live bit and a written bit in flops.
 - The shaper drops dead written heads at once. For a live head it needs a token
   and a credit, reserves both, and presents the head as a commit. At its grant
-  the head is removed from its queue.
+  the head is removed from its queue. While the commit waits for its grant,
+  the queue reads the entry after the head in every cycle, because the grant
+  comes too late in the cycle to steer the macro's read address. The commit
+  already holds the head's fields and the wait ends only with the grant, so
+  the next entry is on the macro output one cycle after the pop, as after a
+  dead head's drop.
 - Token bucket: the bucket holds tokens in 1/256 units, gains ``TOKEN_RATE``
   each cycle up to ``TOKEN_DEPTH`` tokens, and a commit takes one token. The
   bucket refills only while its tokens and a token reserved by a waiting

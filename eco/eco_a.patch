@@ -75,7 +75,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 --- a/rtl/bletilla_gts.sv
 +++ b/rtl/bletilla_gts.sv
-@@ -361,6 +361,7 @@
+@@ -365,6 +365,7 @@
    logic                            cm_valid;
    commit_t                         cm;
    logic                            cm_grant;
@@ -83,7 +83,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic   [1:0]                    gr_valid;
    event_t [1:0]                    gr_event;
    logic   [1:0][ENTRY_W-1:0]       gr_entry;
-@@ -368,6 +369,7 @@
+@@ -372,6 +373,7 @@
    logic   [ENTRY_W-1:0]            cf_entry;
    logic   [HANDLE_W-1:0]           cf_handle;
    logic                            msg_valid;
@@ -91,7 +91,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    expiry_t                         msg;
    logic   [BANKS-1:0]              rel_valid;
    logic   [BANKS-1:0][ENTRY_W-1:0] rel_entry;
-@@ -390,6 +392,7 @@
+@@ -396,6 +398,7 @@
      .cm_valid        (cm_valid),
      .cm              (cm),
      .cm_grant        (cm_grant),
@@ -99,7 +99,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .gr_valid        (gr_valid),
      .gr_event        (gr_event),
      .gr_entry        (gr_entry),
-@@ -397,6 +400,7 @@
+@@ -403,6 +406,7 @@
      .cf_entry        (cf_entry),
      .cf_handle       (cf_handle),
      .msg_valid       (msg_valid),
@@ -107,7 +107,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .msg             (msg),
      .rel_valid       (rel_valid),
      .rel_entry       (rel_entry),
-@@ -516,6 +520,7 @@
+@@ -522,6 +526,7 @@
        .ev                (bk_ev[b]),
        .ev_entry          (bk_ev_entry[b]),
        .cf_valid          (bk_cf_valid[b]),
@@ -115,7 +115,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .cf_word           (bk_cf_word[b]),
        .cf_entry          (bk_cf_entry[b]),
        .rel_valid         (bk_rel_valid[b]),
-@@ -605,13 +610,15 @@
+@@ -614,13 +619,15 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -291,7 +291,7 @@ diff -ruN a/rtl/gts_expiry_tx.sv b/rtl/gts_expiry_tx.sv
 diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 --- a/rtl/gts_lock_table.sv
 +++ b/rtl/gts_lock_table.sv
-@@ -26,6 +26,7 @@
+@@ -28,6 +28,7 @@
    input  logic                            cm_valid,
    input  commit_t                         cm,
    output logic                            cm_grant,
@@ -299,7 +299,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // GRANTS TO THE CROSSBAR
    output logic   [1:0]                    gr_valid,
-@@ -37,6 +38,7 @@
+@@ -39,6 +40,7 @@
    output logic   [ENTRY_W-1:0]            cf_entry,
    output logic   [HANDLE_W-1:0]           cf_handle,
    output logic                            msg_valid,
@@ -307,7 +307,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    output expiry_t                         msg,
  
    // RELEASES AND CREDITS
-@@ -197,17 +199,32 @@
+@@ -267,17 +269,33 @@
    logic                              grant1;
    logic                              commit_alloc;
  
@@ -317,6 +317,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  // give-way, which concerns other orders of its bank.
 +  logic [1:0]                        won_lane;
 +  logic                              dropped;
++  logic [COMMITS-1:0]                handed_release;
 +
 +  assign clear  = req_valid & ((~hit & ~blocked) | {1'b0, won_lane});
    assign yield0 = clear[1] & same_bank & lane1_before_lane0 & fits1_alone & !fits1_pair;
@@ -344,15 +345,30 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -478,6 +495,7 @@
+@@ -409,7 +427,10 @@
+ 
+   logic [3:0][COMMITS-1:0]           commit_channel;
+ 
+-  assign commit_kept = cm_entry_valid & ~cm_release;
++  // A dropped commit's entry is freed by the winning fill's grant, never by a
++  // bank release, so that grant clears the held hits too. Without it the
++  // other lane keeps hitting the free entry and waits for good.
++  assign commit_kept = cm_entry_valid & ~cm_release & ~handed_release;
+ 
+   always_comb begin
+     commit_first  = '0;
+@@ -421,8 +442,8 @@
+     end
    end
  
-   // COMMIT ENTRIES
-+  logic [COMMITS-1:0]                handed_release;
-   logic [COMMITS-1:0]                cm_spare;
-   logic [COMMITS-1:0]                cm_spare_low;
-   logic                              cm_spare_any;
-@@ -509,7 +527,7 @@
+-  assign commit_held[0] = (lane_commit_hit[0] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane0_commit}});
+-  assign commit_held[1] = (lane_commit_hit[1] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane1_commit}});
++  assign commit_held[0] = (lane_commit_hit[0] & ~cm_release & ~handed_release) | (cm_first & {COMMITS{commit_alloc & same_lane0_commit}});
++  assign commit_held[1] = (lane_commit_hit[1] & ~cm_release & ~handed_release) | (cm_first & {COMMITS{commit_alloc & same_lane1_commit}});
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -640,7 +661,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
@@ -361,7 +377,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -591,11 +609,87 @@
+@@ -722,11 +743,87 @@
      end
    end
  
@@ -457,7 +473,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 --- a/rtl/gts_shaper.sv
 +++ b/rtl/gts_shaper.sv
-@@ -18,7 +18,8 @@
+@@ -19,7 +19,8 @@
    output logic                credit_return,
    output logic                cm_valid,
    output commit_t             cm,
@@ -467,9 +483,9 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
  );
  
    // MARKET STATE
-@@ -102,13 +103,14 @@
-   assign waiting[0]    = cm_valid && !pending.qid;
+@@ -104,13 +105,14 @@
    assign waiting[1]    = cm_valid && pending.qid;
+   assign q_wait        = waiting;
    assign commit_done   = cm_valid && cm_grant;
 -  assign credit_return = commit_done && !cm.live;
 +  assign credit_return = (commit_done && !cm.live) || cm_dropped;

@@ -95,7 +95,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .c_slot_shift       (cfg_slot_shift),
      .c_token_rate       (cfg_token_rate),
      .c_token_depth      (cfg_token_depth),
-@@ -592,6 +597,7 @@
+@@ -600,6 +605,7 @@
      .clk           (clk),
      .rst_n         (control_rst_n),
      .run           (cfg_run & core_ready),
@@ -141,7 +141,7 @@ diff -ruN a/rtl/gts_apb_regs.sv b/rtl/gts_apb_regs.sv
 diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
 --- a/rtl/gts_bank_link.sv
 +++ b/rtl/gts_bank_link.sv
-@@ -504,11 +504,14 @@
+@@ -522,11 +522,14 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.
@@ -222,7 +222,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
    input  logic [15:0]         token_rate,
    input  logic [7:0]          token_depth,
    input  logic [2:0]          me_mkt_state,
-@@ -42,8 +43,7 @@
+@@ -43,8 +44,7 @@
    assign head_dead[0] = q_head_valid[0] && !q_head[0].live;
    assign head_dead[1] = q_head_valid[1] && !q_head[1].live;
  

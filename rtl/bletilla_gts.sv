@@ -323,6 +323,8 @@ module bletilla_gts
   logic   [1:0] lane_grant;
   event_t       next_first;
   event_t       next_second;
+  logic   [3:0] next_first_ch;
+  logic   [3:0] next_second_ch;
   logic   [1:0] next_load;
   logic         next_pair;
 
@@ -337,6 +339,8 @@ module bletilla_gts
     .lane_grant (lane_grant),
     .next_first  (next_first),
     .next_second (next_second),
+    .next_first_ch  (next_first_ch),
+    .next_second_ch (next_second_ch),
     .next_load   (next_load),
     .next_pair   (next_pair)
   );
@@ -383,6 +387,8 @@ module bletilla_gts
     .lane_grant      (lane_grant),
     .next_first      (next_first),
     .next_second     (next_second),
+    .next_first_ch   (next_first_ch),
+    .next_second_ch  (next_second_ch),
     .next_load       (next_load),
     .next_pair       (next_pair),
     .ch_valid        (ch_valid),
@@ -563,6 +569,7 @@ module bletilla_gts
   // EXPIRY QUEUES
   logic    [1:0] q_head_valid;
   commit_t [1:0] q_head;
+  logic    [1:0] q_wait;
   logic    [1:0] q_pop;
 
   for (genvar q = 0; q < 2; q++) begin : u_expiry_queue
@@ -580,6 +587,7 @@ module bletilla_gts
       .kill_idx   (kill_idx),
       .head_valid (q_head_valid[q]),
       .head       (q_head[q]),
+      .head_wait  (q_wait[q]),
       .head_pop   (q_pop[q])
     );
   end
@@ -600,6 +608,7 @@ module bletilla_gts
     .stamp_now     (stamp_now),
     .q_head_valid  (q_head_valid),
     .q_head        (q_head),
+    .q_wait        (q_wait),
     .q_pop         (q_pop),
     .credit_avail  (credit_avail),
     .credit_take   (credit_take),

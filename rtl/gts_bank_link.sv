@@ -250,26 +250,32 @@ module gts_bank_link
   end
 
   // WALKER POSITION
-  // The limits and the compare flags are registered, so a placement starts
-  // only after the hold has been low for three cycles. The walker's slot is
-  // then the one that the flags were computed from.
-  logic [1:0]          walker_hold_q;
+  // The walker's slot and hold cross the die, so the bank takes its own copy
+  // of both first. The limits and the compare flags are registered from the
+  // copy, so a placement starts only once the hold was low in the three
+  // cycles before. The copy, the limits and the flags are then those of the
+  // walker's present slot. A placement can start in the first cycle of a
+  // hold, and the walker sees it in insert_busy one cycle later, before it
+  // trusts that flag.
+  logic [2:0]          walker_hold_q;
+  logic [TICK_W-1:0]   walker_copy;    // W, one cycle old
   logic [TICK_W-8:0]   level1_limit;   // (W >> 8) + 64
   logic [TICK_W-14:0]  level2_limit;   // (W >> 14) + 64
   logic [5:0]          level2_last;    // (W >> 14) + 63 mod 64
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walker_hold_q <= 2'b11;
+      walker_hold_q <= 3'b111;
     end else begin
-      walker_hold_q <= {walker_hold_q[0], walker_hold};
+      walker_hold_q <= {walker_hold_q[1:0], walker_hold};
     end
   end
 
   always_ff @(posedge clk) begin
-    level1_limit <= {1'b0, walker_slot[TICK_W-1:8]} + (TICK_W-7)'(64);
-    level2_limit <= {1'b0, walker_slot[TICK_W-1:14]} + (TICK_W-13)'(64);
-    level2_last  <= walker_slot[19:14] - 6'd1;
+    walker_copy  <= walker_slot;
+    level1_limit <= {1'b0, walker_copy[TICK_W-1:8]} + (TICK_W-7)'(64);
+    level2_limit <= {1'b0, walker_copy[TICK_W-1:14]} + (TICK_W-13)'(64);
+    level2_last  <= walker_copy[19:14] - 6'd1;
   end
 
   // TARGET COMPARE
@@ -281,7 +287,7 @@ module gts_bank_link
   logic              cmp_level2;
   logic              head_settled;   // the flags belong to the present head
 
-  assign due_diff = walker_slot - op_head.slot;
+  assign due_diff = walker_copy - op_head.slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,7 +300,7 @@ module gts_bank_link
   always_ff @(posedge clk) begin
     cmp_due     <= !due_diff[TICK_W-1];
     cmp_overdue <= !due_diff[TICK_W-1] && (due_diff != '0);
-    cmp_period  <= (op_head.slot[TICK_W-1:8] == walker_slot[TICK_W-1:8]);
+    cmp_period  <= (op_head.slot[TICK_W-1:8] == walker_copy[TICK_W-1:8]);
     cmp_level1  <= ({1'b0, op_head.slot[TICK_W-1:8]} < level1_limit);
     cmp_level2  <= ({1'b0, op_head.slot[TICK_W-1:14]} < level2_limit);
   end
@@ -318,7 +324,7 @@ module gts_bank_link
     end else if (cmp_overdue) begin
       target = DUE_LIST;
     end else if (cmp_due) begin
-      target = {LVL_0, walker_slot[7:0]};
+      target = {LVL_0, walker_copy[7:0]};
     end else if (cmp_period) begin
       target = {LVL_0, op_head.slot[7:0]};
     end else if (cmp_level1) begin
@@ -330,8 +336,15 @@ module gts_bank_link
     end
   end
 
-  assign head_in   = cached ? {head_valid, head_word} : head_rdata;
-  assign is_head   = head_in[WORD_W] && (head_in[WORD_W-1:0] == op_word);
+  // The node is compared with the cached and the table head apart, so the
+  // late table data pass only the compare and one select.
+  logic cached_is_head;
+  logic table_is_head;
+
+  assign head_in        = cached ? {head_valid, head_word} : head_rdata;
+  assign cached_is_head = head_valid && (head_word == op_word);
+  assign table_is_head  = head_rdata[WORD_W] && (head_rdata[WORD_W-1:0] == op_word);
+  assign is_head        = cached ? cached_is_head : table_is_head;
   assign same_list = (link_read.list == op_target);
   assign head_idle = !head_req_valid || head_gnt;
 
@@ -353,92 +366,96 @@ module gts_bank_link
   logic [QIDX_W-1:0] rsv_index;
   logic              pop_ready;
 
+  // WHEEL STATE
+  // Taken again beside the bank, because the wheel's registers and the
+  // ready term of every bank cross the die. Due pops then follow the run
+  // condition one cycle late, and session pops start one cycle after a
+  // close. A session pop can also start in the cycle after the drain has
+  // ended. It finds the draining list empty, because only this engine
+  // inserts into it, after the pop.
+  logic run_copy;
+  logic sess_active;
+  logic sess_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_copy    <= 1'b0;
+      sess_active <= 1'b0;
+      sess_epoch  <= 1'b0;
+    end else begin
+      run_copy    <= wheel_run;
+      sess_active <= sess_drain_active;
+      sess_epoch  <= sess_drain_epoch;
+    end
+  end
+
   // START OF WORK
   // The next operation may start in the last cycle of the one before, when
-  // that cycle leaves the ports it needs free. The list check of a linked
-  // node is not such a cycle, so that the macro output only steers its own
-  // operation.
-  logic entry_pending;
-  logic op_ending;
-  logic link_free;
-  logic idle_like;
+  // that cycle leaves the ports it needs free:
+  // - an idle engine starts any operation,
+  // - the last link write of an insertion starts an insertion or a pop,
+  // - the last cycle of a pop, which loads its head write, starts only a
+  //   linked placement, whose first cycle reads the link macro alone.
+  // The list check of a linked node is not such a cycle, so that the macro
+  // output only steers its own operation, and the cycle in which an
+  // insertion's head data arrive starts nothing. Every start is an AND of
+  // registered terms with the grant, which arrives late from the wheel.
+  logic fifo_pending;
+  logic phase_idle;
+  logic phase_insert_end;
+  logic phase_pop;
+  logic free_start;     // an insertion or a pop may start if the request register is free
+  logic place_ready;
   logic start_place;
+  logic start_linked;
+  logic start_insert;
   logic start_drain;
   logic start_session;
   logic start_due;
   logic start_pop;
-  logic head_ready;     // no request is held or sent by the ending operation
   logic pop_room;
   logic due_nonempty;   // copy of the due list's nonempty bit, taken when its head write is sent
   logic due_wanted;
   logic due_claim;
   logic place_last;     // the last operation started was a placement
 
-  // The node that is popped in this cycle counts as pending too, because a
-  // placement may start in the cycle of the pop's head write.
   always_comb begin
-    entry_pending = pop_push && (head_word == op_head.word);
+    fifo_pending = 1'b0;
     for (int i = 0; i < POP_MAX; i++) begin
       if (pop_count > 2'(i) && pop_fifo[i].word == op_head.word) begin
-        entry_pending = 1'b1;
+        fifo_pending = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    op_ending = 1'b0;
-    link_free = 1'b1;
-    case (phase)
-      L_IDLE: begin
-        op_ending = 1'b0;
-      end
-      L_INSERT_HEAD_DATA: begin
-        op_ending = !head_in[WORD_W];
-        link_free = 1'b0;
-      end
-      L_INSERT_WRITE: begin
-        op_ending = !head_valid;
-        link_free = 1'b0;
-      end
-      L_INSERT_OLD_WRITE: begin
-        op_ending = 1'b1;
-        link_free = 1'b0;
-      end
-      L_POP_LINK_DATA: begin
-        op_ending = pop_ready && head_idle;
-      end
-      L_POP_RESERVE: begin
-        op_ending = pop_ready && head_idle;
-      end
-      default: begin
-        op_ending = 1'b0;
-      end
-    endcase
-  end
+  assign phase_idle       = (phase == L_IDLE);
+  assign phase_insert_end = ((phase == L_INSERT_WRITE) && !head_valid) || (phase == L_INSERT_OLD_WRITE);
+  assign phase_pop        = (phase == L_POP_LINK_DATA) || (phase == L_POP_RESERVE);
+  assign free_start       = (phase_idle || phase_insert_end) && !op_shift;
 
-  assign idle_like     = (phase == L_IDLE) || op_ending;
-  assign op_skip       = (phase == L_IDLE) && !op_shift && (op_count != 3'd0) && (op_head.dead || entry_pending);
-  assign head_ready    = head_idle && !pop_push && (phase != L_INSERT_HEAD_DATA);
-  assign pop_room      = (pops_open + {1'b0, pop_push} < 2'(POP_MAX));
+  assign op_skip  = phase_idle && !op_shift && (op_count != 3'd0) && (op_head.dead || fifo_pending);
+  assign pop_room = (pops_open < 2'(POP_MAX));
 
   // The due list is popped only while the wheel runs and no walker drain is
   // open in the bank, and ahead of the session drain. After a placement it
   // takes the next start even while placements are queued, so a stream of
   // placements lets at most one of them through between two due pops. The
   // claim waits while two pops are open, because their placements again may
-  // be what must run before either can finish.
-  assign due_wanted    = wheel_run && due_nonempty && !drain_active;
+  // be what must run before either can finish. No claim is made during a
+  // pop, because place_last is clear then.
+  assign due_wanted    = run_copy && due_nonempty && !drain_active;
   assign due_claim     = due_wanted && place_last && pop_room;
-  assign start_place   = idle_like && !op_shift && head_settled && (op_count != 3'd0)
-                         && !op_head.dead && !entry_pending && (op_head.linked ? link_free : head_ready)
-                         && !walker_hold && (walker_hold_q == 2'b00) && !due_claim;
-  assign start_drain   = idle_like && !op_shift && (op_count == 3'd0) && drain_active && !drain_empty
-                         && head_ready && pop_room;
-  assign start_due     = idle_like && !op_shift && ((op_count == 3'd0) || place_last) && due_wanted
-                         && head_ready && pop_room;
-  assign start_session = idle_like && !op_shift && (op_count == 3'd0) && !drain_active && !due_wanted
-                         && sess_drain_active && !sess_empty && (pops_open == 2'd0) && !pop_push && !push_busy
-                         && head_ready;
+  assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
+                         && (walker_hold_q == 3'b000) && !due_claim;
+  // The node that a pop hands over in its last cycle counts as pending too.
+  assign start_linked  = place_ready && op_head.linked
+                         && (phase_idle || (pop_push && (head_word != op_head.word)));
+  assign start_insert  = place_ready && !op_head.linked && (phase_idle || phase_insert_end) && head_idle;
+  assign start_place   = start_linked || start_insert;
+  assign start_drain   = free_start && head_idle && (op_count == 3'd0) && drain_active && !drain_empty && pop_room;
+  assign start_due     = free_start && head_idle && ((op_count == 3'd0) || place_last) && due_wanted && pop_room;
+  assign start_session = free_start && head_idle && (op_count == 3'd0) && !drain_active && !due_wanted
+                         && sess_active && !sess_empty && (pops_open == 2'd0) && !push_busy;
   assign start_pop     = start_drain || start_session || start_due;
   assign op_dequeue    = op_skip || start_place;
   assign close_capture = start_session;
@@ -447,7 +464,7 @@ module gts_bank_link
   assign pop_in.session  = pop_from_session;
   assign pop_in.qidx     = rsv_index;
   assign pop_in.epoch    = pop_list_epoch;
-  assign pop_push        = (phase == L_POP_LINK_DATA || phase == L_POP_RESERVE) && pop_ready && head_idle;
+  assign pop_push        = phase_pop && pop_ready && head_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,10 +485,8 @@ module gts_bank_link
   logic [1:0][LIST_W-1:0] cache_list;
   logic [1:0][WORD_W:0]   cache_head;
   logic                   cache_next;     // entry taken by the next new list
-  logic [1:0]             lookup_match;
   logic                   lookup_hit;
   logic [WORD_W:0]        lookup_head;
-  logic                   lookup_entry;
   logic                   want_read;      // the sequencer needs a head this cycle
   logic                   read_hit;
   logic                   insert_read;    // the head is that of an insertion target
@@ -483,6 +498,9 @@ module gts_bank_link
   logic seq_load;
   logic seq_write;
   logic seq_last;
+  logic start_load;     // an insertion or a pop starts and loads the request register
+  logic unlink_data;    // the unlink has its head, from the table or the cache
+  logic [WORD_W:0]   phase_data;
   logic head_load;
   logic head_load_write;
   logic [LIST_W-1:0] head_load_list;
@@ -527,29 +545,29 @@ module gts_bank_link
     end
   end
 
+  // Loads that the present phase asks for. No insertion or pop starts in a
+  // phase that loads the request register, so the starts below never meet
+  // these loads.
   always_comb begin
-    seq_load       = 1'b0;
-    seq_write      = 1'b0;
-    head_load_list = op_target;
-    head_load_data = {1'b1, op_word};
-    seq_last       = 1'b0;
-    op_finish      = 1'b0;
-    insert_read    = 1'b0;
+    seq_load    = 1'b0;
+    seq_write   = 1'b0;
+    phase_data  = {1'b1, op_word};
+    seq_last    = 1'b0;
+    op_finish   = 1'b0;
+    insert_read = 1'b0;
     case (phase)
       L_CHECK: begin
         if (same_list) begin
           op_finish = 1'b1;
         end else begin
-          seq_load       = head_idle;
-          head_load_list = link_read.list;
+          seq_load   = head_idle;
         end
       end
       L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE: begin
         if (is_head) begin
-          seq_load       = 1'b1;
-          seq_write      = 1'b1;
-          head_load_list = node_link.list;
-          head_load_data = {node_link.next_valid, node_link.next};
+          seq_load   = 1'b1;
+          seq_write  = 1'b1;
+          phase_data = {node_link.next_valid, node_link.next};
         end else if (!node_link.next_valid) begin
           seq_load    = 1'b1;
           insert_read = 1'b1;
@@ -577,62 +595,92 @@ module gts_bank_link
       end
       L_POP_LINK_DATA, L_POP_RESERVE: begin
         if (pop_ready && head_idle) begin
-          seq_load       = 1'b1;
-          seq_write      = 1'b1;
-          head_load_list = pop_list;
-          head_load_data = {link_read.next_valid, link_read.next};
+          seq_load   = 1'b1;
+          seq_write  = 1'b1;
+          phase_data = {link_read.next_valid, link_read.next};
         end
       end
       default: begin
         seq_load = 1'b0;
       end
     endcase
-    if (start_place && !op_head.linked) begin
-      seq_load       = 1'b1;
-      seq_write      = 1'b0;
-      head_load_list = target;
-      head_load_data = {1'b1, op_head.word};
-      insert_read    = 1'b1;
-    end else if (start_drain) begin
-      seq_load       = 1'b1;
-      seq_write      = 1'b0;
-      head_load_list = drain_list_q;
-    end else if (start_session) begin
-      seq_load       = 1'b1;
-      seq_write      = 1'b0;
-      head_load_list = {LVL_SESSION, 7'd0, sess_drain_epoch};
-    end else if (start_due) begin
-      seq_load       = 1'b1;
-      seq_write      = 1'b0;
-      head_load_list = DUE_LIST;
+  end
+
+  assign unlink_data = (phase == L_UNLINK_HEAD_DATA) || (phase == L_UNLINK_DECIDE);
+
+  // CACHE LOOKUP
+  // Each list that a load can name is compared with both entries at once,
+  // from registers, while the start or the unlink's head test is decided.
+  // That decision then only picks one of the results, which keeps the
+  // compare off the paths of the grant and of the head-table data. Only the
+  // list check compares the link macro's output.
+  localparam int SOURCES = 8;   // insertion start, drain, session, due list, target, unlinked head, check, pop
+
+  logic [SOURCES-1:0]             source;
+  logic [SOURCES-1:0][LIST_W-1:0] source_list;
+  logic [SOURCES-1:0]             source_hit;
+  logic [SOURCES-1:0]             source_entry;   // entry that the load takes
+  logic [SOURCES-1:0][WORD_W:0]   source_head;
+
+  assign source_list[0] = target;
+  assign source_list[1] = drain_list_q;
+  assign source_list[2] = {LVL_SESSION, 7'd0, sess_epoch};
+  assign source_list[3] = DUE_LIST;
+  assign source_list[4] = op_target;
+  assign source_list[5] = node_link.list;
+  assign source_list[6] = link_read.list;
+  assign source_list[7] = pop_list;
+
+  assign source[0] = start_insert;
+  assign source[1] = start_drain;
+  assign source[2] = start_session;
+  assign source[3] = start_due;
+  assign source[4] = (unlink_data && !is_head) || (phase == L_UNLINK_HEAD_WRITE)
+                     || (phase == L_UNLINK_NEXT_WRITE) || (phase == L_INSERT_HEAD_DATA);
+  assign source[5] = unlink_data && is_head;
+  assign source[6] = (phase == L_CHECK);
+  assign source[7] = phase_pop;
+
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++) begin
+      logic [1:0] match;
+      for (int i = 0; i < 2; i++) begin
+        match[i] = cache_valid[i] && (cache_list[i] == source_list[k]);
+      end
+      source_hit[k]   = |match;
+      source_entry[k] = (|match) ? match[1] : cache_next;
+      source_head[k]  = match[1] ? cache_head[1] : cache_head[0];
+    end
+  end
+
+  always_comb begin
+    lookup_hit     = 1'b0;
+    load_entry     = 1'b0;
+    lookup_head    = '0;
+    head_load_list = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      lookup_hit     = lookup_hit | (source[k] & source_hit[k]);
+      load_entry     = load_entry | (source[k] & source_entry[k]);
+      lookup_head    = lookup_head | ({(WORD_W+1){source[k]}} & source_head[k]);
+      head_load_list = head_load_list | ({LIST_W{source[k]}} & source_list[k]);
     end
   end
 
   // A read that hits is not sent. An insertion then sends its head write in
   // its place, since that write needs only the new node.
-  assign want_read       = seq_load && !seq_write;
+  assign start_load      = start_insert || start_pop;
+  assign want_read       = start_load || (seq_load && !seq_write);
   assign read_hit        = want_read && lookup_hit;
-  assign head_load       = read_hit ? insert_read : seq_load;
+  assign head_load       = read_hit ? (start_insert || insert_read) : (start_load || seq_load);
   assign head_load_write = read_hit || seq_write;
   assign head_load_last  = read_hit || seq_last;
-
-  // CACHE LOOKUP
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      lookup_match[i] = cache_valid[i] && (cache_list[i] == head_load_list);
-    end
-  end
-
-  assign lookup_hit   = |lookup_match;
-  assign lookup_entry = lookup_match[1];
-  assign lookup_head  = cache_head[lookup_entry];
+  assign head_load_data  = start_insert ? {1'b1, op_head.word} : phase_data;
 
   // CACHE UPDATE
   // A request takes its list's entry, or the older one on a miss, when it is
   // sent. A write stores its data at once and a read when the data arrive. A
   // write sent in the cycle of a fill is newer and wins.
-  assign load_entry = lookup_hit ? lookup_entry : cache_next;
-  assign fill       = !cached && (phase == L_UNLINK_HEAD_DATA || phase == L_INSERT_HEAD_DATA || phase == L_POP_HEAD_DATA);
+  assign fill = !cached && (phase == L_UNLINK_HEAD_DATA || phase == L_INSERT_HEAD_DATA || phase == L_POP_HEAD_DATA);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -642,7 +690,7 @@ module gts_bank_link
       cache_valid[load_entry] <= 1'b1;
       cache_next              <= !load_entry;
     end else if (read_hit) begin
-      cache_next <= !lookup_entry;
+      cache_next <= !load_entry;
     end
   end
 
@@ -744,9 +792,9 @@ module gts_bank_link
           phase <= L_IDLE;
         end
       endcase
-      if (start_place && op_head.linked) begin
+      if (start_linked) begin
         phase <= L_CHECK;
-      end else if (start_place) begin
+      end else if (start_insert) begin
         phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
       end else if (start_pop) begin
         phase <= read_hit ? L_POP_HEAD_DATA : L_POP_HEAD_READ;
@@ -871,11 +919,11 @@ module gts_bank_link
       pop_from_due     <= 1'b0;
       pop_list_epoch   <= 1'b0;
     end else if (start_session) begin
-      pop_list         <= {LVL_SESSION, 7'd0, sess_drain_epoch};
+      pop_list         <= {LVL_SESSION, 7'd0, sess_epoch};
       pop_reserve      <= 1'b1;
       pop_from_session <= 1'b1;
       pop_from_due     <= 1'b0;
-      pop_list_epoch   <= sess_drain_epoch;
+      pop_list_epoch   <= sess_epoch;
     end else if (start_due) begin
       pop_list         <= DUE_LIST;
       pop_reserve      <= 1'b1;
@@ -950,8 +998,8 @@ module gts_bank_link
         drain_active <= 1'b0;
         drain_done   <= 1'b1;
       end
-      sess_epoch_q <= sess_drain_epoch;
-      if (!sess_drain_active || sess_drain_epoch != sess_epoch_q || sess_insert) begin
+      sess_epoch_q <= sess_epoch;
+      if (!sess_active || sess_epoch != sess_epoch_q || sess_insert) begin
         sess_empty <= 1'b0;
       end else if (phase == L_POP_HEAD_DATA && !head_in[WORD_W] && pop_from_session) begin
         sess_empty <= 1'b1;
@@ -1023,7 +1071,7 @@ module gts_bank_link
         link_ce = 1'b0;
       end
     endcase
-    if (start_place && op_head.linked) begin
+    if (start_linked) begin
       link_ce   = 1'b1;
       link_we   = 1'b0;
       link_addr = op_head.word;

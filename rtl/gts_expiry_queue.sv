@@ -17,6 +17,7 @@ module gts_expiry_queue
   input  logic [BANKS-1:0][QIDX_W-1:0] kill_idx,
   output logic                         head_valid,
   output commit_t                      head,
+  input  logic                         head_wait,    // the shaper's request holds the head
   input  logic                         head_pop
 );
 
@@ -196,11 +197,15 @@ module gts_expiry_queue
   // HEAD
   // The read address follows head_pop in the same cycle, so the next entry is
   // on the macro output one cycle after a pop. The read is repeated until the
-  // entry has been written before it, then held while the head waits.
+  // entry has been written before it, then held while the head waits. While
+  // the shaper's request holds the head, its pop comes from the lock grant,
+  // late in the cycle, so the next entry is read in every cycle of the wait
+  // instead. The request already holds the head's fields from the macro, and
+  // the wait ends only with a pop.
   logic fresh;
 
-  assign read_enable = head_pop || !fresh;
-  assign read_addr   = head_pop ? read_next : read_index;
+  assign read_enable = head_wait || head_pop || !fresh;
+  assign read_addr   = (head_wait || head_pop) ? read_next : read_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -18,6 +18,8 @@ module gts_lane_arbiter
   // NEXT LANE CONTENTS
   output event_t       next_first,    // head loaded by a lane that takes one
   output event_t       next_second,   // head loaded by lane 1 when both take one
+  output logic   [3:0] next_first_ch, // channel of next_first, one-hot
+  output logic   [3:0] next_second_ch,
   output logic   [1:0] next_load,
   output logic         next_pair
 );
@@ -99,8 +101,10 @@ module gts_lane_arbiter
   assign load[1] = free[1] & (free[0] ? two_heads : any_head);
   assign ch_take = ((free[0] | free[1]) ? first : 4'b0) | ((free[0] & free[1]) ? second : 4'b0);
 
-  assign next_first  = first_event;
-  assign next_second = second_event;
+  assign next_first     = first_event;
+  assign next_second    = second_event;
+  assign next_first_ch  = first;
+  assign next_second_ch = second;
   assign next_load   = load;
   assign next_pair   = free[0];
 

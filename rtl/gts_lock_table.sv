@@ -15,6 +15,8 @@ module gts_lock_table
   output logic   [1:0]                    lane_grant,
   input  event_t                          next_first,
   input  event_t                          next_second,
+  input  logic   [3:0]                    next_first_ch,
+  input  logic   [3:0]                    next_second_ch,
   input  logic   [1:0]                    next_load,
   input  logic                            next_pair,
 
@@ -98,9 +100,10 @@ module gts_lock_table
   logic [2:0][COMMITS-1:0]           cm_hit;
   logic [2:0]                        hit;
 
-  // The lanes' hits on event entries come from registers (LANE HITS below);
-  // the commit lane compares here.
+  // The lanes' hits on event and commit entries come from registers (LANE
+  // HITS below); the commit lane compares here.
   logic [1:0][EVENTS-1:0]            lane_hit;
+  logic [1:0][COMMITS-1:0]           lane_commit_hit;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
@@ -112,26 +115,90 @@ module gts_lock_table
         end
       end
       for (int e = 0; e < COMMITS; e++) begin
-        cm_hit[r][e] = cm_entry_valid[e] & (cm_entry[e].handle == req_handle[r]);
+        if (r < 2) begin
+          cm_hit[r][e] = lane_commit_hit[r][e];
+        end else begin
+          cm_hit[r][e] = cm_entry_valid[e] & (cm_entry[e].handle == req_handle[r]);
+        end
       end
       hit[r] = (|ev_hit[r]) | (|cm_hit[r]);
     end
   end
 
+  // LANE PAIR
+  // What the grant needs of the two lane events alone is registered with the
+  // lanes, from the events that they will hold: a new head where a lane
+  // loads one, else its own. Lane 0 loads the first head, and lane 1 the
+  // second head while lane 0 is free (next_pair), else the first. The loads
+  // come from this cycle's grants, so each case is prepared first and the
+  // loads only select one. This keeps the bank decode, the handle and bank
+  // compares and the stamp compare off the grant path.
+  function automatic logic [BANKS-1:0] bank_bit(input event_t e);
+    return BANKS'(1) << e.handle[2:0];
+  endfunction
+
+  function automatic logic needs_list(input event_t e);
+    return (e.op == OP_ARM) | (e.op == OP_MODIFY);
+  endfunction
+
+  logic [1:0][BANKS-1:0]             lane_bank;     // one-hot bank of each lane
+  logic [1:0]                        lane_need;     // arm or modify, needs a list credit
+  logic                              same_lanes;    // both lanes hold one handle
+  logic                              same_bank;     // both lanes hold one bank
+  logic                              lane1_before_lane0;
+
+  always_ff @(posedge clk) begin
+    if (next_load[0]) begin
+      lane_bank[0] <= bank_bit(next_first);
+      lane_need[0] <= needs_list(next_first);
+    end
+    if (next_load[1]) begin
+      lane_bank[1] <= next_pair ? bank_bit(next_second) : bank_bit(next_first);
+      lane_need[1] <= next_pair ? needs_list(next_second) : needs_list(next_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (next_load)
+      2'b01: begin
+        same_lanes         <= next_first.handle == lane_event[1].handle;
+        same_bank          <= next_first.handle[2:0] == lane_event[1].handle[2:0];
+        lane1_before_lane0 <= older(lane_event[1].stamp, next_first.stamp);
+      end
+      2'b10: begin
+        if (next_pair) begin
+          same_lanes         <= lane_event[0].handle == next_second.handle;
+          same_bank          <= lane_event[0].handle[2:0] == next_second.handle[2:0];
+          lane1_before_lane0 <= older(next_second.stamp, lane_event[0].stamp);
+        end else begin
+          same_lanes         <= lane_event[0].handle == next_first.handle;
+          same_bank          <= lane_event[0].handle[2:0] == next_first.handle[2:0];
+          lane1_before_lane0 <= older(next_first.stamp, lane_event[0].stamp);
+        end
+      end
+      2'b11: begin
+        same_lanes         <= !next_pair || (next_first.handle == next_second.handle);
+        same_bank          <= !next_pair || (next_first.handle[2:0] == next_second.handle[2:0]);
+        lane1_before_lane0 <= next_pair && older(next_second.stamp, next_first.stamp);
+      end
+      default: begin
+        same_lanes         <= same_lanes;
+        same_bank          <= same_bank;
+        lane1_before_lane0 <= lane1_before_lane0;
+      end
+    endcase
+  end
+
   // ARRIVAL ORDER
-  logic                              same_lanes;
   logic                              same_lane0_commit;
   logic                              same_lane1_commit;
-  logic                              lane1_before_lane0;
   logic                              commit_before_lane0;
   logic                              commit_before_lane1;
   logic [2:0][3:0]                   head_before;
   logic [2:0]                        blocked;
 
-  assign same_lanes          = req_handle[0] == req_handle[1];
   assign same_lane0_commit   = req_handle[0] == req_handle[2];
   assign same_lane1_commit   = req_handle[1] == req_handle[2];
-  assign lane1_before_lane0  = older(req_stamp[1], req_stamp[0]);
   assign commit_before_lane0 = older(req_stamp[2], req_stamp[0]);
   assign commit_before_lane1 = older(req_stamp[2], req_stamp[1]);
 
@@ -155,20 +222,23 @@ module gts_lock_table
                     | (|head_before[2]);
 
   // RESOURCES
-  logic [2:0]                        bank0;
-  logic [2:0]                        bank1;
-  logic                              same_bank;
-  logic [1:0]                        list_need;
+  logic [BANKS-1:0]                  ev_credit_one;     // at least one event credit left
+  logic [BANKS-1:0]                  ev_credit_two;
+  logic [BANKS-1:0]                  list_credit_one;
+  logic [BANKS-1:0]                  list_credit_two;
   logic                              lane1_entry_ok;
   logic                              fits0;
   logic                              fits1_alone;
   logic                              fits1_pair;
 
-  assign bank0        = req_handle[0][2:0];
-  assign bank1        = req_handle[1][2:0];
-  assign same_bank    = bank0 == bank1;
-  assign list_need[0] = (lane_event[0].op == OP_ARM) | (lane_event[0].op == OP_MODIFY);
-  assign list_need[1] = (lane_event[1].op == OP_ARM) | (lane_event[1].op == OP_MODIFY);
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      ev_credit_one[b]   = ev_credit[b][0];
+      ev_credit_two[b]   = ev_credit[b][1];
+      list_credit_one[b] = list_credit[b][0];
+      list_credit_two[b] = list_credit[b][1];
+    end
+  end
 
   // Lane 0 always takes the first candidate and lane 1 the second, so the
   // entry index does not wait for the grants. Lane 1 falls back to the first
@@ -177,14 +247,14 @@ module gts_lock_table
   assign lane1_entry_ok = ev_second_ok | (ev_first_ok & !lane_valid[0]);
 
   assign fits0       = ev_first_ok
-                     & ev_credit[bank0][0]
-                     & (!list_need[0] | list_credit[bank0][0]);
+                     & (|(lane_bank[0] & ev_credit_one))
+                     & (!lane_need[0] | (|(lane_bank[0] & list_credit_one)));
   assign fits1_alone = lane1_entry_ok
-                     & ev_credit[bank1][0]
-                     & (!list_need[1] | list_credit[bank1][0]);
+                     & (|(lane_bank[1] & ev_credit_one))
+                     & (!lane_need[1] | (|(lane_bank[1] & list_credit_one)));
   assign fits1_pair  = ev_second_ok
-                     & ev_credit[bank1][same_bank]
-                     & (!list_need[1] | list_credit[bank1][{1'b0, same_bank & list_need[0]}]);
+                     & (|(lane_bank[1] & (same_bank ? ev_credit_two : ev_credit_one)))
+                     & (!lane_need[1] | (|(lane_bank[1] & ((same_bank & lane_need[0]) ? list_credit_two : list_credit_one))));
 
   // GRANTS
   // Lane 0 gives way when lane 1 holds an older event of the same bank that
@@ -287,9 +357,23 @@ module gts_lock_table
   logic [EVENTS-1:0]                 hit_second;
   logic [1:0][EVENTS-1:0]            hit_held;
 
-  assign entry_kept  = ev_valid & ~ev_release;
-  assign hit_first   = entry_match(entry_kept, next_first.handle);
-  assign hit_second  = entry_match(entry_kept, next_second.handle);
+  // Each channel head is compared, so that the compares run beside the lane
+  // arbiter's age order, which then only picks the first and second heads'
+  // results.
+  logic [3:0][EVENTS-1:0]            hit_channel;
+
+  assign entry_kept = ev_valid & ~ev_release;
+
+  always_comb begin
+    hit_first  = '0;
+    hit_second = '0;
+    for (int c = 0; c < 4; c++) begin
+      hit_channel[c] = entry_match(entry_kept, ch_head[c].handle);
+      hit_first      = hit_first | (hit_channel[c] & {EVENTS{next_first_ch[c]}});
+      hit_second     = hit_second | (hit_channel[c] & {EVENTS{next_second_ch[c]}});
+    end
+  end
+
   assign hit_held[0] = (lane_hit[0] & ~ev_release) | alloc0 | (alloc1 & {EVENTS{same_lanes}});
   assign hit_held[1] = (lane_hit[1] & ~ev_release) | alloc1 | (alloc0 & {EVENTS{same_lanes}});
 
@@ -299,6 +383,53 @@ module gts_lock_table
     end else begin
       lane_hit[0] <= next_load[0] ? hit_first : hit_held[0];
       lane_hit[1] <= next_load[1] ? (next_pair ? hit_second : hit_first) : hit_held[1];
+    end
+  end
+
+  // The hits on the commit entries are found the same way, against the
+  // entries as this cycle's releases and commit grant leave them. An entry
+  // that the commit lane takes now holds the commit's handle. A kept entry's
+  // handle does not change, because only the free candidate is loaded.
+  function automatic logic [COMMITS-1:0] commit_match(
+    input logic [COMMITS-1:0]  kept,
+    input logic [HANDLE_W-1:0] handle
+  );
+    logic [COMMITS-1:0] match;
+    for (int e = 0; e < COMMITS; e++) begin
+      match[e] = (kept[e] & (cm_entry[e].handle == handle))
+               | (commit_alloc & cm_first[e] & (cm.handle == handle));
+    end
+    return match;
+  endfunction
+
+  logic [COMMITS-1:0]                commit_kept;
+  logic [COMMITS-1:0]                commit_first;
+  logic [COMMITS-1:0]                commit_second;
+  logic [1:0][COMMITS-1:0]           commit_held;
+
+  logic [3:0][COMMITS-1:0]           commit_channel;
+
+  assign commit_kept = cm_entry_valid & ~cm_release;
+
+  always_comb begin
+    commit_first  = '0;
+    commit_second = '0;
+    for (int c = 0; c < 4; c++) begin
+      commit_channel[c] = commit_match(commit_kept, ch_head[c].handle);
+      commit_first      = commit_first | (commit_channel[c] & {COMMITS{next_first_ch[c]}});
+      commit_second     = commit_second | (commit_channel[c] & {COMMITS{next_second_ch[c]}});
+    end
+  end
+
+  assign commit_held[0] = (lane_commit_hit[0] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane0_commit}});
+  assign commit_held[1] = (lane_commit_hit[1] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane1_commit}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_commit_hit <= '0;
+    end else begin
+      lane_commit_hit[0] <= next_load[0] ? commit_first : commit_held[0];
+      lane_commit_hit[1] <= next_load[1] ? (next_pair ? commit_second : commit_first) : commit_held[1];
     end
   end
 
@@ -419,10 +550,10 @@ module gts_lock_table
       logic [3:0] list_lane1;
       logic [3:0] list_both;
 
-      take0_event[b] = bank0 == 3'(b);
-      take1_event[b] = bank1 == 3'(b);
-      take0_list[b]  = take0_event[b] & list_need[0];
-      take1_list[b]  = take1_event[b] & list_need[1];
+      take0_event[b] = lane_bank[0][b];
+      take1_event[b] = lane_bank[1][b];
+      take0_list[b]  = take0_event[b] & lane_need[0];
+      take1_list[b]  = take1_event[b] & lane_need[1];
 
       ev_credit_back[b]    = ev_credit_ret[b] ? {ev_credit[b][0], 1'b1} : ev_credit[b];
       list_credit_back[b]  = link_credit_ret[b] ? {list_credit[b][2:0], 1'b1} : list_credit[b];

@@ -12,6 +12,7 @@ module gts_shaper
   input  logic [STAMP_W-1:0]  stamp_now,
   input  logic [1:0]          q_head_valid,
   input  commit_t [1:0]       q_head,
+  output logic [1:0]          q_wait,         // the request holds the queue's head
   output logic [1:0]          q_pop,
   input  logic                credit_avail,
   output logic                credit_take,
@@ -101,6 +102,7 @@ module gts_shaper
 
   assign waiting[0]    = cm_valid && !pending.qid;
   assign waiting[1]    = cm_valid && pending.qid;
+  assign q_wait        = waiting;
   assign commit_done   = cm_valid && cm_grant;
   assign credit_return = commit_done && !cm.live;
   assign q_pop[0]      = (head_dead[0] && !waiting[0]) || (waiting[0] && cm_grant);
