@@ -190,7 +190,7 @@ build/signoff/%.done: build/$(DESIGN)_%/synth.v build/$(DESIGN)_%/final.done bui
 # STEPS OF EACH REVISION
 .PHONY: signoff-steps signoff-base $(addprefix signoff-,$(ECO_REVS)) $(addprefix check-scan-shift-,$(ECO_REVS))
 
-signoff-base: build/signoff/full.done handoff-base clock-tree-check clock-tree-check-fails own-checks \
+signoff-base: $(BUILD)/final.gds .WAIT build/signoff/full.done handoff-base clock-tree-check clock-tree-check-fails own-checks \
 	own-checks-fails check-pin-order-fails check-eco-size-fails
 
 $(addprefix signoff-,$(ECO_REVS)): signoff-%: build/$(DESIGN)_%/final.gds .WAIT build/signoff/%.done handoff-% \
