@@ -636,13 +636,11 @@ made again on revision 2 (R2-9), and its ``race`` cases pass there.
        fewer, the full fills reach no lane before their confirms, and their
        expiries leave (11 errors, the first at cycle 19,915 for order 554).
      - serious
-     - Found on the placement timing changes of revision 2 (R2-16), which
-       were taken out again, so the ECO A patch of this revision does not
-       need the fix. With those changes, the winning fill's grant must also
-       take the freed entry out of the lanes' held hits and out of that
-       cycle's compares of the channel heads, as a release does, and then
-       ``race`` passes with 0 errors. The fix goes into the patch with the
-       timing changes.
+     - Fixed in the patch: the winning fill's grant also takes the freed
+       entry out of the lanes' held hits and out of that cycle's compares
+       of the channel heads, as a release does, and ``race`` passes with 0
+       errors. Found on the placement timing changes of revision 2 (R2-16),
+       which were out of the RTL for a time and are back in it.
      - ``race`` of the patched bench on the retimed RTL
 
 ECO B

@@ -1200,12 +1200,12 @@ It failed ``far_arms``, in which an order placed behind the walker never
 left with the time count standing still, so overdue placements now go to a
 due list in each bank. Its list engine missed the moving-modify,
 earlier-modify and one-bank expiry rates, so the third list engine went in.
-Revision 2 synthesizes to 94,829 logic cells, 5.4% over the planned 90,000,
-and fills the outline to 47.7% at the floorplan against the 46% from which
+The first placement of these changes missed setup at SS by 249 ps, and the
+list engine and lock grant were pipelined further (design review, R2-16).
+Revision 2 synthesizes to 98,523 logic cells, 9.5% over the planned 90,000,
+and fills the outline to 48.7% at the floorplan against the 46% from which
 the outline was derived (r34). The outline was kept, because its limits are
-locked. Its placement misses setup at SS by 151.5 ps, and a pipelined form
-of the list engine and lock grant that met the aim failed ``reset_both`` and
-was taken out again (design review, R2-16). The RTL freezes again
+locked and the placement still meets its timing aim. The RTL freezes again
 at the commit whose database is routed and signed off, which the README
 names.
 
@@ -1830,8 +1830,15 @@ ordering). That event belongs to another order, because a request for the
 fill's order hits the commit entry, so the give-way can only delay the fill.
 At the fill's grant the lock table frees the commit entry itself, chosen by
 that lane's hit on the commit entries, because no bank release will come for
-it. The fill is granted in k+3
-at the earliest. It contends with a commit, so the 8-cycle settle bound, which
+it. The lanes' hits on the commit entries are registered one cycle ahead
+(lock table and ordering), so the same grant also takes the freed entry out
+of the hits that the lanes hold and out of that cycle's compares of the
+channel heads, as a bank release does. Without this the request that the
+fill overtook, an older partial fill or mark in the other lane, keeps a hit
+on the free entry and is never granted. That request stops hitting the entry
+in the cycle after the fill's grant, as it did when the lanes compared in
+their own cycle, so no cycle of the table below moves. The fill is granted
+in k+3 at the earliest. It contends with a commit, so the 8-cycle settle bound, which
 holds without contention, does not apply to it. The commit lane takes a new
 commit in every cycle but k+3.
 

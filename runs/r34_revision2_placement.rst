@@ -164,4 +164,11 @@ again that of the first placement above (169376f). Its
 placed figures are those of that placement, and it has had no clock tree or
 global route. The steps are listed in the design review (R2-16).
 
+The failure was R2-17 of the design review, which the RTL without the steps
+had too (7 of the same 60 seeds): the walker kept the old slot numbering
+after a ``SLOT_SHIFT`` change with ``RUN`` set, a pop decided an order due
+from its tick rather than its slot, and the bench ran slots shorter than 16
+cycles. With those fixed, the steps came back (8a35629), and ``reset_both``
+passes with seeds 1 to 60 on both forms of the RTL.
+
 Not run: the detailed route, the closing stages and sign-off on revision 2.
