@@ -1630,16 +1630,20 @@ estimates. The review stopped at four serious faults and seven minor ones.
        that its runs both pass and fail, and still names a patch target that
        is gone.
      - minor
-     - Open in the text. ``bench-misses`` now holds ``place_stream`` alone
-       and ``bench-extra`` the passing runs (``tb/depth.mk``).
+     - Fixed in the text (Verification): ``bench-misses`` holds
+       ``place_stream`` alone and ``bench-extra`` the six passing runs
+       (``tb/depth.mk``), and no patch target is named.
      - review of the text
    * - RV-6
      - The sentence that defines term P for a step of the count with no
        order armed cannot be parsed, and term W does not say which of the
        bank's expiries count or whether the order's own counts.
      - minor
-     - Open in the text. The reference model's sums are the working
-       definition until then.
+     - Fixed in the text (Lateness), from the reference model's sums, which
+       stay the working definition: P counts from the slot before the
+       count's once 64 cycles and 8 a period have passed, and W counts the
+       bank's expiries from the start until this one, the order's own not
+       counted, and its dead nodes up to the order's slot.
      - review of the text
    * - RV-7
      - After the time count goes back (``STATUS[2]``), an order on the due
@@ -1655,7 +1659,9 @@ estimates. The review stopped at four serious faults and seven minor ones.
        ``now_slot`` reaches it, on which the due list's rule that a slot
        before W has ended depends.
      - minor
-     - Open in the text. The RTL moves only when ``candidate_ok`` holds.
+     - Fixed in the text (Timing wheel and walker, step 3): the move to the
+       next period waits until ``now_slot`` reaches it, as the RTL's
+       ``candidate_ok`` does.
      - review of the text
    * - RV-9
      - "The present stamp" of a close is ambiguous. Taken from the port
@@ -1663,7 +1669,8 @@ estimates. The review stopped at four serious faults and seven minor ones.
        session. The RTL takes the stamp one cycle later, which keeps it in
        the closing session.
      - minor
-     - Open in the text, which must name the cycle.
+     - Fixed in the text (Timing wheel and walker, Session close): the close stamp is that of the
+       cycle after the first cycle that reads closed.
      - ``drain_race``
    * - RV-10
      - The 9 cycles of hold wait inside the constant 41 are not a bound.

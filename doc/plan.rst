@@ -476,7 +476,10 @@ for. A slot is processed once ``now_slot > W``:
 3. Otherwise it moves ``W`` to the next nonempty level 0 slot of the same
    level 1 period found by a two-stage find-first-set, but not past
    ``now_slot``. With no nonempty slot left in the period it moves to the
-   start of the next period. It then drops ``walker_hold``.
+   start of the next period, but only once ``now_slot`` has reached that
+   period, so ``W`` never passes ``now_slot``, on which the due list's rule
+   that a slot before ``W`` has ended depends. It then drops
+   ``walker_hold``.
 4. On entering a new period the walker cascades before it processes slot 0:
    at a level 2 boundary level 2 slot ``(W >> 14) mod 64`` first, then level 1
    slot ``(W >> 8) mod 64``. A cascade drain pops every node of that list in
@@ -587,7 +590,9 @@ modifies accepted until then join the closing session.
 An arm or modify belongs to the session in which it was accepted at its
 port, but it can wait ahead of the lock table for a list credit and reach its
 bank only after the close (design review, EB-3). A close therefore also
-records the present stamp as the close stamp and opens a close window:
+records as the close stamp the stamp of the cycle after the first cycle in
+which ``me_mkt_state`` reads closed, so that an arm or modify accepted in
+that first cycle belongs to the closing session, and opens a close window:
 
 - The window stays open while a parser head, a skid entry or a lane holds an
   arm or modify whose stamp is older than the close stamp, and for eight
@@ -812,14 +817,17 @@ the ports and the book that the commands have built:
    * - W
      - the work of the busiest bank: 2 cycles for each event accepted for it
        from 128 cycles before the start on, 8 for each arm or modify among
-       them accepted up to the start, and 8 for each of its expiries and dead
-       nodes (24 for a session-close expiry)
+       them accepted up to the start, and 8 for each expiry that the bank
+       sent from the start until this expiry, the order's own not counted,
+       and for each dead node in its lists up to the order's slot (24 for a
+       session-close expiry)
    * - P
      - level 1 periods that the walker enters, from the highest slot expired
        before the start to the slot of the time count at the expiry. After
-       a step of the count with no order armed, the walker is taken to
-       stand at the slot before the count's 64 cycles and 8 more a period
-       later.
+       a step of the count while no order lies on the wheel, the walker is
+       taken to stand at the slot before the count's once 64 cycles, and 8
+       more for each level 1 period of the step, have passed, and P counts
+       from that slot.
    * - C
      - for each of those periods, and each level 2 period entered, the most
        arms and modifies of one bank into it while it lay ahead of the walker
@@ -1970,8 +1978,8 @@ this specification and the interface specification.
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
 
-``make -f tb/depth.mk bench-extra`` runs five runs that are not among the
-runs above, because the bench holds twelve sign-off runs at most. All five
+``make -f tb/depth.mk bench-extra`` runs six runs that are not among the
+runs above, because the bench holds twelve sign-off runs at most. All six
 pass on this revision's RTL:
 
 - ``far_arms``: a due order armed behind three far arms of its bank, with
