@@ -1645,6 +1645,7 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
 
     empty_bank_sweep();
+    waiting_arms_sweep();
   endtask
 
   // TEST: COLLIDE
@@ -2424,6 +2425,102 @@ module bletilla_gts_tb;
                       apb_gap[0]));
   endtask
 
+  // COUNT GOING BACK UNDER THE WALKER
+  // The count steps one slot forward and, 1 to 24 cycles later, back to
+  // where it was, so that it goes back in each cycle of the walker's move.
+  // An order armed further ahead must wait for its own slot, and orders
+  // armed after the sweep must leave once their slots end.
+  task automatic time_back_sweep();
+    bit [47:0] width;
+    bit [47:0] origin;
+    int        later;
+
+    run_time('0, 0);
+    width = 48'd1 << model.slot_shift;
+    later = take_handle(3);
+    arm(CH_PRS0, later, 1'b0, now_tick + 48'd80 * width);
+    wait_idle();
+    wait_cycles(40);
+
+    for (int delay = 1; delay <= 24; delay++) begin
+      origin = now_tick;
+      now_tick = origin + width;
+      wait_cycles(delay);
+      now_tick = origin;
+      wait_cycles(40);
+      now_tick = origin + width;
+      wait_cycles(40);
+    end
+
+    for (int k = 0; k < 8; k++)
+      arm(k % 2, take_handle(k), 1'b0, now_tick + 48'(k + 1) * width);
+    wait_idle();
+    drain_book(now_tick + 48'd100 * width, 48'd2, 1'b0);
+    if (model.live_count() != 0)
+      error($sformatf("%0d orders still armed after the count went back under the walker", model.live_count()));
+  endtask
+
+  // DUE LIST WHILE THE COUNT IS BACK
+  // With RUN clear, orders armed with ticks already past wait on the due
+  // list of one bank. The count then goes back before their ticks and RUN is
+  // set, so every due pop finds its order not due and places it on the due
+  // list again, while moving modifies and arms keep the same bank's link
+  // queue busy. No order may leave before its tick, and every one leaves
+  // once the count passes it. The lateness bound is left unchecked here,
+  // because it takes a count that never goes back.
+  task automatic due_loop_case(int bank);
+    bit [47:0] width;
+    bit [47:0] origin;
+    int        movers[$];
+    int        due[$];
+    longint    count_before;
+
+    run_time('0, 0);
+    width = 48'd1 << model.slot_shift;
+    apb_write(REG_CTRL, 32'h0);
+    pclk_cycles(8);
+    wait_cycles(100);
+    for (int k = 0; k < 6; k++) begin
+      movers.push_back(take_handle(bank));
+      arm(k % 2, movers[k], 1'b0, now_tick + 48'd600 * width + 48'(k));
+    end
+    origin = now_tick;
+    for (int k = 0; k < 6; k++) begin
+      due.push_back(take_handle(bank));
+      arm(k % 2, due[k], 1'b0, origin - 48'(k + 2) * width);
+    end
+    wait_idle();
+    wait_cycles(40);
+
+    model.late_check = 0;
+    now_tick = origin - 48'd20 * width;
+    count_before = msg_count;
+    apb_write(REG_CTRL, 32'h1);
+    pclk_cycles(4);
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 6; k++) begin
+        modify(k % 2, movers[k], 1'b0, now_tick + 48'(700 + 50 * round) * width + 48'(k));
+        modify(k % 2, due[k], 1'b0, origin - 48'(k + 2 + round) * width);
+      end
+      for (int k = 0; k < 4; k++)
+        arm(k % 2, take_handle(bank), 1'b0, now_tick + 48'(40 + k) * width);
+    end
+    wait_idle();
+    wait_cycles(200);
+    if (msg_count != count_before)
+      error($sformatf("%0d expiries while the count stood before every due tick", msg_count - count_before));
+
+    now_tick = origin;
+    wait_owed(1'b0, 2000);
+    foreach (movers[k])
+      cancel(k % 2, movers[k]);
+    wait_idle();
+    drain_book(now_tick + 48'd64 * width, 48'd2, 1'b0);
+    model.late_check = 1;
+    if (model.live_count() != 0)
+      error($sformatf("%0d orders still armed after the due list was popped with the count back", model.live_count()));
+  endtask
+
   // TEST: CONFIG
   // Reads the status registers back to back while traffic runs. Every value
   // must be one the core had, so no counter steps back and EXPIRED stays
@@ -2636,6 +2733,8 @@ module bletilla_gts_tb;
     apb_read(REG_STATUS, value);
     if (!value[2])
       error("STATUS cleared the time count went back without rst_n");
+    time_back_sweep();
+    due_loop_case(2);
 
     // The count steps back in every cycle up to two cycles after the release
     // of rst_n. The synchronizer and the unit reset registers still hold the
@@ -2728,6 +2827,78 @@ module bletilla_gts_tb;
     run_time(48'd1, 1);
     foreach (banks[i])
       empty_bank_close_case(banks[i]);
+    finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
+  endtask
+
+  // ARMS WAITING AT A CLOSE
+  // Moving modifies hold the list credits of one bank, so session arms
+  // offered behind them still wait in the parser heads and the lanes when
+  // the close comes. Every arm accepted more than the settle bound before
+  // the close belongs to the closing session and must expire with it.
+  task automatic waiting_arms_close_case(int bank, int moves, int count, int gap);
+    int        movers[$];
+    longint    last;
+    bit [31:0] status;
+
+    for (int i = 0; i < moves; i++) begin
+      movers.push_back(take_handle(bank));
+      arm(i % 2, movers[i], 1'b0, now_tick + 48'd40000);
+    end
+    wait_idle();
+    wait_cycles(40);
+
+    for (int i = 0; i < moves; i++)
+      modify(i % 2, movers[i], 1'b0, now_tick + 48'd20000 + 48'(i * 64));
+    for (int i = 0; i < count; i++)
+      arm(i % 2, take_handle(bank), 1'b1, now_tick + 48'd50000);
+    wait_idle();
+    last = last_accept[CH_PRS0] > last_accept[CH_PRS1] ? last_accept[CH_PRS0] : last_accept[CH_PRS1];
+    while (cycle < last + gap - 1)
+      wait_cycles(1);
+    market = MKT_CLOSED;
+    wait_cycles(80);
+    market = MKT_OPEN;
+
+    for (int waited = 0; waited < 6000; waited += 64) begin
+      apb_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      wait_cycles(48);
+    end
+    if (status[1])
+      error($sformatf("the drain after %0d arms behind %0d moves in bank %0d did not finish", count, moves, bank));
+    wait_cycles(64);
+    model.drain_finished();
+    wait_owed(1'b1, 4000);
+    foreach (movers[i])
+      cancel(i % 2, movers[i]);
+    wait_idle();
+  endtask
+
+  // The arrival stamps are 16-bit cycle counts compared by the sign of their
+  // difference, so the cases run once with the stamp's top bit clear and
+  // once, from cycle 33,000 after rst_n, with it set.
+  task automatic waiting_arms_sweep();
+    int moves[4] = '{4, 6, 8, 4};
+    int gaps[4]  = '{9, 12, 20, 30};
+
+    model.strict = 1;
+    model.bound = 8;
+    credit_mode = CREDIT_PROMPT;
+    run_time(48'd1, 1);
+    for (int half = 0; half < 2; half++) begin
+      if (half == 1)
+        while ((cycle - release_cycle) % 65536 < 33000)
+          wait_cycles(1);
+      foreach (moves[i]) begin
+        longint errors_before;
+        errors_before = bench_errors + model.errors;
+        waiting_arms_close_case((i + 2 * half) % BANKS, moves[i], 8, gaps[i]);
+        $display("session: %0d arms to bank %0d behind %0d moves, close %0d cycles after the last acceptance, stamp %0d, %0d errors",
+                 8, (i + 2 * half) % BANKS, moves[i], gaps[i], (cycle - release_cycle) % 65536,
+                 bench_errors + model.errors - errors_before);
+      end
+    end
     finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
   endtask
 
@@ -2896,6 +3067,44 @@ module bletilla_gts_tb;
   // Each reset alone while the other side's clock is stopped, then rst_n
   // while the APB side is held in reset with pclk stopped and a configuration
   // word in flight. In the last case the core must wait for the APB side.
+  // rst_n clears the core's status request and word at once, also with clk
+  // stopped, and the pclk side then sees no request. Until the core sends a
+  // word again, every status register keeps the word taken before the stop.
+  task automatic stopped_clock_core_reset();
+    bit [11:0] address[5] = '{REG_EXPIRED, REG_REJECTED, REG_LATE_FILLS, REG_LOCK_PEAK, REG_STATUS};
+    bit [31:0] held[5];
+    bit [31:0] value;
+
+    wait_cycles(200);
+    pclk_cycles(12);
+    foreach (address[i])
+      apb_read(address[i], held[i]);
+    if (held[0] != 32'(model.expired) || held[3] == 0)
+      error($sformatf("EXPIRED reads %0d and LOCK_PEAK %0d before rst_n with clk stopped, %0d messages were sent",
+                      held[0], held[3], model.expired));
+
+    clk_stopped = 1'b1;
+    pclk_cycles(8);
+    #(1.0);
+    rst_n = 1'b0;
+    for (int round = 0; round < 3; round++)
+      foreach (address[i]) begin
+        apb_read(address[i], value);
+        if (value != held[i])
+          error($sformatf("register 0x%03h reads 0x%0h while rst_n holds the core with clk stopped, 0x%0h before",
+                          address[i], value, held[i]));
+      end
+
+    clk_stopped = 1'b0;
+    wait_cycles(4);
+    #(0.3);
+    rst_n = 1'b1;
+    wait_ready();
+    pclk_cycles(12);
+    apb_expect(REG_EXPIRED, 32'h0, "EXPIRED after rst_n with clk stopped");
+    apb_expect(REG_LOCK_PEAK, 32'h0, "LOCK_PEAK after rst_n with clk stopped");
+  endtask
+
   task automatic crossing_stopped_clock_case();
     int        book[$];
     longint    count_before;
@@ -2935,6 +3144,8 @@ module bletilla_gts_tb;
     if (msg_count - count_before != book.size())
       error($sformatf("%0d of %0d orders expired after presetn with clk stopped", msg_count - count_before,
                       book.size()));
+
+    stopped_clock_core_reset();
 
     // rst_n alone, pclk stopped with the crossing idle
     pclk_cycles(2);
