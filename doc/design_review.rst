@@ -481,7 +481,7 @@ Found while fixing the findings above, and not fixed:
 
   The ECO A case for the reused queue index arms its orders in the same
   order as ``far_arms``, so on the routed RTL it may pass without the commit
-  that it means to drop. It has not been checked again on revision 2.
+  that it means to drop. On revision 2 it drops its commit (EA-R20).
 
   ``make -f tb/depth.mk bench-misses`` runs ``far_arms`` and ``late_arms``,
   and both pass on revision 2.
@@ -571,6 +571,61 @@ revised text through.
      - Fixed. A probe found that the new logic's long nets carried 30 to 50% more wire capacitance after the route than on the global routes. The patch stage gives the registers after new logic 60 ps more setup margin on the global routes and repairs hold there (r29), which met hold and the lock-grant endpoints, but one base endpoint, ``u_bank[5].u_bank.u_link_engine.cmp_due_reg/D``, still missed setup by 7.3 ps. OpenSTA sessions read it at +17.1 ps on the base's route and +33.8 ps on the patch stage's global routes: two long broadcast stages with the same loads were routed slower. ECO A now takes a repair on its first route's extraction and a second route from the guides, with placed cells kept in place and size, and its setup round also tries the capturing flop (r30). Sign-off reads setup +7.6 ps at SS and hold +4.1 ps at FF.
      - the closing stage and sign-off ``slack`` of r28, r29 and r30
 
+ECO A on revision 2
+-------------------
+
+Revision 2 of the base RTL changes the grant and the placement rules under
+ECO A, so we worked the revision's cases through it again. The ECO A patch is
+made again on revision 2 (R2-9), and its ``race`` cases pass there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EA-R19
+     - Revision 2 makes lane 0 give way to an older event of its bank in lane
+       1. A commit of order X in bank 5 is dropped for a full fill in lane 0,
+       and in k+3 lane 1 holds an older cancel of another order of bank 5,
+       with one event credit left in the bank. The specification granted a
+       won fill on its entry and credit alone, and the patch's grant hunk
+       no longer applied.
+     - minor
+     - Fixed. The patch keeps the give-way for a won lane 0, so the cancel
+       goes first and the fill one grant later, while the commit entry keeps
+       the order's lock. No outcome changes. The specification states it.
+     - the twelve runs of the patched bench. No case puts an older event of
+       the bank beside a won fill, so that delay is not run
+   * - EA-R20
+     - The ``race`` cases of the reused queue index and of ``rst_n`` with a
+       won fill waiting order their arms around the far arms behaviour of
+       the first revision, so they could pass without the drop that they are
+       meant to make (far arms item above). Revision 2 places overdue orders
+       on the due list, which changes that order.
+     - minor
+     - Checked, no change. A probe bound into the lock table of a scratch
+       copy of the patched revision 2 reports a drop in every case that
+       expects the fill to win, these two and both of the two drops in a
+       row among them, and none in the cases that expect the expiry. It
+       reports no cycle in which a won fill in lane 0 gives way (EA-R19).
+       The probe is not kept.
+     - ``race`` with the probe, 0 errors
+   * - EA-R21
+     - The ECO A figures (1,260 instances counted as the limit is worded,
+       the slacks of r28 to r30) and the names in the ``[frozen]``
+       exceptions of its sign-off configuration (``gr_event*65*_reg``,
+       ``gr_event*148*_reg``, ``lane_event*``) come from the first base
+       revision. Revision 2 synthesizes to 95,138 logic
+       cells against 88,856, so none of them holds for it.
+     - minor
+     - Open. ECO A must be made again on the routed database of revision 2,
+       and the exceptions must be taken from its patched synthesis.
+     - not run: revision 2 has no routed database
+
 ECO B
 -----
 
@@ -634,8 +689,8 @@ patched RTL and, for comparison, on the base RTL.
        unchanged. Synthesis gives 90,459 logic cells against 88,856.
 
        The ECO patches were written against the routed RTL. The ECO A patch
-       no longer applies to revision 2, because its grant hunk meets the
-       lane 0 yield in the lock table (R2-9).
+       did not apply to revision 2, because its grant hunk meets the lane 0
+       yield in the lock table (R2-9, EA-R19).
      - ``late_arms`` (2 arms closed after 9 cycles, 24 arms after 17, 9 and
        40, 6 arms after 12), which fails on the routed RTL and passes on
        revision 2, and the twelve sign-off runs
@@ -651,6 +706,73 @@ patched RTL and, for comparison, on the base RTL.
        ``SDFHx1`` on ``clk`` at the configuration crossing, and a new
        register takes a spare flop of its own clock (r32).
      - the ECO B size count, when the ECO script exists
+   * - EB-5
+     - Found on revision 2. A hold keeps the session-close queue full. Bank
+       7 still holds session orders of the draining epoch, so its session
+       pop waits for a reservation, and no placement is queued in the bank.
+       A time order of bank 7 then falls due, and the walker's expire drain
+       of bank 7 waits behind that pop for the rest of the hold. The walker
+       stops at that slot, so no due time order of any bank leaves, and an
+       arm with a tick already past goes to a wheel slot behind the stopped
+       walker instead of the due list (23 of 24 due orders not sent within
+       800 cycles). The base drops a waiting pop only for a queued
+       placement. Without a hold a full session queue empties once the time
+       queue has nothing ready, so the walker only waits.
+     - serious
+     - Fixed in the ECO B patch, in each bank's link engine. A session pop
+       that has waited ten cycles for its reservation is also dropped when a
+       walker drain or a due pop waits in its bank, and it is tried again
+       once the bank has no other list work. This adds about three gates in
+       each bank. The link engine synthesized alone with the flow's mapping
+       gives 3,372 cells against 3,358, with ABC's new mapping of the logic
+       around the change in that figure. The change also shortens the base
+       part of ``session``, in which the session queue waits for credits:
+       the first drain takes 3,154 cycles against 3,306 and the largest time
+       lateness during it falls from 321 to 194 cycles. The base revision therefore waits on the same pop,
+       though only for a while, and could take the change as well.
+     - ``session``, held-bank case, which fails on the patch without the fix
+   * - EB-6
+     - Found on revision 2. In the ``session`` case that clears
+       ``AUCTION_HOLD`` during an auction, the count of 120 cycles starts 64
+       cycles after the APB write, and the core takes the cleared bit about
+       40 cycles after it. The eight credits in hand are spent before the
+       count starts. Revision 2 drains the bank faster before the hold, so
+       only 21 of the 48 orders were still held, and the count saw the last
+       7 of them against at least 8.
+     - minor
+     - The case arms 64 orders, so that the queue is still full when the
+       count starts. The check itself is unchanged.
+     - ``session``, which fails with 48 orders on revision 2
+   * - EB-7
+     - With the fix of EB-5, each walker drain of a bank whose session pop
+       waits for a full queue still waits about eleven cycles for that pop
+       to be dropped, and the lateness bound charges nothing for it. In the
+       held-bank case the worst time expiry, of bank 7, lies 36 cycles over
+       the bound's terms against the allowed 41, the largest excess of the
+       twelve runs. A hold over more due slots of such a bank could break
+       the bound.
+     - minor
+     - Open. Starting no session pop while the session queue is full would
+       remove the wait, but needs the queue's full flag in every bank.
+     - ``session`` (``LATENESS`` line)
+
+We also worked these cases through the RTL of revision 2 and found that the
+revision holds for them. No run covers the first two, and the held-bank case
+of EB-5 arms orders with a tick already past during a hold.
+
+- A close during an auction. A move from auction to closed ends the hold
+  before the close applies, and the close stamp and close window are taken
+  when the close applies, so they are the base's. A move from closed to
+  auction inside the window holds the drain's expiries, while the arms and
+  modifies of the window still join the draining list, and they leave in
+  queue order once the hold ends.
+- Posted head writes. A session pop hands its node on when its head write is
+  loaded, after its reservation, so the queue order is the order of the
+  pops. A pop that is dropped for its reservation has written nothing, and
+  is tried again on the same head.
+- Due-list expiries. They reserve time-queue entries and leave as time
+  expiries during a hold. While two pops are open a due pop waits, which a
+  hold does not change.
 
 Found while fixing EB-3, and not fixed:
 
@@ -925,8 +1047,8 @@ Weaknesses found
 - Timing. On a miss, the head-table data leave the wheel's read register and
   drive the link macro's address and data pins and the unlink's head compare
   in the same cycle. Before, they reached only flops and the pop's phase
-  decode. The path crosses the die one way and has not been timed at
-  placement. Its end points are given under R2-11 below.
+  decode. The path crosses the die one way. It was first timed at placement
+  on revision 2 (R2-11 and R2-12 below).
 - Size. Alone on the routed RTL the engine synthesized to 91,219 logic
   cells, 2,363 more than the frozen RTL. Each bank adds about 295 cells, 40 of
   them flops, for the cache and its multiplexers. On top of the session close
@@ -1078,7 +1200,9 @@ exclusion leaves out covered points as well.
      - Fixed. A session insertion into the draining list that is held in a
        bank's request register also keeps the drain open.
      - ``late_arms`` and the twelve runs pass, but no run is known to reach
-       that cycle
+       that cycle. The pipeline model finds no case with the term removed,
+       because the session lists are granted in the cycle of the request
+       (protocol models, held session write).
    * - R2-3
      - A stream of arms to one bank at its placement rate keeps the bank's
        link queue nonempty, and a bank starts no pop while a placement is
@@ -1087,7 +1211,8 @@ exclusion leaves out covered points as well.
      - Fixed. After a placement a waiting due pop takes the next start,
        also with placements queued, unless two pops are open. The
        specification lists the waits that remain.
-     - not covered yet: no run streams arms with past ticks into one bank
+     - pipeline model (``DUE_CLAIM``). No testbench run streams arms with
+       past ticks into one bank.
    * - R2-4
      - A due pop that waits for a time-queue reservation with nothing
        queued behind it holds its engine, so a cascade drain of that bank,
@@ -1096,7 +1221,7 @@ exclusion leaves out covered points as well.
      - minor
      - Fixed. A due pop that waits for its reservation is also dropped
        after ten cycles when a walker drain waits in its bank.
-     - not covered
+     - pipeline model (``DUE_DROP_FOR_DRAIN``). No testbench run.
    * - R2-5
      - While the time queue is full and nothing is queued in the bank, a due
        pop waits for its reservation and holds the bank's session drain. On
@@ -1136,16 +1261,21 @@ exclusion leaves out covered points as well.
        grant hunk on revision 2, where the hunk meets lane 0's yield. The
        ECO B patch still applies.
      - serious
-     - Open. Both ECO patches must be generated again on revision 2 before
-       its database is built.
-     - ``patch --dry-run`` of both patches on revision 2
+     - Fixed. Both patches are generated again on revision 2, and the ECO A
+       grant keeps lane 0's give-way beside the won lane (EA-R19). The ECO B
+       patch also changes the link engine (EB-5).
+     - the twelve bench runs of each ECO's sign-off configuration on its
+       patched copy of revision 2
    * - R2-10
      - The protocol model of one bank's pipeline and link engine describes
        the routed engine, without the head cache, posted writes, the due
        list or the due pop's claim.
      - minor
-     - Open. The model has not been run on revision 2.
-     - ``make model``, not run
+     - Fixed. The pipeline model follows the third engine, the list credit
+       cycle, the due list and the session close of revision 2, and passes
+       (4,054,361 states, 100 s with three threads). The message model is
+       unchanged and passes.
+     - ``make model``
    * - R2-11
      - On a head-table miss, the wheel's read register drives the link
        macro's pins and the unlink's head compare in one cycle, across the
@@ -1163,9 +1293,92 @@ exclusion leaves out covered points as well.
        ``cache_head``), +270 ps at the request registers and +749 ps at the
        macro pins (+342, +403 and +817 ps before the due list).
      - minor
-     - Open. The path has not been timed with wires. It must be checked at
-       placement at SS.
-     - OpenSTA at SS on the synthesized netlist, without wires
+     - Fixed for the head compare. The node is compared with the table head
+       and the cached head apart, and the result only selects one of two
+       cache lookups prepared from registers (R2-16). The macro pins did not
+       fail at placement.
+     - OpenSTA at SS on the synthesized netlist, without wires; ``make
+       place`` at SS, where the list engine's own group ends at -31.4 ps
+   * - R2-12
+     - A market close is held while the previous drain runs. An arm of a
+       session order accepted after the first close reaches its bank inside
+       that close's window, so its early bit is clear, and waits in the
+       bank's event FIFO behind another event. The window ends, the drain
+       ends a cycle later and the held close applies a cycle after that.
+       The arm is written inside the new window with its early bit clear,
+       takes the current epoch and is not expired by the second close,
+       although it was accepted before it.
+     - serious
+     - Open. Proposed: when a close applies, every event in a bank's event
+       FIFO or starting its state operation counts as early. Not in the
+       RTL of revision 2.
+     - pipeline model (``EARLY_AT_CLOSE``). No testbench run yet.
+   * - R2-13
+     - A session order is popped by the drain of one close. Before the
+       pop's state operation, a modify of the order accepted after the
+       close is written with the new epoch, and its placement is skipped
+       because the node waits in the pop FIFO. The drain ends, the held
+       second close applies, its window of nine cycles passes while events
+       hold the bank's state port, and the second drain ends with its list
+       empty. The pop then places the order on the list of the second
+       close, which no longer drains, so the order waits for a later close.
+     - serious
+     - Open. Proposed: the drain-end term also counts every pop of a bank
+       whose state operation has not finished. Not in the RTL of
+       revision 2.
+     - pipeline model (``DRAIN_END_POPS``, with a window of three cycles).
+       No testbench run yet.
+   * - R2-14
+     - If a posted head write updated the head cache only at its grant, an
+       overdue arm into an empty due list would end with its write held,
+       the due list's nonempty copy would start a due pop in the next
+       cycle, and the pop's lookup would hit the cached empty head and
+       leave the order on the list.
+     - serious
+     - None needed. Revision 2 updates the entry when the write is loaded
+       into the request register.
+     - pipeline model (``CACHE_WRITE_AT_LOAD``). No testbench run is known
+       to start a due pop in the cycle after an insertion into an empty
+       due list.
+   * - R2-15
+     - If a pop could start in the cycle in which an insertion's head data
+       arrive, a session pop starting as a session arm's insertion finds
+       the draining list empty would hit the cache entry that the
+       insertion's read has not yet filled and load the request register
+       over the insertion's head write.
+     - serious
+     - None needed. Revision 2 starts no operation that needs the request
+       register in that cycle.
+     - pipeline model (``NO_START_ON_HEAD_DATA``). No testbench run is
+       known to reach that cycle.
+   * - R2-16
+     - The first placement of revision 2 (37d5559) misses setup at SS by
+       249.2 ps (TNS -37,940 ps) against the aim of 5% of the period before
+       the clock tree (-62.5 ps), and 77f78d6 by 151.5 ps on the same flow.
+       In one cycle the list engine decided a start behind the head grant,
+       steered the chosen list into the head-cache compare and wrote the
+       cache (21 gates in one bank). The walker's slot, its hold, the run
+       condition and the session drain flag reached every bank's start
+       logic across the die, and the commit grant steered the expiry
+       queue's read address.
+     - serious
+     - Fixed to within the aim, in four steps. The cache is compared for
+       every list a load can name from registers and the start only
+       selects, and each bank registers the walker's slot and hold, the run
+       condition and the drain state. The lanes' pair terms and hits on the
+       commit entries are registered, every channel head is compared, and a
+       queue whose head waits for its grant reads the next entry. Placed WNS
+       after each step: -104.6, -115.6, -226.0 and -48.4 ps (TNS -855.6
+       ps). The worst path moved between the channel heads' age order, the
+       grant's wire to the far crossbar registers and a bank's start
+       decision, by up to 190 ps from one placement to the next on the same
+       logic. Synthesis merges the eight banks' copies of the walker state
+       into one register set, which now drives bank 7's overdue compare
+       (-44.7 ps). The first placement after a walker hold starts one cycle
+       later, and due and session pops follow the wheel one cycle late
+       (specification). The logic grows from 94,829 to 98,523 cells.
+     - ``make place`` at SS in the functional mode, the twelve bench runs,
+       ``far_arms`` and ``late_arms`` on each step
 
 Revision 2 verification
 -----------------------
@@ -1278,3 +1491,130 @@ Found while writing the check and the cases, and not fixed:
 - ``place_stream`` fails on revision 2 by 22 cycles only. A longer stream
   would show V2-4 more clearly, but the run keeps to the arms that one bank
   takes in a few hundred cycles.
+
+Review of the revision 2 specification
+--------------------------------------
+
+The changed sections of the specification (session close window and drain
+end, list engine and list credit, the due list, the lane 0 yield, and
+Lateness) were reviewed against the requirements by a reviewer who had no
+part in them, as the first review was. The cases were worked by hand, cycle
+by cycle and commonest first, with the RTL read only to settle what a
+sentence means. Nothing was simulated, so the cycle counts below are hand
+estimates. The review stopped at four serious faults and seven minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-1
+     - The count passes slot W and stands still. Bank 2 holds 8 due orders
+       in W, and from then on 200 arms into a later slot of bank 2 arrive
+       back to back. With four list credits the bank's link queue is never
+       empty when an operation ends, and a walker drain starts a pop only
+       with the queue empty, so bank 2's drain and every later slot of every
+       bank wait for the whole stream. The first expiry leaves at about
+       D+620 against a bound of about D+529, and at about D+1,600 when the
+       arms miss the head cache. Session and cascade pops wait the same way.
+     - serious
+     - Open. The same fault as V2-4. The fix is to give every pop that is
+       wanted (walker expire and cascade drains, session drain) the due
+       pop's claim on the next start after a placement, and to state the
+       remaining wait in Lateness.
+     - ``place_stream``, a listed miss (``bench-misses``)
+   * - RV-2
+     - Under ECO B a hold keeps the session-close queue full, and a session
+       pop that waits for its reservation holds its bank's engine. A time
+       order of that bank then falls due, the walker's drain waits behind
+       the pop, and time expiries of every bank stop for the rest of the
+       auction, against the rule that due time orders keep leaving during
+       the hold.
+     - serious
+     - Fixed in the ECO B patch (EB-5): a session pop that has waited ten
+       cycles for its reservation is dropped when a walker drain or a due
+       pop waits in its bank.
+     - ECO B ``session``, held-bank case
+   * - RV-3
+     - A cancelled handle X still has a dead node in slot W, which the
+       walker's drain pops just before a close. X is armed again as a
+       session order in the close cycle T and written with the draining
+       epoch. Its placement is skipped because its node waits in the pop
+       FIFO, and events to the same bank hold the pop's state operation past
+       the close window. The drain end term then sees nothing queued, the
+       drain ends at about T+12, and X is placed later onto the old epoch's
+       list, to expire only at the close after next.
+     - serious
+     - Open. The proposed fix marks the pop FIFO entry of a draining-list
+       placement that was skipped for it, and counts a marked entry in the
+       drain end term until its state operation and any insertion that it
+       queued have finished.
+     - none yet in the testbench. ``drain_race`` does not re-arm a handle
+       whose dead node is popped at the close. The pipeline model shows the
+       same gap for a modify across two closes (R2-13).
+   * - RV-4
+     - 256 orders of bank 0 with ticks beyond the level 2 reach wait in the
+       last level 2 slot and are placed again on every pass of it, about
+       every ``2^(SLOT_SHIFT+20)`` ticks. An order Z armed into the same
+       list is cascaded with them, about 2,700 cycles, against a bound of
+       about 101, because term C counts the arms made into a period and not
+       the nodes that its cascade moves.
+     - serious
+     - Open. C must count the nodes of the busiest bank on each cascaded
+       list, as the reference model's lists show them, and Lateness must say
+       that far orders cost a cascade of their bank on every pass of the
+       last level 2 slot.
+     - none yet. No run arms orders beyond the level 2 reach.
+   * - RV-5
+     - The Verification list of the specification says of ``bench-misses``
+       that its runs both pass and fail, and still names a patch target that
+       is gone.
+     - minor
+     - Open in the text. ``bench-misses`` now holds ``place_stream`` alone
+       and ``bench-extra`` the passing runs (``tb/depth.mk``).
+     - review of the text
+   * - RV-6
+     - The sentence that defines term P for a step of the count with no
+       order armed cannot be parsed, and term W does not say which of the
+       bank's expiries count or whether the order's own counts.
+     - minor
+     - Open in the text. The reference model's sums are the working
+       definition until then.
+     - review of the text
+   * - RV-7
+     - After the time count goes back (``STATUS[2]``), an order on the due
+       list is popped and placed again until the count passes its tick, and
+       each loop blocks that bank's session drain. The bound does not exclude
+       this case, and R2-7 counts it as wasted work only.
+     - minor
+     - Open. Lateness must exclude a count that goes back, or the due pop
+       must not place an order again while the count is behind it.
+     - none
+   * - RV-8
+     - Walker step 3 does not say that a move to the next period waits until
+       ``now_slot`` reaches it, on which the due list's rule that a slot
+       before W has ended depends.
+     - minor
+     - Open in the text. The RTL moves only when ``candidate_ok`` holds.
+     - review of the text
+   * - RV-9
+     - "The present stamp" of a close is ambiguous. Taken from the port
+       cycle, an arm accepted in the close cycle would join the next
+       session. The RTL takes the stamp one cycle later, which keeps it in
+       the closing session.
+     - minor
+     - Open in the text, which must name the cycle.
+     - ``drain_race``
+   * - RV-10
+     - The 9 cycles of hold wait inside the constant 41 are not a bound.
+       Another bank's placement in flight when the hold rises keeps it high
+       for about 11 to 16 cycles.
+     - minor
+     - Open. The measured excess over the terms is at most 21 cycles in the
+       sign-off runs, inside the constant, but the derivation must count the
+       longer hold.
+     - the bound check on every run

@@ -179,10 +179,15 @@ Lock table and ordering
   handle with every valid entry. A miss is granted and allocates a free entry
   of its kind in the same cycle. A hit is refused, and the request retries in
   the next cycle from the same lane register. The lanes' compares with the
-  event entries are made one cycle ahead, while the lane arbiter picks the
-  next heads, against the entries as that cycle's grants and releases leave
-  them, and kept as one hit bit per lane and entry. The grant then needs only
-  the OR of those bits. The commit lane compares in its own cycle.
+  event and commit entries are made one cycle ahead, against the entries as
+  that cycle's grants and releases leave them, and kept as one hit bit per
+  lane and entry. Every channel head is compared while the lane arbiter
+  picks the next heads, and the picks only select the results. The grant
+  then needs only the OR of those bits. The commit lane compares in its own
+  cycle. What the grant needs of the two lane events alone is registered
+  with the lanes in the same way: each lane's bank (one-hot) and whether it
+  needs a list credit, and whether the two lanes hold one handle or one
+  bank and which of them is older.
 - Arrival order. Every event carries the cycle of its acceptance as a 16-bit
   stamp, and a commit the cycle in which the shaper issued it. A request is also
   refused while an older request for the same handle waits in another lane or
@@ -403,8 +408,12 @@ register (default 10) that accepts 4 to 27. A write outside that range gets an
 error response and leaves the register unchanged.
 
 - Lower bound. A link engine starts a placement only after ``walker_hold``
-  has been low for three cycles, and the walker raises the hold for about six
-  cycles at every slot that it passes. A slot must therefore last at least 16
+  has been low for the three cycles before the start, and the walker raises
+  the hold for about six cycles at every slot that it passes. The bank sees
+  the hold and the walker's slot only through its own registers, one cycle
+  late, and its target flags follow that copy by one and two cycles more,
+  so the first placement after a hold starts in the fourth cycle of the low
+  hold. A slot must therefore last at least 16
   ``clk`` cycles at the rate of the time count. With one tick a cycle we
   measured these results in the bench (24 arms made while the count runs):
 
@@ -455,8 +464,11 @@ for. A slot is processed once ``now_slot > W``:
    list is empty, reserving a time-queue entry before each pop, and reports
    done once every popped node's state operation has finished.
 2. Once every bank is done, the walker raises ``walker_hold``. Banks start no
-   new placement while it is high, and the walker waits for every bank's
-   ``insert_busy`` to fall. If slot ``W`` is nonempty again it returns to 1.
+   new placement while it is high, except in its first cycle, which a bank
+   sees only one cycle later. A placement started in that cycle raises
+   ``insert_busy`` in the next one, the first in which the walker trusts
+   that flag. The walker waits for every bank's ``insert_busy`` to fall.
+   If slot ``W`` is nonempty again it returns to 1.
 3. Otherwise it moves ``W`` to the next nonempty level 0 slot of the same
    level 1 period found by a two-stage find-first-set, but not past
    ``now_slot``. With no nonempty slot left in the period it moves to the
@@ -475,7 +487,8 @@ has ended (design review, far arms). Every bank pops its own due list,
 without the walker, whenever all of these hold:
 
 - the wheel runs (``CTRL.RUN`` set and the core ready, the condition under
-  which the walker drains level 0),
+  which the walker drains level 0), as the bank's own register shows it one
+  cycle later,
 - no walker drain is open in the bank,
 - the link engine may start a pop, with fewer than two pops open.
 
@@ -536,7 +549,12 @@ records the present tick as the close tick, makes the current epoch the
 draining epoch and flips the current epoch. Orders armed afterwards use the
 new epoch, so they cannot be expired by the earlier close. While draining,
 every bank pops its session list of the draining epoch whenever it has no
-other list work and a session-queue entry can be reserved. The drain never
+other list work and a session-queue entry can be reserved. A bank takes the
+drain flag and the draining epoch through its own registers, one cycle after
+the wheel, so its session pops start one cycle after a close. A pop can
+also start in the cycle after the drain has ended. It finds the draining
+list empty, because the list was empty when the drain ended and only the
+bank's own engine inserts into it, after the pop. The drain never
 stalls the wheel. It ends when every bank's draining list is empty. A close
 that arrives while a drain runs is held until the drain ends, and arms and
 modifies accepted until then join the closing session.
@@ -576,7 +594,12 @@ Expiry path
   the trigger mark, a live bit and a written bit in flops.
 - The shaper drops dead written heads at once. For a live head it needs a token
   and a credit, reserves both, and presents the head as a commit. At its grant
-  the head is removed from its queue.
+  the head is removed from its queue. While the commit waits for its grant,
+  the queue reads the entry after the head in every cycle, because the grant
+  comes too late in the cycle to steer the macro's read address. The commit
+  already holds the head's fields and the wait ends only with the grant, so
+  the next entry is on the macro output one cycle after the pop, as after a
+  dead head's drop.
 - Token bucket: the bucket holds tokens in 1/256 units, gains ``TOKEN_RATE``
   each cycle up to ``TOKEN_DEPTH`` tokens, and a commit takes one token. The
   bucket refills only while its tokens and a token reserved by a waiting
@@ -1300,6 +1323,12 @@ of their clock. The ECO is proved equivalent to its changed RTL, a patch in
 ``eco/`` that make applies to a copy, and is signed off again under its own
 configuration with the same limits.
 
+The ECO figures below (sizes, slacks and the ECO runs) were measured on the
+routed database of the first base revision. Revision 2 of the base RTL has
+not been laid out, so both ECOs must be made and measured again on its
+database. Their patches are generated on revision 2, and only their bench runs
+have been run on it.
+
 Spare cells are placed after global placement, before the clock tree. The
 first revision's routed database holds 20 clusters of 30 cells (4
 ``SDFHx1``, 6 ``NAND2x1``, 6 ``NOR2x1``, 6 ``INVx1``, 4 ``XOR2x1`` and 4
@@ -1356,10 +1385,20 @@ follows.
   leaves three cycles after its grant, so from the second cycle of the hold
   on at most one session-close expiry can still leave.
 - The session-close queue keeps its entries in the order of their
-  reservations. When it is full the banks stop popping their session lists,
-  and the walker goes on sweeping the wheel, as in the base revision. The
-  session drain therefore stays active for the whole hold, and a close that
-  arrives meanwhile waits for it.
+  reservations. Once it is full, a bank's session pop waits for its
+  reservation and holds the bank's link engine. The base drops such a pop
+  only for a queued placement, because a full session queue drains again as
+  soon as the time queue has nothing ready. A hold keeps it full for as long
+  as the auction lasts, and the walker would then stop at the first slot with
+  a due order in that bank. The revision therefore also drops a session pop
+  that has waited ten cycles when a walker drain or a due pop waits in its
+  bank. The pop is tried again once the bank has no other list work, so the
+  walker goes on sweeping the wheel and every bank pops its due list. Each
+  walker drain of such a bank still waits about eleven cycles for the pop to
+  be dropped, which the lateness bound does not charge.
+- Expiries from a due list are time expiries and keep leaving during a hold.
+- While a draining list still holds orders the drain stays active for the
+  whole hold, and a move to closed then waits for it.
 - The hold ends in the first cycle in which either condition is false. A move
   from auction to halt keeps both queues stopped, and a move from auction to
   closed ends the hold and is a session close.
@@ -1413,11 +1452,16 @@ differ by a few cells:
      - 1,157
      - 1,165
 
-We expect the ECO script to add the three flops and about ten gates, far below
-the limit of 300 instances. The gates can come from the spare clusters beside
-the crossing and the shaper. Spare flops hang on ``clk``, so the core copy can
-be a spare flop, while the two ``pclk`` flops are placed new on a ``pclk``
-leaf, or are spare flops whose clock pin is moved to one.
+We expect the ECO script to add the three flops and about ten gates, and about
+three gates in each bank's link engine for the dropped session pop, about 35
+cells in all and far below the limit of 300 instances. The counts above come
+from the first base revision. On revision 2 only the link engine was
+synthesized alone with the flow's mapping, which gives 3,372 cells against
+3,358 and the same 621 flops. ABC maps the engine afresh around the change,
+so that difference is not its size. The gates can come from spares beside the crossing, the shaper
+and the bank sequencers. Spare flops hang on ``clk``, so the core copy can be a
+spare flop, while the two ``pclk`` flops are placed new on a ``pclk`` leaf, or
+are spare flops whose clock pin is moved to one.
 
 The ECO B cases run inside the existing bench runs:
 
@@ -1433,7 +1477,10 @@ The ECO B cases run inside the existing bench runs:
        The market moves from auction to halt and back. Held expiries of one
        bank, armed one every ten cycles, leave in the reverse order of their
        arms, because a list is entered and left at its head, and the sequence
-       numbers run on without a gap.
+       numbers run on without a gap. In one case the held list and due time
+       orders share a bank, so that its session pop waits for a full queue,
+       and arms with a tick already past go to that bank's due list during
+       the hold. Every due time order leaves during the hold.
    * - ``reset_core``
      - ``rst_n`` alone during a hold, with a command on each channel offered
        through the reset and taken in the first cycle of ready. The reload
@@ -1735,9 +1782,13 @@ drop flop take the lock table's synchronous reset, from its own reset
 register, so a reset in k+3 or later leaves no lane that skips its tests.
 From k+3 a won lane's fill is granted on its event entry and bank credit alone,
 without the hit and age tests, and every other request for the order still
-hits the commit entry and is refused. At the fill's grant the lock table
-frees the commit entry itself, chosen by that lane's hit on the commit
-entries, because no bank release will come for it. The fill is granted in k+3
+hits the commit entry and is refused. A won fill in lane 0 still gives way to
+an older event of its bank in lane 1, as any lane 0 event does (lock table and
+ordering). That event belongs to another order, because a request for the
+fill's order hits the commit entry, so the give-way can only delay the fill.
+At the fill's grant the lock table frees the commit entry itself, chosen by
+that lane's hit on the commit entries, because no bank release will come for
+it. The fill is granted in k+3
 at the earliest. It contends with a commit, so the 8-cycle settle bound, which
 holds without contention, does not apply to it. The commit lane takes a new
 commit in every cycle but k+3.
