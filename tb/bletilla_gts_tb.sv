@@ -2876,11 +2876,13 @@ module bletilla_gts_tb;
   endtask
 
   // The arrival stamps are 16-bit cycle counts compared by the sign of their
-  // difference, so the cases run once with the stamp's top bit clear and
-  // once, from cycle 33,000 after rst_n, with it set.
+  // difference. The cases run once as the stamp's top bit rises (cycle
+  // 32,768 after rst_n) and once more with it set, from cycle 33,000. The
+  // counts of 7 and 9 arms leave the last waiting arm in the other lane.
   task automatic waiting_arms_sweep();
-    int moves[4] = '{4, 6, 8, 4};
-    int gaps[4]  = '{9, 12, 20, 30};
+    int moves[8]  = '{4, 6, 8, 4, 4, 6, 8, 4};
+    int counts[8] = '{8, 8, 8, 8, 7, 7, 9, 9};
+    int gaps[8]   = '{9, 12, 20, 30, 9, 12, 20, 30};
 
     model.strict = 1;
     model.bound = 8;
@@ -2893,9 +2895,9 @@ module bletilla_gts_tb;
       foreach (moves[i]) begin
         longint errors_before;
         errors_before = bench_errors + model.errors;
-        waiting_arms_close_case((i + 2 * half) % BANKS, moves[i], 8, gaps[i]);
+        waiting_arms_close_case((i + 2 * half) % BANKS, moves[i], counts[i], gaps[i]);
         $display("session: %0d arms to bank %0d behind %0d moves, close %0d cycles after the last acceptance, stamp %0d, %0d errors",
-                 8, (i + 2 * half) % BANKS, moves[i], gaps[i], (cycle - release_cycle) % 65536,
+                 counts[i], (i + 2 * half) % BANKS, moves[i], gaps[i], (cycle - release_cycle) % 65536,
                  bench_errors + model.errors - errors_before);
       end
     end
