@@ -844,7 +844,9 @@ The terms cover the special cases as follows:
 
 The bench checks the bound on every expiry of every run, through the
 reference model, and fails the run on a violation. It also reports the
-largest excess over the terms (``LATENESS`` line at the end of a run).
+largest excess over the terms (``LATENESS`` line at the end of a run). The
+bound takes a count that never goes back, so it is not checked in the case
+of the ``config`` run that pops a due list with the count back.
 
 A cascade moves every order of one list into the lists below it before the
 walker processes the first slot of the new period, so every order due in that
@@ -1890,7 +1892,11 @@ this specification and the interface specification.
      - Closes with 500 session orders and the session queue held or slow
        while time expiries are due, which keep leaving. Orders armed after a
        close survive it. Orders modified between time and session expiry
-       around a close expire by their new kind.
+       around a close expire by their new kind. Session arms offered behind
+       moving modifies of their bank still wait in the parser heads and
+       lanes at a close 9 to 30 cycles after their acceptance, and all of
+       them expire with it. These closes come once as the 16-bit arrival
+       stamp's top bit rises and once with it set.
    * - ``collide``
      - Requests for one handle from several channels and the commit lane in
        one cycle and in consecutive cycles, including a refused fill and a
@@ -1913,10 +1919,16 @@ this specification and the interface specification.
        once the transfer completes, and the book is untouched.
    * - ``reset_both``
      - Both resets at their minimum lengths from a random start state,
-       released in either order.
+       released in either order. ``rst_n`` asserted while ``clk`` is stopped
+       leaves every status register at the last word taken, until the core
+       sends again after the release.
    * - ``config``
      - Configuration writes and status reads in every cycle of the
-       handshakes while traffic runs.
+       handshakes while traffic runs. The time count steps a slot forward
+       and back again 1 to 24 cycles later, and orders on a due list are
+       popped with the count back before their ticks while moving modifies
+       and arms fill the same bank. No order leaves before its tick and every
+       one leaves once the count passes it.
 
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
