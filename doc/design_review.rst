@@ -1150,24 +1150,111 @@ bench, coverage and mutants passed and no lock to compare with.
    * - ``mutants``
      - 26 of 30 caught over all modules, 19 of 20 in control logic
 
-Five mutants survive, and each still needs a better test:
+Five mutants survived that run. Each was worked through again on the
+revision 2 bench, and three now fail a sign-off run. Every new case checks
+the outcome that the specification gives, through the reference model or an
+expected value.
 
-- the reset value of a head-table read arbiter's pointer, as before,
-- the link queue's bound in ``replace_queued``, as before,
-- the top bit of ``close_stamp`` stuck at 0 in the compare behind
-  ``close_wait``. No sign-off run holds an arm or modify older than a close
-  in a lane or parser head while the close stamp's top bit is set, and
-  ``late_arms``, which does, is not a sign-off run.
-- the reset of ``close_window`` lost. No sign-off run resets the core while
-  a close window is open and then arms an order of the session kind before
-  the window would have closed.
-- the capture condition of the status crossing stuck at 1, which
-  ``reset_both`` caught at an earlier commit.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
 
-The coverage exclusion for the phase register matches every
-``default: begin`` of ``gts_bank_link`` (4 points), and only the phase
-register's is unreachable. The other three arms are reached, so the
-exclusion leaves out covered points as well.
+   * - Mutant
+     - Caught by
+     - Case, or reason for none
+   * - Top bit of ``close_stamp`` stuck at 0 in one lane's compare behind
+       ``close_wait``
+     - ``session``
+     - Session arms offered behind moving modifies of their bank still wait
+       in the parser heads and lanes at a close 9 to 30 cycles after their
+       acceptance. Once the close stamp's top bit is set, the window closes
+       while the last arm still waits in the cut lane, and that arm takes the
+       current epoch and misses the close. The counts of 7, 8 and 9 arms put
+       the last arm in either lane.
+   * - ``close_window`` held clear (``rst_n`` stuck at 0 in the condition of
+       its reset)
+     - ``session``
+     - The same cases. With no window every waiting arm takes the current
+       epoch. The drawn change keeps the window from ever opening, so it is
+       not a lost reset, which would only leave the window open for the
+       cycles of the reset.
+   * - ``status_capture`` stuck at 1 for ``LOCK_PEAK``
+     - ``reset_both``
+     - ``rst_n`` asserted with ``clk`` stopped clears the core's status word
+       at once, and the pclk side then sees no request, so every status
+       register must keep the last word taken. ``LOCK_PEAK`` reads 0 instead
+       of 10.
+   * - Bit 1 of the pointer of the odd banks' level 1 and 2 read arbiter
+       stuck at 1
+     - none
+     - The pointer stays at 2 or 3, so banks 5 and 7 go ahead of banks 1 and
+       3 on that port. The specification leaves the order among the four
+       banks of a port open and bounds no bank's wait for it, so no check
+       against it can tell the two apart. The mutant is not equivalent,
+       because grants and the cycles of later operations move, but nothing
+       at the ports is wrong. It stays a survivor.
+   * - Bit 0 of ``op_count`` stuck at 0 in one compare of ``replace_queued``
+       in bank 6
+     - none
+     - A pop's state operation may then start while another pop's insertion
+       is the last entry of an odd-length link queue, so two insertions of
+       popped nodes can be queued at once. On a copy of the RTL with each of
+       the three compares that this changes (entries 0, 2 and 4) cut in turn,
+       the crowded cascades and the due-list case of ``config`` queued two
+       such insertions, with up to three credited placements beside them,
+       but never six entries. No placement was lost, and every run passed. A
+       lost placement needs all four credited placements queued beside both
+       insertions before the engine takes the next entry, for example under
+       the walker's hold, and no run is known to reach that. It stays a
+       survivor and a weakness of the bench.
+
+The walker's ``MOVE`` with ``due`` low needs the time count to go back in
+the cycle between the walker's decision in ``START`` and its move. The
+``config`` run now steps the count one slot forward and back again 1 to 24
+cycles later, and one of the steps meets that cycle. Every order still leaves
+after its tick, and a later order waits for its own slot.
+
+The coverage exclusion for the phase register matched every ``default:
+begin`` of ``gts_bank_link``, and only the phase register's is unreachable.
+It now names the line of that arm, so the reachable arms are counted. The
+line number must follow any edit above it in ``gts_bank_link``.
+
+We ran the same check before the new cases, on the branch point of
+revision 2, and after them, on revision 2 with its placement timing steps.
+The mutants step of the first run built its bench after the first new cases
+were written, so it caught mutants 30 and 101 already. On a copy of the
+branch point's bench both survive, which gives the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the cases
+     - After the cases
+   * - ``bench``
+     - 16 of 16 items, 8.1 s of RTL simulation
+     - 16 of 16 items. ``session`` runs 39,431 cycles (31,077 before) and
+       ``config`` 20,171 (14,474)
+   * - ``coverage``
+     - lines 100% (1,621 of 1,621), branches 99.8% (660 of 661, the
+       ``due`` arm of ``MOVE``), the phase exclusion takes 4 points
+     - error, because ``reset_both`` fails in the coverage build (below). The
+       counts of that build reach the ``due`` arm of ``MOVE`` once, in
+       ``config``, and the narrowed exclusion was not judged. Its line 791 is
+       never reached, and the two other default arms are
+   * - ``mutants``
+     - 26 of 30 over all modules, 19 of 20 in control logic, five survivors
+     - @@MUTANTS@@
+
+Found while checking the survivors, and not fixed:
+
+- In the coverage build of the second run, ``reset_both`` fails at cycle
+  2,848. Order 480 was armed in cycle 2,458 and marked by a trigger in cycle
+  2,570, and its expiry leaves without the trigger mark 278 cycles later.
+  No command is accepted on any channel between cycles 2,570 and 2,834. The
+  same run passes in the bench build and in scratch builds of the same
+  sources, whose paths differ, so the cause has not been found. It fails
+  the coverage check of that run.
 
 .. list-table::
    :header-rows: 1
@@ -1247,7 +1334,8 @@ exclusion leaves out covered points as well.
      - minor
      - None. The step back is flagged, and the wasted work is bounded by
        the step.
-     - not covered
+     - ``config``: six due orders of bank 2 popped with the count 20 slots
+       back, while moving modifies and arms fill the bank
    * - R2-8
      - Revision 2 synthesizes to 95,138 logic cells, 5.7% over the planned
        90,000 on which the outline was derived. The cell area grows from
@@ -1592,8 +1680,9 @@ estimates. The review stopped at four serious faults and seven minor ones.
        this case, and R2-7 counts it as wasted work only.
      - minor
      - Open. Lateness must exclude a count that goes back, or the due pop
-       must not place an order again while the count is behind it.
-     - none
+       must not place an order again while the count is behind it. The
+       bench leaves the bound unchecked in the one case with the count back.
+     - ``config`` (R2-7), without the bound
    * - RV-8
      - Walker step 3 does not say that a move to the next period waits until
        ``now_slot`` reaches it, on which the due list's rule that a slot
