@@ -1244,7 +1244,18 @@ branch point's bench both survive, which gives the first column.
        never reached, and the two other default arms are
    * - ``mutants``
      - 26 of 30 over all modules, 19 of 20 in control logic, five survivors
-     - @@MUTANTS@@
+     - 26 of 30 over all modules, 20 of 20 in control logic, four survivors
+
+The timing steps moved the draw. In the second run ``session`` catches the
+``close_stamp`` mutant and ``reset_both`` the ``status_capture`` one, and the
+``close_window`` mutant is not drawn. ``session`` catches it on a scratch
+copy of the same RTL. The head-table arbiter and ``replace_queued`` mutants
+survive as above, and two new draws survive with no case written yet:
+
+- bit 4 of the trigger channel's head handle stuck at 1 in the lock
+  table's compare behind ``hit_channel``,
+- the hold term of the wheel's ``due_bits`` inverted. ``session`` caught
+  this one on the branch point and no longer does.
 
 Found while checking the survivors, and not fixed:
 
