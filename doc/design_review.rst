@@ -1222,8 +1222,9 @@ line number must follow any edit above it in ``gts_bank_link``.
 We ran the same check before the new cases, on the branch point of
 revision 2, and after them, on revision 2 with its placement timing steps.
 The mutants step of the first run built its bench after the first new cases
-were written, so it caught mutants 30 and 101 already. On a copy of the
-branch point's bench both survive, which gives the first column.
+were written, so it caught the ``close_window`` and ``status_capture``
+mutants already. On a copy of the branch point's bench both survive, which
+gives the first column.
 
 .. list-table::
    :header-rows: 1
