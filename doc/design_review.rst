@@ -1231,13 +1231,18 @@ the cycle between the walker's decision in ``START`` and its move. The
 cycles later, and one of the steps meets that cycle. Every order still leaves
 after its tick, and a later order waits for its own slot.
 
-The coverage exclusion for the phase register matched every ``default:
+The coverage exclusion for the phase register matches every ``default:
 begin`` of ``gts_bank_link``, and only the phase register's is unreachable.
-It now names the line of that arm, so the reachable arms are counted. The
-line number must follow any edit above it in ``gts_bank_link``.
+Naming the line of that arm instead was tried, but the check matches an
+exclusion against the text of an uncovered point, so the line number
+matched nothing and the check failed. The exclusion therefore stays on the
+text, and the two reached arms are left out of the count as well.
 
-We ran the same check before the new cases, on the branch point of
-revision 2, and after them, on revision 2 with its placement timing steps.
+The check (``signoff run --only lock,design,bench,coverage,mutants``) ran
+before the new cases, on the branch point of revision 2, and after them,
+on revision 2 with its placement timing steps. A third run, after the
+R2-17 fixes (commit 6591f8c with these cases), gave the coverage figures of
+the second column and the same mutant results.
 The mutants step of the first run built its bench after the first new cases
 were written, so it caught the ``close_window`` and ``status_capture``
 mutants already. On a copy of the branch point's bench both survive, which
@@ -1256,13 +1261,16 @@ gives the first column.
    * - ``coverage``
      - lines 100% (1,621 of 1,621), branches 99.8% (660 of 661, the
        ``due`` arm of ``MOVE``), the phase exclusion takes 4 points
-     - error, because ``reset_both`` fails in the coverage build (below). The
-       counts of that build reach the ``due`` arm of ``MOVE`` once, in
-       ``config``, and the narrowed exclusion was not judged. Its line 791 is
-       never reached, and the two other default arms are
+     - lines 99.53% (1,694 of 1,702), branches 99.57% (691 of 694), after
+       the R2-17 fixes (third run). The check did not take the narrowed
+       exclusion: an exclusion matches the text of a line in the list of
+       uncovered points, not its place, and ``rtl/gts_bank_link.sv:791``
+       matched no point. The exclusion is back on ``default: begin``, which
+       also leaves out the two reached default arms of ``gts_bank_link``
    * - ``mutants``
      - 26 of 30 over all modules, 19 of 20 in control logic, five survivors
      - 26 of 30 over all modules, 20 of 20 in control logic, four survivors
+       (the same in the third run)
 
 The timing steps moved the draw. In the second run ``session`` catches the
 ``close_stamp`` mutant and ``reset_both`` the ``status_capture`` one, and the
@@ -1277,13 +1285,13 @@ survive as above, and two new draws survive with no case written yet:
 
 Found while checking the survivors, and not fixed:
 
-- In the coverage build of the second run, ``reset_both`` fails at cycle
+- In the coverage build of the second run, ``reset_both`` failed at cycle
   2,848. Order 480 was armed in cycle 2,458 and marked by a trigger in cycle
-  2,570, and its expiry leaves without the trigger mark 278 cycles later.
-  No command is accepted on any channel between cycles 2,570 and 2,834. The
-  same run passes in the bench build and in scratch builds of the same
-  sources, whose paths differ, so the cause has not been found. It fails
-  the coverage check of that run.
+  2,570, and its expiry left without the trigger mark 278 cycles later. The
+  cause was the walker's old slot numbering after a ``SLOT_SHIFT`` change
+  with ``RUN`` set (R2-17, cause 1), which the coverage build met with its
+  own seed. After the R2-17 fixes the third run below passes ``reset_both``
+  in the coverage build.
 
 .. list-table::
    :header-rows: 1
