@@ -1261,12 +1261,14 @@ gives the first column.
    * - ``coverage``
      - lines 100% (1,621 of 1,621), branches 99.8% (660 of 661, the
        ``due`` arm of ``MOVE``), the phase exclusion takes 4 points
-     - lines 99.53% (1,694 of 1,702), branches 99.57% (691 of 694), after
-       the R2-17 fixes (third run). The check did not take the narrowed
-       exclusion: an exclusion matches the text of a line in the list of
-       uncovered points, not its place, and ``rtl/gts_bank_link.sv:791``
-       matched no point. The exclusion is back on ``default: begin``, which
-       also leaves out the two reached default arms of ``gts_bank_link``
+     - lines 99.65% (1,690 of 1,696), branches 99.71% (689 of 691), after
+       the R2-17 fixes (third run and a coverage run after it). The check
+       did not take the narrowed exclusion: an exclusion matches the text of
+       a line in the list of uncovered points, not its place, and
+       ``rtl/gts_bank_link.sv:791`` matched no point. The exclusion is back
+       on ``default: begin`` (3 points, two of them reached). Unreached: the
+       ``kill_to_push`` branch of ``gts_bank_state`` and the ``next_pair``
+       branch of ``gts_lock_table``
    * - ``mutants``
      - 26 of 30 over all modules, 19 of 20 in control logic, five survivors
      - 26 of 30 over all modules, 20 of 20 in control logic, four survivors
