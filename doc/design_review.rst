@@ -1283,7 +1283,16 @@ survive as above, and two new draws survive with no case written yet:
 - bit 4 of the trigger channel's head handle stuck at 1 in the lock
   table's compare behind ``hit_channel``,
 - the hold term of the wheel's ``due_bits`` inverted. ``session`` caught
-  this one on the branch point and no longer does.
+  this one on the branch point and no longer does. On a copy of the RTL
+  of 8a35629 with this change, ``config``, ``session``, ``wrap``,
+  ``cascade``, ``overdue``, ``overdue_stream`` and ``far_arms`` all pass.
+  The wheel's due bit reaches a bank only when the bank reads its due
+  list's head from the wheel, after a miss in its head cache, and the bank
+  keeps its own copy of the bit from its last head write; a case must make
+  an insertion onto, or a pop of, the due list miss the cache, and none is
+  written yet.
+
+Both stay survivors and weaknesses of the bench.
 
 Found while checking the survivors, and not fixed:
 
