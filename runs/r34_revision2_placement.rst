@@ -143,11 +143,13 @@ The global route has no overflow and misses setup at one endpoint by
 stage closes the route by flavour swaps where they reach setup and hold.
 On the r27 route they left 3.1 ps from a global-route WNS of -9.0 ps, so
 with -20.1 ps here the stage is likely to route again. The congestion map
-(``runs/bletilla_gts_rev2_congestion.png``) has its full gcells where the
+(of r34; the committed ``runs/bletilla_gts_rev2_congestion.png`` is now
+that of r35, which looks the same) has its full gcells where the
 first revision's had them, along the head-table channels between the macro
 rows, while the cells spread further into the corners and M2 is 6 points
 fuller on average.
-The placed picture is ``runs/bletilla_gts_rev2_place.png``.
+The committed placed picture ``runs/bletilla_gts_rev2_place.png`` is now
+that of r35, the same RTL with the R2-17 fixes.
 
 Taken out again
 ---------------

@@ -15,9 +15,10 @@ The layout picture
 wheel orange, lock table red, expiry queues green, ingress purple, spare
 cells yellow, other logic grey, macros white. ``bletilla_gts_spares.png`` is
 drawn in the same way from the r32 database, and ``bletilla_gts_rev2_place.png``
-from the r34 database of revision 2. ``bletilla_gts_rev2_congestion.png`` is
-the global-route congestion map of r34, drawn by ``flow/congestion_map.py``
-(``make route-image``).
+from the r35 placed database of revision 2. ``bletilla_gts_rev2_congestion.png``
+is the global-route congestion map of r35, drawn by ``flow/congestion_map.py``,
+and ``bletilla_gts_rev2_routed.png`` the picture of the r35 GDS, M2 to M7,
+drawn by ``flow/route_image.py`` (both ``make route-image``).
 
 .. list-table::
    :header-rows: 1
