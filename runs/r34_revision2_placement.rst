@@ -144,7 +144,8 @@ stage closes the route by flavour swaps where they reach setup and hold.
 On the r27 route they left 3.1 ps from a global-route WNS of -9.0 ps, so
 with -20.1 ps here the stage is likely to route again. The congestion map
 (of r34; the committed ``runs/bletilla_gts_rev2_congestion.png`` is now
-that of r35, which looks the same) has its full gcells where the
+that of r35, with 29.4%, 21.5% and 21.0% of the gcells of M2 to M4 at
+full capacity) has its full gcells where the
 first revision's had them, along the head-table channels between the macro
 rows, while the cells spread further into the corners and M2 is 6 points
 fuller on average.
