@@ -1212,12 +1212,16 @@ due list in each bank. Its list engine missed the moving-modify,
 earlier-modify and one-bank expiry rates, so the third list engine went in.
 The first placement of these changes missed setup at SS by 249 ps, and the
 list engine and lock grant were pipelined further (design review, R2-16).
-Revision 2 synthesizes to 98,523 logic cells, 9.5% over the planned 90,000,
-and fills the outline to 48.7% at the floorplan against the 46% from which
-the outline was derived (r34). The outline was kept, because its limits are
-locked and the placement still meets its timing aim. The RTL freezes again
-at the commit whose database is routed and signed off, which the README
-names.
+``reset_both`` with other seeds then found that the walker kept the old slot
+numbering after a ``SLOT_SHIFT`` change and that a pop decided an order due
+from its tick, both fixed (R2-17). Revision 2 synthesizes to 98,172 logic
+cells, 9.1% over the planned 90,000, and fills the outline to 48.7% at the
+floorplan against the 46% from which the outline was derived (r35). The
+outline was kept, because its limits are locked and the placement still
+meets its timing aim. The base of this RTL (8a35629) is routed and its
+sign-off run reads SIGNOFF OPEN with only the goals open (r35). The RTL
+freezes at that commit once both ECOs have been made and signed off on its
+routed database, which the README will name.
 
 Macro rows. The macros sit in two rows, flush with the north and south core
 edges. The rows are 42 um tall, so the middle band is the core height less 84

@@ -153,4 +153,99 @@ extraction (below).
 From synthesis to GDS the call took 2 h 46 min (00:50 to 03:36 on the
 machine's clock).
 
-SIGNOFF_PLACEHOLDER
+Sign-off, own checks and hand-off views
+---------------------------------------
+
+The same call then ran the sign-off run with ``--record`` beside the
+hand-off views and the own checks (``-j 2``). From synthesis to its end it
+took 4 h 9 min.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2349 s
+   PASS  routing      6 of 6 items passed, 4695 s
+   PASS  lvs          7 of 7 items passed, 4154 s
+   OPEN  goals        10 of 16 items passed, 0 s
+   SIGNOFF OPEN bletilla_gts (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   slack setup/func/SS 0.005332 ns (at least 0), cfg_slot_shift[1]_reg/QN to u_bank[0].u_bank.u_link_engine.op_queue[68]_reg/D
+   slack hold/func/FF 0.002779 ns (at least 0), ch_head[294]_reg/QN to cm[67]_reg/SI
+   ir drop/VDD 1.9009 % (at most 3), 13.3 mV at u_expiry_queue[1].u_expiry_queue.u_store.g_32x46.u_macro
+   ir drop/VSS 1.6679 % (at most 3), 11.7 mV at u_expiry_queue[0].u_expiry_queue.u_store.g_32x46.u_macro
+   electrical slew/func/SS 0 pins over; worst rel_entry[22]_reg/D 0.2878 ns (at most 0.32)
+
+The open goals are the six throughput rows of ``signoff/pending``. Sign-off
+setup at SS is met by 5.3 ps on its own extraction, where the flow's session
+had read -3.1 ps, and hold at FF by 2.8 ps. Power is 154.6 mW.
+
+Own checks (``make own-checks``, ``make clock-tree-check`` and ``make
+check-pin-order HANDOFF_REVS=base``), each also seen to fail on its planted
+bad input in the same call:
+
+.. code-block:: text
+
+   XSTATE PASS: no control output unknown after reset, pclk from 6.0 9.5 ns
+   UTILIZATION FAIL: 48.7% at the floorplan against 46 +- 1%, 56.1% with the cells of this database
+   SLVT PASS: 5.2% of 119930 instances (6216 SLVT) against at most 32%
+   PINS PASS: 596 ports on their edge, layer and stretch
+   SCAN PASS: 8 chains shift 256-bit patterns (lengths 2441 2441 2441 2441 2441 2441 2438 178)
+   CLOCK_TREE: insertion_ps 323.0 skew_ps 41.3
+   CLOCK_TREE PASS slow
+   CLOCK_TREE: insertion_ps 221.8 skew_ps 38.8
+   CLOCK_TREE PASS fast
+   PIN_ORDER base PASS: 596 signal pins of build/handoff/base/bletilla_gts.lef in the committed order
+
+The utilization check fails as the pending row says, so the call ended with
+make's status 2 after every other step had finished. The base hand-off
+views (GDS, netlists, LEF, SPEF, Liberty per mode and corner, SDC) were
+written from the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 1 (r27)
+     - Revision 2 (r35)
+   * - logic cells at synthesis
+     - 88,856
+     - 98,172
+   * - placed WNS at SS
+     - +39.9 ps (r32)
+     - -49.0 ps
+   * - global route WNS, overflow
+     - -9.0 ps, 0
+     - -15.1 ps, 0
+   * - detailed route
+     - 64 min, 38.4 GB, 0 violations
+     - 50 min, 40.5 GB, 0 violations
+   * - ECO stage
+     - repair and second route
+     - swaps left -20.0 ps, so repair and second route (47 min, 42.7 GB)
+   * - sign-off setup at SS, hold at FF
+     - +7.5 ps, +3.9 ps
+     - +5.3 ps, +2.8 ps
+   * - insertion delay and skew at SS
+     - 319.7 ps, 37.4 ps
+     - 323.0 ps, 41.3 ps
+   * - IR drop VDD, VSS; power
+     - 1.90%, 1.67%; 152.2 mW
+     - 1.90%, 1.67%; 154.6 mW
+   * - sign-off verdict
+     - SIGNOFF OPEN, goals only
+     - SIGNOFF OPEN, goals only
+
+ECO B patch stage
+-----------------
+
+While the sign-off run ran, ``make build/bletilla_gts_eco_b/eco_placed.done``
+took the ECO B patch onto the r35 ``close.odb``: 135 endpoints changed on
+127 registers and 3 registers added, 18 patch points with 204 cells, 43 of
+201 mapped cells on spares within 20 um, and 41 repair buffers, 14 of them
+on spares. The slew repair stopped at a load that is ``dont_touch``
+(RSZ-3006 on ``u_expiry_tx.credit_count[0]_reg/D``), and after the setup and
+hold repair the stage's own session still reads setup -127.3 ps at
+``credit_avail_reg/D`` (9 endpoints) and hold -22.1 ps at ``cm[67]_reg/SI``
+on its global-route estimate. 468 nets wait for the route. The ECO B route,
+closing stage and sign-off, and every stage of ECO A, were not run, so
+this miss has not been judged after a route.
+
+Not run: the ECO revisions' routes and sign-off on revision 2.

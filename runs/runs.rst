@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The sign-off figures of the latest whole run (r27) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
+Each row is a run that decided something. The sign-off figures of the latest sign-off run of the base (r35, revision 2) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. From r12 on, the
@@ -329,3 +329,12 @@ drawn by ``flow/route_image.py`` (both ``make route-image``).
      - not routed
      - 13,231 (synthesis, 98,523 logic cells)
      - ``r34_revision2_placement.rst``
+   * - r35
+     - revision 2 with the R2-17 fixes and the placement timing steps (RTL of 8a35629): synthesis to sign-off of the base, hand-off views and own checks; ECO B patch stage on its ``close.odb``
+     - -49.0 placed, -57.4 clock tree, -15.1 global route, -79.2 routed, +5.3 sign-off (SS)
+     - -0.035 global route
+     - +2.8 ps sign-off (FF)
+     - 0
+     - 0 (detailed route and ECO stage's second route)
+     - 17,537.5 (sign-off cell area, 98,172 logic cells at synthesis)
+     - ``r35_revision2_routed.rst``

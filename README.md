@@ -8,7 +8,7 @@ through a one-cycle lock table, and sends expiries on a credit-based channel
 behind a token-bucket shaper. The block is one flat level, `bletilla_gts`, in
 ASAP7 at 800 MHz with 22 SRAM macros.
 
-![Routed layout, M2 to M7](runs/bletilla_gts_routed.png)
+![Routed layout of revision 2, M2 to M7](runs/bletilla_gts_rev2_routed.png)
 
 The design is not signed off, and there is no release yet.
 
@@ -17,59 +17,62 @@ each found by a bench run that failed on the first revision: the session
 close window, so that arms and modifies accepted before a close join the
 closing session (`late_arms`, EB-3), a third list engine with a head cache
 in each bank, and a due list in each bank for orders whose slot already lies
-behind the walker when they are placed (`far_arms`, `overdue`). The walker
-is unchanged. Revision 2 synthesizes to 94,829 logic cells against the
-planned 90,000, fills the fixed outline to 47.7% at the floorplan, and places
-at SS with WNS -151.5 ps before the clock tree (r34), against the aim of
--62.5 ps. The list engine and lock grant were then pipelined further, which
-placed at -48.4 ps and reached the global route with no overflow and
--20.1 ps (r34), but with it the coverage run of CI failed `reset_both`, so
-it was taken out again and is listed (design review, R2-16). `reset_both`
-also fails with 7 of 60 other seeds on this RTL (R2-17). Revision 2 has not
-been routed or signed off, so its RTL is not frozen yet. The reasons and figures of each
-change are in `doc/design_review.rst` (sections *Revision 2*, *Revision 2
-verification* and *Review of the revision 2 specification*), which also
-lists the faults still open in it.
+behind the walker when they are placed (`far_arms`, `overdue`). The list
+engine and lock grant are pipelined for placement (design review, R2-16).
+Two further fixes came from `reset_both` failing with 7 of 60 seeds other
+than its sign-off seed (R2-17): the walker takes up the new slot numbering
+after a `SLOT_SHIFT` change with `RUN` set (bench run `shift_change`), and
+a pop expires an order only once its slot has ended. `reset_both` now
+passes with seeds 1 to 60. Revision 2 synthesizes to 98,172 logic cells
+against the planned 90,000 and fills the fixed outline to 48.7% at the
+floorplan. The reasons and figures of each change are in
+`doc/design_review.rst` (sections *Revision 2*, *Revision 2 verification*
+and *Review of the revision 2 specification*), which also lists the faults
+still open in it.
 
-The routed and sign-off figures in the table below are those of revision 1,
-the RTL of 76e5ed6, from run r27: `make signoff THREADS=14 SIGNOFF_REVS=
-HANDOFF_REVS=base` as one uninterrupted command from an empty `build/` on a
-clean checkout of 8a23f6b, with an empty `HOME` (5 h 9 min, 41.5 GB resident
-at its peak, in the ECO stage's route). Its sign-off run ended in SIGNOFF
-OPEN with 27 checks passed and only the goals open, and its own checks and
-base hand-off views passed and were built. The ECO A figures come from run
-r30 and the ECO B figures from r24 and r25, on the same revision 1 base. The
-routed pictures are of r22, whose wires r23, r26 and r27 keep, and ECO A's
-of r30. The revision 2 column gives the figures measured on the RTL and flow
-of this commit.
+The revision 2 column of the table below comes from run r35: `make -k -j 2
+signoff-base THREADS=14` from synthesis to the sign-off run, started at
+5c80f90 (the RTL of 8a35629, unchanged since), with the bench cases and
+coverage configuration of d19d451 in the checkout when its sign-off run
+started. It took 4 h 9 min with the hand-off views and own checks, and the
+router peaked at 42.7 GB in the ECO stage's second route. Its sign-off run
+reads SIGNOFF OPEN with 27 checks passed and only the goals open (the six
+throughput rows of `signoff/pending`), and the own checks pass but for
+utilization, which has its pending row. The base hand-off views are built
+from the r35 final database. The revision 1 column gives the figures of the
+RTL of 76e5ed6, from run r27 (`make signoff THREADS=14 SIGNOFF_REVS=
+HANDOFF_REVS=base` from an empty `build/` on a clean checkout of 8a23f6b,
+SIGNOFF OPEN with only the goals open). The ECO A figures come from run r30
+and the ECO B figures from r24 and r25, on the revision 1 base; neither ECO
+has been run on revision 2 yet. The routed picture above is of r35.
 
 ## Targets and results
 
-| Target | Specification | Revision 1, measured | Run | Revision 2 (this commit), measured |
+| Target | Specification | Revision 1, measured | Run | Revision 2 (this commit, r35), measured |
 | --- | --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` | 1.357 (open), bench run |
-| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` | 0.387 (open), bench run |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 | 94,829 logic cells (open against the plan), r34 |
-| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26, r27 | the same outline, r34 |
-| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 | 47.7% (open, own check fails), r34 |
-| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | +39.9 ps with the revision 2 spare pool | r32 | WNS -151.5 ps, TNS -10,995 ps (open), r34 |
-| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22, r27 | not run on this RTL (r34 ran it on the pipelined RTL that was taken out) |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22, r27 | not run on this RTL (r34 ran it on the pipelined RTL that was taken out) |
-| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, five optimization iterations in 64 min at 14 threads | r27 | not run |
-| Router memory | at most 24 GB, a sign-off run beside it | 38.5 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r27; r23 for the kept wires | not run |
-| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23, r26, r27 | not run |
-| Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23, r26, r27 | not run |
-| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22, r27 | not run on this RTL (r34 ran it on the pipelined RTL that was taken out) |
-| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22, r27 | not run on this RTL (r34 ran it on the pipelined RTL that was taken out) |
-| Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23, r26, r27 | not run |
-| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23, r26, r27 | not run |
-| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23, r26, r27 | not run |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26, r27 | 12 of 12 (16 of 16 items), `signoff run --only lock,design,bench,coverage,mutants` at 9f70167 |
-| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26, r27 | 100% and 99.8% (the walker's `due` arm in its move state unreached), same run |
-| Mutants | as the limits | pass, with seven survivors listed | r23, r26, r27 | pass, 26 of 30 caught and 19 of 20 in control logic, five survivors listed (design review, Revision 2), same run |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23, r26, r27 | not run |
-| Scan shift, eight chains (own check) | every chain shifts | pass | r23, r26, r27 | not run |
-| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23, r26, r27 | not run |
+| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` | 1.354 (open), bench run |
+| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` | 0.410 (open), bench run |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 | 98,172 logic cells (open against the plan), r35 |
+| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26, r27 | the same outline, r35 |
+| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 | 48.7% (open, own check fails), r35 |
+| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | +39.9 ps with the revision 2 spare pool | r32 | WNS -49.0 ps, TNS -907.9 ps, r35 |
+| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22, r27 | WNS -57.4 ps, hold +1.5 ps, r35 |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22, r27 | no overflow, WNS -15.1 ps, hold +5.0 ps, r35 |
+| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, five optimization iterations in 64 min at 14 threads | r27 | 0 in 50 min at 14 threads, and 0 after the ECO stage's repair and second route (47 min), r35 |
+| Router memory | at most 24 GB, a sign-off run beside it | 38.5 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r27; r23 for the kept wires | 40.5 GB in the detailed route and 42.7 GB in the ECO stage's second route, under jemalloc (open), r35 |
+| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23, r26, r27 | met in both modes, worst +5.3 ps (func, SS), after the ECO stage's repair and second route, r35 |
+| Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23, r26, r27 | met in both modes, worst +2.8 ps at FF, after 7 threshold-voltage swaps in the closing stage, r35 |
+| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22, r27 | 323.0 ps at SS, 221.8 ps at FF (own check), r35 |
+| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22, r27 | 41.3 ps at SS, 38.8 ps at FF, r35 |
+| Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23, r26, r27 | pass, 0 pins over, r35 |
+| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23, r26, r27 | VDD 1.90%, VSS 1.67% at 154.6 mW, r35 |
+| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23, r26, r27 | pass, r35 |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26, r27 | 12 of 12 (16 of 16 items), r35 sign-off run |
+| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26, r27 | 99.65% and 99.71%, r35 sign-off run |
+| Mutants | as the limits | pass, with seven survivors listed | r23, r26, r27 | pass, 26 of 30 caught and 20 of 20 in control logic, four survivors listed (design review, Revision 2), r35 sign-off run |
+| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23, r26, r27 | pass with `pclk` from 6.0 ns and from 9.5 ns, r35 |
+| Scan shift, eight chains (own check) | every chain shifts | pass | r23, r26, r27 | pass, chains of 2,441 (six), 2,438 and 178 flops, r35 |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23, r26, r27 | pass, 596 pins, r35 |
 
 ## ECO revisions
 
@@ -81,9 +84,11 @@ on the revision 2 RTL of this commit, and both patched benches pass 16 of 16
 items there (`signoff run --only lock,design,bench` on each configuration).
 On revision 2 ECO B also drops a bank's session pop that waits for a full
 session queue while the bank has walker or due-list work, because a hold
-would otherwise stop the walker (`doc/design_review.rst`, EB-5). Neither
-ECO has been run as a script on a revision 2
-database. The routed ECO figures below come from the first base revision.
+would otherwise stop the walker (`doc/design_review.rst`, EB-5), and ECO A
+masks a dropped commit out of the lanes' registered hits, which revision 2
+added (EA-R22). Neither ECO has been routed on a revision 2 database, and
+only ECO B's patch stage has run on one (*What is open*). The routed ECO
+figures below come from the first base revision.
 The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
 RTL, finds the base nets where the function first differs (patch points),
 re-drives them with a few gates proved in ABC, joins new flops to clock
@@ -127,60 +132,69 @@ leaves and chains, and routes globally.
   72 removed reported beside them (r32), a listed miss with its forms in
   `doc/flow.rst` and EA-R7 and EA-R12 in `doc/design_review.rst`.
 
-The base's hand-off views were built from the r23 final database and ECO
-B's from the r24 final database, whose r25 sign-off run reads SIGNOFF OPEN.
-ECO A's were built from the r30 final database, whose sign-off run reads
-SIGNOFF OPEN. ECO A is still over the ECO limit of 300 instances.
+The base's hand-off views were built from the r35 final database of
+revision 2. ECO B's were built from the r24 final database, whose r25
+sign-off run reads SIGNOFF OPEN, and ECO A's from the r30 final database,
+whose sign-off run reads SIGNOFF OPEN, both on the revision 1 base. ECO A is
+still over the ECO limit of 300 instances.
 
 ## What is open
 
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- revision 2 is placed (r34) but not routed, closed or signed off, and has
-  no hand-off views. The hand-off views and sign-off figures of this
-  repository are all of revision 1;
-- throughput: the workload (1.357 events and 0.387 expiries a cycle), arms
+- revision 2's base is routed and its sign-off run reads SIGNOFF OPEN with
+  only the goals open (r35), but its utilization own check fails (48.7% at
+  the floorplan, pending row), and its RTL freezes at 8a35629 only once both
+  ECOs have been made on it;
+- neither ECO has been made on the revision 2 routed base. Their patches
+  apply to this RTL and both patched benches pass 16 of 16 items, but the
+  ECO A patch stage on revision 2 finds 139 patch points with 2,399 new
+  cells before spares (the first revision's form needed about 510), and the
+  `[frozen]` exceptions of both ECO configurations still name revision 1
+  registers (EA-R21). ECO B's patch stage has run on the r35 closed base
+  (204 cells added at 18 patch points, 43 of them on spares, and 41 repair
+  buffers, 14 on spares), but it is not routed or counted yet. The hand-off
+  views of the ECOs are of revision 1;
+- throughput: the workload (1.354 events and 0.410 expiries a cycle), arms
   (1.822), the mix (1.882) and both cascades (2,649 and 2,731 cycles) miss
   on revision 2. Moving modifies, earlier modifies and one-bank expiries now
   meet their goals. Each bank's list engine still runs one operation at a
   time, and the lanes wait for event credits that return at the state read;
-- revision 2's placed timing: -151.5 ps at SS before the clock tree
-  against the aim of -62.5 ps, in the list engine's start and head-cache
-  logic. The pipelined form that met the aim failed `reset_both` in the
-  coverage run (R2-16);
-- `reset_both` fails with 7 of 60 seeds other than its sign-off seed, with
-  an expiry that matches no state of the book, cause not found (R2-17);
-- revision 2's size: 94,829 logic cells against the planned 90,000, and
-  47.7% utilization at the floorplan, outside the utilization check's
+- revision 2's size: 98,172 logic cells against the planned 90,000, and
+  48.7% utilization at the floorplan, outside the utilization check's
   46 +- 1%;
 - faults found in revision 2 and not yet fixed (`doc/design_review.rst`):
   a stream of placements into one bank holds the walker's drains (V2-4,
   RV-1, failing run `place_stream`), a drain that can end before a popped
   node is placed again (RV-3, R2-13), an arm held in a bank's event FIFO
   across a held close (R2-12), far orders that the lateness bound's cascade
-  term does not count (RV-4), and the `link` run's notice rate with three
-  other seeds (V2-6);
-- the router's memory (38.4 GB, 40.5 GB in the ECO stage, against the aim
-  of 24 GB). Since r33 the ECO stage first closes the route by flavour swaps
-  and routes again only where they leave a miss, which on the r27 route
-  they still did, by 3.1 ps;
+  term does not count (RV-4), a count that goes back under the due list
+  (RV-7), the hold wait inside the bound's constant (RV-10), and the `link`
+  run's notice rate with three other seeds (V2-6);
+- four mutants survive (design review, *Revision 2*), two of them with no
+  case written yet;
+- the router's memory: 40.5 GB in the detailed route and 42.7 GB in the
+  ECO stage's second route (r35), against the aim of 24 GB. On r35 the
+  flavour swaps left setup at -20.0 ps, so the ECO stage repaired the route
+  and routed it again;
 - ECO A: its size is over the limit of 300 in every form tried (1,260
-  instances added or moved in r30, counted in r32). With the revision 2
-  spare pool about 323 of its cells are estimated to stay new (r32);
+  instances added or moved in r30, counted in r32), and on revision 2 its
+  patch stage starts from 2,399 new cells;
 - `make signoff` as one command for all three revisions, and so release 1.0.
   Since r31 it keeps every finished stage by the content of its inputs and
   can go on in a later session, and its phases are expected to take about
-  8 h 25 min to 9 h 20 min here (`doc/flow.rst`, *The whole run*). It has not
-  been run on revision 2.
+  8 h 25 min to 9 h 20 min here (`doc/flow.rst`, *The whole run*). The base
+  stages of r35 are the first part of it on revision 2.
 
-The bench runs `far_arms` and `late_arms` failed on the routed RTL and pass
-on revision 2, as do `overdue`, `overdue_stream` and `drain_race`
-(`make -f tb/depth.mk bench-extra`). `place_stream` fails on revision 2 and
+The bench runs `far_arms` and `late_arms` failed on the first revision's
+routed RTL and pass on revision 2, as do `overdue`, `overdue_stream`,
+`drain_race` and `shift_change` (`make -f tb/depth.mk bench-extra`). `place_stream` fails on revision 2 and
 is listed (`make -f tb/depth.mk bench-misses`).
 
-`runs/signoff.csv` holds the figures of the r23 sign-off run of the base, which r26 and r27 wrote again unchanged, the r30 run of ECO A (after r28 and r29), and
-the r24 and r25 runs of ECO B on the same database (written by `signoff run --record`).
+`runs/signoff.csv` holds the figures of the r35 sign-off run of the revision
+2 base, and those of the r30 run of ECO A and the r24 and r25 runs of ECO B
+on the revision 1 base (written by `signoff run --record`).
 
 ## Use
 
