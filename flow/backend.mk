@@ -32,6 +32,27 @@ $(REPORTS)/clock_tree_%.txt: $(BUILD)/cts.done $(call content,$(FLOW_COMMON) flo
 
 clock-tree-check: $(REPORTS)/clock_tree_slow.txt $(REPORTS)/clock_tree_fast.txt
 
+# The same check on each revision's final database, with parasitics extracted
+# from its routes. These are the figures that the limits judge.
+clock_final_db = $(if $(filter base,$(1)),$(BUILD),build/$(DESIGN)_$(1))
+
+define clock_final_rule
+$(call clock_final_db,$(1))/reports/clock_tree_final_%.txt: $(call clock_final_db,$(1))/final.done \
+		$(call content,$(FLOW_COMMON) flow/clock_tree_check.tcl) $(OPENROAD_KEY)
+	mkdir -p $$(@D) $(call clock_final_db,$(1))/logs
+	CHECK_CORNER=$$* CHECK_PARASITICS=extracted CHECK_DB=$(call clock_final_db,$(1))/final.odb \
+		$(OPENROAD) flow/clock_tree_check.tcl > $(call clock_final_db,$(1))/logs/clock_tree_final_$$*.log 2>&1; \
+		grep CLOCK_TREE $(call clock_final_db,$(1))/logs/clock_tree_final_$$*.log > $$@.part; cat $$@.part; \
+		grep -q "CLOCK_TREE PASS $$*" $$@.part || { rm -f $$@.part; exit 1; }
+	mv $$@.part $$@
+
+clock-tree-final-$(1): $(call clock_final_db,$(1))/reports/clock_tree_final_slow.txt \
+	$(call clock_final_db,$(1))/reports/clock_tree_final_fast.txt
+endef
+
+$(foreach rev,base $(ECO_REVS),$(eval $(call clock_final_rule,$(rev))))
+.PHONY: $(addprefix clock-tree-final-,base $(ECO_REVS))
+
 # A copy of the tree with one macro clock pin left open must fail the check.
 clock-tree-check-fails: $(BUILD)/cts.done
 	CHECK_DB=$(BUILD)/cts.odb BAD_DB=$(BUILD)/bad_clock.odb $(OPENROAD) flow/plant_open_clock.tcl > $(LOGS)/plant_open_clock.log 2>&1
@@ -190,11 +211,12 @@ build/signoff/%.done: build/$(DESIGN)_%/synth.v build/$(DESIGN)_%/final.done bui
 # STEPS OF EACH REVISION
 .PHONY: signoff-steps signoff-base $(addprefix signoff-,$(ECO_REVS)) $(addprefix check-scan-shift-,$(ECO_REVS))
 
-signoff-base: $(BUILD)/final.gds .WAIT build/signoff/full.done handoff-base clock-tree-check clock-tree-check-fails own-checks \
+signoff-base: $(BUILD)/final.gds .WAIT build/signoff/full.done handoff-base clock-tree-check clock-tree-final-base \
+	clock-tree-check-fails own-checks \
 	own-checks-fails check-pin-order-fails check-eco-size-fails
 
 $(addprefix signoff-,$(ECO_REVS)): signoff-%: build/$(DESIGN)_%/final.gds .WAIT build/signoff/%.done handoff-% \
-	check-eco-size-% check-scan-shift-%
+	check-eco-size-% check-scan-shift-% clock-tree-final-%
 
 $(addprefix check-scan-shift-,$(ECO_REVS)): check-scan-shift-%: build/$(DESIGN)_%/final.done
 	$(MAKE) CHECK_DB=build/$(DESIGN)_$*/final.odb CHECK_DIR=build/$(DESIGN)_$*/checks check-scan-shift
