@@ -157,17 +157,6 @@ max = 1072
 figure = "bench_cascade_level2_cycles"
 max = 2096
 
-# COVERAGE
-[[coverage.exclude]]
-module = "gts_bank_link"
-text = ["default: begin"]
-reason = "the phase register is a 5-bit enum with 17 named states (L_IDLE to L_POP_RESERVE), cleared to L_IDLE by reset and only ever loaded with named states, so the default arm of its case cannot be reached"
-
-[[coverage.exclude]]
-module = "gts_wheel_walker"
-text = ["default: begin"]
-reason = "the walker state is a 3-bit enum with five named states, cleared to IDLE by reset and only ever loaded with named states, so the default arm of its case cannot be reached"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
