@@ -160,7 +160,8 @@ Expiry message (``exp_data``)
    * - 48
      - 1 if a trigger marked the order
    * - 47:0
-     - expiry tick, or the close tick for a session-close expiry
+     - expiry tick, or the close tick for a session-close expiry (for a
+       close held for a running drain, the tick when it takes effect)
 
 ``exp_valid`` is high for one cycle per message. A message is sent only with a
 credit in hand. The block holds ``EXP_CREDITS`` = 8 credits after ``rst_n`` and
@@ -215,7 +216,8 @@ register does not list read zero and ignore writes.
      - SLOT_SHIFT
      - rw
      - 10
-     - [4:0] log2 of the level 0 slot width in ticks, 4 to 27
+     - [4:0] log2 of the level 0 slot width in ticks, 4 to 27. The range
+       applies to bits [4:0], and the other bits are ignored.
    * - 0x008
      - TOKEN_RATE
      - rw
@@ -246,12 +248,15 @@ register does not list read zero and ignore writes.
      - LATE_FILLS
      - ro
      - 0
-     - fills whose match time is later than the order's tick
+     - fills with the order's generation on an armed or expiring order
+       whose match time is later than the order's tick (for a session order,
+       the tick of its arm or modify, not the close tick). A fill that is
+       rejected is not counted.
    * - 0x020
      - LOCK_PEAK
      - ro
      - 0
-     - [5:0] highest number of event entries held at once
+     - [5:0] highest number of event entries valid at a clock edge
 
 Status registers show the core's values with a delay of a few ``pclk`` cycles.
 ``STATUS[2]`` and ``STATUS[3]`` hold until ``rst_n``.
@@ -308,7 +313,8 @@ outcome.
    * - A command with a stale generation
      - Rejected and counted, no change.
    * - A fill whose match time is later than the order's tick
-     - Takes effect as any fill, and is counted in ``LATE_FILLS``.
+     - Takes effect as any fill, and is counted in ``LATE_FILLS`` unless it
+       is rejected.
    * - An APB write while the core runs
      - The core takes the whole configuration word at once, a few cycles
        after the write. Orders already placed keep their lists.
@@ -320,9 +326,10 @@ outcome.
        messages ahead of the receiver, and ``STATUS[3]`` is set until
        ``rst_n``.
    * - Halt at session close
-     - The close drain goes on filling the session-close queue, but nothing
-       leaves while the market state reads halt. Time expiries keep
-       queueing behind the same stop.
+     - The close drain goes on filling the session-close queue, and time
+       expiries keep queueing behind the same stop. A commit that the shaper
+       issued before the halt is not withdrawn, so at most one expiry leaves
+       after the first cycle that reads halt, and none after it.
    * - Session close while arms and modifies are on their way
      - An arm or modify belongs to the session in which it was accepted at
        its port, however long it then waits for its bank. One accepted in
@@ -380,7 +387,8 @@ reads 3.
    * - ``AUCTION_HOLD`` is cleared while the market reads auction
      - The held expiries leave once the core has taken the new word.
    * - The market moves from auction to halt, or back
-     - Nothing leaves while it reads halt. Back in auction, time expiries
+     - Nothing leaves while it reads halt but a commit issued before it, as
+       at a halt without the hold. Back in auction, time expiries
        leave again and session-close expiries stay held.
    * - The market moves from auction to closed
      - The hold ends, and the move is a session close. Its drain starts once

@@ -241,8 +241,8 @@ no change).
      - rejected
      - armed with the new tick, kind, gen and epoch; place the node
    * - modify
-     - new tick and kind (a session kind takes the current epoch); place the
-       node
+     - new tick and kind (a session kind takes the current epoch), and the
+       trigger mark stays; place the node
      - kill the queued expiry, armed with the new tick; place the node
      - rejected
    * - cancel
@@ -267,7 +267,8 @@ no change).
      - rejected
 
 A fill whose match time is later than the order's tick is counted
-(``LATE_FILLS``) whatever its other outcome. A kill clears the live bit of the
+(``LATE_FILLS``), and a fill that is rejected is not counted. A session
+order is compared with the tick of its arm or modify, not the close tick. A kill clears the live bit of the
 queue entry at ``{qid, qidx}`` before the lock is released. A bank's queue
 write and its kills reach the queue in order: a kill of an entry whose write
 still waits in the bank's push register clears the live bit there, and a kill
@@ -573,7 +574,8 @@ Hazards of the due list:
   writes a dead queue entry until the time passes the tick.
 
 Session close. A move of ``me_mkt_state`` from any other state to closed
-records the present tick as the close tick, makes the current epoch the
+records the present tick as the close tick (for a close held for a running
+drain, the tick when the held close takes effect), makes the current epoch the
 draining epoch and flips the current epoch. Orders armed afterwards use the
 new epoch, so they cannot be expired by the earlier close. While draining,
 every bank pops its session list of the draining epoch whenever it has no
