@@ -329,7 +329,7 @@ outcome.
      - The close drain goes on filling the session-close queue, and time
        expiries keep queueing behind the same stop. A commit that the shaper
        issued before the halt is not withdrawn, so at most one expiry leaves
-       after the first cycle that reads halt, and none after it.
+       after the first cycle that reads halt.
    * - Session close while arms and modifies are on their way
      - An arm or modify belongs to the session in which it was accepted at
        its port, however long it then waits for its bank. One accepted in
