@@ -105,6 +105,7 @@ package gts_ref_model;
 
     // TIME AND CREDITS
     bit [47:0] tick_at[$];          // bench tick by cycle
+    bit [63:0] time_now = '0;       // the whole count of tc_time in the latest cycle
     longint    cycle;
     longint    credit_ready[$];     // first cycle in which each credit can be used
     longint    excess_credits;
@@ -209,6 +210,15 @@ package gts_ref_model;
         credit_ready.push_back(at + 1);
     endfunction
 
+    // A 48-bit tick placed on the whole count by the sign of its difference
+    // from the present tick, so that slot numbers compare plainly across a
+    // wrap of the tick.
+    function bit [63:0] wide_tick(bit [47:0] tick);
+      bit [47:0] difference;
+      difference = tick - time_now[47:0];
+      return time_now + {{16{difference[47]}}, difference};
+    endfunction
+
     function bit [47:0] tick_of(longint at);
       if (at < 0)
         return tick_at[0];
@@ -218,9 +228,10 @@ package gts_ref_model;
     endfunction
 
     // CYCLE
-    function void record_cycle(longint at, bit [47:0] tick);
+    function void record_cycle(longint at, bit [63:0] time_count);
       cycle = at;
-      tick_at.push_back(tick);
+      tick_at.push_back(time_count[47:0]);
+      time_now = time_count;
       if (at % 8 == 0)
         settle(at);
     endfunction
@@ -638,7 +649,7 @@ package gts_ref_model;
 
     typedef struct {
       bit        session;
-      bit [47:0] slot;                   // latest slot whose drain may pop the node
+      bit [63:0] slot;                   // latest slot whose drain may pop the node
       longint    added;
       longint    removed;                // cycle by which a drain surely popped it, -1 before
     } dead_node_t;
@@ -650,7 +661,7 @@ package gts_ref_model;
     longint     bank_sent_sum[BANKS][$];
     longint     bank_event_sum[BANKS][$];
     longint     bank_place_sum[BANKS][$];
-    bit [47:0]  floor_at[$];             // lowest slot that the walker may stand at, by cycle
+    bit [63:0]  floor_at[$];             // lowest slot that the walker may stand at, by cycle
     dead_node_t dead_nodes[BANKS][$];
     int         placed_level1[longint];  // placements by level 1 period and bank
     int         placed_level2[longint];  // placements by level 2 period and bank
@@ -662,7 +673,7 @@ package gts_ref_model;
     longint     bank_sent_total[BANKS] = '{default: 0};
     longint     bank_event_total[BANKS] = '{default: 0};
     longint     bank_place_total[BANKS] = '{default: 0};
-    bit [47:0]  walker_floor = '0;
+    bit [63:0]  walker_floor = '0;
     bit         time_slot_seen = 0;
 
     longint     late_checked = 0;
@@ -672,12 +683,12 @@ package gts_ref_model;
     // With no order on the wheel the walker follows the time count, one
     // level 1 period in about eight cycles, so from the given cycle on it
     // stands at least at the slot before the count's.
-    bit [47:0]  catch_slot;
+    bit [63:0]  catch_slot;
     longint     catch_from = -1;
 
     function void walker_catches_up(bit [47:0] now, longint at);
-      bit [47:0] slot;
-      slot = now >> slot_shift;
+      bit [63:0] slot;
+      slot = wide_tick(now) >> slot_shift;
       if (slot <= walker_floor)
         return;
       catch_slot = slot - 48'd1;
@@ -751,8 +762,8 @@ package gts_ref_model;
       if (command.op inside {OP_ARM, OP_MODIFY}) begin
         bank_place_total[b]++;
         if (!command.session) begin
-          bit [47:0] slot;
-          slot = command.value >> slot_shift;
+          bit [63:0] slot;
+          slot = wide_tick(command.value) >> slot_shift;
           if ((slot >> 8) > (walker_floor >> 8))
             placed_level1[longint'(slot >> 8) * BANKS + b]++;
           if ((slot >> 14) > (walker_floor >> 14))
@@ -762,12 +773,12 @@ package gts_ref_model;
       if (is_live(command.handle) && command.gen == current[command.handle].gen
           && (command.op == OP_CANCEL || (command.op inside {OP_FILL, OP_TRIGGER} && command.full))) begin
         dead_node_t node;
-        bit [47:0]  now_slot;
+        bit [63:0]  now_slot;
         node.session = current[command.handle].session;
-        node.slot = current[command.handle].tick >> slot_shift;
+        node.slot = wide_tick(current[command.handle].tick) >> slot_shift;
         node.added = at;
         node.removed = -1;
-        now_slot = tick_of(at) >> slot_shift;
+        now_slot = wide_tick(tick_of(at)) >> slot_shift;
         if (now_slot > node.slot)
           node.slot = now_slot;
         dead_nodes[b].push_back(node);
@@ -795,14 +806,14 @@ package gts_ref_model;
 
     // Placements into the periods after first_period, up to last_period, in
     // the busiest bank of each period. A cascade moves at most these nodes.
-    function void busiest_by_period(int placed, longint key, bit [47:0] first_period, bit [47:0] last_period,
+    function void busiest_by_period(int placed, longint key, bit [63:0] first_period, bit [63:0] last_period,
                                     ref longint busiest[longint]);
       if (key >= longint'(first_period + 1) * BANKS && key < longint'(last_period + 1) * BANKS)
         if (!busiest.exists(key / BANKS) || placed > busiest[key / BANKS])
           busiest[key / BANKS] = placed;
     endfunction
 
-    function longint cascaded_nodes(int level, bit [47:0] first_period, bit [47:0] last_period);
+    function longint cascaded_nodes(int level, bit [63:0] first_period, bit [63:0] last_period);
       longint busiest[longint];
       longint total;
       if (last_period <= first_period)
@@ -834,9 +845,9 @@ package gts_ref_model;
       longint    allowed;
       longint    excess;
       longint    dead_slots[longint];
-      bit [47:0] first_slot;
-      bit [47:0] last_slot;
-      bit [47:0] slot;
+      bit [63:0] first_slot;
+      bit [63:0] last_slot;
+      bit [63:0] slot;
 
       if (session)
         kind = "session";
@@ -846,7 +857,7 @@ package gts_ref_model;
       blocked = session ? summed(session_blocked_sum, start, at) : summed(blocked_sum, start, at);
       others = summed(sent_sum, start, at);
       slots = summed(slot_change_sum, start, at);
-      last_slot = tick_of(at) >> slot_shift;
+      last_slot = wide_tick(tick_of(at)) >> slot_shift;
 
       // the walker waits for the slowest bank
       work = 0;
@@ -905,7 +916,7 @@ package gts_ref_model;
       sent_total++;
       bank_sent_total[h % BANKS]++;
       if (!session) begin
-        slot = tick >> slot_shift;
+        slot = wide_tick(tick) >> slot_shift;
         if (time_slot_seen && slot > walker_floor)
           slot_change_total++;
         time_slot_seen = 1;

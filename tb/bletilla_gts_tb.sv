@@ -215,7 +215,7 @@ module bletilla_gts_tb;
     step_time();
     tc_time = {time_high, now_tick};
     if (model != null)
-      model.record_cycle(cycle, now_tick);
+      model.record_cycle(cycle, tc_time);
     expired_log.push_back(model != null ? model.expired : 0);
     drive_market();
     drive_channels();
@@ -299,7 +299,7 @@ module bletilla_gts_tb;
     time_phase++;
     if (time_phase >= time_every) begin
       time_phase = 0;
-      now_tick = now_tick + time_step;
+      {time_high, now_tick} = {time_high, now_tick} + 64'(time_step);
     end
   endfunction
 
@@ -3604,6 +3604,109 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // TEST: WRAP_RUN
+  // The count runs at one tick a cycle from 4,000 ticks below 2^48 across
+  // the wrap of the tick, with SLOT_SHIFT 5 and 120 orders due every 60
+  // ticks on both sides of it. The upper bits of tc_time carry, so the
+  // count never goes back. Every order must leave within the lateness
+  // bound, which the model checks on each expiry.
+  task automatic wrap_spread(int first, int last, output longint low, output longint high);
+    low = -1;
+    high = -1;
+    foreach (msg_handles[i])
+      if (msg_handles[i] >= first && msg_handles[i] <= last) begin
+        longint after;
+        after = longint'(msg_ticks[i] - (48'hFFFF_FFFF_F1FF + 48'(msg_handles[i]) * 48'd60));
+        if (low < 0 || after < low)
+          low = after;
+        if (after > high)
+          high = after;
+      end
+  endtask
+
+  task automatic test_wrap_run();
+    longint low;
+    longint high;
+    int     count;
+
+    configure(1'b1, 5, 16'hFFFF, 255);
+    set_time(48'hFFFF_FFFF_F060);
+    wait_cycles(200);
+    run_time(48'd1, 1);
+
+    msg_cycles.delete();
+    msg_handles.delete();
+    msg_ticks.delete();
+    record_messages = 1'b1;
+    for (int k = 0; k < 120; k++)
+      arm(k % 2, k, 1'b0, 48'hFFFF_FFFF_F1FF + 48'(k) * 48'd60);
+    wait_idle();
+    while (!tick_reached(now_tick, 48'd3555 + 48'd64))
+      wait_cycles(1);
+    wait_owed(1'b0, 6000);
+    record_messages = 1'b0;
+
+    count = 0;
+    foreach (msg_handles[i])
+      if (msg_handles[i] < 120)
+        count++;
+    wrap_spread(0, 59, low, high);
+    $display("wrap_run: 60 orders due before the wrap left %0d to %0d ticks after their ticks", low, high);
+    wrap_spread(60, 119, low, high);
+    $display("wrap_run: 60 orders due after the wrap left %0d to %0d ticks after their ticks", low, high);
+    $display("wrap_run: %0d of 120 orders expired, time count 0x%0h_%0h", count, time_high, now_tick);
+    if (count != 120)
+      error($sformatf("%0d of 120 orders due across the wrap of the tick expired", count));
+    run_time('0, 0);
+    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
+  // TEST: WRAP_PAST
+  // Just after a wrap of the tick, with the count near 1,000,000, orders
+  // are armed with ticks 2^20 to 2^35 ticks behind it. Their ticks lie near
+  // 2^48 and are in the past by the sign of the difference, so each order
+  // starts at its acceptance and must leave within the lateness bound.
+  task automatic test_wrap_past();
+    int     handles[$];
+    longint offered;
+    longint last;
+    int     count;
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    time_high = 16'd1;
+    set_time(48'd1_000_000);
+    wait_cycles(400);
+    run_time(48'd1, 1);
+
+    msg_cycles.delete();
+    msg_handles.delete();
+    msg_ticks.delete();
+    record_messages = 1'b1;
+    offered = cycle;
+    for (int k = 0; k < 16; k++) begin
+      handles.push_back(take_handle(k % BANKS));
+      arm(k % 2, handles[k], 1'b0, now_tick - (48'd1 << (20 + k)));
+    end
+    wait_idle();
+    wait_owed(1'b0, 4000);
+    record_messages = 1'b0;
+
+    count = 0;
+    last = -1;
+    foreach (msg_handles[i])
+      foreach (handles[k])
+        if (msg_handles[i] == handles[k]) begin
+          count++;
+          last = msg_cycles[i] - offered;
+        end
+    $display("wrap_past: %0d of 16 orders with ticks 2^20 to 2^35 behind the count expired, the last %0d cycles after the arms were offered (-1: none)",
+             count, last);
+    if (count != 16)
+      error($sformatf("%0d of 16 orders armed with ticks in the past across the wrap expired", count));
+    run_time('0, 0);
+    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     bit [63:0] seed;
@@ -3657,6 +3760,8 @@ module bletilla_gts_tb;
       "drain_race": test_drain_race();
       "place_stream": test_place_stream();
       "shift_change": test_shift_change();
+      "wrap_run":   test_wrap_run();
+      "wrap_past":  test_wrap_past();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     verdict();
