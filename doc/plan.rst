@@ -74,7 +74,12 @@ Orders, handles and words
 A handle is 11 bits. Bits [2:0] select the bank and bits [10:3] the word in
 that bank. Times are 48-bit ticks: the tick is ``tc_time[47:0]``. Ticks are
 compared by the sign of their 48-bit difference, so a wrap of the count is
-harmless while two compared ticks lie within 2^47 of each other.
+harmless while two compared ticks lie within 2^47 of each other. Slot numbers
+(``tick >> SLOT_SHIFT``) wrap at 2^(48-SLOT_SHIFT) and are compared by the
+sign of their difference in that width, which keeps the same rule for them.
+The RTL holds a slot number with bit 47 of the tick left in place and only
+the bits below it shifted, so the sign of the 48-bit difference of two slot
+numbers is that sign.
 
 State word (64 bits, ``state_word_t``):
 
@@ -286,7 +291,8 @@ the four credited placements and one insertion of a popped node, so a pop that
 may place its node starts only while no other pop's insertion is queued.
 
 Target list of a time order with slot number ``s = tick >> SLOT_SHIFT``,
-against the walker's slot ``W``:
+against the walker's slot ``W``, both compared and subtracted in
+``48 - SLOT_SHIFT`` bits (Orders, handles and words):
 
 - ``s < W``: the bank's due list. The walker's slot never passes
   ``now_slot``, so the order's slot has ended and expiring it is never early.
@@ -812,7 +818,7 @@ the ports and the book that the commands have built:
    * - E
      - other expiries sent
    * - S
-     - slots that the walker drains: each time expiry from a slot above every
+     - slots that the walker drains: each time expiry from a slot after every
        slot expired before it, and each slot of a dead node that is popped
    * - W
      - the work of the busiest bank: 2 cycles for each event accepted for it
@@ -822,7 +828,7 @@ the ports and the book that the commands have built:
        and for each dead node in its lists up to the order's slot (24 for a
        session-close expiry)
    * - P
-     - level 1 periods that the walker enters, from the highest slot expired
+     - level 1 periods that the walker enters, from the latest slot expired
        before the start to the slot of the time count at the expiry. After
        a step of the count while no order lies on the wheel, the walker is
        taken to stand at the slot before the count's once 64 cycles, and 8

@@ -108,6 +108,7 @@ module gts_bank
   logic                    place_valid;
   logic [WORD_W-1:0]       place_word;
   logic [TICK_W-1:0]       place_slot;
+  logic [TICK_W-1:0]       slot_keep;
   logic                    place_session;
   logic                    place_epoch;
   logic                    place_linked;
@@ -151,6 +152,7 @@ module gts_bank
     .close_stamp   (close_stamp),
     .now_tick      (local_tick),
     .slot_shift    (slot_shift),
+    .slot_keep     (slot_keep),
     .state_ce      (state_ce),
     .state_we      (state_we),
     .state_addr    (state_addr),
@@ -219,6 +221,7 @@ module gts_bank
     .insert_busy       (insert_busy),
     .sess_placing      (sess_placing),
     .walker_slot       (walker_slot),
+    .slot_keep         (slot_keep),
     .rsv_req           (rsv_req),
     .rsv_gnt           (rsv_gnt),
     .rsv_idx           (rsv_idx),

@@ -50,6 +50,7 @@ module gts_bank_link
   output logic                    insert_busy,
   output logic                    sess_placing,   // a placement onto the draining session list is queued or running
   input  logic [TICK_W-1:0]       walker_slot,
+  input  logic [TICK_W-1:0]       slot_keep,
 
   // QUEUE RESERVATIONS
   output logic [1:0]              rsv_req,
@@ -259,9 +260,10 @@ module gts_bank_link
   // trusts that flag.
   logic [2:0]          walker_hold_q;
   logic [TICK_W-1:0]   walker_copy;    // W, one cycle old
-  logic [TICK_W-8:0]   level1_limit;   // (W >> 8) + 64
-  logic [TICK_W-14:0]  level2_limit;   // (W >> 14) + 64
+  logic [TICK_W-15:0]  level2_limit;   // (W >> 14) + 64
   logic [5:0]          level2_last;    // (W >> 14) + 63 mod 64
+  logic [TICK_W-16:0]  reach_gap;      // bits of W[46:14] above the slot number
+  logic [TICK_W-15:0]  reach_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,15 +273,26 @@ module gts_bank_link
     end
   end
 
+  // The carry out of the slot number must reach bit 47, so the bits between
+  // them are set for the add and cleared after it.
+  always_comb begin
+    for (int k = 0; k <= TICK_W - 16; k++) begin
+      reach_gap[k] = ~slot_keep[TICK_W-16-k];
+    end
+  end
+
+  assign reach_sum = {walker_copy[TICK_W-1], walker_copy[TICK_W-2:14] | reach_gap} + (TICK_W-14)'(64);
+
   always_ff @(posedge clk) begin
     walker_copy  <= walker_slot;
-    level1_limit <= {1'b0, walker_copy[TICK_W-1:8]} + (TICK_W-7)'(64);
-    level2_limit <= {1'b0, walker_copy[TICK_W-1:14]} + (TICK_W-13)'(64);
+    level2_limit <= {reach_sum[TICK_W-15], reach_sum[TICK_W-16:0] & ~reach_gap};
     level2_last  <= walker_copy[19:14] - 6'd1;
   end
 
   // TARGET COMPARE
-  logic [TICK_W-1:0] due_diff;
+  logic [TICK_W-1:0]  due_diff;
+  logic [TICK_W-15:0] reach_diff;
+  logic [11:0]        period_diff;
   logic              cmp_due;
   logic              cmp_overdue;    // the slot lies strictly before the walker's
   logic              cmp_period;
@@ -287,7 +300,11 @@ module gts_bank_link
   logic              cmp_level2;
   logic              head_settled;   // the flags belong to the present head
 
-  assign due_diff = walker_copy - op_head.slot;
+  // Inside the level 2 reach a slot lies less than 2^20 slots ahead of W, so
+  // the low 20 bits decide the level 1 test.
+  assign due_diff    = walker_copy - op_head.slot;
+  assign reach_diff  = op_head.slot[TICK_W-1:14] - level2_limit;
+  assign period_diff = op_head.slot[19:8] - walker_copy[19:8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -301,8 +318,8 @@ module gts_bank_link
     cmp_due     <= !due_diff[TICK_W-1];
     cmp_overdue <= !due_diff[TICK_W-1] && (due_diff != '0);
     cmp_period  <= (op_head.slot[TICK_W-1:8] == walker_copy[TICK_W-1:8]);
-    cmp_level1  <= ({1'b0, op_head.slot[TICK_W-1:8]} < level1_limit);
-    cmp_level2  <= ({1'b0, op_head.slot[TICK_W-1:14]} < level2_limit);
+    cmp_level1  <= (period_diff[11:6] == '0) && reach_diff[TICK_W-15];
+    cmp_level2  <= reach_diff[TICK_W-15];
   end
 
   // CURRENT OPERATION

@@ -35,6 +35,7 @@ module gts_bank_state
   input  logic [STAMP_W-1:0]      close_stamp,
   input  logic [TICK_W-1:0]       now_tick,
   input  logic [4:0]              slot_shift,
+  output logic [TICK_W-1:0]       slot_keep,      // ones from bit SLOT_SHIFT up
 
   // STATE MACRO
   output logic                    state_ce,
@@ -362,7 +363,6 @@ module gts_bank_state
   // keeps, so the macro output meets no new gate.
   localparam int DUE_HALF = TICK_W / 2;
 
-  logic [TICK_W-1:0] slot_keep;
   logic [TICK_W-1:0] now_start;
 
   always_ff @(posedge clk) begin
@@ -540,7 +540,7 @@ module gts_bank_state
   assign place_write   = (phase == S_EVENT) || (phase == S_POP_DECIDE);
   assign place_valid   = ((phase == S_EVENT) && event_accept && is_place_op)
                          || ((phase == S_POP_DECIDE) && pop_keep);
-  assign place_slot    = shift_tick >> slot_shift;
+  assign place_slot    = {shift_tick[TICK_W-1], shift_tick[TICK_W-2:0] >> slot_shift};
   assign place_word    = (phase == S_EVENT) ? event_head.word : pop_word;
   assign place_session = (phase == S_EVENT) ? event_head.session : pop_state.session;
   assign place_epoch   = (phase == S_EVENT) ? event_epoch : pop_state.epoch;

@@ -24,8 +24,11 @@ module gts_time
   assign now_tick = time_now[TICK_W-1:0];
 
   // SLOT NUMBER
+  // Bit 47 of the tick stays in place and only the bits below it are
+  // shifted, so that slot numbers of every width compare by the sign of
+  // their 48-bit difference across a wrap of the tick.
   always_ff @(posedge clk) begin
-    now_slot <= now_tick >> slot_shift;
+    now_slot <= {now_tick[TICK_W-1], now_tick[TICK_W-2:0] >> slot_shift};
   end
 
   // ARRIVAL STAMP

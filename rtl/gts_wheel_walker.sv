@@ -35,13 +35,16 @@ module gts_wheel_walker
   // TIME COMPARE
   // The upper and lower parts of now_slot are sampled together, so every
   // decision below sees one consistent value, one cycle old.
-  logic       now_upper_ahead;
-  logic       now_upper_same;
-  logic [7:0] now_lower;
-  logic       due;
+  logic              now_upper_ahead;
+  logic              now_upper_same;
+  logic [7:0]        now_lower;
+  logic              due;
+  logic [TICK_W-9:0] upper_diff;
+
+  assign upper_diff = walker_slot[TICK_W-1:8] - now_slot[TICK_W-1:8];
 
   always_ff @(posedge clk) begin
-    now_upper_ahead <= now_slot[TICK_W-1:8] > walker_slot[TICK_W-1:8];
+    now_upper_ahead <= upper_diff[TICK_W-9];
     now_upper_same  <= now_slot[TICK_W-1:8] == walker_slot[TICK_W-1:8];
     now_lower       <= now_slot[7:0];
   end
@@ -108,10 +111,17 @@ module gts_wheel_walker
   logic              candidate_ok;
   logic              crossing;
   logic [TICK_W-9:0] upper_next;
+  logic [TICK_W-10:0] upper_gap;     // bits of W[46:8] above the slot number
+  logic              field_full;
 
   assign level0_waiting = (list_level == LVL_0) & ~(run & due);
   assign list_nonempty  = |list_bits;
-  assign upper_next     = walker_slot[TICK_W-1:8] + 1'b1;
+
+  // The period after the last one below bit 47 flips bit 47 and clears the rest.
+  assign upper_gap  = {(TICK_W-9){1'b1}} << (TICK_W - 9 - int'(slot_shift));
+  assign field_full = &(walker_slot[TICK_W-2:8] | upper_gap);
+  assign upper_next = field_full ? {~walker_slot[TICK_W-1], (TICK_W-9)'(0)}
+                                 : {walker_slot[TICK_W-1], walker_slot[TICK_W-2:8] + 1'b1};
 
   always_comb begin
     if (next_found) begin

@@ -3609,29 +3609,36 @@ module bletilla_gts_tb;
   // the wrap of the tick, with SLOT_SHIFT 5 and 120 orders due every 60
   // ticks on both sides of it. The upper bits of tc_time carry, so the
   // count never goes back. Every order must leave within the lateness
-  // bound, which the model checks on each expiry.
-  task automatic wrap_spread(int first, int last, output longint low, output longint high);
+  // bound, which the model checks on each expiry. The count is set with RUN
+  // clear, so that the walker follows it before the first run, because in
+  // ticks the jump is a step back. RUN is set once the model takes the
+  // walker to have caught up.
+  localparam bit [47:0] WRAP_FIRST_TICK = 48'hFFFF_FFFF_F1FF;   // 3,585 ticks below 2^48
+
+  function void wrap_spread(int first, int last, output longint low, output longint high);
     low = -1;
     high = -1;
     foreach (msg_handles[i])
       if (msg_handles[i] >= first && msg_handles[i] <= last) begin
-        longint after;
-        after = longint'(msg_ticks[i] - (48'hFFFF_FFFF_F1FF + 48'(msg_handles[i]) * 48'd60));
-        if (low < 0 || after < low)
-          low = after;
-        if (after > high)
-          high = after;
+        bit [47:0] after;
+        after = msg_ticks[i] - (WRAP_FIRST_TICK + 48'(msg_handles[i]) * 48'd60);
+        if (low < 0 || longint'(after) < low)
+          low = longint'(after);
+        if (longint'(after) > high)
+          high = longint'(after);
       end
-  endtask
+  endfunction
 
   task automatic test_wrap_run();
     longint low;
     longint high;
     int     count;
 
-    configure(1'b1, 5, 16'hFFFF, 255);
+    configure(1'b0, 5, 16'hFFFF, 255);
     set_time(48'hFFFF_FFFF_F060);
-    wait_cycles(200);
+    wait_cycles(8200);
+    configure(1'b1, 5, 16'hFFFF, 255);
+    wait_cycles(100);
     run_time(48'd1, 1);
 
     msg_cycles.delete();
@@ -3639,7 +3646,7 @@ module bletilla_gts_tb;
     msg_ticks.delete();
     record_messages = 1'b1;
     for (int k = 0; k < 120; k++)
-      arm(k % 2, k, 1'b0, 48'hFFFF_FFFF_F1FF + 48'(k) * 48'd60);
+      arm(k % 2, k, 1'b0, WRAP_FIRST_TICK + 48'(k) * 48'd60);
     wait_idle();
     while (!tick_reached(now_tick, 48'd3555 + 48'd64))
       wait_cycles(1);
@@ -3672,10 +3679,12 @@ module bletilla_gts_tb;
     longint last;
     int     count;
 
-    configure(1'b1, 10, 16'hFFFF, 255);
+    configure(1'b0, 10, 16'hFFFF, 255);
     time_high = 16'd1;
     set_time(48'd1_000_000);
-    wait_cycles(400);
+    wait_cycles(8200);
+    configure(1'b1, 10, 16'hFFFF, 255);
+    wait_cycles(100);
     run_time(48'd1, 1);
 
     msg_cycles.delete();

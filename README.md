@@ -224,7 +224,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
-| `make -f tb/depth.mk bench-extra` | the runs beyond the twelve that pass on revision 2 (`far_arms`, `late_arms`, `overdue`, `overdue_stream`, `drain_race`, `shift_change`) |
+| `make -f tb/depth.mk bench-extra` | the runs beyond the twelve that pass on revision 2 (`far_arms`, `late_arms`, `overdue`, `overdue_stream`, `drain_race`, `shift_change`, `wrap_run`, `wrap_past`) |
 | `make -f tb/depth.mk bench-misses` | the listed misses (`place_stream`), which fails while any of them fails |
 
 `build/` should be a link to a folder outside the checkout.
