@@ -207,6 +207,15 @@ module bletilla_gts_tb;
   always @(posedge presetn)
     presetn_rise_time = $realtime;
 
+  // Readies and exp_valid before the first clk edge, with rst_n low from the start.
+  bit [4:0] powerup_outputs = '0;
+
+  initial begin
+    #(0.3);
+    powerup_outputs = {exp_valid === 1'b1, me_trig_ready === 1'b1, me_fill_ready === 1'b1, prs1_ready === 1'b1,
+                       prs0_ready === 1'b1};
+  end
+
   always begin
     @(posedge clk);
     edge_time = $realtime;
@@ -2242,7 +2251,7 @@ module bletilla_gts_tb;
                         held ? ", after a write held through the reset" : ""));
       apb_expect(REG_CTRL, 32'h0, "CTRL after presetn");
       apb_expect(REG_TOKEN_RATE, RESET_TOKEN_RATE, "TOKEN_RATE after presetn");
-      apb_expect(REG_SLOT_SHIFT, RESET_SLOT_SHIFT, "SLOT_SHIFT after presetn");
+      apb_expect(REG_SLOT_SHIFT, 32'(model.slot_shift), "SLOT_SHIFT after presetn alone");
       pclk_cycles(12);
       apb_read(REG_EXPIRED, value);
       if (value != 32'(model.expired))
@@ -3604,6 +3613,147 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // TEST: RESET_APB_WIDTH
+  // The count runs at 384 ticks a cycle under SLOT_SHIFT 13, so a slot lasts
+  // 21 cycles, and would last under three at the reset width. presetn alone
+  // comes in mid-traffic with no arm or modify in flight, and the host then
+  // sets RUN and leaves SLOT_SHIFT as it reads. Every order armed before and
+  // after the reset must still leave.
+  task automatic test_reset_apb_width();
+    bit [31:0] value;
+    longint    errors_before;
+
+    model.strict = 0;
+    model.bound = 64;
+    gen_quiet = 80;
+    gen_offer_pct = 30;
+    gen_min_delay = 8192;
+    gen_max_delay = 3_000_000;   // level 0 ends 2^21 ticks ahead at this width
+    set_time(48'd1 << 24);
+
+    for (int round = 0; round < 3; round++) begin
+      int pulse_cycles;
+      int traffic_cycles;
+
+      errors_before = bench_errors + model.errors;
+      configure(1'b1, 13, 16'hFFFF, 255);
+      credit_mode = CREDIT_PROMPT;
+      run_time(48'd384, 1);
+      auto_all(1'b1);
+      traffic_cycles = rng.between(3000, 5000);
+      wait_cycles(traffic_cycles);
+
+      // parser channels quiet, fills and triggers go on
+      auto_on[CH_PRS0] = 1'b0;
+      auto_on[CH_PRS1] = 1'b0;
+      while (offer_valid[CH_PRS0] || offer_valid[CH_PRS1])
+        wait_cycles(1);
+      wait_cycles(64);
+      pulse_cycles = rng.between(2, 3);
+      pulse_apb_reset(0.5 + 0.1 * rng.below(90), pulse_cycles);
+      wait (!presetn);
+      wait (presetn);
+
+      apb_read(REG_SLOT_SHIFT, value);
+      if (value != 32'(model.slot_shift))
+        error($sformatf("SLOT_SHIFT reads %0d after presetn alone, the core uses %0d", value, model.slot_shift));
+      apb_expect(REG_CTRL, 32'h0, "CTRL after presetn alone");
+      apb_write(REG_CTRL, 32'h1);
+      auto_all(1'b1);
+      wait_cycles(rng.between(2000, 3000));
+
+      auto_all(1'b0);
+      wait_idle();
+      apb_write(REG_TOKEN_RATE, 32'hFFFF);
+      apb_write(REG_TOKEN_DEPTH, 32'd255);
+      drain_book(now_tick + 48'd3_200_000, 48'd512, 1'b0);
+      if (model.live_count() != 0)
+        error($sformatf("%0d orders still armed after the drain", model.live_count()));
+      $display("reset_apb_width: round %0d, presetn of %0d pclk cycles after %0d cycles, SLOT_SHIFT reads %0d, %0d expiries so far, %0d errors",
+               round, pulse_cycles, traffic_cycles, value, model.expired, bench_errors + model.errors - errors_before);
+      if (bench_errors + model.errors != errors_before)
+        break;
+    end
+    if (bench_errors + model.errors == 0)
+      finish_run(now_tick + 48'd65536, 48'd512, 1'b1);
+  endtask
+
+  // TEST: RESET_EDGE
+  // rst_n falls half a cycle before a clk edge while all four channels offer
+  // with ready high and expiries leave. No ready and no exp_valid may be high
+  // at that edge. Each round judges the outputs 50 ps before the edge.
+  task automatic test_reset_edge();
+    int ready_rounds;
+    int valid_rounds;
+    int valid_chances;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    model.strict = 0;
+    model.bound = 64;
+    gen_quiet = 40;
+    gen_offer_pct = 60;
+    gen_min_delay = 16;
+    gen_max_delay = 160;
+    credit_mode = CREDIT_PROMPT;
+    set_time(48'd4096);
+    run_time(48'd1, 1);
+    auto_all(1'b1);
+    wait_cycles(400);
+
+    if (powerup_outputs != '0)
+      error($sformatf("readies and exp_valid read %b before the first clk edge with rst_n low", powerup_outputs));
+
+    ready_rounds = 0;
+    valid_rounds = 0;
+    valid_chances = 0;
+    for (int round = 0; round < 16; round++) begin
+      bit [3:0] valid_now;
+      bit [3:0] ready_now;
+      bit [3:0] ready_edge;
+      bit       expiry_edge;
+      int       waited;
+
+      // a cycle whose edge sees all four transfers, and an expiry where one comes
+      waited = 0;
+      do begin
+        @(posedge clk);
+        #(DRIVE_NS + SAMPLE_NS + 0.05);
+        valid_now = {me_trig_valid, me_fill_valid, prs1_valid, prs0_valid};
+        ready_now = {me_trig_ready === 1'b1, me_fill_ready === 1'b1, prs1_ready === 1'b1, prs0_ready === 1'b1};
+        waited++;
+      end while (!(valid_now == 4'hF && ready_now == 4'hF && (exp_valid === 1'b1 || waited > 400)) && waited < 2000);
+      if (waited >= 2000) begin
+        error("no cycle with all four channels offering and ready");
+        break;
+      end
+      if (exp_valid === 1'b1)
+        valid_chances++;
+
+      #(period_ns / 2.0 - (DRIVE_NS + SAMPLE_NS + 0.05));
+      rst_n = 1'b0;
+      #(period_ns / 2.0 - 0.05);
+      ready_edge = {me_trig_ready === 1'b1, me_fill_ready === 1'b1, prs1_ready === 1'b1, prs0_ready === 1'b1};
+      expiry_edge = exp_valid === 1'b1;
+      if (ready_edge != '0) begin
+        ready_rounds++;
+        error($sformatf("readies %b at the clk edge half a cycle after rst_n fell (round %0d)", ready_edge, round));
+      end
+      if (expiry_edge) begin
+        valid_rounds++;
+        error($sformatf("exp_valid high at the clk edge half a cycle after rst_n fell (round %0d)", round));
+      end
+
+      wait_cycles(2 + rng.below(3));
+      #(0.3);
+      rst_n = 1'b1;
+      wait_ready();
+      wait_cycles(rng.between(100, 300));
+    end
+    $display("reset_edge: 16 rounds, readies high at the edge in %0d, exp_valid high in %0d of %0d with a message",
+             ready_rounds, valid_rounds, valid_chances);
+    finish_run(now_tick + 48'd4096, 48'd8, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     bit [63:0] seed;
@@ -3657,6 +3807,8 @@ module bletilla_gts_tb;
       "drain_race": test_drain_race();
       "place_stream": test_place_stream();
       "shift_change": test_shift_change();
+      "reset_apb_width": test_reset_apb_width();
+      "reset_edge": test_reset_edge();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     verdict();
