@@ -214,7 +214,7 @@ register does not list read zero and ignore writes.
    * - 0x004
      - SLOT_SHIFT
      - rw
-     - 10
+     - 10, kept by ``presetn`` alone
      - [4:0] log2 of the level 0 slot width in ticks, 4 to 27
    * - 0x008
      - TOKEN_RATE
@@ -263,6 +263,12 @@ outside 4 to 27 sets ``apb_pslverr`` and leaves the register unchanged, and no
 configuration transfer follows it. A level 0 slot must also last at least 16
 ``clk`` cycles at the rate of the time count, as the specification's timing
 wheel section explains.
+
+``presetn`` alone leaves ``SLOT_SHIFT`` as it is, so the register still reads
+the width that the core uses for the orders that it holds, and the transfer
+after the reset carries that width. ``SLOT_SHIFT`` returns to 10 only when
+``rst_n`` is also asserted, at least two ``pclk`` cycles before ``presetn`` is
+released.
 
 Configuration and resets
 ------------------------

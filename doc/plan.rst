@@ -938,10 +938,18 @@ After ``rst_n`` is released every bank writes all 256 state words to free
 (256 cycles) and the core asks the APB side for a full configuration reload.
 Ready stays low at every port until both are done.
 
-After ``presetn`` alone the APB registers return to their reset values and the
-APB side sends them to the core, so the core's configuration always equals the
-APB registers once the transfer completes. The book, the queues and the
-counters are left as they are.
+After ``presetn`` alone ``CTRL``, ``TOKEN_RATE`` and ``TOKEN_DEPTH`` return
+to their reset values and ``SLOT_SHIFT`` keeps its value, because the book may
+hold orders placed at that width. The APB side then sends the registers to the
+core, so the core's configuration always equals the APB registers once the
+transfer completes. The book, the queues and the counters are left as they
+are.
+
+``SLOT_SHIFT`` returns to 10 only when ``presetn`` finds the core waiting for
+its reload after ``rst_n``, with no order in the book. The APB side sees this
+through the synchronized reload request, so ``rst_n`` must be asserted at
+least two ``pclk`` cycles before ``presetn`` is released. Both resets asserted
+together at power-up meet this.
 
 Minimum lengths. The reset synchronizer needs two edges of its own clock, and
 the synchronized reset stays low for two more cycles after the release, so
@@ -986,7 +994,8 @@ until that reset ends.
   core.
 
 ``rst_n`` and ``presetn`` together clear the core as ``rst_n`` alone does and
-return the APB registers to their reset values. The reload therefore brings
+return the APB registers to their reset values, ``SLOT_SHIFT`` under the
+condition above. The reload therefore brings
 ``CTRL.RUN`` = 0, and the walker and shaper stay idle until it is written. The
 two resets may be released in either order. Ready rises only after
 ``presetn`` has also been released, because the reload needs the APB side.
@@ -1011,13 +1020,17 @@ side in reset holds its request and acknowledge low. After a reset of either
 side the pair returns to idle by itself, and a word cut off by the reset is
 either taken whole or not at all, because it was held stable from its request.
 
-Reset of the crossing. The request, acknowledge and held-word registers of
-both handshakes take their own side's reset asynchronously. A reset of one
-side clears them at once, even while that side's clock is stopped, and the
-other side then sees an idle pair. The held configuration word clears to the
-APB reset values and the held status word to zero, which are the values that
-the next transfer after that reset carries. The synchronizer flops keep a
-synchronous reset, because only their own side reads them.
+Reset of the crossing. The request and acknowledge registers of both
+handshakes and the held status word take their own side's reset
+asynchronously. A reset of one side clears them at once, even while that
+side's clock is stopped, and the other side then sees an idle pair. The held
+status word clears to zero, which is the value that the next status transfer
+after ``rst_n`` carries. The held configuration word has no reset and does not
+load while ``presetn`` is asserted, so a word cut off by ``presetn`` and still
+taken by the core is the word that was sent, with the width of the book. The
+synchronizer flops keep a synchronous reset, because only their own side reads
+them. The reload request's synchronizer has none, because the APB side reads
+it during ``presetn``.
 
 We rely on this in three cases:
 
@@ -1033,18 +1046,18 @@ We rely on this in three cases:
   reset and loads its reset values.
 
 ``presetn`` alone while ``clk`` is stopped needs nothing more. The APB side
-leaves reset and takes accesses, and the core takes the reset values and any
+leaves reset and takes accesses, and the core takes the registers and any
 later writes once ``clk`` runs.
 
 Integration must assert both resets at power-up and hold each for its minimum
 length with its own clock running, as the reset section gives. It need not
 start ``pclk`` before ``rst_n`` ends.
 
-Note that a reset that lands within a setup window of the other side's
-capture edge can leave a torn word in that side's register. The transfer that
-always follows that reset replaces it within a few ``pclk`` cycles. Status
-words are read by software only, and a torn configuration word needs
-``presetn`` in the last cycles of a configuration transfer.
+Note that ``rst_n`` landing within a setup window of the ``pclk`` capture
+edge can leave a torn status word on the APB side. The transfer that always
+follows that reset replaces it within a few ``pclk`` cycles, and status words
+are read by software only. ``presetn`` cannot tear a configuration word,
+because the held word does not change with it.
 
 Clocks
 ------
@@ -1977,7 +1990,8 @@ this specification and the interface specification.
    * - ``reset_apb``
      - ``presetn`` alone at its minimum length in mid-traffic and in each
        cycle of a transfer. The core's configuration equals the APB registers
-       once the transfer completes, and the book is untouched.
+       once the transfer completes, ``SLOT_SHIFT`` reads the core's width, and
+       the book is untouched.
    * - ``reset_both``
      - Both resets at their minimum lengths from a random start state,
        released in either order. ``rst_n`` asserted while ``clk`` is stopped
@@ -1994,8 +2008,8 @@ this specification and the interface specification.
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
 
-``make -f tb/depth.mk bench-extra`` runs six runs that are not among the
-runs above, because the bench holds twelve sign-off runs at most. All six
+``make -f tb/depth.mk bench-extra`` runs eight runs that are not among the
+runs above, because the bench holds twelve sign-off runs at most. All eight
 pass on this revision's RTL:
 
 - ``far_arms``: a due order armed behind three far arms of its bank, with
@@ -2022,6 +2036,15 @@ pass on this revision's RTL:
   at a rate that keeps a slot 32 cycles long, and 32 arms due within eight
   slots follow each write. Every order leaves at the end of its slot within
   the lateness bound (design review, R2-17).
+- ``reset_apb_width``: ``SLOT_SHIFT`` 13 with the count at 384 ticks a cycle
+  (21 cycles a slot) and traffic on all four channels, orders in levels 0
+  and 1. After 3,000 to 5,000 cycles ``presetn`` alone for two or three
+  ``pclk`` cycles, with no arm or modify in flight, then ``CTRL.RUN`` is
+  written 1 and traffic goes on. ``SLOT_SHIFT`` must read 13, and every
+  order must leave. Three rounds.
+- ``reset_edge``: ``rst_n`` falls half a cycle before a ``clk`` edge while all
+  four channels offer with ready high and expiries leave. No ready and no
+  ``exp_valid`` may be high at that edge. Sixteen rounds.
 
 ``make -f tb/depth.mk bench-misses`` runs the listed miss of this revision,
 which fails on its RTL (design review, V2-4):

@@ -160,6 +160,7 @@ module bletilla_gts
   logic        apb_drain_active;
   logic        apb_time_error;
   logic        apb_credit_excess;
+  logic        apb_core_reload;
 
   gts_apb_regs u_apb_regs (
     .pclk             (pclk),
@@ -184,7 +185,8 @@ module bletilla_gts
     .ready            (apb_ready),
     .drain_active     (apb_drain_active),
     .time_error       (apb_time_error),
-    .credit_excess    (apb_credit_excess)
+    .credit_excess    (apb_credit_excess),
+    .core_reload      (apb_core_reload)
   );
 
   gts_config_sync u_config_sync (
@@ -202,6 +204,7 @@ module bletilla_gts
     .p_late_fills       (apb_late_fills),
     .p_lock_peak        (apb_lock_peak),
     .p_ready            (apb_ready),
+    .p_reload           (apb_core_reload),
     .p_drain_active     (apb_drain_active),
     .p_time_error       (apb_time_error),
     .p_credit_excess    (apb_credit_excess),

@@ -22,7 +22,8 @@ module gts_apb_regs (
   input  logic        ready,
   input  logic        drain_active,
   input  logic        time_error,
-  input  logic        credit_excess
+  input  logic        credit_excess,
+  input  logic        core_reload
 );
 
   // ADDRESS MAP
@@ -116,17 +117,28 @@ module gts_apb_regs (
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       run         <= 1'b0;
-      slot_shift  <= 5'd10;
       token_rate  <= 16'h0080;
       token_depth <= 8'd16;
     end else if (write_access && !shift_refused) begin
       case (paddr)
         ADDR_CTRL:        run         <= pwdata[0];
-        ADDR_SLOT_SHIFT:  slot_shift  <= pwdata[4:0];
         ADDR_TOKEN_RATE:  token_rate  <= pwdata[15:0];
         ADDR_TOKEN_DEPTH: token_depth <= pwdata[7:0];
         default:          ;
       endcase
+    end
+  end
+
+  // presetn alone keeps SLOT_SHIFT, because the core goes on with the book
+  // placed at that width. The register returns to 10 only while the core
+  // waits for its reload after rst_n, and so holds no order.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      if (core_reload) begin
+        slot_shift <= 5'd10;
+      end
+    end else if (write_access && (paddr == ADDR_SLOT_SHIFT) && !shift_refused) begin
+      slot_shift <= pwdata[4:0];
     end
   end
 

@@ -19,6 +19,7 @@ module gts_config_sync (
   output logic        p_drain_active,
   output logic        p_time_error,
   output logic        p_credit_excess,
+  output logic        p_reload,          // the core waits for its reload after rst_n
 
   // CLK SIDE
   output logic        c_run,
@@ -56,16 +57,21 @@ module gts_config_sync (
     .q     (cfg_ack_p)
   );
 
+  // The reload request is followed through presetn as well, because the APB
+  // side decides during that reset whether SLOT_SHIFT returns to its reset
+  // value.
   gts_sync u_reload_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
+    .rst_n (1'b1),
     .d     (reload_req),
     .q     (reload_p)
   );
 
+  assign p_reload = reload_p;
+
   assign cfg_start = !cfg_req && !cfg_ack_p && (cfg_pending || reload_p);
 
-  // The pending flag resets high, so the reset values are sent once after
+  // The pending flag resets high, so the registers are sent once after
   // presetn. A write seen in the start cycle is already in the held word.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
@@ -75,8 +81,8 @@ module gts_config_sync (
     end
   end
 
-  // The request and the held word clear asynchronously, so that the core
-  // never takes a word from a pclk side that is in reset without a clock.
+  // The request clears asynchronously, so that the core takes no new word
+  // from a pclk side that is in reset without a clock.
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       cfg_req <= 1'b0;
@@ -87,10 +93,11 @@ module gts_config_sync (
     end
   end
 
-  always_ff @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
-      cfg_hold <= {1'b0, 5'd10, 16'h0080, 8'd16};
-    end else if (cfg_start) begin
+  // The held word has no reset and does not load during presetn. A word cut
+  // off by that reset and still taken by the core is then the word that was
+  // sent, with the slot width that the book was placed at.
+  always_ff @(posedge pclk) begin
+    if (prst_n && cfg_start) begin
       cfg_hold <= {p_run, p_slot_shift, p_token_rate, p_token_depth};
     end
   end
