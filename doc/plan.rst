@@ -977,7 +977,9 @@ high.
 No port accepts a transfer while the logic behind it is in reset. The four
 channels hold ready low as stated above, ``exp_valid`` is low, and
 ``apb_pready`` is low while the APB side is in reset, so an APB access is held
-until that reset ends.
+until that reset ends. Each of these outputs is gated with its unit's reset,
+which clears asynchronously, so it falls with the reset and not at the next
+clock edge.
 
 ``rst_n`` alone resets every flop of the ``clk`` domain:
 

@@ -599,6 +599,7 @@ module bletilla_gts
   logic credit_avail;
   logic credit_take;
   logic credit_return;
+  logic tx_valid;
 
   gts_shaper u_shaper (
     .clk           (clk),
@@ -629,12 +630,16 @@ module bletilla_gts
     .credit_avail  (credit_avail),
     .credit_take   (credit_take),
     .credit_return (credit_return),
-    .exp_valid     (exp_valid),
+    .exp_valid     (tx_valid),
     .exp_data      (exp_data),
     .exp_credit    (exp_credit),
     .expired       (stat_expired),
     .credit_excess (stat_credit_excess)
   );
+
+  // exp_valid falls with the unit reset, which clears asynchronously, and
+  // not at the first clk edge in reset.
+  assign exp_valid = tx_valid & control_rst_n;
 
   // COUNTERS
   gts_counters u_counters (

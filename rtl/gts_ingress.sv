@@ -31,8 +31,11 @@ module gts_ingress
   logic accept;
   logic ready_q;
 
-  assign accept   = in_valid & ready_q;
-  assign in_ready = ready_q;
+  assign accept = in_valid & ready_q;
+
+  // The unit reset clears asynchronously, so ready falls with it rather than
+  // at the first clk edge in reset.
+  assign in_ready = ready_q & rst_n;
 
   // DECODE SOURCE
   // Without the repeater the port data is decoded before the head buffer.
