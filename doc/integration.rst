@@ -41,7 +41,8 @@ Resets
 asynchronously and released through synchronizers inside the block. Their
 minimum lengths, and what each does alone and together, are in the
 specification's reset section. A reset may come from any source, and its
-release need not be aligned with either clock.
+release need not be aligned with either clock. At power-up ``rst_n`` must be
+asserted no later than ``presetn``, so that ``SLOT_SHIFT`` starts at 10.
 
 The expiry receiver in the matching pipeline must be reset by the same
 ``rst_n`` as this block. It must come out of reset with ``EXP_CREDITS`` free

@@ -1051,8 +1051,9 @@ We rely on this in three cases:
 leaves reset and takes accesses, and the core takes the registers and any
 later writes once ``clk`` runs.
 
-Integration must assert both resets at power-up and hold each for its minimum
-length with its own clock running, as the reset section gives. It need not
+Integration must assert both resets at power-up, ``rst_n`` no later than
+``presetn``, and hold each for its minimum length with its own clock running,
+as the reset section gives. It need not
 start ``pclk`` before ``rst_n`` ends.
 
 Note that ``rst_n`` landing within a setup window of the ``pclk`` capture

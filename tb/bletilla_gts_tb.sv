@@ -48,8 +48,8 @@ module bletilla_gts_tb;
   end
 
   // DUT PORTS
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
   logic        prs0_valid = 1'b0;
   logic        prs0_ready;
   logic [95:0] prs0_data = '0;
@@ -207,7 +207,9 @@ module bletilla_gts_tb;
   always @(posedge presetn)
     presetn_rise_time = $realtime;
 
-  // Readies and exp_valid before the first clk edge, with rst_n low from the start.
+  // Readies and exp_valid before the first clk edge, with rst_n low since
+  // power-up. Only a run that starts the flops at random values
+  // (+verilator+rand+reset+2) can find one high.
   bit [4:0] powerup_outputs = '0;
 
   initial begin
@@ -802,7 +804,10 @@ module bletilla_gts_tb;
       error("APB port accepted a transfer during presetn");
   end
 
+  // Both resets fall just after time 0, so that their asynchronous clears
+  // see an edge also when the flops start at random values.
   task automatic power_on();
+    #(0.01);
     rst_n = 1'b0;
     presetn = 1'b0;
     wait_cycles(24);
@@ -3694,6 +3699,8 @@ module bletilla_gts_tb;
     gen_offer_pct = 60;
     gen_min_delay = 16;
     gen_max_delay = 160;
+    gen_full_pct = 5;
+    gen_disarm_pct = 5;
     credit_mode = CREDIT_PROMPT;
     set_time(48'd4096);
     run_time(48'd1, 1);

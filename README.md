@@ -189,7 +189,7 @@ figures in `signoff/pending`:
 
 The bench runs `far_arms` and `late_arms` failed on the first revision's
 routed RTL and pass on revision 2, as do `overdue`, `overdue_stream`,
-`drain_race` and `shift_change` (`make -f tb/depth.mk bench-extra`). `place_stream` fails on revision 2 and
+`drain_race`, `shift_change`, `reset_apb_width` and `reset_edge` (`make -f tb/depth.mk bench-extra`). `place_stream` fails on revision 2 and
 is listed (`make -f tb/depth.mk bench-misses`).
 
 `runs/signoff.csv` holds the figures of the r35 sign-off run of the revision
@@ -224,7 +224,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
-| `make -f tb/depth.mk bench-extra` | the runs beyond the twelve that pass on revision 2 (`far_arms`, `late_arms`, `overdue`, `overdue_stream`, `drain_race`, `shift_change`) |
+| `make -f tb/depth.mk bench-extra` | the runs beyond the twelve that pass on revision 2 (`far_arms`, `late_arms`, `overdue`, `overdue_stream`, `drain_race`, `shift_change`, `reset_apb_width`, `reset_edge`) |
 | `make -f tb/depth.mk bench-misses` | the listed misses (`place_stream`), which fails while any of them fails |
 
 `build/` should be a link to a folder outside the checkout.
