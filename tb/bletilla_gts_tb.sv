@@ -3728,6 +3728,8 @@ module bletilla_gts_tb;
       error($sformatf("%0d of 16 orders armed with ticks in the past across the wrap expired", count));
     run_time('0, 0);
     finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
   // TEST: RESET_APB_WIDTH
   // The count runs at 384 ticks a cycle under SLOT_SHIFT 13, so a slot lasts
   // 21 cycles, and would last under three at the reset width. presetn alone
