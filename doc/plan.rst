@@ -901,9 +901,10 @@ The cascade run checks the bound below, measured from the first cycle in which
 ``tc_time`` lies past the end of slot 0 of the new period to ``exp_valid`` of
 the first expiry from that slot. The run moves the time count past that slot
 in one step, so that the cascade starts late, keeps the token bucket full,
-returns every credit at once and sends no other traffic. In the level 2 case
-every order but one lies in a later level 1 period, and that one is due in
-slot 0.
+returns every credit at once and sends no other traffic. The orders are
+spread over the level 0 slots of the new period in the level 1 case. In the
+level 2 case every order but one lies in a later level 1 period, spread over
+the level 1 slots of the new level 2 period, and that one is due in slot 0.
 
 .. list-table::
    :header-rows: 1
@@ -1928,14 +1929,28 @@ this specification and the interface specification.
    * - Run
      - What it drives and checks
    * - ``workload``
-     - The sustained mix above for a long stretch. Prints
-       ``FIGURE events_per_cycle`` (at least 2.0),
-       ``FIGURE expiries_per_cycle`` (at least 0.5) and ``LOCK_PEAK`` (at
+     - The sustained mix above, offered at its rates (half a command a cycle
+       on each channel, catching up after a stall) with the count running
+       one tick a cycle, once at ``SLOT_SHIFT`` 10 with ticks 1 to 2 slots
+       ahead and once at 6 with ticks 20 to 28 slots ahead. Events and
+       expiries are counted over the same 8,000 cycles after 3,000 cycles of
+       the mix. Prints the lower of the two settings as
+       ``FIGURE events_per_cycle`` (at least 2.0) and
+       ``FIGURE expiries_per_cycle`` (at least 0.5), and ``LOCK_PEAK`` (at
        most 24), and gives the activity for power.
    * - ``rates``
-     - Each command of the rate table alone on spread handles, and expiries
-       that all fall in one bank. Prints a figure for each and checks it
-       against the stated rate.
+     - Each command of the rate table alone on spread handles at
+       ``SLOT_SHIFT`` 10, with every list in the walker's level 1 period so
+       that the head cache rarely holds a target: arms 8 to 71 slots ahead
+       (a bank's consecutive arms 37 slots apart, then at random slots),
+       modifies that move orders from inside their lists to slots 72 to 103
+       and back to random slots, modifies that keep their slot, fills and
+       triggers alone and together, 4,000 keeping modifies, partial fills
+       and marks on all four channels, cancels, and expiries spread over the
+       banks or all in one bank. Each rate is taken from the (n/8)th to the
+       (n - n/8)th acceptance or message of its batch, so the pipeline's
+       fill and drain stay out, and is printed as a figure for its goal at
+       the stated rate.
    * - ``race``
      - A fill against a commit of the same order at each cycle of its window,
        and while the commit waits for a credit. A fill racing a walker pop on

@@ -126,35 +126,59 @@ driver = "BUFx2_ASAP7_75t_R"
 # The bench prints them as figures, and these goals judge them.
 [[goal]]
 figure = "bench_rate_arm"
-min = 1.9
+min = 2.0
 
 [[goal]]
 figure = "bench_rate_modify_keep"
-min = 1.9
+min = 2.0
 
 [[goal]]
 figure = "bench_rate_modify"
-min = 0.95
+min = 1.0
 
 [[goal]]
 figure = "bench_rate_modify_earlier"
-min = 0.95
+min = 1.0
 
 [[goal]]
 figure = "bench_rate_mix"
-min = 1.9
+min = 2.0
 
 [[goal]]
 figure = "bench_rate_cancel"
-min = 1.9
+min = 2.0
 
 [[goal]]
 figure = "bench_rate_expire_spread"
-min = 0.475
+min = 0.5
 
 [[goal]]
 figure = "bench_rate_expire_bank"
-min = 0.2375
+min = 0.25
+
+[[goal]]
+figure = "bench_rate_arm_random"
+min = 2.0
+
+[[goal]]
+figure = "bench_rate_fill_partial"
+min = 1.0
+
+[[goal]]
+figure = "bench_rate_trig_mark"
+min = 1.0
+
+[[goal]]
+figure = "bench_rate_fill_trig"
+min = 2.0
+
+[[goal]]
+figure = "bench_rate_fill_full"
+min = 1.0
+
+[[goal]]
+figure = "bench_rate_trig_disarm"
+min = 1.0
 
 [[goal]]
 figure = "bench_cascade_level1_cycles"

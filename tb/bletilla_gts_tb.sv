@@ -142,6 +142,8 @@ module bletilla_gts_tb;
   longint      last_accept[4];
   longint      offered_cycles[4];
   bit          auto_on[4];
+  bit          record_accepts = 1'b0;
+  longint      accept_cycles[$];
 
   // generator
   int          gen_arm_pct = 70;
@@ -151,6 +153,10 @@ module bletilla_gts_tb;
   int          gen_disarm_pct = 20;
   int          gen_session_pct = 0;
   int          gen_offer_pct = 100;
+  bit          gen_paced = 1'b0;      // offer at offer_rate and deal the parser mix in a fixed order
+  real         offer_rate = 0.5;
+  real         offer_owed[4];
+  int          mix_step[2];
   int          gen_min_delay = 128;
   int          gen_max_delay = 2048;
   int          gen_quiet = 80;
@@ -312,12 +318,19 @@ module bletilla_gts_tb;
 
   function void drive_channels();
     for (int ch = 0; ch < 4; ch++) begin
+      // a paced channel catches up after a stall, by at most four commands
+      if (auto_on[ch] && gen_paced && offer_owed[ch] < 4.0)
+        offer_owed[ch] = offer_owed[ch] + offer_rate;
       if (!offer_valid[ch]) begin
         if (queued[ch].size() > 0) begin
           offer_data[ch] = queued[ch].pop_front();
           offer_valid[ch] = 1'b1;
-        end else if (auto_on[ch]) begin
+        end else if (auto_on[ch] && !gen_paced) begin
           make_offer(ch);
+        end else if (auto_on[ch] && offer_owed[ch] >= 1.0) begin
+          make_offer(ch);
+          if (offer_valid[ch])
+            offer_owed[ch] = offer_owed[ch] - 1.0;
         end
       end
     end
@@ -439,6 +452,8 @@ module bletilla_gts_tb;
         model.accept(ch, offer_data[ch], cycle);
         accepted_count[ch]++;
         last_accept[ch] = cycle;
+        if (record_accepts)
+          accept_cycles.push_back(cycle);
         busy_until[h] = cycle + gen_quiet;
         offer_valid[ch] = 1'b0;
       end
@@ -519,7 +534,7 @@ module bletilla_gts_tb;
       return;
     if (ch <= CH_PRS1) begin
       int roll;
-      roll = rng.below(100);
+      roll = gen_paced ? mix_step[ch] * 10 + 5 : rng.below(100);
       if (roll < gen_arm_pct) begin
         bit session;
         if (!pick(0, h))
@@ -554,6 +569,8 @@ module bletilla_gts_tb;
     busy_until[h] = 64'h7fff_ffff_ffff_ffff;
     offer_data[ch] = data;
     offer_valid[ch] = 1'b1;
+    if (ch <= CH_PRS1)
+      mix_step[ch] = (mix_step[ch] + 1) % 10;
   endfunction
 
   // STEP HELPERS
@@ -877,22 +894,22 @@ module bletilla_gts_tb;
     return cycles > 0 ? real'(count) / real'(cycles) : 0.0;
   endfunction
 
-  // Pushes a batch on the given channels and returns accepted commands per cycle.
+  // Pushes a batch on the given channels and returns accepted commands per
+  // cycle between its (n/8)th and its (n - n/8)th accept. The credits that
+  // the lanes hold at the start, and the drain of the pipeline at the end,
+  // then stay out of the figure.
   task automatic timed_batch(bit [95:0] batch[$], int channels[$], output real rate);
-    longint start;
-    longint finish;
-    longint accepted_before;
-    wait_cycles(1);
-    start = cycle + 1;
-    accepted_before = total_accepted();
+    int first;
+    int last;
+    accept_cycles.delete();
+    record_accepts = 1'b1;
     foreach (batch[i])
       push(channels[i % channels.size()], batch[i]);
     wait_idle();
-    finish = 0;
-    foreach (channels[i])
-      if (last_accept[channels[i]] > finish)
-        finish = last_accept[channels[i]];
-    rate = ratio(total_accepted() - accepted_before, finish - start + 1);
+    record_accepts = 1'b0;
+    first = accept_cycles.size() / 8;
+    last = accept_cycles.size() - 1 - first;
+    rate = last > first ? ratio(last - first, accept_cycles[last] - accept_cycles[first]) : 0.0;
   endtask
 
   // Cycles between the first and the last of the next count messages.
@@ -938,36 +955,31 @@ module bletilla_gts_tb;
   endtask
 
   // TEST: WORKLOAD
-  task automatic test_workload();
+  // The mix of the plan's workload table offered at its rates, each channel
+  // half a command a cycle and catching up after a stall. Every arm that is
+  // not cancelled expires, so a block that keeps up sends half an expiry a
+  // cycle. Events and expiries are counted over the same window.
+  task automatic workload_phase(int shift, int min_delay, int max_delay, output real events_rate,
+                                output real expiry_rate);
     longint events_before;
     longint messages_before;
-    longint window_start;
-    real    events_rate;
-    real    steady_expiry_rate;
-    real    expiry_rate;
-    int     window;
     longint offers[4];
     longint takes[4];
+    int     window;
 
-    configure(1'b1, 6, 16'hFFFF, 255);
-    model.strict = 0;
-    model.bound = 64;
-    gen_quiet = 80;
-    gen_min_delay = 256;
-    gen_max_delay = 2048;
-    // the sustained mix, with a few full fills and disarms so that every command is present
-    gen_arm_pct = 60;
-    gen_modify_pct = 30;
-    gen_keep_pct = 94;
-    gen_full_pct = 2;
-    gen_disarm_pct = 2;
-    credit_mode = CREDIT_PROMPT;
-    set_time(48'd4096);
+    configure(1'b1, shift, 16'hFFFF, 255);
+    gen_min_delay = min_delay;
+    gen_max_delay = max_delay;
+    for (int ch = 0; ch < 4; ch++)
+      offer_owed[ch] = 0.0;
+    // Start the parser mix on its arms, or an empty book would leave a
+    // channel waiting for an order to modify or cancel.
+    mix_step = '{0, 0};
     run_time(48'd1, 1);
     auto_all(1'b1);
-    wait_cycles(1500);
+    wait_cycles(3000);
 
-    window = 6000;
+    window = 8000;
     events_before = total_accepted();
     messages_before = msg_count;
     for (int ch = 0; ch < 4; ch++) begin
@@ -976,30 +988,42 @@ module bletilla_gts_tb;
     end
     wait_cycles(window);
     for (int ch = 0; ch < 4; ch++)
-      $display("workload: channel %0d offered in %0.1f%% of cycles, %0.3f accepted a cycle", ch,
+      $display("workload: SLOT_SHIFT %0d channel %0d offered in %0.1f%% of cycles, %0.3f accepted a cycle", shift, ch,
                100.0 * ratio(offered_cycles[ch] - offers[ch], window), ratio(accepted_count[ch] - takes[ch], window));
     events_rate = ratio(total_accepted() - events_before, window);
-    steady_expiry_rate = ratio(msg_count - messages_before, window);
-    $display("workload: %0d events and %0d expiries (%0.3f a cycle) in %0d cycles, %0d orders armed",
-             total_accepted() - events_before, msg_count - messages_before, steady_expiry_rate, window,
-             model.live_count());
-
-    // The book falls due faster than it can leave, so the expiry path sets the rate.
+    expiry_rate = ratio(msg_count - messages_before, window);
+    $display("workload: SLOT_SHIFT %0d ticks %0d to %0d ahead, %0d events (%0.3f a cycle) and %0d expiries (%0.3f a cycle) in %0d cycles, %0d orders armed",
+             shift, min_delay, max_delay, total_accepted() - events_before, events_rate, msg_count - messages_before,
+             expiry_rate, window, model.live_count());
     auto_all(1'b0);
     wait_idle();
-    run_time(48'd8, 1);
-    for (int waited = 0; waited < 2000 && model.owed(now_tick, 1'b0) < 96; waited += 8)
-      wait_cycles(8);
-    window_start = cycle;
-    messages_before = msg_count;
-    for (int waited = 0; waited < 20000 && model.owed(now_tick, 1'b0) >= 24; waited += 8)
-      wait_cycles(8);
-    expiry_rate = ratio(msg_count - messages_before, cycle - window_start);
-    $display("workload: %0d expiries in %0d cycles with orders due", msg_count - messages_before, cycle - window_start);
+  endtask
+
+  task automatic test_workload();
+    real events_rate[2];
+    real expiry_rate[2];
+
+    model.strict = 0;
+    model.bound = 64;
+    gen_quiet = 80;
+    gen_paced = 1'b1;
+    offer_rate = 0.5;
+    gen_arm_pct = 60;
+    gen_modify_pct = 30;
+    gen_keep_pct = 100;
+    gen_full_pct = 0;
+    gen_disarm_pct = 0;
+    credit_mode = CREDIT_PROMPT;
+    set_time(48'd4096);
+
+    // ticks 1 to 2 slots ahead at SLOT_SHIFT 10, then 20 to 28 slots at 6
+    workload_phase(10, 1024, 2048, events_rate[0], expiry_rate[0]);
+    drain_book(now_tick + 48'd4096, 48'd8, 1'b0);
+    workload_phase(6, 1280, 1792, events_rate[1], expiry_rate[1]);
 
     finish_run(now_tick + 48'd4096, 48'd8, 1'b1);
-    $display("FIGURE events_per_cycle %0.3f", events_rate);
-    $display("FIGURE expiries_per_cycle %0.3f", expiry_rate);
+    $display("FIGURE events_per_cycle %0.3f", events_rate[0] < events_rate[1] ? events_rate[0] : events_rate[1]);
+    $display("FIGURE expiries_per_cycle %0.3f", expiry_rate[0] < expiry_rate[1] ? expiry_rate[0] : expiry_rate[1]);
     if (lock_peak > 24)
       error($sformatf("LOCK_PEAK reads %0d, more than the 24 event entries that the credits allow", lock_peak));
     $display("FIGURE lock_peak %0d", lock_peak);
@@ -1011,8 +1035,23 @@ module bletilla_gts_tb;
   // slow rate shows as an open goal while the run still checks every expiry.
   function void check_rate(string name, real measured, real stated);
     $display("FIGURE rate_%s %0.3f", name, measured);
-    if (measured < 0.95 * stated)
+    if (measured < stated)
       $display("NOTE rate_%s is %0.3f a cycle, the stated rate is %0.2f", name, measured, stated);
+  endfunction
+
+  // Expiries a cycle between the (n/8)th and the (n - n/8)th message of the
+  // last timed_expiries, which leaves out the token bucket's first burst.
+  function real middle_expiry_rate();
+    int first;
+    int last;
+    first = msg_cycles.size() / 8;
+    last = msg_cycles.size() - 1 - first;
+    return last > first ? ratio(last - first, msg_cycles[last] - msg_cycles[first]) : 0.0;
+  endfunction
+
+  // Tick in level 0 slot offset of the walker's period, spread inside the slot.
+  function bit [47:0] slot_tick(bit [47:0] origin, int offset, int h);
+    return origin + (48'(offset) << 10) + 48'((h * 97) % 1024);
   endfunction
 
   task automatic test_rates();
@@ -1022,10 +1061,10 @@ module bletilla_gts_tb;
     int        triggers[$];
     int        all_channels[$];
     int        engine[$];
+    int        by_bank[BANKS][$];
     real       rate;
     longint    first_at;
     bit [47:0] origin;
-    bit [47:0] near[512];
 
     configure(1'b1, 10, 16'hFFFF, 255);
     parsers = '{CH_PRS0, CH_PRS1};
@@ -1037,84 +1076,120 @@ module bletilla_gts_tb;
     wait_cycles(200);
     origin = now_tick;
 
-    // arms into level 0, then modifies that keep, move later and move back
+    // ARMS
+    // Handle h goes to bank h % 8 and prs0 takes the even ones. Consecutive
+    // arms of one bank land 37 slots apart over slots 8 to 71 of the walker's
+    // level 1 period, so the head cache rarely holds their lists.
     batch.delete();
-    for (int h = 0; h < 512; h++) begin
-      near[h] = origin + 48'd4096 + 48'(h * 64);
-      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, near[h]));
-    end
+    for (int h = 0; h < 1024; h++)
+      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, slot_tick(origin, 8 + (h / 8 * 37 + h % 8 * 5) % 64, h)));
     timed_batch(batch, parsers, rate);
     check_rate("arm", rate, 2.0);
 
     batch.delete();
-    for (int h = 0; h < 512; h++)
-      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, near[h] + 48'd1));
+    for (int h = 1024; h < ORDERS; h++)
+      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, slot_tick(origin, 8 + rng.below(64), h)));
+    timed_batch(batch, parsers, rate);
+    check_rate("arm_random", rate, 2.0);
+
+    // MOVING MODIFIES
+    // Orders 512 to 1535 move to slots 72 to 103, newest first, so that most
+    // of them leave from between an older order and a later random arm of
+    // their list. They then move back to random slots 8 to 71.
+    batch.delete();
+    for (int h = 1534; h >= 512; h -= 2)
+      for (int k = h; k <= h + 1; k++)
+        batch.push_back(parser_word(OP_MODIFY, k, gen_used[k], 1'b0, slot_tick(origin, 72 + (k / 8 * 19 + k % 8 * 3) % 32, k)));
+    timed_batch(batch, parsers, rate);
+    check_rate("modify", rate, 1.0);
+
+    // each bank's orders in a random order, the banks still taken in turn
+    batch.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      by_bank[bank].delete();
+      for (int h = 512 + bank; h < 1536; h += BANKS)
+        by_bank[bank].push_back(h);
+      for (int i = by_bank[bank].size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = rng.below(i + 1);
+        swap = by_bank[bank][i];
+        by_bank[bank][i] = by_bank[bank][j];
+        by_bank[bank][j] = swap;
+      end
+    end
+    for (int k = 0; k < 128; k++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int h;
+        h = by_bank[bank][k];
+        batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, slot_tick(origin, 8 + rng.below(64), h)));
+      end
+    timed_batch(batch, parsers, rate);
+    check_rate("modify_earlier", rate, 1.0);
+
+    // KEEPING MODIFIES AND ENGINE NOTICES
+    batch.delete();
+    for (int h = 0; h < ORDERS; h++)
+      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, slot_tick(origin, int'((model.current[h].tick - origin) >> 10), h + 1)));
     timed_batch(batch, parsers, rate);
     check_rate("modify_keep", rate, 2.0);
 
     batch.delete();
-    for (int h = 0; h < 512; h++)
-      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, origin + (48'd1 << 19) + 48'(h * 16)));
-    timed_batch(batch, parsers, rate);
-    check_rate("modify", rate, 1.0);
-
-    batch.delete();
-    for (int h = 0; h < 512; h++)
-      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, near[h]));
-    timed_batch(batch, parsers, rate);
-    check_rate("modify_earlier", rate, 1.0);
-
-    // engine notices alone, together and mixed with parser events
-    batch.delete();
-    for (int h = 0; h < 512; h++)
+    for (int h = 0; h < 1024; h++)
       batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
     timed_batch(batch, fills, rate);
     check_rate("fill_partial", rate, 1.0);
 
     batch.delete();
-    for (int h = 0; h < 512; h++)
+    for (int h = 1024; h < ORDERS; h++)
       batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
     timed_batch(batch, triggers, rate);
     check_rate("trig_mark", rate, 1.0);
 
     batch.delete();
-    for (int h = 0; h < 512; h++)
+    for (int h = 0; h < ORDERS; h++)
       batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
     timed_batch(batch, engine, rate);
     check_rate("fill_trig", rate, 2.0);
 
+    // keeping modifies on both parser channels, partial fills and marks
     batch.delete();
-    for (int h = 0; h < 512; h++) begin
-      if (h % 4 < 2)
-        batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, near[h] + 48'd2));
+    for (int i = 0; i < 4000; i++) begin
+      int h;
+      h = (i + 8 * (i / ORDERS)) % ORDERS;
+      if (i % 4 < 2)
+        batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, slot_tick(origin, int'((model.current[h].tick - origin) >> 10), h + 2)));
       else
         batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
     end
     timed_batch(batch, all_channels, rate);
     check_rate("mix", rate, 2.0);
 
+    // CANCELS, FULL FILLS AND DISARMS
     batch.delete();
-    for (int h = 0; h < 256; h++)
+    for (int h = 0; h < 1024; h++)
       batch.push_back(parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
     timed_batch(batch, parsers, rate);
     check_rate("cancel", rate, 2.0);
 
     batch.delete();
-    for (int h = 256; h < 384; h++)
+    for (int h = 1024; h < 1536; h++)
       batch.push_back(notice_word(2'd1, gen_used[h], h, '0));
     timed_batch(batch, fills, rate);
     check_rate("fill_full", rate, 1.0);
 
     batch.delete();
-    for (int h = 384; h < 512; h++)
+    for (int h = 1536; h < ORDERS; h++)
       batch.push_back(notice_word(2'd1, gen_used[h], h, '0));
     timed_batch(batch, triggers, rate);
     check_rate("trig_disarm", rate, 1.0);
     wait_cycles(64);
-    now_tick = now_tick + 48'd65536;
+    now_tick = now_tick + 48'd262144;
     wait_owed(1'b0, 4000);
+    wait_cycles(2000);
 
-    // expiries spread over the banks at the reset token rate
+    // EXPIRIES
+    // spread over the banks at the reset token rate
     apb_write(REG_TOKEN_RATE, RESET_TOKEN_RATE);
     apb_write(REG_TOKEN_DEPTH, RESET_TOKEN_DEPTH);
     pclk_cycles(8);
@@ -1124,7 +1199,7 @@ module bletilla_gts_tb;
     wait_cycles(64);
     now_tick = now_tick + 48'd4096;
     timed_expiries(256, 8000, rate, first_at);
-    check_rate("expire_spread", rate, 0.5);
+    check_rate("expire_spread", middle_expiry_rate(), 0.5);
 
     // every due order in one bank
     apb_write(REG_TOKEN_RATE, 32'hFFFF);
@@ -1136,7 +1211,7 @@ module bletilla_gts_tb;
     wait_cycles(64);
     now_tick = now_tick + 48'd4096;
     timed_expiries(256, 8000, rate, first_at);
-    check_rate("expire_bank", rate, 0.25);
+    check_rate("expire_bank", middle_expiry_rate(), 0.25);
 
     finish_run(now_tick + 48'd4096, 48'd64, 1'b1);
   endtask
@@ -1360,8 +1435,9 @@ module bletilla_gts_tb;
   endtask
 
   // TEST: CASCADE
-  // Every handle is armed while the walker sits in the first period of a level 2 slot. The time is
-  // then walked to the end of the period before the boundary and stepped past slot 0 in one cycle.
+  // Every handle is armed while the walker sits in the first period of a level 2 slot, spread over
+  // the slots of the period that the cascade fills. The time is then walked to the end of the period
+  // before the boundary and stepped past slot 0 in one cycle.
   task automatic cascade_case(string name, int level, longint bound);
     bit [47:0] start;
     bit [47:0] boundary;
@@ -1381,9 +1457,9 @@ module bletilla_gts_tb;
     for (int h = 0; h < ORDERS; h++) begin
       bit [47:0] tick;
       if (level == 1)
-        tick = h < 256 ? boundary + 48'(h % 16) : boundary + 48'd16 + 48'((h * 37) % 4080);
+        tick = boundary + 48'((h * 37) % 4096);
       else
-        tick = h == 0 ? boundary + 48'd5 : boundary + 48'd4096 * 48'(1 + (h >> 3) % 4) + 48'(h % 16);
+        tick = h == 0 ? boundary + 48'd5 : boundary + 48'd4096 * 48'(1 + (h / 8 * 37 + h % 8) % 63) + 48'((h * 53) % 4096);
       arm(h % 2, h, 1'b0, tick);
     end
     wait_idle();
@@ -1403,6 +1479,15 @@ module bletilla_gts_tb;
     if (took > bound)
       $display("NOTE cascade %s: the first expiry of slot 0 left %0d cycles after the crossing, the bound is %0d",
                name, took, bound);
+    // The level 2 orders lie over the whole period, so they are modified to
+    // the present tick and leave from the due list, and the drain need not
+    // walk 64 level 1 slots.
+    if (level == 2) begin
+      for (int h = 0; h < ORDERS; h++)
+        if (model.is_live(h))
+          modify(h % 2, h, 1'b0, now_tick);
+      wait_idle(20000);
+    end
     drain_book(boundary + (level == 1 ? 48'd4128 : 48'd20512), level == 1 ? 48'd1 : 48'd8, 1'b1);
   endtask
 
