@@ -336,7 +336,10 @@ shorten it:
 - Data on arrival. On a miss the head-table data are used in the cycle in
   which they arrive: an insertion writes its new node's link word, a pop
   reads the head's link word, and an unlink decides whether its node is the
-  head and writes ``prev``'s ``next`` when it is not.
+  head and writes ``prev``'s ``next`` when it is not. An unlinked node that
+  has a ``next`` also sends the read of its target's head in that cycle when
+  the target misses, so the insertion can take the data on arrival just
+  after the unlink's last write.
 - Posted last write. A pop or an insertion ends in the cycle in which its
   last head write is loaded into the request register, and does not wait for
   the grant. A pop hands its node to the state pipeline in that cycle. An

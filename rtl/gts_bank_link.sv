@@ -508,6 +508,8 @@ module gts_bank_link
   logic head_load_last;
   logic pop_abandon;
   logic [2:0] rsv_wait;
+  logic target_sent;    // the unlink has sent the read of the target's head
+  logic target_cached;
 
   // The reservation grant is used only once registered in rsv_have, because it
   // comes from a queue arbiter across the die.
@@ -571,6 +573,8 @@ module gts_bank_link
         end else if (!node_link.next_valid) begin
           seq_load    = 1'b1;
           insert_read = 1'b1;
+        end else begin
+          seq_load = !target_cached;
         end
       end
       L_UNLINK_HEAD_WRITE: begin
@@ -578,7 +582,7 @@ module gts_bank_link
         insert_read = 1'b1;
       end
       L_UNLINK_NEXT_WRITE: begin
-        seq_load    = 1'b1;
+        seq_load    = !target_sent;
         insert_read = 1'b1;
       end
       L_INSERT_HEAD_DATA: begin
@@ -607,6 +611,16 @@ module gts_bank_link
   end
 
   assign unlink_data = (phase == L_UNLINK_HEAD_DATA) || (phase == L_UNLINK_DECIDE);
+
+  // A node with a next node sends the read of its target's head as soon as
+  // its own head is known, so the data arrive while the unlink still writes
+  // the neighbours. The target's cache entry holds no data until then, and
+  // nothing looks it up in between.
+  always_ff @(posedge clk) begin
+    if (unlink_data) begin
+      target_sent <= !is_head && node_link.next_valid && !target_cached;
+    end
+  end
 
   // CACHE LOOKUP
   // Each list that a load can name is compared with both entries at once,
@@ -652,6 +666,8 @@ module gts_bank_link
       source_head[k]  = match[1] ? cache_head[1] : cache_head[0];
     end
   end
+
+  assign target_cached = source_hit[4];
 
   always_comb begin
     lookup_hit     = 1'b0;
@@ -749,7 +765,11 @@ module gts_bank_link
           phase <= L_UNLINK_NEXT_WRITE;
         end
         L_UNLINK_NEXT_WRITE: begin
-          phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
+          if (target_sent) begin
+            phase <= head_gnt ? L_INSERT_HEAD_DATA : L_INSERT_HEAD_READ;
+          end else begin
+            phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
+          end
         end
         L_INSERT_HEAD_READ: begin
           if (head_gnt) begin
