@@ -50,8 +50,8 @@ has been run on revision 2 yet. The routed picture above is of r35.
 
 | Target | Specification | Revision 1, measured | Run | Revision 2 (this commit, r35), measured |
 | --- | --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` | 1.354 (open), bench run |
-| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` | 0.410 (open), bench run |
+| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` | 1.344 (open) under the plan's mix at its rates, bench run of this commit |
+| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` | 0.240 (open) over the same window as the events, bench run of this commit |
 | Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 | 98,172 logic cells (open against the plan), r35 |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26, r27 | the same outline, r35 |
 | Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 | 48.7% (open, own check fails), r35 |
@@ -156,11 +156,13 @@ figures in `signoff/pending`:
   (204 cells added at 18 patch points, 43 of them on spares, and 41 repair
   buffers, 14 on spares), but it is not routed or counted yet. The hand-off
   views of the ECOs are of revision 1;
-- throughput: the workload (1.354 events and 0.410 expiries a cycle), arms
-  (1.822), the mix (1.882) and both cascades (2,649 and 2,731 cycles) miss
-  on revision 2. Moving modifies, earlier modifies and one-bank expiries now
-  meet their goals. Each bank's list engine still runs one operation at a
-  time, and the lanes wait for event credits that return at the state read;
+- throughput, measured on spread lists with the pipeline's fill and drain
+  left out: the workload (1.344 events and 0.240 expiries a cycle under the
+  mix), arms (1.595, 1.581 at random slots), moving and earlier modifies
+  (0.719 and 0.705 against 1), the mix (1.950) and both cascades (2,727
+  and 2,731 cycles) miss. Each bank's list engine still runs one operation
+  at a time, and the lanes wait for event credits that return at the state
+  read;
 - revision 2's size: 98,172 logic cells against the planned 90,000, and
   48.7% utilization at the floorplan, outside the utilization check's
   46 +- 1%;
