@@ -3526,6 +3526,50 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
   endtask
 
+  // TEST: CANCEL_STREAM
+  // Slots of 64 ticks. Eight orders of bank 0 fall due in one slot while
+  // both parser channels offer arms into later slots and cancels of them,
+  // all to bank 0, as fast as the bank takes them. Each channel cancels its
+  // own arms, so a cancel never overtakes its arm. The count then steps
+  // past the slot and stands still. The walker's drain of bank 0 must win
+  // starts against the placements, and every expiry must meet the bound.
+  task automatic test_cancel_stream();
+    int armed[2][$];
+    int sent;
+
+    // slot 16 of a level 1 period, so that neither the due slot nor the
+    // stream reaches the next period and no cascade term enters the bound
+    configure(1'b1, 6, 16'hFFFF, 255);
+    set_time((48'd1 << 16) + 48'd1024);
+    wait_cycles(200);
+    for (int k = 0; k < 8; k++)
+      arm(k % 2, take_handle(0), 1'b0, now_tick + 48'd64 + 48'(k * 5));
+    wait_idle();
+    wait_cycles(32);
+
+    sent = 0;
+    while (sent < 1500) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        if (queued[ch].size() >= 2 || sent >= 1500)
+          continue;
+        if (armed[ch].size() >= 8) begin
+          cancel(ch, armed[ch].pop_front());
+        end else begin
+          armed[ch].push_back(take_handle(0));
+          arm(ch, armed[ch][$], 1'b0, now_tick + 48'd3000 + 48'(rng.below(4000)));
+        end
+        sent++;
+        if (sent == 64)
+          now_tick = now_tick + 48'd128;
+      end
+      wait_cycles(1);
+    end
+    wait_idle();
+    $display("cancel_stream: %0d commands to bank 0, %0d orders expired", sent, model.expired);
+    wait_owed(1'b0, 4000);
+    finish_run(now_tick + 48'd8192, 48'd4, 1'b1);
+  endtask
+
   // TEST: DRAIN_RACE
   // Session orders of one bank are on their list when the market closes,
   // and a session arm of the next bank is accepted a few cycles before or
@@ -3656,6 +3700,7 @@ module bletilla_gts_tb;
       "overdue_stream": test_overdue_stream();
       "drain_race": test_drain_race();
       "place_stream": test_place_stream();
+      "cancel_stream": test_cancel_stream();
       "shift_change": test_shift_change();
       default:      error($sformatf("unknown test %s", test_name));
     endcase

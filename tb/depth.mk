@@ -62,7 +62,7 @@ bench-runs: $(RUNS_DIR)/bench
 # RTL, and bench-extra fails if one of them does. The listed misses fail on
 # it, and bench-misses fails while any of them does.
 EXTRA_RUNS := far_arms late_arms overdue overdue_stream drain_race shift_change
-MISS_RUNS  := place_stream
+MISS_RUNS  := place_stream cancel_stream
 
 .PHONY: bench-extra
 
