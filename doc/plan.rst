@@ -529,28 +529,38 @@ started when a drain starts in its bank delays that drain by its own pop. If
 it then waits for a reservation, it is dropped after ten cycles, like a pop
 that waits while a placement is queued.
 
-Placements and due pops. A bank otherwise starts no pop while a placement is
-queued. For a due pop this would let a stream of placements hold it back for
-as long as the bank's link queue stays nonempty, and a stream of arms to one
-bank at its placement rate keeps the queue nonempty for the whole stream.
-Once a placement has started, the next start therefore goes to a due pop
-whenever the due list is nonempty and the conditions above hold, even while
-placements are queued. While two pops are open this claim is not made,
-because the insertion of a popped node may be what must run before either
-pop can finish. A due pop that is wanted therefore waits for at most:
+Placements and pops. A stream of arms to one bank at its placement rate
+keeps the bank's link queue nonempty for the whole stream, so a pop that
+waited for an empty queue would wait as long as the stream lasts. A pop is
+wanted when one of these holds:
+
+- a walker drain (expire or cascade) is open in the bank and has not found
+  its list empty,
+- the due list is nonempty under the conditions above,
+- the session drain may pop (no walker drain open, no due pop wanted, no
+  pop open and the push register free).
+
+Once a placement has started, the next start goes to a wanted pop, even
+while placements are queued. While two pops are open the claim of a walker
+drain or due pop is not made, because the insertion of a popped node may be
+what must run before either pop can finish. A wanted pop therefore waits for
+at most:
 
 - the operation in progress and one placement after it,
 - the grant of a head write still held in the request register,
-- while two pops are open, the state operation of one of them,
-- a walker drain of its bank.
+- while two pops are open, until one of them ends at its state operation or
+  with the insertion of its node, which follows the placements queued ahead
+  of it,
+- for a due pop, a walker drain of its bank.
 
-A due pop that starts while placements are queued meets them as a pop meets
+A pop that starts while placements are queued meets them as a pop meets
 placements queued during its run. A queued placement of the popped node is
 superseded at the pop's state operation and returns its credit, and one that
 reaches the head of the queue while its node waits in the pop FIFO is
-skipped. While the time queue is full, a due pop that starts with placements
-queued is dropped after ten cycles and tried again after the next placement,
-so placements into a bank with a nonempty due list slow down during a halt.
+skipped. While the time or session queue is full, a pop that starts with
+placements queued is dropped after ten cycles and tried again after the next
+placement, so placements into a bank with a wanted pop slow down during a
+halt.
 
 Hazards of the due list:
 
@@ -820,7 +830,9 @@ the ports and the book that the commands have built:
        them accepted up to the start, and 8 for each expiry that the bank
        sent from the start until this expiry, the order's own not counted,
        and for each dead node in its lists up to the order's slot (24 for a
-       session-close expiry)
+       session-close expiry). Arms and modifies accepted after the start
+       cost 8 each, but no more of them are counted than those expiries
+       and dead nodes.
    * - P
      - level 1 periods that the walker enters, from the highest slot expired
        before the start to the slot of the time count at the expiry. After
@@ -863,11 +875,11 @@ The terms cover the special cases as follows:
   cycle), and their pops in the busiest bank 8 cycles each in W.
 - The walker visits the due slots one at a time and waits for every bank at
   each, so one slow bank delays the others (W, S).
-- Events take the state port ahead of pops (2 cycles each), and queued
-  placements go ahead of a walker's pop. Placements accepted after the start
-  are not charged, because a due pop waits for at most one of them. A
-  walker's pop still waits for every placement queued in its bank, so a
-  stream of them breaks the bound (design review, V2-4).
+- Events take the state port ahead of pops (2 cycles each). A wanted pop
+  waits for at most one placement that started after the pop before it in
+  its bank, so of the placements accepted after the start W counts one for
+  each earlier pop of the busiest bank. The one that the order's own pop
+  may wait for is in the 41 cycles.
 - A cascade pops and places every node of its list before the walker goes
   on (C), and each period costs the walker its own move and checks (P).
 - Under ECO B, session-close expiries wait while the hold is on, which B
@@ -1994,8 +2006,8 @@ this specification and the interface specification.
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
 
-``make -f tb/depth.mk bench-extra`` runs six runs that are not among the
-runs above, because the bench holds twelve sign-off runs at most. All six
+``make -f tb/depth.mk bench-extra`` runs eight runs that are not among the
+runs above, because the bench holds twelve sign-off runs at most. All eight
 pass on this revision's RTL:
 
 - ``far_arms``: a due order armed behind three far arms of its bank, with
@@ -2022,13 +2034,15 @@ pass on this revision's RTL:
   at a rate that keeps a slot 32 cycles long, and 32 arms due within eight
   slots follow each write. Every order leaves at the end of its slot within
   the lateness bound (design review, R2-17).
-
-``make -f tb/depth.mk bench-misses`` runs the listed miss of this revision,
-which fails on its RTL (design review, V2-4):
-
 - ``place_stream``: 16 orders fall due with the count standing still, half
   of them in bank 2, while 200 arms into later slots of bank 2 are offered
-  back to back. Every order must leave within the lateness bound.
+  back to back. Every order must leave within the lateness bound (design
+  review, V2-4).
+- ``cancel_stream``: in 64-tick slots, eight orders of bank 0 fall due in
+  one slot while both parser channels offer 1,500 arms into later slots and
+  cancels of them to bank 0 at the bank's rate. The count steps past the
+  slot after the first 64 commands and stands still. Every order must leave
+  within the lateness bound (design review, RV-1).
 
 ``make -f tb/depth.mk bench-probe-drain`` runs ``drain_race`` with a probe
 bound into the wheel. It reports each cycle in which an insertion onto the

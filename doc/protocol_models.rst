@@ -72,9 +72,9 @@ data used on arrival, and the posted last head write. A placement counts its
 list credit in its finishing cycle f, and the credit reaches the lock table
 through ``link_credit`` (f+1) and the crossbar register (f+2), so it can be
 granted from f+3. The bank has four lists: one wheel list, its due list and
-the two session lists. The due list's nonempty copy, the due pop's claim
-after a placement, the reservation time-out and the drop of a due pop while a
-walker drain waits are as in the specification. The session side has the
+the two session lists. The due list's nonempty copy, the claim of a wanted
+pop after a placement, the reservation time-out and the drop of a due pop
+while a walker drain waits are as in the specification. The session side has the
 close stamp rule (an early bit taken at the crossbar register), the close
 window, the draining epoch and the registered drain-end term with its
 placement and held-write parts.
@@ -106,9 +106,9 @@ Checked:
   owed count, ``link_credit`` and the crossbar register,
 - the due list's nonempty copy equals the wheel's bit whenever no due write
   is held,
-- a due pop that is wanted with room for a pop sees at most one placement
-  start before it, and a walker drain waits behind a due pop's reservation
-  for at most its time-out,
+- a wanted pop (walker drain or due pop with room for a pop, or the session
+  drain) sees at most one placement start before it, and a walker drain
+  waits behind a due pop's reservation for at most its time-out,
 - every event is written by c8,
 - an arm or modify of the session order is written with the epoch of the
   session in which it was accepted, and a session drain never ends while an
@@ -120,6 +120,8 @@ Size and run time
 
 Both models were run by ``make model MODEL_THREADS=3`` from an empty
 ``build/model/``. The whole target took 4 min 9 s, compilation included.
+The pipeline model was run again alone with two threads once the claim after
+a placement was given to every wanted pop.
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +140,9 @@ Both models were run by ``make model MODEL_THREADS=3`` from an empty
    * - bank_pipeline
      - 2 words, 4 lists, 2 event and 2 list credits, link queue of 3, 2 open
        pops, 2-entry head cache, 3 or 2 grants per word, 2 closes
-     - 4,054,361
-     - 8,847,630
-     - 100 s
+     - 4,085,913
+     - 8,894,721
+     - 175 s (2 threads)
 
 An earlier version of the message model with three commands per order did
 not finish in five minutes (22 million states), so it was cut to two. The
@@ -222,10 +224,10 @@ states to the error are those of a run with one thread.
      - bank_pipeline
      - read of an undefined cached head
      - 13,895
-   * - ``DUE_CLAIM``
+   * - ``POP_CLAIM``
      - bank_pipeline
-     - due pop passed over by a second placement
-     - 168,975
+     - wanted pop passed over by a second placement
+     - 46,274
    * - ``DUE_DROP_FOR_DRAIN``
      - bank_pipeline
      - walker drain held by a due pop
@@ -317,7 +319,10 @@ An arm and a modify of the session order are written, and the modify's
 placement is queued before the arm's has finished. Without the claim the
 due pop, which starts only while the link queue is empty, waits for both,
 and a longer stream would hold it for as long as the stream lasts. With the
-claim it takes the start after the first placement.
+claim it takes the start after the first placement. The same holds for a
+walker drain and for the session drain. With the claim given to the due pop
+alone, as revision 2 had it, the check fails on a session drain that waits
+behind two placements (46,284 states).
 
 Cascade behind a due pop. The time order is on its due list and the time
 queue is full. A due pop starts with nothing queued in the link engine and

@@ -853,6 +853,8 @@ package gts_ref_model;
       busiest = h % BANKS;
       for (int k = 0; k < BANKS; k++) begin
         longint nodes;
+        longint pops;
+        longint placed_after;
         nodes = 0;
         foreach (dead_nodes[k][i]) begin
           dead_node_t node;
@@ -863,9 +865,12 @@ package gts_ref_model;
             dead_slots[longint'(node.slot)] = 1;
           end
         end
+        pops = summed(bank_sent_sum[k], start, at) + nodes;
+        placed_after = summed(bank_place_sum[k], start + 1, at);
         bank_work = late_event_cost * summed(bank_event_sum[k], start - late_window, at)
                     + late_place_cost * summed(bank_place_sum[k], start - late_window, start + 1)
-                    + (session ? late_session_pop_cost : late_pop_cost) * (summed(bank_sent_sum[k], start, at) + nodes);
+                    + late_place_cost * (placed_after < pops ? placed_after : pops)
+                    + (session ? late_session_pop_cost : late_pop_cost) * pops;
         if (bank_work > work) begin
           work = bank_work;
           busiest = k;

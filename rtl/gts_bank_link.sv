@@ -416,7 +416,10 @@ module gts_bank_link
   logic pop_room;
   logic due_nonempty;   // copy of the due list's nonempty bit, taken when its head write is sent
   logic due_wanted;
-  logic due_claim;
+  logic drain_wanted;
+  logic sess_wanted;
+  logic pop_claim;      // a wanted pop takes the next start from the placements
+  logic pop_after;      // a pop may start with placements queued
   logic place_last;     // the last operation started was a placement
 
   always_comb begin
@@ -437,25 +440,28 @@ module gts_bank_link
   assign pop_room = (pops_open < 2'(POP_MAX));
 
   // The due list is popped only while the wheel runs and no walker drain is
-  // open in the bank, and ahead of the session drain. After a placement it
-  // takes the next start even while placements are queued, so a stream of
-  // placements lets at most one of them through between two due pops. The
-  // claim waits while two pops are open, because their placements again may
-  // be what must run before either can finish. No claim is made during a
-  // pop, because place_last is clear then.
+  // open in the bank, and ahead of the session drain. After a placement any
+  // wanted pop (walker drain, due list or session drain) takes the next
+  // start even while placements are queued, so a stream of placements lets
+  // at most one of them through between two pops. The claim waits while two
+  // pops are open, because their placements again may be what must run
+  // before either can finish. No claim is made during a pop, because
+  // place_last is clear then.
   assign due_wanted    = run_copy && due_nonempty && !drain_active;
-  assign due_claim     = due_wanted && place_last && pop_room;
+  assign drain_wanted  = drain_active && !drain_empty;
+  assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
+  assign pop_claim     = place_last && ((pop_room && (drain_wanted || due_wanted)) || sess_wanted);
+  assign pop_after     = (op_count == 3'd0) || place_last;
   assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
-                         && (walker_hold_q == 3'b000) && !due_claim;
+                         && (walker_hold_q == 3'b000) && !pop_claim;
   // The node that a pop hands over in its last cycle counts as pending too.
   assign start_linked  = place_ready && op_head.linked
                          && (phase_idle || (pop_push && (head_word != op_head.word)));
   assign start_insert  = place_ready && !op_head.linked && (phase_idle || phase_insert_end) && head_idle;
   assign start_place   = start_linked || start_insert;
-  assign start_drain   = free_start && head_idle && (op_count == 3'd0) && drain_active && !drain_empty && pop_room;
-  assign start_due     = free_start && head_idle && ((op_count == 3'd0) || place_last) && due_wanted && pop_room;
-  assign start_session = free_start && head_idle && (op_count == 3'd0) && !drain_active && !due_wanted
-                         && sess_active && !sess_empty && (pops_open == 2'd0) && !push_busy;
+  assign start_drain   = free_start && head_idle && pop_after && drain_wanted && pop_room;
+  assign start_due     = free_start && head_idle && pop_after && due_wanted && pop_room;
+  assign start_session = free_start && head_idle && pop_after && sess_wanted;
   assign start_pop     = start_drain || start_session || start_due;
   assign op_dequeue    = op_skip || start_place;
   assign close_capture = start_session;

@@ -34,7 +34,7 @@ const
   POP_CANCELS_PLACE:     true;
   CACHE_WRITE_AT_LOAD:   true;
   NO_START_ON_HEAD_DATA: true;
-  DUE_CLAIM:             true;
+  POP_CLAIM:             true;
   DUE_DROP_FOR_DRAIN:    true;
   CLOSE_WINDOW:          true;
   DRAIN_END_PLACING:     true;
@@ -209,7 +209,7 @@ var
   closes:     0..CLOSES;
   words:      array[word_id] of word_t;
   lock:       array[word_id] of boolean;
-  due_passes: 0..2;
+  pop_passes: 0..2;
   due_hold:   0..RSV_TIMEOUT+2;
 
 -- HELPERS
@@ -496,7 +496,7 @@ begin
     undefine words[w].epoch;
     lock[w] := false;
   end;
-  due_passes := 0;
+  pop_passes := 0;
   due_hold := 0;
 end;
 end;
@@ -612,7 +612,10 @@ var
   head_ready: boolean;
   pop_room: boolean;
   due_wanted: boolean;
-  due_claim: boolean;
+  drain_wanted: boolean;
+  sess_wanted: boolean;
+  pop_claim: boolean;
+  pop_after: boolean;
   start_place: boolean;
   start_drain: boolean;
   start_due: boolean;
@@ -724,15 +727,15 @@ begin
 
   -- STARTS
   due_wanted := due_nonempty & !drain_active;
-  due_claim := DUE_CLAIM & due_wanted & place_last & pop_room;
+  drain_wanted := drain_active & !drain_empty;
+  sess_wanted := !drain_active & !due_wanted & sess_drain_active & !sess_empty & pops_open = 0 & !pop_push;
+  pop_claim := POP_CLAIM & place_last & ((pop_room & (drain_wanted | due_wanted)) | sess_wanted);
+  pop_after := op_count = 0 | (POP_CLAIM & place_last);
   start_place := idle_like & !op_shift & op_count > 0 & !ops[0].dead & !entry_pending
-                 & (ops[0].linked ? link_free : head_ready) & !due_claim;
-  start_drain := idle_like & !op_shift & op_count = 0 & drain_active & !drain_empty
-                 & head_ready & pop_room;
-  start_due := idle_like & !op_shift & (op_count = 0 | (DUE_CLAIM & place_last)) & due_wanted
-               & head_ready & pop_room & !start_place;
-  start_session := idle_like & !op_shift & op_count = 0 & !drain_active & !due_wanted
-                   & sess_drain_active & !sess_empty & pops_open = 0 & !pop_push & head_ready;
+                 & (ops[0].linked ? link_free : head_ready) & !pop_claim;
+  start_drain := idle_like & !op_shift & pop_after & drain_wanted & head_ready & pop_room & !start_place;
+  start_due := idle_like & !op_shift & pop_after & due_wanted & head_ready & pop_room & !start_place;
+  start_session := idle_like & !op_shift & pop_after & sess_wanted & head_ready & !start_place;
   start_pop := start_drain | start_session | start_due;
   if start_place then place_target := ops[0].target; else undefine place_target; end;
 
@@ -1115,13 +1118,13 @@ begin
   end;
 
   -- GHOST CHECKS
-  -- A due pop that is wanted waits for at most one placement, and a walker
+  -- A pop that is wanted waits for at most one placement, and a walker
   -- drain waits behind a due pop's reservation for at most its time-out.
-  if !due_wanted | !pop_room | start_due then
-    due_passes := 0;
+  if (!((drain_wanted | due_wanted) & pop_room) & !sess_wanted) | start_pop then
+    pop_passes := 0;
   elsif start_place then
-    if due_passes = 1 then error "due pop passed over by a second placement"; end;
-    due_passes := due_passes + 1;
+    if pop_passes = 1 then error "wanted pop passed over by a second placement"; end;
+    pop_passes := pop_passes + 1;
   end;
   if drain_active & phase = L_POP_RESERVE & pop_due then
     if due_hold = RSV_TIMEOUT + 2 then error "walker drain held by a due pop"; end;
