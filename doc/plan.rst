@@ -548,9 +548,9 @@ at most:
 
 - the operation in progress and one placement after it,
 - the grant of a head write still held in the request register,
-- while two pops are open, until one of them ends at its state operation or
-  with the insertion of its node, which follows the placements queued ahead
-  of it,
+- while two pops are open (for the session drain, while one is open), until
+  one of them ends at its state operation or with the insertion of its node,
+  which follows the placements queued ahead of it,
 - for a due pop, a walker drain of its bank.
 
 A pop that starts while placements are queued meets them as a pop meets
