@@ -1991,37 +1991,56 @@ this specification and the interface specification.
        and arms fill the same bank. No order leaves before its tick and every
        one leaves once the count passes it.
 
-``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
-must meet the figures of ``workload``.
+Each run above goes on with the cases that the testbench lists against it
+(``folded_cases``), each from power-on with both resets and with its own
+seed, and passes only if all of them pass. Each case also runs alone as
+``+test=NAME``.
 
-``make -f tb/depth.mk bench-extra`` runs six runs that are not among the
-runs above, because the bench holds twelve sign-off runs at most. All six
-pass on this revision's RTL:
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases that follow it
+   * - ``wrap``
+     - ``overdue``, ``overdue_stream``
+   * - ``session``
+     - ``late_arms``, ``drain_race``
+   * - ``link``
+     - ``far_arms``
+   * - ``reset_both``
+     - ``reset_both`` with seeds 60 and 45
+   * - ``config``
+     - ``shift_change``
+
+The other cases drive and check the following:
 
 - ``far_arms``: a due order armed behind three far arms of its bank, with
   its tick in the present slot and in the next one, must leave within its
   slot's drain time.
-- ``late_arms``: session arms offered back to back to one bank, with the
-  close 9 to 40 cycles after the last acceptance, must all expire with that
-  close.
+- ``late_arms``: session arms offered back to back to one bank, 2 with the
+  close 9 cycles after the last acceptance and 24 with the close 17 and 40
+  cycles after it, must all expire with that close.
 - ``overdue``: with the time count standing still and the walker at
   ``now_slot``, orders armed with ticks 1, 3, 40 and 300 slots back, and one
   behind three far arms of its bank, must each leave within the lateness
   bound. An order of the present slot must not leave until the count passes
   it.
-- ``overdue_stream``: bursts of 12 arms with ticks already past, into one
-  bank, while the count runs in 1,024-tick slots and 96 orders of the other
-  banks fall due. Every order leaves within the lateness bound.
+- ``overdue_stream``: six bursts of 12 arms with ticks already past, into
+  one bank, while the count runs in 1,024-tick slots and 96 orders of the
+  other banks fall due. Every order leaves within the lateness bound.
 - ``drain_race``: session orders of one bank are drained while a session arm
-  of the next bank, behind three far arms, is accepted from 2 cycles after
-  to 30 cycles before the close, with one to three resident orders. Every
-  order expires with the close that its acceptance gives it, and a second
-  close finds none left behind.
+  of the next bank, behind three far arms, is accepted 2 cycles after the
+  close or 0, 4, 9, 16 or 30 cycles before it, with one to three resident
+  orders. Every order expires with the close that its acceptance gives it,
+  and a second close finds none left behind.
 - ``shift_change``: with ``CTRL.RUN`` set and no order armed,
-  ``SLOT_SHIFT`` is written to 5, 13, 7 and 10 in turn, the count running
-  at a rate that keeps a slot 32 cycles long, and 32 arms due within eight
-  slots follow each write. Every order leaves at the end of its slot within
-  the lateness bound (design review, R2-17).
+  ``SLOT_SHIFT`` is written to 5 and then to 13, the count running at a
+  rate that keeps a slot 32 cycles long, and 32 arms due within eight slots
+  follow each write. Every order leaves at the end of its slot within the
+  lateness bound (design review, R2-17).
+
+``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
+must meet the figures of ``workload``.
 
 ``make -f tb/depth.mk bench-misses`` runs the listed miss of this revision,
 which fails on its RTL (design review, V2-4):

@@ -30,20 +30,21 @@ bench-depth: $(DEPTH_DIR)/depth24/bench $(DEPTH_DIR)/depth48/bench
 
 # SIGN-OFF RUNS
 # The twelve bench runs of design.json, on a bench built as for the depth
-# sweep but at the RTL's own LOCK_DEPTH.
+# sweep but at the RTL's own LOCK_DEPTH. Each run also takes the cases that
+# folded_cases in tb/bletilla_gts_tb.sv lists against it.
 RUNS_DIR    := build/bench/runs
 BENCH_FLAGS := $(filter-out +define+GTS_DEPTH_SWEEP,$(DEPTH_FLAGS))
 BENCH_RUNS  := $(patsubst +test=%,%,$(shell grep -o '+test=[a-z0-9_]*' design.json))
 
-# Each run writes TEST.log in the bench's folder and shows its verdict, its
-# own result lines and its first errors. The loop fails unless every run
-# ends in BENCH PASS.
+# Each run writes TEST.log in the bench's folder and shows its verdict, the
+# result lines of its cases and its first errors. The loop fails unless
+# every run ends in BENCH PASS.
 define run_bench
 	@status=0; for test in $(2); do \
 	  $(1)/bench +test=$$test +period_ns=1.25 > $(1)/$$test.log 2>&1; \
 	  verdict=$$(grep '^BENCH' $(1)/$$test.log | tail -n 1); \
 	  echo "$$test: $${verdict:-no verdict}"; \
-	  { grep "^$$test:" $(1)/$$test.log; grep '^ERROR' $(1)/$$test.log | head -n 4; } | sed 's/^/  /'; \
+	  { grep -E '^[a-z0-9_]+: ' $(1)/$$test.log; grep '^ERROR' $(1)/$$test.log | head -n 4; } | sed 's/^/  /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 endef
@@ -57,17 +58,10 @@ $(RUNS_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.
 bench-runs: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(BENCH_RUNS))
 
-# EXTRA RUNS AND LISTED MISSES
-# Bench runs beyond the twelve of design.json. The extra runs pass on this
-# RTL, and bench-extra fails if one of them does. The listed misses fail on
-# it, and bench-misses fails while any of them does.
-EXTRA_RUNS := far_arms late_arms overdue overdue_stream drain_race shift_change
-MISS_RUNS  := place_stream
-
-.PHONY: bench-extra
-
-bench-extra: $(RUNS_DIR)/bench
-	$(call run_bench,$(RUNS_DIR),$(EXTRA_RUNS))
+# LISTED MISSES
+# Cases that fail on this RTL and so stay out of the sign-off runs.
+# bench-misses fails while any of them does.
+MISS_RUNS := place_stream
 
 bench-misses: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(MISS_RUNS))

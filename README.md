@@ -187,10 +187,12 @@ figures in `signoff/pending`:
   8 h 25 min to 9 h 20 min here (`doc/flow.rst`, *The whole run*). The base
   stages of r35 are the first part of it on revision 2.
 
-The bench runs `far_arms` and `late_arms` failed on the first revision's
+The bench cases `far_arms` and `late_arms` failed on the first revision's
 routed RTL and pass on revision 2, as do `overdue`, `overdue_stream`,
-`drain_race` and `shift_change` (`make -f tb/depth.mk bench-extra`). `place_stream` fails on revision 2 and
-is listed (`make -f tb/depth.mk bench-misses`).
+`drain_race` and `shift_change`. These six run within the twelve sign-off
+runs, and `reset_both` runs there with two more seeds (specification,
+*Verification*). `place_stream` fails on revision 2 and is listed
+(`make -f tb/depth.mk bench-misses`).
 
 `runs/signoff.csv` holds the figures of the r35 sign-off run of the revision
 2 base, and those of the r30 run of ECO A and the r24 and r25 runs of ECO B
@@ -223,8 +225,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make signoff` | the build from synthesis to GDS and the sign-off run with `--record`, for the base and each ECO revision, with each ECO's instance count and scan shift, the hand-off views of every revision and the own checks; it keeps every stage that an earlier call finished, judged by the content of its inputs, so a clean build needs an empty `build/` (`doc/flow.rst`, *The whole run*) (r27, base only with `SIGNOFF_REVS= HANDOFF_REVS=base`: 5 h 9 min in all at `THREADS=14`, of them 3 h 6 min to GDS, 94 min the sign-off run at `-j 14` with a CI run beside it for 28 min (r26: 85 min alone, 14.9 GB), and 32 min the hand-off views and own checks; 41.5 GB resident at its peak, in the ECO stage's route) |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
-| `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
-| `make -f tb/depth.mk bench-extra` | the runs beyond the twelve that pass on revision 2 (`far_arms`, `late_arms`, `overdue`, `overdue_stream`, `drain_race`, `shift_change`) |
+| `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator, with the cases folded into them |
 | `make -f tb/depth.mk bench-misses` | the listed misses (`place_stream`), which fails while any of them fails |
 
 `build/` should be a link to a folder outside the checkout.
