@@ -131,6 +131,29 @@ module bletilla_gts
     );
   end
 
+  // PORT RESETS
+  // The readies and exp_valid are gated with reset stages of their own, one
+  // on each side, taken from the unit resets. Synthesis merges the equal unit
+  // stages into one flop with a net across the die, and a gate on that net
+  // would miss the port budgets. The stages release one and two cycles after
+  // the units, while ready is still held low.
+  logic west_port_rst_n;
+  logic east_port_rst_n;
+
+  gts_reset_pipe u_west_port_reset (
+    .clk       (clk),
+    .rst_in_n  (ingress_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (west_port_rst_n)
+  );
+
+  gts_reset_pipe u_east_port_reset (
+    .clk       (clk),
+    .rst_in_n  (west_port_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (east_port_rst_n)
+  );
+
   // CONFIGURATION AND STATUS
   logic        cfg_run;
   logic [4:0]  cfg_slot_shift;
@@ -255,6 +278,7 @@ module bletilla_gts
   gts_ingress #(.KIND(0), .DATA_W(96), .REPEAT(0)) u_ingress_prs0 (
     .clk        (clk),
     .rst_n      (ingress_rst_n),
+    .port_rst_n (west_port_rst_n),
     .core_ready (core_ready),
     .test_en    (scan_en),
     .stamp_now  (stamp_now),
@@ -272,6 +296,7 @@ module bletilla_gts
   gts_ingress #(.KIND(0), .DATA_W(96), .REPEAT(0)) u_ingress_prs1 (
     .clk        (clk),
     .rst_n      (ingress_rst_n),
+    .port_rst_n (west_port_rst_n),
     .core_ready (core_ready),
     .test_en    (scan_en),
     .stamp_now  (stamp_now),
@@ -289,6 +314,7 @@ module bletilla_gts
   gts_ingress #(.KIND(1), .DATA_W(64), .REPEAT(1)) u_ingress_fill (
     .clk        (clk),
     .rst_n      (ingress_rst_n),
+    .port_rst_n (east_port_rst_n),
     .core_ready (core_ready),
     .test_en    (scan_en),
     .stamp_now  (stamp_now),
@@ -306,6 +332,7 @@ module bletilla_gts
   gts_ingress #(.KIND(2), .DATA_W(64), .REPEAT(1)) u_ingress_trig (
     .clk        (clk),
     .rst_n      (ingress_rst_n),
+    .port_rst_n (east_port_rst_n),
     .core_ready (core_ready),
     .test_en    (scan_en),
     .stamp_now  (stamp_now),
@@ -637,9 +664,9 @@ module bletilla_gts
     .credit_excess (stat_credit_excess)
   );
 
-  // exp_valid falls with the unit reset, which clears asynchronously, and
+  // exp_valid falls with the port reset, which clears asynchronously, and
   // not at the first clk edge in reset.
-  assign exp_valid = tx_valid & control_rst_n;
+  assign exp_valid = tx_valid & east_port_rst_n;
 
   // COUNTERS
   gts_counters u_counters (

@@ -8,6 +8,7 @@ module gts_ingress
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,           // reset stage beside the port
   input  logic               core_ready,
   input  logic               test_en,
   input  logic [STAMP_W-1:0] stamp_now,
@@ -33,9 +34,9 @@ module gts_ingress
 
   assign accept = in_valid & ready_q;
 
-  // The unit reset clears asynchronously, so ready falls with it rather than
+  // The port reset clears asynchronously, so ready falls with it rather than
   // at the first clk edge in reset.
-  assign in_ready = ready_q & rst_n;
+  assign in_ready = ready_q & port_rst_n;
 
   // DECODE SOURCE
   // Without the repeater the port data is decoded before the head buffer.
