@@ -663,6 +663,13 @@ package gts_ref_model;
     longint     bank_place_sum[BANKS][$];
     bit [63:0]  floor_at[$];             // lowest slot that the walker may stand at, by cycle
     dead_node_t dead_nodes[BANKS][$];
+
+    typedef struct {
+      longint    at;
+      int        bank;
+      bit [63:0] slot;
+    } sent_time_t;
+    sent_time_t sent_times[$];           // time expiries in the order sent
     int         placed_level1[longint];  // placements by level 1 period and bank
     int         placed_level2[longint];  // placements by level 2 period and bank
 
@@ -845,6 +852,9 @@ package gts_ref_model;
       longint    allowed;
       longint    excess;
       longint    dead_slots[longint];
+      longint    slot_pops[bit [66:0]];  // pops by slot and bank
+      longint    slot_most[bit [63:0]];  // pops of each slot's busiest bank
+      longint    drained;
       bit [63:0] first_slot;
       bit [63:0] last_slot;
       bit [63:0] slot;
@@ -874,6 +884,8 @@ package gts_ref_model;
               && (session || node.slot <= last_slot)) begin
             nodes++;
             dead_slots[longint'(node.slot)] = 1;
+            if (!session)
+              slot_pops[{node.slot, 3'(k)}]++;
           end
         end
         pops = summed(bank_sent_sum[k], start, at) + nodes;
@@ -881,7 +893,7 @@ package gts_ref_model;
         bank_work = late_event_cost * summed(bank_event_sum[k], start - late_window, at)
                     + late_place_cost * summed(bank_place_sum[k], start - late_window, start + 1)
                     + late_place_cost * (placed_after < pops ? placed_after : pops)
-                    + (session ? late_session_pop_cost : late_pop_cost) * pops;
+                    + (session ? late_session_pop_cost * pops : 0);
         if (bank_work > work) begin
           work = bank_work;
           busiest = k;
@@ -889,6 +901,20 @@ package gts_ref_model;
         end
       end
       slots += dead_slots.size();
+
+      // each slot drained waits for that slot's busiest bank
+      drained = 0;
+      if (!session) begin
+        for (int i = sent_times.size() - 1; i >= 0 && sent_times[i].at >= start; i--)
+          if (sent_times[i].at < at)
+            slot_pops[{sent_times[i].slot, 3'(sent_times[i].bank)}]++;
+        foreach (slot_pops[key])
+          if (!slot_most.exists(key[66:3]) || slot_pops[key] > slot_most[key[66:3]])
+            slot_most[key[66:3]] = slot_pops[key];
+        foreach (slot_most[key])
+          drained += slot_most[key];
+        work += late_pop_cost * drained;
+      end
 
       first_slot = start < floor_at.size() ? floor_at[start] : walker_floor;
       periods = 0;
@@ -922,6 +948,7 @@ package gts_ref_model;
       bank_sent_total[h % BANKS]++;
       if (!session) begin
         slot = wide_tick(tick) >> slot_shift;
+        sent_times.push_back('{at, h % BANKS, slot});
         if (time_slot_seen && slot > walker_floor)
           slot_change_total++;
         time_slot_seen = 1;
