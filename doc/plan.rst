@@ -565,8 +565,8 @@ Hazards of the due list:
 - ``rst_n`` clears the due lists' nonempty bits with the session bits, and
   each bank's copy of its own bit.
 - The due list holds time orders only. A session order never goes there, and
-  the session drain's end counts only placements onto the draining session
-  list.
+  the session drain's end counts no placement onto the due list, only a due
+  pop's state operation, as for every pop.
 - When the time count goes back (``STATUS[2]``), an order on the due list may
   not be due when it is popped. It is placed again by the rule above, onto the
   due list while its slot still lies before the walker's, and every such pop
@@ -601,13 +601,19 @@ that first cycle belongs to the closing session, and opens a close window:
 - Inside the window a bank writes an arm or modify that was accepted before
   the close with the draining epoch, and every later one with the current
   epoch. Outside the window every arm and modify takes the current epoch.
+  An event that waits in a bank's event FIFO while no window is open counts
+  as accepted before the next close. This matters for a close held behind a
+  drain, whose window opens two cycles after the previous window ends.
 - The drain ends once the window has closed, every bank's draining list is
-  empty and no bank queues or runs a placement onto the draining list. A
+  empty, no bank queues or runs a placement onto the draining list and no
+  bank holds a popped node whose state operation has not finished. A
   head write that inserts into the draining list and still waits in a
   bank's request register counts as such a placement, because the
-  placement ends before that write is granted (list engine, above). The
-  term is registered, so it still covers the write in the cycle in which
-  the list's nonempty bit rises.
+  placement ends before that write is granted (list engine, above). A
+  popped node counts because a placement of it is skipped while it waits
+  in the pop FIFO, and its state operation may then place it onto the
+  draining list. The term is registered, so it still covers the write in
+  the cycle in which the list's nonempty bit rises.
 
 The window keeps a drain active for at least nine cycles after every close,
 also when no session order is armed.
@@ -1994,8 +2000,8 @@ this specification and the interface specification.
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
 
-``make -f tb/depth.mk bench-extra`` runs six runs that are not among the
-runs above, because the bench holds twelve sign-off runs at most. All six
+``make -f tb/depth.mk bench-extra`` runs nine runs that are not among the
+runs above, because the bench holds twelve sign-off runs at most. All nine
 pass on this revision's RTL:
 
 - ``far_arms``: a due order armed behind three far arms of its bank, with
@@ -2022,6 +2028,23 @@ pass on this revision's RTL:
   at a rate that keeps a slot 32 cycles long, and 32 arms due within eight
   slots follow each write. Every order leaves at the end of its slot within
   the lateness bound (design review, R2-17).
+- ``rearm_close``: partial fills keep one bank's state port busy while the
+  walker pops the dead node of a cancelled handle, and the handle is armed
+  again as a session order in the close cycle, 4 to 16 ticks after the
+  slot's end. The order must expire with that close (design review, RV-3).
+- ``pop_across_closes``: under the same fills a session order is popped by
+  the drain of a close, a modify accepted 2 to 10 cycles after the close
+  moves it to the next session, and a second close follows 8 to 20 cycles
+  after the first. The second close must expire it (design review, R2-13).
+- ``held_close``: a second close comes while the first one's drain runs,
+  and a session arm accepted 2 to 8 cycles after the first close reaches
+  its bank behind partial fills near the end of the first window. The held
+  close must expire it (design review, R2-12).
+
+The reference model assigns each arm or modify of these three runs to the
+session of its acceptance cycle, as the close stamp does. In the other runs
+it accepts either session for one accepted within the settle bound before a
+close or four cycles after it.
 
 ``make -f tb/depth.mk bench-misses`` runs the listed miss of this revision,
 which fails on its RTL (design review, V2-4):

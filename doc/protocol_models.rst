@@ -181,10 +181,10 @@ What the models leave out
 Findings
 --------
 
-Each finding below is a counterexample against the rules as written, or,
-for the last two, against revision 2 as it stands. The models carry each
-rule as a constant, and setting it to false brings the trace back. The
-states to the error are those of a run with one thread.
+Each finding below is a counterexample against the rules as they stood
+before it. The models carry each rule as a constant, and setting it to false
+brings the trace back. The states to the error are those of a run with one
+thread.
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +352,11 @@ FIFO behind a modify of the time order. The window ends, the drain ends in
 the next cycle, and the held close applies in the cycle after. The arm is
 then written inside the new window with its early bit still clear, so it
 takes the current epoch although it was accepted before the second close,
-and that close never expires it. Proposed rule: when a close applies, every
-event in a bank's event FIFO or starting its state operation counts as
-early. Revision 2 does not have this rule.
+and that close never expires it. Rule: when a close applies, every event in a
+bank's event FIFO or starting its state operation counts as early. The RTL
+sets the early bit of every event that waits in the FIFO while no window is
+open, which has the same effect, because a held close opens its window two
+cycles after the previous one has ended. ``held_close`` covers it.
 
 Session pop across two closes. The session order is on the draining list of
 a close and the drain pops it. Before the pop's state operation, a modify of
@@ -368,9 +370,11 @@ list of the second close, after that close's drain has ended. In the model
 the window lasts three cycles. With the specification's nine, the pop must
 wait that long behind events at the state port, which a steady stream of
 events to the bank can cause because a pop starts only while no event waits
-or arrives. Proposed rule: the drain-end term also counts every pop of the
-bank whose state operation has not finished. Revision 2 does not have this
-rule.
+or arrives. Rule: the drain-end term also counts every pop of the bank
+whose state operation has not finished. The same gap lets a walker pop of a
+dead node place a handle armed again in the close cycle onto the draining
+list after the drain has ended. ``pop_across_closes`` and ``rearm_close``
+cover the two.
 
 Decisions
 ---------

@@ -48,7 +48,7 @@ module gts_bank_link
   input  logic                    walker_hold,
   input  logic                    wheel_run,
   output logic                    insert_busy,
-  output logic                    sess_placing,   // a placement onto the draining session list is queued or running
+  output logic                    sess_placing,   // a placement onto the draining session list, or a pop, is queued or running
   input  logic [TICK_W-1:0]       walker_slot,
 
   // QUEUE RESERVATIONS
@@ -899,6 +899,13 @@ module gts_bank_link
           && op_queue[i].epoch == sess_drain_epoch) begin
         sess_queued = 1'b1;
       end
+    end
+
+    // A popped node waits in the pop FIFO with its own placement skipped,
+    // and its state operation may place it onto the draining list, so every
+    // pop counts until that operation has finished.
+    if (pop_valid) begin
+      sess_queued = 1'b1;
     end
   end
 

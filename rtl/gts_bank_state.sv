@@ -147,6 +147,14 @@ module gts_bank_state
     end else if (ev_keep == 2'd1 && ev_arrive != 2'd0) begin
       ev_fifo[1] <= ev_in_first;
     end
+
+    // A close held behind a drain opens its window two cycles after the old
+    // one ends. An event that waits here across that gap was accepted before
+    // the held close, so it is marked early as if it had arrived then.
+    if (!close_window) begin
+      ev_fifo[0].early <= 1'b1;
+      ev_fifo[1].early <= 1'b1;
+    end
   end
 
   // CONFIRM FIFO

@@ -28,8 +28,7 @@ const
   CLOSES:        2;
 
   -- Rules of the specification. Setting one false gives the counterexample
-  -- recorded in the protocol models document. The last two are not in
-  -- revision 2 of the RTL.
+  -- recorded in the protocol models document.
   POP_GIVES_WAY:         true;
   POP_CANCELS_PLACE:     true;
   CACHE_WRITE_AT_LOAD:   true;
