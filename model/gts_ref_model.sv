@@ -49,6 +49,7 @@ package gts_ref_model;
     longint    cycle;
     int        index;
     bit        pinned;
+    bit        held;         // came while the previous drain ran, so it takes effect later
     bit [47:0] tick;
   } close_t;
 
@@ -114,10 +115,12 @@ package gts_ref_model;
     // ORDERING RULES
     bit        strict;              // events are channel heads 2 (parser) or 3 cycles after acceptance
     int        bound;               // settle bound after acceptance
+    bit        exact_close;         // an arm or modify joins the session of its acceptance cycle
 
     // SESSIONS
     int        session_count;
     close_t    closes[$];
+    bit        drain_open;          // a close whose drain has not been reported finished
 
     // COUNTERS
     longint    rejected;
@@ -137,6 +140,7 @@ package gts_ref_model;
     function new();
       strict = 1;
       bound = 8;
+      exact_close = 0;
       slot_shift = 10;
       slot_known = 1;
       cycle = 0;
@@ -181,6 +185,7 @@ package gts_ref_model;
       credit_ready.delete();
       excess_credits = 0;
       closes.delete();
+      drain_open = 0;
       rejected = 0;
       rejected_below = 0;
       rejected_above = 0;
@@ -379,7 +384,9 @@ package gts_ref_model;
       end
       command.session_lo = session_count;
       command.session_hi = session_count;
-      if (closes.size() > 0 && closes[$].cycle >= at - 4)
+      if (exact_close && closes.size() > 0 && closes[$].cycle == at)
+        command.session_hi = session_count - 1;
+      if (closes.size() > 0 && closes[$].cycle >= at - (exact_close ? 0 : 4))
         command.session_lo = session_count - 1;
       command.deadline = at + bound;
       if (pending[command.handle].size() > 0) begin
@@ -399,23 +406,30 @@ package gts_ref_model;
 
     // SESSION CLOSE
     // The close is seen by the core one to three cycles after the port changes, so commands
-    // accepted just before it may still join the session that it drains.
+    // accepted just before it may still join the session that it drains. With exact_close
+    // they join the session of their acceptance cycle, as the close stamp decides. A close
+    // that comes while the previous drain runs takes effect, and takes its tick, when that
+    // drain ends. Runs with exact_close accept no arm or modify in between.
     function void close(longint at);
       close_t record;
       record.cycle = at;
       record.index = session_count;
       record.pinned = 0;
+      record.held = drain_open;
       record.tick = '0;
       closes.push_back(record);
-      foreach (touched[i]) begin
-        int h;
-        h = touched[i];
-        foreach (pending[h][j]) begin
-          if (pending[h][j].accepted < at && pending[h][j].deadline >= at
-              && pending[h][j].session_hi == session_count)
-            pending[h][j].session_hi = session_count + 1;
+      drain_open = 1;
+      if (!exact_close) begin
+        foreach (touched[i]) begin
+          int h;
+          h = touched[i];
+          foreach (pending[h][j]) begin
+            if (pending[h][j].accepted < at && pending[h][j].deadline >= at
+                && pending[h][j].session_hi == session_count)
+              pending[h][j].session_hi = session_count + 1;
+          end
+          refresh(h);
         end
-        refresh(h);
       end
       session_count++;
     endfunction
@@ -428,6 +442,7 @@ package gts_ref_model;
         refresh(h);
       end
       session_nodes_drained();
+      drain_open = 0;
     endfunction
 
     // EXPIRY MESSAGES
@@ -525,7 +540,8 @@ package gts_ref_model;
           if (tick != closes[$].tick)
             fail($sformatf("session expiry of order %0d carries close tick 0x%0h, earlier ones 0x%0h", h, tick, closes[$].tick));
         end else begin
-          if (!tick_reached(tick, tick_of(close_cycle - 2)) || !tick_reached(tick_of(close_cycle + 8), tick))
+          if (!tick_reached(tick, tick_of(close_cycle - 2))
+              || !tick_reached(tick_of(closes[$].held ? at : close_cycle + 8), tick))
             fail($sformatf("session expiry of order %0d carries close tick 0x%0h, the close came at tick 0x%0h",
                            h, tick, tick_of(close_cycle)));
           closes[$].pinned = 1;

@@ -3604,6 +3604,223 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // SESSION CLOSES AGAINST A WAITING POP
+  // Partial fills of far time orders of one bank, one offered every other
+  // cycle. The bank's event credits then come back only to be granted
+  // again, so the state port never falls idle and a node popped in that
+  // bank waits in the pop FIFO for its state operation while the events go
+  // ahead of it.
+  task automatic fill_stream(int targets[$], int cycles);
+    for (int i = 0; i < cycles; i += 2) begin
+      fill(targets[(i / 2) % targets.size()], 1'b0);
+      wait_cycles(2);
+    end
+  endtask
+
+  function automatic void arm_targets(int bank, ref int targets[$]);
+    targets.delete();
+    for (int k = 0; k < 6; k++) begin
+      targets.push_back(take_handle(bank));
+      arm(CH_PRS1, targets[k], 1'b0, now_tick + 48'd60000 + 48'(k));
+    end
+  endfunction
+
+  task automatic finish_drain(string what);
+    bit [31:0] status;
+    for (int waited = 0; waited < 4000; waited += 64) begin
+      apb_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      wait_cycles(48);
+    end
+    if (status[1])
+      error($sformatf("%s: the session drain did not finish", what));
+    wait_cycles(32);
+    model.drain_finished();
+  endtask
+
+  // A cancelled handle leaves a dead node in a slot that ends while the
+  // fills run, and the walker's drain pops it. The handle is armed again as
+  // a session order in the close cycle, a given number of ticks after the
+  // slot's end, so it joins the closing session. Its placement is skipped
+  // while the node waits in the pop FIFO, and the pop's state operation
+  // places it only after the close window. A second close catches an order
+  // left on the list of the first.
+  task automatic rearm_close_case(int bank, int delay);
+    int        targets[$];
+    int        handle;
+    bit [47:0] tick;
+    bit [47:0] slot_over;
+
+    arm_targets(bank, targets);
+    handle = take_handle(bank);
+    tick = now_tick + 48'd40;
+    arm(CH_PRS0, handle, 1'b0, tick);
+    wait_idle();
+    wait_cycles(8);
+    cancel(CH_PRS0, handle);
+    wait_idle();
+    slot_over = slot_end(tick, model.slot_shift);
+    while (!tick_reached(now_tick, slot_over - 48'd16))
+      wait_cycles(1);
+
+    fork
+      fill_stream(targets, 96);
+      begin
+        while (!tick_reached(now_tick, slot_over + 48'(delay)))
+          wait_cycles(1);
+        market = MKT_CLOSED;
+        arm(CH_PRS0, handle, 1'b1, now_tick + 48'd50000);
+        wait_cycles(40);
+        market = MKT_OPEN;
+      end
+    join
+
+    finish_drain("rearm_close");
+    market = MKT_CLOSED;
+    wait_cycles(40);
+    market = MKT_OPEN;
+    finish_drain("rearm_close");
+    wait_owed(1'b1, 600);
+    foreach (targets[k])
+      cancel(CH_PRS1, targets[k]);
+    wait_idle();
+  endtask
+
+  task automatic test_rearm_close();
+    int     delays[4] = '{4, 8, 12, 16};
+    longint errors_before;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    model.exact_close = 1;
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+    foreach (delays[i]) begin
+      errors_before = bench_errors + model.errors;
+      rearm_close_case(2 * i + 1, delays[i]);
+      $display("rearm_close: bank %0d, close %0d ticks after the slot of the dead node ended, %0d errors", 2 * i + 1,
+               delays[i], bench_errors + model.errors - errors_before);
+    end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
+  // A session order is popped by the drain of a close while the fills run.
+  // A modify accepted after the close moves it to the next session and is
+  // written before the pop's state operation, so its placement is skipped.
+  // A second close follows, and the pop's state operation places the order
+  // on the second close's list only once the fills stop. The second close
+  // must expire it.
+  task automatic pop_across_closes_case(int bank, int modify_at, int second_at);
+    int targets[$];
+    int handle;
+
+    arm_targets(bank, targets);
+    handle = take_handle(bank);
+    arm(CH_PRS0, handle, 1'b1, now_tick + 48'd50000);
+    wait_idle();
+    wait_cycles(40);
+
+    fork
+      fill_stream(targets, 120);
+      begin
+        wait_cycles(16);
+        for (int step = 0; step <= second_at; step++) begin
+          if (step == 0 || step == second_at)
+            market = MKT_CLOSED;
+          else
+            market = MKT_OPEN;
+          if (step == modify_at)
+            modify(CH_PRS0, handle, 1'b1, now_tick + 48'd50000);
+          wait_cycles(1);
+        end
+        market = MKT_OPEN;
+      end
+    join
+
+    finish_drain("pop_across_closes");
+    wait_owed(1'b1, 600);
+    foreach (targets[k])
+      cancel(CH_PRS1, targets[k]);
+    wait_idle();
+  endtask
+
+  task automatic test_pop_across_closes();
+    int     modify_ats[4] = '{2, 4, 6, 10};
+    int     second_ats[4] = '{8, 12, 20, 16};
+    longint errors_before;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    model.exact_close = 1;
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+    foreach (modify_ats[i]) begin
+      errors_before = bench_errors + model.errors;
+      pop_across_closes_case(2 * i + 1, modify_ats[i], second_ats[i]);
+      $display("pop_across_closes: bank %0d, modify %0d and second close %0d cycles after the first, %0d errors",
+               2 * i + 1, modify_ats[i], second_ats[i], bench_errors + model.errors - errors_before);
+    end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
+  // A close opens a drain with no session order to drain, and a second
+  // close follows while that drain runs, so it is held until the drain
+  // ends. A session arm accepted between the two closes reaches its bank
+  // near the end of the first close's window, behind partial fills of other
+  // orders there. It belongs to the second close, which must expire it
+  // whether the arm is written before the held close takes effect or after.
+  // The sweep moves the arm and the fills across the window's end.
+  task automatic held_close_case(int bank, int arm_at, int fill_at, int second_at);
+    int targets[$];
+    int handle;
+
+    arm_targets(bank, targets);
+    handle = take_handle(bank);
+    wait_idle();
+    wait_cycles(40);
+
+    for (int step = 0; step <= second_at + 1; step++) begin
+      if (step == 0 || step == second_at)
+        market = MKT_CLOSED;
+      else
+        market = MKT_OPEN;
+      if (step == fill_at || step == fill_at + 1)
+        fill(targets[step - fill_at], 1'b0);
+      if (step == arm_at)
+        arm(CH_PRS0, handle, 1'b1, now_tick + 48'd50000);
+      wait_cycles(1);
+    end
+
+    finish_drain("held_close");
+    wait_owed(1'b1, 600);
+    foreach (targets[k])
+      cancel(CH_PRS1, targets[k]);
+    wait_idle();
+  endtask
+
+  task automatic test_held_close();
+    longint errors_before;
+    int     bank;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    model.exact_close = 1;
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+    bank = 0;
+    for (int arm_at = 2; arm_at <= 8; arm_at++)
+      for (int lead = 0; lead <= 3; lead++) begin
+        errors_before = bench_errors + model.errors;
+        held_close_case(bank, arm_at, arm_at - lead, 9);
+        if (bench_errors + model.errors != errors_before)
+          $display("held_close: arm %0d cycles after the first close behind fills %0d cycles ahead, %0d errors",
+                   arm_at, lead, bench_errors + model.errors - errors_before);
+        bank = (bank + 3) % BANKS;
+      end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     bit [63:0] seed;
@@ -3657,6 +3874,9 @@ module bletilla_gts_tb;
       "drain_race": test_drain_race();
       "place_stream": test_place_stream();
       "shift_change": test_shift_change();
+      "rearm_close": test_rearm_close();
+      "pop_across_closes": test_pop_across_closes();
+      "held_close": test_held_close();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     verdict();

@@ -61,7 +61,8 @@ bench-runs: $(RUNS_DIR)/bench
 # Bench runs beyond the twelve of design.json. The extra runs pass on this
 # RTL, and bench-extra fails if one of them does. The listed misses fail on
 # it, and bench-misses fails while any of them does.
-EXTRA_RUNS := far_arms late_arms overdue overdue_stream drain_race shift_change
+EXTRA_RUNS := far_arms late_arms overdue overdue_stream drain_race shift_change rearm_close pop_across_closes \
+              held_close
 MISS_RUNS  := place_stream
 
 .PHONY: bench-extra

@@ -166,10 +166,8 @@ figures in `signoff/pending`:
   46 +- 1%;
 - faults found in revision 2 and not yet fixed (`doc/design_review.rst`):
   a stream of placements into one bank holds the walker's drains (V2-4,
-  RV-1, failing run `place_stream`), a drain that can end before a popped
-  node is placed again (RV-3, R2-13), an arm held in a bank's event FIFO
-  across a held close (R2-12), far orders that the lateness bound's cascade
-  term does not count (RV-4), a count that goes back under the due list
+  RV-1, failing run `place_stream`), far orders that the lateness bound's
+  cascade term does not count (RV-4), a count that goes back under the due list
   (RV-7), the hold wait inside the bound's constant (RV-10), and the `link`
   run's notice rate with three other seeds (V2-6);
 - four mutants survive (design review, *Revision 2*), two of them with no
@@ -189,7 +187,8 @@ figures in `signoff/pending`:
 
 The bench runs `far_arms` and `late_arms` failed on the first revision's
 routed RTL and pass on revision 2, as do `overdue`, `overdue_stream`,
-`drain_race` and `shift_change` (`make -f tb/depth.mk bench-extra`). `place_stream` fails on revision 2 and
+`drain_race`, `shift_change`, `rearm_close`, `pop_across_closes` and
+`held_close` (`make -f tb/depth.mk bench-extra`). `place_stream` fails on revision 2 and
 is listed (`make -f tb/depth.mk bench-misses`).
 
 `runs/signoff.csv` holds the figures of the r35 sign-off run of the revision
@@ -224,7 +223,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator |
-| `make -f tb/depth.mk bench-extra` | the runs beyond the twelve that pass on revision 2 (`far_arms`, `late_arms`, `overdue`, `overdue_stream`, `drain_race`, `shift_change`) |
+| `make -f tb/depth.mk bench-extra` | the runs beyond the twelve that pass on revision 2 (`far_arms`, `late_arms`, `overdue`, `overdue_stream`, `drain_race`, `shift_change`, `rearm_close`, `pop_across_closes`, `held_close`) |
 | `make -f tb/depth.mk bench-misses` | the listed misses (`place_stream`), which fails while any of them fails |
 
 `build/` should be a link to a folder outside the checkout.
