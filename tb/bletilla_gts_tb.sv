@@ -3625,7 +3625,7 @@ module bletilla_gts_tb;
     end
   endfunction
 
-  task automatic finish_drain(string what);
+  task automatic wait_drain_end(string what);
     bit [31:0] status;
     for (int waited = 0; waited < 4000; waited += 64) begin
       apb_read(REG_STATUS, status);
@@ -3676,11 +3676,11 @@ module bletilla_gts_tb;
       end
     join
 
-    finish_drain("rearm_close");
+    wait_drain_end("rearm_close");
     market = MKT_CLOSED;
     wait_cycles(40);
     market = MKT_OPEN;
-    finish_drain("rearm_close");
+    wait_drain_end("rearm_close");
     wait_owed(1'b1, 600);
     foreach (targets[k])
       cancel(CH_PRS1, targets[k]);
@@ -3738,7 +3738,7 @@ module bletilla_gts_tb;
       end
     join
 
-    finish_drain("pop_across_closes");
+    wait_drain_end("pop_across_closes");
     wait_owed(1'b1, 600);
     foreach (targets[k])
       cancel(CH_PRS1, targets[k]);
@@ -3792,7 +3792,7 @@ module bletilla_gts_tb;
       wait_cycles(1);
     end
 
-    finish_drain("held_close");
+    wait_drain_end("held_close");
     wait_owed(1'b1, 600);
     foreach (targets[k])
       cancel(CH_PRS1, targets[k]);
