@@ -167,12 +167,10 @@ figures in `signoff/pending`:
   48.7% utilization at the floorplan, outside the utilization check's
   46 +- 1%;
 - faults found in revision 2 and not yet fixed (`doc/design_review.rst`):
-  a drain that can end before a popped node is placed again (RV-3, R2-13),
-  an arm held in a bank's event FIFO across a held close (R2-12), far
-  orders that the lateness bound's cascade term does not count (RV-4), a
-  count that goes back under the due list (RV-7), the hold wait inside the
-  bound's constant (RV-10), and the `link` run's notice rate with three
-  other seeds (V2-6);
+  far orders that the lateness bound's
+  cascade term does not count (RV-4), a count that goes back under the due list
+  (RV-7), the hold wait inside the bound's constant (RV-10), and the `link`
+  run's notice rate with three other seeds (V2-6);
 - four mutants survive (design review, *Revision 2*), two of them with no
   case written yet;
 - the router's memory: 40.5 GB in the detailed route and 42.7 GB in the
