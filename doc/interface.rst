@@ -265,9 +265,9 @@ Status registers show the core's values with a delay of a few ``pclk`` cycles.
 set or clear. Arms for the new width should follow only once the write has
 reached the core, a few ``pclk`` cycles later. A write of a value
 outside 4 to 27 sets ``apb_pslverr`` and leaves the register unchanged, and no
-configuration transfer follows it. A level 0 slot must also last at least 16
-``clk`` cycles at the rate of the time count, as the specification's timing
-wheel section explains.
+configuration transfer follows it. A level 0 slot must also last at least 32
+``clk`` cycles at the rate of the time count (``SLOT_SHIFT`` 5 or more at one
+tick a cycle), as the specification's timing wheel section explains.
 
 ``presetn`` alone leaves ``SLOT_SHIFT`` as it is, so the register still reads
 the width that the core uses for the orders that it holds, and the transfer

@@ -427,24 +427,32 @@ error response and leaves the register unchanged.
   the hold and the walker's slot only through its own registers, one cycle
   late, and its target flags follow that copy by one and two cycles more,
   so the first placement after a hold starts in the fourth cycle of the low
-  hold. A slot must therefore last at least 16
-  ``clk`` cycles at the rate of the time count. With one tick a cycle we
-  measured these results in the bench (24 arms made while the count runs):
+  hold. On a slot that holds an order the walker also drains the slot
+  before it moves on, and it spends about 19 cycles there in all. A slot
+  must therefore last at least 32 ``clk`` cycles at the rate of the time
+  count, the first power of two above that cost. With one tick a cycle we
+  measured these results in the bench, with 24 arms made while the count
+  runs and with one order in each of 300 consecutive slots (run r36):
 
   .. list-table::
      :header-rows: 1
 
      * - Cycles a slot
        - Result
+     * - 32 (``SLOT_SHIFT`` 5)
+       - every order placed and expired on time, also with an order in
+         every slot
      * - 16 (``SLOT_SHIFT`` 4)
-       - every order placed and expired on time
+       - every order placed and expired, but with an order in every slot
+         each expiry leaves 3 cycles later than the one before
      * - about 11
        - some orders placed, the others not
      * - 8 (``SLOT_SHIFT`` 3) or fewer
        - no order placed, and the wheel stays stopped after the count stops
 
-  The register refuses 0 to 3, which are too short at one tick a cycle. A
-  faster count needs a larger value, which integration must choose.
+  The register refuses 0 to 3, which are too short at one tick a cycle, and
+  4 is too short there for a book with an order in every slot. A faster
+  count needs a larger value, which integration must choose.
 - Upper bound. The three levels reach ``2^(SLOT_SHIFT+20)`` ticks ahead of
   the walker. At 27 that is ``2^47`` ticks, the range within which ticks are
   compared, so a larger value adds no reach and only lengthens every slot.
@@ -819,7 +827,7 @@ session-close expiry starts at its close, the first cycle in which
 ``me_mkt_state`` reads closed. Every expiry appears at ``exp_valid`` no later
 than
 
-    start + 41 + B + E + 16 S + W + 8 P + 14 C
+    start + 41 + B + E + 19 S + W + 8 P + 14 C
 
 cycles, whether the time count runs or stands still, wherever the order's
 slot lies against the walker's, and for arms and modifies in any cycle
@@ -840,16 +848,20 @@ the ports and the book that the commands have built:
      - other expiries sent
    * - S
      - slots that the walker drains: each time expiry from a slot after every
-       slot expired before it, and each slot of a dead node that is popped
+       slot expired before it, and each slot of a dead node that is popped.
+       Each costs 19 cycles, the walker's measured time on a slot that holds
+       an order (Timing wheel and walker, lower bound).
    * - W
-     - the work of the busiest bank: 2 cycles for each event accepted for it
-       from 128 cycles before the start on, 8 for each arm or modify among
-       them accepted up to the start, and 8 for each expiry that the bank
-       sent from the start until this expiry, the order's own not counted,
-       and for each dead node in its lists up to the order's slot (24 for a
-       session-close expiry). Arms and modifies accepted after the start
-       cost 8 each, but no more of them are counted than those expiries
-       and dead nodes.
+     - the work of the banks. For the busiest bank, 2 cycles for each event
+       accepted for it from 128 cycles before the start on and 8 for each
+       arm or modify among them accepted up to the start. Arms and modifies
+       accepted after the start cost 8 each, but no more of them are counted
+       than the bank's expiries and dead nodes below. For every slot drained
+       from the start until this expiry, 8 for each expiry and each dead
+       node of that slot's busiest bank, the order's own expiry not counted,
+       because the walker waits at each slot for its busiest bank. A
+       session-close expiry counts 24 for each expiry and dead node of the
+       busiest bank instead.
    * - P
      - level 1 periods that the walker enters, from the latest slot expired
        before the start to the slot of the time count at the expiry. After

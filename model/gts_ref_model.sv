@@ -656,7 +656,7 @@ package gts_ref_model;
     int        late_place_cost = 8;      // list engine cycles of a placement in the order's bank
     int        late_pop_cost = 8;        // list engine and state port cycles of a pop in the order's bank
     int        late_session_pop_cost = 24; // a session pop, which starts only once the one before has finished
-    int        late_slot_cost = 16;      // walker cycles for each other slot drained
+    int        late_slot_cost = 19;      // walker cycles for each other slot drained
     int        late_period_cost = 8;     // walker cycles for each level 1 period entered
     int        late_cascade_cost = 14;   // cycles for each node cascaded in the busiest bank
     int        late_window = 128;        // work accepted this long before the start is still charged
