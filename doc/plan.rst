@@ -985,7 +985,7 @@ to their reset values and ``SLOT_SHIFT`` keeps its value, because the book may
 hold orders placed at that width. The APB side then sends the registers to the
 core, so the core's configuration always equals the APB registers once the
 transfer completes. The book, the queues and the counters are left as they
-are.
+are. During ``presetn`` alone the channels keep taking commands.
 
 ``SLOT_SHIFT`` returns to 10 only when ``presetn`` finds the core waiting for
 its reload after ``rst_n``, with no order in the book. The APB side sees this

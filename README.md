@@ -159,7 +159,8 @@ figures in `signoff/pending`:
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out: the workload (1.344 events and 0.240 expiries a cycle under the
   mix), arms (1.595, 1.581 at random slots), moving and earlier modifies
-  (0.719 and 0.705 against 1), the mix (1.950) and both cascades (2,727
+  (0.719 and 0.705 against 1), the mix of keeping modifies on both parser
+  channels with partial fills and marks (1.950) and both cascades (2,727
   and 2,731 cycles) miss. Each bank's list engine still runs one operation
   at a time, and the lanes wait for event credits that return at the state
   read;
