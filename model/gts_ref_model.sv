@@ -114,6 +114,8 @@ package gts_ref_model;
     // ORDERING RULES
     bit        strict;              // events are channel heads 2 (parser) or 3 cycles after acceptance
     int        bound;               // settle bound after acceptance
+    longint    halt_first = -1;     // first and last cycle of the latest halt
+    longint    halt_last = -1;
 
     // SESSIONS
     int        session_count;
@@ -218,6 +220,14 @@ package gts_ref_model;
     endfunction
 
     // CYCLE
+    function void record_market(bit halted);
+      if (!halted)
+        return;
+      if (halt_last != cycle - 1)
+        halt_first = cycle;
+      halt_last = cycle;
+    endfunction
+
     function void record_cycle(longint at, bit [47:0] tick);
       cycle = at;
       tick_at.push_back(tick);
@@ -491,6 +501,7 @@ package gts_ref_model;
       int        highest;
       int        size;
       word_t     matched;
+      longint    issued_after;
 
       h = data[63:53];
       gen = data[52:50];
@@ -533,6 +544,15 @@ package gts_ref_model;
         end
       end
 
+      // A commit granted after a long halt was issued after it, two cycles
+      // after the last halted cycle at the earliest. Every request accepted
+      // by then is older or as old, and goes first wherever it waits. A
+      // commit issued before the halt would have had to wait at the lock for
+      // the whole halt, which the rule takes as impossible.
+      issued_after = -1;
+      if (halt_last >= 0 && halt_last - halt_first >= 63 && at - 3 >= halt_last + 3)
+        issued_after = halt_last + 2;
+
       // Linearize the commit among the order's pending commands.
       size = pending[h].size();
       prefix.word = base[h];
@@ -567,6 +587,8 @@ package gts_ref_model;
           if (pending[h][p].deadline < at)
             fits = 0;
           if (strict && avail >= 0 && pending[h][p].accepted + (pending[h][p].channel <= CH_PRS1 ? 2 : 3) <= avail)
+            fits = 0;
+          if (pending[h][p].accepted <= issued_after)
             fits = 0;
         end
         if (fits) begin

@@ -174,6 +174,7 @@ module bletilla_gts_tb;
   longint      msg_cycles[$];
   int          msg_handles[$];
   bit [47:0]   msg_ticks[$];
+  bit [95:0]   msg_words[$];
 
   // resets
   bit          judge = 1'b0;
@@ -221,6 +222,7 @@ module bletilla_gts_tb;
     drive_channels();
     drive_credit();
     if (model != null) begin
+      model.record_market(market_driven == MKT_HALT);
       model.record_channel(channel_blocked(), market_driven == MKT_AUCTION);
       if (now_tick - last_tick >= (48'd1 << model.slot_shift) && model.live_count() == 0)
         model.walker_catches_up(now_tick, cycle);
@@ -484,6 +486,7 @@ module bletilla_gts_tb;
       msg_cycles.push_back(cycle);
       msg_handles.push_back(int'(data[63:53]));
       msg_ticks.push_back(now_tick);
+      msg_words.push_back(data);
     end
   endfunction
 
@@ -3604,6 +3607,323 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // ORDERING HELPERS
+  function void record_start();
+    msg_cycles.delete();
+    msg_handles.delete();
+    msg_ticks.delete();
+    msg_words.delete();
+    record_messages = 1'b1;
+  endfunction
+
+  // Trig bit of the first recorded expiry of the order and generation, -1 when none.
+  function int expiry_trig(int h, bit [2:0] gen);
+    foreach (msg_words[i])
+      if (int'(msg_words[i][63:53]) == h && msg_words[i][52:50] == gen)
+        return int'(msg_words[i][48]);
+    return -1;
+  endfunction
+
+  // Returns in a cycle in which both ports will accept an offer made now.
+  task automatic wait_both_ready(int first, int second);
+    for (int waited = 0; waited < 400; waited++) begin
+      @(posedge clk);
+      #(DRIVE_NS / 2.0);
+      if (ready_of(first) && ready_of(second))
+        return;
+    end
+    error($sformatf("channels %0d and %0d were not ready together within 400 cycles", first, second));
+  endtask
+
+  function void same_cycle(string name, int first, int second, int third = -1);
+    if (last_accept[first] != last_accept[second] || (third >= 0 && last_accept[first] != last_accept[third]))
+      error($sformatf("%s: the requests were not accepted in one cycle (channels %0d %0d %0d in %0d %0d %0d)", name, first,
+                      second, third, last_accept[first], last_accept[second], third >= 0 ? last_accept[third] : 0));
+  endfunction
+
+  // TEST: EQUAL_MARK
+  // A cancel on prs0, an arm of the next generation on prs1 and a mark on
+  // me_trig of one order, accepted in one cycle. In channel order the mark
+  // lands on the new arm, so nothing is rejected and the expiry carries trig.
+  task automatic test_equal_mark();
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd2000);
+    wait_cycles(32);
+    for (int k = 0; k < 4; k++) begin
+      int        h;
+      int        trig;
+      bit [2:0]  old_gen;
+      bit [2:0]  new_gen;
+      bit [31:0] rejected_before;
+      bit [31:0] rejected_after;
+      bit [47:0] due;
+
+      h = take_handle(2 + k);
+      arm(CH_PRS0, h, 1'b0, now_tick + 48'd100000);
+      wait_idle();
+      wait_cycles(32);
+      old_gen = gen_used[h];
+      new_gen = next_gen(h);
+      due = now_tick + 48'd64;
+      apb_read(REG_REJECTED, rejected_before);
+      record_start();
+      push(CH_PRS0, parser_word(OP_CANCEL, h, old_gen, 1'b0, '0));
+      push(CH_PRS1, parser_word(OP_ARM, h, new_gen, 1'b0, due));
+      push(CH_TRIG, notice_word(2'd0, new_gen, h, '0));
+      wait_idle();
+      same_cycle("equal_mark", CH_PRS0, CH_PRS1, CH_TRIG);
+      wait_cycles(32);
+      now_tick = due + (48'd2 << model.slot_shift);
+      for (int waited = 0; waited < 400 && expiry_trig(h, new_gen) < 0; waited++)
+        wait_cycles(1);
+      record_messages = 1'b0;
+      apb_read(REG_REJECTED, rejected_after);
+      trig = expiry_trig(h, new_gen);
+      $display("equal_mark: order %0d, REJECTED %0d more, expiry trig %0d (-1: none)", h, rejected_after - rejected_before, trig);
+      if (rejected_after != rejected_before || trig != 1)
+        error($sformatf("equal_mark: order %0d took cancel, arm, mark out of channel order", h));
+    end
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
+  // TEST: EQUAL_FILL
+  // Two arms of one free order on prs0 and prs1 and a full fill, accepted in
+  // one cycle. The prs1 arm is rejected and the fill ends the order, so its
+  // past tick never expires.
+  task automatic test_equal_fill();
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd2000);
+    wait_cycles(32);
+    for (int k = 0; k < 4; k++) begin
+      int        h;
+      int        trig;
+      bit [2:0]  gen;
+      bit [31:0] rejected_before;
+      bit [31:0] rejected_after;
+
+      h = take_handle(2 + k);
+      gen = next_gen(h);
+      apb_read(REG_REJECTED, rejected_before);
+      record_start();
+      push(CH_PRS0, parser_word(OP_ARM, h, gen, 1'b0, now_tick + 48'd100000));
+      push(CH_PRS1, parser_word(OP_ARM, h, gen, 1'b0, now_tick - 48'd100));
+      push(CH_FILL, notice_word(2'd1, gen, h, '0));
+      wait_idle();
+      same_cycle("equal_fill", CH_PRS0, CH_PRS1, CH_FILL);
+      now_tick = now_tick + (48'd2 << model.slot_shift);
+      wait_cycles(300);
+      record_messages = 1'b0;
+      apb_read(REG_REJECTED, rejected_after);
+      trig = expiry_trig(h, gen);
+      $display("equal_fill: order %0d, REJECTED %0d more, expiry %s", h, rejected_after - rejected_before, trig < 0 ? "none" : "sent");
+      if (rejected_after - rejected_before != 1 || trig >= 0)
+        error($sformatf("equal_fill: order %0d took arm, arm, fill out of channel order", h));
+    end
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
+  // TEST: EQUAL_CREDIT
+  // Arms into one bank use up its list credits, so that requests of one
+  // cycle reach the lanes apart. First a modify on prs0 and a cancel on prs1
+  // of an armed order: both take effect. Then an arm of the next generation
+  // on prs1 and a disarm on me_trig: the arm is rejected and the disarm ends
+  // the order.
+  task automatic test_equal_credit();
+    int        bank;
+    int        h;
+    bit [2:0]  gen;
+    bit [31:0] rejected_before;
+    bit [31:0] rejected_after;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd2000);
+    wait_cycles(32);
+    for (int delay = 0; delay < 6; delay++) begin
+      bank = 2 + delay;
+      h = take_handle(bank);
+      arm(CH_PRS0, h, 1'b0, now_tick + 48'd100000);
+      wait_idle();
+      wait_cycles(32);
+      apb_read(REG_REJECTED, rejected_before);
+      for (int i = 0; i < 8; i++)
+        arm(i % 2, take_handle(bank), 1'b0, now_tick + 48'd100000 + 48'(i));
+      wait_idle();
+      wait_cycles(delay);
+      wait_both_ready(CH_PRS0, CH_PRS1);
+      modify(CH_PRS0, h, 1'b0, now_tick + 48'd100100);
+      cancel(CH_PRS1, h);
+      wait_idle();
+      same_cycle("equal_credit", CH_PRS0, CH_PRS1);
+      wait_cycles(64);
+      apb_read(REG_REJECTED, rejected_after);
+      $display("equal_credit: modify and cancel of order %0d %0d cycles after 8 arms, REJECTED %0d more", h, delay,
+               rejected_after - rejected_before);
+      if (rejected_after != rejected_before)
+        error($sformatf("equal_credit: the cancel of order %0d went before the modify", h));
+    end
+
+    for (int delay = 0; delay < 6; delay++) begin
+      bank = 2 + delay;
+      h = take_handle(bank);
+      arm(CH_PRS0, h, 1'b0, now_tick + 48'd100000);
+      wait_idle();
+      wait_cycles(32);
+      gen = gen_used[h];
+      apb_read(REG_REJECTED, rejected_before);
+      for (int i = 0; i < 8; i++)
+        arm(CH_PRS0, take_handle(bank), 1'b1, now_tick + 48'd100000);
+      wait_cycles(delay);
+      wait_both_ready(CH_PRS1, CH_TRIG);
+      push(CH_PRS1, parser_word(OP_ARM, h, next_gen(h), 1'b1, now_tick + 48'd100000));
+      push(CH_TRIG, notice_word(2'd1, gen, h, '0));
+      wait_idle();
+      same_cycle("equal_credit", CH_PRS1, CH_TRIG);
+      wait_cycles(64);
+      apb_read(REG_REJECTED, rejected_after);
+      $display("equal_credit: arm and disarm of order %0d %0d cycles into the arms, REJECTED %0d more", h, delay,
+               rejected_after - rejected_before);
+      if (rejected_after - rejected_before != 1)
+        error($sformatf("equal_credit: the disarm of order %0d went before the arm", h));
+    end
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
+  // Requests for banks 2 and 3 on every channel, so that heads wait for lanes.
+  // The fill of the order under test joins the fill channel after ahead
+  // others.
+  function void flood_lanes(int busy[$], int ahead, bit [95:0] fill_word);
+    foreach (busy[k]) begin
+      modify(k % 2, busy[k], 1'b0, now_tick + 48'd200000 + 48'(k));
+      if (k == ahead)
+        push(CH_FILL, fill_word);
+      push(CH_FILL, notice_word(2'd0, gen_used[busy[k]], busy[k], '0));
+      push(CH_TRIG, notice_word(2'd0, gen_used[busy[k]], busy[k], '0));
+    end
+  endfunction
+
+  // TEST: HIDDEN_HALT
+  // An order of bank 1 falls due during a halt, and its expiry is queued. Its
+  // full fill, with a match time before its tick, is accepted behind other
+  // fills shortly before the halt ends. The fill is older than the commit,
+  // so it wins and no expiry leaves.
+  task automatic test_hidden_halt();
+    configure(1'b1, 5, 16'hFFFF, 255);
+    set_time(48'd4000);
+    wait_cycles(32);
+    for (int lead = 0; lead < 4; lead++) begin
+      int        busy[$];
+      int        x;
+      int        trig;
+      bit [2:0]  gen;
+      bit [47:0] tick;
+      bit [31:0] rejected_before;
+      bit [31:0] rejected_after;
+      longint    fills;
+
+      for (int k = 0; k < 24; k++) begin
+        busy.push_back(take_handle(2 + k % 2));
+        arm(k % 2, busy[k], 1'b0, now_tick + 48'd200000);
+      end
+      x = take_handle(1);
+      tick = now_tick + 48'd40;
+      arm(CH_PRS0, x, 1'b0, tick);
+      wait_idle();
+      wait_cycles(16);
+      gen = gen_used[x];
+      market = MKT_HALT;
+      wait_cycles(8);
+      now_tick = tick + (48'd2 << model.slot_shift);
+      wait_cycles(80);
+      apb_read(REG_REJECTED, rejected_before);
+      record_start();
+      fills = accepted_count[CH_FILL];
+      flood_lanes(busy, 2 + lead, notice_word(2'd1, gen, x, tick - 48'd1));
+      for (int waited = 0; waited < 400 && accepted_count[CH_FILL] < fills + 3 + lead; waited++)
+        wait_cycles(1);
+      wait_cycles(lead);
+      market = MKT_OPEN;
+      wait_idle();
+      wait_cycles(300);
+      record_messages = 1'b0;
+      apb_read(REG_REJECTED, rejected_after);
+      trig = expiry_trig(x, gen);
+      $display("hidden_halt: fill of order %0d accepted %0d cycles before the halt ends, REJECTED %0d more, expiry %s",
+               x, lead + 1, rejected_after - rejected_before, trig < 0 ? "none" : "sent");
+      if (rejected_after != rejected_before || trig >= 0)
+        error($sformatf("hidden_halt: the commit of order %0d went before its older fill", x));
+    end
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
+  // TEST: HIDDEN_FILL
+  // Arms of banks 2 and 3 on prs0 and prs1 hold both lanes. A partial fill
+  // of bank 4, a partial fill of bank 5 and a full fill of an armed order of
+  // bank 1 then wait in the fill channel, and an arm of that order's next
+  // generation is accepted on prs0 a few cycles later. The full fill is
+  // older and goes first, so the arm takes the filled order, which expires.
+  task automatic test_hidden_fill();
+    int misses;
+    int cases;
+
+    misses = 0;
+    cases = 0;
+    configure(1'b1, 5, 16'hFFFF, 255);
+    set_time(48'd4000);
+    wait_cycles(32);
+    for (int count = 2; count <= 8; count += 2)
+      for (int delay = 0; delay < 6; delay++) begin
+        int        x;
+        int        partial[2];
+        int        trig;
+        bit [2:0]  gen;
+        bit [47:0] tick;
+        bit [31:0] rejected_before;
+        bit [31:0] rejected_after;
+        longint    fills;
+
+        x = take_handle(1);
+        arm(CH_PRS0, x, 1'b0, now_tick + 48'd100000);
+        for (int k = 0; k < 2; k++) begin
+          partial[k] = take_handle(4 + k);
+          arm(CH_PRS1, partial[k], 1'b0, now_tick + 48'd100000);
+        end
+        wait_idle();
+        wait_cycles(16);
+        gen = gen_used[x];
+        tick = now_tick + 48'd64;
+        apb_read(REG_REJECTED, rejected_before);
+        record_start();
+        for (int k = 0; k < count; k++) begin
+          arm(CH_PRS0, take_handle(2), 1'b0, now_tick + 48'd100000 + 48'(k));
+          arm(CH_PRS1, take_handle(3), 1'b0, now_tick + 48'd100000 + 48'(k));
+        end
+        wait_idle();
+        fills = accepted_count[CH_FILL];
+        fill(partial[0], 1'b0);
+        fill(partial[1], 1'b0);
+        push(CH_FILL, notice_word(2'd1, gen, x, '0));
+        for (int waited = 0; waited < 400 && accepted_count[CH_FILL] < fills + 3; waited++)
+          wait_cycles(1);
+        wait_cycles(delay);
+        push(CH_PRS0, parser_word(OP_ARM, x, next_gen(x), 1'b0, tick));
+        wait_idle();
+        wait_cycles(32);
+        now_tick = tick + (48'd2 << model.slot_shift);
+        wait_cycles(200);
+        record_messages = 1'b0;
+        apb_read(REG_REJECTED, rejected_after);
+        trig = expiry_trig(x, gen + 3'd1);
+        cases++;
+        if (rejected_after != rejected_before || trig < 0) begin
+          misses++;
+          error($sformatf("hidden_fill: the arm of order %0d went before its older fill (%0d arms a channel, arm %0d cycles after the fill)",
+                          x, count, delay));
+        end
+      end
+    $display("hidden_fill: %0d cases, %0d with the arm ahead of the older fill", cases, misses);
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     bit [63:0] seed;
@@ -3657,6 +3977,11 @@ module bletilla_gts_tb;
       "drain_race": test_drain_race();
       "place_stream": test_place_stream();
       "shift_change": test_shift_change();
+      "equal_mark": test_equal_mark();
+      "equal_fill": test_equal_fill();
+      "equal_credit": test_equal_credit();
+      "hidden_halt": test_hidden_halt();
+      "hidden_fill": test_hidden_fill();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     verdict();

@@ -61,7 +61,8 @@ bench-runs: $(RUNS_DIR)/bench
 # Bench runs beyond the twelve of design.json. The extra runs pass on this
 # RTL, and bench-extra fails if one of them does. The listed misses fail on
 # it, and bench-misses fails while any of them does.
-EXTRA_RUNS := far_arms late_arms overdue overdue_stream drain_race shift_change
+EXTRA_RUNS := far_arms late_arms overdue overdue_stream drain_race shift_change \
+              equal_mark equal_fill equal_credit hidden_halt hidden_fill
 MISS_RUNS  := place_stream
 
 .PHONY: bench-extra
