@@ -246,6 +246,8 @@ module bletilla_gts
   event_t [3:0] ch_head;
   logic   [3:0] ch_take;
   logic   [3:0] ch_reject;
+  logic   [3:0][1:0]               ch_wait_valid;
+  logic   [3:0][1:0][HANDLE_W-1:0] ch_wait_handle;
   logic   [1:0] ingress_before;
   logic [STAMP_W-1:0] close_stamp;
 
@@ -262,6 +264,8 @@ module bletilla_gts
     .head       (ch_head[0]),
     .head_take  (ch_take[0]),
     .reject     (ch_reject[0]),
+    .wait_valid  (ch_wait_valid[0]),
+    .wait_handle (ch_wait_handle[0]),
     .close_stamp  (close_stamp),
     .place_before (ingress_before[0])
   );
@@ -279,6 +283,8 @@ module bletilla_gts
     .head       (ch_head[1]),
     .head_take  (ch_take[1]),
     .reject     (ch_reject[1]),
+    .wait_valid  (ch_wait_valid[1]),
+    .wait_handle (ch_wait_handle[1]),
     .close_stamp  (close_stamp),
     .place_before (ingress_before[1])
   );
@@ -296,6 +302,8 @@ module bletilla_gts
     .head       (ch_head[2]),
     .head_take  (ch_take[2]),
     .reject     (ch_reject[2]),
+    .wait_valid  (ch_wait_valid[2]),
+    .wait_handle (ch_wait_handle[2]),
     .close_stamp  (close_stamp),
     .place_before ()
   );
@@ -313,6 +321,8 @@ module bletilla_gts
     .head       (ch_head[3]),
     .head_take  (ch_take[3]),
     .reject     (ch_reject[3]),
+    .wait_valid  (ch_wait_valid[3]),
+    .wait_handle (ch_wait_handle[3]),
     .close_stamp  (close_stamp),
     .place_before ()
   );
@@ -334,6 +344,8 @@ module bletilla_gts
     .ch_valid   (ch_valid),
     .ch_head    (ch_head),
     .ch_take    (ch_take),
+    .ch_wait_valid  (ch_wait_valid),
+    .ch_wait_handle (ch_wait_handle),
     .lane_valid (lane_valid),
     .lane_event (lane_event),
     .lane_grant (lane_grant),
@@ -393,6 +405,8 @@ module bletilla_gts
     .next_pair       (next_pair),
     .ch_valid        (ch_valid),
     .ch_head         (ch_head),
+    .ch_wait_valid   (ch_wait_valid),
+    .ch_wait_handle  (ch_wait_handle),
     .cm_valid        (cm_valid),
     .cm              (cm),
     .cm_grant        (cm_grant),

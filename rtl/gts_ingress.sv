@@ -23,6 +23,10 @@ module gts_ingress
   input  logic               head_take,
   output logic               reject,
 
+  // WAITING BEHIND THE HEAD
+  output logic [1:0]                wait_valid,   // skid entry, port register
+  output logic [1:0][HANDLE_W-1:0]  wait_handle,
+
   // SESSION CLOSE
   input  logic [STAMP_W-1:0] close_stamp,
   output logic               place_before      // an arm or modify accepted before close_stamp waits here
@@ -71,11 +75,23 @@ module gts_ingress
     assign source_valid = port_valid;
     assign source_data  = port_data;
     assign source_stamp = port_stamp;
+
+    // A rejected command is shown too, for the one cycle before it drains.
+    assign wait_valid[1] = port_valid;
+
+    if (KIND == 0) begin : g_port_parser
+      assign wait_handle[1] = port_data[92:82];
+    end else begin : g_port_notice
+      assign wait_handle[1] = port_data[58:48];
+    end
   end else begin : g_direct
     assign port_valid   = 1'b0;
     assign source_valid = accept;
     assign source_data  = in_data;
     assign source_stamp = stamp_now;
+
+    assign wait_valid[1]  = 1'b0;
+    assign wait_handle[1] = '0;
   end
 
   // FIELD DECODE
@@ -154,6 +170,9 @@ module gts_ingress
   always_ff @(posedge skid_clock) begin
     skid <= decoded;
   end
+
+  assign wait_valid[0]  = skid_valid;
+  assign wait_handle[0] = skid.handle;
 
   // WAITING PLACEMENTS
   // Stamps are compared by the sign of their 16-bit difference.

@@ -9,6 +9,8 @@ module gts_lane_arbiter
   input  logic   [3:0] ch_valid,
   input  event_t [3:0] ch_head,
   output logic   [3:0] ch_take,
+  input  logic   [3:0][1:0]               ch_wait_valid,   // skid entry, port register
+  input  logic   [3:0][1:0][HANDLE_W-1:0] ch_wait_handle,
 
   // LANES
   output logic   [1:0] lane_valid,
@@ -48,8 +50,41 @@ module gts_lane_arbiter
     end
   end
 
+  // SAME ORDER HOLD
+  // A head stays out of the lanes while a request for its order that goes
+  // before it waits in another channel, at the head, in the skid entry or in
+  // the port register. Without the hold a younger event could be granted
+  // beside an older one that the lock table never sees.
+  //
+  // The entries behind a head are younger than it, so one can go before
+  // head c only if its own head does. They are matched by handle alone,
+  // under that head's age bit, so no stamp compare is needed. This can hold
+  // c longer than needed, but only while a head that goes before c waits. A
+  // port register whose channel has no head holds a request of the last
+  // cycle, which goes before no head.
+  logic [3:0] held;
+  logic [3:0] ready;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      held[c] = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        if (d != c) begin
+          logic same;
+          same = ch_head[d].handle == ch_head[c].handle;
+          for (int k = 0; k < 2; k++) begin
+            same = same | (ch_wait_valid[d][k] & (ch_wait_handle[d][k] == ch_head[c].handle));
+          end
+          held[c] = held[c] | (ch_valid[d] & ahead[d][c] & same);
+        end
+      end
+    end
+  end
+
+  assign ready = ch_valid & ~held;
+
   // RANK
-  // A head is first when no valid head goes before it and second when
+  // A head is first when no ready head goes before it and second when
   // exactly one does.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -59,7 +94,7 @@ module gts_lane_arbiter
       many      = 1'b0;
       for (int d = 0; d < 4; d++) begin
         if (d != c) begin
-          preceding[d] = ch_valid[d] & ahead[d][c];
+          preceding[d] = ready[d] & ahead[d][c];
         end
       end
       for (int i = 0; i < 4; i++) begin
@@ -67,8 +102,8 @@ module gts_lane_arbiter
           many = many | (preceding[i] & preceding[j]);
         end
       end
-      first[c]  = ch_valid[c] & !(|preceding);
-      second[c] = ch_valid[c] & (|preceding) & !many;
+      first[c]  = ready[c] & !(|preceding);
+      second[c] = ready[c] & (|preceding) & !many;
     end
   end
 

@@ -23,6 +23,8 @@ module gts_lock_table
   // CHANNEL HEADS
   input  logic   [3:0]                    ch_valid,
   input  event_t [3:0]                    ch_head,
+  input  logic   [3:0][1:0]               ch_wait_valid,   // skid entry, port register
+  input  logic   [3:0][1:0][HANDLE_W-1:0] ch_wait_handle,
 
   // COMMIT LANE
   input  logic                            cm_valid,
@@ -141,20 +143,40 @@ module gts_lock_table
     return (e.op == OP_ARM) | (e.op == OP_MODIFY);
   endfunction
 
+  function automatic logic [1:0] channel_of(input logic [3:0] one_hot);
+    return {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+  endfunction
+
+  // Arrival order of two events: the older first, and among equal stamps
+  // the lower channel.
+  function automatic logic goes_before(
+    input logic [STAMP_W-1:0] a_stamp,
+    input logic [1:0]         a_channel,
+    input logic [STAMP_W-1:0] b_stamp,
+    input logic [1:0]         b_channel
+  );
+    logic [STAMP_W-1:0] difference;
+    difference = a_stamp - b_stamp;
+    return difference[STAMP_W-1] | ((difference == '0) & (a_channel < b_channel));
+  endfunction
+
   logic [1:0][BANKS-1:0]             lane_bank;     // one-hot bank of each lane
   logic [1:0]                        lane_need;     // arm or modify, needs a list credit
   logic                              same_lanes;    // both lanes hold one handle
   logic                              same_bank;     // both lanes hold one bank
   logic                              lane1_before_lane0;
+  logic [1:0][1:0]                   lane_channel;  // channel of each lane's event
 
   always_ff @(posedge clk) begin
     if (next_load[0]) begin
-      lane_bank[0] <= bank_bit(next_first);
-      lane_need[0] <= needs_list(next_first);
+      lane_bank[0]    <= bank_bit(next_first);
+      lane_need[0]    <= needs_list(next_first);
+      lane_channel[0] <= channel_of(next_first_ch);
     end
     if (next_load[1]) begin
-      lane_bank[1] <= next_pair ? bank_bit(next_second) : bank_bit(next_first);
-      lane_need[1] <= next_pair ? needs_list(next_second) : needs_list(next_first);
+      lane_bank[1]    <= next_pair ? bank_bit(next_second) : bank_bit(next_first);
+      lane_need[1]    <= next_pair ? needs_list(next_second) : needs_list(next_first);
+      lane_channel[1] <= next_pair ? channel_of(next_second_ch) : channel_of(next_first_ch);
     end
   end
 
@@ -163,23 +185,24 @@ module gts_lock_table
       2'b01: begin
         same_lanes         <= next_first.handle == lane_event[1].handle;
         same_bank          <= next_first.handle[2:0] == lane_event[1].handle[2:0];
-        lane1_before_lane0 <= older(lane_event[1].stamp, next_first.stamp);
+        lane1_before_lane0 <= goes_before(lane_event[1].stamp, lane_channel[1], next_first.stamp, channel_of(next_first_ch));
       end
       2'b10: begin
         if (next_pair) begin
           same_lanes         <= lane_event[0].handle == next_second.handle;
           same_bank          <= lane_event[0].handle[2:0] == next_second.handle[2:0];
-          lane1_before_lane0 <= older(next_second.stamp, lane_event[0].stamp);
+          lane1_before_lane0 <= goes_before(next_second.stamp, channel_of(next_second_ch), lane_event[0].stamp, lane_channel[0]);
         end else begin
           same_lanes         <= lane_event[0].handle == next_first.handle;
           same_bank          <= lane_event[0].handle[2:0] == next_first.handle[2:0];
-          lane1_before_lane0 <= older(next_first.stamp, lane_event[0].stamp);
+          lane1_before_lane0 <= goes_before(next_first.stamp, channel_of(next_first_ch), lane_event[0].stamp, lane_channel[0]);
         end
       end
+      // The first head goes before the second.
       2'b11: begin
         same_lanes         <= !next_pair || (next_first.handle == next_second.handle);
         same_bank          <= !next_pair || (next_first.handle[2:0] == next_second.handle[2:0]);
-        lane1_before_lane0 <= next_pair && older(next_second.stamp, next_first.stamp);
+        lane1_before_lane0 <= 1'b0;
       end
       default: begin
         same_lanes         <= same_lanes;
@@ -194,7 +217,9 @@ module gts_lock_table
   logic                              same_lane1_commit;
   logic                              commit_before_lane0;
   logic                              commit_before_lane1;
-  logic [2:0][3:0]                   head_before;
+  logic [3:0]                        head_not_after;
+  logic [3:0]                        head_before;
+  logic [3:0][1:0]                   wait_before;
   logic [2:0]                        blocked;
 
   assign same_lane0_commit   = req_handle[0] == req_handle[2];
@@ -202,24 +227,35 @@ module gts_lock_table
   assign commit_before_lane0 = older(req_stamp[2], req_stamp[0]);
   assign commit_before_lane1 = older(req_stamp[2], req_stamp[1]);
 
-  // A channel head wins a tie with the commit lane, as a lane would.
+  // The lanes need no compare with the channels, because the lane arbiter
+  // holds a head back while a request of its order that goes before it
+  // still waits in a channel. The commit compares with every waiting
+  // request, since one accepted before the commit's issue may sit behind its
+  // head. A request wins a tie with the commit, as a lane would.
+  //
+  // An entry behind a head is younger than the head, so it is matched by
+  // handle under its head's age bit. A port register whose channel has no
+  // head holds the last cycle's request, which can tie with a new commit, so
+  // it holds the commit for that one cycle.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      head_before[0][c] = ch_valid[c] & (ch_head[c].handle == req_handle[0]) & older(ch_head[c].stamp, req_stamp[0]);
-      head_before[1][c] = ch_valid[c] & (ch_head[c].handle == req_handle[1]) & older(ch_head[c].stamp, req_stamp[1]);
-      head_before[2][c] = ch_valid[c] & (ch_head[c].handle == req_handle[2]) & !older(req_stamp[2], ch_head[c].stamp);
+      head_not_after[c] = !older(req_stamp[2], ch_head[c].stamp);
+      head_before[c]    = ch_valid[c] & (ch_head[c].handle == req_handle[2]) & head_not_after[c];
+      for (int k = 0; k < 2; k++) begin
+        wait_before[c][k] = ch_wait_valid[c][k] & (ch_wait_handle[c][k] == req_handle[2])
+                          & (!ch_valid[c] | head_not_after[c]);
+      end
     end
   end
 
   assign blocked[0] = (lane_valid[1] & same_lanes & lane1_before_lane0)
-                    | (cm_valid & same_lane0_commit & commit_before_lane0)
-                    | (|head_before[0]);
+                    | (cm_valid & same_lane0_commit & commit_before_lane0);
   assign blocked[1] = (lane_valid[0] & same_lanes & !lane1_before_lane0)
-                    | (cm_valid & same_lane1_commit & commit_before_lane1)
-                    | (|head_before[1]);
+                    | (cm_valid & same_lane1_commit & commit_before_lane1);
   assign blocked[2] = (lane_valid[0] & same_lane0_commit & !commit_before_lane0)
                     | (lane_valid[1] & same_lane1_commit & !commit_before_lane1)
-                    | (|head_before[2]);
+                    | (|head_before)
+                    | (|wait_before);
 
   // RESOURCES
   logic [BANKS-1:0]                  ev_credit_one;     // at least one event credit left
