@@ -27,7 +27,7 @@ Units
        register on the fill and trigger channels
    * - Lanes
      - ``gts_lane_arbiter``
-     - two event lanes, oldest channel head first
+     - two event lanes, oldest channel head first, same-order hold
    * - Lock table
      - ``gts_lock_table``
      - ``LOCK_DEPTH`` event entries, ``COMMIT_DEPTH`` commit entries, three
@@ -189,11 +189,16 @@ Lock table and ordering
   needs a list credit, and whether the two lanes hold one handle or one
   bank and which of them is older.
 - Arrival order. Every event carries the cycle of its acceptance as a 16-bit
-  stamp, and a commit the cycle in which the shaper issued it. A request is also
-  refused while an older request for the same handle waits in another lane or
-  at the head of any channel. Among requests for one handle in one cycle the
-  oldest wins, and lane 0 wins a tie with lane 1, which wins a tie with the
-  commit lane.
+  stamp, and a commit the cycle in which the shaper issued it. Events rank by
+  stamp and, among equal stamps, by channel: ``prs0``, ``prs1``, fill,
+  trigger. Each lane holds its event's channel for this, so the rank does not
+  depend on the lane. The lane arbiter holds a head back while a request for
+  the same handle that ranks before it waits in another channel, at the head,
+  in the skid entry or in the port register. A lane is refused while the
+  other lane holds a request for the same handle that ranks before it. The
+  commit lane is refused while an older or equally old request for the same
+  handle waits in a lane or anywhere in a channel, so an event wins a tie
+  with the commit.
 - Credits. An event is granted into bank b only if the bank has an event
   credit. Arm and modify also need a list credit of that bank. Credits return
   through the crossbar when the bank issues the event's state read (event
@@ -1609,15 +1614,15 @@ Contention. In k+2 a lane contends when all of these hold:
 - it holds a full fill,
 - its handle hits the commit entry that is being confirmed,
 - its generation equals that entry's generation,
-- no older request for the same handle waits in the other lane or at a
-  channel head, apart from partial fills and marks.
+- no older request for the same handle waits in the other lane, apart from
+  partial fills and marks. None can wait in a channel, because the lane
+  arbiter holds the fill's head back until they have left.
 
 Age is the arrival stamp. Among equal stamps the channels rank as in the lane
 arbiter and the interface specification: ``prs0``, ``prs1``, fill, trigger.
-The lock table has no channel number, so it takes the rank from the opcode.
-An arm, modify or cancel with the fill's stamp is older than the fill, and a
-trigger with its stamp is younger. This differs from the base grant, where
-the lane order breaks a tie between the lanes.
+The lanes carry their events' channels, so an arm, modify or cancel with the
+fill's stamp is older than the fill, and a trigger with its stamp is younger,
+in either lane, as in the base grant.
 
 A partial fill or a mark never holds a full fill back, because neither ends
 the order and requirement 12 asks the full fill to win against the expiry.
