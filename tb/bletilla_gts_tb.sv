@@ -3738,29 +3738,30 @@ module bletilla_gts_tb;
     configure(1'b1, 4, 16'hFFFF, 255);
     set_time(48'd2000);
     wait_cycles(32);
-    for (int delay = 0; delay < 6; delay++) begin
-      bank = 2 + delay;
-      h = take_handle(bank);
-      arm(CH_PRS0, h, 1'b0, now_tick + 48'd100000);
-      wait_idle();
-      wait_cycles(32);
-      apb_read(REG_REJECTED, rejected_before);
-      for (int i = 0; i < 8; i++)
-        arm(i % 2, take_handle(bank), 1'b0, now_tick + 48'd100000 + 48'(i));
-      wait_idle();
-      wait_cycles(delay);
-      wait_both_ready(CH_PRS0, CH_PRS1);
-      modify(CH_PRS0, h, 1'b0, now_tick + 48'd100100);
-      cancel(CH_PRS1, h);
-      wait_idle();
-      same_cycle("equal_credit", CH_PRS0, CH_PRS1);
-      wait_cycles(64);
-      apb_read(REG_REJECTED, rejected_after);
-      $display("equal_credit: modify and cancel of order %0d %0d cycles after 8 arms, REJECTED %0d more", h, delay,
-               rejected_after - rejected_before);
-      if (rejected_after != rejected_before)
-        error($sformatf("equal_credit: the cancel of order %0d went before the modify", h));
-    end
+    for (int count = 6; count < 12; count++)
+      for (int delay = 0; delay < 3; delay++) begin
+        bank = 2 + count % 6;
+        h = take_handle(bank);
+        arm(CH_PRS0, h, 1'b0, now_tick + 48'd100000);
+        wait_idle();
+        wait_cycles(32);
+        apb_read(REG_REJECTED, rejected_before);
+        for (int i = 0; i < count; i++)
+          arm(i % 2, take_handle(bank), 1'b0, now_tick + 48'd100000 + 48'(i));
+        wait_idle();
+        wait_cycles(delay);
+        wait_both_ready(CH_PRS0, CH_PRS1);
+        modify(CH_PRS0, h, 1'b0, now_tick + 48'd100100);
+        cancel(CH_PRS1, h);
+        wait_idle();
+        same_cycle("equal_credit", CH_PRS0, CH_PRS1);
+        wait_cycles(64);
+        apb_read(REG_REJECTED, rejected_after);
+        $display("equal_credit: modify and cancel of order %0d %0d cycles after %0d arms, REJECTED %0d more", h, delay,
+                 count, rejected_after - rejected_before);
+        if (rejected_after != rejected_before)
+          error($sformatf("equal_credit: the cancel of order %0d went before the modify", h));
+      end
 
     for (int delay = 0; delay < 6; delay++) begin
       bank = 2 + delay;
