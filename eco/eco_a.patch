@@ -1,7 +1,7 @@
 diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 --- a/model/gts_ref_model.sv
 +++ b/model/gts_ref_model.sv
-@@ -124,6 +124,7 @@
+@@ -126,6 +126,7 @@
      longint    rejected_below;
      longint    rejected_above;
      longint    late_fills;
@@ -9,7 +9,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      longint    expired;
      longint    session_expired;
  
-@@ -185,6 +186,7 @@
+@@ -187,6 +188,7 @@
        rejected_below = 0;
        rejected_above = 0;
        late_fills = 0;
@@ -17,7 +17,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        expired = 0;
        session_expired = 0;
      endfunction
-@@ -234,6 +236,15 @@
+@@ -244,6 +246,15 @@
          while (pending[h].size() > 0 && pending[h][0].deadline < at) begin
            outcome_t outcome;
            outcome = apply(base[h], pending[h][0]);
@@ -33,7 +33,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
            if (trace && outcome.rejected)
              $display("TRACE %0d model rejects %s of order %0d accepted in cycle %0d", at,
                       op_name(pending[h][0].op, pending[h][0].full), h, pending[h][0].accepted);
-@@ -464,6 +475,29 @@
+@@ -474,6 +485,29 @@
        return high;
      endfunction
  
@@ -63,9 +63,9 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function string describe(int h);
        string text;
        text = $sformatf("order %0d is %s gen %0d %s tick 0x%0h", h, state_name(base[h].state), base[h].gen,
-@@ -568,6 +602,8 @@
+@@ -590,6 +624,8 @@
              fits = 0;
-           if (strict && avail >= 0 && pending[h][p].accepted + (pending[h][p].channel <= CH_PRS1 ? 2 : 3) <= avail)
+           if (pending[h][p].accepted <= issued_after)
              fits = 0;
 +          if (strict && overtakes(h, p, gen, tick, at))
 +            fits = 0;
@@ -75,7 +75,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 --- a/rtl/bletilla_gts.sv
 +++ b/rtl/bletilla_gts.sv
-@@ -365,6 +365,7 @@
+@@ -377,6 +377,7 @@
    logic                            cm_valid;
    commit_t                         cm;
    logic                            cm_grant;
@@ -83,7 +83,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic   [1:0]                    gr_valid;
    event_t [1:0]                    gr_event;
    logic   [1:0][ENTRY_W-1:0]       gr_entry;
-@@ -372,6 +373,7 @@
+@@ -384,6 +385,7 @@
    logic   [ENTRY_W-1:0]            cf_entry;
    logic   [HANDLE_W-1:0]           cf_handle;
    logic                            msg_valid;
@@ -91,7 +91,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    expiry_t                         msg;
    logic   [BANKS-1:0]              rel_valid;
    logic   [BANKS-1:0][ENTRY_W-1:0] rel_entry;
-@@ -396,6 +398,7 @@
+@@ -410,6 +412,7 @@
      .cm_valid        (cm_valid),
      .cm              (cm),
      .cm_grant        (cm_grant),
@@ -99,7 +99,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .gr_valid        (gr_valid),
      .gr_event        (gr_event),
      .gr_entry        (gr_entry),
-@@ -403,6 +406,7 @@
+@@ -417,6 +420,7 @@
      .cf_entry        (cf_entry),
      .cf_handle       (cf_handle),
      .msg_valid       (msg_valid),
@@ -107,7 +107,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .msg             (msg),
      .rel_valid       (rel_valid),
      .rel_entry       (rel_entry),
-@@ -522,6 +526,7 @@
+@@ -537,6 +541,7 @@
        .ev                (bk_ev[b]),
        .ev_entry          (bk_ev_entry[b]),
        .cf_valid          (bk_cf_valid[b]),
@@ -115,7 +115,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .cf_word           (bk_cf_word[b]),
        .cf_entry          (bk_cf_entry[b]),
        .rel_valid         (bk_rel_valid[b]),
-@@ -614,13 +619,15 @@
+@@ -629,13 +634,15 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -291,7 +291,7 @@ diff -ruN a/rtl/gts_expiry_tx.sv b/rtl/gts_expiry_tx.sv
 diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 --- a/rtl/gts_lock_table.sv
 +++ b/rtl/gts_lock_table.sv
-@@ -28,6 +28,7 @@
+@@ -30,6 +30,7 @@
    input  logic                            cm_valid,
    input  commit_t                         cm,
    output logic                            cm_grant,
@@ -299,7 +299,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // GRANTS TO THE CROSSBAR
    output logic   [1:0]                    gr_valid,
-@@ -39,6 +40,7 @@
+@@ -41,6 +42,7 @@
    output logic   [ENTRY_W-1:0]            cf_entry,
    output logic   [HANDLE_W-1:0]           cf_handle,
    output logic                            msg_valid,
@@ -307,7 +307,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    output expiry_t                         msg,
  
    // RELEASES AND CREDITS
-@@ -267,17 +269,33 @@
+@@ -303,17 +305,33 @@
    logic                              grant1;
    logic                              commit_alloc;
  
@@ -345,7 +345,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -409,7 +427,10 @@
+@@ -445,7 +463,10 @@
  
    logic [3:0][COMMITS-1:0]           commit_channel;
  
@@ -357,7 +357,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    always_comb begin
      commit_first  = '0;
-@@ -421,8 +442,8 @@
+@@ -457,8 +478,8 @@
      end
    end
  
@@ -368,7 +368,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -640,7 +661,7 @@
+@@ -676,7 +697,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
@@ -377,7 +377,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -722,11 +743,87 @@
+@@ -758,11 +779,78 @@
      end
    end
  
@@ -393,7 +393,6 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  // lane select, which waits for the entry hits, comes after the compares.
 +  logic [1:0]                        fill_hits;
 +  logic [1:0]                        yielding;
-+  logic                              same_stamps;
 +  logic [1:0]                        fill_held;
 +  logic [1:0]                        fill_contends;
 +  logic                              fill_lane;
@@ -403,25 +402,17 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  // and gates the base confirm with it.
 +  (* keep *) logic                   fill_wins;
 +
-+  // Partial fills and marks never hold a full fill back. Among equal stamps
-+  // the parser goes first, then fill, then trigger, as the lane arbiter
-+  // ranks them, and the opcode tells the channel apart.
-+  assign same_stamps = req_stamp[0] == req_stamp[1];
-+
++  // Partial fills and marks never hold a full fill back. A request that goes
++  // before a lane's event can only wait in the other lane, because the lane
++  // arbiter holds back a head while such a request waits in a channel.
 +  always_comb begin
 +    for (int r = 0; r < 2; r++) begin
 +      yielding[r] = lane_event[r].op[2] & !lane_event[r].full;
 +    end
 +  end
 +
-+  assign fill_held[0] = (lane_valid[1] & same_lanes & !yielding[1]
-+                         & (lane1_before_lane0 | (same_stamps & !lane_event[1].op[2])))
-+                      | (|head_before[0][2:0])
-+                      | (head_before[0][3] & ch_head[3].full);
-+  assign fill_held[1] = (lane_valid[0] & same_lanes & !yielding[0]
-+                         & !lane1_before_lane0 & !(same_stamps & lane_event[0].op[2]))
-+                      | (|head_before[1][2:0])
-+                      | (head_before[1][3] & ch_head[3].full);
++  assign fill_held[0] = lane_valid[1] & same_lanes & !yielding[1] & lane1_before_lane0;
++  assign fill_held[1] = lane_valid[0] & same_lanes & !yielding[0] & !lane1_before_lane0;
 +
 +  always_comb begin
 +    for (int r = 0; r < 2; r++) begin
@@ -503,7 +494,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -832,8 +832,9 @@
+@@ -835,8 +835,9 @@
        error($sformatf("REJECTED reads %0d, the model counts %0d (-%0d/+%0d for races)", value, model.rejected,
                        model.rejected_below, model.rejected_above));
      apb_read(REG_LATE_FILLS, value);
@@ -515,7 +506,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -937,6 +938,471 @@
+@@ -940,6 +941,471 @@
      wait_cycles(48);
    endtask
  
@@ -987,7 +978,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    task automatic test_workload();
      longint events_before;
-@@ -1289,6 +1755,7 @@
+@@ -1292,6 +1758,7 @@
        wait_owed(1'b0, 400);
      end
  
