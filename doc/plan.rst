@@ -196,9 +196,11 @@ Lock table and ordering
   the same handle that ranks before it waits in another channel, at the head,
   in the skid entry or in the port register. A lane is refused while the
   other lane holds a request for the same handle that ranks before it. The
-  commit lane is refused while an older or equally old request for the same
-  handle waits in a lane or anywhere in a channel, so an event wins a tie
-  with the commit.
+  commit lane is refused while an older request for the same handle waits in
+  a lane or in a channel (head, skid entry or port register). A request in a
+  lane or at a channel head also wins a tie with the commit. The entries
+  behind a head are matched by handle under the head's age bit, so they can
+  hold the commit while their head is not younger than it.
 - Credits. An event is granted into bank b only if the bank has an event
   credit. Arm and modify also need a list credit of that bank. Credits return
   through the crossbar when the bank issues the event's state read (event

@@ -63,9 +63,9 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function string describe(int h);
        string text;
        text = $sformatf("order %0d is %s gen %0d %s tick 0x%0h", h, state_name(base[h].state), base[h].gen,
-@@ -590,6 +624,8 @@
+@@ -591,6 +625,8 @@
              fits = 0;
-           if (pending[h][p].accepted <= issued_after)
+           if (pending[h][p].accepted < issued_after)
              fits = 0;
 +          if (strict && overtakes(h, p, gen, tick, at))
 +            fits = 0;
@@ -307,7 +307,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    output expiry_t                         msg,
  
    // RELEASES AND CREDITS
-@@ -303,17 +305,33 @@
+@@ -304,17 +306,33 @@
    logic                              grant1;
    logic                              commit_alloc;
  
@@ -345,7 +345,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -445,7 +463,10 @@
+@@ -446,7 +464,10 @@
  
    logic [3:0][COMMITS-1:0]           commit_channel;
  
@@ -357,7 +357,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    always_comb begin
      commit_first  = '0;
-@@ -457,8 +478,8 @@
+@@ -458,8 +479,8 @@
      end
    end
  
@@ -368,7 +368,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -676,7 +697,7 @@
+@@ -677,7 +698,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
@@ -377,7 +377,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -758,11 +779,78 @@
+@@ -759,11 +780,78 @@
      end
    end
  

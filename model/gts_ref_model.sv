@@ -546,7 +546,8 @@ package gts_ref_model;
 
       // A commit granted after a long halt was issued after it, two cycles
       // after the last halted cycle at the earliest. Every request accepted
-      // by then is older or as old, and goes first wherever it waits. A
+      // before then is older and goes first wherever it waits. One accepted
+      // in that cycle may tie, and a fill in its port register loses a tie. A
       // commit issued before the halt would have had to wait at the lock for
       // the whole halt, which the rule takes as impossible.
       issued_after = -1;
@@ -588,7 +589,7 @@ package gts_ref_model;
             fits = 0;
           if (strict && avail >= 0 && pending[h][p].accepted + (pending[h][p].channel <= CH_PRS1 ? 2 : 3) <= avail)
             fits = 0;
-          if (pending[h][p].accepted <= issued_after)
+          if (pending[h][p].accepted < issued_after)
             fits = 0;
         end
         if (fits) begin

@@ -235,15 +235,16 @@ module gts_lock_table
   //
   // An entry behind a head is younger than the head, so it is matched by
   // handle under its head's age bit. A port register whose channel has no
-  // head holds the last cycle's request, which can tie with a new commit, so
-  // it holds the commit for that one cycle.
+  // head holds the last cycle's request, which is never older than a commit
+  // at the lock. A fill with the commit's stamp in a port register therefore
+  // does not hold the commit, which ECO A's contention relies on.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       head_not_after[c] = !older(req_stamp[2], ch_head[c].stamp);
       head_before[c]    = ch_valid[c] & (ch_head[c].handle == req_handle[2]) & head_not_after[c];
       for (int k = 0; k < 2; k++) begin
         wait_before[c][k] = ch_wait_valid[c][k] & (ch_wait_handle[c][k] == req_handle[2])
-                          & (!ch_valid[c] | head_not_after[c]);
+                          & ch_valid[c] & head_not_after[c];
       end
     end
   end
