@@ -117,6 +117,8 @@ package gts_ref_model;
     bit        strict;              // events are channel heads 2 (parser) or 3 cycles after acceptance
     int        bound;               // settle bound after acceptance
     bit        exact_close;         // an arm or modify joins the session of its acceptance cycle
+    longint    halt_first = -1;     // first and last cycle of the latest halt
+    longint    halt_last = -1;
 
     // SESSIONS
     int        session_count;
@@ -233,6 +235,14 @@ package gts_ref_model;
     endfunction
 
     // CYCLE
+    function void record_market(bit halted);
+      if (!halted)
+        return;
+      if (halt_last != cycle - 1)
+        halt_first = cycle;
+      halt_last = cycle;
+    endfunction
+
     function void record_cycle(longint at, bit [63:0] time_count);
       cycle = at;
       tick_at.push_back(time_count[47:0]);
@@ -517,6 +527,7 @@ package gts_ref_model;
       int        highest;
       int        size;
       word_t     matched;
+      longint    issued_after;
 
       h = data[63:53];
       gen = data[52:50];
@@ -560,6 +571,16 @@ package gts_ref_model;
         end
       end
 
+      // A commit granted after a long halt was issued after it, two cycles
+      // after the last halted cycle at the earliest. Every request accepted
+      // before then is older and goes first wherever it waits. One accepted
+      // in that cycle may tie, and a fill in its port register loses a tie. A
+      // commit issued before the halt would have had to wait at the lock for
+      // the whole halt, which the rule takes as impossible.
+      issued_after = -1;
+      if (halt_last >= 0 && halt_last - halt_first >= 63 && at - 3 >= halt_last + 3)
+        issued_after = halt_last + 2;
+
       // Linearize the commit among the order's pending commands.
       size = pending[h].size();
       prefix.word = base[h];
@@ -594,6 +615,8 @@ package gts_ref_model;
           if (pending[h][p].deadline < at)
             fits = 0;
           if (strict && avail >= 0 && pending[h][p].accepted + (pending[h][p].channel <= CH_PRS1 ? 2 : 3) <= avail)
+            fits = 0;
+          if (pending[h][p].accepted < issued_after)
             fits = 0;
         end
         if (fits) begin
