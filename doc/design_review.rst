@@ -1439,31 +1439,48 @@ Found while checking the survivors, and not fixed:
      - A market close is held while the previous drain runs. An arm of a
        session order accepted after the first close reaches its bank inside
        that close's window, so its early bit is clear, and waits in the
-       bank's event FIFO behind another event. The window ends, the drain
+       bank's event FIFO behind other events. The window ends, the drain
        ends a cycle later and the held close applies a cycle after that.
        The arm is written inside the new window with its early bit clear,
        takes the current epoch and is not expired by the second close,
-       although it was accepted before it.
+       although it was accepted before it. ``held_close`` shows it on
+       revision 2 with the arm accepted 5 cycles after the first close and
+       partial fills of the same bank one cycle ahead of it.
      - serious
-     - Open. Proposed: when a close applies, every event in a bank's event
-       FIFO or starting its state operation counts as early. Not in the
-       RTL of revision 2.
-     - pipeline model (``EARLY_AT_CLOSE``). No testbench run yet.
+     - Fixed. Every event that waits in a bank's event FIFO while no close
+       window is open has its early bit set. A held close opens its window
+       two cycles after the previous window has ended, so an event held
+       across that gap is written with the draining epoch, which is the
+       proposed rule. The term adds an OR on the two early bits of the
+       FIFO, fed by the wheel's ``close_window`` register, and stays off the
+       lock grant.
+     - ``held_close`` (28 cases, arm 2 to 8 cycles after the first close,
+       fills 0 to 3 cycles ahead of it); pipeline model
+       (``EARLY_AT_CLOSE``)
    * - R2-13
      - A session order is popped by the drain of one close. Before the
        pop's state operation, a modify of the order accepted after the
        close is written with the new epoch, and its placement is skipped
-       because the node waits in the pop FIFO. The drain ends, the held
-       second close applies, its window of nine cycles passes while events
-       hold the bank's state port, and the second drain ends with its list
-       empty. The pop then places the order on the list of the second
-       close, which no longer drains, so the order waits for a later close.
+       because the node waits in the pop FIFO. The drain ends, the second
+       close applies, its window passes while events hold the bank's state
+       port, and the second drain ends with its list empty. The pop then
+       places the order on the list of the second close, which no longer
+       drains, so the order waits for a later close. Partial fills of the
+       bank, one offered every other cycle, keep the state port busy long
+       enough (``pop_across_closes``, every case fails on revision 2).
      - serious
-     - Open. Proposed: the drain-end term also counts every pop of a bank
-       whose state operation has not finished. Not in the RTL of
-       revision 2.
-     - pipeline model (``DRAIN_END_POPS``, with a window of three cycles).
-       No testbench run yet.
+     - Fixed. A bank drives ``sess_placing`` while its pop FIFO holds a
+       node, so the drain-end term counts every pop whose state operation
+       has not finished. A placement that the operation queues onto the
+       draining list is then counted by the existing placement term from
+       the next cycle. One OR term of a register in each bank, in front of
+       the existing ``sess_placing`` register. The session drain now also
+       waits while any bank holds a popped time or cascade node, so a walker
+       drain that is running can lengthen it. ``session`` gives the same
+       drain figure as before (3,290 cycles).
+     - ``pop_across_closes`` (modify 2 to 10 cycles after the first close,
+       second close 8 to 20 cycles after it); pipeline model
+       (``DRAIN_END_POPS``)
    * - R2-14
      - If a posted head write updated the head cache only at its grant, an
        overdue arm into an empty due list would end with its write held,
@@ -1618,12 +1635,14 @@ passes unless the table says otherwise.
        orders of bank 2 and of the other banks fall due with the count
        standing still. A walker drain starts only with its bank's link queue
        empty, so the stream holds the drain of bank 2 and, because the walker
-       waits for every bank, every later slot.
+       waits for every bank, every later slot. On revision 2 two expiries
+       break the bound, the worst by 22 cycles.
      - serious
-     - Open. The due list has a priority rule against placements, and the
-       walker's drains do not. The bound charges no placement accepted
-       after an order's start, so the run fails on both RTLs.
-     - ``place_stream``, a listed miss
+     - Fixed. Every wanted pop (walker expire and cascade drains, due pop,
+       session drain) takes the next start after a placement, as the due pop
+       did, so a stream lets at most one placement through between two pops
+       of a bank. The run now stays 159 cycles inside the bound.
+     - ``place_stream``, after ``link``
    * - V2-5
      - The routed RTL misses the bound in three of the twelve sign-off runs:
        ``collide``, ``session`` and ``wrap``. Its list engine takes longer
@@ -1693,15 +1712,23 @@ estimates. The review stopped at four serious faults and seven minor ones.
        back to back. With four list credits the bank's link queue is never
        empty when an operation ends, and a walker drain starts a pop only
        with the queue empty, so bank 2's drain and every later slot of every
-       bank wait for the whole stream. The first expiry leaves at about
-       D+620 against a bound of about D+529, and at about D+1,600 when the
-       arms miss the head cache. Session and cascade pops wait the same way.
+       bank wait for the whole stream. Session and cascade pops wait the
+       same way. In ``cancel_stream`` (64-tick slots, eight orders of bank 0
+       due in one slot, 1,500 arms and cancels to bank 0 on both parser
+       channels) seven of the eight leave 6,183 to 6,207 cycles after their
+       start, 2,899 to 2,977 cycles beyond the bound.
      - serious
-     - Open. The same fault as V2-4. The fix is to give every pop that is
-       wanted (walker expire and cascade drains, session drain) the due
-       pop's claim on the next start after a placement, and to state the
-       remaining wait in Lateness.
-     - ``place_stream``, a listed miss (``bench-misses``)
+     - Fixed by the claim of V2-4. The eight orders now leave 31 to 121
+       cycles after their start, at least 249 cycles inside the bound.
+       Lateness states the remaining wait: W counts 8 for each arm or
+       modify accepted after the start, but no more of them than the
+       expiries and dead nodes that it charges to the bank, and the
+       reference model sums exactly that. The pipeline model checks that a
+       wanted pop sees at most one placement start before it (4,085,913
+       states, no error). With the claim given to the due pop alone it
+       fails on a session drain after 46,284 states.
+     - ``cancel_stream`` and ``place_stream``, after ``link``, and the
+       pipeline model
    * - RV-2
      - Under ECO B a hold keeps the session-close queue full, and a session
        pop that waits for its reservation holds its bank's engine. A time
@@ -1721,16 +1748,19 @@ estimates. The review stopped at four serious faults and seven minor ones.
        epoch. Its placement is skipped because its node waits in the pop
        FIFO, and events to the same bank hold the pop's state operation past
        the close window. The drain end term then sees nothing queued, the
-       drain ends at about T+12, and X is placed later onto the old epoch's
-       list, to expire only at the close after next.
+       drain ends, and X is placed later onto the old epoch's list, to
+       expire only at the close after next. ``rearm_close`` shows it on
+       revision 2 in every case.
      - serious
-     - Open. The proposed fix marks the pop FIFO entry of a draining-list
-       placement that was skipped for it, and counts a marked entry in the
-       drain end term until its state operation and any insertion that it
-       queued have finished.
-     - none yet in the testbench. ``drain_race`` does not re-arm a handle
-       whose dead node is popped at the close. The pipeline model shows the
-       same gap for a modify across two closes (R2-13).
+     - Fixed by the drain-end term of R2-13, which counts the walker's pop
+       of X until its state operation has queued X's insertion onto the
+       draining list. A mark on skipped placements alone, as first
+       proposed, would miss R2-13, whose skipped placement named the next
+       session's list.
+     - ``rearm_close`` (close 4 to 16 ticks after the slot's end). In
+       these three runs the reference model assigns an arm or modify to the
+       session of its acceptance cycle, so an order re-armed in the close
+       cycle must expire with that close.
    * - RV-4
      - 256 orders of bank 0 with ticks beyond the level 2 reach wait in the
        last level 2 slot and are placed again on every pass of it, about

@@ -2081,12 +2081,20 @@ seed, and passes only if all of them pass. Each case also runs alone as
 
    * - Run
      - Cases that follow it
+   * - ``race``
+     - ``equal_mark``, ``equal_fill``, ``equal_credit``, ``hidden_halt``,
+       ``hidden_fill``
    * - ``wrap``
-     - ``overdue``, ``overdue_stream``
+     - ``overdue``, ``overdue_stream``, ``wrap_run``, ``wrap_past``
    * - ``session``
-     - ``late_arms``, ``drain_race``
+     - ``late_arms``, ``drain_race``, ``rearm_close``,
+       ``pop_across_closes``, ``held_close``
    * - ``link``
-     - ``far_arms``
+     - ``far_arms``, ``place_stream``, ``cancel_stream``
+   * - ``reset_core``
+     - ``reset_edge``
+   * - ``reset_apb``
+     - ``reset_apb_width``
    * - ``reset_both``
      - ``reset_both`` with seeds 60 and 45
    * - ``config``
@@ -2118,6 +2126,22 @@ The other cases drive and check the following:
   rate that keeps a slot 32 cycles long, and 32 arms due within eight slots
   follow each write. Every order leaves at the end of its slot within
   the lateness bound (design review, R2-17).
+- ``wrap_run``: with ``SLOT_SHIFT`` 5 and the count at one tick a cycle from
+  about 4,000 ticks below 2^48 across the wrap of the tick, 120 orders due
+  every 60 ticks on both sides of the wrap. Every order leaves within the
+  lateness bound (design review, R3-3).
+- ``wrap_past``: just after a wrap, with the count near 1,000,000, 16 orders
+  armed with ticks 2^20 to 2^35 behind it. Each starts at its acceptance
+  and leaves within the lateness bound.
+- ``place_stream``: 16 orders fall due with the count standing still, half
+  of them in bank 2, while 200 arms into later slots of bank 2 are offered
+  back to back. Every order must leave within the lateness bound (design
+  review, V2-4).
+- ``cancel_stream``: in 64-tick slots, eight orders of bank 0 fall due in
+  one slot while both parser channels offer 1,500 arms into later slots and
+  cancels of them to bank 0 at the bank's rate. The count steps past the
+  slot after the first 64 commands and stands still. Every order must leave
+  within the lateness bound (design review, RV-1).
 - ``reset_apb_width``: ``SLOT_SHIFT`` 13 with the count at 384 ticks a cycle
   (21 cycles a slot) and traffic on all four channels, orders in levels 0
   and 1. After 3,000 to 5,000 cycles ``presetn`` alone for two or three
@@ -2140,24 +2164,33 @@ The other cases drive and check the following:
   its bank behind partial fills near the end of the first window. The held
   close must expire it (design review, R2-12).
 
-The reference model assigns each arm or modify of these three runs to the
+- ``equal_mark``: a ``prs0`` cancel, a ``prs1`` arm of the next generation
+  and a trigger mark of that generation are accepted for one order in one
+  cycle. They take effect in channel order, so the mark is not rejected and
+  the expiry carries trig 1 (design review, R3-1).
+- ``equal_fill``: two arms of one order, the second with a past tick, and a
+  full fill are accepted in one cycle. The first arm takes effect, the
+  second is rejected and the fill fills the order, so no expiry leaves.
+- ``equal_credit``: with the bank's list credits used up by 6 to 11 arms, a
+  ``prs0`` modify and a ``prs1`` cancel, and a ``prs1`` arm and a trigger
+  disarm, are each accepted in one cycle. Each pair takes effect in
+  channel order.
+- ``hidden_halt``: an order falls due during a halt, and a full fill of it
+  waits behind another fill 1 to 4 cycles before the halt ends, while every
+  channel carries requests for other banks. The fill is older than the
+  expiry commit and wins, so no expiry leaves (design review, R3-2).
+- ``hidden_fill``: arms of two other banks hold both lanes, so a full fill
+  waits two deep in the fill channel, and a later ``prs0`` arm of its order
+  must take effect after it.
+
+The reference model assigns each arm or modify of ``rearm_close``,
+``pop_across_closes`` and ``held_close`` to the
 session of its acceptance cycle, as the close stamp does. In the other runs
 it accepts either session for one accepted within the settle bound before a
 close or four cycles after it.
 
-
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
-
-- ``place_stream``: 16 orders fall due with the count standing still, half
-  of them in bank 2, while 200 arms into later slots of bank 2 are offered
-  back to back. Every order must leave within the lateness bound (design
-  review, V2-4).
-- ``cancel_stream``: in 64-tick slots, eight orders of bank 0 fall due in
-  one slot while both parser channels offer 1,500 arms into later slots and
-  cancels of them to bank 0 at the bank's rate. The count steps past the
-  slot after the first 64 commands and stands still. Every order must leave
-  within the lateness bound (design review, RV-1).
 
 ``make -f tb/depth.mk bench-probe-drain`` runs ``drain_race`` with a probe
 bound into the wheel. It reports each cycle in which an insertion onto the
