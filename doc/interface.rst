@@ -401,7 +401,8 @@ reads 3.
        the held drain has ended.
    * - The session-close queue is full during a hold
      - The session drain pauses and stays active in ``STATUS``, and due time
-       orders keep leaving.
+       orders keep leaving. Arms and modifies of every bank are taken at
+       close to the rate with no drain.
    * - A fill, cancel, disarm or modify of an order whose expiry is held
      - The queued expiry is killed as in the base revision, and no message is
        sent for it.

@@ -1510,6 +1510,12 @@ follows.
   walker goes on sweeping the wheel and every bank pops its due list. Each
   walker drain of such a bank still waits about eleven cycles for the pop to
   be dropped, which the lateness bound does not charge.
+- While the session hold is high, the session drain takes no start from the
+  placements of its bank and starts only when no placement is queued. Each
+  bank's link engine keeps a registered copy of the hold for this. A pop
+  that claimed the start after every placement would wait for a reservation
+  that cannot come and be dropped, so the bank's arms and modifies would be
+  placed about five times slower than with no drain.
 - Expiries from a due list are time expiries and keep leaving during a hold.
 - While a draining list still holds orders the drain stays active for the
   whole hold, and a move to closed then waits for it.
@@ -1527,7 +1533,8 @@ with ``CTRL.RUN``.
 
 The bit is the top bit of the held configuration word, so every base register
 keeps its name. We synthesized the patched RTL once with the base synthesis
-script. It adds three flops and renames none:
+script, before the withheld session claim was added. It added three flops and
+renamed none. The claim adds one flop in each bank's link engine:
 
 .. list-table::
    :header-rows: 1
@@ -1544,6 +1551,9 @@ script. It adds three flops and renames none:
    * - ``cfg_auction_hold_reg`` (core copy)
      - ``clk``
      - the ``clk`` chain nearest the crossing
+   * - ``u_link_engine.sess_held_reg`` of each bank (copy of the hold)
+     - ``clk``
+     - the chain of the bank's other flops
 
 The flat netlist has 88,901 logic cells against 88,835, but ABC maps the whole
 design afresh and moves thousands of cells between types, so that difference
@@ -1566,9 +1576,10 @@ differ by a few cells:
      - 1,157
      - 1,165
 
-We expect the ECO script to add the three flops and about ten gates, and about
-three gates in each bank's link engine for the dropped session pop, about 35
-cells in all and far below the limit of 300 instances. The counts above come
+We expect the ECO script to add the three flops and about ten gates, and in
+each bank's link engine one flop for the copy of the hold and about five gates
+for the dropped session pop and the withheld claim, about 60 cells in all and
+far below the limit of 300 instances. The counts above come
 from the first base revision. On revision 2 only the link engine was
 synthesized alone with the flow's mapping, which gives 3,372 cells against
 3,358 and the same 621 flops. ABC maps the engine afresh around the change,
@@ -1594,7 +1605,9 @@ The ECO B cases run inside the existing bench runs:
        numbers run on without a gap. In one case the held list and due time
        orders share a bank, so that its session pop waits for a full queue,
        and arms with a tick already past go to that bank's due list during
-       the hold. Every due time order leaves during the hold.
+       the hold. Every due time order leaves during the hold. A burst of 80
+       arms into a bank whose held drain is beyond a full queue must be taken
+       in at most twice the cycles of the same burst with no drain.
    * - ``reset_core``
      - ``rst_n`` alone during a hold, with a command on each channel offered
        through the reset and taken in the first cycle of ready. The reload

@@ -1,7 +1,7 @@
 diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 --- a/model/gts_ref_model.sv
 +++ b/model/gts_ref_model.sv
-@@ -127,6 +127,10 @@
+@@ -131,6 +131,10 @@
      longint    expired;
      longint    session_expired;
  
@@ -12,7 +12,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      // RESULTS
      longint    errors;
      longint    max_lateness;
-@@ -147,6 +151,8 @@
+@@ -152,6 +156,8 @@
        last_lateness = 0;
        tick_at.push_back(48'd0);
        session_count = 0;
@@ -21,7 +21,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        clear_book();
      endfunction
  
-@@ -420,6 +426,17 @@
+@@ -445,6 +451,17 @@
        session_count++;
      endfunction
  
@@ -39,7 +39,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function void drain_finished();
        for (int h = 0; h < ORDERS; h++) begin
          if (base[h].session && base[h].session_lo < base[h].session_hi
-@@ -521,6 +538,12 @@
+@@ -547,6 +564,12 @@
          end
          close_cycle = closes[$].cycle;
          drained = closes[$].index;
@@ -55,7 +55,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 --- a/rtl/bletilla_gts.sv
 +++ b/rtl/bletilla_gts.sv
-@@ -133,6 +133,7 @@
+@@ -156,6 +156,7 @@
  
    // CONFIGURATION AND STATUS
    logic        cfg_run;
@@ -63,7 +63,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic [4:0]  cfg_slot_shift;
    logic [15:0] cfg_token_rate;
    logic [7:0]  cfg_token_depth;
-@@ -149,6 +150,7 @@
+@@ -172,6 +173,7 @@
  
    logic        apb_cfg_write;
    logic        apb_run;
@@ -71,7 +71,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic [4:0]  apb_slot_shift;
    logic [15:0] apb_token_rate;
    logic [7:0]  apb_token_depth;
-@@ -174,6 +176,7 @@
+@@ -198,6 +200,7 @@
      .pslverr          (apb_pslverr),
      .cfg_write        (apb_cfg_write),
      .run              (apb_run),
@@ -79,7 +79,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .slot_shift       (apb_slot_shift),
      .token_rate       (apb_token_rate),
      .token_depth      (apb_token_depth),
-@@ -194,6 +197,7 @@
+@@ -219,6 +222,7 @@
      .rst_n              (control_rst_n),
      .p_cfg_write        (apb_cfg_write),
      .p_run              (apb_run),
@@ -87,7 +87,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .p_slot_shift       (apb_slot_shift),
      .p_token_rate       (apb_token_rate),
      .p_token_depth      (apb_token_depth),
-@@ -206,6 +210,7 @@
+@@ -232,6 +236,7 @@
      .p_time_error       (apb_time_error),
      .p_credit_excess    (apb_credit_excess),
      .c_run              (cfg_run),
@@ -95,7 +95,23 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .c_slot_shift       (cfg_slot_shift),
      .c_token_rate       (cfg_token_rate),
      .c_token_depth      (cfg_token_depth),
-@@ -600,6 +605,7 @@
+@@ -499,6 +504,7 @@
+   logic [BANKS-1:0]              insert_busy;
+   logic [TICK_W-1:0]             walker_slot;
+   logic [2:0]                    mkt_state;
++  logic                          session_hold;
+ 
+   gts_wheel u_wheel (
+     .clk               (clk),
+@@ -577,6 +583,7 @@
+       .close_stamp       (close_stamp),
+       .sess_placing      (sess_placing[b]),
+       .walker_hold       (walker_hold),
++      .sess_hold         (session_hold),
+       .wheel_run         (cfg_run & core_ready),
+       .insert_busy       (insert_busy[b]),
+       .walker_slot       (walker_slot),
+@@ -632,10 +639,12 @@
      .clk           (clk),
      .rst_n         (control_rst_n),
      .run           (cfg_run & core_ready),
@@ -103,6 +119,11 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .token_rate    (cfg_token_rate),
      .token_depth   (cfg_token_depth),
      .me_mkt_state  (me_mkt_state),
+     .mkt_state     (mkt_state),
++    .session_hold  (session_hold),
+     .stamp_now     (stamp_now),
+     .q_head_valid  (q_head_valid),
+     .q_head        (q_head),
 diff -ruN a/rtl/gts_apb_regs.sv b/rtl/gts_apb_regs.sv
 --- a/rtl/gts_apb_regs.sv
 +++ b/rtl/gts_apb_regs.sv
@@ -114,7 +135,7 @@ diff -ruN a/rtl/gts_apb_regs.sv b/rtl/gts_apb_regs.sv
    output logic [4:0]  slot_shift,
    output logic [15:0] token_rate,
    output logic [7:0]  token_depth,
-@@ -78,7 +79,7 @@
+@@ -79,7 +80,7 @@
      read_value    = '0;
      address_error = 1'b0;
      case (paddr)
@@ -123,25 +144,105 @@ diff -ruN a/rtl/gts_apb_regs.sv b/rtl/gts_apb_regs.sv
        ADDR_SLOT_SHIFT:  read_value = {27'd0, slot_shift};
        ADDR_TOKEN_RATE:  read_value = {16'd0, token_rate};
        ADDR_TOKEN_DEPTH: read_value = {24'd0, token_depth};
-@@ -116,12 +117,13 @@
+@@ -117,11 +118,12 @@
    always_ff @(posedge pclk) begin
      if (!rst_n) begin
        run         <= 1'b0;
 +      auction_hold <= 1'b0;
-       slot_shift  <= 5'd10;
        token_rate  <= 16'h0080;
        token_depth <= 8'd16;
      end else if (write_access && !shift_refused) begin
        case (paddr)
 -        ADDR_CTRL:        run         <= pwdata[0];
 +        ADDR_CTRL:        {auction_hold, run} <= pwdata[1:0];
-         ADDR_SLOT_SHIFT:  slot_shift  <= pwdata[4:0];
          ADDR_TOKEN_RATE:  token_rate  <= pwdata[15:0];
          ADDR_TOKEN_DEPTH: token_depth <= pwdata[7:0];
+         default:          ;
+diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
+--- a/rtl/gts_bank.sv
++++ b/rtl/gts_bank.sv
+@@ -40,6 +40,7 @@
+   input  logic [STAMP_W-1:0]      close_stamp,
+   output logic                    sess_placing,
+   input  logic                    walker_hold,
++  input  logic                    sess_hold,
+   input  logic                    wheel_run,
+   output logic                    insert_busy,
+   input  logic [TICK_W-1:0]       walker_slot,
+@@ -217,6 +218,7 @@
+     .sess_drain_active (sess_drain_active),
+     .sess_drain_epoch  (sess_drain_epoch),
+     .walker_hold       (walker_hold),
++    .sess_hold         (sess_hold),
+     .wheel_run         (wheel_run),
+     .insert_busy       (insert_busy),
+     .sess_placing      (sess_placing),
 diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
 --- a/rtl/gts_bank_link.sv
 +++ b/rtl/gts_bank_link.sv
-@@ -522,11 +522,14 @@
+@@ -46,6 +46,7 @@
+   input  logic                    sess_drain_active,
+   input  logic                    sess_drain_epoch,
+   input  logic                    walker_hold,
++  input  logic                    sess_hold,
+   input  logic                    wheel_run,
+   output logic                    insert_busy,
+   output logic                    sess_placing,   // a placement onto the draining session list, or a pop, is queued or running
+@@ -393,16 +394,19 @@
+   logic run_copy;
+   logic sess_active;
+   logic sess_epoch;
++  logic sess_held;      // copy of the auction hold on the session queue
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       run_copy    <= 1'b0;
+       sess_active <= 1'b0;
+       sess_epoch  <= 1'b0;
++      sess_held   <= 1'b0;
+     end else begin
+       run_copy    <= wheel_run;
+       sess_active <= sess_drain_active;
+       sess_epoch  <= sess_drain_epoch;
++      sess_held   <= sess_hold;
+     end
+   end
+ 
+@@ -435,6 +439,7 @@
+   logic due_wanted;
+   logic drain_wanted;
+   logic sess_wanted;
++  logic sess_claim;
+   logic pop_claim;      // a wanted pop takes the next start from the placements
+   logic pop_after;      // a pop may start with placements queued
+   logic place_last;     // the last operation started was a placement
+@@ -464,10 +469,15 @@
+   // pops are open, because their placements again may be what must run
+   // before either can finish. No claim is made during a pop, because
+   // place_last is clear then.
++  // The session drain makes no claim while an auction hold keeps the session
++  // queue full, and then starts only with no placement queued. Its pops
++  // would each wait ten cycles for a reservation and be dropped, after
++  // every placement of the bank.
+   assign due_wanted    = run_copy && due_nonempty && !drain_active;
+   assign drain_wanted  = drain_active && !drain_empty;
+   assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
+-  assign pop_claim     = place_last && ((pop_room && (drain_wanted || due_wanted)) || sess_wanted);
++  assign sess_claim    = sess_wanted && !sess_held;
++  assign pop_claim     = place_last && ((pop_room && (drain_wanted || due_wanted)) || sess_claim);
+   assign pop_after     = (op_count == 3'd0) || place_last;
+   assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
+                          && (walker_hold_q == 3'b000) && !pop_claim;
+@@ -478,7 +488,7 @@
+   assign start_place   = start_linked || start_insert;
+   assign start_drain   = free_start && head_idle && pop_after && drain_wanted && pop_room;
+   assign start_due     = free_start && head_idle && pop_after && due_wanted && pop_room;
+-  assign start_session = free_start && head_idle && pop_after && sess_wanted;
++  assign start_session = free_start && head_idle && ((op_count == 3'd0) || (place_last && !sess_held)) && sess_wanted;
+   assign start_pop     = start_drain || start_session || start_due;
+   assign op_dequeue    = op_skip || start_place;
+   assign close_capture = start_session;
+@@ -547,11 +557,14 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.
@@ -168,7 +269,7 @@ diff -ruN a/rtl/gts_config_sync.sv b/rtl/gts_config_sync.sv
    input  logic [4:0]  p_slot_shift,
    input  logic [15:0] p_token_rate,
    input  logic [7:0]  p_token_depth,
-@@ -22,6 +23,7 @@
+@@ -23,6 +24,7 @@
  
    // CLK SIDE
    output logic        c_run,
@@ -176,7 +277,7 @@ diff -ruN a/rtl/gts_config_sync.sv b/rtl/gts_config_sync.sv
    output logic [4:0]  c_slot_shift,
    output logic [15:0] c_token_rate,
    output logic [7:0]  c_token_depth,
-@@ -36,7 +38,7 @@
+@@ -37,7 +39,7 @@
    input  logic        c_credit_excess
  );
  
@@ -185,19 +286,16 @@ diff -ruN a/rtl/gts_config_sync.sv b/rtl/gts_config_sync.sv
    localparam int STATUS_W = 32 + 32 + 32 + 6 + 4;
  
    // CONFIGURATION, PCLK SIDE
-@@ -89,9 +91,9 @@
- 
-   always_ff @(posedge pclk or negedge prst_n) begin
-     if (!prst_n) begin
--      cfg_hold <= {1'b0, 5'd10, 16'h0080, 8'd16};
-+      cfg_hold <= {1'b0, 1'b0, 5'd10, 16'h0080, 8'd16};
-     end else if (cfg_start) begin
+@@ -98,7 +100,7 @@
+   // sent, with the slot width that the book was placed at.
+   always_ff @(posedge pclk) begin
+     if (prst_n && cfg_start) begin
 -      cfg_hold <= {p_run, p_slot_shift, p_token_rate, p_token_depth};
 +      cfg_hold <= {p_auction_hold, p_run, p_slot_shift, p_token_rate, p_token_depth};
      end
    end
  
-@@ -123,11 +125,12 @@
+@@ -130,11 +132,12 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        c_run         <= 1'b0;
@@ -214,7 +312,7 @@ diff -ruN a/rtl/gts_config_sync.sv b/rtl/gts_config_sync.sv
 diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 --- a/rtl/gts_shaper.sv
 +++ b/rtl/gts_shaper.sv
-@@ -5,6 +5,7 @@
+@@ -5,10 +5,12 @@
    input  logic                clk,
    input  logic                rst_n,
    input  logic                run,
@@ -222,7 +320,19 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
    input  logic [15:0]         token_rate,
    input  logic [7:0]          token_depth,
    input  logic [2:0]          me_mkt_state,
-@@ -43,8 +44,7 @@
+   output logic [2:0]          mkt_state,
++  output logic                session_hold,   // session queue held by AUCTION_HOLD
+   input  logic [STAMP_W-1:0]  stamp_now,
+   input  logic [1:0]          q_head_valid,
+   input  commit_t [1:0]       q_head,
+@@ -36,15 +38,13 @@
+   // HEAD STATUS
+   logic [1:0] head_live;
+   logic [1:0] head_dead;
+-  logic       session_hold;
+ 
+   assign head_live[0] = q_head_valid[0] && q_head[0].live;
+   assign head_live[1] = q_head_valid[1] && q_head[1].live;
    assign head_dead[0] = q_head_valid[0] && !q_head[0].live;
    assign head_dead[1] = q_head_valid[1] && !q_head[1].live;
  
@@ -235,7 +345,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -173,6 +173,7 @@
+@@ -179,6 +179,7 @@
    bit          record_messages = 1'b0;
    longint      msg_cycles[$];
    int          msg_handles[$];
@@ -243,7 +353,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    bit [47:0]   msg_ticks[$];
  
    // resets
-@@ -480,6 +481,8 @@
+@@ -506,6 +507,8 @@
      last_msg_cycle = cycle;
      if (!data[49])
        last_time_msg_cycle = cycle;
@@ -252,7 +362,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1470,6 +1473,246 @@
+@@ -1575,6 +1578,297 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -496,10 +606,61 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    pclk_cycles(8);
 +  endtask
 +
++  // TEST: HOLD_ARMS
++  // Time arms into a bank whose session drain is held by an auction hold,
++  // with the session queue full. They must be placed at close to the rate
++  // of the same burst with no drain, which it first measures.
++  task automatic arm_burst(int bank, int count, output longint cycles);
++    longint start;
++    start = cycle;
++    for (int k = 0; k < count; k++)
++      arm(k % 2, take_handle(bank), 1'b0, now_tick + 48'd3000 + 48'(k * 7));
++    wait_idle(8000);
++    cycles = cycle - start;
++  endtask
++
++  task automatic test_hold_arms();
++    int        armed[$];
++    longint    open_cycles;
++    longint    held_cycles;
++    bit [31:0] status;
++
++    configure(1'b1, 4, 16'hFFFF, 255);
++    set_time(48'd4000);
++    wait_cycles(200);
++    apb_write(REG_CTRL, CTRL_RUN | CTRL_AUCTION_HOLD);
++    pclk_cycles(8);
++    arm_session_bank(2, 64, 1'b0, armed);
++    arm_burst(2, 80, open_cycles);
++    wait_cycles(32);
++
++    market = MKT_CLOSED;
++    wait_cycles(2);
++    market = MKT_AUCTION;
++    hold_begin();
++    wait_cycles(300);
++    apb_read(REG_STATUS, status);
++    if (!status[1] || live_sessions() <= QDEPTH)
++      error($sformatf("hold_arms: %0d session orders held and drain %0d, the case needs a drain beyond a full queue",
++                      live_sessions(), status[1]));
++    arm_burst(2, 80, held_cycles);
++    $display("hold_arms: 80 arms into bank 2 took %0d cycles with no drain, %0d during the hold", open_cycles,
++             held_cycles);
++    if (held_cycles > 2 * open_cycles)
++      error($sformatf("hold_arms: arms into the held bank took %0d cycles, limit %0d", held_cycles, 2 * open_cycles));
++
++    model.hold_end();
++    market = MKT_OPEN;
++    finish_drain("hold_arms", 8000);
++    apb_write(REG_CTRL, CTRL_RUN);
++    pclk_cycles(8);
++    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
++  endtask
++
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1641,6 +1884,7 @@
+@@ -1746,6 +2040,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -507,7 +668,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2172,12 +2416,72 @@
+@@ -2278,12 +2573,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -580,7 +741,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2277,12 +2581,57 @@
+@@ -2383,12 +2738,57 @@
        auto_all(1'b1);
      end
  
@@ -638,7 +799,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2476,7 +2825,7 @@
+@@ -2679,7 +3079,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
@@ -647,6 +808,22 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
+@@ -4256,6 +4656,7 @@
+     '{"session",    "rearm_close",    0},
+     '{"session",    "pop_across_closes", 0},
+     '{"session",    "held_close",     0},
++    '{"session",    "hold_arms",      0},
+     '{"reset_apb",  "reset_apb_width", 0},
+     '{"reset_core", "reset_edge",     0}
+   };
+@@ -4352,6 +4753,7 @@
+       "rearm_close": test_rearm_close();
+       "pop_across_closes": test_pop_across_closes();
+       "held_close": test_held_close();
++      "hold_arms":  test_hold_arms();
+       default:      error($sformatf("unknown test %s", name));
+     endcase
+   endtask
 diff -ruN a/tb/gts_bench_pkg.sv b/tb/gts_bench_pkg.sv
 --- a/tb/gts_bench_pkg.sv
 +++ b/tb/gts_bench_pkg.sv

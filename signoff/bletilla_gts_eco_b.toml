@@ -10,14 +10,14 @@ gds = "build/bletilla_gts_eco_b/final.gds"
 
 # FROZEN BASE
 # The netlist and its logic change by design, and equivalence with the patched
-# RTL covers them. The three new flops join existing clock leaves, and a spare
+# RTL covers them. The eleven new flops join existing clock leaves, and a spare
 # cell that the ECO takes changes its connections, and for a spare flop moved
 # to pclk its clock.
 [frozen]
 start = "build/bletilla_gts/close.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["apb_auction_hold_reg", "u_config_sync.cfg_hold[30]_reg", "cfg_auction_hold_reg", "spare_*"]
-reason = "ECO B adds the CTRL bit and its bit of the held configuration word on pclk and the core copy on clk, each a new sink on an existing clock leaf, and may build them and their gates from spare cells"
+except = ["apb_auction_hold_reg", "u_config_sync.cfg_hold[30]_reg", "cfg_auction_hold_reg", "*u_link_engine.sess_held_reg", "spare_*"]
+reason = "ECO B adds the CTRL bit and its bit of the held configuration word on pclk, the core copy on clk and a copy of the session hold in each bank's link engine on clk, each a new sink on an existing clock leaf, and may build them and their gates from spare cells"
 
 # MODES
 [[mode]]
