@@ -1,7 +1,7 @@
 diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 --- a/model/gts_ref_model.sv
 +++ b/model/gts_ref_model.sv
-@@ -126,6 +126,7 @@
+@@ -130,6 +130,7 @@
      longint    rejected_below;
      longint    rejected_above;
      longint    late_fills;
@@ -9,7 +9,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      longint    expired;
      longint    session_expired;
  
-@@ -187,6 +188,7 @@
+@@ -193,6 +194,7 @@
        rejected_below = 0;
        rejected_above = 0;
        late_fills = 0;
@@ -17,7 +17,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        expired = 0;
        session_expired = 0;
      endfunction
-@@ -244,6 +246,15 @@
+@@ -260,6 +262,15 @@
          while (pending[h].size() > 0 && pending[h][0].deadline < at) begin
            outcome_t outcome;
            outcome = apply(base[h], pending[h][0]);
@@ -33,7 +33,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
            if (trace && outcome.rejected)
              $display("TRACE %0d model rejects %s of order %0d accepted in cycle %0d", at,
                       op_name(pending[h][0].op, pending[h][0].full), h, pending[h][0].accepted);
-@@ -474,6 +485,29 @@
+@@ -500,6 +511,29 @@
        return high;
      endfunction
  
@@ -63,7 +63,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function string describe(int h);
        string text;
        text = $sformatf("order %0d is %s gen %0d %s tick 0x%0h", h, state_name(base[h].state), base[h].gen,
-@@ -591,6 +625,8 @@
+@@ -618,6 +652,8 @@
              fits = 0;
            if (pending[h][p].accepted < issued_after)
              fits = 0;
@@ -75,7 +75,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 --- a/rtl/bletilla_gts.sv
 +++ b/rtl/bletilla_gts.sv
-@@ -377,6 +377,7 @@
+@@ -407,6 +407,7 @@
    logic                            cm_valid;
    commit_t                         cm;
    logic                            cm_grant;
@@ -83,7 +83,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic   [1:0]                    gr_valid;
    event_t [1:0]                    gr_event;
    logic   [1:0][ENTRY_W-1:0]       gr_entry;
-@@ -384,6 +385,7 @@
+@@ -414,6 +415,7 @@
    logic   [ENTRY_W-1:0]            cf_entry;
    logic   [HANDLE_W-1:0]           cf_handle;
    logic                            msg_valid;
@@ -91,7 +91,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    expiry_t                         msg;
    logic   [BANKS-1:0]              rel_valid;
    logic   [BANKS-1:0][ENTRY_W-1:0] rel_entry;
-@@ -410,6 +412,7 @@
+@@ -440,6 +442,7 @@
      .cm_valid        (cm_valid),
      .cm              (cm),
      .cm_grant        (cm_grant),
@@ -99,7 +99,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .gr_valid        (gr_valid),
      .gr_event        (gr_event),
      .gr_entry        (gr_entry),
-@@ -417,6 +420,7 @@
+@@ -447,6 +450,7 @@
      .cf_entry        (cf_entry),
      .cf_handle       (cf_handle),
      .msg_valid       (msg_valid),
@@ -107,7 +107,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .msg             (msg),
      .rel_valid       (rel_valid),
      .rel_entry       (rel_entry),
-@@ -537,6 +541,7 @@
+@@ -567,6 +571,7 @@
        .ev                (bk_ev[b]),
        .ev_entry          (bk_ev_entry[b]),
        .cf_valid          (bk_cf_valid[b]),
@@ -115,7 +115,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .cf_word           (bk_cf_word[b]),
        .cf_entry          (bk_cf_entry[b]),
        .rel_valid         (bk_rel_valid[b]),
-@@ -629,13 +634,15 @@
+@@ -660,13 +665,15 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -143,7 +143,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -132,6 +133,7 @@
+@@ -133,6 +134,7 @@
      .ev            (ev),
      .ev_entry      (ev_entry),
      .cf_valid      (cf_valid),
@@ -162,7 +162,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -159,24 +160,28 @@
+@@ -168,24 +169,28 @@
  
    assign cf_head = cf_fifo[cf_rd_ptr];
  
@@ -194,7 +194,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
        cf_fifo[cf_wr_ptr].word  <= cf_word;
        cf_fifo[cf_wr_ptr].entry <= cf_entry;
      end
-@@ -273,6 +278,7 @@
+@@ -282,6 +287,7 @@
    logic        event_accept;
    logic        event_kill;
    logic        kill_op;
@@ -202,7 +202,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    assign event_head   = ev_fifo[0];
    assign gen_match    = (state_rdata.gen == event_head.gen);
-@@ -280,6 +286,7 @@
+@@ -289,6 +295,7 @@
    assign was_expiring = (state_rdata.state == ST_EXPIRING);
    assign was_live     = was_armed || was_expiring;
    assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
@@ -210,7 +210,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    // Inside a close window an early arm or modify joins the draining epoch.
    logic event_epoch;
-@@ -322,8 +329,10 @@
+@@ -331,8 +338,10 @@
          end
        end
        OP_FILL: begin
@@ -494,7 +494,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -835,8 +835,9 @@
+@@ -866,8 +866,9 @@
        error($sformatf("REJECTED reads %0d, the model counts %0d (-%0d/+%0d for races)", value, model.rejected,
                        model.rejected_below, model.rejected_above));
      apb_read(REG_LATE_FILLS, value);
@@ -506,7 +506,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -940,6 +941,471 @@
+@@ -977,6 +978,471 @@
      wait_cycles(48);
    endtask
  
@@ -976,9 +976,9 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +  endtask
 +
    // TEST: WORKLOAD
-   task automatic test_workload();
-     longint events_before;
-@@ -1292,6 +1758,7 @@
+   // The mix of the plan's workload table offered at its rates, each channel
+   // half a command a cycle and catching up after a stall. Every arm that is
+@@ -1387,6 +1853,7 @@
        wait_owed(1'b0, 400);
      end
  

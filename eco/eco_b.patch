@@ -1,7 +1,7 @@
 diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 --- a/model/gts_ref_model.sv
 +++ b/model/gts_ref_model.sv
-@@ -131,6 +131,10 @@
+@@ -133,6 +133,10 @@
      longint    expired;
      longint    session_expired;
  
@@ -12,7 +12,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      // RESULTS
      longint    errors;
      longint    max_lateness;
-@@ -152,6 +156,8 @@
+@@ -154,6 +158,8 @@
        last_lateness = 0;
        tick_at.push_back(48'd0);
        session_count = 0;
@@ -21,7 +21,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        clear_book();
      endfunction
  
-@@ -445,6 +451,17 @@
+@@ -455,6 +461,17 @@
        session_count++;
      endfunction
  
@@ -39,7 +39,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function void drain_finished();
        for (int h = 0; h < ORDERS; h++) begin
          if (base[h].session && base[h].session_lo < base[h].session_hi
-@@ -547,6 +564,12 @@
+@@ -558,6 +575,12 @@
          end
          close_cycle = closes[$].cycle;
          drained = closes[$].index;
@@ -95,7 +95,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .c_slot_shift       (cfg_slot_shift),
      .c_token_rate       (cfg_token_rate),
      .c_token_depth      (cfg_token_depth),
-@@ -499,6 +504,7 @@
+@@ -513,6 +518,7 @@
    logic [BANKS-1:0]              insert_busy;
    logic [TICK_W-1:0]             walker_slot;
    logic [2:0]                    mkt_state;
@@ -103,7 +103,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
  
    gts_wheel u_wheel (
      .clk               (clk),
-@@ -577,6 +583,7 @@
+@@ -591,6 +597,7 @@
        .close_stamp       (close_stamp),
        .sess_placing      (sess_placing[b]),
        .walker_hold       (walker_hold),
@@ -111,7 +111,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .wheel_run         (cfg_run & core_ready),
        .insert_busy       (insert_busy[b]),
        .walker_slot       (walker_slot),
-@@ -632,10 +639,12 @@
+@@ -646,10 +653,12 @@
      .clk           (clk),
      .rst_n         (control_rst_n),
      .run           (cfg_run & core_ready),
@@ -351,9 +351,9 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    int          msg_handles[$];
 +  int          session_msg_handles[$];
    bit [47:0]   msg_ticks[$];
+   bit [95:0]   msg_words[$];
  
-   // resets
-@@ -506,6 +507,8 @@
+@@ -508,6 +509,8 @@
      last_msg_cycle = cycle;
      if (!data[49])
        last_time_msg_cycle = cycle;
@@ -362,7 +362,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1575,6 +1578,297 @@
+@@ -1578,6 +1581,297 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -660,7 +660,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1746,6 +2040,7 @@
+@@ -1749,6 +2043,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -668,7 +668,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2278,12 +2573,72 @@
+@@ -2281,12 +2576,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -741,7 +741,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2383,12 +2738,57 @@
+@@ -2386,12 +2741,57 @@
        auto_all(1'b1);
      end
  
@@ -799,7 +799,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2679,7 +3079,7 @@
+@@ -2682,7 +3082,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
@@ -808,22 +808,22 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -4256,6 +4656,7 @@
+@@ -4578,6 +4978,7 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
 +    '{"session",    "hold_arms",      0},
      '{"reset_apb",  "reset_apb_width", 0},
-     '{"reset_core", "reset_edge",     0}
-   };
-@@ -4352,6 +4753,7 @@
+     '{"reset_core", "reset_edge",     0},
+     '{"race",       "equal_mark",     0},
+@@ -4679,6 +5080,7 @@
        "rearm_close": test_rearm_close();
        "pop_across_closes": test_pop_across_closes();
        "held_close": test_held_close();
 +      "hold_arms":  test_hold_arms();
-       default:      error($sformatf("unknown test %s", name));
-     endcase
-   endtask
+       "equal_mark": test_equal_mark();
+       "equal_fill": test_equal_fill();
+       "equal_credit": test_equal_credit();
 diff -ruN a/tb/gts_bench_pkg.sv b/tb/gts_bench_pkg.sv
 --- a/tb/gts_bench_pkg.sv
 +++ b/tb/gts_bench_pkg.sv
