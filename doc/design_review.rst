@@ -1231,12 +1231,9 @@ the cycle between the walker's decision in ``START`` and its move. The
 cycles later, and one of the steps meets that cycle. Every order still leaves
 after its tick, and a later order waits for its own slot.
 
-The coverage exclusion for the phase register matches every ``default:
-begin`` of ``gts_bank_link``, and only the phase register's is unreachable.
-Naming the line of that arm instead was tried, but the check matches an
-exclusion against the text of an uncovered point, so the line number
-matched nothing and the check failed. The exclusion therefore stays on the
-text, and the two reached arms are left out of the count as well.
+Revision 2 excluded the phase register's default arm from coverage by the
+text of its line, which matched reached lines too. Revision 3 has no
+exclusion (R3-15).
 
 The check (``signoff run --only lock,design,bench,coverage,mutants``) ran
 before the new cases, on the branch point of revision 2, and after them,
@@ -1831,3 +1828,460 @@ estimates. The review stopped at four serious faults and seven minor ones.
        sign-off runs, inside the constant, but the derivation must count the
        longer hold.
      - the bound check on every run
+
+Revision 3
+----------
+
+Revision 3 of the base RTL mends the faults that the routed revision 2 showed
+on legal input, each at its cause, and the checks that stood weaker than the
+requirements. Each fault has a case that fails on revision 2 and passes on
+revision 3, and every case runs inside a sign-off run (specification,
+*Verification*). The ECO patches are generated again on revision 3 and carry
+the same mends where their own code had the fault. Revision 3 has not been
+laid out yet beyond placement (r36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+
+   * - R3-1
+     - Requests for one order accepted in one cycle were ranked by lane, not
+       by channel. Lane 0 won every tie with lane 1, and the lane arbiter
+       loads the first head into whichever lane is free. A ``prs0`` cancel,
+       a ``prs1`` arm of the next generation and a mark took effect as
+       cancel, mark, arm, so the mark was rejected and the expiry carried
+       trig 0. Two arms and a full fill let the fill in before the second
+       arm, which then armed the filled order with a past tick. With the
+       bank's list credits used up, a cancel went before a ``prs0`` modify
+       and a disarm before a ``prs1`` arm.
+     - serious
+     - Fixed. Each lane holds its event's channel, and the lane order bit,
+       registered with the lanes as before, ranks equal stamps by channel
+       (``prs0``, ``prs1``, fill, trigger). The lane arbiter holds a head
+       back while a head of the same order that goes before it waits, so
+       the first request of a group reaches a lane first.
+     - ``equal_mark``, ``equal_fill``, ``equal_credit``
+   * - R3-2
+     - Requests in a head buffer's skid entry, or in the port register of
+       the fill and trigger channels, were never compared by the lock
+       table. A full fill of an order that fell due during a halt, accepted
+       behind another fill shortly before the halt ended, lost to the
+       younger commit, and the expiry left. Between events, a full fill
+       waiting behind two fills was overtaken by a later ``prs0`` arm of
+       its order.
+     - serious
+     - Fixed. The lane arbiter holds a head back while a request of its
+       order that goes before it waits in any channel (head, skid entry or
+       port register), so a lane never needs to compare with the channels.
+       The commit lane compares its handle with the skid entries and port
+       registers as well as the heads. The entries behind a head are
+       matched by handle under that head's age bit, with no new stamp
+       compare, and a port register with no head in its channel never holds
+       the commit. The reference model takes a commit granted after a halt of
+       64 cycles or more as issued after it. ECO A is generated again on the
+       fixed grant.
+     - ``hidden_halt``, ``hidden_fill``
+   * - R3-3
+     - Slot numbers across the 48-bit tick wrap. ``wrap_run``: with
+       ``SLOT_SHIFT`` 5 and the count running one tick a cycle from 4,000
+       ticks below 2^48, orders due before the wrap leave 31 to 58 ticks
+       after their ticks, and those due after it up to 2,958 ticks after
+       (order 64, tick 0xff, 2,445 cycles after its start and 1,916 beyond
+       the bound). ``wrap_past``: just after a wrap, with the count near
+       1,000,000, none of 16 orders armed with ticks 2^20 to 2^35 in the
+       past leaves within 40,000 cycles. Slot numbers (``tick >>
+       SLOT_SHIFT``) wrap at 2^(48-SLOT_SHIFT), but the walker compared
+       ``now_slot`` with ``W`` unsigned, so it stopped when ``now_slot``
+       wrapped below ``W``, and each bank took the due sign from bit 47 of
+       ``W - s`` and compared the level limits unsigned, so a past tick
+       near 2^48 went onto the last level 2 list.
+     - serious
+     - A slot number keeps bit 47 of the tick in place and shifts only the
+       bits below it (``gts_time``, ``gts_bank_state``), so the sign of a
+       48-bit difference of two slot numbers is their sign in
+       ``48 - SLOT_SHIFT`` bits, and the due test of the banks is unchanged.
+       The walker takes the sign of the difference of the upper parts, and
+       a move past the last period below bit 47 flips bit 47 and clears the
+       rest. Each bank tests the level 2 reach against a limit whose carry
+       is taken into bit 47 (bits between set for the add and cleared after
+       it), and the level 1 test on the low 20 bits inside that reach.
+       After the fix the orders leave 22 to 50 and 19 to 110 ticks after
+       their ticks and 16 of 16 past arms leave within 56 cycles, with the
+       largest excess over the terms 21 and 13 cycles. The list engine of a
+       bank maps to about 330 fewer cells (its ``level1_limit`` is gone).
+     - ``wrap_run``, ``wrap_past``
+   * - R3-4
+     - The reference model ordered slot numbers as plain 48-bit numbers in
+       the lateness terms (walker floor, periods entered, dead nodes, the
+       walker's catch-up). After a wrap it counted no periods and no slot
+       changes, and a past tick near 2^48 raised the walker floor to the top
+       of the range, so the bound was wrong from then on. The bench also
+       drove ``tc_time[63:48]`` fixed, so a count run across 2^48 went back
+       (``STATUS[2]``).
+     - minor
+     - The model places every tick on the 64-bit count by the sign of its
+       difference from the present tick and keeps slots, the walker floor
+       and the periods on that count. The bench carries a running count
+       into ``tc_time[63:48]``. Both runs set the count with ``RUN`` clear
+       and wait for the model's catch-up, so that every expiry is checked
+       against a walker floor.
+     - ``wrap_run``, ``wrap_past``
+   * - R3-5
+     - ``presetn`` alone in mid-traffic, with ``SLOT_SHIFT`` 13 and the count
+       at 384 ticks a cycle (21 cycles a slot), orders in levels 0 and 1.
+       The pending flag sent the reset values after the reset, and the held
+       word also cleared to them, so the core took ``SLOT_SHIFT`` 10, under
+       three cycles a slot at that count, under an armed book that the host
+       may not rewrite. ``SLOT_SHIFT`` read 10 after the reset and orders
+       left up to 5,870 cycles past the lateness bound.
+     - serious
+     - ``presetn`` alone keeps ``SLOT_SHIFT``, so the register reads the
+       core's width and the transfer after the reset carries it. The
+       register returns to 10 only while the core waits for its reload after
+       ``rst_n`` (seen through the reload request's synchronizer, which has
+       no reset), so ``rst_n`` must be asserted at least two ``pclk`` cycles
+       before ``presetn`` is released for both resets to clear it, and no
+       later than ``presetn`` at power-up. The held configuration word has
+       no reset and does not load during ``presetn`` (specification, Resets
+       and Configuration and status crossing).
+     - ``reset_apb_width`` (fails on the RTL before the fix: ``SLOT_SHIFT``
+       reads 10, and with five seeds 393 to 668 errors, expiries late by up
+       to 7,450 cycles beyond the lateness bound); ``reset_apb``,
+       ``reset_both`` with ``+seed=1`` to 20
+   * - R3-6
+     - ``rst_n`` falls half a cycle before a ``clk`` edge while all four
+       channels offer with ready high. The readies and ``exp_valid`` came
+       from flops with a synchronous reset, so at that edge all four readies
+       were 1 (16 of 16 rounds) and ``exp_valid`` was 1 in every round with
+       a message on its way. The senders counted transfers that the block in
+       reset did not take. At power-up the same outputs held random values
+       until the first edge.
+     - minor
+     - Each ready and ``exp_valid`` is gated with a reset stage beside its
+       ports, one on the west side and one on the east, taken from the unit
+       resets and cleared asynchronously, as ``apb_pready`` is. The stages
+       keep the gates off the unit reset net, which synthesis merges into
+       one flop across the die (R3-14). A gate on that net took
+       ``exp_valid`` to 607 ps of its 620 ps budget at placement, before any
+       clock latency (r36). The other outputs are data qualified by these or
+       by ``apb_pready`` (``exp_data``, ``apb_prdata``, ``apb_pslverr``) or
+       tied low (``scan_out``).
+     - ``reset_edge`` (fails on the RTL before the fix: readies 1111 at the
+       edge in 16 of 16 rounds, ``exp_valid`` in 4 of 4 rounds with a
+       message, and with ``+verilator+rand+reset+2`` readies high before the
+       first edge in three of three runs)
+   * - R3-7
+     - ``workload`` printed ``expiries_per_cycle`` (0.410) from a drain with
+       every channel stopped and the count at 8 ticks a cycle, so the goal of
+       0.5 judged no events at all. Under the mix, counted over the window of
+       the events figure, the RTL sends 0.285 expiries a cycle at
+       ``SLOT_SHIFT`` 10 and 0.237 at 6.
+     - moderate
+     - Fixed in the bench. The run offers the plan's mix at its rates at
+       ``SLOT_SHIFT`` 10 and 6 and counts events and expiries over the same
+       8,000 cycles, printing the lower setting. The goals stay open
+       (1.344 events and 0.240 expiries a cycle, pending rows).
+     - ``workload``
+   * - R3-8
+     - The rate goals sat 5% below the stated rates, and ``rates`` measured
+       each batch from its first offer to its last acceptance, so the
+       pipeline's fill and drain were charged and the allowance hid real
+       losses. The stimuli put 16 arms and moves into one slot and the
+       level 2 cascade's orders into four level 1 slots, which the head
+       cache favours. On spread lists the RTL reaches 1.595 arms a cycle
+       (1.581 at random slots), 0.690 moving and 0.673 earlier modifies, a
+       mix of 1.950, and cascades of 2,727 and 2,731 cycles.
+     - minor
+     - Fixed in the bench and the goals. Each rate is taken from the (n/8)th
+       to the (n - n/8)th acceptance or message of a batch on spread lists
+       (specification, Verification), the goals stand at the stated rates,
+       and the cascades spread their orders over the period. The misses
+       stand as pending rows.
+     - ``rates``, ``cascade``
+   * - R3-9
+     - A modify that moves a node from inside its list sent the read of its
+       target's head only after the unlink's last link write, so with both
+       lists missing the head cache it held its engine 12 cycles against the
+       8 link accesses that one move a cycle needs (``rates``: 0.690 moving
+       and 0.673 earlier modifies a cycle against 1).
+     - minor
+     - Partly fixed. The unlink sends the target's read when its own head
+       data arrive, and a move of such a node takes 10 cycles (0.719 and
+       0.705). The rate of 1 is still missed: the check's data cannot address
+       the link macro in the cycle in which they arrive, and the old list's
+       head arrives in the fourth cycle, so a node inside its list needs at
+       least 9 cycles while the engine runs one operation at a time, and a
+       head of its list needs 12 because its head write holds the request
+       register before the target's read. Pending rows
+       ``bench_rate_modify`` and ``bench_rate_modify_earlier``.
+     - ``rates`` (figures ``rate_modify``, ``rate_modify_earlier``)
+   * - R3-10
+     - Under ECO B on revision 3 a hold keeps the session-close queue full,
+       and every wanted pop now takes the next start after a placement. The
+       session drain of a bank that still holds session orders then starts a
+       pop after each placement, the pop waits about ten cycles for a
+       reservation that cannot come and is dropped for the queued placement.
+       In ``hold_arms`` 80 arms into bank 2, with 64 session orders held, more
+       than the queue takes, took 1,051 cycles during the hold against
+       224 with no drain.
+     - serious
+     - Fixed in the ECO B patch. Each bank's link engine keeps a registered
+       copy of the session hold (``sess_held``). While it is set the session
+       drain makes no claim on the start after a placement and starts only
+       with no placement queued, as before revision 3. This adds eight flops
+       and a few gates, and no path into the lock grant.
+     - ``hold_arms``, folded into ``session`` (limit twice the cycles with
+       no drain), which fails on the patch without the fix and gives 223
+       cycles with it
+   * - R3-11
+     - A cascade drain meets a stream of arms into its bank. With two pops
+       open the claim is not made, and the second pop ends only with the
+       insertion of its node, which queues behind up to four placements.
+       Term C charges 14 cycles for each cascaded node and counts no
+       placement accepted after the start.
+     - minor
+     - Open. The wait is bounded by the link queue, but Lateness does not
+       charge it.
+     - none yet. No run streams arms during a cascade.
+   * - R3-12
+     - One order in each of 300 consecutive level 0 slots at ``SLOT_SHIFT``
+       4, armed before the count starts, with the count at one tick a cycle.
+       Each expiry leaves 3 cycles later after its slot's end than the one
+       before, so lateness grows without bound, while term S charged 16
+       cycles a slot. The walker spends
+       about 19 cycles on a slot that holds an order. At 32 cycles a slot
+       the expiries keep a fixed distance from their slots' ends (r36).
+     - serious
+     - Fixed in the specification. A level 0 slot must last at least 32
+       ``clk`` cycles at the rate of the time count, and term S costs 19
+       cycles a slot (Timing wheel and walker, lower bound, and Lateness).
+       The model charges 19.
+     - r36, a measurement on a copy of the bench, not a committed case
+   * - R3-13
+     - Slot i holds 32 orders, all of bank (i mod 8), for 64 consecutive
+       slots at ``SLOT_SHIFT`` 10 with the count at 16 cycles a slot. Each
+       slot drains at one expiry every four cycles, the walker waits at
+       each slot for that slot's busiest bank, and it falls behind by about
+       112 cycles a slot. Term W charged the expiries of one busiest bank
+       over the whole interval, so later expiries left beyond the bound.
+     - serious
+     - Fixed in the specification and the model. W charges, for every slot
+       drained from the start to the expiry, 8 cycles for each expiry and
+       dead node of that slot's busiest bank. The bound is looser than
+       before, so no run that passed fails.
+     - the bound check on every run
+   * - R3-14
+     - Synthesis merges registers of equal function across units. The
+       thirteen unit reset stages become one flop whose net crosses the
+       die, and the eight banks' copies of the session epoch become one
+       flop, from which a path crosses the die into every bank's head
+       cache compare (-160.8 ps at placement of the first revision 3
+       merge, r36). The plan's local reset stages and registered copies
+       of the walker state do not exist in the netlist.
+     - serious
+     - Open. The port reset stages are kept apart by taking each from a
+       different source. The other copies need a synthesis step that keeps
+       them, or a source that differs, and the placement of revision 3
+       must be judged with them.
+     - r36
+   * - R3-15
+     - The coverage exclusions on the text ``default: begin`` in
+       ``gts_bank_link`` and ``gts_wheel_walker`` also matched the walker's
+       ``LVL_2`` arm of its start case, which is reached when a level 2 list
+       is empty, and two reached defaults of the list engine, in the base
+       and both ECO configurations.
+     - minor
+     - Fixed. No exclusion is left. The unreachable default arms count as
+       uncovered.
+     - ``coverage``
+   * - R3-16
+     - The runs of the revision 2 fixes (``far_arms``, ``late_arms``,
+       ``overdue``, ``overdue_stream``, ``drain_race``, ``shift_change``) ran
+       only under a make target that neither CI nor sign-off called, and
+       ``reset_both`` ran one seed there. A change that broke those fixes
+       passed CI, the gate-level runs, the mutants and both ECO sign-offs.
+     - serious
+     - Fixed. Each case runs inside a sign-off run from a fresh start with
+       its own seed (Verification, cases folded into the runs), and
+       ``reset_both`` runs seeds 60 and 45 as well. Each shortened case
+       still fails on the RTL before its fix.
+     - the twelve runs
+   * - R3-17
+     - The ECO B patch did not apply to revision 3. Its hunks for the
+       register reset block and the held configuration word met the
+       ``SLOT_SHIFT`` kept through ``presetn`` alone and the held word
+       without a reset.
+     - minor
+     - The patch is generated again on revision 3. ``AUCTION_HOLD`` resets
+       with ``CTRL.RUN`` and its bit of the held word loads with the others,
+       with no reset, under the base's load condition.
+     - the twelve bench runs of the ECO B configuration on its patched copy
+       of revision 3
+
+Found while making revision 3, and not fixed:
+
+- A request in a port register with no head loses a tie with the commit's
+  stamp, but wins it at a head or behind an older head, because the stamps
+  are not compared behind a head. Entries there can also hold a commit that
+  they need not hold.
+- The reference model takes a commit granted after a halt of 64 cycles or
+  more as issued after the halt, which would constrain wrongly a commit that
+  waits at the lock through a whole halt.
+- The reference model records a held close at its port cycle, so an arm or
+  modify accepted between that cycle and the end of the drain before it is
+  expected in the next session, although the interface puts it in the held
+  close. No run accepts one in that interval.
+- The session drain now also waits while any bank holds a popped time or
+  cascade node, so a running walker drain can lengthen it, and the bound
+  does not count this.
+- Both resets at power-up need ``rst_n`` no later than ``presetn`` for
+  ``SLOT_SHIFT`` to start at 10. That order is not tested.
+- ``STATUS[2]`` compares the 64-bit count unsigned, and a jump of the tick by
+  2^47 or more with ``RUN`` set counts as a step back.
+- A folded case's seed gives a run of its own that differs from the same
+  seed run alone, because the ``pclk`` phase and the bench state after a
+  fresh start differ.
+
+Review of the revision 3 specification
+--------------------------------------
+
+The changed sections of the specification (lock arrival order, slot numbers
+across the wrap, the pop claim and W, the session close, the resets, the
+walker's cost, and ECO A's contention and ECO B's hold) were reviewed
+against the requirements by a reviewer who had no part in them and read only
+the requirements, the plan and the interface. The cases were worked by hand,
+and nothing was simulated. The review stopped at six serious and seven minor
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+
+   * - R3V-1
+     - A partial fill E of order X is granted in cycle 3. The expiry commit C
+       of X, issued in cycle 1, waits on E's entry, and a full fill F of X,
+       accepted in cycle 2, waits on it in a lane. When E's entry is
+       released, the lane's registered compare is clear and C finds no entry
+       of X, so both could be granted in cycle 9 and both hold X.
+     - serious
+     - @R3V1@
+     - @R3V1COV@
+   * - R3V-2
+     - The walker stands in the last slot below tick 2^47 at ``SLOT_SHIFT``
+       10, and an order is armed three slots ahead, across 2^47. With bit 47
+       held in place, the slot numbers' difference has the right sign but
+       not the right size, so the period tests of the target rule could send
+       the order to the last level 2 slot.
+     - serious
+     - @R3V2@
+     - @R3V2COV@
+   * - R3V-3
+     - A cascade in one bank while moving modifies of other orders of that
+       bank fill its four list credits. A wanted pop claims the start after
+       a placement, but a pop that may place its node starts only while no
+       other pop's insertion is queued, and that insertion waits behind the
+       queued placements. Read literally the engine stops. Read as a claim
+       that is passed over, each cascade pop waits for up to four placements,
+       which term C does not charge (R3-11).
+     - serious
+     - Open. The RTL's claim is withheld while two pops are open and no run
+       has shown the stop. A popped node's insertion should go ahead of
+       queued placements, and C must be checked against a pop, a placement
+       and an insertion.
+     - none yet
+   * - R3V-4
+     - Back-to-back partial fills of distinct orders of one bank, granted as
+       each event credit frees, keep an event queued in the bank or the
+       crossbar register in every cycle, so no pop or confirm of that bank
+       starts while the stream lasts. W charges 2 cycles for each event, 0.8
+       of the stall.
+     - serious
+     - Open. A pop or confirm that has waited behind two events should start
+       ahead of the next event, or W must charge the whole stall.
+     - none yet
+   * - R3V-5
+     - Moving modifies send each of 100 consecutive slots' orders to a far
+       slot shortly before the walker reaches it, so each slot holds a node
+       that is popped and placed again. The walker spends about 19 cycles on
+       each, and S counts only slots with an expiry or a dead node.
+     - serious
+     - Open. S should count every slot that holds a node when the walker
+       drains it.
+     - none yet
+   * - R3V-6
+     - Under ECO B, commits granted in the two cycles before a hold leave in
+       its first three cycles, so up to three session-close expiries leave
+       after the hold begins, where the interface allows one.
+     - serious
+     - Open. The interface and plan must give the number that the grant
+       pipeline allows (those granted before the hold, then at most the one
+       that waited).
+     - none yet
+   * - R3V-7
+     - Under ECO B a walker drain waits about 11 cycles for each dropped
+       session pop (EB-7), which the bound does not charge. With 200 dead
+       nodes of a held bank in consecutive slots, about 6,000 cycles against
+       a bound of about 5,460.
+     - minor
+     - Open (EB-7).
+     - none yet
+   * - R3V-8
+     - Under ECO A an older partial fill and an older mark of the order take
+       both lanes, so a younger full fill is first looked up after k+2 and
+       the expiry leaves.
+     - minor
+     - Open. The interface names only the case of both lanes taken by other
+       work. It must name this case or the fill channel's head must be
+       tested for contention.
+     - none yet
+   * - R3V-9
+     - Under ECO A an older cancel with a stale generation holds a full fill
+       with the right generation, the expiry leaves and both are rejected.
+     - minor
+     - Open. A request whose generation differs from the entry's could be
+       left out of the hold, or the case must be stated.
+     - none yet
+   * - R3V-10
+     - A close held behind a long drain takes effect when the drain ends,
+       but its window is said to open two cycles after the previous window
+       ends, and its stamp is not given.
+     - minor
+     - Open. The held close's stamp, window and epoch flip must all start in
+       the cycle in which it takes effect.
+     - none yet
+   * - R3V-11
+     - The interface and the plan give different rules for when
+       ``SLOT_SHIFT`` returns to 10, and a ``presetn`` two or three ``pclk``
+       cycles after a short ``rst_n`` can still see the reload request high
+       after arms were placed at the old width.
+     - minor
+     - Open. The width should clear only while the core is in reset or has
+       not taken its reload word, with the same rule in both documents.
+     - none yet
+   * - R3V-12
+     - The W term leaves open the end of the event window, which bank the
+       placements after the start are capped against, and the interval of
+       the session-close charge.
+     - minor
+     - Open. The term must give one formula, as the reference model sums it.
+     - none yet
+   * - R3V-13
+     - A session pop that starts in the cycle after a drain ends finds the
+       list empty, and the text does not say what becomes of a queue
+       reservation that it may have asked for.
+     - minor
+     - Open. The text must say that it asks for none, or writes its entry
+       dead.
+     - none yet
