@@ -15,7 +15,8 @@ The layout picture
 wheel orange, lock table red, expiry queues green, ingress purple, spare
 cells yellow, other logic grey, macros white. ``bletilla_gts_spares.png`` is
 drawn in the same way from the r32 database, and ``bletilla_gts_rev2_place.png``
-from the r35 placed database of revision 2. ``bletilla_gts_rev2_congestion.png``
+from the r35 placed database of revision 2, and ``bletilla_gts_rev3_place.png``
+from the r36 placed database of revision 3. ``bletilla_gts_rev2_congestion.png``
 is the global-route congestion map of r35, drawn by ``flow/congestion_map.py``,
 and ``bletilla_gts_rev2_routed.png`` the picture of the r35 GDS, M2 to M7,
 drawn by ``flow/route_image.py`` (both ``make route-image``).
@@ -338,3 +339,12 @@ drawn by ``flow/route_image.py`` (both ``make route-image``).
      - 0 (detailed route and ECO stage's second route)
      - 17,537.5 (sign-off cell area, 98,172 logic cells at synthesis)
      - ``r35_revision2_routed.rst``
+   * - r36
+     - revision 3 (RTL of 5ae51d7): synthesis, floorplan and placement; a first placement of part of it (the wrap and reset fixes on f58f9c0); the walker's cost a slot, measured in the bench on revision 2
+     - -57.3 placed (-160.8 for the partial RTL)
+     - -1.308 placed (-22.123 for the partial RTL)
+     - not run
+     - not run
+     - not run
+     - 13,910.0 at the floorplan (97,604 logic cells at synthesis)
+     - ``r36_revision3_placement.rst``
