@@ -12,67 +12,56 @@ ASAP7 at 800 MHz with 22 SRAM macros.
 
 The design is not signed off, and there is no release yet.
 
-This commit holds revision 2 of the base RTL. It takes in three changes,
-each found by a bench run that failed on the first revision: the session
-close window, so that arms and modifies accepted before a close join the
-closing session (`late_arms`, EB-3), a third list engine with a head cache
-in each bank, and a due list in each bank for orders whose slot already lies
-behind the walker when they are placed (`far_arms`, `overdue`). The list
-engine and lock grant are pipelined for placement (design review, R2-16).
-Two further fixes came from `reset_both` failing with 7 of 60 seeds other
-than its sign-off seed (R2-17): the walker takes up the new slot numbering
-after a `SLOT_SHIFT` change with `RUN` set (bench run `shift_change`), and
-a pop expires an order only once its slot has ended. `reset_both` now
-passes with seeds 1 to 60. Revision 2 synthesizes to 98,172 logic cells
-against the planned 90,000 and fills the fixed outline to 48.7% at the
-floorplan. The reasons and figures of each change are in
-`doc/design_review.rst` (sections *Revision 2*, *Revision 2 verification*
-and *Review of the revision 2 specification*), which also lists the faults
-still open in it.
+This commit holds revision 3 of the base RTL. It mends faults that the
+routed revision 2 showed on legal input, each at its cause and each with a
+case that fails on revision 2: equal arrivals ranked by channel in the lock
+table and requests waiting behind a channel's head seen by its arrival
+checks, slot numbers compared across the 48-bit tick wrap, every wanted pop
+taking the next start after a placement, `SLOT_SHIFT` kept through `presetn`
+alone, the readies and `exp_valid` low from the assertion of `rst_n`, a
+session drain that waits for open pops, and the early bit of events held
+across a held close. The bench cases of every fix since revision 1 run
+inside the twelve sign-off runs, the workload and rates are measured under
+the specification's stimuli, and coverage has no exclusion. The reasons and
+figures are in `doc/design_review.rst` (sections *Revision 3* and *Review of
+the revision 3 specification*, which also lists the faults still open).
 
-The revision 2 column of the table below comes from run r35: `make -k -j 2
-signoff-base THREADS=14` from synthesis to the sign-off run, started at
-5c80f90 (the RTL of 8a35629, unchanged since), with the bench cases and
-coverage configuration of d19d451 in the checkout when its sign-off run
-started. It took 4 h 9 min with the hand-off views and own checks, and the
-router peaked at 42.7 GB in the ECO stage's second route. Its sign-off run
-reads SIGNOFF OPEN with 27 checks passed and only the goals open (the six
-throughput rows of `signoff/pending`), and the own checks pass but for
-utilization, which has its pending row. The base hand-off views are built
-from the r35 final database. The revision 1 column gives the figures of the
-RTL of 76e5ed6, from run r27 (`make signoff THREADS=14 SIGNOFF_REVS=
-HANDOFF_REVS=base` from an empty `build/` on a clean checkout of 8a23f6b,
-SIGNOFF OPEN with only the goals open). The ECO A figures come from run r30
-and the ECO B figures from r24 and r25, on the revision 1 base; neither ECO
-has been run on revision 2 yet. The routed picture above is of r35.
+Revision 3 has been synthesized and placed (run r36), and nothing after
+placement has been run on it. The revision 2 column of the table below comes
+from run r35 on the RTL of 8a35629, which this commit no longer holds: `make
+-k -j 2 signoff-base THREADS=14`, SIGNOFF OPEN with only the goals open and
+the own checks passing but for utilization. The revision 3 column gives the
+bench, coverage and mutant figures of `make ci` on @CICOMMIT@ and the
+figures of r36. The routed picture above is of r35, and the ECO figures below
+come from revision 1 (r24, r25, r30 and r32).
 
 ## Targets and results
 
-| Target | Specification | Revision 1, measured | Run | Revision 2 (this commit, r35), measured |
-| --- | --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.36 (open) | bench `test=workload` | 1.344 (open) under the plan's mix at its rates, bench run of this commit |
-| Expiries per cycle, workload | 0.5 | 0.33 (open) | bench `test=workload` | 0.240 (open) over the same window as the events, bench run of this commit |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 88,856 logic cells at `LOCK_DEPTH` 24 | r23, r26, r27 | 98,172 logic cells (open against the plan), r35 |
-| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | r23, r26, r27 | the same outline, r35 |
-| Utilization at the floorplan | 46% at freeze | 46.1% | r23, r26, r27 | 48.7% (open, own check fails), r35 |
-| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | +39.9 ps with the revision 2 spare pool | r32 | WNS -49.0 ps, TNS -907.9 ps, r35 |
-| Clock tree, flow session at SS | nearly met | WNS +2.8 ps, hold +1.2 ps | r22, r27 | WNS -57.4 ps, hold +1.5 ps, r35 |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -9.0 ps, hold +5.0 ps | r22, r27 | no overflow, WNS -15.1 ps, hold +5.0 ps, r35 |
-| Detailed route, signals on M2 to M7 | no violation | 0, unbounded, five optimization iterations in 64 min at 14 threads | r27 | 0 in 50 min at 14 threads, and 0 after the ECO stage's repair and second route (47 min), r35 |
-| Router memory | at most 24 GB, a sign-off run beside it | 38.5 GB, and 40.5 GB in the ECO stage's route, under jemalloc (open); a route that keeps the existing wires passed 27 GB before a fifth of its first iteration | r27; r23 for the kept wires | 40.5 GB in the detailed route and 42.7 GB in the ECO stage's second route, under jemalloc (open), r35 |
-| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +7.5 ps | r23, r26, r27 | met in both modes, worst +5.3 ps (func, SS), after the ECO stage's repair and second route, r35 |
-| Hold at FF, sign-off | met | met in both modes, worst +3.9 ps, after 6 threshold-voltage swaps in the closing stage (r22: -7.3 ps) | r23, r26, r27 | met in both modes, worst +2.8 ps at FF, after 7 threshold-voltage swaps in the closing stage, r35 |
-| Clock insertion delay from the `clk` pin | at most 350 ps | 319.7 ps at SS, 217.8 ps at FF | r22, r27 | 323.0 ps at SS, 221.8 ps at FF (own check), r35 |
-| Clock skew | at most 80 ps | 37.4 ps at SS, 36.1 ps at FF | r22, r27 | 41.3 ps at SS, 38.8 ps at FF, r35 |
-| Slew and capacitance | within the limits | pass (r22: 2 pins over the SS slew limit on one net) | r23, r26, r27 | pass, 0 pins over, r35 |
-| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 152 mW | r23, r26, r27 | VDD 1.90%, VSS 1.67% at 154.6 mW, r35 |
-| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | r23, r26, r27 | pass, r35 |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | r23, r26, r27 | 12 of 12 (16 of 16 items), r35 sign-off run |
-| Line and branch coverage | 90% each | 99.9% and 99.5% | r23, r26, r27 | 99.65% and 99.71%, r35 sign-off run |
-| Mutants | as the limits | pass, with seven survivors listed | r23, r26, r27 | pass, 26 of 30 caught and 20 of 20 in control logic, four survivors listed (design review, Revision 2), r35 sign-off run |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | r23, r26, r27 | pass with `pclk` from 6.0 ns and from 9.5 ns, r35 |
-| Scan shift, eight chains (own check) | every chain shifts | pass | r23, r26, r27 | pass, chains of 2,441 (six), 2,438 and 178 flops, r35 |
-| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | r23, r26, r27 | pass, 596 pins, r35 |
+| Target | Specification | Revision 2 (r35, RTL of 8a35629), measured | Revision 3 (this commit), measured |
+| --- | --- | --- | --- |
+| Events per cycle, workload | 2.0 | 1.354 (open), with expiries measured in a drain | @EV@ (open) under the specification's mix at its rates |
+| Expiries per cycle, workload | 0.5 | 0.410 (open), in a drain with no events | @EX@ (open) over the same window as the events |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 98,172 logic cells (open against the plan) | 97,604 logic cells (open against the plan), r36 |
+| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | the same outline |
+| Utilization at the floorplan | 46% at freeze | 48.7% (open, own check fails) | 48.6% (open), r36 |
+| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -49.0 ps, TNS -907.9 ps | WNS -57.3 ps, TNS -1,307.8 ps, r36 |
+| Clock tree, flow session at SS | nearly met | WNS -57.4 ps, hold +1.5 ps | not run |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -15.1 ps, hold +5.0 ps | not run |
+| Detailed route, signals on M2 to M7 | no violation | 0 in 50 min at 14 threads, and 0 after the ECO stage's repair and second route (47 min) | not run |
+| Router memory | at most 24 GB, a sign-off run beside it | 40.5 GB in the detailed route and 42.7 GB in the ECO stage's second route, under jemalloc (open) | not run |
+| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +5.3 ps (func, SS) | not run |
+| Hold at FF, sign-off | met | met in both modes, worst +2.8 ps, after 7 threshold-voltage swaps in the closing stage | not run |
+| Clock insertion delay from the `clk` pin | at most 350 ps | 323.0 ps at SS, 221.8 ps at FF (own check on the tree stage's database, placement parasitics) | not run; `make signoff` now also measures it on each revision's final database with extracted parasitics |
+| Clock skew | at most 80 ps | 41.3 ps at SS, 38.8 ps at FF (the same check) | not run |
+| Slew and capacitance | within the limits | pass, 0 pins over | not run |
+| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 154.6 mW | not run |
+| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | not run |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | @BENCH@ |
+| Line and branch coverage | 90% each | 99.65% and 99.71%, with exclusions that matched reached lines | @COV@, no exclusion |
+| Mutants | as the limits | pass, 26 of 30 caught and 20 of 20 in control logic, four survivors | @MUT@ |
+| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | not run |
+| Scan shift, eight chains (own check) | every chain shifts | pass, chains of 2,441 (six), 2,438 and 178 flops | not run |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | not run |
 
 ## ECO revisions
 
@@ -80,15 +69,16 @@ ECO A (a fill wins against an expiry by match time) and ECO B (a `CTRL` bit
 that holds session-close expiries during auction) are specified in
 `doc/plan.rst` and `doc/interface.rst`, and each is a patch in `eco/` with a
 design file and a sign-off configuration of its own. Both patches are made
-on the revision 2 RTL of this commit, and both patched benches pass 16 of 16
-items there (`signoff run --only lock,design,bench` on each configuration).
-On revision 2 ECO B also drops a bank's session pop that waits for a full
-session queue while the bank has walker or due-list work, because a hold
-would otherwise stop the walker (`doc/design_review.rst`, EB-5), and ECO A
-masks a dropped commit out of the lanes' registered hits, which revision 2
-added (EA-R22). Neither ECO has been routed on a revision 2 database, and
-only ECO B's patch stage has run on one (*What is open*). The routed ECO
-figures below come from the first base revision.
+on the revision 3 RTL of this commit, generated from a copy of the sources
+as `eco/eco.mk` describes, and carry the revision 3 mends where their own
+code had the fault: ECO A's contention takes the lanes' channel rank and no
+longer compares the channel heads, and ECO B's registers follow the base's
+`presetn` rule. Under ECO B a bank's session drain makes no claim on its
+engine's start after a placement while the hold is in effect (design
+review, R3-10). ECO B's patched bench passes its twelve sign-off runs, and
+ECO A's passed its twelve runs on the lock table fix. Neither ECO has been
+routed on a revision 2 or revision 3 database (*What is open*). The routed
+ECO figures below come from the first base revision.
 The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
 RTL, finds the base nets where the function first differs (patch points),
 re-drives them with a few gates proved in ABC, joins new flops to clock
@@ -143,55 +133,41 @@ still over the ECO limit of 300 instances.
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- revision 2's base is routed and its sign-off run reads SIGNOFF OPEN with
-  only the goals open (r35), but its utilization own check fails (48.7% at
-  the floorplan, pending row), and its RTL freezes at 8a35629 only once both
-  ECOs have been made on it;
-- neither ECO has been made on the revision 2 routed base. Their patches
-  apply to this RTL and both patched benches pass 16 of 16 items, but the
-  ECO A patch stage on revision 2 finds 139 patch points with 2,399 new
-  cells before spares (the first revision's form needed about 510), and the
-  `[frozen]` exceptions of both ECO configurations still name revision 1
-  registers (EA-R21). ECO B's patch stage has run on the r35 closed base
-  (204 cells added at 18 patch points, 43 of them on spares, and 41 repair
-  buffers, 14 on spares), but it is not routed or counted yet. The hand-off
-  views of the ECOs are of revision 1;
+- revision 3 is placed (r36) and nothing after placement has run on it: the
+  clock tree, routes, closing stage, sign-off, own checks and hand-off views
+  of the base, and both ECOs on its routed database with their sign-off,
+  instance counts and scan shift. The base hand-off views in the build are
+  of revision 2 (r35), and those of the ECOs of revision 1;
+- synthesis merges registers of equal function across units, so the local
+  reset stages and the banks' copies of the walker state are one flop each
+  with a net across the die (design review, R3-14);
 - throughput, measured on spread lists with the pipeline's fill and drain
-  left out: the workload (1.344 events and 0.240 expiries a cycle under the
-  mix), arms (1.595, 1.581 at random slots), moving and earlier modifies
-  (0.719 and 0.705 against 1), the mix of keeping modifies on both parser
-  channels with partial fills and marks (1.950) and both cascades (2,727
-  and 2,731 cycles) miss. Each bank's list engine still runs one operation
-  at a time, and the lanes wait for event credits that return at the state
-  read;
-- revision 2's size: 98,172 logic cells against the planned 90,000, and
-  48.7% utilization at the floorplan, outside the utilization check's
+  left out: the workload (@EV@ events and @EX@ expiries a cycle under the
+  mix), arms, moving and earlier modifies (against 1 a cycle), the mix of
+  keeping modifies on both parser channels with partial fills and marks,
+  and both cascades miss (figures in `signoff/pending`). Each bank's list
+  engine runs one operation at a time, and the lanes wait for event credits
+  that return at the state read;
+- revision 3's size: 97,604 logic cells against the planned 90,000, and
+  48.6% utilization at the floorplan, outside the utilization check's
   46 +- 1%;
-- faults found in revision 2 and not yet fixed (`doc/design_review.rst`):
-  far orders that the lateness bound's
-  cascade term does not count (RV-4), a count that goes back under the due list
-  (RV-7), the hold wait inside the bound's constant (RV-10), and the `link`
-  run's notice rate with three other seeds (V2-6);
-- four mutants survive (design review, *Revision 2*), two of them with no
-  case written yet;
+- faults still open (`doc/design_review.rst`): the serious findings of the
+  review of the revision 3 specification (R3V-3 to R3V-6), a cascade behind
+  an arm stream that term C does not charge (R3-11), far orders that the
+  cascade term does not count (RV-4), a count that goes back under the due
+  list (RV-7), the hold wait inside the bound's constant (RV-10), the `link`
+  run's notice rate with three other seeds (V2-6), and the minor findings
+  of the revision 3 review;
+- mutant survivors (design review, *Revision 2* and `make ci`);
 - the router's memory: 40.5 GB in the detailed route and 42.7 GB in the
-  ECO stage's second route (r35), against the aim of 24 GB. On r35 the
-  flavour swaps left setup at -20.0 ps, so the ECO stage repaired the route
-  and routed it again;
+  ECO stage's second route (r35), against the aim of 24 GB;
 - ECO A: its size is over the limit of 300 in every form tried (1,260
   instances added or moved in r30, counted in r32), and on revision 2 its
-  patch stage starts from 2,399 new cells;
+  patch stage started from 2,399 new cells;
 - `make signoff` as one command for all three revisions, and so release 1.0.
-  Since r31 it keeps every finished stage by the content of its inputs and
-  can go on in a later session, and its phases are expected to take about
-  8 h 25 min to 9 h 20 min here (`doc/flow.rst`, *The whole run*). The base
-  stages of r35 are the first part of it on revision 2.
-
-The bench cases `far_arms` and `late_arms` failed on the first revision's
-routed RTL and pass on revision 2, as do `overdue`, `overdue_stream`,
-`drain_race` and `shift_change`. These six run within the twelve sign-off
-runs, and `reset_both` runs there with two more seeds (specification,
-*Verification*). `make -f tb/depth.mk bench-misses` lists no run.
+  It keeps every finished stage by the content of its inputs and can go on
+  in a later session, and its phases are expected to take about 8 h 25 min
+  to 9 h 20 min here (`doc/flow.rst`, *The whole run*).
 
 `runs/signoff.csv` holds the figures of the r35 sign-off run of the revision
 2 base, and those of the r30 run of ECO A and the r24 and r25 runs of ECO B
@@ -212,11 +188,11 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: `make ci` (about 23 minutes on the build machine) |
+| `bash .ci/run` | the test command: `make ci` (about 30 minutes on the build machine) |
 | `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make close`, `make finish`, `make gds` | back-end stages, each saving a database |
-| `make clock-tree-check`, `make own-checks` | the project's own checks on the tree and on the final database (`CHECK_DB=` for another) |
+| `make clock-tree-check`, `make clock-tree-final-base`, `make own-checks` | the project's own checks on the tree stage's database, on the final database with extracted parasitics (also `clock-tree-final-eco_a` and `eco_b`), and on the final database (`CHECK_DB=` for another) |
 | `make handoff` | for the base and every ECO revision with a final database: GDS, netlist, abstract LEF, SPEF, Liberty models per mode and corner (each in a session of its own), SDC, and the pin order checked by `make check-pin-order` |
 | `make route-image` | pictures of the routed GDS and the global-route congestion map |
 | `make build/bletilla_gts_eco_a/eco_placed.done`, `make check-eco-size-eco_a` | an ECO revision on the routed base up to global route, and its instance count (also `eco_b`) |
@@ -225,7 +201,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator, with the cases folded into them |
-| `make -f tb/depth.mk bench-misses` | the listed misses, none at present,, which fails while any of them fails |
+| `make -f tb/depth.mk bench-misses` | the listed misses, which fails while any of them fails (none at present) |
 
 `build/` should be a link to a folder outside the checkout.
 
