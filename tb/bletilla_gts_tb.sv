@@ -4692,6 +4692,8 @@ module bletilla_gts_tb;
   initial begin
     bit [63:0] seed;
     int        late_constant;
+    string     names[$];
+    bit [63:0] seeds[$];
     for (int ch = 0; ch < 4; ch++) begin
       offer_valid[ch] = 1'b0;
       offer_data[ch] = '0;
@@ -4719,20 +4721,30 @@ module bletilla_gts_tb;
     rng = new(seed);
     $display("RUN %s seed %0d", test_name, seed);
 
-    power_on();
-    run_case(test_name);
-
+    // The run's own case comes first and the cases folded into it follow.
+    // run_case is called from this one loop, because Verilator inlines the
+    // tasks at every call and a second call doubled the bench's compile.
+    names.push_back(test_name);
+    seeds.push_back(seed);
     foreach (folded_cases[i])
       if (folded_cases[i].run == test_name) begin
-        longint errors_before;
-        errors_before = bench_errors + model.errors;
-        seed = folded_cases[i].seed != 0 ? folded_cases[i].seed : name_seed(folded_cases[i].name);
-        $display("RUN %s seed %0d, folded into %s", folded_cases[i].name, seed, test_name);
-        fresh_start(seed);
-        run_case(folded_cases[i].name);
-        $display("%s: %s with seed %0d ends with %0d errors", test_name, folded_cases[i].name, seed,
-                 bench_errors + model.errors - errors_before);
+        names.push_back(folded_cases[i].name);
+        seeds.push_back(folded_cases[i].seed != 0 ? folded_cases[i].seed : name_seed(folded_cases[i].name));
       end
+
+    power_on();
+    foreach (names[k]) begin
+      longint errors_before;
+      errors_before = bench_errors + model.errors;
+      if (k > 0) begin
+        $display("RUN %s seed %0d, folded into %s", names[k], seeds[k], test_name);
+        fresh_start(seeds[k]);
+      end
+      run_case(names[k]);
+      if (k > 0)
+        $display("%s: %s with seed %0d ends with %0d errors", test_name, names[k], seeds[k],
+                 bench_errors + model.errors - errors_before);
+    end
 
     verdict();
     $finish;
