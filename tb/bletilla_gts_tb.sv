@@ -3872,6 +3872,131 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
   endtask
 
+  // TEST: WRAP_HALF
+  // The count runs at one tick a cycle across tick 2^47, where the slot
+  // number carries into bit 47 of the tick, first at SLOT_SHIFT 10 and then
+  // at SLOT_SHIFT 5. Orders are due on both sides of it. While the walker
+  // stands in the last slot below 2^47, orders are armed three slots, one
+  // level 1 period and two level 1 periods ahead across it, and once the
+  // count has crossed, orders are armed with ticks behind it across 2^47.
+  // Every order must leave within the lateness bound, which the model
+  // checks, and the orders armed ahead of their slots must leave in slot
+  // order.
+  localparam bit [47:0] HALF_TICK = 48'd1 << 47;
+
+  task automatic wrap_half_pass(int shift);
+    bit [47:0] width;
+    bit [47:0] ticks[$];
+    int        handles[$];
+    bit [47:0] ahead[3];
+    bit [47:0] behind[4];
+    int        on_time;        // orders armed ahead of their slots
+    int        total;
+    int        count;
+    int        disorder;
+    bit [47:0] last_slot;
+    bit [47:0] offered;
+    bit [47:0] placed;
+
+    width = 48'd1 << shift;
+    configure(1'b0, shift, 16'hFFFF, 255);
+
+    // The upper bits of tc_time carry, so the count never steps back.
+    if (now_tick > HALF_TICK - 48'd6000)
+      time_high = time_high + 16'd1;
+    set_time(HALF_TICK - 48'd6000);
+    wait_cycles(8200);
+    configure(1'b1, shift, 16'hFFFF, 255);
+    wait_cycles(100);
+
+    msg_cycles.delete();
+    msg_handles.delete();
+    msg_ticks.delete();
+    msg_words.delete();
+    record_messages = 1'b1;
+    run_time(48'd1, 1);
+
+    // due on both sides
+    for (int k = 0; k < 16; k++) begin
+      ticks.push_back(HALF_TICK - 48'd4800 + 48'(k) * 48'd640);
+      handles.push_back(take_handle(k % BANKS));
+      arm(k % 2, handles[k], 1'b0, ticks[k]);
+    end
+    wait_idle();
+
+    // walker in the last slot below 2^47
+    ahead[0] = HALF_TICK + 48'd3 * width - (width >> 4);
+    ahead[1] = HALF_TICK + 48'd100 * width + 48'd5;
+    ahead[2] = HALF_TICK + 48'd356 * width + 48'd7;
+    while (!tick_reached(now_tick, HALF_TICK - width + 48'd8))
+      wait_cycles(1);
+    offered = HALF_TICK - now_tick;
+    for (int k = 0; k < 3; k++) begin
+      ticks.push_back(ahead[k]);
+      handles.push_back(take_handle((k + 3) % BANKS));
+      arm(k % 2, handles[16 + k], 1'b0, ahead[k]);
+    end
+    wait_idle();
+    placed = HALF_TICK - now_tick;
+    on_time = ticks.size();
+    $display("wrap_half: SLOT_SHIFT %0d, arms 3 slots, 1 and 2 level 1 periods ahead offered %0d ticks before 2^47, accepted by %0d before",
+             shift, offered, placed);
+    if (tick_reached(now_tick, HALF_TICK))
+      error($sformatf("the arms ahead across 2^47 at SLOT_SHIFT %0d were accepted after the count crossed", shift));
+
+    // ticks behind the count across 2^47
+    behind = '{HALF_TICK - 48'd1, HALF_TICK - width - 48'd1, HALF_TICK - 48'd300 * width, HALF_TICK - (48'd1 << 20)};
+    while (!tick_reached(now_tick, HALF_TICK + (width >> 1)))
+      wait_cycles(1);
+    for (int k = 0; k < 4; k++) begin
+      ticks.push_back(behind[k]);
+      handles.push_back(take_handle((k + 6) % BANKS));
+      arm(k % 2, handles[on_time + k], 1'b0, behind[k]);
+    end
+    wait_idle();
+
+    // A slot must last at least 32 cycles, so the count runs faster only at
+    // SLOT_SHIFT 10, to reach the second level 1 period in a short run.
+    if (shift > 5)
+      run_time(width >> 6, 1);
+    while (!tick_reached(now_tick, ahead[2] + 48'd2 * width))
+      wait_cycles(1);
+    wait_owed(1'b0, 6000);
+    record_messages = 1'b0;
+    run_time('0, 0);
+
+    total = ticks.size();
+    count = 0;
+    disorder = 0;
+    last_slot = '0;
+    foreach (msg_words[i])
+      for (int k = 0; k < total; k++)
+        if (msg_handles[i] == handles[k] && msg_words[i][47:0] == ticks[k]) begin
+          count++;
+          if (k < on_time) begin
+            if ((ticks[k] >> shift) < last_slot)
+              disorder++;
+            else
+              last_slot = ticks[k] >> shift;
+          end
+          if (k >= 16 && k < on_time)
+            $display("wrap_half: SLOT_SHIFT %0d, order at 2^47+%0d left at 2^47+%0d", shift, ticks[k] - HALF_TICK,
+                     msg_ticks[i] - HALF_TICK);
+        end
+    $display("wrap_half: SLOT_SHIFT %0d, %0d of %0d orders expired, %0d out of slot order, time count 0x%0h_%0h", shift,
+             count, total, disorder, time_high, now_tick);
+    if (count != total)
+      error($sformatf("%0d of %0d orders due across tick 2^47 at SLOT_SHIFT %0d expired", count, total, shift));
+    if (disorder != 0)
+      error($sformatf("%0d orders across tick 2^47 at SLOT_SHIFT %0d left after a later slot", disorder, shift));
+  endtask
+
+  task automatic test_wrap_half();
+    wrap_half_pass(10);
+    wrap_half_pass(5);
+    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
   // TEST: RESET_APB_WIDTH
   // The count runs at 384 ticks a cycle under SLOT_SHIFT 13, so a slot lasts
   // 21 cycles, and would last under three at the reset width. presetn alone
@@ -4674,6 +4799,7 @@ module bletilla_gts_tb;
       "shift_change": test_shift_change();
       "wrap_run":   test_wrap_run();
       "wrap_past":  test_wrap_past();
+      "wrap_half":  test_wrap_half();
       "reset_apb_width": test_reset_apb_width();
       "reset_edge": test_reset_edge();
       "rearm_close": test_rearm_close();
