@@ -79,7 +79,11 @@ harmless while two compared ticks lie within 2^47 of each other. Slot numbers
 sign of their difference in that width, which keeps the same rule for them.
 The RTL holds a slot number with bit 47 of the tick left in place and only
 the bits below it shifted, so the sign of the 48-bit difference of two slot
-numbers is that sign.
+numbers is that sign. Every sum on a held slot number carries from its top bit
+into bit 47, because the bits between them are set for the add and cleared
+after it (the walker's next level 1 period and each bank's level 2 limit).
+The level 1 test needs only the low 20 bits, which hold true slot bits for
+every ``SLOT_SHIFT`` up to 27.
 
 State word (64 bits, ``state_word_t``):
 
@@ -2085,7 +2089,8 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - ``equal_mark``, ``equal_fill``, ``equal_credit``, ``hidden_halt``,
        ``hidden_fill``
    * - ``wrap``
-     - ``overdue``, ``overdue_stream``, ``wrap_run``, ``wrap_past``
+     - ``overdue``, ``overdue_stream``, ``wrap_run``, ``wrap_past``,
+       ``wrap_half``
    * - ``session``
      - ``late_arms``, ``drain_race``, ``rearm_close``,
        ``pop_across_closes``, ``held_close``
@@ -2133,6 +2138,13 @@ The other cases drive and check the following:
 - ``wrap_past``: just after a wrap, with the count near 1,000,000, 16 orders
   armed with ticks 2^20 to 2^35 behind it. Each starts at its acceptance
   and leaves within the lateness bound.
+- ``wrap_half``: the count runs at one tick a cycle across tick 2^47, at
+  ``SLOT_SHIFT`` 10 and then 5, with 16 orders due on both sides of it.
+  While the walker is in the last slot below 2^47, orders are armed three
+  slots, one level 1 period and two level 1 periods ahead across it, and
+  after the crossing four orders are armed with ticks 1 tick to 2^20 ticks
+  behind 2^47. Every order leaves within the lateness bound, and the orders
+  armed ahead of their slots leave in slot order (design review, R3V-2).
 - ``place_stream``: 16 orders fall due with the count standing still, half
   of them in bank 2, while 200 arms into later slots of bank 2 are offered
   back to back. Every order must leave within the lateness bound (design

@@ -4698,6 +4698,7 @@ module bletilla_gts_tb;
     '{"reset_both", "reset_both",     45},
     '{"wrap",       "wrap_run",       0},
     '{"wrap",       "wrap_past",      0},
+    '{"wrap",       "wrap_half",      0},
     '{"link",       "place_stream",   0},
     '{"link",       "cancel_stream",  0},
     '{"session",    "rearm_close",    0},
