@@ -2184,9 +2184,18 @@ findings.
        held in place, the slot numbers' difference has the right sign but
        not the right size, so the period tests of the target rule could send
        the order to the last level 2 slot.
-     - serious
-     - @R3V2@
-     - @R3V2COV@
+     - serious as read from the text
+     - None in the RTL, whose sums carry into bit 47, and the plan now
+       states the carries. The walker's next level 1 period and each bank's
+       level 2 limit set the bits between the slot number and bit 47 for
+       the add and clear them after it. The level 1 test uses the low 20
+       bits, which are true slot bits for ``SLOT_SHIFT`` up to 27. The order
+       three slots ahead (tick 2^47+3,008) leaves at 2^47+3,426. The case
+       has not been seen to fail on an RTL without the carry, because that
+       build did not finish.
+     - ``wrap_half``, after ``wrap`` (``SLOT_SHIFT`` 10 and 5, arms 3 slots
+       and 1 and 2 level 1 periods ahead across 2^47, and past ticks across
+       it)
    * - R3V-3
      - A cascade in one bank while moving modifies of other orders of that
        bank fill its four list credits. A wanted pop claims the start after
