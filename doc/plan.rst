@@ -200,10 +200,14 @@ Lock table and ordering
   depend on the lane. The lane arbiter holds a head back while a request for
   the same handle that ranks before it waits in another channel, at the head,
   in the skid entry or in the port register. A lane is refused while the
-  other lane holds a request for the same handle that ranks before it. The
-  commit lane is refused while an older request for the same handle waits in
-  a lane or in a channel (head, skid entry or port register). A request in a
-  lane or at a channel head also wins a tie with the commit. The entries
+  other lane holds a request for the same handle that ranks before it, and
+  while the commit lane holds an older commit for its handle. That test
+  compares the lane's handle and stamp with the commit lane's in the grant
+  cycle, because the registered hit bits cannot see an entry that the commit
+  takes in the same cycle. The commit lane is refused while an older request
+  for the same handle waits in a lane or in a channel (head, skid entry or
+  port register). A request in a lane or at a channel head also wins a tie
+  with the commit. The entries
   behind a head are matched by handle under the head's age bit, so they can
   hold the commit while their head is not younger than it.
 - Credits. An event is granted into bank b only if the bank has an event
@@ -2097,6 +2101,8 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - ``reset_apb_width``
    * - ``reset_both``
      - ``reset_both`` with seeds 60 and 45
+   * - ``collide``
+     - ``commit_overtake``
    * - ``config``
      - ``shift_change``
 
@@ -2182,6 +2188,13 @@ The other cases drive and check the following:
 - ``hidden_fill``: arms of two other banks hold both lanes, so a full fill
   waits two deep in the fill channel, and a later ``prs0`` arm of its order
   must take effect after it.
+- ``commit_overtake``: an order of bank 1, 4 or 6 falls due during a halt,
+  and a partial fill of it holds its lock entry while the halt ends and a
+  full fill is accepted 1 to 5 cycles after the partial fill, so the commit
+  and the full fill retry in one cycle. Exactly one of them takes effect. A
+  full fill accepted before the commit's issue wins, one accepted after it
+  is rejected, and the orders queued behind it or falling due meanwhile each
+  expire once (design review, R3V-1).
 
 The reference model assigns each arm or modify of ``rearm_close``,
 ``pop_across_closes`` and ``held_close`` to the

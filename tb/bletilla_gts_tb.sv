@@ -4552,6 +4552,166 @@ module bletilla_gts_tb;
   endtask
 
 
+  // TEST: COMMIT_OVERTAKE
+  // A partial fill of an order that has fallen due holds the order's lock
+  // entry while its commit is issued at the end of a halt and a full fill of
+  // it is accepted around that cycle. Both then retry in the cycle that the
+  // partial fill's entry is released. The older of the two must win and the
+  // other must be rejected or dropped. The orders queued behind it, and those
+  // that fall due during the race, must each expire once.
+  function int expiry_count(int h, bit [2:0] gen);
+    int count;
+    count = 0;
+    foreach (msg_words[i])
+      if (int'(msg_words[i][63:53]) == h && msg_words[i][52:50] == gen)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_commit_overtake();
+    int banks[3] = '{1, 4, 6};
+    int latency;
+    int fill_first;
+    int commit_first;
+    int cases;
+    int misses;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd2000);
+    wait_cycles(32);
+    fill_first = 0;
+    commit_first = 0;
+    cases = 0;
+    misses = 0;
+
+    // Calibration, no fills
+    begin
+      int       x;
+      bit [2:0] gen;
+      longint   opened;
+
+      market = MKT_HALT;
+      x = take_handle(banks[0]);
+      queue_bait(x);
+      wait_cycles(24);
+      gen = gen_used[x];
+      record_start();
+      market = MKT_OPEN;
+      opened = cycle + 1;
+      wait_cycles(80);
+      record_messages = 1'b0;
+      latency = 0;
+      foreach (msg_handles[i])
+        if (msg_handles[i] == x && msg_words[i][52:50] == gen)
+          latency = int'(msg_cycles[i] - opened);
+      if (latency == 0)
+        error("commit_overtake: no expiry for the calibration order");
+      $display("commit_overtake: an unhindered commit leaves %0d cycles after the halt ends", latency);
+    end
+
+    // The commit is issued at least one cycle after the halt ends and at
+    // least three cycles before its message, so a full fill accepted outside
+    // that span has a known rank.
+    foreach (banks[b])
+      for (int open_delta = -latency; open_delta <= 2; open_delta++)
+        for (int fill_gap = 1; fill_gap <= 5; fill_gap++) begin
+          int        x;
+          int        queued_behind[3];
+          bit [2:0]  gen;
+          bit [2:0]  behind_gen[3];
+          bit [47:0] late_tick;
+          int        fill_at;
+          int        open_at;
+          int        full_at;
+          int        sent;
+          longint    opened;
+          longint    full_accepted;
+          bit [31:0] rejected_before;
+          bit [31:0] rejected_after;
+          string     where;
+
+          // Order under test and one queued behind it
+          market = MKT_HALT;
+          x = take_handle(banks[b]);
+          queued_behind[0] = take_handle((banks[b] + 1) % BANKS);
+          queue_bait(x);
+          queue_bait(queued_behind[0]);
+          gen = gen_used[x];
+          behind_gen[0] = gen_used[queued_behind[0]];
+
+          // Two more that fall due during the race
+          late_tick = now_tick + (48'd1 << model.slot_shift);
+          for (int k = 1; k < 3; k++) begin
+            queued_behind[k] = take_handle((banks[b] + 1 + k) % BANKS);
+            arm(k - 1, queued_behind[k], 1'b0, late_tick);
+            behind_gen[k] = gen_used[queued_behind[k]];
+          end
+          wait_idle();
+          wait_cycles(8);
+          apb_read(REG_REJECTED, rejected_before);
+          record_start();
+
+          // Partial fill, end of halt, full fill
+          fill_at = open_delta < 0 ? -open_delta : 0;
+          open_at = fill_at + open_delta;
+          full_at = fill_at + fill_gap;
+          accept_cycles.delete();
+          record_accepts = 1'b1;
+          opened = 0;
+          for (int step = 0; step <= (open_at > full_at ? open_at : full_at); step++) begin
+            if (step == fill_at)
+              fill(x, 1'b0);
+            if (step == open_at) begin
+              market = MKT_OPEN;
+              opened = cycle + 1;
+              now_tick = late_tick + (48'd2 << model.slot_shift);
+            end
+            if (step == full_at)
+              fill(x, 1'b1);
+            wait_cycles(1);
+          end
+          wait_idle();
+          record_accepts = 1'b0;
+          full_accepted = accept_cycles.size() == 2 ? accept_cycles[1] : 0;
+          if (accept_cycles.size() != 2 || accept_cycles[1] - accept_cycles[0] != fill_gap)
+            error($sformatf("commit_overtake: the fills of order %0d were not accepted %0d cycles apart", x, fill_gap));
+          wait_cycles(160);
+          record_messages = 1'b0;
+          apb_read(REG_REJECTED, rejected_after);
+
+          // Outcome
+          sent = expiry_count(x, gen);
+          where = $sformatf("order %0d of bank %0d, full fill %0d cycles after the halt ends and %0d after the partial fill",
+                            x, banks[b], full_accepted - opened, fill_gap);
+          cases++;
+          if (sent > 1 || rejected_after - rejected_before != 32'(sent)) begin
+            misses++;
+            error($sformatf("commit_overtake: %s, %0d expiries and REJECTED %0d more", where, sent,
+                            rejected_after - rejected_before));
+          end else if (sent == 1 && full_accepted <= opened) begin
+            misses++;
+            error($sformatf("commit_overtake: %s, the commit went before the older fill", where));
+          end else if (sent == 0 && full_accepted > opened + latency - 3) begin
+            misses++;
+            error($sformatf("commit_overtake: %s, the fill went before the older commit", where));
+          end
+          if (sent == 0)
+            fill_first++;
+          else
+            commit_first++;
+          for (int k = 0; k < 3; k++)
+            if (expiry_count(queued_behind[k], behind_gen[k]) != 1) begin
+              misses++;
+              error($sformatf("commit_overtake: %s, order %0d sent %0d expiries", where, queued_behind[k],
+                              expiry_count(queued_behind[k], behind_gen[k])));
+            end
+        end
+    $display("commit_overtake: %0d cases, the fill first in %0d and the commit first in %0d, %0d faults", cases,
+             fill_first, commit_first, misses);
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
+
   // CASES FOLDED INTO THE SIGN-OFF RUNS
   // A sign-off run goes on with the cases listed against it, each from
   // power-on with its own seed, and gives one verdict for all of them. Every
@@ -4584,7 +4744,8 @@ module bletilla_gts_tb;
     '{"race",       "equal_fill",     0},
     '{"race",       "equal_credit",   0},
     '{"race",       "hidden_halt",    0},
-    '{"race",       "hidden_fill",    0}
+    '{"race",       "hidden_fill",    0},
+    '{"collide",    "commit_overtake", 0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -4684,6 +4845,7 @@ module bletilla_gts_tb;
       "equal_credit": test_equal_credit();
       "hidden_halt": test_hidden_halt();
       "hidden_fill": test_hidden_fill();
+      "commit_overtake": test_commit_overtake();
       default:      error($sformatf("unknown test %s", name));
     endcase
   endtask
