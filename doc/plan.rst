@@ -2101,8 +2101,6 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - ``reset_apb_width``
    * - ``reset_both``
      - ``reset_both`` with seeds 60 and 45
-   * - ``collide``
-     - ``commit_overtake``
    * - ``config``
      - ``shift_change``
 

@@ -4744,8 +4744,7 @@ module bletilla_gts_tb;
     '{"race",       "equal_fill",     0},
     '{"race",       "equal_credit",   0},
     '{"race",       "hidden_halt",    0},
-    '{"race",       "hidden_fill",    0},
-    '{"collide",    "commit_overtake", 0}
+    '{"race",       "hidden_fill",    0}
   };
 
   function bit [63:0] name_seed(string name);

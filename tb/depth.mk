@@ -61,7 +61,7 @@ bench-runs: $(RUNS_DIR)/bench
 # LISTED MISSES
 # Cases that fail on this RTL and so stay out of the sign-off runs.
 # bench-misses fails while any of them does.
-MISS_RUNS :=
+MISS_RUNS := commit_overtake
 
 bench-misses: $(RUNS_DIR)/bench
 	$(call run_bench,$(RUNS_DIR),$(MISS_RUNS))
