@@ -2175,9 +2175,16 @@ findings.
        accepted in cycle 2, waits on it in a lane. When E's entry is
        released, the lane's registered compare is clear and C finds no entry
        of X, so both could be granted in cycle 9 and both hold X.
-     - serious
-     - @R3V1@
-     - @R3V1COV@
+     - serious as read from the text
+     - None in the RTL. The lock table already refuses a lane while the
+       commit lane holds an older commit for the same handle, by a handle
+       and stamp compare in the grant cycle, and ties go to the lane. The
+       plan's arrival-order rules did not state that term and now do.
+     - ``commit_overtake``, a listed miss (``bench-misses``). It fails 61
+       of 120 cases on this RTL, most of them because its check forbids the
+       rejection of the partial fill when the halt ends before it, which is
+       the specified outcome there. The other failures are not diagnosed,
+       and the case has not been seen to fail on an RTL without the term
    * - R3V-2
      - The walker stands in the last slot below tick 2^47 at ``SLOT_SHIFT``
        10, and an order is armed three slots ahead, across 2^47. With bit 47
