@@ -2217,7 +2217,9 @@ The other cases drive and check the following:
   and the full fill retry in one cycle. Exactly one of them takes effect. A
   full fill accepted before the commit's issue wins, one accepted after it
   is rejected, and the orders queued behind it or falling due meanwhile each
-  expire once (design review, R3V-1).
+  expire once (design review, R3V-1). It is a listed miss, run by ``make -f
+  tb/depth.mk bench-misses`` and not folded into a run, because some of its
+  own checks are wrong.
 
 The reference model assigns each arm or modify of ``rearm_close``,
 ``pop_across_closes`` and ``held_close`` to the
