@@ -4934,46 +4934,272 @@ module bletilla_gts_tb;
     power_on();
   endtask
 
+  // CASE PROCESSES
+  // Each case runs in a process of its own, which run_case starts. Verilator
+  // inlines every task at its call, and one process that called them all
+  // compiled to a single C++ function of over 12 MB.
+  string case_wanted;
+  event  case_go;
+  event  case_end;
+
+  always @(case_go)
+    if (case_wanted == "workload") begin
+      test_workload();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "rates") begin
+      test_rates();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "race") begin
+      test_race();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "wrap") begin
+      test_wrap();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "cascade") begin
+      test_cascade();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "session") begin
+      test_session();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "collide") begin
+      test_collide();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "link") begin
+      test_link();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "reset_core") begin
+      test_reset_core();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "reset_apb") begin
+      test_reset_apb();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "reset_both") begin
+      test_reset_both();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "config") begin
+      test_config();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "far_arms") begin
+      test_far_arms();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "late_arms") begin
+      test_late_arms();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "overdue") begin
+      test_overdue();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "overdue_stream") begin
+      test_overdue_stream();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "drain_race") begin
+      test_drain_race();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "place_stream") begin
+      test_place_stream();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "cancel_stream") begin
+      test_cancel_stream();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "shift_change") begin
+      test_shift_change();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "wrap_run") begin
+      test_wrap_run();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "wrap_past") begin
+      test_wrap_past();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "wrap_half") begin
+      test_wrap_half();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "reset_apb_width") begin
+      test_reset_apb_width();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "reset_edge") begin
+      test_reset_edge();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "rearm_close") begin
+      test_rearm_close();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "pop_across_closes") begin
+      test_pop_across_closes();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "held_close") begin
+      test_held_close();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "equal_mark") begin
+      test_equal_mark();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "equal_fill") begin
+      test_equal_fill();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "equal_credit") begin
+      test_equal_credit();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "hidden_halt") begin
+      test_hidden_halt();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "hidden_fill") begin
+      test_hidden_fill();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "commit_overtake") begin
+      test_commit_overtake();
+      -> case_end;
+    end
+
+  string case_names[] = '{
+    "workload",
+    "rates",
+    "race",
+    "wrap",
+    "cascade",
+    "session",
+    "collide",
+    "link",
+    "reset_core",
+    "reset_apb",
+    "reset_both",
+    "config",
+    "far_arms",
+    "late_arms",
+    "overdue",
+    "overdue_stream",
+    "drain_race",
+    "place_stream",
+    "cancel_stream",
+    "shift_change",
+    "wrap_run",
+    "wrap_past",
+    "wrap_half",
+    "reset_apb_width",
+    "reset_edge",
+    "rearm_close",
+    "pop_across_closes",
+    "held_close",
+    "equal_mark",
+    "equal_fill",
+    "equal_credit",
+    "hidden_halt",
+    "hidden_fill",
+    "commit_overtake"
+  };
+
+  function automatic bit known_case(string name);
+    foreach (case_names[i])
+      if (case_names[i] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic run_case(string name);
     case_name = name;
     case_start = $realtime;
-    case (name)
-      "workload":   test_workload();
-      "rates":      test_rates();
-      "race":       test_race();
-      "wrap":       test_wrap();
-      "cascade":    test_cascade();
-      "session":    test_session();
-      "collide":    test_collide();
-      "link":       test_link();
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      "reset_both": test_reset_both();
-      "config":     test_config();
-      "far_arms":   test_far_arms();
-      "late_arms":  test_late_arms();
-      "overdue":    test_overdue();
-      "overdue_stream": test_overdue_stream();
-      "drain_race": test_drain_race();
-      "place_stream": test_place_stream();
-      "cancel_stream": test_cancel_stream();
-      "shift_change": test_shift_change();
-      "wrap_run":   test_wrap_run();
-      "wrap_past":  test_wrap_past();
-      "wrap_half":  test_wrap_half();
-      "reset_apb_width": test_reset_apb_width();
-      "reset_edge": test_reset_edge();
-      "rearm_close": test_rearm_close();
-      "pop_across_closes": test_pop_across_closes();
-      "held_close": test_held_close();
-      "equal_mark": test_equal_mark();
-      "equal_fill": test_equal_fill();
-      "equal_credit": test_equal_credit();
-      "hidden_halt": test_hidden_halt();
-      "hidden_fill": test_hidden_fill();
-      "commit_overtake": test_commit_overtake();
-      default:      error($sformatf("unknown test %s", name));
-    endcase
+    if (known_case(name)) begin
+      case_wanted = name;
+      -> case_go;
+      @(case_end);
+    end else begin
+      error($sformatf("unknown test %s", name));
+    end
   endtask
 
   // MAIN
@@ -5010,8 +5236,6 @@ module bletilla_gts_tb;
     $display("RUN %s seed %0d", test_name, seed);
 
     // The run's own case comes first and the cases folded into it follow.
-    // run_case is called from this one loop, because Verilator inlines the
-    // tasks at every call and a second call doubled the bench's compile.
     names.push_back(test_name);
     seeds.push_back(seed);
     foreach (folded_cases[i])
