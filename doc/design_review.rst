@@ -1986,7 +1986,7 @@ laid out yet beyond placement (r36).
      - Fixed in the bench. The run offers the plan's mix at its rates at
        ``SLOT_SHIFT`` 10 and 6 and counts events and expiries over the same
        8,000 cycles, printing the lower setting. The goals stay open
-       (1.344 events and 0.240 expiries a cycle, pending rows).
+       (1.290 events and 0.264 expiries a cycle on revision 3, pending rows).
      - ``workload``
    * - R3-8
      - The rate goals sat 5% below the stated rates, and ``rates`` measured

@@ -39,8 +39,8 @@ come from revision 1 (r24, r25, r30 and r32).
 
 | Target | Specification | Revision 2 (r35, RTL of 8a35629), measured | Revision 3 (this commit), measured |
 | --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.354 (open), with expiries measured in a drain | @EV@ (open) under the specification's mix at its rates |
-| Expiries per cycle, workload | 0.5 | 0.410 (open), in a drain with no events | @EX@ (open) over the same window as the events |
+| Events per cycle, workload | 2.0 | 1.354 (open), with expiries measured in a drain | 1.290 (open) under the specification's mix at its rates |
+| Expiries per cycle, workload | 0.5 | 0.410 (open), in a drain with no events | 0.264 (open) over the same window as the events |
 | Cells | planned 90,000 (the requirements' estimate was about 48,000) | 98,172 logic cells (open against the plan) | 97,604 logic cells (open against the plan), r36 |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | the same outline |
 | Utilization at the floorplan | 46% at freeze | 48.7% (open, own check fails) | 48.6% (open), r36 |
@@ -142,7 +142,7 @@ figures in `signoff/pending`:
   reset stages and the banks' copies of the walker state are one flop each
   with a net across the die (design review, R3-14);
 - throughput, measured on spread lists with the pipeline's fill and drain
-  left out: the workload (@EV@ events and @EX@ expiries a cycle under the
+  left out: the workload (1.290 events and 0.264 expiries a cycle under the
   mix), arms, moving and earlier modifies (against 1 a cycle), the mix of
   keeping modifies on both parser channels with partial fills and marks,
   and both cascades miss (figures in `signoff/pending`). Each bank's list
