@@ -1982,7 +1982,7 @@ laid out yet beyond placement (r36).
        0.5 judged no events at all. Under the mix, counted over the window of
        the events figure, the RTL sends 0.285 expiries a cycle at
        ``SLOT_SHIFT`` 10 and 0.237 at 6.
-     - moderate
+     - minor
      - Fixed in the bench. The run offers the plan's mix at its rates at
        ``SLOT_SHIFT`` 10 and 6 and counts events and expiries over the same
        8,000 cycles, printing the lower setting. The goals stay open
