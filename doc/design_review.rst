@@ -2098,7 +2098,8 @@ laid out yet beyond placement (r36).
        and both ECO configurations.
      - minor
      - Fixed. No exclusion is left. The unreachable default arms count as
-       uncovered.
+       uncovered, and ``make ci`` on fdcb716 reads 99.54% of lines and
+       99.44% of branches.
      - ``coverage``
    * - R3-16
      - The runs of the revision 2 fixes (``far_arms``, ``late_arms``,

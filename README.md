@@ -31,7 +31,7 @@ placement has been run on it. The revision 2 column of the table below comes
 from run r35 on the RTL of 8a35629, which this commit no longer holds: `make
 -k -j 2 signoff-base THREADS=14`, SIGNOFF OPEN with only the goals open and
 the own checks passing but for utilization. The revision 3 column gives the
-bench, coverage and mutant figures of `make ci` on @CICOMMIT@ and the
+bench, coverage and mutant figures of `make ci` on fdcb716 and the
 figures of r36. The routed picture above is of r35, and the ECO figures below
 come from revision 1 (r24, r25, r30 and r32).
 
@@ -56,9 +56,9 @@ come from revision 1 (r24, r25, r30 and r32).
 | Slew and capacitance | within the limits | pass, 0 pins over | not run |
 | Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 154.6 mW | not run |
 | Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | not run |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | @BENCH@ |
-| Line and branch coverage | 90% each | 99.65% and 99.71%, with exclusions that matched reached lines | @COV@, no exclusion |
-| Mutants | as the limits | pass, 26 of 30 caught and 20 of 20 in control logic, four survivors | @MUT@ |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | 12 of 12 (16 of 16 items), each with the cases folded into it |
+| Line and branch coverage | 90% each | 99.65% and 99.71%, with exclusions that matched reached lines | 99.54% and 99.44%, no exclusion |
+| Mutants | as the limits | pass, 26 of 30 caught and 20 of 20 in control logic, four survivors | pass, 26 of 30 caught and 20 of 20 in control logic, the same four survivors as revision 2 |
 | Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | not run |
 | Scan shift, eight chains (own check) | every chain shifts | pass, chains of 2,441 (six), 2,438 and 178 flops | not run |
 | Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | not run |
