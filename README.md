@@ -188,7 +188,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: `make -j 2 ci`, the sign-off checks beside the flow (about an hour on the build machine, most of it in compiling the bench) |
+| `bash .ci/run` | the test command: `make -j 2 ci`, the sign-off checks beside the flow (about 10 minutes on the build machine) |
 | `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make close`, `make finish`, `make gds` | back-end stages, each saving a database |
