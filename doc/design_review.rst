@@ -2055,8 +2055,9 @@ laid out yet beyond placement (r36).
        Each expiry leaves 3 cycles later after its slot's end than the one
        before, so lateness grows without bound, while term S charged 16
        cycles a slot. The walker spends
-       about 19 cycles on a slot that holds an order. At 32 cycles a slot
-       the expiries keep a fixed distance from their slots' ends (r36).
+       about 19 cycles on a slot that holds an order, on revision 2 and on
+       revision 3. At 32 cycles a slot the expiries keep a fixed distance
+       from their slots' ends (r36).
      - serious
      - Fixed in the specification. A level 0 slot must last at least 32
        ``clk`` cycles at the rate of the time count, and term S costs 19

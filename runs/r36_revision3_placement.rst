@@ -12,7 +12,8 @@ Walker cost
 The bench was copied outside the repository with one extra task, which arms
 one order in each of 300 consecutive level 0 slots and then runs the count at
 one tick a cycle, with the reference model's lateness trace on. The RTL was
-that of 1588e69 (revision 2). The arms were placed before the count started,
+that of 1588e69 (revision 2), and the task was run again on revision 3. The
+arms were placed before the count started,
 spread over the eight banks.
 
 .. list-table::
@@ -34,8 +35,9 @@ cycles a slot it keeps up. With the orders armed while the count runs, six
 slots ahead of it, the expiries kept 18 cycles at ``SLOT_SHIFT`` 4 as well,
 so the cost shows only when every slot is occupied ahead of the walker. The
 specification now gives 32 cycles as the minimum slot length and 19 cycles
-for term S. The measurement was not repeated on revision 3, whose changes to
-the walker are the sign compares across the wrap.
+for term S. The same task on the bench and RTL of 1cde50b (revision 3) gave
+21, 171, 321, 471 and 621 cycles for orders 1 to 201 at ``SLOT_SHIFT`` 4 and
+21 cycles throughout at 5, the same cost.
 
 Placement
 ---------
