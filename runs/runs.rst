@@ -340,7 +340,7 @@ drawn by ``flow/route_image.py`` (both ``make route-image``).
      - 17,537.5 (sign-off cell area, 98,172 logic cells at synthesis)
      - ``r35_revision2_routed.rst``
    * - r36
-     - revision 3 (RTL of 5ae51d7): synthesis, floorplan and placement; a first placement of part of it (the wrap and reset fixes on f58f9c0); the walker's cost a slot, measured in the bench on revision 2
+     - revision 3 (RTL of 5ae51d7): synthesis, floorplan and placement; a first placement of part of it (the wrap and reset fixes on f58f9c0); the walker's cost a slot, measured in the bench on revisions 2 and 3
      - -57.3 placed (-160.8 for the partial RTL)
      - -1.308 placed (-22.123 for the partial RTL)
      - not run
