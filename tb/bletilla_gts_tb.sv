@@ -4062,6 +4062,88 @@ module bletilla_gts_tb;
       finish_run(now_tick + 48'd65536, 48'd512, 1'b1);
   endtask
 
+  // TEST: RELOAD_WIDTH
+  // presetn soon after a short rst_n at SLOT_SHIFT 13. The core takes no word
+  // during presetn, so ports that become ready before presetn ends show that
+  // it took its reload word at 13 and placed arms with it, and SLOT_SHIFT
+  // must then keep 13. In rounds 0 to 3 pclk runs and presetn lasts past the
+  // state clear. In rounds 4 to 7 pclk stops through rst_n and the clear, and
+  // presetn follows the first ready cycle.
+  task automatic test_reload_width();
+    real delays[4] = '{15.0, 25.0, 30.0, 40.0};   // presetn after rst_n, pclk running
+
+    model.strict = 0;
+    model.bound = 64;
+    credit_mode = CREDIT_PROMPT;
+    set_time(48'd1 << 24);
+    run_time('0, 0);
+
+    for (int round = 0; round < 8; round++) begin
+      bit        stopped;
+      bit        taken;
+      string     word;
+      bit [31:0] value;
+      int        expected;
+      longint    errors_before;
+      longint    count_before;
+
+      errors_before = bench_errors + model.errors;
+      stopped = round >= 4;
+      configure(1'b1, 13, 16'hFFFF, 255);
+
+      if (!stopped) begin
+        @(posedge pclk);
+        #(9.0);
+        pulse_core_reset(0.0, 2);
+        pulse_apb_reset(delays[round], 48);
+        wait (!rst_n);
+        wait (!presetn);
+        wait_ready();
+      end else begin
+        pclk_cycles(2);
+        #(1.0);
+        pclk_stopped = 1'b1;
+        wait_cycles(8);
+        pulse_core_reset(0.3, 2);
+        wait (pulse_done);
+        wait_cycles(CLEAR_CYCLES + 40);
+        for (int k = 0; k < 16; k++)
+          arm(k % 2, take_handle(k % BANKS), 1'b0, now_tick + 48'd16384 + 48'(k * 1500));
+        pclk_stopped = 1'b0;
+        wait_ready();
+        wait_cycles(round - 4);
+        pulse_apb_reset(0.3, 2);
+        wait (!presetn);
+      end
+
+      // ready during presetn means that the core took its word before it
+      taken = !presetn;
+      word = taken ? "taken" : "not taken";
+      expected = taken ? 13 : RESET_SLOT_SHIFT;
+      model.slot_shift = expected;
+      if (!stopped)
+        for (int k = 0; k < 16; k++)
+          arm(k % 2, take_handle(k % BANKS), 1'b0, now_tick + 48'd16384 + 48'(k * 1500));
+      wait_idle();
+      wait (presetn);
+
+      pclk_cycles(12);
+      apb_read(REG_SLOT_SHIFT, value);
+      if (value != 32'(expected))
+        error($sformatf("SLOT_SHIFT reads %0d after presetn, with the reload word %s before it", value, word));
+      apb_expect(REG_CTRL, 32'h0, "CTRL after presetn");
+      apb_write(REG_CTRL, 32'h1);
+      pclk_cycles(8);
+      count_before = msg_count;
+      drain_book(now_tick + 48'd65536, 48'd1 << (expected - 5), 1'b0);
+      if (msg_count - count_before != 16)
+        error($sformatf("%0d of 16 orders expired after presetn", msg_count - count_before));
+      $display("reload_width: round %0d, pclk %s, reload word %s before presetn, SLOT_SHIFT reads %0d, %0d errors",
+               round, stopped ? "stopped" : "running", word, value, bench_errors + model.errors - errors_before);
+    end
+    finish_run(now_tick + 48'd4096, 48'd256, 1'b1);
+  endtask
+
   // TEST: RESET_EDGE
   // rst_n falls half a cycle before a clk edge while all four channels offer
   // with ready high and expiries leave. No ready and no exp_valid may be high
@@ -4856,6 +4938,7 @@ module bletilla_gts_tb;
     '{"config",     "shift_change",   0},
     '{"reset_both", "reset_both",     60},
     '{"reset_both", "reset_both",     45},
+    '{"reset_both", "reload_width",   0},
     '{"wrap",       "wrap_run",       0},
     '{"wrap",       "wrap_past",      0},
     '{"wrap",       "wrap_half",      0},
@@ -5087,6 +5170,12 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "reload_width") begin
+      test_reload_width();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "reset_edge") begin
       test_reset_edge();
       -> case_end;
@@ -5171,6 +5260,7 @@ module bletilla_gts_tb;
     "wrap_past",
     "wrap_half",
     "reset_apb_width",
+    "reload_width",
     "reset_edge",
     "rearm_close",
     "pop_across_closes",
