@@ -272,8 +272,13 @@ tick a cycle), as the specification's timing wheel section explains.
 ``presetn`` alone leaves ``SLOT_SHIFT`` as it is, so the register still reads
 the width that the core uses for the orders that it holds, and the transfer
 after the reset carries that width. ``SLOT_SHIFT`` returns to 10 only when
-``rst_n`` is also asserted, at least two ``pclk`` cycles before ``presetn`` is
-released.
+``presetn`` finds the core in reset or still waiting for its reload word after
+``rst_n``, and so holding no order. This is the case when ``rst_n`` is
+asserted at least two ``pclk`` cycles before ``presetn`` is released and the
+core has not taken a configuration word since ``rst_n``. The core takes none
+during ``presetn``, apart from a word already on its way when ``presetn`` is
+asserted. A core that has taken its reload word keeps its width, also when its
+ports become ready during ``presetn``.
 
 Configuration and resets
 ------------------------

@@ -1002,11 +1002,17 @@ core, so the core's configuration always equals the APB registers once the
 transfer completes. The book, the queues and the counters are left as they
 are. During ``presetn`` alone the channels keep taking commands.
 
-``SLOT_SHIFT`` returns to 10 only when ``presetn`` finds the core waiting for
-its reload after ``rst_n``, with no order in the book. The APB side sees this
-through the synchronized reload request, so ``rst_n`` must be asserted at
-least two ``pclk`` cycles before ``presetn`` is released. Both resets asserted
-together at power-up meet this.
+``SLOT_SHIFT`` returns to 10 only when ``presetn`` finds the core in reset or
+still waiting for its reload word after ``rst_n``, with no order in the book.
+The APB side sees this through the synchronized reload request, and only from
+the fourth ``pclk`` edge of ``presetn``. The configuration request, which
+``presetn`` clears, has then been low for over a ``pclk`` cycle when the
+reload request was sampled. A word that the core took just before ``presetn``
+therefore shows as taken, and the width stays that of the orders which the
+core may place during ``presetn``. For the width to return to 10, ``rst_n``
+must be asserted at least two ``pclk`` cycles before ``presetn`` is released,
+and the core must take no configuration word in between. Both resets
+asserted together at power-up meet this.
 
 Minimum lengths. The reset synchronizer needs two edges of its own clock, and
 the synchronized reset stays low for two more cycles after the release, so
@@ -2118,7 +2124,7 @@ seed, and passes only if all of them pass. Each case also runs alone as
    * - ``reset_apb``
      - ``reset_apb_width``
    * - ``reset_both``
-     - ``reset_both`` with seeds 60 and 45
+     - ``reset_both`` with seeds 60 and 45, ``reload_width``
    * - ``config``
      - ``shift_change``
 
@@ -2177,6 +2183,13 @@ The other cases drive and check the following:
   ``pclk`` cycles, with no arm or modify in flight, then ``CTRL.RUN`` is
   written 1 and traffic goes on. ``SLOT_SHIFT`` must read 13, and every
   order must leave. Three rounds.
+- ``reload_width``: ``rst_n`` at its minimum length at ``SLOT_SHIFT`` 13,
+  then ``presetn`` 15 to 40 ns later for 48 ``pclk`` cycles, or, with
+  ``pclk`` stopped through ``rst_n`` and the state clear, ``presetn`` for two
+  ``pclk`` cycles from 0 to 3 cycles after the first ready cycle. Arms are
+  taken as soon as the ports are ready. If they became ready during
+  ``presetn``, ``SLOT_SHIFT`` must read 13 after it, else 10, and every order
+  must leave within the lateness bound (design review, R3V-11).
 - ``reset_edge``: ``rst_n`` falls half a cycle before a ``clk`` edge while all
   four channels offer with ready high and expiries leave. No ready and no
   ``exp_valid`` may be high at that edge. Sixteen rounds.

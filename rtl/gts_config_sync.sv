@@ -19,7 +19,7 @@ module gts_config_sync (
   output logic        p_drain_active,
   output logic        p_time_error,
   output logic        p_credit_excess,
-  output logic        p_reload,          // the core waits for its reload after rst_n
+  output logic        p_reload,          // presetn finds the core waiting for its reload after rst_n
 
   // CLK SIDE
   output logic        c_run,
@@ -67,7 +67,21 @@ module gts_config_sync (
     .q     (reload_p)
   );
 
-  assign p_reload = reload_p;
+  // The APB side may return SLOT_SHIFT to its reset value only from the
+  // fourth pclk edge of presetn. The request to the core has then been low
+  // for over a pclk cycle when the reload request that it reads was sampled,
+  // so a word that the core took just before presetn already shows as taken.
+  logic [1:0] reset_edges;
+
+  always_ff @(posedge pclk) begin
+    if (prst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
+  assign p_reload = reload_p && (reset_edges == 2'd3);
 
   assign cfg_start = !cfg_req && !cfg_ack_p && (cfg_pending || reload_p);
 
