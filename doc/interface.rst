@@ -161,7 +161,8 @@ Expiry message (``exp_data``)
      - 1 if a trigger marked the order
    * - 47:0
      - expiry tick, or the close tick for a session-close expiry (for a
-       close held for a running drain, the tick when it takes effect)
+       close held for a running drain, the tick in the last cycle of that
+       drain)
 
 ``exp_valid`` is high for one cycle per message. A message is sent only with a
 credit in hand. The block holds ``EXP_CREDITS`` = 8 credits after ``rst_n`` and
@@ -349,8 +350,9 @@ outcome.
        and is never expired by this close, also when it waits for list
        credits.
    * - Session close while the previous close still drains
-     - The new close takes effect when the drain ends. Arms and modifies
-       accepted until then are expired by the new close.
+     - The new close takes effect when the drain ends, as if the market had
+       first read closed in the last cycle of the drain. Arms and modifies
+       accepted up to that cycle are expired by the new close.
 
 ECO B
 -----

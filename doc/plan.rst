@@ -616,8 +616,7 @@ Hazards of the due list:
   writes a dead queue entry until the time passes the tick.
 
 Session close. A move of ``me_mkt_state`` from any other state to closed
-records the present tick as the close tick (for a close held for a running
-drain, the tick when the held close takes effect), makes the current epoch the
+records the present tick as the close tick, makes the current epoch the
 draining epoch and flips the current epoch. Orders armed afterwards use the
 new epoch, so they cannot be expired by the earlier close. While draining,
 every bank pops its session list of the draining epoch whenever it has no
@@ -626,10 +625,15 @@ drain flag and the draining epoch through its own registers, one cycle after
 the wheel, so its session pops start one cycle after a close. A pop can
 also start in the cycle after the drain has ended. It finds the draining
 list empty, because the list was empty when the drain ended and only the
-bank's own engine inserts into it, after the pop. The drain never
+bank's own engine inserts into it, after the pop. It asks for no queue
+reservation, because a pop asks for one only once its head read shows the
+list nonempty. The drain never
 stalls the wheel. It ends when every bank's draining list is empty. A close
-that arrives while a drain runs is held until the drain ends, and arms and
-modifies accepted until then join the closing session.
+that arrives while a drain runs is held until the drain ends. It then takes
+effect in the next cycle as a close whose first closed cycle is the last
+cycle of the drain. Its tick, its stamp, its window and the epoch flip all
+follow from that cycle as for any close, so arms and modifies accepted up to
+the last cycle of the drain join the closing session.
 
 An arm or modify belongs to the session in which it was accepted at its
 port, but it can wait ahead of the lock table for a list credit and reach its
@@ -647,7 +651,8 @@ that first cycle belongs to the closing session, and opens a close window:
   epoch. Outside the window every arm and modify takes the current epoch.
   An event that waits in a bank's event FIFO while no window is open counts
   as accepted before the next close. This matters for a close held behind a
-  drain, whose window opens two cycles after the previous window ends.
+  drain, whose window opens two cycles after the last cycle of that drain,
+  and so at least two cycles after the previous window ends.
 - The drain ends once the window has closed, every bank's draining list is
   empty, no bank queues or runs a placement onto the draining list and no
   bank holds a popped node whose state operation has not finished. A
