@@ -872,16 +872,7 @@ the ports and the book that the commands have built:
        Each costs 19 cycles, the walker's measured time on a slot that holds
        an order (Timing wheel and walker, lower bound).
    * - W
-     - the work of the banks. For the busiest bank, 2 cycles for each event
-       accepted for it from 128 cycles before the start on and 8 for each
-       arm or modify among them accepted up to the start. Arms and modifies
-       accepted after the start cost 8 each, but no more of them are counted
-       than the bank's expiries and dead nodes below. For every slot drained
-       from the start until this expiry, 8 for each expiry and each dead
-       node of that slot's busiest bank, the order's own expiry not counted,
-       because the walker waits at each slot for its busiest bank. A
-       session-close expiry counts 24 for each expiry and dead node of the
-       busiest bank instead.
+     - the work of the banks, summed as given below
    * - P
      - level 1 periods that the walker enters, from the latest slot expired
        before the start to the slot of the time count at the expiry. After
@@ -896,6 +887,36 @@ the ports and the book that the commands have built:
 A dead node is the node of an order that was cancelled, filled or disarmed
 while armed. It stays on its list until a drain pops it, so it costs a pop
 like an expiry but shows at no port.
+
+W is summed as the reference model sums it. For an order that starts in
+cycle s and whose expiry appears at ``exp_valid`` in cycle m, each bank b
+has these counts:
+
+- E(b), the events accepted for bank b in cycles s-128 to m-1,
+- A(b), the arms and modifies among them accepted up to cycle s,
+- L(b), the arms and modifies for bank b accepted in cycles s+1 to m-1,
+- X(b), the expiries of bank b of either kind sent in cycles s to m-1, so
+  the order's own expiry is not counted,
+- D(b), the dead nodes of bank b of the order's kind that were made before
+  cycle m and not yet drained at s. For a time expiry only those count whose
+  slot (of their tick, or of the count when they died if that is later) is
+  not past the count's slot in cycle m.
+
+The work of bank b is
+
+    V(b) = 2 E(b) + 8 A(b) + 8 min(L(b), X(b) + D(b))
+
+and W is
+
+    W = max over b of V(b) + 8 (sum over slots n of max over b of (T(b, n) + D(b, n)))
+
+for a time expiry, where T(b, n) counts the time expiries among X(b) and
+D(b, n) the dead nodes among D(b) whose slot is n, because the walker waits
+at each slot for its busiest bank. For a session-close expiry
+
+    W = max over b of (V(b) + 24 (X(b) + D(b)))
+
+because a session pop starts only once the one before it has finished.
 
 The 41 cycles are the path of an order with no other work ahead of it. An
 arm with a tick in the past is a list operation in its bank in c6 (parser
