@@ -460,6 +460,11 @@ for a session-close expiry) decide, and ticks compare by the sign of their
      - The parser command is older by the channel order of the first table,
        so it holds the fill and the commit wins. A trigger accepted in the
        same cycle is younger than the fill and does not hold it.
+   * - The same fill behind an older cancel, disarm, modify, arm or full fill
+       of the order with another generation
+     - The older request holds the fill whatever its generation, so the
+       commit wins and the message is sent. A stale cancel is then rejected,
+       and so is the fill, which finds the order free.
    * - The same fill with a later match time, or a partial fill
      - The commit wins. The message is sent, and the fill then finds the
        order free and is counted in ``REJECTED``.
@@ -475,7 +480,8 @@ and a match time at or before the message's tick, accepted in m-4 or
 earlier, must therefore not be followed by that message, unless an older
 cancel, disarm, modify, arm or full fill of the order held it. The rule does
 not hold for a fill that waited at its channel head because both lanes were
-taken.
+taken, also when an older partial fill and an older mark of the order take
+them.
 
 Under ECO A the transmit register still loads a commit that a fill drops,
 and the drop holds it off ``exp_valid`` one cycle later. ``exp_data`` can

@@ -1729,7 +1729,9 @@ Contention. In k+2 a lane contends when all of these hold:
 - its generation equals that entry's generation,
 - no older request for the same handle waits in the other lane, apart from
   partial fills and marks. None can wait in a channel, because the lane
-  arbiter holds the fill's head back until they have left.
+  arbiter holds the fill's head back until they have left. The test takes
+  no generation, so an older cancel with a stale generation also holds the
+  fill, and both are rejected after the expiry.
 
 Age is the arrival stamp. Among equal stamps the channels rank as in the lane
 arbiter and the interface specification: ``prs0``, ``prs1``, fill, trigger.
@@ -1751,7 +1753,9 @@ age. These fills lose, and the base outcome holds (the expiry leaves and the
 fill later finds the order free):
 
 - a fill whose match time is later than the tick,
-- a fill first looked up in k+3 or later,
+- a fill first looked up in k+3 or later, as one that waits at its channel
+  head while an older partial fill and an older mark of the order hold both
+  lanes,
 - a partial fill, because the order stays armed after it and its expiry must
   leave anyway. Dropping the commit for it would need a new queue reservation
   and a placement, which no ECO of this size can add.
