@@ -395,8 +395,11 @@ reads 3.
    * - Case
      - Outcome
    * - The hold begins while a session-close commit waits for its grant
-     - That commit is not withdrawn and its expiry leaves. From the second
-       cycle of the hold on at most one session-close expiry leaves.
+     - That commit is not withdrawn and its expiry leaves. Commits granted in
+       the three cycles before the hold also leave, in its first three
+       cycles. The block grants expiry commits at least two cycles apart, so
+       at most two session-close expiries leave after the hold begins, and
+       from its fourth cycle on at most the one that waited.
    * - ``AUCTION_HOLD`` is cleared while the market reads auction
      - The held expiries leave once the core has taken the new word.
    * - The market moves from auction to halt, or back

@@ -953,7 +953,12 @@ The terms cover the special cases as follows:
 - A cascade pops and places every node of its list before the walker goes
   on (C), and each period costs the walker its own move and checks (P).
 - Under ECO B, session-close expiries wait while the hold is on, which B
-  counts for them alone. Time expiries are not held.
+  counts for them alone. Time expiries are not held, but a walker drain or a
+  due pop waits for a session pop of its bank that waits for the full, held
+  session queue until that pop is dropped, up to 12 cycles. For an order
+  with a cycle between its start and its expiry in which the hold is on and
+  a session drain is active, W also counts 13 for each slot n of its sum and
+  13 for the order's own pop.
 - A session pop starts only once the one before it has finished, so a
   bank's session drain costs about 20 cycles an order, charged as 24.
 
@@ -1542,9 +1547,12 @@ follows.
   session-close expiry is held kills the queued entry as in the base
   revision.
 - A commit that the shaper issued before the hold began is not withdrawn. The
-  shaper has at most one commit waiting for its grant, and a granted commit
-  leaves three cycles after its grant, so from the second cycle of the hold
-  on at most one session-close expiry can still leave.
+  shaper issues a commit only while none waits for its grant, so its grants
+  are at least two cycles apart, and a granted commit leaves three cycles
+  after its grant. Those granted in the three cycles before the hold leave in
+  its first three cycles, and the one that waited leaves later, so at most
+  two session-close expiries leave after the hold begins, and from its
+  fourth cycle on only the one that waited.
 - The session-close queue keeps its entries in the order of their
   reservations. Once it is full, a bank's session pop waits for its
   reservation and holds the bank's link engine. The base drops such a pop
@@ -1555,8 +1563,8 @@ follows.
   that has waited ten cycles when a walker drain or a due pop waits in its
   bank. The pop is tried again once the bank has no other list work, so the
   walker goes on sweeping the wheel and every bank pops its due list. Each
-  walker drain of such a bank still waits about eleven cycles for the pop to
-  be dropped, which the lateness bound does not charge.
+  walker drain of such a bank still waits up to 12 cycles for the pop to be
+  dropped, which W charges (Lateness).
 - While the session hold is high, the session drain takes no start from the
   placements of its bank and starts only when no placement is queued. Each
   bank's link engine keeps a registered copy of the hold for this. A pop
