@@ -466,8 +466,8 @@ for a session-close expiry) decide, and ticks compare by the sign of their
    * - The same fill behind an older cancel, disarm, modify, arm or full fill
        of the order with another generation
      - The older request holds the fill whatever its generation, so the
-       commit wins and the message is sent. A stale cancel is then rejected,
-       and so is the fill, which finds the order free.
+       commit wins and the message is sent. The older request and then the
+       fill find the order free and are both rejected.
    * - The same fill with a later match time, or a partial fill
      - The commit wins. The message is sent, and the fill then finds the
        order free and is counted in ``REJECTED``.

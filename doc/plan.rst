@@ -892,7 +892,8 @@ W is summed as the reference model sums it. For an order that starts in
 cycle s and whose expiry appears at ``exp_valid`` in cycle m, each bank b
 has these counts:
 
-- E(b), the events accepted for bank b in cycles s-128 to m-1,
+- E(b), the commands and notices for bank b accepted in cycles s-128 to
+  m-1, apart from those rejected for their opcode, kind or reserved bits,
 - A(b), the arms and modifies among them accepted up to cycle s,
 - L(b), the arms and modifies for bank b accepted in cycles s+1 to m-1,
 - X(b), the expiries of bank b of either kind sent in cycles s to m-1, so
@@ -955,10 +956,10 @@ The terms cover the special cases as follows:
 - Under ECO B, session-close expiries wait while the hold is on, which B
   counts for them alone. Time expiries are not held, but a walker drain or a
   due pop waits for a session pop of its bank that waits for the full, held
-  session queue until that pop is dropped, up to 12 cycles. For an order
-  with a cycle between its start and its expiry in which the hold is on and
-  a session drain is active, W also counts 13 for each slot n of its sum and
-  13 for the order's own pop.
+  session queue until that pop is dropped, up to 12 cycles. For a time
+  expiry with a cycle between its start and its expiry in which the hold is
+  on and a session drain is active, W also counts 13 for each slot n of its
+  sum and 13 for the order's own pop.
 - A session pop starts only once the one before it has finished, so a
   bank's session drain costs about 20 cycles an order, charged as 24.
 
