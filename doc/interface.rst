@@ -161,7 +161,8 @@ Expiry message (``exp_data``)
      - 1 if a trigger marked the order
    * - 47:0
      - expiry tick, or the close tick for a session-close expiry (for a
-       close held for a running drain, the tick when it takes effect)
+       close held for a running drain, the tick in the last cycle of that
+       drain)
 
 ``exp_valid`` is high for one cycle per message. A message is sent only with a
 credit in hand. The block holds ``EXP_CREDITS`` = 8 credits after ``rst_n`` and
@@ -272,8 +273,13 @@ tick a cycle), as the specification's timing wheel section explains.
 ``presetn`` alone leaves ``SLOT_SHIFT`` as it is, so the register still reads
 the width that the core uses for the orders that it holds, and the transfer
 after the reset carries that width. ``SLOT_SHIFT`` returns to 10 only when
-``rst_n`` is also asserted, at least two ``pclk`` cycles before ``presetn`` is
-released.
+``presetn`` finds the core in reset or still waiting for its reload word after
+``rst_n``, and so holding no order. This is the case when ``rst_n`` is
+asserted at least two ``pclk`` cycles before ``presetn`` is released and the
+core has not taken a configuration word since ``rst_n``. The core takes none
+during ``presetn``, apart from a word already on its way when ``presetn`` is
+asserted. A core that has taken its reload word keeps its width, also when its
+ports become ready during ``presetn``.
 
 Configuration and resets
 ------------------------
@@ -344,8 +350,9 @@ outcome.
        and is never expired by this close, also when it waits for list
        credits.
    * - Session close while the previous close still drains
-     - The new close takes effect when the drain ends. Arms and modifies
-       accepted until then are expired by the new close.
+     - The new close takes effect when the drain ends, as if the market had
+       first read closed in the last cycle of the drain. Arms and modifies
+       accepted up to that cycle are expired by the new close.
 
 ECO B
 -----
@@ -388,8 +395,11 @@ reads 3.
    * - Case
      - Outcome
    * - The hold begins while a session-close commit waits for its grant
-     - That commit is not withdrawn and its expiry leaves. From the second
-       cycle of the hold on at most one session-close expiry leaves.
+     - That commit is not withdrawn and its expiry leaves. Commits granted in
+       the three cycles before the hold also leave, in its first three
+       cycles. The block grants expiry commits at least two cycles apart, so
+       at most two session-close expiries leave after the hold begins, and
+       from its fourth cycle on at most the one that waited.
    * - ``AUCTION_HOLD`` is cleared while the market reads auction
      - The held expiries leave once the core has taken the new word.
    * - The market moves from auction to halt, or back
@@ -453,6 +463,11 @@ for a session-close expiry) decide, and ticks compare by the sign of their
      - The parser command is older by the channel order of the first table,
        so it holds the fill and the commit wins. A trigger accepted in the
        same cycle is younger than the fill and does not hold it.
+   * - The same fill behind an older cancel, disarm, modify, arm or full fill
+       of the order with another generation
+     - The older request holds the fill whatever its generation, so the
+       commit wins and the message is sent. The older request and then the
+       fill find the order free and are both rejected.
    * - The same fill with a later match time, or a partial fill
      - The commit wins. The message is sent, and the fill then finds the
        order free and is counted in ``REJECTED``.
@@ -468,7 +483,8 @@ and a match time at or before the message's tick, accepted in m-4 or
 earlier, must therefore not be followed by that message, unless an older
 cancel, disarm, modify, arm or full fill of the order held it. The rule does
 not hold for a fill that waited at its channel head because both lanes were
-taken.
+taken, also when an older partial fill and an older mark of the order take
+them.
 
 Under ECO A the transmit register still loads a commit that a fill drops,
 and the drop holds it off ``exp_valid`` one cycle later. ``exp_data`` can

@@ -616,8 +616,7 @@ Hazards of the due list:
   writes a dead queue entry until the time passes the tick.
 
 Session close. A move of ``me_mkt_state`` from any other state to closed
-records the present tick as the close tick (for a close held for a running
-drain, the tick when the held close takes effect), makes the current epoch the
+records the present tick as the close tick, makes the current epoch the
 draining epoch and flips the current epoch. Orders armed afterwards use the
 new epoch, so they cannot be expired by the earlier close. While draining,
 every bank pops its session list of the draining epoch whenever it has no
@@ -626,10 +625,15 @@ drain flag and the draining epoch through its own registers, one cycle after
 the wheel, so its session pops start one cycle after a close. A pop can
 also start in the cycle after the drain has ended. It finds the draining
 list empty, because the list was empty when the drain ended and only the
-bank's own engine inserts into it, after the pop. The drain never
+bank's own engine inserts into it, after the pop. It asks for no queue
+reservation, because a pop asks for one only once its head read shows the
+list nonempty. The drain never
 stalls the wheel. It ends when every bank's draining list is empty. A close
-that arrives while a drain runs is held until the drain ends, and arms and
-modifies accepted until then join the closing session.
+that arrives while a drain runs is held until the drain ends. It then takes
+effect in the next cycle as a close whose first closed cycle is the last
+cycle of the drain. Its tick, its stamp, its window and the epoch flip all
+follow from that cycle as for any close, so arms and modifies accepted up to
+the last cycle of the drain join the closing session.
 
 An arm or modify belongs to the session in which it was accepted at its
 port, but it can wait ahead of the lock table for a list credit and reach its
@@ -647,7 +651,8 @@ that first cycle belongs to the closing session, and opens a close window:
   epoch. Outside the window every arm and modify takes the current epoch.
   An event that waits in a bank's event FIFO while no window is open counts
   as accepted before the next close. This matters for a close held behind a
-  drain, whose window opens two cycles after the previous window ends.
+  drain, whose window opens two cycles after the last cycle of that drain,
+  and so at least two cycles after the previous window ends.
 - The drain ends once the window has closed, every bank's draining list is
   empty, no bank queues or runs a placement onto the draining list and no
   bank holds a popped node whose state operation has not finished. A
@@ -867,16 +872,7 @@ the ports and the book that the commands have built:
        Each costs 19 cycles, the walker's measured time on a slot that holds
        an order (Timing wheel and walker, lower bound).
    * - W
-     - the work of the banks. For the busiest bank, 2 cycles for each event
-       accepted for it from 128 cycles before the start on and 8 for each
-       arm or modify among them accepted up to the start. Arms and modifies
-       accepted after the start cost 8 each, but no more of them are counted
-       than the bank's expiries and dead nodes below. For every slot drained
-       from the start until this expiry, 8 for each expiry and each dead
-       node of that slot's busiest bank, the order's own expiry not counted,
-       because the walker waits at each slot for its busiest bank. A
-       session-close expiry counts 24 for each expiry and dead node of the
-       busiest bank instead.
+     - the work of the banks, summed as given below
    * - P
      - level 1 periods that the walker enters, from the latest slot expired
        before the start to the slot of the time count at the expiry. After
@@ -891,6 +887,37 @@ the ports and the book that the commands have built:
 A dead node is the node of an order that was cancelled, filled or disarmed
 while armed. It stays on its list until a drain pops it, so it costs a pop
 like an expiry but shows at no port.
+
+W is summed as the reference model sums it. For an order that starts in
+cycle s and whose expiry appears at ``exp_valid`` in cycle m, each bank b
+has these counts:
+
+- E(b), the commands and notices for bank b accepted in cycles s-128 to
+  m-1, apart from those rejected for their opcode, kind or reserved bits,
+- A(b), the arms and modifies among them accepted up to cycle s,
+- L(b), the arms and modifies for bank b accepted in cycles s+1 to m-1,
+- X(b), the expiries of bank b of either kind sent in cycles s to m-1, so
+  the order's own expiry is not counted,
+- D(b), the dead nodes of bank b of the order's kind that were made before
+  cycle m and not yet drained at s. For a time expiry only those count whose
+  slot (of their tick, or of the count when they died if that is later) is
+  not past the count's slot in cycle m.
+
+The work of bank b is
+
+    V(b) = 2 E(b) + 8 A(b) + 8 min(L(b), X(b) + D(b))
+
+and W is
+
+    W = max over b of V(b) + 8 (sum over slots n of max over b of (T(b, n) + D(b, n)))
+
+for a time expiry, where T(b, n) counts the time expiries among X(b) and
+D(b, n) the dead nodes among D(b) whose slot is n, because the walker waits
+at each slot for its busiest bank. For a session-close expiry
+
+    W = max over b of (V(b) + 24 (X(b) + D(b)))
+
+because a session pop starts only once the one before it has finished.
 
 The 41 cycles are the path of an order with no other work ahead of it. An
 arm with a tick in the past is a list operation in its bank in c6 (parser
@@ -927,7 +954,12 @@ The terms cover the special cases as follows:
 - A cascade pops and places every node of its list before the walker goes
   on (C), and each period costs the walker its own move and checks (P).
 - Under ECO B, session-close expiries wait while the hold is on, which B
-  counts for them alone. Time expiries are not held.
+  counts for them alone. Time expiries are not held, but a walker drain or a
+  due pop waits for a session pop of its bank that waits for the full, held
+  session queue until that pop is dropped, up to 12 cycles. For a time
+  expiry with a cycle between its start and its expiry in which the hold is
+  on and a session drain is active, W also counts 13 for each slot n of its
+  sum and 13 for the order's own pop.
 - A session pop starts only once the one before it has finished, so a
   bank's session drain costs about 20 cycles an order, charged as 24.
 
@@ -1002,11 +1034,17 @@ core, so the core's configuration always equals the APB registers once the
 transfer completes. The book, the queues and the counters are left as they
 are. During ``presetn`` alone the channels keep taking commands.
 
-``SLOT_SHIFT`` returns to 10 only when ``presetn`` finds the core waiting for
-its reload after ``rst_n``, with no order in the book. The APB side sees this
-through the synchronized reload request, so ``rst_n`` must be asserted at
-least two ``pclk`` cycles before ``presetn`` is released. Both resets asserted
-together at power-up meet this.
+``SLOT_SHIFT`` returns to 10 only when ``presetn`` finds the core in reset or
+still waiting for its reload word after ``rst_n``, with no order in the book.
+The APB side sees this through the synchronized reload request, and only from
+the fourth ``pclk`` edge of ``presetn``. The configuration request, which
+``presetn`` clears, has then been low for over a ``pclk`` cycle when the
+reload request was sampled. A word that the core took just before ``presetn``
+therefore shows as taken, and the width stays that of the orders which the
+core may place during ``presetn``. For the width to return to 10, ``rst_n``
+must be asserted at least two ``pclk`` cycles before ``presetn`` is released,
+and the core must take no configuration word in between. Both resets
+asserted together at power-up meet this.
 
 Minimum lengths. The reset synchronizer needs two edges of its own clock, and
 the synchronized reset stays low for two more cycles after the release, so
@@ -1510,9 +1548,12 @@ follows.
   session-close expiry is held kills the queued entry as in the base
   revision.
 - A commit that the shaper issued before the hold began is not withdrawn. The
-  shaper has at most one commit waiting for its grant, and a granted commit
-  leaves three cycles after its grant, so from the second cycle of the hold
-  on at most one session-close expiry can still leave.
+  shaper issues a commit only while none waits for its grant, so its grants
+  are at least two cycles apart, and a granted commit leaves three cycles
+  after its grant. Those granted in the three cycles before the hold leave in
+  its first three cycles, and the one that waited leaves later, so at most
+  two session-close expiries leave after the hold begins, and from its
+  fourth cycle on only the one that waited.
 - The session-close queue keeps its entries in the order of their
   reservations. Once it is full, a bank's session pop waits for its
   reservation and holds the bank's link engine. The base drops such a pop
@@ -1523,8 +1564,8 @@ follows.
   that has waited ten cycles when a walker drain or a due pop waits in its
   bank. The pop is tried again once the bank has no other list work, so the
   walker goes on sweeping the wheel and every bank pops its due list. Each
-  walker drain of such a bank still waits about eleven cycles for the pop to
-  be dropped, which the lateness bound does not charge.
+  walker drain of such a bank still waits up to 12 cycles for the pop to be
+  dropped, which W charges (Lateness).
 - While the session hold is high, the session drain takes no start from the
   placements of its bank and starts only when no placement is queued. Each
   bank's link engine keeps a registered copy of the hold for this. A pop
@@ -1697,7 +1738,9 @@ Contention. In k+2 a lane contends when all of these hold:
 - its generation equals that entry's generation,
 - no older request for the same handle waits in the other lane, apart from
   partial fills and marks. None can wait in a channel, because the lane
-  arbiter holds the fill's head back until they have left.
+  arbiter holds the fill's head back until they have left. The test takes
+  no generation, so an older cancel with a stale generation also holds the
+  fill, and both are rejected after the expiry.
 
 Age is the arrival stamp. Among equal stamps the channels rank as in the lane
 arbiter and the interface specification: ``prs0``, ``prs1``, fill, trigger.
@@ -1719,7 +1762,9 @@ age. These fills lose, and the base outcome holds (the expiry leaves and the
 fill later finds the order free):
 
 - a fill whose match time is later than the tick,
-- a fill first looked up in k+3 or later,
+- a fill first looked up in k+3 or later, as one that waits at its channel
+  head while an older partial fill and an older mark of the order hold both
+  lanes,
 - a partial fill, because the order stays armed after it and its expiry must
   leave anyway. Dropping the commit for it would need a new queue reservation
   and a placement, which no ECO of this size can add.
@@ -2118,7 +2163,7 @@ seed, and passes only if all of them pass. Each case also runs alone as
    * - ``reset_apb``
      - ``reset_apb_width``
    * - ``reset_both``
-     - ``reset_both`` with seeds 60 and 45
+     - ``reset_both`` with seeds 60 and 45, ``reload_width``
    * - ``config``
      - ``shift_change``
 
@@ -2177,6 +2222,13 @@ The other cases drive and check the following:
   ``pclk`` cycles, with no arm or modify in flight, then ``CTRL.RUN`` is
   written 1 and traffic goes on. ``SLOT_SHIFT`` must read 13, and every
   order must leave. Three rounds.
+- ``reload_width``: ``rst_n`` at its minimum length at ``SLOT_SHIFT`` 13,
+  then ``presetn`` 15 to 40 ns later for 48 ``pclk`` cycles, or, with
+  ``pclk`` stopped through ``rst_n`` and the state clear, ``presetn`` for two
+  ``pclk`` cycles from 0 to 3 cycles after the first ready cycle. Arms are
+  taken as soon as the ports are ready. If they became ready during
+  ``presetn``, ``SLOT_SHIFT`` must read 13 after it, else 10, and every order
+  must leave within the lateness bound (design review, R3V-11).
 - ``reset_edge``: ``rst_n`` falls half a cycle before a ``clk`` edge while all
   four channels offer with ready high and expiries leave. No ready and no
   ``exp_valid`` may be high at that edge. Sixteen rounds.
