@@ -2242,64 +2242,89 @@ findings.
      - Under ECO B, commits granted in the two cycles before a hold leave in
        its first three cycles, so up to three session-close expiries leave
        after the hold begins, where the interface allows one.
-     - serious
-     - Open. The interface and plan must give the number that the grant
-       pipeline allows (those granted before the hold, then at most the one
-       that waited).
-     - none yet
+     - serious as read from the text
+     - None in the RTL. The shaper issues a commit only while none waits,
+       so its grants are at least two cycles apart and at most two
+       session-close expiries leave after the hold begins, from its fourth
+       cycle on only the commit that waited. The interface's ECO B table and
+       the plan's ECO B section now give that number.
+     - ``session`` under ECO B checks one expiry from six cycles after the
+       port change, which the rule allows. The first cycles of the hold are
+       not checked
    * - R3V-7
      - Under ECO B a walker drain waits about 11 cycles for each dropped
        session pop (EB-7), which the bound does not charge. With 200 dead
        nodes of a held bank in consecutive slots, about 6,000 cycles against
        a bound of about 5,460.
      - minor
-     - Open (EB-7).
+     - The Lateness section's ECO B item charges W 13 cycles for each slot
+       drained and for the order's own pop, for a time expiry whose interval
+       meets a hold with a session drain active (up to 12 cycles of wait by
+       the list engine's phases, at most 11 measured over 98 dropped pops in
+       the ECO B ``session`` run). The ECO B model does not sum this charge
+       yet, so the bound that the bench checks under ECO B is still short of
+       it.
      - none yet
    * - R3V-8
      - Under ECO A an older partial fill and an older mark of the order take
        both lanes, so a younger full fill is first looked up after k+2 and
        the expiry leaves.
      - minor
-     - Open. The interface names only the case of both lanes taken by other
-       work. It must name this case or the fill channel's head must be
-       tested for contention.
+     - None in the RTL. The lane arbiter holds heads only against channels,
+       not lanes. The interface's port rule for ECO A and the plan's list of
+       losing fills now name this case.
      - none yet
    * - R3V-9
      - Under ECO A an older cancel with a stale generation holds a full fill
        with the right generation, the expiry leaves and both are rejected.
      - minor
-     - Open. A request whose generation differs from the entry's could be
-       left out of the hold, or the case must be stated.
+     - None in the RTL. The contention test compares handle and age but not
+       generation. The interface's ECO A table has a row for a fill behind
+       an older request of another generation. A 3-bit generation compare in
+       ``fill_held``, outside the grant path, would mend it in the patch.
      - none yet
    * - R3V-10
      - A close held behind a long drain takes effect when the drain ends,
        but its window is said to open two cycles after the previous window
        ends, and its stamp is not given.
      - minor
-     - Open. The held close's stamp, window and epoch flip must all start in
-       the cycle in which it takes effect.
-     - none yet
+     - None in the RTL, which records the held close in the cycle after the
+       drain's last cycle, as a close whose first closed cycle is that last
+       cycle. Its tick, stamp, window and epoch flip follow from that cycle,
+       and the plan and the interface now say so.
+     - ``held_close`` checks the session of the arms. The tick, stamp and
+       window of the held close are not checked on their own
    * - R3V-11
      - The interface and the plan give different rules for when
        ``SLOT_SHIFT`` returns to 10, and a ``presetn`` two or three ``pclk``
        cycles after a short ``rst_n`` can still see the reload request high
        after arms were placed at the old width.
-     - minor
-     - Open. The width should clear only while the core is in reset or has
-       not taken its reload word, with the same rule in both documents.
-     - none yet
+     - serious, as found on the RTL
+     - The APB side takes the reload request during ``presetn`` only from its
+       fourth ``pclk`` edge (``gts_config_sync``). Before it, with ``rst_n``
+       at its minimum length and ``presetn`` 25 to 40 ns later, the core had
+       taken its reload word at ``SLOT_SHIFT`` 13 and placed arms, the APB
+       side still saw the request and returned the register to 10, and the
+       orders placed at 13 never left. Both documents now give one rule: the
+       width returns to 10 only when ``presetn`` finds the core in reset or
+       still waiting for its reload word.
+     - ``reload_width`` in ``reset_both``. Before the fix rounds 1 to 5 read
+       10 and their orders never leave, and the run stops at the watchdog in
+       round 6. After it all eight rounds pass, also with either ECO patch
    * - R3V-12
      - The W term leaves open the end of the event window, which bank the
        placements after the start are capped against, and the interval of
        the session-close charge.
      - minor
-     - Open. The term must give one formula, as the reference model sums it.
-     - none yet
+     - The Lateness section gives W as one formula with the interval and bank
+       of each count, as the reference model sums it.
+     - every run (``LATENESS`` line)
    * - R3V-13
      - A session pop that starts in the cycle after a drain ends finds the
        list empty, and the text does not say what becomes of a queue
        reservation that it may have asked for.
      - minor
-     - Open. The text must say that it asks for none, or writes its entry
-       dead.
+     - None in the RTL. A pop asks for its reservation only once its head
+       read shows the list nonempty, so this pop asks for none. The plan's
+       session close says so.
      - none yet
