@@ -863,7 +863,7 @@ the ports and the book that the commands have built:
      - other expiries sent
    * - S
      - slots that the walker drains: each time expiry from a slot after every
-       slot expired before it, and each slot of a dead node that is popped.
+       slot expired before it, and each slot that holds a dead node (below).
        Each costs 19 cycles, the walker's measured time on a slot that holds
        an order (Timing wheel and walker, lower bound).
    * - W
@@ -890,7 +890,15 @@ the ports and the book that the commands have built:
 
 A dead node is the node of an order that was cancelled, filled or disarmed
 while armed. It stays on its list until a drain pops it, so it costs a pop
-like an expiry but shows at no port.
+like an expiry but shows at no port. A dead node counts in the slot whose
+list holds it, also when that slot has already ended.
+
+The node of a time order that a modify moves to another slot or to a session
+list also counts as a dead node of its old slot. It stays there until the
+modify's placement unlinks it, and a drain that reaches the slot first pops
+it and places it again (design review, R3V-5). We measured 24 to 26 cycles
+of the walker on such a slot, depending on when the modify lands. S and W
+together charge 27 cycles for it, while S alone would charge 19.
 
 The 41 cycles are the path of an order with no other work ahead of it. An
 arm with a tick in the past is a list operation in its bank in c6 (parser
@@ -2112,7 +2120,7 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - ``late_arms``, ``drain_race``, ``rearm_close``,
        ``pop_across_closes``, ``held_close``
    * - ``link``
-     - ``far_arms``, ``place_stream``, ``cancel_stream``
+     - ``far_arms``, ``place_stream``, ``cancel_stream``, ``moved_slots``
    * - ``reset_core``
      - ``reset_edge``
    * - ``reset_apb``
@@ -2171,6 +2179,12 @@ The other cases drive and check the following:
   cancels of them to bank 0 at the bank's rate. The count steps past the
   slot after the first 64 commands and stands still. Every order must leave
   within the lateness bound (design review, RV-1).
+- ``moved_slots``: in 32-tick slots, one order in each of 96 consecutive
+  slots over all banks and eight orders in the slot after them. The count
+  steps past them all and stands still, and a modify moves each of the 96
+  to a far slot shortly before the walker reaches it, one every 24 cycles,
+  so the walker pops and places every one of them again. The eight orders
+  must leave within the lateness bound (design review, R3V-5).
 - ``reset_apb_width``: ``SLOT_SHIFT`` 13 with the count at 384 ticks a cycle
   (21 cycles a slot) and traffic on all four channels, orders in levels 0
   and 1. After 3,000 to 5,000 cycles ``presetn`` alone for two or three

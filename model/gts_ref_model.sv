@@ -689,6 +689,7 @@ package gts_ref_model;
     typedef struct {
       bit        session;
       bit [63:0] slot;                   // latest slot whose drain may pop the node
+      bit [63:0] list_slot;              // slot whose list holds the node
       longint    added;
       longint    removed;                // cycle by which a drain surely popped it, -1 before
     } dead_node_t;
@@ -801,9 +802,17 @@ package gts_ref_model;
 
     // An event costs its bank's state port, and an arm or modify also its list engine.
     // A cancel, full fill or disarm of an armed order leaves a node that a drain must pop.
+    // So may a modify that moves a time order: its node stays in the old slot until the
+    // placement unlinks it, and a drain that finds it there pops it and places it again.
     function void count_work(command_t command, longint at);
-      int b;
+      int        b;
+      bit        moves;
+      bit [63:0] old_slot;
+      bit [63:0] new_slot;
       b = command.handle % BANKS;
+      old_slot = wide_tick(current[command.handle].tick) >> slot_shift;
+      new_slot = wide_tick(command.value) >> slot_shift;
+      moves = command.op == OP_MODIFY && !current[command.handle].session && (command.session || new_slot != old_slot);
       bank_event_total[b]++;
       if (command.op inside {OP_ARM, OP_MODIFY}) begin
         bank_place_total[b]++;
@@ -817,11 +826,12 @@ package gts_ref_model;
         end
       end
       if (is_live(command.handle) && command.gen == current[command.handle].gen
-          && (command.op == OP_CANCEL || (command.op inside {OP_FILL, OP_TRIGGER} && command.full))) begin
+          && (command.op == OP_CANCEL || moves || (command.op inside {OP_FILL, OP_TRIGGER} && command.full))) begin
         dead_node_t node;
         bit [63:0]  now_slot;
         node.session = current[command.handle].session;
-        node.slot = wide_tick(current[command.handle].tick) >> slot_shift;
+        node.slot = old_slot;
+        node.list_slot = old_slot;
         node.added = at;
         node.removed = -1;
         now_slot = wide_tick(tick_of(at)) >> slot_shift;
@@ -922,9 +932,9 @@ package gts_ref_model;
           if (node.added < at && (node.removed < 0 || node.removed >= start) && node.session == session
               && (session || node.slot <= last_slot)) begin
             nodes++;
-            dead_slots[longint'(node.slot)] = 1;
+            dead_slots[longint'(node.list_slot)] = 1;
             if (!session)
-              slot_pops[{node.slot, 3'(k)}]++;
+              slot_pops[{node.list_slot, 3'(k)}]++;
           end
         end
         pops = summed(bank_sent_sum[k], start, at) + nodes;

@@ -3760,6 +3760,98 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // TEST: PARTIAL_STREAM
+  // Partial fills of sixteen far orders of bank 4 are offered back to back,
+  // so each of the bank's event credits is granted again as soon as it comes
+  // back. Eight orders of the same bank fall due while the stream runs. The
+  // bank's state port then always holds or expects an event, and a pop or
+  // confirm that waited for a cycle with no event queued or arriving would
+  // wait for the whole stream, while the bound charges 2 cycles an event.
+  task automatic test_partial_stream();
+    int     targets[$];
+    int     due[$];
+    longint step_cycle;
+    longint stream_end;
+
+    // slot 16 of a level 1 period, away from any cascade
+    configure(1'b1, 6, 16'hFFFF, 255);
+    set_time((48'd1 << 16) + 48'd1024);
+    wait_cycles(200);
+    for (int k = 0; k < 16; k++) begin
+      targets.push_back(take_handle(4));
+      arm(k % 2, targets[k], 1'b0, now_tick + 48'd60000 + 48'(k));
+    end
+    for (int k = 0; k < 8; k++) begin
+      due.push_back(take_handle(4));
+      arm(k % 2, due[k], 1'b0, now_tick + 48'd64 + 48'(k * 5));
+    end
+    wait_idle();
+    wait_cycles(32);
+
+    for (int i = 0; i < 1000; i++)
+      fill(targets[i % targets.size()], 1'b0);
+    wait_cycles(200);
+    now_tick = now_tick + 48'd128;
+    step_cycle = cycle;
+    wait_idle(4000);
+    stream_end = last_accept[CH_FILL] - step_cycle;
+    wait_owed(1'b0, 2000);
+    $display("partial_stream: fills accepted until %0d cycles after the step, the last due order left after %0d",
+             stream_end, last_time_msg_cycle - step_cycle);
+    foreach (targets[k])
+      cancel(k % 2, targets[k]);
+    wait_idle();
+    finish_run(now_tick + 48'd8192, 48'd8, 1'b1);
+  endtask
+
+  // TEST: MOVED_SLOTS
+  // Slots of 32 ticks. One order in each of the 96 slots after the walker's,
+  // spread over the banks, and eight orders in the slot after them. The
+  // count then steps past all of them and stands still, so the walker
+  // sweeps the 96 slots while the eight orders are already due. Each of the
+  // 96 orders is moved to a far slot by a modify that lands shortly before
+  // the walker reaches its slot, one every 24 cycles, so that the drain
+  // still finds the node there and places it again. No expiry leaves from
+  // those slots and no node in them is dead, yet the walker stops at each.
+  task automatic test_moved_slots();
+    int        moved[$];
+    int        due[$];
+    bit [47:0] base;
+    longint    step_cycle;
+
+    // slot 8 of the third level 1 period, so that the sweep stays in it
+    configure(1'b1, 5, 16'hFFFF, 255);
+    base = (48'd2 << 13) + (48'd8 << 5);
+    set_time(base);
+    wait_cycles(200);
+    for (int k = 0; k < 96; k++) begin
+      moved.push_back(take_handle(k % BANKS));
+      arm(k % 2, moved[k], 1'b0, base + (48'(k + 1) << 5) + 48'd7);
+    end
+    for (int k = 0; k < 8; k++) begin
+      due.push_back(take_handle(k));
+      arm(k % 2, due[k], 1'b0, base + (48'd97 << 5) + 48'(k));
+    end
+    wait_idle();
+    wait_cycles(32);
+
+    now_tick = base + (48'd98 << 5);
+    step_cycle = cycle;
+    for (int k = 0; k < 96; k++) begin
+      while (cycle < step_cycle + 24 * (k + 1) - 16)
+        wait_cycles(1);
+      modify(k % 2, moved[k], 1'b0, now_tick + 48'd60000 + 48'(k));
+    end
+    wait_idle();
+    wait_owed(1'b0, 4000);
+    $display("moved_slots: 96 orders moved, %0d expiries, the last due order left %0d cycles after the step",
+             model.expired, last_time_msg_cycle - step_cycle);
+    foreach (moved[k])
+      cancel(k % 2, moved[k]);
+    wait_idle();
+    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
   // TEST: WRAP_RUN
   // The count runs at one tick a cycle from 4,000 ticks below 2^48 across
   // the wrap of the tick, with SLOT_SHIFT 5 and 120 orders due every 60
@@ -4870,7 +4962,8 @@ module bletilla_gts_tb;
     '{"race",       "equal_fill",     0},
     '{"race",       "equal_credit",   0},
     '{"race",       "hidden_halt",    0},
-    '{"race",       "hidden_fill",    0}
+    '{"race",       "hidden_fill",    0},
+    '{"link",       "moved_slots",    0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5141,6 +5234,18 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "partial_stream") begin
+      test_partial_stream();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "moved_slots") begin
+      test_moved_slots();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "commit_overtake") begin
       test_commit_overtake();
       -> case_end;
@@ -5180,6 +5285,8 @@ module bletilla_gts_tb;
     "equal_credit",
     "hidden_halt",
     "hidden_fill",
+    "partial_stream",
+    "moved_slots",
     "commit_overtake"
   };
 
