@@ -303,9 +303,10 @@ outcome.
      - They take effect in arrival order. Among equal arrivals the lower
        channel goes first: ``prs0``, ``prs1``, fill, trigger.
    * - A fill, cancel or disarm against the walker's pop of the same order
-     - The pop never overtakes an event. If the event's state write comes
-       first the pop drops the order. If the pop has written the order
-       expiring, the event kills the queued expiry and no expiry leaves.
+     - The event wins whichever of the two writes first. If the event's
+       state write comes first the pop drops the order. If the pop has
+       written the order expiring, the event kills the queued expiry and no
+       expiry leaves.
    * - A fill, cancel or disarm against an expiry commit of the same order
      - Whichever is older at the lock wins. If the commit wins, the expiry
        leaves and the later event finds the order free and is rejected. If

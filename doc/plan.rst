@@ -167,14 +167,20 @@ Parser events have no repeater register, so each stage is one cycle earlier.
 A bank runs one state operation at a time. An event takes two cycles of the
 state port (read, then write), a commit confirm one (write) and a pop three
 (read, decide, write). Events go ahead of confirms and pops: a pop or confirm
-starts only when no event is queued in the bank or in the crossbar register,
-and a pop that has read its word gives way when two events arrive together
-before its write (it is read again later), because it would otherwise push
-the second of them to c9. A single arriving event waits one cycle for the
-pop's write and is still written by c7, so pops cannot be starved by a steady
-stream of single events. A pop that waits for a queue reservation while a
-placement is queued is abandoned before any write and tried again later, so a
-full queue (a halt, or ``CTRL.RUN`` clear) never stops arms and modifies.
+starts only when no event is queued in the bank or in the crossbar register.
+Fills granted into one bank as each event credit comes back keep an event
+queued or arriving in every cycle, so a pop or confirm that has waited while
+two events started also starts with one event in the crossbar register
+(design review, R3V-4). That event then starts in c7 and is written by c8.
+A pop that has read its word gives way when two events would wait behind its
+write, two arriving together or one arriving behind one queued (it is read
+again later), because it would otherwise push the second of them to c9. A
+single arriving event waits one cycle for the pop's write and is still
+written by c8. A pop or confirm therefore waits behind at most two events,
+or two more after it has given way. A pop that waits for a queue reservation
+while a placement is queued is abandoned before any write and tried again
+later, so a full queue (a halt, or ``CTRL.RUN`` clear) never stops arms and
+modifies.
 The lock table grants an event to a bank only while the bank holds fewer than
 two events (event credits), so a granted event waits behind at most one other
 event. A fill is therefore written by the end of c8 at the latest, and has
@@ -927,11 +933,12 @@ The terms cover the special cases as follows:
   cycle), and their pops in the busiest bank 8 cycles each in W.
 - The walker visits the due slots one at a time and waits for every bank at
   each, so one slow bank delays the others (W, S).
-- Events take the state port ahead of pops (2 cycles each). A wanted pop
-  waits for at most one placement that started after the pop before it in
-  its bank, so of the placements accepted after the start W counts one for
-  each earlier pop of the busiest bank. The one that the order's own pop
-  may wait for is in the 41 cycles.
+- Events take the state port ahead of pops (2 cycles each), and a pop or
+  confirm waits behind at most two of them at a time (Pipeline and
+  latencies). A wanted pop waits for at most one placement that started
+  after the pop before it in its bank, so of the placements accepted after
+  the start W counts one for each earlier pop of the busiest bank. The one
+  that the order's own pop may wait for is in the 41 cycles.
 - A cascade pops and places every node of its list before the walker goes
   on (C), and each period costs the walker its own move and checks (P).
 - Under ECO B, session-close expiries wait while the hold is on, which B
@@ -2112,7 +2119,7 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - Cases that follow it
    * - ``race``
      - ``equal_mark``, ``equal_fill``, ``equal_credit``, ``hidden_halt``,
-       ``hidden_fill``
+       ``hidden_fill``, ``partial_stream``
    * - ``wrap``
      - ``overdue``, ``overdue_stream``, ``wrap_run``, ``wrap_past``,
        ``wrap_half``
@@ -2225,6 +2232,11 @@ The other cases drive and check the following:
 - ``hidden_fill``: arms of two other banks hold both lanes, so a full fill
   waits two deep in the fill channel, and a later ``prs0`` arm of its order
   must take effect after it.
+- ``partial_stream``: 1,000 partial fills of 16 far orders of bank 4 are
+  offered back to back, so each event credit is granted again as it comes
+  back, and eight orders of bank 4 fall due 200 cycles into the stream.
+  They must leave within the lateness bound, not after the stream (design
+  review, R3V-4).
 - ``commit_overtake``: an order of bank 1, 4 or 6 falls due during a halt,
   and a partial fill of it holds its lock entry while the halt ends and a
   full fill is accepted 1 to 5 cycles after the partial fill, so the commit

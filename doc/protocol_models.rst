@@ -60,10 +60,11 @@ with two words, word 0 a time order and word 1 a session order. Each cycle
 the environment may grant up to two events (one per lane, within the lock,
 the two event credits and the list credits) and send a commit confirm for an
 expiring word. The bank has the crossbar register, the event FIFO, the
-confirm path, the state port (event two cycles, confirm one, pop three, with
-the pop giving way to two arriving events), the release path (sent in c7,
-registered in c8, lookups from c9), the link queue of three entries, the pop
-FIFO and the count of open pops.
+confirm path, the state port (event two cycles, confirm one, pop three, a
+pop or confirm that has waited while two events started going ahead of one
+arriving event, and a pop giving way when two events would wait behind its
+write), the release path (sent in c7, registered in c8, lookups from c9),
+the link queue of three entries, the pop FIFO and the count of open pops.
 
 The list engine follows the phases of the third engine. It has the head
 request register, the registered grant and the registered read data of the
@@ -121,7 +122,9 @@ Size and run time
 Both models were run by ``make model MODEL_THREADS=3`` from an empty
 ``build/model/``. The whole target took 4 min 9 s, compilation included.
 The pipeline model was run again alone with two threads once the claim after
-a placement was given to every wanted pop.
+a placement was given to every wanted pop, and again once a waited pop or
+confirm went ahead of one arriving event (4,140,986 states, 9,008,000 rules
+fired, 186 s with two threads).
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +182,14 @@ What the models leave out
   it allows more than the RTL.
 - The lane 0 yield, which is a matter of progress, not of safety.
 - ECO A (a fill that beats a commit inside its contention window).
+- Streams of events. With two words, each lock holds its word from the grant
+  to the release, so two events can never arrive in consecutive cycles just
+  after a waited pop starts ahead of the first of them. The wider give-way
+  of a pop (one event arriving behind one queued) is therefore never used:
+  with it narrowed to two events arriving together the run explores the
+  same 4,140,986 states without an error. That case rests on the cycle
+  count in the plan (Pipeline and latencies). The starvation that the rule
+  removes is a matter of progress and is not checked either.
 
 Findings
 --------

@@ -215,27 +215,50 @@ module gts_bank_state
   end
 
   // SCHEDULE
-  // A pop that has read its word gives way when two events arrive before its
-  // write, and is read again later. Without that, a pop started in the cycle
-  // of a grant would push the second of the two to c9. A single event only
-  // loses one cycle and still writes by c8, so the pop goes on. Giving way to
-  // every event would starve pops in a bank that takes one every four cycles.
-  // A pop also waits while another pop's insertion is queued, which bounds
-  // the link queue.
-  logic ev_waiting;
-  logic ev_arriving;
-  logic start_event;
-  logic start_confirm;
-  logic start_pop;
+  // A pop that has read its word gives way when two events would wait
+  // behind its write, and is read again later. Without that, a pop started
+  // in the cycle of a grant would push the second of the two to c9. A single
+  // event only loses one cycle and still writes by c8, so the pop goes on.
+  // Giving way to every event would starve pops in a bank that takes one
+  // every four cycles. A pop also waits while another pop's insertion is
+  // queued, which bounds the link queue.
+  //
+  // A pop or confirm that has waited while two events started no longer
+  // waits for an event in the crossbar register. Two event credits granted
+  // as they come back keep one event queued or arriving in every cycle, so
+  // otherwise no pop or confirm would start for as long as such a stream
+  // lasts. The event behind it then starts in c7 and is still written by c8.
+  logic       ev_waiting;
+  logic       ev_arriving;
+  logic       work_held;
+  logic [1:0] held_events;    // events started while a pop or confirm waited
+  logic       work_first;
+  logic       ev_clear;
+  logic       start_event;
+  logic       start_confirm;
+  logic       start_pop;
   logic [WORD_W-1:0] clear_addr;
 
   assign ev_waiting    = (ev_count != 2'd0);
   assign ev_arriving   = |ev_valid;
+  assign work_held     = (cf_count != 4'd0) || (pop_valid && !(pop_reserved && push_full) && !replace_queued);
+  assign work_first    = held_events[1] && !(&ev_valid);
+  assign ev_clear      = !ev_waiting && (!ev_arriving || work_first);
   assign start_event   = (phase == S_IDLE) && ev_waiting;
-  assign start_confirm = (phase == S_IDLE) && !ev_waiting && !ev_arriving && (cf_count != 4'd0);
-  assign start_pop     = (phase == S_IDLE) && !ev_waiting && !ev_arriving && (cf_count == 4'd0)
+  assign start_confirm = (phase == S_IDLE) && ev_clear && (cf_count != 4'd0);
+  assign start_pop     = (phase == S_IDLE) && ev_clear && (cf_count == 4'd0)
                          && pop_valid && !(pop_reserved && push_full) && !replace_queued;
   assign cf_take       = start_confirm;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_events <= '0;
+    end else if (!work_held || start_confirm || pop_take) begin
+      held_events <= '0;
+    end else if (start_event && !held_events[1]) begin
+      held_events <= held_events + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,7 +285,7 @@ module gts_bank_state
           phase <= S_IDLE;
         end
         S_POP_READ: begin
-          phase <= (&ev_valid) ? S_IDLE : S_POP_DECIDE;
+          phase <= ((&ev_valid) || (ev_waiting && ev_arriving)) ? S_IDLE : S_POP_DECIDE;
         end
         default: begin
           phase <= S_IDLE;

@@ -4963,6 +4963,7 @@ module bletilla_gts_tb;
     '{"race",       "equal_credit",   0},
     '{"race",       "hidden_halt",    0},
     '{"race",       "hidden_fill",    0},
+    '{"race",       "partial_stream", 0},
     '{"link",       "moved_slots",    0}
   };
 

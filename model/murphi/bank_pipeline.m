@@ -30,6 +30,7 @@ const
   -- Rules of the specification. Setting one false gives the counterexample
   -- recorded in the protocol models document.
   POP_GIVES_WAY:         true;
+  WAITED_WORK_FIRST:     true;
   POP_CANCELS_PLACE:     true;
   CACHE_WRITE_AT_LOAD:   true;
   NO_START_ON_HEAD_DATA: true;
@@ -134,6 +135,7 @@ var
   confirm:       record valid: boolean; word: word_id; end;
   port:          port_t;
   port_event:    event_t;
+  held_events:   0..2;     -- events started while a pop or confirm waited
   release_stage: array[word_id] of 0..2;
   list_credit:   0..LIST_CREDITS;
   credit_owed:   0..3;
@@ -417,6 +419,7 @@ begin
   confirm.valid := false;
   port := S_IDLE;
   undefine port_event;
+  held_events := 0;
   list_credit := LIST_CREDITS;
   credit_owed := 0;
   link_credit := false;
@@ -663,6 +666,9 @@ var
   close_apply: boolean;
   port_was_event_old: boolean;
   port_idle: boolean;
+  work_held: boolean;
+  work_first: boolean;
+  work_start: boolean;
   table_head: head_t;
   hit_head: head_t;
   n: 0..EVENT_CREDITS;
@@ -983,7 +989,8 @@ begin
 
   -- STATE PIPELINE
   -- An event takes the port for two cycles, a confirm one and a pop three.
-  -- A pop that has read its word gives way when two events arrive.
+  -- A pop that has read its word gives way when two events would wait
+  -- behind its write.
   for v: word_id do
     release_now[v] := false;
     if release_stage[v] = 1 then
@@ -1034,7 +1041,7 @@ begin
     port := S_IDLE;
     undefine port_event;
   case S_POP_READ:
-    if POP_GIVES_WAY & crossbar[0].valid & crossbar[1].valid then
+    if POP_GIVES_WAY & ((crossbar[0].valid & crossbar[1].valid) | (ev_waiting & ev_arriving)) then
       port := S_IDLE;
     else
       port := S_POP_DECIDE;
@@ -1070,7 +1077,11 @@ begin
   end;
 
   -- Events go first. A pop or confirm starts only while no event waits in
-  -- the FIFO or the crossbar register.
+  -- the FIFO or the crossbar register, or once it has waited while two
+  -- events started, ahead of a single event in the crossbar register.
+  work_held := confirm.valid | (pop_count > 0 & !replace_queued());
+  work_first := WAITED_WORK_FIRST & held_events = 2 & !(crossbar[0].valid & crossbar[1].valid);
+  work_start := false;
   if port_idle & ev_waiting then
     port := S_EVENT;
     port_event := fifo[0];
@@ -1079,7 +1090,9 @@ begin
     end;
     undefine fifo[EVENT_CREDITS-1];
     fifo[EVENT_CREDITS-1].valid := false;
-  elsif port_idle & !ev_arriving & confirm.valid then
+    if work_held & held_events < 2 then held_events := held_events + 1; end;
+  elsif port_idle & (!ev_arriving | work_first) & confirm.valid then
+    work_start := true;
     w := confirm.word;
     if words[w].state != EXPIRING then error "confirm for a word that is not expiring"; end;
     words[w].state := FREE;
@@ -1088,9 +1101,10 @@ begin
     release_stage[w] := 1;
     undefine confirm;
     confirm.valid := false;
-  elsif port_idle & !ev_arriving & pop_count > 0 & !replace_queued() then
+  elsif port_idle & (!ev_arriving | work_first) & pop_count > 0 & !replace_queued() then
     port := S_POP_READ;
   end;
+  if !work_held | work_start | pop_take then held_events := 0; end;
   if refused then credits_new := credits_new + 1; end;
 
   if port = S_EVENT then
