@@ -2226,18 +2226,39 @@ findings.
        starts while the stream lasts. W charges 2 cycles for each event, 0.8
        of the stall.
      - serious
-     - Open. A pop or confirm that has waited behind two events should start
-       ahead of the next event, or W must charge the whole stall.
-     - none yet
+     - Fixed in the RTL (``gts_bank_state``). A pop or confirm that has
+       waited while two events started also starts with one event in the
+       crossbar register, which then starts in c7 and is still written by
+       c8. A pop that has read its word gives way when two events would wait
+       behind its write. The bank pipeline model carries the rule and finds
+       every event written by c8, but with two words its locks keep the
+       wider give-way from occurring, so that case rests on the plan's cycle
+       count. Eight orders of bank 4 due 200 cycles into a stream of 1,000
+       partial fills left 2,314 to 2,342 cycles after their start, up to 339
+       beyond the bound, and now leave within 149 cycles of the step.
+       ``rearm_close``, ``pop_across_closes`` and ``held_close`` hold a
+       popped node with such a stream, which now holds it about 5 cycles, so
+       they may no longer reach their races. They pass, and they have not
+       been run again on the RTL before their own fixes
+     - ``partial_stream``, folded into ``race``, which fails on the RTL
+       before the fix
    * - R3V-5
      - Moving modifies send each of 100 consecutive slots' orders to a far
        slot shortly before the walker reaches it, so each slot holds a node
        that is popped and placed again. The walker spends about 19 cycles on
        each, and S counts only slots with an expiry or a dead node.
      - serious
-     - Open. S should count every slot that holds a node when the walker
-       drains it.
-     - none yet
+     - Fixed in the specification and the model. The node of a time order
+       that a modify moves counts as a dead node of its old slot, in S (19
+       cycles) and in W (8 cycles for the slot's busiest bank), because the
+       walker spends 24 to 26 cycles on such a slot and S alone leaves
+       ``moved_slots`` about 258 cycles beyond the bound. A dead node counts
+       in the slot whose list holds it, not in the slot of the count. The
+       charge of 27 cycles is close to the 26.4 measured, and it counts
+       every old slot of a moved order whether or not the walker still finds
+       the node there
+     - ``moved_slots``, folded into ``link``. Before the model change its
+       orders left up to 2,137 cycles beyond the bound
    * - R3V-6
      - Under ECO B, commits granted in the two cycles before a hold leave in
        its first three cycles, so up to three session-close expiries leave
