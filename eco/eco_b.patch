@@ -52,6 +52,57 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
          if (closes[$].pinned) begin
            if (tick != closes[$].tick)
              fail($sformatf("session expiry of order %0d carries close tick 0x%0h, earlier ones 0x%0h", h, tick, closes[$].tick));
+@@ -679,6 +702,7 @@
+     int        late_place_cost = 8;      // list engine cycles of a placement in the order's bank
+     int        late_pop_cost = 8;        // list engine and state port cycles of a pop in the order's bank
+     int        late_session_pop_cost = 24; // a session pop, which starts only once the one before has finished
++    int        late_held_pop_cost = 13; // a drain's wait for a session pop dropped under the auction hold
+     int        late_slot_cost = 19;      // walker cycles for each other slot drained
+     int        late_period_cost = 8;     // walker cycles for each level 1 period entered
+     int        late_cascade_cost = 14;   // cycles for each node cascaded in the busiest bank
+@@ -715,6 +739,8 @@
+ 
+     longint     blocked_total = 0;
+     longint     session_blocked_total = 0;
++    longint     held_drain_total = 0;
++    longint     held_drain_sum[$];
+     longint     sent_total = 0;
+     longint     slot_change_total = 0;
+     longint     bank_sent_total[BANKS] = '{default: 0};
+@@ -760,6 +786,7 @@
+           slot_change_sum.push_back(0);
+           blocked_sum.push_back(0);
+           session_blocked_sum.push_back(0);
++          held_drain_sum.push_back(0);
+           for (int b = 0; b < BANKS; b++) begin
+             bank_sent_sum[b].push_back(0);
+             bank_event_sum[b].push_back(0);
+@@ -771,6 +798,7 @@
+       slot_change_sum.push_back(slot_change_total);
+       blocked_sum.push_back(blocked_total);
+       session_blocked_sum.push_back(session_blocked_total);
++      held_drain_sum.push_back(held_drain_total);
+       for (int b = 0; b < BANKS; b++) begin
+         bank_sent_sum[b].push_back(bank_sent_total[b]);
+         bank_event_sum[b].push_back(bank_event_total[b]);
+@@ -786,6 +814,8 @@
+         blocked_total++;
+       if (blocked || session_blocked)
+         session_blocked_total++;
++      if (hold_from != NO_DEADLINE && drain_open)
++        held_drain_total++;
+     endfunction
+ 
+     function longint summed(ref longint sums[$], input longint from, input longint upto);
+@@ -963,6 +993,8 @@
+         foreach (slot_most[key])
+           drained += slot_most[key];
+         work += late_pop_cost * drained;
++        if (summed(held_drain_sum, start, at) > 0)
++          work += late_held_pop_cost * (slot_most.size() + 1);
+       end
+ 
+       first_slot = start < floor_at.size() ? floor_at[start] : walker_floor;
 diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 --- a/rtl/bletilla_gts.sv
 +++ b/rtl/bletilla_gts.sv
@@ -286,7 +337,7 @@ diff -ruN a/rtl/gts_config_sync.sv b/rtl/gts_config_sync.sv
    localparam int STATUS_W = 32 + 32 + 32 + 6 + 4;
  
    // CONFIGURATION, PCLK SIDE
-@@ -98,7 +100,7 @@
+@@ -112,7 +114,7 @@
    // sent, with the slot width that the book was placed at.
    always_ff @(posedge pclk) begin
      if (prst_n && cfg_start) begin
@@ -295,7 +346,7 @@ diff -ruN a/rtl/gts_config_sync.sv b/rtl/gts_config_sync.sv
      end
    end
  
-@@ -130,11 +132,12 @@
+@@ -144,11 +146,12 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        c_run         <= 1'b0;
@@ -808,7 +859,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -4864,6 +5264,7 @@
+@@ -5039,6 +5439,7 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -816,7 +867,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5111,6 +5512,12 @@
+@@ -5294,6 +5695,12 @@
      end
  
    always @(case_go)
@@ -829,7 +880,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5175,6 +5582,7 @@
+@@ -5371,6 +5778,7 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",
