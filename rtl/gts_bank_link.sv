@@ -89,12 +89,12 @@ module gts_bank_link
   typedef enum logic [4:0] {
     L_IDLE,
     L_CHECK,
-    L_UNLINK_HEAD_READ,
-    L_UNLINK_HEAD_DATA,
+    L_PREV_READ,
+    L_PREV_DATA,
     L_UNLINK_DECIDE,
-    L_UNLINK_HEAD_WRITE,
-    L_UNLINK_NEXT_READ,
     L_UNLINK_NEXT_WRITE,
+    L_MOVE_WRITE,
+    L_MOVE_POST,
     L_INSERT_HEAD_READ,
     L_INSERT_HEAD_DATA,
     L_INSERT_WRITE,
@@ -327,9 +327,10 @@ module gts_bank_link
   logic [LIST_W-1:0] op_target;
   logic [LIST_W-1:0] target;
   link_word_t        node_link;    // link word of the node being placed
+  link_word_t        check_link;   // the same word in the check cycle, from the macro or the copy
+  logic              from_copy;    // the node's word came from the copy, not from a read
   logic              head_valid;   // registered head table data
   logic [WORD_W-1:0] head_word;
-  logic              is_head;
   logic              same_list;
   logic              head_idle;
   logic              cached;       // head registers were loaded from the head cache
@@ -353,17 +354,20 @@ module gts_bank_link
     end
   end
 
-  // The node is compared with the cached and the table head apart, so the
-  // late table data pass only the compare and one select.
-  logic cached_is_head;
-  logic table_is_head;
+  assign head_in    = cached ? {head_valid, head_word} : head_rdata;
+  assign check_link = from_copy ? node_link : link_read;
+  assign same_list  = (check_link.list == op_target);
+  assign head_idle  = !head_req_valid || head_gnt;
 
-  assign head_in        = cached ? {head_valid, head_word} : head_rdata;
-  assign cached_is_head = head_valid && (head_word == op_word);
-  assign table_is_head  = head_rdata[WORD_W] && (head_rdata[WORD_W-1:0] == op_word);
-  assign is_head        = cached ? cached_is_head : table_is_head;
-  assign same_list = (link_read.list == op_target);
-  assign head_idle = !head_req_valid || head_gnt;
+  // HEAD TEST
+  // A node is not the head of its list exactly when its prev node's word
+  // names it as next on the same list. An insertion writes prev as the node
+  // itself and a pop clears next_valid in the popped word, so a stale prev
+  // never passes the test and the unlink needs no head-table read.
+  logic prev_names_node;
+  logic prev_linked;    // registered result for the node being unlinked
+
+  assign prev_names_node = (link_read.list == node_link.list) && link_read.next_valid && (link_read.next == op_word);
 
   // DRAINS
   logic              drain_active;
@@ -410,9 +414,11 @@ module gts_bank_link
   // The next operation may start in the last cycle of the one before, when
   // that cycle leaves the ports it needs free:
   // - an idle engine starts any operation,
-  // - the last link write of an insertion starts an insertion or a pop,
-  // - the last cycle of a pop, which loads its head write, starts only a
-  //   linked placement, whose first cycle reads the link macro alone.
+  // - the last link write of an insertion or a move starts an insertion, a
+  //   pop, or a linked placement whose word is held in the copy, because
+  //   that placement uses neither port in its first cycle,
+  // - the last cycle of a pop, which loads its head write and writes the
+  //   popped word, starts only a linked placement whose word is in the copy.
   // The list check of a linked node is not such a cycle, so that the macro
   // output only steers its own operation, and the cycle in which an
   // insertion's head data arrive starts nothing. Every start is an AND of
@@ -438,6 +444,27 @@ module gts_bank_link
   logic pop_claim;      // a wanted pop takes the next start from the placements
   logic pop_after;      // a pop may start with placements queued
   logic place_last;     // the last operation started was a placement
+  logic start_read;     // a linked placement that reads its word
+  logic start_copied;   // a linked placement whose word is in the copy
+  logic copy_hit;
+
+  // MOVE REQUESTS
+  // A move sends its target's head read from its list check on and posts
+  // the head writes of its old and its new list, each when the request
+  // register is free. It ends only once all of them are loaded.
+  logic tgt_read_todo;  // the target's head read is still to be sent
+  logic tgt_wait;       // the target's head read is in flight
+  logic read_due;       // its data arrive in this cycle
+  logic tgt_have;       // head_valid and head_word hold the target's head
+  logic tgt_write_todo; // the target's head write is still to be sent
+  logic unl_write_todo; // the old list's head write is still to be sent
+  logic move_todo;
+  logic move_read;
+  logic move_unl;
+  logic move_tgt_write;
+  logic todo_left;      // a move request stays unsent after this cycle
+  logic ins_ready;      // the move can write its node's new word
+  logic [WORD_W:0] tgt_head;
 
   always_comb begin
     fifo_pending = 1'b0;
@@ -449,7 +476,7 @@ module gts_bank_link
   end
 
   assign phase_idle       = (phase == L_IDLE);
-  assign phase_insert_end = ((phase == L_INSERT_WRITE) && !head_valid) || (phase == L_INSERT_OLD_WRITE);
+  assign phase_insert_end = ((phase == L_INSERT_WRITE) && !head_valid) || ((phase == L_INSERT_OLD_WRITE) && !move_todo);
   assign phase_pop        = (phase == L_POP_LINK_DATA) || (phase == L_POP_RESERVE);
   assign free_start       = (phase_idle || phase_insert_end) && !op_shift;
 
@@ -472,8 +499,10 @@ module gts_bank_link
   assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
                          && (walker_hold_q == 3'b000) && !pop_claim;
   // The node that a pop hands over in its last cycle counts as pending too.
-  assign start_linked  = place_ready && op_head.linked
-                         && (phase_idle || (pop_push && (head_word != op_head.word)));
+  assign start_read    = place_ready && op_head.linked && !copy_hit && phase_idle;
+  assign start_copied  = place_ready && op_head.linked && copy_hit
+                         && (phase_idle || phase_insert_end || (pop_push && (head_word != op_head.word)));
+  assign start_linked  = start_read || start_copied;
   assign start_insert  = place_ready && !op_head.linked && (phase_idle || phase_insert_end) && head_idle;
   assign start_place   = start_linked || start_insert;
   assign start_drain   = free_start && head_idle && pop_after && drain_wanted && pop_room;
@@ -522,7 +551,6 @@ module gts_bank_link
   logic seq_write;
   logic seq_last;
   logic start_load;     // an insertion or a pop starts and loads the request register
-  logic unlink_data;    // the unlink has its head, from the table or the cache
   logic [WORD_W:0]   phase_data;
   logic head_load;
   logic head_load_write;
@@ -531,8 +559,6 @@ module gts_bank_link
   logic head_load_last;
   logic pop_abandon;
   logic [2:0] rsv_wait;
-  logic target_sent;    // the unlink has sent the read of the target's head
-  logic target_cached;
 
   // The reservation grant is used only once registered in rsv_have, because it
   // comes from a queue arbiter across the die.
@@ -570,6 +596,63 @@ module gts_bank_link
     end
   end
 
+  // MOVE REQUEST ORDER
+  // The target's head read goes first, because its data decide when the
+  // node's new word can be written. The list check of a node read from the
+  // macro gates the read with the macro output, as the old check did.
+  assign move_todo      = tgt_read_todo || unl_write_todo || tgt_write_todo;
+  assign move_read      = tgt_read_todo && head_idle && !((phase == L_CHECK) && same_list);
+  assign move_unl       = !tgt_read_todo && unl_write_todo && head_idle;
+  assign move_tgt_write = !tgt_read_todo && !unl_write_todo && (tgt_write_todo || read_due) && head_idle;
+  assign todo_left      = (tgt_read_todo && !move_read) || (unl_write_todo && !move_unl)
+                          || ((tgt_write_todo || read_due) && !move_tgt_write);
+  assign ins_ready      = tgt_have || read_due;
+  assign tgt_head       = tgt_have ? {head_valid, head_word} : head_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tgt_read_todo  <= 1'b0;
+      tgt_wait       <= 1'b0;
+      read_due       <= 1'b0;
+      tgt_have       <= 1'b0;
+      tgt_write_todo <= 1'b0;
+      unl_write_todo <= 1'b0;
+    end else begin
+      read_due <= tgt_wait && head_req_valid && head_gnt && !head_req_write;
+      if (start_linked) begin
+        tgt_read_todo <= 1'b1;
+      end else if (move_read || ((phase == L_CHECK) && same_list)) begin
+        tgt_read_todo <= 1'b0;
+      end
+      if (move_read && !read_hit) begin
+        tgt_wait <= 1'b1;
+      end else if (read_due) begin
+        tgt_wait <= 1'b0;
+      end
+      if (start_linked) begin
+        tgt_have <= 1'b0;
+      end else if ((move_read && read_hit) || read_due) begin
+        tgt_have <= 1'b1;
+      end
+      if (move_tgt_write) begin
+        tgt_write_todo <= 1'b0;
+      end else if (read_due) begin
+        tgt_write_todo <= 1'b1;
+      end
+      if (move_unl) begin
+        unl_write_todo <= 1'b0;
+      end else if ((phase == L_PREV_DATA) && !prev_names_node) begin
+        unl_write_todo <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == L_PREV_DATA) begin
+      prev_linked <= prev_names_node;
+    end
+  end
+
   // Loads that the present phase asks for. No insertion or pop starts in a
   // phase that loads the request register, so the starts below never meet
   // these loads.
@@ -582,31 +665,16 @@ module gts_bank_link
     insert_read = 1'b0;
     case (phase)
       L_CHECK: begin
-        if (same_list) begin
-          op_finish = 1'b1;
-        end else begin
-          seq_load   = head_idle;
-        end
+        op_finish = same_list;
       end
-      L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE: begin
-        if (is_head) begin
-          seq_load   = 1'b1;
-          seq_write  = 1'b1;
-          phase_data = {node_link.next_valid, node_link.next};
-        end else if (!node_link.next_valid) begin
-          seq_load    = 1'b1;
-          insert_read = 1'b1;
-        end else begin
-          seq_load = !target_cached;
-        end
+      L_UNLINK_DECIDE: begin
+        op_finish = !(prev_linked && node_link.next_valid) && ins_ready && !tgt_head[WORD_W] && !todo_left;
       end
-      L_UNLINK_HEAD_WRITE: begin
-        seq_load    = head_gnt;
-        insert_read = 1'b1;
+      L_MOVE_WRITE: begin
+        op_finish = ins_ready && !tgt_head[WORD_W] && !todo_left;
       end
-      L_UNLINK_NEXT_WRITE: begin
-        seq_load    = !target_sent;
-        insert_read = 1'b1;
+      L_MOVE_POST: begin
+        op_finish = !todo_left;
       end
       L_INSERT_HEAD_DATA: begin
         seq_load  = 1'b1;
@@ -618,7 +686,7 @@ module gts_bank_link
         op_finish = !head_valid;
       end
       L_INSERT_OLD_WRITE: begin
-        op_finish = 1'b1;
+        op_finish = !todo_left;
       end
       L_POP_LINK_DATA, L_POP_RESERVE: begin
         if (pop_ready && head_idle) begin
@@ -631,27 +699,28 @@ module gts_bank_link
         seq_load = 1'b0;
       end
     endcase
-  end
 
-  assign unlink_data = (phase == L_UNLINK_HEAD_DATA) || (phase == L_UNLINK_DECIDE);
-
-  // A node with a next node sends the read of its target's head as soon as
-  // its own head is known, so the data arrive while the unlink still writes
-  // the neighbours. The target's cache entry holds no data until then, and
-  // nothing looks it up in between.
-  always_ff @(posedge clk) begin
-    if (unlink_data) begin
-      target_sent <= !is_head && node_link.next_valid && !target_cached;
+    if (move_read) begin
+      seq_load    = 1'b1;
+      insert_read = 1'b1;
+    end else if (move_unl) begin
+      seq_load   = 1'b1;
+      seq_write  = 1'b1;
+      seq_last   = 1'b1;
+      phase_data = {node_link.next_valid, node_link.next};
+    end else if (move_tgt_write) begin
+      seq_load  = 1'b1;
+      seq_write = 1'b1;
+      seq_last  = 1'b1;
     end
   end
 
   // CACHE LOOKUP
   // Each list that a load can name is compared with both entries at once,
-  // from registers, while the start or the unlink's head test is decided.
+  // from registers, while the start or the move's next request is decided.
   // That decision then only picks one of the results, which keeps the
-  // compare off the paths of the grant and of the head-table data. Only the
-  // list check compares the link macro's output.
-  localparam int SOURCES = 8;   // insertion start, drain, session, due list, target, unlinked head, check, pop
+  // compare off the paths of the grant and of the head-table data.
+  localparam int SOURCES = 7;   // insertion start, drain, session, due list, target, unlinked head, pop
 
   logic [SOURCES-1:0]             source;
   logic [SOURCES-1:0][LIST_W-1:0] source_list;
@@ -665,18 +734,15 @@ module gts_bank_link
   assign source_list[3] = DUE_LIST;
   assign source_list[4] = op_target;
   assign source_list[5] = node_link.list;
-  assign source_list[6] = link_read.list;
-  assign source_list[7] = pop_list;
+  assign source_list[6] = pop_list;
 
   assign source[0] = start_insert;
   assign source[1] = start_drain;
   assign source[2] = start_session;
   assign source[3] = start_due;
-  assign source[4] = (unlink_data && !is_head) || (phase == L_UNLINK_HEAD_WRITE)
-                     || (phase == L_UNLINK_NEXT_WRITE) || (phase == L_INSERT_HEAD_DATA);
-  assign source[5] = unlink_data && is_head;
-  assign source[6] = (phase == L_CHECK);
-  assign source[7] = phase_pop;
+  assign source[4] = move_read || move_tgt_write || (phase == L_INSERT_HEAD_DATA);
+  assign source[5] = move_unl;
+  assign source[6] = phase_pop;
 
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
@@ -689,8 +755,6 @@ module gts_bank_link
       source_head[k]  = match[1] ? cache_head[1] : cache_head[0];
     end
   end
-
-  assign target_cached = source_hit[4];
 
   always_comb begin
     lookup_hit     = 1'b0;
@@ -719,7 +783,7 @@ module gts_bank_link
   // A request takes its list's entry, or the older one on a miss, when it is
   // sent. A write stores its data at once and a read when the data arrive. A
   // write sent in the cycle of a fill is newer and wins.
-  assign fill = !cached && (phase == L_UNLINK_HEAD_DATA || phase == L_INSERT_HEAD_DATA || phase == L_POP_HEAD_DATA);
+  assign fill = (!cached && (phase == L_INSERT_HEAD_DATA || phase == L_POP_HEAD_DATA)) || read_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -759,39 +823,38 @@ module gts_bank_link
         L_CHECK: begin
           if (same_list) begin
             phase <= L_IDLE;
-          end else if (head_idle) begin
-            phase <= L_UNLINK_HEAD_READ;
-          end
-        end
-        L_UNLINK_HEAD_READ: begin
-          if (cached) begin
-            phase <= L_UNLINK_DECIDE;
-          end else if (head_gnt) begin
-            phase <= L_UNLINK_HEAD_DATA;
-          end
-        end
-        L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE: begin
-          if (is_head) begin
-            phase <= L_UNLINK_HEAD_WRITE;
-          end else if (node_link.next_valid) begin
-            phase <= L_UNLINK_NEXT_READ;
+          end else if (from_copy) begin
+            phase <= L_PREV_DATA;
           end else begin
-            phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
+            phase <= L_PREV_READ;
           end
         end
-        L_UNLINK_HEAD_WRITE: begin
-          if (head_gnt) begin
-            phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
-          end
+        L_PREV_READ: begin
+          phase <= L_PREV_DATA;
         end
-        L_UNLINK_NEXT_READ: begin
-          phase <= L_UNLINK_NEXT_WRITE;
+        L_PREV_DATA: begin
+          phase <= L_UNLINK_DECIDE;
+        end
+        L_UNLINK_DECIDE: begin
+          if (prev_linked && node_link.next_valid) begin
+            phase <= L_UNLINK_NEXT_WRITE;
+          end else if (ins_ready) begin
+            phase <= tgt_head[WORD_W] ? L_INSERT_OLD_READ : (todo_left ? L_MOVE_POST : L_IDLE);
+          end else begin
+            phase <= L_MOVE_WRITE;
+          end
         end
         L_UNLINK_NEXT_WRITE: begin
-          if (target_sent) begin
-            phase <= head_gnt ? L_INSERT_HEAD_DATA : L_INSERT_HEAD_READ;
-          end else begin
-            phase <= read_hit ? L_INSERT_WRITE : L_INSERT_HEAD_READ;
+          phase <= L_MOVE_WRITE;
+        end
+        L_MOVE_WRITE: begin
+          if (ins_ready) begin
+            phase <= tgt_head[WORD_W] ? L_INSERT_OLD_READ : (todo_left ? L_MOVE_POST : L_IDLE);
+          end
+        end
+        L_MOVE_POST: begin
+          if (!todo_left) begin
+            phase <= L_IDLE;
           end
         end
         L_INSERT_HEAD_READ: begin
@@ -809,7 +872,7 @@ module gts_bank_link
           phase <= L_INSERT_OLD_WRITE;
         end
         L_INSERT_OLD_WRITE: begin
-          phase <= L_IDLE;
+          phase <= todo_left ? L_MOVE_POST : L_IDLE;
         end
         L_POP_HEAD_READ: begin
           if (head_gnt) begin
@@ -845,14 +908,63 @@ module gts_bank_link
     end
   end
 
+  // NEXT NODE COPY
+  // The list check of a node read from the macro leaves the link port free,
+  // so the next queued linked placement's word is read then. Every later
+  // link write to that word is copied too, which keeps the copy exact, and
+  // that placement then starts without its own read and check cycle.
+  logic              prefetch;
+  logic              copy_fill;
+  logic              copy_valid;
+  logic [WORD_W-1:0] copy_word;
+  link_word_t        copy_link;
+  link_word_t        copy_next;   // the copy with this cycle's write to it
+  logic              copy_write;
+
+  assign prefetch = (phase == L_CHECK) && !(from_copy && !same_list) && (op_count > 3'd1)
+                    && op_queue[1].linked && !(copy_valid && (copy_word == op_queue[1].word));
+  assign copy_hit   = copy_valid && (copy_word == op_head.word);
+  assign copy_write = link_ce && link_we && (link_addr == copy_word);
+  assign copy_next  = copy_write ? link_word_t'(link_wdata[26:0]) : copy_link;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_fill  <= 1'b0;
+      copy_valid <= 1'b0;
+    end else begin
+      copy_fill <= prefetch;
+      if (prefetch) begin
+        copy_valid <= 1'b0;
+      end else if (copy_fill) begin
+        copy_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch) begin
+      copy_word <= op_queue[1].word;
+    end
+    if (copy_write) begin
+      copy_link <= link_wdata[26:0];
+    end else if (copy_fill) begin
+      copy_link <= link_read;
+    end
+  end
+
   // OPERATION REGISTERS
   always_ff @(posedge clk) begin
     if (start_place) begin
       op_word   <= op_head.word;
       op_credit <= op_head.credit;
       op_target <= target;
+      from_copy <= start_copied;
     end
-    if (phase == L_CHECK) begin
+    // A copied placement can start in the cycle of the last link write of
+    // the operation before, which may write its node.
+    if (start_copied) begin
+      node_link <= copy_next;
+    end else if ((phase == L_CHECK) && !from_copy) begin
       node_link <= link_read;
     end
     if (read_hit) begin
@@ -902,14 +1014,14 @@ module gts_bank_link
   always_comb begin
     case (phase)
       L_CHECK:             place_open = !same_list;
-      L_UNLINK_HEAD_READ,
-      L_UNLINK_HEAD_DATA,
+      L_PREV_READ,
+      L_PREV_DATA,
       L_UNLINK_DECIDE,
-      L_UNLINK_HEAD_WRITE,
-      L_UNLINK_NEXT_READ,
       L_UNLINK_NEXT_WRITE,
+      L_MOVE_WRITE,
+      L_MOVE_POST,
       L_INSERT_HEAD_READ:  place_open = 1'b1;
-      default:             place_open = 1'b0;
+      default:             place_open = move_todo;
     endcase
   end
 
@@ -1071,19 +1183,40 @@ module gts_bank_link
     link_addr  = op_word;
     link_wdata = '0;
     case (phase)
-      L_UNLINK_HEAD_READ: begin
+      L_CHECK: begin
+        if (from_copy && !same_list) begin
+          link_ce   = 1'b1;
+          link_addr = node_link.prev;
+        end else if (prefetch) begin
+          link_ce   = 1'b1;
+          link_addr = op_queue[1].word;
+        end
+      end
+      L_PREV_READ: begin
         link_ce   = 1'b1;
         link_addr = node_link.prev;
       end
-      L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE: begin
-        link_ce    = !is_head;
+      // The prev node's word goes back unchanged when it does not name the
+      // node, so only the next field waits for the head test.
+      L_PREV_DATA: begin
+        link_ce    = 1'b1;
         link_we    = 1'b1;
         link_addr  = node_link.prev;
-        link_wdata = {link_rdata[31:17], node_link.next_valid, node_link.next, link_rdata[7:0]};
+        link_wdata = link_rdata;
+        if (prev_names_node) begin
+          link_wdata[16:8] = {node_link.next_valid, node_link.next};
+        end
       end
-      L_UNLINK_NEXT_READ: begin
-        link_ce   = 1'b1;
-        link_addr = node_link.next;
+      L_UNLINK_DECIDE: begin
+        if (prev_linked && node_link.next_valid) begin
+          link_ce   = 1'b1;
+          link_addr = node_link.next;
+        end else if (ins_ready) begin
+          link_ce    = 1'b1;
+          link_we    = 1'b1;
+          link_addr  = op_word;
+          link_wdata = {5'd0, op_target, tgt_head, op_word};
+        end
       end
       L_UNLINK_NEXT_WRITE: begin
         link_ce    = 1'b1;
@@ -1091,17 +1224,23 @@ module gts_bank_link
         link_addr  = node_link.next;
         link_wdata = {link_rdata[31:8], node_link.prev};
       end
+      L_MOVE_WRITE: begin
+        link_ce    = ins_ready;
+        link_we    = 1'b1;
+        link_addr  = op_word;
+        link_wdata = {5'd0, op_target, tgt_head, op_word};
+      end
       L_INSERT_HEAD_DATA: begin
         link_ce    = 1'b1;
         link_we    = 1'b1;
         link_addr  = op_word;
-        link_wdata = {5'd0, op_target, head_in, 8'd0};
+        link_wdata = {5'd0, op_target, head_in, op_word};
       end
       L_INSERT_WRITE: begin
         link_ce    = 1'b1;
         link_we    = 1'b1;
         link_addr  = op_word;
-        link_wdata = {5'd0, op_target, head_valid, head_word, 8'd0};
+        link_wdata = {5'd0, op_target, head_valid, head_word, op_word};
       end
       L_INSERT_OLD_READ: begin
         link_ce   = 1'b1;
@@ -1117,11 +1256,21 @@ module gts_bank_link
         link_ce   = head_in[WORD_W];
         link_addr = head_in[WORD_W-1:0];
       end
+      // The popped word loses its next pointer when the pop hands the node
+      // over, so a node that it leaves at the head never takes it for a prev
+      // node. A pop that is abandoned writes nothing, since it will read the
+      // word again.
+      L_POP_LINK_DATA, L_POP_RESERVE: begin
+        link_ce    = pop_push;
+        link_we    = 1'b1;
+        link_addr  = head_word;
+        link_wdata = {link_rdata[31:17], 1'b0, link_rdata[15:0]};
+      end
       default: begin
         link_ce = 1'b0;
       end
     endcase
-    if (start_linked) begin
+    if (start_read) begin
       link_ce   = 1'b1;
       link_we   = 1'b0;
       link_addr = op_head.word;
