@@ -417,8 +417,8 @@ module gts_bank_link
   // - the last link write of an insertion or a move starts an insertion, a
   //   pop, or a linked placement whose word is held in the copy, because
   //   that placement uses neither port in its first cycle,
-  // - the last cycle of a pop, which loads its head write and writes the
-  //   popped word, starts only a linked placement whose word is in the copy.
+  // - the last cycle of a pop, which loads its head write, starts only a
+  //   linked placement, whose first cycle reads the link macro alone.
   // The list check of a linked node is not such a cycle, so that the macro
   // output only steers its own operation, and the cycle in which an
   // insertion's head data arrive starts nothing. Every start is an AND of
@@ -499,7 +499,8 @@ module gts_bank_link
   assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
                          && (walker_hold_q == 3'b000) && !pop_claim;
   // The node that a pop hands over in its last cycle counts as pending too.
-  assign start_read    = place_ready && op_head.linked && !copy_hit && phase_idle;
+  assign start_read    = place_ready && op_head.linked && !copy_hit
+                         && (phase_idle || (pop_push && (head_word != op_head.word)));
   assign start_copied  = place_ready && op_head.linked && copy_hit
                          && (phase_idle || phase_insert_end || (pop_push && (head_word != op_head.word)));
   assign start_linked  = start_read || start_copied;
@@ -910,10 +911,17 @@ module gts_bank_link
 
   // NEXT NODE COPY
   // The list check of a node read from the macro leaves the link port free,
-  // so the next queued linked placement's word is read then. Every later
-  // link write to that word is copied too, which keeps the copy exact, and
-  // that placement then starts without its own read and check cycle.
+  // and so does a move that waits for its target's head. The next queued
+  // linked placement's word is read then. Every later link write to that
+  // word is copied too, which keeps the copy exact, and that placement then
+  // starts without its own read and check cycle.
+  logic              mark_late;    // the popped word is cleared in the list check after the pop
+  logic [WORD_W-1:0] mark_word;
   logic              prefetch;
+  logic              prefetch_check;
+  logic              prefetch_wait;
+  logic              move_waits;
+  place_t            prefetch_entry;
   logic              copy_fill;
   logic              copy_valid;
   logic [WORD_W-1:0] copy_word;
@@ -921,17 +929,30 @@ module gts_bank_link
   link_word_t        copy_next;   // the copy with this cycle's write to it
   logic              copy_write;
 
-  assign prefetch = (phase == L_CHECK) && !(from_copy && !same_list) && (op_count > 3'd1)
-                    && op_queue[1].linked && !(copy_valid && (copy_word == op_queue[1].word));
+  assign move_waits     = ((phase == L_UNLINK_DECIDE) && !(prev_linked && node_link.next_valid) && !ins_ready)
+                          || ((phase == L_MOVE_WRITE) && !ins_ready) || (phase == L_MOVE_POST);
+  assign prefetch_check = (phase == L_CHECK) && !(from_copy && !same_list) && !mark_late && (op_count > 3'd1);
+  assign prefetch_wait  = move_waits && (op_count != 3'd0);
+  assign prefetch_entry = (phase == L_CHECK) ? op_queue[1] : op_queue[0];
+  assign prefetch       = (prefetch_check || prefetch_wait) && prefetch_entry.linked
+                          && !((copy_valid || copy_fill) && (copy_word == prefetch_entry.word));
   assign copy_hit   = copy_valid && (copy_word == op_head.word);
   assign copy_write = link_ce && link_we && (link_addr == copy_word);
   assign copy_next  = copy_write ? link_word_t'(link_wdata[26:0]) : copy_link;
 
   always_ff @(posedge clk) begin
+    if (pop_push) begin
+      mark_word <= head_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      mark_late  <= 1'b0;
       copy_fill  <= 1'b0;
       copy_valid <= 1'b0;
     end else begin
+      mark_late <= pop_push && start_read;
       copy_fill <= prefetch;
       if (prefetch) begin
         copy_valid <= 1'b0;
@@ -943,7 +964,7 @@ module gts_bank_link
 
   always_ff @(posedge clk) begin
     if (prefetch) begin
-      copy_word <= op_queue[1].word;
+      copy_word <= prefetch_entry.word;
     end
     if (copy_write) begin
       copy_link <= link_wdata[26:0];
@@ -1184,12 +1205,17 @@ module gts_bank_link
     link_wdata = '0;
     case (phase)
       L_CHECK: begin
-        if (from_copy && !same_list) begin
+        if (mark_late) begin
+          link_ce    = 1'b1;
+          link_we    = 1'b1;
+          link_addr  = mark_word;
+          link_wdata = '0;
+        end else if (from_copy && !same_list) begin
           link_ce   = 1'b1;
           link_addr = node_link.prev;
         end else if (prefetch) begin
           link_ce   = 1'b1;
-          link_addr = op_queue[1].word;
+          link_addr = prefetch_entry.word;
         end
       end
       L_PREV_READ: begin
@@ -1216,6 +1242,9 @@ module gts_bank_link
           link_we    = 1'b1;
           link_addr  = op_word;
           link_wdata = {5'd0, op_target, tgt_head, op_word};
+        end else begin
+          link_ce   = prefetch;
+          link_addr = prefetch_entry.word;
         end
       end
       L_UNLINK_NEXT_WRITE: begin
@@ -1225,10 +1254,14 @@ module gts_bank_link
         link_wdata = {link_rdata[31:8], node_link.prev};
       end
       L_MOVE_WRITE: begin
-        link_ce    = ins_ready;
-        link_we    = 1'b1;
-        link_addr  = op_word;
+        link_ce    = ins_ready || prefetch;
+        link_we    = ins_ready;
+        link_addr  = ins_ready ? op_word : prefetch_entry.word;
         link_wdata = {5'd0, op_target, tgt_head, op_word};
+      end
+      L_MOVE_POST: begin
+        link_ce   = prefetch;
+        link_addr = prefetch_entry.word;
       end
       L_INSERT_HEAD_DATA: begin
         link_ce    = 1'b1;
@@ -1256,15 +1289,17 @@ module gts_bank_link
         link_ce   = head_in[WORD_W];
         link_addr = head_in[WORD_W-1:0];
       end
-      // The popped word loses its next pointer when the pop hands the node
-      // over, so a node that it leaves at the head never takes it for a prev
-      // node. A pop that is abandoned writes nothing, since it will read the
-      // word again.
+      // The popped word is cleared when the pop hands the node over, so a
+      // node that it leaves at the head never takes it for a prev node. Off
+      // its list the word is read again only once a placement has rewritten
+      // it. A linked placement that reads its own word in this cycle moves
+      // the clear to its list check. A pop that is abandoned writes nothing,
+      // since it will read the word again.
       L_POP_LINK_DATA, L_POP_RESERVE: begin
         link_ce    = pop_push;
         link_we    = 1'b1;
         link_addr  = head_word;
-        link_wdata = {link_rdata[31:17], 1'b0, link_rdata[15:0]};
+        link_wdata = '0;
       end
       default: begin
         link_ce = 1'b0;
