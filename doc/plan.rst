@@ -125,9 +125,10 @@ Link word (32 bits, ``link_word_t``): ``prev`` [7:0], ``next`` [15:8],
 ``next_valid`` [16], ``list`` [26:17] and zero in [31:27]. A list id is
 ``{level[1:0], slot[7:0]}``: level 0, 1 and 2 are the wheel levels. Level 3
 holds the bank's session lists (slots 0 and 1, slot bit 0 is the epoch) and
-its due list (slot 2). ``prev`` is meaningful only
-when the node is not the head of its list. Whether a node is the head is read
-from the head table.
+its due list (slot 2). An insertion writes the new head's ``prev`` as the
+node itself, and a pop writes the popped word to zero. A node is the head of
+its list exactly when the word of its ``prev`` node does not name it as
+``next`` on the same list, so an unlink reads no head table to find out.
 
 Every bank keeps its own lists: 256 level 0 slots, 64 level 1 slots, 64 level
 2 slots, two session lists (epochs 0 and 1) and one due list. Lists are
@@ -334,18 +335,20 @@ List operations, on the link macro and the head table:
      - write new node; read and write the old head's ``prev``
    * - pop head
      - read, write
-     - read the head's link word
+     - read the head's link word; write it to zero
    * - unlink
-     - read, and write if the node is the head
-     - read the node; read and write ``prev``'s ``next``; read and write
-       ``next``'s ``prev``
+     - write if the node is the head
+     - read the node; read ``prev`` and write it back, with ``next``
+       changed unless the node is the head; read and write ``next``'s
+       ``prev`` unless the node is the head
 
-List engine. Each bank's link engine runs one list operation at a time, in
-the order of its queue, so the hazard rules above hold between operations.
-Most of an operation used to be the head-table round trip of three cycles
-(request register, registered grant, registered data), while the link port
-worked for less than two cycles of an insert and one of a pop. Three rules
-shorten it:
+List engine. Each bank's link engine runs one list operation at a time on
+the link port, in the order of its queue, so the hazard rules above hold
+between operations. The one access of a later operation that runs early is
+the read of the next linked placement's word (next node copy, below). Most of
+an operation used to be the head-table round trip of three cycles (request
+register, registered grant, registered data), while the link port worked for
+less than two cycles of an insert and one of a pop. These rules shorten it:
 
 - Head cache. The engine keeps the last two heads that it read or wrote,
   each with its list id and nonempty bit. The bank is the only writer of
@@ -357,17 +360,35 @@ shorten it:
   Reset clears the cache.
 - Data on arrival. On a miss the head-table data are used in the cycle in
   which they arrive: an insertion writes its new node's link word, a pop
-  reads the head's link word, and an unlink decides whether its node is the
-  head and writes ``prev``'s ``next`` when it is not. An unlinked node that
-  has a ``next`` also sends the read of its target's head in that cycle when
-  the target misses, so the insertion can take the data on arrival just
-  after the unlink's last write.
-- Posted last write. A pop or an insertion ends in the cycle in which its
-  last head write is loaded into the request register, and does not wait for
-  the grant. A pop hands its node to the state pipeline in that cycle. An
+  reads the head's link word, and a move whose unlink is done writes its
+  node's new word.
+- Move requests. A move sends the read of its target's head from its list
+  check on, as soon as the request register is free. It then sends the head
+  write of its old list, when the node was the head, and the head write of
+  its target, each when the register is free. The unlink works on the link
+  port meanwhile, so the target's head has usually arrived when the node's
+  new word is written.
+- Next node copy. The list check of a node read from the macro leaves the
+  link port idle, and so does a move that waits for its target's head. In
+  such a cycle the engine reads the word of the next queued linked placement
+  into a copy, and updates the copy with every later link write to that
+  word, so the copy stays exact. That placement then starts without a read,
+  in the last link write of the operation before, and reads ``prev`` in its
+  list check. A move of a node inside its list needs eight link accesses,
+  so at one move every eight cycles a bank has no other cycle for that read.
+- Posted last write. A pop, an insertion or a move ends in the cycle in
+  which its last head write is loaded into the request register, and does
+  not wait for the grant. A pop hands its node to the state pipeline in that
+  cycle. An
   operation that needs the request register starts only once the register
   is free, and never in the cycle in which a miss's head data arrive for an
   insertion, which would load the register over that insertion's head write.
+
+A pop writes the popped word to zero in the cycle in which it hands the node
+over, because the node that it leaves at the head still names it as
+``prev``. A pop that is abandoned writes nothing. When a linked placement
+reads its own word in that cycle, the write moves to the placement's list
+check, ahead of any read of a ``prev``.
 
 A pop whose list hits requests its queue reservation in its first cycle, and
 one that misses when its head data arrive. ``insert_busy`` stays high until
@@ -395,12 +416,28 @@ done only when the pops are finished and no head request is held.
    * - ``phase``
      - 5
      - 17 phases, from ``L_IDLE`` to ``L_POP_RESERVE``
+   * - ``copy_valid``, ``copy_word``, ``copy_link``
+     - 1 + 8 + 27
+     - the next linked placement's node and its link word
+   * - ``tgt_read_todo``, ``tgt_wait``, ``read_due``, ``tgt_have``,
+       ``tgt_write_todo``, ``unl_write_todo``
+     - 6
+     - the head requests of a move, to send or in flight
+   * - ``prev_linked``
+     - 1
+     - the unlinked node's ``prev`` names it, so it was not the head
+   * - ``mark_late``, ``mark_word``
+     - 1 + 8
+     - a popped word that the next list check writes to zero
 
 List credit. A placement finishes in one of three cycles:
 
 - the cycle of its list check, when the node is already on its target list,
 - the cycle of the new node's link write, when the target list was empty,
 - the cycle of the old head's ``prev`` write, otherwise.
+
+A move finishes there only if all of its head writes have been loaded by
+then, and otherwise in the cycle in which the last of them is loaded.
 
 Its last head write has been loaded into the request register in that cycle
 or earlier, and may be granted later. Call the finishing cycle f. The bank
@@ -732,11 +769,12 @@ the shared ports as follows.
      - event 2, confirm 1, pop 3
    * - Link port of a bank
      - one access a cycle
-     - insert 3, pop 1, unlink 5, list check of a modify that stays 1
+     - insert 3, pop 2, unlink 4 (2 for the head or the last node of its
+       list), read of a linked placement's node 1
    * - Head-table macro
      - one read and one write a cycle, shared by the four banks of one parity
-     - insert and pop one read and one write each, unlink one read and a
-       write if the node is the head
+     - insert and pop one read and one write each, unlink a write if the node
+       is the head
    * - Queue reservations
      - one a cycle for each queue
      - one for each pop of a drain
@@ -760,9 +798,11 @@ Each command alone runs at the rate below.
    * - modify that moves the order (to an earlier or a later slot, another
        level or the other kind)
      - 1
-     - The link ports. A move takes 8 link accesses (unlink 5, insert 3), so
-       each bank takes one every 8 cycles. Its two head-table reads also fill
-       the read port of a parity when both lists are on one macro.
+     - The link ports. A move of a node inside its list takes 8 link
+       accesses (node read 1, unlink 4, insert 3), so each bank takes one
+       every 8 cycles, and only with its node's word read in an idle cycle
+       of the operation before. A move also needs two or three head-table
+       requests, which leave the bank's request register one at a time.
    * - fill alone, trigger alone
      - 1
      - Its own channel.
@@ -788,7 +828,7 @@ its bank. With prompt credits and a high ``TOKEN_RATE`` the six entries cap the
 expiry rate at six every seven cycles.
 
 Sustained load. Over its life an order on the wheel costs its bank five cycles
-of the state port (arm 2, pop 3) and four link accesses (arm 3, pop 1), and
+of the state port (arm 2, pop 3) and five link accesses (arm 3, pop 2), and
 one read and one write of the level 0 head table for the insert and again for
 the pop. Cancelled, filled and disarmed orders stay on their lists until the
 walker pops them, so they pay for the pop too. Two events and half an expiry a

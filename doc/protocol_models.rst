@@ -65,7 +65,12 @@ the pop giving way to two arriving events), the release path (sent in c7,
 registered in c8, lookups from c9), the link queue of three entries, the pop
 FIFO and the count of open pops.
 
-The list engine follows the phases of the third engine. It has the head
+The list engine follows the phases of the third engine, before the moving
+modify's rate was met. Its unlink still reads the old list's head to learn
+whether the node is the head, and it has no next node copy and no clear of a
+popped word. The engine of the RTL now takes that answer from the ``prev``
+node's word (List engine in the specification), and the model has not been
+run on that rule. It has the head
 request register, the registered grant and the registered read data of the
 wheel, the two-entry head cache with its replacement pointer and fill entry,
 data used on arrival, and the posted last head write. A placement counts its
