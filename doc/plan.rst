@@ -305,7 +305,11 @@ target list stays. A node that has been popped is left alone until its pop's
 state operation and any insertion that it queued have finished, because that
 operation places it from the latest state word. The link engine's queue holds
 the four credited placements and one insertion of a popped node, so a pop that
-may place its node starts only while no other pop's insertion is queued.
+may place its node starts only while no other pop's insertion is queued. That
+insertion goes ahead of the queued placements, because the next pop's state
+operation waits for it (design review, R3V-3). Each word's placements keep
+their order, since one queued before the pop is superseded and one queued
+after it waits behind the insertion.
 
 Target list of a time order with slot number ``s = tick >> SLOT_SHIFT``,
 against the walker's slot ``W``, both compared and subtracted in
@@ -611,16 +615,20 @@ wanted when one of these holds:
   pop open and the push register free).
 
 Once a placement has started, the next start goes to a wanted pop, even
-while placements are queued. While two pops are open the claim of a walker
-drain or due pop is not made, because the insertion of a popped node may be
-what must run before either pop can finish. A wanted pop therefore waits for
-at most:
+while placements are queued. The insertion of a popped node counts as such a
+placement only when no credited placement is queued, so one credited
+placement runs between two pops that place their nodes again, as a due list
+popped before its orders are due does. While two pops are open the claim of
+a walker drain or due pop is not made, because the insertion of a popped node
+may be what must run before either pop can finish. A wanted pop therefore
+waits for at most:
 
-- the operation in progress and one placement after it,
+- the operation in progress, one insertion of a popped node and one
+  placement after it,
 - the grant of a head write still held in the request register,
 - while two pops are open (for the session drain, while one is open), until
   one of them ends at its state operation or with the insertion of its node,
-  which follows the placements queued ahead of it,
+  which follows only the operation in progress,
 - for a due pop, a walker drain of its bank.
 
 A pop that starts while placements are queued meets them as a pop meets
@@ -2148,6 +2156,8 @@ seed, and passes only if all of them pass. Each case also runs alone as
    * - ``wrap``
      - ``overdue``, ``overdue_stream``, ``wrap_run``, ``wrap_past``,
        ``wrap_half``
+   * - ``cascade``
+     - ``cascade_moves``
    * - ``session``
      - ``late_arms``, ``drain_race``, ``rearm_close``,
        ``pop_across_closes``, ``held_close``
@@ -2202,6 +2212,11 @@ The other cases drive and check the following:
   after the crossing four orders are armed with ticks 1 tick to 2^20 ticks
   behind 2^47. Every order leaves within the lateness bound, and the orders
   armed ahead of their slots leave in slot order (design review, R3V-2).
+- ``cascade_moves``: in 16-tick slots, bank 3 takes a level 1 cascade of
+  128 orders due in slot 0 of the new period, while both parser channels
+  move 96 other orders of the bank between the second and third periods
+  after it, six times each, so the bank's list credits stay taken. Every
+  expiry must meet the lateness bound (design review, R3V-3).
 - ``place_stream``: 16 orders fall due with the count standing still, half
   of them in bank 2, while 200 arms into later slots of bank 2 are offered
   back to back. Every order must leave within the lateness bound (design

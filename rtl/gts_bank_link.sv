@@ -65,7 +65,7 @@ module gts_bank_link
   input  logic [31:0]             link_rdata
 );
 
-  localparam int OPS     = 5;   // four list credits and one insertion of a popped node
+  localparam int OPS     = 4;   // one entry for each list credit
   localparam int POP_MAX = 2;
 
   typedef struct packed {
@@ -112,28 +112,29 @@ module gts_bank_link
   assign link_read = link_rdata[26:0];
 
   // OPERATION QUEUE
-  // Entry 0 is the head. Placements and pops that are placed again share it,
-  // so they run in the order the state pipeline produced them.
+  // Entry 0 is the head of the credited placements. The insertion of a
+  // popped node waits in its own entry and goes ahead of them, because the
+  // next pop's state operation waits for it and a cascade would otherwise
+  // pop one node for every four placements. A placement of the same word
+  // queued before the pop is dropped and one queued after it waits, so the
+  // order of each word's placements still holds.
   place_t [OPS-1:0] op_queue;
-  logic [2:0]       op_count;
+  logic [2:0]       queue_count;    // credited placements queued
+  logic [2:0]       op_count;       // with the popped node's insertion
   logic [2:0]       op_keep;
   logic             op_dequeue;
   logic             op_shift;       // dequeue, applied one cycle later
+  logic             shift_replace;  // that dequeue took the popped node's insertion
   place_t           op_head;
   place_t           op_new;
   logic [OPS-1:0]   op_superseded;
+  logic             replace_valid;
+  place_t           replace_entry;
 
-  assign op_head = op_queue[0];
-  assign op_keep = op_count - {2'd0, op_shift};
-
-  always_comb begin
-    replace_queued = 1'b0;
-    for (int i = 0; i < OPS; i++) begin
-      if (op_count > 3'(i) && !op_queue[i].credit) begin
-        replace_queued = 1'b1;
-      end
-    end
-  end
+  assign op_head        = replace_valid ? replace_entry : op_queue[0];
+  assign op_count       = queue_count + {2'd0, replace_valid};
+  assign op_keep        = queue_count - {2'd0, op_shift && !shift_replace};
+  assign replace_queued = replace_valid;
 
   always_comb begin
     op_new.dead    = 1'b0;
@@ -158,19 +159,33 @@ module gts_bank_link
   // nothing is started from it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_count <= '0;
-      op_shift <= 1'b0;
+      queue_count   <= '0;
+      op_shift      <= 1'b0;
+      shift_replace <= 1'b0;
+      replace_valid <= 1'b0;
     end else begin
-      op_count <= op_keep + {2'd0, place_valid};
-      op_shift <= op_dequeue;
+      queue_count   <= op_keep + {2'd0, place_valid && place_credit};
+      op_shift      <= op_dequeue;
+      shift_replace <= op_dequeue && replace_valid;
+      if (place_valid && !place_credit) begin
+        replace_valid <= 1'b1;
+      end else if (op_shift && shift_replace) begin
+        replace_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_write && !place_credit) begin
+      replace_entry <= op_new;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < OPS; i++) begin
-      if (place_write && op_keep == 3'(i)) begin
+      if (place_write && place_credit && op_keep == 3'(i)) begin
         op_queue[i] <= op_new;
-      end else if (op_shift && i < OPS - 1) begin
+      end else if (op_shift && !shift_replace && i < OPS - 1) begin
         op_queue[i]      <= op_queue[(i + 1) % OPS];
         op_queue[i].dead <= op_queue[(i + 1) % OPS].dead || op_superseded[(i + 1) % OPS];
       end else begin
@@ -310,7 +325,7 @@ module gts_bank_link
     if (!rst_n) begin
       head_settled <= 1'b0;
     end else begin
-      head_settled <= !op_shift && !(place_write && op_keep == 3'd0);
+      head_settled <= !op_shift && !(place_write && ((op_keep == 3'd0) || !place_credit));
     end
   end
 
@@ -362,8 +377,8 @@ module gts_bank_link
   // HEAD TEST
   // A node is not the head of its list exactly when its prev node's word
   // names it as next on the same list. An insertion writes prev as the node
-  // itself and a pop clears next_valid in the popped word, so a stale prev
-  // never passes the test and the unlink needs no head-table read.
+  // itself and a pop writes the popped word to zero, so a stale prev never
+  // passes the test and the unlink needs no head-table read.
   logic prev_names_node;
   logic prev_linked;    // registered result for the node being unlinked
 
@@ -519,11 +534,15 @@ module gts_bank_link
   assign pop_in.epoch    = pop_list_epoch;
   assign pop_push        = phase_pop && pop_ready && head_idle;
 
+  // The insertion of a popped node does not count as a placement while
+  // credited placements wait, so one of them runs before the next claim.
+  // Pops that place their nodes again (a due list popped before its orders
+  // are due) would otherwise hold the credited placements back for good.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       place_last <= 1'b0;
     end else if (start_place) begin
-      place_last <= 1'b1;
+      place_last <= op_head.credit || (queue_count == 3'd0);
     end else if (start_pop) begin
       place_last <= 1'b0;
     end
@@ -599,8 +618,8 @@ module gts_bank_link
 
   // MOVE REQUEST ORDER
   // The target's head read goes first, because its data decide when the
-  // node's new word can be written. The list check of a node read from the
-  // macro gates the read with the macro output, as the old check did.
+  // node's new word can be written. In the list check of a node read from
+  // the macro, the macro output gates that read.
   assign move_todo      = tgt_read_todo || unl_write_todo || tgt_write_todo;
   assign move_read      = tgt_read_todo && head_idle && !((phase == L_CHECK) && same_list);
   assign move_unl       = !tgt_read_todo && unl_write_todo && head_idle;
@@ -931,8 +950,8 @@ module gts_bank_link
 
   assign move_waits     = ((phase == L_UNLINK_DECIDE) && !(prev_linked && node_link.next_valid) && !ins_ready)
                           || ((phase == L_MOVE_WRITE) && !ins_ready) || (phase == L_MOVE_POST);
-  assign prefetch_check = (phase == L_CHECK) && !(from_copy && !same_list) && !mark_late && (op_count > 3'd1);
-  assign prefetch_wait  = move_waits && (op_count != 3'd0);
+  assign prefetch_check = (phase == L_CHECK) && !(from_copy && !same_list) && !mark_late && (queue_count > 3'd1);
+  assign prefetch_wait  = move_waits && (queue_count != 3'd0);
   assign prefetch_entry = (phase == L_CHECK) ? op_queue[1] : op_queue[0];
   assign prefetch       = (prefetch_check || prefetch_wait) && prefetch_entry.linked
                           && !((copy_valid || copy_fill) && (copy_word == prefetch_entry.word));
@@ -1071,10 +1090,13 @@ module gts_bank_link
   always_comb begin
     sess_queued = sess_write_held || (insert_busy && (op_target[LIST_W-1:LIST_W-2] == LVL_SESSION) && !op_target[1]);
     for (int i = 0; i < OPS; i++) begin
-      if (op_count > 3'(i) && op_queue[i].session && !op_queue[i].dead
+      if (queue_count > 3'(i) && op_queue[i].session && !op_queue[i].dead
           && op_queue[i].epoch == sess_drain_epoch) begin
         sess_queued = 1'b1;
       end
+    end
+    if (replace_valid && replace_entry.session && replace_entry.epoch == sess_drain_epoch) begin
+      sess_queued = 1'b1;
     end
 
     // A popped node waits in the pop FIFO with its own placement skipped,
@@ -1290,10 +1312,9 @@ module gts_bank_link
         link_addr = head_in[WORD_W-1:0];
       end
       // The popped word is cleared when the pop hands the node over, so a
-      // node that it leaves at the head never takes it for a prev node. Off
-      // its list the word is read again only once a placement has rewritten
-      // it. A linked placement that reads its own word in this cycle moves
-      // the clear to its list check. A pop that is abandoned writes nothing,
+      // node that it leaves at the head never takes it for a prev node. A
+      // linked placement that reads its own word in this cycle moves the
+      // clear to its list check. A pop that is abandoned writes nothing,
       // since it will read the word again.
       L_POP_LINK_DATA, L_POP_RESERVE: begin
         link_ce    = pop_push;

@@ -3635,6 +3635,51 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
   endtask
 
+  // TEST: CASCADE_MOVES
+  // Bank 3 takes a level 1 cascade of 128 orders, all due in slot 0 of the
+  // new period, while both parser channels move 96 other orders of the bank
+  // between two later periods, so its four list credits stay taken. Each
+  // popped node's insertion must run ahead of the queued moves, or every
+  // cascade pop waits behind up to four of them and the slot's expiries
+  // miss the lateness bound (design review, R3V-3).
+  task automatic test_cascade_moves();
+    bit [47:0] boundary;
+    int        handles[$];
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    set_time(48'd4000);
+    wait_cycles(200);
+    model.strict = 0;
+    model.bound = 64;
+    for (int i = 0; i < ORDERS / BANKS; i++)
+      handles.push_back(i * BANKS + 3);
+    boundary = ((now_tick + 48'd12288) >> 12) << 12;
+    for (int i = 0; i < 128; i++)
+      arm(i % 2, handles[i], 1'b0, boundary + 48'(i % 16));
+    for (int i = 128; i < 224; i++)
+      arm(i % 2, handles[i], 1'b0, boundary + 48'd8192 + 48'((i * 37) % 4096));
+    wait_idle();
+    wait_cycles(64);
+    while (tick_reached(boundary - 48'd64, now_tick)) begin
+      now_tick = now_tick + 48'd256;
+      wait_cycles(1);
+    end
+    now_tick = boundary - 48'd4;
+    wait_cycles(200);
+
+    // moves between the second and the third period after the boundary
+    for (int round = 0; round < 6; round++)
+      for (int i = 128; i < 224; i++)
+        modify(i % 2, handles[i], 1'b0, boundary + 48'd4096 * 48'(3 - round % 2) + 48'((i * 53 + round * 97) % 4096));
+    wait_cycles(8);
+    now_tick = boundary + 48'd17;
+    wait_idle(20000);
+    wait_owed(1'b0, 8000);
+    model.strict = 1;
+    model.bound = 8;
+    finish_run(boundary + 48'd20480, 48'd16, 1'b1);
+  endtask
+
   // TEST: CANCEL_STREAM
   // Slots of 64 ticks. Eight orders of bank 0 fall due in one slot while
   // both parser channels offer arms into later slots and cancels of them,
@@ -4870,7 +4915,8 @@ module bletilla_gts_tb;
     '{"race",       "equal_fill",     0},
     '{"race",       "equal_credit",   0},
     '{"race",       "hidden_halt",    0},
-    '{"race",       "hidden_fill",    0}
+    '{"race",       "hidden_fill",    0},
+    '{"cascade",    "cascade_moves",  0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5141,6 +5187,12 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "cascade_moves") begin
+      test_cascade_moves();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "commit_overtake") begin
       test_commit_overtake();
       -> case_end;
@@ -5180,6 +5232,7 @@ module bletilla_gts_tb;
     "equal_credit",
     "hidden_halt",
     "hidden_fill",
+    "cascade_moves",
     "commit_overtake"
   };
 
