@@ -82,6 +82,11 @@ module gts_link_probe (
       end
 
       // STARTS
+      // A start in the last cycle of the operation before ends that one.
+      if (active && (start_place || start_drain || start_session)) begin
+        operations[kind]++;
+        active = 1'b0;
+      end
       if (start_place) begin
         kind   = head_linked ? 1 : 0;
         active = 1'b1;
