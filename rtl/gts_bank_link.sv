@@ -928,14 +928,30 @@ module gts_bank_link
     end
   end
 
+  // POPPED WORD CLEAR
+  logic              mark_late;    // the popped word is cleared in the list check after the pop
+  logic [WORD_W-1:0] mark_word;
+
+  always_ff @(posedge clk) begin
+    if (pop_push) begin
+      mark_word <= head_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_late <= 1'b0;
+    end else begin
+      mark_late <= pop_push && start_read;
+    end
+  end
+
   // NEXT NODE COPY
   // The list check of a node read from the macro leaves the link port free,
   // and so does a move that waits for its target's head. The next queued
   // linked placement's word is read then. Every later link write to that
   // word is copied too, which keeps the copy exact, and that placement then
   // starts without its own read and check cycle.
-  logic              mark_late;    // the popped word is cleared in the list check after the pop
-  logic [WORD_W-1:0] mark_word;
   logic              prefetch;
   logic              prefetch_check;
   logic              prefetch_wait;
@@ -960,18 +976,10 @@ module gts_bank_link
   assign copy_next  = copy_write ? link_word_t'(link_wdata[26:0]) : copy_link;
 
   always_ff @(posedge clk) begin
-    if (pop_push) begin
-      mark_word <= head_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mark_late  <= 1'b0;
       copy_fill  <= 1'b0;
       copy_valid <= 1'b0;
     end else begin
-      mark_late <= pop_push && start_read;
       copy_fill <= prefetch;
       if (prefetch) begin
         copy_valid <= 1'b0;
