@@ -2125,6 +2125,41 @@ laid out yet beyond placement (r36).
        with no reset, under the base's load condition.
      - the twelve bench runs of the ECO B configuration on its patched copy
        of revision 3
+   * - R3-18
+     - The ``rates`` run moves 1,024 orders from inside their level 0 lists
+       to slots 72 to 103 and back to random slots 8 to 71, both lists
+       missing the head cache. It measured 0.719 and 0.705 moves a cycle
+       against 1.0. A move held its bank's engine 10 cycles, and 12 for the
+       head of its list. The unlink read the old list's head to learn
+       whether the node was the head, which cost the head-table round trip,
+       and the node's own read and list check left the link port idle for
+       two cycles of every move.
+     - serious
+     - The unlink takes the head test from the word of the node's ``prev``.
+       An insertion writes ``prev`` as the node itself and a pop writes the
+       popped word to zero, so a stale ``prev`` never names the node. The
+       move sends its target's head read from its list check. In an idle
+       link cycle the engine reads the next linked placement's word into a
+       copy, which every later link write to that word updates, and that
+       placement starts without a read of its own. The run now gives 1.031
+       and 1.085, and its other rates are unchanged. A first form cleared
+       the popped word before a pop that was then abandoned for its
+       reservation, which lost the rest of the list. ``collide``, ``wrap``
+       and four other runs showed it as orders that never expired, and the
+       clear now waits for the pop to hand its node over.
+     - ``rates`` (``FIGURE rate_modify``, ``FIGURE rate_modify_earlier``)
+       and the twelve sign-off runs
+   * - R3-19
+     - The pipeline model (``bank_pipeline.m``) still has the unlink that
+       reads the old list's head, and no copy of the next node's word and no
+       clear of a popped word. The head test from ``prev`` rests on the rule
+       that no current word names a head as its ``next``, which the model
+       has not checked.
+     - minor
+     - Open. The model's link engine should follow the new phases, with the
+       prev test, the clear at the pop's hand-over and its move to the next
+       list check, and the copy with its update on every link write.
+     - none yet
 
 Found while making revision 3, and not fixed:
 
@@ -2214,11 +2249,19 @@ findings.
        that is passed over, each cascade pop waits for up to four placements,
        which term C does not charge (R3-11).
      - serious
-     - Open. The RTL's claim is withheld while two pops are open and no run
-       has shown the stop. A popped node's insertion should go ahead of
-       queued placements, and C must be checked against a pop, a placement
-       and an insertion.
-     - none yet
+     - The insertion of a popped node waits in an entry of its own and goes
+       ahead of the credited placements. Each word's placements keep their
+       order, since one queued before the pop is superseded and one queued
+       after it waits behind the insertion. The insertion counts for the pop
+       claim only when no credited placement is queued. A first form let it
+       count always, and in ``config`` a due list popped before its orders
+       were due then placed and popped the same nodes while the bank's
+       credited placements never started. The level 1 and level 2 cascades
+       are unchanged (2,432 and 2,539 cycles).
+     - ``cascade_moves``, after ``cascade`` (128 orders of bank 3 cascaded
+       while 576 moves of 96 other orders of the bank hold its credits). It
+       fails the lateness bound by up to 1,068 cycles before the change
+       (94 errors) and passes with 124 cycles to spare after it
    * - R3V-4
      - Back-to-back partial fills of distinct orders of one bank, granted as
        each event credit frees, keep an event queued in the bank or the
