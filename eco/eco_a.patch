@@ -194,7 +194,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
        cf_fifo[cf_wr_ptr].word  <= cf_word;
        cf_fifo[cf_wr_ptr].entry <= cf_entry;
      end
-@@ -282,6 +287,7 @@
+@@ -305,6 +310,7 @@
    logic        event_accept;
    logic        event_kill;
    logic        kill_op;
@@ -202,7 +202,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    assign event_head   = ev_fifo[0];
    assign gen_match    = (state_rdata.gen == event_head.gen);
-@@ -289,6 +295,7 @@
+@@ -312,6 +318,7 @@
    assign was_expiring = (state_rdata.state == ST_EXPIRING);
    assign was_live     = was_armed || was_expiring;
    assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
@@ -210,7 +210,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    // Inside a close window an early arm or modify joins the draining epoch.
    logic event_epoch;
-@@ -331,8 +338,10 @@
+@@ -354,8 +361,10 @@
          end
        end
        OP_FILL: begin

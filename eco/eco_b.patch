@@ -239,7 +239,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    input  logic                    wheel_run,
    output logic                    insert_busy,
    output logic                    sess_placing,   // a placement onto the draining session list, or a pop, is queued or running
-@@ -393,16 +394,19 @@
+@@ -412,16 +413,19 @@
    logic run_copy;
    logic sess_active;
    logic sess_epoch;
@@ -259,7 +259,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
      end
    end
  
-@@ -435,6 +439,7 @@
+@@ -456,6 +460,7 @@
    logic due_wanted;
    logic drain_wanted;
    logic sess_wanted;
@@ -267,7 +267,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    logic pop_claim;      // a wanted pop takes the next start from the placements
    logic pop_after;      // a pop may start with placements queued
    logic place_last;     // the last operation started was a placement
-@@ -464,10 +469,15 @@
+@@ -506,10 +511,15 @@
    // pops are open, because their placements again may be what must run
    // before either can finish. No claim is made during a pop, because
    // place_last is clear then.
@@ -284,7 +284,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    assign pop_after     = (op_count == 3'd0) || place_last;
    assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
                           && (walker_hold_q == 3'b000) && !pop_claim;
-@@ -478,7 +488,7 @@
+@@ -523,7 +533,7 @@
    assign start_place   = start_linked || start_insert;
    assign start_drain   = free_start && head_idle && pop_after && drain_wanted && pop_room;
    assign start_due     = free_start && head_idle && pop_after && due_wanted && pop_room;
@@ -293,7 +293,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    assign start_pop     = start_drain || start_session || start_due;
    assign op_dequeue    = op_skip || start_place;
    assign close_capture = start_session;
-@@ -547,11 +557,14 @@
+@@ -593,11 +603,14 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.
@@ -859,7 +859,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5039,6 +5439,7 @@
+@@ -5084,6 +5484,7 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -867,7 +867,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5294,6 +5695,12 @@
+@@ -5340,6 +5741,12 @@
      end
  
    always @(case_go)
@@ -880,7 +880,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5371,6 +5778,7 @@
+@@ -5423,6 +5830,7 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",
