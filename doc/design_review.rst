@@ -2325,9 +2325,10 @@ findings.
        drained and for the order's own pop, for a time expiry whose interval
        meets a hold with a session drain active (up to 12 cycles of wait by
        the list engine's phases, at most 11 measured over 98 dropped pops in
-       the ECO B ``session`` run). The ECO B model does not sum this charge
-       yet, so the bound that the bench checks under ECO B is still short of
-       it.
+       the ECO B ``session`` run). The ECO B model sums it for every
+       cycle from its hold start (six cycles after the port change) while a
+       drain is open, so a drain that meets only the first six cycles of a
+       hold is not charged.
      - none yet
    * - R3V-8
      - Under ECO A an older partial fill and an older mark of the order take
