@@ -3897,6 +3897,51 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
   endtask
 
+  // TEST: HEAD_MOVES
+  // Bank 0 takes 96 arms into one level 0 slot, then moves them to a later
+  // slot newest first, one modify a cycle offered on prs0. Every moved node
+  // is then the head of its list and, but for the last, has a next node.
+  // Such a move costs 6 link accesses (node read 1, unlink 2, insert 3), and
+  // its unlink must not touch the next node. The mean cycles a move over the
+  // middle three quarters of the batch must stay within HEAD_MOVE_CYCLES,
+  // which keeps it below the 8 of a move from inside a list.
+  localparam real HEAD_MOVE_CYCLES = 7.0;
+
+  task automatic test_head_moves();
+    bit [95:0] batch[$];
+    int        channel[$];
+    int        handles[$];
+    bit [47:0] base;
+    real       rate;
+    real       cycles_per_move;
+
+    configure(1'b1, 5, 16'hFFFF, 255);
+    base = (48'd2 << 13) + (48'd8 << 5);
+    set_time(base);
+    wait_cycles(200);
+    for (int k = 0; k < 96; k++) begin
+      handles.push_back(take_handle(0));
+      arm(CH_PRS0, handles[k], 1'b0, base + (48'd40 << 5) + 48'(k % 32));
+    end
+    wait_idle();
+    wait_cycles(64);
+
+    channel = '{CH_PRS0};
+    for (int k = 95; k >= 0; k--)
+      batch.push_back(parser_word(OP_MODIFY, handles[k], gen_used[handles[k]], 1'b0, base + (48'd80 << 5) + 48'(k % 32)));
+    timed_batch(batch, channel, rate);
+    cycles_per_move = rate > 0.0 ? 1.0 / rate : 0.0;
+    $display("head_moves: 96 head moves in bank 0 at %0.2f cycles a move (limit %0.1f)", cycles_per_move,
+             HEAD_MOVE_CYCLES);
+    if (rate == 0.0 || cycles_per_move > HEAD_MOVE_CYCLES)
+      error($sformatf("head moves take %0.2f cycles each, more than %0.1f", cycles_per_move, HEAD_MOVE_CYCLES));
+
+    foreach (handles[k])
+      cancel(CH_PRS0, handles[k]);
+    wait_idle();
+    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
+  endtask
+
   // TEST: WRAP_RUN
   // The count runs at one tick a cycle from 4,000 ticks below 2^48 across
   // the wrap of the tick, with SLOT_SHIFT 5 and 120 orders due every 60
@@ -5093,7 +5138,8 @@ module bletilla_gts_tb;
     '{"race",       "hidden_fill",    0},
     '{"race",       "partial_stream", 0},
     '{"link",       "moved_slots",    0},
-    '{"cascade",    "cascade_moves",  0}
+    '{"cascade",    "cascade_moves",  0},
+    '{"link",       "head_moves",     0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5388,6 +5434,12 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "head_moves") begin
+      test_head_moves();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "commit_overtake") begin
       test_commit_overtake();
       -> case_end;
@@ -5431,6 +5483,7 @@ module bletilla_gts_tb;
     "partial_stream",
     "moved_slots",
     "cascade_moves",
+    "head_moves",
     "commit_overtake"
   };
 
