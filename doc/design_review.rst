@@ -2160,6 +2160,19 @@ laid out yet beyond placement (r36).
        prev test, the clear at the pop's hand-over and its move to the next
        list check, and the copy with its update on every link write.
      - none yet
+   * - R3-20
+     - With ``prev_linked`` stuck at 1 in bank 0 (a surviving mutant), the
+       move of a node that heads its list and has a next node reads that
+       node and writes its ``prev`` back. The value written is the moved
+       node's own ``prev``, which never names a live node of the list, so
+       the lists and every expiry stay as before and the twelve sign-off
+       runs pass. Only the move's cost changes, from 6 link accesses to 8,
+       and no run timed moves of heads.
+     - minor
+     - No RTL change. ``head_moves`` moves 96 heads of one bank 0 list,
+       newest first on ``prs0``, and fails above 7.0 cycles a move. The RTL
+       takes 5.99 and the mutant 7.99.
+     - ``link`` (``head_moves``)
 
 Found while making revision 3, and not fixed:
 

@@ -8,7 +8,7 @@ through a one-cycle lock table, and sends expiries on a credit-based channel
 behind a token-bucket shaper. The block is one flat level, `bletilla_gts`, in
 ASAP7 at 800 MHz with 22 SRAM macros.
 
-![Routed layout of revision 2, M2 to M7](runs/bletilla_gts_rev2_routed.png)
+![Routed layout of revision 3 (r37), M2 to M7](runs/bletilla_gts_rev3_routed.png)
 
 The design is not signed off, and there is no release yet.
 
@@ -20,48 +20,48 @@ checks, slot numbers compared across the 48-bit tick wrap, every wanted pop
 taking the next start after a placement, `SLOT_SHIFT` kept through `presetn`
 alone, the readies and `exp_valid` low from the assertion of `rst_n`, a
 session drain that waits for open pops, and the early bit of events held
-across a held close. The bench cases of every fix since revision 1 run
-inside the twelve sign-off runs, the workload and rates are measured under
-the specification's stimuli, and coverage has no exclusion. The reasons and
-figures are in `doc/design_review.rst` (sections *Revision 3* and *Review of
-the revision 3 specification*, which also lists the faults still open).
+across a held close. Since the layout run r37 it also moves an order to
+another list in under eight cycles of its bank's list engine, so moving
+modifies meet their rate of one a cycle, puts a popped node's insertion
+ahead of queued placements, starts a pop or confirm that has waited behind
+two events ahead of the next one, and returns `SLOT_SHIFT` to its reset
+value only when `presetn` finds the core in reset or waiting for its reload
+word. The Lateness bound now counts nodes that moving modifies leave in a
+slot. The bench cases of every fix run inside the twelve sign-off runs, and
+coverage has no exclusion. The reasons and figures are in
+`doc/design_review.rst` (sections *Revision 3* and *Review of the revision 3
+specification*, which also lists the faults still open).
 
-Revision 3 has been synthesized and placed (run r36), and nothing after
-placement has been run on it. The revision 2 column of the table below comes
-from run r35 on the RTL of 8a35629, which this commit no longer holds: `make
--k -j 2 signoff-base THREADS=14`, SIGNOFF OPEN with only the goals open and
-the own checks passing but for utilization. The revision 3 column gives the
-bench, coverage and mutant figures of `make ci` on fdcb716 and the
-figures of r36. The routed picture above is of r35, and the ECO figures below
-come from revision 1 (r24, r25, r30 and r32).
+Run r37 laid out the revision 3 RTL of 5ae51d7, before the changes of the
+previous paragraph, with `make -k -j 2 signoff-base THREADS=14` on 1572ed0:
+@@R37_RESULT@@ The RTL of this commit differs from it in the list engine,
+the state port's start rule and the configuration sync, so the base must be
+laid out again. It has been synthesized and floorplanned (101,466 logic
+cells, 49.7%), and not placed. The first column of the table below gives
+r37, the second this commit's bench, coverage and mutant figures
+(@@CI_RUN@@). Revision 2's figures (r35) are in `runs/`, and the ECO figures
+below come from revision 1 (r24, r25, r30 and r32).
 
 ## Targets and results
 
-| Target | Specification | Revision 2 (r35, RTL of 8a35629), measured | Revision 3 (this commit), measured |
+| Target | Specification | Revision 3 of 5ae51d7 (r37), measured | This commit, measured |
 | --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.354 (open), with expiries measured in a drain | 1.290 (open) under the specification's mix at its rates |
-| Expiries per cycle, workload | 0.5 | 0.410 (open), in a drain with no events | 0.264 (open) over the same window as the events |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 98,172 logic cells (open against the plan) | 97,604 logic cells (open against the plan), r36 |
+| Events per cycle, workload | 2.0 | 1.290 (open) under the specification's mix at its rates | 1.296 (open) |
+| Expiries per cycle, workload | 0.5 | 0.264 (open) over the same window as the events | 0.270 (open) |
+| Moving modifies per cycle, later and earlier slot | 1.0 | 0.719 and 0.705 (open) | 1.031 and 1.085 |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 97,604 logic cells (open against the plan) | 101,466 logic cells (open against the plan) |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | the same outline |
-| Utilization at the floorplan | 46% at freeze | 48.7% (open, own check fails) | 48.6% (open), r36 |
-| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -49.0 ps, TNS -907.9 ps | WNS -57.3 ps, TNS -1,307.8 ps, r36 |
-| Clock tree, flow session at SS | nearly met | WNS -57.4 ps, hold +1.5 ps | not run |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -15.1 ps, hold +5.0 ps | not run |
-| Detailed route, signals on M2 to M7 | no violation | 0 in 50 min at 14 threads, and 0 after the ECO stage's repair and second route (47 min) | not run |
-| Router memory | at most 24 GB, a sign-off run beside it | 40.5 GB in the detailed route and 42.7 GB in the ECO stage's second route, under jemalloc (open) | not run |
-| Setup at SS, sign-off, extracted | met, func and shift | met in both modes, worst +5.3 ps (func, SS) | not run |
-| Hold at FF, sign-off | met | met in both modes, worst +2.8 ps, after 7 threshold-voltage swaps in the closing stage | not run |
-| Clock insertion delay from the `clk` pin | at most 350 ps | 323.0 ps at SS, 221.8 ps at FF (own check on the tree stage's database, placement parasitics) | not run; `make signoff` now also measures it on each revision's final database with extracted parasitics |
-| Clock skew | at most 80 ps | 41.3 ps at SS, 38.8 ps at FF (the same check) | not run |
-| Slew and capacitance | within the limits | pass, 0 pins over | not run |
-| Static IR drop, fed at the M7 pins | at most 3% | VDD 1.90%, VSS 1.67% at 154.6 mW | not run |
-| Routing, DRC, LVS, grid, equivalence, gate-level bench, crossings, power, clocks, constraints, macros | pass | pass | not run |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | 12 of 12 (16 of 16 items), each with the cases folded into it |
-| Line and branch coverage | 90% each | 99.65% and 99.71%, with exclusions that matched reached lines | 99.54% and 99.44%, no exclusion |
-| Mutants | as the limits | pass, 26 of 30 caught and 20 of 20 in control logic, four survivors | pass, 26 of 30 caught and 20 of 20 in control logic, the same four survivors as revision 2 |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | not run |
-| Scan shift, eight chains (own check) | every chain shifts | pass, chains of 2,441 (six), 2,438 and 178 flops | not run |
-| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | not run |
+| Utilization at the floorplan | 46% at freeze | 48.6% (open, own check fails) | 49.7% (open) |
+| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -57.3 ps, TNS -1,307.8 ps (r36 database) | not run |
+| Clock tree, flow session at SS | nearly met | WNS -21.4 ps, hold +3.4 ps | not run |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -17.2 ps, hold +5.0 ps | not run |
+| Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 20 min at 14 threads, and 0 after the ECO stage's repair and second route (1 h 10 min) | not run |
+| Router memory | at most 24 GB, a sign-off run beside it | 40.4 GB in the detailed route and 42.4 GB in the ECO stage's second route, under jemalloc (open) | not run |
+@@SIGNOFF_ROWS@@
+| Bench runs | all pass | 12 of 12 (16 of 16 items), `make ci` on fdcb716 | 12 of 12 (16 of 16 items), each with the cases folded into it |
+| Line and branch coverage | 90% each | 99.54% and 99.44%, no exclusion | @@COV@@ |
+| Mutants | as the limits | pass, 26 of 30 caught and 20 of 20 in control logic | @@MUT@@ |
+@@OWN_ROWS@@
 
 ## ECO revisions
 
@@ -69,14 +69,15 @@ ECO A (a fill wins against an expiry by match time) and ECO B (a `CTRL` bit
 that holds session-close expiries during auction) are specified in
 `doc/plan.rst` and `doc/interface.rst`, and each is a patch in `eco/` with a
 design file and a sign-off configuration of its own. Both patches are made
-on the revision 3 RTL of this commit, generated from a copy of the sources
+on the RTL of this commit, generated from a copy of the sources
 as `eco/eco.mk` describes, and carry the revision 3 mends where their own
 code had the fault: ECO A's contention takes the lanes' channel rank and no
 longer compares the channel heads, and ECO B's registers follow the base's
 `presetn` rule. Under ECO B a bank's session drain makes no claim on its
 engine's start after a placement while the hold is in effect (design
-review, R3-10). ECO B's patched bench passes its twelve sign-off runs, and
-ECO A's passed its twelve runs on the lock table fix. Neither ECO has been
+review, R3-10). On this commit both
+patched benches pass their twelve sign-off runs. Under ECO B the model
+charges a walker drain's wait for a dropped session pop (R3V-7). Neither ECO has been
 routed on a revision 2 or revision 3 database (*What is open*). The routed
 ECO figures below come from the first base revision.
 The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
@@ -133,34 +134,35 @@ still over the ECO limit of 300 instances.
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- revision 3 is placed (r36) and nothing after placement has run on it: the
-  clock tree, routes, closing stage, sign-off, own checks and hand-off views
-  of the base, and both ECOs on its routed database with their sign-off,
-  instance counts and scan shift. The base hand-off views in the build are
-  of revision 2 (r35), and those of the ECOs of revision 1;
+- the layout of this commit's RTL: placement, clock tree, routes, closing
+  stage, sign-off, own checks and hand-off views of the base, and both ECOs
+  on its routed database with their sign-off, instance counts and scan
+  shift. r37 laid out the RTL of 5ae51d7, and the ECO hand-off views in the
+  build are of revision 1;
 - synthesis merges registers of equal function across units, so the local
   reset stages and the banks' copies of the walker state are one flop each
   with a net across the die (design review, R3-14);
 - throughput, measured on spread lists with the pipeline's fill and drain
-  left out: the workload (1.290 events and 0.264 expiries a cycle under the
-  mix), arms, moving and earlier modifies (against 1 a cycle), the mix of
-  keeping modifies on both parser channels with partial fills and marks,
-  and both cascades miss (figures in `signoff/pending`). Each bank's list
-  engine runs one operation at a time, and the lanes wait for event credits
-  that return at the state read;
-- revision 3's size: 97,604 logic cells against the planned 90,000, and
-  48.6% utilization at the floorplan, outside the utilization check's
+  left out: the workload (1.296 events and 0.270 expiries a cycle under the
+  mix), arms, the mix of keeping modifies on both parser channels with
+  partial fills and marks, and both cascades miss (figures in
+  `signoff/pending`). Moving modifies meet their rate, with 3% to spare on
+  moves to a later slot;
+- this RTL's size: 101,466 logic cells against the planned 90,000, and
+  49.7% utilization at the floorplan, outside the utilization check's
   46 +- 1%;
-- faults still open (`doc/design_review.rst`): the serious findings of the
-  review of the revision 3 specification (R3V-3 to R3V-6), a cascade behind
-  an arm stream that term C does not charge (R3-11), far orders that the
-  cascade term does not count (RV-4), a count that goes back under the due
-  list (RV-7), the hold wait inside the bound's constant (RV-10), the `link`
-  run's notice rate with three other seeds (V2-6), and the minor findings
-  of the revision 3 review;
+- faults still open (`doc/design_review.rst`): a cascade behind an arm
+  stream that term C does not charge (R3-11), far orders that the cascade
+  term does not count (RV-4), a count that goes back under the due list
+  (RV-7), the hold wait inside the bound's constant (RV-10), the `link`
+  run's notice rate with three other seeds (V2-6), the pipeline model's
+  list engine, which still has the old unlink (R3-19), three session cases
+  that may no longer reach their races after the state port's new start
+  rule (R3V-4), and findings of the revision 3 review that have text but no
+  case (R3V-6 to R3V-10 and R3V-13);
 - mutant survivors (design review, *Revision 2* and `make ci`);
-- the router's memory: 40.5 GB in the detailed route and 42.7 GB in the
-  ECO stage's second route (r35), against the aim of 24 GB;
+- the router's memory: 40.4 GB in the detailed route and 42.4 GB in the
+  ECO stage's second route (r37), against the aim of 24 GB;
 - ECO A: its size is over the limit of 300 in every form tried (1,260
   instances added or moved in r30, counted in r32), and on revision 2 its
   patch stage started from 2,399 new cells;
