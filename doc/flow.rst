@@ -726,6 +726,13 @@ Routing and GDS
   left to sign-off. The setup floor is judged with ``constraints/flow.sdc``,
   in which ``test_mode`` is free, so its worst path (-63.2 ps from
   ``test_mode``) is one that sign-off's modes hold constant.
+- The base's closing stage then runs the setup round of the ECO flows
+  (``flow/eco_close_setup.tcl``) on the same extraction. After the ECO
+  stage's second route of r37 nothing mended setup, and sign-off missed it
+  by 10.9 ps at two list-bit registers of the walker, exactly as the
+  closing stage's session read them. The round's swaps took both to +8.3
+  and +5.2 ps on a copy of that database. This has not yet run inside a
+  whole build.
 - The scan-enable buffers carry the names of the nets that they drive, which
   Verilog does not allow. The closing stage renames them with ``_buffer``
   before it writes ``close.odb``, because each ECO revision starts there and

@@ -118,12 +118,20 @@ eco: $(BUILD)/eco.done
 
 # CLOSING STAGE
 # The last hold and slew misses of the routed database, judged on its own
-# extraction and mended by threshold-voltage swaps, which move no wire.
-$(BUILD)/close.done: $(BUILD)/eco.done $(call content,$(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl) $(OPENROAD_KEY)
+# extraction and mended by threshold-voltage swaps, which move no wire. The
+# setup round follows on the same extraction, because after the ECO stage's
+# second route two list-bit registers of the walker missed setup by 10.9 ps
+# in sign-off, which the round's swaps closed on a copy of that database
+# (r37).
+$(BUILD)/close.done: $(BUILD)/eco.done $(call content,$(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl \
+		flow/eco_close_setup.tcl) $(OPENROAD_KEY)
 	@rm -f $@
 	CLOSE_PASS=extract $(OPENROAD) flow/close.tcl > $(LOGS)/close_extract.log 2>&1 || { tail -20 $(LOGS)/close_extract.log; exit 1; }
 	$(OPENROAD) flow/close.tcl > $(LOGS)/close.log 2>&1 || { tail -20 $(LOGS)/close.log; exit 1; }
 	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(LOGS)/close.log | tail -8
+	CLOSE_OUT=$(abspath $(BUILD)/close.odb) $(OPENROAD) flow/eco_close_setup.tcl > $(LOGS)/close_setup.log 2>&1 || \
+		{ tail -20 $(LOGS)/close_setup.log; exit 1; }
+	@grep -E "^ECO_SETUP: (worst|[0-9])" $(LOGS)/close_setup.log
 	@touch $@
 
 close: $(BUILD)/close.done
