@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The sign-off figures of the latest sign-off run of the base (r35, revision 2) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
+Each row is a run that decided something. The sign-off figures of the latest recorded sign-off run of the base (r35, revision 2) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. From r12 on, the
@@ -20,6 +20,8 @@ from the r36 placed database of revision 3. ``bletilla_gts_rev2_congestion.png``
 is the global-route congestion map of r35, drawn by ``flow/congestion_map.py``,
 and ``bletilla_gts_rev2_routed.png`` the picture of the r35 GDS, M2 to M7,
 drawn by ``flow/route_image.py`` (both ``make route-image``).
+``bletilla_gts_rev3_congestion.png`` and ``bletilla_gts_rev3_routed.png`` are
+the same pictures of r37.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +350,12 @@ drawn by ``flow/route_image.py`` (both ``make route-image``).
      - not run
      - 13,910.0 at the floorplan (97,604 logic cells at synthesis)
      - ``r36_revision3_placement.rst``
+   * - r37
+     - revision 3 (RTL of 5ae51d7, on 1572ed0): clock tree to GDS of the base from r36's placement, the clock tree check on the final database, own checks, hand-off views, and a sign-off run stopped before its last checks
+     - -21.4 clock tree, -17.2 global route, -37.4 routed, -10.9 after the ECO stage (flow session), -10.9 sign-off (SS)
+     - -0.041 global route
+     - met in sign-off (FF), +3.8 ps flow session
+     - 0
+     - 0 (detailed route and ECO stage's second route)
+     - 13,910.0 at the floorplan (97,604 logic cells at synthesis)
+     - ``r37_revision3_routed.rst``

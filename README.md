@@ -21,7 +21,7 @@ taking the next start after a placement, `SLOT_SHIFT` kept through `presetn`
 alone, the readies and `exp_valid` low from the assertion of `rst_n`, a
 session drain that waits for open pops, and the early bit of events held
 across a held close. Since the layout run r37 it also moves an order to
-another list in under eight cycles of its bank's list engine, so moving
+another list in under eight cycles of its bank's list engine on average, so moving
 modifies meet their rate of one a cycle, puts a popped node's insertion
 ahead of queued placements, starts a pop or confirm that has waited behind
 two events ahead of the next one, and returns `SLOT_SHIFT` to its reset
@@ -34,12 +34,17 @@ specification*, which also lists the faults still open).
 
 Run r37 laid out the revision 3 RTL of 5ae51d7, before the changes of the
 previous paragraph, with `make -k -j 2 signoff-base THREADS=14` on 1572ed0:
-@@R37_RESULT@@ The RTL of this commit differs from it in the list engine,
-the state port's start rule and the configuration sync, so the base must be
-laid out again. It has been synthesized and floorplanned (101,466 logic
+the route ends with 0 violations, and its sign-off run misses setup at SS by
+10.9 ps at two registers of the walker after the ECO stage's second route,
+with every other check that ended passing. That run was stopped after 1 h
+30 min for this landing, before its IR drop, routing, grid, macro and clock checks had ended. The base's
+closing stage now runs a setup round, which closed both registers on a copy
+of that database, and this change has not run in a whole build. The RTL of
+this commit differs from r37's in the list engine, the state port's start
+rule and the configuration sync, so the base must be laid out again. It has been synthesized and floorplanned (101,466 logic
 cells, 49.7%), and not placed. The first column of the table below gives
 r37, the second this commit's bench, coverage and mutant figures
-(@@CI_RUN@@). Revision 2's figures (r35) are in `runs/`, and the ECO figures
+(`make ci` on aec7b89, EXIT 0 in 12 min 42 s). Revision 2's figures (r35) are in `runs/`, and the ECO figures
 below come from revision 1 (r24, r25, r30 and r32).
 
 ## Targets and results
@@ -57,11 +62,20 @@ below come from revision 1 (r24, r25, r30 and r32).
 | Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -17.2 ps, hold +5.0 ps | not run |
 | Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 20 min at 14 threads, and 0 after the ECO stage's repair and second route (1 h 10 min) | not run |
 | Router memory | at most 24 GB, a sign-off run beside it | 40.4 GB in the detailed route and 42.4 GB in the ECO stage's second route, under jemalloc (open) | not run |
-@@SIGNOFF_ROWS@@
-| Bench runs | all pass | 12 of 12 (16 of 16 items), `make ci` on fdcb716 | 12 of 12 (16 of 16 items), each with the cases folded into it |
-| Line and branch coverage | 90% each | 99.54% and 99.44%, no exclusion | @@COV@@ |
-| Mutants | as the limits | pass, 26 of 30 caught and 20 of 20 in control logic | @@MUT@@ |
-@@OWN_ROWS@@
+| Setup at SS, sign-off, extracted | met, func and shift | missed in func by 10.9 ps at 2 of 36,336 endpoints (`u_wheel.list_bits[1]` and `[0]`) | not run |
+| Hold at FF, sign-off | met | met in both modes (the slack check passes its other 44 items) | not run |
+| Clock insertion delay from the `clk` pin | at most 350 ps | 202.6 ps at SS, 129.3 ps at FF on the final database with extracted parasitics (321.9 and 221.0 ps on the tree stage's database, placement estimate) | not run |
+| Clock skew | at most 80 ps | 36.3 ps at SS, 24.4 ps at FF (the same check on the final database) | not run |
+| Slew and capacitance | within the limits | pass (13 of 13 items) | not run |
+| Static IR drop, fed at the M7 pins | at most 3% | not ended when the run was stopped | not run |
+| DRC, LVS, equivalence, gate-level bench, crossings, parasitics, corners, power | pass | pass | not run |
+| Routing, grid, macros and clocks checks | pass | not ended when the run was stopped | not run |
+| Bench runs | all pass | 12 of 12 (16 of 16 items), r37's sign-off run | 12 of 12 (16 of 16 items), each with the cases folded into it |
+| Line and branch coverage | 90% each | 99.54% and 99.44%, no exclusion (`make ci` on fdcb716, same RTL) | 99.57% and 99.62%, no exclusion |
+| Mutants | as the limits | pass, 26 of 30 caught and 20 of 20 in control logic (`make ci` on fdcb716) | pass, 27 of 30 caught and 20 of 20 in control logic, three survivors listed since revision 2 |
+| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | not run |
+| Scan shift, eight chains (own check) | every chain shifts | pass, chains of 2,437 (six), 2,432 and 208 flops | not run |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | not run |
 
 ## ECO revisions
 
@@ -123,8 +137,8 @@ leaves and chains, and routes globally.
   72 removed reported beside them (r32), a listed miss with its forms in
   `doc/flow.rst` and EA-R7 and EA-R12 in `doc/design_review.rst`.
 
-The base's hand-off views were built from the r35 final database of
-revision 2. ECO B's were built from the r24 final database, whose r25
+The base's hand-off views were built from the r37 final database (revision
+3 of 5ae51d7). ECO B's were built from the r24 final database, whose r25
 sign-off run reads SIGNOFF OPEN, and ECO A's from the r30 final database,
 whose sign-off run reads SIGNOFF OPEN, both on the revision 1 base. ECO A is
 still over the ECO limit of 300 instances.
@@ -137,8 +151,8 @@ figures in `signoff/pending`:
 - the layout of this commit's RTL: placement, clock tree, routes, closing
   stage, sign-off, own checks and hand-off views of the base, and both ECOs
   on its routed database with their sign-off, instance counts and scan
-  shift. r37 laid out the RTL of 5ae51d7, and the ECO hand-off views in the
-  build are of revision 1;
+  shift. r37 laid out the RTL of 5ae51d7 and missed setup by 10.9 ps in
+  sign-off, and the ECO hand-off views in the build are of revision 1;
 - synthesis merges registers of equal function across units, so the local
   reset stages and the banks' copies of the walker state are one flop each
   with a net across the die (design review, R3-14);
