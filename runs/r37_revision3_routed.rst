@@ -36,7 +36,7 @@ Detailed route
 The detailed route took 1 h 20 min at 14 threads with a peak of 40.4 GB
 under jemalloc, and ended with 0 violations (45,005, 7,257, 5,614, 122
 and 1 after the optimization iterations, then 0 after the guide tiles
-iteration). Three bench builds and helpers' simulations ran beside it, so
+iteration). Bench builds and simulations ran beside it, so
 its time is longer than r35's 50 min.
 
 ECO stage
