@@ -119,7 +119,7 @@ The call ran the own checks ahead of the sign-off run, which make had not
 yet started after 15 minutes, so it was stopped after the GDS. The sign-off
 run (``make build/signoff/full.done THREADS=12``) and the clock tree checks,
 own checks and hand-off views (a second ``make -k -j 2`` with the remaining
-targets of ``signoff-base``) then ran side by side. The sign-off run was stopped after 1 h 30 min for the landing of the
+targets of ``signoff-base``) then ran side by side. The sign-off run was stopped after 1 h 38 min for the landing of the
 later RTL, before its IR drop, routing, grid, macro and clock checks and the
 audit of its timing had ended, so it gives no verdict and wrote no record.
 The checks that had ended read:

@@ -37,7 +37,7 @@ previous paragraph, with `make -k -j 2 signoff-base THREADS=14` on 1572ed0:
 the route ends with 0 violations, and its sign-off run misses setup at SS by
 10.9 ps at two registers of the walker after the ECO stage's second route,
 with every other check that ended passing. That run was stopped after 1 h
-30 min for this landing, before its IR drop, routing, grid, macro and clock checks had ended. The base's
+38 min for this landing, before its IR drop, routing, grid, macro and clock checks had ended. The base's
 closing stage now runs a setup round, which closed both registers on a copy
 of that database, and this change has not run in a whole build. The RTL of
 this commit differs from r37's in the list engine, the state port's start
