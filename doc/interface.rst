@@ -313,6 +313,10 @@ outcome.
        state write comes first the pop drops the order. If the pop has
        written the order expiring, the event kills the queued expiry and no
        expiry leaves.
+   * - A trigger mark against the walker's pop of the same order
+     - The mark takes effect only if it reaches the state word first.
+       Otherwise it finds the order expiring, changes nothing, and the expiry
+       carries 0 in its trigger bit (bit 48).
    * - A fill, cancel or disarm against an expiry commit of the same order
      - Whichever is older at the lock wins. If the commit wins, the expiry
        leaves and the later event finds the order free and is rejected. If
@@ -340,9 +344,11 @@ outcome.
        ``rst_n``.
    * - Halt at session close
      - The close drain goes on filling the session-close queue, and time
-       expiries keep queueing behind the same stop. A commit that the shaper
-       issued before the halt is not withdrawn, so at most one expiry leaves
-       after the first cycle that reads halt.
+       expiries keep queueing behind the same stop. The halt applies from the
+       cycle after the ``clk`` edge at which the port first reads halt.
+       Commits that the shaper issued before it are not withdrawn, so at most
+       two expiries leave after the halt begins, and from its fifth cycle on
+       at most one, a commit that waited at the lock.
    * - Session close while arms and modifies are on their way
      - An arm or modify belongs to the session in which it was accepted at
        its port, however long it then waits for its bank. One accepted in
