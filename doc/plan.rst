@@ -637,6 +637,14 @@ waits for at most:
   which follows only the operation in progress,
 - for a due pop, a walker drain of its bank.
 
+A pop that needs a reservation makes no claim while its queue is at the high
+mark (30 of its 32 entries reserved or written, as seen by the bank two
+cycles late), and then starts only with no placement queued. Such a pop
+would hold the engine while it waits for a free entry, and the placements
+behind it would hold their list credits, which stalls arms and modifies of
+the bank while the channel drains the queue. Cascade pops need no
+reservation and always claim.
+
 A pop that starts while placements are queued meets them as a pop meets
 placements queued during its run. A queued placement of the popped node is
 superseded at the pop's state operation and returns its credit, and one that
@@ -1003,7 +1011,11 @@ The terms cover the special cases as follows:
   expiries go sooner 96 cycles after its write, which covers the crossing.
 - A full time queue stops the pops that wait for a reservation. It fills
   only while the channel is blocked or busy with other expiries, so its
-  wait is in B and E.
+  wait is in B and E. The placements that run ahead of a pop while the
+  queue is at its high mark are not counted apart. The high mark lies two
+  entries below full, so these placements run while the queue drains
+  towards the entry that the pop needs, and the model checks the bound
+  with them in every run.
 - Other expiries ahead on the channel cost one cycle each in E (one commit a
   cycle), and their pops in the busiest bank 8 cycles each in W.
 - The walker visits the due slots one at a time and waits for every bank at
@@ -2130,7 +2142,9 @@ this specification and the interface specification.
        the mix. Prints the lower of the two settings as
        ``FIGURE events_per_cycle`` (at least 2.0) and
        ``FIGURE expiries_per_cycle`` (at least 0.5), and ``LOCK_PEAK`` (at
-       most 24), and gives the activity for power.
+       most 24), and gives the activity for power. The run fails below 1.34
+       events a cycle at ``SLOT_SHIFT`` 10 or 0.27 expiries a cycle at
+       either setting, floors just under the figures that this RTL reaches.
    * - ``rates``
      - Each command of the rate table alone on spread handles at
        ``SLOT_SHIFT`` 10, with every list in the walker's level 1 period so

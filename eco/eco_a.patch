@@ -107,7 +107,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .msg             (msg),
      .rel_valid       (rel_valid),
      .rel_entry       (rel_entry),
-@@ -567,6 +571,7 @@
+@@ -568,6 +572,7 @@
        .ev                (bk_ev[b]),
        .ev_entry          (bk_ev_entry[b]),
        .cf_valid          (bk_cf_valid[b]),
@@ -115,7 +115,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .cf_word           (bk_cf_word[b]),
        .cf_entry          (bk_cf_entry[b]),
        .rel_valid         (bk_rel_valid[b]),
-@@ -660,13 +665,15 @@
+@@ -663,13 +668,15 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -143,7 +143,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -133,6 +134,7 @@
+@@ -134,6 +135,7 @@
      .ev            (ev),
      .ev_entry      (ev_entry),
      .cf_valid      (cf_valid),
@@ -978,7 +978,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    // The mix of the plan's workload table offered at its rates, each channel
    // half a command a cycle and catching up after a stall. Every arm that is
-@@ -1387,6 +1853,7 @@
+@@ -1394,6 +1860,7 @@
        wait_owed(1'b0, 400);
      end
  

@@ -154,7 +154,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
  
    gts_wheel u_wheel (
      .clk               (clk),
-@@ -591,6 +597,7 @@
+@@ -592,6 +598,7 @@
        .close_stamp       (close_stamp),
        .sess_placing      (sess_placing[b]),
        .walker_hold       (walker_hold),
@@ -162,7 +162,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .wheel_run         (cfg_run & core_ready),
        .insert_busy       (insert_busy[b]),
        .walker_slot       (walker_slot),
-@@ -646,10 +653,12 @@
+@@ -649,10 +656,12 @@
      .clk           (clk),
      .rst_n         (control_rst_n),
      .run           (cfg_run & core_ready),
@@ -220,7 +220,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic                    wheel_run,
    output logic                    insert_busy,
    input  logic [TICK_W-1:0]       walker_slot,
-@@ -217,6 +218,7 @@
+@@ -218,6 +219,7 @@
      .sess_drain_active (sess_drain_active),
      .sess_drain_epoch  (sess_drain_epoch),
      .walker_hold       (walker_hold),
@@ -239,7 +239,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    input  logic                    wheel_run,
    output logic                    insert_busy,
    output logic                    sess_placing,   // a placement onto the draining session list, or a pop, is queued or running
-@@ -412,16 +413,19 @@
+@@ -413,16 +414,19 @@
    logic run_copy;
    logic sess_active;
    logic sess_epoch;
@@ -259,15 +259,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
      end
    end
  
-@@ -456,6 +460,7 @@
-   logic due_wanted;
-   logic drain_wanted;
-   logic sess_wanted;
-+  logic sess_claim;
-   logic pop_claim;      // a wanted pop takes the next start from the placements
-   logic pop_after;      // a pop may start with placements queued
-   logic place_last;     // the last operation started was a placement
-@@ -506,10 +511,15 @@
+@@ -511,6 +515,10 @@
    // pops are open, because their placements again may be what must run
    // before either can finish. No claim is made during a pop, because
    // place_last is clear then.
@@ -275,25 +267,19 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
 +  // queue full, and then starts only with no placement queued. Its pops
 +  // would each wait ten cycles for a reservation and be dropped, after
 +  // every placement of the bank.
-   assign due_wanted    = run_copy && due_nonempty && !drain_active;
-   assign drain_wanted  = drain_active && !drain_empty;
+   // A pop whose queue is at its high mark makes no claim and starts only
+   // with no placement queued. It would wait there for its reservation while
+   // holding the engine, and the queued placements their list credits.
+@@ -527,7 +535,7 @@
    assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
--  assign pop_claim     = place_last && ((pop_room && (drain_wanted || due_wanted)) || sess_wanted);
-+  assign sess_claim    = sess_wanted && !sess_held;
-+  assign pop_claim     = place_last && ((pop_room && (drain_wanted || due_wanted)) || sess_claim);
+   assign drain_high    = queue_high[0] && !drain_cascade;
+   assign due_high      = queue_high[0];
+-  assign sess_high     = queue_high[1];
++  assign sess_high     = queue_high[1] || sess_held;
+   assign pop_claim     = place_last && ((pop_room && ((drain_wanted && !drain_high) || (due_wanted && !due_high)))
+                                         || (sess_wanted && !sess_high));
    assign pop_after     = (op_count == 3'd0) || place_last;
-   assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
-                          && (walker_hold_q == 3'b000) && !pop_claim;
-@@ -523,7 +533,7 @@
-   assign start_place   = start_linked || start_insert;
-   assign start_drain   = free_start && head_idle && pop_after && drain_wanted && pop_room;
-   assign start_due     = free_start && head_idle && pop_after && due_wanted && pop_room;
--  assign start_session = free_start && head_idle && pop_after && sess_wanted;
-+  assign start_session = free_start && head_idle && ((op_count == 3'd0) || (place_last && !sess_held)) && sess_wanted;
-   assign start_pop     = start_drain || start_session || start_due;
-   assign op_dequeue    = op_skip || start_place;
-   assign close_capture = start_session;
-@@ -593,11 +603,14 @@
+@@ -613,11 +621,14 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.
@@ -413,7 +399,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1578,6 +1581,297 @@
+@@ -1585,6 +1588,297 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -711,7 +697,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1749,6 +2043,7 @@
+@@ -1756,6 +2050,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -719,7 +705,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2281,12 +2576,72 @@
+@@ -2288,12 +2583,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -792,7 +778,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2386,12 +2741,57 @@
+@@ -2393,12 +2748,57 @@
        auto_all(1'b1);
      end
  
@@ -850,7 +836,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2682,7 +3082,7 @@
+@@ -2689,7 +3089,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
@@ -859,7 +845,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5129,6 +5529,7 @@
+@@ -5136,6 +5536,7 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -867,7 +853,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5386,6 +5787,12 @@
+@@ -5393,6 +5794,12 @@
      end
  
    always @(case_go)
@@ -880,7 +866,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5475,6 +5882,7 @@
+@@ -5482,6 +5889,7 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",

@@ -551,6 +551,7 @@ module bletilla_gts
   logic [1:0][BANKS-1:0]              rsv_req;
   logic [1:0][BANKS-1:0]              rsv_gnt;
   logic [1:0][QIDX_W-1:0]             rsv_idx;
+  logic [1:0]                         rsv_high;
   logic [1:0][BANKS-1:0]              push_valid;
   push_t [BANKS-1:0]                  push_data;
   logic [1:0][BANKS-1:0]              push_ready;
@@ -599,6 +600,7 @@ module bletilla_gts
       .rsv_req           ({rsv_req[1][b], rsv_req[0][b]}),
       .rsv_gnt           ({rsv_gnt[1][b], rsv_gnt[0][b]}),
       .rsv_idx           (rsv_idx),
+      .rsv_high          (rsv_high),
       .push_valid        ({push_valid[1][b], push_valid[0][b]}),
       .push_data         (push_data[b]),
       .push_ready        ({push_ready[1][b], push_ready[0][b]}),
@@ -624,6 +626,7 @@ module bletilla_gts
       .rsv_req    (rsv_req[q]),
       .rsv_gnt    (rsv_gnt[q]),
       .rsv_idx    (rsv_idx[q]),
+      .rsv_high   (rsv_high[q]),
       .push_valid (push_valid[q]),
       .push_data  (push_data),
       .push_ready (push_ready[q]),

@@ -56,6 +56,7 @@ module gts_bank_link
   output logic [1:0]              rsv_req,
   input  logic [1:0]              rsv_gnt,
   input  logic [1:0][QIDX_W-1:0]  rsv_idx,
+  input  logic [1:0]              rsv_high,
 
   // LINK MACRO
   output logic                    link_ce,
@@ -457,6 +458,10 @@ module gts_bank_link
   logic drain_wanted;
   logic sess_wanted;
   logic pop_claim;      // a wanted pop takes the next start from the placements
+  logic [1:0] queue_high; // copy of each expiry queue's high mark
+  logic drain_high;
+  logic due_high;
+  logic sess_high;
   logic pop_after;      // a pop may start with placements queued
   logic place_last;     // the last operation started was a placement
   logic start_read;     // a linked placement that reads its word
@@ -506,10 +511,25 @@ module gts_bank_link
   // pops are open, because their placements again may be what must run
   // before either can finish. No claim is made during a pop, because
   // place_last is clear then.
+  // A pop whose queue is at its high mark makes no claim and starts only
+  // with no placement queued. It would wait there for its reservation while
+  // holding the engine, and the queued placements their list credits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_high <= '0;
+    end else begin
+      queue_high <= rsv_high;
+    end
+  end
+
   assign due_wanted    = run_copy && due_nonempty && !drain_active;
   assign drain_wanted  = drain_active && !drain_empty;
   assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
-  assign pop_claim     = place_last && ((pop_room && (drain_wanted || due_wanted)) || sess_wanted);
+  assign drain_high    = queue_high[0] && !drain_cascade;
+  assign due_high      = queue_high[0];
+  assign sess_high     = queue_high[1];
+  assign pop_claim     = place_last && ((pop_room && ((drain_wanted && !drain_high) || (due_wanted && !due_high)))
+                                        || (sess_wanted && !sess_high));
   assign pop_after     = (op_count == 3'd0) || place_last;
   assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
                          && (walker_hold_q == 3'b000) && !pop_claim;
@@ -521,9 +541,9 @@ module gts_bank_link
   assign start_linked  = start_read || start_copied;
   assign start_insert  = place_ready && !op_head.linked && (phase_idle || phase_insert_end) && head_idle;
   assign start_place   = start_linked || start_insert;
-  assign start_drain   = free_start && head_idle && pop_after && drain_wanted && pop_room;
-  assign start_due     = free_start && head_idle && pop_after && due_wanted && pop_room;
-  assign start_session = free_start && head_idle && pop_after && sess_wanted;
+  assign start_drain   = free_start && head_idle && (pop_after && !(drain_high && op_count != 3'd0)) && drain_wanted && pop_room;
+  assign start_due     = free_start && head_idle && (pop_after && !(due_high && op_count != 3'd0)) && due_wanted && pop_room;
+  assign start_session = free_start && head_idle && (pop_after && !(sess_high && op_count != 3'd0)) && sess_wanted;
   assign start_pop     = start_drain || start_session || start_due;
   assign op_dequeue    = op_skip || start_place;
   assign close_capture = start_session;

@@ -10,6 +10,7 @@ module gts_expiry_queue
   input  logic [BANKS-1:0]             rsv_req,
   output logic [BANKS-1:0]             rsv_gnt,
   output logic [QIDX_W-1:0]            rsv_idx,
+  output logic                         rsv_high,     // two entries or fewer free
   input  logic [BANKS-1:0]             push_valid,
   input  push_t [BANKS-1:0]            push_data,
   output logic [BANKS-1:0]             push_ready,
@@ -65,6 +66,22 @@ module gts_expiry_queue
     end else if (rsv_gnt != '0) begin
       alloc_ptr <= alloc_ptr + 1'b1;
       rsv_above <= above_grant(rsv_gnt);
+    end
+  end
+
+  // HIGH MARK
+  // Taken a cycle ahead from the requests, because each bank registers it
+  // once more beside its engine.
+  logic [QIDX_W:0] rsv_used;
+
+  assign rsv_used = alloc_ptr - read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsv_high <= 1'b0;
+    end else begin
+      rsv_high <= (rsv_used >= (QIDX_W + 1)'(QDEPTH - 2))
+                  || ((rsv_used == (QIDX_W + 1)'(QDEPTH - 3)) && (rsv_req != '0));
     end
   end
 

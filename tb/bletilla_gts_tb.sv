@@ -1044,6 +1044,13 @@ module bletilla_gts_tb;
     drain_book(now_tick + 48'd4096, 48'd8, 1'b0);
     workload_phase(6, 1280, 1792, events_rate[1], expiry_rate[1]);
 
+    // floors under the listed figures, so that a change that slows the book fails the run
+    if (events_rate[0] < 1.34)
+      error($sformatf("workload: %0.3f events a cycle at SLOT_SHIFT 10, below the floor of 1.34", events_rate[0]));
+    for (int phase = 0; phase < 2; phase++)
+      if (expiry_rate[phase] < 0.27)
+        error($sformatf("workload: %0.3f expiries a cycle in phase %0d, below the floor of 0.27", expiry_rate[phase], phase));
+
     finish_run(now_tick + 48'd4096, 48'd8, 1'b1);
     $display("FIGURE events_per_cycle %0.3f", events_rate[0] < events_rate[1] ? events_rate[0] : events_rate[1]);
     $display("FIGURE expiries_per_cycle %0.3f", expiry_rate[0] < expiry_rate[1] ? expiry_rate[0] : expiry_rate[1]);
