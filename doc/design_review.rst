@@ -2173,6 +2173,29 @@ laid out yet beyond placement (r36).
        newest first on ``prs0``, and fails above 7.0 cycles a move. The RTL
        takes 5.99 and the mutant 7.99.
      - ``link`` (``head_moves``)
+   * - R3-21
+     - Since every wanted pop took the next start after a placement, the
+       workload figure fell from 1.344 to 1.290 events a cycle, and later
+       stood at 1.296 at ``SLOT_SHIFT`` 10, below revision 2's 1.354. A
+       walker drain is open in most banks
+       for most of that run, so placements and pops alternated. Each pop
+       then held the engine for 3.4 of its 6.8 cycles waiting for a
+       reservation in the time queue, which is reserved in order and fills
+       behind pops that wait for their state operation, and the placements
+       behind it held their list credits.
+     - major
+     - A pop whose queue is at its high mark (30 of 32 entries, registered
+       in the queue and again beside the engine) makes no claim and starts
+       only with no placement queued. ``SLOT_SHIFT`` 10 now gives 1.348
+       (1.348 to 1.364 over four seeds, before 1.267 to 1.299), and
+       ``SLOT_SHIFT`` 6 stays at 1.313 events and 0.275 expiries. Limiting
+       the claim to due pops gave 1.360 and 1.364 events but 0.237 expiries
+       at ``SLOT_SHIFT`` 6, and a claim after two or four placements gave
+       lower figures on both counts, so the claim stays after one placement
+       below the high mark. The workload run fails below 1.34 events at
+       ``SLOT_SHIFT`` 10 or 0.27 expiries at either setting, which
+       revision 3 before this fix does (1.296 events).
+     - ``workload``, ``place_stream``, ``cancel_stream``
 
 Found while making revision 3, and not fixed:
 
