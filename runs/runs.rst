@@ -359,3 +359,12 @@ the same pictures of r37.
      - 0 (detailed route and ECO stage's second route)
      - 13,910.0 at the floorplan (97,604 logic cells at synthesis)
      - ``r37_revision3_routed.rst``
+   * - r38
+     - revision 3 with the moving-modify rate, R3V-3 and R3V-4 (RTL of 815a8fe): synthesis, floorplan and placement
+     - -185.4 placed (SS)
+     - -21.609 placed
+     - not run
+     - not run
+     - not run
+     - 14,439.8 at the floorplan (101,466 logic cells at synthesis)
+     - ``r38_revision3_rate_placement.rst``
