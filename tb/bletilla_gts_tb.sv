@@ -120,6 +120,8 @@ module bletilla_gts_tb;
   gts_model    model;
   bench_random rng;
   string       test_name = "workload";
+  bit [63:0]   run_seed;
+  bit          seed_given = 1'b0;
   longint      cycle = 0;
   longint      bench_errors = 0;
 
@@ -1062,6 +1064,17 @@ module bletilla_gts_tb;
       $display("NOTE rate_%s is %0.3f a cycle, the stated rate is %0.2f", name, measured, stated);
   endfunction
 
+  // Two rates are also measured by cases folded into the rates run, and each
+  // figure is the lower of the two stimuli. The run keeps its own value here
+  // until the case prints the figure.
+  real rates_kept[string];
+
+  function void check_lower_rate(string name, real measured, real stated);
+    if (rates_kept.exists(name) && rates_kept[name] < measured)
+      measured = rates_kept[name];
+    check_rate(name, measured, stated);
+  endfunction
+
   // Expiries a cycle between the (n/8)th and the (n - n/8)th message of the
   // last timed_expiries, which leaves out the token bucket's first burst.
   function real middle_expiry_rate();
@@ -1077,12 +1090,36 @@ module bletilla_gts_tb;
     return origin + (48'(offset) << 10) + 48'((h * 97) % 1024);
   endfunction
 
+  // Arms of handles first to last at random slots 8 to 71, prs0 taking the
+  // even handles.
+  task automatic random_arms(bit [47:0] origin, int first, int last, output real rate);
+    bit [95:0] batch[$];
+    for (int h = first; h <= last; h++)
+      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, slot_tick(origin, 8 + rng.below(64), h)));
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, rate);
+  endtask
+
+  // 4,000 requests dealt to prs0, prs1, fill and trig in turn: modifies that
+  // keep their slot, partial fills and trigger marks. Handle h goes to bank
+  // h % 8, so consecutive requests fall in different banks.
+  task automatic mixed_batch(bit [47:0] origin, output real rate);
+    bit [95:0] batch[$];
+    for (int i = 0; i < 4000; i++) begin
+      int h;
+      h = (i + 8 * (i / ORDERS)) % ORDERS;
+      if (i % 4 < 2)
+        batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, slot_tick(origin, int'((model.current[h].tick - origin) >> 10), h + 2)));
+      else
+        batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
+    end
+    timed_batch(batch, '{CH_PRS0, CH_PRS1, CH_FILL, CH_TRIG}, rate);
+  endtask
+
   task automatic test_rates();
     bit [95:0] batch[$];
     int        parsers[$];
     int        fills[$];
     int        triggers[$];
-    int        all_channels[$];
     int        engine[$];
     int        by_bank[BANKS][$];
     real       rate;
@@ -1094,7 +1131,6 @@ module bletilla_gts_tb;
     fills = '{CH_FILL};
     triggers = '{CH_TRIG};
     engine = '{CH_FILL, CH_TRIG};
-    all_channels = '{CH_PRS0, CH_PRS1, CH_FILL, CH_TRIG};
     set_time(48'd1 << 20);
     wait_cycles(200);
     origin = now_tick;
@@ -1109,11 +1145,9 @@ module bletilla_gts_tb;
     timed_batch(batch, parsers, rate);
     check_rate("arm", rate, 2.0);
 
-    batch.delete();
-    for (int h = 1024; h < ORDERS; h++)
-      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, slot_tick(origin, 8 + rng.below(64), h)));
-    timed_batch(batch, parsers, rate);
-    check_rate("arm_random", rate, 2.0);
+    random_arms(origin, 1024, ORDERS - 1, rate);
+    rates_kept["arm_random"] = rate;
+    $display("rates: 1,024 arms at random slots behind 1,024 others, %0.3f a cycle", rate);
 
     // MOVING MODIFIES
     // Orders 512 to 1535 move to slots 72 to 103, newest first, so that most
@@ -1175,18 +1209,9 @@ module bletilla_gts_tb;
     timed_batch(batch, engine, rate);
     check_rate("fill_trig", rate, 2.0);
 
-    // keeping modifies on both parser channels, partial fills and marks
-    batch.delete();
-    for (int i = 0; i < 4000; i++) begin
-      int h;
-      h = (i + 8 * (i / ORDERS)) % ORDERS;
-      if (i % 4 < 2)
-        batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, slot_tick(origin, int'((model.current[h].tick - origin) >> 10), h + 2)));
-      else
-        batch.push_back(notice_word(2'd0, gen_used[h], h, '0));
-    end
-    timed_batch(batch, all_channels, rate);
-    check_rate("mix", rate, 2.0);
+    mixed_batch(origin, rate);
+    rates_kept["mix"] = rate;
+    $display("rates: mix on orders at random slots, %0.3f a cycle", rate);
 
     // CANCELS, FULL FILLS AND DISARMS
     batch.delete();
@@ -1237,6 +1262,42 @@ module bletilla_gts_tb;
     check_rate("expire_bank", middle_expiry_rate(), 0.25);
 
     finish_run(now_tick + 48'd4096, 48'd64, 1'b1);
+  endtask
+
+  // TEST: FULL_ARMS
+  // Every handle armed into an empty wheel at random slots. The rate
+  // depends on the seed, and the rates run takes seed 13, the lowest of
+  // seeds 1 to 41.
+  task automatic test_full_arms();
+    real rate;
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    set_time(48'd1 << 20);
+    wait_cycles(200);
+    random_arms(now_tick, 0, ORDERS - 1, rate);
+    $display("full_arms: 2,048 arms into an empty wheel, %0.3f a cycle", rate);
+    check_lower_rate("arm_random", rate, 2.0);
+    finish_run(now_tick + (48'd72 << 10), 48'd64, 1'b1);
+  endtask
+
+  // TEST: SLOT_MIX
+  // The mix of the rates run on a book with handle h in slot h % 64.
+  task automatic test_slot_mix();
+    bit [47:0] origin;
+    real       rate;
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    set_time(48'd1 << 20);
+    wait_cycles(200);
+    origin = now_tick;
+    for (int h = 0; h < ORDERS; h++)
+      arm(h % 2, h, 1'b0, slot_tick(origin, h % 64, h));
+    wait_idle();
+    wait_cycles(64);
+    mixed_batch(origin, rate);
+    $display("slot_mix: mix on orders with handle h in slot h %% 64, %0.3f a cycle", rate);
+    check_lower_rate("mix", rate, 2.0);
+    finish_run(origin + (48'd64 << 10), 48'd64, 1'b1);
   endtask
 
   // TEST: RACE
@@ -1458,17 +1519,21 @@ module bletilla_gts_tb;
   endtask
 
   // TEST: CASCADE
-  // Every handle is armed while the walker sits in the first period of a level 2 slot, spread over
-  // the slots of the period that the cascade fills. The time is then walked to the end of the period
-  // before the boundary and stepped past slot 0 in one cycle.
-  task automatic cascade_case(string name, int level, longint bound);
-    bit [47:0] start;
-    bit [47:0] boundary;
-    longint    crossing;
-    longint    took;
-    real       rate;
-    longint    first_at;
+  // Every handle is armed from the first period of a level 2 slot, with the
+  // count running at half a tick a cycle, at random ticks over the period
+  // that the cascade fills. The count then steps to 21 ticks past the end
+  // of slot 0 of that period. In the level 2 case the step also takes the
+  // walker across the 63 empty level 1 periods before the boundary.
+  task automatic cascade_case(string name, int level, longint bound, bit [63:0] seed);
+    bench_random ticks;
+    bit [47:0]   start;
+    bit [47:0]   boundary;
+    longint      crossing;
+    longint      took;
+    real         rate;
+    longint      first_at;
 
+    ticks = new(seed);
     start = ((now_tick + (48'd1 << 18) - 48'd1) >> 18) << 18;
     boundary = start + (level == 1 ? 48'd4096 : 48'd1 << 18);
     while (tick_reached(start, now_tick + 48'd256)) begin
@@ -1477,25 +1542,24 @@ module bletilla_gts_tb;
     end
     now_tick = start + 48'd8;
     wait_cycles(200);
+
+    // one order 3 ticks into slot 0, the others over the period
+    run_time(48'd1, 2);
     for (int h = 0; h < ORDERS; h++) begin
       bit [47:0] tick;
-      if (level == 1)
-        tick = boundary + 48'((h * 37) % 4096);
-      else
-        tick = h == 0 ? boundary + 48'd5 : boundary + 48'd4096 * 48'(1 + (h / 8 * 37 + h % 8) % 63) + 48'((h * 53) % 4096);
+      tick = boundary + 48'(ticks.below(4096));
+      if (level == 2)
+        tick = tick + 48'd4096 * 48'(1 + ticks.below(63));
+      if (h == 0)
+        tick = boundary + 48'd3;
       arm(h % 2, h, 1'b0, tick);
     end
     wait_idle();
     wait_cycles(64);
-    while (tick_reached(boundary - 48'd64, now_tick)) begin
-      now_tick = now_tick + 48'd256;
-      wait_cycles(1);
-    end
-    now_tick = boundary - 48'd4;
-    wait_cycles(200);
+    run_time('0, 0);
 
     crossing = cycle + 1;
-    now_tick = boundary + 48'd17;
+    now_tick = boundary + 48'd37;
     timed_expiries(1, 20000, rate, first_at);
     took = first_at - crossing;
     $display("FIGURE cascade_%s_cycles %0d", name, took);
@@ -1564,8 +1628,10 @@ module bletilla_gts_tb;
 
   task automatic test_cascade();
     configure(1'b1, 4, 16'hFFFF, 255);
-    cascade_case("level1", 1, 1072);
-    cascade_case("level2", 2, 2096);
+    // Without +seed both cascades take seed 9, which gave the longest of
+    // each over seeds 1 to 16.
+    cascade_case("level1", 1, 1072, seed_given ? run_seed : 64'd9);
+    cascade_case("level2", 2, 2096, seed_given ? run_seed : 64'd9);
     begin
       longint lateness;
       lateness = model.max_lateness;
@@ -5139,7 +5205,9 @@ module bletilla_gts_tb;
     '{"race",       "partial_stream", 0},
     '{"link",       "moved_slots",    0},
     '{"cascade",    "cascade_moves",  0},
-    '{"link",       "head_moves",     0}
+    '{"link",       "head_moves",     0},
+    '{"rates",      "full_arms",      13},
+    '{"rates",      "slot_mix",       0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5440,6 +5508,18 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "full_arms") begin
+      test_full_arms();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "slot_mix") begin
+      test_slot_mix();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "commit_overtake") begin
       test_commit_overtake();
       -> case_end;
@@ -5484,6 +5564,8 @@ module bletilla_gts_tb;
     "moved_slots",
     "cascade_moves",
     "head_moves",
+    "full_arms",
+    "slot_mix",
     "commit_overtake"
   };
 
@@ -5530,7 +5612,8 @@ module bletilla_gts_tb;
       test_name = "workload";
     seed = name_seed(test_name);
     if ($value$plusargs("seed=%d", seed))
-      ;
+      seed_given = 1'b1;
+    run_seed = seed;
     model = new();
     model.trace = trace;
     model.late_trace = $test$plusargs("late_trace");
