@@ -1050,12 +1050,17 @@ tables, so each head-table macro sees up to 1,024 pops or inserts.
 
 The cascade run checks the bound below, measured from the first cycle in which
 ``tc_time`` lies past the end of slot 0 of the new period to ``exp_valid`` of
-the first expiry from that slot. The run moves the time count past that slot
-in one step, so that the cascade starts late, keeps the token bucket full,
-returns every credit at once and sends no other traffic. The orders are
-spread over the level 0 slots of the new period in the level 1 case. In the
-level 2 case every order but one lies in a later level 1 period, spread over
-the level 1 slots of the new level 2 period, and that one is due in slot 0.
+the first expiry from that slot. The orders are armed while the count runs at
+half a tick a cycle in the first level 1 period of a level 2 slot. The count
+then steps to 21 ticks past the end of slot 0, so that the cascade starts
+late. The run keeps the token bucket full, returns each credit one cycle
+after its message and sends no other traffic. In the level 1 case one order
+is 3 ticks into slot 0 and the others lie at random ticks over the new
+period. In the level 2 case one order is in slot 0 and the others lie at
+random ticks in level 1 slots 1 to 63 of the new level 2 period. The ticks
+come from the seed that gave the longest cascades of a sweep. In the level 2
+case the step also takes the walker across the 63 empty level 1 periods
+before the boundary, which adds about 320 cycles to the figure.
 
 .. list-table::
    :header-rows: 1
@@ -2143,7 +2148,9 @@ this specification and the interface specification.
        banks or all in one bank. Each rate is taken from the (n/8)th to the
        (n - n/8)th acceptance or message of its batch, so the pipeline's
        fill and drain stay out, and is printed as a figure for its goal at
-       the stated rate.
+       the stated rate. The random arms and the mix are measured again by
+       ``full_arms`` and ``slot_mix``, and their figures give the lower
+       rate.
    * - ``race``
      - A fill against a commit of the same order at each cycle of its window,
        and while the commit waits for a credit. A fill racing a walker pop on
@@ -2216,6 +2223,8 @@ seed, and passes only if all of them pass. Each case also runs alone as
    * - ``wrap``
      - ``overdue``, ``overdue_stream``, ``wrap_run``, ``wrap_past``,
        ``wrap_half``
+   * - ``rates``
+     - ``full_arms`` with seed 13, ``slot_mix``
    * - ``cascade``
      - ``cascade_moves``
    * - ``session``
@@ -2272,6 +2281,13 @@ The other cases drive and check the following:
   after the crossing four orders are armed with ticks 1 tick to 2^20 ticks
   behind 2^47. Every order leaves within the lateness bound, and the orders
   armed ahead of their slots leave in slot order (design review, R3V-2).
+- ``full_arms``: at ``SLOT_SHIFT`` 10 with the count at the start of a
+  level 1 period, 2,048 arms on handles 0 to 2,047 into an empty wheel, the
+  even handles on ``prs0`` and the odd ones on ``prs1``, at random slots 8
+  to 71 ahead. The rate depends on the seed, and the rates run takes the
+  seed with the lowest rate of a sweep.
+- ``slot_mix``: the 4,000 requests of the mix in the rates run on 2,048
+  orders armed with handle h in level 0 slot h mod 64.
 - ``cascade_moves``: in 16-tick slots, bank 3 takes a level 1 cascade of
   128 orders due in slot 0 of the new period, while both parser channels
   move 96 other orders of the bank between the second and third periods
