@@ -2196,6 +2196,36 @@ laid out yet beyond placement (r36).
        ``SLOT_SHIFT`` 10 or 0.27 expiries at either setting, which
        revision 3 before this fix does (1.296 events).
      - ``workload``, ``place_stream``, ``cancel_stream``
+   * - R3-22
+     - Three of the listed rate and cascade figures came from stimuli kinder
+       than the rate table allows. ``rate_arm_random`` (1.581) came from
+       1,024 arms behind 1,024 others at one seed, while 2,048 arms into an
+       empty wheel at random slots 8 to 71 give 1.437 to 1.589 over seeds 1
+       to 41. The cascades spread their ticks evenly and walked the count to
+       4 ticks before the boundary, while random ticks, with the count
+       running half a tick a cycle and then stepped to 21 ticks past slot 0,
+       take 2,458 to 2,471 and 2,883 to 2,892 cycles against 2,432 and
+       2,539.
+     - minor
+     - Fixed in the bench. ``full_arms`` (seed 13) and ``slot_mix`` run
+       inside ``rates``, and ``rate_arm_random`` and ``rate_mix`` print the
+       lower of the two stimuli. The cascades arm at random ticks from a
+       generator with seed 9, the longest of seeds 1 to 16. The listed
+       figures are 1.437, 1.950, 2,471 and 2,892.
+     - ``rates``, ``cascade``
+   * - R3-23
+     - The level 2 cascade bound of 2,096 cycles allows 48 cycles above the
+       port limit for the walker's start, hold and pipelines. When the count
+       steps from the arming period to past slot 0 of the new level 2
+       period, the walker first crosses the 63 empty level 1 periods before
+       the boundary at about 5 cycles each, which the bound does not count.
+       One set of orders took 2,886 cycles after such a step and 2,571 with
+       the count walked to the boundary first.
+     - minor
+     - Open. The Lateness bound charges every period crossed in P, so no
+       expiry misses it. The cascade table must either add the crossing or
+       state that the count reaches the period before the boundary first.
+     - ``cascade`` (``cascade_level2_cycles``)
 
 Found while making revision 3, and not fixed:
 
