@@ -6,14 +6,17 @@
 -- checks, kills, the other seven banks (the wheel grants each head-table
 -- request at its first chance) and the link macro's timing (a link word is
 -- read and written in the phase that uses it). Cancel and disarm take the
--- path of a full fill. Word 0 is a time order and word 1 a session order.
--- A pop waits two cycles for its reservation before it is withdrawn.
+-- path of a full fill. A pop waits two cycles for its reservation before
+-- it is withdrawn. The target compare's settling cycle after a new queue
+-- head is not modelled.
 --
--- The two start states split the run. ENGINE_RUN has the due list, cascades
--- of one wheel list and a time queue that may fill. CLOSE_RUN has up to two
--- market closes and places time orders on the wheel list only. The close
--- window lasts at least WINDOW_MIN cycles and ends at any time once no early
--- arm or modify is left unwritten.
+-- The two start states split the run. ENGINE_RUN has two time orders, so
+-- both words can share a list, the due list, cascades of one wheel list and
+-- a time queue that may pass its high mark and fill. CLOSE_RUN has a time
+-- order (word 0) and a session order (word 1), up to two market closes, and
+-- places time orders on the wheel list only. The close window lasts at least
+-- WINDOW_MIN cycles and ends at any time once no early arm or modify is left
+-- unwritten.
 
 const
   WORDS:         2;
@@ -23,8 +26,8 @@ const
   FILL_BOUND:    4;      -- cycles from the crossbar register (c4) to the write (c8)
   RSV_TIMEOUT:   2;
   WINDOW_MIN:    3;      -- the specification's window lasts at least nine cycles
-  ENGINE_BUDGET: 3;      -- grants for each word
-  CLOSE_BUDGET:  2;
+  ENGINE_BUDGET: 3;      -- grants for word 0, word 1 is armed once
+  CLOSE_BUDGET:  2;      -- grants for each word
   CLOSES:        2;
 
   -- Rules of the specification. Setting one false gives the counterexample
@@ -41,8 +44,11 @@ const
   DRAIN_END_HELD_WRITE:  true;
   EARLY_AT_CLOSE:        true;
   DRAIN_END_POPS:        true;
+  POP_CLEARS_WORD:       true;
+  CLEAR_AT_CHECK:        true;
+  COPY_FOLLOWS_WRITES:   true;
 
-  OPS:       LIST_CREDITS + 1;
+  OPS:       LIST_CREDITS;
   LISTS:     4;
   SLOT_LIST: 0;          -- a wheel list, drained by cascades
   DUE_LIST:  1;
@@ -60,10 +66,10 @@ type
   op_t:      enum { ARM, MODIFY, FILL };
   state_t:   enum { FREE, ARMED, CLOSED, EXPIRING };
   port_t:    enum { S_IDLE, S_EVENT, S_POP_READ, S_POP_DECIDE };
-  phase_t:   enum { L_IDLE, L_CHECK, L_UNLINK_HEAD_READ, L_UNLINK_HEAD_DATA,
-                    L_UNLINK_DECIDE, L_UNLINK_HEAD_WRITE, L_UNLINK_NEXT_READ,
-                    L_UNLINK_NEXT_WRITE, L_INSERT_HEAD_READ, L_INSERT_HEAD_DATA,
-                    L_INSERT_WRITE, L_INSERT_OLD_READ, L_INSERT_OLD_WRITE,
+  phase_t:   enum { L_IDLE, L_CHECK, L_PREV_READ, L_PREV_DATA, L_UNLINK_DECIDE,
+                    L_UNLINK_NEXT_WRITE, L_MOVE_WRITE, L_MOVE_POST,
+                    L_INSERT_HEAD_READ, L_INSERT_HEAD_DATA, L_INSERT_WRITE,
+                    L_INSERT_OLD_READ, L_INSERT_OLD_WRITE,
                     L_POP_HEAD_READ, L_POP_HEAD_DATA,
                     L_POP_LINK_DATA, L_POP_RESERVE };
 
@@ -83,6 +89,7 @@ type
     epoch:  epoch_t;     -- session word only
   end;
 
+  -- A cleared word is list 0 with no next and prev 0, as the macro holds it.
   link_t: record
     prev:       word_id;
     next:       word_id;
@@ -143,9 +150,12 @@ var
   xbar_credit:   boolean;
 
   -- LINK QUEUE AND POPS
-  ops:        array[0..OPS-1] of place_t;
+  ops:        array[0..OPS-1] of place_t;   -- credited placements
   op_count:   0..OPS;
-  op_shift:   boolean;
+  replace:       place_t;   -- insertion of a popped node, ahead of ops
+  replace_valid: boolean;
+  op_shift:      boolean;
+  shift_replace: boolean;
   pop_fifo:   array[0..POP_MAX-1] of pop_t;
   pop_count:  0..POP_MAX;
   pops_open:  0..POP_MAX;
@@ -155,9 +165,11 @@ var
   op_word:    word_id;
   op_credit:  boolean;
   op_target:  list_id;
+  from_copy:  boolean;
   node_link:  link_t;
-  head_reg:   head_t;    -- head of the present list
+  head_reg:   head_t;    -- head of the present list, or the move's target
   cached:     boolean;
+  prev_linked: boolean;
   cache:      array[0..1] of cache_t;
   cache_next: 0..1;
   fill_entry: 0..1;
@@ -165,6 +177,22 @@ var
   place_last: boolean;
   due_nonempty: boolean;
   sess_placing: boolean;
+
+  -- MOVE REQUESTS
+  tgt_read_todo:  boolean;
+  tgt_wait:       boolean;
+  read_due:       boolean;
+  tgt_have:       boolean;
+  tgt_write_todo: boolean;
+  unl_write_todo: boolean;
+
+  -- POPPED WORD CLEAR AND NEXT NODE COPY
+  mark_late:  boolean;
+  mark_word:  word_id;
+  copy_fill:  boolean;
+  copy_valid: boolean;
+  copy_word:  word_id;
+  copy_link:  link_t;
 
   -- POP IN PROGRESS
   pop_list:    list_id;
@@ -233,6 +261,46 @@ function placing(p: phase_t): boolean;
 begin
   return p != L_IDLE & p != L_POP_HEAD_READ & p != L_POP_HEAD_DATA
          & p != L_POP_LINK_DATA & p != L_POP_RESERVE;
+end;
+
+function is_session(w: word_id): boolean;
+begin
+  return mode = CLOSE_RUN & w = SESSION_WORD;
+end;
+
+function op_any(): boolean;
+begin
+  return replace_valid | op_count > 0;
+end;
+
+function op_head(): place_t;
+begin
+  if replace_valid then return replace; end;
+  return ops[0];
+end;
+
+-- The high mark of a queue is taken afresh in every cycle, and only while
+-- it can decide a start: a pop of that queue is wanted and a placement is
+-- queued.
+function mark_used(): boolean;
+begin
+  return op_any()
+         & ((drain_active & !drain_empty & !drain_cascade) | (due_nonempty & !drain_active)
+            | (sess_drain_active & !sess_empty));
+end;
+
+function head_picked(): boolean;
+begin
+  if replace_valid then return replace.picked; end;
+  return op_count = 0 | ops[0].picked;
+end;
+
+function same_link(a: link_t; b: link_t): boolean;
+begin
+  if a.list != b.list | a.prev != b.prev | a.next_valid != b.next_valid then
+    return false;
+  end;
+  return !a.next_valid | a.next = b.next;
 end;
 
 function session_list(e: epoch_t): list_id;
@@ -311,6 +379,16 @@ begin
   return exists l: list_id do on_list(w, l) end;
 end;
 
+-- The word of w names the head of the list that it names.
+function names_head(w: word_id): boolean;
+var h: head_t;
+begin
+  if isundefined(links[w].list) then return false; end;
+  if !links[w].next_valid then return false; end;
+  h := effective_head(links[w].list);
+  return h.valid & h.word = links[w].next;
+end;
+
 function popped(w: word_id): boolean;
 begin
   return exists i: 0..POP_MAX-1 do i < pop_count & pop_fifo[i].word = w end;
@@ -322,10 +400,15 @@ begin
   found := false;
   for i: 0..OPS-1 do
     if i < op_count then
-      if ops[i].word = SESSION_WORD & !ops[i].dead
+      if is_session(ops[i].word) & !ops[i].dead
          & ops[i].target = session_list(sess_drain_epoch) then
         found := true;
       end;
+    end;
+  end;
+  if replace_valid then
+    if is_session(replace.word) & replace.target = session_list(sess_drain_epoch) then
+      found := true;
     end;
   end;
   return found;
@@ -346,9 +429,10 @@ begin
     | (port = S_EVENT & port_event.op != FILL & port_event.old);
 end;
 
+-- Cleared only once the shift of its start has been applied.
 function replace_queued(): boolean;
 begin
-  return exists i: 0..OPS-1 do i < op_count & !ops[i].credit end;
+  return replace_valid | (op_shift & shift_replace);
 end;
 
 function credits_held(): 0..12;
@@ -376,20 +460,28 @@ begin
 end;
 
 procedure push_op(w: word_id; linked: boolean; credit: boolean);
+var p: place_t;
 begin
-  if op_count = OPS then error "link queue overflow"; end;
-  ops[op_count].word := w;
-  ops[op_count].linked := linked;
-  ops[op_count].credit := credit;
-  ops[op_count].dead := false;
-  if w = SESSION_WORD then
-    ops[op_count].target := session_list(words[w].epoch);
-    ops[op_count].picked := true;
+  p.word := w;
+  p.linked := linked;
+  p.credit := credit;
+  p.dead := false;
+  if is_session(w) then
+    p.target := session_list(words[w].epoch);
+    p.picked := true;
   else
-    undefine ops[op_count].target;
-    ops[op_count].picked := false;
+    undefine p.target;
+    p.picked := false;
   end;
-  op_count := op_count + 1;
+  if !credit then
+    if replace_valid then error "second insertion of a popped node queued"; end;
+    replace := p;
+    replace_valid := true;
+  else
+    if op_count = OPS then error "link queue overflow"; end;
+    ops[op_count] := p;
+    op_count := op_count + 1;
+  end;
 end;
 
 procedure drop_op();
@@ -399,6 +491,25 @@ begin
   end;
   undefine ops[OPS-1];
   op_count := op_count - 1;
+end;
+
+-- Every link write passes the copy, which keeps it exact.
+procedure link_write(a: word_id; v: link_t);
+begin
+  links[a] := v;
+  if (copy_valid | copy_fill) & COPY_FOLLOWS_WRITES then
+    if copy_word = a then copy_link := v; end;
+  end;
+end;
+
+procedure clear_word(a: word_id);
+var v: link_t;
+begin
+  v.list := 0;
+  v.next_valid := false;
+  undefine v.next;
+  v.prev := 0;
+  link_write(a, v);
 end;
 
 -- START
@@ -427,7 +538,10 @@ begin
 
   undefine ops;
   op_count := 0;
+  undefine replace;
+  replace_valid := false;
   op_shift := false;
+  shift_replace := false;
   undefine pop_fifo;
   pop_count := 0;
   pops_open := 0;
@@ -436,9 +550,23 @@ begin
   undefine op_word;
   undefine op_credit;
   undefine op_target;
+  undefine from_copy;
   undefine node_link;
   undefine head_reg;
   undefine cached;
+  undefine prev_linked;
+  tgt_read_todo := false;
+  tgt_wait := false;
+  read_due := false;
+  tgt_have := false;
+  tgt_write_todo := false;
+  unl_write_todo := false;
+  mark_late := false;
+  undefine mark_word;
+  copy_fill := false;
+  copy_valid := false;
+  undefine copy_word;
+  undefine copy_link;
   for i: 0..1 do
     undefine cache[i];
     cache[i].valid := false;
@@ -490,7 +618,13 @@ begin
 
   closes := CLOSES;
   for w: word_id do
-    budget[w] := m = ENGINE_RUN ? ENGINE_BUDGET : CLOSE_BUDGET;
+    if m = CLOSE_RUN then
+      budget[w] := CLOSE_BUDGET;
+    elsif w = 0 then
+      budget[w] := ENGINE_BUDGET;
+    else
+      budget[w] := 1;
+    end;
     release_stage[w] := 0;
     words[w].state := FREE;
     words[w].linked := false;
@@ -512,9 +646,10 @@ begin
   queue_full := !queue_full;
 end;
 
+
 ruleset w: word_id do
   rule "time passes"
-    mode = ENGINE_RUN & w = TIME_WORD & words[w].state = ARMED & !words[w].due
+    mode = ENGINE_RUN & !is_session(w) & words[w].state = ARMED & !words[w].due
   ==>
   begin
     words[w].due := true;
@@ -522,7 +657,7 @@ ruleset w: word_id do
 end;
 
 -- A cascade of an empty list may also start while a due pop waits for its
--- reservation, because the one time word cannot be on both lists.
+-- reservation, standing for a cascade of another wheel list.
 rule "walker starts a cascade"
   mode = ENGINE_RUN & drain_request = 0 & !drain_active
   & (table[SLOT_LIST].valid | (phase = L_POP_RESERVE & pop_due))
@@ -561,17 +696,24 @@ end;
 
 ruleset l: list_id do
   rule "target of the head placement"
-    op_count > 0 & !ops[0].picked & l < SESSION0 & (mode = ENGINE_RUN | l = SLOT_LIST)
+    op_any() & !head_picked() & l < SESSION0 & (mode = ENGINE_RUN | l = SLOT_LIST)
   ==>
   begin
-    ops[0].target := l;
-    ops[0].picked := true;
+    if replace_valid then
+      replace.target := l;
+      replace.picked := true;
+    else
+      ops[0].target := l;
+      ops[0].picked := true;
+    end;
   end;
 end;
 
 -- CYCLE
 
-ruleset g0: choice_t; g1: choice_t; cf: 0..WORDS do
+-- hi is the bank's copy of the high mark of the queue that the run pops
+-- into, the time queue in ENGINE_RUN and the session queue in CLOSE_RUN.
+ruleset g0: choice_t; g1: choice_t; cf: 0..WORDS; hi: boolean do
 rule "cycle"
   -- grants obey the lock, credits and lane order
   (g1 = 0 | (g0 != 0 & choice_word(g0) != choice_word(g1)))
@@ -587,12 +729,12 @@ rule "cycle"
                & (g0 = 0 | choice_word(g0) != cf-1)
                & (g1 = 0 | choice_word(g1) != cf-1)))
   -- the head placement's target is known before it can start
-  & (op_count = 0 | ops[0].picked)
+  & head_picked()
+  & (!hi | mark_used())
 ==>
 var
   w: word_id;
   e: epoch_t;
-  granting: boolean;
   ev_waiting: boolean;
   ev_arriving: boolean;
   release_now: array[word_id] of boolean;
@@ -601,24 +743,42 @@ var
   head_idle: boolean;
   grant_now: boolean;
   head_in: head_t;
-  is_head: boolean;
-  same_list: boolean;
+  tgt_head: head_t;
+  ins_ready: boolean;
+  data_due: boolean;
   link_read: link_t;
+  same_list: boolean;
+  prev_names_node: boolean;
+  truly_head: boolean;
+  v: link_t;
 
   -- starts
-  op_ending: boolean;
-  link_free: boolean;
-  idle_like: boolean;
-  entry_pending: boolean;
+  head: place_t;
+  any_op: boolean;
+  phase_idle: boolean;
+  phase_insert_end: boolean;
+  free_start: boolean;
+  fifo_pending: boolean;
+  copy_hit: boolean;
   op_skip: boolean;
-  head_ready: boolean;
   pop_room: boolean;
   due_wanted: boolean;
   drain_wanted: boolean;
   sess_wanted: boolean;
+  drain_high: boolean;
+  due_high: boolean;
+  claim_drain: boolean;
+  claim_due: boolean;
+  claim_sess: boolean;
   pop_claim: boolean;
   pop_after: boolean;
+  place_ready: boolean;
+  start_read: boolean;
+  start_copied: boolean;
+  start_linked: boolean;
+  start_insert: boolean;
   start_place: boolean;
+  place_counts: boolean;
   start_drain: boolean;
   start_due: boolean;
   start_session: boolean;
@@ -629,10 +789,20 @@ var
   pop_abandon: boolean;
   place_target: list_id;
 
+  -- move requests and next node copy
+  move_todo: boolean;
+  move_read: boolean;
+  move_unl: boolean;
+  move_tgt_write: boolean;
+  todo_left: boolean;
+  move_waits: boolean;
+  prefetch: boolean;
+
   -- sequencer
   seq_load: boolean;
   seq_write: boolean;
   seq_last: boolean;
+  start_load: boolean;
   load_list: list_id;
   load_data: head_t;
   insert_read: boolean;
@@ -673,7 +843,6 @@ var
   hit_head: head_t;
   n: 0..EVENT_CREDITS;
 begin
-  granting := g0 != 0 | g1 != 0;
   ev_waiting := fifo[0].valid;
   ev_arriving := crossbar[0].valid | crossbar[1].valid;
   pushes := 0;
@@ -690,64 +859,123 @@ begin
   head_idle := !request.valid | head_gnt;
   grant_now := request.valid & !head_gnt;
   undefine head_in;
-  if phase = L_UNLINK_HEAD_DATA | phase = L_UNLINK_DECIDE
-     | phase = L_INSERT_HEAD_DATA | phase = L_POP_HEAD_DATA then
+  if phase = L_INSERT_HEAD_DATA | phase = L_POP_HEAD_DATA then
     if cached then head_in := head_reg; else head_in := rdata; end;
   end;
+  data_due := read_due;
+  ins_ready := tgt_have | read_due;
+  undefine tgt_head;
+  if tgt_have then
+    tgt_head := head_reg;
+  elsif read_due then
+    tgt_head := rdata;
+  end;
 
-  -- LIST ENGINE, END OF THE PRESENT OPERATION
-  op_ending := false;
-  link_free := true;
+  -- LIST CHECK AND HEAD TEST
+  -- A node is not the head of its list exactly when the word of its prev
+  -- names it as next on the same list.
+  same_list := false;
+  prev_names_node := false;
+  undefine link_read;
+  if phase = L_CHECK then
+    same_list := node_link.list = op_target;
+  end;
+  if phase = L_PREV_DATA then
+    link_read := links[node_link.prev];
+    prev_names_node := link_read.list = node_link.list & link_read.next_valid
+                       & link_read.next = op_word;
+    table_head := effective_head(node_link.list);
+    truly_head := table_head.valid & table_head.word = op_word;
+    if prev_names_node = truly_head then
+      error "head test disagrees with the head table";
+    end;
+  end;
+
+  -- POP HAND-OVER
   pop_ready := false;
   if phase = L_POP_LINK_DATA | phase = L_POP_RESERVE then
     pop_ready := !pop_reserve | rsv_have;
   end;
-  switch phase
-  case L_INSERT_HEAD_DATA:
-    op_ending := !head_in.valid;
-    link_free := false;
-  case L_INSERT_WRITE:
-    op_ending := !head_reg.valid;
-    link_free := false;
-  case L_INSERT_OLD_WRITE:
-    op_ending := true;
-    link_free := false;
-  case L_POP_LINK_DATA, L_POP_RESERVE:
-    op_ending := pop_ready & head_idle;
-  else
-  end;
   pop_push := (phase = L_POP_LINK_DATA | phase = L_POP_RESERVE) & pop_ready & head_idle;
 
-  entry_pending := false;
-  if op_count > 0 then
-    if pop_push & head_reg.word = ops[0].word then entry_pending := true; end;
-    if popped(ops[0].word) then entry_pending := true; end;
-  end;
-
-  idle_like := phase = L_IDLE | op_ending;
-  op_skip := phase = L_IDLE & !op_shift & op_count > 0 & (ops[0].dead | entry_pending);
-  head_ready := head_idle & !pop_push
-                & (!NO_START_ON_HEAD_DATA | phase != L_INSERT_HEAD_DATA);
-  pop_room := pops_open + (pop_push ? 1 : 0) < POP_MAX;
+  -- MOVE REQUESTS
+  -- The target's head read goes first, then the old list's head write when
+  -- the node was its head, then the target's head write.
+  move_todo := tgt_read_todo | unl_write_todo | tgt_write_todo;
+  move_read := tgt_read_todo & head_idle & !(phase = L_CHECK & same_list);
+  move_unl := !tgt_read_todo & unl_write_todo & head_idle;
+  move_tgt_write := !tgt_read_todo & !unl_write_todo & (tgt_write_todo | read_due) & head_idle;
+  todo_left := (tgt_read_todo & !move_read) | (unl_write_todo & !move_unl)
+               | ((tgt_write_todo | read_due) & !move_tgt_write);
 
   -- STARTS
+  any_op := op_any();
+  undefine head;
+  if any_op then head := op_head(); end;
+  fifo_pending := any_op & popped(head.word);
+  copy_hit := any_op & copy_valid & copy_word = head.word;
+  phase_idle := phase = L_IDLE;
+  phase_insert_end := (phase = L_INSERT_WRITE & !head_reg.valid)
+                      | (phase = L_INSERT_OLD_WRITE & !move_todo)
+                      | (!NO_START_ON_HEAD_DATA & phase = L_INSERT_HEAD_DATA & !head_in.valid);
+  free_start := (phase_idle | phase_insert_end) & !op_shift;
+  op_skip := phase_idle & !op_shift & any_op & (head.dead | fifo_pending);
+  pop_room := pops_open < POP_MAX;
+
   due_wanted := due_nonempty & !drain_active;
   drain_wanted := drain_active & !drain_empty;
   sess_wanted := !drain_active & !due_wanted & sess_drain_active & !sess_empty & pops_open = 0 & !pop_push;
-  pop_claim := POP_CLAIM & place_last & ((pop_room & (drain_wanted | due_wanted)) | sess_wanted);
-  pop_after := op_count = 0 | (POP_CLAIM & place_last);
-  start_place := idle_like & !op_shift & op_count > 0 & !ops[0].dead & !entry_pending
-                 & (ops[0].linked ? link_free : head_ready) & !pop_claim;
-  start_drain := idle_like & !op_shift & pop_after & drain_wanted & head_ready & pop_room & !start_place;
-  start_due := idle_like & !op_shift & pop_after & due_wanted & head_ready & pop_room & !start_place;
-  start_session := idle_like & !op_shift & pop_after & sess_wanted & head_ready & !start_place;
+  drain_high := hi & drain_active & !drain_cascade;
+  due_high := hi;
+  claim_drain := drain_wanted & !drain_high & pop_room;
+  claim_due := due_wanted & !due_high & pop_room;
+  claim_sess := sess_wanted & !hi;
+  pop_claim := POP_CLAIM & place_last & (claim_drain | claim_due | claim_sess);
+  pop_after := !any_op | (POP_CLAIM & place_last);
+
+  place_ready := !op_shift & any_op & !head.dead & !fifo_pending & !pop_claim;
+  start_read := place_ready & head.linked & !copy_hit
+                & (phase_idle | (pop_push & head_reg.word != head.word));
+  start_copied := place_ready & head.linked & copy_hit
+                  & (phase_idle | phase_insert_end | (pop_push & head_reg.word != head.word));
+  start_linked := start_read | start_copied;
+  start_insert := place_ready & !head.linked & (phase_idle | phase_insert_end) & head_idle;
+  start_place := start_linked | start_insert;
+  start_drain := free_start & head_idle & pop_after & !(drain_high & any_op)
+                 & drain_wanted & pop_room & !start_place;
+  start_due := free_start & head_idle & pop_after & !(due_high & any_op)
+               & due_wanted & pop_room & !start_place;
+  start_session := free_start & head_idle & pop_after & !(hi & any_op)
+                   & sess_wanted & !start_place;
   start_pop := start_drain | start_session | start_due;
-  if start_place then place_target := ops[0].target; else undefine place_target; end;
+  if start_place then place_target := head.target; else undefine place_target; end;
+  place_counts := start_place & (head.credit | op_count = 0);
+
+  -- The node of a linked placement is on the list that its word names.
+  if start_linked then
+    if isundefined(links[head.word].list) then
+      error "list check of a node that is on no list";
+    elsif !on_list(head.word, links[head.word].list) then
+      error "list check of a node that is on no list";
+    end;
+  end;
 
   -- RESERVATION TIME-OUT
   pop_withdraw := phase = L_POP_RESERVE & rsv_wait = RSV_TIMEOUT & !pop_ready
-                  & (op_count > 0 | (DUE_DROP_FOR_DRAIN & pop_due & drain_active));
+                  & (any_op | (DUE_DROP_FOR_DRAIN & pop_due & drain_active));
   pop_abandon := phase = L_POP_RESERVE & withdrawn & !pop_ready;
+
+  -- NEXT NODE COPY
+  -- A list check of a node read from the macro, and a move that waits for
+  -- its target's head, leave the link port free for the next queued linked
+  -- placement's word.
+  move_waits := (phase = L_UNLINK_DECIDE & !(prev_linked & node_link.next_valid) & !ins_ready)
+                | (phase = L_MOVE_WRITE & !ins_ready) | phase = L_MOVE_POST;
+  prefetch := ((phase = L_CHECK & !(from_copy & !same_list) & !mark_late) | move_waits)
+              & op_count > 0;
+  if prefetch then
+    prefetch := ops[0].linked & !((copy_valid | copy_fill) & copy_word = ops[0].word);
+  end;
 
   -- SEQUENCER
   seq_load := false;
@@ -757,69 +985,71 @@ begin
   op_finish := false;
   undefine load_list;
   undefine load_data;
-  if phase = L_UNLINK_HEAD_WRITE | phase = L_UNLINK_NEXT_WRITE | phase = L_UNLINK_HEAD_DATA
-     | phase = L_UNLINK_DECIDE | phase = L_INSERT_HEAD_DATA then
-    load_list := op_target;
-    load_data.valid := true;
-    load_data.word := op_word;
-  end;
-  is_head := false;
-  same_list := false;
-  undefine link_read;
   switch phase
   case L_CHECK:
-    link_read := node_link;
-    same_list := node_link.list = op_target;
-    if same_list then
-      op_finish := true;
-    else
-      seq_load := head_idle;
-      load_list := node_link.list;
-    end;
-  case L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE:
-    is_head := head_in.valid & head_in.word = op_word;
-    if is_head then
-      seq_load := true;
-      seq_write := true;
-      load_list := node_link.list;
-      load_data.valid := node_link.next_valid;
-      if node_link.next_valid then load_data.word := node_link.next; else undefine load_data.word; end;
-    elsif !node_link.next_valid then
-      seq_load := true;
-      insert_read := true;
-    end;
-  case L_UNLINK_HEAD_WRITE:
-    seq_load := head_gnt;
-    insert_read := true;
-  case L_UNLINK_NEXT_WRITE:
-    seq_load := true;
-    insert_read := true;
+    op_finish := same_list;
+  case L_UNLINK_DECIDE:
+    op_finish := !(prev_linked & node_link.next_valid) & ins_ready & !tgt_head.valid & !todo_left;
+  case L_MOVE_WRITE:
+    op_finish := ins_ready & !tgt_head.valid & !todo_left;
+  case L_MOVE_POST:
+    op_finish := !todo_left;
   case L_INSERT_HEAD_DATA:
     seq_load := true;
     seq_write := true;
     seq_last := true;
+    load_list := op_target;
+    load_data.valid := true;
+    load_data.word := op_word;
     op_finish := !head_in.valid;
   case L_INSERT_WRITE:
     op_finish := !head_reg.valid;
   case L_INSERT_OLD_WRITE:
-    op_finish := true;
+    op_finish := !todo_left;
   case L_POP_LINK_DATA, L_POP_RESERVE:
-    if pop_ready & head_idle then
+    if pop_push then
       seq_load := true;
       seq_write := true;
       load_list := pop_list;
-      link_read := links[head_reg.word];
-      load_data.valid := link_read.next_valid;
-      if link_read.next_valid then load_data.word := link_read.next; else undefine load_data.word; end;
+      v := links[head_reg.word];
+      load_data.valid := v.next_valid;
+      if v.next_valid then load_data.word := v.next; else undefine load_data.word; end;
     end;
   else
   end;
-  if start_place & !ops[0].linked then
+  if move_read then
+    seq_load := true;
+    insert_read := true;
+    load_list := op_target;
+    load_data.valid := true;
+    load_data.word := op_word;
+  elsif move_unl then
+    seq_load := true;
+    seq_write := true;
+    seq_last := true;
+    load_list := node_link.list;
+    load_data.valid := node_link.next_valid;
+    if node_link.next_valid then load_data.word := node_link.next; else undefine load_data.word; end;
+  elsif move_tgt_write then
+    seq_load := true;
+    seq_write := true;
+    seq_last := true;
+    load_list := op_target;
+    load_data.valid := true;
+    load_data.word := op_word;
+  end;
+
+  -- Starts come only in phases that load nothing themselves.
+  start_load := start_insert | start_pop;
+  if start_load & seq_load then
+    error "request register loaded twice in one cycle";
+  end;
+  if start_insert then
     seq_load := true;
     seq_write := false;
     load_list := place_target;
     load_data.valid := true;
-    load_data.word := ops[0].word;
+    load_data.word := head.word;
     insert_read := true;
   elsif start_drain then
     seq_load := true;
@@ -838,8 +1068,8 @@ begin
     undefine load_data;
   end;
 
-  -- A read that hits is not sent, and an insertion sends its head write in
-  -- its place.
+  -- A read that hits is not sent, and an insertion or a move sends its head
+  -- write in its place.
   want_read := seq_load & !seq_write;
   hit := false;
   hit_entry := 0;
@@ -864,8 +1094,7 @@ begin
       if cache[i].valid & cache[i].list = load_list then load_entry := i; end;
     end;
   end;
-  fill := (phase = L_UNLINK_HEAD_DATA | phase = L_INSERT_HEAD_DATA
-           | phase = L_POP_HEAD_DATA) & !cached;
+  fill := ((phase = L_INSERT_HEAD_DATA | phase = L_POP_HEAD_DATA) & !cached) | read_due;
 
   -- The cached copy must be the head that the table will give.
   if hit then
@@ -885,26 +1114,33 @@ begin
   switch phase
   case L_CHECK:
     if same_list then next_phase := L_IDLE;
-    elsif head_idle then next_phase := L_UNLINK_HEAD_READ;
+    elsif from_copy then next_phase := L_PREV_DATA;
+    else next_phase := L_PREV_READ;
     end;
-  case L_UNLINK_HEAD_READ:
-    if cached then next_phase := L_UNLINK_DECIDE;
-    elsif head_gnt then next_phase := L_UNLINK_HEAD_DATA;
+  case L_PREV_READ:
+    next_phase := L_PREV_DATA;
+  case L_PREV_DATA:
+    next_phase := L_UNLINK_DECIDE;
+  case L_UNLINK_DECIDE:
+    if prev_linked & node_link.next_valid then next_phase := L_UNLINK_NEXT_WRITE;
+    elsif ins_ready then
+      if tgt_head.valid then next_phase := L_INSERT_OLD_READ;
+      elsif todo_left then next_phase := L_MOVE_POST;
+      else next_phase := L_IDLE;
+      end;
+    else next_phase := L_MOVE_WRITE;
     end;
-  case L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE:
-    if is_head then next_phase := L_UNLINK_HEAD_WRITE;
-    elsif node_link.next_valid then next_phase := L_UNLINK_NEXT_READ;
-    elsif hit then next_phase := L_INSERT_WRITE;
-    else next_phase := L_INSERT_HEAD_READ;
-    end;
-  case L_UNLINK_HEAD_WRITE:
-    if head_gnt then
-      if hit then next_phase := L_INSERT_WRITE; else next_phase := L_INSERT_HEAD_READ; end;
-    end;
-  case L_UNLINK_NEXT_READ:
-    next_phase := L_UNLINK_NEXT_WRITE;
   case L_UNLINK_NEXT_WRITE:
-    if hit then next_phase := L_INSERT_WRITE; else next_phase := L_INSERT_HEAD_READ; end;
+    next_phase := L_MOVE_WRITE;
+  case L_MOVE_WRITE:
+    if ins_ready then
+      if tgt_head.valid then next_phase := L_INSERT_OLD_READ;
+      elsif todo_left then next_phase := L_MOVE_POST;
+      else next_phase := L_IDLE;
+      end;
+    end;
+  case L_MOVE_POST:
+    if !todo_left then next_phase := L_IDLE; end;
   case L_INSERT_HEAD_READ:
     if head_gnt then next_phase := L_INSERT_HEAD_DATA; end;
   case L_INSERT_HEAD_DATA:
@@ -914,31 +1150,35 @@ begin
   case L_INSERT_OLD_READ:
     next_phase := L_INSERT_OLD_WRITE;
   case L_INSERT_OLD_WRITE:
-    next_phase := L_IDLE;
+    if todo_left then next_phase := L_MOVE_POST; else next_phase := L_IDLE; end;
   case L_POP_HEAD_READ:
     if head_gnt then next_phase := L_POP_HEAD_DATA; end;
   case L_POP_HEAD_DATA:
     if head_in.valid then next_phase := L_POP_LINK_DATA; else next_phase := L_IDLE; end;
   case L_POP_LINK_DATA:
-    if pop_ready & head_idle then next_phase := L_IDLE; else next_phase := L_POP_RESERVE; end;
+    if pop_push then next_phase := L_IDLE; else next_phase := L_POP_RESERVE; end;
   case L_POP_RESERVE:
-    if pop_abandon | (pop_ready & head_idle) then next_phase := L_IDLE; end;
+    if pop_abandon | pop_push then next_phase := L_IDLE; end;
   else
   end;
-  if start_place & ops[0].linked then
+  if start_linked then
     next_phase := L_CHECK;
-  elsif start_place then
+  elsif start_insert then
     if hit then next_phase := L_INSERT_WRITE; else next_phase := L_INSERT_HEAD_READ; end;
   elsif start_pop then
     if hit then next_phase := L_POP_HEAD_DATA; else next_phase := L_POP_HEAD_READ; end;
   end;
 
   -- INSERT BUSY AND SESSION PLACEMENTS
-  place_open := (phase = L_CHECK & !same_list)
-                | phase = L_UNLINK_HEAD_READ | phase = L_UNLINK_HEAD_DATA
-                | phase = L_UNLINK_DECIDE | phase = L_UNLINK_HEAD_WRITE
-                | phase = L_UNLINK_NEXT_READ | phase = L_UNLINK_NEXT_WRITE
-                | phase = L_INSERT_HEAD_READ;
+  switch phase
+  case L_CHECK:
+    place_open := !same_list;
+  case L_PREV_READ, L_PREV_DATA, L_UNLINK_DECIDE, L_UNLINK_NEXT_WRITE,
+       L_MOVE_WRITE, L_MOVE_POST, L_INSERT_HEAD_READ:
+    place_open := true;
+  else
+    place_open := move_todo;
+  end;
   last_open := (request.valid & request.last & !head_gnt) | (head_load & load_last);
   write_held := DRAIN_END_HELD_WRITE & request.valid & request.write & request.data.valid
                 & request.list = session_list(sess_drain_epoch);
@@ -952,40 +1192,68 @@ begin
   -- LIST CREDITS
   -- A placement counts its credit when it finishes, before its last head
   -- write is granted.
-  op_release := (op_finish & !op_credit) | (op_skip & !ops[0].credit);
+  op_release := (op_finish & !op_credit) | (op_skip & !head.credit);
   credits_new := credit_owed;
   if op_finish & op_credit then credits_new := credits_new + 1; end;
-  if op_skip & ops[0].credit then credits_new := credits_new + 1; end;
+  if op_skip & head.credit then credits_new := credits_new + 1; end;
 
-  -- LINK WORDS
+  -- LINK PORT
   switch phase
-  case L_UNLINK_HEAD_DATA, L_UNLINK_DECIDE:
-    if !is_head then
-      links[node_link.prev].next_valid := node_link.next_valid;
-      if node_link.next_valid then
-        links[node_link.prev].next := node_link.next;
-      else
-        undefine links[node_link.prev].next;
-      end;
+  case L_CHECK:
+    if mark_late then clear_word(mark_word); end;
+  case L_PREV_DATA:
+    if prev_names_node then
+      v := link_read;
+      v.next_valid := node_link.next_valid;
+      if node_link.next_valid then v.next := node_link.next; else undefine v.next; end;
+      link_write(node_link.prev, v);
     end;
-  case L_UNLINK_HEAD_WRITE:
-    if head_gnt & node_link.next_valid then undefine links[node_link.next].prev; end;
+  case L_UNLINK_DECIDE, L_MOVE_WRITE:
+    if (phase = L_MOVE_WRITE | !(prev_linked & node_link.next_valid)) & ins_ready then
+      v.list := op_target;
+      v.next_valid := tgt_head.valid;
+      if tgt_head.valid then v.next := tgt_head.word; else undefine v.next; end;
+      v.prev := op_word;
+      link_write(op_word, v);
+    end;
   case L_UNLINK_NEXT_WRITE:
-    links[node_link.next].prev := node_link.prev;
+    v := links[node_link.next];
+    v.prev := node_link.prev;
+    link_write(node_link.next, v);
   case L_INSERT_HEAD_DATA:
-    undefine links[op_word];
-    links[op_word].list := op_target;
-    links[op_word].next_valid := head_in.valid;
-    if head_in.valid then links[op_word].next := head_in.word; end;
+    v.list := op_target;
+    v.next_valid := head_in.valid;
+    if head_in.valid then v.next := head_in.word; else undefine v.next; end;
+    v.prev := op_word;
+    link_write(op_word, v);
   case L_INSERT_WRITE:
-    undefine links[op_word];
-    links[op_word].list := op_target;
-    links[op_word].next_valid := head_reg.valid;
-    if head_reg.valid then links[op_word].next := head_reg.word; end;
+    v.list := op_target;
+    v.next_valid := head_reg.valid;
+    if head_reg.valid then v.next := head_reg.word; else undefine v.next; end;
+    v.prev := op_word;
+    link_write(op_word, v);
   case L_INSERT_OLD_WRITE:
-    links[head_reg.word].prev := op_word;
+    v := links[head_reg.word];
+    v.prev := op_word;
+    link_write(head_reg.word, v);
+  case L_POP_LINK_DATA, L_POP_RESERVE:
+    -- A linked placement that reads its word in this cycle moves the clear
+    -- to its list check.
+    if pop_push & POP_CLEARS_WORD & !start_read then clear_word(head_reg.word); end;
   else
   end;
+  if copy_fill then
+    copy_fill := false;
+    copy_valid := true;
+  end;
+  if prefetch then
+    copy_word := ops[0].word;
+    copy_link := links[ops[0].word];
+    copy_fill := true;
+    copy_valid := false;
+  end;
+  mark_late := pop_push & start_read & POP_CLEARS_WORD & CLEAR_AT_CHECK;
+  if mark_late then mark_word := head_reg.word; else undefine mark_word; end;
 
   -- STATE PIPELINE
   -- An event takes the port for two cycles, a confirm one and a pop three.
@@ -1005,7 +1273,7 @@ begin
     if port_event.age > FILL_BOUND then
       error "event written after its bound";
     end;
-    if w = SESSION_WORD then
+    if is_session(w) then
       if CLOSE_WINDOW then
         e := (close_window & port_event.early) ? 1 - cur_epoch : cur_epoch;
       else
@@ -1017,7 +1285,7 @@ begin
       if (port_event.op = ARM) = (words[w].state = ARMED | words[w].state = EXPIRING) then
         refused := true;
       else
-        if w = SESSION_WORD then
+        if is_session(w) then
           if e != (port_event.old ? 1 - cur_epoch : cur_epoch) then
             error "arm or modify written with the epoch of another session";
           end;
@@ -1053,13 +1321,13 @@ begin
     if POP_CANCELS_PLACE then
       for i: 0..OPS-1 do
         if i < op_count then
-          if ops[i].word = w & ops[i].credit then ops[i].dead := true; end;
+          if ops[i].word = w then ops[i].dead := true; end;
         end;
       end;
     end;
     if words[w].state = ARMED & front.reserved
-       & (front.session ? (w = SESSION_WORD & words[w].epoch = front.epoch)
-                        : (w = TIME_WORD & words[w].due)) then
+       & (front.session ? (is_session(w) & words[w].epoch = front.epoch)
+                        : (!is_session(w) & words[w].due)) then
       words[w].state := EXPIRING;
       words[w].linked := false;
       words[w].due := false;
@@ -1131,11 +1399,13 @@ begin
   end;
 
   -- GHOST CHECKS
-  -- A pop that is wanted waits for at most one placement, and a walker
-  -- drain waits behind a due pop's reservation for at most its time-out.
-  if (!((drain_wanted | due_wanted) & pop_room) & !sess_wanted) | start_pop then
+  -- A pop that is wanted, and whose queue is below its high mark, waits for
+  -- at most one placement, not counting the insertion of a popped node
+  -- while credited placements wait. A walker drain waits behind a due
+  -- pop's reservation for at most its time-out.
+  if !(claim_drain | claim_due | claim_sess) | start_pop then
     pop_passes := 0;
-  elsif start_place then
+  elsif start_place & place_counts then
     if pop_passes = 1 then error "wanted pop passed over by a second placement"; end;
     pop_passes := pop_passes + 1;
   end;
@@ -1147,21 +1417,33 @@ begin
   end;
 
   -- LINK QUEUE
-  if op_skip | start_place then
-    op_shift := true;
-  else
-    op_shift := false;
-  end;
+  -- A copied placement can start in the cycle of the last link write of the
+  -- operation before, which may write its node.
+  op_shift := op_skip | start_place;
+  shift_replace := (op_skip | start_place) & replace_valid;
   if start_place then
-    op_word := ops[0].word;
-    op_credit := ops[0].credit;
+    op_word := head.word;
+    op_credit := head.credit;
     op_target := place_target;
-    node_link := links[ops[0].word];
-    if ops[0].linked & isundefined(node_link.list) then
-      error "list check of a node that is on no list";
+    if start_copied then
+      node_link := copy_link;
+      from_copy := true;
+    elsif start_read then
+      node_link := links[head.word];
+      from_copy := false;
+    else
+      undefine node_link;
+      undefine from_copy;
     end;
   end;
-  if op_skip | start_place then drop_op(); end;
+  if op_skip | start_place then
+    if replace_valid then
+      undefine replace;
+      replace_valid := false;
+    else
+      drop_op();
+    end;
+  end;
   for i: 0..2 do
     if i < pushes then push_op(push_word[i], push_linked[i], push_credit[i]); end;
   end;
@@ -1175,8 +1457,6 @@ begin
     pop_count := pop_count - 1;
   end;
   if pop_push then
-    if link_read.next_valid then undefine links[link_read.next].prev; end;
-    undefine links[head_reg.word];
     pop_fifo[pop_count].word := head_reg.word;
     pop_fifo[pop_count].reserved := pop_reserve;
     pop_fifo[pop_count].session := pop_session;
@@ -1276,11 +1556,42 @@ begin
   end;
   if want_read then cached := hit; end;
 
+  -- MOVE REQUEST FLAGS
+  if move_tgt_write then
+    tgt_write_todo := false;
+  elsif read_due then
+    tgt_write_todo := true;
+  end;
+  if move_unl then
+    unl_write_todo := false;
+  elsif phase = L_PREV_DATA & !prev_names_node then
+    unl_write_todo := true;
+  end;
+  if phase = L_PREV_DATA then prev_linked := prev_names_node; end;
+  if start_linked then
+    tgt_have := false;
+  elsif (move_read & hit) | read_due then
+    tgt_have := true;
+  end;
+  read_due := tgt_wait & request.valid & head_gnt & !request.write;
+  if move_read & !hit then
+    tgt_wait := true;
+  elsif data_due then
+    tgt_wait := false;
+  end;
+  if start_linked then
+    tgt_read_todo := true;
+  elsif move_read | (phase = L_CHECK & same_list) then
+    tgt_read_todo := false;
+  end;
+
   -- DUE LIST COPY AND PLACE_LAST
+  -- The insertion of a popped node does not count as a placement while
+  -- credited placements wait.
   if head_load & load_write & load_list = DUE_LIST then
     due_nonempty := load_data.valid;
   end;
-  if start_place then place_last := true;
+  if start_place then place_last := place_counts;
   elsif start_pop then place_last := false;
   end;
 
@@ -1294,7 +1605,7 @@ begin
     if request.write then table[request.list] := request.data; end;
     request.valid := false;
   end;
-  if (phase = L_UNLINK_HEAD_DATA | phase = L_INSERT_HEAD_DATA | phase = L_POP_HEAD_DATA)
+  if (phase = L_INSERT_HEAD_DATA | phase = L_POP_HEAD_DATA | data_due)
      & !(grant_now & !request.write) then
     undefine rdata;
   end;
@@ -1321,6 +1632,9 @@ begin
     undefine head_reg;
     undefine cached;
   end;
+  if next_phase = L_IDLE | start_insert | start_pop then tgt_have := false; end;
+  if next_phase != L_UNLINK_DECIDE then undefine prev_linked; end;
+  if next_phase != L_CHECK then undefine from_copy; end;
   if pop_push | pop_abandon | (phase = L_POP_HEAD_DATA & !head_in.valid) then
     undefine pop_list;
     undefine pop_reserve;
@@ -1435,7 +1749,8 @@ invariant "armed words are on a list or on their way"
     forall w: word_id do
       words[w].state = ARMED ->
         (on_any_list(w) | popped(w)
-         | exists i: 0..OPS-1 do i < op_count & ops[i].word = w & !ops[i].dead end)
+         | exists i: 0..OPS-1 do i < op_count & ops[i].word = w & !ops[i].dead end
+         | (replace_valid & replace.word = w))
     end;
 
 invariant "expiring words are off the lists"
@@ -1447,3 +1762,14 @@ invariant "expiring words are off the lists"
 invariant "due list copy"
   !(request.valid & request.write & request.list = DUE_LIST)
   -> due_nonempty = table[DUE_LIST].valid;
+
+-- The head test reads the word of a node's prev and takes the node for the
+-- head unless that word names it, so no word may name a head as its next.
+invariant "no link word names a head"
+  (phase = L_IDLE & !request.valid) ->
+    forall w: word_id do
+      !names_head(w)
+    end;
+
+invariant "next node copy is exact"
+  copy_valid -> same_link(copy_link, links[copy_word]);
