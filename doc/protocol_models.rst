@@ -56,65 +56,88 @@ Pipeline model
 --------------
 
 ``model/murphi/bank_pipeline.m`` steps one bank of revision 2 cycle by cycle
-with two words, word 0 a time order and word 1 a session order. Each cycle
-the environment may grant up to two events (one per lane, within the lock,
-the two event credits and the list credits) and send a commit confirm for an
-expiring word. The bank has the crossbar register, the event FIFO, the
+with two words. Each cycle the environment may grant up to two events (one
+per lane, within the lock, the two event credits and the list credits) and
+send a commit confirm for an expiring word. The bank has the crossbar register, the event FIFO, the
 confirm path, the state port (event two cycles, confirm one, pop three, a
 pop or confirm that has waited while two events started going ahead of one
 arriving event, and a pop giving way when two events would wait behind its
 write), the release path (sent in c7, registered in c8, lookups from c9),
-the link queue of three entries, the pop FIFO and the count of open pops.
+the link queue (two credited placements and the insertion of a popped node,
+which goes ahead of them), the pop FIFO and the count of open pops.
 
-The list engine follows the phases of the third engine, before the moving
-modify's rate was met. Its unlink still reads the old list's head to learn
-whether the node is the head, and it has no next node copy and no clear of a
-popped word. The engine of the RTL now takes that answer from the ``prev``
-node's word (List engine in the specification), and the model has not been
-run on that rule. It has the head
-request register, the registered grant and the registered read data of the
-wheel, the two-entry head cache with its replacement pointer and fill entry,
-data used on arrival, and the posted last head write. A placement counts its
+The list engine has the phases of the RTL (List engine in the
+specification). A linked placement reads its node's word, or takes it from
+the next node copy, and checks its list. A move then reads the word of the
+node's ``prev`` and writes it back, with ``next`` changed when that word
+names the node on the same list. Otherwise the node is the head. The move
+sends its target's head read from the list check on, then the old list's
+head write (for a head) and the target's head write, each when the request
+register is free. The copy of the next linked placement's word is read in a
+list check of a node read from the macro, or while a move waits for its
+target's head, and every later link write to that word updates it. A pop
+writes its popped word to zero when it hands the node over, or in the list
+check of a linked placement that reads its own word in that cycle. The
+engine also has the head request register, the registered grant and the
+registered read data of the wheel, the two-entry head cache with its
+replacement pointer and fill entry, data used on arrival, and the posted
+last head write. Link words are concrete, so a head keeps the stale
+``prev`` that the pop or move ahead of it left. A placement counts its
 list credit in its finishing cycle f, and the credit reaches the lock table
 through ``link_credit`` (f+1) and the crossbar register (f+2), so it can be
 granted from f+3. The bank has four lists: one wheel list, its due list and
-the two session lists. The due list's nonempty copy, the claim of a wanted
-pop after a placement, the reservation time-out and the drop of a due pop
-while a walker drain waits are as in the specification. The session side has the
-close stamp rule (an early bit taken at the crossbar register), the close
-window, the draining epoch and the registered drain-end term with its
-placement and held-write parts.
+the two session lists. The due list's nonempty copy, the reservation
+time-out and the drop of a due pop while a walker drain waits are as in the
+specification. A wanted pop takes the next start after a placement, except
+while its queue is at the high mark, when it starts only with no placement
+queued. The high mark is an input chosen afresh in every cycle in which it
+can decide a start. The session side has the close stamp rule (an early bit
+taken at the crossbar register), the close window, the draining epoch and
+the registered drain-end term with its placement and held-write parts.
 
 The run has two start states, which add their state spaces instead of
 multiplying them:
 
-- ``ENGINE_RUN``: three grants for each word, cascades of the wheel list, a
-  time queue that the environment may mark full in any cycle, and the due
-  list. A time order's target (the wheel list or the due list) is chosen when
-  its placement reaches the head of the link queue.
-- ``CLOSE_RUN``: two grants for each word, up to two market closes and time
-  orders on the wheel list only. After a close the environment decides when
-  the older arms and modifies have left the lanes (early arms are granted
-  until then), and the window ends at any time from three cycles after the
-  close and one cycle after the last early write.
+- ``ENGINE_RUN``: two time orders, so both words can share a list. Word 0
+  has three grants (arm, modify or fill) and word 1 is armed once. The run
+  has cascades of the wheel list, the due list, and a time queue that the
+  environment may mark full in any cycle. A time order's target (the wheel
+  list or the due list) is chosen when its placement reaches the head of the
+  link queue.
+- ``CLOSE_RUN``: word 0 a time order and word 1 a session order, two grants
+  for each, up to two market closes and time orders on the wheel list only.
+  After a close the environment decides when the older arms and modifies
+  have left the lanes (early arms are granted until then), and the window
+  ends at any time from three cycles after the close and one cycle after the
+  last early write.
 
 Checked:
 
 - the head cache: a lookup that hits returns exactly the head that the table
   will give, counting a write held in the request register,
 - the request register is never loaded over a request that has not been
-  granted,
+  granted, nor twice in one cycle,
+- a linked placement starts only for a node that is on the list that its
+  word names,
+- the head test: in the cycle in which the word of ``prev`` is used, the
+  node is taken for the head exactly when the table (or a held write) names
+  it,
+- the next node copy equals the node's word in the macro whenever it is
+  valid,
 - at every cycle in which the engine rests with no request held, every list
   reached from the table is consistent both ways, every node is on at most
-  one list and names it, an armed word is on a list or on its way, and an
-  expiring word is off the lists,
+  one list and names it, no link word names the head of its list as
+  ``next``, an armed word is on a list or on its way, and an expiring word
+  is off the lists,
 - list credits are conserved through the queue, the running placement, the
   owed count, ``link_credit`` and the crossbar register,
 - the due list's nonempty copy equals the wheel's bit whenever no due write
   is held,
 - a wanted pop (walker drain or due pop with room for a pop, or the session
-  drain) sees at most one placement start before it, and a walker drain
-  waits behind a due pop's reservation for at most its time-out,
+  drain) whose queue is below its high mark sees at most one placement start
+  before it, not counting a popped node's insertion while credited
+  placements wait, and a walker drain waits behind a due pop's reservation
+  for at most its time-out,
 - every event is written by c8,
 - an arm or modify of the session order is written with the epoch of the
   session in which it was accepted, and a session drain never ends while an
@@ -124,12 +147,8 @@ Checked:
 Size and run time
 -----------------
 
-Both models were run by ``make model MODEL_THREADS=3`` from an empty
-``build/model/``. The whole target took 4 min 9 s, compilation included.
-The pipeline model was run again alone with two threads once the claim after
-a placement was given to every wanted pop, and again once a waited pop or
-confirm went ahead of one arriving event (4,140,986 states, 9,008,000 rules
-fired, 186 s with two threads).
+Both models were run by ``make model`` (four threads) from an empty
+``build/model/``. The whole target took 4 min 34 s, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -138,19 +157,20 @@ fired, 186 s with two threads).
      - Size
      - States
      - Rules fired
-     - Run time (3 threads)
+     - Run time (4 threads)
    * - messages
      - 2 orders, 2+1 entries, 2 event and 2 list credits, queue of 2,
        1 expiry credit, 1 token, 2 commands per order
      - 6,719,722
      - 34,741,339
-     - 137 s
+     - 116 s
    * - bank_pipeline
-     - 2 words, 4 lists, 2 event and 2 list credits, link queue of 3, 2 open
-       pops, 2-entry head cache, 3 or 2 grants per word, 2 closes
-     - 4,085,913
-     - 8,894,721
-     - 175 s (2 threads)
+     - 2 words, 4 lists, 2 event and 2 list credits, link queue of 2+1, 2
+       open pops, 2-entry head cache, 3 and 1 grants (engine run) or 2 and 2
+       (close run), 2 closes
+     - 3,285,104
+     - 8,685,690
+     - 133 s
 
 An earlier version of the message model with three commands per order did
 not finish in five minutes (22 million states), so it was cut to two. The
@@ -158,7 +178,11 @@ pipeline model with both groups of features in one start state, with the
 wheel's arbiter free to refuse a request once, with five lists and with a
 cycle-counted close window did not finish in five minutes (more than 45
 million states), which is why it is split and the window is counted only to
-its minimum.
+its minimum. With the RTL's link engine and two time orders, the engine run
+with two grants for each word did not finish either (more than 7.3 million
+states after 262 s on four threads), so word 1 of that run is only armed.
+Word 0 still makes two linked placements, which is what the next node copy
+needs.
 
 What the models leave out
 -------------------------
@@ -167,7 +191,8 @@ What the models leave out
   notice in the message model (it takes the bank path of a full fill).
 - Session orders, the close drain and the epoch bit in the message model.
   They are in the pipeline model only, for one session order.
-- The slot arithmetic and ``walker_hold``. A placement's target list is
+- The slot arithmetic, ``walker_hold`` and the cycle in which the target
+  compare settles after a new queue head. A placement's target list is
   chosen freely, the message model pops any node on a list, and the
   pipeline model's walker cascades its one wheel list and may also start a
   cascade of that list while it is empty if a due pop waits for a
@@ -179,6 +204,12 @@ What the models leave out
   cycles.
 - The link macro's timing. A link word is read and written in the phase that
   uses it.
+- Lists of three nodes. With two words the unlink of a node that has both
+  a ``prev`` and a ``next`` never happens (a run with an error placed in
+  ``L_UNLINK_NEXT_WRITE`` explored all 3,285,104 states), and no stale
+  ``prev`` can name a node on another list, which is the case that the list
+  compare in the head test covers. The testbench's moves inside lists
+  (``rates``) cover the first.
 - The time queue's writes. A reservation is granted in every cycle in which
   the environment has not marked the queue full, and a pop withdraws after
   two cycles without one (ten in the RTL).
@@ -192,7 +223,7 @@ What the models leave out
   after a waited pop starts ahead of the first of them. The wider give-way
   of a pop (one event arriving behind one queued) is therefore never used:
   with it narrowed to two events arriving together the run explores the
-  same 4,140,986 states without an error. That case rests on the cycle
+  same 3,285,104 states without an error. That case rests on the cycle
   count in the plan (Pipeline and latencies). The starvation that the rule
   removes is a matter of progress and is not checked either.
 
@@ -219,7 +250,7 @@ thread.
      - both
      - unlink of a node that is on no list, list check of a node that is
        on no list
-     - 92,272 and 431,643
+     - 92,272 and 402,440
    * - ``POP_PLACE_SLOT``
      - messages
      - link engine queue overflow
@@ -231,23 +262,23 @@ thread.
    * - ``POP_GIVES_WAY``
      - bank_pipeline
      - event written after its bound
-     - 432,983
+     - 403,309
    * - ``CACHE_WRITE_AT_LOAD``
      - bank_pipeline
      - head cache hit with a stale head
-     - 24,024
+     - 24,987
    * - ``NO_START_ON_HEAD_DATA``
      - bank_pipeline
-     - read of an undefined cached head
-     - 13,895
+     - request register loaded twice in one cycle
+     - 12,807
    * - ``POP_CLAIM``
      - bank_pipeline
      - wanted pop passed over by a second placement
-     - 46,274
+     - 47,062
    * - ``DUE_DROP_FOR_DRAIN``
      - bank_pipeline
      - walker drain held by a due pop
-     - 574,135
+     - 530,460
    * - ``CLOSE_WINDOW``
      - bank_pipeline
      - session drain ended with an order of its epoch armed
@@ -255,19 +286,31 @@ thread.
    * - ``DRAIN_END_PLACING``
      - bank_pipeline
      - session drain ended with an order of its epoch armed
-     - 11,898
+     - 12,087
    * - ``DRAIN_END_HELD_WRITE``
      - bank_pipeline
      - none, the run passes
-     - none (4,054,107 states, 3 threads)
+     - none (3,285,038 states, 2 threads)
    * - ``EARLY_AT_CLOSE``
      - bank_pipeline
      - arm or modify written with the epoch of another session
-     - 25,201
+     - 25,912
    * - ``DRAIN_END_POPS``
      - bank_pipeline
      - session drain ended with an order of its epoch armed
-     - 1,209,559
+     - 1,038,631
+   * - ``POP_CLEARS_WORD``
+     - bank_pipeline
+     - invariant "no link word names a head"
+     - 458,559
+   * - ``CLEAR_AT_CHECK``
+     - bank_pipeline
+     - head test disagrees with the head table
+     - 545,758
+   * - ``COPY_FOLLOWS_WRITES``
+     - bank_pipeline
+     - invariant "next node copy is exact"
+     - 817,583
 
 Kill ahead of the live write. Order A is armed and due, and a fill for A is
 in a lane. The walker pops A, and the pop's state operation writes A
@@ -328,7 +371,8 @@ wants to start a pop. If the pop were allowed to start, its lookup would hit
 the entry that the insertion's read fills only at the end of that cycle,
 and its request would take the register in place of the insertion's head
 write, so the node would be linked to a list whose head table never names
-it. The rule as written holds.
+it. The rule as written holds. The model now stops at the second load of
+the register in that cycle.
 
 Due pop behind a stream of placements. The time order is on its due list.
 An arm and a modify of the session order are written, and the modify's
@@ -396,6 +440,28 @@ whose state operation has not finished. The same gap lets a walker pop of a
 dead node place a handle armed again in the close cycle onto the draining
 list after the drain has ended. ``pop_across_closes`` and ``rearm_close``
 cover the two.
+
+Popped word and the head test. Word 1 is armed onto the due list ahead of
+word 0, so its word names word 0 as next. A due pop takes word 1 and hands
+it over, and word 0 becomes the head with word 1 still as its ``prev``. If
+the pop left word 1's word in place, that word would still name the head
+when the engine rests, and a move of word 0 would take it for a node behind
+word 1, change word 1's ``next`` and send no head write. With the clear no
+state breaks the rule.
+
+Clear in the list check. In the same trace, the modify of word 0 starts in
+the cycle in which the pop hands word 1 over and reads its own word, which
+takes the link port from the clear. Had the clear been dropped there, the
+move would read word 1's old word as its ``prev`` and take word 0 for a node
+behind it, against the table. The clear moved to the list check, ahead of
+the read of ``prev``, holds.
+
+Copy and later writes. Word 0 is moved from the wheel list to the due list,
+and while the move waits for its last head write the order's next modify is
+queued and its word is read into the copy. A due pop then takes word 0 and
+clears its word. A copy kept only from its read would still name the due
+list, and the next linked placement of the order would start from it.
+With every link write passed to the copy it stays equal to the macro's word.
 
 Decisions
 ---------

@@ -8,7 +8,8 @@
 -- read and written in the phase that uses it). Cancel and disarm take the
 -- path of a full fill. A pop waits two cycles for its reservation before
 -- it is withdrawn. The target compare's settling cycle after a new queue
--- head is not modelled.
+-- head is not modelled. With two words no list holds three nodes, so the
+-- unlink never writes a next node's prev.
 --
 -- The two start states split the run. ENGINE_RUN has two time orders, so
 -- both words can share a list, the due list, cascades of one wheel list and
