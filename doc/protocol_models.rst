@@ -148,7 +148,7 @@ Size and run time
 -----------------
 
 Both models were run by ``make model`` (four threads) from an empty
-``build/model/``. The whole target took 4 min 34 s, compilation included.
+``build/model/``. The whole target took 4 min 23 s, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -163,14 +163,14 @@ Both models were run by ``make model`` (four threads) from an empty
        1 expiry credit, 1 token, 2 commands per order
      - 6,719,722
      - 34,741,339
-     - 116 s
+     - 117 s
    * - bank_pipeline
      - 2 words, 4 lists, 2 event and 2 list credits, link queue of 2+1, 2
        open pops, 2-entry head cache, 3 and 1 grants (engine run) or 2 and 2
        (close run), 2 closes
      - 3,285,104
      - 8,685,690
-     - 133 s
+     - 125 s
 
 An earlier version of the message model with three commands per order did
 not finish in five minutes (22 million states), so it was cut to two. The
@@ -205,11 +205,10 @@ What the models leave out
 - The link macro's timing. A link word is read and written in the phase that
   uses it.
 - Lists of three nodes. With two words the unlink of a node that has both
-  a ``prev`` and a ``next`` never happens (a run with an error placed in
-  ``L_UNLINK_NEXT_WRITE`` explored all 3,285,104 states), and no stale
-  ``prev`` can name a node on another list, which is the case that the list
-  compare in the head test covers. The testbench's moves inside lists
-  (``rates``) cover the first.
+  a ``prev`` and a ``next`` never happens, and no stale ``prev`` names the
+  node on another list, which is the case that the list compare in the head
+  test covers. A run with an error placed at either explored all 3,285,104
+  states. The testbench's moves inside lists (``rates``) cover the first.
 - The time queue's writes. A reservation is granted in every cycle in which
   the environment has not marked the queue full, and a pop withdraws after
   two cycles without one (ten in the RTL).

@@ -169,8 +169,7 @@ figures in `signoff/pending`:
   stream that term C does not charge (R3-11), far orders that the cascade
   term does not count (RV-4), a count that goes back under the due list
   (RV-7), the hold wait inside the bound's constant (RV-10), the `link`
-  run's notice rate with three other seeds (V2-6), the pipeline model's
-  list engine, which still has the old unlink (R3-19), three session cases
+  run's notice rate with three other seeds (V2-6), three session cases
   that may no longer reach their races after the state port's new start
   rule (R3V-4), and findings of the revision 3 review that have text but no
   case (R3V-6 to R3V-10 and R3V-13);
