@@ -2156,10 +2156,23 @@ laid out yet beyond placement (r36).
        that no current word names a head as its ``next``, which the model
        has not checked.
      - minor
-     - Open. The model's link engine should follow the new phases, with the
-       prev test, the clear at the pop's hand-over and its move to the next
-       list check, and the copy with its update on every link write.
-     - none yet
+     - The model's link engine now has the phases of the RTL: the head test
+       from the word of ``prev``, the clear of a popped word at the hand-over
+       and in the next list check, the move's head requests from its list
+       check, the next node copy with its update on every link write, a
+       popped node's insertion ahead of the credited placements, and no claim
+       at the queue's high mark. Its engine run has two time orders, so both
+       words share a list. It checks that no link word names a head when the
+       engine rests, that the head test agrees with the head table, and that
+       the copy equals the macro's word. It explores 3,285,104 states in
+       125 s on four threads with no error, so the RTL rule holds at this
+       size. A pop that leaves its word uncleared, a clear that is dropped
+       when a placement reads in the hand-over cycle, and a copy that misses
+       a write each give a counterexample (``POP_CLEARS_WORD``,
+       ``CLEAR_AT_CHECK``, ``COPY_FOLLOWS_WRITES``). The unlink of a node
+       with both neighbours and a stale ``prev`` on another list need three
+       nodes on one list and are not reached.
+     - ``make model`` (``bank_pipeline``)
    * - R3-20
      - With ``prev_linked`` stuck at 1 in bank 0 (a surviving mutant), the
        move of a node that heads its list and has a next node reads that
