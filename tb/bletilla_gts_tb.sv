@@ -4015,6 +4015,94 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
   endtask
 
+  // TEST: HIGH_MARK
+  // The receiver holds its credits, so nothing leaves the queues. Bank 7 then
+  // pops 31 orders, from a walker drain, from its due list and at a session
+  // close, which takes the queue to its high mark and one entry past it. The
+  // bank has no placement queued, so its pop at the high mark must still
+  // start and take the 31st entry. A mark sent to every order long after its
+  // pop then finds it expiring, and no expiry may carry the trigger bit.
+  localparam int HIGH_MARK_ORDERS = 31;
+
+  task automatic high_mark_pops(int kind, output int marked, output int missing);
+    string     kinds[3] = '{"walker drain", "due list", "session drain"};
+    int        orders[$];
+    bit [47:0] width;
+    bit [47:0] slot_start;
+    longint    messages;
+
+    credit_mode = CREDIT_HOLD;
+    use_up_credits();
+    width = 48'd1 << model.slot_shift;
+    slot_start = (now_tick >> model.slot_shift) << model.slot_shift;
+
+    // arms of bank 7
+    for (int k = 0; k < HIGH_MARK_ORDERS; k++) begin
+      bit [47:0] tick;
+      orders.push_back(take_handle(7));
+      case (kind)
+        0: tick = slot_start + 2 * width + 48'(k);
+        1: tick = slot_start - 2 * width + 48'(k);
+        default: tick = slot_start + 48'd100000;
+      endcase
+      arm(k % 2, orders[k], kind == 2, tick);
+    end
+    wait_idle();
+    wait_cycles(16);
+
+    // pops up to the high mark
+    if (kind == 0)
+      now_tick = slot_start + 4 * width;
+    if (kind == 2) begin
+      market = MKT_CLOSED;
+      wait_cycles(80);
+      market = MKT_OPEN;
+    end
+    // About twice the pops' own time, at 8 cycles a pop and 24 a session pop.
+    wait_cycles(kind == 2 ? 1600 : 800);
+
+    // marks after the pops
+    foreach (orders[k])
+      trigger(orders[k], 1'b0);
+    wait_idle();
+    wait_cycles(32);
+
+    // credits back
+    messages = msg_count;
+    record_start();
+    credit_mode = CREDIT_PROMPT;
+    wait_messages(messages + HIGH_MARK_ORDERS, 2000);
+    wait_cycles(32);
+    record_messages = 1'b0;
+    marked = 0;
+    missing = 0;
+    foreach (orders[k]) begin
+      int trig;
+      trig = expiry_trig(orders[k], gen_used[orders[k]]);
+      if (trig < 0)
+        missing++;
+      else if (trig == 1)
+        marked++;
+    end
+    $display("high_mark: %s, %0d orders of bank 7 popped with credits held, %0d expiries carry the later mark, %0d missing",
+             kinds[kind], HIGH_MARK_ORDERS, marked, missing);
+  endtask
+
+  task automatic test_high_mark();
+    configure(1'b1, 5, 16'hFFFF, 255);
+    set_time(48'd8000);
+    wait_cycles(32);
+    for (int kind = 0; kind < 3; kind++) begin
+      int marked;
+      int missing;
+      high_mark_pops(kind, marked, missing);
+      if (marked > 0 || missing > 0)
+        error($sformatf("high_mark: %0d of %0d orders of bank 7 were not popped at the high mark with no placement queued",
+                        marked + missing, HIGH_MARK_ORDERS));
+    end
+    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
+  endtask
+
   // TEST: WRAP_RUN
   // The count runs at one tick a cycle from 4,000 ticks below 2^48 across
   // the wrap of the tick, with SLOT_SHIFT 5 and 120 orders due every 60
@@ -5214,7 +5302,8 @@ module bletilla_gts_tb;
     '{"cascade",    "cascade_moves",  0},
     '{"link",       "head_moves",     0},
     '{"rates",      "full_arms",      13},
-    '{"rates",      "slot_mix",       0}
+    '{"rates",      "slot_mix",       0},
+    '{"link",       "high_mark",      0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5527,6 +5616,12 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "high_mark") begin
+      test_high_mark();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "commit_overtake") begin
       test_commit_overtake();
       -> case_end;
@@ -5573,6 +5668,7 @@ module bletilla_gts_tb;
     "head_moves",
     "full_arms",
     "slot_mix",
+    "high_mark",
     "commit_overtake"
   };
 
