@@ -2245,7 +2245,8 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - ``late_arms``, ``drain_race``, ``rearm_close``,
        ``pop_across_closes``, ``held_close``
    * - ``link``
-     - ``far_arms``, ``place_stream``, ``cancel_stream``, ``moved_slots``
+     - ``far_arms``, ``place_stream``, ``cancel_stream``, ``moved_slots``,
+       ``high_mark``
    * - ``reset_core``
      - ``reset_edge``
    * - ``reset_apb``
@@ -2322,6 +2323,11 @@ The other cases drive and check the following:
   to a far slot shortly before the walker reaches it, one every 24 cycles,
   so the walker pops and places every one of them again. The eight orders
   must leave within the lateness bound (design review, R3V-5).
+- ``high_mark``: with the receiver's credits held, bank 7 pops 31 orders
+  from a walker drain, then from its due list and then at a session close,
+  which takes each queue one entry past its high mark with no placement
+  queued. A mark of every order sent after the pops must find it expiring,
+  so no expiry may carry trig 1.
 - ``reset_apb_width``: ``SLOT_SHIFT`` 13 with the count at 384 ticks a cycle
   (21 cycles a slot) and traffic on all four channels, orders in levels 0
   and 1. After 3,000 to 5,000 cycles ``presetn`` alone for two or three
