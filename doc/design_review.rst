@@ -2239,6 +2239,31 @@ laid out yet beyond placement (r36).
        expiry misses it. The cascade table must either add the crossing or
        state that the count reaches the period before the boundary first.
      - ``cascade`` (``cascade_level2_cycles``)
+   * - R3-24
+     - With ``op_count != 3'd0`` stuck at 1 in the walker drain's start term
+       of bank 7 (a surviving mutant), a walker drain pop of that bank does
+       not start while the time queue is at its high mark, also with no
+       placement queued, and waits until the channel takes entries out. The
+       ports see other cycles in seven of the twelve sign-off runs (commands
+       accepted a cycle earlier in ``workload`` and ``collide``, expiries in
+       another order in ``rates``, ``wrap``, ``cascade``, ``reset_apb`` and
+       ``config``), but every outcome is one that the specification allows
+       and the lateness bound holds, so the runs pass. No run let a bank pop
+       at the high mark behind a blocked channel and then looked at the
+       popped orders. The due pop and session pop terms beside it were
+       untested in the same way.
+     - minor
+     - No RTL change. ``high_mark`` holds the credits and lets bank 7 pop 31
+       orders, from a walker drain, then from its due list and then at a
+       session close, which takes each queue one entry past its high mark.
+       Every order is then marked, 800 cycles after the pops began (1,600
+       for the session drain). With no placement queued the pop at the high
+       mark must start, so each order is expiring when its mark arrives and
+       no expiry may carry the trigger bit. The RTL gives 0 marked expiries
+       in all three parts. The mutant gives 1 in the walker drain part, in
+       bank 7 alone and in every bank, and the same term stuck at 1 in
+       ``start_due`` or ``start_session`` gives 1 in its own part.
+     - ``link`` (``high_mark``)
 
 Found while making revision 3, and not fixed:
 

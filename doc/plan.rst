@@ -2246,7 +2246,7 @@ seed, and passes only if all of them pass. Each case also runs alone as
        ``pop_across_closes``, ``held_close``
    * - ``link``
      - ``far_arms``, ``place_stream``, ``cancel_stream``, ``moved_slots``,
-       ``high_mark``
+       ``head_moves``, ``high_mark``
    * - ``reset_core``
      - ``reset_edge``
    * - ``reset_apb``
