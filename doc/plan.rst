@@ -2323,6 +2323,11 @@ The other cases drive and check the following:
   to a far slot shortly before the walker reaches it, one every 24 cycles,
   so the walker pops and places every one of them again. The eight orders
   must leave within the lateness bound (design review, R3V-5).
+- ``head_moves``: bank 0 takes 96 arms into one level 0 slot, and ``prs0``
+  then moves them to a later slot newest first, one modify a cycle, so that
+  each move takes the head of its list with a next node. The run fails
+  above 7.0 cycles a move over the middle three quarters of the batch
+  (design review, R3-20).
 - ``high_mark``: with the receiver's credits held, bank 7 pops 31 orders
   from a walker drain, then from its due list and then at a session close,
   which takes each queue one entry past its high mark with no placement
