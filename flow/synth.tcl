@@ -22,6 +22,11 @@ read_slang --top $design -D SYNTHESIS --ignore-assertions {*}$blackboxes {*}$rtl
 setattr -unset init
 hierarchy -check -top $design
 
+# Flops that drive a wire marked keep are copies placed beside their users.
+# Keep them too, or opt_merge joins equal copies into one flop across the die.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
+
 # GENERIC SYNTHESIS
 synth -flatten -top $design -noabc -run :fine
 synth -top $design -noabc -run fine:check

@@ -273,9 +273,10 @@ module gts_bank_link
   // cycles before. The copy, the limits and the flags are then those of the
   // walker's present slot. A placement can start in the first cycle of a
   // hold, and the walker sees it in insert_busy one cycle later, before it
-  // trusts that flag.
-  logic [2:0]          walker_hold_q;
-  logic [TICK_W-1:0]   walker_copy;    // W, one cycle old
+  // trusts that flag. The copies carry keep, because synthesis would merge
+  // the eight banks' equal copies into one flop far from most of them.
+  (* keep *) logic [2:0]        walker_hold_q;
+  (* keep *) logic [TICK_W-1:0] walker_copy;    // W, one cycle old
   logic [TICK_W-15:0]  level2_limit;   // (W >> 14) + 64
   logic [5:0]          level2_last;    // (W >> 14) + 63 mod 64
   logic [TICK_W-16:0]  reach_gap;      // bits of W[46:14] above the slot number
@@ -409,10 +410,10 @@ module gts_bank_link
   // condition one cycle late, and session pops start one cycle after a
   // close. A session pop can also start in the cycle after the drain has
   // ended. It finds the draining list empty, because only this engine
-  // inserts into it, after the pop.
-  logic run_copy;
-  logic sess_active;
-  logic sess_epoch;
+  // inserts into it, after the pop. These copies carry keep as well.
+  (* keep *) logic run_copy;
+  (* keep *) logic sess_active;
+  (* keep *) logic sess_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -458,7 +459,7 @@ module gts_bank_link
   logic drain_wanted;
   logic sess_wanted;
   logic pop_claim;      // a wanted pop takes the next start from the placements
-  logic [1:0] queue_high; // copy of each expiry queue's high mark
+  (* keep *) logic [1:0] queue_high; // copy of each expiry queue's high mark
   logic drain_high;
   logic due_high;
   logic sess_high;
@@ -983,6 +984,8 @@ module gts_bank_link
   link_word_t        copy_link;
   link_word_t        copy_next;   // the copy with this cycle's write to it
   logic              copy_write;
+  logic              write_op_word;
+  logic              write_head_word;
 
   assign move_waits     = ((phase == L_UNLINK_DECIDE) && !(prev_linked && node_link.next_valid) && !ins_ready)
                           || ((phase == L_MOVE_WRITE) && !ins_ready) || (phase == L_MOVE_POST);
@@ -992,7 +995,20 @@ module gts_bank_link
   assign prefetch       = (prefetch_check || prefetch_wait) && prefetch_entry.linked
                           && !((copy_valid || copy_fill) && (copy_word == prefetch_entry.word));
   assign copy_hit   = copy_valid && (copy_word == op_head.word);
-  assign copy_write = link_ce && link_we && (link_addr == copy_word);
+
+  // The write to the copied word is found from registers, one compare for
+  // each write address, and not from the link port's address. In the list
+  // check the macro output steers that address, and the write enable of the
+  // copy fans out to every bit of it.
+  assign write_op_word   = ((phase == L_UNLINK_DECIDE) && !(prev_linked && node_link.next_valid) && ins_ready)
+                           || ((phase == L_MOVE_WRITE) && ins_ready)
+                           || (phase == L_INSERT_HEAD_DATA) || (phase == L_INSERT_WRITE);
+  assign write_head_word = (phase == L_INSERT_OLD_WRITE) || (pop_push && !start_read);
+  assign copy_write      = (write_op_word && (op_word == copy_word))
+                           || (write_head_word && (head_word == copy_word))
+                           || ((phase == L_PREV_DATA) && (node_link.prev == copy_word))
+                           || ((phase == L_UNLINK_NEXT_WRITE) && (node_link.next == copy_word))
+                           || ((phase == L_CHECK) && mark_late && (mark_word == copy_word));
   assign copy_next  = copy_write ? link_word_t'(link_wdata[26:0]) : copy_link;
 
   always_ff @(posedge clk) begin

@@ -8,8 +8,9 @@ module gts_reset_pipe (
 
   // The stage is cleared asynchronously so that the unit behind it enters
   // reset in the same cycle as the synchronizer output. Only the release is
-  // timed from this local flop.
-  logic stage;
+  // timed from this local flop. It carries keep, because synthesis would
+  // merge the equal stages of all units into one flop.
+  (* keep *) logic stage;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin

@@ -38,7 +38,7 @@ module gts_wheel
   // WALKER
   output logic                          walker_hold,
   input  logic [BANKS-1:0]              insert_busy,
-  output logic [TICK_W-1:0]             walker_slot,
+  output logic [TICK_W-1:0]             walker_slot,    // from the banks' own copy of the register
   output logic                          drain_active
 );
 
@@ -371,16 +371,17 @@ module gts_wheel
   end
 
   // WALKER LIST BITS
-  logic [1:0]       list_level;
-  logic [BANKS-1:0] list_bits;
-  logic [255:0]     level0_any;
+  logic [1:0]        list_level;
+  logic [BANKS-1:0]  list_bits;
+  logic [TICK_W-1:0] wheel_slot;
+  logic [255:0]      level0_any;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       case (list_level)
-        LVL_0:   list_bits[b] <= level0_bits[b][walker_slot[7:0]];
-        LVL_1:   list_bits[b] <= level1_bits[b][walker_slot[13:8]];
-        default: list_bits[b] <= level2_bits[b][walker_slot[19:14]];
+        LVL_0:   list_bits[b] <= level0_bits[b][wheel_slot[7:0]];
+        LVL_1:   list_bits[b] <= level1_bits[b][wheel_slot[13:8]];
+        default: list_bits[b] <= level2_bits[b][wheel_slot[19:14]];
       endcase
     end
   end
@@ -406,7 +407,7 @@ module gts_wheel
   gts_find_first u_find_first (
     .clk   (clk),
     .bits  (level0_any),
-    .from  (walker_slot[7:0]),
+    .from  (wheel_slot[7:0]),
     .found (next_found),
     .index (next_index)
   );
@@ -423,7 +424,8 @@ module gts_wheel
     .next_index  (next_index),
     .drain_done  (drain_done),
     .insert_busy (insert_busy),
-    .walker_slot (walker_slot),
+    .walker_slot (wheel_slot),
+    .bank_slot   (walker_slot),
     .list_level  (list_level),
     .walker_hold (walker_hold),
     .drain_start (drain_start),

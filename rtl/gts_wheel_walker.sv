@@ -14,6 +14,7 @@ module gts_wheel_walker
   input  logic [BANKS-1:0]  drain_done,
   input  logic [BANKS-1:0]  insert_busy,
   output logic [TICK_W-1:0] walker_slot,
+  output logic [TICK_W-1:0] bank_slot,     // equal to walker_slot, for the banks alone
   output logic [1:0]        list_level,
   output logic              walker_hold,
   output logic [BANKS-1:0]  drain_start,
@@ -133,12 +134,58 @@ module gts_wheel_walker
 
   assign crossing = candidate_ok & ~next_found;
 
+  // SLOT REGISTERS
+  // The banks take the slot from a register of their own. One register that
+  // fed both them and the wheel's list bit multiplexers would be placed
+  // between the two and lengthen the paths to the list bits.
+  logic [TICK_W-1:0] slot_next;
+  (* keep *) logic [TICK_W-1:0] bank_copy;
+
+  always_comb begin
+    slot_next = walker_slot;
+    case (state)
+      IDLE: begin
+        if (!run && settled && (wheel_empty || rebase)) begin
+          slot_next = now_slot;
+        end
+      end
+      START: begin
+        if (rebase && settled) begin
+          slot_next = now_slot;
+        end
+      end
+      MOVE: begin
+        if (candidate_ok & next_found) begin
+          slot_next[7:0] = next_index;
+        end else if (crossing) begin
+          slot_next = {upper_next, 8'h00};
+        end else if (due) begin
+          slot_next[7:0] = now_lower;
+        end
+      end
+      default: begin
+        slot_next = walker_slot;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_slot <= '0;
+      bank_copy   <= '0;
+    end else begin
+      walker_slot <= slot_next;
+      bank_copy   <= slot_next;
+    end
+  end
+
+  assign bank_slot = bank_copy;
+
   // WALKER STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
       follow_gap  <= '0;
-      walker_slot <= '0;
       rebase      <= 1'b0;
       list_level  <= LVL_0;
       walker_hold <= 1'b0;
@@ -159,9 +206,6 @@ module gts_wheel_walker
           if (run) begin
             state <= SELECT;
           end else if (settled) begin
-            if (wheel_empty || rebase) begin
-              walker_slot <= now_slot;
-            end
             if (rebase) begin
               rebase     <= 1'b0;
               list_level <= LVL_2;
@@ -188,10 +232,9 @@ module gts_wheel_walker
         START: begin
           if (rebase) begin
             if (settled) begin
-              walker_slot <= now_slot;
-              list_level  <= LVL_2;
-              rebase      <= 1'b0;
-              state       <= SELECT;
+              list_level <= LVL_2;
+              rebase     <= 1'b0;
+              state      <= SELECT;
             end else begin
               walker_hold <= 1'b1;
             end
@@ -234,13 +277,6 @@ module gts_wheel_walker
         // moved since the last SELECT. The hold stays up through the move and
         // any cascade checks, so empty periods pass without settling again.
         MOVE: begin
-          if (candidate_ok & next_found) begin
-            walker_slot[7:0] <= next_index;
-          end else if (crossing) begin
-            walker_slot <= {upper_next, 8'h00};
-          end else if (due) begin
-            walker_slot[7:0] <= now_lower;
-          end
           if (crossing & (&walker_slot[13:8])) begin
             list_level <= LVL_2;
           end else if (crossing) begin
