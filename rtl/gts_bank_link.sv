@@ -344,7 +344,6 @@ module gts_bank_link
   logic [LIST_W-1:0] op_target;
   logic [LIST_W-1:0] target;
   link_word_t        node_link;    // link word of the node being placed
-  link_word_t        check_link;   // the same word in the check cycle, from the macro or the copy
   logic              from_copy;    // the node's word came from the copy, not from a read
   logic              head_valid;   // registered head table data
   logic [WORD_W-1:0] head_word;
@@ -372,8 +371,7 @@ module gts_bank_link
   end
 
   assign head_in    = cached ? {head_valid, head_word} : head_rdata;
-  assign check_link = from_copy ? node_link : link_read;
-  assign same_list  = (check_link.list == op_target);
+  assign same_list  = from_copy ? (node_link.list == op_target) : (link_read.list == op_target);
   assign head_idle  = !head_req_valid || head_gnt;
 
   // HEAD TEST
@@ -441,6 +439,9 @@ module gts_bank_link
   // insertion's head data arrive starts nothing. Every start is an AND of
   // registered terms with the grant, which arrives late from the wheel.
   logic fifo_pending;
+  logic pending_queue;
+  logic pending_replace;
+  logic handover_same;  // the pop hands over the node at the head of the queue
   logic phase_idle;
   logic phase_insert_end;
   logic phase_pop;
@@ -481,20 +482,32 @@ module gts_bank_link
   logic unl_write_todo; // the old list's head write is still to be sent
   logic move_todo;
   logic move_read;
+  logic read_early;     // move_read unless the list check finds the node on its list
+  logic check_hold;     // the list check finds the node on its target list
   logic move_unl;
   logic move_tgt_write;
   logic todo_left;      // a move request stays unsent after this cycle
   logic ins_ready;      // the move can write its node's new word
   logic [WORD_W:0] tgt_head;
 
+  // The head's word is compared with both candidate entries at once, and
+  // the replace entry's valid bit then picks a result, so the compares do
+  // not wait for that bit's fanout.
   always_comb begin
-    fifo_pending = 1'b0;
+    pending_queue   = 1'b0;
+    pending_replace = 1'b0;
     for (int i = 0; i < POP_MAX; i++) begin
-      if (pop_count > 2'(i) && pop_fifo[i].word == op_head.word) begin
-        fifo_pending = 1'b1;
+      if (pop_count > 2'(i) && pop_fifo[i].word == op_queue[0].word) begin
+        pending_queue = 1'b1;
+      end
+      if (pop_count > 2'(i) && pop_fifo[i].word == replace_entry.word) begin
+        pending_replace = 1'b1;
       end
     end
   end
+
+  assign fifo_pending  = replace_valid ? pending_replace : pending_queue;
+  assign handover_same = replace_valid ? (head_word == replace_entry.word) : (head_word == op_queue[0].word);
 
   assign phase_idle       = (phase == L_IDLE);
   assign phase_insert_end = ((phase == L_INSERT_WRITE) && !head_valid) || ((phase == L_INSERT_OLD_WRITE) && !move_todo);
@@ -536,9 +549,9 @@ module gts_bank_link
                          && (walker_hold_q == 3'b000) && !pop_claim;
   // The node that a pop hands over in its last cycle counts as pending too.
   assign start_read    = place_ready && op_head.linked && !copy_hit
-                         && (phase_idle || (pop_push && (head_word != op_head.word)));
+                         && (phase_idle || (pop_push && !handover_same));
   assign start_copied  = place_ready && op_head.linked && copy_hit
-                         && (phase_idle || phase_insert_end || (pop_push && (head_word != op_head.word)));
+                         && (phase_idle || phase_insert_end || (pop_push && !handover_same));
   assign start_linked  = start_read || start_copied;
   assign start_insert  = place_ready && !op_head.linked && (phase_idle || phase_insert_end) && head_idle;
   assign start_place   = start_linked || start_insert;
@@ -582,6 +595,9 @@ module gts_bank_link
   logic [WORD_W:0]        lookup_head;
   logic                   want_read;      // the sequencer needs a head this cycle
   logic                   read_hit;
+  logic                   want_early;     // the three terms before the list check's result
+  logic                   hit_early;
+  logic                   load_early;
   logic                   insert_read;    // the head is that of an insertion target
   logic                   fill;
   logic                   fill_entry;     // entry that a read in flight will fill
@@ -642,7 +658,9 @@ module gts_bank_link
   // node's new word can be written. In the list check of a node read from
   // the macro, the macro output gates that read.
   assign move_todo      = tgt_read_todo || unl_write_todo || tgt_write_todo;
-  assign move_read      = tgt_read_todo && head_idle && !((phase == L_CHECK) && same_list);
+  assign check_hold     = (phase == L_CHECK) && same_list;
+  assign read_early     = tgt_read_todo && head_idle;
+  assign move_read      = read_early && !check_hold;
   assign move_unl       = !tgt_read_todo && unl_write_todo && head_idle;
   assign move_tgt_write = !tgt_read_todo && !unl_write_todo && (tgt_write_todo || read_due) && head_idle;
   assign todo_left      = (tgt_read_todo && !move_read) || (unl_write_todo && !move_unl)
@@ -662,7 +680,7 @@ module gts_bank_link
       read_due <= tgt_wait && head_req_valid && head_gnt && !head_req_write;
       if (start_linked) begin
         tgt_read_todo <= 1'b1;
-      end else if (move_read || ((phase == L_CHECK) && same_list)) begin
+      end else if (move_read || check_hold) begin
         tgt_read_todo <= 1'b0;
       end
       if (move_read && !read_hit) begin
@@ -741,7 +759,7 @@ module gts_bank_link
       end
     endcase
 
-    if (move_read) begin
+    if (read_early) begin
       seq_load    = 1'b1;
       insert_read = 1'b1;
     end else if (move_unl) begin
@@ -781,7 +799,7 @@ module gts_bank_link
   assign source[1] = start_drain;
   assign source[2] = start_session;
   assign source[3] = start_due;
-  assign source[4] = move_read || move_tgt_write || (phase == L_INSERT_HEAD_DATA);
+  assign source[4] = read_early || move_tgt_write || (phase == L_INSERT_HEAD_DATA);
   assign source[5] = move_unl;
   assign source[6] = phase_pop;
 
@@ -812,12 +830,17 @@ module gts_bank_link
 
   // A read that hits is not sent. An insertion then sends its head write in
   // its place, since that write needs only the new node.
+  // The target's head read is the only load that the list check can send,
+  // so its result from the macro output clears the three terms last.
   assign start_load      = start_insert || start_pop;
-  assign want_read       = start_load || (seq_load && !seq_write);
-  assign read_hit        = want_read && lookup_hit;
-  assign head_load       = read_hit ? (start_insert || insert_read) : (start_load || seq_load);
-  assign head_load_write = read_hit || seq_write;
-  assign head_load_last  = read_hit || seq_last;
+  assign want_early      = start_load || (seq_load && !seq_write);
+  assign hit_early       = want_early && lookup_hit;
+  assign load_early      = hit_early ? (start_insert || insert_read) : (start_load || seq_load);
+  assign want_read       = want_early && !check_hold;
+  assign read_hit        = hit_early && !check_hold;
+  assign head_load       = load_early && !check_hold;
+  assign head_load_write = hit_early || seq_write;
+  assign head_load_last  = hit_early || seq_last;
   assign head_load_data  = start_insert ? {1'b1, op_head.word} : phase_data;
 
   // CACHE UPDATE
@@ -994,7 +1017,7 @@ module gts_bank_link
   assign prefetch_entry = (phase == L_CHECK) ? op_queue[1] : op_queue[0];
   assign prefetch       = (prefetch_check || prefetch_wait) && prefetch_entry.linked
                           && !((copy_valid || copy_fill) && (copy_word == prefetch_entry.word));
-  assign copy_hit   = copy_valid && (copy_word == op_head.word);
+  assign copy_hit   = copy_valid && (replace_valid ? (copy_word == replace_entry.word) : (copy_word == op_queue[0].word));
 
   // The write to the copied word is found from registers, one compare for
   // each write address, and not from the link port's address. In the list
