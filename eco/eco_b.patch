@@ -239,7 +239,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    input  logic                    wheel_run,
    output logic                    insert_busy,
    output logic                    sess_placing,   // a placement onto the draining session list, or a pop, is queued or running
-@@ -412,16 +413,19 @@
+@@ -432,16 +433,19 @@
    (* keep *) logic run_copy;
    (* keep *) logic sess_active;
    (* keep *) logic sess_epoch;
@@ -259,7 +259,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
      end
    end
  
-@@ -525,6 +529,10 @@
+@@ -545,6 +549,10 @@
    // pops are open, because their placements again may be what must run
    // before either can finish. No claim is made during a pop, because
    // place_last is clear then.
@@ -270,7 +270,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    // A pop whose queue is at its high mark makes no claim and starts only
    // with no placement queued. It would wait there for its reservation while
    // holding the engine, and the queued placements their list credits.
-@@ -541,7 +549,7 @@
+@@ -561,7 +569,7 @@
    assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
    assign drain_high    = queue_high[0] && !drain_cascade;
    assign due_high      = queue_high[0];
@@ -279,7 +279,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    assign pop_claim     = place_last && ((pop_room && ((drain_wanted && !drain_high) || (due_wanted && !due_high)))
                                          || (sess_wanted && !sess_high));
    assign pop_after     = (op_count == 3'd0) || place_last;
-@@ -630,11 +638,14 @@
+@@ -650,11 +658,14 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.

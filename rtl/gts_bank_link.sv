@@ -352,23 +352,43 @@ module gts_bank_link
   logic              cached;       // head registers were loaded from the head cache
   logic [WORD_W:0]   head_in;      // head of the current list, from the table or the cache
 
-  always_comb begin
-    if (op_head.session) begin
-      target = {LVL_SESSION, 7'd0, op_head.epoch};
-    end else if (cmp_overdue) begin
-      target = DUE_LIST;
-    end else if (cmp_due) begin
-      target = {LVL_0, walker_copy[7:0]};
-    end else if (cmp_period) begin
-      target = {LVL_0, op_head.slot[7:0]};
-    end else if (cmp_level1) begin
-      target = {LVL_1, 2'd0, op_head.slot[13:8]};
-    end else if (cmp_level2) begin
-      target = {LVL_2, 2'd0, op_head.slot[19:14]};
-    end else begin
-      target = {LVL_2, 2'd0, level2_last};
+  // The target is found for both candidate entries, so the cache lookup of
+  // an insertion compares lists that do not wait for the replace entry's
+  // valid bit.
+  logic [LIST_W-1:0] target_queue;
+  logic [LIST_W-1:0] target_replace;
+
+  function automatic logic [LIST_W-1:0] target_of(
+    input place_t            entry,
+    input logic              overdue,
+    input logic              due,
+    input logic              period,
+    input logic              level1,
+    input logic              level2,
+    input logic [7:0]        walker_low,
+    input logic [5:0]        last
+  );
+    if (entry.session) begin
+      return {LVL_SESSION, 7'd0, entry.epoch};
+    end else if (overdue) begin
+      return DUE_LIST;
+    end else if (due) begin
+      return {LVL_0, walker_low};
+    end else if (period) begin
+      return {LVL_0, entry.slot[7:0]};
+    end else if (level1) begin
+      return {LVL_1, 2'd0, entry.slot[13:8]};
+    end else if (level2) begin
+      return {LVL_2, 2'd0, entry.slot[19:14]};
     end
-  end
+    return {LVL_2, 2'd0, last};
+  endfunction
+
+  assign target_queue   = target_of(op_queue[0], cmp_overdue, cmp_due, cmp_period, cmp_level1, cmp_level2,
+                                    walker_copy[7:0], level2_last);
+  assign target_replace = target_of(replace_entry, cmp_overdue, cmp_due, cmp_period, cmp_level1, cmp_level2,
+                                    walker_copy[7:0], level2_last);
+  assign target         = replace_valid ? target_replace : target_queue;
 
   assign head_in    = cached ? {head_valid, head_word} : head_rdata;
   assign same_list  = from_copy ? (node_link.list == op_target) : (link_read.list == op_target);
@@ -779,7 +799,8 @@ module gts_bank_link
   // from registers, while the start or the move's next request is decided.
   // That decision then only picks one of the results, which keeps the
   // compare off the paths of the grant and of the head-table data.
-  localparam int SOURCES = 7;   // insertion start, drain, session, due list, target, unlinked head, pop
+  localparam int SOURCES = 8;   // insertion start from the queue, drain, session, due list, target,
+                                // unlinked head, pop, insertion start from the replace entry
 
   logic [SOURCES-1:0]             source;
   logic [SOURCES-1:0][LIST_W-1:0] source_list;
@@ -787,21 +808,23 @@ module gts_bank_link
   logic [SOURCES-1:0]             source_entry;   // entry that the load takes
   logic [SOURCES-1:0][WORD_W:0]   source_head;
 
-  assign source_list[0] = target;
+  assign source_list[0] = target_queue;
   assign source_list[1] = drain_list_q;
   assign source_list[2] = {LVL_SESSION, 7'd0, sess_epoch};
   assign source_list[3] = DUE_LIST;
   assign source_list[4] = op_target;
   assign source_list[5] = node_link.list;
   assign source_list[6] = pop_list;
+  assign source_list[7] = target_replace;
 
-  assign source[0] = start_insert;
+  assign source[0] = start_insert && !replace_valid;
   assign source[1] = start_drain;
   assign source[2] = start_session;
   assign source[3] = start_due;
   assign source[4] = read_early || move_tgt_write || (phase == L_INSERT_HEAD_DATA);
   assign source[5] = move_unl;
   assign source[6] = phase_pop;
+  assign source[7] = start_insert && replace_valid;
 
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin

@@ -13,7 +13,7 @@ module gts_wheel_walker
   input  logic [7:0]        next_index,
   input  logic [BANKS-1:0]  drain_done,
   input  logic [BANKS-1:0]  insert_busy,
-  output logic [TICK_W-1:0] walker_slot,
+  (* keep *) output logic [TICK_W-1:0] walker_slot,
   output logic [TICK_W-1:0] bank_slot,     // equal to walker_slot, for the banks alone
   output logic [1:0]        list_level,
   output logic              walker_hold,
@@ -137,7 +137,8 @@ module gts_wheel_walker
   // SLOT REGISTERS
   // The banks take the slot from a register of their own. One register that
   // fed both them and the wheel's list bit multiplexers would be placed
-  // between the two and lengthen the paths to the list bits.
+  // between the two and lengthen the paths to the list bits. Both carry
+  // keep, or synthesis merges the equal registers again.
   logic [TICK_W-1:0] slot_next;
   (* keep *) logic [TICK_W-1:0] bank_copy;
 
