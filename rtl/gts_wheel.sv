@@ -374,14 +374,15 @@ module gts_wheel
   logic [1:0]        list_level;
   logic [BANKS-1:0]  list_bits;
   logic [TICK_W-1:0] wheel_slot;
+  logic [19:0]       list_slot;
   logic [255:0]      level0_any;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       case (list_level)
-        LVL_0:   list_bits[b] <= level0_bits[b][wheel_slot[7:0]];
-        LVL_1:   list_bits[b] <= level1_bits[b][wheel_slot[13:8]];
-        default: list_bits[b] <= level2_bits[b][wheel_slot[19:14]];
+        LVL_0:   list_bits[b] <= level0_bits[b][list_slot[7:0]];
+        LVL_1:   list_bits[b] <= level1_bits[b][list_slot[13:8]];
+        default: list_bits[b] <= level2_bits[b][list_slot[19:14]];
       endcase
     end
   end
@@ -426,6 +427,7 @@ module gts_wheel
     .insert_busy (insert_busy),
     .walker_slot (wheel_slot),
     .bank_slot   (walker_slot),
+    .list_slot   (list_slot),
     .list_level  (list_level),
     .walker_hold (walker_hold),
     .drain_start (drain_start),

@@ -15,6 +15,7 @@ module gts_wheel_walker
   input  logic [BANKS-1:0]  insert_busy,
   (* keep *) output logic [TICK_W-1:0] walker_slot,
   output logic [TICK_W-1:0] bank_slot,     // equal to walker_slot, for the banks alone
+  output logic [19:0]       list_slot,     // equal to walker_slot[19:0], for the list bit multiplexers alone
   output logic [1:0]        list_level,
   output logic              walker_hold,
   output logic [BANKS-1:0]  drain_start,
@@ -135,12 +136,14 @@ module gts_wheel_walker
   assign crossing = candidate_ok & ~next_found;
 
   // SLOT REGISTERS
-  // The banks take the slot from a register of their own. One register that
-  // fed both them and the wheel's list bit multiplexers would be placed
-  // between the two and lengthen the paths to the list bits. Both carry
-  // keep, or synthesis merges the equal registers again.
+  // The banks and the wheel's list bit multiplexers take the slot from
+  // registers of their own. The multiplexers' selects load a slot bit about
+  // 250 times, and the buffer tree of one shared register would lie on the
+  // due compare and on the paths to the banks. Every copy carries keep, or
+  // synthesis merges the equal registers again.
   logic [TICK_W-1:0] slot_next;
   (* keep *) logic [TICK_W-1:0] bank_copy;
+  (* keep *) logic [19:0]       list_copy;
 
   always_comb begin
     slot_next = walker_slot;
@@ -174,13 +177,16 @@ module gts_wheel_walker
     if (!rst_n) begin
       walker_slot <= '0;
       bank_copy   <= '0;
+      list_copy   <= '0;
     end else begin
       walker_slot <= slot_next;
       bank_copy   <= slot_next;
+      list_copy   <= slot_next[19:0];
     end
   end
 
   assign bank_slot = bank_copy;
+  assign list_slot = list_copy;
 
   // WALKER STATE
   always_ff @(posedge clk) begin
