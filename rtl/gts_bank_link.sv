@@ -273,9 +273,10 @@ module gts_bank_link
   // cycles before. The copy, the limits and the flags are then those of the
   // walker's present slot. A placement can start in the first cycle of a
   // hold, and the walker sees it in insert_busy one cycle later, before it
-  // trusts that flag.
-  logic [2:0]          walker_hold_q;
-  logic [TICK_W-1:0]   walker_copy;    // W, one cycle old
+  // trusts that flag. The copies carry keep, because synthesis would merge
+  // the eight banks' equal copies into one flop far from most of them.
+  (* keep *) logic [2:0]        walker_hold_q;
+  (* keep *) logic [TICK_W-1:0] walker_copy;    // W, one cycle old
   logic [TICK_W-15:0]  level2_limit;   // (W >> 14) + 64
   logic [5:0]          level2_last;    // (W >> 14) + 63 mod 64
   logic [TICK_W-16:0]  reach_gap;      // bits of W[46:14] above the slot number
@@ -343,7 +344,6 @@ module gts_bank_link
   logic [LIST_W-1:0] op_target;
   logic [LIST_W-1:0] target;
   link_word_t        node_link;    // link word of the node being placed
-  link_word_t        check_link;   // the same word in the check cycle, from the macro or the copy
   logic              from_copy;    // the node's word came from the copy, not from a read
   logic              head_valid;   // registered head table data
   logic [WORD_W-1:0] head_word;
@@ -352,27 +352,46 @@ module gts_bank_link
   logic              cached;       // head registers were loaded from the head cache
   logic [WORD_W:0]   head_in;      // head of the current list, from the table or the cache
 
-  always_comb begin
-    if (op_head.session) begin
-      target = {LVL_SESSION, 7'd0, op_head.epoch};
-    end else if (cmp_overdue) begin
-      target = DUE_LIST;
-    end else if (cmp_due) begin
-      target = {LVL_0, walker_copy[7:0]};
-    end else if (cmp_period) begin
-      target = {LVL_0, op_head.slot[7:0]};
-    end else if (cmp_level1) begin
-      target = {LVL_1, 2'd0, op_head.slot[13:8]};
-    end else if (cmp_level2) begin
-      target = {LVL_2, 2'd0, op_head.slot[19:14]};
-    end else begin
-      target = {LVL_2, 2'd0, level2_last};
+  // The target is found for both candidate entries, so the cache lookup of
+  // an insertion compares lists that do not wait for the replace entry's
+  // valid bit.
+  logic [LIST_W-1:0] target_queue;
+  logic [LIST_W-1:0] target_replace;
+
+  function automatic logic [LIST_W-1:0] target_of(
+    input place_t            entry,
+    input logic              overdue,
+    input logic              due,
+    input logic              period,
+    input logic              level1,
+    input logic              level2,
+    input logic [7:0]        walker_low,
+    input logic [5:0]        last
+  );
+    if (entry.session) begin
+      return {LVL_SESSION, 7'd0, entry.epoch};
+    end else if (overdue) begin
+      return DUE_LIST;
+    end else if (due) begin
+      return {LVL_0, walker_low};
+    end else if (period) begin
+      return {LVL_0, entry.slot[7:0]};
+    end else if (level1) begin
+      return {LVL_1, 2'd0, entry.slot[13:8]};
+    end else if (level2) begin
+      return {LVL_2, 2'd0, entry.slot[19:14]};
     end
-  end
+    return {LVL_2, 2'd0, last};
+  endfunction
+
+  assign target_queue   = target_of(op_queue[0], cmp_overdue, cmp_due, cmp_period, cmp_level1, cmp_level2,
+                                    walker_copy[7:0], level2_last);
+  assign target_replace = target_of(replace_entry, cmp_overdue, cmp_due, cmp_period, cmp_level1, cmp_level2,
+                                    walker_copy[7:0], level2_last);
+  assign target         = replace_valid ? target_replace : target_queue;
 
   assign head_in    = cached ? {head_valid, head_word} : head_rdata;
-  assign check_link = from_copy ? node_link : link_read;
-  assign same_list  = (check_link.list == op_target);
+  assign same_list  = from_copy ? (node_link.list == op_target) : (link_read.list == op_target);
   assign head_idle  = !head_req_valid || head_gnt;
 
   // HEAD TEST
@@ -409,10 +428,10 @@ module gts_bank_link
   // condition one cycle late, and session pops start one cycle after a
   // close. A session pop can also start in the cycle after the drain has
   // ended. It finds the draining list empty, because only this engine
-  // inserts into it, after the pop.
-  logic run_copy;
-  logic sess_active;
-  logic sess_epoch;
+  // inserts into it, after the pop. These copies carry keep as well.
+  (* keep *) logic run_copy;
+  (* keep *) logic sess_active;
+  (* keep *) logic sess_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -440,6 +459,9 @@ module gts_bank_link
   // insertion's head data arrive starts nothing. Every start is an AND of
   // registered terms with the grant, which arrives late from the wheel.
   logic fifo_pending;
+  logic pending_queue;
+  logic pending_replace;
+  logic handover_same;  // the pop hands over the node at the head of the queue
   logic phase_idle;
   logic phase_insert_end;
   logic phase_pop;
@@ -458,7 +480,7 @@ module gts_bank_link
   logic drain_wanted;
   logic sess_wanted;
   logic pop_claim;      // a wanted pop takes the next start from the placements
-  logic [1:0] queue_high; // copy of each expiry queue's high mark
+  (* keep *) logic [1:0] queue_high; // copy of each expiry queue's high mark
   logic drain_high;
   logic due_high;
   logic sess_high;
@@ -480,20 +502,32 @@ module gts_bank_link
   logic unl_write_todo; // the old list's head write is still to be sent
   logic move_todo;
   logic move_read;
+  logic read_early;     // move_read unless the list check finds the node on its list
+  logic check_hold;     // the list check finds the node on its target list
   logic move_unl;
   logic move_tgt_write;
   logic todo_left;      // a move request stays unsent after this cycle
   logic ins_ready;      // the move can write its node's new word
   logic [WORD_W:0] tgt_head;
 
+  // The head's word is compared with both candidate entries at once, and
+  // the replace entry's valid bit then picks a result, so the compares do
+  // not wait for that bit's fanout.
   always_comb begin
-    fifo_pending = 1'b0;
+    pending_queue   = 1'b0;
+    pending_replace = 1'b0;
     for (int i = 0; i < POP_MAX; i++) begin
-      if (pop_count > 2'(i) && pop_fifo[i].word == op_head.word) begin
-        fifo_pending = 1'b1;
+      if (pop_count > 2'(i) && pop_fifo[i].word == op_queue[0].word) begin
+        pending_queue = 1'b1;
+      end
+      if (pop_count > 2'(i) && pop_fifo[i].word == replace_entry.word) begin
+        pending_replace = 1'b1;
       end
     end
   end
+
+  assign fifo_pending  = replace_valid ? pending_replace : pending_queue;
+  assign handover_same = replace_valid ? (head_word == replace_entry.word) : (head_word == op_queue[0].word);
 
   assign phase_idle       = (phase == L_IDLE);
   assign phase_insert_end = ((phase == L_INSERT_WRITE) && !head_valid) || ((phase == L_INSERT_OLD_WRITE) && !move_todo);
@@ -535,9 +569,9 @@ module gts_bank_link
                          && (walker_hold_q == 3'b000) && !pop_claim;
   // The node that a pop hands over in its last cycle counts as pending too.
   assign start_read    = place_ready && op_head.linked && !copy_hit
-                         && (phase_idle || (pop_push && (head_word != op_head.word)));
+                         && (phase_idle || (pop_push && !handover_same));
   assign start_copied  = place_ready && op_head.linked && copy_hit
-                         && (phase_idle || phase_insert_end || (pop_push && (head_word != op_head.word)));
+                         && (phase_idle || phase_insert_end || (pop_push && !handover_same));
   assign start_linked  = start_read || start_copied;
   assign start_insert  = place_ready && !op_head.linked && (phase_idle || phase_insert_end) && head_idle;
   assign start_place   = start_linked || start_insert;
@@ -581,6 +615,9 @@ module gts_bank_link
   logic [WORD_W:0]        lookup_head;
   logic                   want_read;      // the sequencer needs a head this cycle
   logic                   read_hit;
+  logic                   want_early;     // the three terms before the list check's result
+  logic                   hit_early;
+  logic                   load_early;
   logic                   insert_read;    // the head is that of an insertion target
   logic                   fill;
   logic                   fill_entry;     // entry that a read in flight will fill
@@ -641,7 +678,9 @@ module gts_bank_link
   // node's new word can be written. In the list check of a node read from
   // the macro, the macro output gates that read.
   assign move_todo      = tgt_read_todo || unl_write_todo || tgt_write_todo;
-  assign move_read      = tgt_read_todo && head_idle && !((phase == L_CHECK) && same_list);
+  assign check_hold     = (phase == L_CHECK) && same_list;
+  assign read_early     = tgt_read_todo && head_idle;
+  assign move_read      = read_early && !check_hold;
   assign move_unl       = !tgt_read_todo && unl_write_todo && head_idle;
   assign move_tgt_write = !tgt_read_todo && !unl_write_todo && (tgt_write_todo || read_due) && head_idle;
   assign todo_left      = (tgt_read_todo && !move_read) || (unl_write_todo && !move_unl)
@@ -661,7 +700,7 @@ module gts_bank_link
       read_due <= tgt_wait && head_req_valid && head_gnt && !head_req_write;
       if (start_linked) begin
         tgt_read_todo <= 1'b1;
-      end else if (move_read || ((phase == L_CHECK) && same_list)) begin
+      end else if (move_read || check_hold) begin
         tgt_read_todo <= 1'b0;
       end
       if (move_read && !read_hit) begin
@@ -740,7 +779,7 @@ module gts_bank_link
       end
     endcase
 
-    if (move_read) begin
+    if (read_early) begin
       seq_load    = 1'b1;
       insert_read = 1'b1;
     end else if (move_unl) begin
@@ -760,7 +799,8 @@ module gts_bank_link
   // from registers, while the start or the move's next request is decided.
   // That decision then only picks one of the results, which keeps the
   // compare off the paths of the grant and of the head-table data.
-  localparam int SOURCES = 7;   // insertion start, drain, session, due list, target, unlinked head, pop
+  localparam int SOURCES = 8;   // insertion start from the queue, drain, session, due list, target,
+                                // unlinked head, pop, insertion start from the replace entry
 
   logic [SOURCES-1:0]             source;
   logic [SOURCES-1:0][LIST_W-1:0] source_list;
@@ -768,21 +808,23 @@ module gts_bank_link
   logic [SOURCES-1:0]             source_entry;   // entry that the load takes
   logic [SOURCES-1:0][WORD_W:0]   source_head;
 
-  assign source_list[0] = target;
+  assign source_list[0] = target_queue;
   assign source_list[1] = drain_list_q;
   assign source_list[2] = {LVL_SESSION, 7'd0, sess_epoch};
   assign source_list[3] = DUE_LIST;
   assign source_list[4] = op_target;
   assign source_list[5] = node_link.list;
   assign source_list[6] = pop_list;
+  assign source_list[7] = target_replace;
 
-  assign source[0] = start_insert;
+  assign source[0] = start_insert && !replace_valid;
   assign source[1] = start_drain;
   assign source[2] = start_session;
   assign source[3] = start_due;
-  assign source[4] = move_read || move_tgt_write || (phase == L_INSERT_HEAD_DATA);
+  assign source[4] = read_early || move_tgt_write || (phase == L_INSERT_HEAD_DATA);
   assign source[5] = move_unl;
   assign source[6] = phase_pop;
+  assign source[7] = start_insert && replace_valid;
 
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
@@ -811,12 +853,17 @@ module gts_bank_link
 
   // A read that hits is not sent. An insertion then sends its head write in
   // its place, since that write needs only the new node.
+  // The target's head read is the only load that the list check can send,
+  // so its result from the macro output clears the three terms last.
   assign start_load      = start_insert || start_pop;
-  assign want_read       = start_load || (seq_load && !seq_write);
-  assign read_hit        = want_read && lookup_hit;
-  assign head_load       = read_hit ? (start_insert || insert_read) : (start_load || seq_load);
-  assign head_load_write = read_hit || seq_write;
-  assign head_load_last  = read_hit || seq_last;
+  assign want_early      = start_load || (seq_load && !seq_write);
+  assign hit_early       = want_early && lookup_hit;
+  assign load_early      = hit_early ? (start_insert || insert_read) : (start_load || seq_load);
+  assign want_read       = want_early && !check_hold;
+  assign read_hit        = hit_early && !check_hold;
+  assign head_load       = load_early && !check_hold;
+  assign head_load_write = hit_early || seq_write;
+  assign head_load_last  = hit_early || seq_last;
   assign head_load_data  = start_insert ? {1'b1, op_head.word} : phase_data;
 
   // CACHE UPDATE
@@ -983,6 +1030,8 @@ module gts_bank_link
   link_word_t        copy_link;
   link_word_t        copy_next;   // the copy with this cycle's write to it
   logic              copy_write;
+  logic              write_op_word;
+  logic              write_head_word;
 
   assign move_waits     = ((phase == L_UNLINK_DECIDE) && !(prev_linked && node_link.next_valid) && !ins_ready)
                           || ((phase == L_MOVE_WRITE) && !ins_ready) || (phase == L_MOVE_POST);
@@ -991,8 +1040,21 @@ module gts_bank_link
   assign prefetch_entry = (phase == L_CHECK) ? op_queue[1] : op_queue[0];
   assign prefetch       = (prefetch_check || prefetch_wait) && prefetch_entry.linked
                           && !((copy_valid || copy_fill) && (copy_word == prefetch_entry.word));
-  assign copy_hit   = copy_valid && (copy_word == op_head.word);
-  assign copy_write = link_ce && link_we && (link_addr == copy_word);
+  assign copy_hit   = copy_valid && (replace_valid ? (copy_word == replace_entry.word) : (copy_word == op_queue[0].word));
+
+  // The write to the copied word is found from registers, one compare for
+  // each write address, and not from the link port's address. In the list
+  // check the macro output steers that address, and the write enable of the
+  // copy fans out to every bit of it.
+  assign write_op_word   = ((phase == L_UNLINK_DECIDE) && !(prev_linked && node_link.next_valid) && ins_ready)
+                           || ((phase == L_MOVE_WRITE) && ins_ready)
+                           || (phase == L_INSERT_HEAD_DATA) || (phase == L_INSERT_WRITE);
+  assign write_head_word = (phase == L_INSERT_OLD_WRITE) || (pop_push && !start_read);
+  assign copy_write      = (write_op_word && (op_word == copy_word))
+                           || (write_head_word && (head_word == copy_word))
+                           || ((phase == L_PREV_DATA) && (node_link.prev == copy_word))
+                           || ((phase == L_UNLINK_NEXT_WRITE) && (node_link.next == copy_word))
+                           || ((phase == L_CHECK) && mark_late && (mark_word == copy_word));
   assign copy_next  = copy_write ? link_word_t'(link_wdata[26:0]) : copy_link;
 
   always_ff @(posedge clk) begin
