@@ -494,7 +494,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -866,8 +866,9 @@
+@@ -868,8 +868,9 @@
        error($sformatf("REJECTED reads %0d, the model counts %0d (-%0d/+%0d for races)", value, model.rejected,
                        model.rejected_below, model.rejected_above));
      apb_read(REG_LATE_FILLS, value);
@@ -506,7 +506,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -977,6 +978,471 @@
+@@ -979,6 +980,471 @@
      wait_cycles(48);
    endtask
  
@@ -978,7 +978,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    // The mix of the plan's workload table offered at its rates, each channel
    // half a command a cycle and catching up after a stall. Every arm that is
-@@ -1394,6 +1860,7 @@
+@@ -1455,6 +1921,7 @@
        wait_owed(1'b0, 400);
      end
  

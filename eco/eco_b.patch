@@ -382,7 +382,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -179,6 +179,7 @@
+@@ -181,6 +181,7 @@
    bit          record_messages = 1'b0;
    longint      msg_cycles[$];
    int          msg_handles[$];
@@ -390,7 +390,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    bit [47:0]   msg_ticks[$];
    bit [95:0]   msg_words[$];
  
-@@ -508,6 +509,8 @@
+@@ -510,6 +511,8 @@
      last_msg_cycle = cycle;
      if (!data[49])
        last_time_msg_cycle = cycle;
@@ -399,7 +399,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1585,6 +1588,297 @@
+@@ -1651,6 +1654,297 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -697,7 +697,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1756,6 +2050,7 @@
+@@ -1822,6 +2116,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -705,7 +705,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2288,12 +2583,72 @@
+@@ -2354,12 +2649,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -778,7 +778,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2393,12 +2748,57 @@
+@@ -2459,12 +2814,57 @@
        auto_all(1'b1);
      end
  
@@ -836,7 +836,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2689,7 +3089,7 @@
+@@ -2755,7 +3155,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
@@ -845,7 +845,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5136,6 +5536,7 @@
+@@ -5290,6 +5690,7 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -853,7 +853,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5393,6 +5794,12 @@
+@@ -5550,6 +5951,12 @@
      end
  
    always @(case_go)
@@ -866,7 +866,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5482,6 +5889,7 @@
+@@ -5657,6 +6064,7 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",
