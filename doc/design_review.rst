@@ -2086,11 +2086,16 @@ laid out yet beyond placement (r36).
        merge, r36). The plan's local reset stages and registered copies
        of the walker state do not exist in the netlist.
      - serious
-     - Open. The port reset stages are kept apart by taking each from a
-       different source. The other copies need a synthesis step that keeps
-       them, or a source that differs, and the placement of revision 3
-       must be judged with them.
-     - r36
+     - Fixed. Each copy is declared ``keep``, and synthesis keeps every
+       flop that drives a ``keep`` wire before the first ``opt_merge``. The
+       netlist holds eight copies of the walker slot and hold, the run
+       condition, the session drain state and the queue high marks, and 16
+       reset stages. ECO B's copy of the auction hold is declared the same
+       way in its patch. The eight walker slot copies and their level 2
+       limits cost about 1,360 logic cells. Before this, at placement of
+       the RTL of 815a8fe, bank 0's ``sess_active`` reached bank 4's
+       ``node_link`` at -162.4 ps (r38).
+     - the netlist's flop names, and the placement report (r38, r39)
    * - R3-15
      - The coverage exclusions on the text ``default: begin`` in
        ``gts_bank_link`` and ``gts_wheel_walker`` also matched the walker's
@@ -2264,6 +2269,44 @@ laid out yet beyond placement (r36).
        bank 7 alone and in every bank, and the same term stuck at 1 in
        ``start_due`` or ``start_session`` gives 1 in its own part.
      - ``link`` (``high_mark``)
+   * - R3-25
+     - In a linked placement's list check, the link macro output decided
+       ``same_list``, which steered the link port's address, whose compare
+       with ``copy_word`` gave the copy's write enable. That enable fans
+       out to all 27 bits of ``copy_link`` and through ``copy_next`` to
+       ``node_link`` (-185.4 ps at placement). The same result also gated
+       the target's head read ahead of the cache lookup and the head
+       request register (-116.2 ps to ``cache_head``, -5.5 ps to
+       ``head_req_list``).
+     - serious
+     - Fixed. The write to the copied word is decoded from the phase and
+       five compares of registers. The head loads are formed without the
+       check's result and cleared by it last, since the target's head read
+       is the only load of that phase. Registers and outputs are proven
+       equal to a69b595 by induction.
+     - the twelve runs, with the same figures as before
+   * - R3-26
+     - The replace entry's valid bit selects the head of the operation
+       queue and drove about 100 loads ahead of the pending, copy and
+       handover compares and of the insertion target's cache lookup
+       (-130.3 ps to ``cache_head``).
+     - minor
+     - Fixed. The compares and the target are formed for both candidate
+       entries, and the valid bit picks a result.
+     - the twelve runs, and the placement report
+   * - R3-27
+     - The walker's slot register drove the wheel's list bit multiplexers
+       and the eight banks, so it was placed between them (-129.3 ps to
+       ``list_bits``).
+     - minor
+     - Fixed. The walker keeps a slot register for the banks and one for
+       the list bit multiplexers, beside its own. All are declared
+       ``keep``, because synthesis merged them again otherwise (-183.7 ps
+       from the bank copy to ``list_bits``). With the banks' copy alone,
+       the walker's own register still drove the multiplexers' 250 select
+       loads ahead of its due compare (-89.2 ps to a bank's
+       ``drain_start``).
+     - the netlist's flop names, and the placement report
 
 Found while making revision 3, and not fixed:
 
