@@ -56,6 +56,10 @@ when the two differ. The 22 macros are black boxes from their Liberty.
   scan equivalent.
 - The clock gates are the RTL's own ``ICGx1_ASAP7_75t_R`` instances, which are
   kept.
+- A flop that drives a wire marked ``keep`` in the RTL is kept too, before the
+  first ``opt_merge``. These are the per-bank copies of the walker and drain
+  state, the walker's slot copies and the unit reset stages, which would
+  otherwise be merged into one flop with a net across the die.
 - Every flop is named after its register with a ``_reg`` suffix, so that the
   equivalence proof can match registers by name.
 - ABC is given a driver and a load, so that it buffers nets of high fanout.
