@@ -21,47 +21,52 @@ taking the next start after a placement, `SLOT_SHIFT` kept through `presetn`
 alone, the readies and `exp_valid` low from the assertion of `rst_n`, a
 session drain that waits for open pops, and the early bit of events held
 across a held close. Since the layout run r37 it also moves an order to
-another list in under eight cycles of its bank's list engine on average, so moving
-modifies meet their rate of one a cycle, puts a popped node's insertion
-ahead of queued placements, starts a pop or confirm that has waited behind
-two events ahead of the next one, and returns `SLOT_SHIFT` to its reset
-value only when `presetn` finds the core in reset or waiting for its reload
-word. The Lateness bound now counts nodes that moving modifies leave in a
-slot. The bench cases of every fix run inside the twelve sign-off runs, and
-coverage has no exclusion. The reasons and figures are in
-`doc/design_review.rst` (sections *Revision 3* and *Review of the revision 3
-specification*, which also lists the faults still open).
+another list in under eight cycles of its bank's list engine on average, so
+moving modifies meet their rate of one a cycle, puts a popped node's
+insertion ahead of queued placements, starts a pop or confirm that has
+waited behind two events ahead of the next one, returns `SLOT_SHIFT` to its
+reset value only when `presetn` finds the core in reset or waiting for its
+reload word, and lets a pop whose expiry queue is at its high mark make no
+claim on its engine, which brings the workload at `SLOT_SHIFT` 10 back to
+about revision 2's rate. Synthesis now keeps the banks' copies of the
+walker and drain state apart, and the list engine's paths from its link
+macro are shorter. The rate and cascade figures come from the least
+favourable stimuli of the rate table. The bench cases of every fix run
+inside the twelve sign-off runs, and coverage has no exclusion. The reasons
+and figures are in `doc/design_review.rst` (sections *Revision 3* and
+*Review of the revision 3 specification*, which also lists the faults still
+open).
 
-Run r37 laid out the revision 3 RTL of 5ae51d7, before the changes of the
-previous paragraph, with `make -k -j 2 signoff-base THREADS=14` on 1572ed0:
-the route ends with 0 violations, and its sign-off run misses setup at SS by
-10.9 ps at two registers of the walker after the ECO stage's second route,
-with every other check that ended passing. That run was stopped after 1 h
-38 min for this landing, before its IR drop, routing, grid, macro and clock checks had ended. The base's
-closing stage now runs a setup round, which closed both registers on a copy
-of that database, and this change has not run in a whole build. The RTL of
-this commit differs from r37's in the list engine, the state port's start
-rule and the configuration sync, so the base must be laid out again. It has been synthesized and floorplanned (101,466 logic
-cells, 49.7%), and not placed. The first column of the table below gives
-r37, the second this commit's bench, coverage and mutant figures
-(`make ci` on aec7b89, EXIT 0 in 12 min 42 s). Revision 2's figures (r35) are in `runs/`, and the ECO figures
-below come from revision 1 (r24, r25, r30 and r32).
+Run r37 laid out the revision 3 RTL of 5ae51d7 on 1572ed0 and missed setup
+in sign-off by 10.9 ps at two registers of the walker. The RTL of 815a8fe,
+with the moving-modify rate, read -185.4 ps at placement (r38) and was not
+taken further. The RTL of this commit is being laid out in run r39 with
+`make build/bletilla_gts/final.gds THREADS=14` on 1c3e09b, whose flow and
+RTL equal this commit's. It places at -9.2 ps at SS (r38: -185.4 ps), and its
+global route has no overflow at -22.6 ps in the flow's session. Its
+detailed route was still running when this commit was made, so the routed
+figures, the sign-off run and the hand-off views of this RTL do not exist
+yet, and the routed picture above is r37's. Neither ECO has been laid out on
+revision 3. The first column of the table below gives r37, the second this
+commit's layout stages as far as r39 reached and its bench, coverage and
+mutant figures (`make ci-function` on f4709fe, whose RTL and bench equal
+this commit's).
 
 ## Targets and results
 
 | Target | Specification | Revision 3 of 5ae51d7 (r37), measured | This commit, measured |
 | --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.290 (open) under the specification's mix at its rates | 1.296 (open) |
-| Expiries per cycle, workload | 0.5 | 0.264 (open) over the same window as the events | 0.270 (open) |
+| Events per cycle, workload | 2.0 | 1.290 (open) under the specification's mix at its rates | 1.313 (open), 1.348 at `SLOT_SHIFT` 10 |
+| Expiries per cycle, workload | 0.5 | 0.264 (open) over the same window as the events | 0.275 (open) |
 | Moving modifies per cycle, later and earlier slot | 1.0 | 0.719 and 0.705 (open) | 1.031 and 1.085 |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 97,604 logic cells (open against the plan) | 101,466 logic cells (open against the plan) |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 97,604 logic cells (open against the plan) | 106,110 logic cells (open against the plan) |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | the same outline |
-| Utilization at the floorplan | 46% at freeze | 48.6% (open, own check fails) | 49.7% (open) |
-| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -57.3 ps, TNS -1,307.8 ps (r36 database) | not run |
-| Clock tree, flow session at SS | nearly met | WNS -21.4 ps, hold +3.4 ps | not run |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -17.2 ps, hold +5.0 ps | not run |
-| Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 20 min at 14 threads, and 0 after the ECO stage's repair and second route (1 h 10 min) | not run |
-| Router memory | at most 24 GB, a sign-off run beside it | 40.4 GB in the detailed route and 42.4 GB in the ECO stage's second route, under jemalloc (open) | not run |
+| Utilization at the floorplan | 46% at freeze | 48.6% (open, own check fails) | 50.7% (open) |
+| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -57.3 ps, TNS -1,307.8 ps (r36 database) | WNS -9.2 ps, TNS -81.6 ps (r39, single-corner report) |
+| Clock tree, flow session at SS | nearly met | WNS -21.4 ps, hold +3.4 ps | WNS -80.2 ps at the port `me_fill_ready` (5 endpoints), hold +3.6 ps; +17.2 ps with SS alone loaded (r39) |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -17.2 ps, hold +5.0 ps | no overflow, WNS -22.6 ps, hold +4.8 ps (r39) |
+| Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 20 min at 14 threads, and 0 after the ECO stage's repair and second route (1 h 10 min) | running when this commit was made (r39) |
+| Router memory | at most 24 GB, a sign-off run beside it | 40.4 GB in the detailed route and 42.4 GB in the ECO stage's second route, under jemalloc (open) | not yet measured |
 | Setup at SS, sign-off, extracted | met, func and shift | missed in func by 10.9 ps at 2 of 36,336 endpoints (`u_wheel.list_bits[1]` and `[0]`) | not run |
 | Hold at FF, sign-off | met | met in both modes (the slack check passes its other 44 items) | not run |
 | Clock insertion delay from the `clk` pin | at most 350 ps | 202.6 ps at SS, 129.3 ps at FF on the final database with extracted parasitics (321.9 and 221.0 ps on the tree stage's database, placement estimate) | not run |
@@ -148,28 +153,28 @@ still over the ECO limit of 300 instances.
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- the layout of this commit's RTL: placement, clock tree, routes, closing
-  stage, sign-off, own checks and hand-off views of the base, and both ECOs
-  on its routed database with their sign-off, instance counts and scan
-  shift. r37 laid out the RTL of 5ae51d7 and missed setup by 10.9 ps in
-  sign-off, and the ECO hand-off views in the build are of revision 1;
-- synthesis merges registers of equal function across units, so the local
-  reset stages and the banks' copies of the walker state are one flop each
-  with a net across the die (design review, R3-14);
+- the layout of this commit's RTL past the global route: the detailed
+  route, closing stage, sign-off, own checks and hand-off views of the base
+  (r39 reached the detailed route), and both ECOs on its routed database
+  with their sign-off, instance counts and scan shift. The hand-off views in
+  the build are of r37 for the base and of revision 1 for the ECOs;
 - throughput, measured on spread lists with the pipeline's fill and drain
-  left out: the workload (1.296 events and 0.270 expiries a cycle under the
-  mix), arms, the mix of keeping modifies on both parser channels with
-  partial fills and marks, and both cascades miss (figures in
-  `signoff/pending`). Moving modifies meet their rate, with 3% to spare on
-  moves to a later slot;
-- this RTL's size: 101,466 logic cells against the planned 90,000, and
-  49.7% utilization at the floorplan, outside the utilization check's
+  left out: the workload (1.313 events and 0.275 expiries a cycle under the
+  mix, the lower of its two settings; revision 2 listed 1.354 events),
+  arms, the mix of keeping modifies on both parser channels with partial
+  fills and marks, and both cascades miss, each measured on the least
+  favourable stimulus found (figures in `signoff/pending`). Moving modifies
+  meet their rate, with 3% to spare on moves to a later slot;
+- this RTL's size: 106,110 logic cells against the planned 90,000, and
+  50.7% utilization at the floorplan, outside the utilization check's
   46 +- 1%;
 - faults still open (`doc/design_review.rst`): a cascade behind an arm
   stream that term C does not charge (R3-11), far orders that the cascade
   term does not count (RV-4), a count that goes back under the due list
   (RV-7), the hold wait inside the bound's constant (RV-10), the `link`
-  run's notice rate with three other seeds (V2-6), three session cases
+  run's notice rate with three other seeds (V2-6), the level 2 cascade
+  bound, which does not count the walker's crossing of empty periods after
+  a step of the count (R3-23), three session cases
   that may no longer reach their races after the state port's new start
   rule (R3V-4), and findings of the revision 3 review that have text but no
   case (R3V-6 to R3V-10 and R3V-13);
