@@ -1,5 +1,5 @@
-r39: Revision 3 with the placement timing fixes, placed and routed globally
-==========================================================================
+r39: Revision 3 with the placement timing fixes, placed and routed
+==================================================================
 
 This run lays out the RTL of 1c3e09b with ``make
 build/bletilla_gts/final.gds THREADS=14``, started from an empty stage set
@@ -72,11 +72,22 @@ endpoint and a worst slack of +17.2 ps, so the session's figure comes from
 the two corners' clock latencies mixed on the port paths. The global route
 has no overflow.
 
+Detailed route
+--------------
+
+The detailed route took 1 h 19 min at 14 threads with a peak of 41.8 GB
+under jemalloc, and ended with 0 violations (47,100, 7,206, 5,391, 126 and
+10 after the optimization iterations, then 0 after the guide tiles
+iteration). Nothing else ran beside it.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 15:38:32, elapsed time = 01:18:41, memory = 5902.50 (MB), peak = 41836.30 (MB)
+
 Not run
 -------
 
-The detailed route started at 10:19 of the session and had not ended when
-the records were written. The ECO stage, closing stage, GDS, sign-off run,
-clock tree check on the final database, own checks and hand-off views of
-this RTL have not run. The clock tree check on the tree stage's database
-was not run either.
+The run was stopped in the ECO stage's first extraction, a minute after
+the route, because the session ended. The ECO stage, closing stage, GDS,
+sign-off run, clock tree checks, own checks and hand-off views of this RTL
+have not run, and the flow goes on from ``route.done``.

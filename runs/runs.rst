@@ -369,11 +369,11 @@ the same pictures of r37.
      - 14,439.8 at the floorplan (101,466 logic cells at synthesis)
      - ``r38_revision3_rate_placement.rst``
    * - r39
-     - revision 3 with the high-mark pop claim, kept per-bank copies and the placement timing fixes (RTL of 1c3e09b): synthesis to global route of the base; detailed route started
+     - revision 3 with the high-mark pop claim, kept per-bank copies and the placement timing fixes (RTL of 1c3e09b): synthesis to detailed route of the base
      - -9.2 placed, +17.2 clock tree (SS alone), -80.2 clock tree and -22.6 global route (flow session)
      - -0.062 global route
      - +4.8 ps global route (flow session)
      - 0
-     - not ended
+     - 0 (detailed route, 1 h 19 min, 41.8 GB)
      - 14,935.9 at the floorplan (106,110 logic cells at synthesis)
      - ``r39_revision3_final_rtl.rst``

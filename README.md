@@ -43,10 +43,10 @@ with the moving-modify rate, read -185.4 ps at placement (r38) and was not
 taken further. The RTL of this commit is being laid out in run r39 with
 `make build/bletilla_gts/final.gds THREADS=14` on 1c3e09b, whose flow and
 RTL equal this commit's. It places at -9.2 ps at SS (r38: -185.4 ps), and its
-global route has no overflow at -22.6 ps in the flow's session. Its
-detailed route was still running when this commit was made, so the routed
-figures, the sign-off run and the hand-off views of this RTL do not exist
-yet, and the routed picture above is r37's. Neither ECO has been laid out on
+global route has no overflow at -22.6 ps in the flow's session, and its
+detailed route ends with 0 violations. The run was stopped there, before the
+ECO stage, so the closing stage, GDS, sign-off run and hand-off views of
+this RTL do not exist yet, and the routed picture above is r37's. Neither ECO has been laid out on
 revision 3. The first column of the table below gives r37, the second this
 commit's layout stages as far as r39 reached and its bench, coverage and
 mutant figures (`make ci-function` on f4709fe, whose RTL and bench equal
@@ -65,8 +65,8 @@ this commit's).
 | Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -57.3 ps, TNS -1,307.8 ps (r36 database) | WNS -9.2 ps, TNS -81.6 ps (r39, single-corner report) |
 | Clock tree, flow session at SS | nearly met | WNS -21.4 ps, hold +3.4 ps | WNS -80.2 ps at the port `me_fill_ready` (5 endpoints), hold +3.6 ps; +17.2 ps with SS alone loaded (r39) |
 | Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -17.2 ps, hold +5.0 ps | no overflow, WNS -22.6 ps, hold +4.8 ps (r39) |
-| Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 20 min at 14 threads, and 0 after the ECO stage's repair and second route (1 h 10 min) | running when this commit was made (r39) |
-| Router memory | at most 24 GB, a sign-off run beside it | 40.4 GB in the detailed route and 42.4 GB in the ECO stage's second route, under jemalloc (open) | not yet measured |
+| Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 20 min at 14 threads, and 0 after the ECO stage's repair and second route (1 h 10 min) | 0 in 1 h 19 min at 14 threads (r39) |
+| Router memory | at most 24 GB, a sign-off run beside it | 40.4 GB in the detailed route and 42.4 GB in the ECO stage's second route, under jemalloc (open) | 41.8 GB in the detailed route, under jemalloc (open, r39) |
 | Setup at SS, sign-off, extracted | met, func and shift | missed in func by 10.9 ps at 2 of 36,336 endpoints (`u_wheel.list_bits[1]` and `[0]`) | not run |
 | Hold at FF, sign-off | met | met in both modes (the slack check passes its other 44 items) | not run |
 | Clock insertion delay from the `clk` pin | at most 350 ps | 202.6 ps at SS, 129.3 ps at FF on the final database with extracted parasitics (321.9 and 221.0 ps on the tree stage's database, placement estimate) | not run |
@@ -153,9 +153,9 @@ still over the ECO limit of 300 instances.
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- the layout of this commit's RTL past the global route: the detailed
-  route, closing stage, sign-off, own checks and hand-off views of the base
-  (r39 reached the detailed route), and both ECOs on its routed database
+- the layout of this commit's RTL past the detailed route: the ECO stage,
+  closing stage, GDS, sign-off, own checks and hand-off views of the base
+  (r39 ended with the detailed route), and both ECOs on its routed database
   with their sign-off, instance counts and scan shift. The hand-off views in
   the build are of r37 for the base and of revision 1 for the ECOs;
 - throughput, measured on spread lists with the pipeline's fill and drain
