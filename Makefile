@@ -113,6 +113,18 @@ check-floorplan-fails: $(BUILD)/global_place.done
 	CHECK_DB=$(BUILD)/bad_pin.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; \
 		grep FLOORPLAN $(LOGS)/check_floorplan_bad.log; \
 		grep -q "FLOORPLAN FAIL" $(LOGS)/check_floorplan_bad.log
+	@# A utilization outside the band passes only while the pending list states its
+	@# figure: the same database against a pending list without that row must fail.
+	@CHECK_DB=$(BUILD)/global_place.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_band.log 2>&1; \
+	if grep -q "a miss listed" $(LOGS)/check_floorplan_band.log; then \
+		grep -v "^utilization" signoff/pending > $(BUILD)/pending_unlisted; \
+		PENDING_FILE=$(BUILD)/pending_unlisted CHECK_DB=$(BUILD)/global_place.odb $(OPENROAD) flow/check_floorplan.tcl \
+			> $(LOGS)/check_floorplan_unlisted.log 2>&1; \
+		grep "FLOORPLAN.*utilization" $(LOGS)/check_floorplan_unlisted.log; \
+		grep -q "FLOORPLAN FAIL" $(LOGS)/check_floorplan_unlisted.log || exit 1; \
+	else \
+		echo "FLOORPLAN: utilization inside 40 to 50%, so the listed-miss case was not run"; \
+	fi
 
 flow-ci: check-constraints check-floorplan check-floorplan-fails
 

@@ -99,7 +99,10 @@ The outline was fixed at RTL freeze (core 278.64 x 174.15 um, die 280.80 x
 176.31 um, from the frozen netlist at 46%), and ``flow/floorplan.tcl`` states
 it as numbers, so that a later netlist and both ECOs keep it. The floorplan
 check holds the outline to those numbers and the utilization at the
-floorplan to 40 to 50%.
+floorplan to 40 to 50%. A figure outside that band passes only while the
+utilization row of ``signoff/pending`` states it, so any further growth fails
+the check again; ``make check-floorplan-fails`` runs the same database against
+a pending list without that row and must see the check fail.
 
 Where the netlist enters the floorplan, the synthesis buffers are removed and
 every load of a tie cell gets a tie cell of its own (``repair_tie_fanout``).

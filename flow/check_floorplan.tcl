@@ -42,9 +42,31 @@ if {$synth_area eq "NULL"} {
   set utilization [expr {100.0 * ([$synth_area getValue] + $macro_area) / ($core_width * $core_height)}]
   puts [format "FLOORPLAN: utilization at the floorplan %.1f%%" $utilization]
   # A later netlist may fill the fixed outline a little more, but past 50% the
-  # channels and the spare space that the ECOs rely on shrink.
+  # channels and the spare space that the ECOs rely on shrink. A figure outside
+  # the band passes only as a listed miss: the utilization row of the pending
+  # list (PENDING_FILE, signoff/pending unless set) must state this very figure,
+  # so that any further growth fails again until the row is brought up to date.
   if {$utilization < 40.0 || $utilization > 50.0} {
-    fail [format "utilization at the floorplan %.1f%%, outside 40 to 50%%" $utilization]
+    set figure [format "%.1f%% at the floorplan" $utilization]
+    set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) \
+      : [file join [file dirname [info script]] .. signoff pending]}]
+    set listed 0
+    if {[file readable $pending_file]} {
+      set handle [open $pending_file]
+      foreach line [split [read $handle] "\n"] {
+        if {[regexp {^utilization\s} $line] && [string first $figure $line] >= 0} {
+          set listed 1
+        }
+      }
+      close $handle
+    } else {
+      fail "pending list $pending_file cannot be read"
+    }
+    if {$listed} {
+      puts "FLOORPLAN: utilization $figure, outside 40 to 50%, a miss listed in the utilization row of $pending_file"
+    } else {
+      fail "utilization $figure, outside 40 to 50%, and not the figure of a utilization row in $pending_file"
+    }
   }
 }
 
