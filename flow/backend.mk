@@ -89,6 +89,9 @@ route: $(BUILD)/route.done
 # -3.1 ps with 16 (r33). Only where the swaps leave setup, hold or slew
 # unmet is the database repaired with new buffers and routed again from its
 # guides (flow/eco.tcl), which costs an hour and 40 GB. The log says which.
+# OpenROAD 26Q2 can crash in the global router's destructor as it exits,
+# after the last write_db (r40). Such a crash, and only that, keeps the
+# database, because eco.odb is removed before the session and written last.
 SWAP_DB = $(abspath $(BUILD)/swap.odb)
 
 $(BUILD)/eco.done: $(BUILD)/route.done $(call content,$(FLOW_COMMON) flow/eco.tcl flow/close.tcl flow/eco_close.tcl \
@@ -109,7 +112,10 @@ $(BUILD)/eco.done: $(BUILD)/route.done $(call content,$(FLOW_COMMON) flow/eco.tc
 		cp $(SWAP_DB) $(BUILD)/eco.odb; \
 	else \
 		echo "ECO: swaps leave setup $$setup ps, hold $$hold ps, $$slew slew violations; repair and route again"; \
-		$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }; \
+		rm -f $(BUILD)/eco.odb; \
+		$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { \
+			grep -q "OpenRoad::~OpenRoad" $(LOGS)/eco.log && test -s $(BUILD)/eco.odb || { tail -20 $(LOGS)/eco.log; exit 1; }; \
+			echo "ECO: OpenROAD crashed while it exited, after write_db (stack in eco.log); eco.odb is kept"; }; \
 		grep -E "^ECO:|worst slack|DRT-0199" $(LOGS)/eco.log | tail -6; \
 	fi
 	@touch $@
