@@ -2243,7 +2243,7 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - ``cascade_moves``
    * - ``session``
      - ``late_arms``, ``drain_race``, ``rearm_close``,
-       ``pop_across_closes``, ``held_close``
+       ``pop_across_closes``, ``held_close``, ``drain_end_pop``
    * - ``link``
      - ``far_arms``, ``place_stream``, ``cancel_stream``, ``moved_slots``,
        ``head_moves``, ``high_mark``
@@ -2361,6 +2361,13 @@ The other cases drive and check the following:
   and a session arm accepted 2 to 8 cycles after the first close reaches
   its bank behind partial fills near the end of the first window. The held
   close must expire it (design review, R2-12).
+- ``drain_end_pop``: every bank holds one dead session node at a close, and
+  a time arm of bank 0 is accepted 0 to 15 cycles after it, so that bank
+  0's last try of its draining list starts in the cycle after the drain
+  has ended in some rounds. No expiry may leave and ``EXPIRED``,
+  ``REJECTED`` and ``LATE_FILLS`` must not change. With the close probe
+  the case also fails unless such a pop was seen, and each one must find
+  its list empty and ask for no queue reservation (design review, R3V-13).
 
 - ``equal_mark``: a ``prs0`` cancel, a ``prs1`` arm of the next generation
   and a trigger mark of that generation are accepted for one order in one
@@ -2396,10 +2403,9 @@ The other cases drive and check the following:
   own checks are wrong.
 
 The reference model assigns each arm or modify of ``rearm_close``,
-``pop_across_closes`` and ``held_close`` to the
-session of its acceptance cycle, as the close stamp does. In the other runs
-it accepts either session for one accepted within the settle bound before a
-close or four cycles after it.
+``pop_across_closes``, ``held_close`` and ``drain_end_pop`` to the
+session of its acceptance cycle, as the close stamp does. In the other runs it accepts either session for one
+accepted within the settle bound before a close or four cycles after it.
 
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
@@ -2408,6 +2414,12 @@ must meet the figures of ``workload``.
 bound into the wheel. It reports each cycle in which an insertion onto the
 draining session list is granted while every draining list shows empty, and
 whether the drain ended there.
+
+``make -f tb/depth.mk bench-probe-close`` runs ``drain_end_pop`` with a
+probe bound into every bank's list engine. It follows every session pop that
+starts in the cycle after a drain has ended. The case reads its counts and
+fails when its situation was not reached or the rule was broken. The sign-off runs leave the probe out, because the testbench
+does not reach inside the block.
 
 ``make model`` runs the Murphi models ``model/murphi/messages.m`` (the
 messages between lanes, lock table, banks, walker and shaper) and

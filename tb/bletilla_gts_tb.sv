@@ -4782,6 +4782,114 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // TEST: DRAIN_END_POP
+  // Every bank holds one dead session node, armed and cancelled before a
+  // close, so that no expiry leaves. The banks pop them one after another
+  // as their reservations are granted, and the last bank's pop decides the
+  // drain's end. Each bank then tries its draining list once more. A time
+  // arm of one bank, accepted a given number of cycles after the close,
+  // places its node between that bank's pop and its next try, and over the
+  // offsets that try starts in the cycle after the drain has ended. It must
+  // find the list empty and ask for no queue reservation, and nothing may
+  // leave or be counted. The arm is cancelled and its node stays far ahead.
+  // The close probe (make bench-probe-close) follows the pop, and without
+  // it only the ports are checked.
+  localparam int DRAIN_END_BANK  = 0;
+  localparam int DRAIN_END_FIRST = 0;
+  localparam int DRAIN_END_LAST  = 15;
+
+  task automatic test_drain_end_pop();
+    bit [31:0] counts_before[3];
+    bit [31:0] counts_after[3];
+    bit [11:0] registers[3] = '{REG_EXPIRED, REG_REJECTED, REG_LATE_FILLS};
+    longint    messages_before;
+    int        pops_before;
+    int        reserves_before;
+    int        nonempty_before;
+    int        reached;
+    longint    close_cycle;
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    model.exact_close = 1;
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+    foreach (registers[i])
+      apb_read(registers[i], counts_before[i]);
+    messages_before = msg_count;
+    pops_before = probe_late_pops;
+    reserves_before = probe_late_reserves;
+    nonempty_before = probe_late_nonempty;
+    reached = 0;
+
+    for (int offset = DRAIN_END_FIRST; offset <= DRAIN_END_LAST; offset++) begin
+      int dead[BANKS];
+      int placed;
+      int pops;
+      foreach (dead[b]) begin
+        dead[b] = take_handle(b);
+        arm(b % 2, dead[b], 1'b1, now_tick + 48'd50000);
+      end
+      placed = take_handle(DRAIN_END_BANK);
+      wait_idle();
+      wait_cycles(16);
+      foreach (dead[b])
+        cancel(b % 2, dead[b]);
+      wait_idle();
+      wait_cycles(16);
+
+      // Each step sets the market and the arm for the next cycle.
+      pops = probe_late_pops;
+      @(posedge clk);
+      #(DRIVE_NS + SAMPLE_NS);
+      for (int step = 0; step < 48; step++) begin
+        market = step == 0 ? MKT_CLOSED : MKT_OPEN;
+        if (step == offset)
+          arm(CH_PRS0, placed, 1'b0, now_tick + 48'd50000);
+        @(posedge clk);
+        #(DRIVE_NS + SAMPLE_NS);
+        if (step == 0)
+          close_cycle = cycle;
+        if (probe_late_pops != pops) begin
+          $display("drain_end_pop: close in cycle %0d, time arm of bank %0d accepted in cycle %0d, drain ended in cycle %0d and a session pop started in cycle %0d",
+                   close_cycle, DRAIN_END_BANK, last_accept[CH_PRS0], cycle - 2, cycle - 1);
+          pops = probe_late_pops;
+          reached++;
+        end
+      end
+      if (last_accept[CH_PRS0] != close_cycle + offset)
+        error($sformatf("drain_end_pop: time arm accepted %0d cycles after the close, planned %0d",
+                        last_accept[CH_PRS0] - close_cycle, offset));
+      cancel(CH_PRS0, placed);
+      wait_idle();
+      wait_cycles(32);
+    end
+
+    foreach (registers[i]) begin
+      apb_read(registers[i], counts_after[i]);
+      if (counts_after[i] != counts_before[i])
+        error($sformatf("drain_end_pop: register 0x%03h reads %0d, %0d before the closes", registers[i], counts_after[i],
+                        counts_before[i]));
+    end
+    if (msg_count != messages_before)
+      error($sformatf("drain_end_pop: %0d expiries with no live session order", msg_count - messages_before));
+
+    if (probe_late_pops < 0) begin
+      $display("drain_end_pop: no close probe bound, the pops after a drain end are not followed");
+    end else begin
+      $display("drain_end_pop: %0d session pops started in the cycle after a drain end, %0d found their list nonempty and %0d asked for a reservation",
+               probe_late_pops - pops_before, probe_late_nonempty - nonempty_before,
+               probe_late_reserves - reserves_before);
+      if (reached == 0)
+        error("drain_end_pop: no session pop started in the cycle after a drain end");
+      if (probe_late_nonempty != nonempty_before)
+        error("drain_end_pop: a session pop after the drain end found its list nonempty");
+      if (probe_late_reserves != reserves_before)
+        error("drain_end_pop: a session pop after the drain end asked for a queue reservation");
+    end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
 
   // ORDERING HELPERS
   function void record_start();
@@ -5303,7 +5411,8 @@ module bletilla_gts_tb;
     '{"link",       "head_moves",     0},
     '{"rates",      "full_arms",      13},
     '{"rates",      "slot_mix",       0},
-    '{"link",       "high_mark",      0}
+    '{"link",       "high_mark",      0},
+    '{"session",    "drain_end_pop",  0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5550,6 +5659,12 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "drain_end_pop") begin
+      test_drain_end_pop();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "equal_mark") begin
       test_equal_mark();
       -> case_end;
@@ -5657,6 +5772,7 @@ module bletilla_gts_tb;
     "rearm_close",
     "pop_across_closes",
     "held_close",
+    "drain_end_pop",
     "equal_mark",
     "equal_fill",
     "equal_credit",

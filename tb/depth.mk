@@ -107,3 +107,21 @@ $(DRAIN_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DI
 bench-probe-drain: $(DRAIN_PROBE_DIR)/bench
 	$(DRAIN_PROBE_DIR)/bench +test=drain_race +period_ns=1.25 > $(DRAIN_PROBE_DIR)/drain_race.log 2>&1 || true
 	@grep -E '^(PROBE|BENCH|drain_race:)' $(DRAIN_PROBE_DIR)/drain_race.log
+
+# CLOSE PROBE
+# The bench with a probe bound into every bank's list engine. It follows
+# each session pop that starts in the cycle after a drain has ended. The
+# cases of CLOSE_PROBE_CASES read its counts and fail when their situation
+# was not reached or the rule broke.
+CLOSE_PROBE_DIR   := build/probe_close
+CLOSE_PROBE_CASES := drain_end_pop
+
+$(CLOSE_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv tb/probe/gts_close_probe.sv
+	mkdir -p $(@D)
+	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) tb/probe/gts_close_probe.sv > $(@D).log
+
+.PHONY: bench-probe-close
+
+bench-probe-close: $(CLOSE_PROBE_DIR)/bench
+	$(call run_bench,$(CLOSE_PROBE_DIR),$(CLOSE_PROBE_CASES))

@@ -26,6 +26,13 @@ package gts_bench_pkg;
   localparam int CREDIT_HOLD   = 1;
   localparam int CREDIT_SLOW   = 2;
 
+  // PROBE RESULTS
+  // Written only by the close probe of make bench-probe-close, which the
+  // sign-off bench leaves out, so -1 means that no probe is bound.
+  int        probe_late_pops = -1;        // session pops started in the cycle after a drain ended
+  int        probe_late_reserves = -1;    // those that asked for a queue reservation
+  int        probe_late_nonempty = -1;    // those that found their list nonempty
+
   // PORT WORDS
   function automatic bit [95:0] parser_word(bit [2:0] op, bit [10:0] handle, bit [2:0] gen, bit session,
                                             bit [47:0] tick, bit [29:0] reserved = '0);
