@@ -2243,7 +2243,8 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - ``cascade_moves``
    * - ``session``
      - ``late_arms``, ``drain_race``, ``rearm_close``,
-       ``pop_across_closes``, ``held_close``, ``drain_end_pop``
+       ``pop_across_closes``, ``held_close``, ``drain_end_pop``,
+       ``held_close_tick``
    * - ``link``
      - ``far_arms``, ``place_stream``, ``cancel_stream``, ``moved_slots``,
        ``head_moves``, ``high_mark``
@@ -2368,6 +2369,14 @@ The other cases drive and check the following:
   ``REJECTED`` and ``LATE_FILLS`` must not change. With the close probe
   the case also fails unless such a pop was seen, and each one must find
   its list empty and ask for no queue reservation (design review, R3V-13).
+- ``held_close_tick``: three session orders of bank 5 keep a close's drain
+  running while a second close comes 12 cycles later, and from the next
+  cycle a session arm of another bank is accepted in every cycle for 48
+  cycles, with the count at one tick a cycle. The held close's tick names
+  the drain's last cycle L. Every arm accepted up to L must expire with
+  that tick and every later one only with a third close. With the close
+  probe, L must be the last cycle in which the drain was active (design
+  review, R3V-10).
 
 - ``equal_mark``: a ``prs0`` cancel, a ``prs1`` arm of the next generation
   and a trigger mark of that generation are accepted for one order in one
@@ -2403,8 +2412,13 @@ The other cases drive and check the following:
   own checks are wrong.
 
 The reference model assigns each arm or modify of ``rearm_close``,
-``pop_across_closes``, ``held_close`` and ``drain_end_pop`` to the
-session of its acceptance cycle, as the close stamp does. In the other runs it accepts either session for one
+``pop_across_closes``, ``held_close``, ``drain_end_pop`` and
+``held_close_tick`` to the session of its acceptance cycle, as the close
+stamp does. An arm or modify accepted after a held close reached the port
+joins the held close if it was accepted up to the cycle whose tick that
+close carries, and the next session otherwise. The model attributes a
+session expiry whose tick lies before the held close's port cycle to the
+drain that held it. In the other runs it accepts either session for one
 accepted within the settle bound before a close or four cycles after it.
 
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
@@ -2415,10 +2429,13 @@ bound into the wheel. It reports each cycle in which an insertion onto the
 draining session list is granted while every draining list shows empty, and
 whether the drain ended there.
 
-``make -f tb/depth.mk bench-probe-close`` runs ``drain_end_pop`` with a
-probe bound into every bank's list engine. It follows every session pop that
-starts in the cycle after a drain has ended. The case reads its counts and
-fails when its situation was not reached or the rule was broken. The sign-off runs leave the probe out, because the testbench
+``make -f tb/depth.mk bench-probe-close`` runs ``drain_end_pop`` and
+``held_close_tick`` with a probe bound into the wheel and into every bank's
+list engine. For every close it checks the tick, stamp, epochs and window
+against the cycle in which the close takes effect, and it follows every
+session pop that starts in the cycle after a drain has ended. The two cases
+read its counts and fail when their situation was not reached or the rule
+was broken. The sign-off runs leave the probe out, because the testbench
 does not reach inside the block.
 
 ``make model`` runs the Murphi models ``model/murphi/messages.m`` (the

@@ -409,6 +409,8 @@ package gts_ref_model;
         command.session_hi = session_count - 1;
       if (closes.size() > 0 && closes[$].cycle >= at - (exact_close ? 0 : 4))
         command.session_lo = session_count - 1;
+      if (exact_close && held_open(at))
+        command.session_lo = session_count - 1;
       command.deadline = at + bound;
       if (pending[command.handle].size() > 0) begin
         longint previous;
@@ -430,7 +432,9 @@ package gts_ref_model;
     // accepted just before it may still join the session that it drains. With exact_close
     // they join the session of their acceptance cycle, as the close stamp decides. A close
     // that comes while the previous drain runs takes effect, and takes its tick, when that
-    // drain ends. Runs with exact_close accept no arm or modify in between.
+    // drain ends, as if the port had first read closed in the drain's last cycle. An arm or
+    // modify accepted after the port's close may join either session until the first
+    // expiry of the held close gives its tick, and so that cycle.
     function void close(longint at);
       close_t record;
       record.cycle = at;
@@ -455,8 +459,77 @@ package gts_ref_model;
       session_count++;
     endfunction
 
+    // The close that a session expiry belongs to. The drain that holds a
+    // close back sends its expiries first, with a tick from before the held
+    // close's port cycle, and the held close takes a tick from after it.
+    function int close_of(bit [47:0] tick);
+      int last;
+      last = closes.size() - 1;
+      if (last >= 1 && closes[last].held && !closes[last].pinned && tick_later(tick_of(closes[last].cycle), tick))
+        return last - 1;
+      return last;
+    endfunction
+
+    // Cycles in which the bench drove the tick, the first and the last, or -1.
+    function void cycles_of_tick(bit [47:0] tick, output longint first, output longint last);
+      first = -1;
+      last = -1;
+      for (longint c = tick_at.size() - 1; c >= 0; c--) begin
+        if (tick_at[c] == tick) begin
+          if (last < 0)
+            last = c;
+          first = c;
+        end else if (last >= 0) begin
+          break;
+        end
+      end
+    endfunction
+
+    // A held close whose drain is open and whose first closed cycle may still come at or after the cycle given.
+    function bit held_open(longint at);
+      longint first;
+      longint last;
+      if (closes.size() == 0 || !closes[$].held || !drain_open || closes[$].cycle >= at)
+        return 0;
+      if (!closes[$].pinned)
+        return 1;
+      cycles_of_tick(closes[$].tick, first, last);
+      return last < 0 || at <= last;
+    endfunction
+
+    // The cycles whose tick is that of the held close that the word may
+    // join, once the close has sent an expiry.
+    function bit held_cycles(word_t word, output longint first, output longint last);
+      first = -1;
+      last = -1;
+      foreach (closes[i])
+        if (closes[i].index == word.session_lo && closes[i].held && closes[i].pinned) begin
+          cycles_of_tick(closes[i].tick, first, last);
+          return last >= 0;
+        end
+      return 0;
+    endfunction
+
+    // Whether a word accepted after a held close's port cycle belongs to the
+    // drained session, by its acceptance against the held close's first
+    // closed cycle.
+    function bit joins_held(word_t word, int drained);
+      longint first;
+      longint last;
+      if (!held_cycles(word, first, last))
+        return 1;
+      return drained == word.session_lo ? word.placed <= last : word.placed > first;
+    endfunction
+
     function void drain_finished();
+      longint first;
+      longint last;
       for (int h = 0; h < ORDERS; h++) begin
+        if (exact_close && base[h].session && base[h].session_lo < base[h].session_hi
+            && base[h].state inside {ST_ARMED, ST_EXPIRING} && held_cycles(base[h], first, last)
+            && base[h].placed <= first)
+          fail($sformatf("session order %0d accepted in cycle %0d, up to its held close's first closed cycle, was not expired by it",
+                         h, base[h].placed));
         if (base[h].session && base[h].session_lo < base[h].session_hi
             && base[h].session_lo < session_count && base[h].state inside {ST_ARMED, ST_EXPIRING})
           base[h].session_lo = base[h].session_hi;
@@ -520,6 +593,7 @@ package gts_ref_model;
       longint    avail;
       longint    close_cycle;
       int        drained;
+      int        which;
       outcome_t  prefix;
       int        chosen;
       int        chosen_rejects;
@@ -556,18 +630,19 @@ package gts_ref_model;
           fail($sformatf("session expiry of order %0d with no session close", h));
           return 0;
         end
-        close_cycle = closes[$].cycle;
-        drained = closes[$].index;
-        if (closes[$].pinned) begin
-          if (tick != closes[$].tick)
-            fail($sformatf("session expiry of order %0d carries close tick 0x%0h, earlier ones 0x%0h", h, tick, closes[$].tick));
+        which = close_of(tick);
+        close_cycle = closes[which].cycle;
+        drained = closes[which].index;
+        if (closes[which].pinned) begin
+          if (tick != closes[which].tick)
+            fail($sformatf("session expiry of order %0d carries close tick 0x%0h, earlier ones 0x%0h", h, tick, closes[which].tick));
         end else begin
           if (!tick_reached(tick, tick_of(close_cycle - 2))
-              || !tick_reached(tick_of(closes[$].held ? at : close_cycle + 8), tick))
+              || !tick_reached(tick_of(closes[which].held ? at : close_cycle + 8), tick))
             fail($sformatf("session expiry of order %0d carries close tick 0x%0h, the close came at tick 0x%0h",
                            h, tick, tick_of(close_cycle)));
-          closes[$].pinned = 1;
-          closes[$].tick = tick;
+          closes[which].pinned = 1;
+          closes[which].tick = tick;
         end
       end
 
@@ -609,6 +684,8 @@ package gts_ref_model;
           fits = word.tick == tick;
         if (fits && session)
           fits = word.session_lo <= drained && drained <= word.session_hi;
+        if (fits && session && exact_close && word.session_lo < word.session_hi)
+          fits = joins_held(word, drained);
         if (fits)
           fits = mark ? word.marked : !mark_must_show(word, session, close_cycle);
         if (fits && p < size) begin

@@ -4890,6 +4890,161 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // TEST: HELD_CLOSE_TICK
+  // Session orders of one bank keep a close's drain running while a second
+  // close arrives, which is held until that drain ends. From the cycle after
+  // the second close, a session arm of another bank is accepted in every
+  // cycle until well after the drain's end. The held close carries the tick
+  // of its first closed cycle, the drain's last cycle L, so every arm
+  // accepted up to L must leave with that tick, and every later one only
+  // with the tick of a third close. The arms accepted just before L are
+  // written after the epoch flip and join the held close only through its
+  // window. The close probe (make bench-probe-close) also checks that L is
+  // the drain's last cycle.
+  localparam int HELD_TICK_BANK   = 5;
+  localparam int HELD_TICK_ORDERS = 3;
+  localparam int HELD_TICK_GAP    = 12;
+  localparam int HELD_TICK_ARMS   = 48;
+
+  // Acceptance cycles of the arms, taken as soon as the model holds them,
+  // because an order that has left reads free again.
+  function void note_accepted(int arms[$], ref longint accepted_at[int]);
+    foreach (arms[k])
+      if (!accepted_at.exists(arms[k]) && model.current[arms[k]].state == ST_ARMED)
+        accepted_at[arms[k]] = model.current[arms[k]].placed;
+  endfunction
+
+  // The drain has ended and its expiries have left.
+  task automatic wait_session_quiet(string what);
+    bit [31:0] status;
+    wait_cycles(40);
+    for (int waited = 0; waited < 4000; waited += 64) begin
+      apb_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      wait_cycles(48);
+    end
+    if (status[1])
+      error($sformatf("%s: the session drain did not finish", what));
+    wait_quiet(64, 4000);
+    model.drain_finished();
+  endtask
+
+  task automatic test_held_close_tick();
+    int        arms[$];
+    longint    accepted[$];
+    longint    accepted_at[int];
+    int        held_before;
+    int        errors_before;
+    bit [47:0] held_tick;
+    bit [47:0] third_tick;
+    longint    first_cycle;
+    longint    last_cycle;
+    longint    port_close;
+    int        joined;
+    int        wrong;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    model.exact_close = 1;
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+    for (int k = 0; k < HELD_TICK_ORDERS; k++) begin
+      arm(CH_PRS0, take_handle(HELD_TICK_BANK), 1'b1, now_tick + 48'd50000);
+      wait_cycles(10);
+    end
+    wait_idle();
+    wait_cycles(40);
+    held_before = probe_held_closes;
+    errors_before = probe_close_errors;
+    record_start();
+
+    // first close, second close, then one arm a cycle
+    for (int step = 0; step <= HELD_TICK_GAP + HELD_TICK_ARMS; step++) begin
+      market = step == 0 || step == HELD_TICK_GAP ? MKT_CLOSED : MKT_OPEN;
+      if (step > HELD_TICK_GAP) begin
+        int bank;
+        bank = (step % (BANKS - 1) + HELD_TICK_BANK + 1) % BANKS;
+        arms.push_back(take_handle(bank));
+        arm(step % 2, arms[$], 1'b1, now_tick + 48'd50000);
+      end
+      wait_cycles(1);
+      if (step == HELD_TICK_GAP)
+        port_close = cycle;
+      note_accepted(arms, accepted_at);
+    end
+    market = MKT_OPEN;
+    while (accepted_at.size() < arms.size() && cycle < port_close + 4 * HELD_TICK_ARMS) begin
+      wait_cycles(1);
+      note_accepted(arms, accepted_at);
+    end
+    foreach (arms[k])
+      accepted.push_back(accepted_at.exists(arms[k]) ? accepted_at[arms[k]] : 0);
+
+    // third close once the held close has drained
+    wait_session_quiet("held_close_tick");
+    market = MKT_CLOSED;
+    wait_cycles(2);
+    market = MKT_OPEN;
+    wait_session_quiet("held_close_tick");
+    record_messages = 1'b0;
+
+    // the held close's tick, from the first arm's expiry
+    held_tick = '0;
+    third_tick = '0;
+    foreach (msg_words[i]) begin
+      if (int'(msg_words[i][63:53]) == arms[0])
+        held_tick = msg_words[i][47:0];
+      if (int'(msg_words[i][63:53]) == arms[$])
+        third_tick = msg_words[i][47:0];
+    end
+    model.cycles_of_tick(held_tick, first_cycle, last_cycle);
+    $display("held_close_tick: second close in cycle %0d, held close tick 0x%0h of cycle %0d, third close tick 0x%0h, arms accepted in cycles %0d to %0d",
+             port_close, held_tick, last_cycle, third_tick, accepted[0], accepted[$]);
+    if (first_cycle != last_cycle || last_cycle < port_close || last_cycle < accepted[0]
+        || last_cycle >= accepted[$])
+      error($sformatf("held_close_tick: the held close's tick 0x%0h is not that of one cycle among the arms", held_tick));
+
+    // every arm against the drain's last cycle
+    joined = 0;
+    wrong = 0;
+    foreach (arms[k]) begin
+      bit [47:0] tick;
+      bit        found;
+      found = 1'b0;
+      foreach (msg_words[i])
+        if (int'(msg_words[i][63:53]) == arms[k] && msg_words[i][49]) begin
+          tick = msg_words[i][47:0];
+          found = 1'b1;
+        end
+      if (found && tick == held_tick)
+        joined++;
+      if (!found || tick != (accepted[k] <= last_cycle ? held_tick : third_tick)) begin
+        wrong++;
+        error($sformatf("held_close_tick: arm of order %0d accepted in cycle %0d %s, expected the tick 0x%0h", arms[k],
+                        accepted[k], found ? $sformatf("left with the tick 0x%0h", tick) : "did not leave",
+                        accepted[k] <= last_cycle ? held_tick : third_tick));
+      end
+    end
+    $display("held_close_tick: %0d of %0d arms joined the held close, %0d left with the wrong close", joined,
+             arms.size(), wrong);
+
+    if (probe_held_closes < 0) begin
+      $display("held_close_tick: no close probe bound, the drain's last cycle is not compared");
+    end else begin
+      $display("held_close_tick: the probe saw %0d held closes, the last one at tick 0x%0h, and %0d faults",
+               probe_held_closes - held_before, probe_held_tick, probe_close_errors - errors_before);
+      if (probe_held_closes == held_before)
+        error("held_close_tick: the probe saw no held close");
+      else if (probe_held_tick != held_tick)
+        error($sformatf("held_close_tick: the drain's last cycle has the tick 0x%0h, the held close carries 0x%0h",
+                        probe_held_tick, held_tick));
+      if (probe_close_errors != errors_before)
+        error("held_close_tick: the probe found a close that broke its rule");
+    end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
 
   // ORDERING HELPERS
   function void record_start();
@@ -5412,7 +5567,8 @@ module bletilla_gts_tb;
     '{"rates",      "full_arms",      13},
     '{"rates",      "slot_mix",       0},
     '{"link",       "high_mark",      0},
-    '{"session",    "drain_end_pop",  0}
+    '{"session",    "drain_end_pop",  0},
+    '{"session",    "held_close_tick", 0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5665,6 +5821,12 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "held_close_tick") begin
+      test_held_close_tick();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "equal_mark") begin
       test_equal_mark();
       -> case_end;
@@ -5773,6 +5935,7 @@ module bletilla_gts_tb;
     "pop_across_closes",
     "held_close",
     "drain_end_pop",
+    "held_close_tick",
     "equal_mark",
     "equal_fill",
     "equal_credit",

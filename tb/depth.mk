@@ -109,12 +109,13 @@ bench-probe-drain: $(DRAIN_PROBE_DIR)/bench
 	@grep -E '^(PROBE|BENCH|drain_race:)' $(DRAIN_PROBE_DIR)/drain_race.log
 
 # CLOSE PROBE
-# The bench with a probe bound into every bank's list engine. It follows
-# each session pop that starts in the cycle after a drain has ended. The
-# cases of CLOSE_PROBE_CASES read its counts and fail when their situation
-# was not reached or the rule broke.
+# The bench with a probe bound into the wheel and into every bank's list
+# engine. It checks the tick, stamp, epochs and window of every close against
+# the cycle in which it takes effect, and follows each session pop that starts
+# in the cycle after a drain has ended. The cases of CLOSE_PROBE_CASES read
+# its counts and fail when their situation was not reached or the rule broke.
 CLOSE_PROBE_DIR   := build/probe_close
-CLOSE_PROBE_CASES := drain_end_pop
+CLOSE_PROBE_CASES := held_close_tick drain_end_pop
 
 $(CLOSE_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv tb/probe/gts_close_probe.sv
 	mkdir -p $(@D)

@@ -29,6 +29,10 @@ package gts_bench_pkg;
   // PROBE RESULTS
   // Written only by the close probe of make bench-probe-close, which the
   // sign-off bench leaves out, so -1 means that no probe is bound.
+  int        probe_closes = -1;
+  int        probe_held_closes = -1;
+  int        probe_close_errors = -1;
+  bit [47:0] probe_held_tick = '0;        // tick of the first closed cycle of the latest held close
   int        probe_late_pops = -1;        // session pops started in the cycle after a drain ended
   int        probe_late_reserves = -1;    // those that asked for a queue reservation
   int        probe_late_nonempty = -1;    // those that found their list nonempty

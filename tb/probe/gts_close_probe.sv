@@ -1,4 +1,90 @@
-// Session pops at a drain end, bound into gts_bank_link.
+// Session closes and the session pops at a drain end, bound into gts_wheel and gts_bank_link.
+module gts_close_probe
+  import gts_pkg::*;
+  import gts_bench_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               close_seen,
+  input  logic               drain_active,
+  input  logic               drain_epoch,
+  input  logic               current_epoch,
+  input  logic               window,
+  input  logic [TICK_W-1:0]  now_tick,
+  input  logic [STAMP_W-1:0] stamp_now,
+  input  logic [TICK_W-1:0]  close_tick,
+  input  logic [STAMP_W-1:0] close_stamp
+);
+
+  bit                 held;        // a close seen while a drain runs
+  bit                 checking;    // the close took effect in the cycle before
+  bit                 held_close;
+  bit [TICK_W-1:0]    want_tick;
+  bit [STAMP_W-1:0]   want_stamp;
+  bit                 want_epoch;
+  bit                 window_before;
+
+  initial begin
+    probe_closes = 0;
+    probe_held_closes = 0;
+    probe_close_errors = 0;
+    held = 1'b0;
+    checking = 1'b0;
+  end
+
+  function void fault(string message);
+    probe_close_errors++;
+    $display("PROBE ERROR %0t: %s", $time, message);
+  endfunction
+
+  // Each sample holds the values of the cycle that this edge ends.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held = 1'b0;
+      checking = 1'b0;
+    end else begin
+      if (checking) begin
+        string kind;
+        checking = 1'b0;
+        kind = held_close ? "held" : "port";
+        if (close_tick != want_tick)
+          fault($sformatf("%s close tick 0x%0h, the tick of its first closed cycle is 0x%0h",
+                          kind, close_tick, want_tick));
+        if (close_stamp != want_stamp)
+          fault($sformatf("%s close stamp %0d, expected %0d", kind, close_stamp,
+                          want_stamp));
+        if (!drain_active || drain_epoch != want_epoch || current_epoch == want_epoch)
+          fault($sformatf("%s close: drain %0d of epoch %0d with current epoch %0d, expected a drain of epoch %0d",
+                          kind, drain_active, drain_epoch, current_epoch, want_epoch));
+        if (window_before || !window)
+          fault($sformatf("%s close: window %0d in the cycle of the close and %0d after it, expected 0 and 1",
+                          kind, window_before, window));
+      end
+
+      // A close takes effect in the first cycle with no drain, as if the
+      // port had first read closed in the cycle before.
+      if ((close_seen || held) && !drain_active) begin
+        checking = 1'b1;
+        held_close = held;
+        want_tick = now_tick;
+        want_stamp = stamp_now;
+        want_epoch = current_epoch;
+        window_before = window;
+        probe_closes++;
+        if (held) begin
+          probe_held_closes++;
+          probe_held_tick = now_tick;
+          $display("PROBE held close takes effect at %0t with tick 0x%0h", $time, now_tick);
+        end
+        held = 1'b0;
+      end else if (close_seen) begin
+        held = 1'b1;
+      end
+    end
+  end
+
+endmodule
+
 module gts_drain_end_pop_probe
   import gts_pkg::*;
   import gts_bench_pkg::*;
@@ -56,6 +142,20 @@ module gts_drain_end_pop_probe
   end
 
 endmodule
+
+bind gts_wheel gts_close_probe u_close_probe (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .close_seen    ((mkt_before != MKT_CLOSED) && (mkt_state == MKT_CLOSED)),
+  .drain_active  (sess_drain_active),
+  .drain_epoch   (sess_drain_epoch),
+  .current_epoch (cur_epoch),
+  .window        (close_window),
+  .now_tick      (now_tick),
+  .stamp_now     (stamp_now),
+  .close_tick    (close_tick),
+  .close_stamp   (close_stamp)
+);
 
 bind gts_bank_link gts_drain_end_pop_probe u_drain_end_pop_probe (
   .clk           (clk),
