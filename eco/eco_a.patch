@@ -33,7 +33,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
            if (trace && outcome.rejected)
              $display("TRACE %0d model rejects %s of order %0d accepted in cycle %0d", at,
                       op_name(pending[h][0].op, pending[h][0].full), h, pending[h][0].accepted);
-@@ -500,6 +511,29 @@
+@@ -573,6 +584,29 @@
        return high;
      endfunction
  
@@ -63,7 +63,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function string describe(int h);
        string text;
        text = $sformatf("order %0d is %s gen %0d %s tick 0x%0h", h, state_name(base[h].state), base[h].gen,
-@@ -618,6 +652,8 @@
+@@ -695,6 +729,8 @@
              fits = 0;
            if (pending[h][p].accepted < issued_after)
              fits = 0;

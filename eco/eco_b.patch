@@ -21,8 +21,8 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        clear_book();
      endfunction
  
-@@ -455,6 +461,17 @@
-       session_count++;
+@@ -521,6 +527,17 @@
+       return drained == word.session_lo ? word.placed <= last : word.placed > first;
      endfunction
  
 +    // A commit issued before the hold began may still leave, and the shaper
@@ -37,22 +37,22 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 +    endfunction
 +
      function void drain_finished();
-       for (int h = 0; h < ORDERS; h++) begin
-         if (base[h].session && base[h].session_lo < base[h].session_hi
-@@ -558,6 +575,12 @@
-         end
-         close_cycle = closes[$].cycle;
-         drained = closes[$].index;
+       longint first;
+       longint last;
+@@ -633,6 +650,12 @@
+         which = close_of(tick);
+         close_cycle = closes[which].cycle;
+         drained = closes[which].index;
 +        if (hold_from != NO_DEADLINE && at >= hold_from) begin
 +          hold_leaks++;
 +          if (hold_leaks > 1)
 +            fail($sformatf("session expiry of order %0d left during an auction hold, %0d since cycle %0d", h,
 +                           hold_leaks, hold_from));
 +        end
-         if (closes[$].pinned) begin
-           if (tick != closes[$].tick)
-             fail($sformatf("session expiry of order %0d carries close tick 0x%0h, earlier ones 0x%0h", h, tick, closes[$].tick));
-@@ -679,6 +702,7 @@
+         if (closes[which].pinned) begin
+           if (tick != closes[which].tick)
+             fail($sformatf("session expiry of order %0d carries close tick 0x%0h, earlier ones 0x%0h", h, tick, closes[which].tick));
+@@ -756,6 +779,7 @@
      int        late_place_cost = 8;      // list engine cycles of a placement in the order's bank
      int        late_pop_cost = 8;        // list engine and state port cycles of a pop in the order's bank
      int        late_session_pop_cost = 24; // a session pop, which starts only once the one before has finished
@@ -60,7 +60,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      int        late_slot_cost = 19;      // walker cycles for each other slot drained
      int        late_period_cost = 8;     // walker cycles for each level 1 period entered
      int        late_cascade_cost = 14;   // cycles for each node cascaded in the busiest bank
-@@ -715,6 +739,8 @@
+@@ -792,6 +816,8 @@
  
      longint     blocked_total = 0;
      longint     session_blocked_total = 0;
@@ -69,7 +69,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      longint     sent_total = 0;
      longint     slot_change_total = 0;
      longint     bank_sent_total[BANKS] = '{default: 0};
-@@ -760,6 +786,7 @@
+@@ -837,6 +863,7 @@
            slot_change_sum.push_back(0);
            blocked_sum.push_back(0);
            session_blocked_sum.push_back(0);
@@ -77,7 +77,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
            for (int b = 0; b < BANKS; b++) begin
              bank_sent_sum[b].push_back(0);
              bank_event_sum[b].push_back(0);
-@@ -771,6 +798,7 @@
+@@ -848,6 +875,7 @@
        slot_change_sum.push_back(slot_change_total);
        blocked_sum.push_back(blocked_total);
        session_blocked_sum.push_back(session_blocked_total);
@@ -85,7 +85,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        for (int b = 0; b < BANKS; b++) begin
          bank_sent_sum[b].push_back(bank_sent_total[b]);
          bank_event_sum[b].push_back(bank_event_total[b]);
-@@ -786,6 +814,8 @@
+@@ -863,6 +891,8 @@
          blocked_total++;
        if (blocked || session_blocked)
          session_blocked_total++;
@@ -94,7 +94,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      endfunction
  
      function longint summed(ref longint sums[$], input longint from, input longint upto);
-@@ -963,6 +993,8 @@
+@@ -1040,6 +1070,8 @@
          foreach (slot_most[key])
            drained += slot_most[key];
          work += late_pop_cost * drained;
@@ -845,7 +845,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5290,6 +5690,7 @@
+@@ -5553,6 +5953,7 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -853,7 +853,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5550,6 +5951,12 @@
+@@ -5827,6 +6228,12 @@
      end
  
    always @(case_go)
@@ -866,14 +866,14 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5657,6 +6064,7 @@
+@@ -5934,6 +6341,7 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",
 +    "hold_arms",
+     "drain_end_pop",
+     "held_close_tick",
      "equal_mark",
-     "equal_fill",
-     "equal_credit",
 diff -ruN a/tb/gts_bench_pkg.sv b/tb/gts_bench_pkg.sv
 --- a/tb/gts_bench_pkg.sv
 +++ b/tb/gts_bench_pkg.sv
