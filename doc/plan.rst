@@ -1743,7 +1743,13 @@ The ECO B cases run inside the existing bench runs:
        and arms with a tick already past go to that bank's due list during
        the hold. Every due time order leaves during the hold. A burst of 80
        arms into a bank whose held drain is beyond a full queue must be taken
-       in at most twice the cycles of the same burst with no drain.
+       in at most twice the cycles of the same burst with no drain
+       (``hold_arms``). The hold begins at four offsets against session-close
+       expiries that leave one every two cycles, and at most two may leave
+       after it begins, none after its fourth cycle (``hold_start``, design
+       review R3V-6). Dead nodes of a held bank lie in 32 consecutive slots,
+       so that each walker drain waits for the dropped session pop, and every
+       time expiry must meet the lateness bound (``held_walker``, R3V-7).
    * - ``reset_core``
      - ``rst_n`` alone during a hold, with a command on each channel offered
        through the reset and taken in the first cycle of ready. The reload

@@ -399,7 +399,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1651,6 +1654,297 @@
+@@ -1651,6 +1654,476 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -694,10 +694,189 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
 +  endtask
 +
++  // TEST: HOLD_START
++  // Session-close expiries of every bank leave one every two cycles when
++  // the market moves from closed to auction with AUCTION_HOLD set, once at
++  // each of four offsets from a message. The hold applies from the cycle
++  // after the port first reads auction. At most two session-close expiries
++  // may leave from that cycle on, and from its fourth cycle on only the
++  // commit that waited for its grant when the hold began. No event meets
++  // the drained orders, so that commit is granted in the hold's first cycle
++  // and leaves in its fourth, and nothing may leave after that (design
++  // review, R3V-6).
++  localparam int HOLD_START_ORDERS = 5;   // session orders in each bank
++
++  task automatic test_hold_start();
++    int     edge_leaks;
++    int     waited;
++    configure(1'b1, 10, 16'hFFFF, 255);
++    apb_write(REG_CTRL, CTRL_RUN | CTRL_AUCTION_HOLD);
++    pclk_cycles(8);
++    set_time(48'd1000);
++    wait_cycles(32);
++    run_time(48'd1, 1);
++    edge_leaks = 0;
++    waited = 0;
++
++    for (int offset = 0; offset < 4; offset++) begin
++      int     leading;
++      int     early;
++      int     fourth;
++      int     late;
++      int     seen;
++      longint auction_cycle;
++      for (int k = 0; k < HOLD_START_ORDERS * BANKS; k++)
++        arm(k % 2, take_handle(k % BANKS), 1'b1, now_tick + 48'd50000);
++      wait_idle();
++      wait_cycles(32);
++
++      // close, then auction once the expiries leave at their pace
++      record_start();
++      market = MKT_CLOSED;
++      seen = 0;
++      for (int waited = 0; waited < 400 && seen < 8; waited++) begin
++        wait_cycles(1);
++        seen = 0;
++        foreach (msg_words[i])
++          seen += int'(msg_words[i][49]);
++      end
++      wait_cycles(offset);
++      market = MKT_AUCTION;
++      auction_cycle = cycle + 1;
++      hold_begin();
++      wait_cycles(40);
++
++      // session expiries by cycle of the hold, which begins in auction_cycle + 1
++      leading = 0;
++      early = 0;
++      fourth = 0;
++      late = 0;
++      foreach (msg_words[i]) begin
++        if (!msg_words[i][49])
++          continue;
++        if (msg_cycles[i] >= auction_cycle - 3 && msg_cycles[i] <= auction_cycle)
++          leading++;
++        else if (msg_cycles[i] > auction_cycle && msg_cycles[i] <= auction_cycle + 3)
++          early++;
++        else if (msg_cycles[i] == auction_cycle + 4)
++          fourth++;
++        else if (msg_cycles[i] > auction_cycle + 4)
++          late++;
++      end
++      record_messages = 1'b0;
++      $display("hold_start: auction read from cycle %0d, %0d session expiries in the 4 cycles before the hold, %0d in its first 3 cycles, %0d in its fourth and %0d later",
++               auction_cycle, leading, early, fourth, late);
++      if (seen < 8 || leading == 0)
++        error($sformatf("hold_start: the session expiries did not leave at their pace before the hold (%0d seen)", seen));
++      if (early + fourth + late > 2)
++        error($sformatf("hold_start: %0d session expiries left after the hold began, at most 2 may", early + fourth + late));
++      if (late > 0)
++        error($sformatf("hold_start: %0d session expiries left after the fourth cycle of the hold, with no event to hold a commit at the lock",
++                        late));
++      edge_leaks += early;
++      waited += fourth;
++
++      model.hold_end();
++      market = MKT_OPEN;
++      finish_drain("hold_start", 8000);
++    end
++    if (edge_leaks == 0 || waited == 0)
++      error($sformatf("hold_start: %0d expiries in the first three cycles and %0d in the fourth over the holds, the case needs both",
++                      edge_leaks, waited));
++
++    apb_write(REG_CTRL, CTRL_RUN);
++    pclk_cycles(8);
++    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
++  endtask
++
++  // TEST: HELD_WALKER
++  // Dead nodes of bank 2 lie in 32 consecutive 32-tick slots, and eight
++  // time orders of other banks are due in every fourth of those slots. Bank
++  // 2 then holds 40 session orders when the market closes and moves to
++  // auction with AUCTION_HOLD set, so the session queue fills and the bank's
++  // session pop waits for a reservation that cannot come. The count then
++  // runs at two ticks a cycle, and each walker drain of a dead node waits
++  // for that pop to be dropped. Every time expiry must meet the lateness
++  // bound, whose ECO B term charges 13 cycles for each slot drained and for
++  // the order's own pop (design review, R3V-7).
++  localparam int HELD_WALKER_BANK  = 2;
++  localparam int HELD_WALKER_SLOTS = 32;
++
++  task automatic test_held_walker();
++    int        dead[$];
++    bit [47:0] first_tick;
++    bit [47:0] last_tick;
++    longint    checked_before;
++    longint    excess_before;
++    longint    excess;
++    bit [31:0] status;
++
++    configure(1'b1, 5, 16'hFFFF, 255);
++    apb_write(REG_CTRL, CTRL_RUN | CTRL_AUCTION_HOLD);
++    pclk_cycles(8);
++    set_time(48'd4000);
++    wait_cycles(200);
++
++    // dead nodes and due orders, with the count standing still
++    first_tick = slot_end(now_tick, 5) + 48'd64;
++    for (int i = 0; i < HELD_WALKER_SLOTS; i++) begin
++      dead.push_back(take_handle(HELD_WALKER_BANK));
++      arm(i % 2, dead[i], 1'b0, first_tick + 48'(i * 32 + 5));
++    end
++    for (int i = 0; i < HELD_WALKER_SLOTS / 4; i++)
++      arm(CH_PRS1, take_handle((HELD_WALKER_BANK + 1 + i % (BANKS - 1)) % BANKS), 1'b0,
++          first_tick + 48'(i * 128 + 96 + 9));
++    last_tick = first_tick + 48'(HELD_WALKER_SLOTS * 32);
++    wait_idle();
++    wait_cycles(16);
++    foreach (dead[i])
++      cancel(i % 2, dead[i]);
++    wait_idle();
++
++    // the held session drain of the same bank
++    for (int k = 0; k < 40; k++)
++      arm(k % 2, take_handle(HELD_WALKER_BANK), 1'b1, now_tick + 48'd50000);
++    wait_idle();
++    wait_cycles(32);
++    market = MKT_CLOSED;
++    wait_cycles(2);
++    market = MKT_AUCTION;
++    hold_begin();
++    wait_cycles(200);
++    apb_read(REG_STATUS, status);
++    if (!status[1] || live_sessions() <= QDEPTH)
++      error($sformatf("held_walker: %0d session orders held and drain %0d, the case needs a drain beyond a full queue",
++                      live_sessions(), status[1]));
++
++    // the walker crosses the slots during the hold
++    checked_before = model.late_checked;
++    excess_before = model.late_excess_max;
++    model.late_excess_max = -1000000;
++    run_time(48'd2, 1);
++    while (!tick_reached(now_tick, last_tick + 48'd64))
++      wait_cycles(1);
++    run_time('0, 0);
++    wait_owed(1'b0, 4000);
++    excess = model.late_excess_max;
++    $display("held_walker: %0d time expiries across %0d slots of dead nodes in the held bank, largest excess over the terms %0d cycles (bound %0d)",
++             model.late_checked - checked_before, HELD_WALKER_SLOTS, excess, model.late_constant);
++    if (model.late_checked - checked_before < HELD_WALKER_SLOTS / 4)
++      error($sformatf("held_walker: only %0d time expiries during the hold", model.late_checked - checked_before));
++    if (excess_before > model.late_excess_max)
++      model.late_excess_max = excess_before;
++
++    model.hold_end();
++    market = MKT_OPEN;
++    finish_drain("held_walker", 8000);
++    apb_write(REG_CTRL, CTRL_RUN);
++    pclk_cycles(8);
++    finish_run(now_tick + 48'd4096, 48'd16, 1'b1);
++  endtask
++
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1822,6 +2116,7 @@
+@@ -1822,6 +2295,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -705,7 +884,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2354,12 +2649,72 @@
+@@ -2354,12 +2828,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -778,7 +957,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2459,12 +2814,57 @@
+@@ -2459,12 +2993,57 @@
        auto_all(1'b1);
      end
  
@@ -836,7 +1015,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2755,7 +3155,7 @@
+@@ -2755,7 +3334,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
@@ -845,15 +1024,17 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5553,6 +5953,7 @@
+@@ -5553,6 +6132,9 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
 +    '{"session",    "hold_arms",      0},
++    '{"session",    "hold_start",     0},
++    '{"session",    "held_walker",    0},
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5827,6 +6228,12 @@
+@@ -5827,6 +6409,24 @@
      end
  
    always @(case_go)
@@ -863,14 +1044,28 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    end
 +
 +  always @(case_go)
++    if (case_wanted == "hold_start") begin
++      test_hold_start();
++      -> case_end;
++    end
++
++  always @(case_go)
++    if (case_wanted == "held_walker") begin
++      test_held_walker();
++      -> case_end;
++    end
++
++  always @(case_go)
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5934,6 +6341,7 @@
+@@ -5934,6 +6534,9 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",
 +    "hold_arms",
++    "hold_start",
++    "held_walker",
      "drain_end_pop",
      "held_close_tick",
      "equal_mark",
