@@ -1863,7 +1863,8 @@ full fill with the order's generation and a match time at or before the
 message's tick, accepted at ``me_fill`` in m-4 or earlier, must have dropped
 that commit unless it was held by an older request for the order or by full
 lanes. The reference model under the patch applies this rule in its strict
-mode.
+mode, and takes either outcome for a fill behind an older partial fill and
+an older mark of the order, which may hold both lanes.
 
 Compares. Each lane has a 48-bit compare in the lock table, which subtracts
 the lane's match time from the confirm register's tick and takes the sign.
@@ -2130,7 +2131,12 @@ Tests under the patch, added to the ``race`` run:
 - two commits dropped in a row while the first fill waits for a bank credit,
   after which both orders must be armed and expire again,
 - ``rst_n`` in k+3 while a won fill waits, after which the first event of
-  lane 0 must follow the base rules.
+  lane 0 must follow the base rules,
+- a full fill one cycle behind an older partial fill and an older mark of
+  the order, which take both lanes, and a full fill in the cycle of or one
+  cycle after a ``prs0`` cancel of the order with the previous generation.
+  The expiry must leave, and ``REJECTED`` must count every request of the
+  order (``lane_holds``, design review R3V-8 and R3V-9).
 
 Verification
 ------------

@@ -33,7 +33,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
            if (trace && outcome.rejected)
              $display("TRACE %0d model rejects %s of order %0d accepted in cycle %0d", at,
                       op_name(pending[h][0].op, pending[h][0].full), h, pending[h][0].accepted);
-@@ -573,6 +584,29 @@
+@@ -573,6 +584,40 @@
        return high;
      endfunction
  
@@ -50,12 +50,23 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 +      return (command.op == OP_FILL || command.op == OP_TRIGGER) && !command.full;
 +    endfunction
 +
++    // An older partial fill and an older mark of the order can take both
++    // lanes, and the full fill then waits at its channel head past the
++    // window, so either may win.
 +    function bit overtakes(int h, int first, bit [2:0] gen, bit [47:0] tick, longint at);
++      bit fill_ahead;
++      bit mark_ahead;
++      fill_ahead = 0;
++      mark_ahead = 0;
 +      for (int q = first; q < pending[h].size(); q++) begin
 +        if (drops_commit(pending[h][q], gen, tick, at))
-+          return 1;
++          return !(fill_ahead && mark_ahead);
 +        if (!yields(pending[h][q]))
 +          return 0;
++        if (pending[h][q].op == OP_FILL)
++          fill_ahead = 1;
++        else
++          mark_ahead = 1;
 +      end
 +      return 0;
 +    endfunction
@@ -63,7 +74,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      function string describe(int h);
        string text;
        text = $sformatf("order %0d is %s gen %0d %s tick 0x%0h", h, state_name(base[h].state), base[h].gen,
-@@ -695,6 +729,8 @@
+@@ -695,6 +740,8 @@
              fits = 0;
            if (pending[h][p].accepted < issued_after)
              fits = 0;
@@ -506,7 +517,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -979,6 +980,471 @@
+@@ -979,6 +980,555 @@
      wait_cycles(48);
    endtask
  
@@ -975,10 +986,94 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +
 +  endtask
 +
++  // TEST: LANE_HOLDS
++  // Two ECO A cases in which a full fill of the order's generation, matched
++  // at its tick and accepted inside the commit's window, still loses. The
++  // commit waits behind a mark of its order, as in the cases of two lanes.
++  // A partial fill and a mark of the order accepted one cycle ahead of the
++  // full fill take both lanes, so the full fill waits at its channel head
++  // past the window (design review, R3V-8). A cancel of the order with the
++  // previous generation, accepted one cycle ahead of the full fill or in
++  // the same cycle, holds it in the other lane (design review, R3V-9). The
++  // expiry must leave, and REJECTED must count every request of the order,
++  // which then finds it free.
++  task automatic lane_holds_step(string name, int h, int fill_at, int mark_at, int held, int requests);
++    bit [31:0] rejected_before;
++    bit [31:0] rejected_after;
++    int        left;
++    // REJECTED reaches APB a few pclk cycles late.
++    pclk_cycles(16);
++    apb_read(REG_REJECTED, rejected_before);
++    eco_commit(h, fill_at, 1'b1, 3'd0, model.current[h].tick, mark_at, left);
++    pclk_cycles(16);
++    apb_read(REG_REJECTED, rejected_after);
++    eco_expect(name, left, held);
++    $display("lane_holds: %s, the expiry %s, REJECTED %0d to %0d", name,
++             left == NO_CYCLE ? "did not leave" : $sformatf("left in cycle %0d", left), rejected_before, rejected_after);
++    if (rejected_after - rejected_before != 32'(requests))
++      error($sformatf("ECO A %s: REJECTED counts %0d, expected %0d", name, rejected_after - rejected_before, requests));
++    use_up_credits();
++  endtask
++
++  task automatic test_lane_holds();
++    int calibration;
++    int held;
++    int mark_at;
++    int h;
++
++    configure(1'b1, 4, 16'hFFFF, 255);
++    set_time(48'd1000);
++    wait_cycles(100);
++    credit_mode = CREDIT_HOLD;
++    use_up_credits();
++
++    // CALIBRATION, as in the race run
++    h = take_handle(1);
++    queue_bait(h);
++    eco_commit(h, NO_CYCLE, 1'b1, 3'd0, '0, NO_CYCLE, calibration);
++    mark_at = calibration - 8;
++    h = take_handle(2);
++    queue_bait(h);
++    eco_commit(h, NO_CYCLE, 1'b1, 3'd0, '0, mark_at, held);
++    $display("lane_holds: a commit leaves %0d cycles after its credit, %0d behind a mark", calibration, held);
++    if (calibration == NO_CYCLE || held == NO_CYCLE || held - 7 <= calibration - 4) begin
++      error("no usable calibration for the ECO A lane holds");
++      return;
++    end
++    use_up_credits();
++
++    // OLDER PARTIAL FILL AND MARK
++    for (int d = 0; d <= 2; d++) begin
++      h = take_handle((d + 3) % BANKS);
++      queue_bait(h);
++      eco_step(held - 7 + d, CH_FILL, notice_word(2'b00, gen_used[h], h, model.current[h].tick));
++      eco_step(held - 7 + d, CH_TRIG, notice_word(2'b00, gen_used[h], h, '0));
++      lane_holds_step($sformatf("full fill behind a partial fill and a mark in both lanes, offset %0d", d), h,
++                      held - 6 + d, mark_at, held, 3);
++    end
++
++    // OLDER CANCEL OF THE PREVIOUS GENERATION
++    for (int d = 0; d <= 2; d++) begin
++      for (int same = 0; same < 2; same++) begin
++        string when;
++        when = same ? "in the cycle of" : "one cycle after";
++        h = take_handle((d + same + 5) % BANKS);
++        queue_bait(h);
++        eco_step(held - 7 + d, CH_PRS0, parser_word(OP_CANCEL, h, gen_used[h] - 3'd1, 1'b0, '0));
++        lane_holds_step($sformatf("full fill accepted %s a cancel of the previous generation, offset %0d", when, d), h,
++                        held - 7 + d + (same ? 0 : 1), mark_at, held, 2);
++      end
++    end
++
++    credit_mode = CREDIT_PROMPT;
++    wait_owed(1'b0, 2000);
++    finish_run(now_tick + 48'd256, 48'd16, 1'b1);
++  endtask
++
    // TEST: WORKLOAD
    // The mix of the plan's workload table offered at its rates, each channel
    // half a command a cycle and catching up after a stall. Every arm that is
-@@ -1455,6 +1921,7 @@
+@@ -1455,6 +2005,7 @@
        wait_owed(1'b0, 400);
      end
  
@@ -986,3 +1081,32 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      finish_run(now_tick + 48'd256, 48'd16, 1'b1);
    endtask
  
+@@ -5561,6 +6112,7 @@
+     '{"race",       "hidden_halt",    0},
+     '{"race",       "hidden_fill",    0},
+     '{"race",       "partial_stream", 0},
++    '{"race",       "lane_holds",     0},
+     '{"link",       "moved_slots",    0},
+     '{"cascade",    "cascade_moves",  0},
+     '{"link",       "head_moves",     0},
+@@ -5827,6 +6379,12 @@
+     end
+ 
+   always @(case_go)
++    if (case_wanted == "lane_holds") begin
++      test_lane_holds();
++      -> case_end;
++    end
++
++  always @(case_go)
+     if (case_wanted == "equal_mark") begin
+       test_equal_mark();
+       -> case_end;
+@@ -5936,6 +6494,7 @@
+     "held_close",
+     "drain_end_pop",
+     "held_close_tick",
++    "lane_holds",
+     "equal_mark",
+     "equal_fill",
+     "equal_credit",
