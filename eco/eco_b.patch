@@ -399,7 +399,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1651,6 +1654,476 @@
+@@ -1651,6 +1654,473 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -791,14 +791,15 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +
 +  // TEST: HELD_WALKER
 +  // Dead nodes of bank 2 lie in 32 consecutive 32-tick slots, and eight
-+  // time orders of other banks are due in every fourth of those slots. Bank
-+  // 2 then holds 40 session orders when the market closes and moves to
-+  // auction with AUCTION_HOLD set, so the session queue fills and the bank's
-+  // session pop waits for a reservation that cannot come. The count then
-+  // runs at two ticks a cycle, and each walker drain of a dead node waits
-+  // for that pop to be dropped. Every time expiry must meet the lateness
-+  // bound, whose ECO B term charges 13 cycles for each slot drained and for
-+  // the order's own pop (design review, R3V-7).
++  // time orders of other banks are due in the slot after them. Bank 2 then
++  // holds 40 session orders when the market closes and moves to auction
++  // with AUCTION_HOLD set, so the session queue fills and the bank's session
++  // pop waits for a reservation that cannot come. The count then steps past
++  // all the slots and stands still, so the walker drains them back to back
++  // and each drain of a dead node waits for that pop to be dropped. Every
++  // time expiry must meet the lateness bound, whose ECO B term charges 13
++  // cycles for each slot drained and for the order's own pop (design
++  // review, R3V-7).
 +  localparam int HELD_WALKER_BANK  = 2;
 +  localparam int HELD_WALKER_SLOTS = 32;
 +
@@ -823,10 +824,9 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +      dead.push_back(take_handle(HELD_WALKER_BANK));
 +      arm(i % 2, dead[i], 1'b0, first_tick + 48'(i * 32 + 5));
 +    end
-+    for (int i = 0; i < HELD_WALKER_SLOTS / 4; i++)
-+      arm(CH_PRS1, take_handle((HELD_WALKER_BANK + 1 + i % (BANKS - 1)) % BANKS), 1'b0,
-+          first_tick + 48'(i * 128 + 96 + 9));
 +    last_tick = first_tick + 48'(HELD_WALKER_SLOTS * 32);
++    for (int i = 0; i < 8; i++)
++      arm(CH_PRS1, take_handle((HELD_WALKER_BANK + 1 + i % (BANKS - 1)) % BANKS), 1'b0, last_tick + 48'(i + 9));
 +    wait_idle();
 +    wait_cycles(16);
 +    foreach (dead[i])
@@ -852,15 +852,12 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    checked_before = model.late_checked;
 +    excess_before = model.late_excess_max;
 +    model.late_excess_max = -1000000;
-+    run_time(48'd2, 1);
-+    while (!tick_reached(now_tick, last_tick + 48'd64))
-+      wait_cycles(1);
-+    run_time('0, 0);
++    now_tick = last_tick + 48'd64;
 +    wait_owed(1'b0, 4000);
 +    excess = model.late_excess_max;
 +    $display("held_walker: %0d time expiries across %0d slots of dead nodes in the held bank, largest excess over the terms %0d cycles (bound %0d)",
 +             model.late_checked - checked_before, HELD_WALKER_SLOTS, excess, model.late_constant);
-+    if (model.late_checked - checked_before < HELD_WALKER_SLOTS / 4)
++    if (model.late_checked - checked_before < 8)
 +      error($sformatf("held_walker: only %0d time expiries during the hold", model.late_checked - checked_before));
 +    if (excess_before > model.late_excess_max)
 +      model.late_excess_max = excess_before;
@@ -876,7 +873,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1822,6 +2295,7 @@
+@@ -1822,6 +2292,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -884,7 +881,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2354,12 +2828,72 @@
+@@ -2354,12 +2825,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -957,7 +954,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2459,12 +2993,57 @@
+@@ -2459,12 +2990,57 @@
        auto_all(1'b1);
      end
  
@@ -1015,7 +1012,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2755,7 +3334,7 @@
+@@ -2755,7 +3331,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
@@ -1024,7 +1021,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5553,6 +6132,9 @@
+@@ -5553,6 +6129,9 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -1034,7 +1031,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5827,6 +6409,24 @@
+@@ -5827,6 +6406,24 @@
      end
  
    always @(case_go)
@@ -1059,7 +1056,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5934,6 +6534,9 @@
+@@ -5934,6 +6531,9 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",
