@@ -1743,7 +1743,13 @@ The ECO B cases run inside the existing bench runs:
        and arms with a tick already past go to that bank's due list during
        the hold. Every due time order leaves during the hold. A burst of 80
        arms into a bank whose held drain is beyond a full queue must be taken
-       in at most twice the cycles of the same burst with no drain.
+       in at most twice the cycles of the same burst with no drain
+       (``hold_arms``). The hold begins at four offsets against session-close
+       expiries that leave one every two cycles, and at most two may leave
+       after it begins, none after its fourth cycle (``hold_start``, design
+       review R3V-6). Dead nodes of a held bank lie in 32 consecutive slots,
+       so that each walker drain waits for the dropped session pop, and every
+       time expiry must meet the lateness bound (``held_walker``, R3V-7).
    * - ``reset_core``
      - ``rst_n`` alone during a hold, with a command on each channel offered
        through the reset and taken in the first cycle of ready. The reload
@@ -1857,7 +1863,8 @@ full fill with the order's generation and a match time at or before the
 message's tick, accepted at ``me_fill`` in m-4 or earlier, must have dropped
 that commit unless it was held by an older request for the order or by full
 lanes. The reference model under the patch applies this rule in its strict
-mode.
+mode, and takes either outcome for a fill behind an older partial fill and
+an older mark of the order, which may hold both lanes.
 
 Compares. Each lane has a 48-bit compare in the lock table, which subtracts
 the lane's match time from the confirm register's tick and takes the sign.
@@ -2124,7 +2131,12 @@ Tests under the patch, added to the ``race`` run:
 - two commits dropped in a row while the first fill waits for a bank credit,
   after which both orders must be armed and expire again,
 - ``rst_n`` in k+3 while a won fill waits, after which the first event of
-  lane 0 must follow the base rules.
+  lane 0 must follow the base rules,
+- a full fill one cycle behind an older partial fill and an older mark of
+  the order, which take both lanes, and a full fill in the cycle of or one
+  cycle after a ``prs0`` cancel of the order with the previous generation.
+  The expiry must leave, and ``REJECTED`` must count every request of the
+  order (``lane_holds``, design review R3V-8 and R3V-9).
 
 Verification
 ------------
@@ -2243,7 +2255,8 @@ seed, and passes only if all of them pass. Each case also runs alone as
      - ``cascade_moves``
    * - ``session``
      - ``late_arms``, ``drain_race``, ``rearm_close``,
-       ``pop_across_closes``, ``held_close``
+       ``pop_across_closes``, ``held_close``, ``drain_end_pop``,
+       ``held_close_tick``
    * - ``link``
      - ``far_arms``, ``place_stream``, ``cancel_stream``, ``moved_slots``,
        ``head_moves``, ``high_mark``
@@ -2361,6 +2374,21 @@ The other cases drive and check the following:
   and a session arm accepted 2 to 8 cycles after the first close reaches
   its bank behind partial fills near the end of the first window. The held
   close must expire it (design review, R2-12).
+- ``drain_end_pop``: every bank holds one dead session node at a close, and
+  a time arm of bank 0 is accepted 0 to 15 cycles after it, so that bank
+  0's last try of its draining list starts in the cycle after the drain
+  has ended in some rounds. No expiry may leave and ``EXPIRED``,
+  ``REJECTED`` and ``LATE_FILLS`` must not change. With the close probe
+  the case also fails unless such a pop was seen, and each one must find
+  its list empty and ask for no queue reservation (design review, R3V-13).
+- ``held_close_tick``: three session orders of bank 5 keep a close's drain
+  running while a second close comes 12 cycles later, and from the next
+  cycle a session arm of another bank is accepted in every cycle for 48
+  cycles, with the count at one tick a cycle. The held close's tick names
+  the drain's last cycle L. Every arm accepted up to L must expire with
+  that tick and every later one only with a third close. With the close
+  probe, L must be the last cycle in which the drain was active (design
+  review, R3V-10).
 
 - ``equal_mark``: a ``prs0`` cancel, a ``prs1`` arm of the next generation
   and a trigger mark of that generation are accepted for one order in one
@@ -2396,10 +2424,14 @@ The other cases drive and check the following:
   own checks are wrong.
 
 The reference model assigns each arm or modify of ``rearm_close``,
-``pop_across_closes`` and ``held_close`` to the
-session of its acceptance cycle, as the close stamp does. In the other runs
-it accepts either session for one accepted within the settle bound before a
-close or four cycles after it.
+``pop_across_closes``, ``held_close``, ``drain_end_pop`` and
+``held_close_tick`` to the session of its acceptance cycle, as the close
+stamp does. An arm or modify accepted after a held close reached the port
+joins the held close if it was accepted up to the cycle whose tick that
+close carries, and the next session otherwise. The model attributes a
+session expiry whose tick lies before the held close's port cycle to the
+drain that held it. In the other runs it accepts either session for one
+accepted within the settle bound before a close or four cycles after it.
 
 ``make bench-depth`` runs ``workload`` with ``LOCK_DEPTH`` 24 and 48, and both
 must meet the figures of ``workload``.
@@ -2408,6 +2440,15 @@ must meet the figures of ``workload``.
 bound into the wheel. It reports each cycle in which an insertion onto the
 draining session list is granted while every draining list shows empty, and
 whether the drain ended there.
+
+``make -f tb/depth.mk bench-probe-close`` runs ``drain_end_pop`` and
+``held_close_tick`` with a probe bound into the wheel and into every bank's
+list engine. For every close it checks the tick, stamp, epochs and window
+against the cycle in which the close takes effect, and it follows every
+session pop that starts in the cycle after a drain has ended. The two cases
+read its counts and fail when their situation was not reached or the rule
+was broken. The sign-off runs leave the probe out, because the testbench
+does not reach inside the block.
 
 ``make model`` runs the Murphi models ``model/murphi/messages.m`` (the
 messages between lanes, lock table, banks, walker and shaper) and

@@ -4782,6 +4782,269 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // TEST: DRAIN_END_POP
+  // Every bank holds one dead session node, armed and cancelled before a
+  // close, so that no expiry leaves. The banks pop them one after another
+  // as their reservations are granted, and the last bank's pop decides the
+  // drain's end. Each bank then tries its draining list once more. A time
+  // arm of one bank, accepted a given number of cycles after the close,
+  // places its node between that bank's pop and its next try, and over the
+  // offsets that try starts in the cycle after the drain has ended. It must
+  // find the list empty and ask for no queue reservation, and nothing may
+  // leave or be counted. The arm is cancelled and its node stays far ahead.
+  // The close probe (make bench-probe-close) follows the pop, and without
+  // it only the ports are checked.
+  localparam int DRAIN_END_BANK  = 0;
+  localparam int DRAIN_END_FIRST = 0;
+  localparam int DRAIN_END_LAST  = 15;
+
+  task automatic test_drain_end_pop();
+    bit [31:0] counts_before[3];
+    bit [31:0] counts_after[3];
+    bit [11:0] registers[3] = '{REG_EXPIRED, REG_REJECTED, REG_LATE_FILLS};
+    longint    messages_before;
+    int        pops_before;
+    int        reserves_before;
+    int        nonempty_before;
+    int        reached;
+    longint    close_cycle;
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    model.exact_close = 1;
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+    foreach (registers[i])
+      apb_read(registers[i], counts_before[i]);
+    messages_before = msg_count;
+    pops_before = probe_late_pops;
+    reserves_before = probe_late_reserves;
+    nonempty_before = probe_late_nonempty;
+    reached = 0;
+
+    for (int offset = DRAIN_END_FIRST; offset <= DRAIN_END_LAST; offset++) begin
+      int dead[BANKS];
+      int placed;
+      int pops;
+      foreach (dead[b]) begin
+        dead[b] = take_handle(b);
+        arm(b % 2, dead[b], 1'b1, now_tick + 48'd50000);
+      end
+      placed = take_handle(DRAIN_END_BANK);
+      wait_idle();
+      wait_cycles(16);
+      foreach (dead[b])
+        cancel(b % 2, dead[b]);
+      wait_idle();
+      wait_cycles(16);
+
+      // Each step sets the market and the arm for the next cycle.
+      pops = probe_late_pops;
+      @(posedge clk);
+      #(DRIVE_NS + SAMPLE_NS);
+      for (int step = 0; step < 48; step++) begin
+        market = step == 0 ? MKT_CLOSED : MKT_OPEN;
+        if (step == offset)
+          arm(CH_PRS0, placed, 1'b0, now_tick + 48'd50000);
+        @(posedge clk);
+        #(DRIVE_NS + SAMPLE_NS);
+        if (step == 0)
+          close_cycle = cycle;
+        if (probe_late_pops != pops) begin
+          $display("drain_end_pop: close in cycle %0d, time arm of bank %0d accepted in cycle %0d, drain ended in cycle %0d and a session pop started in cycle %0d",
+                   close_cycle, DRAIN_END_BANK, last_accept[CH_PRS0], cycle - 2, cycle - 1);
+          pops = probe_late_pops;
+          reached++;
+        end
+      end
+      if (last_accept[CH_PRS0] != close_cycle + offset)
+        error($sformatf("drain_end_pop: time arm accepted %0d cycles after the close, planned %0d",
+                        last_accept[CH_PRS0] - close_cycle, offset));
+      cancel(CH_PRS0, placed);
+      wait_idle();
+      wait_cycles(32);
+    end
+
+    foreach (registers[i]) begin
+      apb_read(registers[i], counts_after[i]);
+      if (counts_after[i] != counts_before[i])
+        error($sformatf("drain_end_pop: register 0x%03h reads %0d, %0d before the closes", registers[i], counts_after[i],
+                        counts_before[i]));
+    end
+    if (msg_count != messages_before)
+      error($sformatf("drain_end_pop: %0d expiries with no live session order", msg_count - messages_before));
+
+    if (probe_late_pops < 0) begin
+      $display("drain_end_pop: no close probe bound, the pops after a drain end are not followed");
+    end else begin
+      $display("drain_end_pop: %0d session pops started in the cycle after a drain end, %0d found their list nonempty and %0d asked for a reservation",
+               probe_late_pops - pops_before, probe_late_nonempty - nonempty_before,
+               probe_late_reserves - reserves_before);
+      if (reached == 0)
+        error("drain_end_pop: no session pop started in the cycle after a drain end");
+      if (probe_late_nonempty != nonempty_before)
+        error("drain_end_pop: a session pop after the drain end found its list nonempty");
+      if (probe_late_reserves != reserves_before)
+        error("drain_end_pop: a session pop after the drain end asked for a queue reservation");
+    end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
+  // TEST: HELD_CLOSE_TICK
+  // Session orders of one bank keep a close's drain running while a second
+  // close arrives, which is held until that drain ends. From the cycle after
+  // the second close, a session arm of another bank is accepted in every
+  // cycle until well after the drain's end. The held close carries the tick
+  // of its first closed cycle, the drain's last cycle L, so every arm
+  // accepted up to L must leave with that tick, and every later one only
+  // with the tick of a third close. The arms accepted just before L are
+  // written after the epoch flip and join the held close only through its
+  // window. The close probe (make bench-probe-close) also checks that L is
+  // the drain's last cycle.
+  localparam int HELD_TICK_BANK   = 5;
+  localparam int HELD_TICK_ORDERS = 3;
+  localparam int HELD_TICK_GAP    = 12;
+  localparam int HELD_TICK_ARMS   = 48;
+
+  // Acceptance cycles of the arms, taken as soon as the model holds them,
+  // because an order that has left reads free again.
+  function void note_accepted(int arms[$], ref longint accepted_at[int]);
+    foreach (arms[k])
+      if (!accepted_at.exists(arms[k]) && model.current[arms[k]].state == ST_ARMED)
+        accepted_at[arms[k]] = model.current[arms[k]].placed;
+  endfunction
+
+  // The drain has ended and its expiries have left.
+  task automatic wait_session_quiet(string what);
+    bit [31:0] status;
+    wait_cycles(40);
+    for (int waited = 0; waited < 4000; waited += 64) begin
+      apb_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      wait_cycles(48);
+    end
+    if (status[1])
+      error($sformatf("%s: the session drain did not finish", what));
+    wait_quiet(64, 4000);
+    model.drain_finished();
+  endtask
+
+  task automatic test_held_close_tick();
+    int        arms[$];
+    longint    accepted[$];
+    longint    accepted_at[int];
+    int        held_before;
+    int        errors_before;
+    bit [47:0] held_tick;
+    bit [47:0] third_tick;
+    longint    first_cycle;
+    longint    last_cycle;
+    longint    port_close;
+    int        joined;
+    int        wrong;
+
+    configure(1'b1, 4, 16'hFFFF, 255);
+    model.exact_close = 1;
+    set_time(48'd1000);
+    wait_cycles(32);
+    run_time(48'd1, 1);
+    for (int k = 0; k < HELD_TICK_ORDERS; k++) begin
+      arm(CH_PRS0, take_handle(HELD_TICK_BANK), 1'b1, now_tick + 48'd50000);
+      wait_cycles(10);
+    end
+    wait_idle();
+    wait_cycles(40);
+    held_before = probe_held_closes;
+    errors_before = probe_close_errors;
+    record_start();
+
+    // first close, second close, then one arm a cycle
+    for (int step = 0; step <= HELD_TICK_GAP + HELD_TICK_ARMS; step++) begin
+      market = step == 0 || step == HELD_TICK_GAP ? MKT_CLOSED : MKT_OPEN;
+      if (step > HELD_TICK_GAP) begin
+        int bank;
+        bank = (step % (BANKS - 1) + HELD_TICK_BANK + 1) % BANKS;
+        arms.push_back(take_handle(bank));
+        arm(step % 2, arms[$], 1'b1, now_tick + 48'd50000);
+      end
+      wait_cycles(1);
+      if (step == HELD_TICK_GAP)
+        port_close = cycle;
+      note_accepted(arms, accepted_at);
+    end
+    market = MKT_OPEN;
+    while (accepted_at.size() < arms.size() && cycle < port_close + 4 * HELD_TICK_ARMS) begin
+      wait_cycles(1);
+      note_accepted(arms, accepted_at);
+    end
+    foreach (arms[k])
+      accepted.push_back(accepted_at.exists(arms[k]) ? accepted_at[arms[k]] : 0);
+
+    // third close once the held close has drained
+    wait_session_quiet("held_close_tick");
+    market = MKT_CLOSED;
+    wait_cycles(2);
+    market = MKT_OPEN;
+    wait_session_quiet("held_close_tick");
+    record_messages = 1'b0;
+
+    // the held close's tick, from the first arm's expiry
+    held_tick = '0;
+    third_tick = '0;
+    foreach (msg_words[i]) begin
+      if (int'(msg_words[i][63:53]) == arms[0])
+        held_tick = msg_words[i][47:0];
+      if (int'(msg_words[i][63:53]) == arms[$])
+        third_tick = msg_words[i][47:0];
+    end
+    model.cycles_of_tick(held_tick, first_cycle, last_cycle);
+    $display("held_close_tick: second close in cycle %0d, held close tick 0x%0h of cycle %0d, third close tick 0x%0h, arms accepted in cycles %0d to %0d",
+             port_close, held_tick, last_cycle, third_tick, accepted[0], accepted[$]);
+    if (first_cycle != last_cycle || last_cycle < port_close || last_cycle < accepted[0]
+        || last_cycle >= accepted[$])
+      error($sformatf("held_close_tick: the held close's tick 0x%0h is not that of one cycle among the arms", held_tick));
+
+    // every arm against the drain's last cycle
+    joined = 0;
+    wrong = 0;
+    foreach (arms[k]) begin
+      bit [47:0] tick;
+      bit        found;
+      found = 1'b0;
+      foreach (msg_words[i])
+        if (int'(msg_words[i][63:53]) == arms[k] && msg_words[i][49]) begin
+          tick = msg_words[i][47:0];
+          found = 1'b1;
+        end
+      if (found && tick == held_tick)
+        joined++;
+      if (!found || tick != (accepted[k] <= last_cycle ? held_tick : third_tick)) begin
+        wrong++;
+        error($sformatf("held_close_tick: arm of order %0d accepted in cycle %0d %s, expected the tick 0x%0h", arms[k],
+                        accepted[k], found ? $sformatf("left with the tick 0x%0h", tick) : "did not leave",
+                        accepted[k] <= last_cycle ? held_tick : third_tick));
+      end
+    end
+    $display("held_close_tick: %0d of %0d arms joined the held close, %0d left with the wrong close", joined,
+             arms.size(), wrong);
+
+    if (probe_held_closes < 0) begin
+      $display("held_close_tick: no close probe bound, the drain's last cycle is not compared");
+    end else begin
+      $display("held_close_tick: the probe saw %0d held closes, the last one at tick 0x%0h, and %0d faults",
+               probe_held_closes - held_before, probe_held_tick, probe_close_errors - errors_before);
+      if (probe_held_closes == held_before)
+        error("held_close_tick: the probe saw no held close");
+      else if (probe_held_tick != held_tick)
+        error($sformatf("held_close_tick: the drain's last cycle has the tick 0x%0h, the held close carries 0x%0h",
+                        probe_held_tick, held_tick));
+      if (probe_close_errors != errors_before)
+        error("held_close_tick: the probe found a close that broke its rule");
+    end
+    finish_run(now_tick + 48'd256, 48'd4, 1'b1);
+  endtask
+
 
   // ORDERING HELPERS
   function void record_start();
@@ -5303,7 +5566,9 @@ module bletilla_gts_tb;
     '{"link",       "head_moves",     0},
     '{"rates",      "full_arms",      13},
     '{"rates",      "slot_mix",       0},
-    '{"link",       "high_mark",      0}
+    '{"link",       "high_mark",      0},
+    '{"session",    "drain_end_pop",  0},
+    '{"session",    "held_close_tick", 0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5550,6 +5815,18 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "drain_end_pop") begin
+      test_drain_end_pop();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "held_close_tick") begin
+      test_held_close_tick();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "equal_mark") begin
       test_equal_mark();
       -> case_end;
@@ -5657,6 +5934,8 @@ module bletilla_gts_tb;
     "rearm_close",
     "pop_across_closes",
     "held_close",
+    "drain_end_pop",
+    "held_close_tick",
     "equal_mark",
     "equal_fill",
     "equal_credit",
