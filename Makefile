@@ -135,7 +135,7 @@ clean-flow:
 # signoff exits 0 on PASS, PARTIAL and OPEN (every miss listed in signoff/pending), 1 on FAIL.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-probe
 
 # Goals are left to the whole run, because the outline goals need its placement check.
 ci-function:
@@ -147,6 +147,10 @@ ci-flow:
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/ci_early -j $(THREADS)
 
-ci: ci-function ci-early
+# The close probe reaches inside the block, which the sign-off bench does not.
+ci-probe:
+	$(MAKE) -f tb/depth.mk bench-probe-close
+
+ci: ci-function ci-early ci-probe
 
 -include flow/backend.mk

@@ -2459,9 +2459,15 @@ findings.
        session-close expiries leave after the hold begins, from its fourth
        cycle on only the commit that waited. The interface's ECO B table and
        the plan's ECO B section now give that number.
-     - ``session`` under ECO B checks one expiry from six cycles after the
-       port change, which the rule allows. The first cycles of the hold are
-       not checked
+     - ``hold_start`` under ECO B, in ``session``. The market moves from
+       closed to auction at four offsets against session-close expiries
+       that leave one every two cycles. It prints 2 in the first three
+       cycles of the hold and none later, or 1 there and 1 in the fourth
+       cycle (the commit that was waiting when the hold began), and passes.
+       With the hold started one cycle later in the shaper it prints "2 in
+       its first 3 cycles, 0 in its fourth and 1 later" at two offsets and
+       fails with "3 session expiries left after the hold began, at most 2
+       may"
    * - R3V-7
      - Under ECO B a walker drain waits about 11 cycles for each dropped
        session pop (EB-7), which the bound does not charge. With 200 dead
@@ -2476,7 +2482,17 @@ findings.
        cycle from its hold start (six cycles after the port change) while a
        drain is open, so a drain that meets only the first six cycles of a
        hold is not charged.
-     - none yet
+     - ``held_walker`` under ECO B, in ``session``: dead nodes of the held
+       bank in 32 consecutive 32-tick slots and eight time orders of other
+       banks due in the slot after them. The count steps past them all, so
+       every order waits for the 32 walker drains (734 cycles). It prints
+       "largest excess over the terms -559 cycles (bound 41)" and passes.
+       With the drop of a session pop for a waiting walker drain taken out
+       of the link engine no time expiry leaves during the hold, and it
+       fails with "left 4636 cycles after its start in cycle 1328, 3262
+       beyond its bound". With the model's 13-cycle term set to 0 it still
+       passes at -130, so at 32 slots the walker waits too little (about 23
+       cycles a slot in all) to show the term is needed
    * - R3V-8
      - Under ECO A an older partial fill and an older mark of the order take
        both lanes, so a younger full fill is first looked up after k+2 and
@@ -2484,8 +2500,15 @@ findings.
      - minor
      - None in the RTL. The lane arbiter holds heads only against channels,
        not lanes. The interface's port rule for ECO A and the plan's list of
-       losing fills now name this case.
-     - none yet
+       losing fills now name this case. The ECO A model takes either
+       outcome for a full fill behind an older partial fill and an older
+       mark of its order.
+     - ``lane_holds`` under ECO A, in ``race``: the full fill one cycle
+       behind the partial fill and the mark, at three offsets in the window
+       of a commit held by a mark. It prints "the expiry left in cycle 10,
+       REJECTED 0 to 3" and passes. With partial fills contending in the
+       lock table it prints "the expiry did not leave" at every offset and
+       fails
    * - R3V-9
      - Under ECO A an older cancel with a stale generation holds a full fill
        with the right generation, the expiry leaves and both are rejected.
@@ -2494,7 +2517,13 @@ findings.
        generation. The interface's ECO A table has a row for a fill behind
        an older request of another generation. A 3-bit generation compare in
        ``fill_held``, outside the grant path, would mend it in the patch.
-     - none yet
+     - ``lane_holds`` under ECO A, in ``race``: a ``prs0`` cancel with the
+       previous generation, one cycle ahead of the full fill or in its
+       cycle, at three offsets. It prints "the expiry left in cycle 10,
+       REJECTED 9 to 11" and passes. With the generation compare in
+       ``fill_held`` (the mend named above, which the interface's table now
+       rules out) it prints "the expiry did not leave" at all six steps and
+       fails
    * - R3V-10
      - A close held behind a long drain takes effect when the drain ends,
        but its window is said to open two cycles after the previous window
@@ -2503,9 +2532,23 @@ findings.
      - None in the RTL, which records the held close in the cycle after the
        drain's last cycle, as a close whose first closed cycle is that last
        cycle. Its tick, stamp, window and epoch flip follow from that cycle,
-       and the plan and the interface now say so.
-     - ``held_close`` checks the session of the arms. The tick, stamp and
-       window of the held close are not checked on their own
+       and the plan and the interface now say so. The reference model now
+       joins an arm accepted after the held close's port cycle to it by the
+       cycle whose tick it carries.
+     - ``held_close`` checks the session of the arms. ``held_close_tick``,
+       in ``session``, holds a close behind a drain of three orders while a
+       session arm is accepted every cycle, and prints "held close tick
+       0x44b of cycle 570" and "16 of 48 arms joined the held close, 0 left
+       with the wrong close". With the close probe (``make -f tb/depth.mk
+       bench-probe-close``) cycle 570 must be the drain's last, and every
+       close's tick, stamp, epochs and window are checked against its first
+       closed cycle (32 held closes in ``session``, none wrong). With the
+       held close's tick taken one cycle late the sign-off run fails with
+       "arm of order 167 accepted in cycle 571 left with the tick 0x4e9,
+       expected the tick 0x44c". With the whole held close recorded one
+       cycle late the ports agree with themselves, and the probe fails it
+       with "held close tick 0x42f, the tick of its first closed cycle is
+       0x44b"
    * - R3V-11
      - The interface and the plan give different rules for when
        ``SLOT_SHIFT`` returns to 10, and a ``presetn`` two or three ``pclk``
@@ -2539,4 +2582,11 @@ findings.
      - None in the RTL. A pop asks for its reservation only once its head
        read shows the list nonempty, so this pop asks for none. The plan's
        session close says so.
-     - none yet
+     - ``drain_end_pop``, in ``session``: every bank pops a dead session
+       node at a close and a time arm of bank 0 is accepted 0 to 15 cycles
+       after it. No expiry leaves and no counter changes. The close probe
+       sees three pops start in the cycle after a drain ended, prints
+       "found the list empty and did not ask for a reservation" for each,
+       and the case fails if it sees none. With such a pop asking for a
+       reservation it prints "6 asked for a reservation" and fails. The
+       sign-off run has no probe, so there the case checks only the ports

@@ -176,8 +176,8 @@ figures in `signoff/pending`:
   bound, which does not count the walker's crossing of empty periods after
   a step of the count (R3-23), three session cases
   that may no longer reach their races after the state port's new start
-  rule (R3V-4), and findings of the revision 3 review that have text but no
-  case (R3V-6 to R3V-10 and R3V-13);
+  rule (R3V-4), and the ECO B case of R3V-7, which also passes with the
+  bound's 13-cycle term taken out of the model;
 - mutant survivors (design review, *Revision 2* and `make ci`);
 - the router's memory: 40.4 GB in the detailed route and 42.4 GB in the
   ECO stage's second route (r37), against the aim of 24 GB;
@@ -209,7 +209,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make -j 2 ci`, the sign-off checks beside the flow (about 10 minutes on the build machine) |
-| `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run |
+| `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run; the close probe (`bench-probe-close`) |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make close`, `make finish`, `make gds` | back-end stages, each saving a database |
 | `make clock-tree-check`, `make clock-tree-final-base`, `make own-checks` | the project's own checks on the tree stage's database, on the final database with extracted parasitics (also `clock-tree-final-eco_a` and `eco_b`), and on the final database (`CHECK_DB=` for another) |
