@@ -2317,15 +2317,24 @@ Found while making revision 3, and not fixed:
 - The reference model takes a commit granted after a halt of 64 cycles or
   more as issued after the halt, which would constrain wrongly a commit that
   waits at the lock through a whole halt.
-- The reference model records a held close at its port cycle, so an arm or
-  modify accepted between that cycle and the end of the drain before it is
-  expected in the next session, although the interface puts it in the held
-  close. No run accepts one in that interval.
 - The session drain now also waits while any bank holds a popped time or
   cascade node, so a running walker drain can lengthen it, and the bound
   does not count this.
 - Both resets at power-up need ``rst_n`` no later than ``presetn`` for
   ``SLOT_SHIFT`` to start at 10. That order is not tested.
+- The edge count of ``presetn`` in ``gts_config_sync`` (``reset_edges``)
+  has no reset, because it counts while ``prst_n`` is low, and saturates at
+  3. From any power-up value it reaches 3 within three ``pclk`` edges, which
+  the synchronized reset's four give, so ``SLOT_SHIFT`` starts at 10. A
+  four-state simulation cannot count up from an unknown value, though, so
+  after both resets at their minimum length the first configuration word
+  carries an unknown ``SLOT_SHIFT``, the walker's slot stays unknown after
+  the write of 4, and the own four-state check (``make check-xstate``)
+  fails with "0 of 4 expiries left" at both ``pclk`` phases. With each of
+  the four start values deposited in a scratch copy of its bench, the check
+  passes at both phases with 4 expiries. A count that shifts in ones during
+  the reset would be known after two edges in simulation as well. The RTL
+  is laid out as it stands, and the check stays failing as a listed miss.
 - ``STATUS[2]`` compares the 64-bit count unsigned, and a jump of the tick by
   2^47 or more with ``RUN`` set counts as a step back.
 - A folded case's seed gives a run of its own that differs from the same

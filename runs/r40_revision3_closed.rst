@@ -1,0 +1,76 @@
+r40: Revision 3 from the detailed route to GDS and sign-off
+==========================================================
+
+This run takes the r39 database of the RTL of 1c3e09b on from ``route.done``
+with ``make build/bletilla_gts/final.gds THREADS=14``: the ECO stage, the
+closing stage, the finish and the GDS. The flow and RTL of the commits that
+ran it (501c904, then 3c50dd1 from the closing stage on) equal those of
+1c3e09b, apart from the ECO stage's recipe below.
+
+ECO stage
+---------
+
+The flavour swaps on the route's own extraction did not close the
+database, so the stage repaired it and routed it again from its guides.
+
+.. code-block:: text
+
+   CLOSE: worst max slack at slow -42.27 ps, u_wheel.list_bits[3]_reg/D
+   CLOSE: worst min slack at fast 1.44 ps, u_bank[3].u_bank.u_link_engine.node_link[6]_reg/SI
+   ECO_SETUP: 58 flavour swaps, slew violations 0 -> 0
+   ECO_SETUP: worst max slack at slow -23.64 ps, me_fill_ready
+   ECO: swaps leave setup -23.64 ps, hold 1.44 ps, 0 slew violations; repair and route again
+
+The repair (``flow/eco.tcl``) mended 73 slew misses with 99 buffers and 7
+resized cells, took setup from -42.3 ps to -0.1 ps against its 10 ps margin
+(24 cells resized, 20 of them flavour swaps, one buffer and two clones), and
+took hold from -14.2 ps to +5.0 ps with 1,586 hold buffers at 916 endpoints
+(+0.4% area, r37: 1,695 at 946). The wires of 124,551 nets were removed and
+routed again from their guides.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 15:27:39, elapsed time = 01:23:05, memory = 9640.83 (MB), peak = 44116.70 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   Signal 11 received
+    4# grt::GlobalRouter::~GlobalRouter() in /usr/local/bin/openroad.bin
+    5# ord::OpenRoad::~OpenRoad() in /usr/local/bin/openroad.bin
+
+The second route ended with 0 violations (47,328, 7,552, 5,137, 95, 7 and
+7 after the optimization iterations) at a peak of 44.1 GB, the highest
+of any route of this design. OpenROAD then crashed as it exited, in the
+global router's destructor, after ``write_db`` had written ``eco.odb``. A
+session that read the database back found 135,247 instances and no
+unrouted signal net, and the stage's stamp was set by hand. The ECO stage
+now removes ``eco.odb`` before its session and keeps the database after a
+crash only when the stack is that of the exit and the file exists.
+
+Closing stage and finish
+------------------------
+
+.. code-block:: text
+
+   ECO_CLOSE: 3 flavour swaps, slew violations 0 -> 0
+   CLOSE: worst max slack at slow -30.31 ps, me_fill_ready
+   CLOSE: worst min slack at fast 3.12 ps, close_stamp[7]_reg/SI
+   ECO_SETUP: 1 flavour swaps, slew violations 0 -> 0
+   ECO_SETUP: worst max slack at slow -30.31 ps, me_fill_ready
+
+The closing stage's session loads SS and FF together, and its worst setup
+path is the output port ``me_fill_ready``, as in r39's tree stage. The
+closed database timed with SS alone and the closing stage's extraction (a
+scratch session, ``report_checks`` on the ports and the worst groups) gives
+the port +391.9 ps and the design a worst setup slack of +6.8 ps:
+
+.. code-block:: text
+
+   u_wheel.list_bits[6]_reg/D (SDFHx1_ASAP7_75t_L) 1517.64 1510.84    6.80 (MET)
+   u_lock_table.cm_hit[1]_reg/D (SDFHx1_ASAP7_75t_L) 1491.22 1480.75   10.47 (MET)
+   Startpoint: u_east_port_reset.stage_reg
+   Endpoint: me_fill_ready (output port clocked by clk)
+                         333.3  333.3   clock network delay (propagated)
+                                391.9   slack (MET)
+
+So the session's figure comes from the two corners' clock latencies mixed
+on the port's path. The finish wrote the GDS with 207 cells 2 h 20 min after the ECO stage
+began.
