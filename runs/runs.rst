@@ -20,8 +20,8 @@ from the r36 placed database of revision 3. ``bletilla_gts_rev2_congestion.png``
 is the global-route congestion map of r35, drawn by ``flow/congestion_map.py``,
 and ``bletilla_gts_rev2_routed.png`` the picture of the r35 GDS, M2 to M7,
 drawn by ``flow/route_image.py`` (both ``make route-image``).
-``bletilla_gts_rev3_congestion.png`` and ``bletilla_gts_rev3_routed.png`` are
-the same pictures of r37.
+``bletilla_gts_rev3_congestion.png`` is the same map of the r39 global
+route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
 
 .. list-table::
    :header-rows: 1
