@@ -74,3 +74,83 @@ the port +391.9 ps and the design a worst setup slack of +6.8 ps:
 So the session's figure comes from the two corners' clock latencies mixed
 on the port's path. The finish wrote the GDS with 207 cells 2 h 20 min after the ECO stage
 began.
+
+Sign-off run
+------------
+
+``make build/signoff/full.done THREADS=10`` ran on 5547a80, whose RTL and
+flow equal 1c3e09b's and whose bench holds the new session cases. It took
+1 h 33 min at ``-j 10`` beside the own checks and the ECO patch stages.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 3494 s
+   PASS  drc          3 of 3 items passed, 1386 s
+   PASS  lvs          7 of 7 items passed, 1016 s
+   PASS  ir           2 of 2 items passed, 3221 s
+   OPEN  goals        15 of 22 items passed, 0 s
+   SIGNOFF OPEN bletilla_gts (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open goals are the seven throughput rows of ``signoff/pending``. The
+recorded figures (``runs/signoff.csv``) give setup +6.8 ps at SS and hold
++3.1 ps at FF, the single-corner estimate of the closing stage above to the
+tenth of a picosecond. Static IR drop reads 1.90% and 1.67% on the two
+rails, and the power estimate 159.1 mW.
+
+Own checks and hand-off views
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock tree, tree stage's database (placement estimate)
+     - pass, insertion 318.5 ps at SS and 219.4 ps at FF, skew 39.7 and 34.5 ps
+   * - Clock tree, final database, extracted
+     - pass, insertion 203.8 ps at SS and 130.2 ps at FF, skew 27.9 and 19.6 ps
+   * - Scan shift, eight chains
+     - pass, 2,608 (six), 2,605 and 210 flops
+   * - Pins, flavours, pin order of the hand-off LEF
+     - pass (596 ports; 5.0% SLVT)
+   * - Utilization
+     - fails, 50.7% at the floorplan against 46 +- 1% (listed)
+   * - Four-state outputs after reset
+     - fails, outputs known but 0 of 4 expiries left at both ``pclk`` phases
+
+Every planted failure of the own checks was seen. The four-state check
+fails on the RTL, not on the layout: ``reset_edges`` in
+``gts_config_sync`` has no reset and cannot count up from an unknown value
+in Icarus, so the first configuration word carries an unknown
+``SLOT_SHIFT`` and the walker's slot stays unknown. With each of the four
+start values deposited in a scratch copy of the bench, both phases pass
+with 4 expiries (design review, *Found while making revision 3*). The
+hand-off views of the base were written from the final database, each
+timing model in a session of its own corner.
+
+ECO patch stages
+----------------
+
+Both patch stages ran on this run's ``close.odb`` with 4 threads each and
+were counted by ``make check-eco-size-REV ECO_SIZE_STAGE=eco_placed``:
+
+.. code-block:: text
+
+   ECO_DIFF: 2117 endpoints changed on 2023 existing registers, 11 registers added, 0 removed, 3032 cells in the new cones
+   ECO_DIFF: 213 patch points take 2727 new cells, 35 endpoints take copied cones
+   ECO_SIZE FAIL: 827 instances added or moved, above 300 (37 taken, 0 resized and 478 removed besides)
+   ECO_DIFF: 181 patch points take 2960 new cells, 478 endpoints take copied cones
+   ECO_SIZE FAIL: 3370 instances added or moved, above 300 (1162 taken, 372 resized and 133 removed besides)
+
+The first two lines and the first count are ECO B's, the rest ECO A's. On
+the first base revision ECO B added 21 instances. Here its search could not
+explain 24 endpoints by the added registers, and of the signals that it
+forced it dropped 123 that spoiled 1,926 endpoints. The cause in the
+revision 3 netlist has not been traced. Neither revision was routed, because each would need about
+40 GB and an hour for a database that already misses the limit.
+
+Not run
+-------
+
+The detailed routes, closing stages, sign-off runs and scan shift of both
+ECO revisions on revision 3.

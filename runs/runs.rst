@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The sign-off figures of the latest recorded sign-off run of the base (r35, revision 2) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
+Each row is a run that decided something. The sign-off figures of the latest recorded sign-off run of the base (r40, revision 3) are in ``signoff.csv``, written by ``signoff run --record``. Figures are at the SS corner in
 ``func`` mode with 30 ps uncertainty and 5% derates, from the flow's own
 report (``flow/report.tcl``) on the database named. The SRAM timing views are
 typical only, so every slack here is an estimate. From r12 on, the
@@ -377,3 +377,12 @@ route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
      - 0 (detailed route, 1 h 19 min, 41.8 GB)
      - 14,935.9 at the floorplan (106,110 logic cells at synthesis)
      - ``r39_revision3_final_rtl.rst``
+   * - r40
+     - r39's database from the detailed route: ECO stage with repair and second route, closing stage, GDS, sign-off run (SIGNOFF OPEN, goals only), own checks, hand-off views; both ECO patch stages on its close.odb
+     - +6.8 sign-off at SS (-30.3 closing stage, flow session, at the port ``me_fill_ready``)
+     - 0 sign-off
+     - +3.1 ps sign-off at FF
+     - 0
+     - 0 (second route, 1 h 23 min, 44.1 GB); sign-off DRC and LVS pass
+     - 18,757.5 (sign-off); ECO B 827 and ECO A 3,370 instances at eco_placed, over the limit of 300
+     - ``r40_revision3_closed.rst``

@@ -8,7 +8,7 @@ through a one-cycle lock table, and sends expiries on a credit-based channel
 behind a token-bucket shaper. The block is one flat level, `bletilla_gts`, in
 ASAP7 at 800 MHz with 22 SRAM macros.
 
-![Routed layout of revision 3 (r37), M2 to M7](runs/bletilla_gts_rev3_routed.png)
+![Routed layout of revision 3 (r40), M2 to M7](runs/bletilla_gts_rev3_routed.png)
 
 The design is not signed off, and there is no release yet.
 
@@ -20,7 +20,7 @@ checks, slot numbers compared across the 48-bit tick wrap, every wanted pop
 taking the next start after a placement, `SLOT_SHIFT` kept through `presetn`
 alone, the readies and `exp_valid` low from the assertion of `rst_n`, a
 session drain that waits for open pops, and the early bit of events held
-across a held close. Since the layout run r37 it also moves an order to
+across a held close. It also moves an order to
 another list in under eight cycles of its bank's list engine on average, so
 moving modifies meet their rate of one a cycle, puts a popped node's
 insertion ahead of queued placements, starts a pop or confirm that has
@@ -37,50 +37,50 @@ and figures are in `doc/design_review.rst` (sections *Revision 3* and
 *Review of the revision 3 specification*, which also lists the faults still
 open).
 
-Run r37 laid out the revision 3 RTL of 5ae51d7 on 1572ed0 and missed setup
-in sign-off by 10.9 ps at two registers of the walker. The RTL of 815a8fe,
-with the moving-modify rate, read -185.4 ps at placement (r38) and was not
-taken further. The RTL of this commit is being laid out in run r39 with
-`make build/bletilla_gts/final.gds THREADS=14` on 1c3e09b, whose flow and
-RTL equal this commit's. It places at -9.2 ps at SS (r38: -185.4 ps), and its
-global route has no overflow at -22.6 ps in the flow's session, and its
-detailed route ends with 0 violations. The run was stopped there, before the
-ECO stage, so the closing stage, GDS, sign-off run and hand-off views of
-this RTL do not exist yet, and the routed picture above is r37's. Neither ECO has been laid out on
-revision 3. The first column of the table below gives r37, the second this
-commit's layout stages as far as r39 reached and its bench, coverage and
-mutant figures (`make ci-function` on f4709fe, whose RTL and bench equal
-this commit's).
+The RTL of this commit was laid out once, in runs r39 and r40 with `make
+build/bletilla_gts/final.gds THREADS=14`, from synthesis on 1c3e09b and from
+the detailed route on 501c904 and 3c50dd1, whose RTL and flow equal this
+commit's apart from the ECO stage's recipe for a crash of OpenROAD as it
+exits (r40 record). The ECO stage repaired the routed database and routed it
+again with 0 violations, and the closing stage and finish wrote the GDS. The
+sign-off run `make build/signoff/full.done` on 5547a80, whose RTL, bench,
+constraints and sign-off files equal this commit's apart from the pending
+list's text, reads SIGNOFF OPEN: 27 checks pass, among them slack, DRC, LVS,
+equivalence, the gate-level bench, IR drop and the clocks, and only the
+goals are open, the throughput misses that `signoff/pending` lists. The
+figures below come from those runs and from the own checks run on the r40
+final database. Neither ECO has been routed on revision 3: both patch
+stages add more instances than the ECO limit allows (*ECO revisions*).
 
 ## Targets and results
 
-| Target | Specification | Revision 3 of 5ae51d7 (r37), measured | This commit, measured |
-| --- | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.290 (open) under the specification's mix at its rates | 1.313 (open), 1.348 at `SLOT_SHIFT` 10 |
-| Expiries per cycle, workload | 0.5 | 0.264 (open) over the same window as the events | 0.275 (open) |
-| Moving modifies per cycle, later and earlier slot | 1.0 | 0.719 and 0.705 (open) | 1.031 and 1.085 |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 97,604 logic cells (open against the plan) | 106,110 logic cells (open against the plan) |
-| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um | the same outline |
-| Utilization at the floorplan | 46% at freeze | 48.6% (open, own check fails) | 50.7% (open) |
-| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -57.3 ps, TNS -1,307.8 ps (r36 database) | WNS -9.2 ps, TNS -81.6 ps (r39, single-corner report) |
-| Clock tree, flow session at SS | nearly met | WNS -21.4 ps, hold +3.4 ps | WNS -80.2 ps at the port `me_fill_ready` (5 endpoints), hold +3.6 ps; +17.2 ps with SS alone loaded (r39) |
-| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -17.2 ps, hold +5.0 ps | no overflow, WNS -22.6 ps, hold +4.8 ps (r39) |
-| Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 20 min at 14 threads, and 0 after the ECO stage's repair and second route (1 h 10 min) | 0 in 1 h 19 min at 14 threads (r39) |
-| Router memory | at most 24 GB, a sign-off run beside it | 40.4 GB in the detailed route and 42.4 GB in the ECO stage's second route, under jemalloc (open) | 41.8 GB in the detailed route, under jemalloc (open, r39) |
-| Setup at SS, sign-off, extracted | met, func and shift | missed in func by 10.9 ps at 2 of 36,336 endpoints (`u_wheel.list_bits[1]` and `[0]`) | not run |
-| Hold at FF, sign-off | met | met in both modes (the slack check passes its other 44 items) | not run |
-| Clock insertion delay from the `clk` pin | at most 350 ps | 202.6 ps at SS, 129.3 ps at FF on the final database with extracted parasitics (321.9 and 221.0 ps on the tree stage's database, placement estimate) | not run |
-| Clock skew | at most 80 ps | 36.3 ps at SS, 24.4 ps at FF (the same check on the final database) | not run |
-| Slew and capacitance | within the limits | pass (13 of 13 items) | not run |
-| Static IR drop, fed at the M7 pins | at most 3% | not ended when the run was stopped | not run |
-| DRC, LVS, equivalence, gate-level bench, crossings, parasitics, corners, power | pass | pass | not run |
-| Routing, grid, macros and clocks checks | pass | not ended when the run was stopped | not run |
-| Bench runs | all pass | 12 of 12 (16 of 16 items), r37's sign-off run | 12 of 12 (16 of 16 items), each with the cases folded into it |
-| Line and branch coverage | 90% each | 99.54% and 99.44%, no exclusion (`make ci` on fdcb716, same RTL) | 99.57% and 99.62%, no exclusion |
-| Mutants | as the limits | pass, 26 of 30 caught and 20 of 20 in control logic (`make ci` on fdcb716) | pass, 27 of 30 caught and 20 of 20 in control logic, three survivors listed since revision 2 |
-| Control outputs known after reset (own four-state check) | none unknown | pass with `pclk` from 6.0 ns and from 9.5 ns | not run |
-| Scan shift, eight chains (own check) | every chain shifts | pass, chains of 2,437 (six), 2,432 and 208 flops | not run |
-| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins | not run |
+| Target | Specification | Revision 3 of this commit (r39, r40), measured |
+| --- | --- | --- |
+| Events per cycle, workload | 2.0 | 1.313 (open), 1.348 at `SLOT_SHIFT` 10 |
+| Expiries per cycle, workload | 0.5 | 0.275 (open) |
+| Moving modifies per cycle, later and earlier slot | 1.0 | 1.031 and 1.085 |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 106,110 logic cells at synthesis, 116,631 cells in sign-off's count (open against the plan) |
+| Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um |
+| Utilization at the floorplan | 46% at freeze | 50.7% (open, own check fails; the floorplan check passes it as the listed figure) |
+| Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -9.2 ps, TNS -81.6 ps (r39, single-corner report) |
+| Clock tree, flow session at SS | nearly met | WNS -80.2 ps at the port `me_fill_ready` (5 endpoints), hold +3.6 ps; +17.2 ps with SS alone loaded (r39) |
+| Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -22.6 ps, hold +4.8 ps (r39) |
+| Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 19 min at 14 threads (r39), and 0 after the ECO stage's repair and second route (1 h 23 min, r40) |
+| Router memory | at most 24 GB, a sign-off run beside it | 41.8 GB in the detailed route and 44.1 GB in the ECO stage's second route, under jemalloc (open) |
+| Setup at SS, sign-off, extracted | met, func and shift | met, +6.8 ps (78,022 timed endpoints) |
+| Hold at FF, sign-off | met | met, +3.1 ps |
+| Clock insertion delay from the `clk` pin | at most 350 ps | 203.8 ps at SS, 130.2 ps at FF on the final database with extracted parasitics (318.5 and 219.4 ps on the tree stage's database, placement estimate) |
+| Clock skew | at most 80 ps | 27.9 ps at SS, 19.6 ps at FF (the same check on the final database) |
+| Slew and capacitance | within the limits | pass (13 of 13 items) |
+| Static IR drop, fed at the M7 pins | at most 3% | 1.90% and 1.67% on the two rails (estimate, ideal supplies at the pins) |
+| DRC, LVS, equivalence, gate-level bench, crossings, parasitics, corners, power | pass | pass (power 159.1 mW, estimate) |
+| Routing, grid, macros and clocks checks | pass | pass |
+| Bench runs | all pass | 12 of 12 (16 of 16 items), each with the cases folded into it |
+| Line and branch coverage | 90% each | pass, no exclusion (sign-off run) |
+| Mutants | as the limits | pass, 27 of 30 caught and 20 of 20 in control logic, three survivors listed since revision 2 |
+| Control outputs known after reset (own four-state check) | none unknown | fails: outputs known, but 0 of 4 expiries left at both `pclk` phases, from the unreset `presetn` edge count (design review, *Found while making revision 3*) |
+| Scan shift, eight chains (own check) | every chain shifts | pass, chains of 2,608 (six), 2,605 and 210 flops |
+| Pin order of the hand-off LEF (own check) | as `doc/pin_order.csv` | pass, 596 pins |
 
 ## ECO revisions
 
@@ -95,9 +95,19 @@ longer compares the channel heads, and ECO B's registers follow the base's
 `presetn` rule. Under ECO B a bank's session drain makes no claim on its
 engine's start after a placement while the hold is in effect (design
 review, R3-10). On this commit both
-patched benches pass their twelve sign-off runs. Under ECO B the model
-charges a walker drain's wait for a dropped session pop (R3V-7). Neither ECO has been
-routed on a revision 2 or revision 3 database (*What is open*). The routed
+patched benches pass their twelve sign-off runs, with `hold_start` and
+`held_walker` under ECO B and `lane_holds` under ECO A. Under ECO B the model
+charges a walker drain's wait for a dropped session pop (R3V-7).
+
+Neither ECO has been routed on a revision 2 or revision 3 database. On the
+r40 `close.odb` both patch stages ran (`make
+build/bletilla_gts_eco_b/eco_placed.done` and the same for `eco_a`), and
+both exceed the limit of 300 instances at `eco_placed`: ECO B adds 827
+(37 spares taken), where it added 21 on the first revision, and ECO A adds
+or moves 3,370 (1,162 spares taken, 372 cells resized). For ECO B the patch
+search finds 2,117 changed endpoints on 2,023 existing registers and leaves
+213 patch points with 2,727 new cells, and why so many endpoints differ from
+the base netlist has not been traced. Neither was routed further. The routed
 ECO figures below come from the first base revision.
 The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
 RTL, finds the base nets where the function first differs (patch points),
@@ -142,8 +152,8 @@ leaves and chains, and routes globally.
   72 removed reported beside them (r32), a listed miss with its forms in
   `doc/flow.rst` and EA-R7 and EA-R12 in `doc/design_review.rst`.
 
-The base's hand-off views were built from the r37 final database (revision
-3 of 5ae51d7). ECO B's were built from the r24 final database, whose r25
+The base's hand-off views were built from the r40 final database
+(`make handoff-base`). ECO B's were built from the r24 final database, whose r25
 sign-off run reads SIGNOFF OPEN, and ECO A's from the r30 final database,
 whose sign-off run reads SIGNOFF OPEN, both on the revision 1 base. ECO A is
 still over the ECO limit of 300 instances.
@@ -153,11 +163,10 @@ still over the ECO limit of 300 instances.
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- the layout of this commit's RTL past the detailed route: the ECO stage,
-  closing stage, GDS, sign-off, own checks and hand-off views of the base
-  (r39 ended with the detailed route), and both ECOs on its routed database
-  with their sign-off, instance counts and scan shift. The hand-off views in
-  the build are of r37 for the base and of revision 1 for the ECOs;
+- both ECOs on the revision 3 base: their patch stages exceed the ECO
+  limit (ECO B 827 instances, ECO A 3,370), and their routes, sign-off runs
+  and scan shift have not run. The ECO hand-off views in the build are of
+  revision 1;
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out: the workload (1.313 events and 0.275 expiries a cycle under the
   mix, the lower of its two settings; revision 2 listed 1.354 events),
@@ -167,7 +176,12 @@ figures in `signoff/pending`:
   meet their rate, with 3% to spare on moves to a later slot;
 - this RTL's size: 106,110 logic cells against the planned 90,000, and
   50.7% utilization at the floorplan, outside the utilization check's
-  46 +- 1%;
+  46 +- 1% and the floorplan check's band of 40 to 50%, which passes it only
+  as the figure that the pending list states;
+- the own four-state check, which fails on this RTL because the `presetn`
+  edge count of the configuration crossing has no reset. It passes with each
+  of the count's four start values deposited (design review, *Found while
+  making revision 3*);
 - faults still open (`doc/design_review.rst`): a cascade behind an arm
   stream that term C does not charge (R3-11), far orders that the cascade
   term does not count (RV-4), a count that goes back under the due list
@@ -179,8 +193,8 @@ figures in `signoff/pending`:
   rule (R3V-4), and the ECO B case of R3V-7, which also passes with the
   bound's 13-cycle term taken out of the model;
 - mutant survivors (design review, *Revision 2* and `make ci`);
-- the router's memory: 40.4 GB in the detailed route and 42.4 GB in the
-  ECO stage's second route (r37), against the aim of 24 GB;
+- the router's memory: 41.8 GB in the detailed route (r39) and 44.1 GB in
+  the ECO stage's second route (r40), against the aim of 24 GB;
 - ECO A: its size is over the limit of 300 in every form tried (1,260
   instances added or moved in r30, counted in r32), and on revision 2 its
   patch stage started from 2,399 new cells;
@@ -189,8 +203,8 @@ figures in `signoff/pending`:
   in a later session, and its phases are expected to take about 8 h 25 min
   to 9 h 20 min here (`doc/flow.rst`, *The whole run*).
 
-`runs/signoff.csv` holds the figures of the r35 sign-off run of the revision
-2 base, and those of the r30 run of ECO A and the r24 and r25 runs of ECO B
+`runs/signoff.csv` holds the figures of the r40 sign-off run of the revision
+3 base, and those of the r30 run of ECO A and the r24 and r25 runs of ECO B
 on the revision 1 base (written by `signoff run --record`).
 
 ## Use
