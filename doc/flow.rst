@@ -714,6 +714,10 @@ Routing and GDS
   stage's extraction in r21, and the hold gap was seen only at the macros'
   data pins. A 15 ps hold margin on every endpoint needed 5,706 buffers,
   mostly on scan paths, and still stopped at the buffer limit (r22).
+  In r40 OpenROAD crashed in the global router's destructor as it exited,
+  after the stage had written ``eco.odb``. The recipe removes ``eco.odb``
+  before the session and keeps it after a failed exit only when the stack
+  in the log is that of the exit and the file was written.
 - The repair of the ECO stage times a net that it splits with a buffer on
   the net's old extracted wire, since the resizer makes no estimate of its
   own over read parasitics (``EST-0027``). In r22 the launching flop of the
