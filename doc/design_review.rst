@@ -736,17 +736,16 @@ patched RTL and, for comparison, on the base RTL.
        placement. Without a hold a full session queue empties once the time
        queue has nothing ready, so the walker only waits.
      - serious
-     - Fixed in the ECO B patch, in each bank's link engine. A session pop
-       that has waited ten cycles for its reservation is also dropped when a
-       walker drain or a due pop waits in its bank, and it is tried again
-       once the bank has no other list work. This adds about three gates in
-       each bank. The link engine synthesized alone with the flow's mapping
-       gives 3,372 cells against 3,358, with ABC's new mapping of the logic
-       around the change in that figure. The change also shortens the base
-       part of ``session``, in which the session queue waits for credits:
-       the first drain takes 3,154 cycles against 3,306 and the largest time
-       lateness during it falls from 321 to 194 cycles. The base revision therefore waits on the same pop,
-       though only for a while, and could take the change as well.
+     - Fixed in the ECO B patch, in each bank's link engine. While the
+       bank's copy of the hold is high, a session pop that has waited ten
+       cycles for its reservation is also dropped when a walker drain or a
+       due pop waits in its bank, and it is tried again once the bank has no
+       other list work. This adds about three gates in each bank. With the
+       hold low the base's rule stands, so every base register keeps its
+       function. Applied with the hold low as well, the drop changed three
+       endpoints of each bank's link engine, and the patch stage on the
+       revision 3 base added 827 instances against 86 with the hold term
+       (r40).
      - ``session``, held-bank case, which fails on the patch without the fix
    * - EB-6
      - Found on revision 2. In the ``session`` case that clears

@@ -1640,9 +1640,10 @@ follows.
   only for a queued placement, because a full session queue drains again as
   soon as the time queue has nothing ready. A hold keeps it full for as long
   as the auction lasts, and the walker would then stop at the first slot with
-  a due order in that bank. The revision therefore also drops a session pop
-  that has waited ten cycles when a walker drain or a due pop waits in its
-  bank. The pop is tried again once the bank has no other list work, so the
+  a due order in that bank. While the bank's copy of the hold is high, the
+  revision therefore also drops a session pop that has waited ten cycles
+  when a walker drain or a due pop waits in its bank. With the hold low the
+  base's rule stands. The pop is tried again once the bank has no other list work, so the
   walker goes on sweeping the wheel and every bank pops its due list. Each
   walker drain of such a bank still waits up to 12 cycles for the pop to be
   dropped, which W charges (Lateness).

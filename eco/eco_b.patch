@@ -279,19 +279,20 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    assign pop_claim     = place_last && ((pop_room && ((drain_wanted && !drain_high) || (due_wanted && !due_high)))
                                          || (sess_wanted && !sess_high));
    assign pop_after     = (op_count == 3'd0) || place_last;
-@@ -650,11 +658,14 @@
+@@ -650,11 +658,15 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.
-+  // A session pop is dropped when a walker drain or a due pop waits, because
-+  // an auction hold keeps the session queue full for as long as it lasts.
++  // Under an auction hold a session pop is dropped when a walker drain or a
++  // due pop waits, because the hold keeps the session queue full for as long
++  // as it lasts.
    logic pop_withdraw;
    logic withdrawn;
  
    assign pop_withdraw = (phase == L_POP_RESERVE) && (&rsv_wait) && !pop_ready
 -                        && ((op_count != 3'd0) || (pop_from_due && drain_active));
 +                        && ((op_count != 3'd0) || (pop_from_due && drain_active)
-+                            || (pop_from_session && (drain_active || due_wanted)));
++                            || (pop_from_session && sess_held && (drain_active || due_wanted)));
    assign pop_abandon  = (phase == L_POP_RESERVE) && withdrawn && !pop_ready;
  
    always_ff @(posedge clk) begin

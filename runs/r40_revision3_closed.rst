@@ -136,21 +136,34 @@ were counted by ``make check-eco-size-REV ECO_SIZE_STAGE=eco_placed``:
 
 .. code-block:: text
 
-   ECO_DIFF: 2117 endpoints changed on 2023 existing registers, 11 registers added, 0 removed, 3032 cells in the new cones
+   ECO_DIFF: 24 endpoints not explained by the added registers, 3266 cofactors tried
    ECO_DIFF: 213 patch points take 2727 new cells, 35 endpoints take copied cones
    ECO_SIZE FAIL: 827 instances added or moved, above 300 (37 taken, 0 resized and 478 removed besides)
    ECO_DIFF: 181 patch points take 2960 new cells, 478 endpoints take copied cones
    ECO_SIZE FAIL: 3370 instances added or moved, above 300 (1162 taken, 372 resized and 133 removed besides)
 
-The first two lines and the first count are ECO B's, the rest ECO A's. On
-the first base revision ECO B added 21 instances. Here its search could not
-explain 24 endpoints by the added registers, and of the signals that it
-forced it dropped 123 that spoiled 1,926 endpoints. The cause in the
-revision 3 netlist has not been traced. Neither revision was routed, because each would need about
-40 GB and an hour for a database that already misses the limit.
+The first three lines are ECO B's, the rest ECO A's. On the first base
+revision ECO B added 21 instances. Its patch for revision 3 dropped a
+session pop that waits for its reservation whenever a walker drain or a due
+pop waited in the bank, with the hold high or low, so three endpoints of
+each bank's link engine changed their function apart from the new
+registers. The search then forced and dropped signals until 1,926
+endpoints were spoiled, and patched 213 points. The drop now applies only
+while the bank's copy of the hold is high, which is the case that it
+serves (plan, ECO B). The twelve patched runs pass with it, and the patch
+stage gives:
+
+.. code-block:: text
+
+   ECO_DIFF: round 1, 22 patch points for 21 revised nets, 2095 changed endpoints fixed, 0 not fixed, 0 broken
+   ECO_DIFF: 22 patch points take 86 new cells, 22 endpoints take copied cones
+   ECO_SIZE PASS: 86 instances added or moved, within 300 (11 taken, 0 resized and 15 removed besides)
+
+ECO A stays over the limit, as in every earlier form, and was not routed.
 
 Not run
 -------
 
 The detailed routes, closing stages, sign-off runs and scan shift of both
-ECO revisions on revision 3.
+ECO revisions on revision 3. ECO B's route needs about 40 GB for an hour,
+and ECO A's database misses the limit before it.

@@ -384,5 +384,5 @@ route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
      - +3.1 ps sign-off at FF
      - 0
      - 0 (second route, 1 h 23 min, 44.1 GB); sign-off DRC and LVS pass
-     - 18,757.5 (sign-off); ECO B 827 and ECO A 3,370 instances at eco_placed, over the limit of 300
+     - 18,757.5 (sign-off); ECO B 86 instances at eco_placed (827 before its drop was gated by the hold), ECO A 3,370, over the limit of 300
      - ``r40_revision3_closed.rst``

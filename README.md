@@ -49,8 +49,8 @@ list's text, reads SIGNOFF OPEN: 27 checks pass, among them slack, DRC, LVS,
 equivalence, the gate-level bench, IR drop and the clocks, and only the
 goals are open, the throughput misses that `signoff/pending` lists. The
 figures below come from those runs and from the own checks run on the r40
-final database. Neither ECO has been routed on revision 3: both patch
-stages add more instances than the ECO limit allows (*ECO revisions*).
+final database. Neither ECO has been routed on revision 3 (*ECO
+revisions*).
 
 ## Targets and results
 
@@ -101,13 +101,12 @@ charges a walker drain's wait for a dropped session pop (R3V-7).
 
 Neither ECO has been routed on a revision 2 or revision 3 database. On the
 r40 `close.odb` both patch stages ran (`make
-build/bletilla_gts_eco_b/eco_placed.done` and the same for `eco_a`), and
-both exceed the limit of 300 instances at `eco_placed`: ECO B adds 827
-(37 spares taken), where it added 21 on the first revision, and ECO A adds
-or moves 3,370 (1,162 spares taken, 372 cells resized). For ECO B the patch
-search finds 2,117 changed endpoints on 2,023 existing registers and leaves
-213 patch points with 2,727 new cells, and why so many endpoints differ from
-the base netlist has not been traced. Neither was routed further. The routed
+build/bletilla_gts_eco_b/eco_placed.done` and the same for `eco_a`). ECO B
+adds 86 instances (11 spares taken), within the limit of 300. Its patch drops a
+waiting session pop for a walker drain or a due pop only while the bank's
+copy of the hold is high, so that with the hold low every base register
+keeps its function. ECO A adds or moves 3,370
+(1,162 spares taken, 372 cells resized), over the limit. The routed
 ECO figures below come from the first base revision.
 The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
 RTL, finds the base nets where the function first differs (patch points),
@@ -163,10 +162,10 @@ still over the ECO limit of 300 instances.
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- both ECOs on the revision 3 base: their patch stages exceed the ECO
-  limit (ECO B 827 instances, ECO A 3,370), and their routes, sign-off runs
-  and scan shift have not run. The ECO hand-off views in the build are of
-  revision 1;
+- both ECOs on the revision 3 base: ECO B's patch stage fits the limit
+  (86 instances) and ECO A's does not (3,370), and the routes, sign-off runs
+  and scan shift of both have not run. The ECO hand-off views in the build
+  are of revision 1;
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out: the workload (1.313 events and 0.275 expiries a cycle under the
   mix, the lower of its two settings; revision 2 listed 1.354 events),
