@@ -159,11 +159,27 @@ stage gives:
    ECO_DIFF: 22 patch points take 86 new cells, 22 endpoints take copied cones
    ECO_SIZE PASS: 86 instances added or moved, within 300 (11 taken, 0 resized and 15 removed besides)
 
-ECO A stays over the limit, as in every earlier form, and was not routed.
+ECO B was then routed on 5ca35ff with ``make ECO_ROUTE=1
+build/bletilla_gts_eco_b/final.gds THREADS=14``:
+
+.. code-block:: text
+
+   openroad -exit -no_init flow/eco_route.tcl: 3284.35 s, 42636396 kB peak
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO_CLOSE: 0 flavour swaps, slew violations 0 -> 0
+   CLOSE: worst max slack at slow -34.63 ps, me_fill_ready
+   CLOSE: worst min slack at fast 3.90 ps, bk_ev[738]_reg/SI
+   ECO_SIZE PASS: 86 instances added or moved, within 300 (11 taken, 0 resized and 15 removed besides)
+
+The route went from 48,320 violations through 7,398, 5,266 and 107 to 0.
+The setup figure is the closing session's two-corner reading of the output
+port, which the base's single-corner timing showed to be met. The final
+database and GDS were written, and the session ended before ECO B's
+sign-off run. ECO A stays over the limit, as in every earlier form, and was
+not routed.
 
 Not run
 -------
 
-The detailed routes, closing stages, sign-off runs and scan shift of both
-ECO revisions on revision 3. ECO B's route needs about 40 GB for an hour,
-and ECO A's database misses the limit before it.
+ECO B's sign-off run, scan shift and hand-off views, and ECO A's route and
+everything after it.

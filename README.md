@@ -49,8 +49,8 @@ list's text, reads SIGNOFF OPEN: 27 checks pass, among them slack, DRC, LVS,
 equivalence, the gate-level bench, IR drop and the clocks, and only the
 goals are open, the throughput misses that `signoff/pending` lists. The
 figures below come from those runs and from the own checks run on the r40
-final database. Neither ECO has been routed on revision 3 (*ECO
-revisions*).
+final database. ECO B is routed on revision 3 but not signed off, and
+ECO A is not routed (*ECO revisions*).
 
 ## Targets and results
 
@@ -99,15 +99,20 @@ patched benches pass their twelve sign-off runs, with `hold_start` and
 `held_walker` under ECO B and `lane_holds` under ECO A. Under ECO B the model
 charges a walker drain's wait for a dropped session pop (R3V-7).
 
-Neither ECO has been routed on a revision 2 or revision 3 database. On the
-r40 `close.odb` both patch stages ran (`make
+On the r40 `close.odb` both patch stages ran (`make
 build/bletilla_gts_eco_b/eco_placed.done` and the same for `eco_a`). ECO B
 adds 86 instances (11 spares taken), within the limit of 300. Its patch drops a
 waiting session pop for a walker drain or a due pop only while the bank's
 copy of the hold is high, so that with the hold low every base register
-keeps its function. ECO A adds or moves 3,370
-(1,162 spares taken, 372 cells resized), over the limit. The routed
-ECO figures below come from the first base revision.
+keeps its function. ECO B was then routed from its guides with 0
+violations (55 min at 42.6 GB) and closed with no swap, and its GDS was
+written (`make ECO_ROUTE=1 build/bletilla_gts_eco_b/final.gds THREADS=14` on
+5ca35ff). Its final database also counts 86 instances. Its closing session
+reads hold +3.9 ps at FF and -34.6 ps at the port `me_fill_ready`, the
+two-corner figure that the base's single-corner timing showed to be met.
+Its sign-off run, scan shift and hand-off views have not run. ECO A adds or
+moves 3,370 (1,162 spares taken, 372 cells resized), over the limit, and was
+not routed. The routed ECO figures below come from the first base revision.
 The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
 RTL, finds the base nets where the function first differs (patch points),
 re-drives them with a few gates proved in ABC, joins new flops to clock
@@ -162,10 +167,10 @@ still over the ECO limit of 300 instances.
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- both ECOs on the revision 3 base: ECO B's patch stage fits the limit
-  (86 instances) and ECO A's does not (3,370), and the routes, sign-off runs
-  and scan shift of both have not run. The ECO hand-off views in the build
-  are of revision 1;
+- both ECOs on the revision 3 base: ECO B is routed to GDS within the
+  limit (86 instances), but its sign-off run, scan shift and hand-off views
+  have not run; ECO A's patch stage misses the limit (3,370) and it was not
+  routed. The ECO hand-off views in the build are of revision 1;
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out: the workload (1.313 events and 0.275 expiries a cycle under the
   mix, the lower of its two settings; revision 2 listed 1.354 events),
