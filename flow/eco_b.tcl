@@ -7,9 +7,11 @@ eco_open $::env(ECO_BASE_DB)
 global_route -start_incremental
 
 # NEW LOGIC
+# Base cells that the patch leaves without loads stay in place, so that no
+# cell of the frozen placement is removed.
 eco_read_patch [file join $eco_dir eco.patch]
 eco_apply_patch
-eco_remove_dead
+eco_remove_dead 1
 
 # PLACEMENT, CLOCK AND SCAN
 eco_place_new
@@ -24,5 +26,6 @@ eco_legalize
 
 # GLOBAL ROUTE
 eco_route_changed
+eco_drop_unloaded
 eco_rename_registers
 write_db [file join $eco_dir eco_placed.odb]
