@@ -16,8 +16,8 @@ gds = "build/bletilla_gts_eco_b/final.gds"
 [frozen]
 start = "build/bletilla_gts/close.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["apb_auction_hold_reg", "u_config_sync.cfg_hold?30?_reg", "cfg_auction_hold_reg", "*u_link_engine.sess_held_reg", "spare_*"]
-reason = "ECO B adds four flops, taken from a comparison of the patched synthesis with the base synthesis: the CTRL bit and its bit of the held configuration word on pclk, the core copy on clk, and the registered session hold of the link engines on clk, which synthesis keeps as one flop in bank 0 because the eight copies are equal. Each joins an existing clock leaf and so adds a sink to the clock tree. The bit of the held word is named with ? in place of its brackets, which a glob would read as a set. New gates may be built from spare cells"
+except = ["apb_auction_hold_reg", "u_config_sync.cfg_hold*30*_reg", "cfg_auction_hold_reg", "*u_link_engine.sess_held_reg", "spare_*"]
+reason = "ECO B adds eleven flops, taken from a comparison of the patched synthesis with the base synthesis: the CTRL bit and its bit of the held configuration word on pclk, the core copy on clk, and the registered session hold in each of the eight link engines on clk. Each joins an existing clock leaf and so adds a sink to the clock tree. The bit of the held word is named with * around its index, because the database keeps its brackets escaped and a glob would read bare brackets as a set. New gates may be built from spare cells"
 
 # MODES
 [[mode]]
