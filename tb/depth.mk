@@ -76,9 +76,14 @@ PROBE_DIR   := build/probe_engine
 PROBE_FILES := tb/probe/gts_link_probe.sv tb/probe/gts_lock_probe.sv
 PROBE_RUNS  := workload rates cascade session
 
+# A probe port bound to a name that the design no longer has would become an
+# implicit net that reads zero and still builds, so the probes are built with
+# that warning as an error.
+PROBE_FLAGS := $(BENCH_FLAGS) -Wwarn-IMPLICIT -Werror-IMPLICIT
+
 $(PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv $(PROBE_FILES)
 	mkdir -p $(@D)
-	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	verilator $(PROBE_FLAGS) --Mdir $(@D) -o bench \
 	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) $(PROBE_FILES) > $(@D).log
 
 .PHONY: bench-probe-engine
@@ -99,7 +104,7 @@ DRAIN_PROBE_DIR := build/probe_drain
 
 $(DRAIN_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv tb/probe/gts_drain_probe.sv
 	mkdir -p $(@D)
-	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	verilator $(PROBE_FLAGS) --Mdir $(@D) -o bench \
 	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) tb/probe/gts_drain_probe.sv > $(@D).log
 
 .PHONY: bench-probe-drain
@@ -119,7 +124,7 @@ CLOSE_PROBE_CASES := held_close_tick drain_end_pop
 
 $(CLOSE_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv tb/probe/gts_close_probe.sv
 	mkdir -p $(@D)
-	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	verilator $(PROBE_FLAGS) --Mdir $(@D) -o bench \
 	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) tb/probe/gts_close_probe.sv > $(@D).log
 
 .PHONY: bench-probe-close

@@ -6,17 +6,18 @@ module gts_lock_probe (
   input logic [2:0] hit,
   input logic [2:0] blocked,
   input logic [1:0] event_room,    // a free entry and an event credit of the lane's bank
+  input logic [1:0] list_room,     // a list credit of the lane's bank, or none needed
   input logic [1:0] grant
 );
 
-  // Reasons: 0 empty, 1 granted, 2 lock hit, 3 order, 4 entry or event credit, 5 list credit or pair.
-  longint reasons[2][6];
+  // Reasons: 0 empty, 1 granted, 2 lock hit, 3 order, 4 entry or event credit, 5 list credit, 6 pair.
+  longint reasons[2][7];
   longint cycles;
 
   initial begin
     cycles = 0;
     for (int lane = 0; lane < 2; lane++) begin
-      for (int r = 0; r < 6; r++) begin
+      for (int r = 0; r < 7; r++) begin
         reasons[lane][r] = 0;
       end
     end
@@ -36,8 +37,10 @@ module gts_lock_probe (
           reasons[lane][3]++;
         end else if (!event_room[lane]) begin
           reasons[lane][4]++;
-        end else begin
+        end else if (!list_room[lane]) begin
           reasons[lane][5]++;
+        end else begin
+          reasons[lane][6]++;
         end
       end
     end
@@ -45,9 +48,9 @@ module gts_lock_probe (
 
   final begin
     for (int lane = 0; lane < 2; lane++) begin
-      $display("PROBE %m lane %0d cycles %0d empty %0d granted %0d hit %0d order %0d event_credit %0d list_credit %0d",
+      $display("PROBE %m lane %0d cycles %0d empty %0d granted %0d hit %0d order %0d event_credit %0d list_credit %0d pair %0d",
                lane, cycles, reasons[lane][0], reasons[lane][1], reasons[lane][2], reasons[lane][3],
-               reasons[lane][4], reasons[lane][5]);
+               reasons[lane][4], reasons[lane][5], reasons[lane][6]);
     end
   end
 
@@ -59,6 +62,7 @@ bind gts_lock_table gts_lock_probe u_lock_probe (
   .req_valid  (req_valid),
   .hit        (hit),
   .blocked    (blocked),
-  .event_room ({lane1_entry_ok & ev_credit[bank1][0], ev_first_ok & ev_credit[bank0][0]}),
+  .event_room ({lane1_entry_ok & (|(lane_bank[1] & ev_credit_one)), ev_first_ok & (|(lane_bank[0] & ev_credit_one))}),
+  .list_room  ({!lane_need[1] | (|(lane_bank[1] & list_credit_one)), !lane_need[0] | (|(lane_bank[0] & list_credit_one))}),
   .grant      ({grant1, grant0})
 );

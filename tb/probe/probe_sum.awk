@@ -38,8 +38,8 @@ END {
   }
   for (n = 1; n <= lane_count; n++) {
     lane = order[n]
-    printf "  lane %d: cycles %d empty %d granted %d hit %d order %d event_credit %d list_credit %d\n", lane,
+    printf "  lane %d: cycles %d empty %d granted %d hit %d order %d event_credit %d list_credit %d pair %d\n", lane,
            lanes[lane, "cycles"], lanes[lane, "empty"], lanes[lane, "granted"], lanes[lane, "hit"],
-           lanes[lane, "order"], lanes[lane, "event_credit"], lanes[lane, "list_credit"]
+           lanes[lane, "order"], lanes[lane, "event_credit"], lanes[lane, "list_credit"], lanes[lane, "pair"]
   }
 }
