@@ -2306,6 +2306,36 @@ laid out yet beyond placement (r36).
        loads ahead of its due compare (-89.2 ps to a bank's
        ``drain_start``).
      - the netlist's flop names, and the placement report
+   * - R3-28
+     - The engine probe named ``bank0`` and ``bank1`` in the lock table and
+       ``op_ending`` and ``entry_pending`` in the list engine, which the
+       revision 2 placement timing removed. Verilator bound each as an
+       implicit one-bit net that reads zero, with no message under
+       ``-Wno-lint``. Every lane's event credit was then read from bank 0,
+       so the workload run showed the lanes waiting for a list credit in
+       5,115 and 6,235 of 25,553 cycles and for an event credit in 1,086 and
+       1,324. Bound to each lane's own bank they wait for an event credit in
+       5,175 and 5,975 cycles and for a list credit in 400. The last cycle
+       of every pop and insertion was also counted, so a pop showed 6.75
+       cycles instead of 5.94. The pending workload rows and the trial of a
+       drain claim after several placements were planned on the wrong
+       reason. That claim gives no gain. With a claim after 2, 4 or 7
+       placements, ``SLOT_SHIFT`` 10 gives 1.336 to 1.362 events over five
+       seeds (1.348 to 1.367 before), and ``SLOT_SHIFT`` 6 gives 1.328 to
+       1.353 events with 0.237 to 0.262 expiries, below the run's floor of
+       0.27.
+     - minor
+     - No RTL change. The probes bind the lock table's ``lane_bank``,
+       ``ev_credit_one`` and ``list_credit_one``, the list engine's
+       ``fifo_pending`` and the cycles in which a start can follow
+       (``phase_insert_end``, ``pop_push``), and count pair waits apart.
+       The probe builds make an implicit net an error, and Verilator with
+       those flags stops on the former bindings with four errors. The
+       pending workload rows now give the event credits as the cause (two
+       a bank, each back only once its state read is issued). The pending
+       rows for ``rate_arm_random`` and ``rate_mix`` and row R3-21 still
+       quote figures of the former probe.
+     - ``make -f tb/depth.mk bench-probe-engine``
 
 Found while making revision 3, and not fixed:
 
