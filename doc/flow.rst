@@ -1768,8 +1768,10 @@ patch stage therefore changed in three ways (r29):
   spread over the whole design.
 - Hold is repaired on the global routes at the base's margin of 5 ps.
 
-ECO A's closed database also takes a setup round of its own
-(``flow/eco_close_setup.tcl``) on the closing stage's extraction. It moves
+Each ECO revision's closed database also takes a setup round of its own
+(``flow/eco_close_setup.tcl``) on the closing stage's extraction. ECO B
+has taken it since its route on revision 3 left a walker path 1.2 ps short
+at sign-off (r41). It moves
 cells of failing SS paths to a faster flavour while hold through them stays
 at 3 ps, so no wire moves. On the r28 database it made 8 swaps and moved
 the worst path only from -43.94 to -38.28 ps, because most cells on those

@@ -86,9 +86,20 @@ define eco_close_steps
 	@grep -E "^CLOSE|^ECO_CLOSE: [0-9]" $(@D)/logs/eco_close.log | tail -8
 endef
 
+# Each closed database takes a setup round after the closing round, on the
+# same extraction. ECO A's paths through new logic missed setup after the
+# route (r28), and ECO B's route on revision 3 left a base path of the
+# walker 1.2 ps short at sign-off (r41).
+define eco_setup_steps
+	CLOSE_OUT=$(abspath $(@:.done=.odb)) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_close_setup.tcl \
+		> $(@D)/logs/eco_close_setup.log 2>&1 || { tail -20 $(@D)/logs/eco_close_setup.log; exit 1; }
+	@grep -E "^ECO_SETUP: (worst|[0-9])" $(@D)/logs/eco_close_setup.log
+endef
+
 build/$(DESIGN)_%/eco_close.done: build/$(DESIGN)_%/eco_routed.done \
-		$(call content,$(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl) $(OPENROAD_KEY)
+		$(call content,$(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl flow/eco_close_setup.tcl) $(OPENROAD_KEY)
 	$(eco_close_steps)
+	$(eco_setup_steps)
 	@touch $@
 
 # ECO A is repaired on the extraction of its first route and routed again
@@ -110,15 +121,10 @@ build/$(DESIGN)_eco_a/eco_rerouted.done: build/$(DESIGN)_eco_a/eco_repaired.done
 		$(ECO_TIME) $(OPENROAD) flow/eco_route.tcl > $(@D)/logs/eco_reroute.log 2>&1 || { tail -20 $(@D)/logs/eco_reroute.log; exit 1; }
 	@touch $@
 
-# ECO A's closed database takes a setup round of its own after the closing
-# round, on the same extraction, because its paths through new logic missed
-# setup after the route (r28).
 build/$(DESIGN)_eco_a/eco_close.done: build/$(DESIGN)_eco_a/eco_rerouted.done \
 		$(call content,$(FLOW_COMMON) flow/close.tcl flow/eco_close.tcl flow/eco_close_setup.tcl) $(OPENROAD_KEY)
 	$(eco_close_steps)
-	CLOSE_OUT=$(abspath $(@:.done=.odb)) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) flow/eco_close_setup.tcl \
-		> $(@D)/logs/eco_close_setup.log 2>&1 || { tail -20 $(@D)/logs/eco_close_setup.log; exit 1; }
-	@grep -E "^ECO_SETUP: (worst|[0-9])" $(@D)/logs/eco_close_setup.log
+	$(eco_setup_steps)
 	@touch $@
 
 build/$(DESIGN)_%/final.done: build/$(DESIGN)_%/eco_close.done $(call content,$(FLOW_COMMON) flow/eco_finish.tcl) \
