@@ -259,15 +259,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
      end
    end
  
-@@ -484,6 +488,7 @@
-   logic drain_high;
-   logic due_high;
-   logic sess_high;
-+  logic sess_full;      // the session queue is at its high mark or held
-   logic pop_after;      // a pop may start with placements queued
-   logic place_last;     // the last operation started was a placement
-   logic start_read;     // a linked placement that reads its word
-@@ -545,6 +550,10 @@
+@@ -545,6 +549,10 @@
    // pops are open, because their placements again may be what must run
    // before either can finish. No claim is made during a pop, because
    // place_last is clear then.
@@ -278,27 +270,16 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    // A pop whose queue is at its high mark makes no claim and starts only
    // with no placement queued. It would wait there for its reservation while
    // holding the engine, and the queued placements their list credits.
-@@ -562,8 +571,9 @@
+@@ -561,7 +569,7 @@
+   assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
    assign drain_high    = queue_high[0] && !drain_cascade;
    assign due_high      = queue_high[0];
-   assign sess_high     = queue_high[1];
-+  assign sess_full     = sess_high || sess_held;
+-  assign sess_high     = queue_high[1];
++  assign sess_high     = queue_high[1] || sess_held;
    assign pop_claim     = place_last && ((pop_room && ((drain_wanted && !drain_high) || (due_wanted && !due_high)))
--                                        || (sess_wanted && !sess_high));
-+                                        || (sess_wanted && !sess_full));
+                                         || (sess_wanted && !sess_high));
    assign pop_after     = (op_count == 3'd0) || place_last;
-   assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
-                          && (walker_hold_q == 3'b000) && !pop_claim;
-@@ -577,7 +587,7 @@
-   assign start_place   = start_linked || start_insert;
-   assign start_drain   = free_start && head_idle && (pop_after && !(drain_high && op_count != 3'd0)) && drain_wanted && pop_room;
-   assign start_due     = free_start && head_idle && (pop_after && !(due_high && op_count != 3'd0)) && due_wanted && pop_room;
--  assign start_session = free_start && head_idle && (pop_after && !(sess_high && op_count != 3'd0)) && sess_wanted;
-+  assign start_session = free_start && head_idle && (pop_after && !(sess_full && op_count != 3'd0)) && sess_wanted;
-   assign start_pop     = start_drain || start_session || start_due;
-   assign op_dequeue    = op_skip || start_place;
-   assign close_capture = start_session;
-@@ -650,11 +660,15 @@
+@@ -650,11 +658,15 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.
