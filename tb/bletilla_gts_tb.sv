@@ -158,16 +158,21 @@ module bletilla_gts_tb;
   bit          gen_paced;             // offer at offer_rate and deal the parser mix in a fixed order
   real         offer_rate;
   real         offer_owed[4];
+  real         offer_cap;             // most commands a paced channel may owe
   int          mix_step[2];
   int          gen_min_delay;
   int          gen_max_delay;
   int          gen_quiet;
+  int          gen_banks;             // bank of a new offer: BANKS_ANY, BANKS_NEXT or BANKS_TURN
+  int          spread_bank;
+  int          last_bank[4];
   longint      busy_until[ORDERS];
   bit [2:0]    gen_used[ORDERS];
 
   // expiry receiver
   int          credit_mode;
   int          credit_every;
+  longint      credit_due[$];         // cycles of the lagged credits still owed
   int          credit_release = 0;
   int          owed_credits = 0;
   int          block_credits = EXP_CREDITS;
@@ -333,8 +338,8 @@ module bletilla_gts_tb;
 
   function void drive_channels();
     for (int ch = 0; ch < 4; ch++) begin
-      // a paced channel catches up after a stall, by at most four commands
-      if (auto_on[ch] && gen_paced && offer_owed[ch] < 4.0)
+      // a paced channel catches up after a stall, by at most offer_cap commands
+      if (auto_on[ch] && gen_paced && offer_owed[ch] < offer_cap)
         offer_owed[ch] = offer_owed[ch] + offer_rate;
       if (!offer_valid[ch]) begin
         if (queued[ch].size() > 0) begin
@@ -375,6 +380,7 @@ module bletilla_gts_tb;
     case (credit_mode)
       CREDIT_PROMPT: exp_credit = 1'b1;
       CREDIT_HOLD:   exp_credit = credit_release > 0;
+      CREDIT_LAGGED: exp_credit = lagged_credit_due();
       default:       exp_credit = cycle % credit_every == 0;
     endcase
     if (exp_credit) begin
@@ -382,6 +388,16 @@ module bletilla_gts_tb;
       if (credit_mode == CREDIT_HOLD)
         credit_release--;
     end
+  endfunction
+
+  // The port takes one credit a cycle, so a credit due with another waits.
+  function bit lagged_credit_due();
+    foreach (credit_due[i])
+      if (credit_due[i] <= cycle) begin
+        credit_due.delete(i);
+        return 1'b1;
+      end
+    return 1'b0;
   endfunction
 
   function void sample_resets();
@@ -394,6 +410,7 @@ module bletilla_gts_tb;
         block_credits = EXP_CREDITS;
         owed_credits = 0;
         credit_release = 0;
+        credit_due.delete();
         rx_seq = '0;
       end
       judge = 1'b1;
@@ -506,6 +523,8 @@ module bletilla_gts_tb;
                data[95:64], data[63:53], data[52:50], data[49] ? "session" : "time", data[48], data[47:0], now_tick,
                model.last_lateness);
     owed_credits++;
+    if (credit_mode == CREDIT_LAGGED)
+      credit_due.push_back(cycle + longint'(rng.between(1, 3)));
     msg_count++;
     last_msg_cycle = cycle;
     if (!data[49])
@@ -523,7 +542,7 @@ module bletilla_gts_tb;
     for (int i = 0; i < 24; i++) begin
       int c;
       bit live;
-      c = rng.below(ORDERS);
+      c = gen_banks == BANKS_ANY ? rng.below(ORDERS) : rng.below(ORDERS / BANKS) * BANKS + spread_bank;
       if (busy_until[c] >= cycle)
         continue;
       live = model.is_live(c);
@@ -540,6 +559,9 @@ module bletilla_gts_tb;
         return 1;
       end
     end
+    // a bank with no order to take would stop every channel
+    if (gen_banks == BANKS_TURN)
+      spread_bank = (spread_bank + 1) % BANKS;
     return 0;
   endfunction
 
@@ -548,6 +570,8 @@ module bletilla_gts_tb;
     bit [95:0] data;
     if (!rng.chance(gen_offer_pct))
       return;
+    if (gen_banks == BANKS_NEXT)
+      spread_bank = (last_bank[ch] + 1 + rng.below(BANKS - 1)) % BANKS;
     if (ch <= CH_PRS1) begin
       int roll;
       roll = gen_paced ? mix_step[ch] * 10 + 5 : rng.below(100);
@@ -585,6 +609,9 @@ module bletilla_gts_tb;
     busy_until[h] = 64'h7fff_ffff_ffff_ffff;
     offer_data[ch] = data;
     offer_valid[ch] = 1'b1;
+    last_bank[ch] = h % BANKS;
+    if (gen_banks == BANKS_TURN)
+      spread_bank = (spread_bank + 1) % BANKS;
     if (ch <= CH_PRS1)
       mix_step[ch] = (mix_step[ch] + 1) % 10;
   endfunction
@@ -1306,6 +1333,169 @@ module bletilla_gts_tb;
     check_lower_rate("mix", rate, 2.0);
     finish_run(origin + (48'd64 << 10), 48'd64, 1'b1);
   endtask
+
+  // MEASUREMENTS
+  // Runs that are not sign-off runs. Each prints MEASURE lines, which no goal
+  // reads, and the model checks every expiry and counter as in any run.
+
+  // TEST: WORKLOAD_OFFERED
+  // The workload mix at the reset token settings with credits coming back one
+  // to three cycles after their messages. Each channel offers half a command a
+  // cycle and owes at most one, so a stalled channel does not catch up. New
+  // offers take the banks in turn, or with +banks=next each channel's offer
+  // goes to another bank than its last, or with +banks=any to any handle.
+  // +offer_cap, +offer_random and +keep_pct change the offers for comparison.
+  task automatic test_workload_offered();
+    longint events_before;
+    longint messages_before;
+    longint takes[4];
+    real    events_rate;
+    real    expiry_rate;
+    int     window;
+
+    model.strict = 0;
+    model.bound = 64;
+    gen_quiet = 80;
+    gen_paced = 1'b1;
+    offer_rate = 0.5;
+    offer_cap = 1.0;
+    void'($value$plusargs("offer_cap=%f", offer_cap));
+    gen_banks = BANKS_TURN;
+    if ($test$plusargs("banks=any"))
+      gen_banks = BANKS_ANY;
+    if ($test$plusargs("banks=next"))
+      gen_banks = BANKS_NEXT;
+
+    // With +offer_random an idle channel offers in half of the cycles instead.
+    if ($test$plusargs("offer_random")) begin
+      gen_paced = 1'b0;
+      gen_offer_pct = 50;
+    end
+    gen_arm_pct = 60;
+    gen_modify_pct = 30;
+    gen_keep_pct = 100;
+    void'($value$plusargs("keep_pct=%d", gen_keep_pct));
+    gen_full_pct = 0;
+    gen_disarm_pct = 0;
+    gen_min_delay = 1024;
+    gen_max_delay = 2048;
+    set_time(48'd4096);
+    configure(1'b1, 10, RESET_TOKEN_RATE, RESET_TOKEN_DEPTH);
+    credit_mode = CREDIT_LAGGED;
+
+    offer_owed = '{default: 0.0};
+    mix_step = '{0, 0};
+    run_time(48'd1, 1);
+    auto_all(1'b1);
+    wait_cycles(4000);
+
+    window = 12000;
+    events_before = total_accepted();
+    messages_before = msg_count;
+    for (int ch = 0; ch < 4; ch++)
+      takes[ch] = accepted_count[ch];
+    wait_cycles(window);
+    events_rate = ratio(total_accepted() - events_before, window);
+    expiry_rate = ratio(msg_count - messages_before, window);
+    $display("MEASURE workload_offered banks %s", gen_banks == BANKS_TURN ? "turn" : gen_banks == BANKS_NEXT ? "next" : "any");
+    for (int ch = 0; ch < 4; ch++)
+      $display("MEASURE workload_offered channel%0d %0.3f", ch, ratio(accepted_count[ch] - takes[ch], window));
+    $display("MEASURE workload_offered events %0.3f", events_rate);
+    $display("MEASURE workload_offered expiries %0.3f", expiry_rate);
+    $display("MEASURE workload_offered armed %0d", model.live_count());
+    if (events_rate < 1.0)
+      error($sformatf("workload_offered: %0.3f events a cycle, the generator found too few orders", events_rate));
+
+    finish_run(now_tick + 48'd4096, 48'd8, 1'b1);
+  endtask
+
+  // TEST: MIX_SPREAD
+  // Every handle armed with handle h in slot h % 64, then 1,000 each of
+  // keeping modifies on prs0 and prs1, partial fills and trigger marks, handle
+  // 4i + k on channel k. The span runs from the first offer to the last
+  // accept, and the middle leaves out the first and last eighth of the
+  // accepts as the rates run does. With +slot_mix_requests the ticks and
+  // handles are those of slot_mix instead.
+  task automatic test_mix_spread();
+    bit [47:0] origin;
+    bit        same_requests;
+    longint    start;
+    longint    ends[4];
+    longint    all_end;
+    int        together;
+    int        first;
+    int        last;
+    real       middle;
+
+    same_requests = $test$plusargs("slot_mix_requests");
+
+    configure(1'b1, 10, RESET_TOKEN_RATE, RESET_TOKEN_DEPTH);
+    set_time(48'd1 << 20);
+    wait_cycles(200);
+    origin = now_tick;
+    for (int h = 0; h < ORDERS; h++)
+      if (same_requests)
+        arm(h % 2, h, 1'b0, slot_tick(origin, h % 64, h));
+      else
+        arm(h % 2, h, 1'b0, origin + (48'(h % 64) << 10) + 48'(rng.below(1024)));
+    wait_idle();
+    wait_cycles(64);
+
+    accept_cycles.delete();
+    record_accepts = 1'b1;
+    for (int i = 0; i < 1000; i++)
+      for (int ch = 0; ch < 4; ch++) begin
+        int h;
+        bit [47:0] tick;
+        h = same_requests ? (4 * i + ch + 8 * ((4 * i + ch) / ORDERS)) % ORDERS : (4 * i + ch) % ORDERS;
+        tick = (model.current[h].tick & ~48'h3FF) + 48'(rng.below(1024));
+        if (same_requests)
+          tick = slot_tick(origin, int'((model.current[h].tick - origin) >> 10), h + 2);
+        if (ch <= CH_PRS1)
+          modify(ch, h, 1'b0, tick);
+        else if (ch == CH_FILL)
+          fill(h, 1'b0);
+        else
+          trigger(h, 1'b0);
+      end
+    start = cycle + 1;
+    ends = '{default: 0};
+    while (total_queued() > 0 || offer_valid[0] || offer_valid[1] || offer_valid[2] || offer_valid[3]) begin
+      wait_cycles(1);
+      for (int ch = 0; ch < 4; ch++)
+        if (ends[ch] == 0 && queued[ch].size() == 0 && !offer_valid[ch])
+          ends[ch] = cycle;
+      if (cycle - start > 20000) begin
+        error("mix_spread: the mix did not finish within 20,000 cycles");
+        break;
+      end
+    end
+    record_accepts = 1'b0;
+
+    first = accept_cycles.size() / 8;
+    last = accept_cycles.size() - 1 - first;
+    middle = last > first ? ratio(last - first, accept_cycles[last] - accept_cycles[first]) : 0.0;
+    all_end = ends[0];
+    for (int ch = 1; ch < 4; ch++)
+      if (ends[ch] < all_end)
+        all_end = ends[ch];
+    together = 0;
+    foreach (accept_cycles[i])
+      if (accept_cycles[i] <= all_end)
+        together++;
+    for (int ch = 0; ch < 4; ch++)
+      $display("MEASURE mix_spread channel%0d_cycles %0d", ch, ends[ch] - start + 1);
+    $display("MEASURE mix_spread events %0.3f", ratio(accept_cycles.size(), accept_cycles[$] - start + 1));
+    $display("MEASURE mix_spread middle %0.3f", middle);
+    $display("MEASURE mix_spread middle_from %0d to %0d", accept_cycles[first] - start + 1, accept_cycles[last] - start + 1);
+    $display("MEASURE mix_spread all_four %0.3f", ratio(together, all_end - start + 1));
+    $display("MEASURE mix_spread tail %0.3f", ratio(accept_cycles.size() - together, accept_cycles[$] - all_end));
+    finish_run(origin + (48'd64 << 10), 48'd64, 1'b1);
+  endtask
+
+  function int total_queued();
+    return queued[0].size() + queued[1].size() + queued[2].size() + queued[3].size();
+  endfunction
 
   // TEST: RACE
   task automatic test_race();
@@ -5589,11 +5779,15 @@ module bletilla_gts_tb;
     gen_offer_pct = 100;
     gen_paced = 1'b0;
     offer_rate = 0.5;
+    offer_cap = 4.0;
     offer_owed = '{default: 0.0};
     mix_step = '{default: 0};
     gen_min_delay = 128;
     gen_max_delay = 2048;
     gen_quiet = 80;
+    gen_banks = BANKS_ANY;
+    spread_bank = 0;
+    last_bank = '{default: 0};
     credit_mode = CREDIT_PROMPT;
     credit_every = 4;
   endfunction
@@ -5893,6 +6087,18 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "workload_offered") begin
+      test_workload_offered();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "mix_spread") begin
+      test_mix_spread();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "high_mark") begin
       test_high_mark();
       -> case_end;
@@ -5948,7 +6154,9 @@ module bletilla_gts_tb;
     "full_arms",
     "slot_mix",
     "high_mark",
-    "commit_overtake"
+    "commit_overtake",
+    "workload_offered",
+    "mix_spread"
   };
 
   function automatic bit known_case(string name);

@@ -25,6 +25,12 @@ package gts_bench_pkg;
   localparam int CREDIT_PROMPT = 0;
   localparam int CREDIT_HOLD   = 1;
   localparam int CREDIT_SLOW   = 2;
+  localparam int CREDIT_LAGGED = 3;   // each credit one to three cycles after its message
+
+  // BANKS OF GENERATED OFFERS
+  localparam int BANKS_ANY  = 0;   // a random handle
+  localparam int BANKS_NEXT = 1;   // another bank than the channel's last offer
+  localparam int BANKS_TURN = 2;   // new offers of all channels take the banks in turn
 
   // PROBE RESULTS
   // Written only by the close probe of make bench-probe-close, which the
