@@ -131,3 +131,32 @@ $(CLOSE_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DI
 
 bench-probe-close: $(CLOSE_PROBE_DIR)/bench
 	$(call run_bench,$(CLOSE_PROBE_DIR),$(CLOSE_PROBE_CASES))
+
+# MEASUREMENTS
+# Two stimuli outside the sign-off runs, each over seeds 1 to 4, which print
+# MEASURE lines. The workload goes once with new offers taking the banks in
+# turn and once with each channel only changing bank. MEASURE_RTL can name
+# another copy of the RTL, measured with this bench in a build folder of its
+# own (MEASURE_DIR).
+MEASURE_RTL   := rtl
+MEASURE_DIR   := build/bench/measure
+MEASURE_FILES := $(MEASURE_RTL)/gts_pkg.sv $(filter-out $(MEASURE_RTL)/gts_pkg.sv,$(wildcard $(MEASURE_RTL)/*.sv))
+MEASURE_RUNS  := workload_offered,banks=turn workload_offered,banks=next mix_spread
+MEASURE_SEEDS := 1 2 3 4
+
+$(MEASURE_DIR)/bench: $(MEASURE_FILES) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv
+	mkdir -p $(@D)
+	verilator $(BENCH_FLAGS) --Mdir $(@D) -o bench \
+	  $(MEASURE_FILES) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) > $(@D).log
+
+.PHONY: bench-measure
+
+bench-measure: $(MEASURE_DIR)/bench
+	@status=0; for run in $(MEASURE_RUNS); do for seed in $(MEASURE_SEEDS); do \
+	  log=$(MEASURE_DIR)/$$(echo $$run | tr ',=' '__').$$seed.log; \
+	  $(MEASURE_DIR)/bench +test=$$(echo $$run | sed 's/,/ +/g') +seed=$$seed +period_ns=1.25 > $$log 2>&1; \
+	  verdict=$$(grep '^BENCH' $$log | tail -n 1); \
+	  echo "$$run seed $$seed: $${verdict:-no verdict}"; \
+	  { grep '^MEASURE' $$log; grep '^ERROR' $$log | head -n 4; } | sed 's/^/  /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; done; exit $$status
