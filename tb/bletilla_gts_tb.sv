@@ -572,6 +572,18 @@ module bletilla_gts_tb;
       return;
     if (gen_banks == BANKS_NEXT)
       spread_bank = (last_bank[ch] + 1 + rng.below(BANKS - 1)) % BANKS;
+    if (gen_banks == BANKS_APART) begin
+      int free_banks[$];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bit taken;
+        taken = bank == last_bank[ch];
+        for (int other = 0; other < 4; other++)
+          taken |= other != ch && offer_valid[other] && handle_of(other, offer_data[other]) % BANKS == bank;
+        if (!taken)
+          free_banks.push_back(bank);
+      end
+      spread_bank = free_banks[rng.below(free_banks.size())];
+    end
     if (ch <= CH_PRS1) begin
       int roll;
       roll = gen_paced ? mix_step[ch] * 10 + 5 : rng.below(100);
@@ -1343,7 +1355,9 @@ module bletilla_gts_tb;
   // to three cycles after their messages. Each channel offers half a command a
   // cycle and owes at most one, so a stalled channel does not catch up. New
   // offers take the banks in turn, or with +banks=next each channel's offer
-  // goes to another bank than its last, or with +banks=any to any handle.
+  // goes to another bank than its last, with +banks=apart also to another
+  // than those of the other channels' waiting offers, or with +banks=any to
+  // any handle.
   // +offer_cap, +offer_random and +keep_pct change the offers for comparison.
   task automatic test_workload_offered();
     longint events_before;
@@ -1365,6 +1379,8 @@ module bletilla_gts_tb;
       gen_banks = BANKS_ANY;
     if ($test$plusargs("banks=next"))
       gen_banks = BANKS_NEXT;
+    if ($test$plusargs("banks=apart"))
+      gen_banks = BANKS_APART;
 
     // With +offer_random an idle channel offers in half of the cycles instead.
     if ($test$plusargs("offer_random")) begin
@@ -1397,7 +1413,8 @@ module bletilla_gts_tb;
     wait_cycles(window);
     events_rate = ratio(total_accepted() - events_before, window);
     expiry_rate = ratio(msg_count - messages_before, window);
-    $display("MEASURE workload_offered banks %s", gen_banks == BANKS_TURN ? "turn" : gen_banks == BANKS_NEXT ? "next" : "any");
+    $display("MEASURE workload_offered banks %s", gen_banks == BANKS_TURN ? "turn" : gen_banks == BANKS_NEXT ? "next" :
+             gen_banks == BANKS_APART ? "apart" : "any");
     for (int ch = 0; ch < 4; ch++)
       $display("MEASURE workload_offered channel%0d %0.3f", ch, ratio(accepted_count[ch] - takes[ch], window));
     $display("MEASURE workload_offered events %0.3f", events_rate);

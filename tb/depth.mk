@@ -134,14 +134,15 @@ bench-probe-close: $(CLOSE_PROBE_DIR)/bench
 
 # MEASUREMENTS
 # Two stimuli outside the sign-off runs, each over seeds 1 to 4, which print
-# MEASURE lines. The workload goes once with new offers taking the banks in
-# turn and once with each channel only changing bank. MEASURE_RTL can name
+# MEASURE lines. The workload goes with new offers taking the banks in turn,
+# with each channel only changing bank, and with each new offer also apart
+# from the banks of the other channels' waiting offers. MEASURE_RTL can name
 # another copy of the RTL, measured with this bench in a build folder of its
 # own (MEASURE_DIR).
 MEASURE_RTL   := rtl
 MEASURE_DIR   := build/bench/measure
 MEASURE_FILES := $(MEASURE_RTL)/gts_pkg.sv $(filter-out $(MEASURE_RTL)/gts_pkg.sv,$(wildcard $(MEASURE_RTL)/*.sv))
-MEASURE_RUNS  := workload_offered,banks=turn workload_offered,banks=next mix_spread
+MEASURE_RUNS  := workload_offered,banks=turn workload_offered,banks=next workload_offered,banks=apart mix_spread
 MEASURE_SEEDS := 1 2 3 4
 
 $(MEASURE_DIR)/bench: $(MEASURE_FILES) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv

@@ -28,9 +28,10 @@ package gts_bench_pkg;
   localparam int CREDIT_LAGGED = 3;   // each credit one to three cycles after its message
 
   // BANKS OF GENERATED OFFERS
-  localparam int BANKS_ANY  = 0;   // a random handle
-  localparam int BANKS_NEXT = 1;   // another bank than the channel's last offer
-  localparam int BANKS_TURN = 2;   // new offers of all channels take the banks in turn
+  localparam int BANKS_ANY   = 0;  // a random handle
+  localparam int BANKS_NEXT  = 1;  // another bank than the channel's last offer
+  localparam int BANKS_TURN  = 2;  // new offers of all channels take the banks in turn
+  localparam int BANKS_APART = 3;  // as BANKS_NEXT, and apart from the other channels' offers
 
   // PROBE RESULTS
   // Written only by the close probe of make bench-probe-close, which the
