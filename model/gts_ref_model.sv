@@ -801,6 +801,7 @@ package gts_ref_model;
     bit         time_slot_seen = 0;
 
     longint     late_checked = 0;
+    longint     late_bound_last;         // bound of the latest expiry checked, in cycles after its start
     longint     late_excess_max = -1000000;
     string      late_excess_case;
 
@@ -1054,6 +1055,7 @@ package gts_ref_model;
       allowed = blocked + others + late_slot_cost * slots + work + late_period_cost * periods
                 + late_cascade_cost * cascaded;
       excess = late - allowed;
+      late_bound_last = allowed + late_constant;
       late_checked++;
       if (excess > late_excess_max) begin
         late_excess_max = excess;

@@ -5045,6 +5045,129 @@ module bletilla_gts_tb;
     finish_run(now_tick + 48'd256, 48'd4, 1'b1);
   endtask
 
+  // TEST: SESSION_STREAM
+  // Session orders of one bank are on their list when the market closes,
+  // while both parser channels offer arms into later slots of that bank and
+  // moves of them, as fast as the bank takes them. The stream keeps the
+  // bank's link queue nonempty, so a session drain that waited for an empty
+  // queue would wait for the end of the stream. It must take the start after
+  // each placement instead, and every session-close expiry must meet the
+  // lateness bound. A channel held back on a command of the bank while its
+  // session orders are owed shows at the ports that placements are queued,
+  // and the case fails unless that happens. The close probe also counts the
+  // cycles in which the drain wants a pop with placements queued.
+  localparam int STREAM_BANK     = 6;
+  localparam int STREAM_ORDERS   = 8;
+  localparam int STREAM_COMMANDS = 600;
+  localparam int STREAM_AHEAD    = 24;   // commands sent before the close
+
+  task automatic test_session_stream();
+    int      armed[2][$];
+    int      orders[$];
+    int      sent;
+    int      owed;
+    longint  expired;
+    longint  close_cycle;
+    longint  worst;
+    longint  worst_bound;
+    longint  margin;
+    longint  held;
+    longint  offered_before[2];
+    longint  accepted_before[2];
+    int      claim_before;
+
+    configure(1'b1, 10, 16'hFFFF, 255);
+    set_time((48'd1 << 18) + 48'd16384);
+    wait_cycles(200);
+    for (int k = 0; k < STREAM_ORDERS; k++) begin
+      orders.push_back(take_handle(STREAM_BANK));
+      arm(k % 2, orders[$], 1'b1, now_tick + 48'd50000);
+    end
+    wait_idle();
+    wait_cycles(32);
+
+    claim_before = probe_claim_waits;
+    expired = model.session_expired;
+    worst = -1;
+    worst_bound = 0;
+    margin = 1_000_000;
+    held = 0;
+    close_cycle = -1;
+    sent = 0;
+    owed = STREAM_ORDERS;
+    while (owed > 0 || sent < STREAM_COMMANDS) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        offered_before[ch] = offered_cycles[ch];
+        accepted_before[ch] = accepted_count[ch];
+      end
+
+      // stream of arms and moves into the bank
+      for (int ch = 0; ch < 2; ch++) begin
+        if (queued[ch].size() >= 2 || sent >= STREAM_COMMANDS)
+          continue;
+        if (armed[ch].size() >= 8) begin
+          int h;
+          h = armed[ch].pop_front();
+          modify(ch, h, 1'b0, now_tick + 48'd3000 + 48'(rng.below(4000)));
+          armed[ch].push_back(h);
+        end else begin
+          armed[ch].push_back(take_handle(STREAM_BANK));
+          arm(ch, armed[ch][$], 1'b0, now_tick + 48'd3000 + 48'(rng.below(4000)));
+        end
+        sent++;
+      end
+      if (sent >= STREAM_AHEAD && close_cycle < 0) begin
+        market = MKT_CLOSED;
+        close_cycle = cycle;
+      end
+      if (close_cycle >= 0 && cycle == close_cycle + 80)
+        market = MKT_OPEN;
+      wait_cycles(1);
+
+      // expiries of the close and the commands held back meanwhile
+      while (expired < model.session_expired) begin
+        expired++;
+        if (model.last_lateness > worst) begin
+          worst = model.last_lateness;
+          worst_bound = model.late_bound_last;
+        end
+        if (model.late_bound_last - model.last_lateness < margin)
+          margin = model.late_bound_last - model.last_lateness;
+      end
+      owed = 0;
+      foreach (orders[k])
+        if (model.is_live(orders[k]))
+          owed++;
+      if (close_cycle >= 0 && owed > 0)
+        for (int ch = 0; ch < 2; ch++)
+          held += (offered_cycles[ch] - offered_before[ch]) - (accepted_count[ch] - accepted_before[ch]);
+      if (close_cycle >= 0 && cycle > close_cycle + 8000) begin
+        error($sformatf("session_stream: %0d session orders of bank %0d still owed 8000 cycles after the close", owed,
+                        STREAM_BANK));
+        break;
+      end
+    end
+    market = MKT_OPEN;
+    wait_idle();
+
+    $display("session_stream: %0d commands to bank %0d, %0d session orders expired, worst %0d cycles after the close against its bound of %0d, least margin %0d",
+             sent, STREAM_BANK, STREAM_ORDERS - owed, worst, worst_bound, margin);
+    $display("session_stream: the channels were held back on the bank's commands in %0d cycles while its session orders were owed",
+             held);
+    if (held == 0)
+      error("session_stream: no command of the bank was held back while its session orders were owed");
+    if (probe_claim_waits < 0) begin
+      $display("session_stream: no close probe bound, the drain's wait behind queued placements is not counted");
+    end else begin
+      $display("session_stream: the session drain wanted a pop with placements queued in %0d cycles",
+               probe_claim_waits - claim_before);
+      if (probe_claim_waits == claim_before)
+        error("session_stream: the session drain never wanted a pop while placements were queued");
+    end
+    wait_drain_end("session_stream");
+    finish_run(now_tick + 48'd8192, 48'd4, 1'b1);
+  endtask
+
 
   // ORDERING HELPERS
   function void record_start();
@@ -5568,7 +5691,8 @@ module bletilla_gts_tb;
     '{"rates",      "slot_mix",       0},
     '{"link",       "high_mark",      0},
     '{"session",    "drain_end_pop",  0},
-    '{"session",    "held_close_tick", 0}
+    '{"session",    "held_close_tick", 0},
+    '{"session",    "session_stream", 0}
   };
 
   function bit [63:0] name_seed(string name);
@@ -5904,6 +6028,12 @@ module bletilla_gts_tb;
       -> case_end;
     end
 
+  always @(case_go)
+    if (case_wanted == "session_stream") begin
+      test_session_stream();
+      -> case_end;
+    end
+
   string case_names[] = '{
     "workload",
     "rates",
@@ -5948,7 +6078,8 @@ module bletilla_gts_tb;
     "full_arms",
     "slot_mix",
     "high_mark",
-    "commit_overtake"
+    "commit_overtake",
+    "session_stream"
   };
 
   function automatic bit known_case(string name);

@@ -116,11 +116,13 @@ bench-probe-drain: $(DRAIN_PROBE_DIR)/bench
 # CLOSE PROBE
 # The bench with a probe bound into the wheel and into every bank's list
 # engine. It checks the tick, stamp, epochs and window of every close against
-# the cycle in which it takes effect, and follows each session pop that starts
-# in the cycle after a drain has ended. The cases of CLOSE_PROBE_CASES read
-# its counts and fail when their situation was not reached or the rule broke.
+# the cycle in which it takes effect, follows each session pop that starts
+# in the cycle after a drain has ended, and counts the cycles in which the
+# session drain wants a pop while placements are queued. The cases of
+# CLOSE_PROBE_CASES read its counts and fail when their situation was not
+# reached or the rule broke.
 CLOSE_PROBE_DIR   := build/probe_close
-CLOSE_PROBE_CASES := held_close_tick drain_end_pop
+CLOSE_PROBE_CASES := held_close_tick drain_end_pop session_stream
 
 $(CLOSE_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv tb/probe/gts_close_probe.sv
 	mkdir -p $(@D)

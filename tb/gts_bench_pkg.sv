@@ -36,6 +36,7 @@ package gts_bench_pkg;
   int        probe_late_pops = -1;        // session pops started in the cycle after a drain ended
   int        probe_late_reserves = -1;    // those that asked for a queue reservation
   int        probe_late_nonempty = -1;    // those that found their list nonempty
+  int        probe_claim_waits = -1;      // cycles with a session pop wanted and placements queued
 
   // PORT WORDS
   function automatic bit [95:0] parser_word(bit [2:0] op, bit [10:0] handle, bit [2:0] gen, bit session,

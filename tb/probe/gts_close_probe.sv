@@ -1,4 +1,4 @@
-// Session closes and the session pops at a drain end, bound into gts_wheel and gts_bank_link.
+// Session closes and the session drain's pops, bound into gts_wheel and gts_bank_link.
 module gts_close_probe
   import gts_pkg::*;
   import gts_bench_pkg::*;
@@ -143,6 +143,23 @@ module gts_drain_end_pop_probe
 
 endmodule
 
+module gts_session_claim_probe
+  import gts_bench_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       sess_wanted,
+  input  logic [2:0] op_count
+);
+
+  initial probe_claim_waits = 0;
+
+  always @(posedge clk)
+    if (rst_n && sess_wanted && (op_count != 3'd0))
+      probe_claim_waits++;
+
+endmodule
+
 bind gts_wheel gts_close_probe u_close_probe (
   .clk           (clk),
   .rst_n         (rst_n),
@@ -165,4 +182,11 @@ bind gts_bank_link gts_drain_end_pop_probe u_drain_end_pop_probe (
   .idle          (phase == L_IDLE),
   .found_empty   ((phase == L_POP_HEAD_DATA) && !head_in[WORD_W]),
   .reserve       (rsv_req[1])
+);
+
+bind gts_bank_link gts_session_claim_probe u_session_claim_probe (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .sess_wanted (sess_wanted),
+  .op_count    (op_count)
 );
