@@ -2257,7 +2257,7 @@ seed, and passes only if all of them pass. Each case also runs alone as
    * - ``session``
      - ``late_arms``, ``drain_race``, ``rearm_close``,
        ``pop_across_closes``, ``held_close``, ``drain_end_pop``,
-       ``held_close_tick``
+       ``held_close_tick``, ``session_stream``
    * - ``link``
      - ``far_arms``, ``place_stream``, ``cancel_stream``, ``moved_slots``,
        ``head_moves``, ``high_mark``
@@ -2390,6 +2390,15 @@ The other cases drive and check the following:
   that tick and every later one only with a third close. With the close
   probe, L must be the last cycle in which the drain was active (design
   review, R3V-10).
+- ``session_stream``: eight session orders of bank 6 are on their list
+  when the market closes, while both parser channels offer 600 arms into
+  later slots of that bank and moves of them at the bank's rate, from 24
+  commands before the close. The session drain must take the start after
+  each placement rather than wait for the stream to end, and every
+  session-close expiry must meet the lateness bound. The case fails unless
+  a channel was held back on a command of the bank while its session orders
+  were owed. With the close probe it also fails unless the drain wanted a
+  pop while placements were queued.
 
 - ``equal_mark``: a ``prs0`` cancel, a ``prs1`` arm of the next generation
   and a trigger mark of that generation are accepted for one order in one
@@ -2442,12 +2451,13 @@ bound into the wheel. It reports each cycle in which an insertion onto the
 draining session list is granted while every draining list shows empty, and
 whether the drain ended there.
 
-``make -f tb/depth.mk bench-probe-close`` runs ``drain_end_pop`` and
-``held_close_tick`` with a probe bound into the wheel and into every bank's
-list engine. For every close it checks the tick, stamp, epochs and window
-against the cycle in which the close takes effect, and it follows every
-session pop that starts in the cycle after a drain has ended. The two cases
-read its counts and fail when their situation was not reached or the rule
+``make -f tb/depth.mk bench-probe-close`` runs ``drain_end_pop``,
+``held_close_tick`` and ``session_stream`` with a probe bound into the wheel
+and into every bank's list engine. For every close it checks the tick,
+stamp, epochs and window against the cycle in which the close takes effect,
+it follows every session pop that starts in the cycle after a drain has
+ended, and it counts the cycles in which the session drain wants a pop while
+placements are queued. The three cases read its counts and fail when their situation was not reached or the rule
 was broken. The sign-off runs leave the probe out, because the testbench
 does not reach inside the block.
 

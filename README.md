@@ -240,7 +240,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator, with the cases folded into them |
 | `make -f tb/depth.mk bench-misses` | the listed misses (`commit_overtake`), which fails while any of them fails |
-| `make -f tb/depth.mk bench-probe-close` | `drain_end_pop` and `held_close_tick` with a probe in the wheel and the list engines, which checks every close against its drain's end and every session pop after it |
+| `make -f tb/depth.mk bench-probe-close` | `drain_end_pop`, `held_close_tick` and `session_stream` with a probe in the wheel and the list engines, which checks every close against its drain's end and every session pop after it, and counts the session drain's waits behind queued placements |
 
 `build/` should be a link to a folder outside the checkout.
 
