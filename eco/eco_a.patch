@@ -1081,7 +1081,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      finish_run(now_tick + 48'd256, 48'd16, 1'b1);
    endtask
  
-@@ -5561,6 +6112,7 @@
+@@ -5684,6 +6235,7 @@
      '{"race",       "hidden_halt",    0},
      '{"race",       "hidden_fill",    0},
      '{"race",       "partial_stream", 0},
@@ -1089,7 +1089,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"link",       "moved_slots",    0},
      '{"cascade",    "cascade_moves",  0},
      '{"link",       "head_moves",     0},
-@@ -5827,6 +6379,12 @@
+@@ -5951,6 +6503,12 @@
      end
  
    always @(case_go)
@@ -1102,7 +1102,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5936,6 +6494,7 @@
+@@ -6066,6 +6624,7 @@
      "held_close",
      "drain_end_pop",
      "held_close_tick",

@@ -69,7 +69,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      longint     sent_total = 0;
      longint     slot_change_total = 0;
      longint     bank_sent_total[BANKS] = '{default: 0};
-@@ -837,6 +863,7 @@
+@@ -838,6 +864,7 @@
            slot_change_sum.push_back(0);
            blocked_sum.push_back(0);
            session_blocked_sum.push_back(0);
@@ -77,7 +77,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
            for (int b = 0; b < BANKS; b++) begin
              bank_sent_sum[b].push_back(0);
              bank_event_sum[b].push_back(0);
-@@ -848,6 +875,7 @@
+@@ -849,6 +876,7 @@
        slot_change_sum.push_back(slot_change_total);
        blocked_sum.push_back(blocked_total);
        session_blocked_sum.push_back(session_blocked_total);
@@ -85,7 +85,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        for (int b = 0; b < BANKS; b++) begin
          bank_sent_sum[b].push_back(bank_sent_total[b]);
          bank_event_sum[b].push_back(bank_event_total[b]);
-@@ -863,6 +891,8 @@
+@@ -864,6 +892,8 @@
          blocked_total++;
        if (blocked || session_blocked)
          session_blocked_total++;
@@ -94,7 +94,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      endfunction
  
      function longint summed(ref longint sums[$], input longint from, input longint upto);
-@@ -1040,6 +1070,8 @@
+@@ -1041,6 +1071,8 @@
          foreach (slot_most[key])
            drained += slot_most[key];
          work += late_pop_cost * drained;
@@ -1041,7 +1041,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5553,6 +6129,9 @@
+@@ -5676,6 +6252,9 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -1051,7 +1051,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5827,6 +6406,24 @@
+@@ -5951,6 +6530,24 @@
      end
  
    always @(case_go)
@@ -1076,7 +1076,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5934,6 +6531,9 @@
+@@ -6064,6 +6661,9 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",
