@@ -505,7 +505,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -868,8 +868,9 @@
+@@ -907,8 +907,9 @@
        error($sformatf("REJECTED reads %0d, the model counts %0d (-%0d/+%0d for races)", value, model.rejected,
                        model.rejected_below, model.rejected_above));
      apb_read(REG_LATE_FILLS, value);
@@ -517,7 +517,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -979,6 +980,555 @@
+@@ -1018,6 +1019,555 @@
      wait_cycles(48);
    endtask
  
@@ -1073,7 +1073,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    // The mix of the plan's workload table offered at its rates, each channel
    // half a command a cycle and catching up after a stall. Every arm that is
-@@ -1455,6 +2005,7 @@
+@@ -1662,6 +2212,7 @@
        wait_owed(1'b0, 400);
      end
  
@@ -1081,7 +1081,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      finish_run(now_tick + 48'd256, 48'd16, 1'b1);
    endtask
  
-@@ -5561,6 +6112,7 @@
+@@ -5891,6 +6442,7 @@
      '{"race",       "hidden_halt",    0},
      '{"race",       "hidden_fill",    0},
      '{"race",       "partial_stream", 0},
@@ -1089,7 +1089,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"link",       "moved_slots",    0},
      '{"cascade",    "cascade_moves",  0},
      '{"link",       "head_moves",     0},
-@@ -5827,6 +6379,12 @@
+@@ -6162,6 +6714,12 @@
      end
  
    always @(case_go)
@@ -1102,7 +1102,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5936,6 +6494,7 @@
+@@ -6289,6 +6847,7 @@
      "held_close",
      "drain_end_pop",
      "held_close_tick",

@@ -69,7 +69,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      longint     sent_total = 0;
      longint     slot_change_total = 0;
      longint     bank_sent_total[BANKS] = '{default: 0};
-@@ -837,6 +863,7 @@
+@@ -838,6 +864,7 @@
            slot_change_sum.push_back(0);
            blocked_sum.push_back(0);
            session_blocked_sum.push_back(0);
@@ -77,7 +77,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
            for (int b = 0; b < BANKS; b++) begin
              bank_sent_sum[b].push_back(0);
              bank_event_sum[b].push_back(0);
-@@ -848,6 +875,7 @@
+@@ -849,6 +876,7 @@
        slot_change_sum.push_back(slot_change_total);
        blocked_sum.push_back(blocked_total);
        session_blocked_sum.push_back(session_blocked_total);
@@ -85,7 +85,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
        for (int b = 0; b < BANKS; b++) begin
          bank_sent_sum[b].push_back(bank_sent_total[b]);
          bank_event_sum[b].push_back(bank_event_total[b]);
-@@ -863,6 +891,8 @@
+@@ -864,6 +892,8 @@
          blocked_total++;
        if (blocked || session_blocked)
          session_blocked_total++;
@@ -94,7 +94,7 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
      endfunction
  
      function longint summed(ref longint sums[$], input longint from, input longint upto);
-@@ -1040,6 +1070,8 @@
+@@ -1041,6 +1071,8 @@
          foreach (slot_most[key])
            drained += slot_most[key];
          work += late_pop_cost * drained;
@@ -383,7 +383,7 @@ diff -ruN a/rtl/gts_shaper.sv b/rtl/gts_shaper.sv
 diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 --- a/tb/bletilla_gts_tb.sv
 +++ b/tb/bletilla_gts_tb.sv
-@@ -181,6 +181,7 @@
+@@ -186,6 +186,7 @@
    bit          record_messages = 1'b0;
    longint      msg_cycles[$];
    int          msg_handles[$];
@@ -391,7 +391,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    bit [47:0]   msg_ticks[$];
    bit [95:0]   msg_words[$];
  
-@@ -510,6 +511,8 @@
+@@ -529,6 +530,8 @@
      last_msg_cycle = cycle;
      if (!data[49])
        last_time_msg_cycle = cycle;
@@ -400,7 +400,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -1651,6 +1654,473 @@
+@@ -1858,6 +1861,473 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -874,7 +874,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -1822,6 +2292,7 @@
+@@ -2029,6 +2499,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -882,7 +882,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2354,12 +2825,72 @@
+@@ -2561,12 +3032,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -955,7 +955,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2459,12 +2990,57 @@
+@@ -2666,12 +3197,57 @@
        auto_all(1'b1);
      end
  
@@ -1013,7 +1013,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -2755,7 +3331,7 @@
+@@ -2962,7 +3538,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
@@ -1022,7 +1022,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5553,6 +6129,9 @@
+@@ -5883,6 +6459,9 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -1032,7 +1032,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -5827,6 +6406,24 @@
+@@ -6162,6 +6741,24 @@
      end
  
    always @(case_go)
@@ -1057,7 +1057,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -5934,6 +6531,9 @@
+@@ -6287,6 +6884,9 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",
