@@ -2336,6 +2336,30 @@ laid out yet beyond placement (r36).
        rows for ``rate_arm_random`` and ``rate_mix`` and row R3-21 still
        quote figures of the former probe.
      - ``make -f tb/depth.mk bench-probe-engine``
+   * - R3-29
+     - No run shows that a session drain takes the start after a placement
+       while placements stream into its bank. With ``sess_high`` tied to 1
+       in ``gts_bank_link``, or under ECO B with ``sess_held`` inverted in
+       the drain's high-mark term (``queue_high[1] || sess_held``), a survivor of the ECO B
+       mutant check, a bank's session drain starts only with its link queue
+       empty. Eight session orders of a bank that takes a stream of arms and
+       moves then leave only after the stream, 3,539 to 3,588 cycles after
+       the close against bounds near 1,700, and all twelve runs pass.
+     - minor
+     - None in the RTL, which claims the start after a placement as the
+       plan's list engine section states, also under ECO B with the hold
+       low. A bench case now drives the stream.
+     - ``session_stream``, in ``session``: eight session orders of bank 6
+       are on their list at a close while both parser channels offer 600
+       arms and moves into that bank. It prints "worst 83 cycles after the
+       close against its bound of 554" and fails unless a channel was held
+       back on the bank's commands while its session orders were owed (155
+       cycles). With the close probe the drain wanted a pop with placements
+       queued in 44 cycles. With ``sess_high`` tied to 1, and under ECO B
+       with ``sess_held`` inverted in that term, every one of the eight
+       fails with "left 3539 cycles after its start in cycle 723, 2074
+       beyond its bound of 41 cycles and its terms" and the like, and the
+       ECO B ``session`` run ends in BENCH FAIL with 8 errors
 
 Found while making revision 3, and not fixed:
 
