@@ -2195,11 +2195,13 @@ laid out yet beyond placement (r36).
        workload figure fell from 1.344 to 1.290 events a cycle, and later
        stood at 1.296 at ``SLOT_SHIFT`` 10, below revision 2's 1.354. A
        walker drain is open in most banks
-       for most of that run, so placements and pops alternated. Each pop
-       then held the engine for 3.4 of its 6.8 cycles waiting for a
-       reservation in the time queue, which is reserved in order and fills
-       behind pops that wait for their state operation, and the placements
-       behind it held their list credits.
+       for most of that run, so placements and pops alternated. The engine
+       probe then read each pop as holding the engine for 3.4 of its 6.8
+       cycles waiting for a reservation in the time queue, and the lanes as
+       waiting mostly for list credits. Those figures came from the probe's
+       lost bindings (R3-28). With them mended, a pop holds the engine 5.94
+       cycles, 2.76 of them for its reservation, and the lanes wait mostly
+       for an event credit of their bank.
      - major
      - A pop whose queue is at its high mark (30 of 32 entries, registered
        in the queue and again beside the engine) makes no claim and starts
@@ -2333,8 +2335,8 @@ laid out yet beyond placement (r36).
        those flags stops on the former bindings with four errors. The
        pending workload rows now give the event credits as the cause (two
        a bank, each back only once its state read is issued). The pending
-       rows for ``rate_arm_random`` and ``rate_mix`` and row R3-21 still
-       quote figures of the former probe.
+       rows for ``rate_arm_random`` and ``rate_mix`` and row R3-21 give
+       the figures of the mended probe.
      - ``make -f tb/depth.mk bench-probe-engine``
    * - R3-29
      - No run shows that a session drain takes the start after a placement
