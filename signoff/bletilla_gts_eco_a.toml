@@ -19,13 +19,13 @@ except = [
   "cm_dropped*",                       # new flop on an existing clk leaf
   "tx_valid_reg",                      # renamed u_expiry_tx.exp_loaded_reg
   "u_expiry_tx.exp_loaded_reg",
-  "gr_event?65?_reg",                  # renamed lane_event[65]_reg
-  "gr_event?148?_reg",                 # renamed lane_event[148]_reg
-  "lane_event?65?_reg",
-  "lane_event?148?_reg",
+  "gr_event[65]_reg",                  # renamed lane_event[65]_reg
+  "gr_event[148]_reg",                 # renamed lane_event[148]_reg
+  "lane_event[65]_reg",
+  "lane_event[148]_reg",
   "spare_*",                           # spare gates taken, their tie cells removed
 ]
-reason = "ECO A adds three flops (the winning lane of a fill that dropped a commit, one for each lane, and the drop, which returns the credit and token and clears the dropped confirm at the banks and the port), which join existing clk leaves and the scan chain of clk and so add sinks to the clock tree. Three base flops keep their place and connections but take the names that the patched synthesis gives them, because the transmit register no longer drives the gate of exp_valid and the two lane session bits no longer drive the nets that named them in the base. Each is named exactly, with ? in place of the brackets of its bit, which a glob would read as a set. New gates may be built from spare cells, whose tie cells then go. Base cells that the patch leaves without loads stay in place, and repair changes base cells only to masters of the same footprint"
+reason = "ECO A adds three flops (the winning lane of a fill that dropped a commit, one for each lane, and the drop, which returns the credit and token and clears the dropped confirm at the banks and the port), which join existing clk leaves and the scan chain of clk and so add sinks to the clock tree. Three base flops keep their place and connections but take the names that the patched synthesis gives them, because the transmit register no longer drives the gate of exp_valid and the two lane session bits no longer drive the nets that named them in the base. Each is named exactly, with the brackets of its bit, since only * is special in these names. New gates may be built from spare cells, whose tie cells then go. Base cells that the patch leaves without loads stay in place, and repair changes base cells only to masters of the same footprint"
 
 # MODES
 [[mode]]
