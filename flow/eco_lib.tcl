@@ -417,10 +417,26 @@ proc eco_apply_patch {} {
 # A net with a driver and no load has no guide, and the detailed router stops
 # on its pin (DRT-0222 on the dead base cells that ECO A keeps), so such nets
 # go and the pins stay open.
+# Only nets that the patch touched are dropped. The base netlist has 159
+# unloaded nets of its own (inverters that name the banks' kept copies, and
+# tie cells), which the base route took as they are.
 proc eco_drop_unloaded {} {
   set dropped 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  set touched [dict create]
+  foreach name $::old_nets {
+    dict set touched $name 1
+  }
+  foreach inst $::eco_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
     set iterms [$net getITerms]
     if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} continue
     if {[is_register [[lindex $iterms 0] getInst]]} continue
