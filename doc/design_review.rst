@@ -2361,7 +2361,9 @@ laid out yet beyond placement (r36).
        with ``sess_held`` inverted in that term, every one of the eight
        fails with "left 3539 cycles after its start in cycle 723, 2074
        beyond its bound of 41 cycles and its terms" and the like, and the
-       ECO B ``session`` run ends in BENCH FAIL with 8 errors
+       ECO B ``session`` run ends in BENCH FAIL with 8 errors. The mutant
+       check of the r41 ECO B run inverts the hold copy of bank 5 alone,
+       which the case, on bank 6, does not reach, so that survivor stays
 
 Found while making revision 3, and not fixed:
 

@@ -386,3 +386,12 @@ route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
      - 0 (second route, 1 h 23 min, 44.1 GB); sign-off DRC and LVS pass
      - 18,757.5 (sign-off); ECO B 86 instances at eco_placed (827 before its drop was gated by the hold), ECO A 3,370, over the limit of 300
      - ``r40_revision3_closed.rst``
+   * - r41
+     - ECO B on the r40 base: sign-off run of the r40 ECO B database (SIGNOFF FAIL: frozen, slack), then patch stage, route, closing stage with the setup round and GDS again, and its sign-off run (SIGNOFF FAIL: rtl, from 159 base nets that the patch stage dropped); sign-off run of the base again on the bench of this revision
+     - ECO B +6.2 sign-off at SS (r40 ECO B database: -1.2 at ``u_wheel.list_bits[6]``); base +6.8 sign-off at SS
+     - 0 sign-off
+     - ECO B: met at FF (+3.6 ps); base: +3.1 ps
+     - 0
+     - 0 (ECO B route, 1 h 4 min, 42.7 GB); DRC and LVS pass
+     - ECO B 87 instances added or moved (10 spares taken), within 300; ECO A 3,370 at eco_placed, over the limit
+     - ``r41_eco_b_revision3.rst``

@@ -43,18 +43,19 @@ the detailed route on 501c904 and 3c50dd1, whose RTL and flow equal this
 commit's apart from the ECO stage's recipe for a crash of OpenROAD as it
 exits (r40 record). The ECO stage repaired the routed database and routed it
 again with 0 violations, and the closing stage and finish wrote the GDS. The
-sign-off run `make build/signoff/full.done` on 5547a80, whose RTL, bench,
-constraints and sign-off files equal this commit's apart from the pending
-list's text, reads SIGNOFF OPEN: 27 checks pass, among them slack, DRC, LVS,
-equivalence, the gate-level bench, IR drop and the clocks, and only the
-goals are open, the throughput misses that `signoff/pending` lists. The
-figures below come from those runs and from the own checks run on the r40
-final database. ECO B is routed on revision 3 but not signed off, and
-ECO A is not routed (*ECO revisions*).
+sign-off run `make build/signoff/full.done` on 059cfbd (r41), whose RTL,
+bench, constraints and sign-off files equal this commit's, reads SIGNOFF
+OPEN: 27 checks pass, among them slack, DRC, LVS, equivalence,
+the gate-level bench, IR drop and the clocks, and only the goals are open,
+the throughput misses that `signoff/pending` lists. The figures below come
+from that run (`runs/signoff.csv`) and from the own checks run on the r40
+final database (r40). ECO B was built again on revision 3 in r41, and its
+sign-off run failed on one check, which a flow fault of that build explains;
+ECO A is not routed on revision 3 (*ECO revisions*).
 
 ## Targets and results
 
-| Target | Specification | Revision 3 of this commit (r39, r40), measured |
+| Target | Specification | Revision 3 of this commit (r39, r40, sign-off run r41), measured |
 | --- | --- | --- |
 | Events per cycle, workload | 2.0 | 1.313 (open), 1.348 at `SLOT_SHIFT` 10 |
 | Expiries per cycle, workload | 0.5 | 0.275 (open) |
@@ -99,19 +100,27 @@ patched benches pass their twelve sign-off runs, with `hold_start` and
 `held_walker` under ECO B and `lane_holds` under ECO A. Under ECO B the model
 charges a walker drain's wait for a dropped session pop (R3V-7).
 
-On the r40 `close.odb` both patch stages ran (`make
-build/bletilla_gts_eco_b/eco_placed.done` and the same for `eco_a`). ECO B
-adds 86 instances (11 spares taken), within the limit of 300. Its patch drops a
-waiting session pop for a walker drain or a due pop only while the bank's
-copy of the hold is high, so that with the hold low every base register
-keeps its function. ECO B was then routed from its guides with 0
-violations (55 min at 42.6 GB) and closed with no swap, and its GDS was
-written (`make ECO_ROUTE=1 build/bletilla_gts_eco_b/final.gds THREADS=14` on
-5ca35ff). Its final database also counts 86 instances. Its closing session
-reads hold +3.9 ps at FF and -34.6 ps at the port `me_fill_ready`, the
-two-corner figure that the base's single-corner timing showed to be met.
-Its sign-off run, scan shift and hand-off views have not run. ECO A adds or
-moves 3,370 (1,162 spares taken, 372 cells resized), over the limit, and was
+ECO B was built again on the r40 `close.odb` in r41 (`make ECO_ROUTE=1
+build/bletilla_gts_eco_b/final.gds THREADS=14` on 174970b). It adds 87
+instances (10 spares taken; eight of the 87 are base flops renamed by the
+patched synthesis, which keep their place and clock leaf), within the limit
+of 300. Its patch drops a waiting session pop for a walker drain or a due
+pop only while the bank's copy of the hold is high, so that with the hold
+low every base register keeps its function. The route from the guides took
+64 min at 42.7 GB with 0 violations. Its sign-off run (`make
+build/signoff/eco_b.done` on 059cfbd) reads SIGNOFF FAIL with one check
+failed, `rtl`: 11 registers unmatched behind 18 RTL registers that the final
+netlist had no partner for. Slack (setup and hold), frozen, equivalence,
+DRC, LVS, the gate-level bench, IR drop and the mutants pass. The cause is
+the patch stage, which also dropped 159 unloaded nets of the base (the
+inverters that name the banks' kept copies, and tie cells): a scratch copy
+of the same database with those nets put back passes `rtl` with 7 of 7
+items. The ECO flow now drops only the nets that a patch touched, and ECO B
+is to be built and signed off again with it. The r40 build of ECO B, which
+kept those nets, failed its sign-off run on two other faults that are also
+mended: it removed seven dead base cells, and its closing stage had no
+setup round (a walker path 1.2 ps short). ECO A adds or moves 3,370
+instances (1,162 spares taken, 372 cells resized), over the limit, and was
 not routed. The routed ECO figures below come from the first base revision.
 The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
 RTL, finds the base nets where the function first differs (patch points),
@@ -168,12 +177,16 @@ These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
 - both ECOs on the revision 3 base: ECO B is routed to GDS within the
-  limit (86 instances), but its sign-off run, scan shift and hand-off views
-  have not run; ECO A's patch stage misses the limit (3,370) and it was not
-  routed. The ECO hand-off views in the build are of revision 1;
+  limit (87 instances), but its sign-off run fails `rtl` from a fault of the
+  patch stage that is now mended, so it is to be built again; ECO A's patch
+  stage misses the limit (3,370) and it was not routed. The ECO hand-off
+  views in the build are of revision 1;
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out: the workload (1.313 events and 0.275 expiries a cycle under the
-  mix, the lower of its two settings; revision 2 listed 1.354 events),
+  mix, the lower of its two settings; revision 2 listed 1.354 events from an
+  earlier form of the run, and on this bench gives 1.344 to 1.370 at
+  `SLOT_SHIFT` 10, as this RTL does, and 1.356 to 1.366 events with 0.223
+  to 0.237 expiries at `SLOT_SHIFT` 6, below the run's expiry floor),
   arms, the mix of keeping modifies on both parser channels with partial
   fills and marks, and both cascades miss, each measured on the least
   favourable stimulus found (figures in `signoff/pending`). Moving modifies
@@ -196,7 +209,10 @@ figures in `signoff/pending`:
   that may no longer reach their races after the state port's new start
   rule (R3V-4), and the ECO B case of R3V-7, which also passes with the
   bound's 13-cycle term taken out of the model;
-- mutant survivors (design review, *Revision 2* and `make ci`);
+- mutant survivors (design review, *Revision 2* and `make ci`), and under
+  ECO B the hold copy inverted in bank 5's session drain term: `session_stream`
+  fails on that inversion in every bank, but it drains bank 6, so the
+  mutant of bank 5 alone survived the r41 run (R3-29);
 - the router's memory: 41.8 GB in the detailed route (r39) and 44.1 GB in
   the ECO stage's second route (r40), against the aim of 24 GB;
 - ECO A: its size is over the limit of 300 in every form tried (1,260
@@ -207,9 +223,11 @@ figures in `signoff/pending`:
   in a later session, and its phases are expected to take about 8 h 25 min
   to 9 h 20 min here (`doc/flow.rst`, *The whole run*).
 
-`runs/signoff.csv` holds the figures of the r40 sign-off run of the revision
-3 base, and those of the r30 run of ECO A and the r24 and r25 runs of ECO B
-on the revision 1 base (written by `signoff run --record`).
+`runs/signoff.csv` holds the figures of the r41 sign-off run of the
+revision 3 base, and those of the r30 run of ECO A and the r24 and r25 runs
+of ECO B on the revision 1 base (written by `signoff run --record`). The
+failed r41 run of ECO B wrote its figures there too, and they were taken
+out again, because they belong to a database that is to be built again.
 
 ## Use
 
@@ -240,6 +258,8 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make -f tb/depth.mk bench-depth` | the workload at `LOCK_DEPTH` 24 and 48 |
 | `make -f tb/depth.mk bench-runs` | the twelve bench runs of `design.json` on Verilator, with the cases folded into them |
 | `make -f tb/depth.mk bench-misses` | the listed misses (`commit_overtake`), which fails while any of them fails |
+| `make -f tb/depth.mk bench-probe-engine` | the workload, rates, cascade and session runs with a probe in the lock table and the list engines, which counts what each lane waits for and the cycles of each engine operation |
+| `make -f tb/depth.mk bench-measure` | the plan's mix offered at half a command a cycle on each channel (`workload_offered`, with three rules for the banks of new offers) and the mix rate counted from the first offer to the last accept (`mix_spread`), over seeds 1 to 4; `MEASURE_RTL=` measures another copy of the RTL with the same bench |
 | `make -f tb/depth.mk bench-probe-close` | `drain_end_pop`, `held_close_tick` and `session_stream` with a probe in the wheel and the list engines, which checks every close against its drain's end and every session pop after it, and counts the session drain's waits behind queued placements |
 
 `build/` should be a link to a folder outside the checkout.
