@@ -86,7 +86,24 @@ diff -ruN a/model/gts_ref_model.sv b/model/gts_ref_model.sv
 diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
 --- a/rtl/bletilla_gts.sv
 +++ b/rtl/bletilla_gts.sv
-@@ -407,6 +407,7 @@
+@@ -162,6 +162,7 @@
+   logic        cfg_loaded;
+ 
+   logic [31:0] stat_expired;
++  logic [31:0] stat_expired_sent;
+   logic [31:0] stat_rejected;
+   logic [31:0] stat_late_fills;
+   logic [5:0]  stat_lock_peak;
+@@ -236,7 +237,7 @@
+     .c_token_rate       (cfg_token_rate),
+     .c_token_depth      (cfg_token_depth),
+     .c_loaded           (cfg_loaded),
+-    .c_expired          (stat_expired),
++    .c_expired          (stat_expired_sent),
+     .c_rejected         (stat_rejected),
+     .c_late_fills       (stat_late_fills),
+     .c_lock_peak        (stat_lock_peak),
+@@ -407,6 +408,7 @@
    logic                            cm_valid;
    commit_t                         cm;
    logic                            cm_grant;
@@ -94,7 +111,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    logic   [1:0]                    gr_valid;
    event_t [1:0]                    gr_event;
    logic   [1:0][ENTRY_W-1:0]       gr_entry;
-@@ -414,6 +415,7 @@
+@@ -414,6 +416,7 @@
    logic   [ENTRY_W-1:0]            cf_entry;
    logic   [HANDLE_W-1:0]           cf_handle;
    logic                            msg_valid;
@@ -102,7 +119,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
    expiry_t                         msg;
    logic   [BANKS-1:0]              rel_valid;
    logic   [BANKS-1:0][ENTRY_W-1:0] rel_entry;
-@@ -440,6 +442,7 @@
+@@ -440,6 +443,7 @@
      .cm_valid        (cm_valid),
      .cm              (cm),
      .cm_grant        (cm_grant),
@@ -110,7 +127,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .gr_valid        (gr_valid),
      .gr_event        (gr_event),
      .gr_entry        (gr_entry),
-@@ -447,6 +450,7 @@
+@@ -447,6 +451,7 @@
      .cf_entry        (cf_entry),
      .cf_handle       (cf_handle),
      .msg_valid       (msg_valid),
@@ -118,7 +135,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .msg             (msg),
      .rel_valid       (rel_valid),
      .rel_entry       (rel_entry),
-@@ -568,6 +572,7 @@
+@@ -568,6 +573,7 @@
        .ev                (bk_ev[b]),
        .ev_entry          (bk_ev_entry[b]),
        .cf_valid          (bk_cf_valid[b]),
@@ -126,7 +143,7 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
        .cf_word           (bk_cf_word[b]),
        .cf_entry          (bk_cf_entry[b]),
        .rel_valid         (bk_rel_valid[b]),
-@@ -663,13 +668,15 @@
+@@ -663,13 +669,15 @@
      .credit_return (credit_return),
      .cm_valid      (cm_valid),
      .cm            (cm),
@@ -143,6 +160,14 @@ diff -ruN a/rtl/bletilla_gts.sv b/rtl/bletilla_gts.sv
      .msg           (msg),
      .credit_avail  (credit_avail),
      .credit_take   (credit_take),
+@@ -678,6 +686,7 @@
+     .exp_data      (exp_data),
+     .exp_credit    (exp_credit),
+     .expired       (stat_expired),
++    .expired_sent  (stat_expired_sent),
+     .credit_excess (stat_credit_excess)
+   );
+ 
 diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
 --- a/rtl/gts_bank.sv
 +++ b/rtl/gts_bank.sv
@@ -205,23 +230,34 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
        cf_fifo[cf_wr_ptr].word  <= cf_word;
        cf_fifo[cf_wr_ptr].entry <= cf_entry;
      end
-@@ -305,6 +310,7 @@
+@@ -305,6 +310,8 @@
    logic        event_accept;
    logic        event_kill;
    logic        kill_op;
-+  (* keep *) logic fill_won;   // kept for the ECO flow, as fill_wins
++  logic        fill_won;
++  logic        head_won;
  
    assign event_head   = ev_fifo[0];
    assign gen_match    = (state_rdata.gen == event_head.gen);
-@@ -312,6 +318,7 @@
+@@ -312,6 +319,17 @@
    assign was_expiring = (state_rdata.state == ST_EXPIRING);
    assign was_live     = was_armed || was_expiring;
    assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
 +  assign fill_won     = event_head.session && (event_head.op == OP_FILL);
++
++  // The head waits at least one cycle in S_IDLE before its S_EVENT, so its
++  // mark is taken from a flop and the kill keeps the base logic behind it.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      head_won <= 1'b0;
++    end else begin
++      head_won <= fill_won;
++    end
++  end
  
    // Inside a close window an early arm or modify joins the draining epoch.
    logic event_epoch;
-@@ -354,8 +361,10 @@
+@@ -354,8 +372,10 @@
          end
        end
        OP_FILL: begin
@@ -229,7 +265,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
 +        // already left its queue entry, so the index may be reserved again.
          event_accept = gen_match && was_live;
 -        kill_op      = event_head.full;
-+        kill_op      = event_head.full && !fill_won;
++        kill_op      = event_head.full && !head_won;
          if (gen_match && was_live && event_head.full) begin
            event_word.state = ST_FILLED;
          end
@@ -244,7 +280,14 @@ diff -ruN a/rtl/gts_expiry_tx.sv b/rtl/gts_expiry_tx.sv
    input  expiry_t     msg,
    output logic        credit_avail,
    input  logic        credit_take,
-@@ -19,26 +20,40 @@
+@@ -13,39 +14,58 @@
+   output logic [95:0] exp_data,
+   input  logic        exp_credit,
+   output logic [31:0] expired,
++  output logic [31:0] expired_sent,
+   output logic        credit_excess
+ );
+ 
    localparam int CREDIT_W = $clog2(EXP_CREDITS + 1);
  
    // OUTPUT REGISTER
@@ -252,7 +295,6 @@ diff -ruN a/rtl/gts_expiry_tx.sv b/rtl/gts_expiry_tx.sv
 +  // a flop of the drop, so that the late drop reaches one flop only.
 +  logic        exp_loaded;
 +  logic        exp_drop;
-+  logic [31:0] expired_next;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -271,31 +313,51 @@ diff -ruN a/rtl/gts_expiry_tx.sv b/rtl/gts_expiry_tx.sv
    always_ff @(posedge clk) begin
      if (msg_valid) begin
 -      exp_data <= {expired, msg.handle, msg.gen, msg.session, msg.trig, msg.tick};
-+      exp_data <= {expired_next, msg.handle, msg.gen, msg.session, msg.trig, msg.tick};
++      exp_data <= {expired_sent, msg.handle, msg.gen, msg.session, msg.trig, msg.tick};
      end
    end
  
    // SEQUENCE NUMBER
-+  // Counted at the port, one cycle after the load, so a new message takes
-+  // the count with the one that the port holds.
-+  assign expired_next = expired + 32'(exp_valid);
++  // The count takes a message at its load, as the base does, and a dropped
++  // one is taken back in the cycle after. In that cycle the number of the
++  // dropped message is still in exp_data, so the messages sent are read
++  // from there and the count never steps back.
++  assign expired_sent = exp_drop ? exp_data[95:64] : expired;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        expired <= '0;
--    end else if (msg_valid) begin
+     end else if (msg_valid) begin
 -      expired <= expired + 1'b1;
++      expired <= expired_sent + 1'b1;
 +    end else begin
-+      expired <= expired_next;
++      expired <= expired_sent;
      end
    end
  
-@@ -65,7 +80,7 @@
+   // CREDITS
+   logic                credit_in;
+   logic                credit_kept;
+-  logic [CREDIT_W-1:0] credit_owed;      // messages sent and not yet returned
++  logic [CREDIT_W-1:0] credit_owed;      // messages loaded and not yet returned
++  logic [CREDIT_W-1:0] owed_sent;
+   logic [CREDIT_W-1:0] credit_count;
+   logic [CREDIT_W-1:0] credit_next;
+ 
+@@ -59,13 +79,14 @@
+ 
+   // A credit that arrives while the receiver holds no message is dropped and
+   // flagged until rst_n, so the count never passes EXP_CREDITS.
+-  assign credit_kept = credit_in && (credit_owed != '0);
++  assign owed_sent   = credit_owed - CREDIT_W'(exp_drop);
++  assign credit_kept = credit_in && (owed_sent != '0);
+ 
+   always_ff @(posedge clk) begin
      if (!rst_n) begin
        credit_owed <= '0;
      end else begin
 -      credit_owed <= credit_owed + CREDIT_W'(msg_valid) - CREDIT_W'(credit_kept);
-+      credit_owed <= credit_owed + CREDIT_W'(exp_valid) - CREDIT_W'(credit_kept);
++      credit_owed <= owed_sent + CREDIT_W'(msg_valid) - CREDIT_W'(credit_kept);
      end
    end
  

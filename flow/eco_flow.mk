@@ -41,7 +41,7 @@ build/$(DESIGN)_%/synth.v: build/%/src/applied $(call content,flow/setup.tcl flo
 # ECO_SIGNALS_REV names kept nets of the new logic with their base values.
 # The hash seed is fixed because the search walks sets, whose order would
 # otherwise change the points from one run to the next.
-ECO_SIGNALS_eco_a := u_lock_table.fill_wins=0 u_bank[*].u_bank.u_state_pipe.fill_won=0
+ECO_SIGNALS_eco_a := u_lock_table.fill_wins=0
 
 build/$(DESIGN)_%/eco.patch: build/$(DESIGN)_%/synth.v $(call stamp_of,$(ECO_BASE_SYNTH)) \
 		$(call content,flow/eco_diff.py flow/eco_equiv.tcl flow/setup.tcl) $(call settings,ECO_REGISTERS_% ECO_SIGNALS_%) \
