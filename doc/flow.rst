@@ -889,8 +889,7 @@ them computes the new functions.
   compare). The ECO then names the nets of that logic in the make variable
   ``ECO_SIGNALS_REV``, each with the value that gives the base back, and its
   RTL keeps them with a ``keep`` attribute so that they survive synthesis.
-  ECO A names ``u_lock_table.fill_wins`` and the ``fill_won`` of each bank's
-  state pipe, both 0 in the base. A stated net that matches no gate net
+  ECO A names ``u_lock_table.fill_wins``, which is 0 in the base. A stated net that matches no gate net
   stops the step. They are forced with the added registers.
 - Without stated nets, every revised net without a base function in the
   fanin of those endpoints is tied to 0 and to 1 at each of its loads, in one
@@ -904,7 +903,8 @@ them computes the new functions.
   because all of its loads then follow from one point. A register output of
   the other phase takes the new value through an inverter.
 - Synthesis keeps a stated net but folds it into some of its loads, so they
-  do not read it (in ECO A every bank's ``fill_won`` has no load at all).
+  do not read it (in an earlier form of ECO A every bank's ``fill_won`` had
+  no load at all).
   For the endpoints that forcing leaves wrong, every base net near the
   stated net's registers in their cone is ANDed and ORed with the stated
   net in one more AIG. A revised net equal to one of those gives that base
@@ -1699,6 +1699,59 @@ In the form taken, the copied cones are those of the count at the port (68
 endpoints: the count, the sequence field of ``exp_data`` and the credits
 owed) and the inputs of the three new flops and the two lane session bits.
 Its patched bench passes the twelve runs.
+
+On the revision 3 base this form took 3,370 instances in the patch stage.
+The comparison left 142 endpoints that the new flops and stated signals did
+not explain, and the points left 400 more wrong:
+
+- The count at the port (``stat_expired``, the sequence field of
+  ``exp_data`` and ``credit_owed``, 68 endpoints) counted one cycle later
+  than the base for every input, with or without a drop.
+- Synthesis folded each bank's ``fill_won`` into the kill, so stating it did
+  not give the base back behind it: the queue's live bits, its push entries
+  and each bank's push register (74 endpoints).
+- The 400 lie behind the lane grants (``gr_event``, the lock table's event
+  entries, hits, credits and lane registers, the channel readies), because
+  the won lane bypasses the hit and age tests between them and the grant,
+  where the base has no net of its own.
+
+The form now taken counts at the load, as the base does, and gives a
+dropped message back in the next cycle. In that cycle the messages sent are
+read from the sequence field of ``exp_data``, which still holds the dropped
+number, so ``EXPIRED`` never steps back. Each bank takes the fill's mark
+from a flop of its event head, so the kill keeps the base logic behind a new
+flop, and ECO A states ``fill_wins`` alone. We ran the patched synthesis
+and the comparison by hand on the revision 3 base netlist (17 min, 4.3 GB):
+
+.. code-block:: text
+
+   ECO_DIFF: 0 endpoints not explained by the added registers and stated signals
+   ECO_DIFF: round 6, 314 patch points for 284 revised nets, 1523 changed endpoints fixed, 13 not fixed, 0 broken
+   ECO_DIFF: 1560 endpoints changed on 1535 existing registers, 12 registers added, 0 removed, 3870 cells in the new cones
+   ECO_DIFF: 314 patch points take 3070 new cells, 37 endpoints take copied cones
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on revision 3
+     - count at the port
+     - count at the load, mark from a flop (taken)
+   * - endpoints not explained
+     - 142
+     - 0
+   * - patch points, their new cells
+     - 181, 2,960
+     - 314, 3,070
+   * - endpoints not fixed by the points, with a copied cone
+     - 400, 478
+     - 13, 37
+   * - cells in the new cones
+     - 8,241
+     - 3,870
+
+The cells of the points are still far above the limit. Most of them are
+copies of the grant's new values, for the same reason as the 400 above. The
+patch stage was not run on this form.
 
 The patch stage changed in four ways for ECO A:
 

@@ -497,6 +497,5 @@ Under ECO A the transmit register still loads a commit that a fill drops,
 and the drop holds it off ``exp_valid`` one cycle later. ``exp_data`` can
 therefore change while ``exp_valid`` is low, and it holds the fields of the
 last confirmed commit, sent or dropped. The sequence number still runs on
-without a gap. ``EXPIRED`` and the credits owed count a message one cycle
-after it appears at ``exp_valid``, so in that cycle ``EXPIRED`` reads one
-less than the messages sent.
+without a gap. ``EXPIRED`` counts a message in the cycle in which it appears
+at ``exp_valid``, as in the base revision, and never counts a dropped one.

@@ -1806,11 +1806,16 @@ table as in the base revision, and the drop acts one cycle later from flops:
   ``exp_data`` then keeps the dropped message's fields while ``exp_valid`` is
   low. Synthesis merges this flop with the drop flop, since both load the
   drop.
-- The sequence number counts the messages at ``exp_valid``, and a new message
-  takes that count plus the message that the port holds, so the numbers run
-  on without a gap. ``EXPIRED`` therefore counts a message one cycle after it
-  appears at ``exp_valid``, and the credits owed are counted at the port in
-  the same way.
+- The sequence count and the credits owed take a message at its load, as
+  in the base revision, and give a dropped one back in the next cycle. In
+  that cycle the messages sent are read from the sequence field of
+  ``exp_data``, which still holds the dropped message's number, and the
+  credits owed are read one lower. The numbers run on without a gap and
+  ``EXPIRED`` never steps back. With no drop the port computes as in the
+  base, so the patch can reach it through the drop flop alone.
+- Each bank takes the fill's mark from a flop of the event head, which waits
+  at least one cycle in ``S_IDLE`` before its ``S_EVENT``. The kill then
+  keeps the base logic, gated by a new flop.
 
 The compare then ends at the won-lane and drop flops beside the lock table,
 and the lookup and grant keep their one-cycle timing. In the first form of
@@ -1892,11 +1897,11 @@ gate:
      - about 35
    * - drop, won-lane and drop flops, grant and release changes, fill mark
      - about 30
-   * - credit return in the shaper, kill gate and confirm gate in each of
-       eight banks
-     - about 20
-   * - gate at ``exp_valid``, sequence count at the port
-     - about 70
+   * - credit return in the shaper, kill flop and gate and confirm gate in
+       each of eight banks
+     - about 45
+   * - gate at ``exp_valid``, select of the messages sent, credits owed
+     - about 60
    * - equal-stamp compare (16 bits), rank and exclusion terms, older-fill
        select
      - about 40
@@ -1906,7 +1911,7 @@ gate:
 The revision does not fit the limit of 300 instances by this count. With one
 compare and the drop in k+2 it was about 325, and the forms of the compare
 below did not bring it under the limit either. The second compare and the
-count at the port are what setup at SS needs, so the size is a listed miss
+registered drop are what setup at SS needs, so the size is a listed miss
 (``eco_a_size`` in signoff/pending).
 
 Compare form. The compare gives the sign of the whole 48-bit difference. We
