@@ -1715,43 +1715,66 @@ not explain, and the points left 400 more wrong:
   the won lane bypasses the hit and age tests between them and the grant,
   where the base has no net of its own.
 
-The form now taken counts at the load, as the base does, and gives a
-dropped message back in the next cycle. In that cycle the messages sent are
-read from the sequence field of ``exp_data``, which still holds the dropped
+A second form counts at the load, as the base does, and gives a dropped
+message back in the next cycle. In that cycle the messages sent are read
+from the sequence field of ``exp_data``, which still holds the dropped
 number, so ``EXPIRED`` never steps back. Each bank takes the fill's mark
 from a flop of its event head, so the kill keeps the base logic behind a new
-flop, and ECO A states ``fill_wins`` alone. We ran the patched synthesis
-and the comparison by hand on the revision 3 base netlist (17 min, 4.3 GB):
+flop, and ECO A states ``fill_wins`` alone. Every endpoint is then
+explained, but the points of the grant still take 3,070 cells.
+
+The form taken adds the handoff of the lock without the grant. The drop
+frees the commit entry and clears it from both lanes' held hits at once,
+and sets the lanes' age bit for the winning fill where the other lane holds
+its order, so the fill is granted by the base grant logic. The change then
+enters at the D inputs of 19 lock-table registers instead of the grant.
+Synthesis folds ``fill_wins`` into them, which leaves those 19 to copies.
+
+We ran the patched synthesis and the comparison by hand on the revision 3
+base netlist, one form at a time (14 to 17 min, 4.3 GB each). Each form's
+patched bench passes the twelve runs.
 
 .. code-block:: text
 
-   ECO_DIFF: 0 endpoints not explained by the added registers and stated signals
-   ECO_DIFF: round 6, 314 patch points for 284 revised nets, 1523 changed endpoints fixed, 13 not fixed, 0 broken
-   ECO_DIFF: 1560 endpoints changed on 1535 existing registers, 12 registers added, 0 removed, 3870 cells in the new cones
-   ECO_DIFF: 314 patch points take 3070 new cells, 37 endpoints take copied cones
+   ECO_DIFF: 19 endpoints not explained by the added registers and stated signals
+   ECO_DIFF: round 6, 226 patch points for 221 revised nets, 1115 changed endpoints fixed, 18 not fixed, 0 broken
+   ECO_DIFF: 1158 endpoints changed on 1133 existing registers, 12 registers added, 0 removed, 3267 cells in the new cones
+   ECO_DIFF: 226 patch points take 1445 new cells, 43 endpoints take copied cones
 
 .. list-table::
    :header-rows: 1
 
    * - Figure on revision 3
      - count at the port
-     - count at the load, mark from a flop (taken)
+     - count at the load, mark from a flop
+     - the same with the handoff without the grant (taken)
    * - endpoints not explained
      - 142
      - 0
+     - 19
+   * - changed endpoints
+     - 1,511
+     - 1,560
+     - 1,158
    * - patch points, their new cells
      - 181, 2,960
      - 314, 3,070
+     - 226, 1,445
    * - endpoints not fixed by the points, with a copied cone
      - 400, 478
      - 13, 37
+     - 18, 43
    * - cells in the new cones
      - 8,241
      - 3,870
+     - 3,267
 
-The cells of the points are still far above the limit. Most of them are
-copies of the grant's new values, for the same reason as the 400 above. The
-patch stage was not run on this form.
+The cells are still far above the limit. The other 1,822 cells are the
+copied cones of the 43 endpoints, which are the inputs of the 12 new flops
+(24 pins) and of the 19 lock-table registers that read ``fill_wins``
+(``cm_hit``, ``cm_entry_valid``, ``lane1_before_lane0``), so they include
+the compares and contention tests. We have not split them further, and the
+patch stage was not run on either new form.
 
 The patch stage changed in four ways for ECO A:
 

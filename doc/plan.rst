@@ -1774,7 +1774,7 @@ other meeting of requests keeps the base rules of this document, so outside
 this case the lock table still grants by arrival. Where this revision and the
 sketch above differ, the revision holds: the tick comes from the confirm
 register rather than from a select of the hit entry, and the entry is freed at
-the winning fill's grant.
+the drop.
 
 Window. A commit granted in cycle k is confirmed in k+2. Under ECO A the
 window covers the fill lookups of k to k+2, and the decision is made in k+2,
@@ -1895,7 +1895,7 @@ gate:
      - 312
    * - contention tests of both lanes, lane select
      - about 35
-   * - drop, won-lane and drop flops, grant and release changes, fill mark
+   * - drop, won-lane and drop flops, release and age-bit changes, fill mark
      - about 30
    * - credit return in the shaper, kill flop and gate and confirm gate in
        each of eight banks
@@ -2052,33 +2052,25 @@ internal return a cycle. The token reaches the bucket one cycle later, capped
 at ``TOKEN_DEPTH`` as any returned token. ``EXPIRED`` and the sequence number
 do not move, and the bank sees no confirm.
 
-Lock handoff. The dropped commit's entry stays valid and keeps the order's
-lock until the winning fill is granted. Each lane has its own won flop, set by
-a drop for that lane and cleared at that lane's grant. A winning fill can
-wait for a bank credit while the next commit is dropped for the other lane,
-so one flop for both lanes would lose the first handoff and leave the first
-lane's fill hitting a commit entry that is never freed. Both won flops and the
-drop flop take the lock table's synchronous reset, from its own reset
-register, so a reset in k+3 or later leaves no lane that skips its tests.
-From k+3 a won lane's fill is granted on its event entry and bank credit alone,
-without the hit and age tests, and every other request for the order still
-hits the commit entry and is refused. A won fill in lane 0 still gives way to
-an older event of its bank in lane 1, as any lane 0 event does (lock table and
-ordering). That event belongs to another order, because a request for the
-fill's order hits the commit entry, so the give-way can only delay the fill.
-At the fill's grant the lock table frees the commit entry itself, chosen by
-that lane's hit on the commit entries, because no bank release will come for
-it. The lanes' hits on the commit entries are registered one cycle ahead
-(lock table and ordering), so the same grant also takes the freed entry out
-of the hits that the lanes hold and out of that cycle's compares of the
-channel heads, as a bank release does. Without this the request that the
-fill overtook, an older partial fill or mark in the other lane, keeps a hit
-on the free entry and is never granted. That request stops hitting the entry
-in the cycle after the fill's grant, as it did when the lanes compared in
-their own cycle, so no cycle of the table below moves. The fill is granted
-in k+3 at the earliest. It contends with a commit, so the 8-cycle settle bound, which
-holds without contention, does not apply to it. The commit lane takes a new
-commit in every cycle but k+3.
+Lock handoff. No bank release comes for a dropped commit, so the drop frees
+its entry itself at the end of k+2 and takes it out of the hits that both
+lanes load or hold, as a bank release does. When the other lane holds a
+request for the same order, the drop also sets the lanes' age bit so that
+the winning fill goes first. That request can only be an older partial fill
+or mark, which then waits for the fill as for any older request and hits
+its event entry after the grant. A request for the order that reaches a lane
+later is younger than the fill. From k+3 the fill is granted by the base
+rules alone, so the grant logic is that of the base revision, and a won fill
+in lane 0 still gives way to an older event of another order of its bank in
+lane 1. Each lane has its own won flop, set by a drop for that lane and
+cleared at that lane's grant, which marks the fill for the bank (queue index
+below). A winning fill can wait for a bank credit while the next commit is
+dropped for the other lane, so one flop for both lanes would lose the first
+mark. Both won flops and the drop flop take the lock table's synchronous
+reset, from its own reset register. The fill is granted in k+3 at the
+earliest. It contends with a commit, so the 8-cycle settle bound, which holds
+without contention, does not apply to it. The commit lane takes a new commit
+in every cycle but k+3.
 
 Queue index. The commit removed its queue entry at its grant in k. The order's
 state word still reads expiring, and its ``{qid, qidx}`` may already belong to
@@ -2101,11 +2093,10 @@ as before, against the state word's tick.
      - confirm pending, commit entry read into the confirm register
    * - k+2
      - fill lookup refused on the commit's hit; compare; confirm and message
-       leave the lock table; drop and won lane recorded
+       leave the lock table; drop and won lane recorded, commit entry freed
    * - k+3
      - bank confirm valid and ``exp_valid`` cleared by the drop; credit and
-       token returned, commit lane held; fill granted at the earliest, commit
-       entry freed
+       token returned, commit lane held; fill granted at the earliest
    * - k+4 on
      - fill in the bank as any fill, written filled without a kill
 

@@ -380,19 +380,39 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    output expiry_t                         msg,
  
    // RELEASES AND CREDITS
-@@ -304,17 +306,33 @@
+@@ -166,6 +168,10 @@
+   logic                              same_bank;     // both lanes hold one bank
+   logic                              lane1_before_lane0;
+   logic [1:0][1:0]                   lane_channel;  // channel of each lane's event
++  logic                              fill_lane;     // lane of an ECO A fill against the confirm
++  // Kept as one net, so that the ECO flow finds the drop in the netlist
++  // and gates the base confirm with it.
++  (* keep *) logic                   fill_wins;
+ 
+   always_ff @(posedge clk) begin
+     if (next_load[0]) begin
+@@ -210,6 +216,12 @@
+         lane1_before_lane0 <= lane1_before_lane0;
+       end
+     endcase
++
++    // A winning fill goes before the partial fill or mark of its order in
++    // the other lane, which then waits for it as for any older request.
++    if (fill_wins && same_lanes) begin
++      lane1_before_lane0 <= fill_lane;
++    end
+   end
+ 
+   // ARRIVAL ORDER
+@@ -304,17 +316,30 @@
    logic                              grant1;
    logic                              commit_alloc;
  
--  assign clear  = req_valid & ~hit & ~blocked;
-+  // A lane whose fill dropped a commit holds the order through the commit
-+  // entry, so it skips the hit and age tests. It still takes part in the
-+  // give-way, which concerns other orders of its bank.
 +  logic [1:0]                        won_lane;
 +  logic                              dropped;
-+  logic [COMMITS-1:0]                handed_release;
++  logic [COMMITS-1:0]                drop_release;
 +
-+  assign clear  = req_valid & ((~hit & ~blocked) | {1'b0, won_lane});
+   assign clear  = req_valid & ~hit & ~blocked;
    assign yield0 = clear[1] & same_bank & lane1_before_lane0 & fits1_alone & !fits1_pair;
    assign grant0 = clear[0] & fits0 & !yield0;
    assign grant1 = clear[1] & (grant0 ? fits1_pair : fits1_alone);
@@ -418,39 +438,27 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -446,7 +464,10 @@
- 
-   logic [3:0][COMMITS-1:0]           commit_channel;
- 
--  assign commit_kept = cm_entry_valid & ~cm_release;
-+  // A dropped commit's entry is freed by the winning fill's grant, never by a
-+  // bank release, so that grant clears the held hits too. Without it the
-+  // other lane keeps hitting the free entry and waits for good.
-+  assign commit_kept = cm_entry_valid & ~cm_release & ~handed_release;
- 
-   always_comb begin
-     commit_first  = '0;
-@@ -458,8 +479,8 @@
+@@ -465,8 +490,8 @@
+     if (!rst_n) begin
+       lane_commit_hit <= '0;
+     end else begin
+-      lane_commit_hit[0] <= next_load[0] ? commit_first : commit_held[0];
+-      lane_commit_hit[1] <= next_load[1] ? (next_pair ? commit_second : commit_first) : commit_held[1];
++      lane_commit_hit[0] <= (next_load[0] ? commit_first : commit_held[0]) & ~drop_release;
++      lane_commit_hit[1] <= (next_load[1] ? (next_pair ? commit_second : commit_first) : commit_held[1]) & ~drop_release;
      end
    end
  
--  assign commit_held[0] = (lane_commit_hit[0] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane0_commit}});
--  assign commit_held[1] = (lane_commit_hit[1] & ~cm_release) | (cm_first & {COMMITS{commit_alloc & same_lane1_commit}});
-+  assign commit_held[0] = (lane_commit_hit[0] & ~cm_release & ~handed_release) | (cm_first & {COMMITS{commit_alloc & same_lane0_commit}});
-+  assign commit_held[1] = (lane_commit_hit[1] & ~cm_release & ~handed_release) | (cm_first & {COMMITS{commit_alloc & same_lane1_commit}});
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -677,7 +698,7 @@
+@@ -677,7 +702,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
 -      cm_entry_valid <= (cm_entry_valid & ~cm_release) | (commit_alloc ? cm_first : '0);
-+      cm_entry_valid <= (cm_entry_valid & ~cm_release & ~handed_release) | (commit_alloc ? cm_first : '0);
++      cm_entry_valid <= (cm_entry_valid & ~cm_release & ~drop_release) | (commit_alloc ? cm_first : '0);
      end
    end
  
-@@ -759,11 +780,78 @@
+@@ -759,11 +784,74 @@
      end
    end
  
@@ -468,12 +476,8 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  logic [1:0]                        yielding;
 +  logic [1:0]                        fill_held;
 +  logic [1:0]                        fill_contends;
-+  logic                              fill_lane;
 +  logic [1:0][TICK_W-1:0]            match_margin;
 +  logic [1:0]                        tick_ok;
-+  // Kept as one net, so that the ECO flow finds the drop in the netlist
-+  // and gates the base confirm with it.
-+  (* keep *) logic                   fill_wins;
 +
 +  // Partial fills and marks never hold a full fill back. A request that goes
 +  // before a lane's event can only wait in the other lane, because the lane
@@ -518,8 +522,8 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +  end
 +
 +  // The bank never releases a dropped commit, so its entry is freed at the
-+  // winning fill's grant, found by that lane's hit.
-+  assign handed_release = (won_lane[0] & grant0 ? cm_hit[0] : '0) | (won_lane[1] & grant1 ? cm_hit[1] : '0);
++  // drop. The winning lane then holds the order by its age alone.
++  assign drop_release = fill_wins ? confirm_slot : '0;
 +
 +  // The confirm leaves as in the base, and the drop reaches the banks and
 +  // the port from flops one cycle later, because the compare comes late in
