@@ -395,3 +395,12 @@ route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
      - 0 (ECO B route, 1 h 4 min, 42.7 GB); DRC and LVS pass
      - ECO B 87 instances added or moved (10 spares taken), within 300; ECO A 3,370 at eco_placed, over the limit
      - ``r41_eco_b_revision3.rst``
+   * - r42
+     - bench only: the rate and cascade stimuli of the pending rows with seeds 1 to 1,024 (the mix in a scratch copy of the bench that draws each request's handle within its bank), and the ECO A and ECO B patched benches with seeds 1 to 256; the rows now give the least favourable figure of each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r42_rate_seed_sweep.rst``

@@ -57,9 +57,13 @@ ECO A is not routed on revision 3 (*ECO revisions*).
 
 | Target | Specification | Revision 3 of this commit (r39, r40, sign-off run r41), measured |
 | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.313 (open), 1.348 at `SLOT_SHIFT` 10 |
-| Expiries per cycle, workload | 0.5 | 0.275 (open) |
-| Moving modifies per cycle, later and earlier slot | 1.0 | 1.031 and 1.085 |
+| Events per cycle, workload | 2.0 | 1.287 (open), 1.324 at `SLOT_SHIFT` 10 |
+| Expiries per cycle, workload | 0.5 | 0.259 (open) |
+| Arms per cycle, spread lists and random slots | 2.0 | 1.595 and 1.400 (open) |
+| Events per cycle, keeping modifies with partial fills and marks | 2.0 | 1.919 (open) |
+| Level 1 and level 2 cascade, 2,048 orders | at most 1,072 and 2,096 cycles | 2,476 and 2,900 cycles (open) |
+| Moving modifies per cycle, later and earlier slot | 1.0 | 0.985 and 1.036 (open, later slot) |
+| Keeping modifies per cycle | 2.0 | 1.999 (open) |
 | Cells | planned 90,000 (the requirements' estimate was about 48,000) | 106,110 logic cells at synthesis, 116,631 cells in sign-off's count (open against the plan) |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um |
 | Utilization at the floorplan | 46% at freeze | 50.7% (open, own check fails; the floorplan check passes it as the listed figure) |
@@ -182,15 +186,17 @@ figures in `signoff/pending`:
   stage misses the limit (3,370) and it was not routed. The ECO hand-off
   views in the build are of revision 1;
 - throughput, measured on spread lists with the pipeline's fill and drain
-  left out: the workload (1.313 events and 0.275 expiries a cycle under the
-  mix, the lower of its two settings; revision 2 listed 1.354 events from an
-  earlier form of the run, and on this bench gives 1.344 to 1.370 at
-  `SLOT_SHIFT` 10, as this RTL does, and 1.356 to 1.366 events with 0.223
-  to 0.237 expiries at `SLOT_SHIFT` 6, below the run's expiry floor),
-  arms, the mix of keeping modifies on both parser channels with partial
-  fills and marks, and both cascades miss, each measured on the least
-  favourable stimulus found (figures in `signoff/pending`). Moving modifies
-  meet their rate, with 3% to spare on moves to a later slot;
+  left out, each figure the least favourable over seeds 1 to 1,024 of its
+  stimulus (r42): the workload, 1.287 events and 0.259 expiries a cycle
+  against 2.0 and 0.5; arms, 1.595 a cycle on spread lists and 1.400 at
+  random slots; the mix of keeping modifies on both parser channels with
+  partial fills and marks, 1.919; the level 1 and level 2 cascades, 2,476
+  and 2,900 cycles against 1,072 and 2,096 (rows in `signoff/pending`).
+  Moves to a later slot (0.985 a cycle against 1.0, 9 of the 1,024 seeds
+  below 1.0) and keeping modifies (1.999 against 2.0, 551 seeds) also miss
+  on some seeds, though the rates run's own seed meets both (1.031 and
+  2.001), so sign-off passes them and they have no pending row. Moves to an
+  earlier slot meet their rate on every seed (1.036 to 1.116);
 - this RTL's size: 106,110 logic cells against the planned 90,000, and
   50.7% utilization at the floorplan, outside the utilization check's
   46 +- 1% and the floorplan check's band of 40 to 50%, which passes it only
