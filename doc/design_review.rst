@@ -2229,8 +2229,10 @@ laid out yet beyond placement (r36).
      - Fixed in the bench. ``full_arms`` (seed 13) and ``slot_mix`` run
        inside ``rates``, and ``rate_arm_random`` and ``rate_mix`` print the
        lower of the two stimuli. The cascades arm at random ticks from a
-       generator with seed 9, the longest of seeds 1 to 16. The listed
-       figures are 1.437, 1.950, 2,471 and 2,892.
+       generator with seed 9, the longest of seeds 1 to 16. On those
+       seeds the figures are 1.437, 1.950, 2,471 and 2,892; the pending
+       rows give the least favourable over seeds 1 to 1,024 (r42): 1.400,
+       1.919 with each handle drawn within its bank, 2,476 and 2,900.
      - ``rates``, ``cascade``
    * - R3-23
      - The level 2 cascade bound of 2,096 cycles allows 48 cycles above the
