@@ -874,8 +874,8 @@ proc eco_size_new {} {
 }
 
 # Base cells and taken spares changed in size go back to their own size at
-# the threshold voltage that repair chose.
-proc eco_keep_base_sizes {masters} {
+# the threshold voltage that repair chose, and moved ones to their own place.
+proc eco_keep_base_sizes {before} {
   set new [dict create]
   foreach inst $::eco_cells {
     dict set new $inst 1
@@ -885,17 +885,27 @@ proc eco_keep_base_sizes {masters} {
   }
   set pattern {^(.*)_ASAP7_75t_([A-Z]+)$}
   set restored 0
-  dict for {inst master} $masters {
+  set replaced 0
+  dict for {inst base} $before {
     if {[dict exists $new $inst]} continue
+    lassign $base master location
     set now [[$inst getMaster] getName]
-    if {$now eq $master} continue
-    regexp $pattern $master -> old_stem old_vt
-    regexp $pattern $now -> new_stem new_vt
-    if {$old_stem eq $new_stem} continue
-    $inst swapMaster [[ord::get_db] findMaster ${old_stem}_ASAP7_75t_$new_vt]
-    incr restored
+    if {$now ne $master} {
+      regexp $pattern $master -> old_stem old_vt
+      regexp $pattern $now -> new_stem new_vt
+      if {$old_stem ne $new_stem} {
+        $inst swapMaster [[ord::get_db] findMaster ${old_stem}_ASAP7_75t_$new_vt]
+        incr restored
+      }
+    }
+    # Repair shifts a cell that it upsizes at the core's edge to keep it
+    # inside, so the cell goes back to its own place as well.
+    if {[$inst getLocation] ne $location} {
+      $inst setLocation {*}$location
+      incr replaced
+    }
   }
-  puts "ECO: $restored base cells back to their own size"
+  puts "ECO: $restored base cells back to their own size, $replaced to their own place"
 }
 
 # Clock pins of the registers that new logic feeds, and their margins in ps.
@@ -965,7 +975,7 @@ proc eco_repair_routed {} {
 
   set before [dict create]
   foreach inst [$::block getInsts] {
-    dict set before $inst [[$inst getMaster] getName]
+    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 10
