@@ -2658,3 +2658,77 @@ findings.
        and the case fails if it sees none. With such a pop asking for a
        reservation it prints "6 asked for a reservation" and fails. The
        sign-off run has no probe, so there the case checks only the ports
+ECO revisions of revision 3
+---------------------------
+
+Found while laying out the ECO revisions on the revision 3 base (r42,
+r43), each listed with what covers it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+   * - E3-1
+     - Repair on ECO A's global routes upsized the ``exp_valid`` port
+       buffer at the core's east edge and shifted it 324 nm west to keep
+       it inside; the step that puts base cells back to their own size kept
+       the shifted place, over a neighbour, and the stage stopped at its
+       placement check (DPL-0033). A shifted base cell that overlaps none
+       would have broken the frozen placement unseen until sign-off.
+     - major
+     - Fixed in the ECO flow: the step puts base cells back in their own
+       place as well as their own size.
+     - the ECO A patch stage of r43, which passes its placement check
+   * - E3-2
+     - ECO A's form of f81bacb feeds the drop, which decides late in the
+       confirm cycle, straight into the lanes' age bit and the commit
+       entries' valid bits, and setup at SS on the patch stage's global
+       routes misses by 147 ps at the age bit.
+     - major
+     - The drop's flops free the entry and set the age bit one cycle later
+       (plan, *ECO A revision*, lock handoff).
+     - the ECO A patch stage of r43, after which the age bit meets setup
+       on the global routes
+   * - E3-6
+     - With the registered handoff, ECO A's patch stage still misses setup
+       at SS on its global routes by 39.2 ps at ``stat_expired[31]_reg/D``:
+       the patch builds the count's new increment, which reads the sequence
+       field of ``exp_data`` after a drop, as a chain of AND gates behind
+       the drop flop and the select of the messages sent.
+     - major
+     - Open: keep the base increment and select after it; ECO A is not
+       routed on revision 3.
+     - the ECO A patch stage of r43
+   * - E3-3
+     - With the age bit left unset after a drop, so that an older partial
+       fill or mark in the other lane is granted before the winning fill,
+       the ECO A patched bench still passes ``race``, ``collide``, ``link``,
+       ``workload``, ``rates`` and ``session`` (scratch build, r43). The
+       ``race`` case of a full fill behind an older partial fill or mark
+       does not observe the order of the two grants.
+     - minor
+     - Open: ECO A needs a case that fails without the age bit.
+     - none yet
+   * - E3-4
+     - Each bank takes ECO A's fill mark from a flop of its event head,
+       which holds only if the head waits at least one cycle in ``S_IDLE``
+       before its ``S_EVENT``. The patched bench passes with it, but no
+       assertion or proof checks that wait.
+     - minor
+     - Open: an assertion in the ECO A patch.
+     - the twelve patched runs, without an assertion
+   * - E3-5
+     - Moves to a later slot and keeping modifies meet their rates on the
+       rates run's own seed (1.031 and 2.001) but not on every seed: 0.985
+       and 1.999 at the least of seeds 1 to 1,024 (r42). The workload run's
+       floors (1.34 events, 0.27 expiries) sit above the least figures of
+       its stimulus, and the run fails them on 371 of those seeds.
+     - minor
+     - Listed in the README; the floors and their comment stay until the
+       next change of the bench, since a bench change makes both ECO
+       revisions again.
+     - r42

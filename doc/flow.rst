@@ -1688,93 +1688,17 @@ each):
    * - registered drop, one compare
      - 151
      - 3,173
-   * - registered drop, a compare for each lane (taken)
+   * - registered drop, a compare for each lane (taken on revision 2)
      - 76
      - 1,777
    * - the same with both compare results kept
      - 143
      - 3,828
 
-In the form taken, the copied cones are those of the count at the port (68
-endpoints: the count, the sequence field of ``exp_data`` and the credits
-owed) and the inputs of the three new flops and the two lane session bits.
-Its patched bench passes the twelve runs.
-
-On the revision 3 base this form took 3,370 instances in the patch stage.
-The comparison left 142 endpoints that the new flops and stated signals did
-not explain, and the points left 400 more wrong:
-
-- The count at the port (``stat_expired``, the sequence field of
-  ``exp_data`` and ``credit_owed``, 68 endpoints) counted one cycle later
-  than the base for every input, with or without a drop.
-- Synthesis folded each bank's ``fill_won`` into the kill, so stating it did
-  not give the base back behind it: the queue's live bits, its push entries
-  and each bank's push register (74 endpoints).
-- The 400 lie behind the lane grants (``gr_event``, the lock table's event
-  entries, hits, credits and lane registers, the channel readies), because
-  the won lane bypasses the hit and age tests between them and the grant,
-  where the base has no net of its own.
-
-A second form counts at the load, as the base does, and gives a dropped
-message back in the next cycle. In that cycle the messages sent are read
-from the sequence field of ``exp_data``, which still holds the dropped
-number, so ``EXPIRED`` never steps back. Each bank takes the fill's mark
-from a flop of its event head, so the kill keeps the base logic behind a new
-flop, and ECO A states ``fill_wins`` alone. Every endpoint is then
-explained, but the points of the grant still take 3,070 cells.
-
-The form taken adds the handoff of the lock without the grant. The drop
-frees the commit entry and clears it from both lanes' held hits at once,
-and sets the lanes' age bit for the winning fill where the other lane holds
-its order, so the fill is granted by the base grant logic. The change then
-enters at the D inputs of 19 lock-table registers instead of the grant.
-Synthesis folds ``fill_wins`` into them, which leaves those 19 to copies.
-
-We ran the patched synthesis and the comparison by hand on the revision 3
-base netlist, one form at a time (14 to 17 min, 4.3 GB each). Each form's
-patched bench passes the twelve runs.
-
-.. code-block:: text
-
-   ECO_DIFF: 19 endpoints not explained by the added registers and stated signals
-   ECO_DIFF: round 6, 226 patch points for 221 revised nets, 1115 changed endpoints fixed, 18 not fixed, 0 broken
-   ECO_DIFF: 1158 endpoints changed on 1133 existing registers, 12 registers added, 0 removed, 3267 cells in the new cones
-   ECO_DIFF: 226 patch points take 1445 new cells, 43 endpoints take copied cones
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure on revision 3
-     - count at the port
-     - count at the load, mark from a flop
-     - the same with the handoff without the grant (taken)
-   * - endpoints not explained
-     - 142
-     - 0
-     - 19
-   * - changed endpoints
-     - 1,511
-     - 1,560
-     - 1,158
-   * - patch points, their new cells
-     - 181, 2,960
-     - 314, 3,070
-     - 226, 1,445
-   * - endpoints not fixed by the points, with a copied cone
-     - 400, 478
-     - 13, 37
-     - 18, 43
-   * - cells in the new cones
-     - 8,241
-     - 3,870
-     - 3,267
-
-The cells are still far above the limit. The other 1,822 cells are the
-copied cones of the 43 endpoints, which are the inputs of the 12 new flops
-(24 pins) and of the 19 lock-table registers that read ``fill_wins``
-(``cm_hit``, ``cm_entry_valid``, ``lane1_before_lane0``), so they include
-the compares and contention tests. We have not split them further, and the
-patch stage was not run on either new form.
+In the form taken on revision 2, the copied cones are those of the count at
+the port (68 endpoints: the count, the sequence field of ``exp_data`` and
+the credits owed) and the inputs of the three new flops and the two lane
+session bits. Revision 3 takes another form (*ECO A on revision 3* below).
 
 The patch stage changed in four ways for ECO A:
 
@@ -1788,10 +1712,11 @@ The patch stage changed in four ways for ECO A:
 - The whole design is routed globally again with the base's settings and
   repaired on those wires, base cells included (``eco_repair_routed``).
   Repair may not remove buffers, and a base cell that it upsizes goes back to
-  its own size at the threshold voltage that repair chose, before a second
-  pass without sizing. In the first run upsized base cells overlapped 14
-  neighbours and one left its row, which the legalization of new cells
-  cannot mend, so the stage now ends with ``check_placement``.
+  its own size at the threshold voltage that repair chose, and to its own
+  place, before a second pass without sizing; repair shifts a cell that it
+  upsizes at the core's edge to keep it inside. Upsized base cells overlap
+  their neighbours, which the legalization of new cells cannot mend, so the
+  stage ends with ``check_placement``.
 - Base cells that the patch leaves without loads stay in place, so that the
   frozen placement holds, and the stage ends by removing every net with a
   driver and no load (``eco_drop_unloaded``). The first route of this
@@ -1909,6 +1834,65 @@ OPEN with 28 checks passed and only the goals open: setup +7.6 ps at SS, on a
 lock-grant path through the new logic, and hold +4.1 ps at FF. The own scan
 check passes, and the count is 1,740 instances at ``final``. The second
 route adds about 65 min to ECO A's build.
+
+ECO A on revision 3
+~~~~~~~~~~~~~~~~~~~
+
+On revision 3 the form above (count at the port) took 181 patch points with
+2,960 new cells and 3,370 instances at ``eco_placed`` (r40). ECO A's RTL
+now keeps every base function while its new flops are 0, so that the
+comparison explains each changed endpoint by a new flop or by
+``fill_wins``, and the patch reaches the base through few nets (plan,
+*ECO A revision*):
+
+- The sequence count and the credits owed take a message at its load, as
+  in the base, and give a dropped one back in the next cycle from the
+  sequence field of ``exp_data``. The count at the port had changed 68
+  endpoints for every input, with or without a drop.
+- Each bank takes the winning fill's mark from a flop of its event head,
+  so the kill keeps the base logic behind a new flop. Synthesis had folded
+  the stated ``fill_won`` into the kill, which left 74 endpoints
+  unexplained, so ECO A now states ``fill_wins`` alone.
+- The drop hands the lock to the winning fill without the grant. One cycle
+  after the drop, its flops free the commit entry, take it out of both
+  lanes' held hits and set the lanes' age bit for the fill, which the base
+  grant logic then grants. The change enters at the D inputs of lock-table
+  registers (``cm_hit``, ``cm_entry_valid``, ``lane1_before_lane0``) from
+  flops, where the won lane's bypass of the hit and age tests had left 400
+  endpoints to copied cones. The drop itself decides late in the confirm
+  cycle, and fed straight into those registers it missed setup at SS by
+  147 ps at the age bit on the patch stage's global routes (r43).
+
+The comparison of the r40 synthesis netlist with the patched one (r43):
+
+.. code-block:: text
+
+   ECO_DIFF: 0 endpoints not explained by the added registers and stated signals
+   ECO_DIFF: round 3, 230 patch points for 227 revised nets, 1134 changed endpoints fixed, 0 not fixed, 0 broken
+   ECO_DIFF: 1172 endpoints changed on 1133 existing registers, 19 registers added, 0 removed, 2710 cells in the new cones
+   ECO_DIFF: 230 patch points take 2317 new cells, 38 endpoints take copied cones
+
+The patch stage on the r40 ``close.odb`` (``make
+build/bletilla_gts_eco_a/eco_placed.done THREADS=4``, 25 min at 5.1 GB):
+
+.. code-block:: text
+
+   ECO: 1184 new cells on SLVT
+   ECO: 35 base cells back to their own size, 1 to their own place
+   worst slack max -39.2
+   tns max -113.0
+   ECO_SIZE: added      614
+   ECO_SIZE: taken      713 (668 of them on another flavour)
+   ECO_SIZE: resized    193
+   ECO_SIZE: removed     57
+   ECO_SIZE FAIL: 614 instances added or moved, above 300 (713 taken, 193 resized and 57 removed besides)
+
+ECO A thus adds or moves 614 instances at ``eco_placed``, over the limit of
+300. Setup at SS on the global routes misses by 39.2 ps at
+``stat_expired[31]_reg/D``: the patch builds the count's new increment,
+which reads the sequence field of ``exp_data`` after a drop, as a chain of
+AND gates from the drop flop through the select of the messages sent. The
+revision is not routed on revision 3.
 
 Hand-off views
 --------------

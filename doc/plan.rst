@@ -1773,8 +1773,8 @@ no state is written, and the shaper gets its token and credit back. Every
 other meeting of requests keeps the base rules of this document, so outside
 this case the lock table still grants by arrival. Where this revision and the
 sketch above differ, the revision holds: the tick comes from the confirm
-register rather than from a select of the hit entry, and the entry is freed at
-the drop.
+register rather than from a select of the hit entry, and the entry is freed
+one cycle after the drop.
 
 Window. A commit granted in cycle k is confirmed in k+2. Under ECO A the
 window covers the fill lookups of k to k+2, and the decision is made in k+2,
@@ -1895,8 +1895,9 @@ gate:
      - 312
    * - contention tests of both lanes, lane select
      - about 35
-   * - drop, won-lane and drop flops, release and age-bit changes, fill mark
-     - about 30
+   * - drop, won-lane and drop flops, the winning lane's and the dropped
+       entry's flops, release and age-bit changes, fill mark
+     - about 40
    * - credit return in the shaper, kill flop and gate and confirm gate in
        each of eight banks
      - about 45
@@ -1906,7 +1907,7 @@ gate:
        select
      - about 40
    * - total
-     - about 510
+     - about 520
 
 The revision does not fit the limit of 300 instances by this count. With one
 compare and the drop in k+2 it was about 325, and the forms of the compare
@@ -2052,22 +2053,24 @@ internal return a cycle. The token reaches the bucket one cycle later, capped
 at ``TOKEN_DEPTH`` as any returned token. ``EXPIRED`` and the sequence number
 do not move, and the bank sees no confirm.
 
-Lock handoff. No bank release comes for a dropped commit, so the drop frees
-its entry itself at the end of k+2 and takes it out of the hits that both
-lanes load or hold, as a bank release does. When the other lane holds a
-request for the same order, the drop also sets the lanes' age bit so that
-the winning fill goes first. That request can only be an older partial fill
-or mark, which then waits for the fill as for any older request and hits
+Lock handoff. No bank release comes for a dropped commit, so the drop flops
+free its entry at the end of k+3 and take it out of the hits that both
+lanes load or hold, as a bank release does. The drop decides late in k+2,
+so it reaches these registers, which sit on the grant's paths, only from
+its flops; in k+3 the entry still holds the order against both lanes.
+When the other lane holds a request for the same order, the drop flops also
+set the lanes' age bit so that the winning fill goes first. That request can
+only be an older partial fill or mark, which then waits for the fill as for any older request and hits
 its event entry after the grant. A request for the order that reaches a lane
-later is younger than the fill. From k+3 the fill is granted by the base
+later is younger than the fill. From k+4 the fill is granted by the base
 rules alone, so the grant logic is that of the base revision, and a won fill
 in lane 0 still gives way to an older event of another order of its bank in
 lane 1. Each lane has its own won flop, set by a drop for that lane and
 cleared at that lane's grant, which marks the fill for the bank (queue index
 below). A winning fill can wait for a bank credit while the next commit is
 dropped for the other lane, so one flop for both lanes would lose the first
-mark. Both won flops and the drop flop take the lock table's synchronous
-reset, from its own reset register. The fill is granted in k+3 at the
+mark. The won flops and the drop flops take the lock table's synchronous
+reset, from its own reset register. The fill is granted in k+4 at the
 earliest. It contends with a commit, so the 8-cycle settle bound, which holds
 without contention, does not apply to it. The commit lane takes a new commit
 in every cycle but k+3.
@@ -2093,11 +2096,14 @@ as before, against the state word's tick.
      - confirm pending, commit entry read into the confirm register
    * - k+2
      - fill lookup refused on the commit's hit; compare; confirm and message
-       leave the lock table; drop and won lane recorded, commit entry freed
+       leave the lock table; drop and won lane recorded
    * - k+3
      - bank confirm valid and ``exp_valid`` cleared by the drop; credit and
-       token returned, commit lane held; fill granted at the earliest
-   * - k+4 on
+       token returned, commit lane held; fill lookup refused on the commit's
+       hit; commit entry freed and age bit set at the end of the cycle
+   * - k+4
+     - fill granted at the earliest
+   * - k+5 on
      - fill in the bank as any fill, written filled without a kill
 
 Tests under the patch, added to the ``race`` run:

@@ -380,36 +380,40 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    output expiry_t                         msg,
  
    // RELEASES AND CREDITS
-@@ -166,6 +168,10 @@
+@@ -166,6 +168,12 @@
    logic                              same_bank;     // both lanes hold one bank
    logic                              lane1_before_lane0;
    logic [1:0][1:0]                   lane_channel;  // channel of each lane's event
 +  logic                              fill_lane;     // lane of an ECO A fill against the confirm
++  logic                              dropped;       // a fill dropped the last cycle's confirm
++  logic                              drop_lane;     // lane of that winning fill
 +  // Kept as one net, so that the ECO flow finds the drop in the netlist
 +  // and gates the base confirm with it.
 +  (* keep *) logic                   fill_wins;
  
    always_ff @(posedge clk) begin
      if (next_load[0]) begin
-@@ -210,6 +216,12 @@
+@@ -210,6 +218,14 @@
          lane1_before_lane0 <= lane1_before_lane0;
        end
      endcase
 +
 +    // A winning fill goes before the partial fill or mark of its order in
-+    // the other lane, which then waits for it as for any older request.
-+    if (fill_wins && same_lanes) begin
-+      lane1_before_lane0 <= fill_lane;
++    // the other lane, which then waits for it as for any older request. The
++    // drop comes late in the confirm cycle, so its flops set the bit one
++    // cycle later, while the commit entry still holds both lanes.
++    if (dropped && same_lanes) begin
++      lane1_before_lane0 <= drop_lane;
 +    end
    end
  
    // ARRIVAL ORDER
-@@ -304,17 +316,30 @@
+@@ -304,17 +320,30 @@
    logic                              grant1;
    logic                              commit_alloc;
  
 +  logic [1:0]                        won_lane;
-+  logic                              dropped;
++  logic [COMMITS-1:0]                drop_slot;     // commit entry of the drop
 +  logic [COMMITS-1:0]                drop_release;
 +
    assign clear  = req_valid & ~hit & ~blocked;
@@ -438,7 +442,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -465,8 +490,8 @@
+@@ -465,8 +494,8 @@
      if (!rst_n) begin
        lane_commit_hit <= '0;
      end else begin
@@ -449,7 +453,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -677,7 +702,7 @@
+@@ -677,7 +706,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
@@ -458,7 +462,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -759,11 +784,74 @@
+@@ -759,11 +788,80 @@
      end
    end
  
@@ -512,18 +516,24 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      won_lane <= '0;
-+      dropped  <= 1'b0;
++      won_lane  <= '0;
++      dropped   <= 1'b0;
++      drop_lane <= 1'b0;
++      drop_slot <= '0;
 +    end else begin
 +      won_lane[0] <= (won_lane[0] & !grant0) | (fill_wins & !fill_lane);
 +      won_lane[1] <= (won_lane[1] & !grant1) | (fill_wins & fill_lane);
 +      dropped     <= fill_wins;
++      drop_lane   <= fill_lane;
++      drop_slot   <= fill_wins ? confirm_slot : '0;
 +    end
 +  end
 +
-+  // The bank never releases a dropped commit, so its entry is freed at the
-+  // drop. The winning lane then holds the order by its age alone.
-+  assign drop_release = fill_wins ? confirm_slot : '0;
++  // The bank never releases a dropped commit, so the drop frees its entry
++  // from a flop, one cycle after the confirm. Until then the entry holds the
++  // order against both lanes, so the winning fill is granted one cycle
++  // later, and then by its age alone.
++  assign drop_release = drop_slot;
 +
 +  // The confirm leaves as in the base, and the drop reaches the banks and
 +  // the port from flops one cycle later, because the compare comes late in

@@ -404,3 +404,12 @@ route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
      - 
      - 
      - ``r42_rate_seed_sweep.rst``
+   * - r43
+     - ECO B on the r40 base with the mended drop: patch stage, route, closing stage, GDS, sign-off run (SIGNOFF OPEN, goals only), scan, clock tree and hand-off views; ECO A patch stages in two new forms (the first stopped at its placement check until base cells went back to their own place)
+     - ECO B +6.2 sign-off at SS; ECO A -147.0 and then -39.2 at ``eco_placed`` (global routes)
+     - 0 sign-off (ECO B)
+     - ECO B +3.6 ps sign-off at FF
+     - 0
+     - 0 (ECO B route, 1 h 32 min, 42.7 GB); DRC and LVS pass
+     - ECO B 87 instances, within 300; ECO A 738 and then 614 at eco_placed, over the limit
+     - ``r43_eco_revisions_revision3.rst``

@@ -16,7 +16,10 @@ start = "build/bletilla_gts/close.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "u_lock_table.won_lane*",            # new flops on existing clk leaves
+  "u_lock_table.drop_lane*",
+  "u_lock_table.drop_release*",
   "cm_dropped*",                       # new flop on an existing clk leaf
+  "u_expiry_tx.exp_drop*",             # new flop on an existing clk leaf
   "u_bank[*].u_bank.u_state_pipe.head_won*",   # new flop in each bank
   "tx_valid_reg",                      # renamed u_expiry_tx.exp_loaded_reg
   "u_expiry_tx.exp_loaded_reg",
@@ -26,7 +29,7 @@ except = [
   "lane_event[148]_reg",
   "spare_*",                           # spare gates taken, their tie cells removed
 ]
-reason = "ECO A adds three flops in the lock table (the winning lane of a fill that dropped a commit, one for each lane, and the drop, which returns the credit and token and clears the dropped confirm at the banks and the port) and one in each bank (the winning fill's mark at the head of its events, which holds back the kill), which join existing clk leaves and the scan chain of clk and so add sinks to the clock tree. Three base flops keep their place and connections but take the names that the patched synthesis gives them, because the transmit register no longer drives the gate of exp_valid and the two lane session bits no longer drive the nets that named them in the base. Each is named exactly, with the brackets of its bit, since only * is special in these names. New gates may be built from spare cells, whose tie cells then go. Base cells that the patch leaves without loads stay in place, and repair changes base cells only to masters of the same footprint"
+reason = "ECO A adds ten flops in the lock table (the winning lane of a fill that dropped a commit, one for each lane; the drop, which returns the credit and token and clears the dropped confirm at the banks; the lane of the winning fill and the six bits of the dropped commit entry, which free the entry and set the lanes' age bit one cycle after the drop), one in the transmit block (the drop, which holds the dropped message off exp_valid) and one in each bank (the winning fill's mark at the head of its events, which holds back the kill), which join existing clk leaves and the scan chain of clk and so add sinks to the clock tree. Three base flops keep their place and connections but take the names that the patched synthesis gives them, because the transmit register no longer drives the gate of exp_valid and the two lane session bits no longer drive the nets that named them in the base. Each is named exactly, with the brackets of its bit, since only * is special in these names. New gates may be built from spare cells, whose tie cells then go. Base cells that the patch leaves without loads stay in place, and repair changes base cells only to masters of the same footprint"
 
 # MODES
 [[mode]]

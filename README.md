@@ -44,18 +44,19 @@ commit's apart from the ECO stage's recipe for a crash of OpenROAD as it
 exits (r40 record). The ECO stage repaired the routed database and routed it
 again with 0 violations, and the closing stage and finish wrote the GDS. The
 sign-off run `make build/signoff/full.done` on 059cfbd (r41), whose RTL,
-bench, constraints and sign-off files equal this commit's, reads SIGNOFF
+bench, constraints and sign-off configuration equal this commit's (only the
+wording and figures of the pending rows changed since), reads SIGNOFF
 OPEN: 27 checks pass, among them slack, DRC, LVS, equivalence,
 the gate-level bench, IR drop and the clocks, and only the goals are open,
 the throughput misses that `signoff/pending` lists. The figures below come
 from that run (`runs/signoff.csv`) and from the own checks run on the r40
-final database (r40). ECO B was built again on revision 3 in r41, and its
-sign-off run failed on one check, which a flow fault of that build explains;
-ECO A is not routed on revision 3 (*ECO revisions*).
+final database (r40). ECO B is built on revision 3 and its sign-off run
+reads SIGNOFF OPEN (r43); ECO A is not routed on revision 3 (*ECO
+revisions*).
 
 ## Targets and results
 
-| Target | Specification | Revision 3 of this commit (r39, r40, sign-off run r41), measured |
+| Target | Specification | Revision 3 of this commit (r39, r40, sign-off run r41, bench runs r42), measured |
 | --- | --- | --- |
 | Events per cycle, workload | 2.0 | 1.287 (open), 1.324 at `SLOT_SHIFT` 10 |
 | Expiries per cycle, workload | 0.5 | 0.259 (open) |
@@ -104,87 +105,54 @@ patched benches pass their twelve sign-off runs, with `hold_start` and
 `held_walker` under ECO B and `lane_holds` under ECO A. Under ECO B the model
 charges a walker drain's wait for a dropped session pop (R3V-7).
 
-ECO B was built again on the r40 `close.odb` in r41 (`make ECO_ROUTE=1
-build/bletilla_gts_eco_b/final.gds THREADS=14` on 174970b). It adds 87
-instances (10 spares taken; eight of the 87 are base flops renamed by the
-patched synthesis, which keep their place and clock leaf), within the limit
-of 300. Its patch drops a waiting session pop for a walker drain or a due
-pop only while the bank's copy of the hold is high, so that with the hold
-low every base register keeps its function. The route from the guides took
-64 min at 42.7 GB with 0 violations. Its sign-off run (`make
-build/signoff/eco_b.done` on 059cfbd) reads SIGNOFF FAIL with one check
-failed, `rtl`: 11 registers unmatched behind 18 RTL registers that the final
-netlist had no partner for. Slack (setup and hold), frozen, equivalence,
-DRC, LVS, the gate-level bench, IR drop and the mutants pass. The cause is
-the patch stage, which also dropped 159 unloaded nets of the base (the
-inverters that name the banks' kept copies, and tie cells): a scratch copy
-of the same database with those nets put back passes `rtl` with 7 of 7
-items. The ECO flow now drops only the nets that a patch touched, and ECO B
-is to be built and signed off again with it. The r40 build of ECO B, which
-kept those nets, failed its sign-off run on two other faults that are also
-mended: it removed seven dead base cells, and its closing stage had no
-setup round (a walker path 1.2 ps short). ECO A adds or moves 3,370
-instances (1,162 spares taken, 372 cells resized), over the limit, and was
-not routed. The routed ECO figures below come from the first base revision.
-The ECO flow (`flow/eco_flow.mk`) synthesizes a patched
-RTL, finds the base nets where the function first differs (patch points),
-re-drives them with a few gates proved in ABC, joins new flops to clock
-leaves and chains, and routes globally.
+The ECO flow (`flow/eco_flow.mk`) synthesizes a patched RTL, finds the base
+nets where the function first differs (patch points), re-drives them with a
+few gates proved in ABC, joins new flops to clock leaves and chains, and
+routes globally; `doc/flow.rst` gives its stages.
 
-- ECO B is routed on the base `close.odb` (r24) and its sign-off run reads
-  SIGNOFF OPEN with 28 checks passed and only the goals open, the base's
-  throughput misses (r25). It adds 21 instances and takes 2 spares, whose
-  tie cells go, within the limit of 300 on added and moved instances (r32). Its route from the guides took
-  64 min at 39.2 GB with 0 violations, and its closing stage needed no
-  swap. Setup at SS is met by 3.4 ps and hold at FF by 3.8 ps. Scan shift
-  passes on eight chains, and its hand-off views are built. In r24 the
-  frozen check could not read the start database, where a scan-enable
-  buffer had the name of a net. The closing stage now renames such
-  instances, and r25 judged the r24 final database against the renamed
-  start. The ECO B route, closing stage and finish, run again on the
-  renamed start, gave a final DEF equal to r24's byte for byte (r25 record).
-- ECO A lets the confirm leave as in the base and registers the drop,
-  which clears the bank's confirm valid and `exp_valid` one cycle later. The
-  sequence number is counted at the port, and each lane has its own compare
-  ahead of the lane select. Its patched bench passes the twelve runs. The
-  patch stage taps large nets at their nearest branch, sizes the new cells on
-  SLVT, keeps dead base cells in place and repairs on a full global route
-  with base cells held to their size. Since r29 it gives the registers after
-  new logic 60 ps more setup margin there, repairs hold, and keeps scan
-  inputs behind a patch point's buffers on the old value, and the closed
-  database takes a flavour-swap setup round. Its first route from the guides
-  took 68 min at 39.4 GB with 0 violations (r29), but lost 41 ps against the
-  global-route estimate on a base path, and sign-off missed setup there by
-  7.3 ps. Since r30 the routed database is repaired on its own extraction,
-  with placed cells kept in place and size, and routed again from the guides
-  (59 min at 39.5 GB, 0 violations), and the setup round also tries the
-  capturing flop. The r30 sign-off run reads SIGNOFF OPEN with 28 checks
-  passed and only the goals open, the base's throughput misses: setup +7.6 ps
-  at SS on a lock-grant path through the new logic, hold +4.1 ps at FF, and
-  equivalence, the frozen base, DRC, LVS and the patched bench pass. The own
-  scan check passes on its final database. ECO A does not fit the ECO limit:
-  it adds or moves 1,260 instances on its final database (1,251 added, 9
-  taken spares moved off their place), with 57 spares taken, 351 cells
-  resized (most of them threshold-voltage swaps of base cells by repair) and
-  72 removed reported beside them (r32), a listed miss with its forms in
-  `doc/flow.rst` and EA-R7 and EA-R12 in `doc/design_review.rst`.
+ECO B was built on the r40 `close.odb` in r43 (`make ECO_ROUTE=1
+build/bletilla_gts_eco_b/final.gds THREADS=14` on e9e0f7f, whose ECO B
+sources and ECO flow equal this commit's apart from the repair on global
+routes, which only ECO A runs). It adds or moves 87 instances
+(10 spares taken; eight of the 87 are base flops renamed by the patched
+synthesis, which keep their place and clock leaf), within the limit of 300.
+Its patch drops a waiting session pop for a walker drain or a due pop only
+while the bank's copy of the hold is high, so that with the hold low every
+base register keeps its function. The route from the guides ended with 0
+violations. Its sign-off run (`make -k signoff-eco_b THREADS=8` on
+1194187, whose RTL, bench, constraints and ECO B sign-off configuration
+equal this commit's) reads SIGNOFF OPEN: 28 checks pass, among them slack (setup
++6.2 ps at SS, hold +3.6 ps at FF), frozen, equivalence, the RTL
+comparison, DRC, LVS, the gate-level bench and IR drop (1.90%), and only the
+goals are open, the base's throughput misses. Scan shift passes on its
+eight chains, the clock tree on its final database has 203.8 ps insertion
+and 27.9 ps skew at SS, and its hand-off views are built.
+
+ECO A is not routed on revision 3. Its RTL keeps every base function while
+its new flops are 0: the sequence count takes a message at its load and
+gives a dropped one back, each bank takes the winning fill's mark from a
+flop, and the drop's flops hand the lock to the winning fill one cycle
+after the drop, without changing the grant (plan, *ECO A revision*). Its
+patched bench passes the twelve runs. Its patch stage on the r40
+`close.odb` (r43) adds or moves 614 instances (713 spares taken), against
+the limit of 300 and below the 1,260 of revision 1's final database, and
+misses setup at SS on its global routes by 39.2 ps at the top bit of the
+sequence count (`doc/flow.rst`, *ECO A on revision 3*).
 
 The base's hand-off views were built from the r40 final database
-(`make handoff-base`). ECO B's were built from the r24 final database, whose r25
-sign-off run reads SIGNOFF OPEN, and ECO A's from the r30 final database,
-whose sign-off run reads SIGNOFF OPEN, both on the revision 1 base. ECO A is
-still over the ECO limit of 300 instances.
+(`make handoff-base`) and ECO B's from the r43 final database
+(`make -k signoff-eco_b`). ECO A's views in the build are of the revision 1
+base (r30).
 
 ## What is open
 
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- both ECOs on the revision 3 base: ECO B is routed to GDS within the
-  limit (87 instances), but its sign-off run fails `rtl` from a fault of the
-  patch stage that is now mended, so it is to be built again; ECO A's patch
-  stage misses the limit (3,370) and it was not routed. The ECO hand-off
-  views in the build are of revision 1;
+- ECO A on the revision 3 base: its patch stage adds or moves 614
+  instances against the limit of 300 and misses setup by 39.2 ps on its
+  global routes, and it is not routed, signed off, scan-checked or given
+  views; the ECO A views in the build are of the revision 1 base;
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out, each figure the least favourable over seeds 1 to 1,024 of its
   stimulus (r42): the workload, 1.287 events and 0.259 expiries a cycle
@@ -214,26 +182,23 @@ figures in `signoff/pending`:
   a step of the count (R3-23), three session cases
   that may no longer reach their races after the state port's new start
   rule (R3V-4), and the ECO B case of R3V-7, which also passes with the
-  bound's 13-cycle term taken out of the model;
+  bound's 13-cycle term taken out of the model; under ECO A no case fails
+  with the lanes' age bit left unset after a drop (E3-3), and no assertion
+  checks the wait in `S_IDLE` that each bank's fill mark relies on (E3-4);
 - mutant survivors (design review, *Revision 2* and `make ci`), and under
   ECO B the hold copy inverted in bank 5's session drain term: `session_stream`
   fails on that inversion in every bank, but it drains bank 6, so the
-  mutant of bank 5 alone survived the r41 run (R3-29);
+  mutant of bank 5 alone survived the r41 and r43 runs (R3-29);
 - the router's memory: 41.8 GB in the detailed route (r39) and 44.1 GB in
   the ECO stage's second route (r40), against the aim of 24 GB;
-- ECO A: its size is over the limit of 300 in every form tried (1,260
-  instances added or moved in r30, counted in r32), and on revision 2 its
-  patch stage started from 2,399 new cells;
 - `make signoff` as one command for all three revisions, and so release 1.0.
   It keeps every finished stage by the content of its inputs and can go on
   in a later session, and its phases are expected to take about 8 h 25 min
   to 9 h 20 min here (`doc/flow.rst`, *The whole run*).
 
 `runs/signoff.csv` holds the figures of the r41 sign-off run of the
-revision 3 base, and those of the r30 run of ECO A and the r24 and r25 runs
-of ECO B on the revision 1 base (written by `signoff run --record`). The
-failed r41 run of ECO B wrote its figures there too, and they were taken
-out again, because they belong to a database that is to be built again.
+revision 3 base and of the r43 run of ECO B on it, and those of the r30 run
+of ECO A on the revision 1 base (written by `signoff run --record`).
 
 ## Use
 
