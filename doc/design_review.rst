@@ -2700,8 +2700,10 @@ r43), each listed with what covers it:
        field of ``exp_data`` after a drop, as a chain of AND gates behind
        the drop flop and the select of the messages sent.
      - major
-     - Open: keep the base increment and select after it; ECO A is not
-       routed on revision 3.
+     - Open. Keeping the base increment and selecting after it moved the
+       worst path to the won-lane flops behind the compares (-144.4 ps,
+       r43), because the patch points follow the mapping of the whole cone;
+       ECO A is not routed on revision 3.
      - the ECO A patch stage of r43
    * - E3-3
      - With the age bit left unset after a drop, so that an older partial

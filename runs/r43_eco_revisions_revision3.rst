@@ -162,10 +162,18 @@ the worst path ends at ``stat_expired[31]_reg/D``: from the drop flop in the
 transmit block through the select of the messages sent and a chain of
 about twenty AND gates, the count's increment as the patch copies it, to
 the top bit (-39.2 ps, TNS -113 ps). In the base the count's carry chain
-starts at the count itself. A form that keeps the base increment of the
-count and selects after it between that and an increment of the sequence
-field of ``exp_data`` would put one multiplexer on the base's path; it is
-not tried here. ECO A was not routed.
+starts at the count itself.
+
+A third form kept the base increment of the count and selected after it
+between that and an increment of the sequence field of ``exp_data``, so
+that the drop flop adds one multiplexer to the base's path. Its patched
+bench passed the twelve runs, and its comparison took 170 points with 1,858
+new cells (73 endpoints with copied cones, 2,377 cells in the new cones).
+Its patch stage (27 min, 5.1 GB) ended at -144.4 ps (TNS -667.8 ps) at
+``u_lock_table.won_lane[0]_reg/D``, behind the compares, which the patch
+points now copied in another form: the points move with the mapping of the
+whole cone, as on revision 2. The form of the two stages above stays in
+``eco/eco_a.patch``. ECO A was not routed.
 
 Not done
 --------
