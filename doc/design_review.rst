@@ -2713,8 +2713,15 @@ r43), each listed with what covers it:
        ``race`` case of a full fill behind an older partial fill or mark
        does not observe the order of the two grants.
      - minor
-     - Open: ECO A needs a case that fails without the age bit.
-     - none yet
+     - Fixed in the ECO A bench. The case reads ``REJECTED`` and
+       ``LATE_FILLS`` around each of its six commits and needs +1 and +0,
+       because the full fill goes first and the older request then finds
+       the order filled. Its partial fill is matched one tick after the
+       order's tick, so that it would count as late if it went first.
+     - ``race`` under the ECO A patch, the full fill behind an older
+       partial fill or mark at offsets 0 to 2. With the age bit left unset
+       every offset reads ``REJECTED`` +0, the partial fills also read
+       ``LATE_FILLS`` +1, and the run fails with 6 errors.
    * - E3-4
      - Each bank takes ECO A's fill mark from a flop of its event head,
        which holds only if the head waits at least one cycle in ``S_IDLE``

@@ -593,7 +593,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -1018,6 +1019,555 @@
+@@ -1018,6 +1019,581 @@
      wait_cycles(48);
    endtask
  
@@ -911,6 +911,10 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +    int        left;
 +    int        mark_at;
 +    bit [47:0] tick;
++    bit [31:0] rejected_before;
++    bit [31:0] rejected_after;
++    bit [31:0] late_before;
++    bit [31:0] late_after;
 +
 +    mark_at = calibration - 8;
 +    if (held == NO_CYCLE || held - 7 <= calibration - 4) begin
@@ -949,19 +953,41 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
 +
 +    // OLDER PARTIAL FILL OR MARK
 +    // A partial fill or a mark of the order ahead of the full fill in the
-+    // other lane does not hold the full fill back.
++    // other lane does not hold the full fill back. The drop sets the lanes'
++    // age bit, so the full fill is granted first and the older request finds
++    // the order filled. The model takes either order of the two grants, so
++    // the counters are read here. The partial fill is matched one tick after
++    // the order's tick, so that it would count in LATE_FILLS if it went first.
 +    for (int kind = 0; kind < 2; kind++) begin
 +      for (int d = 0; d <= 2; d++) begin
++        string name;
++        if (kind == 0)
++          name = $sformatf("full fill behind an older partial fill, offset %0d", d);
++        else
++          name = $sformatf("full fill behind an older mark, offset %0d", d);
 +        h = take_handle((kind * 3 + d + 1) % BANKS);
 +        queue_bait(h);
 +        tick = model.current[h].tick;
 +        if (kind == 0)
-+          eco_step(held - 7 + d, CH_FILL, notice_word(2'b00, gen_used[h], h, tick));
++          eco_step(held - 7 + d, CH_FILL, notice_word(2'b00, gen_used[h], h, tick + 48'd1));
 +        else
 +          eco_step(held - 7 + d, CH_TRIG, notice_word(2'b00, gen_used[h], h, '0));
++
++        // The counters reach APB a few pclk cycles late.
++        pclk_cycles(16);
++        apb_read(REG_REJECTED, rejected_before);
++        apb_read(REG_LATE_FILLS, late_before);
 +        eco_commit(h, held - 6 + d, 1'b1, 3'd0, tick, mark_at, left);
-+        eco_expect($sformatf("full fill behind an older %s, offset %0d", kind == 0 ? "partial fill" : "mark", d),
-+                   left, NO_CYCLE);
++        pclk_cycles(16);
++        apb_read(REG_REJECTED, rejected_after);
++        apb_read(REG_LATE_FILLS, late_after);
++
++        eco_expect(name, left, NO_CYCLE);
++        $display("race: %s, REJECTED +%0d, LATE_FILLS +%0d", name, rejected_after - rejected_before,
++                 late_after - late_before);
++        if (rejected_after - rejected_before != 32'd1 || late_after != late_before)
++          error($sformatf("ECO A %s: REJECTED +%0d and LATE_FILLS +%0d, expected +1 and +0 with the full fill first",
++                          name, rejected_after - rejected_before, late_after - late_before));
 +        use_up_credits();
 +      end
 +    end
@@ -1149,7 +1175,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    // The mix of the plan's workload table offered at its rates, each channel
    // half a command a cycle and catching up after a stall. Every arm that is
-@@ -1662,6 +2212,7 @@
+@@ -1662,6 +2238,7 @@
        wait_owed(1'b0, 400);
      end
  
@@ -1157,7 +1183,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      finish_run(now_tick + 48'd256, 48'd16, 1'b1);
    endtask
  
-@@ -5891,6 +6442,7 @@
+@@ -5891,6 +6468,7 @@
      '{"race",       "hidden_halt",    0},
      '{"race",       "hidden_fill",    0},
      '{"race",       "partial_stream", 0},
@@ -1165,7 +1191,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"link",       "moved_slots",    0},
      '{"cascade",    "cascade_moves",  0},
      '{"link",       "head_moves",     0},
-@@ -6162,6 +6714,12 @@
+@@ -6162,6 +6740,12 @@
      end
  
    always @(case_go)
@@ -1178,7 +1204,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -6289,6 +6847,7 @@
+@@ -6289,6 +6873,7 @@
      "held_close",
      "drain_end_pop",
      "held_close_tick",
