@@ -147,9 +147,10 @@ ci-flow:
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/ci_early -j $(THREADS)
 
-# The close probe reaches inside the block, which the sign-off bench does not.
+# The probes reach inside the block, which the sign-off bench does not.
 ci-probe:
 	$(MAKE) -f tb/depth.mk bench-probe-close
+	$(MAKE) -f tb/depth.mk bench-probe-eco-a
 
 ci: ci-function ci-early ci-probe
 

@@ -2658,6 +2658,7 @@ findings.
        and the case fails if it sees none. With such a pop asking for a
        reservation it prints "6 asked for a reservation" and fails. The
        sign-off run has no probe, so there the case checks only the ports
+
 ECO revisions of revision 3
 ---------------------------
 
@@ -2728,8 +2729,25 @@ r43), each listed with what covers it:
        before its ``S_EVENT``. The patched bench passes with it, but no
        assertion or proof checks that wait.
      - minor
-     - Open: an assertion in the ECO A patch.
-     - the twelve patched runs, without an assertion
+     - A probe bound into the patched state pipeline checks the wait on
+       the patched bench, and the patch is unchanged. For every event
+       taken (``ev_take``) it needs ``start_event`` in the cycle before
+       and ``head_won`` equal to ``fill_won``, and a run in which it
+       checks no event fails. No assertion in the patch or proof covers
+       the wait outside these runs.
+     - ``make -f tb/depth.mk bench-probe-eco-a`` runs ``race`` and
+       ``workload``. They read "HEAD_WAIT: 3088 events checked, 32 won
+       fills, 0 errors" and "28560 events checked, 0 won fills, 0
+       errors", and the target fails unless the two see a won fill. Run
+       once on all twelve patched runs, the probe saw no error, and only
+       ``race`` reached won fills. In a scratch build with two waiting
+       events taken back to back (``S_EVENT`` kept while ``ev_count`` is
+       2), ``race`` and ``workload`` fail with 20 and 8 errors "event taken
+       with no start_event in the cycle before". The bench fails both as
+       well, ``race`` on a channel left without ready and ``workload``
+       below its rate floors. With ``head_won`` held at 0 the bench still passes
+       both runs, and the probe fails ``race`` with 32 errors "event taken
+       with head_won 0 and fill_won 1"
    * - E3-5
      - Moves to a later slot and keeping modifies meet their rates on the
        rates run's own seed (1.031 and 2.001) but not on every seed: 0.985

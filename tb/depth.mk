@@ -163,3 +163,50 @@ bench-measure: $(MEASURE_DIR)/bench
 	  { grep '^MEASURE' $$log; grep '^ERROR' $$log | head -n 4; } | sed 's/^/  /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; done; exit $$status
+
+# ECO A HEAD WAIT PROBE
+# The ECO A patched sources with a probe bound into every bank's state
+# pipeline. It reports every event taken without a start in the cycle
+# before, or with the fill mark of its flop unequal to that of the head,
+# and prints the events and won fills that it checked in a HEAD_WAIT line.
+# A run passes only with BENCH PASS, no ERROR line and a HEAD_WAIT line of
+# at least one event and no error. Only race reaches fills that won against
+# an expiry, so the target also fails when its runs see none.
+ECO_A_SRC        := build/eco_a/src
+ECO_A_PROBE_DIR  := build/probe_eco_a
+ECO_A_PROBE_RUNS := race workload
+
+# Each patch makes the copy anew, and Verilator then writes the same files
+# and leaves the bench with its old date, so the bench is touched.
+$(ECO_A_PROBE_DIR)/bench: $(ECO_A_SRC)/applied $(DEPTH_DIR)/icg.sv tb/probe/gts_head_wait_probe.sv
+	mkdir -p $(@D)
+	verilator $(PROBE_FLAGS) --Mdir $(@D) -o bench \
+	  $(addprefix $(ECO_A_SRC)/,$(DEPTH_RTL) $(DEPTH_MACROS)) $(DEPTH_DIR)/icg.sv \
+	  $(addprefix $(ECO_A_SRC)/,$(DEPTH_BENCH)) tb/probe/gts_head_wait_probe.sv > $(@D).log
+	touch $@
+
+.PHONY: bench-probe-eco-a
+
+# The rule of the patched copy needs the content stamps of the top
+# Makefile, so that copy is made by a make of its own first.
+bench-probe-eco-a:
+	$(MAKE) $(ECO_A_SRC)/applied
+	$(MAKE) -f tb/depth.mk $(ECO_A_PROBE_DIR)/bench
+	@status=0; won_total=0; for test in $(ECO_A_PROBE_RUNS); do \
+	  log=$(ECO_A_PROBE_DIR)/$$test.log; \
+	  $(ECO_A_PROBE_DIR)/bench +test=$$test +period_ns=1.25 > $$log 2>&1; \
+	  verdict=$$(grep '^BENCH' $$log | tail -n 1); \
+	  summary=$$(grep '^HEAD_WAIT: ' $$log | tail -n 1); \
+	  echo "$$test: $${verdict:-no verdict}"; \
+	  echo "  $${summary:-no HEAD_WAIT line}"; \
+	  grep '^ERROR' $$log | head -n 4 | sed 's/^/  /'; \
+	  fields=$$(echo "$$summary" | sed -n 's/^HEAD_WAIT: \([0-9]*\) events checked, \([0-9]*\) won fills, \([0-9]*\) errors$$/\1 \2 \3/p'); \
+	  set -- $$fields 0 0 0; events=$$1; won=$$2; errors=$$3; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	  test -n "$$fields" && test $$events -gt 0 && test $$errors -eq 0 || status=1; \
+	  ! grep -q '^ERROR' $$log || status=1; \
+	  won_total=$$((won_total + won)); \
+	done; \
+	echo "won fills checked: $$won_total"; \
+	test $$won_total -gt 0 || status=1; \
+	exit $$status

@@ -183,8 +183,9 @@ figures in `signoff/pending`:
   that may no longer reach their races after the state port's new start
   rule (R3V-4), and the ECO B case of R3V-7, which also passes with the
   bound's 13-cycle term taken out of the model; under ECO A no case fails
-  with the lanes' age bit left unset after a drop (E3-3), and no assertion
-  checks the wait in `S_IDLE` that each bank's fill mark relies on (E3-4);
+  with the lanes' age bit left unset after a drop (E3-3), and the wait in
+  `S_IDLE` that each bank's fill mark relies on is checked by a probe on
+  two patched runs but by no assertion in the patch or proof (E3-4);
 - mutant survivors (design review, *Revision 2* and `make ci`), and under
   ECO B the hold copy inverted in bank 5's session drain term: `session_stream`
   fails on that inversion in every bank, but it drains bank 6, so the
@@ -216,7 +217,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make -j 2 ci`, the sign-off checks beside the flow (about 10 minutes on the build machine) |
-| `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run; the close probe (`bench-probe-close`) |
+| `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run; the close probe and the ECO A head wait probe (`bench-probe-close`, `bench-probe-eco-a`) |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make close`, `make finish`, `make gds` | back-end stages, each saving a database |
 | `make clock-tree-check`, `make clock-tree-final-base`, `make own-checks` | the project's own checks on the tree stage's database, on the final database with extracted parasitics (also `clock-tree-final-eco_a` and `eco_b`), and on the final database (`CHECK_DB=` for another) |
@@ -232,6 +233,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make -f tb/depth.mk bench-probe-engine` | the workload, rates, cascade and session runs with a probe in the lock table and the list engines, which counts what each lane waits for and the cycles of each engine operation |
 | `make -f tb/depth.mk bench-measure` | the plan's mix offered at half a command a cycle on each channel (`workload_offered`, with three rules for the banks of new offers) and the mix rate counted from the first offer to the last accept (`mix_spread`), over seeds 1 to 4; `MEASURE_RTL=` measures another copy of the RTL with the same bench |
 | `make -f tb/depth.mk bench-probe-close` | `drain_end_pop`, `held_close_tick` and `session_stream` with a probe in the wheel and the list engines, which checks every close against its drain's end and every session pop after it, and counts the session drain's waits behind queued placements |
+| `make -f tb/depth.mk bench-probe-eco-a` | `race` and `workload` on the ECO A patched sources with a probe in every bank's state pipeline, which checks that each event taken started in the cycle before and that its fill mark equals its head's, and fails when it checks no event or its runs see no fill that won against an expiry (about 3 min to build, 5 s to run) |
 
 `build/` should be a link to a folder outside the checkout.
 
