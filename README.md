@@ -182,8 +182,7 @@ figures in `signoff/pending`:
   a step of the count (R3-23), three session cases
   that may no longer reach their races after the state port's new start
   rule (R3V-4), and the ECO B case of R3V-7, which also passes with the
-  bound's 13-cycle term taken out of the model; under ECO A no case fails
-  with the lanes' age bit left unset after a drop (E3-3), and the wait in
+  bound's 13-cycle term taken out of the model; under ECO A the wait in
   `S_IDLE` that each bank's fill mark relies on is checked by a probe on
   two patched runs but by no assertion in the patch or proof (E3-4);
 - mutant survivors (design review, *Revision 2* and `make ci`), and under
