@@ -2363,9 +2363,18 @@ laid out yet beyond placement (r36).
        with ``sess_held`` inverted in that term, every one of the eight
        fails with "left 3539 cycles after its start in cycle 723, 2074
        beyond its bound of 41 cycles and its terms" and the like, and the
-       ECO B ``session`` run ends in BENCH FAIL with 8 errors. The mutant
-       check of the r41 ECO B run inverts the hold copy of bank 5 alone,
-       which the case, on bank 6, does not reach, so that survivor stays
+       ECO B ``session`` run ends in BENCH FAIL with 8 errors. The ECO B
+       mutant check inverts the hold copy of bank 5 alone, which a stream
+       in bank 6 does not reach, so under ECO B the case runs the stream
+       again on bank 5 after a fresh start. There it prints "worst 86
+       cycles after the close against its bound of 554", with the channels
+       held back in 161 cycles, and the ``session`` run takes 88,761 cycles
+       instead of 82,287. With the copy of bank 5 alone inverted, the
+       bank 5 pass fails with "left 3497 cycles after its start in cycle
+       83007, 2032 beyond its bound of 41 cycles and its terms" and the
+       like, and the run ends in BENCH FAIL with 8 errors. The same holds
+       for the copy of bank 6 alone. The ECO B mutant check has not been
+       run again with this case.
 
 Found while making revision 3, and not fixed:
 

@@ -1022,7 +1022,69 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5883,6 +6459,9 @@
+@@ -5263,12 +5839,24 @@
+   // session orders are owed shows at the ports that placements are queued,
+   // and the case fails unless that happens. The close probe also counts the
+   // cycles in which the drain wants a pop with placements queued.
+-  localparam int STREAM_BANK     = 6;
++  // Each bank has a copy of the auction hold in its drain's high mark, and
++  // the mutant check inverts that of bank 5 alone, so the stream also runs
++  // on bank 5. That pass begins with a fresh start, because the case sets
++  // the time back.
++  localparam int STREAM_BANKS[2] = '{6, 5};
+   localparam int STREAM_ORDERS   = 8;
+   localparam int STREAM_COMMANDS = 600;
+   localparam int STREAM_AHEAD    = 24;   // commands sent before the close
+ 
+   task automatic test_session_stream();
++    foreach (STREAM_BANKS[pass]) begin
++      if (pass > 0)
++        fresh_start({rng.next(), rng.next()});
++      session_stream_bank(STREAM_BANKS[pass]);
++    end
++  endtask
++
++  task automatic session_stream_bank(int bank);
+     int      armed[2][$];
+     int      orders[$];
+     int      sent;
+@@ -5287,7 +5875,7 @@
+     set_time((48'd1 << 18) + 48'd16384);
+     wait_cycles(200);
+     for (int k = 0; k < STREAM_ORDERS; k++) begin
+-      orders.push_back(take_handle(STREAM_BANK));
++      orders.push_back(take_handle(bank));
+       arm(k % 2, orders[$], 1'b1, now_tick + 48'd50000);
+     end
+     wait_idle();
+@@ -5318,7 +5906,7 @@
+           modify(ch, h, 1'b0, now_tick + 48'd3000 + 48'(rng.below(4000)));
+           armed[ch].push_back(h);
+         end else begin
+-          armed[ch].push_back(take_handle(STREAM_BANK));
++          armed[ch].push_back(take_handle(bank));
+           arm(ch, armed[ch][$], 1'b0, now_tick + 48'd3000 + 48'(rng.below(4000)));
+         end
+         sent++;
+@@ -5350,7 +5938,7 @@
+           held += (offered_cycles[ch] - offered_before[ch]) - (accepted_count[ch] - accepted_before[ch]);
+       if (close_cycle >= 0 && cycle > close_cycle + 8000) begin
+         error($sformatf("session_stream: %0d session orders of bank %0d still owed 8000 cycles after the close", owed,
+-                        STREAM_BANK));
++                        bank));
+         break;
+       end
+     end
+@@ -5358,7 +5946,7 @@
+     wait_idle();
+ 
+     $display("session_stream: %0d commands to bank %0d, %0d session orders expired, worst %0d cycles after the close against its bound of %0d, least margin %0d",
+-             sent, STREAM_BANK, STREAM_ORDERS - owed, worst, worst_bound, margin);
++             sent, bank, STREAM_ORDERS - owed, worst, worst_bound, margin);
+     $display("session_stream: the channels were held back on the bank's commands in %0d cycles while its session orders were owed",
+              held);
+     if (held == 0)
+@@ -5883,6 +6471,9 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -1032,7 +1094,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -6162,6 +6741,24 @@
+@@ -6162,6 +6753,24 @@
      end
  
    always @(case_go)
@@ -1057,7 +1119,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -6287,6 +6884,9 @@
+@@ -6287,6 +6896,9 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",

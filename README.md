@@ -185,10 +185,11 @@ figures in `signoff/pending`:
   bound's 13-cycle term taken out of the model; under ECO A the wait in
   `S_IDLE` that each bank's fill mark relies on is checked by a probe on
   two patched runs but by no assertion in the patch or proof (E3-4);
-- mutant survivors (design review, *Revision 2* and `make ci`), and under
-  ECO B the hold copy inverted in bank 5's session drain term: `session_stream`
-  fails on that inversion in every bank, but it drains bank 6, so the
-  mutant of bank 5 alone survived the r41 and r43 runs (R3-29);
+- mutant survivors (design review, *Revision 2* and `make ci`). Under
+  ECO B the hold copy inverted in bank 5's session drain term survived the
+  r41 and r43 runs, because `session_stream` drained bank 6 alone. The
+  patched case now also drains bank 5 and fails on that mutant, but the
+  ECO B mutant check has not been run again (R3-29);
 - the router's memory: 41.8 GB in the detailed route (r39) and 44.1 GB in
   the ECO stage's second route (r40), against the aim of 24 GB;
 - `make signoff` as one command for all three revisions, and so release 1.0.
