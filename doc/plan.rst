@@ -1751,6 +1751,9 @@ The ECO B cases run inside the existing bench runs:
        review R3V-6). Dead nodes of a held bank lie in 32 consecutive slots,
        so that each walker drain waits for the dropped session pop, and every
        time expiry must meet the lateness bound (``held_walker``, R3V-7).
+       ``session_stream`` runs its stream in bank 5 as well as bank 6,
+       because each bank has its own copy of the hold in the drain's start
+       rule.
    * - ``reset_core``
      - ``rst_n`` alone during a hold, with a command on each channel offered
        through the reset and taken in the first cycle of ready. The reload
