@@ -120,8 +120,9 @@ Its patch drops a waiting session pop for a walker drain or a due pop only
 while the bank's copy of the hold is high, so that with the hold low every
 base register keeps its function. The route from the guides ended with 0
 violations. Its sign-off run (`make -k signoff-eco_b THREADS=8` on
-1194187, whose RTL, bench, constraints and ECO B sign-off configuration
-equal this commit's) reads SIGNOFF OPEN: 28 checks pass, among them slack (setup
+1194187, whose RTL, constraints and ECO B sign-off configuration equal
+this commit's, and whose patched bench lacked only the bank 5 pass of
+`session_stream`) reads SIGNOFF OPEN: 28 checks pass, among them slack (setup
 +6.2 ps at SS, hold +3.6 ps at FF), frozen, equivalence, the RTL
 comparison, DRC, LVS, the gate-level bench and IR drop (1.90%), and only the
 goals are open, the base's throughput misses. Scan shift passes on its
