@@ -413,3 +413,12 @@ route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
      - 0 (ECO B route, 1 h 32 min, 42.7 GB); DRC and LVS pass
      - ECO B 87 instances, within 300; ECO A 738 and then 614 at eco_placed, over the limit
      - ``r43_eco_revisions_revision3.rst``
+   * - r44
+     - the base again from synthesis to GDS on a new machine, every recorded figure as in r39 and r40; ECO A patch stages in two forms of the transmit block that keep the base increment of the count
+     - base as r40; ECO A -104.1 and -107.0 at ``eco_placed`` (global routes), so r43's form stays
+     - 
+     - base as r40
+     - 0
+     - 0 (base, both routes)
+     - 
+     - ``r44_rebuild_and_eco_a_count.rst``
