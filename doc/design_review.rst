@@ -2713,8 +2713,10 @@ r43), each listed with what covers it:
      - Open. Keeping the base increment and selecting after it moved the
        worst path to the won-lane flops behind the compares (-144.4 ps,
        r43), because the patch points follow the mapping of the whole cone;
-       ECO A is not routed on revision 3.
-     - the ECO A patch stage of r43
+       ECO A is not routed on revision 3. Two forms that keep the base
+       increment and step the count back after a drop missed by 104.1 and
+       107.0 ps (r44).
+     - the ECO A patch stages of r43 and r44
    * - E3-3
      - With the age bit left unset after a drop, so that an older partial
        fill or mark in the other lane is granted before the winning fill,
