@@ -452,8 +452,10 @@ module gts_bank_link
   // - the last link write of an insertion or a move starts an insertion, a
   //   pop, or a linked placement whose word is held in the copy, because
   //   that placement uses neither port in its first cycle,
-  // - the last cycle of a pop, which loads its head write, starts only a
-  //   linked placement, whose first cycle reads the link macro alone.
+  // - the last cycle of a move that sends its last head request, or of a
+  //   pop, which loads its head write, starts only a linked placement whose
+  //   word is held in the copy (after a pop also one that reads its word),
+  //   since neither needs the request register in its first cycle.
   // The list check of a linked node is not such a cycle, so that the macro
   // output only steers its own operation, and the cycle in which an
   // insertion's head data arrive starts nothing. Every start is an AND of
@@ -464,6 +466,7 @@ module gts_bank_link
   logic handover_same;  // the pop hands over the node at the head of the queue
   logic phase_idle;
   logic phase_insert_end;
+  logic phase_move_end;   // a move sends its last head request
   logic phase_pop;
   logic free_start;     // an insertion or a pop may start if the request register is free
   logic place_ready;
@@ -531,6 +534,7 @@ module gts_bank_link
 
   assign phase_idle       = (phase == L_IDLE);
   assign phase_insert_end = ((phase == L_INSERT_WRITE) && !head_valid) || ((phase == L_INSERT_OLD_WRITE) && !move_todo);
+  assign phase_move_end   = ((phase == L_INSERT_OLD_WRITE) || (phase == L_MOVE_POST)) && !todo_left;
   assign phase_pop        = (phase == L_POP_LINK_DATA) || (phase == L_POP_RESERVE);
   assign free_start       = (phase_idle || phase_insert_end) && !op_shift;
 
@@ -571,7 +575,7 @@ module gts_bank_link
   assign start_read    = place_ready && op_head.linked && !copy_hit
                          && (phase_idle || (pop_push && !handover_same));
   assign start_copied  = place_ready && op_head.linked && copy_hit
-                         && (phase_idle || phase_insert_end || (pop_push && !handover_same));
+                         && (phase_idle || phase_insert_end || phase_move_end || (pop_push && !handover_same));
   assign start_linked  = start_read || start_copied;
   assign start_insert  = place_ready && !op_head.linked && (phase_idle || phase_insert_end) && head_idle;
   assign start_place   = start_linked || start_insert;

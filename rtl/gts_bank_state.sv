@@ -53,7 +53,7 @@ module gts_bank_state
   output logic                    place_epoch,
   output logic                    place_linked,
   output logic                    place_credit,   // holds a list credit
-  output logic                    place_refused,  // arm or modify rejected, in the write cycle
+  output logic                    place_refused,  // arm or modify rejected or not placed, in the write cycle
 
   // POPS FROM THE LINK ENGINE
   input  logic                    pop_valid,
@@ -567,9 +567,20 @@ module gts_bank_state
   // and only the count depends on the macro output.
   logic [TICK_W-1:0] shift_tick;
 
+  // A modify that leaves a linked order of time kind in its slot changes no
+  // list, so it is not placed and its list credit goes back at once. Its
+  // node stays where the walker expects an order of that slot, and a pop
+  // that meets it places it from the new word, whose slot is the same.
+  logic slot_same;
+  logic modify_keeps;
+
+  assign slot_same    = ~|((state_rdata.tick ^ event_head.tick) & slot_keep);
+  assign modify_keeps = (event_head.op == OP_MODIFY) && was_armed && state_rdata.linked
+                        && !state_rdata.session && !event_head.session && slot_same;
+
   assign shift_tick    = (phase == S_EVENT) ? event_head.tick : pop_state.tick;
   assign place_write   = (phase == S_EVENT) || (phase == S_POP_DECIDE);
-  assign place_valid   = ((phase == S_EVENT) && event_accept && is_place_op)
+  assign place_valid   = ((phase == S_EVENT) && event_accept && is_place_op && !modify_keeps)
                          || ((phase == S_POP_DECIDE) && pop_keep);
   assign place_slot    = {shift_tick[TICK_W-1], shift_tick[TICK_W-2:0] >> slot_shift};
   assign place_word    = (phase == S_EVENT) ? event_head.word : pop_word;
@@ -578,7 +589,7 @@ module gts_bank_state
   assign place_linked  = (phase == S_EVENT) && state_rdata.linked;
   assign place_credit  = (phase == S_EVENT);
 
-  assign place_refused = (phase == S_EVENT) && !event_accept && is_place_op;
+  assign place_refused = (phase == S_EVENT) && is_place_op && (!event_accept || modify_keeps);
 
   // PUSH REGISTER UPDATE
   assign push_load = (phase == S_POP_DECIDE) && pop_reserved;
