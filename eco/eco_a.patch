@@ -593,7 +593,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_read(REG_LOCK_PEAK, value);
      if (value > 32'(LOCK_DEPTH) || (total_accepted() > 0 && value == 0))
        error($sformatf("LOCK_PEAK reads %0d with %0d event entries", value, LOCK_DEPTH));
-@@ -1018,6 +1019,581 @@
+@@ -1030,6 +1031,581 @@
      wait_cycles(48);
    endtask
  
@@ -1175,7 +1175,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    // The mix of the plan's workload table offered at its rates, each channel
    // half a command a cycle and catching up after a stall. Every arm that is
-@@ -1662,6 +2238,7 @@
+@@ -1760,6 +2336,7 @@
        wait_owed(1'b0, 400);
      end
  
@@ -1183,7 +1183,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      finish_run(now_tick + 48'd256, 48'd16, 1'b1);
    endtask
  
-@@ -5891,6 +6468,7 @@
+@@ -5989,6 +6566,7 @@
      '{"race",       "hidden_halt",    0},
      '{"race",       "hidden_fill",    0},
      '{"race",       "partial_stream", 0},
@@ -1191,7 +1191,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"link",       "moved_slots",    0},
      '{"cascade",    "cascade_moves",  0},
      '{"link",       "head_moves",     0},
-@@ -6162,6 +6740,12 @@
+@@ -6262,6 +6840,12 @@
      end
  
    always @(case_go)
@@ -1204,7 +1204,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -6289,6 +6873,7 @@
+@@ -6401,6 +6985,7 @@
      "held_close",
      "drain_end_pop",
      "held_close_tick",

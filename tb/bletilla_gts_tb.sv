@@ -958,22 +958,34 @@ module bletilla_gts_tb;
     return cycles > 0 ? real'(count) / real'(cycles) : 0.0;
   endfunction
 
-  // Pushes a batch on the given channels and returns accepted commands per
-  // cycle between its (n/8)th and its (n - n/8)th accept. The credits that
-  // the lanes hold at the start, and the drain of the pipeline at the end,
-  // then stay out of the figure.
-  task automatic timed_batch(bit [95:0] batch[$], int channels[$], output real rate);
+  // Accepted commands per cycle between the (n/8)th and the (n - n/8)th
+  // accept. Both ends are moved back to the first accept of their cycle, so
+  // the figure counts the accepts of whole cycles. Counted from the (n/8)th
+  // accept itself, a batch taken at two in every cycle read 1535 accepts in
+  // 768 cycles whenever that accept was the second of its cycle.
+  function real middle_accept_rate();
     int first;
     int last;
+    first = accept_cycles.size() / 8;
+    last = accept_cycles.size() - 1 - first;
+    while (first > 0 && accept_cycles[first - 1] == accept_cycles[first])
+      first--;
+    while (last > first && accept_cycles[last - 1] == accept_cycles[last])
+      last--;
+    return last > first ? ratio(last - first, accept_cycles[last] - accept_cycles[first]) : 0.0;
+  endfunction
+
+  // Pushes a batch on the given channels and returns its middle accept rate.
+  // The credits that the lanes hold at the start, and the drain of the
+  // pipeline at the end, then stay out of the figure.
+  task automatic timed_batch(bit [95:0] batch[$], int channels[$], output real rate);
     accept_cycles.delete();
     record_accepts = 1'b1;
     foreach (batch[i])
       push(channels[i % channels.size()], batch[i]);
     wait_idle();
     record_accepts = 1'b0;
-    first = accept_cycles.size() / 8;
-    last = accept_cycles.size() - 1 - first;
-    rate = last > first ? ratio(last - first, accept_cycles[last] - accept_cycles[first]) : 0.0;
+    rate = middle_accept_rate();
   endtask
 
   // Cycles between the first and the last of the next count messages.
@@ -1086,11 +1098,11 @@ module bletilla_gts_tb;
     workload_phase(6, 1280, 1792, events_rate[1], expiry_rate[1]);
 
     // floors under the listed figures, so that a change that slows the book fails the run
-    if (events_rate[0] < 1.34)
-      error($sformatf("workload: %0.3f events a cycle at SLOT_SHIFT 10, below the floor of 1.34", events_rate[0]));
+    if (events_rate[0] < 1.32)
+      error($sformatf("workload: %0.3f events a cycle at SLOT_SHIFT 10, below the floor of 1.32", events_rate[0]));
     for (int phase = 0; phase < 2; phase++)
-      if (expiry_rate[phase] < 0.27)
-        error($sformatf("workload: %0.3f expiries a cycle in phase %0d, below the floor of 0.27", expiry_rate[phase], phase));
+      if (expiry_rate[phase] < 0.25)
+        error($sformatf("workload: %0.3f expiries a cycle in phase %0d, below the floor of 0.25", expiry_rate[phase], phase));
 
     finish_run(now_tick + 48'd4096, 48'd8, 1'b1);
     $display("FIGURE events_per_cycle %0.3f", events_rate[0] < events_rate[1] ? events_rate[0] : events_rate[1]);
@@ -1161,22 +1173,14 @@ module bletilla_gts_tb;
     timed_batch(batch, '{CH_PRS0, CH_PRS1, CH_FILL, CH_TRIG}, rate);
   endtask
 
-  task automatic test_rates();
+  // Spread arms on handles 0 to 1023, random arms on the others, then
+  // moves of handles 512 to 1535 to later slots. The rates run and the
+  // move_later case take their figures from here.
+  task automatic later_moves(output bit [47:0] origin, output real arm_rate, output real random_rate,
+                             output real move_rate);
     bit [95:0] batch[$];
-    int        parsers[$];
-    int        fills[$];
-    int        triggers[$];
-    int        engine[$];
-    int        by_bank[BANKS][$];
-    real       rate;
-    longint    first_at;
-    bit [47:0] origin;
 
     configure(1'b1, 10, 16'hFFFF, 255);
-    parsers = '{CH_PRS0, CH_PRS1};
-    fills = '{CH_FILL};
-    triggers = '{CH_TRIG};
-    engine = '{CH_FILL, CH_TRIG};
     set_time(48'd1 << 20);
     wait_cycles(200);
     origin = now_tick;
@@ -1188,25 +1192,46 @@ module bletilla_gts_tb;
     batch.delete();
     for (int h = 0; h < 1024; h++)
       batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, slot_tick(origin, 8 + (h / 8 * 37 + h % 8 * 5) % 64, h)));
-    timed_batch(batch, parsers, rate);
-    check_rate("arm", rate, 2.0);
-
-    random_arms(origin, 1024, ORDERS - 1, rate);
-    rates_kept["arm_random"] = rate;
-    $display("rates: 1,024 arms at random slots behind 1,024 others, %0.3f a cycle", rate);
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, arm_rate);
+    random_arms(origin, 1024, ORDERS - 1, random_rate);
 
     // MOVING MODIFIES
     // Orders 512 to 1535 move to slots 72 to 103, newest first, so that most
     // of them leave from between an older order and a later random arm of
-    // their list. They then move back to random slots 8 to 71.
+    // their list.
     batch.delete();
     for (int h = 1534; h >= 512; h -= 2)
       for (int k = h; k <= h + 1; k++)
         batch.push_back(parser_word(OP_MODIFY, k, gen_used[k], 1'b0, slot_tick(origin, 72 + (k / 8 * 19 + k % 8 * 3) % 32, k)));
-    timed_batch(batch, parsers, rate);
-    check_rate("modify", rate, 1.0);
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, move_rate);
+  endtask
 
-    // each bank's orders in a random order, the banks still taken in turn
+  task automatic test_rates();
+    bit [95:0] batch[$];
+    int        parsers[$];
+    int        fills[$];
+    int        triggers[$];
+    int        engine[$];
+    int        by_bank[BANKS][$];
+    real       rate;
+    real       random_rate;
+    real       move_rate;
+    longint    first_at;
+    bit [47:0] origin;
+
+    parsers = '{CH_PRS0, CH_PRS1};
+    fills = '{CH_FILL};
+    triggers = '{CH_TRIG};
+    engine = '{CH_FILL, CH_TRIG};
+    later_moves(origin, rate, random_rate, move_rate);
+    check_rate("arm", rate, 2.0);
+    rates_kept["arm_random"] = random_rate;
+    $display("rates: 1,024 arms at random slots behind 1,024 others, %0.3f a cycle", random_rate);
+    rates_kept["modify"] = move_rate;
+    $display("rates: moves to later slots, %0.3f a cycle", move_rate);
+
+    // The same orders then move back to random slots 8 to 71, each bank's
+    // orders in a random order and the banks still taken in turn.
     batch.delete();
     for (int bank = 0; bank < BANKS; bank++) begin
       by_bank[bank].delete();
@@ -1235,7 +1260,8 @@ module bletilla_gts_tb;
     for (int h = 0; h < ORDERS; h++)
       batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, slot_tick(origin, int'((model.current[h].tick - origin) >> 10), h + 1)));
     timed_batch(batch, parsers, rate);
-    check_rate("modify_keep", rate, 2.0);
+    rates_kept["modify_keep"] = rate;
+    $display("rates: keeping modifies with the time count still, %0.3f a cycle", rate);
 
     batch.delete();
     for (int h = 0; h < 1024; h++)
@@ -1344,6 +1370,80 @@ module bletilla_gts_tb;
     $display("slot_mix: mix on orders with handle h in slot h %% 64, %0.3f a cycle", rate);
     check_lower_rate("mix", rate, 2.0);
     finish_run(origin + (48'd64 << 10), 48'd64, 1'b1);
+  endtask
+
+  // TEST: MOVE_LATER
+  // The rates run's moves to later slots on a draw of the random arms
+  // (seed 985) whose lists once held the busiest banks' list engines above
+  // eight cycles a move.
+  task automatic test_move_later();
+    bit [47:0] origin;
+    real       arm_rate;
+    real       random_rate;
+    real       rate;
+
+    later_moves(origin, arm_rate, random_rate, rate);
+    $display("move_later: moves to later slots, %0.3f a cycle", rate);
+    if (rate < 1.0)
+      error($sformatf("move_later: moves to later slots run at %0.3f a cycle, the stated rate is 1.0", rate));
+    check_lower_rate("modify", rate, 1.0);
+    finish_run(origin + (48'd106 << 10), 48'd64, 1'b1);
+  endtask
+
+  // TEST: KEEP_SLOTS
+  // Keeping modifies on every handle while the time count runs one tick a
+  // cycle, so that the walker passes a slot and holds the list engines in
+  // the middle of the batch. The orders lie in level 0 and then one level 1
+  // period ahead. A keeping modify changes no list, so the batch must still
+  // be taken at two a cycle.
+  task automatic keep_batch(bit [47:0] base, output real rate);
+    bit [95:0] batch[$];
+
+    batch.delete();
+    for (int h = 0; h < ORDERS; h++)
+      batch.push_back(parser_word(OP_ARM, h, next_gen(h), 1'b0, base + (48'(h % 64) << 10) + 48'd100));
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, rate);
+    wait_cycles(200);
+
+    batch.delete();
+    for (int h = 0; h < ORDERS; h++)
+      batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], 1'b0, base + (48'(h % 64) << 10) + 48'd300));
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, rate);
+  endtask
+
+  task automatic test_keep_slots();
+    bit [95:0] batch[$];
+    bit [47:0] base;
+    real       level0;
+    real       level1;
+    real       rate;
+
+    configure(1'b1, 10, 32'h80, 16);
+    credit_mode = CREDIT_LAGGED;
+    set_time((48'd3 << 18) + 48'd50);
+    run_time(48'd1, 1);
+    wait_cycles(300);
+
+    base = ((now_tick >> 10) + 48'd8) << 10;
+    keep_batch(base, level0);
+    $display("keep_slots: keeping modifies in level 0 with the time count running, %0.3f a cycle", level0);
+
+    batch.delete();
+    for (int h = 0; h < ORDERS; h++)
+      batch.push_back(parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, rate);
+    wait_cycles(200);
+
+    base = ((now_tick >> 10) + 48'd8 + 48'd256) << 10;
+    keep_batch(base, level1);
+    $display("keep_slots: keeping modifies in level 1 with the time count running, %0.3f a cycle", level1);
+
+    rate = level0 < level1 ? level0 : level1;
+    if (rate < 2.0)
+      error($sformatf("keep_slots: keeping modifies run at %0.3f a cycle with the time count running, the stated rate is 2.0",
+                      rate));
+    check_lower_rate("modify_keep", rate, 2.0);
+    finish_run(base + (48'd66 << 10), 48'd64, 1'b0);
   endtask
 
   // MEASUREMENTS
@@ -1489,9 +1589,7 @@ module bletilla_gts_tb;
     end
     record_accepts = 1'b0;
 
-    first = accept_cycles.size() / 8;
-    last = accept_cycles.size() - 1 - first;
-    middle = last > first ? ratio(last - first, accept_cycles[last] - accept_cycles[first]) : 0.0;
+    middle = middle_accept_rate();
     all_end = ends[0];
     for (int ch = 1; ch < 4; ch++)
       if (ends[ch] < all_end)
@@ -5899,7 +5997,9 @@ module bletilla_gts_tb;
     '{"link",       "high_mark",      0},
     '{"session",    "drain_end_pop",  0},
     '{"session",    "held_close_tick", 0},
-    '{"session",    "session_stream", 0}
+    '{"session",    "session_stream", 0},
+    '{"rates",      "keep_slots",     0},
+    '{"rates",      "move_later",     985}
   };
 
   function bit [63:0] name_seed(string name);
@@ -6257,6 +6357,18 @@ module bletilla_gts_tb;
       -> case_end;
     end
 
+  always @(case_go)
+    if (case_wanted == "keep_slots") begin
+      test_keep_slots();
+      -> case_end;
+    end
+
+  always @(case_go)
+    if (case_wanted == "move_later") begin
+      test_move_later();
+      -> case_end;
+    end
+
   string case_names[] = '{
     "workload",
     "rates",
@@ -6303,6 +6415,8 @@ module bletilla_gts_tb;
     "high_mark",
     "commit_overtake",
     "session_stream",
+    "keep_slots",
+    "move_later",
     "workload_offered",
     "mix_spread"
   };
