@@ -2766,7 +2766,79 @@ r43), each listed with what covers it:
        floors (1.34 events, 0.27 expiries) sit above the least figures of
        its stimulus, and the run fails them on 371 of those seeds.
      - minor
-     - Listed in the README; the floors and their comment stay until the
-       next change of the bench, since a bench change makes both ECO
-       revisions again.
-     - r42
+     - Moves to a later slot and keeping modifies are fixed (R3-30 to
+       R3-32). The workload run's floors are now 1.32 events and 0.25
+       expiries, under the least figures of seeds 1 to 1,024 as their
+       comment states. With the floors of 1.34 and 0.27 the sign-off
+       command's coverage build failed ``workload`` at 1.338 events on the
+       RTL of R3-30 and R3-31, where the bench build of the same seed reads
+       1.371 and the RTL before them 1.348 in both builds (r45).
+     - r42, r45
+
+Modifies and the walker's hold
+------------------------------
+
+Found after the revision 3 layout, each with the case that covers it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+   * - R3-30
+     - A modify that keeps its order on its list still needs a list credit
+       of its bank, and the credit returns only when the bank's list engine
+       has checked the node. The engine starts no placement while the
+       walker's hold is high and in the three cycles after it falls, and
+       the walker holds at every slot it passes. With the time count
+       running one tick a cycle, 2,048 keeping modifies on both parser
+       channels took every bank's four credits at the slot change and ran
+       at 1.994 a cycle in level 0 and in level 1.
+     - serious
+     - Fixed. A modify that leaves a linked order of time kind in its slot
+       queues no placement, and the state pipeline returns its list credit
+       in the write cycle (plan, *Placing a node*). The node stays on its
+       list, so the walker's rules and the lateness bound do not change.
+     - ``keep_slots``, folded into ``rates``: 1.992 a cycle in both levels
+       and a failed run on the RTL before the fix, 2.000 after (r45)
+   * - R3-31
+     - A linked placement held in the copy could not start in the cycle in
+       which a move sent its last head-table request, so the engine lost
+       one cycle there. With the lanes taking more events of the even
+       banks, banks 4 and 6 needed 7.71 cycles a move on seed 985 of the
+       rates run, above what one move a cycle allows, and moves to a later
+       slot ran at 0.985 a cycle (9 of 1,024 seeds below 1.0, r42).
+     - serious
+     - Fixed. That cycle now starts such a placement, which needs neither
+       link port nor the request register in its first cycle (plan,
+       *Posted last write*).
+     - ``move_later``, folded into ``rates`` with the random arms of seed
+       985: 0.985 a cycle and a failed run before the fix, 1.048 after
+       (r45)
+   * - R3-32
+     - The rates run counted a batch's rate from its (n/8)th acceptance,
+       so a batch taken at two in every cycle read 1535 acceptances in 768
+       cycles (1.999) whenever that acceptance was the second of its cycle.
+       Keeping modifies read 1.999 on 551 seeds that way (r42).
+     - minor
+     - Fixed in the bench. The window now starts and ends at the first
+       acceptance of a cycle.
+     - ``rates``, keeping modifies with the time count still: 2.000 on
+       the run's own seed (r45)
+   * - R3-33
+     - Laid out, the RTL with R3-30 and R3-31 misses setup at SS by 205.5
+       ps after placement and 182.5 ps on the global routes, at
+       ``u_lock_table.lane1_before_lane0_reg/D``, behind a chain of seven
+       buffers from a channel head register through the lock table's
+       compares. The revision 3 layout missed by 9.2 ps after placement and
+       by 22.6 ps on its global routes (r39).
+     - major
+     - Open. The layout was stopped after the ECO stage's swaps (-182.1
+       ps), so this RTL is not laid out. Each mend synthesized and placed
+       alone leaves the endpoint at -237.0 and -95.3 ps, so the path is
+       long in every netlist and needs a change of its own (r45).
+     - r45
+

@@ -300,7 +300,13 @@ queue entry at ``{qid, qidx}`` before the lock is released. A bank's queue
 write and its kills reach the queue in order: a kill of an entry whose write
 still waits in the bank's push register clears the live bit there, and a kill
 and a write of one index in the same cycle leave the entry dead. A rejected arm
-or modify returns its list credit too (list credit, below).
+or modify returns its list credit too (list credit, below), and so does a
+modify that leaves a linked order of time kind in its slot. That modify
+changes no list, so the state pipeline queues no placement for it and the
+credit goes back in the cycle of its state write. The node stays on its list,
+where a pop or a cascade finds it as it would find an unmodified order of that
+slot. Had it waited for the list engine, the walker's hold at each slot
+change would keep every bank's credits taken and stall both lanes.
 
 Placing a node (arm and modify). The list operation carries the word, its
 tick, kind and epoch, and whether the node was linked. The link engine works
@@ -389,7 +395,8 @@ less than two cycles of an insert and one of a pop. These rules shorten it:
 - Posted last write. A pop, an insertion or a move ends in the cycle in
   which its last head write is loaded into the request register, and does
   not wait for the grant. A pop hands its node to the state pipeline in that
-  cycle. An
+  cycle. A linked placement held in the copy starts in that cycle too, since
+  it needs neither port nor the request register in its first cycle. An
   operation that needs the request register starts only once the register
   is free, and never in the cycle in which a miss's head data arrive for an
   insertion, which would load the register over that insertion's head write.
@@ -2165,9 +2172,10 @@ this specification and the interface specification.
        the mix. Prints the lower of the two settings as
        ``FIGURE events_per_cycle`` (at least 2.0) and
        ``FIGURE expiries_per_cycle`` (at least 0.5), and ``LOCK_PEAK`` (at
-       most 24), and gives the activity for power. The run fails below 1.34
-       events a cycle at ``SLOT_SHIFT`` 10 or 0.27 expiries a cycle at
-       either setting, floors just under the figures that this RTL reaches.
+       most 24), and gives the activity for power. The run fails below 1.32
+       events a cycle at ``SLOT_SHIFT`` 10 or 0.25 expiries a cycle at
+       either setting, floors just under the least figures of this
+       stimulus over seeds 1 to 1,024.
    * - ``rates``
      - Each command of the rate table alone on spread handles at
        ``SLOT_SHIFT`` 10, with every list in the walker's level 1 period so
@@ -2180,9 +2188,16 @@ this specification and the interface specification.
        banks or all in one bank. Each rate is taken from the (n/8)th to the
        (n - n/8)th acceptance or message of its batch, so the pipeline's
        fill and drain stay out, and is printed as a figure for its goal at
-       the stated rate. The random arms and the mix are measured again by
-       ``full_arms`` and ``slot_mix``, and their figures give the lower
-       rate.
+       the stated rate. An acceptance window starts and ends at the first
+       acceptance of a cycle, so a batch taken at two in every cycle reads
+       2.000. The random arms, the mix, the moves to later slots and the
+       keeping modifies are measured again by ``full_arms``, ``slot_mix``,
+       ``move_later`` and ``keep_slots``, and their figures give the lower
+       rate. ``move_later`` repeats the later moves on the draw of random
+       arms of seed 985, and ``keep_slots`` gives 2,048 keeping modifies in
+       level 0 and in level 1 while the time count runs one tick a cycle, so
+       that the walker passes a slot inside the batch. Both fail below the
+       stated rate.
    * - ``race``
      - A fill against a commit of the same order at each cycle of its window,
        and while the commit waits for a credit. A fill racing a walker pop on

@@ -22,6 +22,8 @@ and ``bletilla_gts_rev2_routed.png`` the picture of the r35 GDS, M2 to M7,
 drawn by ``flow/route_image.py`` (both ``make route-image``).
 ``bletilla_gts_rev3_congestion.png`` is the same map of the r39 global
 route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
+``bletilla_gts_r45_place.png`` is drawn in the same way from the r45 placed
+database.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +424,12 @@ route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
      - 0 (base, both routes)
      - 
      - ``r44_rebuild_and_eco_a_count.rst``
+   * - r45
+     - keeping modifies without a placement and moves without the idle start (R3-30, R3-31), the base laid out from synthesis on that RTL and stopped after the ECO stage's swaps; each mend placed alone; rates, workload and cascade over seeds 1 to 1,024
+     - -205.5 after placement, -182.5 at global route, -182.09 after the swaps, all at ``lane1_before_lane0_reg/D`` (-237.0 and -95.3 after placement with each mend alone)
+     - -73.7 (global route)
+     - +5.0 (global route)
+     - 0
+     - 0 (detailed route)
+     - 
+     - ``r45_keeping_and_moving_modifies.rst``

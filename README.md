@@ -30,41 +30,54 @@ reload word, and lets a pop whose expiry queue is at its high mark make no
 claim on its engine, which brings the workload at `SLOT_SHIFT` 10 back to
 about revision 2's rate. Synthesis now keeps the banks' copies of the
 walker and drain state apart, and the list engine's paths from its link
-macro are shorter. The rate and cascade figures come from the least
-favourable stimuli of the rate table. The bench cases of every fix run
+macro are shorter. A modify that leaves its order in its slot now returns
+its list credit without a placement, and the next placement held in the
+list engine's copy starts in the cycle in which a move sends its last head
+request, so keeping modifies are taken at two a cycle while the walker
+passes a slot, and moves to a later slot at one a cycle on every seed tried
+(design review, R3-30 and R3-31). The rate and cascade figures come from the
+least favourable stimuli of the rate table. The bench cases of every fix run
 inside the twelve sign-off runs, and coverage has no exclusion. The reasons
 and figures are in `doc/design_review.rst` (sections *Revision 3* and
 *Review of the revision 3 specification*, which also lists the faults still
 open).
 
-The RTL of this commit was laid out once, in runs r39 and r40 with `make
+The RTL of this commit is not laid out. Its layout (r45, `make
+build/bletilla_gts/final.gds THREADS=14` on de4b539, whose RTL equals this
+commit's) missed setup at SS by 205.5 ps after placement and by 182.5 ps on
+the global routes, at the lock table's `lane1_before_lane0`, and was stopped
+after the ECO stage's swaps (design review, R3-33). The last layout that
+finished is of the RTL of 7c86f35, the commit before the two mends above.
+That RTL was laid out in runs r39 and r40 with `make
 build/bletilla_gts/final.gds THREADS=14`, from synthesis on 1c3e09b and from
-the detailed route on 501c904 and 3c50dd1, whose RTL and flow equal this
+the detailed route on 501c904 and 3c50dd1, whose RTL and flow equal that
 commit's apart from the ECO stage's recipe for a crash of OpenROAD as it
-exits (r40 record). The ECO stage repaired the routed database and routed it
-again with 0 violations, and the closing stage and finish wrote the GDS. The
-sign-off run `make build/signoff/full.done` on 059cfbd (r41), whose RTL,
-bench, constraints and sign-off configuration equal this commit's (only the
-wording and figures of the pending rows changed since), reads SIGNOFF
-OPEN: 27 checks pass, among them slack, DRC, LVS, equivalence,
+exits (r40 record), and rebuilt with the same figures in r44. The ECO
+stage repaired the routed database and routed it again with 0 violations,
+and the closing stage and finish wrote the GDS. The sign-off run `make
+build/signoff/full.done` on 059cfbd (r41), whose RTL, constraints and
+sign-off configuration equal those of 7c86f35 and whose bench lacks the
+`keep_slots` and `move_later` cases and the rate window of this commit,
+reads SIGNOFF OPEN: 27 checks pass, among them slack, DRC, LVS, equivalence,
 the gate-level bench, IR drop and the clocks, and only the goals are open,
 the throughput misses that `signoff/pending` lists. The figures below come
 from that run (`runs/signoff.csv`) and from the own checks run on the r40
-final database (r40). ECO B is built on revision 3 and its sign-off run
+final database (r40), apart from the rates run's rows, which come from the
+bench of this commit (r45). ECO B is built on the r40 layout and its sign-off run
 reads SIGNOFF OPEN (r43); ECO A is not routed on revision 3 (*ECO
 revisions*).
 
 ## Targets and results
 
-| Target | Specification | Revision 3 of this commit (r39, r40, sign-off run r41, bench runs r42), measured |
+| Target | Specification | Revision 3, measured: layout of 7c86f35 (r39, r40), sign-off run r41, bench runs r42 on 7c86f35 and r45 on this commit |
 | --- | --- | --- |
-| Events per cycle, workload | 2.0 | 1.287 (open), 1.324 at `SLOT_SHIFT` 10 |
-| Expiries per cycle, workload | 0.5 | 0.259 (open) |
-| Arms per cycle, spread lists and random slots | 2.0 | 1.595 and 1.400 (open) |
-| Events per cycle, keeping modifies with partial fills and marks | 2.0 | 1.919 (open) |
-| Level 1 and level 2 cascade, 2,048 orders | at most 1,072 and 2,096 cycles | 2,476 and 2,900 cycles (open) |
-| Moving modifies per cycle, later and earlier slot | 1.0 | 0.985 and 1.036 (open, later slot) |
-| Keeping modifies per cycle | 2.0 | 1.999 (open) |
+| Events per cycle, workload | 2.0 | 1.317 (open), 1.324 at `SLOT_SHIFT` 10 (r45) |
+| Expiries per cycle, workload | 0.5 | 0.261 (open, r45) |
+| Arms per cycle, spread lists and random slots | 2.0 | 1.593 and 1.400 (open, r45) |
+| Events per cycle, keeping modifies with partial fills and marks | 2.0 | 1.971 on the rates run's handles (r45), 1.919 with handles drawn within their bank on the RTL of 7c86f35 (r42) (open) |
+| Level 1 and level 2 cascade, 2,048 orders | at most 1,072 and 2,096 cycles | 2,476 and 2,900 cycles (open, r45) |
+| Moving modifies per cycle, later and earlier slot | 1.0 | 1.004 and 1.039 (r45) |
+| Keeping modifies per cycle | 2.0 | 2.000 with the time count still, 2.000 in level 0 and level 1 with it running (r45) |
 | Cells | planned 90,000 (the requirements' estimate was about 48,000) | 106,110 logic cells at synthesis, 116,631 cells in sign-off's count (open against the plan) |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um |
 | Utilization at the floorplan | 46% at freeze | 50.7% (open, own check fails; the floorplan check passes it as the listed figure) |
@@ -150,24 +163,31 @@ base (r30).
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
+- the layout of this commit's RTL: it misses setup at SS by 182.5 ps on the
+  global routes at `u_lock_table.lane1_before_lane0_reg/D`, from a channel
+  head register through the lock table's compares and a chain of seven
+  buffers, and was stopped after the ECO stage's swaps (r45, design review
+  R3-33). The base of this RTL is therefore not routed or signed off, and
+  neither ECO revision is built on it. The last finished layout is of
+  7c86f35 (r39, r40, r44);
 - ECO A on the revision 3 base: its patch stage adds or moves 614
   instances against the limit of 300 and misses setup by 39.2 ps on its
   global routes, and it is not routed, signed off, scan-checked or given
   views; the ECO A views in the build are of the revision 1 base;
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out, each figure the least favourable over seeds 1 to 1,024 of its
-  stimulus (r42): the workload, 1.287 events and 0.259 expiries a cycle
-  against 2.0 and 0.5; arms, 1.595 a cycle on spread lists and 1.400 at
+  stimulus (r45): the workload, 1.317 events and 0.261 expiries a cycle
+  against 2.0 and 0.5; arms, 1.593 a cycle on spread lists and 1.400 at
   random slots; the mix of keeping modifies on both parser channels with
-  partial fills and marks, 1.919; the level 1 and level 2 cascades, 2,476
-  and 2,900 cycles against 1,072 and 2,096 (rows in `signoff/pending`).
-  Moves to a later slot (0.985 a cycle against 1.0, 9 of the 1,024 seeds
-  below 1.0) and keeping modifies (1.999 against 2.0, 551 seeds) also miss
-  on some seeds, though the rates run's own seed meets both (1.031 and
-  2.001), so sign-off passes them and they have no pending row. Moves to an
-  earlier slot meet their rate on every seed (1.036 to 1.116);
-- this RTL's size: 106,110 logic cells against the planned 90,000, and
-  50.7% utilization at the floorplan, outside the utilization check's
+  partial fills and marks, 1.971 on the rates run's handles (1.919 with
+  handles drawn within their bank on the RTL of 7c86f35, r42, not measured
+  again); the level 1 and level 2 cascades, 2,476 and 2,900 cycles against 1,072
+  and 2,096 (rows in `signoff/pending`). Moves to a later and to an earlier
+  slot (1.004 and 1.039 at the least) and keeping modifies (2.000) meet
+  their rates on every seed tried;
+- this RTL's size: 106,506 logic cells against the planned 90,000, and
+  50.8% utilization at the floorplan (r45; 106,110 and 50.7% on the RTL of
+  7c86f35), outside the utilization check's
   46 +- 1% and the floorplan check's band of 40 to 50%, which passes it only
   as the figure that the pending list states;
 - the own four-state check, which fails on this RTL because the `presetn`
