@@ -180,22 +180,36 @@ module gts_lock_table
     end
   end
 
+  // The stamp order against each lane is found for every channel head,
+  // beside the arbiter's rank, and the head's one-hot channel then selects
+  // it. Taken after the head select, the subtraction followed the whole
+  // rank and missed setup at SS after placement.
+  logic [3:0] lane1_before_head;   // lane 1's event goes before channel head c
+  logic [3:0] head_before_lane0;   // channel head c goes before lane 0's event
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      lane1_before_head[c] = goes_before(lane_event[1].stamp, lane_channel[1], ch_head[c].stamp, 2'(c));
+      head_before_lane0[c] = goes_before(ch_head[c].stamp, 2'(c), lane_event[0].stamp, lane_channel[0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     case (next_load)
       2'b01: begin
         same_lanes         <= next_first.handle == lane_event[1].handle;
         same_bank          <= next_first.handle[2:0] == lane_event[1].handle[2:0];
-        lane1_before_lane0 <= goes_before(lane_event[1].stamp, lane_channel[1], next_first.stamp, channel_of(next_first_ch));
+        lane1_before_lane0 <= |(next_first_ch & lane1_before_head);
       end
       2'b10: begin
         if (next_pair) begin
           same_lanes         <= lane_event[0].handle == next_second.handle;
           same_bank          <= lane_event[0].handle[2:0] == next_second.handle[2:0];
-          lane1_before_lane0 <= goes_before(next_second.stamp, channel_of(next_second_ch), lane_event[0].stamp, lane_channel[0]);
+          lane1_before_lane0 <= |(next_second_ch & head_before_lane0);
         end else begin
           same_lanes         <= lane_event[0].handle == next_first.handle;
           same_bank          <= lane_event[0].handle[2:0] == next_first.handle[2:0];
-          lane1_before_lane0 <= goes_before(next_first.stamp, channel_of(next_first_ch), lane_event[0].stamp, lane_channel[0]);
+          lane1_before_lane0 <= |(next_first_ch & head_before_lane0);
         end
       end
       // The first head goes before the second.
