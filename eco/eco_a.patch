@@ -393,7 +393,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    always_ff @(posedge clk) begin
      if (next_load[0]) begin
-@@ -210,6 +218,14 @@
+@@ -224,6 +232,14 @@
          lane1_before_lane0 <= lane1_before_lane0;
        end
      endcase
@@ -408,7 +408,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
    end
  
    // ARRIVAL ORDER
-@@ -304,17 +320,30 @@
+@@ -318,17 +334,30 @@
    logic                              grant1;
    logic                              commit_alloc;
  
@@ -442,7 +442,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
  
    // ENTRY INDICES
    logic [ENTRY_W-1:0]                first_index;
-@@ -465,8 +494,8 @@
+@@ -479,8 +508,8 @@
      if (!rst_n) begin
        lane_commit_hit <= '0;
      end else begin
@@ -453,7 +453,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -677,7 +706,7 @@
+@@ -691,7 +720,7 @@
      if (!rst_n) begin
        cm_entry_valid <= '0;
      end else begin
@@ -462,7 +462,7 @@ diff -ruN a/rtl/gts_lock_table.sv b/rtl/gts_lock_table.sv
      end
    end
  
-@@ -759,11 +788,80 @@
+@@ -773,11 +802,80 @@
      end
    end
  
