@@ -2836,9 +2836,13 @@ Found after the revision 3 layout, each with the case that covers it:
        compares. The revision 3 layout missed by 9.2 ps after placement and
        by 22.6 ps on its global routes (r39).
      - major
-     - Open. The layout was stopped after the ECO stage's swaps (-182.1
-       ps), so this RTL is not laid out. Each mend synthesized and placed
-       alone leaves the endpoint at -237.0 and -95.3 ps, so the path is
-       long in every netlist and needs a change of its own (r45).
+     - Fixed in the RTL, not laid out. Each mend synthesized and placed
+       alone left the endpoint at -237.0 and -95.3 ps, so the path was long
+       in every netlist. The lock table now finds each channel head's stamp
+       order against both lanes beside the arbiter's rank, and the head's
+       one-hot channel selects it. Placed, that RTL meets setup at the
+       endpoint, with the design's worst at -11.0 ps (``me_trig_ready``).
+       The layout of r45 was stopped after the ECO stage's swaps (-182.1
+       ps), and the new RTL is not routed.
      - r45
 

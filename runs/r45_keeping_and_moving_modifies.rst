@@ -175,12 +175,30 @@ the other RTL file as in 7c86f35):
 Each change of logic far from the lock table leaves this endpoint 86 to
 228 ps worse than the design's worst of r39, so the path from the channel
 heads to the age bit is long in every netlist, and its slack depends on
-synthesis and placement more than on the logic. It needs a change of its own
-before this RTL can be laid out.
+synthesis and placement more than on the logic.
+
+The lock table now finds the stamp order of each channel head against both
+lanes beside the arbiter's rank, and the selected head's one-hot channel
+picks one of the four results, so the subtraction no longer follows the
+rank and the head select. That RTL (59048fe) passes the twelve bench runs,
+and both patched benches pass theirs. Placed in a scratch clone with
+``make build/bletilla_gts/place.done THREADS=8``:
+
+.. code-block:: text
+
+   logic        106773      14277.5
+   utilization_pct 50.9
+       final |       6 |     741 |       22 |      0 |    13 |    +0.0% |  -11.021 |   -64015.7 |      -20.8 |      3 | me_trig_ready
+
+The endpoint is no longer among the worst, and the design's worst after
+placement, -11.0 ps at the port ``me_trig_ready``, is near r39's -9.2 ps.
+This RTL was not routed.
 
 Not run
 -------
 
-- The sign-off run of this RTL, its ECO revisions on a new base, and
-  ECO A's patch stage on it.
+- The layout of the RTL with the new lock table past placement, its
+  sign-off run, its ECO revisions, and ECO A's patch stage on it.
+- The rates, workload and cascade sweeps on the new lock table. Its bench
+  runs give the same rates run figures as the RTL before it.
 - A workload sweep under the sign-off command's coverage build.

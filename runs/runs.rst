@@ -426,7 +426,7 @@ database.
      - ``r44_rebuild_and_eco_a_count.rst``
    * - r45
      - keeping modifies without a placement and moves without the idle start (R3-30, R3-31), the base laid out from synthesis on that RTL and stopped after the ECO stage's swaps; each mend placed alone; rates, workload and cascade over seeds 1 to 1,024
-     - -205.5 after placement, -182.5 at global route, -182.09 after the swaps, all at ``lane1_before_lane0_reg/D`` (-237.0 and -95.3 after placement with each mend alone)
+     - -205.5 after placement, -182.5 at global route, -182.09 after the swaps, all at ``lane1_before_lane0_reg/D`` (-237.0 and -95.3 after placement with each mend alone; -11.0 at ``me_trig_ready`` after placement with the lock table's age bit found beside the rank)
      - -73.7 (global route)
      - +5.0 (global route)
      - 0

@@ -42,11 +42,13 @@ and figures are in `doc/design_review.rst` (sections *Revision 3* and
 *Review of the revision 3 specification*, which also lists the faults still
 open).
 
-The RTL of this commit is not laid out. Its layout (r45, `make
-build/bletilla_gts/final.gds THREADS=14` on de4b539, whose RTL equals this
-commit's) missed setup at SS by 205.5 ps after placement and by 182.5 ps on
-the global routes, at the lock table's `lane1_before_lane0`, and was stopped
-after the ECO stage's swaps (design review, R3-33). The last layout that
+The RTL of this commit is not laid out. The layout of the two mends above
+(r45, `make build/bletilla_gts/final.gds THREADS=14` on de4b539) missed
+setup at SS by 205.5 ps after placement and by 182.5 ps on the global
+routes, at the lock table's `lane1_before_lane0`, and was stopped after the
+ECO stage's swaps. The lock table of this commit finds that age bit beside
+the arbiter's rank, and this RTL was placed but not routed (design review,
+R3-33). The last layout that
 finished is of the RTL of 7c86f35, the commit before the two mends above.
 That RTL was laid out in runs r39 and r40 with `make
 build/bletilla_gts/final.gds THREADS=14`, from synthesis on 1c3e09b and from
@@ -78,9 +80,9 @@ revisions*).
 | Level 1 and level 2 cascade, 2,048 orders | at most 1,072 and 2,096 cycles | 2,476 and 2,900 cycles (open, r45) |
 | Moving modifies per cycle, later and earlier slot | 1.0 | 1.004 and 1.039 (r45) |
 | Keeping modifies per cycle | 2.0 | 2.000 with the time count still, 2.000 in level 0 and level 1 with it running (r45) |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 106,110 logic cells at synthesis, 116,631 cells in sign-off's count (open against the plan) |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 106,773 logic cells at synthesis (r45), 116,631 cells in sign-off's count on the RTL of 7c86f35 (open against the plan) |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um |
-| Utilization at the floorplan | 46% at freeze | 50.7% (open, own check fails; the floorplan check passes it as the listed figure) |
+| Utilization at the floorplan | 46% at freeze | 50.9% (open, own check fails; the floorplan check passes it as the listed figure; r45) |
 | Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -9.2 ps, TNS -81.6 ps (r39, single-corner report) |
 | Clock tree, flow session at SS | nearly met | WNS -80.2 ps at the port `me_fill_ready` (5 endpoints), hold +3.6 ps; +17.2 ps with SS alone loaded (r39) |
 | Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -22.6 ps, hold +4.8 ps (r39) |
@@ -163,13 +165,14 @@ base (r30).
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- the layout of this commit's RTL: it misses setup at SS by 182.5 ps on the
-  global routes at `u_lock_table.lane1_before_lane0_reg/D`, from a channel
-  head register through the lock table's compares and a chain of seven
-  buffers, and was stopped after the ECO stage's swaps (r45, design review
-  R3-33). The base of this RTL is therefore not routed or signed off, and
-  neither ECO revision is built on it. The last finished layout is of
-  7c86f35 (r39, r40, r44);
+- the layout of this commit's RTL. The layout of the two modify mends
+  missed setup at SS by 182.5 ps on the global routes at
+  `u_lock_table.lane1_before_lane0_reg/D` and was stopped after the ECO
+  stage's swaps (r45, design review R3-33). The lock table now finds that
+  age bit beside the arbiter's rank, and this RTL, placed alone, has a worst
+  setup slack of -11.0 ps at `me_trig_ready` after placement (r45), but it
+  has not been routed or signed off, and neither ECO revision is built on
+  it. The last finished layout is of 7c86f35 (r39, r40, r44);
 - ECO A on the revision 3 base: its patch stage adds or moves 614
   instances against the limit of 300 and misses setup by 39.2 ps on its
   global routes, and it is not routed, signed off, scan-checked or given
@@ -185,8 +188,8 @@ figures in `signoff/pending`:
   and 2,096 (rows in `signoff/pending`). Moves to a later and to an earlier
   slot (1.004 and 1.039 at the least) and keeping modifies (2.000) meet
   their rates on every seed tried;
-- this RTL's size: 106,506 logic cells against the planned 90,000, and
-  50.8% utilization at the floorplan (r45; 106,110 and 50.7% on the RTL of
+- this RTL's size: 106,773 logic cells against the planned 90,000, and
+  50.9% utilization at the floorplan (r45; 106,110 and 50.7% on the RTL of
   7c86f35), outside the utilization check's
   46 +- 1% and the floorplan check's band of 40 to 50%, which passes it only
   as the figure that the pending list states;
