@@ -966,10 +966,25 @@ The patch on the database
   clock, and takes that flop's scan enable. The chain grows by one stage, so
   its inversion parity changes.
 - Legalization runs with every other cell locked.
-- For repair, every other instance and net is marked do-not-touch. Then
-  ``repair_design``, five passes of setup repair and hold repair with a 5 ps
-  margin run on placement parasitics, and the new cells are legalized again.
-  The log gives the slack at every reconnected ``D`` pin.
+- For repair, every other instance and net is marked do-not-touch, apart
+  from the base cells with an input on a net of the new logic: repair stops
+  at the first held load before which it would put a buffer, and leaves
+  every later net as it was (ODB-1211 with RSZ-3006 in ``repair_design``,
+  ODB-0370 in setup repair). Then ``repair_design`` with the margins of the
+  base stages (20% of the slew limit, 10% of the capacitance limit), five
+  passes of setup repair and hold repair with a 5 ps margin run on placement
+  parasitics.
+  The free base cells go back to their own size and place, keeping the
+  threshold voltage that repair gave them. A cell that goes back to its
+  own size can leave the net that it drives over the slew limit, so
+  ``repair_design`` runs again with those cells held, where it can only
+  buffer their nets, for up to three more rounds (``ECO: repair_design
+  round`` in the log). The new cells are then legalized again. The log
+  gives the slack at every reconnected ``D`` pin.
+- ECO B's stage counts the slew and capacitance violations of the whole
+  design on placement parasitics when it opens the base and again after
+  repair, and fails if the patched database has more (``ECO_LIMITS`` in the
+  log).
 - Global routing is started incrementally when the database is opened. The
   wires of every net on a new cell or on a replaced pin are removed, and
   those nets are routed globally at the end.

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 
 # BASE DATABASE
 eco_open $::env(ECO_BASE_DB)
+set limits [eco_limit_violations]
 global_route -start_incremental
 
 # NEW LOGIC
@@ -20,9 +21,10 @@ eco_join_clocks
 eco_join_scan
 eco_legalize
 
-# TIMING
+# TIMING AND LIMITS
 eco_repair
 eco_legalize
+eco_check_limits $limits
 
 # GLOBAL ROUTE
 eco_route_changed

@@ -63,7 +63,7 @@ build/$(DESIGN)_%/eco_placed.done: build/$(DESIGN)_%/eco.patch $(call stamp_of,$
 	@rm -f $@
 	ECO_DIR=$(@D) ECO_BASE_DB=$(ECO_BASE_DB) FLOW_THREADS=$(ECO_THREADS) $(ECO_TIME) $(ECO_OPENROAD) $(or $(ECO_SCRIPT),flow/$*.tcl) \
 		> $(@D)/logs/eco_patch.log 2>&1 || { tail -20 $(@D)/logs/eco_patch.log; exit 1; }
-	@grep -E "^ECO:|worst slack|kB peak" $(@D)/logs/eco_patch.log | tail -12
+	@grep -E "^ECO:|^ECO_LIMITS|worst slack|kB peak" $(@D)/logs/eco_patch.log | tail -12
 	@touch $@
 
 # The route stage runs only when asked for with ECO_ROUTE=1, so that no other

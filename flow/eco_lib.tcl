@@ -748,9 +748,59 @@ proc eco_legalize {} {
   }
 }
 
+# LIMIT CHECK
+# Slew and capacitance violations over the whole design on placement
+# estimates. The patch stage counts them on the base database first and
+# fails if the patched database has more.
+proc eco_limit_violations {} {
+  estimate_parasitics -placement
+  list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+
+proc eco_check_limits {before} {
+  lassign $before slew_before cap_before
+  lassign [eco_limit_violations] slew cap
+  puts "ECO_LIMITS: slew violations $slew_before -> $slew, capacitance violations $cap_before -> $cap at placement"
+  if {$slew > $slew_before || $cap > $cap_before} {
+    report_check_types -max_slew -max_capacitance -violators
+    error "ECO_LIMITS: the patch adds slew or capacitance violations"
+  }
+}
+
 # LOCAL REPAIR
 # Every instance and net outside the ECO is marked do-not-touch, so repair
-# only sizes and buffers the new logic and the registers that it feeds.
+# only sizes and buffers the new logic and the registers that it feeds. A
+# base cell with an input on a net of the new logic stays free, because
+# repair stops at the first held load before which it would put a buffer
+# (ODB-1211 with RSZ-3006 in repair_design, ODB-0370 in repair_timing) and
+# leaves every later net as it was. Such a cell goes back to its own size
+# and place after repair, so only its threshold voltage may change. A cell
+# that goes back to its own size can leave the net that it drives over the
+# slew limit, so repair_design runs again with those cells held, where it
+# can only buffer their nets, for up to three more rounds.
+proc eco_hold_base {touched free} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $touched $inst] && ![dict exists $free $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![dict exists $touched $net] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc eco_release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
 proc eco_repair {} {
   set touched [dict create]
   foreach endpoint $::patch_endpoints {
@@ -764,19 +814,21 @@ proc eco_repair {} {
       }
     }
   }
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $touched $inst] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
+  set loads [dict create]
+  foreach inst $::eco_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && ![dict exists $touched $load_inst]} {
+          dict set loads $load_inst [list [[$load_inst getMaster] getName] [$load_inst getLocation]]
+        }
+      }
     }
   }
-  foreach net [$::block getNets] {
-    if {![dict exists $touched $net] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
+  puts "ECO: [dict size $loads] base cells that load new nets are left free in repair"
+  set held [eco_hold_base $touched $loads]
   set before [dict create]
   foreach inst [$::block getInsts] {
     dict set before $inst 1
@@ -786,7 +838,7 @@ proc eco_repair {} {
   # goes on, because the patch itself is complete by now.
   estimate_parasitics -placement
   foreach step {
-    {repair_design}
+    {repair_design -slew_margin 20 -cap_margin 10}
     {repair_timing -setup -skip_last_gasp -max_passes 5}
     {repair_timing -hold -hold_margin 5}
   } {
@@ -795,8 +847,21 @@ proc eco_repair {} {
     }
   }
 
-  foreach object $held {
-    $object setDoNotTouch 0
+  eco_release $held
+  set restored [eco_keep_base_sizes $loads]
+  set free $loads
+  for {set round 2} {[llength $restored] && $round <= 4} {incr round} {
+    foreach inst $restored {
+      dict unset free $inst
+    }
+    set held [eco_hold_base $touched $free]
+    estimate_parasitics -placement
+    puts "ECO: repair_design round $round with [llength $restored] more base cells held at their own size"
+    if {[catch {repair_design -slew_margin 20 -cap_margin 10} message]} {
+      puts "ECO: repair_design stopped: $message"
+    }
+    eco_release $held
+    set restored [eco_keep_base_sizes $loads]
   }
   set repaired {}
   foreach inst [$::block getInsts] {
@@ -884,7 +949,7 @@ proc eco_keep_base_sizes {before} {
     dict unset new $inst
   }
   set pattern {^(.*)_ASAP7_75t_([A-Z]+)$}
-  set restored 0
+  set restored {}
   set replaced 0
   dict for {inst base} $before {
     if {[dict exists $new $inst]} continue
@@ -895,7 +960,7 @@ proc eco_keep_base_sizes {before} {
       regexp $pattern $now -> new_stem new_vt
       if {$old_stem ne $new_stem} {
         $inst swapMaster [[ord::get_db] findMaster ${old_stem}_ASAP7_75t_$new_vt]
-        incr restored
+        lappend restored $inst
       }
     }
     # Repair shifts a cell that it upsizes at the core's edge to keep it
@@ -905,7 +970,8 @@ proc eco_keep_base_sizes {before} {
       incr replaced
     }
   }
-  puts "ECO: $restored base cells back to their own size, $replaced to their own place"
+  puts "ECO: [llength $restored] base cells back to their own size, $replaced to their own place"
+  return $restored
 }
 
 # Clock pins of the registers that new logic feeds, and their margins in ps.
