@@ -2672,7 +2672,7 @@ ECO revisions of revision 3
 ---------------------------
 
 Found while laying out the ECO revisions on the revision 3 base (r42,
-r43), each listed with what covers it:
+r43, r46), each listed with what covers it:
 
 .. list-table::
    :header-rows: 1
@@ -2774,6 +2774,33 @@ r43), each listed with what covers it:
        RTL of R3-30 and R3-31, where the bench build of the same seed reads
        1.371 and the RTL before them 1.348 in both builds (r45).
      - r42, r45
+   * - E3-7
+     - A clean build of 91bdc73 by ``make signoff`` fails ECO B's
+       electrical check: 56 pins over the slew limit at SS, the worst
+       ``eco_eco_b_cell_849/A2`` at 0.690 ns against 0.32 ns, 49 pins at
+       TT and FF, and three more electrical items. On the RTL of that
+       commit ECO B's patch takes 106 patch points and 1,297 new cells,
+       72 endpoints taking copied cones, against 22 points and 86 cells on
+       the r40 base, so new cells load base nets far from their drivers:
+       49 new OA211x2 gates about 90 um from the AND2x2 that drives
+       ``_098740_``, 769 ps at their inputs on placement parasitics. The
+       patch stage held every base instance for repair, and
+       ``repair_design`` stopped at the first held load before which it
+       would put a buffer (ODB-1211, RSZ-3006). The stage logged the stop
+       and went on, so every later net stayed as it was; setup repair
+       stopped in the same way (ODB-0370).
+     - major
+     - Fixed in the ECO flow, not routed. Base cells with an input on a
+       net of the new logic stay free in repair and go back to their own
+       size after it; ``repair_design`` then runs again with those cells
+       held, so it buffers the nets that they drive, and it now keeps the
+       base stages' margins. The patch stage counts slew and capacitance
+       violations on placement parasitics before and after the patch and
+       fails if there are more (``ECO_LIMITS``). ECO B's route and
+       sign-off run were not repeated on the mended flow.
+     - ``ECO_LIMITS`` in ECO B's patch stage: the old repair's database
+       reads 0 -> 56 slew violations and fails, and the mended stage
+       reads 0 -> 0 on the base's tree-stage database (r46)
 
 Modifies and the walker's hold
 ------------------------------

@@ -42,13 +42,18 @@ and figures are in `doc/design_review.rst` (sections *Revision 3* and
 *Review of the revision 3 specification*, which also lists the faults still
 open).
 
-The RTL of this commit is not laid out. The layout of the two mends above
-(r45, `make build/bletilla_gts/final.gds THREADS=14` on de4b539) missed
-setup at SS by 205.5 ps after placement and by 182.5 ps on the global
-routes, at the lock table's `lane1_before_lane0`, and was stopped after the
-ECO stage's swaps. The lock table of this commit finds that age bit beside
-the arbiter's rank, and this RTL was placed but not routed (design review,
-R3-33). The last layout that
+The RTL of this commit is routed but not finished or signed off. The
+layout of the two mends above (r45, `make build/bletilla_gts/final.gds
+THREADS=14` on de4b539) missed setup at SS by 205.5 ps after placement and
+by 182.5 ps on the global routes, at the lock table's `lane1_before_lane0`,
+and was stopped after the ECO stage's swaps. The lock table of this commit
+finds that age bit beside the arbiter's rank (design review, R3-33). This
+RTL, laid out from synthesis in r46 with the same command, read -8.3 ps at
+SS on the global routes, routed with 0 violations, left -18.17 ps at
+`exp_valid` after the swaps on the route's extraction, and was repaired
+and routed again by the ECO stage with 0 violations. Its closing stage, GDS
+and sign-off run are not recorded, so the figures below are not of it
+(r46). The last layout that
 finished is of the RTL of 7c86f35, the commit before the two mends above.
 That RTL was laid out in runs r39 and r40 with `make
 build/bletilla_gts/final.gds THREADS=14`, from synthesis on 1c3e09b and from
@@ -66,8 +71,10 @@ the throughput misses that `signoff/pending` lists. The figures below come
 from that run (`runs/signoff.csv`) and from the own checks run on the r40
 final database (r40), apart from the rates run's rows, which come from the
 bench of this commit (r45). ECO B is built on the r40 layout and its sign-off run
-reads SIGNOFF OPEN (r43); ECO A is not routed on revision 3 (*ECO
-revisions*).
+reads SIGNOFF OPEN (r43). On the RTL of this commit ECO B's sign-off run
+failed its electrical slew check in a clean build of 91bdc73; the ECO flow's
+repair is mended, but ECO B has not been routed or signed off again (r46).
+ECO A is not routed on revision 3 (*ECO revisions*).
 
 ## Targets and results
 
@@ -87,7 +94,7 @@ revisions*).
 | Clock tree, flow session at SS | nearly met | WNS -80.2 ps at the port `me_fill_ready` (5 endpoints), hold +3.6 ps; +17.2 ps with SS alone loaded (r39) |
 | Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -22.6 ps, hold +4.8 ps (r39) |
 | Detailed route, signals on M2 to M7 | no violation | 0 in 1 h 19 min at 14 threads (r39), and 0 after the ECO stage's repair and second route (1 h 23 min, r40) |
-| Router memory | at most 24 GB, a sign-off run beside it | 41.8 GB in the detailed route and 44.1 GB in the ECO stage's second route, under jemalloc (open) |
+| Router memory | at most 24 GB, a sign-off run beside it | 41.8 GB in the detailed route and 44.1 GB in the ECO stage's second route, under jemalloc; 42.2 and 44.4 GB on the RTL of this commit (r46) (open) |
 | Setup at SS, sign-off, extracted | met, func and shift | met, +6.8 ps (78,022 timed endpoints) |
 | Hold at FF, sign-off | met | met, +3.1 ps |
 | Clock insertion delay from the `clk` pin | at most 350 ps | 203.8 ps at SS, 130.2 ps at FF on the final database with extracted parasitics (318.5 and 219.4 ps on the tree stage's database, placement estimate) |
@@ -144,6 +151,26 @@ goals are open, the base's throughput misses. Scan shift passes on its
 eight chains, the clock tree on its final database has 203.8 ps insertion
 and 27.9 ps skew at SS, and its hand-off views are built.
 
+ECO B is not built on the RTL of this commit. A clean build of 91bdc73,
+whose RTL and ECO B sources equal this commit's, by `make signoff` failed
+ECO B's electrical check: 56 pins over the slew limit at SS, the worst
+`eco_eco_b_cell_849/A2` at 0.690 ns against 0.32 ns, 49 pins at TT and FF,
+and three more electrical items. On this RTL ECO B's patch takes 106 patch
+points and 1,297 new cells (22 points and 86 cells on the r40 base), and
+the patch stage's repair, which held every base cell, stopped at the first
+held load before which it would put a buffer, so every later net kept its
+slew (design review, E3-7). The repair now leaves the base loads of new
+nets free and then buffers the nets of those that go back to their own
+size, and the stage fails when the patched database has more slew or
+capacitance violations than the base on placement parasitics
+(`ECO_LIMITS`). A scratch run of the mended stage on the tree-stage
+database of this RTL reads 0 -> 0 slew and capacitance violations, and
+the old repair's result 0 -> 56, which fails the check (r46). The patch
+keeps about 553 new instances there, against the ECO limit of 300
+(`signoff/pending`). ECO B's route, GDS and sign-off
+run were not repeated on the mended flow, so whether its electrical check
+now passes is not known.
+
 ECO A is not routed on revision 3. Its RTL keeps every base function while
 its new flops are 0: the sequence count takes a message at its load and
 gives a dropped one back, each bank takes the winning fill's mark from a
@@ -173,6 +200,13 @@ figures in `signoff/pending`:
   setup slack of -11.0 ps at `me_trig_ready` after placement (r45), but it
   has not been routed or signed off, and neither ECO revision is built on
   it. The last finished layout is of 7c86f35 (r39, r40, r44);
+- ECO B on the RTL of this commit: its sign-off run in a clean build of
+  91bdc73 failed the electrical check, 56 pins over the slew limit at SS
+  (worst 0.690 ns against 0.32 ns) and 49 at TT and FF, with three more
+  electrical items. The patch stage's repair is mended (E3-7), but the
+  revision is not routed or signed off again on the mended flow. Its
+  patch keeps about 553 new instances on the tree-stage database,
+  against the ECO limit of 300 (r46);
 - ECO A on the revision 3 base: its patch stage adds or moves 614
   instances against the limit of 300 and misses setup by 39.2 ps on its
   global routes, and it is not routed, signed off, scan-checked or given
@@ -215,7 +249,8 @@ figures in `signoff/pending`:
   patched case now also drains bank 5 and fails on that mutant, but the
   ECO B mutant check has not been run again (R3-29);
 - the router's memory: 41.8 GB in the detailed route (r39) and 44.1 GB in
-  the ECO stage's second route (r40), against the aim of 24 GB;
+  the ECO stage's second route (r40), and 42.2 and 44.4 GB on the RTL of
+  this commit (r46), against the aim of 24 GB;
 - `make signoff` as one command for all three revisions, and so release 1.0.
   It keeps every finished stage by the content of its inputs and can go on
   in a later session, and its phases are expected to take about 8 h 25 min
