@@ -2800,7 +2800,8 @@ r43, r46), each listed with what covers it:
        sign-off run were not repeated on the mended flow.
      - ``ECO_LIMITS`` in ECO B's patch stage: the old repair's database
        reads 0 -> 56 slew violations and fails, and the mended stage
-       reads 0 -> 0 on the base's tree-stage database (r46)
+       reads 0 -> 0 on the base's tree-stage database and on the r46
+       closed base (r46)
 
 Modifies and the walker's hold
 ------------------------------

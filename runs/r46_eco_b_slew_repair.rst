@@ -1,5 +1,5 @@
 r46: ECO B's slew failure and the repair of its patch stage
-==========================================================
+===========================================================
 
 A clean build of 91bdc73 by ``make signoff`` fails ECO B's electrical
 check at every corner (design review, E3-7). This run finds the cause in
@@ -121,28 +121,59 @@ going on from the last stage that had finished:
      - -18.17 (``exp_valid``)
      - 
      - +3.04
+   * - closing stage with its setup round, on the second route's extraction
+     - -22.09 (``exp_valid``)
+     - 
+     - +4.40
 
 The detailed route took 2 h 10 min with 14 threads and peaked at 42.2 GB,
 with 0 violations. The swaps left setup unmet, so the ECO stage repaired
 the database and routed it again from its guides: 3 h 8 min, 44.4 GB at
 its peak, 0 violations. The stage's make process was stopped by a memory
 guard while the route ran on, so its stamp was written afterwards, once the
-log had ended after ``write_db`` with 0 violations.
+log had ended after ``write_db`` with 0 violations. The closing stage
+made 2 hold swaps and the setup round 20 flavour swaps, and the finish
+wrote the GDS. Setup stays unmet by 22.09 ps at the output ``exp_valid``
+in the flow's own session, which loads SS and FF together; no sign-off
+run was made on this layout, so whether sign-off's slack check passes is
+not known. This was seen and left as it is.
 
 ECO B on the new base
 ---------------------
 
-ECO B's patch stage was not run on the new base, whose closing stage had
-not finished when this record was written. The last trial above gives the size on the tree-stage database:
-of the patch's 492 new cells 32 took a spare within 20 um and 460 stay
-new, and of repair's 98 buffers 5 took a spare and 93 stay new, so about
-553 instances are added against the ECO limit of 300 (``signoff/pending``,
-``eco_b_size``). Setup repair there ended with RSZ-0062 and hold repair
-with RSZ-0064, each unable to mend every endpoint; those slacks are of the
-tree-stage database and decide nothing for the routed one.
+``make build/bletilla_gts_eco_b/eco_placed.done`` ran the mended patch
+stage on the closed base (``close.odb``) with four threads in 15 min 22 s,
+4.0 GB at its peak:
+
+.. code-block:: text
+
+   ECO: 492 cells added, 106 patch points, 61 register and macro pins reconnected
+   ECO: 2101 base cells that load new nets are left free in repair
+   [INFO RSZ-0038] Inserted 48 buffers in 21 nets.
+   ECO: 1 base cells back to their own size, 0 to their own place
+   ECO: repair_design round 2 with 1 more base cells held at their own size
+   [INFO RSZ-0038] Inserted 3 buffers in 1 nets.
+   ECO: 0 base cells back to their own size, 0 to their own place
+   ECO_LIMITS: slew violations 0 -> 0, capacitance violations 0 -> 0 at placement
+
+Setup repair ended with RSZ-0062 and hold repair with RSZ-0064, each
+unable to mend every endpoint; the stage's slack was not read. The
+instance count at this stage, ``make check-eco-size-eco_b
+ECO_SIZE_STAGE=eco_placed``, fails:
+
+.. code-block:: text
+
+   ECO_SIZE FAIL: 518 instances added or moved, above 300 (34 taken, 30 resized and 11 removed besides)
+
+The patch's own size is the cause: its 106 points take 1,297 new cells
+on this RTL, and this run changes nothing there (``signoff/pending``,
+``eco_b_size``). The same stage on the tree-stage database (the last
+trial above) kept 460 new logic cells and 93 repair buffers.
 
 Not run
 -------
 
 ECO B's route, closing stage, GDS and sign-off run on the mended flow, and
-so its electrical check; ECO A on this base; the base's sign-off run.
+so its electrical check, which is judged on the routed extraction where
+this run judged placement parasitics; ECO A on this base; the base's
+sign-off run.

@@ -434,11 +434,11 @@ database.
      - 
      - ``r45_keeping_and_moving_modifies.rst``
    * - r46
-     - ECO B's patch-stage repair mended after a clean build of 91bdc73 failed ECO B's electrical slew check (56 pins at SS, worst 0.690 ns); scratch patch stages on the tree-stage database; the base of this RTL from synthesis through the ECO stage's second route
-     - base: -22.8 after the tree, -8.3 at global route, -18.17 after the swaps on the route's extraction (``exp_valid``)
+     - ECO B's patch-stage repair mended after a clean build of 91bdc73 failed ECO B's electrical slew check (56 pins at SS, worst 0.690 ns); scratch patch stages on the tree-stage database; the base of this RTL from synthesis to GDS; ECO B's patch stage on it
+     - base: -22.8 after the tree, -8.3 at global route, -18.17 after the swaps on the route's extraction, -22.09 after the closing stage (both ``exp_valid``)
      - -0.066 after the tree, -0.015 at global route
-     - +3.04 after the swaps
+     - +4.40 after the closing stage
      - 0
      - 0 (detailed route, 2 h 10 min, 42.2 GB; ECO stage's second route, 3 h 8 min, 44.4 GB)
-     - ECO B slew violations at placement 0 -> 56 with the old repair, 0 -> 0 mended; about 553 instances added on the tree-stage database, over 300
+     - ECO B slew violations at placement 0 -> 56 with the old repair (tree-stage database), 0 -> 0 mended on both databases; 518 instances added or moved at eco_placed on the closed base, over 300
      - ``r46_eco_b_slew_repair.rst``

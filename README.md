@@ -42,7 +42,7 @@ and figures are in `doc/design_review.rst` (sections *Revision 3* and
 *Review of the revision 3 specification*, which also lists the faults still
 open).
 
-The RTL of this commit is routed but not finished or signed off. The
+The RTL of this commit is laid out to GDS but not signed off. The
 layout of the two mends above (r45, `make build/bletilla_gts/final.gds
 THREADS=14` on de4b539) missed setup at SS by 205.5 ps after placement and
 by 182.5 ps on the global routes, at the lock table's `lane1_before_lane0`,
@@ -51,10 +51,12 @@ finds that age bit beside the arbiter's rank (design review, R3-33). This
 RTL, laid out from synthesis in r46 with the same command, read -8.3 ps at
 SS on the global routes, routed with 0 violations, left -18.17 ps at
 `exp_valid` after the swaps on the route's extraction, and was repaired
-and routed again by the ECO stage with 0 violations. Its closing stage, GDS
-and sign-off run are not recorded, so the figures below are not of it
-(r46). The last layout that
-finished is of the RTL of 7c86f35, the commit before the two mends above.
+and routed again by the ECO stage with 0 violations. After the closing stage
+the flow's own session reads a worst setup slack of -22.09 ps at SS at
+`exp_valid` and a worst hold slack of +4.40 ps at FF, and the finish wrote
+the GDS (r46). That layout has no sign-off run, so the figures below are
+not of it. The last layout with a sign-off run
+is of the RTL of 7c86f35, the commit before the two mends above.
 That RTL was laid out in runs r39 and r40 with `make
 build/bletilla_gts/final.gds THREADS=14`, from synthesis on 1c3e09b and from
 the detailed route on 501c904 and 3c50dd1, whose RTL and flow equal that
@@ -151,7 +153,7 @@ goals are open, the base's throughput misses. Scan shift passes on its
 eight chains, the clock tree on its final database has 203.8 ps insertion
 and 27.9 ps skew at SS, and its hand-off views are built.
 
-ECO B is not built on the RTL of this commit. A clean build of 91bdc73,
+ECO B is not routed on the RTL of this commit. A clean build of 91bdc73,
 whose RTL and ECO B sources equal this commit's, by `make signoff` failed
 ECO B's electrical check: 56 pins over the slew limit at SS, the worst
 `eco_eco_b_cell_849/A2` at 0.690 ns against 0.32 ns, 49 pins at TT and FF,
@@ -163,11 +165,11 @@ slew (design review, E3-7). The repair now leaves the base loads of new
 nets free and then buffers the nets of those that go back to their own
 size, and the stage fails when the patched database has more slew or
 capacitance violations than the base on placement parasitics
-(`ECO_LIMITS`). A scratch run of the mended stage on the tree-stage
-database of this RTL reads 0 -> 0 slew and capacitance violations, and
-the old repair's result 0 -> 56, which fails the check (r46). The patch
-keeps about 553 new instances there, against the ECO limit of 300
-(`signoff/pending`). ECO B's route, GDS and sign-off
+(`ECO_LIMITS`). The old repair's result on the base's tree-stage
+database reads 0 -> 56 slew violations and fails the check, and the
+mended patch stage on the r46 closed base reads 0 -> 0 for slew and for
+capacitance. It adds or moves 518 instances there, against the ECO limit
+of 300 (`signoff/pending`, r46). ECO B's route, GDS and sign-off
 run were not repeated on the mended flow, so whether its electrical check
 now passes is not known.
 
@@ -196,17 +198,18 @@ figures in `signoff/pending`:
   missed setup at SS by 182.5 ps on the global routes at
   `u_lock_table.lane1_before_lane0_reg/D` and was stopped after the ECO
   stage's swaps (r45, design review R3-33). The lock table now finds that
-  age bit beside the arbiter's rank, and this RTL, placed alone, has a worst
-  setup slack of -11.0 ps at `me_trig_ready` after placement (r45), but it
-  has not been routed or signed off, and neither ECO revision is built on
-  it. The last finished layout is of 7c86f35 (r39, r40, r44);
+  age bit beside the arbiter's rank. This RTL was laid out to GDS in r46
+  with 0 routing violations, but its flow session reads -22.09 ps of setup
+  at SS at `exp_valid` after the closing stage, it has no sign-off run, and
+  neither ECO revision is routed on it. The last layout with a sign-off
+  run is of 7c86f35 (r39, r40, r44);
 - ECO B on the RTL of this commit: its sign-off run in a clean build of
   91bdc73 failed the electrical check, 56 pins over the slew limit at SS
   (worst 0.690 ns against 0.32 ns) and 49 at TT and FF, with three more
   electrical items. The patch stage's repair is mended (E3-7), but the
   revision is not routed or signed off again on the mended flow. Its
-  patch keeps about 553 new instances on the tree-stage database,
-  against the ECO limit of 300 (r46);
+  patch stage on the r46 base adds or moves 518 instances, against the
+  ECO limit of 300 (r46);
 - ECO A on the revision 3 base: its patch stage adds or moves 614
   instances against the limit of 300 and misses setup by 39.2 ps on its
   global routes, and it is not routed, signed off, scan-checked or given
