@@ -23,7 +23,9 @@ drawn by ``flow/route_image.py`` (both ``make route-image``).
 ``bletilla_gts_rev3_congestion.png`` is the same map of the r39 global
 route, and ``bletilla_gts_rev3_routed.png`` the picture of the r40 GDS.
 ``bletilla_gts_r45_place.png`` is drawn in the same way from the r45 placed
-database.
+database, and ``bletilla_gts_r46_routed.png`` is the picture of the r46 GDS
+of the base, M2 to M7, drawn by ``flow/route_image.py`` (``make
+route-image``).
 
 .. list-table::
    :header-rows: 1
