@@ -2873,4 +2873,25 @@ Found after the revision 3 layout, each with the case that covers it:
        The layout of r45 was stopped after the ECO stage's swaps (-182.1
        ps), and the new RTL is not routed.
      - r45
+   * - R3-34
+     - R3-30 returned the list credit in the write cycle only for a time
+       order kept in its level 0 slot. Every other modify that keeps its
+       order on its list, such as a session order kept as a session order
+       of its epoch, or an order on the next period's level 1 list moved to
+       another level 0 slot of that period, still waited for its bank's
+       list engine to check the node, and the engines wait out the
+       walker's hold at each slot change. With the time count running one
+       tick a cycle, both forms took every bank's four credits at each slot
+       change and ran at 1.992 a cycle.
+     - serious
+     - Fixed. The state pipeline also keeps a session order modified to a
+       session order of its epoch, and a time order kept in its period
+       while that period lies after the time count's and no placement of
+       its word waits in the bank's link queue; the link engine reports
+       that from a compare of the word with its queue entries (plan,
+       *Placing a node*). Such a node is on a level 1 or level 2 list,
+       whose cascade places it from the new word before the period starts.
+     - ``keep_lists``, folded into ``rates``: 1.992 a cycle in all four
+       batches and a failed run on the RTL before the fix, 2.000 after on
+       the run's own seed and on seeds 1 to 64 (r47)
 

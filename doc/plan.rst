@@ -301,11 +301,27 @@ write and its kills reach the queue in order: a kill of an entry whose write
 still waits in the bank's push register clears the live bit there, and a kill
 and a write of one index in the same cycle leave the entry dead. A rejected arm
 or modify returns its list credit too (list credit, below), and so does a
-modify that leaves a linked order of time kind in its slot. That modify
-changes no list, so the state pipeline queues no placement for it and the
-credit goes back in the cycle of its state write. The node stays on its list,
-where a pop or a cascade finds it as it would find an unmodified order of that
-slot. Had it waited for the list engine, the walker's hold at each slot
+modify of a linked order whose target list is the list that the order is on.
+The state pipeline knows three such cases without reading the link word:
+
+- a time order kept in its level 0 slot;
+- a time order kept in its level 1 slot (period) while that period lies after
+  the period of the time count, as the bank saw it in the cycle before the
+  state write, and no placement of the word waits in the bank's link queue.
+  The order was then placed against a walker slot of an earlier period, so
+  its node is on a level 1 or level 2 list, which cascades before the period
+  starts;
+- a session order kept as a session order of its epoch.
+
+Such a modify changes no list, so the state pipeline queues no placement for
+it and the credit goes back in the cycle of its state write. The node stays
+on its list, where a pop or a cascade finds it and places it from the new
+word as it would place an unmodified order. The walker's slot never passes
+the time count, and a cascade pop of a period reaches the state macro only
+cycles after the walker has entered it, so no pop can have placed the node
+by its old tick before that write. A queued placement would insert the node
+by the slot that it was queued with, which is why the second case needs none.
+Had such a modify waited for the list engine, the walker's hold at each slot
 change would keep every bank's credits taken and stall both lanes.
 
 Placing a node (arm and modify). The list operation carries the word, its
@@ -2196,8 +2212,11 @@ this specification and the interface specification.
        rate. ``move_later`` repeats the later moves on the draw of random
        arms of seed 985, and ``keep_slots`` gives 2,048 keeping modifies in
        level 0 and in level 1 while the time count runs one tick a cycle, so
-       that the walker passes a slot inside the batch. Both fail below the
-       stated rate.
+       that the walker passes a slot inside the batch. ``keep_lists`` gives,
+       with the count running the same way, two batches of 2,048 modifies
+       that keep session orders of their epoch and two that move orders on
+       the next period's level 1 list to other level 0 slots of that period.
+       All three fail below the stated rate.
    * - ``race``
      - A fill against a commit of the same order at each cycle of its window,
        and while the commit waits for a credit. A fill racing a walker pop on

@@ -115,6 +115,8 @@ module gts_bank
   logic                    place_linked;
   logic                    place_credit;
   logic                    place_refused;
+  logic [WORD_W-1:0]       probe_word;
+  logic                    word_queued;
   logic                    pop_valid;
   logic [WORD_W-1:0]       pop_word;
   logic                    pop_reserved;
@@ -168,6 +170,8 @@ module gts_bank
     .place_linked  (place_linked),
     .place_credit  (place_credit),
     .place_refused (place_refused),
+    .probe_word    (probe_word),
+    .word_queued   (word_queued),
     .pop_valid     (pop_valid),
     .pop_word      (pop_word),
     .pop_reserved  (pop_reserved),
@@ -194,6 +198,8 @@ module gts_bank
     .place_credit      (place_credit),
     .place_refused     (place_refused),
     .link_credit       (link_credit),
+    .probe_word        (probe_word),
+    .word_queued       (word_queued),
     .pop_valid         (pop_valid),
     .pop_word          (pop_word),
     .pop_reserved      (pop_reserved),

@@ -16,6 +16,8 @@ module gts_bank_link
   input  logic                    place_credit,
   input  logic                    place_refused,
   output logic                    link_credit,
+  input  logic [WORD_W-1:0]       probe_word,     // word of the state pipeline's head event
+  output logic                    word_queued,    // a placement of probe_word waits in the queue
 
   // POPS TO THE STATE PIPELINE
   output logic                    pop_valid,
@@ -192,6 +194,20 @@ module gts_bank_link
       end else begin
         op_queue[i].dead <= op_queue[i].dead || op_superseded[i];
       end
+    end
+  end
+
+  // QUEUED WORD
+  // Whether a placement of the state pipeline's head event's word waits in
+  // the queue, the popped node's insertion included. A modify may leave an
+  // order on its level 1 or level 2 list only when none does, because a
+  // queued placement inserts the node by the slot that it was queued with
+  // (gts_bank_state). An entry is counted from the cycle after its write
+  // until the shift after its start.
+  always_comb begin
+    word_queued = replace_valid && (replace_entry.word == probe_word);
+    for (int i = 0; i < OPS; i++) begin
+      word_queued = word_queued || ((3'(i) < queue_count) && (op_queue[i].word == probe_word));
     end
   end
 

@@ -444,3 +444,12 @@ route-image``).
      - 0 (detailed route, 2 h 10 min, 42.2 GB; ECO stage's second route, 3 h 8 min, 44.4 GB)
      - ECO B slew violations at placement 0 -> 56 with the old repair (tree-stage database), 0 -> 0 mended on both databases; 518 instances added or moved at eco_placed on the closed base, over 300
      - ``r46_eco_b_slew_repair.rst``
+   * - r47
+     - modifies that keep session orders and level 1 lists without a placement (R3-34); the base laid out from synthesis on that RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``keep_lists`` 1.992 before the fix, 2.000 after (seeds 1 to 64)
+     - ``r47_modifies_that_keep_their_list.rst``

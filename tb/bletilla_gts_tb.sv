@@ -1446,6 +1446,75 @@ module bletilla_gts_tb;
     finish_run(base + (48'd66 << 10), 48'd64, 1'b0);
   endtask
 
+  // TEST: KEEP_LISTS
+  // Modifies that leave each order on the list that it is on, with the time
+  // count running one tick a cycle, so that the walker passes level 0 slots
+  // and holds the list engines during each batch. In form A the orders are
+  // session orders, each modified to stay a session order of its epoch. In
+  // form B they lie on the level 1 list of the next period, and each is
+  // modified to another level 0 slot of that period, so that it stays on its
+  // level 1 list. Even handles come on prs0 and odd ones on prs1, two
+  // batches of modifies follow the arms, and every batch must be taken at two
+  // a cycle.
+  task automatic keep_list_form(bit session, bit [47:0] base, output real rate);
+    bit [95:0] batch[$];
+    real       batch_rate;
+    string     form;
+
+    form = session ? "A (session orders)" : "B (level 1 list)";
+    batch.delete();
+    for (int h = 0; h < ORDERS; h++)
+      batch.push_back(parser_word(OP_ARM, h, next_gen(h), session, base + (48'(h % 64) << 10) + 48'd100));
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, batch_rate);
+    wait_cycles(200);
+
+    rate = 2.0;
+    for (int round = 1; round <= 2; round++) begin
+      batch.delete();
+      for (int h = 0; h < ORDERS; h++)
+        batch.push_back(parser_word(OP_MODIFY, h, gen_used[h], session,
+                                   base + (48'((h + 7 * round) % 64) << 10) + 48'(299 + round)));
+      timed_batch(batch, '{CH_PRS0, CH_PRS1}, batch_rate);
+      $display("keep_lists: form %s, batch %0d, %0.3f a cycle", form, round, batch_rate);
+      if (batch_rate < rate)
+        rate = batch_rate;
+    end
+  endtask
+
+  task automatic test_keep_lists();
+    bit [95:0] batch[$];
+    bit [47:0] base;
+    real       form_a;
+    real       form_b;
+    real       rate;
+
+    configure(1'b1, 10, 32'h80, 16);
+    credit_mode = CREDIT_LAGGED;
+    set_time((48'd3 << 18) + 48'd50);
+    run_time(48'd1, 1);
+    wait_cycles(300);
+
+    // B: the start of the second level 0 slot of the next level 1 period
+    base = (((now_tick >> 18) + 48'd1) << 18) + 48'd1024;
+    keep_list_form(1'b1, base, form_a);
+
+    batch.delete();
+    for (int h = 0; h < ORDERS; h++)
+      batch.push_back(parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, rate);
+    wait_cycles(200);
+
+    base = (((now_tick >> 18) + 48'd1) << 18) + 48'd1024;
+    keep_list_form(1'b0, base, form_b);
+
+    rate = form_a < form_b ? form_a : form_b;
+    if (rate < 2.0)
+      error($sformatf("keep_lists: modifies that keep their list run at %0.3f a cycle with the time count running, the stated rate is 2.0",
+                      rate));
+    check_lower_rate("modify_keep", rate, 2.0);
+    finish_run(base + (48'd66 << 10), 48'd64, 1'b0);
+  endtask
+
   // MEASUREMENTS
   // Runs that are not sign-off runs. Each prints MEASURE lines, which no goal
   // reads, and the model checks every expiry and counter as in any run.
@@ -5999,6 +6068,7 @@ module bletilla_gts_tb;
     '{"session",    "held_close_tick", 0},
     '{"session",    "session_stream", 0},
     '{"rates",      "keep_slots",     0},
+    '{"rates",      "keep_lists",     0},
     '{"rates",      "move_later",     985}
   };
 
@@ -6364,6 +6434,12 @@ module bletilla_gts_tb;
     end
 
   always @(case_go)
+    if (case_wanted == "keep_lists") begin
+      test_keep_lists();
+      -> case_end;
+    end
+
+  always @(case_go)
     if (case_wanted == "move_later") begin
       test_move_later();
       -> case_end;
@@ -6416,6 +6492,7 @@ module bletilla_gts_tb;
     "commit_overtake",
     "session_stream",
     "keep_slots",
+    "keep_lists",
     "move_later",
     "workload_offered",
     "mix_spread"

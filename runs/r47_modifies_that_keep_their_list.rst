@@ -1,0 +1,59 @@
+r47: modifies that keep their list, and the base laid out on that RTL
+=====================================================================
+
+A modify that keeps its order on its list returned its list credit in the
+write cycle only for a time order kept in its level 0 slot (R3-30). Every
+other keeping modify still waited for its bank's list engine to check the
+node, and the engines wait out the walker's hold at each slot change, so
+with the time count running every bank's four credits were taken there and
+both lanes stopped (design review, R3-34).
+
+Fix
+---
+
+The state pipeline now also keeps, without a placement:
+
+- a session order modified to a session order of its epoch;
+- a time order modified to another slot of its period (level 1 slot) while
+  that period lies after the time count's, with no placement of the word
+  waiting in the bank's link queue.
+
+In the second case the order was placed against a walker slot of an earlier
+period, so its node is on a level 1 or level 2 list, and the cascade of that
+list places it from the new word before the period starts. The flag is
+registered from the time count in the cycle before the state write, and a
+cascade pop of the period reaches the state macro several cycles after the
+walker has entered it. The link engine compares the event's word with its
+queue entries and the popped node's insertion, because a queued placement
+would insert the node by its old slot, which may be a level 0 slot once the
+walker has reached the period.
+
+Bench
+-----
+
+``keep_lists`` is new and folded into ``rates``. With ``SLOT_SHIFT`` 10,
+the count one tick a cycle and the credits returned 1 to 3 cycles after each
+message, 2,048 orders are armed on the next period's slots 1 to 64, and two
+batches of 2,048 modifies follow on both parser channels, once with session
+orders kept as session orders (form A) and once with time orders moved to
+other level 0 slots of their period (form B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Batch
+     - RTL before the fix
+     - This RTL
+   * - form A, batches 1 and 2
+     - 1.992 and 1.992 a cycle
+     - 2.000 and 2.000
+   * - form B, batches 1 and 2
+     - 1.992 and 1.992 a cycle
+     - 2.000 and 2.000
+   * - verdict
+     - BENCH FAIL
+     - BENCH PASS
+
+``keep_lists`` reads 2.000 in all four batches on seeds 1 to 64, which draw
+its credit returns. The twelve runs of ``design.json`` pass on this RTL.
+``keep_slots`` still reads 2.000 in both levels and ``move_later`` 1.048.
