@@ -179,7 +179,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -136,6 +137,7 @@
+@@ -137,6 +138,7 @@
      .ev            (ev),
      .ev_entry      (ev_entry),
      .cf_valid      (cf_valid),
@@ -198,7 +198,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -170,24 +171,28 @@
+@@ -171,24 +172,28 @@
  
    assign cf_head = cf_fifo[cf_rd_ptr];
  
@@ -230,7 +230,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
        cf_fifo[cf_wr_ptr].word  <= cf_word;
        cf_fifo[cf_wr_ptr].entry <= cf_entry;
      end
-@@ -307,6 +312,8 @@
+@@ -308,6 +313,8 @@
    logic        event_accept;
    logic        event_kill;
    logic        kill_op;
@@ -239,7 +239,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    assign event_head   = ev_fifo[0];
    assign gen_match    = (state_rdata.gen == event_head.gen);
-@@ -314,6 +321,17 @@
+@@ -315,6 +322,17 @@
    assign was_expiring = (state_rdata.state == ST_EXPIRING);
    assign was_live     = was_armed || was_expiring;
    assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
@@ -257,7 +257,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    // Inside a close window an early arm or modify joins the draining epoch.
    logic event_epoch;
-@@ -356,8 +374,10 @@
+@@ -357,8 +375,10 @@
          end
        end
        OP_FILL: begin
@@ -1175,7 +1175,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: WORKLOAD
    // The mix of the plan's workload table offered at its rates, each channel
    // half a command a cycle and catching up after a stall. Every arm that is
-@@ -1829,6 +2405,7 @@
+@@ -1840,6 +2416,7 @@
        wait_owed(1'b0, 400);
      end
  
@@ -1183,7 +1183,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      finish_run(now_tick + 48'd256, 48'd16, 1'b1);
    endtask
  
-@@ -6058,6 +6635,7 @@
+@@ -6069,6 +6646,7 @@
      '{"race",       "hidden_halt",    0},
      '{"race",       "hidden_fill",    0},
      '{"race",       "partial_stream", 0},
@@ -1191,7 +1191,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"link",       "moved_slots",    0},
      '{"cascade",    "cascade_moves",  0},
      '{"link",       "head_moves",     0},
-@@ -6332,6 +6910,12 @@
+@@ -6343,6 +6921,12 @@
      end
  
    always @(case_go)
@@ -1204,7 +1204,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -6477,6 +7061,7 @@
+@@ -6488,6 +7072,7 @@
      "held_close",
      "drain_end_pop",
      "held_close_tick",

@@ -220,7 +220,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic                    wheel_run,
    output logic                    insert_busy,
    input  logic [TICK_W-1:0]       walker_slot,
-@@ -224,6 +225,7 @@
+@@ -227,6 +228,7 @@
      .sess_drain_active (sess_drain_active),
      .sess_drain_epoch  (sess_drain_epoch),
      .walker_hold       (walker_hold),
@@ -231,7 +231,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
 diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
 --- a/rtl/gts_bank_link.sv
 +++ b/rtl/gts_bank_link.sv
-@@ -48,6 +48,7 @@
+@@ -49,6 +49,7 @@
    input  logic                    sess_drain_active,
    input  logic                    sess_drain_epoch,
    input  logic                    walker_hold,
@@ -239,7 +239,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    input  logic                    wheel_run,
    output logic                    insert_busy,
    output logic                    sess_placing,   // a placement onto the draining session list, or a pop, is queued or running
-@@ -448,16 +449,19 @@
+@@ -447,16 +448,19 @@
    (* keep *) logic run_copy;
    (* keep *) logic sess_active;
    (* keep *) logic sess_epoch;
@@ -259,7 +259,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
      end
    end
  
-@@ -565,6 +569,10 @@
+@@ -564,6 +568,10 @@
    // pops are open, because their placements again may be what must run
    // before either can finish. No claim is made during a pop, because
    // place_last is clear then.
@@ -270,7 +270,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    // A pop whose queue is at its high mark makes no claim and starts only
    // with no placement queued. It would wait there for its reservation while
    // holding the engine, and the queued placements their list credits.
-@@ -581,7 +589,7 @@
+@@ -580,7 +588,7 @@
    assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
    assign drain_high    = queue_high[0] && !drain_cascade;
    assign due_high      = queue_high[0];
@@ -279,7 +279,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    assign pop_claim     = place_last && ((pop_room && ((drain_wanted && !drain_high) || (due_wanted && !due_high)))
                                          || (sess_wanted && !sess_high));
    assign pop_after     = (op_count == 3'd0) || place_last;
-@@ -670,11 +678,15 @@
+@@ -669,11 +677,15 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.
@@ -400,7 +400,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (record_messages) begin
        msg_cycles.push_back(cycle);
        msg_handles.push_back(int'(data[63:53]));
-@@ -2025,6 +2028,473 @@
+@@ -2036,6 +2039,473 @@
      $display("FIGURE cascade_lateness_max %0d", model.max_lateness);
    endtask
  
@@ -874,7 +874,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: SESSION
    task automatic test_session();
      int        sessions[$];
-@@ -2196,6 +2666,7 @@
+@@ -2207,6 +2677,7 @@
        model.drain_finished();
        wait_owed(1'b1, 8000);
      end
@@ -882,7 +882,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      credit_mode = CREDIT_PROMPT;
      finish_run(now_tick + 48'd4096, 48'd4, 1'b1);
  
-@@ -2728,12 +3199,72 @@
+@@ -2739,12 +3210,72 @@
      check_counters();
  
      transfer_reset_sweep();
@@ -955,7 +955,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_APB
    task automatic test_reset_apb();
      int        book[$];
-@@ -2833,12 +3364,57 @@
+@@ -2844,12 +3375,57 @@
        auto_all(1'b1);
      end
  
@@ -1013,7 +1013,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
    // TEST: RESET_BOTH
    task automatic test_reset_both();
      bit [31:0] value;
-@@ -3129,7 +3705,7 @@
+@@ -3140,7 +3716,7 @@
      apb_write(REG_SLOT_SHIFT, 32'hFFFF_FFFB);
      apb_write(REG_TOKEN_RATE, 32'hFFFF_FFFF);
      apb_write(REG_TOKEN_DEPTH, 32'hFFFF_FFFF);
@@ -1022,7 +1022,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      apb_expect(REG_SLOT_SHIFT, 32'h1B, "SLOT_SHIFT written with 27 and ones above the field");
      apb_expect(REG_TOKEN_RATE, 32'hFFFF, "TOKEN_RATE written with ones");
      apb_expect(REG_TOKEN_DEPTH, 32'hFF, "TOKEN_DEPTH written with ones");
-@@ -5430,12 +6006,24 @@
+@@ -5441,12 +6017,24 @@
    // session orders are owed shows at the ports that placements are queued,
    // and the case fails unless that happens. The close probe also counts the
    // cycles in which the drain wants a pop with placements queued.
@@ -1048,7 +1048,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      int      armed[2][$];
      int      orders[$];
      int      sent;
-@@ -5454,7 +6042,7 @@
+@@ -5465,7 +6053,7 @@
      set_time((48'd1 << 18) + 48'd16384);
      wait_cycles(200);
      for (int k = 0; k < STREAM_ORDERS; k++) begin
@@ -1057,7 +1057,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
        arm(k % 2, orders[$], 1'b1, now_tick + 48'd50000);
      end
      wait_idle();
-@@ -5485,7 +6073,7 @@
+@@ -5496,7 +6084,7 @@
            modify(ch, h, 1'b0, now_tick + 48'd3000 + 48'(rng.below(4000)));
            armed[ch].push_back(h);
          end else begin
@@ -1066,7 +1066,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
            arm(ch, armed[ch][$], 1'b0, now_tick + 48'd3000 + 48'(rng.below(4000)));
          end
          sent++;
-@@ -5517,7 +6105,7 @@
+@@ -5528,7 +6116,7 @@
            held += (offered_cycles[ch] - offered_before[ch]) - (accepted_count[ch] - accepted_before[ch]);
        if (close_cycle >= 0 && cycle > close_cycle + 8000) begin
          error($sformatf("session_stream: %0d session orders of bank %0d still owed 8000 cycles after the close", owed,
@@ -1075,7 +1075,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
          break;
        end
      end
-@@ -5525,7 +6113,7 @@
+@@ -5536,7 +6124,7 @@
      wait_idle();
  
      $display("session_stream: %0d commands to bank %0d, %0d session orders expired, worst %0d cycles after the close against its bound of %0d, least margin %0d",
@@ -1084,7 +1084,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      $display("session_stream: the channels were held back on the bank's commands in %0d cycles while its session orders were owed",
               held);
      if (held == 0)
-@@ -6050,6 +6638,9 @@
+@@ -6061,6 +6649,9 @@
      '{"session",    "rearm_close",    0},
      '{"session",    "pop_across_closes", 0},
      '{"session",    "held_close",     0},
@@ -1094,7 +1094,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      '{"reset_apb",  "reset_apb_width", 0},
      '{"reset_core", "reset_edge",     0},
      '{"race",       "equal_mark",     0},
-@@ -6332,6 +6923,24 @@
+@@ -6343,6 +6934,24 @@
      end
  
    always @(case_go)
@@ -1119,7 +1119,7 @@ diff -ruN a/tb/bletilla_gts_tb.sv b/tb/bletilla_gts_tb.sv
      if (case_wanted == "equal_mark") begin
        test_equal_mark();
        -> case_end;
-@@ -6475,6 +7084,9 @@
+@@ -6486,6 +7095,9 @@
      "rearm_close",
      "pop_across_closes",
      "held_close",

@@ -18,6 +18,7 @@ module gts_bank_link
   output logic                    link_credit,
   input  logic [WORD_W-1:0]       probe_word,     // word of the state pipeline's head event
   output logic                    word_queued,    // a placement of probe_word waits in the queue
+  output logic [TICK_W-9:0]       walker_period,  // walker slot >> 8, one cycle old
 
   // POPS TO THE STATE PIPELINE
   output logic                    pop_valid,
@@ -198,12 +199,9 @@ module gts_bank_link
   end
 
   // QUEUED WORD
-  // Whether a placement of the state pipeline's head event's word waits in
-  // the queue, the popped node's insertion included. A modify may leave an
-  // order on its level 1 or level 2 list only when none does, because a
-  // queued placement inserts the node by the slot that it was queued with
-  // (gts_bank_state). An entry is counted from the cycle after its write
-  // until the shift after its start.
+  // A modify may leave an order on its level 1 or level 2 list only while no
+  // placement of its word is queued, since that placement would insert the
+  // node by its old slot.
   always_comb begin
     word_queued = replace_valid && (replace_entry.word == probe_word);
     for (int i = 0; i < OPS; i++) begin
@@ -314,7 +312,8 @@ module gts_bank_link
     end
   end
 
-  assign reach_sum = {walker_copy[TICK_W-1], walker_copy[TICK_W-2:14] | reach_gap} + (TICK_W-14)'(64);
+  assign walker_period = walker_copy[TICK_W-1:8];
+  assign reach_sum     = {walker_copy[TICK_W-1], walker_copy[TICK_W-2:14] | reach_gap} + (TICK_W-14)'(64);
 
   always_ff @(posedge clk) begin
     walker_copy  <= walker_slot;

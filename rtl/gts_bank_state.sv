@@ -56,6 +56,7 @@ module gts_bank_state
   output logic                    place_refused,  // arm or modify rejected or not placed, in the write cycle
   output logic [WORD_W-1:0]       probe_word,     // word of the event at the head of the event queue
   input  logic                    word_queued,    // a placement of probe_word waits in the link queue
+  input  logic [TICK_W-9:0]       walker_period,  // walker slot >> 8, the link engine's copy
 
   // POPS FROM THE LINK ENGINE
   input  logic                    pop_valid,
@@ -571,49 +572,42 @@ module gts_bank_state
 
   // A modify whose target list is the list that the linked order is on
   // changes no list, so it is not placed and its list credit goes back in its
-  // write cycle. That holds in three cases:
-  // - a time order kept in its level 0 slot. Its node stays where the
-  //   walker expects an order of that slot, and a pop that meets it places it
-  //   from the new word, whose slot is the same;
-  // - a time order kept in its level 1 slot (period) while that period lies
-  //   after the time count's. The node was placed against a walker slot of an
-  //   earlier period, so it is on a level 1 or level 2 list, never on a level
-  //   0 or due list, and that list cascades before the period starts; the
-  //   cascade places the node from the new word. The flag is taken from the
-  //   time count in the cycle before the write: the walker's slot never
-  //   passes that count, and a cascade pop of the period reaches the state
-  //   macro only cycles after the walker enters it. A placement of the word
-  //   still queued in the link engine would insert the node by its old slot,
-  //   possibly on a level 0 list, so the flag also needs none queued;
-  // - a session order kept as a session order of its epoch, which stays on
-  //   the session list of that epoch.
-  logic [TICK_W-1:0] period_keep;    // ones from bit SLOT_SHIFT + 8 up
-  logic [TICK_W-1:0] period_diff;
-  logic              period_ahead;   // the head's period lies after the count's, no placement of its word queued
+  // write cycle. The three cases:
+  // - a time order kept in its level 0 slot, which a pop places from the new
+  //   word, whose slot is the same;
+  // - a time order kept in its period (level 1 slot) while that period lies
+  //   after the walker's. Its node was placed against an earlier walker
+  //   period, so it is on a level 1 or level 2 list, whose cascade places it
+  //   from the new word. The walker copy is taken in the read cycle, and a
+  //   cascade pop reaches the state macro only cycles after the walker moves.
+  //   A placement of the word still queued would insert the node by its old
+  //   slot, so none may wait;
+  // - a session order kept as a session order of its epoch.
+  logic [TICK_W-9:0] head_period;
+  logic              period_ahead;   // the head's period lies after the walker's, no placement of its word queued
   logic              slot_same;
   logic              period_same;
   logic              modify_keeps;
 
-  always_ff @(posedge clk) begin
-    period_keep <= {TICK_W{1'b1}} << (6'(slot_shift) + 6'd8);
-  end
-
   assign probe_word  = event_head.word;
-  assign period_diff = (event_head.tick & period_keep) - (now_tick & period_keep);
+  assign head_period = place_slot[TICK_W-1:8];
 
+  // sign of head_period - walker_period, without the difference
   always_ff @(posedge clk) begin
     if (start_event) begin
-      period_ahead <= !period_diff[TICK_W-1] && (period_diff != '0) && !word_queued;
+      period_ahead <= (head_period != walker_period) && !word_queued
+                      && !(head_period[TICK_W-9] ^ walker_period[TICK_W-9]
+                           ^ (head_period[TICK_W-10:0] < walker_period[TICK_W-10:0]));
     end
   end
 
   assign slot_same    = ~|((state_rdata.tick ^ event_head.tick) & slot_keep);
-  assign period_same  = ~|((state_rdata.tick ^ event_head.tick) & period_keep);
+  assign period_same  = ~|((state_rdata.tick ^ event_head.tick) & (slot_keep << 8));
   assign modify_keeps = (event_head.op == OP_MODIFY) && was_armed && state_rdata.linked
                         && ((!state_rdata.session && !event_head.session && (slot_same || (period_same && period_ahead)))
                             || (state_rdata.session && event_head.session && (state_rdata.epoch == event_epoch)));
 
-  assign shift_tick    = (phase == S_EVENT) ? event_head.tick : pop_state.tick;
+  assign shift_tick    = (phase == S_POP_DECIDE) ? pop_state.tick : event_head.tick;
   assign place_write   = (phase == S_EVENT) || (phase == S_POP_DECIDE);
   assign place_valid   = ((phase == S_EVENT) && event_accept && is_place_op && !modify_keeps)
                          || ((phase == S_POP_DECIDE) && pop_keep);

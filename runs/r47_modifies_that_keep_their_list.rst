@@ -15,18 +15,24 @@ The state pipeline now also keeps, without a placement:
 
 - a session order modified to a session order of its epoch;
 - a time order modified to another slot of its period (level 1 slot) while
-  that period lies after the time count's, with no placement of the word
+  that period lies after the walker's, with no placement of the word
   waiting in the bank's link queue.
 
 In the second case the order was placed against a walker slot of an earlier
 period, so its node is on a level 1 or level 2 list, and the cascade of that
 list places it from the new word before the period starts. The flag is
-registered from the time count in the cycle before the state write, and a
-cascade pop of the period reaches the state macro several cycles after the
-walker has entered it. The link engine compares the event's word with its
-queue entries and the popped node's insertion, because a queued placement
-would insert the node by its old slot, which may be a level 0 slot once the
-walker has reached the period.
+registered in the read cycle from the link engine's copy of the walker's
+slot, and a cascade pop of the period reaches the state macro several cycles
+after the walker has entered it. The link engine compares the event's word
+with its queue entries and the popped node's insertion, because a queued
+placement would insert the node by its old slot, which may be a level 0 slot
+once the walker has reached the period.
+
+A first form compared the tick with the time count, masked to the period,
+by a 48-bit subtraction and kept the mask in a register in each bank. It
+added 3,203 logic cells at synthesis (109,976). Comparing the event's slot,
+which the placement request already shifts, with the walker's period costs
+1,810 (108,583 against 106,773 before the fix).
 
 Bench
 -----

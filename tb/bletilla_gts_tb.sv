@@ -1455,7 +1455,7 @@ module bletilla_gts_tb;
   // modified to another level 0 slot of that period, so that it stays on its
   // level 1 list. Even handles come on prs0 and odd ones on prs1, two
   // batches of modifies follow the arms, and every batch must be taken at two
-  // a cycle.
+  // a cycle. Form B then runs once more across the start of its period.
   task automatic keep_list_form(bit session, bit [47:0] base, output real rate);
     bit [95:0] batch[$];
     real       batch_rate;
@@ -1512,6 +1512,17 @@ module bletilla_gts_tb;
       error($sformatf("keep_lists: modifies that keep their list run at %0.3f a cycle with the time count running, the stated rate is 2.0",
                       rate));
     check_lower_rate("modify_keep", rate, 2.0);
+
+    // form B again while the walker enters the period and cascades its level
+    // 1 list, for the model's lateness check of kept and placed modifies
+    batch.delete();
+    for (int h = 0; h < ORDERS; h++)
+      batch.push_back(parser_word(OP_CANCEL, h, gen_used[h], 1'b0, '0));
+    timed_batch(batch, '{CH_PRS0, CH_PRS1}, rate);
+    wait_cycles(200);
+    base = (((now_tick >> 18) + 48'd1) << 18) + 48'd1024;
+    set_time(base - 48'd1024 - 48'd1400);
+    keep_list_form(1'b0, base, rate);
     finish_run(base + (48'd66 << 10), 48'd64, 1'b0);
   endtask
 

@@ -35,7 +35,9 @@ its list credit without a placement, and the next placement held in the
 list engine's copy starts in the cycle in which a move sends its last head
 request, so keeping modifies are taken at two a cycle while the walker
 passes a slot, and moves to a later slot at one a cycle on every seed tried
-(design review, R3-30 and R3-31). The rate and cascade figures come from the
+(design review, R3-30 and R3-31). A session order kept as a session order
+of its epoch, and a time order moved inside a level 1 slot that lies after
+the walker's, also return their credit without a placement (R3-34). The rate and cascade figures come from the
 least favourable stimuli of the rate table. The bench cases of every fix run
 inside the twelve sign-off runs, and coverage has no exclusion. The reasons
 and figures are in `doc/design_review.rst` (sections *Revision 3* and
@@ -88,10 +90,10 @@ ECO A is not routed on revision 3 (*ECO revisions*).
 | Events per cycle, keeping modifies with partial fills and marks | 2.0 | 1.971 on the rates run's handles (r45), 1.919 with handles drawn within their bank on the RTL of 7c86f35 (r42) (open) |
 | Level 1 and level 2 cascade, 2,048 orders | at most 1,072 and 2,096 cycles | 2,476 and 2,900 cycles (open, r45) |
 | Moving modifies per cycle, later and earlier slot | 1.0 | 1.004 and 1.039 (r45) |
-| Keeping modifies per cycle | 2.0 | 2.000 with the time count still, 2.000 in level 0 and level 1 with it running (r45) |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 106,773 logic cells at synthesis (r45), 116,631 cells in sign-off's count on the RTL of 7c86f35 (open against the plan) |
+| Keeping modifies per cycle | 2.0 | 2.000 with the time count still, 2.000 in level 0 and level 1 with it running (r45), 2.000 for session orders and for moves inside the next level 1 slot with it running (r47) |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 108,583 logic cells at synthesis (r47), 116,631 cells in sign-off's count on the RTL of 7c86f35 (open against the plan) |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um |
-| Utilization at the floorplan | 46% at freeze | 50.9% (open, own check fails; the floorplan check passes it as the listed figure; r45) |
+| Utilization at the floorplan | 46% at freeze | 51.4% (open, own check fails; the floorplan check passes it as the listed figure; r47) |
 | Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -9.2 ps, TNS -81.6 ps (r39, single-corner report) |
 | Clock tree, flow session at SS | nearly met | WNS -80.2 ps at the port `me_fill_ready` (5 endpoints), hold +3.6 ps; +17.2 ps with SS alone loaded (r39) |
 | Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -22.6 ps, hold +4.8 ps (r39) |
@@ -225,9 +227,10 @@ figures in `signoff/pending`:
   and 2,096 (rows in `signoff/pending`). Moves to a later and to an earlier
   slot (1.004 and 1.039 at the least) and keeping modifies (2.000) meet
   their rates on every seed tried;
-- this RTL's size: 106,773 logic cells against the planned 90,000, and
-  50.9% utilization at the floorplan (r45; 106,110 and 50.7% on the RTL of
-  7c86f35), outside the utilization check's
+- this RTL's size: 108,583 logic cells against the planned 90,000, and
+  51.4% utilization at the floorplan (r47; 106,773 and 50.9% before the
+  mend of R3-34, 106,110 and 50.7% on the RTL of 7c86f35), outside the
+  utilization check's
   46 +- 1% and the floorplan check's band of 40 to 50%, which passes it only
   as the figure that the pending list states;
 - the own four-state check, which fails on this RTL because the `presetn`
