@@ -151,6 +151,7 @@ ci-early: ci-flow
 ci-probe:
 	$(MAKE) -f tb/depth.mk bench-probe-close
 	$(MAKE) -f tb/depth.mk bench-probe-eco-a
+	$(MAKE) -f tb/depth.mk bench-probe-keep
 
 ci: ci-function ci-early ci-probe
 

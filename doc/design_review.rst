@@ -2894,5 +2894,8 @@ Found after the revision 3 layout, each with the case that covers it:
        1,800 logic cells (r47).
      - ``keep_lists``, folded into ``rates``: 1.992 a cycle in all four
        batches and a failed run on the RTL before the fix, 2.000 after on
-       the run's own seed and on seeds 1 to 64 (r47)
+       the run's own seed and on seeds 1 to 64 (r47). ``bench-probe-keep``
+       reads each kept node's link word, and fails on a copy of the RTL
+       that keeps a period whatever the walker's position, which passes
+       the twelve runs (r47)
 

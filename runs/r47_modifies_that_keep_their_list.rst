@@ -63,3 +63,37 @@ other level 0 slots of their period (form B):
 ``keep_lists`` reads 2.000 in all four batches on seeds 1 to 64, which draw
 its credit returns. The twelve runs of ``design.json`` pass on this RTL.
 ``keep_slots`` still reads 2.000 in both levels and ``move_later`` 1.048.
+
+``keep_lists`` then runs form B once more from 1,400 ticks before the
+period's start, so that its modifies meet the walker's entry into the
+period and the cascade of its level 1 list. That part has no rate check
+(0.505 and 1.048 a cycle); the model checks every expiry against the
+lateness bound.
+
+Keep probe
+----------
+
+A copy of the RTL that keeps a time order in its period whatever the
+walker's position (``period_ahead`` taken from ``word_queued`` alone) still
+passes ``rates``, ``workload`` and ``keep_lists``: the wrongly kept nodes
+are placed again by a later pop, or leave within the lateness bound's terms.
+The bench therefore cannot see this fault, and a probe
+(``tb/probe/gts_keep_probe.sv``, ``make -f tb/depth.mk bench-probe-keep``,
+part of ``make ci``) now reads the node's link word at every modify kept
+without a placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - This RTL
+     - Copy without the walker compare
+   * - ``rates``
+     - BENCH PASS, 4,452 period keeps and 4,096 session keeps, 0 errors
+     - 4,568 errors, the first at cycle 1,934 (a node on level 0 list 0x45)
+   * - ``race``
+     - BENCH PASS, 114 period keeps, 0 errors
+     -
+   * - ``workload``, ``session``
+     - BENCH PASS, no keep of either kind
+     -

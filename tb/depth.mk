@@ -134,6 +134,43 @@ $(CLOSE_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DI
 bench-probe-close: $(CLOSE_PROBE_DIR)/bench
 	$(call run_bench,$(CLOSE_PROBE_DIR),$(CLOSE_PROBE_CASES))
 
+# KEEP PROBE
+# The bench with a probe bound into every bank. At each modify that the state
+# pipeline keeps without a placement it reads the node's link word and
+# reports a time order kept in a later period whose node is not on a level 1
+# or level 2 list, or a session order not on the session list of its epoch.
+# The target fails unless every run passes with no such report and the runs
+# together check keeps of both kinds.
+KEEP_PROBE_DIR  := build/probe_keep
+KEEP_PROBE_RUNS := rates workload race session
+
+$(KEEP_PROBE_DIR)/bench: $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_BENCH) $(DEPTH_DIR)/icg.sv tb/probe/gts_keep_probe.sv
+	mkdir -p $(@D)
+	verilator $(PROBE_FLAGS) --Mdir $(@D) -o bench \
+	  $(DEPTH_RTL) $(DEPTH_MACROS) $(DEPTH_DIR)/icg.sv $(DEPTH_BENCH) tb/probe/gts_keep_probe.sv > $(@D).log
+
+.PHONY: bench-probe-keep
+
+bench-probe-keep: $(KEEP_PROBE_DIR)/bench
+	@status=0; period_total=0; session_total=0; for test in $(KEEP_PROBE_RUNS); do \
+	  log=$(KEEP_PROBE_DIR)/$$test.log; \
+	  $(KEEP_PROBE_DIR)/bench +test=$$test +period_ns=1.25 > $$log 2>&1; \
+	  verdict=$$(grep '^BENCH' $$log | tail -n 1); \
+	  summary=$$(grep '^KEEP_PROBE: ' $$log | tail -n 1); \
+	  echo "$$test: $${verdict:-no verdict}"; \
+	  echo "  $${summary:-no KEEP_PROBE line}"; \
+	  grep '^ERROR' $$log | head -n 4 | sed 's/^/  /'; \
+	  fields=$$(echo "$$summary" | sed -n 's/^KEEP_PROBE: \([0-9]*\) period keeps and \([0-9]*\) session keeps checked, \([0-9]*\) errors$$/\1 \2 \3/p'); \
+	  set -- $$fields x x x; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	  test -n "$$fields" && test $$3 -eq 0 || status=1; \
+	  ! grep -q '^ERROR' $$log || status=1; \
+	  test -n "$$fields" && { period_total=$$((period_total + $$1)); session_total=$$((session_total + $$2)); }; \
+	done; \
+	echo "period keeps checked: $$period_total, session keeps checked: $$session_total"; \
+	test $$period_total -gt 0 && test $$session_total -gt 0 || status=1; \
+	exit $$status
+
 # MEASUREMENTS
 # Two stimuli outside the sign-off runs, each over seeds 1 to 4, which print
 # MEASURE lines. The workload goes with new offers taking the banks in turn,

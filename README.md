@@ -282,7 +282,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make -j 2 ci`, the sign-off checks beside the flow (about 10 minutes on the build machine) |
-| `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run; the close probe and the ECO A head wait probe (`bench-probe-close`, `bench-probe-eco-a`) |
+| `make ci` | `signoff` on lock, design, bench, coverage and mutants (no goals: the throughput and outline goals are judged only in the whole run, which has the placement check); the flow through global placement with its checks; the early sign-off run; the close probe, the ECO A head wait probe and the keep probe (`bench-probe-close`, `bench-probe-eco-a`, `bench-probe-keep`) |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in `build/bletilla_gts/` |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make close`, `make finish`, `make gds` | back-end stages, each saving a database |
 | `make clock-tree-check`, `make clock-tree-final-base`, `make own-checks` | the project's own checks on the tree stage's database, on the final database with extracted parasitics (also `clock-tree-final-eco_a` and `eco_b`), and on the final database (`CHECK_DB=` for another) |
@@ -298,6 +298,7 @@ gives `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` the paths of the build machine
 | `make -f tb/depth.mk bench-probe-engine` | the workload, rates, cascade and session runs with a probe in the lock table and the list engines, which counts what each lane waits for and the cycles of each engine operation |
 | `make -f tb/depth.mk bench-measure` | the plan's mix offered at half a command a cycle on each channel (`workload_offered`, with three rules for the banks of new offers) and the mix rate counted from the first offer to the last accept (`mix_spread`), over seeds 1 to 4; `MEASURE_RTL=` measures another copy of the RTL with the same bench |
 | `make -f tb/depth.mk bench-probe-close` | `drain_end_pop`, `held_close_tick` and `session_stream` with a probe in the wheel and the list engines, which checks every close against its drain's end and every session pop after it, and counts the session drain's waits behind queued placements |
+| `make -f tb/depth.mk bench-probe-keep` | `rates`, `workload`, `race` and `session` with a probe in every bank, which reads the node's link word at each modify kept without a placement and fails on a time order kept in a later period whose node is not on a level 1 or level 2 list, on a session order not on its epoch's session list, or when the runs check no keep of either kind |
 | `make -f tb/depth.mk bench-probe-eco-a` | `race` and `workload` on the ECO A patched sources with a probe in every bank's state pipeline, which checks that each event taken started in the cycle before and that its fill mark equals its head's, and fails when it checks no event or its runs see no fill that won against an expiry (about 3 min to build, 5 s to run) |
 
 `build/` should be a link to a folder outside the checkout.
