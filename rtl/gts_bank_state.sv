@@ -399,8 +399,14 @@ module gts_bank_state
 
   logic [TICK_W-1:0] now_start;
 
+  // The width is taken again beside the bank, because the configuration
+  // register crosses the die and the placement slot also feeds the period
+  // compare. The mask and the shift change in the same cycle.
+  logic [4:0] bank_shift;
+
   always_ff @(posedge clk) begin
-    slot_keep <= {TICK_W{1'b1}} << slot_shift;
+    bank_shift <= slot_shift;
+    slot_keep  <= {TICK_W{1'b1}} << slot_shift;
   end
 
   assign now_start = now_tick & slot_keep;
@@ -611,7 +617,7 @@ module gts_bank_state
   assign place_write   = (phase == S_EVENT) || (phase == S_POP_DECIDE);
   assign place_valid   = ((phase == S_EVENT) && event_accept && is_place_op && !modify_keeps)
                          || ((phase == S_POP_DECIDE) && pop_keep);
-  assign place_slot    = {shift_tick[TICK_W-1], shift_tick[TICK_W-2:0] >> slot_shift};
+  assign place_slot    = {shift_tick[TICK_W-1], shift_tick[TICK_W-2:0] >> bank_shift};
   assign place_word    = (phase == S_EVENT) ? event_head.word : pop_word;
   assign place_session = (phase == S_EVENT) ? event_head.session : pop_state.session;
   assign place_epoch   = (phase == S_EVENT) ? event_epoch : pop_state.epoch;

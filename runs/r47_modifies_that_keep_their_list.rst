@@ -32,7 +32,27 @@ A first form compared the tick with the time count, masked to the period,
 by a 48-bit subtraction and kept the mask in a register in each bank. It
 added 3,203 logic cells at synthesis (109,976). Comparing the event's slot,
 which the placement request already shifts, with the walker's period costs
-1,810 (108,583 against 106,773 before the fix).
+1,810 (108,583 against 106,773 before the fix). Placed, that compare
+missed setup at SS by 47.0 ps, behind about 630 ps of buffers that carry
+the configuration register's slot width across the die to every bank's
+shifter:
+
+.. code-block:: text
+
+   Startpoint: cfg_slot_shift[2]_reg
+   Endpoint: u_bank[0].u_bank.u_state_pipe.period_ahead_reg
+     0.0    0.0    0.0 ^ cfg_slot_shift[2]_reg/CLK (SDFHx4_ASAP7_75t_SL)
+    ...
+    21   16.0   26.2   72.2  406.2 v load_slew9380/Y (BUFx12f_ASAP7_75t_R)
+    ...
+     1    7.9   30.1   37.8  726.4 ^ wire6456/Y (BUFx4f_ASAP7_75t_L)
+    ...
+                             -47.0   slack (VIOLATED)
+
+Each bank now takes the width into a register of its own beside the mask,
+which already followed the configuration one cycle late, and shifts the
+placement slot by that copy. That RTL has 108,621 logic cells and 51.3%
+utilization at the floorplan, and it is the one laid out below.
 
 Bench
 -----
