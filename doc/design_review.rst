@@ -2886,16 +2886,17 @@ Found after the revision 3 layout, each with the case that covers it:
      - serious
      - Fixed. The state pipeline also keeps a session order modified to a
        session order of its epoch, and a time order kept in its period
-       while that period lies after the walker's and no placement of its
-       word waits in the bank's link queue, which the link engine finds by
-       comparing the word with its queue entries (plan, *Placing a node*).
+       while that period lies after the time count's and no placement of
+       its word waits in the bank's link queue, which the link engine finds
+       by comparing the word with its queue entries (plan, *Placing a
+       node*).
        Such a node is on a level 1 or level 2 list, whose cascade places it
        from the new word before the period starts. The mend adds about
-       1,800 logic cells (r47).
+       1,860 logic cells (r47).
      - ``keep_lists``, folded into ``rates``: 1.992 a cycle in all four
        batches and a failed run on the RTL before the fix, 2.000 after on
        the run's own seed and on seeds 1 to 64 (r47). ``bench-probe-keep``
        reads each kept node's link word, and fails on a copy of the RTL
-       that keeps a period whatever the walker's position, which passes
+       that keeps a period whatever its position, which passes
        the twelve runs (r47)
 

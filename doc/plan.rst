@@ -306,21 +306,21 @@ The state pipeline knows three such cases without reading the link word:
 
 - a time order kept in its level 0 slot;
 - a time order kept in its level 1 slot (period) while that period lies after
-  the walker's, as the bank's copy of ``W`` showed it in the cycle before the
-  state write, and no placement of the word waits in the bank's link queue.
-  The order was then placed against a walker slot of an earlier period, so
-  its node is on a level 1 or level 2 list, which cascades before the period
-  starts;
+  the period of the time count, as the bank saw the count in the cycle before
+  the state write, and no placement of the word waits in the bank's link
+  queue. The walker's slot never passes ``now_slot``, so the order was placed
+  against a walker slot of an earlier period, and its node is on a level 1
+  or level 2 list, which cascades before the period starts;
 - a session order kept as a session order of its epoch.
 
 Such a modify changes no list, so the state pipeline queues no placement for
 it and the credit goes back in the cycle of its state write. The node stays
 on its list, where a pop or a cascade finds it and places it from the new
-word as it would place an unmodified order. A cascade pop of a period
-reaches the state macro only cycles after the walker has entered it, and a
-placement starts only once the walker's hold has been low for three cycles, so
-no pop or placement can have put the node on a level 0 list by its old tick
-before that write. A queued placement would insert the node
+word as it would place an unmodified order. The walker enters the period
+only after the bank has seen the count in it, a cascade pop reaches the
+state macro cycles after that, and a placement starts only once the walker's
+hold has been low for three cycles, so no pop or placement can have put the
+node on a level 0 list by its old tick before that write. A queued placement would insert the node
 by the slot that it was queued with, which is why the second case needs none.
 Had such a modify waited for the list engine, the walker's hold at each slot
 change would keep every bank's credits taken and stall both lanes.

@@ -179,7 +179,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -137,6 +138,7 @@
+@@ -136,6 +137,7 @@
      .ev            (ev),
      .ev_entry      (ev_entry),
      .cf_valid      (cf_valid),
@@ -198,7 +198,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
    input  logic [WORD_W-1:0]       cf_word,
    input  logic [ENTRY_W-1:0]      cf_entry,
    output logic                    rel_valid,
-@@ -171,24 +172,28 @@
+@@ -170,24 +171,28 @@
  
    assign cf_head = cf_fifo[cf_rd_ptr];
  
@@ -230,7 +230,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
        cf_fifo[cf_wr_ptr].word  <= cf_word;
        cf_fifo[cf_wr_ptr].entry <= cf_entry;
      end
-@@ -308,6 +313,8 @@
+@@ -307,6 +312,8 @@
    logic        event_accept;
    logic        event_kill;
    logic        kill_op;
@@ -239,7 +239,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    assign event_head   = ev_fifo[0];
    assign gen_match    = (state_rdata.gen == event_head.gen);
-@@ -315,6 +322,17 @@
+@@ -314,6 +321,17 @@
    assign was_expiring = (state_rdata.state == ST_EXPIRING);
    assign was_live     = was_armed || was_expiring;
    assign is_place_op  = (event_head.op == OP_ARM) || (event_head.op == OP_MODIFY);
@@ -257,7 +257,7 @@ diff -ruN a/rtl/gts_bank_state.sv b/rtl/gts_bank_state.sv
  
    // Inside a close window an early arm or modify joins the draining epoch.
    logic event_epoch;
-@@ -357,8 +375,10 @@
+@@ -356,8 +374,10 @@
          end
        end
        OP_FILL: begin

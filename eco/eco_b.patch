@@ -220,7 +220,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
    input  logic                    wheel_run,
    output logic                    insert_busy,
    input  logic [TICK_W-1:0]       walker_slot,
-@@ -227,6 +228,7 @@
+@@ -224,6 +225,7 @@
      .sess_drain_active (sess_drain_active),
      .sess_drain_epoch  (sess_drain_epoch),
      .walker_hold       (walker_hold),
@@ -231,7 +231,7 @@ diff -ruN a/rtl/gts_bank.sv b/rtl/gts_bank.sv
 diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
 --- a/rtl/gts_bank_link.sv
 +++ b/rtl/gts_bank_link.sv
-@@ -49,6 +49,7 @@
+@@ -48,6 +48,7 @@
    input  logic                    sess_drain_active,
    input  logic                    sess_drain_epoch,
    input  logic                    walker_hold,
@@ -239,7 +239,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    input  logic                    wheel_run,
    output logic                    insert_busy,
    output logic                    sess_placing,   // a placement onto the draining session list, or a pop, is queued or running
-@@ -447,16 +448,19 @@
+@@ -445,16 +446,19 @@
    (* keep *) logic run_copy;
    (* keep *) logic sess_active;
    (* keep *) logic sess_epoch;
@@ -259,7 +259,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
      end
    end
  
-@@ -564,6 +568,10 @@
+@@ -562,6 +566,10 @@
    // pops are open, because their placements again may be what must run
    // before either can finish. No claim is made during a pop, because
    // place_last is clear then.
@@ -270,7 +270,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    // A pop whose queue is at its high mark makes no claim and starts only
    // with no placement queued. It would wait there for its reservation while
    // holding the engine, and the queued placements their list credits.
-@@ -580,7 +588,7 @@
+@@ -578,7 +586,7 @@
    assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
    assign drain_high    = queue_high[0] && !drain_cascade;
    assign due_high      = queue_high[0];
@@ -279,7 +279,7 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    assign pop_claim     = place_last && ((pop_room && ((drain_wanted && !drain_high) || (due_wanted && !due_high)))
                                          || (sess_wanted && !sess_high));
    assign pop_after     = (op_count == 3'd0) || place_last;
-@@ -669,11 +677,15 @@
+@@ -667,11 +675,15 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.

@@ -117,7 +117,6 @@ module gts_bank
   logic                    place_refused;
   logic [WORD_W-1:0]       probe_word;
   logic                    word_queued;
-  logic [TICK_W-9:0]       walker_period;
   logic                    pop_valid;
   logic [WORD_W-1:0]       pop_word;
   logic                    pop_reserved;
@@ -173,7 +172,6 @@ module gts_bank
     .place_refused (place_refused),
     .probe_word    (probe_word),
     .word_queued   (word_queued),
-    .walker_period (walker_period),
     .pop_valid     (pop_valid),
     .pop_word      (pop_word),
     .pop_reserved  (pop_reserved),
@@ -202,7 +200,6 @@ module gts_bank
     .link_credit       (link_credit),
     .probe_word        (probe_word),
     .word_queued       (word_queued),
-    .walker_period     (walker_period),
     .pop_valid         (pop_valid),
     .pop_word          (pop_word),
     .pop_reserved      (pop_reserved),

@@ -18,7 +18,6 @@ module gts_bank_link
   output logic                    link_credit,
   input  logic [WORD_W-1:0]       probe_word,     // word of the state pipeline's head event
   output logic                    word_queued,    // a placement of probe_word waits in the queue
-  output logic [TICK_W-9:0]       walker_period,  // walker slot >> 8, one cycle old
 
   // POPS TO THE STATE PIPELINE
   output logic                    pop_valid,
@@ -312,8 +311,7 @@ module gts_bank_link
     end
   end
 
-  assign walker_period = walker_copy[TICK_W-1:8];
-  assign reach_sum     = {walker_copy[TICK_W-1], walker_copy[TICK_W-2:14] | reach_gap} + (TICK_W-14)'(64);
+  assign reach_sum = {walker_copy[TICK_W-1], walker_copy[TICK_W-2:14] | reach_gap} + (TICK_W-14)'(64);
 
   always_ff @(posedge clk) begin
     walker_copy  <= walker_slot;

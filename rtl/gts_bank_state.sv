@@ -56,7 +56,6 @@ module gts_bank_state
   output logic                    place_refused,  // arm or modify rejected or not placed, in the write cycle
   output logic [WORD_W-1:0]       probe_word,     // word of the event at the head of the event queue
   input  logic                    word_queued,    // a placement of probe_word waits in the link queue
-  input  logic [TICK_W-9:0]       walker_period,  // walker slot >> 8, the link engine's copy
 
   // POPS FROM THE LINK ENGINE
   input  logic                    pop_valid,
@@ -399,14 +398,8 @@ module gts_bank_state
 
   logic [TICK_W-1:0] now_start;
 
-  // The width is taken again beside the bank, because the configuration
-  // register crosses the die and the placement slot also feeds the period
-  // compare. The mask and the shift change in the same cycle.
-  logic [4:0] bank_shift;
-
   always_ff @(posedge clk) begin
-    bank_shift <= slot_shift;
-    slot_keep  <= {TICK_W{1'b1}} << slot_shift;
+    slot_keep <= {TICK_W{1'b1}} << slot_shift;
   end
 
   assign now_start = now_tick & slot_keep;
@@ -582,42 +575,47 @@ module gts_bank_state
   // - a time order kept in its level 0 slot, which a pop places from the new
   //   word, whose slot is the same;
   // - a time order kept in its period (level 1 slot) while that period lies
-  //   after the walker's. Its node was placed against an earlier walker
-  //   period, so it is on a level 1 or level 2 list, whose cascade places it
-  //   from the new word. The walker copy is taken in the read cycle, and a
-  //   cascade pop reaches the state macro only cycles after the walker moves.
-  //   A placement of the word still queued would insert the node by its old
+  //   after the time count's. The walker's slot never passes the count, so
+  //   the node was placed against an earlier walker period and is on a level
+  //   1 or level 2 list, whose cascade places it from the new word. The flag
+  //   is taken in the read cycle, and a cascade pop or a placement against a
+  //   new walker period starts only cycles after the walker moves. A
+  //   placement of the word still queued would insert the node by its old
   //   slot, so none may wait;
   // - a session order kept as a session order of its epoch.
-  logic [TICK_W-9:0] head_period;
-  logic              period_ahead;   // the head's period lies after the walker's, no placement of its word queued
+  logic [TICK_W-1:0] period_keep;    // ones from bit SLOT_SHIFT + 8 up
+  logic [TICK_W-1:0] head_period;
+  logic [TICK_W-1:0] now_period;
+  logic              period_ahead;   // the head's period lies after the count's, no placement of its word queued
   logic              slot_same;
   logic              period_same;
   logic              modify_keeps;
 
+  assign period_keep = slot_keep << 8;
   assign probe_word  = event_head.word;
-  assign head_period = place_slot[TICK_W-1:8];
+  assign head_period = event_head.tick & period_keep;
+  assign now_period  = now_tick & period_keep;
 
-  // sign of head_period - walker_period, without the difference
+  // sign of head_period - now_period, without the difference
   always_ff @(posedge clk) begin
     if (start_event) begin
-      period_ahead <= (head_period != walker_period) && !word_queued
-                      && !(head_period[TICK_W-9] ^ walker_period[TICK_W-9]
-                           ^ (head_period[TICK_W-10:0] < walker_period[TICK_W-10:0]));
+      period_ahead <= (head_period != now_period) && !word_queued
+                      && !(head_period[TICK_W-1] ^ now_period[TICK_W-1]
+                           ^ (head_period[TICK_W-2:0] < now_period[TICK_W-2:0]));
     end
   end
 
   assign slot_same    = ~|((state_rdata.tick ^ event_head.tick) & slot_keep);
-  assign period_same  = ~|((state_rdata.tick ^ event_head.tick) & (slot_keep << 8));
+  assign period_same  = ~|((state_rdata.tick ^ event_head.tick) & period_keep);
   assign modify_keeps = (event_head.op == OP_MODIFY) && was_armed && state_rdata.linked
                         && ((!state_rdata.session && !event_head.session && (slot_same || (period_same && period_ahead)))
                             || (state_rdata.session && event_head.session && (state_rdata.epoch == event_epoch)));
 
-  assign shift_tick    = (phase == S_POP_DECIDE) ? pop_state.tick : event_head.tick;
+  assign shift_tick    = (phase == S_EVENT) ? event_head.tick : pop_state.tick;
   assign place_write   = (phase == S_EVENT) || (phase == S_POP_DECIDE);
   assign place_valid   = ((phase == S_EVENT) && event_accept && is_place_op && !modify_keeps)
                          || ((phase == S_POP_DECIDE) && pop_keep);
-  assign place_slot    = {shift_tick[TICK_W-1], shift_tick[TICK_W-2:0] >> bank_shift};
+  assign place_slot    = {shift_tick[TICK_W-1], shift_tick[TICK_W-2:0] >> slot_shift};
   assign place_word    = (phase == S_EVENT) ? event_head.word : pop_word;
   assign place_session = (phase == S_EVENT) ? event_head.session : pop_state.session;
   assign place_epoch   = (phase == S_EVENT) ? event_epoch : pop_state.epoch;

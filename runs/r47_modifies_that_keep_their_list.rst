@@ -15,44 +15,66 @@ The state pipeline now also keeps, without a placement:
 
 - a session order modified to a session order of its epoch;
 - a time order modified to another slot of its period (level 1 slot) while
-  that period lies after the walker's, with no placement of the word
+  that period lies after the time count's, with no placement of the word
   waiting in the bank's link queue.
 
-In the second case the order was placed against a walker slot of an earlier
-period, so its node is on a level 1 or level 2 list, and the cascade of that
-list places it from the new word before the period starts. The flag is
-registered in the read cycle from the link engine's copy of the walker's
-slot, and a cascade pop of the period reaches the state macro several cycles
-after the walker has entered it. The link engine compares the event's word
-with its queue entries and the popped node's insertion, because a queued
+In the second case the walker's slot never passes the count, so the order
+was placed against a walker slot of an earlier period, its node is on a
+level 1 or level 2 list, and the cascade of that list places it from the new
+word before the period starts. The flag is registered in the read cycle from
+the bank's own copy of the count. The walker enters the period only after
+that copy shows it, and a cascade pop or a placement against the new walker
+period starts cycles later. The link engine compares the event's word with
+its queue entries and the popped node's insertion, because a queued
 placement would insert the node by its old slot, which may be a level 0 slot
 once the walker has reached the period.
 
-A first form compared the tick with the time count, masked to the period,
-by a 48-bit subtraction and kept the mask in a register in each bank. It
-added 3,203 logic cells at synthesis (109,976). Comparing the event's slot,
-which the placement request already shifts, with the walker's period costs
-1,810 (108,583 against 106,773 before the fix). Placed, that compare
-missed setup at SS by 47.0 ps, behind about 630 ps of buffers that carry
-the configuration register's slot width across the die to every bank's
-shifter:
+Three forms of the period compare were synthesized, and the first two
+placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Logic cells at synthesis
+     - Worst setup at SS after placement
+   * - before the fix
+     - 106,773
+     -
+   * - tick against the count by a masked 48-bit subtraction, mask in a
+       register in each bank
+     - 109,976
+     - not placed
+   * - event's placement slot against the walker's period (the slot width
+       also taken into a register in each bank)
+     - 108,583 (108,621)
+     - -47.0 ps, then -121.0 ps, at ``period_ahead_reg``
+   * - tick against the count, both masked to the period, by a magnitude
+       compare
+     - 108,635
+     - this layout
+
+The second form put the placement slot's shifter on the path. From the
+configuration register the slot width crossed the die through about 630 ps
+of buffers, and from a register beside each bank the shifter's selects,
+each loading about 300 pins, still took about 620 ps through chains of
+``load_slew`` buffers:
 
 .. code-block:: text
 
-   Startpoint: cfg_slot_shift[2]_reg
+   Startpoint: u_bank[0].u_bank.u_state_pipe.bank_shift[1]_reg
    Endpoint: u_bank[0].u_bank.u_state_pipe.period_ahead_reg
-     0.0    0.0    0.0 ^ cfg_slot_shift[2]_reg/CLK (SDFHx4_ASAP7_75t_SL)
+     4   28.7  101.4   88.9   88.9 ^ u_bank[0].u_bank.u_state_pipe.bank_shift[1]_reg/QN (SDFHx4_ASAP7_75t_L)
+    33   29.2   32.9   45.5  134.3 ^ wire8056/Y (BUFx16f_ASAP7_75t_SL)
     ...
-    21   16.0   26.2   72.2  406.2 v load_slew9380/Y (BUFx12f_ASAP7_75t_R)
+    42   37.0   44.2   81.6  706.1 v wire6396/Y (BUFx16f_ASAP7_75t_R)
     ...
-     1    7.9   30.1   37.8  726.4 ^ wire6456/Y (BUFx4f_ASAP7_75t_L)
-    ...
-                             -47.0   slack (VIOLATED)
+                             -121.0   slack (VIOLATED)
 
-Each bank now takes the width into a register of its own beside the mask,
-which already followed the configuration one cycle late, and shifts the
-placement slot by that copy. That RTL has 108,621 logic cells and 51.3%
-utilization at the floorplan, and it is the one laid out below.
+The third form needs neither the shifter nor the walker's copy: the mask
+from bit ``SLOT_SHIFT`` + 8 up is the slot mask moved by eight bits, and
+both ticks are in registers beside the bank. The layout below is of that
+RTL, with 51.4% utilization at the floorplan.
 
 Bench
 -----
@@ -87,17 +109,18 @@ its credit returns. The twelve runs of ``design.json`` pass on this RTL.
 ``keep_lists`` then runs form B once more from 1,400 ticks before the
 period's start, so that its modifies meet the walker's entry into the
 period and the cascade of its level 1 list. That part has no rate check
-(0.505 and 1.048 a cycle); the model checks every expiry against the
+(0.496 and 1.131 a cycle); the model checks every expiry against the
 lateness bound.
 
 Keep probe
 ----------
 
-A copy of the RTL that keeps a time order in its period whatever the
-walker's position (``period_ahead`` taken from ``word_queued`` alone) still
-passes ``rates``, ``workload`` and ``keep_lists``: the wrongly kept nodes
-are placed again by a later pop, or leave within the lateness bound's terms.
-The bench therefore cannot see this fault, and a probe
+A copy of the RTL that keeps a time order in its period whatever its
+position (``period_ahead`` taken from ``word_queued`` alone) still
+passes ``rates``, ``workload`` and ``keep_lists``. We did not trace
+whether its wrongly kept nodes are placed again by a later pop or leave
+within the lateness bound's terms; the bench does not see this fault, and a
+probe
 (``tb/probe/gts_keep_probe.sv``, ``make -f tb/depth.mk bench-probe-keep``,
 part of ``make ci``) now reads the node's link word at every modify kept
 without a placement:
@@ -107,13 +130,16 @@ without a placement:
 
    * - Run
      - This RTL
-     - Copy without the walker compare
+     - Copy without the period compare
    * - ``rates``
-     - BENCH PASS, 4,452 period keeps and 4,096 session keeps, 0 errors
-     - 4,568 errors, the first at cycle 1,934 (a node on level 0 list 0x45)
+     - BENCH PASS, 4,436 period keeps and 4,096 session keeps, 0 errors
+     - BENCH PASS, 4,568 errors, the first at cycle 1,934
+   * - ``keep_lists`` alone
+     - BENCH PASS
+     - BENCH PASS, 1,496 errors
    * - ``race``
      - BENCH PASS, 114 period keeps, 0 errors
-     -
+     - BENCH PASS, 0 errors
    * - ``workload``, ``session``
      - BENCH PASS, no keep of either kind
-     -
+     - ``workload`` as this RTL

@@ -91,9 +91,9 @@ ECO A is not routed on revision 3 (*ECO revisions*).
 | Level 1 and level 2 cascade, 2,048 orders | at most 1,072 and 2,096 cycles | 2,476 and 2,900 cycles (open, r45) |
 | Moving modifies per cycle, later and earlier slot | 1.0 | 1.004 and 1.039 (r45) |
 | Keeping modifies per cycle | 2.0 | 2.000 with the time count still, 2.000 in level 0 and level 1 with it running (r45), 2.000 for session orders and for moves inside the next level 1 slot with it running (r47) |
-| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 108,621 logic cells at synthesis (r47), 116,631 cells in sign-off's count on the RTL of 7c86f35 (open against the plan) |
+| Cells | planned 90,000 (the requirements' estimate was about 48,000) | 108,635 logic cells at synthesis (r47), 116,631 cells in sign-off's count on the RTL of 7c86f35 (open against the plan) |
 | Outline | die 49,500 to 49,510 um2, 1.55 to 1.65 | 280.80 x 176.31 um (49,508 um2, 1.593), core 278.64 x 174.15 um |
-| Utilization at the floorplan | 46% at freeze | 51.3% (open, own check fails; the floorplan check passes it as the listed figure; r47) |
+| Utilization at the floorplan | 46% at freeze | 51.4% (open, own check fails; the floorplan check passes it as the listed figure; r47) |
 | Placement at SS, before the tree (flow session) | within 5% of the period (-62.5 ps) | WNS -9.2 ps, TNS -81.6 ps (r39, single-corner report) |
 | Clock tree, flow session at SS | nearly met | WNS -80.2 ps at the port `me_fill_ready` (5 endpoints), hold +3.6 ps; +17.2 ps with SS alone loaded (r39) |
 | Global route at SS (flow session) | no overflow, nearly met | no overflow, WNS -22.6 ps, hold +4.8 ps (r39) |
@@ -227,8 +227,8 @@ figures in `signoff/pending`:
   and 2,096 (rows in `signoff/pending`). Moves to a later and to an earlier
   slot (1.004 and 1.039 at the least) and keeping modifies (2.000) meet
   their rates on every seed tried;
-- this RTL's size: 108,621 logic cells against the planned 90,000, and
-  51.3% utilization at the floorplan (r47; 106,773 and 50.9% before the
+- this RTL's size: 108,635 logic cells against the planned 90,000, and
+  51.4% utilization at the floorplan (r47; 106,773 and 50.9% before the
   mend of R3-34, 106,110 and 50.7% on the RTL of 7c86f35), outside the
   utilization check's
   46 +- 1% and the floorplan check's band of 40 to 50%, which passes it only
