@@ -259,7 +259,15 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
      end
    end
  
-@@ -564,6 +568,10 @@
+@@ -502,6 +506,7 @@
+   logic drain_high;
+   logic due_high;
+   logic sess_high;
++  (* keep *) logic sess_blocked;   // session queue at its high mark or held
+   logic pop_after;      // a pop may start with placements queued
+   logic place_last;     // the last operation started was a placement
+   logic start_read;     // a linked placement that reads its word
+@@ -564,6 +569,10 @@
    // pops are open, because their placements again may be what must run
    // before either can finish. No claim is made during a pop, because
    // place_last is clear then.
@@ -270,16 +278,30 @@ diff -ruN a/rtl/gts_bank_link.sv b/rtl/gts_bank_link.sv
    // A pop whose queue is at its high mark makes no claim and starts only
    // with no placement queued. It would wait there for its reservation while
    // holding the engine, and the queued placements their list credits.
-@@ -580,7 +588,7 @@
-   assign sess_wanted   = sess_active && !sess_empty && !drain_active && !due_wanted && (pops_open == 2'd0) && !push_busy;
+@@ -581,8 +590,12 @@
    assign drain_high    = queue_high[0] && !drain_cascade;
    assign due_high      = queue_high[0];
--  assign sess_high     = queue_high[1];
-+  assign sess_high     = queue_high[1] || sess_held;
+   assign sess_high     = queue_high[1];
++  // sess_blocked is kept, so that synthesis cannot fold the hold into the
++  // claim and start terms. The hold then meets the frozen logic only at the
++  // high-mark flop, where a single gate applies it.
++  assign sess_blocked  = sess_high || sess_held;
    assign pop_claim     = place_last && ((pop_room && ((drain_wanted && !drain_high) || (due_wanted && !due_high)))
-                                         || (sess_wanted && !sess_high));
+-                                        || (sess_wanted && !sess_high));
++                                        || (sess_wanted && !sess_blocked));
    assign pop_after     = (op_count == 3'd0) || place_last;
-@@ -669,11 +677,15 @@
+   assign place_ready   = !op_shift && head_settled && (op_count != 3'd0) && !op_head.dead && !fifo_pending
+                          && (walker_hold_q == 3'b000) && !pop_claim;
+@@ -596,7 +609,7 @@
+   assign start_place   = start_linked || start_insert;
+   assign start_drain   = free_start && head_idle && (pop_after && !(drain_high && op_count != 3'd0)) && drain_wanted && pop_room;
+   assign start_due     = free_start && head_idle && (pop_after && !(due_high && op_count != 3'd0)) && due_wanted && pop_room;
+-  assign start_session = free_start && head_idle && (pop_after && !(sess_high && op_count != 3'd0)) && sess_wanted;
++  assign start_session = free_start && head_idle && (pop_after && !(sess_blocked && op_count != 3'd0)) && sess_wanted;
+   assign start_pop     = start_drain || start_session || start_due;
+   assign op_dequeue    = op_skip || start_place;
+   assign close_capture = start_session;
+@@ -669,11 +682,15 @@
    // meets the withdrawal is then seen in rsv_have, and the pop goes on. A due
    // pop is also dropped when a walker drain waits, so that the walker, whose
    // cascades need no reservation, is never held by a due pop for longer.
