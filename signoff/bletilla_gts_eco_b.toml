@@ -21,11 +21,9 @@ except = [
   "u_config_sync.cfg_hold[30]_reg",
   "cfg_auction_hold_reg",
   "*u_link_engine.sess_held_reg",
-  "*u_link_engine.sess_high_reg",      # renamed queue_high[1]_reg
-  "*u_link_engine.queue_high[1]_reg",
   "spare_*",                           # spare gates taken, their tie cells removed
 ]
-reason = "ECO B adds eleven flops, taken from a comparison of the patched synthesis with the base synthesis: the CTRL bit and its bit of the held configuration word on pclk, the core copy on clk, and the registered session hold in each of the eight link engines on clk. Each joins an existing clock leaf and so adds a sink to the clock tree. The high-mark flop of each link engine's session queue keeps its place and clock leaf but takes the name that the patched synthesis gives it, queue_high[1] for sess_high, because the hold now joins the alias that named it in the base. Only * is special in these names, so a bit is named with its brackets. New gates may be built from spare cells"
+reason = "ECO B adds eleven flops, taken from a comparison of the patched synthesis with the base synthesis: the CTRL bit and its bit of the held configuration word on pclk, the core copy on clk, and the registered session hold in each of the eight link engines on clk. Each joins an existing clock leaf and so adds a sink to the clock tree. Only * is special in these names, so a bit is named with its brackets. New gates may be built from spare cells"
 
 # MODES
 [[mode]]
