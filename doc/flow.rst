@@ -934,6 +934,19 @@ them computes the new functions.
 Every equality that decides a point or a form is proved by ABC. A point
 that is not proved to make its endpoints right leaves them to the copy.
 
+A point is found only where some revised net has the base function with the
+new registers at reset. Where the ECO's RTL joins a new register with a base
+register in one gate, ABC may fold that gate into the gates after it, and
+then no revised net carries the base register's function. The search walks
+on into the logic after it, where the first nets with base functions lie
+deep in wide cones whose new values no form covers, and copies them. ECO B
+met this on the RTL of 6839937, where its ``queue_high[1] || sess_held`` was
+folded into the pop claim and session start gates of six of the eight link
+engines (64 points, 857 new cells). Its RTL therefore keeps the joined net
+(``sess_blocked``), which leaves one gated point on the high-mark flop in
+every bank (r48). An ECO whose change joins the base logic at a register
+should keep the joining net in the same way.
+
 The patch on the database
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1716,6 +1716,12 @@ renamed none. The claim adds one flop in each bank's link engine:
      - ``clk``
      - the chain of the bank's other flops
 
+In the link engine the copy of the hold joins the session queue's high mark
+in a kept net (``sess_blocked``), which the claim and the session start
+read. The high-mark flop keeps its base name (``sess_high_reg``), and the
+ECO gates that flop's output with the hold in each bank, because synthesis
+cannot fold the kept OR into the gates after it (r48).
+
 The flat netlist has 88,901 logic cells against 88,835, but ABC maps the whole
 design afresh and moves thousands of cells between types, so that difference
 is not the size of the ECO. Synthesized alone, the three changed modules
