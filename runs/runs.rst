@@ -453,3 +453,12 @@ route-image``).
      - 
      - ``keep_lists`` 1.992 before the fix, 2.000 after (seeds 1 to 64)
      - ``r47_modifies_that_keep_their_list.rst``
+   * - r48
+     - ECO B's patch size: the session hold joined to the high mark in a kept net; comparisons against the base synthesis of 6839937 and of c14555c, scratch patch stages of both forms on the placed base of c14555c
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 64 points and 857 new cells before, 20 and 44 after (6839937); 119 instances added or moved before, 59 after (placed base of c14555c); slew and capacitance 0 -> 0
+     - ``r48_eco_b_patch_size.rst``

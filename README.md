@@ -159,7 +159,7 @@ ECO B is not routed on the RTL of this commit. A clean build of 91bdc73,
 whose RTL and ECO B sources equal this commit's, by `make signoff` failed
 ECO B's electrical check: 56 pins over the slew limit at SS, the worst
 `eco_eco_b_cell_849/A2` at 0.690 ns against 0.32 ns, 49 pins at TT and FF,
-and three more electrical items. On this RTL ECO B's patch takes 106 patch
+and three more electrical items. On that RTL ECO B's patch took 106 patch
 points and 1,297 new cells (22 points and 86 cells on the r40 base), and
 the patch stage's repair, which held every base cell, stopped at the first
 held load before which it would put a buffer, so every later net kept its
@@ -174,6 +174,18 @@ capacitance. It adds or moves 518 instances there, against the ECO limit
 of 300 (`signoff/pending`, r46). ECO B's route, GDS and sign-off
 run were not repeated on the mended flow, so whether its electrical check
 now passes is not known.
+
+The patch had grown because synthesis of the patched RTL folded the
+session hold's OR with the high mark into the pop claim and session start
+gates of most link engines, so the comparison found no net of the
+high-mark flop's function there and copied the placement start logic
+behind it. ECO B's RTL now keeps that OR in a net of its own
+(`sess_blocked`), and every bank takes one gated point on the flop (r48).
+Against the base synthesis of this commit the patch takes 20 points with 44
+new cells, where the former form took 64 with 857, and its function is the
+same at every register. On a placed base of a later RTL (c14555c) its
+patch stage adds or moves 59 instances, against 119 for the former form.
+ECO B has not been run on a routed base of this RTL.
 
 ECO A is not routed on revision 3. Its RTL keeps every base function while
 its new flops are 0: the sequence count takes a message at its load and
@@ -210,8 +222,10 @@ figures in `signoff/pending`:
   (worst 0.690 ns against 0.32 ns) and 49 at TT and FF, with three more
   electrical items. The patch stage's repair is mended (E3-7), but the
   revision is not routed or signed off again on the mended flow. Its
-  patch stage on the r46 base adds or moves 518 instances, against the
-  ECO limit of 300 (r46);
+  patch stage on the r46 base added or moved 518 instances, against the
+  ECO limit of 300 (r46), and with the hold in a kept net 59 on a placed
+  base of c14555c (r48), which is not the routed base that the limit
+  judges;
 - ECO A on the revision 3 base: its patch stage adds or moves 614
   instances against the limit of 300 and misses setup by 39.2 ps on its
   global routes, and it is not routed, signed off, scan-checked or given
