@@ -1909,6 +1909,135 @@ which reads the sequence field of ``exp_data`` after a drop, as a chain of
 AND gates from the drop flop through the select of the messages sent. The
 revision is not routed on revision 3.
 
+ECO A through fewer nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most instances of the form above come from the comparison rather than from
+the patch stage's repair. We counted the patch file of its comparison on the RTL of
+6839937 (227 patch points, 2,759 new cells by the step's count), taking
+every cone net of a base function from the base as the stage does and adding
+the gates of the point forms. It adds about 1,300 cells, and most of them
+rebuild base logic rather than the ECO's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Cells
+   * - copies of the commit lane's clear term and of the lanes' commit hits,
+       because the grant was held in the cycle of a drop (``cm_grant`` and
+       ``commit_alloc`` gated by the drop flop)
+     - about 440
+   * - the messages sent and the credits owed: the count's register outputs
+       ANDed with the drop, and a patch again at each user of the count
+       (``status_hold``, ``exp_data``, the increment)
+     - about 330
+   * - ``fill_wins``: two compares, the contention tests and the lane select
+     - 336
+   * - points in the banks, wheel and queues, the age bit, new flops and the
+       gates of the point forms
+     - about 200
+
+Two causes stand behind the first two rows. A new flop that synthesis folds
+into a large base term (the commit lane's grant) leaves no base net at which
+the new value can enter, so the whole term is copied. And where synthesis
+builds a select of a new flop in two gates, the first of them (the count
+ANDed with the drop) already has the function of a base net with the new
+flops at 0. The comparison takes it as the point, with only part of the new
+value, and patches every user after it once more. The copied increment of
+the count behind that point is the chain of AND gates that missed setup in
+r43.
+
+The patch now reaches the base through fewer nets (``eco/eco_a.patch``):
+
+- The grant is not held in the cycle of a drop. The shaper keeps a drop's
+  credit and token return for a cycle without the return of a dead commit
+  (``drops_waiting``), so the drop enters the shaper at ``credit_return``
+  alone.
+- The count and the credits owed select the dropped message as
+  ``(count | set) & keep``, where ``set`` and ``keep`` are kept nets of the
+  drop flop and ``exp_data`` that do not read the count. The first gate on
+  the count then carries the whole new value, the comparison takes the
+  count's register outputs as points, and every user of the count follows
+  unchanged. The age bit takes the drop in the same form, with its arrival
+  order kept as a net.
+- The lane arbiter sets the winning fill's session bit in its lane register,
+  in place of two won-lane flops ORed into the grant, so the lane registers
+  keep their base names.
+- One compare follows the lane select, which comes from registers, and its
+  borrow ripples through blocks of 16 bits.
+
+The patched bench passes its twelve runs. The comparison of both forms,
+each pair on one base netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base netlist
+     - Form
+     - Patch points
+     - New cells, step's count
+     - Endpoints with copied cones
+     - Cells that the patch adds
+   * - 6839937 (make)
+     - r43
+     - 227
+     - 2,759
+     - 38
+     - about 1,300
+   * - c14555c
+     - r43
+     - 254
+     - 2,963
+     - 44
+     - about 1,310
+   * - c14555c
+     - this one
+     - 112
+     - 1,032
+     - 38
+     - about 680
+   * - the base run after c14555c, with bank changes not yet committed
+     - r43
+     - 253
+     - 2,587
+     - 38
+     - about 1,190
+   * - the same
+     - this one
+     - 97
+     - 1,888
+     - 40
+     - 753
+
+The routed base of this RTL does not exist yet, so we ran the patch stage
+on the base run's placed database (``place.odb``, no clock tree) with the
+patch of the last row, two threads and a scratch copy of the stage. New
+flops there take the ``clk`` net itself, because no leaf exists, and the
+repair on global routes (``eco_repair_routed``) was left out, since on a
+database without a tree it would repair the base's own paths. The count is
+therefore that of the patch before repair:
+
+.. code-block:: text
+
+   ECO: 753 cells added, 97 patch points, 21 register and macro pins reconnected
+   ECO_SPARES: 277 of 753 cells took a spare within 20 um, 476 stay new, 0 were taken spares before
+   ECO_SPARES: new for want of a spare in reach: AO21x1 71 INVx1 58 AND2x2 56 OAI21x1 50 NOR2x1 42 OR2x2 31 SDFHx1 16 OA211x2 14 OA21x2 13 XOR2x2 12
+   ECO: 734 new cells on SLVT
+
+After placement 277 of the 753 cells took a spare within 20 um and 476
+stayed new, before sizing, the second spare pass, repair and the rename of
+``tx_valid_reg``. The kinds that find no spare are those of the compare and
+of the count's select. The pool over the lock table holds 29 ``AO21x1`` and
+no ``OAI21x1``, and the compare's ripple alone maps to about 60 and 45 of
+them. So ECO A in this form still adds at least 476 instances, against the
+limit of 300, and the cells that the comparison leaves (about 285 in
+``fill_wins``, 125 in the count's select, 120 in the banks) are what keeps
+it over the limit, together with a pool whose kinds were chosen from an
+earlier mapping. The trial stage's sizing on placement parasitics did not
+end within the time of this run, so its count after sizing and its setup
+slack were not read.
+
 Hand-off views
 --------------
 

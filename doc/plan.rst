@@ -1828,11 +1828,15 @@ table as in the base revision, and the drop acts one cycle later from flops:
 - The drop flop (``cm_dropped``) returns the credit and the token to the
   shaper. At each bank it also clears the confirm's valid bit before the
   confirm FIFO, so the bank never takes the dropped confirm.
+- The lock grant is not held in the cycle of the drop. Where a dead commit
+  returns its credit in that cycle, the shaper keeps the drop's return for
+  the next cycle without one. The commit lane grants one commit a cycle and
+  a drop follows its grant by three cycles, so at most three drops wait
+  (``drops_waiting``).
 - The transmit register loads the message as in the base revision, and a
   flop of the drop in the transmit block holds it off ``exp_valid``.
   ``exp_data`` then keeps the dropped message's fields while ``exp_valid`` is
-  low. Synthesis merges this flop with the drop flop, since both load the
-  drop.
+  low. This flop sits beside the count and is kept apart from the drop flop.
 - The sequence count and the credits owed take a message at its load, as
   in the base revision, and give a dropped one back in the next cycle. In
   that cycle the messages sent are read from the sequence field of
@@ -1840,11 +1844,14 @@ table as in the base revision, and the drop acts one cycle later from flops:
   credits owed are read one lower. The numbers run on without a gap and
   ``EXPIRED`` never steps back. With no drop the port computes as in the
   base, so the patch can reach it through the drop flop alone.
+- The winning fill is marked by its session bit, which fills leave clear.
+  The lane arbiter sets the bit in the fill's lane register in the confirm
+  cycle, and the lane holds the fill until its grant.
 - Each bank takes the fill's mark from a flop of the event head, which waits
   at least one cycle in ``S_IDLE`` before its ``S_EVENT``. The kill then
   keeps the base logic, gated by a new flop.
 
-The compare then ends at the won-lane and drop flops beside the lock table,
+The compare then ends at the lane registers and drop flops beside the lock table,
 and the lookup and grant keep their one-cycle timing. In the first form of
 this revision the drop gated ``cf_valid`` and ``msg_valid`` in k+2, and the
 patch stage measured setup missed by 983 ps at the top bit of the sequence
@@ -1899,48 +1906,52 @@ lanes. The reference model under the patch applies this rule in its strict
 mode, and takes either outcome for a fill behind an older partial fill and
 an older mark of the order, which may hold both lanes.
 
-Compares. Each lane has a 48-bit compare in the lock table, which subtracts
-the lane's match time from the confirm register's tick and takes the sign.
-The lane select follows the two compares. It takes lane 0 when lane 0 holds a
-full fill whose handle hits the confirmed entry, unless lane 1 holds one too
-and is older, and else lane 1. The age bit comes from the stamp compare that
-the lanes already have, so the select can only pick the fill that may
-contend, and the drop needs the selected lane to contend and its compare to
-pass. The select waits for the entry hits, which come late in the cycle. In
-the first form one compare followed the select, so the hits and the compare
-were in series, and after sizing the drop arrived 1,165 ps after the clock
-edge at SS (run r28). Cells, with the compare from a trial mapping of it
-alone in the flow's LVT libraries and ABC delay target, the rest counted by
-gate:
+Compare. The lane select takes lane 0 when lane 0 holds a full fill whose
+handle hits the confirmed entry, unless lane 1 holds one too and is older,
+and else lane 1. The age bit comes from the stamp compare that the lanes
+already have, so the select can only pick the fill that may contend, and the
+drop needs the selected lane to contend and its compare to pass. The lanes'
+hits on the commit entries and the age bit are registers, so the select is
+known early in the confirm cycle. One 48-bit compare then follows it, which
+subtracts the selected match time from the confirm register's tick and takes
+the sign. The borrow ripples through blocks of 16 bits, and the two upper
+blocks ripple for both borrows in. In the first form of the revision the
+hits were compared in the confirm cycle, so the hits, the select and the
+compare were in series, and after sizing the drop arrived 1,165 ps after
+the clock edge at SS (run r28). Cells, with the select and the compare as
+the patched synthesis maps them, the rest counted by gate:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Cells
-   * - two compares by the sign of the 48-bit difference
-     - 312
+   * - select of the lane's match time and one compare by the sign of the
+       48-bit difference
+     - about 235
    * - contention tests of both lanes, lane select
      - about 35
-   * - drop, won-lane and drop flops, the winning lane's and the dropped
-       entry's flops, release and age-bit changes, fill mark
+   * - drop and drop flops, the dropped entry's flops, release and age-bit
+       changes, fill mark in the lane register
      - about 40
-   * - credit return in the shaper, kill flop and gate and confirm gate in
-       each of eight banks
-     - about 45
-   * - gate at ``exp_valid``, select of the messages sent, credits owed
-     - about 60
+   * - credit return and drops waiting in the shaper, kill flop and gate and
+       confirm gate in each of eight banks
+     - about 50
+   * - gate at ``exp_valid``, select of the messages sent (three gates a
+       bit), credits owed
+     - about 130
    * - equal-stamp compare (16 bits), rank and exclusion terms, older-fill
        select
      - about 40
    * - total
-     - about 520
+     - about 530
 
-The revision does not fit the limit of 300 instances by this count. With one
-compare and the drop in k+2 it was about 325, and the forms of the compare
-below did not bring it under the limit either. The second compare and the
-registered drop are what setup at SS needs, so the size is a listed miss
-(``eco_a_size`` in signoff/pending).
+The revision does not fit the limit of 300 instances by this count, and the
+patch adds more, because the comparison also patches base logic that
+synthesis folded the new flops into (the banks' kill and the lanes' commit
+hits among them). The patch stage offers every new cell to the spare
+cells, which take part of them (``doc/flow.rst``, *ECO A through fewer
+nets*, and ``eco_a_size`` in signoff/pending).
 
 Compare form. The compare gives the sign of the whole 48-bit difference. We
 worked through three cheaper forms, and none of them makes the ECO smaller:

@@ -453,3 +453,12 @@ route-image``).
      - 
      - ``keep_lists`` 1.992 before the fix, 2.000 after (seeds 1 to 64)
      - ``r47_modifies_that_keep_their_list.rst``
+   * - r48
+     - ECO A's patch in a form that reaches the base through fewer nets; its comparison on three base netlists; its patch stage on the placed database of the base run after c14555c, without repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ECO A: 97 patch points and 753 new cells where the form of r43 takes 253 and about 1,190 on the same netlist; 476 of the 753 find no spare within 20 um on the placed database, over 300; setup not read
+     - ``r48_eco_a_fewer_nets.rst``

@@ -181,10 +181,18 @@ gives a dropped one back, each bank takes the winning fill's mark from a
 flop, and the drop's flops hand the lock to the winning fill one cycle
 after the drop, without changing the grant (plan, *ECO A revision*). Its
 patched bench passes the twelve runs. Its patch stage on the r40
-`close.odb` (r43) adds or moves 614 instances (713 spares taken), against
+`close.odb` (r43) added or moved 614 instances (713 spares taken), against
 the limit of 300 and below the 1,260 of revision 1's final database, and
-misses setup at SS on its global routes by 39.2 ps at the top bit of the
-sequence count (`doc/flow.rst`, *ECO A on revision 3*).
+missed setup at SS on its global routes by 39.2 ps at the top bit of the
+sequence count (`doc/flow.rst`, *ECO A on revision 3*). Most of those
+instances rebuilt base logic: the grant was held after a drop, and
+synthesis split the select of the count in two gates, so the comparison
+found few base nets to patch. The patch now reaches the base through fewer
+nets, and on one base netlist its comparison takes 97 patch points and 753
+new cells where the form of r43 takes 253 points and about 1,190 cells
+(r48). On a placed trial database, 476 of those cells find no spare of
+their kind within reach, so the revision still adds more than the limit
+of 300 instances, and its setup on the new form is not measured.
 
 The base's hand-off views were built from the r40 final database
 (`make handoff-base`) and ECO B's from the r43 final database
@@ -212,10 +220,11 @@ figures in `signoff/pending`:
   revision is not routed or signed off again on the mended flow. Its
   patch stage on the r46 base adds or moves 518 instances, against the
   ECO limit of 300 (r46);
-- ECO A on the revision 3 base: its patch stage adds or moves 614
-  instances against the limit of 300 and misses setup by 39.2 ps on its
-  global routes, and it is not routed, signed off, scan-checked or given
-  views; the ECO A views in the build are of the revision 1 base;
+- ECO A on the revision 3 base: its patch, now 753 new cells, leaves 476 of
+  them without a spare on a placed trial database, against the limit of 300
+  instances, and its setup on this form is not measured. It is not routed, signed
+  off, scan-checked or given views, and the ECO A views in the build are of
+  the revision 1 base;
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out, each figure the least favourable over seeds 1 to 1,024 of its
   stimulus (r45): the workload, 1.317 events and 0.261 expiries a cycle
