@@ -2024,19 +2024,20 @@ therefore that of the patch before repair:
    ECO_SPARES: 277 of 753 cells took a spare within 20 um, 476 stay new, 0 were taken spares before
    ECO_SPARES: new for want of a spare in reach: AO21x1 71 INVx1 58 AND2x2 56 OAI21x1 50 NOR2x1 42 OR2x2 31 SDFHx1 16 OA211x2 14 OA21x2 13 XOR2x2 12
    ECO: 734 new cells on SLVT
+   ECO_SPARES: 2 of 476 cells took a spare within 20 um, 474 stay new, 277 were taken spares before
+   ECO_SIZE FAIL: 475 instances added or moved, above 300 (279 taken, 0 resized and 23 removed besides)
 
-After placement 277 of the 753 cells took a spare within 20 um and 476
-stayed new, before sizing, the second spare pass, repair and the rename of
-``tx_valid_reg``. The kinds that find no spare are those of the compare and
-of the count's select. The pool over the lock table holds 29 ``AO21x1`` and
+The 475 instances are 458 copied cells and gates of the point forms, 16 new
+flops (three more took spare flops) and the renamed ``tx_valid_reg``. The kinds that find no spare are
+those of the compare and of the count's select. The pool over the lock table holds 29 ``AO21x1`` and
 no ``OAI21x1``, and the compare's ripple alone maps to about 60 and 45 of
-them. So ECO A in this form still adds at least 476 instances, against the
+them. So ECO A in this form adds 475 instances before any repair, against the
 limit of 300, and the cells that the comparison leaves (about 285 in
 ``fill_wins``, 125 in the count's select, 120 in the banks) are what keeps
 it over the limit, together with a pool whose kinds were chosen from an
-earlier mapping. The trial stage's sizing on placement parasitics did not
-end within the time of this run, so its count after sizing and its setup
-slack were not read.
+earlier mapping. The stage took 24 min at 5.0 GB. Its timing reports mean
+nothing on this database, because the unbuffered ``clk`` net gives arrival
+times of tens of nanoseconds, so the setup of the new form is not known.
 
 Hand-off views
 --------------

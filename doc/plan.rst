@@ -1851,8 +1851,8 @@ table as in the base revision, and the drop acts one cycle later from flops:
   at least one cycle in ``S_IDLE`` before its ``S_EVENT``. The kill then
   keeps the base logic, gated by a new flop.
 
-The compare then ends at the lane registers and drop flops beside the lock table,
-and the lookup and grant keep their one-cycle timing. In the first form of
+The compare then ends at the lane registers and drop flops beside the lock
+table, and the lookup and grant keep their one-cycle timing. In the first form of
 this revision the drop gated ``cf_valid`` and ``msg_valid`` in k+2, and the
 patch stage measured setup missed by 983 ps at the top bit of the sequence
 count, whose carry starts at the confirm (run r28).

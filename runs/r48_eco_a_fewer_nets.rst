@@ -127,12 +127,21 @@ peers on the unbuffered ``clk`` net took minutes a register.
    ECO_SPARES: 277 of 753 cells took a spare within 20 um, 476 stay new, 0 were taken spares before
    ECO_SPARES: new for want of a spare in reach: AO21x1 71 INVx1 58 AND2x2 56 OAI21x1 50 NOR2x1 42 OR2x2 31 SDFHx1 16 OA211x2 14 OA21x2 13 XOR2x2 12
    ECO: 734 new cells on SLVT
+   ECO_SPARES: 2 of 476 cells took a spare within 20 um, 474 stay new, 277 were taken spares before
+   ECO_SIZE: added      475
+   ECO_SIZE: taken      279 (279 of them on another flavour)
+   ECO_SIZE: removed     23
+   ECO_SIZE FAIL: 475 instances added or moved, above 300 (279 taken, 0 resized and 23 removed besides)
 
-Before sizing, 476 new cells have no spare, so ECO A still adds more than
-the 300 instances that the requirements allow. The sizing of the new cells
-on placement parasitics had not ended when this record was written, so
-the count after the second spare pass and the setup slack of the new form
-were not read.
+The stage took 24 min at 5.0 GB. ECO A still adds more than the 300
+instances that the requirements allow, before any repair buffer: 458 copied
+cells and point gates, 16 flops (three more took spare flops) and one
+renamed register. The kinds left
+without a spare are mostly those of the compare's ripple and the count's
+select (``AO21x1``, ``OAI21x1``, ``NOR2x1``), of which the pool over the lock
+table holds 29, none and 22. The stage's timing reports on this database
+have arrival times of tens of nanoseconds on the unbuffered ``clk`` net, so
+they say nothing about setup.
 
 Bench
 -----
@@ -149,8 +158,6 @@ Not run
   tree-stage base, so the setup at SS of the new form and its instance
   count after repair are not known. The setup of the path that failed in
   r43 (the count's increment) is not measured either.
-- The instance count (``flow/checks/eco_size.tcl``) on any database of the
-  new form.
 - The sign-off ``equiv`` and ``rtl`` checks and the scan check on a patched
   database.
 - The comparison and the bench on the bank changes that the base run

@@ -460,5 +460,5 @@ route-image``).
      - 
      - 
      - 
-     - ECO A: 97 patch points and 753 new cells where the form of r43 takes 253 and about 1,190 on the same netlist; 476 of the 753 find no spare within 20 um on the placed database, over 300; setup not read
+     - ECO A: 97 patch points and 753 new cells where the form of r43 takes 253 and about 1,190 on the same netlist; 475 instances added or moved on the placed database without repair (279 spares taken), over 300; setup not read
      - ``r48_eco_a_fewer_nets.rst``

@@ -190,9 +190,9 @@ synthesis split the select of the count in two gates, so the comparison
 found few base nets to patch. The patch now reaches the base through fewer
 nets, and on one base netlist its comparison takes 97 patch points and 753
 new cells where the form of r43 takes 253 points and about 1,190 cells
-(r48). On a placed trial database, 476 of those cells find no spare of
-their kind within reach, so the revision still adds more than the limit
-of 300 instances, and its setup on the new form is not measured.
+(r48). On a placed trial database without repair its patch stage adds or
+moves 475 instances (279 spares taken), against the limit of 300, and its
+setup on the new form is not measured.
 
 The base's hand-off views were built from the r40 final database
 (`make handoff-base`) and ECO B's from the r43 final database
@@ -220,9 +220,9 @@ figures in `signoff/pending`:
   revision is not routed or signed off again on the mended flow. Its
   patch stage on the r46 base adds or moves 518 instances, against the
   ECO limit of 300 (r46);
-- ECO A on the revision 3 base: its patch, now 753 new cells, leaves 476 of
-  them without a spare on a placed trial database, against the limit of 300
-  instances, and its setup on this form is not measured. It is not routed, signed
+- ECO A on the revision 3 base: its patch stage on a placed trial database
+  adds or moves 475 instances before repair, against the limit of 300, and
+  its setup on this form is not measured. It is not routed, signed
   off, scan-checked or given views, and the ECO A views in the build are of
   the revision 1 base;
 - throughput, measured on spread lists with the pipeline's fill and drain
