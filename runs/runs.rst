@@ -462,3 +462,12 @@ route-image``).
      - 
      - 64 points and 857 new cells before, 20 and 44 after (6839937); 119 instances added or moved before, 59 after (placed base of c14555c); slew and capacitance 0 -> 0
      - ``r48_eco_b_patch_size.rst``
+   * - r49
+     - ECO A's patch in a form that reaches the base through fewer nets; its comparison on three base netlists; its patch stage on the placed database of the base run after c14555c, without repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ECO A: 97 patch points and 753 new cells where the form of r43 takes 253 and about 1,190 on the same netlist; 475 instances added or moved on the placed database without repair (279 spares taken), over 300; setup not read
+     - ``r49_eco_a_fewer_nets.rst``
