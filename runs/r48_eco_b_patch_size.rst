@@ -172,3 +172,14 @@ Not run
 ECO B on a tree-stage or routed base of this RTL, its route, closing stage,
 GDS and sign-off run, so its electrical check and its instance count at
 ``final`` are not known. ECO A is not touched.
+
+On the base synthesis of b733505, whose RTL is the final form of the
+keeping-modify mend (R3-34), ``make build/bletilla_gts_eco_b/eco.patch``
+with the kept net reads:
+
+.. code-block:: text
+
+   ECO_DIFF: 2117 endpoints changed on 2023 existing registers, 11 registers added, 0 removed, 104 cells in the new cones
+   ECO_DIFF: 22 patch points take 35 new cells, 22 endpoints take copied cones
+
+The patched bench of those sources passes the twelve runs.

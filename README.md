@@ -37,48 +37,38 @@ request, so keeping modifies are taken at two a cycle while the walker
 passes a slot, and moves to a later slot at one a cycle on every seed tried
 (design review, R3-30 and R3-31). A session order kept as a session order
 of its epoch, and a time order moved inside a level 1 slot that lies after
-the walker's, also return their credit without a placement (R3-34). The rate and cascade figures come from the
-least favourable stimuli of the rate table. The bench cases of every fix run
+the time count's, also return their credit without a placement (R3-34).
+The rate and cascade figures come from the least favourable stimuli of the
+rate table. The bench cases of every fix run
 inside the twelve sign-off runs, and coverage has no exclusion. The reasons
 and figures are in `doc/design_review.rst` (sections *Revision 3* and
 *Review of the revision 3 specification*, which also lists the faults still
 open).
 
-The RTL of this commit is laid out to GDS but not signed off. The
-layout of the two mends above (r45, `make build/bletilla_gts/final.gds
-THREADS=14` on de4b539) missed setup at SS by 205.5 ps after placement and
-by 182.5 ps on the global routes, at the lock table's `lane1_before_lane0`,
-and was stopped after the ECO stage's swaps. The lock table of this commit
-finds that age bit beside the arbiter's rank (design review, R3-33). This
-RTL, laid out from synthesis in r46 with the same command, read -8.3 ps at
-SS on the global routes, routed with 0 violations, left -18.17 ps at
-`exp_valid` after the swaps on the route's extraction, and was repaired
-and routed again by the ECO stage with 0 violations. After the closing stage
-the flow's own session reads a worst setup slack of -22.09 ps at SS at
-`exp_valid` and a worst hold slack of +4.40 ps at FF, and the finish wrote
-the GDS (r46). That layout has no sign-off run, so the figures below are
-not of it. The last layout with a sign-off run
-is of the RTL of 7c86f35, the commit before the two mends above.
-That RTL was laid out in runs r39 and r40 with `make
-build/bletilla_gts/final.gds THREADS=14`, from synthesis on 1c3e09b and from
-the detailed route on 501c904 and 3c50dd1, whose RTL and flow equal that
-commit's apart from the ECO stage's recipe for a crash of OpenROAD as it
-exits (r40 record), and rebuilt with the same figures in r44. The ECO
-stage repaired the routed database and routed it again with 0 violations,
-and the closing stage and finish wrote the GDS. The sign-off run `make
-build/signoff/full.done` on 059cfbd (r41), whose RTL, constraints and
+The RTL of this commit is not laid out to GDS. Its base layout (r47, `make
+build/bletilla_gts/final.gds THREADS=14 PLACE_TIMING_DRIVEN=1`) STATUS_HERE.
+The RTL before the mend of R3-34 (91bdc73) was laid out to GDS in r46 with
+0 routing violations, and its flow session read -22.09 ps of setup at SS at
+`exp_valid` after the closing stage; that layout has no sign-off run. The
+last layout with a sign-off run is of the RTL of 7c86f35, before the mends
+of R3-30, R3-31, R3-33 and R3-34. That RTL was laid out in runs r39 and r40
+with `make build/bletilla_gts/final.gds THREADS=14`, from synthesis on
+1c3e09b and from the detailed route on 501c904 and 3c50dd1, whose RTL and
+flow equal that commit's apart from the ECO stage's recipe for a crash of
+OpenROAD as it exits (r40 record), and rebuilt with the same figures in
+r44. The ECO stage repaired the routed database and routed it again with 0
+violations, and the closing stage and finish wrote the GDS. The sign-off run
+`make build/signoff/full.done` on 059cfbd (r41), whose RTL, constraints and
 sign-off configuration equal those of 7c86f35 and whose bench lacks the
-`keep_slots` and `move_later` cases and the rate window of this commit,
-reads SIGNOFF OPEN: 27 checks pass, among them slack, DRC, LVS, equivalence,
-the gate-level bench, IR drop and the clocks, and only the goals are open,
-the throughput misses that `signoff/pending` lists. The figures below come
-from that run (`runs/signoff.csv`) and from the own checks run on the r40
-final database (r40), apart from the rates run's rows, which come from the
-bench of this commit (r45). ECO B is built on the r40 layout and its sign-off run
-reads SIGNOFF OPEN (r43). On the RTL of this commit ECO B's sign-off run
-failed its electrical slew check in a clean build of 91bdc73; the ECO flow's
-repair is mended, but ECO B has not been routed or signed off again (r46).
-ECO A is not routed on revision 3 (*ECO revisions*).
+`keep_slots`, `keep_lists` and `move_later` cases and the rate window of
+this commit, reads SIGNOFF OPEN: 27 checks pass, among them slack, DRC,
+LVS, equivalence, the gate-level bench, IR drop and the clocks, and only the
+goals are open, the throughput misses that `signoff/pending` lists. The
+figures below come from that run (`runs/signoff.csv`) and from the own
+checks run on the r40 final database (r40), apart from the rates run's rows,
+which come from the bench of this commit (r45, r47). ECO B is built on the
+r40 layout and its sign-off run reads SIGNOFF OPEN (r43). Neither ECO
+revision is routed on the RTL of this commit (*ECO revisions*).
 
 ## Targets and results
 
@@ -155,8 +145,8 @@ goals are open, the base's throughput misses. Scan shift passes on its
 eight chains, the clock tree on its final database has 203.8 ps insertion
 and 27.9 ps skew at SS, and its hand-off views are built.
 
-ECO B is not routed on the RTL of this commit. A clean build of 91bdc73,
-whose RTL and ECO B sources equal this commit's, by `make signoff` failed
+ECO B is not routed on the RTL of this commit. A clean build of 91bdc73
+by `make signoff` failed
 ECO B's electrical check: 56 pins over the slew limit at SS, the worst
 `eco_eco_b_cell_849/A2` at 0.690 ns against 0.32 ns, 49 pins at TT and FF,
 and three more electrical items. On that RTL ECO B's patch took 106 patch
@@ -181,10 +171,11 @@ gates of most link engines, so the comparison found no net of the
 high-mark flop's function there and copied the placement start logic
 behind it. ECO B's RTL now keeps that OR in a net of its own
 (`sess_blocked`), and every bank takes one gated point on the flop (r48).
-Against the base synthesis of this commit the patch takes 20 points with 44
-new cells, where the former form took 64 with 857, and its function is the
-same at every register. On a placed base of a later RTL (c14555c) its
-patch stage adds or moves 59 instances, against 119 for the former form.
+Against the base synthesis of this commit the patch takes 22 points with 35
+new cells. On the base synthesis of 6839937 it took 20 points with 44 new
+cells, where the former form took 64 with 857, and its function is the same
+at every register. On a placed base of c14555c its patch stage adds or
+moves 59 instances, against 119 for the former form.
 ECO B has not been run on a routed base of this RTL.
 
 ECO A is not routed on revision 3. Its RTL keeps every base function while
