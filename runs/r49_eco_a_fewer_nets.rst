@@ -165,3 +165,21 @@ Not run
   is made on c14555c, and on those changes only the offsets of its hunks
   in ``gts_bank.sv`` and ``gts_bank_state.sv`` move.
 - ``ECO_SIGNALS_eco_a`` is unchanged (``u_lock_table.fill_wins=0``).
+
+On the base synthesis of b733505, whose RTL is the final form of the
+keeping-modify mend (R3-34), ``make build/bletilla_gts_eco_a/eco.patch``
+reads:
+
+.. code-block:: text
+
+   ECO_DIFF: 2 endpoints not explained by the added registers and stated signals
+   ECO_DIFF: not explained gr_event\[148\]_reg/D
+   ECO_DIFF: not explained gr_event\[65\]_reg/D
+   ECO_DIFF: 1065 endpoints changed on 1026 existing registers, 19 registers added, 0 removed, 2255 cells in the new cones
+   ECO_DIFF: 97 patch points take 1888 new cells, 40 endpoints take copied cones
+
+Two bits of the granted event register are not explained with the new
+flops at 0 and ``fill_wins`` at 0 on this netlist, where the netlists of
+c14555c and the base run after it had none. The cause was not traced, so
+whether the patch keeps every base function on this RTL is open. The
+patched bench of these sources passes the twelve runs.
