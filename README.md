@@ -195,7 +195,9 @@ nets, and on one base netlist its comparison takes 97 patch points and 753
 new cells where the form of r43 takes 253 points and about 1,190 cells
 (r49). On a placed trial database without repair its patch stage adds or
 moves 475 instances (279 spares taken), against the limit of 300, and its
-setup on the new form is not measured.
+setup on the new form is not measured. On the base synthesis of this
+commit the comparison leaves two bits of the granted event register
+(`gr_event`) unexplained with the new flops at 0, which was not traced.
 
 The base's hand-off views were built from the r40 final database
 (`make handoff-base`) and ECO B's from the r43 final database
