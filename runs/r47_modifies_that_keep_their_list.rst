@@ -143,3 +143,57 @@ without a placement:
    * - ``workload``, ``session``
      - BENCH PASS, no keep of either kind
      - ``workload`` as this RTL
+
+Layout
+------
+
+``make build/bletilla_gts/final.gds`` ran from synthesis on each form of the
+compare. The placement stage's repair ends as follows (flow session, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, settings
+     - After placement
+     - After the tree
+   * - first form, ``THREADS=12``
+     - -155.9 ps at ``u_lock_table.ev_hit[0]_reg/D``
+     - stopped
+   * - second form, ``THREADS=12``
+     - -47.0 ps at ``period_ahead_reg/D``, then -116.6 ps with the width
+       register
+     - stopped
+   * - this RTL, ``THREADS=12`` and ``THREADS=14``
+     - -225.9 ps at ``gr_event[114]_reg/D``, 902 endpoints, the same at
+       both thread counts
+     - -197.2 ps (12 threads), stopped at global route
+   * - this RTL, trial with ``repair_design -buffer_gain 4.0``
+     - -145.6 ps at ``me_trig_ready``, 6 endpoints, buffers +15.9% of
+       the area against +7.3%
+     - -126.0 ps at ``me_trig_ready``, 709 endpoints
+   * - this RTL, ``THREADS=14 PLACE_TIMING_DRIVEN=1``
+     - PLACE_RESULT
+     - TREE_RESULT
+
+The worst paths of this RTL after the wirelength-driven placement run from
+the granted event registers through the lock table's select nets, each of
+which loads 60 to 120 pins spread far enough that the slew repair strings
+them on chains of up to eleven ``load_slew`` buffers:
+
+.. code-block:: text
+
+   Startpoint: gr_event[0]_reg
+   Endpoint: gr_event[114]_reg
+     2    2.7   38.1   27.3 1078.6 ^ _143145_/Y (NAND2x1_ASAP7_75t_SL)
+     6    7.3   27.6   34.0 1112.6 ^ load_slew861/Y (BUFx4f_ASAP7_75t_L)
+    ...
+     5    6.9   23.1   26.4 1361.4 ^ load_slew842/Y (BUFx4f_ASAP7_75t_SL)
+                             -224.6   slack (VIOLATED)
+
+The same chains carried the worst paths of the first form (``ev_hit``) and
+of r45 (``lane1_before_lane0``). Global placement is deterministic here:
+12 and 14 threads gave the same result. The RTL of r46, which differs only
+in the bank, met -22.8 ps after the tree, so which of these nets binds
+depends on where the placer happens to put the lock table's loads. Timing
+driven global placement, which reweights the nets of the worst paths, was
+therefore run next.
