@@ -5,7 +5,9 @@ REPORTS := $(BUILD)/reports
 
 THREADS ?= 8
 PLACE_DENSITY ?= 0.60
-PLACE_TIMING_DRIVEN ?= 0
+# Global placement is timing driven: wirelength-driven placements of this RTL
+# spread the lock table's select nets onto long buffer chains (doc/flow.rst).
+PLACE_TIMING_DRIVEN ?= 1
 
 # The installed kit and KLayout's Python, where the environment names none.
 export FLOW_HOME ?= /opt/orfs/flow

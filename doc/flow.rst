@@ -196,10 +196,14 @@ synchronizer (``meta_reg``).
 Placement and timing
 --------------------
 
-Global placement is not timing driven by default, because the placements
-that met timing (r07, r08) were made without it in a third of the time.
-``PLACE_TIMING_DRIVEN=1`` turns on OpenROAD's reweighting of the nets of the
-critical paths by their slack between density iterations, which is the
+Global placement is timing driven by default (``PLACE_TIMING_DRIVEN=1``).
+The placements that met timing up to r46 were made without it, in a third
+of the time, but on the RTL of R3-34 the wirelength-driven placement spread
+the loads of the lock table's select nets so far that slew repair strung
+them on chains of up to eleven buffers, and the func mode missed setup by
+224.6 ps after placement; timing driven, it missed by 30.4 ps (r47). The
+mode is OpenROAD's reweighting of the nets of the critical paths by their
+slack between density iterations, which is the
 sensitivity-guided net weighting described in *VLSI Physical Design: From
 Graph Partitioning to Timing Closure*, Chapter 8 (Timing Closure), section
 "Sensitivity Guided Net Weighting for Placement Driven Synthesis". After

@@ -112,6 +112,41 @@ period and the cascade of its level 1 list. That part has no rate check
 (0.496 and 1.131 a cycle); the model checks every expiry against the
 lateness bound.
 
+Seeds
+-----
+
+The rates, workload and cascade runs ran with ``+seed=1`` to ``+seed=253``
+on this RTL, where time allowed; r45 ran seeds 1 to 1,024 on the RTL before
+the fix. Every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - r45, seeds 1 to 1,024
+     - This RTL, seeds 1 to 253
+   * - moves to a later and an earlier slot
+     - 1.004 and 1.039 at the least
+     - 1.005 (seed 115) and 1.039 (seed 147) at the least
+   * - keeping modifies, ``keep_slots`` and ``keep_lists``
+     - 2.000 (no ``keep_lists``)
+     - 2.000 on every seed
+   * - random arms behind spread ones
+     - 1.400 to 1.609
+     - 1.403 (seed 123) to 1.608
+   * - spread arms, mix
+     - 1.593, 1.971
+     - 1.593, 1.971
+   * - level 1 and level 2 cascade, cycles
+     - 2,452 to 2,476 and 2,880 to 2,900
+     - 2,454 to 2,474 and 2,880 to 2,900
+   * - workload events, ``SLOT_SHIFT`` 10 and 6, at the least
+     - 1.324 and 1.317
+     - 1.324 (seed 60) and 1.321 (seed 251)
+   * - workload expiries, ``SLOT_SHIFT`` 10 and 6, at the least
+     - 0.274 and 0.261
+     - 0.276 and 0.261 (seed 73)
+
 Keep probe
 ----------
 
@@ -172,8 +207,10 @@ compare. The placement stage's repair ends as follows (flow session, SS):
        the area against +7.3%
      - -126.0 ps at ``me_trig_ready``, 709 endpoints
    * - this RTL, ``THREADS=14 PLACE_TIMING_DRIVEN=1``
-     - PLACE_RESULT
-     - TREE_RESULT
+     - -163.7 ps at ``me_trig_ready``, 151 endpoints; func mode -30.4 ps,
+       TNS -277.6 ps, 22 endpoints
+     - -96.7 ps at ``me_fill_ready``, 865 endpoints; func mode -61.0 ps,
+       TNS -1,646 ps, 65 endpoints
 
 The worst paths of this RTL after the wirelength-driven placement run from
 the granted event registers through the lock table's select nets, each of
@@ -196,4 +233,55 @@ of r45 (``lane1_before_lane0``). Global placement is deterministic here:
 in the bank, met -22.8 ps after the tree, so which of these nets binds
 depends on where the placer happens to put the lock table's loads. Timing
 driven global placement, which reweights the nets of the worst paths, was
-therefore run next.
+therefore run next, and it is now the default (``PLACE_TIMING_DRIVEN ?= 1``
+in the Makefile; the comment in ``flow/global_place.tcl`` still calls it
+off by default, and is left as it is because the file's content is in the
+stage's key).
+
+Timing driven, the func mode (``make build/bletilla_gts/reports/place_func.txt``)
+reads after placement:
+
+.. code-block:: text
+
+   wns_ps -30.4
+   tns_ps -277.6
+   top -> u_lock_table          10  -30.4  gr_event[9]_reg/QN, u_lock_table.ev_hit[1]_reg/D
+   top -> u_bank.u_link_engine  10  -11.8  cfg_slot_shift[0]_reg/QN, u_bank[0].u_bank.u_link_engine.op_queue[126]_reg/D
+   u_bank -> u_bank.u_link_engine 1  -6.5  u_bank[0].u_bank.slot_keep[20]_reg/QN, ...
+   top -> top                    1   -2.7  ch_head[251]_reg/QN, gr_event[114]_reg/D
+
+against -224.6 ps and -9,891.5 ps of TNS for the wirelength-driven placement
+of the same RTL. The flow session's worst, -163.7 ps at ``me_trig_ready``,
+is the path from the ``test_mode`` input through the reset gating of the
+ready, which the flow constraints leave free so that shift paths get hold
+repair; the func and shift modes hold ``test_mode`` by case analysis.
+
+After the tree the flow session reads -96.7 ps at ``me_fill_ready``, again
+a path from ``test_mode``, and the func mode (``flow/report.tcl`` with
+``REPORT_STAGE=cts``) reads:
+
+.. code-block:: text
+
+   wns_ps -61.0
+   tns_ps -1646.2
+   top -> u_lock_table           42  -61.0  gr_event[9]_reg/QN, u_lock_table.ev_hit[1]_reg/D
+   top -> u_bank.u_link_engine   11  -39.5  cfg_slot_shift[0]_reg/QN, u_bank[0].u_bank.u_link_engine.op_queue[126]_reg/D
+   u_bank -> u_bank.u_link_engine 2  -34.3  u_bank[0].u_bank.slot_keep[20]_reg/QN, ...
+   top -> top                     5  -28.8  ch_head[250]_reg/QN, gr_event[114]_reg/D
+
+The tree stage's setup repair (``-repair_tns 0``) works on the worst
+endpoint of each pass, which in the flow session is such a ``test_mode``
+path that no repair can mend, and it resized 153 cells. The func mode
+therefore lost 30.6 ps from placement to the tree, where r39 gained. This
+was seen and not changed: the flow constraints are in every stage's key, so
+a change there starts the layout again from the floorplan.
+
+Not run
+-------
+
+- The global route of this layout was running when the session's work
+  was landed, and the detailed route, the ECO and closing stages, the GDS
+  and the sign-off run of this RTL were not started. ``make
+  build/bletilla_gts/final.gds THREADS=14`` goes on from the last stage
+  that finished, if the build folder is kept.
+- Seeds 254 to 1,024 of the rates, workload and cascade runs on this RTL.

@@ -445,13 +445,13 @@ route-image``).
      - ECO B slew violations at placement 0 -> 56 with the old repair (tree-stage database), 0 -> 0 mended on both databases; 518 instances added or moved at eco_placed on the closed base, over 300
      - ``r46_eco_b_slew_repair.rst``
    * - r47
-     - modifies that keep session orders and level 1 lists without a placement (R3-34); the base laid out from synthesis on that RTL
+     - modifies that keep session orders and level 1 lists without a placement (R3-34), in three forms of the period compare; the base from synthesis to the clock tree on that RTL, with wirelength-driven and timing-driven global placement; rates, workload and cascade over seeds 1 to 253
+     - func mode -224.6 after placement (wirelength driven), -30.4 after placement and -61.0 after the tree (timing driven)
+     - -9.89 and -0.28 after placement, -1.65 after the tree
+     - +3.3 after the tree (flow session)
      - 
      - 
-     - 
-     - 
-     - 
-     - ``keep_lists`` 1.992 before the fix, 2.000 after (seeds 1 to 64)
+     - ``keep_lists`` 1.992 before the fix, 2.000 after (seeds 1 to 64); keep probe 0 errors, 4,568 on a copy without the compare
      - ``r47_modifies_that_keep_their_list.rst``
    * - r48
      - ECO B's patch size: the session hold joined to the high mark in a kept net; comparisons against the base synthesis of 6839937 and of c14555c, scratch patch stages of both forms on the placed base of c14555c

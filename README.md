@@ -46,7 +46,11 @@ and figures are in `doc/design_review.rst` (sections *Revision 3* and
 open).
 
 The RTL of this commit is not laid out to GDS. Its base layout (r47, `make
-build/bletilla_gts/final.gds THREADS=14 PLACE_TIMING_DRIVEN=1`) STATUS_HERE.
+build/bletilla_gts/final.gds THREADS=14`, with global placement now timing
+driven by default) reached the clock tree: the func mode reads -30.4 ps of
+setup at SS after placement and -61.0 ps (TNS -1.6 ns) after the tree. The
+global and detailed routes, the ECO and closing stages, the GDS and the
+sign-off run of this RTL have not run.
 The RTL before the mend of R3-34 (91bdc73) was laid out to GDS in r46 with
 0 routing violations, and its flow session read -22.09 ps of setup at SS at
 `exp_valid` after the closing stage; that layout has no sign-off run. The
@@ -72,7 +76,7 @@ revision is routed on the RTL of this commit (*ECO revisions*).
 
 ## Targets and results
 
-| Target | Specification | Revision 3, measured: layout of 7c86f35 (r39, r40), sign-off run r41, bench runs r42 on 7c86f35 and r45 on this commit |
+| Target | Specification | Revision 3, measured: layout of 7c86f35 (r39, r40), sign-off run r41, bench runs r42 on 7c86f35, r45 on the RTL before R3-34 and r47 on this commit |
 | --- | --- | --- |
 | Events per cycle, workload | 2.0 | 1.317 (open), 1.324 at `SLOT_SHIFT` 10 (r45) |
 | Expiries per cycle, workload | 0.5 | 0.261 (open, r45) |
@@ -209,15 +213,16 @@ base (r30).
 These items are open. The sign-off misses among them have rows with their
 figures in `signoff/pending`:
 
-- the layout of this commit's RTL. The layout of the two modify mends
-  missed setup at SS by 182.5 ps on the global routes at
-  `u_lock_table.lane1_before_lane0_reg/D` and was stopped after the ECO
-  stage's swaps (r45, design review R3-33). The lock table now finds that
-  age bit beside the arbiter's rank. This RTL was laid out to GDS in r46
-  with 0 routing violations, but its flow session reads -22.09 ps of setup
-  at SS at `exp_valid` after the closing stage, it has no sign-off run, and
-  neither ECO revision is routed on it. The last layout with a sign-off
-  run is of 7c86f35 (r39, r40, r44);
+- the layout of this commit's RTL, which reached the clock tree with
+  -61.0 ps of setup at SS in the func mode and has no route, GDS or
+  sign-off run (r47). The RTL before
+  R3-34 was laid out to GDS in r46 with -22.09 ps of setup at SS at
+  `exp_valid` in the flow session and no sign-off run. The last layout
+  with a sign-off run is of 7c86f35 (r39, r40, r44);
+- the bench alone does not see a modify kept in a period that the time
+  count has reached: a copy of the RTL without the period compare passes
+  the twelve runs, and only the keep probe (`bench-probe-keep`, in `make
+  ci`) fails it (r47);
 - ECO B on the RTL of this commit: its sign-off run in a clean build of
   91bdc73 failed the electrical check, 56 pins over the slew limit at SS
   (worst 0.690 ns against 0.32 ns) and 49 at TT and FF, with three more
@@ -234,7 +239,8 @@ figures in `signoff/pending`:
   the revision 1 base;
 - throughput, measured on spread lists with the pipeline's fill and drain
   left out, each figure the least favourable over seeds 1 to 1,024 of its
-  stimulus (r45): the workload, 1.317 events and 0.261 expiries a cycle
+  stimulus on the RTL before R3-34 (r45; seeds 1 to 253 on this RTL give
+  the same least figures or better, r47): the workload, 1.317 events and 0.261 expiries a cycle
   against 2.0 and 0.5; arms, 1.593 a cycle on spread lists and 1.400 at
   random slots; the mix of keeping modifies on both parser channels with
   partial fills and marks, 1.971 on the rates run's handles (1.919 with
