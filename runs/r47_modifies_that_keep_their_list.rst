@@ -279,8 +279,9 @@ a change there starts the layout again from the floorplan.
 Not run
 -------
 
-- The global route of this layout was running when the session's work
-  was landed, and the detailed route, the ECO and closing stages, the GDS
+- The global route stage of this layout was running when this record was
+  written: its first global route has no overflow (M2 54.0%, M3 47.0%
+  usage, 1,394,245 um), and its repair had not ended. The detailed route, the ECO and closing stages, the GDS
   and the sign-off run of this RTL were not started. ``make
   build/bletilla_gts/final.gds THREADS=14`` goes on from the last stage
   that finished, if the build folder is kept.
